@@ -585,8 +585,13 @@ The host port is its only master, and every unit decodes its own block.
      - 1
      - unit to master
      - valid with the acknowledge, unmapped address
+   * - ``register_busy``
+     - 1
+     - unit to master
+     - valid with the acknowledge, the unit's logic is in reset
 
-A unit whose logic is in reset acknowledges at once with ``register_error`` low, reads zero and drops writes, and the host port then answers ``BUSY``.
+A unit whose logic is in reset acknowledges at once with ``register_busy`` high, reads zero and drops writes, and the host port then answers ``BUSY``.
+The interconnect raises ``register_request`` only towards the block that the address selects, and answers an address outside every block with ``register_error``.
 Reads have no side effects unless a register's description says otherwise.
 
 .. list-table:: Register blocks
@@ -958,6 +963,11 @@ The matcher takes arrivals from both ports and posts from the queue-pair engine,
 An arrival is taken when ``arrival_ready`` is high, and the port's next arrival is not taken until the result of the previous one has been given.
 Results of one port's arrivals come out in arrival order, and results of posts in post order.
 An arrival that finds the unexpected list full is held at the head of its port (``waiting`` high, ``arrival_ready`` low) and gives its result later, either as ``ARRIVAL_HIT`` or ``ARRIVAL_UNEXPECTED`` when it is walked again, or through a post's ``POST_TOOK_HEAD``.
+
+Results leave in commit order, and every result equals what sequential MPI matching gives when the operations are applied one at a time in that order.
+In the sequential rules an arrival takes the oldest posted receive that matches it, and otherwise joins the unexpected list, or waits at its port head when the list is full.
+A post takes the oldest matching unexpected message, otherwise the matching waiting port head (the older one when both match), otherwise it joins the posted list, or completes with ``POST_LIST_FULL`` when the list is full.
+When the stamp counter reaches its last value the matcher sets ``stamp_exhausted`` and takes no further arrival or post.
 
 Payload-complete tracking and the copy channel sit in the DMA unit: a copy starts only when every bounce write of its slot is acknowledged, and it sends ``slot_free`` after its last read has returned.
 
