@@ -1,0 +1,95 @@
+Budgets
+~~~~~~~
+
+Link rate
+^^^^^^^^^
+
+Each direction of a link port carries four lanes at 300 Mb/s, so the line rate is 1.2 Gb/s (150 MB/s).
+A 256-byte message goes out as one frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Bytes
+   * - start word
+     - 2
+   * - link header
+     - 8
+   * - message header
+     - 8
+   * - payload
+     - 256
+   * - CRC-32
+     - 4
+   * - clock compensation (one 2-byte word per 2,048 bytes)
+     - 0.27
+   * - total
+     - 278.27
+
+The requirements ask for 1.1 Gb/s of payload per port, which allows 1.2 / 1.1 x 256 = 279.27 byte times per 256-byte message, so 23.27 bytes of overhead.
+We use 22.27, and one port carries 150 MB/s / 278.27 B = 539,045 messages per second, or 1.104 Gb/s of message data.
+Both ports together deliver 2.208 Gb/s, which covers the 2.2 Gb/s of deposits with 0.4% to spare.
+Any extra word per frame (a longer header, an inter-frame gap, a second CRC) would break the deposit figure, so the frame layout in `Link frame`_ is fixed.
+
+The architecture counted a 16-byte message header as frame payload, which makes a 256-byte message 272 bytes and two frames.
+Then 1.1 Gb/s of payload and 2.2 Gb/s of deposits could not both hold (one port would carry about 0.97 Gb/s of message data).
+With the header inside the 23-byte overhead the two figures agree, and we keep both.
+
+Engine cycles per operation
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At full link rate both ports together deliver 1.078 M messages per second, and the host posts as many receives.
+The 2.2 Gb/s deposit figure alone gives 2.2e9 / (8 x 256) = 1.074 M per second.
+At 50 MHz that leaves 46.4 engine cycles per arrival at link capacity and 46.5 at the deposit figure.
+The matcher serves arrivals and posts on separate engines, so each gets the whole interval.
+We budget about 20 cycles per arrival (four bin-head reads, one or two entries per bin, 8 cycles of stamp minimum and commit).
+
+A worst-case match against a full list reads 512 colliding entries per bank in parallel, one per cycle, plus the pipeline.
+That is about 536 cycles or 10.7 us, against the 12 us (600 cycles) target.
+The target is the service time of one match, from the matcher taking the header.
+When both ports deliver a worst-case header in the same cycle, the second waits for the first, and that waiting time is reported separately.
+
+Node memory
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load at the rate target
+     - Gb/s
+   * - deposits
+     - 2.20
+   * - send reads
+     - 2.20
+   * - unexpected copies (a tenth of received bytes, written to a bounce slot and read back)
+     - 0.44
+   * - completion entries written in pairs (2.15 M per second at 16 bytes)
+     - 0.28
+   * - completion entries read by the host in 1 KB reads
+     - 0.28
+   * - total
+     - 5.39
+
+Two 32-bit channels at 125 MHz give 8.0 Gb/s raw, so the controllers must reach 67.4% on this mix.
+The requirements quote 5.6 Gb/s at 70% for both channels, which covers 5.39 Gb/s.
+The mix assumes 32-byte-aligned buffers.
+An unaligned 256-byte transfer takes a ninth burst, which raises the deposit and send-read loads by an eighth and the need to about 75%.
+Payload that the host loads into node memory before sending is not part of the rate mix.
+
+Buffers
+^^^^^^^
+
+- Receive buffer: 8 KB per port, 128 credit units of 64 bytes. One credit round trip is about 3.4 us (1.85 us for a 278-byte frame, up to 1 us before an acknowledgement leaves, and about 0.5 us through the physical layers), which is about 510 bytes at line rate. The rest absorbs the matcher. Two worst-case headers arriving together stall a port for about 21.4 us, which is 3.2 KB at line rate, so the buffer still holds a whole 4 KB message behind it.
+- Replay buffer: 4 KB per port holds the frames sent in one acknowledgement round trip (about 510 bytes) eight times over.
+- Transmit buffer: 8 KB per port holds two 4 KB messages, so the send channel reads the next message while the link sends the current one.
+- Clock compensation: 300 ppm between boards slips one 16-bit word every 3,333 words. One compensation word per 1,024 words absorbs that with a factor of three to spare.
+
+Pins
+^^^^
+
+The requirements place SDRAM and Ethernet at 3.3 V on the top and bottom.
+A 32-bit SDR channel needs 57 pins (32 DQ, 4 DQM, 13 address, 2 bank, CS, RAS, CAS, WE, CKE and CLK), so two channels and RGMII need 129.
+In the CABGA554 package the top (banks 0 and 1) has 72 pins and the bottom 27, of which 13 are bank 8 configuration pins, so only 86 are free there.
+We keep the device figures, which are external, and put SDRAM channel A on the top, channel B on banks 3 and 4 (lower right and bottom) and Ethernet on bank 6 (lower left).
+Every bank keeps the voltage that the requirements ask for.
