@@ -1,0 +1,258 @@
+// Gray-pointer clock-crossing FIFO that is flushed as a unit when either side is reset.
+module cdc_fifo #(
+  parameter int WIDTH      = 64,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic             write_clk,
+  input  logic             write_reset,
+  input  logic             write_chip_reset,
+  input  logic             write_valid,
+  output logic             write_ready,
+  input  logic [WIDTH-1:0] write_data,
+  output logic             write_dropped,
+  output logic             write_up,
+
+  input  logic             read_clk,
+  input  logic             read_reset,
+  input  logic             read_chip_reset,
+  output logic             read_valid,
+  input  logic             read_ready,
+  output logic [WIDTH-1:0] read_data,
+  output logic             read_up
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam int PW    = DEPTH_LOG2 + 1;
+
+  // Flush states, Gray coded so that the far side samples one changing bit.
+  // A domain reset sets bit 0 asynchronously, which moves RUN to STOP and
+  // CLEAR to FLUSH and leaves the other two states as they are. The pointer is
+  // cleared on entry to CLEAR, so it is still valid in STOP and FLUSH.
+  localparam logic [1:0] RUN   = 2'b00;
+  localparam logic [1:0] STOP  = 2'b01;        // this side stopped
+  localparam logic [1:0] FLUSH = 2'b11;        // both sides stopped
+  localparam logic [1:0] CLEAR = 2'b10;        // pointer clear, out of reset
+
+  // Every state is held for at least eight own cycles so that a far side on a
+  // clock up to seven times slower never sees two state bits change at once.
+  localparam int DWELL = 7;
+
+  function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PW-1:0] from_gray(input logic [PW-1:0] value);
+    logic [PW-1:0] result;
+    result[PW-1] = value[PW-1];
+    for (int i = PW - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  logic [WIDTH-1:0] storage [DEPTH];
+
+  logic [1:0]    write_state;
+  logic          write_state_high;
+  logic          write_state_low;
+  logic          write_stop_request;
+  logic [1:0]    read_state;
+  logic          read_state_high;
+  logic          read_state_low;
+  logic          read_stop_request;
+  logic [PW-1:0] write_pointer_gray;          // entries written
+  logic [PW-1:0] read_pointer_gray;           // entries handed to the reader
+
+  // WRITE SIDE
+  logic [PW-1:0] write_pointer;
+  logic [1:0][PW-1:0] write_read_gray_sync;
+  logic [2:0][1:0]    write_far_state_sync;
+  logic [1:0]    write_far_state;
+  logic          write_far_stopped;           // STOP or FLUSH
+  logic          write_far_flushed;           // FLUSH or CLEAR
+  logic [2:0]    write_dwell;
+  logic          write_dwell_done;
+  logic [1:0]    write_next_state;
+  logic [PW-1:0] write_read_pointer;
+  logic          write_full;
+
+  // The far state passes three flops and the far pointer two, so a pointer
+  // update made with or before a state change is seen no later than the state.
+  always_ff @(posedge write_clk or posedge write_chip_reset) begin
+    if (write_chip_reset) begin
+      write_read_gray_sync <= '0;
+      write_far_state_sync <= {3{FLUSH}};
+    end else begin
+      write_read_gray_sync <= {write_read_gray_sync[0], read_pointer_gray};
+      write_far_state_sync <= {write_far_state_sync[1:0], read_state};
+    end
+  end
+
+  assign write_far_stopped = write_far_state[0];
+  assign write_far_flushed = write_far_state[1];
+  assign write_far_state    = write_far_state_sync[2];
+  assign write_read_pointer = from_gray(write_read_gray_sync[1]);
+  assign write_full         = (write_pointer - write_read_pointer) == PW'(DEPTH);
+  assign write_up           = write_state == RUN;
+  assign write_ready        = write_up && !write_full;
+  assign write_dwell_done   = write_dwell == 3'(DWELL);
+
+  always_comb begin
+    write_next_state = write_state;
+    if (write_dwell_done) begin
+      case (write_state)
+        RUN:   if (write_far_stopped) write_next_state = STOP;
+        STOP:  if (write_far_stopped) write_next_state = FLUSH;
+        FLUSH: if (write_far_flushed && !write_reset) write_next_state = CLEAR;
+        CLEAR: if (write_far_state == STOP) write_next_state = FLUSH;
+               else if (!write_far_stopped) write_next_state = RUN;
+      endcase
+    end
+  end
+
+  always_ff @(posedge write_clk or posedge write_chip_reset) begin
+    if (write_chip_reset) write_state_high <= 1'b1;
+    else                  write_state_high <= write_next_state[1];
+  end
+
+  assign write_stop_request = write_chip_reset || write_reset;
+
+  always_ff @(posedge write_clk or posedge write_stop_request) begin
+    if (write_stop_request) write_state_low <= 1'b1;
+    else                                 write_state_low <= write_next_state[0];
+  end
+
+  assign write_state = {write_state_high, write_state_low};
+
+  always_ff @(posedge write_clk or posedge write_chip_reset) begin
+    if (write_chip_reset) begin
+      write_pointer      <= '0;
+      write_pointer_gray <= '0;
+      write_dwell        <= '0;
+      write_dropped      <= 1'b0;
+    end else begin
+      write_dropped <= 1'b0;
+
+      if (write_next_state != write_state) write_dwell <= '0;
+      else if (!write_dwell_done)          write_dwell <= write_dwell + 3'd1;
+
+      if (write_state == STOP && write_next_state == FLUSH)
+        write_dropped <= write_pointer != write_read_pointer;
+
+      if (write_next_state == CLEAR && write_state != CLEAR) begin
+        write_pointer      <= '0;
+        write_pointer_gray <= '0;
+      end else if (write_valid && write_ready) begin
+        write_pointer      <= write_pointer + 1'b1;
+        write_pointer_gray <= to_gray(write_pointer + 1'b1);
+      end
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_valid && write_ready) storage[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
+  end
+
+  // READ SIDE
+  logic [PW-1:0]    fetch_pointer;            // entries read from storage
+  logic [PW-1:0]    read_pointer;             // entries handed to the reader
+  logic [1:0][PW-1:0] read_write_gray_sync;
+  logic [2:0][1:0]    read_far_state_sync;
+  logic [1:0]       read_far_state;
+  logic             read_far_stopped;
+  logic             read_far_flushed;
+  logic [2:0]       read_dwell;
+  logic             read_dwell_done;
+  logic [1:0]       read_next_state;
+  logic             fetch;
+  logic             advance;
+  logic             take;
+  logic             fetched_valid;
+  logic [WIDTH-1:0] fetched_data;
+  logic             output_valid;
+
+  always_ff @(posedge read_clk or posedge read_chip_reset) begin
+    if (read_chip_reset) begin
+      read_write_gray_sync <= '0;
+      read_far_state_sync  <= {3{FLUSH}};
+    end else begin
+      read_write_gray_sync <= {read_write_gray_sync[0], write_pointer_gray};
+      read_far_state_sync  <= {read_far_state_sync[1:0], write_state};
+    end
+  end
+
+  assign read_far_stopped = read_far_state[0];
+  assign read_far_flushed = read_far_state[1];
+  assign read_far_state  = read_far_state_sync[2];
+  assign read_up         = read_state == RUN;
+  assign read_valid      = read_up && output_valid;
+  assign read_dwell_done = read_dwell == 3'(DWELL);
+
+  assign take    = read_valid && read_ready;
+  assign advance = fetched_valid && (!output_valid || take);
+  assign fetch   = read_up && (to_gray(fetch_pointer) != read_write_gray_sync[1])
+                   && (!fetched_valid || advance);
+
+  always_comb begin
+    read_next_state = read_state;
+    if (read_dwell_done) begin
+      case (read_state)
+        RUN:   if (read_far_stopped) read_next_state = STOP;
+        STOP:  if (read_far_stopped) read_next_state = FLUSH;
+        FLUSH: if (read_far_flushed && !read_reset) read_next_state = CLEAR;
+        CLEAR: if (read_far_state == STOP) read_next_state = FLUSH;
+               else if (!read_far_stopped) read_next_state = RUN;
+      endcase
+    end
+  end
+
+  always_ff @(posedge read_clk or posedge read_chip_reset) begin
+    if (read_chip_reset) read_state_high <= 1'b1;
+    else                 read_state_high <= read_next_state[1];
+  end
+
+  assign read_stop_request = read_chip_reset || read_reset;
+
+  always_ff @(posedge read_clk or posedge read_stop_request) begin
+    if (read_stop_request) read_state_low <= 1'b1;
+    else                               read_state_low <= read_next_state[0];
+  end
+
+  assign read_state = {read_state_high, read_state_low};
+
+  always_ff @(posedge read_clk or posedge read_chip_reset) begin
+    if (read_chip_reset) begin
+      fetch_pointer     <= '0;
+      read_pointer      <= '0;
+      read_pointer_gray <= '0;
+      read_dwell        <= '0;
+      fetched_valid     <= 1'b0;
+      output_valid      <= 1'b0;
+    end else begin
+      if (read_next_state != read_state) read_dwell <= '0;
+      else if (!read_dwell_done)         read_dwell <= read_dwell + 3'd1;
+
+      if (read_next_state == CLEAR && read_state != CLEAR) begin
+        fetch_pointer     <= '0;
+        read_pointer      <= '0;
+        read_pointer_gray <= '0;
+        fetched_valid     <= 1'b0;
+        output_valid      <= 1'b0;
+      end else begin
+        if (fetch) fetch_pointer <= fetch_pointer + 1'b1;
+        if (take) begin
+          read_pointer      <= read_pointer + 1'b1;
+          read_pointer_gray <= to_gray(read_pointer + 1'b1);
+        end
+        if (fetch)        fetched_valid <= 1'b1;
+        else if (advance) fetched_valid <= 1'b0;
+        if (advance)      output_valid <= 1'b1;
+        else if (take)    output_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (fetch)   fetched_data <= storage[fetch_pointer[DEPTH_LOG2-1:0]];
+    if (advance) read_data    <= fetched_data;
+  end
+
+endmodule
