@@ -1,0 +1,207 @@
+// RGMII receive MAC that checks each frame and packs it into crossing entries.
+module host_mac_rx
+  import host_pkg::*;
+(
+  input  logic        clk,                    // clk_ethernet_rx
+  input  logic        reset,
+
+  input  logic [3:0]  rgmii_rx_data,
+  input  logic        rgmii_rx_control,
+
+  output logic        entry_valid,
+  input  logic        entry_ready,
+  output logic [RECEIVE_ENTRY_BITS-1:0] entry_data
+);
+
+  // I/O CELLS
+  logic [4:0] pins;
+  logic [4:0] rise;
+  logic [4:0] fall;
+
+  assign pins = {rgmii_rx_control, rgmii_rx_data};
+
+  for (genvar i = 0; i < 5; i++) begin : g_capture
+    IDDRX1F u_capture (
+      .D    (pins[i]),
+      .SCLK (clk),
+      .RST  (1'b0),
+      .Q0   (rise[i]),
+      .Q1   (fall[i])
+    );
+  end
+
+  logic [7:0] in_byte;
+  logic       in_valid;
+  logic       in_error;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      in_byte  <= '0;
+      in_valid <= 1'b0;
+      in_error <= 1'b0;
+    end else begin
+      in_byte  <= {fall[3:0], rise[3:0]};
+      in_valid <= rise[4];
+      in_error <= rise[4] ^ fall[4];
+    end
+  end
+
+  // FRAME STATE
+  localparam logic [2:0] HUNT     = 3'd0;
+  localparam logic [2:0] PREAMBLE = 3'd1;
+  localparam logic [2:0] FRAME    = 3'd2;
+  localparam logic [2:0] FLUSH    = 3'd3;
+  localparam logic [2:0] CLOSE    = 3'd4;
+  localparam logic [2:0] SKIP     = 3'd5;
+
+  logic [2:0]       state;
+  logic [31:0]      crc;
+  logic             crc_good;
+  logic [10:0]      frame_bytes;              // with FCS, saturating
+  logic             frame_error;
+  logic [3:0][7:0]  hold;                     // FCS delay, hold[3] oldest
+  logic [2:0]       held;
+  logic             lost;
+  logic             missed;
+
+  // packer
+  logic [10:0]      pack_index;
+  logic [2:0]       lane;
+  logic [2:0]       data_lane;
+  logic [63:0]      word;
+  logic             pending;
+
+  logic             start_frame;
+  logic             take_byte;
+  logic             pack_byte;
+  logic             pack_open;
+  logic             header_end;
+  logic             emit;
+  logic [63:0]      word_next;
+  logic             lost_now;
+  frame_end_t       frame_end;
+
+  assign start_frame = in_valid && in_byte == 8'hD5 && (state == HUNT || state == PREAMBLE);
+  assign take_byte   = state == FRAME && in_valid;
+  assign pack_open   = pack_index < 11'(PACK_LIMIT);
+  assign pack_byte   = take_byte && held == 3'd4 && pack_open;
+  assign header_end  = pack_index == 11'(HEADER_BYTES - 1);
+  assign emit        = pack_byte && (lane == 3'd7 || header_end);
+
+  always_comb begin
+    word_next = word;
+    word_next[lane*8 +: 8] = hold[3];
+  end
+
+  // A word pushed in the previous cycle may have been refused by the crossing
+  assign lost_now = lost || (entry_valid && !entry_ready && entry_data[65:64] != ENTRY_END);
+
+  always_comb begin
+    frame_end.missed = missed || (entry_valid && !entry_ready && entry_data[65:64] == ENTRY_END);
+    frame_end.bytes  = frame_bytes - 11'd4;
+    if (lost_now)
+      frame_end.status = FRAME_LOST;
+    else if (frame_bytes < 11'(MIN_FRAME_BYTES) || frame_bytes > 11'(MAX_FRAME_BYTES))
+      frame_end.status = FRAME_SIZE_ERROR;
+    else if (!crc_good || frame_error)
+      frame_end.status = FRAME_FCS_ERROR;
+    else
+      frame_end.status = FRAME_GOOD;
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      state       <= HUNT;
+      crc         <= CRC_INITIAL;
+      crc_good    <= 1'b0;
+      frame_bytes <= '0;
+      frame_error <= 1'b0;
+      hold        <= '0;
+      held        <= '0;
+      lost        <= 1'b0;
+      missed      <= 1'b0;
+      pack_index  <= '0;
+      lane        <= '0;
+      data_lane   <= '0;
+      word        <= '0;
+      pending     <= 1'b0;
+      entry_valid <= 1'b0;
+      entry_data  <= '0;
+    end else begin
+      entry_valid <= 1'b0;
+
+      // lost entries
+      if (entry_valid && !entry_ready) begin
+        if (entry_data[65:64] == ENTRY_END) missed <= 1'b1;
+        else                                lost   <= 1'b1;
+      end
+
+      // preamble and start of frame delimiter
+      case (state)
+        HUNT, PREAMBLE:
+          if (start_frame)        state <= FRAME;
+          else if (!in_valid)     state <= HUNT;
+          else if (in_byte == 8'h55) state <= PREAMBLE;
+          else                    state <= SKIP;
+        FRAME:
+          if (!in_valid) state <= FLUSH;
+        FLUSH:
+          state <= CLOSE;
+        CLOSE:
+          state <= HUNT;
+        default:
+          if (!in_valid) state <= HUNT;
+      endcase
+
+      if (start_frame) begin
+        crc         <= CRC_INITIAL;
+        frame_bytes <= '0;
+        frame_error <= 1'b0;
+        held        <= '0;
+        lost        <= 1'b0;
+        pack_index  <= '0;
+        lane        <= '0;
+        pending     <= 1'b0;
+      end
+
+      // frame bytes
+      if (take_byte) begin
+        crc         <= crc32_step(crc, in_byte);
+        frame_error <= frame_error || in_error;
+        hold        <= {hold[2:0], in_byte};
+        if (frame_bytes != '1)  frame_bytes <= frame_bytes + 11'd1;
+        if (held != 3'd4)       held <= held + 3'd1;
+      end
+
+      // packing, with the data field starting in its node-memory lane
+      if (pack_byte) begin
+        word       <= word_next;
+        pack_index <= pack_index + 11'd1;
+        pending    <= !emit;
+        lane       <= header_end ? data_lane : lane + 3'd1;
+        if (pack_index == 11'(HEADER_BYTES - 5)) data_lane <= hold[3][2:0];
+      end
+
+      if (emit) begin
+        entry_valid <= 1'b1;
+        entry_data  <= {(pack_index < 11'd8) ? ENTRY_FIRST : ENTRY_WORD, word_next};
+      end
+
+      // end of frame
+      if (state == FLUSH) begin
+        crc_good <= crc == CRC_RESIDUE;
+        if (pending) begin
+          entry_valid <= 1'b1;
+          entry_data  <= {(pack_index < 11'd8) ? ENTRY_FIRST : ENTRY_WORD, word};
+        end
+      end
+
+      if (state == CLOSE) begin
+        entry_valid <= 1'b1;
+        entry_data  <= {ENTRY_END, 50'd0, frame_end};
+        missed      <= 1'b0;
+      end
+    end
+  end
+
+endmodule

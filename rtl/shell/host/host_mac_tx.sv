@@ -1,0 +1,212 @@
+// RGMII transmit MAC that frames response words with preamble, padding and FCS.
+module host_mac_tx
+  import host_pkg::*;
+(
+  input  logic        clk,                    // clk_memory
+  input  logic        reset,
+
+  input  logic        entry_valid,
+  output logic        entry_ready,
+  input  logic [TRANSMIT_ENTRY_BITS-1:0] entry_data,
+
+  output logic        rgmii_tx_clock,
+  output logic [3:0]  rgmii_tx_data,
+  output logic        rgmii_tx_control
+);
+
+  localparam logic [2:0] IDLE     = 3'd0;
+  localparam logic [2:0] PREAMBLE = 3'd1;
+  localparam logic [2:0] DATA     = 3'd2;
+  localparam logic [2:0] PAD      = 3'd3;
+  localparam logic [2:0] CHECK    = 3'd4;
+  localparam logic [2:0] ABORT    = 3'd5;
+  localparam logic [2:0] GAP      = 3'd6;
+
+  transmit_entry_t entry;
+  logic [2:0]      state;
+  logic [3:0]      count;
+  logic [10:0]     sent;
+  logic [63:0]     word;
+  logic [2:0]      lane;
+  logic [2:0]      last_lane;
+  logic            last_word;
+  logic            word_end;
+  logic            padded;
+
+  // stage A outputs
+  logic [7:0]      a_byte;
+  logic            a_enable;
+  logic            a_error;
+  logic            a_data;                    // byte enters the FCS
+  logic            a_clear;                   // FCS starts after this byte
+  logic            a_check;                   // send FCS byte a_index
+  logic [1:0]      a_index;
+
+  assign entry     = entry_data;
+  assign word_end  = lane == last_lane;
+  assign padded    = sent >= 11'(MIN_PAYLOAD_BYTES - 1);
+
+  // Entries that do not start a frame are dropped in IDLE, which realigns the
+  // stream after a crossing reset cut a frame short.
+  always_comb begin
+    entry_ready = 1'b0;
+    case (state)
+      IDLE: entry_ready = entry_valid;
+      DATA: entry_ready = word_end && !last_word && entry_valid && !entry.first;
+      default: ;
+    endcase
+  end
+
+  // STAGE A
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      state     <= IDLE;
+      count     <= '0;
+      sent      <= '0;
+      word      <= '0;
+      lane      <= '0;
+      last_lane <= '0;
+      last_word <= 1'b0;
+      a_byte    <= '0;
+      a_enable  <= 1'b0;
+      a_error   <= 1'b0;
+      a_data    <= 1'b0;
+      a_clear   <= 1'b0;
+      a_check   <= 1'b0;
+      a_index   <= '0;
+    end else begin
+      a_byte   <= '0;
+      a_enable <= 1'b0;
+      a_error  <= 1'b0;
+      a_data   <= 1'b0;
+      a_clear  <= 1'b0;
+      a_check  <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          count <= '0;
+          sent  <= '0;
+          if (entry_valid && entry.first) begin
+            word      <= entry.data;
+            lane      <= entry.first_lane;
+            last_lane <= entry.last_lane;
+            last_word <= entry.last;
+            state     <= PREAMBLE;
+          end
+        end
+
+        // seven preamble bytes and the delimiter
+        PREAMBLE: begin
+          a_enable <= 1'b1;
+          a_byte   <= (count == 4'd7) ? 8'hD5 : 8'h55;
+          a_clear  <= count == 4'd7;
+          count    <= count + 4'd1;
+          if (count == 4'd7) state <= DATA;
+        end
+
+        DATA: begin
+          a_enable <= 1'b1;
+          a_data   <= 1'b1;
+          a_byte   <= word[lane*8 +: 8];
+          sent     <= sent + 11'd1;
+          lane     <= lane + 3'd1;
+          count    <= '0;
+          if (word_end) begin
+            if (last_word) begin
+              state <= padded ? CHECK : PAD;
+            end else if (entry_valid && !entry.first) begin
+              word      <= entry.data;
+              lane      <= entry.first_lane;
+              last_lane <= entry.last_lane;
+              last_word <= entry.last;
+            end else begin
+              state <= ABORT;
+            end
+          end
+        end
+
+        PAD: begin
+          a_enable <= 1'b1;
+          a_data   <= 1'b1;
+          sent     <= sent + 11'd1;
+          if (padded) state <= CHECK;
+        end
+
+        CHECK: begin
+          a_enable <= 1'b1;
+          a_check  <= 1'b1;
+          a_index  <= count[1:0];
+          count    <= count + 4'd1;
+          if (count == 4'd3) begin
+            count <= '0;
+            state <= GAP;
+          end
+        end
+
+        // An underrun ends the frame with a coding error so that the PHY
+        // sends an invalid symbol and the host drops it.
+        ABORT: begin
+          a_enable <= 1'b1;
+          a_error  <= 1'b1;
+          count    <= '0;
+          state    <= GAP;
+        end
+
+        default: begin
+          count <= count + 4'd1;
+          if (count == 4'(GAP_BYTES - 1)) state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // STAGE B
+  logic [31:0] crc;
+  logic [7:0]  out_byte;
+  logic        out_enable;
+  logic        out_control_fall;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      crc              <= CRC_INITIAL;
+      out_byte         <= '0;
+      out_enable       <= 1'b0;
+      out_control_fall <= 1'b0;
+    end else begin
+      if (a_clear)     crc <= CRC_INITIAL;
+      else if (a_data) crc <= crc32_step(crc, a_byte);
+      out_byte         <= a_check ? ~crc[a_index*8 +: 8] : a_byte;
+      out_enable       <= a_enable;
+      out_control_fall <= a_enable ^ a_error;
+    end
+  end
+
+  // I/O CELLS
+  for (genvar i = 0; i < 4; i++) begin : g_data
+    ODDRX1F u_data (
+      .SCLK (clk),
+      .RST  (1'b0),
+      .D0   (out_byte[i]),
+      .D1   (out_byte[i+4]),
+      .Q    (rgmii_tx_data[i])
+    );
+  end
+
+  ODDRX1F u_control (
+    .SCLK (clk),
+    .RST  (1'b0),
+    .D0   (out_enable),
+    .D1   (out_control_fall),
+    .Q    (rgmii_tx_control)
+  );
+
+  // The clock leaves edge-aligned with the data, and the PHY adds the skew
+  ODDRX1F u_clock (
+    .SCLK (clk),
+    .RST  (1'b0),
+    .D0   (1'b1),
+    .D1   (1'b0),
+    .Q    (rgmii_tx_clock)
+  );
+
+endmodule
