@@ -422,7 +422,7 @@ void Matcher::unlink_unexpected(uint64_t order)
     unexpected_.erase(order);
 }
 
-Outcome Matcher::post(const Receive &receive)
+Outcome Matcher::post(const Receive &receive, int tie_port)
 {
     Outcome outcome;
     outcome.descriptor = receive.descriptor;
@@ -452,7 +452,8 @@ Outcome Matcher::post(const Receive &receive)
     for (int port = 0; port < 2; port++) {
         if (!heads_[port] || !receive.matches(MessageHeader::unpack(heads_[port]->header)))
             continue;
-        if (chosen < 0 || heads_[port]->age < heads_[chosen]->age)
+        if (chosen < 0 || heads_[port]->age < heads_[chosen]->age ||
+            (heads_[port]->age == heads_[chosen]->age && port == tie_port))
             chosen = port;
     }
     if (chosen >= 0) {

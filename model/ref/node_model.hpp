@@ -197,7 +197,7 @@ public:
     Outcome arrive(int port, uint64_t header, int slot_choice = -1, uint64_t age = 0);
     Outcome hold_head(int port, uint64_t header, uint64_t age = 0);
     Outcome rewalk(int port, int slot_choice = -1);
-    Outcome post(const Receive &receive);
+    Outcome post(const Receive &receive, int tie_port = 0);
     std::string free_slot(int slot);
     std::string preset_stamp(uint64_t value);
 

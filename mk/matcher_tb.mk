@@ -1,0 +1,66 @@
+# MATCHER TESTBENCH
+MATCHERTB := $(BUILD)/matchertb
+MATCHER_RTL := rtl/common/nic_pkg.sv $(sort $(wildcard rtl/engine/matcher/*.sv))
+MATCHERTB_CPP := tb/matcher/tb_matcher.cpp tb/matcher/matcher_bench.cpp tb/matcher/matcher_workloads.cpp \
+	model/ref/node_model.cpp
+MATCHERTB_DEPENDS := $(MATCHER_RTL) $(MATCHERTB_CPP) $(wildcard tb/matcher/*.hpp model/ref/*.hpp)
+MATCHERTB_CASES := tests/cases/matcher_directed.txt $(wildcard tests/cases/matcher_model_cases.txt) \
+	tests/cases/matcher_random.txt
+MATCHER_RATE_OPERATIONS ?= 100000
+MATCHER_RATE_SEED ?= 7
+
+.PHONY: test-matcher test-matcher-model test-matcher-compute test-matcher-service test-matcher-negative \
+	rate-matcher
+
+test-matcher: test-matcher-model test-matcher-compute test-matcher-service test-matcher-negative
+
+# REFERENCE MODEL
+$(MATCHERTB)/test_%_model: model/ref/test_%_model.cpp model/ref/node_model.cpp model/ref/node_model.hpp \
+		model/ref/test_check.hpp
+	@mkdir -p $(MATCHERTB)
+	g++ -std=c++17 -O2 -Wall -Wextra -Werror -o $@ $< model/ref/node_model.cpp
+
+test-matcher-model: $(MATCHERTB)/test_matcher_model $(MATCHERTB)/test_node_model
+	$(MATCHERTB)/test_matcher_model
+	$(MATCHERTB)/test_node_model
+
+# VERILATOR BUILDS
+define matchertb_build
+	@$(if $(filter %/tag_matcher.sv,$(MATCHER_RTL)),true,echo "missing rtl/engine/matcher/tag_matcher.sv"; exit 1)
+	@mkdir -p $(MATCHERTB)/$(1)
+	verilator --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style $(2) --top-module tag_matcher \
+		-Mdir $(MATCHERTB)/$(1) -o tb_matcher \
+		-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/ref -I$(CURDIR)/tb/matcher $(2)" \
+		$(MATCHER_RTL) $(MATCHERTB_CPP) > $(MATCHERTB)/$(1)/build.log 2>&1 \
+		|| { tail -n 40 $(MATCHERTB)/$(1)/build.log; exit 1; }
+endef
+
+$(MATCHERTB)/compute/tb_matcher: $(MATCHERTB_DEPENDS)
+	$(call matchertb_build,compute,)
+
+$(MATCHERTB)/service/tb_matcher: $(MATCHERTB_DEPENDS)
+	$(call matchertb_build,service,-DNIC_VARIANT_SERVICE)
+
+# SHORT RUNS
+test-matcher-compute test-matcher-service: test-matcher-%: $(MATCHERTB)/%/tb_matcher
+	timeout 150 $< --seed 1 $(addprefix --cases ,$(MATCHERTB_CASES)) > $(MATCHERTB)/$*.log 2>&1; \
+		status=$$?; grep -v '^PASS' $(MATCHERTB)/$*.log | tail -n 40; exit $$status
+
+# The negative cases must each fail, and the run must say so.
+test-matcher-negative: $(MATCHERTB)/compute/tb_matcher
+	timeout 60 $< --cases tests/cases/matcher_negative.txt > $(MATCHERTB)/negative.log 2>&1; \
+		status=$$?; tail -n 4 $(MATCHERTB)/negative.log; \
+		test $$status -eq 1 && tail -n 1 $(MATCHERTB)/negative.log | grep -qx '0 passed, 3 failed'
+
+# FULL-LENGTH RUNS
+rate-matcher: $(MATCHERTB)/compute/tb_matcher $(MATCHERTB)/service/tb_matcher
+	status=0; \
+	for variant in compute service; do \
+		workloads="--worst --rate unexpected256 --rate unexpected2048"; \
+		test $$variant = service && workloads="$$workloads --rate stale255"; \
+		timeout 3600 $(MATCHERTB)/$$variant/tb_matcher --seed $(MATCHER_RATE_SEED) \
+			--operations $(MATCHER_RATE_OPERATIONS) $$workloads > $(MATCHERTB)/rate_$$variant.log 2>&1 \
+			|| status=1; \
+		cat $(MATCHERTB)/rate_$$variant.log; \
+	done; \
+	exit $$status
