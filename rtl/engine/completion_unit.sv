@@ -1,0 +1,459 @@
+// Completion queues, the event queue and the engine counters.
+module completion_unit
+  import nic_pkg::*;
+  import engine_pkg::*;
+#(
+  parameter int COMPLETION_SOURCES = 7,
+  parameter int EVENT_SOURCES = 5
+) (
+  input  logic        clk,
+  input  logic        reset,
+
+  // REQUESTS
+  input  logic [COMPLETION_SOURCES-1:0] completion_valid,
+  output logic [COMPLETION_SOURCES-1:0] completion_ready,
+  input  completion_request_t [COMPLETION_SOURCES-1:0] completion_in,
+  input  logic [EVENT_SOURCES-1:0]      event_valid,
+  output logic [EVENT_SOURCES-1:0]      event_ready,
+  input  event_request_t [EVENT_SOURCES-1:0] event_in,
+
+  // MEMORY WRITE CLIENT
+  output logic        write_valid,
+  input  logic        write_ready,
+  output logic        write_request,
+  output logic [21:0] write_address,
+  output logic [4:0]  write_bursts,
+  output logic [63:0] write_data,
+  output logic [7:0]  write_mask,
+  output logic [1:0]  write_tag,
+  input  logic [1:0]  write_acknowledge,
+  input  logic [1:0]  write_failed,
+
+  // MATCHER STAMP PRESET
+  output logic        stamp_preset_valid,
+  output logic [47:0] stamp_preset,
+
+  // REGISTERS 0x7000
+  input  logic        register_request,
+  input  logic        register_write,
+  input  logic [15:0] register_address,
+  input  logic [31:0] register_write_data,
+  output logic        register_acknowledge,
+  output logic [31:0] register_read_data,
+  output logic        register_error
+);
+
+  typedef struct packed {
+    logic [21:0] base;           // byte address bits 26:5
+    logic [3:0]  size;           // log2 entries, 4 to 14, anything else disables
+    logic [14:0] producer;       // entry count modulo twice the size
+    logic [13:0] consumer;       // entry index written by the host
+    logic        overflow;
+  } queue_t;
+
+  typedef enum logic [3:0] {
+    IDLE, QUEUE_READ, QUEUE_DECIDE, EVENT_DECIDE, WRITE_REQUEST, WRITE_DATA, UPDATE, SECOND,
+    REGISTER_ACCESS, REGISTER_ACKNOWLEDGE
+  } state_t;
+
+  localparam int EVENT_INPUTS = EVENT_SOURCES + 1;
+
+  // COMPLETION INTAKE
+  logic [$clog2(COMPLETION_SOURCES)-1:0] completion_turn, completion_pick;
+  logic completion_found, completion_fifo_ready, completion_head_valid;
+  int   completion_winner, event_winner;
+  completion_request_t completion_head, completion_next;
+  logic [4:0] completion_count;
+  logic completion_pop;
+
+  always_comb begin
+    completion_winner = round_robin(16'(completion_valid), int'(completion_turn), COMPLETION_SOURCES);
+    completion_found  = completion_winner >= 0;
+    completion_pick   = ($clog2(COMPLETION_SOURCES))'(completion_winner);
+    completion_ready = '0;
+    if (completion_found && completion_fifo_ready)
+      completion_ready[completion_pick] = 1'b1;
+  end
+
+  fifo_small #(.WIDTH($bits(completion_request_t)), .DEPTH_LOG2(4)) completions (
+    .clk, .reset,
+    .write_valid(completion_found),
+    .write_ready(completion_fifo_ready),
+    .write_data(completion_in[completion_pick]),
+    .read_valid(completion_head_valid),
+    .read_ready(completion_pop),
+    .read_data(completion_head),
+    .read_data_next(completion_next),
+    .count(completion_count)
+  );
+
+  // EVENT INTAKE
+  // The last input carries this unit's own overflow events.
+  logic [$clog2(EVENT_INPUTS)-1:0] event_turn, event_pick;
+  logic event_found, event_fifo_ready, event_head_valid, event_pop;
+  logic [EVENT_INPUTS-1:0] event_inputs_valid;
+  event_request_t [EVENT_INPUTS-1:0] event_inputs;
+  event_request_t event_head;
+  logic overflow_event_valid;
+  event_request_t overflow_event;
+
+  assign event_inputs_valid = {overflow_event_valid, event_valid};
+  assign event_inputs = {overflow_event, event_in};
+
+  always_comb begin
+    event_winner = round_robin(16'(event_inputs_valid), int'(event_turn), EVENT_INPUTS);
+    event_found  = event_winner >= 0;
+    event_pick   = ($clog2(EVENT_INPUTS))'(event_winner);
+    event_ready = '0;
+    if (event_found && event_fifo_ready && event_pick != ($clog2(EVENT_INPUTS))'(EVENT_SOURCES))
+      event_ready[event_pick[$clog2(EVENT_SOURCES)-1:0]] = 1'b1;
+  end
+
+  fifo_small #(.WIDTH($bits(event_request_t)), .DEPTH_LOG2(3)) events (
+    .clk, .reset,
+    .write_valid(event_found),
+    .write_ready(event_fifo_ready),
+    .write_data(event_inputs[event_pick]),
+    .read_valid(event_head_valid),
+    .read_ready(event_pop),
+    .read_data(event_head),
+    .read_data_next(),
+    .count()
+  );
+
+  // QUEUE STATE
+  queue_t queue_memory [64];
+  queue_t queue_read, queue_write_data;
+  logic [5:0] queue_address;
+  logic queue_write;
+
+  always_ff @(posedge clk) begin
+    if (queue_write)
+      queue_memory[queue_address] <= queue_write_data;
+    queue_read <= queue_memory[queue_address];
+  end
+
+  state_t state;
+  queue_t queue;                       // working copy of the addressed queue
+  logic [5:0] queue_index;
+  logic [3:0][63:0] beat_data;
+  logic [3:0][7:0]  beat_mask;
+  logic [1:0] beat;
+  logic       paired, serving_event, written, drop;
+  logic [21:0] entry_burst;
+  logic [31:0] cycle_count;
+
+  queue_t event_queue;
+
+  // WRITE DECISION
+  queue_t source;
+  logic [14:0] size_mask, count_mask, index, used;
+  logic size_good, full, pair_possible;
+  completion_entry_t first_entry, second_entry;
+  event_entry_t event_entry;
+
+  assign source     = serving_event ? event_queue : queue_read;
+  assign size_good  = source.size >= 4'd4 && source.size <= 4'd14;
+  assign size_mask  = 15'((16'd1 << source.size) - 16'd1);
+  assign count_mask = {size_mask[13:0], 1'b1};
+  assign index      = source.producer & size_mask;
+  assign used       = (source.producer - {1'b0, source.consumer}) & size_mask;
+  assign full       = used == size_mask;
+  assign pair_possible = !index[0] && completion_count >= 5'd2 &&
+                         completion_next.completion_queue == completion_head.completion_queue &&
+                         used + 15'd1 != size_mask;
+
+  function automatic completion_entry_t make_entry(input completion_request_t request, input logic phase);
+    completion_entry_t made;
+    made = '0;
+    made.phase      = phase;
+    made.port       = request.port;
+    made.queue_pair = request.queue_pair;
+    made.context_id = request.context_id;
+    made.length     = request.length;
+    made.source     = request.source;
+    made.tag        = request.tag;
+    made.request_id = request.request_id;
+    made.status     = request.status;
+    made.opcode     = request.opcode;
+    return made;
+  endfunction
+
+  logic phase;
+  assign phase = !(|(source.producer & (size_mask + 15'd1)));
+  assign first_entry  = make_entry(completion_head, phase);
+  assign second_entry = make_entry(completion_next, phase);
+
+  always_comb begin
+    event_entry = '0;
+    event_entry.phase    = phase;
+    event_entry.detail   = event_head.detail;
+    event_entry.time_low = cycle_count;
+    event_entry.argument = event_head.argument;
+    event_entry.unit     = event_head.unit;
+    event_entry.code     = event_head.code;
+  end
+
+  // REGISTER VALUES
+  logic [5:0]  register_queue;
+  logic [31:0] preset_low;
+  logic [15:0] preset_high;
+  logic [31:0] completions_written, completions_dropped, events_written, events_dropped, write_errors;
+  logic        register_armed, register_bad;
+  logic [31:0] register_value;
+  queue_t      register_view;
+
+  assign register_view = register_address[11:4] == 8'h02 ? event_queue : queue_read;
+
+  always_comb begin
+    register_bad = 1'b0;
+    register_value = '0;
+    case (register_address[11:0])
+      12'h000: register_value = {26'd0, register_queue};
+      12'h004, 12'h020: register_value = {5'd0, register_view.base, 5'd0};
+      12'h008, 12'h024: register_value = {28'd0, register_view.size};
+      12'h00C, 12'h028: register_value = {17'd0, register_view.producer & 15'((16'd1 << register_view.size) - 16'd1)};
+      12'h010, 12'h02C: register_value = {18'd0, register_view.consumer};
+      12'h014, 12'h030: register_value = {31'd0, register_view.overflow};
+      12'h040: register_value = preset_low;
+      12'h044: register_value = {16'd0, preset_high};
+      12'h080: register_value = completions_written;
+      12'h084: register_value = completions_dropped;
+      12'h088: register_value = events_written;
+      12'h08C: register_value = events_dropped;
+      12'h090: register_value = write_errors;
+      12'h094: register_value = cycle_count;
+      default: register_bad = 1'b1;
+    endcase
+  end
+
+  // Fields in register order: base, size, producer, consumer, status.
+  function automatic queue_t register_update(input queue_t current, input logic [2:0] field,
+                                             input logic [31:0] value);
+    queue_t updated;
+    updated = current;
+    case (field)
+      3'd0: updated.base = value[26:5];
+      3'd1: begin
+        updated.size = value[3:0];
+        updated.producer = '0;
+        updated.consumer = '0;
+        updated.overflow = 1'b0;
+      end
+      3'd3: updated.consumer = value[13:0];
+      3'd4: if (value[0]) updated.overflow = 1'b0;
+      default: ;
+    endcase
+    return updated;
+  endfunction
+
+  logic [2:0] queue_field, event_field;
+  assign queue_field = 3'((register_address[11:0] - 12'h004) >> 2);
+  assign event_field = 3'((register_address[11:0] - 12'h020) >> 2);
+
+  // QUEUE RAM PORT
+  always_comb begin
+    queue_address = completion_head.completion_queue;
+    queue_write = 1'b0;
+    queue_write_data = queue;
+    case (state)
+      REGISTER_ACCESS:
+        queue_address = register_queue;
+      REGISTER_ACKNOWLEDGE: begin
+        queue_address = register_queue;
+        queue_write = register_write && register_address[11:0] >= 12'h004 &&
+                      register_address[11:0] <= 12'h014;
+        queue_write_data = register_update(queue_read, queue_field, register_write_data);
+      end
+      UPDATE: begin
+        queue_address = queue_index;
+        queue_write = !serving_event;
+      end
+      default: ;
+    endcase
+  end
+
+  // MEMORY WRITE
+  assign write_request = state == WRITE_REQUEST;
+  assign write_valid   = state == WRITE_REQUEST || state == WRITE_DATA;
+  assign write_address = entry_burst;
+  assign write_bursts  = 5'd0;
+  assign write_data    = beat_data[beat];
+  assign write_mask    = beat_mask[beat];
+  assign write_tag     = 2'd0;
+
+  // Entries that cannot be written leave at the decision, written ones at the update.
+  assign drop = !size_good || full;
+  assign completion_pop = state == QUEUE_DECIDE && drop ||
+                          (state == UPDATE || state == SECOND) && !serving_event && written;
+  assign event_pop = state == EVENT_DECIDE && drop || state == UPDATE && serving_event && written;
+
+  assign stamp_preset = {preset_high, preset_low};
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      state <= IDLE;
+      queue <= '0;
+      queue_index <= '0;
+      beat_data <= '0;
+      beat_mask <= '0;
+      beat <= '0;
+      paired <= 1'b0;
+      written <= 1'b0;
+      serving_event <= 1'b0;
+      entry_burst <= '0;
+      event_queue <= '0;
+      cycle_count <= '0;
+      completion_turn <= '0;
+      event_turn <= '0;
+      overflow_event_valid <= 1'b0;
+      overflow_event <= '0;
+      register_queue <= '0;
+      preset_low <= '0;
+      preset_high <= '0;
+      stamp_preset_valid <= 1'b0;
+      completions_written <= '0;
+      completions_dropped <= '0;
+      events_written <= '0;
+      events_dropped <= '0;
+      write_errors <= '0;
+      register_armed <= 1'b1;
+      register_acknowledge <= 1'b0;
+      register_read_data <= '0;
+      register_error <= 1'b0;
+    end else begin
+      cycle_count <= cycle_count + 1'b1;
+      stamp_preset_valid <= 1'b0;
+      register_acknowledge <= 1'b0;
+      if (!register_request)
+        register_armed <= 1'b1;
+      if (completion_found && completion_fifo_ready)
+        completion_turn <= completion_pick;
+      if (event_found && event_fifo_ready) begin
+        event_turn <= event_pick;
+        if (event_pick == ($clog2(EVENT_INPUTS))'(EVENT_SOURCES))
+          overflow_event_valid <= 1'b0;
+      end
+      write_errors <= write_errors + 32'(write_acknowledge[0] && write_failed[0])
+                                   + 32'(write_acknowledge[1] && write_failed[1]);
+
+      case (state)
+        IDLE: begin
+          paired <= 1'b0;
+          written <= 1'b0;
+          if (register_request && register_armed) begin
+            register_armed <= 1'b0;
+            state <= REGISTER_ACCESS;
+          end else if (event_head_valid) begin
+            serving_event <= 1'b1;
+            state <= EVENT_DECIDE;
+          end else if (completion_head_valid) begin
+            serving_event <= 1'b0;
+            queue_index <= completion_head.completion_queue;
+            state <= QUEUE_READ;
+          end
+        end
+
+        QUEUE_READ:
+          state <= QUEUE_DECIDE;
+
+        QUEUE_DECIDE, EVENT_DECIDE: begin
+          queue <= source;
+          entry_burst <= source.base + 22'(index >> 1);
+          beat <= 2'd0;
+          if (drop) begin
+            state <= IDLE;
+            if (serving_event) begin
+              events_dropped <= events_dropped + 1'b1;
+              if (size_good)
+                event_queue.overflow <= 1'b1;
+            end else begin
+              completions_dropped <= completions_dropped + 1'b1;
+              if (size_good && !source.overflow) begin
+                queue.overflow <= 1'b1;
+                state <= UPDATE;
+                if (!overflow_event_valid) begin
+                  overflow_event_valid <= 1'b1;
+                  overflow_event.code <= EVENT_COMPLETION_OVERFLOW;
+                  overflow_event.unit <= UNIT_COMPLETIONS;
+                  overflow_event.argument <= {10'd0, completion_head.completion_queue};
+                  overflow_event.detail <= '0;
+                end
+              end
+            end
+          end else begin
+            written <= 1'b1;
+            paired <= !serving_event && pair_possible;
+            queue.producer <= (source.producer + (!serving_event && pair_possible ? 15'd2 : 15'd1)) & count_mask;
+            if (serving_event) begin
+              beat_data <= index[0] ? {event_entry, 128'd0} : {128'd0, event_entry};
+              beat_mask <= index[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
+            end else if (pair_possible) begin
+              beat_data <= {second_entry, first_entry};
+              beat_mask <= 32'hFFFF_FFFF;
+            end else begin
+              beat_data <= index[0] ? {first_entry, 128'd0} : {128'd0, first_entry};
+              beat_mask <= index[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
+            end
+            state <= WRITE_REQUEST;
+          end
+        end
+
+        WRITE_REQUEST:
+          if (write_ready)
+            state <= WRITE_DATA;
+
+        WRITE_DATA:
+          if (write_ready) begin
+            beat <= beat + 1'b1;
+            if (beat == 2'd3)
+              state <= UPDATE;
+          end
+
+        UPDATE: begin
+          if (serving_event) begin
+            event_queue.producer <= queue.producer;
+            events_written <= events_written + 1'b1;
+          end else if (written) begin
+            completions_written <= completions_written + (paired ? 32'd2 : 32'd1);
+          end
+          if (paired)
+            state <= SECOND;
+          else
+            state <= IDLE;
+        end
+
+        SECOND:
+          state <= IDLE;
+
+        // REGISTERS
+        REGISTER_ACCESS:
+          state <= REGISTER_ACKNOWLEDGE;
+
+        REGISTER_ACKNOWLEDGE: begin
+          register_acknowledge <= 1'b1;
+          register_error <= register_bad;
+          register_read_data <= register_write || register_bad ? 32'd0 : register_value;
+          if (register_write) begin
+            case (register_address[11:0])
+              12'h000: register_queue <= register_write_data[5:0];
+              12'h020, 12'h024, 12'h02C, 12'h030:
+                event_queue <= register_update(event_queue, event_field, register_write_data);
+              12'h040: preset_low <= register_write_data;
+              12'h044: begin
+                preset_high <= register_write_data[15:0];
+                stamp_preset_valid <= 1'b1;
+              end
+              default: ;
+            endcase
+          end
+          state <= IDLE;
+        end
+
+        default:
+          state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,82 @@
+// Round-robin arbiter of the engine's read clients onto one SDRAM read port.
+module memory_read_arbiter
+  import engine_pkg::*;
+#(
+  parameter int CLIENTS = 4,
+  parameter int CHANNEL = 0
+) (
+  input  logic clk,
+  input  logic reset,
+
+  // CLIENTS
+  input  logic [CLIENTS-1:0]       client_valid,
+  output logic [CLIENTS-1:0]       client_ready,
+  input  logic [CLIENTS-1:0][21:0] client_address,     // byte address bits 26:5
+  input  logic [CLIENTS-1:0][4:0]  client_bursts,
+  output logic [CLIENTS-1:0]       client_data_valid,
+
+  // SDRAM READ PORT
+  output logic        memory_read_valid,
+  input  logic        memory_read_ready,
+  output logic [20:0] memory_read_address,
+  output logic [4:0]  memory_read_bursts,
+  input  logic        memory_read_data_valid,
+  input  logic        memory_read_data_last
+);
+
+  localparam int INDEX_BITS = $clog2(CLIENTS);
+
+  logic [INDEX_BITS-1:0] last_granted, choice, pending_head;
+  logic [CLIENTS-1:0] candidates;
+  logic found;
+  int   winner;
+  logic pending_ready, pending_valid;
+
+  // REQUEST CHOICE
+  for (genvar c = 0; c < CLIENTS; c++) begin : candidate
+    assign candidates[c] = client_valid[c] && client_address[c][5] == 1'(CHANNEL);
+  end
+
+  always_comb begin
+    winner = round_robin(16'(candidates), int'(last_granted), CLIENTS);
+    found  = winner >= 0;
+    choice = INDEX_BITS'(winner);
+  end
+
+  assign memory_read_valid   = found && pending_ready;
+  assign memory_read_address = channel_address(client_address[choice]);
+  assign memory_read_bursts  = client_bursts[choice];
+
+  always_comb begin
+    client_ready = '0;
+    if (memory_read_valid)
+      client_ready[choice] = memory_read_ready;
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      last_granted <= '0;
+    else if (memory_read_valid && memory_read_ready)
+      last_granted <= choice;
+  end
+
+  // DATA ROUTING
+  fifo_small #(.WIDTH(INDEX_BITS), .DEPTH_LOG2(4)) pending (
+    .clk, .reset,
+    .write_valid(memory_read_valid && memory_read_ready),
+    .write_ready(pending_ready),
+    .write_data(choice),
+    .read_valid(pending_valid),
+    .read_ready(memory_read_data_valid && memory_read_data_last),
+    .read_data(pending_head),
+    .read_data_next(),
+    .count()
+  );
+
+  always_comb begin
+    client_data_valid = '0;
+    if (memory_read_data_valid && pending_valid)
+      client_data_valid[pending_head] = 1'b1;
+  end
+
+endmodule
