@@ -176,6 +176,7 @@ module engine_top
   // HOST CHANNEL
   logic doorbell_valid, doorbell_ready, doorbell_first, doorbell_last;
   logic [63:0] doorbell_data;
+  logic [7:0] doorbell_keep;
   logic doorbell_status_valid;
   logic [7:0] doorbell_status;
   logic host_busy, host_request_done;
@@ -184,7 +185,7 @@ module engine_top
     .clk, .reset, .memory_in_reset,
     .host_request_valid, .host_request_ready, .host_request_data, .host_request_keep, .host_request_last,
     .host_response_valid, .host_response_ready, .host_response_data, .host_response_last,
-    .doorbell_valid, .doorbell_ready, .doorbell_data, .doorbell_first, .doorbell_last,
+    .doorbell_valid, .doorbell_ready, .doorbell_data, .doorbell_keep, .doorbell_first, .doorbell_last,
     .doorbell_status_valid, .doorbell_status,
     .write_valid(write_valid[WRITE_HOST]),
     .write_ready(write_ready[WRITE_HOST]),
@@ -224,7 +225,7 @@ module engine_top
 
   queue_pair_engine queue_pairs (
     .clk, .reset,
-    .doorbell_valid, .doorbell_ready, .doorbell_data, .doorbell_first, .doorbell_last,
+    .doorbell_valid, .doorbell_ready, .doorbell_data, .doorbell_keep, .doorbell_first, .doorbell_last,
     .doorbell_status_valid, .doorbell_status,
     .post_valid(engine_post_valid),
     .post_ready(engine_post_ready),

@@ -22,6 +22,7 @@ module host_channel
   output logic        doorbell_valid,
   input  logic        doorbell_ready,
   output logic [63:0] doorbell_data,
+  output logic [7:0]  doorbell_keep,
   output logic        doorbell_first,
   output logic        doorbell_last,
   input  logic        doorbell_status_valid,
@@ -143,17 +144,30 @@ module host_channel
       IDLE:          host_request_ready = !reset;
       DRAIN:         host_request_ready = 1'b1;
       WRITE_DATA:    host_request_ready = writer_data_ready;
-      DOORBELL_DATA: host_request_ready = doorbell_ready;
+      DOORBELL_DATA: host_request_ready = doorbell_ready || !doorbell_held;
       default:       host_request_ready = 1'b0;
     endcase
   end
 
-  assign doorbell_valid = state == DOORBELL_HEADER || state == DOORBELL_DATA && host_request_valid;
+  // DOORBELL ALIGNMENT
+  // Doorbell data sits at lane address mod 8 like any host write, and the
+  // queue-pair number supplies those address bits, so the entries are shifted
+  // back to lane 0 here.
+  logic [63:0] doorbell_hold;
+  logic [7:0]  doorbell_hold_keep;
+  logic        doorbell_held;
+  logic [2:0]  doorbell_shift;
+
+  assign doorbell_shift = address[2:0];
+  assign doorbell_valid = state == DOORBELL_HEADER ||
+                          state == DOORBELL_DATA && host_request_valid && doorbell_held;
   assign doorbell_first = state == DOORBELL_HEADER;
   assign doorbell_last  = state == DOORBELL_DATA && host_request_last;
   assign doorbell_data  = state == DOORBELL_HEADER
                         ? {32'd0, address[16], 5'd0, address[9:0], 10'd0, length[10:5]}
-                        : host_request_data;
+                        : 64'({host_request_data, doorbell_hold} >> {doorbell_shift, 3'b000});
+  assign doorbell_keep  = state == DOORBELL_HEADER ? 8'hFF
+                        : 8'({host_request_keep, doorbell_hold_keep} >> doorbell_shift);
 
   // Short data after a failed read is replaced by zero beats, so the
   // response always has the length that the request asked for.
@@ -191,6 +205,9 @@ module host_channel
       last_word    <= '0;
       words_stored <= '0;
       words_sent   <= '0;
+      doorbell_hold <= '0;
+      doorbell_hold_keep <= '0;
+      doorbell_held <= 1'b0;
     end else begin
       case (state)
         IDLE:
@@ -271,12 +288,21 @@ module host_channel
           end
 
         DOORBELL_HEADER:
-          if (doorbell_ready)
+          if (doorbell_ready) begin
+            doorbell_held <= doorbell_shift == 3'd0;
+            doorbell_hold <= '0;
+            doorbell_hold_keep <= '0;
             state <= DOORBELL_DATA;
+          end
 
         DOORBELL_DATA:
-          if (host_request_valid && doorbell_ready && host_request_last)
-            state <= DOORBELL_WAIT;
+          if (host_request_valid && host_request_ready) begin
+            doorbell_held <= 1'b1;
+            doorbell_hold <= host_request_data;
+            doorbell_hold_keep <= host_request_keep;
+            if (host_request_last)
+              state <= DOORBELL_WAIT;
+          end
 
         DOORBELL_WAIT:
           if (doorbell_status_valid) begin

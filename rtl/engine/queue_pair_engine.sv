@@ -10,6 +10,7 @@ module queue_pair_engine
   input  logic        doorbell_valid,
   output logic        doorbell_ready,
   input  logic [63:0] doorbell_data,
+  input  logic [7:0]  doorbell_keep,
   input  logic        doorbell_first,
   input  logic        doorbell_last,
   output logic        doorbell_status_valid,
@@ -140,6 +141,7 @@ module queue_pair_engine
   logic [1:0]  word_index;
   logic        doorbell_port;
   logic        doorbell_was_empty;
+  logic        entry_cut;            // a beat of the entry came without all its bytes
   logic [7:0]  status;
   queue_state_t queue;                 // send queue of the operation's queue pair
   logic [10:0] slot;
@@ -276,11 +278,16 @@ module queue_pair_engine
       DOORBELL_WORD:
         work_write = doorbell_valid;
 
-      DOORBELL_LINK: begin
-        next_address    = doorbell_receive ? receive_tail : queue.tail;
-        next_write      = doorbell_receive ? receive_count != 12'd0 : queue.count != 12'd0;
-        next_write_data = slot;
-      end
+      DOORBELL_LINK:
+        if (entry_cut) begin
+          next_address    = slot;
+          next_write      = 1'b1;
+          next_write_data = free_head;
+        end else begin
+          next_address    = doorbell_receive ? receive_tail : queue.tail;
+          next_write      = doorbell_receive ? receive_count != 12'd0 : queue.count != 12'd0;
+          next_write_data = slot;
+        end
 
       DOORBELL_FINISH: begin
         state_address  = doorbell_queue_pair[QP_BITS-1:0];
@@ -377,6 +384,7 @@ module queue_pair_engine
       word_index <= '0;
       doorbell_port <= 1'b0;
       doorbell_was_empty <= 1'b0;
+      entry_cut <= 1'b0;
       status <= HOST_OK;
       queue <= '0;
       slot <= '0;
@@ -497,20 +505,27 @@ module queue_pair_engine
         DOORBELL_ALLOCATED: begin
           free_head  <= next_read;
           free_count <= free_count - 1'b1;
+          entry_cut  <= 1'b0;
           state      <= DOORBELL_WORD;
         end
 
         DOORBELL_WORD:
           if (doorbell_valid) begin
             word_index <= word_index + 1'b1;
+            if (doorbell_keep != 8'hFF)
+              entry_cut <= 1'b1;
             if (inject_bits != 2'd0)
               inject_bits <= 2'd0;
             if (word_index == 2'd3)
               state <= DOORBELL_LINK;
           end
 
+        // An entry cut short by a host-port reset goes back to the free list.
         DOORBELL_LINK: begin
-          if (doorbell_receive) begin
+          if (entry_cut) begin
+            free_head  <= slot;
+            free_count <= free_count + 1'b1;
+          end else if (doorbell_receive) begin
             if (receive_count == 12'd0)
               receive_head <= slot;
             receive_tail  <= slot;
