@@ -1,0 +1,46 @@
+# LINK PHYSICAL LAYER SOURCES
+LINKPHY_BUILD := $(BUILD)/linkphy
+LINKPHY_PACKAGES := rtl/common/nic_pkg.sv rtl/shell/link/link_phy_pkg.sv
+LINKPHY_RTL := rtl/common/crc32_d16.sv rtl/common/reset_sync.sv rtl/common/sync_level.sv rtl/common/cdc_fifo.sv \
+	rtl/shell/link/link_phy_lane.sv rtl/shell/link/link_phy_receive.sv rtl/shell/link/link_phy_elastic.sv \
+	rtl/shell/link/link_phy_deframe.sv rtl/shell/link/link_phy_transmit.sv rtl/shell/link/link_phy.sv
+LINKPHY_PRIMITIVES := $(addprefix tb/primitives/,ECLKSYNCB.sv CLKDIVF.sv IDDRX2F.sv ODDRX2F.sv DELAYF.sv)
+LINKPHY_TB := tb/link/link_phy_tb.sv tb/link/link_phy_traffic.sv
+LINKPHY_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+.PHONY: lint-link-phy sanity-link-phy sanity-link-phy-icarus sanity-link-phy-negative pnr-link-phy
+
+# LINT
+lint-link-phy:
+	@mkdir -p $(LINKPHY_BUILD)
+	verilator --lint-only -Wall mk/link_phy_lint.vlt --top-module link_phy \
+		$(LINKPHY_PACKAGES) $(LINKPHY_RTL) -v $(LINKPHY_CELLS)
+	iverilog -g2012 -o $(LINKPHY_BUILD)/lint.vvp -s link_phy $(LINKPHY_PACKAGES) $(LINKPHY_PRIMITIVES) $(LINKPHY_RTL)
+	yosys -q -p "read_slang -v $(LINKPHY_CELLS) --empty-blackboxes $(LINKPHY_PACKAGES) $(LINKPHY_RTL) --top link_phy; \
+		hierarchy -check -top link_phy"
+
+# SANITY SIMULATION
+$(LINKPHY_BUILD)/verilator/link_phy_tb: $(LINKPHY_PACKAGES) $(LINKPHY_RTL) $(LINKPHY_PRIMITIVES) $(LINKPHY_TB)
+	@mkdir -p $(LINKPHY_BUILD)
+	verilator --binary --timing -j 2 -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module link_phy_tb --Mdir $(LINKPHY_BUILD)/verilator -o link_phy_tb \
+		$(LINKPHY_PACKAGES) $(LINKPHY_RTL) $(LINKPHY_PRIMITIVES) $(LINKPHY_TB)
+
+sanity-link-phy: $(LINKPHY_BUILD)/verilator/link_phy_tb
+	$(LINKPHY_BUILD)/verilator/link_phy_tb | tee $(LINKPHY_BUILD)/sanity.log
+	@grep -q "^[0-9]* passed, 0 failed" $(LINKPHY_BUILD)/sanity.log
+
+# Icarus takes the packages first and the testbench before the RTL, so
+# that every module without a timescale of its own gets picoseconds.
+sanity-link-phy-icarus:
+	@mkdir -p $(LINKPHY_BUILD)
+	iverilog -g2012 -o $(LINKPHY_BUILD)/link_phy_tb.vvp -s link_phy_tb \
+		$(LINKPHY_PACKAGES) $(LINKPHY_TB) $(LINKPHY_PRIMITIVES) $(LINKPHY_RTL)
+	vvp -n $(LINKPHY_BUILD)/link_phy_tb.vvp | tee $(LINKPHY_BUILD)/sanity_icarus.log
+	@grep -q "^[0-9]* passed, 0 failed" $(LINKPHY_BUILD)/sanity_icarus.log
+
+# A lane inverted for 200 ns in mid-traffic must make the testbench fail.
+sanity-link-phy-negative: $(LINKPHY_BUILD)/verilator/link_phy_tb
+	! $(LINKPHY_BUILD)/verilator/link_phy_tb +corrupt > $(LINKPHY_BUILD)/sanity_negative.log 2>&1
+	@grep -q "^[0-9]* passed, [1-9][0-9]* failed" $(LINKPHY_BUILD)/sanity_negative.log
+	@grep -q "ERROR .*outside a retrain" $(LINKPHY_BUILD)/sanity_negative.log

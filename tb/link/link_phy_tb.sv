@@ -1,0 +1,382 @@
+`timescale 1ps/1ps
+// Two link physical layers back to back over skewed, jittered lanes with a 300 ppm clock offset.
+module link_phy_tb;
+
+  localparam int BOARD_PS  = 2000;
+  localparam int JITTER_PS = 300;
+  localparam int US        = 1000000;
+
+  function automatic int skew_ab(input int lane);
+    case (lane)
+      0:       return 0;
+      1:       return 1500;
+      2:       return 4000;
+      default: return 9000;
+    endcase
+  endfunction
+
+  function automatic int skew_ba(input int lane);
+    case (lane)
+      0:       return 3000;
+      1:       return 0;
+      2:       return 700;
+      default: return 6500;
+    endcase
+  endfunction
+
+  // CLOCKS
+  // Edge clock half periods of 3333 ps and 3334 ps are 300 ppm apart.
+  logic clk_engine_a   = 1'b0;
+  logic clk_engine_b   = 1'b0;
+  logic clk_edge_a     = 1'b0;
+  logic clk_edge_b     = 1'b0;
+  logic edge_a_running = 1'b1;
+
+  always #10000 clk_engine_a = ~clk_engine_a;
+  always #10001 clk_engine_b = ~clk_engine_b;
+  always #3334  clk_edge_b   = ~clk_edge_b;
+
+  initial begin
+    forever begin
+      #3333;
+      clk_edge_a = edge_a_running ? ~clk_edge_a : 1'b0;
+    end
+  end
+
+  // RESETS
+  logic reset_a       = 1'b1;
+  logic reset_b       = 1'b1;
+  logic reset_request = 1'b1;
+
+  initial begin
+    #200000;
+    reset_request = 1'b0;
+    @(posedge clk_engine_a) reset_a <= 1'b0;
+    @(posedge clk_engine_b) reset_b <= 1'b0;
+  end
+
+  // CHANNELS
+  logic [3:0] tx_lane_a, tx_lane_b;
+  logic       tx_clock_a, tx_clock_b;
+  logic [3:0] delayed_ab, delayed_ba;
+  logic [3:0] corrupt_ab = 4'b0000;
+  logic [3:0] rx_lane_a, rx_lane_b;
+  logic       rx_clock_a = 1'b0;
+  logic       rx_clock_b = 1'b0;
+
+  always @(tx_clock_a) rx_clock_b <= #(BOARD_PS) tx_clock_a;
+  always @(tx_clock_b) rx_clock_a <= #(BOARD_PS) tx_clock_b;
+
+  // Each lane delay is split into stages shorter than a bit, so no stage ever
+  // holds two edges and the result does not depend on how a simulator orders
+  // a delayed assignment against a later change of its right-hand side.
+  localparam int STAGES = 6;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : channel
+    logic [STAGES:0] stage_ab, stage_ba;
+
+    assign stage_ab[0] = tx_lane_a[lane];
+    assign stage_ba[0] = tx_lane_b[lane];
+    always @(stage_ab[0]) stage_ab[1] <= #((BOARD_PS + skew_ab(lane)) / STAGES + $urandom_range(JITTER_PS)) stage_ab[0];
+    always @(stage_ba[0]) stage_ba[1] <= #((BOARD_PS + skew_ba(lane)) / STAGES + $urandom_range(JITTER_PS)) stage_ba[0];
+
+    for (genvar stage = 1; stage < STAGES; stage++) begin : delay_stage
+      always @(stage_ab[stage]) stage_ab[stage+1] <= #((BOARD_PS + skew_ab(lane)) / STAGES) stage_ab[stage];
+      always @(stage_ba[stage]) stage_ba[stage+1] <= #((BOARD_PS + skew_ba(lane)) / STAGES) stage_ba[stage];
+    end
+
+    assign delayed_ab[lane] = stage_ab[STAGES];
+    assign delayed_ba[lane] = stage_ba[STAGES];
+  end
+
+  assign rx_lane_b = delayed_ab ^ corrupt_ab;
+  assign rx_lane_a = delayed_ba;
+
+  // PHYSICAL LAYERS
+  logic        rx_valid_a, rx_first_a, rx_last_a, rx_good_a;
+  logic [63:0] rx_data_a;
+  logic        tx_valid_a, tx_ready_a, tx_last_a;
+  logic [63:0] tx_data_a;
+  logic        phy_up_a, force_retrain_a;
+  logic        rx_in_reset_a, local_in_reset_a, clock_present_a;
+  logic [31:0] retrains_a;
+  logic        locked_a, overflow_a;
+  logic [3:0][6:0] tap_a;
+  logic [3:0][4:0] shift_a;
+
+  logic        rx_valid_b, rx_first_b, rx_last_b, rx_good_b;
+  logic [63:0] rx_data_b;
+  logic        tx_valid_b, tx_ready_b, tx_last_b;
+  logic [63:0] tx_data_b;
+  logic        phy_up_b;
+  logic        rx_in_reset_b, local_in_reset_b, clock_present_b;
+  logic [31:0] retrains_b;
+  logic        locked_b, overflow_b;
+  logic [3:0][6:0] tap_b;
+  logic [3:0][4:0] shift_b;
+
+  link_phy phy_a (
+    .clk_engine               (clk_engine_a),
+    .reset_engine             (reset_a),
+    .chip_reset_engine        (reset_a),
+    .clk_link_edge            (clk_edge_a),
+    .reset_request_link_rx    (reset_request),
+    .reset_request_link_local (reset_request),
+    .link_rx_in_reset         (rx_in_reset_a),
+    .link_local_in_reset      (local_in_reset_a),
+    .link_rx_clock_present    (clock_present_a),
+    .tx_lane                  (tx_lane_a),
+    .tx_clock                 (tx_clock_a),
+    .rx_lane                  (rx_lane_a),
+    .rx_clock                 (rx_clock_a),
+    .phy_rx_valid             (rx_valid_a),
+    .phy_rx_data              (rx_data_a),
+    .phy_rx_first             (rx_first_a),
+    .phy_rx_last              (rx_last_a),
+    .phy_rx_good              (rx_good_a),
+    .phy_tx_valid             (tx_valid_a),
+    .phy_tx_ready             (tx_ready_a),
+    .phy_tx_data              (tx_data_a),
+    .phy_tx_last              (tx_last_a),
+    .phy_up                   (phy_up_a),
+    .phy_retrain              (1'b0),
+    .force_retrain            (force_retrain_a),
+    .status_retrains          (retrains_a),
+    .status_receiver_locked   (locked_a),
+    .status_elastic_overflow  (overflow_a),
+    .status_lane_tap          (tap_a),
+    .status_lane_shift        (shift_a)
+  );
+
+  link_phy phy_b (
+    .clk_engine               (clk_engine_b),
+    .reset_engine             (reset_b),
+    .chip_reset_engine        (reset_b),
+    .clk_link_edge            (clk_edge_b),
+    .reset_request_link_rx    (reset_request),
+    .reset_request_link_local (reset_request),
+    .link_rx_in_reset         (rx_in_reset_b),
+    .link_local_in_reset      (local_in_reset_b),
+    .link_rx_clock_present    (clock_present_b),
+    .tx_lane                  (tx_lane_b),
+    .tx_clock                 (tx_clock_b),
+    .rx_lane                  (rx_lane_b),
+    .rx_clock                 (rx_clock_b),
+    .phy_rx_valid             (rx_valid_b),
+    .phy_rx_data              (rx_data_b),
+    .phy_rx_first             (rx_first_b),
+    .phy_rx_last              (rx_last_b),
+    .phy_rx_good              (rx_good_b),
+    .phy_tx_valid             (tx_valid_b),
+    .phy_tx_ready             (tx_ready_b),
+    .phy_tx_data              (tx_data_b),
+    .phy_tx_last              (tx_last_b),
+    .phy_up                   (phy_up_b),
+    .phy_retrain              (1'b0),
+    .force_retrain            (1'b0),
+    .status_retrains          (retrains_b),
+    .status_receiver_locked   (locked_b),
+    .status_elastic_overflow  (overflow_b),
+    .status_lane_tap          (tap_b),
+    .status_lane_shift        (shift_b)
+  );
+
+  // TRAFFIC
+  logic traffic_enable = 1'b0;
+  logic retrain_window = 1'b1;
+  int   sent_ab, received_ab, lost_ab, aborted_ab, words_ab, beats_ab, starts_ab, errors_ab, pending_ab;
+  int   sent_ba, received_ba, lost_ba, aborted_ba, words_ba, beats_ba, starts_ba, errors_ba, pending_ba;
+
+  link_phy_traffic #(.SEED(11)) traffic_ab (
+    .clk_source      (clk_engine_a),
+    .reset_source    (reset_a),
+    .enable          (traffic_enable),
+    .phy_up_source   (phy_up_a),
+    .tx_valid        (tx_valid_a),
+    .tx_ready        (tx_ready_a),
+    .tx_data         (tx_data_a),
+    .tx_last         (tx_last_a),
+    .clk_sink        (clk_engine_b),
+    .reset_sink      (reset_b),
+    .rx_valid        (rx_valid_b),
+    .rx_data         (rx_data_b),
+    .rx_first        (rx_first_b),
+    .rx_last         (rx_last_b),
+    .rx_good         (rx_good_b),
+    .loss_allowed    (retrain_window),
+    .frames_sent     (sent_ab),
+    .frames_received (received_ab),
+    .frames_lost     (lost_ab),
+    .frames_aborted  (aborted_ab),
+    .words_received  (words_ab),
+    .beats_received  (beats_ab),
+    .frames_started  (starts_ab),
+    .frames_pending  (pending_ab),
+    .errors          (errors_ab)
+  );
+
+  link_phy_traffic #(.SEED(23)) traffic_ba (
+    .clk_source      (clk_engine_b),
+    .reset_source    (reset_b),
+    .enable          (traffic_enable),
+    .phy_up_source   (phy_up_b),
+    .tx_valid        (tx_valid_b),
+    .tx_ready        (tx_ready_b),
+    .tx_data         (tx_data_b),
+    .tx_last         (tx_last_b),
+    .clk_sink        (clk_engine_a),
+    .reset_sink      (reset_a),
+    .rx_valid        (rx_valid_a),
+    .rx_data         (rx_data_a),
+    .rx_first        (rx_first_a),
+    .rx_last         (rx_last_a),
+    .rx_good         (rx_good_a),
+    .loss_allowed    (retrain_window),
+    .frames_sent     (sent_ba),
+    .frames_received (received_ba),
+    .frames_lost     (lost_ba),
+    .frames_aborted  (aborted_ba),
+    .words_received  (words_ba),
+    .beats_received  (beats_ba),
+    .frames_started  (starts_ba),
+    .frames_pending  (pending_ba),
+    .errors          (errors_ba)
+  );
+
+  // CHECKS
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input logic condition, input string what);
+    if (condition) begin
+      passed++;
+      $display("PASS %s", what);
+    end else begin
+      failed++;
+      $display("FAIL %s", what);
+    end
+  endtask
+
+  task automatic wait_up(input int limit_us, output logic reached);
+    reached = 1'b0;
+    for (int cycle = 0; cycle < limit_us * 50; cycle++) begin
+      @(posedge clk_engine_a);
+      if (phy_up_a && phy_up_b) begin
+        reached = 1'b1;
+        break;
+      end
+    end
+  endtask
+
+  task automatic report_lanes();
+    for (int lane = 0; lane < 4; lane++)
+      $display("lane %0d: A tap %0d shift %0d, B tap %0d shift %0d",
+               lane, tap_a[lane], shift_a[lane], tap_b[lane], shift_b[lane]);
+  endtask
+
+  // A frame takes four wire words per frame word plus the start word and two
+  // CRC words, and the wire carries 75 M words per second.
+  task automatic measure_rate(input int window_us);
+    int  beats_ab_start, starts_ab_start, beats_ba_start, starts_ba_start;
+    real use_ab, use_ba;
+    beats_ab_start  = beats_ab;
+    starts_ab_start = starts_ab;
+    beats_ba_start  = beats_ba;
+    starts_ba_start = starts_ba;
+    #(window_us * US);
+    use_ab = (4.0 * (beats_ab - beats_ab_start) + 3.0 * (starts_ab - starts_ab_start)) / (75.0 * window_us);
+    use_ba = (4.0 * (beats_ba - beats_ba_start) + 3.0 * (starts_ba - starts_ba_start)) / (75.0 * window_us);
+    $display("wire use over %0d us: A to B %0.4f, B to A %0.4f", window_us, use_ab, use_ba);
+    check(use_ab > 0.99 && use_ba > 0.99, "frames go out back to back (wire use above 0.99 both ways)");
+  endtask
+
+  realtime start_time;
+  logic    reached;
+
+  initial begin
+    if ($test$plusargs("corrupt")) $display("corrupting lane 1 from A to B outside any retrain");
+
+    // POWER-UP TRAINING
+    wait (!reset_a && !reset_b);
+    start_time = $realtime;
+    wait_up(150, reached);
+    check(reached, "both ports up after reset");
+    $display("training took %0.1f us", ($realtime - start_time) / US);
+    check(($realtime - start_time) < 100.0 * US, "power-up training within 100 us");
+    report_lanes();
+    #(2 * US);
+    retrain_window = 1'b0;
+    traffic_enable = 1'b1;
+    #(5 * US);
+    measure_rate(40);
+
+    if ($test$plusargs("corrupt")) begin
+      corrupt_ab[1] = 1'b1;
+      #200000;
+      corrupt_ab[1] = 1'b0;
+      #(5 * US);
+    end
+
+    // FORCED RETRAIN
+    retrain_window = 1'b1;
+    @(posedge clk_engine_a) force_retrain_a <= 1'b1;
+    @(posedge clk_engine_a) force_retrain_a <= 1'b0;
+    start_time = $realtime;
+    wait (!phy_up_a && !phy_up_b);
+    wait_up(150, reached);
+    check(reached, "both ports up after a forced retrain");
+    $display("forced retrain took %0.1f us", ($realtime - start_time) / US);
+    check(($realtime - start_time) < 100.0 * US, "forced retrain within 100 us");
+    #(5 * US);
+    retrain_window = 1'b0;
+    #(30 * US);
+
+    // LOST PEER CLOCK
+    retrain_window = 1'b1;
+    edge_a_running = 1'b0;
+    start_time = $realtime;
+    #800000;
+    check(clock_present_b, "B still sees its clock 0.8 us after it stops");
+    #500000;
+    check(!clock_present_b && rx_in_reset_b, "B reports the clock absent and its receive domain in reset after 1.3 us");
+    #(2 * US);
+    check(phy_up_a == 1'b0 && phy_up_b == 1'b0, "both ports down while the clock is stopped");
+    edge_a_running = 1'b1;
+    start_time = $realtime;
+    wait_up(150, reached);
+    check(reached, "both ports up after the clock returns");
+    $display("retrain after the clock returned took %0.1f us", ($realtime - start_time) / US);
+    check(($realtime - start_time) < 100.0 * US, "retrain within 100 us of the peer clock returning");
+    report_lanes();
+    #(5 * US);
+    retrain_window = 1'b0;
+    measure_rate(100);
+
+    // DRAIN
+    traffic_enable = 1'b0;
+    #(10 * US);
+    $display("A to B: %0d sent, %0d received, %0d lost, %0d aborted, %0d pending",
+             sent_ab, received_ab, lost_ab, aborted_ab, pending_ab);
+    $display("B to A: %0d sent, %0d received, %0d lost, %0d aborted, %0d pending",
+             sent_ba, received_ba, lost_ba, aborted_ba, pending_ba);
+    $display("retrains: A %0d, B %0d", retrains_a, retrains_b);
+    check(errors_ab == 0 && errors_ba == 0, "no frame errors outside retrains");
+    check(pending_ab == 0 && pending_ba == 0, "every frame sent is accounted for");
+    check(received_ab > 150 && received_ba > 150, "more than 150 good frames each way");
+    check(aborted_ab > 0 && aborted_ba > 0, "illegal headers end frames as bad");
+    check(!overflow_a && !overflow_b, "no elastic buffer overflow");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "link_phy_tb failed");
+    $finish;
+  end
+
+  initial force_retrain_a = 1'b0;
+
+  initial begin
+    #(600 * US);
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "link_phy_tb timed out");
+  end
+
+endmodule

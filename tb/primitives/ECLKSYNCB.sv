@@ -1,0 +1,16 @@
+`timescale 1ps/1ps
+// Behavioural model of the ECP5 edge clock synchronizer.
+module ECLKSYNCB (
+  input  wire ECLKI,
+  input  wire STOP,
+  output wire ECLKO
+);
+
+  // STOP is taken while the clock is low, so the output never gets a runt pulse.
+  reg stopped = 1'b0;
+
+  always @(negedge ECLKI) stopped <= STOP;
+
+  assign ECLKO = ECLKI & ~stopped;
+
+endmodule
