@@ -138,6 +138,11 @@ module host_channel
   );
 
   // STREAM CONTROL
+  logic [63:0] doorbell_hold;     // doorbell beat waiting for its second half
+  logic [7:0]  doorbell_hold_keep;
+  logic        doorbell_held;
+  logic [2:0]  doorbell_shift;
+
   always_comb begin
     host_request_ready = 1'b0;
     case (state)
@@ -153,11 +158,6 @@ module host_channel
   // Doorbell data sits at lane address mod 8 like any host write, and the
   // queue-pair number supplies those address bits, so the entries are shifted
   // back to lane 0 here.
-  logic [63:0] doorbell_hold;
-  logic [7:0]  doorbell_hold_keep;
-  logic        doorbell_held;
-  logic [2:0]  doorbell_shift;
-
   assign doorbell_shift = address[2:0];
   assign doorbell_valid = state == DOORBELL_HEADER ||
                           state == DOORBELL_DATA && host_request_valid && doorbell_held;
