@@ -44,3 +44,18 @@ sanity-link-phy-negative: $(LINKPHY_BUILD)/verilator/link_phy_tb
 	! $(LINKPHY_BUILD)/verilator/link_phy_tb +corrupt > $(LINKPHY_BUILD)/sanity_negative.log 2>&1
 	@grep -q "^[0-9]* passed, [1-9][0-9]* failed" $(LINKPHY_BUILD)/sanity_negative.log
 	@grep -q "ERROR .*outside a retrain" $(LINKPHY_BUILD)/sanity_negative.log
+
+# LINK PORT
+# The port needs the link layer, so the lint fails until that file exists.
+LINKPORT_RTL := $(LINKPHY_RTL) rtl/shell/link/link_layer.sv rtl/shell/link/link_port.sv
+
+.PHONY: lint-link-port
+
+lint-link-port:
+	@test -f rtl/shell/link/link_layer.sv || { echo "missing rtl/shell/link/link_layer.sv"; exit 1; }
+	@mkdir -p $(LINKPHY_BUILD)
+	verilator --lint-only -Wall mk/link_phy_lint.vlt --top-module link_port \
+		$(LINKPHY_PACKAGES) $(LINKPORT_RTL) -v $(LINKPHY_CELLS)
+	iverilog -g2012 -o $(LINKPHY_BUILD)/lint_port.vvp -s link_port $(LINKPHY_PACKAGES) $(LINKPHY_PRIMITIVES) $(LINKPORT_RTL)
+	yosys -q -p "read_slang -v $(LINKPHY_CELLS) --empty-blackboxes $(LINKPHY_PACKAGES) $(LINKPORT_RTL) --top link_port; \
+		hierarchy -check -top link_port"
