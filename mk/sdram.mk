@@ -1,0 +1,43 @@
+SDRAM_BUILD := $(BUILD)/sdram
+SDRAM_SOURCES := rtl/shell/sdram/sdram_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_level.sv \
+  rtl/common/cdc_fifo.sv rtl/common/cdc_handshake.sv \
+  $(filter-out rtl/shell/sdram/sdram_pkg.sv,$(sort $(wildcard rtl/shell/sdram/*.sv)))
+
+.PHONY: lint-sdram ooc-sdram
+
+# LINT
+# Verilator and Icarus see the three ECP5 primitives as empty boxes that yosys
+# writes from its own library, and Verilator ignores warnings in that file.
+lint-sdram:
+	mkdir -p $(SDRAM_BUILD)/lint
+	yosys -q -p "read_verilog -lib -specify +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v; \
+	  select =BB =OFS1P3BX =ODDRX1F; write_verilog -blackboxes -noattr -selected $(SDRAM_BUILD)/lint/primitives.v"
+	printf '`verilator_config\nlint_off -file "*/primitives.v"\n' > $(SDRAM_BUILD)/lint/primitives.vlt
+	verilator --lint-only -Wall $(SDRAM_BUILD)/lint/primitives.vlt $(SDRAM_SOURCES) \
+	  $(SDRAM_BUILD)/lint/primitives.v --top-module sdram_controller
+	iverilog -g2012 -o $(SDRAM_BUILD)/lint/sdram_controller.vvp -s sdram_controller \
+	  $(SDRAM_SOURCES) $(SDRAM_BUILD)/lint/primitives.v
+	yosys -q -p "read_verilog -lib -specify +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v; \
+	  read_slang $(SDRAM_SOURCES) --top sdram_controller; hierarchy -check -top sdram_controller"
+
+# OUT-OF-CONTEXT TIMING
+# nextpnr packs I/O registers only into pin-constrained I/O cells, so the
+# netlist for this run keeps them as fabric flops and drops the forwarded
+# clock. The I/O paths are covered by the budget in the specification.
+$(SDRAM_BUILD)/ooc/sdram_controller.json: $(SDRAM_SOURCES) mk/sdram.mk
+	mkdir -p $(SDRAM_BUILD)/ooc
+	yosys -l $(SDRAM_BUILD)/ooc/yosys.log -q -p "read_verilog -lib -specify +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v; \
+	  read_slang $(SDRAM_SOURCES) --top sdram_controller; \
+	  synth_ecp5 -nowidelut -top sdram_controller; tee -o $(SDRAM_BUILD)/ooc/stat.txt stat; \
+	  setattr -unset syn_useioff t:TRELLIS_FF; delete t:ODDRX1F; write_json $@"
+	awk '$$2 == "DP16KD" {rams = $$1} $$2 == "TRELLIS_DPR16X4" {lut_rams = $$1} \
+	  END {print rams " DP16KD, " lut_rams " LUT RAMs"; exit !(rams == 2 && lut_rams <= 49)}' \
+	  $(SDRAM_BUILD)/ooc/stat.txt
+
+ooc-sdram: $(SDRAM_BUILD)/ooc/sdram_controller.json
+	printf 'ctx.addClock("clk_memory", 166.67)\nctx.addClock("clk_capture", 166.67)\nctx.addClock("clk_engine", 66.67)\n' \
+	  > $(SDRAM_BUILD)/ooc/clocks.py
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed $(SEED) \
+	  --json $< --pre-pack $(SDRAM_BUILD)/ooc/clocks.py \
+	  --report $(SDRAM_BUILD)/ooc/report.json --log $(SDRAM_BUILD)/ooc/nextpnr.log
+	grep -E 'Max frequency|Max delay' $(SDRAM_BUILD)/ooc/nextpnr.log | tail -9

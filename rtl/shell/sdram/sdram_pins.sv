@@ -1,0 +1,169 @@
+// I/O registers, forwarded clock and data buffers of one SDRAM channel.
+module sdram_pins
+  import sdram_pkg::*;
+(
+  input  logic        clk_memory,
+  input  logic        reset_memory,
+  input  logic        clk_capture,
+  input  logic        reset_capture,
+
+  // COMMAND
+  input  logic        command_cke,
+  input  command_t    command,
+  input  logic [1:0]  command_bank,
+  input  logic [12:0] command_address,
+
+  // WRITE DATA
+  input  logic [31:0] write_data,
+  input  logic [3:0]  write_mask_n,
+  input  logic        write_advance,
+
+  // READ DATA
+  output logic [31:0] read_data,
+
+  // PINS
+  output logic        sdram_clock,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_bank,
+  output logic [12:0] sdram_address,
+  output logic [3:0]  sdram_dqm,
+  inout  wire  [31:0] sdram_dq
+);
+
+  // COMMAND PINS
+  // The stage register lines the command up with the write data, which
+  // leaves the write buffer RAM one cycle after the scheduler decides.
+  command_t    command_stage;
+  logic        cke_stage;
+  logic [1:0]  bank_stage;
+  logic [12:0] address_stage;
+
+  (* syn_useioff *) logic        cke_pin;
+  (* syn_useioff *) logic [3:0]  command_pin;
+  (* syn_useioff *) logic [1:0]  bank_pin;
+  (* syn_useioff *) logic [12:0] address_pin;
+
+  always_ff @(posedge clk_memory or posedge reset_memory) begin
+    if (reset_memory) begin
+      cke_stage     <= 1'b0;
+      command_stage <= COMMAND_DESELECT;
+      bank_stage    <= '0;
+      address_stage <= '0;
+      cke_pin       <= 1'b0;
+      command_pin   <= COMMAND_DESELECT;
+      bank_pin      <= '0;
+      address_pin   <= '0;
+    end else begin
+      cke_stage     <= command_cke;
+      command_stage <= command;
+      bank_stage    <= command_bank;
+      address_stage <= command_address;
+      cke_pin       <= cke_stage;
+      command_pin   <= command_stage;
+      bank_pin      <= bank_stage;
+      address_pin   <= address_stage;
+    end
+  end
+
+  assign sdram_cke = cke_pin;
+  assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = command_pin;
+  assign sdram_bank    = bank_pin;
+  assign sdram_address = address_pin;
+
+  // FORWARDED CLOCK
+  // The device clock rises half a period after the command pins change, so
+  // commands are sampled in the middle of their valid window.
+  ODDRX1F clock_register (
+    .SCLK (clk_memory),
+    .RST  (1'b0),
+    .D0   (1'b0),
+    .D1   (1'b1),
+    .Q    (sdram_clock)
+  );
+
+  // WRITE DATA STAGES
+  // DQ and DQM leave their I/O registers on clk_capture, because an I/O cell
+  // has one clock and DQ is also captured on it. The falling-edge stage gives
+  // the move from clk_memory half a period plus the capture phase.
+  logic [31:0] data_stage;
+  logic [3:0]  mask_stage;
+  logic        drive_stage;
+  logic [31:0] data_falling;
+  logic [3:0]  mask_falling;
+  logic        release_falling;               // 1 leaves DQ undriven
+
+  // The block RAM output is slow, so it goes straight into a register.
+  always_ff @(posedge clk_memory) begin
+    data_stage <= write_data;
+    mask_stage <= write_mask_n;
+  end
+
+  always_ff @(posedge clk_memory or posedge reset_memory) begin
+    if (reset_memory) drive_stage <= 1'b0;
+    else              drive_stage <= write_advance;
+  end
+
+  always_ff @(negedge clk_memory) begin
+    data_falling <= data_stage;
+  end
+
+  always_ff @(negedge clk_memory or posedge reset_memory) begin
+    if (reset_memory) begin
+      mask_falling    <= '1;
+      release_falling <= 1'b1;
+    end else begin
+      mask_falling    <= drive_stage ? mask_stage : 4'b0000;
+      release_falling <= !drive_stage;
+    end
+  end
+
+  // DQ AND DQM PINS
+  (* syn_useioff *) logic [31:0] dq_out_pin;
+  (* syn_useioff *) logic [31:0] dq_in_pin;
+  (* syn_useioff *) logic [3:0]  dqm_pin;
+  logic [31:0] dq_release_pin;
+  logic [31:0] dq_in;
+
+  always_ff @(posedge clk_capture or posedge reset_capture) begin
+    if (reset_capture) begin
+      dq_out_pin <= '0;
+      dq_in_pin  <= '0;
+      dqm_pin    <= '1;
+    end else begin
+      dq_out_pin <= data_falling;
+      dq_in_pin  <= dq_in;
+      dqm_pin    <= mask_falling;
+    end
+  end
+
+  assign sdram_dqm = dqm_pin;
+
+  // The tristate registers are instances, one per pin, because synthesis
+  // merges identical inferred flops and nextpnr only packs an unshared one.
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : dq_bit
+    OFS1P3BX release_register (
+      .PD   (reset_capture),
+      .SP   (1'b1),
+      .SCLK (clk_capture),
+      .D    (release_falling),
+      .Q    (dq_release_pin[bit_index])
+    );
+
+    BB dq_buffer (
+      .I (dq_out_pin[bit_index]),
+      .T (dq_release_pin[bit_index]),
+      .O (dq_in[bit_index]),
+      .B (sdram_dq[bit_index])
+    );
+  end
+
+  // MOVE INTO CLK_MEMORY
+  always_ff @(posedge clk_memory) begin
+    read_data <= dq_in_pin;
+  end
+
+endmodule

@@ -1,0 +1,576 @@
+// Command scheduler of one SDRAM channel with open rows, bursts of eight and refresh on time.
+module sdram_scheduler
+  import sdram_pkg::*;
+#(
+  parameter int POWER_UP_CYCLES = 25_000
+) (
+  input  logic        clk_memory,
+  input  logic        reset_memory,
+  input  logic        path_up,                // every crossing FIFO is running
+
+  // REQUEST QUEUES
+  input  logic        write_request_valid,
+  output logic        write_request_ready,
+  input  request_t    write_request,
+  input  logic        read_request_valid,
+  output logic        read_request_ready,
+  input  request_t    read_request,
+
+  // BUFFERS
+  input  logic        write_burst_stored,
+  input  logic        write_buffer_idle,
+  output logic        write_burst_start,
+  input  logic        read_burst_freed,
+  output logic        read_word_valid,
+  output logic        read_word_last,
+  output logic        buffers_clear,
+  output logic        write_acknowledge,
+
+  // COMMAND
+  output logic        command_cke,
+  output command_t    command,
+  output logic [1:0]  command_bank,
+  output logic [12:0] command_address,
+
+  // STATUS AND EVENTS
+  output logic        initialized,
+  output logic        flushing,
+  output logic [3:0]  open_banks,
+  output logic        event_read,
+  output logic        event_write,
+  output logic        event_row_hit,
+  output logic        event_row_miss,
+  output logic        event_refresh
+);
+
+  localparam int WAIT_BITS  = $clog2(POWER_UP_CYCLES + 1);
+  localparam int COUNT_BITS = $clog2(BUFFER_BURSTS + 1);
+
+  typedef enum logic [2:0] {
+    INIT_POWER_UP,
+    INIT_PRECHARGE,
+    INIT_REFRESH,
+    INIT_MODE,
+    INIT_SETTLE,
+    INIT_DONE
+  } init_state_t;
+
+  typedef enum logic [1:0] {
+    REFRESH_IDLE,
+    REFRESH_PRECHARGE,
+    REFRESH_COMMAND
+  } refresh_state_t;
+
+  typedef enum logic [1:0] {
+    PHASE_EVALUATE,
+    PHASE_PRECHARGE,
+    PHASE_ACTIVATE,
+    PHASE_READY
+  } phase_t;
+
+  function automatic logic [3:0] countdown(input logic [3:0] value);
+    return (value == 4'd0) ? 4'd0 : value - 4'd1;
+  endfunction
+
+  // STATE
+  init_state_t            init_state;
+  logic [WAIT_BITS-1:0]   init_wait;
+  logic                   init_wait_done;
+  logic [3:0]             init_refreshes;
+
+  logic [3:0]             bank_open;
+  logic [3:0][12:0]       bank_row;
+  logic [3:0][3:0]        activate_wait, precharge_wait, column_wait;
+  logic [3:0]             activate_ready, precharge_ready, column_ready;
+  logic [3:0]             activate_gap, read_gap, write_gap;
+  logic                   activate_gap_ready, read_gap_ready, write_gap_ready;
+
+  refresh_state_t         refresh_state;
+  logic [9:0]             refresh_timer;
+  logic                   refresh_due;
+
+  logic                   path_up_q;
+
+  request_t               write_head, read_head;
+  logic                   write_head_valid, read_head_valid;
+  logic                   write_head_settled, read_head_settled;
+  logic                   write_eligible, read_eligible;
+  logic [1:0]             write_score, read_score;   // 2 open row, 1 other bank, 0 row conflict
+  logic [COUNT_BITS-1:0]  write_unclaimed;           // stored write bursts not yet given to a request
+  logic [COUNT_BITS-1:0]  read_credits;              // free read buffer bursts
+  logic                   last_select_write;
+  logic [2:0]             streak;                    // selections won over a waiting request
+
+  logic                   next_valid;
+  logic                   next_write;
+  phase_t                 next_phase;
+  logic [12:0]            next_row;
+  logic [1:0]             next_bank;
+  logic [5:0]             next_burst;
+  logic [5:0]             next_count;
+
+  logic                   current_busy;
+  logic                   current_write;
+  logic [12:0]            current_row;
+  logic [1:0]             current_bank;
+  logic [5:0]             current_burst;
+  logic [5:0]             current_count;
+
+  logic [READ_RETURN-2:0] read_tag_valid, read_tag_last;
+  logic                   window_active, window_last;
+  logic [2:0]             window_word;
+  logic [WRITE_ACK_DELAY-1:0] acknowledge_delay;
+
+  // DECISIONS
+  logic fire_column, fire_precharge, fire_activate;
+  logic fire_precharge_all, fire_refresh, fire_mode;
+  logic write_candidate, read_candidate, select_write, select_read;
+  logic prefer_write, handover, pipeline_empty, just_selected;
+
+  assign initialized = init_state == INIT_DONE;
+
+  assign fire_column = initialized && current_busy && !flushing && column_ready[current_bank]
+                       && (current_write ? write_gap_ready : read_gap_ready);
+
+  assign fire_precharge = next_valid && next_phase == PHASE_PRECHARGE && !fire_column && !flushing
+                          && precharge_ready[next_bank]
+                          && !(current_busy && current_bank == next_bank);
+
+  assign fire_activate = next_valid && next_phase == PHASE_ACTIVATE && !fire_column && !flushing
+                         && activate_ready[next_bank] && activate_gap_ready;
+
+  assign fire_precharge_all = (init_state == INIT_PRECHARGE && init_wait_done)
+                              || (refresh_state == REFRESH_PRECHARGE && &precharge_ready);
+
+  assign fire_refresh = (init_state == INIT_REFRESH && init_wait_done)
+                        || (refresh_state == REFRESH_COMMAND && &activate_ready);
+
+  assign fire_mode = init_state == INIT_MODE && init_wait_done;
+
+  assign handover      = next_valid && next_phase == PHASE_READY && !current_busy && !flushing;
+  assign just_selected = next_valid && next_phase == PHASE_EVALUATE;
+
+  // SELECTION
+  assign write_candidate = write_head_valid && write_head_settled && write_eligible;
+  assign read_candidate  = read_head_valid && read_head_settled && read_eligible;
+
+  always_comb begin
+    if (streak == 3'(FAIRNESS_LIMIT))   prefer_write = !last_select_write;
+    else if (write_score != read_score) prefer_write = write_score > read_score;
+    else                                prefer_write = last_select_write;
+  end
+
+  logic select_allowed;
+  assign select_allowed = initialized && !next_valid && !refresh_due && refresh_state == REFRESH_IDLE
+                          && !flushing;
+  assign select_write   = select_allowed && write_candidate && (!read_candidate || prefer_write);
+  assign select_read    = select_allowed && read_candidate && !select_write;
+
+  // INITIALIZATION
+  logic [WAIT_BITS-1:0] init_wait_next;
+
+  always_comb begin
+    init_wait_next = (init_wait == '0) ? '0 : init_wait - 1'b1;
+    if (init_wait_done) begin
+      case (init_state)
+        INIT_PRECHARGE: init_wait_next = WAIT_BITS'(T_RP - 1);
+        INIT_REFRESH:   init_wait_next = WAIT_BITS'(T_RFC - 1);
+        INIT_MODE:      init_wait_next = WAIT_BITS'(T_MRD - 1);
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_memory or posedge reset_memory) begin
+    if (reset_memory) begin
+      init_state     <= INIT_POWER_UP;
+      init_wait      <= WAIT_BITS'(POWER_UP_CYCLES - 1);
+      init_wait_done <= 1'b0;
+      init_refreshes <= '0;
+      command_cke    <= 1'b0;
+    end else begin
+      command_cke    <= 1'b1;
+      init_wait      <= init_wait_next;
+      init_wait_done <= init_wait_next == '0;
+
+      if (init_wait_done) begin
+        case (init_state)
+          INIT_POWER_UP:  init_state <= INIT_PRECHARGE;
+          INIT_PRECHARGE: begin
+            init_state     <= INIT_REFRESH;
+            init_refreshes <= 4'(INIT_REFRESHES);
+          end
+          INIT_REFRESH: begin
+            init_refreshes <= init_refreshes - 4'd1;
+            if (init_refreshes == 4'd1) init_state <= INIT_MODE;
+          end
+          INIT_MODE:   init_state <= INIT_SETTLE;
+          INIT_SETTLE: init_state <= INIT_DONE;
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // BANK TIMERS
+  logic [3:0][3:0] activate_wait_next, precharge_wait_next, column_wait_next;
+  logic [3:0]      activate_gap_next, read_gap_next, write_gap_next;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      activate_wait_next[bank]  = countdown(activate_wait[bank]);
+      precharge_wait_next[bank] = countdown(precharge_wait[bank]);
+      column_wait_next[bank]    = countdown(column_wait[bank]);
+    end
+    activate_gap_next = countdown(activate_gap);
+    read_gap_next     = countdown(read_gap);
+    write_gap_next    = countdown(write_gap);
+
+    if (fire_activate) begin
+      activate_wait_next[next_bank]  = 4'(T_RC - 1);
+      precharge_wait_next[next_bank] = 4'(T_RAS - 1);
+      column_wait_next[next_bank]    = 4'(T_RCD - 1);
+      activate_gap_next              = 4'(T_RRD - 1);
+    end
+    if (fire_precharge) activate_wait_next[next_bank] = 4'(T_RP - 1);
+    if (fire_precharge_all) begin
+      for (int bank = 0; bank < 4; bank++) activate_wait_next[bank] = 4'(T_RP - 1);
+    end
+    if (fire_refresh) begin
+      for (int bank = 0; bank < 4; bank++) activate_wait_next[bank] = 4'(T_RFC - 1);
+    end
+    if (fire_column) begin
+      precharge_wait_next[current_bank] = current_write ? 4'(WRITE_TO_PRECHARGE - 1)
+                                                        : 4'(READ_TO_PRECHARGE - 1);
+      read_gap_next  = current_write ? 4'(WRITE_TO_READ - 1) : 4'(READ_TO_READ - 1);
+      write_gap_next = current_write ? 4'(WRITE_TO_WRITE - 1) : 4'(READ_TO_WRITE - 1);
+    end
+  end
+
+  always_ff @(posedge clk_memory or posedge reset_memory) begin
+    if (reset_memory) begin
+      activate_wait      <= '0;
+      precharge_wait     <= '0;
+      column_wait        <= '0;
+      activate_gap       <= '0;
+      read_gap           <= '0;
+      write_gap          <= '0;
+      activate_ready     <= '1;
+      precharge_ready    <= '1;
+      column_ready       <= '1;
+      activate_gap_ready <= 1'b1;
+      read_gap_ready     <= 1'b1;
+      write_gap_ready    <= 1'b1;
+    end else begin
+      activate_wait  <= activate_wait_next;
+      precharge_wait <= precharge_wait_next;
+      column_wait    <= column_wait_next;
+      activate_gap   <= activate_gap_next;
+      read_gap       <= read_gap_next;
+      write_gap      <= write_gap_next;
+      for (int bank = 0; bank < 4; bank++) begin
+        activate_ready[bank]  <= activate_wait_next[bank] == 4'd0;
+        precharge_ready[bank] <= precharge_wait_next[bank] == 4'd0;
+        column_ready[bank]    <= column_wait_next[bank] == 4'd0;
+      end
+      activate_gap_ready <= activate_gap_next == 4'd0;
+      read_gap_ready     <= read_gap_next == 4'd0;
+      write_gap_ready    <= write_gap_next == 4'd0;
+    end
+  end
+
+  // OPEN ROWS
+  always_ff @(posedge clk_memory or posedge reset_memory) begin
+    if (reset_memory) begin
+      bank_open <= '0;
+      bank_row  <= '0;
+    end else begin
+      if (fire_activate) begin
+        bank_open[next_bank] <= 1'b1;
+        bank_row[next_bank]  <= next_row;
+      end
+      if (fire_precharge)     bank_open[next_bank] <= 1'b0;
+      if (fire_precharge_all) bank_open <= '0;
+    end
+  end
+
+  assign open_banks = bank_open;
+
+  // REFRESH
+  always_ff @(posedge clk_memory or posedge reset_memory) begin
+    if (reset_memory) begin
+      refresh_timer <= 10'(REFRESH_INTERVAL - 1);
+      refresh_due   <= 1'b0;
+      refresh_state <= REFRESH_IDLE;
+    end else begin
+      if (refresh_timer == '0) refresh_timer <= 10'(REFRESH_INTERVAL - 1);
+      else                     refresh_timer <= refresh_timer - 10'd1;
+
+      if (refresh_timer == '0)                             refresh_due <= 1'b1;
+      else if (refresh_state == REFRESH_COMMAND && fire_refresh) refresh_due <= 1'b0;
+
+      case (refresh_state)
+        REFRESH_IDLE:
+          if (initialized && refresh_due && !next_valid && !current_busy) refresh_state <= REFRESH_PRECHARGE;
+        REFRESH_PRECHARGE:
+          if (fire_precharge_all) refresh_state <= REFRESH_COMMAND;
+        REFRESH_COMMAND:
+          if (fire_refresh) refresh_state <= REFRESH_IDLE;
+        default: refresh_state <= REFRESH_IDLE;
+      endcase
+    end
+  end
+
+  // FLUSH
+  // When a crossing FIFO stops, the queued requests are dropped between
+  // bursts. Bursts already on the bus finish, so the device never sees a cut
+  // write burst, and the buffers are cleared once no word is in flight.
+  assign pipeline_empty = write_buffer_idle && !write_burst_start && !(|read_tag_valid) && !window_active;
+
+  always_ff @(posedge clk_memory or posedge reset_memory) begin
+    if (reset_memory) begin
+      path_up_q <= 1'b0;
+      flushing  <= 1'b1;
+    end else begin
+      path_up_q <= path_up;
+      flushing  <= !path_up_q || (flushing && !pipeline_empty);
+    end
+  end
+
+  assign buffers_clear = flushing;
+
+  // REQUEST HEADS
+  assign write_request_ready = !write_head_valid && !flushing;
+  assign read_request_ready  = !read_head_valid && !flushing;
+
+  always_ff @(posedge clk_memory) begin
+    if (write_request_valid && write_request_ready) write_head <= write_request;
+    if (read_request_valid && read_request_ready)   read_head  <= read_request;
+  end
+
+  // Scores are a preference only, so they are formed over two cycles: the
+  // row compares against every bank first, then the pick by bank.
+  logic [3:0] write_row_match, read_row_match;
+  logic       write_row_differs, read_row_differs;
+
+  always_ff @(posedge clk_memory) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      write_row_match[bank] <= bank_row[bank] == write_head.row;
+      read_row_match[bank]  <= bank_row[bank] == read_head.row;
+    end
+    write_row_differs <= current_row != write_head.row;
+    read_row_differs  <= current_row != read_head.row;
+
+    if (bank_open[write_head.bank] && write_row_match[write_head.bank])             write_score <= 2'd2;
+    else if (current_busy && current_bank == write_head.bank && write_row_differs) write_score <= 2'd0;
+    else                                                                          write_score <= 2'd1;
+
+    if (bank_open[read_head.bank] && read_row_match[read_head.bank])                read_score <= 2'd2;
+    else if (current_busy && current_bank == read_head.bank && read_row_differs)  read_score <= 2'd0;
+    else                                                                          read_score <= 2'd1;
+  end
+
+  always_ff @(posedge clk_memory or posedge reset_memory) begin
+    if (reset_memory) begin
+      write_head_valid   <= 1'b0;
+      read_head_valid    <= 1'b0;
+      write_head_settled <= 1'b0;
+      read_head_settled  <= 1'b0;
+      write_eligible     <= 1'b0;
+      read_eligible      <= 1'b0;
+      write_unclaimed    <= '0;
+      read_credits       <= COUNT_BITS'(BUFFER_BURSTS);
+      last_select_write  <= 1'b0;
+      streak             <= '0;
+    end else begin
+      write_head_settled <= write_head_valid && !(write_request_valid && write_request_ready);
+      read_head_settled  <= read_head_valid && !(read_request_valid && read_request_ready);
+      write_eligible     <= write_unclaimed > COUNT_BITS'(write_head.bursts);
+      read_eligible      <= read_credits > COUNT_BITS'(read_head.bursts);
+
+      if (flushing) begin
+        write_head_valid <= 1'b0;
+        read_head_valid  <= 1'b0;
+        write_unclaimed  <= '0;
+        read_credits     <= COUNT_BITS'(BUFFER_BURSTS);
+        streak           <= '0;
+      end else begin
+        if (write_request_valid && write_request_ready) write_head_valid <= 1'b1;
+        else if (select_write)                          write_head_valid <= 1'b0;
+        if (read_request_valid && read_request_ready)   read_head_valid <= 1'b1;
+        else if (select_read)                           read_head_valid <= 1'b0;
+
+        // The bursts of a selected request are taken one cycle later, while
+        // it is evaluated. The next selection comes two cycles after that.
+        write_unclaimed <= write_unclaimed + COUNT_BITS'(write_burst_stored)
+                           - (just_selected && next_write ? COUNT_BITS'(next_count) : '0);
+        read_credits    <= read_credits + COUNT_BITS'(read_burst_freed)
+                           - (just_selected && !next_write ? COUNT_BITS'(next_count) : '0);
+
+        if (select_write || select_read) begin
+          last_select_write <= select_write;
+          if (write_candidate && read_candidate && select_write == last_select_write)
+            streak <= streak + 3'd1;
+          else
+            streak <= '0;
+        end
+      end
+    end
+  end
+
+  // NEXT REQUEST
+  always_ff @(posedge clk_memory) begin
+    if (select_write) begin
+      next_write <= 1'b1;
+      next_row   <= write_head.row;
+      next_bank  <= write_head.bank;
+      next_burst <= write_head.burst;
+      next_count <= 6'(write_head.bursts) + 6'd1;
+    end else if (select_read) begin
+      next_write <= 1'b0;
+      next_row   <= read_head.row;
+      next_bank  <= read_head.bank;
+      next_burst <= read_head.burst;
+      next_count <= 6'(read_head.bursts) + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk_memory or posedge reset_memory) begin
+    if (reset_memory) begin
+      next_valid     <= 1'b0;
+      next_phase     <= PHASE_EVALUATE;
+      event_row_hit  <= 1'b0;
+      event_row_miss <= 1'b0;
+    end else begin
+      event_row_hit  <= 1'b0;
+      event_row_miss <= 1'b0;
+
+      if (flushing) begin
+        next_valid <= 1'b0;
+      end else if (select_write || select_read) begin
+        next_valid <= 1'b1;
+        next_phase <= PHASE_EVALUATE;
+      end else if (next_valid) begin
+        case (next_phase)
+          PHASE_EVALUATE:
+            if (!bank_open[next_bank]) begin
+              next_phase     <= PHASE_ACTIVATE;
+              event_row_miss <= 1'b1;
+            end else if (bank_row[next_bank] != next_row) begin
+              next_phase     <= PHASE_PRECHARGE;
+              event_row_miss <= 1'b1;
+            end else begin
+              next_phase     <= PHASE_READY;
+              event_row_hit  <= 1'b1;
+            end
+          PHASE_PRECHARGE: if (fire_precharge) next_phase <= PHASE_ACTIVATE;
+          PHASE_ACTIVATE:  if (fire_activate)  next_phase <= PHASE_READY;
+          PHASE_READY:     if (handover)       next_valid <= 1'b0;
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // CURRENT REQUEST
+  always_ff @(posedge clk_memory) begin
+    if (handover) begin
+      current_write <= next_write;
+      current_row   <= next_row;
+      current_bank  <= next_bank;
+      current_burst <= next_burst;
+      current_count <= next_count;
+    end else if (fire_column) begin
+      current_burst <= current_burst + 6'd1;
+      current_count <= current_count - 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk_memory or posedge reset_memory) begin
+    if (reset_memory)                           current_busy <= 1'b0;
+    else if (flushing)                          current_busy <= 1'b0;
+    else if (handover)                          current_busy <= 1'b1;
+    else if (fire_column && current_count == 6'd1) current_busy <= 1'b0;
+  end
+
+  // COMMAND REGISTER
+  always_ff @(posedge clk_memory or posedge reset_memory) begin
+    if (reset_memory) begin
+      command           <= COMMAND_DESELECT;
+      command_bank      <= '0;
+      command_address   <= '0;
+      write_burst_start <= 1'b0;
+      event_read        <= 1'b0;
+      event_write       <= 1'b0;
+      event_refresh     <= 1'b0;
+    end else begin
+      write_burst_start <= fire_column && current_write;
+      event_read        <= fire_column && !current_write;
+      event_write       <= fire_column && current_write;
+      event_refresh     <= fire_refresh && initialized;
+
+      command_bank    <= '0;
+      command_address <= '0;
+      if (fire_column) begin
+        if (current_write) command <= COMMAND_WRITE;
+        else               command <= COMMAND_READ;
+        command_bank    <= current_bank;
+        command_address <= {4'b0000, current_burst, 3'b000};
+      end else if (fire_precharge_all) begin
+        command             <= COMMAND_PRECHARGE;
+        command_address[10] <= 1'b1;
+      end else if (fire_refresh) begin
+        command <= COMMAND_REFRESH;
+      end else if (fire_mode) begin
+        command         <= COMMAND_LOAD_MODE;
+        command_address <= MODE_REGISTER;
+      end else if (fire_precharge) begin
+        command      <= COMMAND_PRECHARGE;
+        command_bank <= next_bank;
+      end else if (fire_activate) begin
+        command         <= COMMAND_ACTIVE;
+        command_bank    <= next_bank;
+        command_address <= next_row;
+      end else begin
+        command <= COMMAND_NOP;
+      end
+    end
+  end
+
+  // READ RETURN
+  always_ff @(posedge clk_memory or posedge reset_memory) begin
+    if (reset_memory) begin
+      read_tag_valid <= '0;
+      read_tag_last  <= '0;
+      window_active  <= 1'b0;
+      window_last    <= 1'b0;
+      window_word    <= '0;
+    end else begin
+      read_tag_valid <= {read_tag_valid[READ_RETURN-3:0], fire_column && !current_write};
+      read_tag_last  <= {read_tag_last[READ_RETURN-3:0], current_count == 6'd1};
+
+      if (read_tag_valid[READ_RETURN-2]) begin
+        window_active <= 1'b1;
+        window_last   <= read_tag_last[READ_RETURN-2];
+        window_word   <= '0;
+      end else if (window_active) begin
+        window_word <= window_word + 3'd1;
+        if (window_word == 3'd7) window_active <= 1'b0;
+      end
+    end
+  end
+
+  assign read_word_valid = window_active;
+  assign read_word_last  = window_active && window_last && window_word == 3'd7;
+
+  // WRITE ACKNOWLEDGE
+  always_ff @(posedge clk_memory or posedge reset_memory) begin
+    if (reset_memory) acknowledge_delay <= '0;
+    else if (flushing) acknowledge_delay <= '0;
+    else acknowledge_delay <= {acknowledge_delay[WRITE_ACK_DELAY-2:0],
+                               fire_column && current_write && current_count == 6'd1};
+  end
+
+  assign write_acknowledge = acknowledge_delay[WRITE_ACK_DELAY-1];
+
+endmodule
