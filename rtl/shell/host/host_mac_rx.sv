@@ -51,84 +51,80 @@ module host_mac_rx
   localparam logic [2:0] PREAMBLE = 3'd1;
   localparam logic [2:0] FRAME    = 3'd2;
   localparam logic [2:0] FLUSH    = 3'd3;
-  localparam logic [2:0] CLOSE    = 3'd4;
-  localparam logic [2:0] SKIP     = 3'd5;
+  localparam logic [2:0] SETTLE   = 3'd4;
+  localparam logic [2:0] CLOSE    = 3'd5;
+  localparam logic [2:0] SKIP     = 3'd6;
 
   logic [2:0]       state;
   logic [31:0]      crc;
   logic             crc_good;
+  logic             size_good;
   logic [10:0]      frame_bytes;              // with FCS, saturating
   logic             frame_error;
   logic [3:0][7:0]  hold;                     // FCS delay, hold[3] oldest
-  logic [2:0]       held;
+  logic [3:0]       held;                     // one bit per full delay stage
   logic             lost;
   logic             missed;
 
   // packer
   logic [10:0]      pack_index;
+  logic             pack_stop;                // PACK_LIMIT bytes packed
   logic [2:0]       lane;
   logic [2:0]       data_lane;
+  logic             word_complete;            // the next packed byte ends a word
   logic [63:0]      word;
   logic             pending;
 
   logic             start_frame;
   logic             take_byte;
   logic             pack_byte;
-  logic             pack_open;
-  logic             header_end;
   logic             emit;
+  logic             header_next;
   logic [63:0]      word_next;
-  logic             lost_now;
   frame_end_t       frame_end;
 
   assign start_frame = in_valid && in_byte == 8'hD5 && (state == HUNT || state == PREAMBLE);
   assign take_byte   = state == FRAME && in_valid;
-  assign pack_open   = pack_index < 11'(PACK_LIMIT);
-  assign pack_byte   = take_byte && held == 3'd4 && pack_open;
-  assign header_end  = pack_index == 11'(HEADER_BYTES - 1);
-  assign emit        = pack_byte && (lane == 3'd7 || header_end);
+  assign pack_byte   = take_byte && held[3] && !pack_stop;
+  assign emit        = pack_byte && word_complete;
+  assign header_next = pack_index == 11'(HEADER_BYTES - 2);
 
   always_comb begin
     word_next = word;
     word_next[lane*8 +: 8] = hold[3];
   end
 
-  // A word pushed in the previous cycle may have been refused by the crossing
-  assign lost_now = lost || (entry_valid && !entry_ready && entry_data[65:64] != ENTRY_END);
-
   always_comb begin
-    frame_end.missed = missed || (entry_valid && !entry_ready && entry_data[65:64] == ENTRY_END);
+    frame_end.missed = missed;
     frame_end.bytes  = frame_bytes - 11'd4;
-    if (lost_now)
-      frame_end.status = FRAME_LOST;
-    else if (frame_bytes < 11'(MIN_FRAME_BYTES) || frame_bytes > 11'(MAX_FRAME_BYTES))
-      frame_end.status = FRAME_SIZE_ERROR;
-    else if (!crc_good || frame_error)
-      frame_end.status = FRAME_FCS_ERROR;
-    else
-      frame_end.status = FRAME_GOOD;
+    if (lost)            frame_end.status = FRAME_LOST;
+    else if (!size_good) frame_end.status = FRAME_SIZE_ERROR;
+    else if (!crc_good)  frame_end.status = FRAME_FCS_ERROR;
+    else                 frame_end.status = FRAME_GOOD;
   end
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      state       <= HUNT;
-      crc         <= CRC_INITIAL;
-      crc_good    <= 1'b0;
-      frame_bytes <= '0;
-      frame_error <= 1'b0;
-      hold        <= '0;
-      held        <= '0;
-      lost        <= 1'b0;
-      missed      <= 1'b0;
-      pack_index  <= '0;
-      lane        <= '0;
-      data_lane   <= '0;
-      word        <= '0;
-      pending     <= 1'b0;
-      entry_valid <= 1'b0;
-      entry_data  <= '0;
+      state         <= HUNT;
+      crc           <= CRC_INITIAL;
+      crc_good      <= 1'b0;
+      size_good     <= 1'b0;
+      frame_bytes   <= '0;
+      frame_error   <= 1'b0;
+      hold          <= '0;
+      held          <= '0;
+      lost          <= 1'b0;
+      missed        <= 1'b0;
+      pack_index    <= '0;
+      pack_stop     <= 1'b0;
+      lane          <= '0;
+      data_lane     <= '0;
+      word_complete <= 1'b0;
+      word          <= '0;
+      pending       <= 1'b0;
+      entry_valid   <= 1'b0;
+      entry_data    <= '0;
     end else begin
-      entry_valid <= 1'b0;
 
       // lost entries
       if (entry_valid && !entry_ready) begin
@@ -139,13 +135,15 @@ module host_mac_rx
       // preamble and start of frame delimiter
       case (state)
         HUNT, PREAMBLE:
-          if (start_frame)        state <= FRAME;
-          else if (!in_valid)     state <= HUNT;
+          if (start_frame)           state <= FRAME;
+          else if (!in_valid)        state <= HUNT;
           else if (in_byte == 8'h55) state <= PREAMBLE;
-          else                    state <= SKIP;
+          else                       state <= SKIP;
         FRAME:
           if (!in_valid) state <= FLUSH;
         FLUSH:
+          state <= SETTLE;
+        SETTLE:
           state <= CLOSE;
         CLOSE:
           state <= HUNT;
@@ -154,14 +152,16 @@ module host_mac_rx
       endcase
 
       if (start_frame) begin
-        crc         <= CRC_INITIAL;
-        frame_bytes <= '0;
-        frame_error <= 1'b0;
-        held        <= '0;
-        lost        <= 1'b0;
-        pack_index  <= '0;
-        lane        <= '0;
-        pending     <= 1'b0;
+        crc           <= CRC_INITIAL;
+        frame_bytes   <= '0;
+        frame_error   <= 1'b0;
+        held          <= '0;
+        lost          <= 1'b0;
+        pack_index    <= '0;
+        pack_stop     <= 1'b0;
+        lane          <= '0;
+        word_complete <= 1'b0;
+        pending       <= 1'b0;
       end
 
       // frame bytes
@@ -169,38 +169,38 @@ module host_mac_rx
         crc         <= crc32_step(crc, in_byte);
         frame_error <= frame_error || in_error;
         hold        <= {hold[2:0], in_byte};
-        if (frame_bytes != '1)  frame_bytes <= frame_bytes + 11'd1;
-        if (held != 3'd4)       held <= held + 3'd1;
+        held        <= {held[2:0], 1'b1};
+        if (frame_bytes != '1) frame_bytes <= frame_bytes + 11'd1;
       end
 
-      // packing, with the data field starting in its node-memory lane
+      // Packing puts the first data byte in the lane of its node-memory
+      // address, so the engine gets write data already aligned.
       if (pack_byte) begin
-        word       <= word_next;
-        pack_index <= pack_index + 11'd1;
-        pending    <= !emit;
-        lane       <= header_end ? data_lane : lane + 3'd1;
+        word          <= word_next;
+        pack_index    <= pack_index + 11'd1;
+        pack_stop     <= pack_index == 11'(PACK_LIMIT - 1);
+        pending       <= !word_complete;
+        lane          <= (pack_index == 11'(HEADER_BYTES - 1)) ? data_lane : lane + 3'd1;
+        word_complete <= header_next || (pack_index != 11'(HEADER_BYTES - 1) && lane == 3'd6)
+                         || (pack_index == 11'(HEADER_BYTES - 1) && data_lane == 3'd7);
         if (pack_index == 11'(HEADER_BYTES - 5)) data_lane <= hold[3][2:0];
-      end
-
-      if (emit) begin
-        entry_valid <= 1'b1;
-        entry_data  <= {(pack_index < 11'd8) ? ENTRY_FIRST : ENTRY_WORD, word_next};
       end
 
       // end of frame
       if (state == FLUSH) begin
-        crc_good <= crc == CRC_RESIDUE;
-        if (pending) begin
-          entry_valid <= 1'b1;
-          entry_data  <= {(pack_index < 11'd8) ? ENTRY_FIRST : ENTRY_WORD, word};
-        end
+        crc_good  <= crc == CRC_RESIDUE && !frame_error;
+        size_good <= frame_bytes >= 11'(MIN_FRAME_BYTES) && frame_bytes <= 11'(MAX_FRAME_BYTES);
       end
 
-      if (state == CLOSE) begin
-        entry_valid <= 1'b1;
-        entry_data  <= {ENTRY_END, 50'd0, frame_end};
-        missed      <= 1'b0;
-      end
+      if (state == CLOSE) missed <= 1'b0;
+
+      // crossing entries, the data is loaded every cycle and chosen by state
+      entry_valid <= emit || (state == FLUSH && pending) || state == CLOSE;
+      case (state)
+        FLUSH:   entry_data <= {(pack_index < 11'd8) ? ENTRY_FIRST : ENTRY_WORD, word};
+        CLOSE:   entry_data <= {ENTRY_END, 50'd0, frame_end};
+        default: entry_data <= {(pack_index < 11'd8) ? ENTRY_FIRST : ENTRY_WORD, word_next};
+      endcase
     end
   end
 

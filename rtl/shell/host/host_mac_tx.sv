@@ -23,6 +23,11 @@ module host_mac_tx
   localparam logic [2:0] GAP      = 3'd6;
 
   transmit_entry_t entry;
+  transmit_entry_t spare;
+  logic            entry_held;
+  logic            spare_held;
+  logic            push;
+  logic            consume;
   logic [2:0]      state;
   logic [3:0]      count;
   logic [10:0]     sent;
@@ -42,17 +47,41 @@ module host_mac_tx
   logic            a_check;                   // send FCS byte a_index
   logic [1:0]      a_index;
 
-  assign entry     = entry_data;
   assign word_end  = lane == last_lane;
   assign padded    = sent >= 11'(MIN_PAYLOAD_BYTES - 1);
+
+  // INPUT BUFFER
+  // Two entries are held here so that the crossing sees a ready from a flop
+  // only, and a word of one byte can still be followed in the next cycle.
+  assign entry_ready = !spare_held;
+  assign push        = entry_valid && !spare_held;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      entry      <= '0;
+      spare      <= '0;
+      entry_held <= 1'b0;
+      spare_held <= 1'b0;
+    end else if (consume) begin
+      entry      <= spare_held ? spare : transmit_entry_t'(entry_data);
+      entry_held <= spare_held || push;
+      spare_held <= 1'b0;
+    end else if (push && entry_held) begin
+      spare      <= entry_data;
+      spare_held <= 1'b1;
+    end else if (push) begin
+      entry      <= entry_data;
+      entry_held <= 1'b1;
+    end
+  end
 
   // Entries that do not start a frame are dropped in IDLE, which realigns the
   // stream after a crossing reset cut a frame short.
   always_comb begin
-    entry_ready = 1'b0;
+    consume = 1'b0;
     case (state)
-      IDLE: entry_ready = entry_valid;
-      DATA: entry_ready = word_end && !last_word && entry_valid && !entry.first;
+      IDLE: consume = entry_held;
+      DATA: consume = word_end && !last_word && entry_held && !entry.first;
       default: ;
     endcase
   end
@@ -86,7 +115,7 @@ module host_mac_tx
         IDLE: begin
           count <= '0;
           sent  <= '0;
-          if (entry_valid && entry.first) begin
+          if (entry_held && entry.first) begin
             word      <= entry.data;
             lane      <= entry.first_lane;
             last_lane <= entry.last_lane;
@@ -114,7 +143,7 @@ module host_mac_tx
           if (word_end) begin
             if (last_word) begin
               state <= padded ? CHECK : PAD;
-            end else if (entry_valid && !entry.first) begin
+            end else if (entry_held && !entry.first) begin
               word      <= entry.data;
               lane      <= entry.first_lane;
               last_lane <= entry.last_lane;
