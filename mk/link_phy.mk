@@ -59,3 +59,22 @@ lint-link-port:
 	iverilog -g2012 -o $(LINKPHY_BUILD)/lint_port.vvp -s link_port $(LINKPHY_PACKAGES) $(LINKPHY_PRIMITIVES) $(LINKPORT_RTL)
 	yosys -q -p "read_slang -v $(LINKPHY_CELLS) --empty-blackboxes $(LINKPHY_PACKAGES) $(LINKPORT_RTL) --top link_port; \
 		hierarchy -check -top link_port"
+
+# PLACE AND ROUTE ON THE BANK 7 PINS
+# The receive edge clock must come from PCLKT7_0 on its dedicated path and the
+# transmit edge clock from the upper-left PLL, or the gearing timing is not the one analysed.
+LINKPHY_PNR := $(LINKPHY_BUILD)/pnr
+
+pnr-link-phy:
+	@mkdir -p $(LINKPHY_PNR)
+	yosys -q -l $(LINKPHY_PNR)/synth.log -p "read_slang -v $(LINKPHY_CELLS) --empty-blackboxes $(LINKPHY_PACKAGES) \
+		$(LINKPHY_RTL) tests/cases/link_phy_pnr_top.sv --top link_phy_pnr_top; \
+		synth_ecp5 -top link_phy_pnr_top -json $(LINKPHY_PNR)/link_phy.json; tee -o $(LINKPHY_PNR)/utilization.txt stat"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(LINKPHY_PNR)/link_phy.json \
+		--lpf tests/cases/link_phy_pnr.lpf --seed $(SEED) --textcfg $(LINKPHY_PNR)/link_phy.config \
+		--report $(LINKPHY_PNR)/report.json --log $(LINKPHY_PNR)/pnr.log
+	python3 -c "import json, sys; f = json.load(open('$(LINKPHY_PNR)/report.json'))['fmax']; print(f); \
+		sys.exit(0 if len(f) == 3 and all(c['achieved'] >= c['constraint'] for c in f.values()) else 1)"
+	grep -q "ECLKI1 G_JPCLKT70" $(LINKPHY_PNR)/link_phy.config
+	grep -q "ECLKI0 G_JULCPLL0CLKOP" $(LINKPHY_PNR)/link_phy.config
+	ecppack $(LINKPHY_PNR)/link_phy.config $(LINKPHY_PNR)/link_phy.bit
