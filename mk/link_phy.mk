@@ -8,7 +8,8 @@ LINKPHY_PRIMITIVES := $(addprefix tb/primitives/,ECLKSYNCB.sv CLKDIVF.sv IDDRX2F
 LINKPHY_TB := tb/link/link_phy_tb.sv tb/link/link_phy_traffic.sv
 LINKPHY_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: lint-link-phy sanity-link-phy sanity-link-phy-icarus sanity-link-phy-negative pnr-link-phy
+.PHONY: lint-link-phy sanity-link-phy sanity-link-phy-icarus sanity-link-phy-negative pnr-link-phy \
+	pnr-link-phy-negative
 
 # LINT
 lint-link-phy:
@@ -78,3 +79,13 @@ pnr-link-phy:
 	grep -q "ECLKI1 G_JPCLKT70" $(LINKPHY_PNR)/link_phy.config
 	grep -q "ECLKI0 G_JULCPLL0CLKOP" $(LINKPHY_PNR)/link_phy.config
 	ecppack $(LINKPHY_PNR)/link_phy.config $(LINKPHY_PNR)/link_phy.bit
+
+# The same run with the receive clock moved off the PCLK pair must fail.
+pnr-link-phy-negative:
+	@mkdir -p $(LINKPHY_PNR)_negative
+	@test -f $(LINKPHY_PNR)/link_phy.json || { echo "run pnr-link-phy first"; exit 1; }
+	sed 's/"rx_clock" SITE "N6"/"rx_clock" SITE "H4"/; s/"rx_lane\[3\]" SITE "H4"/"rx_lane[3]" SITE "N6"/' \
+		tests/cases/link_phy_pnr.lpf > $(LINKPHY_PNR)_negative/moved_clock.lpf
+	! nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(LINKPHY_PNR)/link_phy.json \
+		--lpf $(LINKPHY_PNR)_negative/moved_clock.lpf --seed $(SEED) --log $(LINKPHY_PNR)_negative/pnr.log
+	grep -q "Unable to route edge clock source 'rx_clock" $(LINKPHY_PNR)_negative/pnr.log

@@ -1,0 +1,316 @@
+Physical layer
+^^^^^^^^^^^^^^
+
+Each direction of a port has four LVDS25 lanes at 300 Mb/s and a forwarded 150 MHz clock.
+The transmitter takes ``clk_link_edge`` from the port's PLL through an ECLKSYNCB into five ODDRX2F cells, and a CLKDIVF divides the edge clock by two to give ``clk_link_local`` (75 MHz).
+The fifth ODDRX2F sends the fixed pattern 1010, which is the forwarded clock.
+The receiver takes the peer's clock on the bank's PCLK pair into its own ECLKSYNCB, IDDRX2F and CLKDIVF, which gives ``clk_link_rx`` (75 MHz), and every data lane passes a DELAYF first.
+Every 75 MHz cycle carries one 16-bit word in each direction.
+
+We split the layer into three clock domains:
+
+- ``link_rx``: lane history, eye scan and centring, word alignment and deskew, training-word decode, frame tracking, elastic buffer write side.
+- ``link_local``: elastic buffer read side, CRC check and packing into frame words, transmit frame buffer, training words, framing, CRC and clock compensation.
+- ``clk_engine``: the two crossing FIFOs to the link layer, the received-clock monitor and the retrain control.
+
+Lanes and words
+"""""""""""""""
+
+Lane ``l`` carries bits ``4l`` to ``4l+3`` of each word, and bit ``4l`` goes out first.
+Frame words go out low half first, so a 64-bit frame word takes four wire words, bits 15:0 first.
+
+.. list-table:: Wire words
+   :header-rows: 1
+
+   * - Word
+     - Value
+     - Use
+   * - ``START``
+     - 0x3CC3
+     - opens a frame, the link header follows
+   * - ``IDLE``
+     - 0xA5A5
+     - sent between frames when no frame is ready
+   * - ``SKIP``
+     - 0x5A5A
+     - clock compensation, between frames only
+   * - training words 0 to 6
+     - 0x5555, 0x5555, 0x5555, 0x5555, 0x3333, 0xFFFF, 0x0000
+     - every lane carries the same nibble, so each lane can be aligned on its own
+   * - ``TS1``
+     - 0x6666
+     - training word 7, the sender's receiver is not locked
+   * - ``TS2``
+     - 0x9999
+     - training word 7, the sender's receiver is locked
+
+Any two of these words differ in at least 8 bits.
+The 28 bits of training words 0 to 6 on one lane match the 32-bit training block at exactly one bit offset, whichever of ``TS1`` and ``TS2`` comes in word 7.
+
+A frame on the wire is ``START``, the frame words and the two CRC words, CRC bits 15:0 first.
+Frames go back to back with no other word between them, except a ``SKIP`` when one is due.
+The receiver finds the end of a frame from its header as given above, so the transmitter must send exactly the words that its header announces.
+
+Training
+""""""""
+
+A port trains both directions after every reset of either link domain.
+The receiver first looks at the raw nibbles of each lane while the peer sends training blocks.
+
+#. Load tap 0 into every DELAYF and wait 64 cycles for the gearing and the history to fill.
+#. Scan all 128 taps. At each tap we wait 12 cycles and then compare each nibble with the one 8 words earlier for 12 cycles. A tap passes when at most one nibble changed, because a peer that switches from ``TS1`` to ``TS2`` changes word 7 once.
+#. Take the longest run of passing taps on each lane and set the tap to its middle. A lane whose longest run is under 8 taps fails the pass.
+#. Try bit shifts 0 to 31 on every lane at once against the expected training nibble, 16 cycles per shift, ignoring word 7. A lane keeps the first shift that matches throughout.
+#. Deskew. Lane 0 is moved to shift 16 to 19 in whole words, and every other lane keeps its offset to lane 0 taken the shortest way round. A lane that falls outside shifts 0 to 31 fails the pass.
+
+A failed pass starts again at the first step.
+Once locked, the receiver decodes words, and the transmitter changes from ``TS1`` to ``TS2`` at the next block boundary.
+A receiver that has seen 8 ``TS2`` words in a row (``TS1`` starts the count again) reports the peer locked, and its transmitter then sends 16 more ``TS2`` blocks and starts sending frames, ``IDLE`` and ``SKIP``.
+The peer reaches its own 8 ``TS2`` words within those 16 blocks, so both sides come up.
+
+.. list-table:: Training time (75 MHz cycles)
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - load and fill
+     - 64
+   * - eye scan, 128 taps of 25 cycles
+     - 3,200
+   * - centring, tap load and 128 steps of 4 cycles
+     - 516
+   * - alignment, at most 32 shifts of 20 cycles
+     - 640
+   * - ``TS2`` exchange, 24 blocks of 8 words plus synchronizers
+     - about 200
+   * - total
+     - about 4,620 (61.6 us)
+
+The clock monitor sees a returning clock within 0.2 us and holds the reset for another 16 engine cycles, so a single pass ends within about 62 us of the peer clock returning, against the 100 us target.
+A second pass would miss the target.
+It is needed only when the peer's words change in the middle of a pass, for instance when the peer itself resets, and then the target runs from the peer's own restart.
+The testbench measures 60.0 us at power-up, 57.8 us after a forced retrain and 61.3 us after the peer clock returns.
+
+The DELAYF tap is taken as about 25 ps, so 128 taps cover about 3.2 ns, close to one 3.33 ns bit.
+This figure is assumed and has not been measured on a board.
+An eye wider than the tap range gives a run from tap 0 to tap 127 and the middle tap is used.
+
+Deskew range
+""""""""""""
+
+Shifts run from 0 to 31 bits and lane 0 lands on 16 to 19, so every lane within 12 bits (40 ns) of lane 0 is aligned.
+Lanes 13 to 15 bits away may fit or fail depending on lane 0's bit phase, and a lane 16 or more bits away is taken as the nearer image and fails.
+
+Clock compensation
+""""""""""""""""""
+
+Between boards that differ by 300 ppm, the faster clock gains one word every 3,333 words.
+The transmitter sends ``SKIP`` at the first frame boundary after 885 words without one.
+A frame is at most 139 wire words (``START``, 34 frame words, two CRC words), so a ``SKIP`` goes out at least once every 1,024 words and at most once every 886.
+That costs about 2 bytes per 2 KB, as the link budget assumes.
+
+The receiver writes only frame words into the elastic buffer, tagged as first header word, frame word, CRC word, or the last header word of a frame with an illegal header.
+``START``, ``IDLE``, ``SKIP`` and training words are never written.
+Every frame has at least its ``START`` outside the buffer, and a ``SKIP`` follows at least every 1,024 words, so at 300 ppm the writer never gains on the reader.
+The reader takes a word whenever the buffer is not empty.
+Its fill is then the Gray-pointer synchronizer delay of about 3 words plus at most one gained word, and the buffer has 16 entries of 18 bits (distributed RAM).
+A write into a full buffer sets a sticky overflow flag, which the port's status register shows.
+There are no fill thresholds, because the reader never waits for a level and the writer has no words to drop other than the ones it never writes.
+
+Receive framing
+"""""""""""""""
+
+After ``START`` the receive side reads the four header words.
+An unknown frame type or a ``payload_length`` over 256 closes the frame after its header with ``phy_rx_good`` low, and the receiver hunts for the next ``START``.
+The local side checks the CRC, packs four wire words into a frame word and gives it to the link layer one word late, so that ``phy_rx_last`` and ``phy_rx_good`` can ride on the last word.
+
+Every frame that the link layer sees ends in a word with ``phy_rx_last`` high:
+
+- a frame cut in the receive domain is closed with ``phy_rx_good`` low when the next header arrives, if any of it was passed on;
+- a frame cut by a reset of the receive crossing FIFO is closed on the engine side by one extra word with ``phy_rx_last`` high, ``phy_rx_good`` low and data zero.
+
+Transmit framing
+""""""""""""""""
+
+Frames from the link layer wait in a 64-word buffer (two DP16KD) and go out only when whole, because the wire cannot pause inside a frame.
+A frame longer than 34 words is cut at 34, its 34th word is sent as the last, and the rest is dropped.
+When the transmit crossing FIFO is reset, the part of a frame already in the buffer is removed.
+After ``phy_up`` falls the link layer must start again with a new frame, and the physical layer drops any words of a cut frame.
+
+Retrain triggers
+""""""""""""""""
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trigger
+     - Detected
+   * - received clock absent for 1 us
+     - no change of a divided receive-clock bit for 50 engine cycles
+   * - peer asks for training
+     - 4 training words in a row outside a frame, after the peer has sent ``START``, ``IDLE`` or ``SKIP``
+   * - link layer asks for training
+     - ``phy_retrain`` pulse
+   * - force retrain bit
+     - write of 1 to bit 0 of ``LINK_CONTROL``
+   * - lost lock
+     - the receiver lock drops while the transmitter is past ``TS1``
+
+Every trigger resets both link domains of the port for at least 16 engine cycles.
+The receive domain also stays in reset while its clock is absent, and the local domain does not, so the peer keeps getting ``TS1`` blocks and can train at once.
+While the local domain is in reset the port sends training word 0 on every lane, which a running peer takes as a training request.
+The other port is not touched.
+
+Resets
+""""""
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Cleared
+     - Seen by the other domains
+   * - ``link_rx``
+     - lane taps and shifts, training state, frame tracker, elastic buffer (both sides)
+     - the local domain sees the lock drop and asks for a retrain, so both domains reset and train again; ``phy_up`` falls
+   * - ``link_local``
+     - training words, transmit buffer, framing and CRC state, receive packing, elastic buffer (both sides), both crossing FIFOs by their unit reset
+     - the peer sees training words and asks for training, which resets this port's receive domain too; ``phy_up`` falls
+
+Frames in the link domains and the crossing FIFOs are dropped, and the link layer replays them after training.
+An engine reset does not retrain the physical layer, because the monitor and the retrain control run on the board reset.
+
+Registers
+"""""""""
+
+The block is at 0x1000 for port 0 and 0x1800 for port 1, and the offsets are within the block.
+While the engine domain is in reset every access is acknowledged with ``register_busy`` high.
+Other offsets answer with ``register_error``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Meaning
+   * - 0x000
+     - ``LINK_STATUS``
+     - RO
+     - bit 0 ``phy_up``, 1 ``link_up``, 2 received clock present, 3 ``link_rx`` in reset, 4 ``link_local`` in reset, 5 receiver locked, 6 elastic overflow, 11:8 epoch, 15:12 peer epoch, 31:16 credits available
+   * - 0x004
+     - ``LINK_CONTROL``
+     - W1P
+     - bit 0 forces a retrain, reads zero
+   * - 0x008
+     - ``RETRAINS``
+     - RO
+     - retrains since the board reset
+   * - 0x00C
+     - ``LANE_TAPS``
+     - RO
+     - DELAYF tap of lane ``l`` in bits ``8l+6:8l``, valid while locked
+   * - 0x010
+     - ``LANE_SHIFTS``
+     - RO
+     - bit shift of lane ``l`` in bits ``8l+4:8l``, valid while locked
+   * - 0x020 to 0x03C
+     - ``FRAMES_SENT``, ``FRAMES_RECEIVED``, ``FRAMES_REPLAYED``, ``NAKS_SENT``, ``NAKS_RECEIVED``, ``CRC_ERRORS``, ``SEQUENCE_ERRORS``, ``TIMEOUTS``
+     - RO
+     - link-layer counters, in this order
+
+Clock crossings
+"""""""""""""""
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Method
+   * - ``link_rx``
+     - ``link_local``
+     - tagged frame words
+     - elastic buffer, Gray pointers through ``sync_level``
+   * - ``link_rx``
+     - ``link_local``
+     - receiver locked, peer locked
+     - ``sync_level``
+   * - ``link_local``
+     - ``clk_engine``
+     - received frame words
+     - ``cdc_fifo``, 67 bits, 16 entries
+   * - ``clk_engine``
+     - ``link_local``
+     - transmit frame words
+     - ``cdc_fifo``, 65 bits, 16 entries
+   * - ``link_rx``, ``link_local``
+     - ``clk_engine``
+     - peer retrain, lost lock, running, locked, overflow, domain resets, divided receive clock
+     - ``sync_level``
+   * - ``link_rx``
+     - ``clk_engine``
+     - lane taps and shifts
+     - ``sync_level``; they are written before lock and then stay still
+   * - ``clk_engine``
+     - ``link_rx``, ``link_local``
+     - retrain and hold
+     - ``reset_sync``
+
+Pins and place and route
+""""""""""""""""""""""""
+
+Port 0 uses bank 7.
+The transmit lanes and clock use A/B pairs, because only those have true LVDS drivers, and the receive clock enters on PCLKT7_0 (N6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Pin (true side)
+   * - ``tx_lane[0..3]``
+     - D4, D2, F2, F5
+   * - ``tx_clock``
+     - J6
+   * - ``rx_clock``
+     - N6 (PCLKT7_0)
+   * - ``rx_lane[0..3]``
+     - K4, K5, M6, H4
+
+Because nextpnr support for X2 gearing fed from a side-bank PCLK pair was unproven, we first placed and routed a one-lane design with yosys ``synth_ecp5`` and ``nextpnr-ecp5 --85k --package CABGA554 --speed 7``.
+It routed on bank 7 (receive clock on N6, PLL at the upper left) and on bank 2 (receive clock on N21 PCLKT2_0, PLL at the upper right), and ``ecppack`` packed both.
+In both, nextpnr promoted the two edge clocks to the bank's ECLK0 and ECLK1, fed the receive ECLKSYNCB straight from the PCLK pad and the transmit one from the PLL output, and used the bank's CLKDIVF cells.
+No fallback was needed.
+
+The whole physical layer then routed on the bank 7 pins above (``make pnr-link-phy``, seed 1), and the bitstream packed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target (MHz)
+     - Achieved (MHz)
+   * - ``clk_link_rx``
+     - 75
+     - 134.3
+   * - ``clk_link_local``
+     - 75
+     - 125.2
+   * - ``clk_engine``
+     - 50
+     - 134.5
+
+The longest routed crossing into a synchronizer flop is 1.6 ns, against 13.3 ns for the faster clock, and the asynchronous reset assertions take at most 2.5 ns.
+On its own the layer synthesizes to 2,068 LUT4, 220 carry cells, 1,672 flip-flops, 39 distributed-RAM blocks and 2 DP16KD per port.
+
+With the receive clock moved to an ordinary pin (H4), nextpnr stops with "Unable to route edge clock source 'rx_clock$TRELLIS_IO_IN' to pin 'phy.receive_edge_sync.ECLKI' using dedicated routing".
+The receive clock must therefore stay on the PCLK pair, and ``make pnr-link-phy-negative`` repeats this run.
+
+Caveats
+"""""""
+
+- nextpnr does not time the transfer between the edge clock and the divided clock inside the gearing cells, so that margin rests on the vendor cells and is not checked.
+- The ECLKSYNCB and CLKDIVF start-up sequence that aligns the divided clock to the edge clock is not used. The bit shift in the fabric absorbs whatever phase the divider starts in, because every lane of a direction shares one divider.
+- The eye scan takes 48 bit samples per tap, so a rarely failing tap can pass, and a board with more jitter needs a longer check.
+- The primitive models used in simulation are written here from the port lists. ``ALIGNWD`` is not modelled and stops the simulation if it is used.

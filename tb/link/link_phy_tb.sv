@@ -299,6 +299,12 @@ module link_phy_tb;
     // POWER-UP TRAINING
     wait (!reset_a && !reset_b);
     start_time = $realtime;
+    #(1 * US);
+    check(!$isunknown({phy_up_a, rx_valid_a, rx_first_a, rx_last_a, rx_good_a, tx_ready_a, rx_in_reset_a,
+                       local_in_reset_a, clock_present_a, locked_a, overflow_a, retrains_a,
+                       phy_up_b, rx_valid_b, rx_first_b, rx_last_b, rx_good_b, tx_ready_b, rx_in_reset_b,
+                       local_in_reset_b, clock_present_b, locked_b, overflow_b, retrains_b}),
+          "no unknown control output 1 us after reset");
     wait_up(150, reached);
     check(reached, "both ports up after reset");
     $display("training took %0.1f us", ($realtime - start_time) / US);
