@@ -119,15 +119,9 @@ module host_registers (
             if (mdio_start) mdio_command <= register_write_data[26:0];
           end
           MDIO_STATUS:      read_value <= {mdio_busy, 15'd0, mdio_read_data};
-          FRAMES_RECEIVED:  read_value <= counters[0];
-          FCS_ERRORS:       read_value <= counters[1];
-          SIZE_ERRORS:      read_value <= counters[2];
-          FRAMES_IGNORED:   read_value <= counters[3];
-          FRAMES_DROPPED:   read_value <= counters[4];
-          REQUESTS:         read_value <= counters[5];
-          REQUESTS_REFUSED: read_value <= counters[6];
-          RETRANSMISSIONS:  read_value <= counters[7];
-          FRAMES_SENT:      read_value <= counters[8];
+          FRAMES_RECEIVED, FCS_ERRORS, SIZE_ERRORS, FRAMES_IGNORED, FRAMES_DROPPED,
+          REQUESTS, REQUESTS_REFUSED, RETRANSMISSIONS, FRAMES_SENT:
+            read_value <= counters[register_address[6:2] - 5'd8];
           default:          unmapped   <= 1'b1;
         endcase
       end
