@@ -203,7 +203,8 @@ module completion_unit
   logic [31:0] register_value;
   queue_t      register_view;
 
-  assign register_view = register_address[11:4] == 8'h02 ? event_queue : queue_read;
+  assign register_view = register_address[11:0] >= 12'h020 && register_address[11:0] <= 12'h030
+                       ? event_queue : queue_read;
 
   always_comb begin
     register_bad = 1'b0;
