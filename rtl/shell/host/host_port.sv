@@ -94,8 +94,8 @@ module host_port (
     .level_out ({rx_running, rx_toggle, host_in_reset})
   );
 
-  // The divided clock toggles every 8 receive cycles, so a silence of 128
-  // engine cycles means the PHY has stopped its clock.
+  // The divided clock toggles every 8 receive cycles, so 127 engine cycles
+  // without a toggle mean that the PHY has stopped its clock.
   always_ff @(posedge clk_engine or posedge chip_reset_engine) begin
     if (chip_reset_engine) begin
       rx_toggle_seen <= 1'b0;
