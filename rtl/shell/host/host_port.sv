@@ -80,6 +80,7 @@ module host_port (
   logic       rx_toggle;
   logic       rx_toggle_seen;
   logic [6:0] rx_silence;
+  logic       host_reset_seen;
   logic       host_in_reset;
 
   always_ff @(posedge clk_ethernet_rx or posedge chip_reset_ethernet_rx) begin
@@ -91,8 +92,13 @@ module host_port (
     .clk       (clk_engine),
     .reset     (chip_reset_engine),
     .level_in  ({!reset_ethernet_rx, rx_divider[3], reset_host}),
-    .level_out ({rx_running, rx_toggle, host_in_reset})
+    .level_out ({rx_running, rx_toggle, host_reset_seen})
   );
+
+  // The host flag rises two cycles after reset_host, on a clock edge, and
+  // falls with its synchronous release, so that a register access in the
+  // first cycle out of reset is served.
+  assign host_in_reset = host_reset_seen && reset_host;
 
   // The divided clock toggles every 8 receive cycles, so 127 engine cycles
   // without a toggle mean that the PHY has stopped its clock.
