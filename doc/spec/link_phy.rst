@@ -89,7 +89,25 @@ The peer reaches its own 8 ``TS2`` words within those 16 blocks, so both sides c
 The clock monitor sees a returning clock within 0.2 us and holds the reset for another 16 engine cycles, so a single pass ends within about 62 us of the peer clock returning, against the 100 us target.
 A second pass would miss the target.
 It is needed only when the peer's words change in the middle of a pass, for instance when the peer itself resets, and then the target runs from the peer's own restart.
-The testbench measures 60.0 us at power-up, 57.8 us after a forced retrain and 61.3 us after the peer clock returns.
+The back-to-back testbench measures these times, the same in Verilator and Icarus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Both ports up after (us)
+   * - power-up
+     - 60.0
+   * - forced retrain
+     - 57.0
+   * - peer clock returns after 3.3 us away
+     - 55.8
+   * - 1 us ``link_rx`` reset of one port, from its start
+     - 62.0
+   * - 1 us ``link_local`` reset of one port, from its start
+     - 58.3
+   * - link-layer ``phy_retrain``
+     - 60.9
 
 The DELAYF tap is taken as about 25 ps, so 128 taps cover about 3.2 ns, close to one 3.33 ns bit.
 This figure is assumed and has not been measured on a board.

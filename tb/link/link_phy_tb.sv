@@ -44,9 +44,15 @@ module link_phy_tb;
   end
 
   // RESETS
-  logic reset_a       = 1'b1;
-  logic reset_b       = 1'b1;
-  logic reset_request = 1'b1;
+  // The board reset clears everything; the other resets are pulsed one at a
+  // time in mid-traffic.
+  logic reset_a          = 1'b1;
+  logic reset_b          = 1'b1;
+  logic reset_request    = 1'b1;
+  logic engine_reset_a   = 1'b0;
+  logic rx_request_a     = 1'b0;
+  logic local_request_b  = 1'b0;
+  logic phy_retrain_b    = 1'b0;
 
   initial begin
     #200000;
@@ -117,10 +123,10 @@ module link_phy_tb;
 
   link_phy phy_a (
     .clk_engine               (clk_engine_a),
-    .reset_engine             (reset_a),
+    .reset_engine             (reset_a || engine_reset_a),
     .chip_reset_engine        (reset_a),
     .clk_link_edge            (clk_edge_a),
-    .reset_request_link_rx    (reset_request),
+    .reset_request_link_rx    (reset_request || rx_request_a),
     .reset_request_link_local (reset_request),
     .link_rx_in_reset         (rx_in_reset_a),
     .link_local_in_reset      (local_in_reset_a),
@@ -154,7 +160,7 @@ module link_phy_tb;
     .chip_reset_engine        (reset_b),
     .clk_link_edge            (clk_edge_b),
     .reset_request_link_rx    (reset_request),
-    .reset_request_link_local (reset_request),
+    .reset_request_link_local (reset_request || local_request_b),
     .link_rx_in_reset         (rx_in_reset_b),
     .link_local_in_reset      (local_in_reset_b),
     .link_rx_clock_present    (clock_present_b),
@@ -172,7 +178,7 @@ module link_phy_tb;
     .phy_tx_data              (tx_data_b),
     .phy_tx_last              (tx_last_b),
     .phy_up                   (phy_up_b),
-    .phy_retrain              (1'b0),
+    .phy_retrain              (phy_retrain_b),
     .force_retrain            (1'b0),
     .status_retrains          (retrains_b),
     .status_receiver_locked   (locked_b),
@@ -191,7 +197,7 @@ module link_phy_tb;
     .clk_source      (clk_engine_a),
     .reset_source    (reset_a),
     .enable          (traffic_enable),
-    .phy_up_source   (phy_up_a),
+    .phy_up_source   (phy_up_a && !engine_reset_a),
     .tx_valid        (tx_valid_a),
     .tx_ready        (tx_ready_a),
     .tx_data         (tx_data_a),
@@ -293,6 +299,85 @@ module link_phy_tb;
   realtime start_time;
   logic    reached;
 
+  // One reset or request in mid-traffic must retrain both ports and nothing else.
+  task automatic retrain_alone(input string what, input int kind);
+    int      retrains_before;
+    logic    domain_seen;
+    realtime began;
+    retrains_before = retrains_a + retrains_b;
+    domain_seen     = 1'b0;
+    retrain_window  = 1'b1;
+    began           = $realtime;
+    case (kind)
+      0: begin
+        rx_request_a = 1'b1;
+        #(1 * US);
+        domain_seen  = rx_in_reset_a;
+        rx_request_a = 1'b0;
+      end
+      1: begin
+        local_request_b = 1'b1;
+        #(1 * US);
+        domain_seen     = local_in_reset_b;
+        local_request_b = 1'b0;
+      end
+      default: begin
+        @(posedge clk_engine_b) phy_retrain_b <= 1'b1;
+        @(posedge clk_engine_b) phy_retrain_b <= 1'b0;
+        domain_seen = 1'b1;
+      end
+    endcase
+    check(domain_seen, {what, ": the domain reports its reset"});
+    wait (!phy_up_a && !phy_up_b);
+    wait_up(150, reached);
+    check(reached, {what, ": both ports up again"});
+    $display("%s: up again after %0.1f us", what, ($realtime - began) / US);
+    check(($realtime - began) < 100.0 * US, {what, ": retrain within 100 us"});
+    check(retrains_a + retrains_b > retrains_before, {what, ": counted as a retrain"});
+    #(5 * US);
+    retrain_window = 1'b0;
+    #(20 * US);
+  endtask
+
+  // An engine reset clears the link layer's side of the crossings only.
+  logic engine_ready_seen;
+  logic engine_first_taken;
+
+  always @(posedge clk_engine_a) begin
+    if (engine_reset_a && tx_ready_a) engine_ready_seen <= 1'b1;
+  end
+
+  task automatic engine_reset_alone();
+    int retrains_before;
+    int received_before;
+    logic up_held;
+    retrains_before    = retrains_a + retrains_b;
+    engine_ready_seen  = 1'b0;
+    retrain_window     = 1'b1;
+    up_held            = 1'b1;
+    @(posedge clk_engine_a) engine_reset_a <= 1'b1;
+    repeat (100) begin
+      @(posedge clk_engine_a);
+      up_held = up_held && phy_up_a && phy_up_b;
+    end
+    engine_reset_a <= 1'b0;
+    @(posedge clk_engine_a);
+    while (!tx_ready_a) begin
+      @(posedge clk_engine_a);
+      up_held = up_held && phy_up_a && phy_up_b;
+    end
+    engine_first_taken = tx_valid_a;
+    check(!engine_ready_seen, "A engine reset: transmit ready stays low in reset");
+    check(engine_first_taken, "A engine reset: a frame word is taken in the first cycle of ready");
+    received_before = received_ab;
+    #(5 * US);
+    retrain_window = 1'b0;
+    check(up_held && phy_up_a && phy_up_b, "A engine reset: both ports stay up");
+    check(retrains_a + retrains_b == retrains_before, "A engine reset: no retrain");
+    check(received_ab > received_before, "A engine reset: frames flow again");
+  endtask
+
+
   initial begin
     if ($test$plusargs("corrupt")) $display("corrupting lane 1 from A to B outside any retrain");
 
@@ -358,6 +443,15 @@ module link_phy_tb;
     retrain_window = 1'b0;
     measure_rate(100);
 
+    // EACH LINK DOMAIN AND THE LINK LAYER ALONE
+    retrain_alone("A receive domain reset", 0);
+    retrain_alone("B local domain reset", 1);
+    retrain_alone("B link layer request", 2);
+
+    // ENGINE RESET ALONE
+    engine_reset_alone();
+    #(20 * US);
+
     // DRAIN
     traffic_enable = 1'b0;
     #(10 * US);
@@ -380,7 +474,7 @@ module link_phy_tb;
   initial force_retrain_a = 1'b0;
 
   initial begin
-    #(600 * US);
+    #(1000 * US);
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "link_phy_tb timed out");
   end
