@@ -52,7 +52,7 @@ module completion_unit
   } queue_t;
 
   typedef enum logic [3:0] {
-    IDLE, QUEUE_READ, QUEUE_DECIDE, EVENT_DECIDE, WRITE_REQUEST, WRITE_DATA, UPDATE, SECOND,
+    IDLE, QUEUE_READ, MEASURE, DECIDE, WRITE_REQUEST, WRITE_DATA, UPDATE, SECOND,
     REGISTER_ACCESS, REGISTER_ACKNOWLEDGE
   } state_t;
 
@@ -146,27 +146,30 @@ module completion_unit
   queue_t event_queue;
 
   // WRITE DECISION
-  queue_t source;
+  // The queue state is measured in a cycle of its own, because the RAM output
+  // and the index arithmetic together do not fit in one engine cycle.
   logic [14:0] size_mask, count_mask, index, used;
-  logic size_good, full, pair_possible;
+  logic size_good, full, pair_possible, phase;
+  logic measured_good, measured_full, measured_pair, measured_odd, measured_phase;
+  logic [14:0] measured_count_mask;
   completion_entry_t first_entry, second_entry;
   event_entry_t event_entry;
 
-  assign source     = serving_event ? event_queue : queue_read;
-  assign size_good  = source.size >= 4'd4 && source.size <= 4'd14;
-  assign size_mask  = 15'((16'd1 << source.size) - 16'd1);
+  assign size_good  = queue.size >= 4'd4 && queue.size <= 4'd14;
+  assign size_mask  = 15'((16'd1 << queue.size) - 16'd1);
   assign count_mask = {size_mask[13:0], 1'b1};
-  assign index      = source.producer & size_mask;
-  assign used       = (source.producer - {1'b0, source.consumer}) & size_mask;
+  assign index      = queue.producer & size_mask;
+  assign used       = (queue.producer - {1'b0, queue.consumer}) & size_mask;
   assign full       = used == size_mask;
-  assign pair_possible = !index[0] && completion_count >= 5'd2 &&
+  assign phase      = !(|(queue.producer & (size_mask + 15'd1)));
+  assign pair_possible = !serving_event && !index[0] && completion_count >= 5'd2 &&
                          completion_next.completion_queue == completion_head.completion_queue &&
                          used + 15'd1 != size_mask;
 
-  function automatic completion_entry_t make_entry(input completion_request_t request, input logic phase);
+  function automatic completion_entry_t make_entry(input completion_request_t request, input logic entry_phase);
     completion_entry_t made;
     made = '0;
-    made.phase      = phase;
+    made.phase      = entry_phase;
     made.port       = request.port;
     made.queue_pair = request.queue_pair;
     made.context_id = request.context_id;
@@ -179,14 +182,12 @@ module completion_unit
     return made;
   endfunction
 
-  logic phase;
-  assign phase = !(|(source.producer & (size_mask + 15'd1)));
-  assign first_entry  = make_entry(completion_head, phase);
-  assign second_entry = make_entry(completion_next, phase);
+  assign first_entry  = make_entry(completion_head, measured_phase);
+  assign second_entry = make_entry(completion_next, measured_phase);
 
   always_comb begin
     event_entry = '0;
-    event_entry.phase    = phase;
+    event_entry.phase    = measured_phase;
     event_entry.detail   = event_head.detail;
     event_entry.time_low = cycle_count;
     event_entry.argument = event_head.argument;
@@ -284,10 +285,10 @@ module completion_unit
   assign write_tag     = 2'd0;
 
   // Entries that cannot be written leave at the decision, written ones at the update.
-  assign drop = !size_good || full;
-  assign completion_pop = state == QUEUE_DECIDE && drop ||
+  assign drop = !measured_good || measured_full;
+  assign completion_pop = state == DECIDE && !serving_event && drop ||
                           (state == UPDATE || state == SECOND) && !serving_event && written;
-  assign event_pop = state == EVENT_DECIDE && drop || state == UPDATE && serving_event && written;
+  assign event_pop = state == DECIDE && serving_event && drop || state == UPDATE && serving_event && written;
 
   assign stamp_preset = {preset_high, preset_low};
 
@@ -302,6 +303,12 @@ module completion_unit
       paired <= 1'b0;
       written <= 1'b0;
       serving_event <= 1'b0;
+      measured_good <= 1'b0;
+      measured_full <= 1'b0;
+      measured_pair <= 1'b0;
+      measured_odd <= 1'b0;
+      measured_phase <= 1'b0;
+      measured_count_mask <= '0;
       entry_burst <= '0;
       event_queue <= '0;
       cycle_count <= '0;
@@ -347,7 +354,8 @@ module completion_unit
             state <= REGISTER_ACCESS;
           end else if (event_head_valid) begin
             serving_event <= 1'b1;
-            state <= EVENT_DECIDE;
+            queue <= event_queue;
+            state <= MEASURE;
           end else if (completion_head_valid) begin
             serving_event <= 1'b0;
             queue_index <= completion_head.completion_queue;
@@ -355,22 +363,33 @@ module completion_unit
           end
         end
 
-        QUEUE_READ:
-          state <= QUEUE_DECIDE;
+        QUEUE_READ: begin
+          queue <= queue_read;
+          state <= MEASURE;
+        end
 
-        QUEUE_DECIDE, EVENT_DECIDE: begin
-          queue <= source;
-          entry_burst <= source.base + 22'(index >> 1);
+        MEASURE: begin
+          measured_good  <= size_good;
+          measured_full  <= full;
+          measured_pair  <= pair_possible;
+          measured_odd   <= index[0];
+          measured_phase <= phase;
+          measured_count_mask <= count_mask;
+          entry_burst <= queue.base + 22'(index >> 1);
+          state <= DECIDE;
+        end
+
+        DECIDE: begin
           beat <= 2'd0;
           if (drop) begin
             state <= IDLE;
             if (serving_event) begin
               events_dropped <= events_dropped + 1'b1;
-              if (size_good)
+              if (measured_good)
                 event_queue.overflow <= 1'b1;
             end else begin
               completions_dropped <= completions_dropped + 1'b1;
-              if (size_good && !source.overflow) begin
+              if (measured_good && !queue.overflow) begin
                 queue.overflow <= 1'b1;
                 state <= UPDATE;
                 if (!overflow_event_valid) begin
@@ -384,17 +403,17 @@ module completion_unit
             end
           end else begin
             written <= 1'b1;
-            paired <= !serving_event && pair_possible;
-            queue.producer <= (source.producer + (!serving_event && pair_possible ? 15'd2 : 15'd1)) & count_mask;
+            paired <= measured_pair;
+            queue.producer <= (queue.producer + (measured_pair ? 15'd2 : 15'd1)) & measured_count_mask;
             if (serving_event) begin
-              beat_data <= index[0] ? {event_entry, 128'd0} : {128'd0, event_entry};
-              beat_mask <= index[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
-            end else if (pair_possible) begin
+              beat_data <= measured_odd ? {event_entry, 128'd0} : {128'd0, event_entry};
+              beat_mask <= measured_odd ? 32'hFFFF_0000 : 32'h0000_FFFF;
+            end else if (measured_pair) begin
               beat_data <= {second_entry, first_entry};
               beat_mask <= 32'hFFFF_FFFF;
             end else begin
-              beat_data <= index[0] ? {first_entry, 128'd0} : {128'd0, first_entry};
-              beat_mask <= index[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
+              beat_data <= measured_odd ? {first_entry, 128'd0} : {128'd0, first_entry};
+              beat_mask <= measured_odd ? 32'hFFFF_0000 : 32'h0000_FFFF;
             end
             state <= WRITE_REQUEST;
           end

@@ -56,7 +56,9 @@ module dma_writer
 
   // ALIGNER STATE
   logic        active;
-  logic [24:0] word, first_word, last_word, stop_word;
+  logic [24:0] word, stop_word;
+  logic [1:0]  lead_left;         // pad words before the first data word
+  logic [10:0] data_left;         // data words still to stage
   logic [2:0]  shift;
   logic        aligned;
   logic [9:0]  inputs_left;
@@ -88,7 +90,7 @@ module dma_writer
   assign job_ready = !reset && !active && slots_used != 3'd4;
 
   // ALIGNER STEP
-  assign in_data    = word >= first_word && word <= last_word;
+  assign in_data    = lead_left == 2'd0 && data_left != 11'd0;
   assign need_input = in_data && inputs_left != 10'd0;
   assign length_keep = aligned || bytes_left >= 13'd8 ? 8'hFF : 8'((9'd1 << bytes_left[2:0]) - 9'd1);
   assign in_data_word = need_input ? data : 64'd0;
@@ -111,8 +113,8 @@ module dma_writer
     if (reset) begin
       active        <= 1'b0;
       word          <= '0;
-      first_word    <= '0;
-      last_word     <= '0;
+      lead_left     <= '0;
+      data_left     <= '0;
       stop_word     <= '0;
       shift         <= '0;
       aligned       <= 1'b0;
@@ -126,8 +128,8 @@ module dma_writer
       if (job_length != 13'd0) begin
         active      <= 1'b1;
         word        <= {1'b0, job_address[26:5], 2'b00};
-        first_word  <= {1'b0, job_address[26:3]};
-        last_word   <= job_end[27:3];
+        lead_left   <= job_address[4:3];
+        data_left   <= 11'(job_end[27:3] - {1'b0, job_address[26:3]} + 25'd1);
         stop_word   <= {job_end[27:5], 2'b11};
         shift       <= job_aligned ? 3'd0 : job_address[2:0];
         aligned     <= job_aligned;
@@ -141,6 +143,10 @@ module dma_writer
       end
     end else if (step) begin
       word <= word + 1'b1;
+      if (lead_left != 2'd0)
+        lead_left <= lead_left - 1'b1;
+      else if (data_left != 11'd0)
+        data_left <= data_left - 1'b1;
       if (need_input) begin
         previous_data <= data;
         previous_keep <= in_keep;

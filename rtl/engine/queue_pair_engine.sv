@@ -68,8 +68,8 @@ module queue_pair_engine
     INIT, IDLE, REGISTER_ACCESS, REGISTER_ACKNOWLEDGE,
     DOORBELL_CHECK, DOORBELL_ALLOCATE, DOORBELL_ALLOCATED, DOORBELL_WORD, DOORBELL_LINK,
     DOORBELL_FINISH, DOORBELL_DRAIN, DOORBELL_STATUS,
-    POST_WORD0, POST_WORD1, POST_FINISH,
-    SEND_HEAD, SEND_WORD0, SEND_WORD1, SEND_FINISH
+    POST_WORD0, POST_WORD1, POST_CHECK, POST_FINISH,
+    SEND_HEAD, SEND_WORD0, SEND_WORD1, SEND_CHECK, SEND_FINISH
   } state_t;
 
   state_t state;
@@ -149,6 +149,7 @@ module queue_pair_engine
   logic [QP_BITS-1:0] queue_pair;
   logic        port;
   logic [5:0]  send_cq;
+  logic [5:0]  receive_cq;
   logic [63:0] word0;
   logic        ecc_corrected, ecc_uncorrectable;
   logic [1:0]  turn;
@@ -161,8 +162,11 @@ module queue_pair_engine
   logic [31:0] register_value;
   logic        register_bad;
 
+  // The decode gets a cycle of its own behind the RAM, so a word read in one
+  // state is decoded in the state after next.
   secded_result_t decoded;
-  assign decoded = secded_decode(work_read);
+  always_ff @(posedge clk)
+    decoded <= secded_decode(work_read);
 
   // WORK ENTRY CHECKS
   work_entry_t entry;
@@ -392,6 +396,7 @@ module queue_pair_engine
       queue_pair <= '0;
       port <= 1'b0;
       send_cq <= '0;
+      receive_cq <= '0;
       word0 <= '0;
       ecc_corrected <= 1'b0;
       ecc_uncorrectable <= 1'b0;
@@ -564,13 +569,18 @@ module queue_pair_engine
         POST_WORD0: begin
           slot_next  <= next_read;
           queue_pair <= owner_read;
-          word0      <= decoded.data;
-          ecc_corrected     <= decoded.corrected;
-          ecc_uncorrectable <= decoded.uncorrectable;
           state <= POST_WORD1;
         end
 
         POST_WORD1: begin
+          receive_cq <= context_read.receive_cq;
+          word0      <= decoded.data;
+          ecc_corrected     <= decoded.corrected;
+          ecc_uncorrectable <= decoded.uncorrectable;
+          state <= POST_CHECK;
+        end
+
+        POST_CHECK: begin
           ecc_corrected     <= ecc_corrected || decoded.corrected;
           ecc_uncorrectable <= ecc_uncorrectable || decoded.uncorrectable;
           state <= POST_FINISH;
@@ -579,12 +589,12 @@ module queue_pair_engine
           post_tag        <= entry.tag;
           post_any_source <= entry.any_source;
           post_any_tag    <= entry.any_tag;
-          post_descriptor <= {10'(queue_pair), entry.request_id, context_read.receive_cq,
+          post_descriptor <= {10'(queue_pair), entry.request_id, receive_cq,
                               entry.length, entry.address};
           post_valid <= entry_good_receive && !ecc_uncorrectable && !decoded.uncorrectable;
           if (!(entry_good_receive && !ecc_uncorrectable && !decoded.uncorrectable)) begin
             completion_valid <= 1'b1;
-            completion <= queue_error(context_read.receive_cq, COMPLETION_RECEIVE, 1'b0);
+            completion <= queue_error(receive_cq, COMPLETION_RECEIVE, 1'b0);
             queue_error_count <= queue_error_count + 1'b1;
           end
         end
@@ -609,13 +619,17 @@ module queue_pair_engine
 
         SEND_WORD0: begin
           slot_next <= next_read;
-          word0     <= decoded.data;
-          ecc_corrected     <= decoded.corrected;
-          ecc_uncorrectable <= decoded.uncorrectable;
           state <= SEND_WORD1;
         end
 
         SEND_WORD1: begin
+          word0     <= decoded.data;
+          ecc_corrected     <= decoded.corrected;
+          ecc_uncorrectable <= decoded.uncorrectable;
+          state <= SEND_CHECK;
+        end
+
+        SEND_CHECK: begin
           ecc_corrected     <= ecc_corrected || decoded.corrected;
           ecc_uncorrectable <= ecc_uncorrectable || decoded.uncorrectable;
           queue.head  <= slot_next;
