@@ -89,3 +89,17 @@ pnr-link-phy-negative:
 	! nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(LINKPHY_PNR)/link_phy.json \
 		--lpf $(LINKPHY_PNR)_negative/moved_clock.lpf --seed $(SEED) --log $(LINKPHY_PNR)_negative/pnr.log
 	grep -q "Unable to route edge clock source 'rx_clock" $(LINKPHY_PNR)_negative/pnr.log
+
+# One lane 36 ns late, near the 12-bit deskew limit. It runs about five times
+# slower, because the channel model needs more delay stages.
+$(LINKPHY_BUILD)/skew/link_phy_tb: $(LINKPHY_PACKAGES) $(LINKPHY_RTL) $(LINKPHY_PRIMITIVES) $(LINKPHY_TB)
+	@mkdir -p $(LINKPHY_BUILD)/skew
+	verilator --binary --timing -j 2 -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -DWIDE_SKEW \
+		--top-module link_phy_tb --Mdir $(LINKPHY_BUILD)/skew -o link_phy_tb \
+		$(LINKPHY_PACKAGES) $(LINKPHY_RTL) $(LINKPHY_PRIMITIVES) $(LINKPHY_TB)
+
+.PHONY: sanity-link-phy-skew
+
+sanity-link-phy-skew: $(LINKPHY_BUILD)/skew/link_phy_tb
+	$(LINKPHY_BUILD)/skew/link_phy_tb | tee $(LINKPHY_BUILD)/sanity_skew.log
+	@grep -q "^[0-9]* passed, 0 failed" $(LINKPHY_BUILD)/sanity_skew.log

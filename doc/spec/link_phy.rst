@@ -118,6 +118,7 @@ Deskew range
 
 Shifts run from 0 to 31 bits and lane 0 lands on 16 to 19, so every lane within 12 bits (40 ns) of lane 0 is aligned.
 Lanes 13 to 15 bits away may fit or fail depending on lane 0's bit phase, and a lane 16 or more bits away is taken as the nearer image and fails.
+The testbench skews the lanes by up to 9 ns, and ``make sanity-link-phy-skew`` puts one lane 36 ns (10.8 bits) late, which trains with shift 5 against shift 16 on lane 0.
 
 Clock compensation
 """"""""""""""""""

@@ -11,7 +11,11 @@ module link_phy_tb;
       0:       return 0;
       1:       return 1500;
       2:       return 4000;
+`ifdef WIDE_SKEW
+      default: return 36000;   // 10.8 bits, near the 12-bit deskew limit
+`else
       default: return 9000;
+`endif
     endcase
   endfunction
 
@@ -76,7 +80,11 @@ module link_phy_tb;
   // Each lane delay is split into stages shorter than a bit, so no stage ever
   // holds two edges and the result does not depend on how a simulator orders
   // a delayed assignment against a later change of its right-hand side.
+`ifdef WIDE_SKEW
+  localparam int STAGES = 16;
+`else
   localparam int STAGES = 6;
+`endif
 
   for (genvar lane = 0; lane < 4; lane++) begin : channel
     logic [STAGES:0] stage_ab, stage_ba;
@@ -343,7 +351,8 @@ module link_phy_tb;
   logic engine_ready_seen;
   logic engine_first_taken;
 
-  always @(posedge clk_engine_a) begin
+  // Sampled mid-cycle, so the edge that asserts the reset does not race the check.
+  always @(negedge clk_engine_a) begin
     if (engine_reset_a && tx_ready_a) engine_ready_seen <= 1'b1;
   end
 
