@@ -81,9 +81,10 @@ module sdram_scheduler
   logic [3:0]             bank_open;
   logic [3:0][12:0]       bank_row;
   logic [3:0][3:0]        activate_wait, precharge_wait, column_wait;
-  logic [3:0]             activate_ready, precharge_ready, column_ready;
+  logic [3:0]             activate_ready, precharge_ready;
+  logic [3:0]             activate_soon, precharge_soon, column_soon;  // allowed from the next cycle
   logic [3:0]             activate_gap, read_gap, write_gap;
-  logic                   activate_gap_ready, read_gap_ready, write_gap_ready;
+  logic                   activate_gap_soon, read_gap_soon, write_gap_soon;
 
   refresh_state_t         refresh_state;
   logic [9:0]             refresh_timer;
@@ -129,15 +130,25 @@ module sdram_scheduler
 
   assign initialized = init_state == INIT_DONE;
 
-  assign fire_column = initialized && current_busy && !flushing && column_ready[current_bank]
-                       && (current_write ? write_gap_ready : read_gap_ready);
 
-  assign fire_precharge = next_valid && next_phase == PHASE_PRECHARGE && !fire_column && !flushing
-                          && precharge_ready[next_bank]
-                          && !(current_busy && current_bank == next_bank);
+  // PRECHARGE and ACTIVATE for the next request are also decided a cycle
+  // ahead, and they give way to a column command in the same cycle.
+  logic want_precharge, want_activate;
 
-  assign fire_activate = next_valid && next_phase == PHASE_ACTIVATE && !fire_column && !flushing
-                         && activate_ready[next_bank] && activate_gap_ready;
+  assign fire_precharge = want_precharge && !fire_column;
+  assign fire_activate  = want_activate && !fire_column;
+
+  always_ff @(posedge clk_memory or posedge reset_memory) begin
+    if (reset_memory) begin
+      want_precharge <= 1'b0;
+      want_activate  <= 1'b0;
+    end else begin
+      want_precharge <= next_valid && next_phase == PHASE_PRECHARGE && !flushing && !fire_precharge
+                        && precharge_soon[next_bank] && !(current_busy && current_bank == next_bank);
+      want_activate  <= next_valid && next_phase == PHASE_ACTIVATE && !flushing && !fire_activate
+                        && activate_soon[next_bank] && activate_gap_soon;
+    end
+  end
 
   assign fire_precharge_all = (init_state == INIT_PRECHARGE && init_wait_done)
                               || (refresh_state == REFRESH_PRECHARGE && &precharge_ready);
@@ -154,10 +165,12 @@ module sdram_scheduler
   assign write_candidate = write_head_valid && write_head_settled && write_eligible;
   assign read_candidate  = read_head_valid && read_head_settled && read_eligible;
 
-  always_comb begin
-    if (streak == 3'(FAIRNESS_LIMIT))   prefer_write = !last_select_write;
-    else if (write_score != read_score) prefer_write = write_score > read_score;
-    else                                prefer_write = last_select_write;
+  // The preference is registered. Selections are at least three cycles apart,
+  // so it has always seen the last one.
+  always_ff @(posedge clk_memory) begin
+    if (streak == 3'(FAIRNESS_LIMIT))   prefer_write <= !last_select_write;
+    else if (write_score != read_score) prefer_write <= write_score > read_score;
+    else                                prefer_write <= last_select_write;
   end
 
   logic select_allowed;
@@ -213,69 +226,61 @@ module sdram_scheduler
   end
 
   // BANK TIMERS
-  logic [3:0][3:0] activate_wait_next, precharge_wait_next, column_wait_next;
-  logic [3:0]      activate_gap_next, read_gap_next, write_gap_next;
+  // Each timer counts down to zero. Its ready flag (zero now) and soon flag
+  // (one or less now) are registered from the load and the old count rather
+  // than from the new count, which keeps the compare off the load path.
+  logic [3:0]      activate_load, precharge_load, column_load;
+  logic [3:0][3:0] activate_value, precharge_value;
+  logic [3:0]      gap_value_read, gap_value_write;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      activate_wait_next[bank]  = countdown(activate_wait[bank]);
-      precharge_wait_next[bank] = countdown(precharge_wait[bank]);
-      column_wait_next[bank]    = countdown(column_wait[bank]);
+      activate_load[bank]   = fire_precharge_all || fire_refresh
+                              || ((fire_activate || fire_precharge) && next_bank == 2'(bank));
+      activate_value[bank]  = fire_refresh ? 4'(T_RFC - 1) : fire_activate ? 4'(T_RC - 1) : 4'(T_RP - 1);
+      precharge_load[bank]  = (fire_activate && next_bank == 2'(bank))
+                              || (fire_column && current_bank == 2'(bank));
+      precharge_value[bank] = !fire_column ? 4'(T_RAS - 1)
+                              : current_write ? 4'(WRITE_TO_PRECHARGE - 1) : 4'(READ_TO_PRECHARGE - 1);
+      column_load[bank]     = fire_activate && next_bank == 2'(bank);
     end
-    activate_gap_next = countdown(activate_gap);
-    read_gap_next     = countdown(read_gap);
-    write_gap_next    = countdown(write_gap);
-
-    if (fire_activate) begin
-      activate_wait_next[next_bank]  = 4'(T_RC - 1);
-      precharge_wait_next[next_bank] = 4'(T_RAS - 1);
-      column_wait_next[next_bank]    = 4'(T_RCD - 1);
-      activate_gap_next              = 4'(T_RRD - 1);
-    end
-    if (fire_precharge) activate_wait_next[next_bank] = 4'(T_RP - 1);
-    if (fire_precharge_all) begin
-      for (int bank = 0; bank < 4; bank++) activate_wait_next[bank] = 4'(T_RP - 1);
-    end
-    if (fire_refresh) begin
-      for (int bank = 0; bank < 4; bank++) activate_wait_next[bank] = 4'(T_RFC - 1);
-    end
-    if (fire_column) begin
-      precharge_wait_next[current_bank] = current_write ? 4'(WRITE_TO_PRECHARGE - 1)
-                                                        : 4'(READ_TO_PRECHARGE - 1);
-      read_gap_next  = current_write ? 4'(WRITE_TO_READ - 1) : 4'(READ_TO_READ - 1);
-      write_gap_next = current_write ? 4'(WRITE_TO_WRITE - 1) : 4'(READ_TO_WRITE - 1);
-    end
+    gap_value_read  = current_write ? 4'(WRITE_TO_READ - 1) : 4'(READ_TO_READ - 1);
+    gap_value_write = current_write ? 4'(WRITE_TO_WRITE - 1) : 4'(READ_TO_WRITE - 1);
   end
 
   always_ff @(posedge clk_memory or posedge reset_memory) begin
     if (reset_memory) begin
-      activate_wait      <= '0;
-      precharge_wait     <= '0;
-      column_wait        <= '0;
-      activate_gap       <= '0;
-      read_gap           <= '0;
-      write_gap          <= '0;
-      activate_ready     <= '1;
-      precharge_ready    <= '1;
-      column_ready       <= '1;
-      activate_gap_ready <= 1'b1;
-      read_gap_ready     <= 1'b1;
-      write_gap_ready    <= 1'b1;
+      activate_wait     <= '0;
+      precharge_wait    <= '0;
+      column_wait       <= '0;
+      activate_gap      <= '0;
+      read_gap          <= '0;
+      write_gap         <= '0;
+      activate_ready    <= '1;
+      precharge_ready   <= '1;
+      activate_soon     <= '1;
+      precharge_soon    <= '1;
+      column_soon       <= '1;
+      activate_gap_soon <= 1'b1;
+      read_gap_soon     <= 1'b1;
+      write_gap_soon    <= 1'b1;
     end else begin
-      activate_wait  <= activate_wait_next;
-      precharge_wait <= precharge_wait_next;
-      column_wait    <= column_wait_next;
-      activate_gap   <= activate_gap_next;
-      read_gap       <= read_gap_next;
-      write_gap      <= write_gap_next;
       for (int bank = 0; bank < 4; bank++) begin
-        activate_ready[bank]  <= activate_wait_next[bank] == 4'd0;
-        precharge_ready[bank] <= precharge_wait_next[bank] == 4'd0;
-        column_ready[bank]    <= column_wait_next[bank] == 4'd0;
+        activate_wait[bank]   <= activate_load[bank] ? activate_value[bank] : countdown(activate_wait[bank]);
+        activate_ready[bank]  <= activate_load[bank] ? activate_value[bank] == 4'd0 : activate_wait[bank] <= 4'd1;
+        activate_soon[bank]   <= activate_load[bank] ? activate_value[bank] <= 4'd1 : activate_wait[bank] <= 4'd2;
+        precharge_wait[bank]  <= precharge_load[bank] ? precharge_value[bank] : countdown(precharge_wait[bank]);
+        precharge_ready[bank] <= precharge_load[bank] ? precharge_value[bank] == 4'd0 : precharge_wait[bank] <= 4'd1;
+        precharge_soon[bank]  <= precharge_load[bank] ? precharge_value[bank] <= 4'd1 : precharge_wait[bank] <= 4'd2;
+        column_wait[bank]     <= column_load[bank] ? 4'(T_RCD - 1) : countdown(column_wait[bank]);
+        column_soon[bank]     <= column_load[bank] ? T_RCD <= 2 : column_wait[bank] <= 4'd2;
       end
-      activate_gap_ready <= activate_gap_next == 4'd0;
-      read_gap_ready     <= read_gap_next == 4'd0;
-      write_gap_ready    <= write_gap_next == 4'd0;
+      activate_gap      <= fire_activate ? 4'(T_RRD - 1) : countdown(activate_gap);
+      activate_gap_soon <= fire_activate ? T_RRD <= 2 : activate_gap <= 4'd2;
+      read_gap          <= fire_column ? gap_value_read : countdown(read_gap);
+      read_gap_soon     <= fire_column ? gap_value_read <= 4'd1 : read_gap <= 4'd2;
+      write_gap         <= fire_column ? gap_value_write : countdown(write_gap);
+      write_gap_soon    <= fire_column ? gap_value_write <= 4'd1 : write_gap <= 4'd2;
     end
   end
 
@@ -473,6 +478,19 @@ module sdram_scheduler
   end
 
   // CURRENT REQUEST
+  // The column command is decided one cycle ahead, so that it leaves a
+  // register and the other commands only wait for it. A timer that reads one
+  // or zero now is zero next cycle unless it is loaded in this one. The first
+  // burst after a handover waits one cycle more, which only costs time when
+  // the controller was idle, because the burst gap is longer. No ACTIVATE can
+  // load the column timer of the busy bank, because its row is open.
+  always_ff @(posedge clk_memory or posedge reset_memory) begin
+    if (reset_memory) fire_column <= 1'b0;
+    else fire_column <= initialized && current_busy && !fire_column && !flushing
+                        && column_soon[current_bank]
+                        && (current_write ? write_gap_soon : read_gap_soon);
+  end
+
   always_ff @(posedge clk_memory) begin
     if (handover) begin
       current_write <= next_write;
@@ -487,9 +505,9 @@ module sdram_scheduler
   end
 
   always_ff @(posedge clk_memory or posedge reset_memory) begin
-    if (reset_memory)                           current_busy <= 1'b0;
-    else if (flushing)                          current_busy <= 1'b0;
-    else if (handover)                          current_busy <= 1'b1;
+    if (reset_memory)                              current_busy <= 1'b0;
+    else if (flushing)                             current_busy <= 1'b0;
+    else if (handover)                             current_busy <= 1'b1;
     else if (fire_column && current_count == 6'd1) current_busy <= 1'b0;
   end
 
