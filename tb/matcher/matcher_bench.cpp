@@ -507,6 +507,8 @@ void MatcherBench::take_result(const Sample &now)
                                ? model_.rewalk(port, now.result_slot)
                                : model_.arrive(port, arrival.header, now.result_slot, arrival.taken * 2 + 2);
         compare(expected, now, "arrival");
+        last_arrival_service_[port] = cycle_ - arrival.taken;
+        last_arrival_total_[port] = cycle_ - arrival.offered;
         statistics_.arrival_service.add(cycle_ - arrival.taken);
         statistics_.arrival_total.add(cycle_ - arrival.offered);
         if (expected.kind == ResultKind::arrival_hit && expected.position >= 0)

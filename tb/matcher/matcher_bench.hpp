@@ -89,6 +89,8 @@ public:
     bool arrival_pending(int port) const { return pending_arrivals_[port].has_value(); }
     size_t posts_in_flight() const { return pending_posts_.size(); }
     uint64_t accepted_since_preset() const { return accepted_since_preset_; }
+    uint64_t last_arrival_service(int port) const { return last_arrival_service_[port]; }
+    uint64_t last_arrival_total(int port) const { return last_arrival_total_[port]; }
     const Recorded *recorded(const std::string &label) const;
     nic_model::Matcher &model() { return model_; }
     Statistics &statistics() { return statistics_; }
@@ -168,6 +170,8 @@ private:
 
     std::optional<uint64_t> preset_value_;
     uint64_t accepted_since_preset_ = 0;
+    std::array<uint64_t, 2> last_arrival_service_{};
+    std::array<uint64_t, 2> last_arrival_total_{};
     bool exhausted_seen_ = false;
 
     std::optional<Sample> previous_;

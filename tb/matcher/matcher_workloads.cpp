@@ -442,10 +442,168 @@ bool run_rate(MatcherBench &bench, const std::string &workload, uint64_t operati
 
 namespace matcher_tb {
 
+// COLLIDING KEYS
+// Keys that share the exact-shape bin of a base key are found through timing alone: with only the
+// base receive posted, a missing arrival whose bin holds it takes longer than one whose bin is empty.
+namespace {
+
+constexpr uint16_t PROBE_CONTEXT = 0x0ABC;
+constexpr int PROBE_BATCH = 2000;
+
+std::vector<MessageHeader> found_keys;
+uint64_t next_candidate = 1;
+uint64_t probe_baseline = 0;
+uint64_t probes_used = 0;
+
+MessageHeader probe_key(uint64_t serial)
+{
+    MessageHeader key;
+    key.context_id = PROBE_CONTEXT;
+    key.source = uint16_t(serial);
+    key.tag = uint16_t(serial >> 16);
+    key.length = 64;
+    return key;
+}
+
+bool restart_probes(MatcherBench &bench)
+{
+    bench.hold_reset(4);
+    Receive base;
+    base.context_id = PROBE_CONTEXT;
+    base.descriptor = descriptor_for(1, 64);
+    bench.offer_post(base);
+    return bench.run_until_idle(100000);
+}
+
+uint64_t probe(MatcherBench &bench, const MessageHeader &key)
+{
+    probes_used++;
+    bench.offer_arrival(0, key.pack());
+    if (!bench.run_until_idle(100000))
+        bench.fail("collision probe did not finish");
+    return bench.last_arrival_service(0);
+}
+
+}  // namespace
+
+const std::vector<MessageHeader> &colliding_keys(MatcherBench &bench, size_t count)
+{
+    if (found_keys.size() >= count || bench.failed())
+        return found_keys;
+    uint64_t start = bench.cycle();
+    bench.start_case("colliding_keys");
+    if (!restart_probes(bench)) {
+        bench.fail("collision probes could not start");
+        return found_keys;
+    }
+    int in_batch = 0;
+
+    if (found_keys.empty()) {
+        found_keys.push_back(probe_key(0));
+        probe_baseline = UINT64_MAX;
+        for (uint64_t serial = 1; serial <= 64; serial++)
+            probe_baseline = std::min(probe_baseline, probe(bench, probe_key(serial)));
+        in_batch = 64;
+    }
+
+    uint64_t collided_latency = 0;
+    while (found_keys.size() < count && !bench.failed()) {
+        if (in_batch >= PROBE_BATCH) {
+            if (!restart_probes(bench))
+                bench.fail("collision probes could not restart");
+            in_batch = 0;
+        }
+        if (probes_used > 64 * 256 && found_keys.size() < 2) {
+            bench.fail("no arrival took longer with the base receive in its bin, so no collision was found");
+            break;
+        }
+        if (next_candidate >= (uint64_t(1) << 32)) {
+            bench.fail("no more probe keys");
+            break;
+        }
+        MessageHeader key = probe_key(next_candidate++);
+        uint64_t latency = probe(bench, key);
+        in_batch++;
+        if (latency <= probe_baseline)
+            continue;
+        uint64_t again = probe(bench, key);
+        in_batch++;
+        if (again > probe_baseline) {
+            found_keys.push_back(key);
+            collided_latency = std::max(collided_latency, again);
+        }
+    }
+    std::printf("colliding keys: %zu found with %llu probes in %llu cycles (miss %llu cycles, colliding miss %llu)\n",
+                found_keys.size(), (unsigned long long)probes_used, (unsigned long long)(bench.cycle() - start),
+                (unsigned long long)probe_baseline, (unsigned long long)collided_latency);
+    return found_keys;
+}
+
+// WORST-CASE MATCH
+// Every posted receive shares the exact bin of the arriving keys, and each arrival matches the youngest
+// receive of its bank, so every bank walks its whole bin.
 bool run_worst(MatcherBench &bench, uint64_t)
 {
-    bench.fail("the worst-case run needs the bin hash, which the specification does not define");
-    return false;
+    int capacity = bench.model().config().posted_capacity();
+    const std::vector<MessageHeader> &keys = colliding_keys(bench, size_t(capacity));
+    if (bench.failed() || int(keys.size()) < capacity)
+        return false;
+
+    bench.start_case("worst_case");
+    for (int index = 0; index < 2048; index++) {
+        MessageHeader message;
+        message.context_id = 0xFFF1;
+        message.source = uint16_t(index);
+        message.length = 64;
+        bench.offer_arrival(index & 1, message.pack());
+    }
+    uint16_t request = 1;
+    for (int index = 0; index < capacity; index++) {
+        Receive receive;
+        receive.context_id = keys[index].context_id;
+        receive.source = keys[index].source;
+        receive.tag = keys[index].tag;
+        receive.descriptor = descriptor_for(request++, 256);
+        bench.offer_post(receive);
+    }
+    if (!bench.run_until_idle(400000)) {
+        bench.fail("lists did not fill");
+        return false;
+    }
+    std::printf("worst_case: %d posted receives in one bin per bank, %d waiting messages\n",
+                bench.model().posted_count(), bench.model().unexpected_count());
+
+    // one header
+    bench.offer_arrival(0, keys[capacity - 1].pack());
+    bool ok = bench.run_until_idle(100000);
+    uint64_t single = bench.last_arrival_service(0);
+
+    Receive again;
+    again.context_id = keys[capacity - 1].context_id;
+    again.source = keys[capacity - 1].source;
+    again.tag = keys[capacity - 1].tag;
+    again.descriptor = descriptor_for(request++, 256);
+    bench.offer_post(again);
+    ok = ok && bench.run_until_idle(100000);
+
+    // both ports in the same cycle
+    bench.offer_arrival(0, keys[capacity - 1].pack());
+    bench.offer_arrival(1, keys[capacity - 2].pack());
+    ok = ok && bench.run_until_idle(100000);
+    std::array<uint64_t, 2> service = {bench.last_arrival_service(0), bench.last_arrival_service(1)};
+    std::array<uint64_t, 2> total = {bench.last_arrival_total(0), bench.last_arrival_total(1)};
+    ok = ok && bench.finish_case();
+
+    std::printf("  one worst-case header: %llu cycles from taking the header to its result\n",
+                (unsigned long long)single);
+    for (int port = 0; port < 2; port++)
+        std::printf("  both ports together, port %d: %llu cycles taken to result, %llu offered to result\n", port,
+                    (unsigned long long)service[port], (unsigned long long)total[port]);
+    bool within = single <= 600 && service[0] <= 600 && service[1] <= 600;
+    std::printf("  service time %s 600 cycles\n", within ? "within" : "over");
+    ok = ok && within;
+    std::printf("%s worst_case (%llu cycles)\n", ok ? "PASS" : "FAIL", (unsigned long long)bench.cycle());
+    return ok;
 }
 
 }  // namespace matcher_tb

@@ -1,6 +1,7 @@
 #pragma once
 
 #include <string>
+#include <vector>
 
 #include "matcher_bench.hpp"
 
@@ -28,5 +29,6 @@ void run_random(MatcherBench &bench, const RandomProfile &profile, uint64_t oper
 void print_statistics(MatcherBench &bench, const std::string &name);
 bool run_rate(MatcherBench &bench, const std::string &workload, uint64_t operations, uint64_t seed);
 bool run_worst(MatcherBench &bench, uint64_t seed);
+const std::vector<nic_model::MessageHeader> &colliding_keys(MatcherBench &bench, size_t count);
 
 }  // namespace matcher_tb

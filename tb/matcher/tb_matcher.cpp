@@ -74,6 +74,7 @@ private:
     void command(const std::vector<std::string> &words, int line);
     Receive parse_receive(const std::vector<std::string> &words, size_t first, std::string &label);
     uint64_t parse_arrival(const std::vector<std::string> &words, size_t first, std::string &label);
+    const MessageHeader &collided(const std::string &name);
     std::string option(const std::vector<std::string> &words, size_t first, const std::string &key,
                        const std::string &fallback);
 
@@ -206,12 +207,33 @@ std::string Scenario::option(const std::vector<std::string> &words, size_t first
     return fallback;
 }
 
+// kN names the Nth key found to share the exact bin of key k0
+const MessageHeader &Scenario::collided(const std::string &name)
+{
+    size_t index = size_t(number(name.substr(1)));
+    const auto &keys = colliding_keys(bench_, 0);
+    if (index >= keys.size())
+        throw std::runtime_error(name + " needs collide " + std::to_string(index + 1) + " first");
+    return keys[index];
+}
+
 // post CONTEXT SOURCE|* TAG|* [length=N] [id=N] [as=LABEL]
 Receive Scenario::parse_receive(const std::vector<std::string> &words, size_t first, std::string &label)
 {
+    Receive receive;
+    if (words.size() > first && words[first][0] == 'k') {
+        const MessageHeader &key = collided(words[first]);
+        receive.context_id = key.context_id;
+        receive.source = key.source;
+        receive.tag = key.tag;
+        int request = int(number(option(words, first + 1, "id", std::to_string(next_request_))));
+        next_request_ = request + 1;
+        receive.descriptor = descriptor_for(uint16_t(request), uint16_t(number(option(words, first + 1, "length", "256"))));
+        label = option(words, first + 1, "as", "");
+        return receive;
+    }
     if (words.size() < first + 3)
         throw std::runtime_error("post needs context, source and tag");
-    Receive receive;
     receive.context_id = uint16_t(number(words[first]));
     receive.any_source = words[first + 1] == "*";
     receive.any_tag = words[first + 2] == "*";
@@ -227,6 +249,12 @@ Receive Scenario::parse_receive(const std::vector<std::string> &words, size_t fi
 // arrive PORT CONTEXT SOURCE TAG [length=N] [as=LABEL]
 uint64_t Scenario::parse_arrival(const std::vector<std::string> &words, size_t first, std::string &label)
 {
+    if (words.size() > first + 1 && words[first + 1][0] == 'k') {
+        MessageHeader header = collided(words[first + 1]);
+        header.length = uint16_t(number(option(words, first + 2, "length", "256")));
+        label = option(words, first + 2, "as", "");
+        return header.pack();
+    }
     if (words.size() < first + 4)
         throw std::runtime_error("arrive needs port, context, source and tag");
     MessageHeader header;
@@ -342,6 +370,12 @@ void Scenario::command(const std::vector<std::string> &words, int line)
         if (seen < low || seen > high)
             bench_.fail("line " + std::to_string(line) + ": " + std::to_string(seen) +
                         " operations taken since the preset");
+    } else if (verb == "collide") {
+        colliding_keys(bench_, size_t(number(words.at(1))));
+        std::string problem = bench_.failure();
+        bench_.start_case(name_);
+        if (!problem.empty())
+            bench_.fail("collision search: " + problem);
     } else if (verb == "random") {
         RandomProfile profile = random_profile(words.at(1));
         run_random(bench_, profile, number(words.at(2)), number(option(words, 3, "seed", "1")));
