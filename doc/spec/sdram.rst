@@ -1,0 +1,414 @@
+SDRAM controller
+~~~~~~~~~~~~~~~~
+
+Each SDRAM channel has its own ``sdram_controller`` (parameter ``CHANNEL``, 0 for A and 1 for B).
+The controller drives one 32-bit SDR SDRAM channel at 125 MHz, keeps one row open per bank, moves data in bursts of eight words and refreshes on time.
+It takes requests from the engine on ``clk_engine``, schedules them on ``clk_memory`` and captures read data on ``clk_capture``.
+
+The engine-side streams are fixed in `SDRAM ports`_.
+A request address splits into the device address as follows.
+
+.. list-table:: Request address (``memory_*_address``, 32-byte units)
+   :header-rows: 1
+
+   * - Bits
+     - Device field
+   * - 20:8
+     - row (13 bits)
+   * - 7:6
+     - bank
+   * - 5:0
+     - burst in the row, column = 8 x burst
+
+A request must stay inside its 1 KB block.
+This is not checked, and the bursts of a request that runs past its block wrap inside the row.
+
+Device
+^^^^^^
+
+We assume 512 Mb x32 devices with four banks, 8,192 rows and 512 columns.
+The mode register is loaded with 0x033, which selects a burst of eight, sequential order, CAS latency 3 and burst writes.
+Every device figure below is *assumed* from typical -6 and -7 speed grades and must be checked against the data sheet of the part that is fitted.
+
+.. list-table:: Device timing (*assumed*) and the cycles used at 8 ns
+   :header-rows: 1
+
+   * - Parameter
+     - Device
+     - Cycles
+   * - tRCD, ACTIVE to READ or WRITE
+     - 20 ns
+     - 3
+   * - tRP, PRECHARGE to ACTIVE
+     - 20 ns
+     - 3
+   * - tRC, ACTIVE to ACTIVE in one bank
+     - 63 ns
+     - 8
+   * - tRAS, ACTIVE to PRECHARGE
+     - 42 ns
+     - 6
+   * - tWR, last write word to PRECHARGE
+     - 15 ns
+     - 2
+   * - tRFC, REFRESH to any command
+     - 70 ns
+     - 9
+   * - tRRD, ACTIVE to ACTIVE in another bank
+     - 14 ns
+     - 2
+   * - tMRD, mode register to any command
+     - 2 cycles
+     - 2
+   * - refresh
+     - 8,192 per 64 ms
+     - one per 960 cycles
+   * - power-up wait with CKE high
+     - 200 us
+     - 25,000
+
+The controller also keeps these spacings between column commands of any bank:
+
+- READ to READ, WRITE to WRITE and WRITE to READ: 8 cycles, so bursts are never cut.
+- READ to WRITE: 12 cycles. The last read word leaves the device at least 5.4 ns (tHZ, *assumed*) after its edge, so one bus cycle stays idle between it and the first write word.
+- READ to PRECHARGE: 8 cycles, the earliest point that keeps the whole burst (CAS latency minus one before the last word).
+- WRITE to PRECHARGE: 9 cycles, the last word plus tWR.
+
+Scheduling
+^^^^^^^^^^
+
+Write and read requests wait in their own queues, and each queue is served in order.
+A write request becomes eligible once all of its data is in the write buffer, and a read request once the read buffer has room for all of its bursts.
+Between the two queue heads the scheduler picks, in this order:
+
+#. the other queue, when the head it would pass over has waited through four selections,
+#. the head whose row is already open, then a head in another bank over one that needs the busy bank in a new row,
+#. the same direction as the last request, to save a bus turnaround.
+
+The chosen request moves to a preparation stage while the previous request still runs its bursts.
+There its bank is precharged and activated if the row is not open, so an ACTIVE to another bank hides behind the bursts in progress.
+A request to the busy bank in another row waits for that bank's last burst.
+The request then issues its bursts back to back, one READ or WRITE per eight cycles, with auto precharge off.
+Rows stay open until another row of the same bank is wanted or a refresh closes them.
+
+Reads and writes are not ordered against each other.
+A read of bytes whose write is not yet acknowledged may see old or new data, burst by burst, so a client that needs its own data waits for the acknowledge, as the engine does.
+A write is acknowledged 12 cycles after its last WRITE command is decided, once the device has sampled the last word.
+
+Refresh
+^^^^^^^
+
+A counter requests a refresh every 960 cycles (7.68 us).
+No new request is selected while a refresh is due.
+When the running and the prepared requests have issued their bursts, the controller precharges all banks and issues one AUTO REFRESH.
+Two requests of 32 bursts delay a refresh by at most about 560 cycles, which is shorter than the interval, so no refresh is ever skipped.
+The mean interval stays 7.68 us and every row is refreshed within 8,192 x 7.68 us plus 4.5 us, which is under 64 ms.
+Because all banks close, a refresh also bounds the time a row stays open far below tRAS(max).
+
+After every memory-domain reset the controller holds CKE low for the reset, raises it, waits 25,000 cycles, precharges all banks, issues eight refreshes and loads the mode register.
+Requests are taken during this time and wait in the queues.
+
+Pipeline
+^^^^^^^^
+
+Every command, PRECHARGE and ACTIVE included, is decided one cycle ahead and leaves a register, so the decision logic sees only registered flags.
+A command decided in cycle d is registered in d + 1, passes a stage register in d + 2 and leaves its I/O register in d + 3.
+The stage register lines the command up with the write data, which leaves the write buffer RAM one cycle after the WRITE is decided.
+The first read word reaches the ``clk_memory`` read register in cycle d + 8 (``READ_RETURN``).
+
+Buffers and crossings
+^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Buffers, each one block RAM
+   :header-rows: 1
+
+   * - Buffer
+     - Size
+     - Use
+   * - write buffer
+     - 512 words of 36 bits (data and DQM)
+     - holds 64 bursts, filled from the write data FIFO at one beat per two cycles
+   * - read buffer
+     - 512 words of 33 bits (data and last)
+     - holds 64 bursts, drained in word pairs into the read data FIFO
+
+The read buffer is needed because the device delivers 4.0 Gb/s and the engine port takes 3.2 Gb/s.
+
+.. list-table:: Clock crossings
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Cell
+   * - write requests (26 bits)
+     - ``clk_engine`` to ``clk_memory``
+     - ``cdc_fifo``, 16 entries
+   * - write data and mask (72 bits)
+     - ``clk_engine`` to ``clk_memory``
+     - ``cdc_fifo``, 16 entries
+   * - read requests (26 bits)
+     - ``clk_engine`` to ``clk_memory``
+     - ``cdc_fifo``, 16 entries
+   * - write acknowledges (entries only)
+     - ``clk_memory`` to ``clk_engine``
+     - ``cdc_fifo``, 16 entries
+   * - read data and last (65 bits)
+     - ``clk_memory`` to ``clk_engine``
+     - ``cdc_fifo``, 16 entries
+   * - register block
+     - ``clk_engine`` to ``clk_memory`` and back
+     - ``cdc_handshake``
+   * - ``memory_in_reset``
+     - ``reset_memory`` to ``clk_engine``
+     - ``sync_level``, reset by ``chip_reset_engine``
+   * - capture reset
+     - ``reset_request_capture`` to ``clk_capture``
+     - ``reset_sync``
+   * - write data, DQM and DQ enable
+     - falling ``clk_memory`` to ``clk_capture``
+     - fixed phase, see the I/O budget
+   * - read data
+     - ``clk_capture`` to ``clk_memory``
+     - fixed phase, see the I/O budget
+
+Requests are taken only while all five FIFOs run.
+When one of them stops, every request that has not completed is lost, and the engine side completes each one as failed, one per cycle and in request order:
+
+- a write gets ``memory_write_acknowledge`` with ``memory_write_failed``, and the write may or may not have reached the device,
+- a read gets one beat with ``memory_read_data_last`` and ``memory_read_failed`` and zero data, possibly after some of its data beats.
+
+A write request that is cut while its data beats are still coming has the rest of its beats taken and dropped once the FIFOs run again.
+On the memory side a stopped FIFO makes the scheduler drop its queued and prepared requests between bursts.
+Bursts already issued finish on the bus, so the device never sees a cut write burst, and the buffers are cleared once no word is in flight.
+
+The memory-domain reset is asserted asynchronously, so the command pins can change in mid-cycle.
+The device may then take a partial command.
+Any write it takes is masked, because DQM resets high, and the initialization that follows puts every bank back in a known state.
+
+I/O cells
+^^^^^^^^^
+
+Every pin has an I/O register.
+nextpnr 0.11 packs flip-flops marked ``syn_useioff`` into the I/O logic as input, output or tristate registers (IREG, OREG and TSREG) and supports ODDRX1F, as small place-and-route runs showed.
+They also showed three limits that shape the pins:
+
+- An I/O cell has one clock and one set/reset net for all of its registers. DQ is captured on ``clk_capture``, so its output and tristate registers and the DQM registers run on ``clk_capture`` too, all reset by the capture reset.
+- A tristate register packs only when a flop of its own drives T of the buffer directly, so each DQ bit has an ``OFS1P3BX`` instance and a ``BB`` buffer. Inferred flops would be merged into one.
+- Packing needs pin-constrained I/O. Out of context the I/O registers stay in the fabric.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Pins
+     - I/O cell
+     - Clock
+     - Reset value
+   * - ``sdram_clock``
+     - ODDRX1F, D0 = 0, D1 = 1
+     - ``clk_memory``
+     - runs
+   * - ``sdram_cke``
+     - OREG
+     - ``clk_memory``
+     - 0
+   * - ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
+     - OREG
+     - ``clk_memory``
+     - 1 (deselect)
+   * - ``sdram_bank``, ``sdram_address``
+     - OREG
+     - ``clk_memory``
+     - 0
+   * - ``sdram_dqm``
+     - OREG
+     - ``clk_capture``
+     - 1
+   * - ``sdram_dq``
+     - OREG, OFS1P3BX as TSREG, IREG, BB
+     - ``clk_capture``
+     - not driven
+
+The forwarded clock rises half a period after the command pins change, so the device samples commands in the middle of their window.
+Write data leaves on ``clk_capture``, so it goes through a register on the falling edge of ``clk_memory`` first.
+That move has half a period plus the capture phase, and the move of read data back into ``clk_memory`` has a period minus the capture phase.
+
+I/O timing budget
+^^^^^^^^^^^^^^^^^
+
+Figures marked *assumed* are not yet checked against the device and FPGA data sheets or the board.
+``clk_capture`` must lag ``clk_memory`` by 1.33 ns (60 degrees).
+With ``clk_memory`` on CLKOS (divide by 6, CPHASE 5, FPHASE 0) that is CPHASE 6, FPHASE 0 on the capture outputs.
+
+.. list-table:: Command and address at the device
+   :header-rows: 1
+
+   * - Item
+     - Setup (ns)
+     - Hold (ns)
+   * - device clock edge half a period after the command edge
+     - 4.00
+     - 4.00
+   * - output skew between pins of one channel (*assumed*)
+     - -0.30
+     - -0.30
+   * - trace mismatch (*assumed*)
+     - -0.10
+     - -0.10
+   * - tIS and tIH (*assumed*)
+     - -1.50
+     - -0.80
+   * - margin
+     - 2.10
+     - 2.80
+
+.. list-table:: Write data and DQM at the device
+   :header-rows: 1
+
+   * - Item
+     - Setup (ns)
+     - Hold (ns)
+   * - data launched 1.33 ns after the clk_memory edge, device clock edge 4.00 ns after it
+     - 2.67
+     - 5.33
+   * - output skew between pins of one channel (*assumed*)
+     - -0.30
+     - -0.30
+   * - trace mismatch (*assumed*)
+     - -0.10
+     - -0.10
+   * - capture clock phase error at the I/O cells (*assumed*)
+     - -0.30
+     - -0.30
+   * - tDS and tDH (*assumed*)
+     - -1.50
+     - -0.80
+   * - margin
+     - 0.47
+     - 3.83
+
+The read window is taken from the command edge, at the slow corner for the start and the fast corner for the end, and it is folded by four periods (32 ns) onto the capture edge.
+
+.. list-table:: Read data at the DQ input register
+   :header-rows: 1
+
+   * - Item
+     - Valid from (ns)
+     - Valid until (ns)
+   * - device clock edge after the command edge
+     - 4.00
+     - 4.00
+   * - FPGA clock to pad, slow and fast (*assumed*)
+     - 4.50
+     - 3.50
+   * - trace to the device (*assumed*)
+     - 0.60
+     - 0.50
+   * - CAS latency: two periods and tAC, or three periods and tOH (*assumed* 5.4 and 2.5 ns)
+     - 21.40
+     - 26.50
+   * - trace back (*assumed*)
+     - 0.60
+     - 0.50
+   * - pad to input register, slow and fast (*assumed*)
+     - 1.00
+     - 0.50
+   * - less four periods
+     - -32.00
+     - -32.00
+   * - window after the clk_memory edge
+     - 0.10
+     - 3.50
+
+.. list-table:: Read capture at 1.33 ns
+   :header-rows: 1
+
+   * - Item
+     - Setup (ns)
+     - Hold (ns)
+   * - capture edge against the window
+     - 1.23
+     - 2.17
+   * - capture clock phase error (*assumed*)
+     - -0.30
+     - -0.30
+   * - input register setup and hold (*assumed*)
+     - -0.50
+     - -0.50
+   * - margin
+     - 0.43
+     - 1.37
+
+The read capture bounds the phase from below at 0.90 ns and the write setup from above at 1.80 ns, and 1.33 ns sits in the middle.
+Bus turnaround is covered by the 12-cycle READ to WRITE spacing: the device has released DQ at least 6.8 ns before the first write word reaches it.
+
+The two fixed-phase moves inside the FPGA are not timed by nextpnr, because it treats the two clocks as unrelated.
+Their routed delay is read from its cross-domain report and must stay below these limits, which include the 0.30 ns phase error:
+
+- falling ``clk_memory`` to ``clk_capture`` registers: 4.00 + 1.33 - 0.30 = 5.03 ns,
+- ``clk_capture`` input registers to ``clk_memory``: 8.00 - 1.33 - 0.30 = 6.37 ns.
+
+Efficiency
+^^^^^^^^^^
+
+Each channel carries half of the rate mix in `Budgets`_, 2.70 Gb/s of the 4.0 Gb/s raw, so it must reach 67.4%.
+Per channel and per second that is about 1.14 M write requests (8-burst deposits and bounce writes, 1-burst completion pairs) and 0.61 M read requests (8-burst send and bounce reads, 32-burst host reads), and 84 M of its 125 M cycles carry data.
+
+We estimate the lost cycles for a mix in which every read sits between two writes and every address is random:
+
+- a write to read to write round trip costs 4 cycles (3 idle after the write, 1 before the next write), 2.4 M cycles per second,
+- a row miss in the bank of the request before costs 6 to 7 cycles, and with random banks that is a quarter of 1.75 M requests, 3.1 M cycles per second,
+- a miss in another bank is hidden behind the bursts in progress, less one cycle after a single-burst request, 0.5 M cycles per second,
+- a refresh costs about 20 cycles with the rows it closes, 2.6 M cycles per second.
+
+That is 8.6 M lost cycles against 84 M data cycles, so at saturation the channel would reach about 84 / (84 + 8.6) = 91%.
+
+A sanity run of the controller against a behavioural device model measured 93.7% on this mix at saturation, random rows and banks, 2,940 bursts in 25,110 cycles.
+It was read from the READS, WRITES and CYCLES registers.
+That testbench and its device model are not part of the repository, so the figure must be measured again by the top-level rate run.
+
+Registers
+^^^^^^^^^
+
+The register block sits at 0x3000 for channel A and 0x3800 for channel B.
+The counters are 32 bits, run freely and wrap, and software takes differences between two reads.
+The channel efficiency is 8 (READS + WRITES) / CYCLES over an interval.
+Writes are acknowledged and dropped, and an offset that is not in the table is answered with ``register_error``.
+While the memory domain is in reset, and for a few cycles after it, an access is answered with ``register_busy``.
+
+.. list-table:: SDRAM registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Meaning
+   * - 0x00
+     - ``STATUS``
+     - RO
+     - bit 0 initialized, bit 1 request path being flushed, bits 7:4 banks with an open row, bit 8 channel (0 A, 1 B)
+   * - 0x04
+     - ``READS``
+     - RO
+     - READ commands (bursts)
+   * - 0x08
+     - ``WRITES``
+     - RO
+     - WRITE commands (bursts)
+   * - 0x0C
+     - ``ROW_HITS``
+     - RO
+     - requests whose row was open when they were prepared
+   * - 0x10
+     - ``ROW_MISSES``
+     - RO
+     - requests that needed an ACTIVE
+   * - 0x14
+     - ``REFRESHES``
+     - RO
+     - AUTO REFRESH commands after initialization
+   * - 0x18
+     - ``CYCLES``
+     - RO
+     - ``clk_memory`` cycles
+
+A memory-domain reset clears the counters.
