@@ -257,6 +257,26 @@ module link_phy_tb;
     .errors          (errors_ba)
   );
 
+  // CRC REFERENCE
+  // The ASCII bytes 12345678, two to a word with the first byte in bits 7:0,
+  // must give the standard CRC-32 value 0x9AE0DAAF.
+  logic [31:0] crc_chain [5];
+  logic [15:0] crc_words [4];
+
+  assign crc_words[0] = 16'h3231;
+  assign crc_words[1] = 16'h3433;
+  assign crc_words[2] = 16'h3635;
+  assign crc_words[3] = 16'h3837;
+  assign crc_chain[0] = 32'hFFFF_FFFF;
+
+  for (genvar index = 0; index < 4; index++) begin : crc_reference
+    crc32_d16 step (
+      .crc_in  (crc_chain[index]),
+      .data    (crc_words[index]),
+      .crc_out (crc_chain[index+1])
+    );
+  end
+
   // CHECKS
   int passed = 0;
   int failed = 0;
@@ -389,15 +409,17 @@ module link_phy_tb;
 
   initial begin
     if ($test$plusargs("corrupt")) $display("corrupting lane 1 from A to B outside any retrain");
+    #1;
+    check(~crc_chain[4] == 32'h9AE0_DAAF, "CRC of the bytes 12345678 is 0x9AE0DAAF");
 
     // POWER-UP TRAINING
     wait (!reset_a && !reset_b);
     start_time = $realtime;
     #(1 * US);
-    check(!$isunknown({phy_up_a, rx_valid_a, rx_first_a, rx_last_a, rx_good_a, tx_ready_a, rx_in_reset_a,
+    check((^{phy_up_a, rx_valid_a, rx_first_a, rx_last_a, rx_good_a, tx_ready_a, rx_in_reset_a,
                        local_in_reset_a, clock_present_a, locked_a, overflow_a, retrains_a,
                        phy_up_b, rx_valid_b, rx_first_b, rx_last_b, rx_good_b, tx_ready_b, rx_in_reset_b,
-                       local_in_reset_b, clock_present_b, locked_b, overflow_b, retrains_b}),
+                       local_in_reset_b, clock_present_b, locked_b, overflow_b, retrains_b}) !== 1'bx,
           "no unknown control output 1 us after reset");
     wait_up(150, reached);
     check(reached, "both ports up after reset");
