@@ -7,11 +7,13 @@ The fifth ODDRX2F sends the fixed pattern 1010, which is the forwarded clock.
 The receiver takes the peer's clock on the bank's PCLK pair into its own ECLKSYNCB, IDDRX2F and CLKDIVF, which gives ``clk_link_rx`` (75 MHz), and every data lane passes a DELAYF first.
 Every 75 MHz cycle carries one 16-bit word in each direction.
 
-We split the layer into three clock domains:
+The layer runs in three clock domains.
 
-- ``link_rx``: lane history, eye scan and centring, word alignment and deskew, training-word decode, frame tracking, elastic buffer write side.
-- ``link_local``: elastic buffer read side, CRC check and packing into frame words, transmit frame buffer, training words, framing, CRC and clock compensation.
-- ``clk_engine``: the two crossing FIFOs to the link layer, the received-clock monitor and the retrain control.
+- The ``link_rx`` domain holds the lane history, the eye scan and centring, word alignment and deskew, training-word decode, frame tracking and the write side of the elastic buffer.
+- The ``link_local`` domain holds the read side of the elastic buffer, the CRC check and packing into frame words, the transmit frame buffer, the training words, framing, CRC and clock compensation.
+- On ``clk_engine`` sit the two crossing FIFOs to the link layer, the received-clock monitor and the retrain control.
+
+Frame boundaries are found in the receive domain, ahead of the elastic buffer, because the buffer must know which words lie outside frames.
 
 Lanes and words
 """""""""""""""
@@ -145,8 +147,8 @@ The local side checks the CRC, packs four wire words into a frame word and gives
 
 Every frame that the link layer sees ends in a word with ``phy_rx_last`` high:
 
-- a frame cut in the receive domain is closed with ``phy_rx_good`` low when the next header arrives, if any of it was passed on;
-- a frame cut by a reset of the receive crossing FIFO is closed on the engine side by one extra word with ``phy_rx_last`` high, ``phy_rx_good`` low and data zero.
+- A frame cut in the receive domain is closed with ``phy_rx_good`` low when the next header arrives, if any of it was passed on.
+- A frame cut by a reset of the receive crossing FIFO is closed on the engine side by one extra word with ``phy_rx_last`` high, ``phy_rx_good`` low and data zero.
 
 Transmit framing
 """"""""""""""""
@@ -191,10 +193,10 @@ Resets
      - Seen by the other domains
    * - ``link_rx``
      - lane taps and shifts, training state, frame tracker, elastic buffer (both sides)
-     - the local domain sees the lock drop and asks for a retrain, so both domains reset and train again; ``phy_up`` falls
+     - The local domain sees the lock drop and asks for a retrain, so both domains reset and train again, and ``phy_up`` falls.
    * - ``link_local``
      - training words, transmit buffer, framing and CRC state, receive packing, elastic buffer (both sides), both crossing FIFOs by their unit reset
-     - the peer sees training words and asks for training, which resets this port's receive domain too; ``phy_up`` falls
+     - The peer sees training words and asks for training, which resets this port's receive domain too, and ``phy_up`` falls.
 
 Frames in the link domains and the crossing FIFOs are dropped, and the link layer replays them after training.
 An engine reset does not retrain the physical layer, because the monitor and the retrain control run on the board reset.
@@ -271,7 +273,7 @@ Clock crossings
    * - ``link_rx``
      - ``clk_engine``
      - lane taps and shifts
-     - ``sync_level``; they are written before lock and then stay still
+     - ``sync_level``, safe because they are written before lock and then stay still
    * - ``clk_engine``
      - ``link_rx``, ``link_local``
      - retrain and hold
