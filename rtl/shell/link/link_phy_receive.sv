@@ -200,8 +200,8 @@ module link_phy_receive
   end
 
   // FRAME TRACKING
-  // The window registers settle two cycles after the shift changes, and the
-  // tracker ignores those cycles because the peer is still sending training blocks.
+  // The windows settle two cycles after the final shift is applied. Those
+  // cycles carry only training nibbles, which never form a START word.
   logic [15:0]  word;
   frame_state_t frame_state;
   logic [1:0]   header_index;
