@@ -304,23 +304,31 @@ It routed on bank 7 (receive clock on N6, PLL at the upper left) and on bank 2 (
 In both, nextpnr promoted the two edge clocks to the bank's ECLK0 and ECLK1, fed the receive ECLKSYNCB straight from the PCLK pad and the transmit one from the PLL output, and used the bank's CLKDIVF cells.
 No fallback was needed.
 
-The whole physical layer then routed on the bank 7 pins above (``make pnr-link-phy``, seed 1), and the bitstream packed.
+The whole physical layer then routed on the bank 7 pins above (``make pnr-link-phy``), and the bitstream packed.
 
-.. list-table::
+.. list-table:: Achieved clock (MHz)
    :header-rows: 1
 
    * - Clock
-     - Target (MHz)
-     - Achieved (MHz)
+     - Target
+     - Seed 1
+     - Seed 2
+     - Seed 3
    * - ``clk_link_rx``
      - 75
      - 134.3
+     - 130.7
+     - 133.2
    * - ``clk_link_local``
      - 75
      - 125.2
+     - 129.0
+     - 129.7
    * - ``clk_engine``
      - 50
      - 134.5
+     - 143.9
+     - 139.0
 
 The longest routed crossing into a synchronizer flop is 1.6 ns, against 13.3 ns for the faster clock, and the asynchronous reset assertions take at most 2.5 ns.
 On its own the layer synthesizes to 2,068 LUT4, 220 carry cells, 1,672 flip-flops, 39 distributed-RAM blocks and 2 DP16KD per port.
