@@ -340,6 +340,7 @@ Caveats
 """""""
 
 - nextpnr does not time the transfer between the edge clock and the divided clock inside the gearing cells, so that margin rests on the vendor cells and is not checked.
+- nextpnr reports setup timing only, so hold is not checked in these runs.
 - The ECLKSYNCB and CLKDIVF start-up sequence that aligns the divided clock to the edge clock is not used. The bit shift in the fabric absorbs whatever phase the divider starts in, because every lane of a direction shares one divider.
 - The eye scan takes 48 bit samples per tap, so a rarely failing tap can pass, and a board with more jitter needs a longer check.
 - The primitive models used in simulation are written here from the port lists. ``ALIGNWD`` is not modelled and stops the simulation if it is used.
