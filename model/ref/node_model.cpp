@@ -233,7 +233,7 @@ const char *kind_name(ResultKind kind)
 bool Outcome::has_port() const
 {
     return kind == ResultKind::arrival_hit || kind == ResultKind::arrival_unexpected ||
-           kind == ResultKind::post_took_head;
+           kind == ResultKind::post_hit || kind == ResultKind::post_took_head;
 }
 
 bool Outcome::has_header() const
@@ -267,10 +267,9 @@ void Matcher::reset()
     posted_bins_.clear();
     unexpected_.clear();
     unexpected_bins_.clear();
-    free_slots_.clear();
+    next_slot_ = 0;
+    returned_.clear();
     copying_.clear();
-    for (int slot = 0; slot < config_.slot_count; slot++)
-        free_slots_.insert(slot);
     heads_[0].reset();
     heads_[1].reset();
 }
@@ -308,23 +307,41 @@ bool Matcher::posted_match_exists(const MessageHeader &header) const
     return oldest_posted_match(header).has_value();
 }
 
-bool Matcher::take_stamp(bool for_post, bool unexpected_arrival, std::string &fault)
+void Matcher::take_stamp(std::string &fault)
 {
-    if (exhausted_) {
-        fault = "operation taken after the end of the stamp space";
-        return false;
+    if (stamp_ == STAMP_LAST) {
+        fault = "stamp counter would wrap";
+        return;
     }
-    bool uses = stamp_use_ == StampUse::every_operation ||
-                (stamp_use_ == StampUse::posts && for_post) ||
-                (stamp_use_ == StampUse::posts_and_unexpected && (for_post || unexpected_arrival));
-    if (!uses)
-        return true;
     stamp_++;
-    if (stamp_ >= STAMP_LAST) {
-        stamp_ = STAMP_LAST;
+    if (stamp_ > STAMP_LIMIT)
         exhausted_ = true;
-    }
-    return true;
+}
+
+// Slot 512 (c mod 4) + c / 4 for the c-th slot never used, and afterwards the freed slots in order.
+int Matcher::next_free_slot() const
+{
+    int banks = config_.slot_count / 512;
+    if (next_slot_ < config_.slot_count)
+        return 512 * (next_slot_ % banks) + next_slot_ / banks;
+    return returned_.empty() ? -1 : returned_.front();
+}
+
+int Matcher::allocate_slot()
+{
+    int slot = next_free_slot();
+    if (next_slot_ < config_.slot_count)
+        next_slot_++;
+    else if (!returned_.empty())
+        returned_.pop_front();
+    return slot;
+}
+
+bool Matcher::slot_is_free(int slot) const
+{
+    int banks = config_.slot_count / 512;
+    int serial = (slot % 512) * banks + slot / 512;
+    return serial >= next_slot_ || std::find(returned_.begin(), returned_.end(), slot) != returned_.end();
 }
 
 Outcome Matcher::place_arrival(int port, uint64_t header_word, int slot_choice, uint64_t age)
@@ -344,23 +361,18 @@ Outcome Matcher::place_arrival(int port, uint64_t header_word, int slot_choice, 
         const Receive &receive = entry.receive;
         posted_bins_[posted_key(receive.shape(), receive.context_id, receive.source, receive.tag)].erase(*match);
         posted_.erase(*match);
-        take_stamp(false, false, outcome.fault);
         return outcome;
     }
 
-    if (free_slots_.empty()) {
+    if (free_slots() == 0) {
         outcome.kind = ResultKind::waiting;
         heads_[port] = Head{header_word, age ? age : order_ + 1};
         return outcome;
     }
 
-    int slot = slot_choice;
-    if (slot < 0) {
-        slot = *free_slots_.begin();
-    } else if (!free_slots_.count(slot)) {
-        outcome.fault = "slot " + std::to_string(slot) + " is not free";
-    }
-    free_slots_.erase(slot);
+    int slot = allocate_slot();
+    if (slot_choice >= 0 && slot_choice != slot)
+        outcome.fault = "slot " + std::to_string(slot_choice) + " handed out, " + std::to_string(slot) + " is next";
     outcome.kind = ResultKind::arrival_unexpected;
     outcome.slot = slot;
 
@@ -368,7 +380,7 @@ Outcome Matcher::place_arrival(int port, uint64_t header_word, int slot_choice, 
     unexpected_[order] = UnexpectedEntry{header_word, port, slot};
     for (int projection = 0; projection < 4; projection++)
         unexpected_bins_[projection_key(projection, header)].insert(order);
-    take_stamp(false, true, outcome.fault);
+    take_stamp(outcome.fault);
     return outcome;
 }
 
@@ -377,10 +389,6 @@ Outcome Matcher::arrive(int port, uint64_t header, int slot_choice, uint64_t age
     Outcome outcome;
     if (heads_[port]) {
         outcome.fault = "port already holds a waiting arrival";
-        return outcome;
-    }
-    if (exhausted_) {
-        outcome.fault = "arrival taken after the end of the stamp space";
         return outcome;
     }
     return place_arrival(port, header, slot_choice, age);
@@ -426,10 +434,6 @@ Outcome Matcher::post(const Receive &receive, int tie_port)
 {
     Outcome outcome;
     outcome.descriptor = receive.descriptor;
-    if (exhausted_) {
-        outcome.fault = "post taken after the end of the stamp space";
-        return outcome;
-    }
 
     // oldest unexpected message
     auto bin = unexpected_bins_.find(posted_key(receive.shape(), receive.context_id, receive.source, receive.tag));
@@ -437,13 +441,13 @@ Outcome Matcher::post(const Receive &receive, int tie_port)
         uint64_t order = *bin->second.begin();
         const UnexpectedEntry &entry = unexpected_.at(order);
         outcome.kind = ResultKind::post_hit;
+        outcome.port = entry.port;
         outcome.header = entry.header;
         outcome.slot = entry.slot;
         if (track_positions_)
             outcome.position = int(std::distance(unexpected_.begin(), unexpected_.find(order)));
         copying_.insert(entry.slot);
         unlink_unexpected(order);
-        take_stamp(true, false, outcome.fault);
         return outcome;
     }
 
@@ -461,13 +465,11 @@ Outcome Matcher::post(const Receive &receive, int tie_port)
         outcome.port = chosen;
         outcome.header = heads_[chosen]->header;
         heads_[chosen].reset();
-        take_stamp(true, false, outcome.fault);
         return outcome;
     }
 
     if (int(posted_.size()) >= config_.posted_capacity()) {
         outcome.kind = ResultKind::post_list_full;
-        take_stamp(true, false, outcome.fault);
         return outcome;
     }
 
@@ -475,7 +477,7 @@ Outcome Matcher::post(const Receive &receive, int tie_port)
     posted_[order] = PostedEntry{receive};
     posted_bins_[posted_key(receive.shape(), receive.context_id, receive.source, receive.tag)].insert(order);
     outcome.kind = ResultKind::post_appended;
-    take_stamp(true, false, outcome.fault);
+    take_stamp(outcome.fault);
     return outcome;
 }
 
@@ -486,14 +488,14 @@ std::string Matcher::free_slot(int slot)
     if (!copying_.count(slot))
         return "slot " + std::to_string(slot) + " freed without a finished copy";
     copying_.erase(slot);
-    free_slots_.insert(slot);
+    returned_.push_back(slot);
     return "";
 }
 
 std::string Matcher::preset_stamp(uint64_t value)
 {
     stamp_ = value & STAMP_LAST;
-    exhausted_ = stamp_ == STAMP_LAST;
+    exhausted_ = stamp_ > STAMP_LIMIT;
     return "";
 }
 

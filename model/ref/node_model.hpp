@@ -183,14 +183,15 @@ struct Outcome {
     bool has_slot() const;
 };
 
-enum class StampUse { posts, posts_and_unexpected, every_operation };
+// Entries take a stamp when they join either list. No operation is taken once the counter is
+// above STAMP_LIMIT, which leaves room for the two that may be in flight.
+constexpr uint64_t STAMP_LIMIT = STAMP_LAST - 2;
 
 class Matcher {
 public:
     explicit Matcher(const VariantConfig &config);
 
     void reset();
-    void set_stamp_use(StampUse use) { stamp_use_ = use; }
     void set_track_positions(bool on) { track_positions_ = on; }
 
     // OPERATIONS IN COMMIT ORDER
@@ -204,9 +205,11 @@ public:
     // STATE
     int posted_count() const { return int(posted_.size()); }
     int unexpected_count() const { return int(unexpected_.size()); }
-    int free_slots() const { return int(free_slots_.size()); }
+    int free_slots() const { return config_.slot_count - next_slot_ + int(returned_.size()); }
+    int allocated_slots() const { return config_.slot_count - free_slots(); }
     int copying_slots() const { return int(copying_.size()); }
-    bool slot_is_free(int slot) const { return free_slots_.count(slot) != 0; }
+    bool slot_is_free(int slot) const;
+    int next_free_slot() const;
     bool slot_is_copying(int slot) const { return copying_.count(slot) != 0; }
     bool is_waiting(int port) const { return heads_[port].has_value(); }
     uint64_t waiting_header(int port) const { return heads_[port] ? heads_[port]->header : 0; }
@@ -224,6 +227,7 @@ private:
         int port;
         int slot;
     };
+
     struct Head {
         uint64_t header;
         uint64_t age;
@@ -233,11 +237,11 @@ private:
     static uint64_t projection_key(int projection, const MessageHeader &header);
     std::optional<uint64_t> oldest_posted_match(const MessageHeader &header) const;
     Outcome place_arrival(int port, uint64_t header, int slot_choice, uint64_t age);
-    bool take_stamp(bool for_post, bool unexpected_arrival, std::string &fault);
+    void take_stamp(std::string &fault);
+    int allocate_slot();
     void unlink_unexpected(uint64_t order);
 
     VariantConfig config_;
-    StampUse stamp_use_ = StampUse::every_operation;
     bool track_positions_ = false;
 
     uint64_t order_ = 0;      // commit sequence, the model's notion of age
@@ -248,7 +252,8 @@ private:
     std::map<uint64_t, std::set<uint64_t>> posted_bins_;          // exact key per shape
     std::map<uint64_t, UnexpectedEntry> unexpected_;
     std::map<uint64_t, std::set<uint64_t>> unexpected_bins_;      // one per projection
-    std::set<int> free_slots_;
+    int next_slot_ = 0;                  // slots never handed out since reset come first
+    std::deque<int> returned_;           // then slots in the order they were freed
     std::set<int> copying_;
     std::array<std::optional<Head>, 2> heads_;
 };

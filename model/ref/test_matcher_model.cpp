@@ -74,12 +74,13 @@ static void unexpected_then_post()
     Outcome second = matcher.arrive(1, header(1, 6, 8));
     CHECK(first.kind == ResultKind::arrival_unexpected);
     CHECK(second.kind == ResultKind::arrival_unexpected);
-    CHECK(first.slot != second.slot);
+    CHECK(first.slot == 0 && second.slot == 512);
     CHECK(matcher.free_slots() == 2046);
 
     Outcome hit = matcher.post(receive(1, 0, 0, 30, true, true));
     CHECK(hit.kind == ResultKind::post_hit);
     CHECK(hit.slot == first.slot);
+    CHECK(hit.port == 0);
     CHECK(hit.header == header(1, 5, 7));
     CHECK(matcher.unexpected_count() == 1);
     CHECK(matcher.slot_is_copying(first.slot));
@@ -104,15 +105,23 @@ static void messages_stay_in_order()
     CHECK(matcher.post(receive(4, 1, 1, 2)).slot == second.slot);
 }
 
-static void slot_choice_is_checked()
+static void slots_in_order()
 {
     Matcher matcher(VariantConfig::compute());
-    Outcome first = matcher.arrive(0, header(1, 1, 1), 77);
-    CHECK(first.slot == 77);
-    CHECK(first.fault.empty());
-    Outcome second = matcher.arrive(0, header(1, 1, 2), 77);
-    CHECK(!second.fault.empty());
-    CHECK(!matcher.free_slot(77).empty());
+    int expected[] = {0, 512, 1024, 1536, 1, 513};
+    for (int slot : expected)
+        CHECK(matcher.arrive(0, header(1, uint16_t(slot), 1)).slot == slot);
+    CHECK(!matcher.arrive(0, header(1, 1, 2), 77).fault.empty());
+    CHECK(!matcher.free_slot(1024).empty());
+
+    Outcome hit = matcher.post(receive(1, 512, 1, 1));
+    CHECK(hit.slot == 512);
+    CHECK(hit.port == 0);
+    CHECK(matcher.free_slot(512).empty());
+    CHECK(matcher.slot_is_free(512));
+    CHECK(!matcher.slot_is_free(0));
+    CHECK(matcher.slot_is_free(3));
+    CHECK(matcher.allocated_slots() == 6);
 }
 
 static void posted_list_full(const VariantConfig &config)
@@ -191,29 +200,30 @@ static void held_head_rules()
 static void stamp_end()
 {
     Matcher matcher(VariantConfig::compute());
-    matcher.set_stamp_use(StampUse::every_operation);
-    matcher.preset_stamp(STAMP_LAST - 2);
+    matcher.preset_stamp(STAMP_LAST - 5);
+    CHECK(matcher.post(receive(1, 1, 1, 1)).kind == ResultKind::post_appended);
+    CHECK(matcher.stamp() == STAMP_LAST - 4);
+    CHECK(matcher.arrive(0, header(2, 2, 2)).kind == ResultKind::arrival_unexpected);
+    CHECK(matcher.stamp() == STAMP_LAST - 3);
+    CHECK(matcher.arrive(0, header(1, 1, 1)).kind == ResultKind::arrival_hit);
+    CHECK(matcher.post(receive(2, 2, 2, 2)).kind == ResultKind::post_hit);
+    CHECK(matcher.stamp() == STAMP_LAST - 3);
+    matcher.post(receive(3, 3, 3, 3));
+    CHECK(matcher.stamp() == STAMP_LIMIT);
     CHECK(!matcher.stamp_exhausted());
-    CHECK(matcher.post(receive(1, 1, 1, 1)).fault.empty());
-    CHECK(!matcher.stamp_exhausted());
-    CHECK(matcher.arrive(0, header(1, 1, 1)).fault.empty());
+    matcher.post(receive(3, 3, 4, 4));
     CHECK(matcher.stamp_exhausted());
-    CHECK(!matcher.post(receive(1, 1, 1, 2)).fault.empty());
-    CHECK(!matcher.arrive(0, header(1, 1, 1)).fault.empty());
+    CHECK(matcher.post(receive(3, 3, 5, 5)).fault.empty());
+    CHECK(!matcher.post(receive(3, 3, 6, 6)).fault.empty());
 
+    matcher.preset_stamp(STAMP_LIMIT);
+    CHECK(!matcher.stamp_exhausted());
     matcher.preset_stamp(STAMP_LAST);
     CHECK(matcher.stamp_exhausted());
 
-    Matcher posts_only(VariantConfig::compute());
-    posts_only.set_stamp_use(StampUse::posts);
-    posts_only.preset_stamp(STAMP_LAST - 1);
-    posts_only.arrive(0, header(2, 2, 2));
-    CHECK(!posts_only.stamp_exhausted());
-    posts_only.post(receive(9, 9, 9, 3));
-    CHECK(posts_only.stamp_exhausted());
-
     matcher.reset();
     CHECK(!matcher.stamp_exhausted());
+    CHECK(matcher.stamp() == 0);
     CHECK(matcher.posted_count() == 0);
     CHECK(matcher.free_slots() == 2048);
 }
@@ -236,7 +246,7 @@ int main()
     oldest_across_shapes();
     unexpected_then_post();
     messages_stay_in_order();
-    slot_choice_is_checked();
+    slots_in_order();
     posted_list_full(VariantConfig::compute());
     posted_list_full(VariantConfig::service());
     unexpected_full_and_heads();

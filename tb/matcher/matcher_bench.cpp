@@ -89,8 +89,8 @@ bool MatcherBench::finish_case()
         if (!held.fault.empty())
             fail("port " + std::to_string(port) + " head: " + held.fault);
     }
-    if (!failed())
-        check_counts();
+    if (!failed() && check_counts())
+        check_registers();
     return !failed();
 }
 
@@ -152,10 +152,19 @@ bool MatcherBench::preset_stamp(uint64_t value)
         fail("matcher did not go idle before the stamp preset");
         return false;
     }
+    // A preset is obeyed only while the matcher is idle, so wait out the bin sweep after reset.
+    bool ready = run_until([this] {
+        return previous_ && ((previous_->arrival_ready == 3 && previous_->post_ready) || previous_->stamp_exhausted);
+    }, 5000);
+    if (!ready) {
+        fail("matcher never became ready for the stamp preset");
+        return false;
+    }
     preset_value_ = value;
-    step();
-    step();
-    return true;
+    run(4);
+    if (exhausted() != model_.stamp_exhausted())
+        fail("stamp_exhausted is " + std::to_string(exhausted()) + " after a preset to " + hex(value));
+    return !failed();
 }
 
 // Ready and valid must stay low throughout reset, and a register access is acknowledged as busy.
@@ -203,6 +212,7 @@ void MatcherBench::hold_reset(int cycles)
     frees_.clear();
     held_copies_.clear();
     preset_value_.reset();
+    register_request_.reset();
     exhausted_seen_ = false;
     previous_.reset();
     model_.reset();
@@ -260,7 +270,12 @@ void MatcherBench::drive()
     dut_->stamp_preset_valid = preset_value_.has_value();
     dut_->stamp_preset = preset_value_.value_or(0);
 
-    dut_->register_request = 0;
+    dut_->register_request = register_request_.has_value();
+    if (register_request_) {
+        dut_->register_write = register_request_->write;
+        dut_->register_address = register_request_->address;
+        dut_->register_write_data = register_request_->data;
+    }
 }
 
 MatcherBench::Sample MatcherBench::sample() const
@@ -285,6 +300,10 @@ MatcherBench::Sample MatcherBench::sample() const
     now.stamp_preset_valid = dut_->stamp_preset_valid;
     now.posted_count = dut_->posted_count;
     now.unexpected_count = dut_->unexpected_count;
+    now.register_acknowledge = dut_->register_acknowledge;
+    now.register_error = dut_->register_error;
+    now.register_busy = dut_->register_busy;
+    now.register_read_data = dut_->register_read_data;
     return now;
 }
 
@@ -352,9 +371,14 @@ bool MatcherBench::check_counts()
              std::to_string(model_.posted_count()));
         return false;
     }
-    if (now.unexpected_count != model_.unexpected_count()) {
+    if (now.unexpected_count != model_.allocated_slots()) {
         fail("unexpected_count " + std::to_string(now.unexpected_count) + ", model " +
-             std::to_string(model_.unexpected_count()));
+             std::to_string(model_.allocated_slots()) + " allocated slots");
+        return false;
+    }
+    if (now.stamp_exhausted != model_.stamp_exhausted()) {
+        fail("stamp_exhausted is " + std::to_string(now.stamp_exhausted) + " with the stamp counter at " +
+             hex(model_.stamp()));
         return false;
     }
     for (int port = 0; port < 2; port++) {
@@ -363,6 +387,52 @@ bool MatcherBench::check_counts()
                         (pending_arrivals_[port] && pending_arrivals_[port]->waiting_since);
         if (seen != expected) {
             fail("waiting[" + std::to_string(port) + "] is " + std::to_string(seen));
+            return false;
+        }
+    }
+    return true;
+}
+
+std::optional<RegisterReply> MatcherBench::register_access(bool write, uint16_t address, uint32_t data)
+{
+    register_request_ = RegisterRequest{write, address, data};
+    register_reply_.reset();
+    if (!run_until([this] { return register_reply_.has_value(); }, 64)) {
+        fail("register access to " + hex(address) + " was not acknowledged");
+        register_request_.reset();
+        return std::nullopt;
+    }
+    run(2);
+    return register_reply_;
+}
+
+bool MatcherBench::check_registers()
+{
+    int banks = config_.posted_banks;
+    uint64_t stamp = model_.stamp();
+    uint32_t status = uint32_t(model_.is_waiting(0) || (pending_arrivals_[0] && pending_arrivals_[0]->waiting_since)) |
+                      uint32_t(model_.is_waiting(1) || (pending_arrivals_[1] && pending_arrivals_[1]->waiting_since)) << 1 |
+                      uint32_t(model_.stamp_exhausted()) << 2;
+    struct Expected {
+        uint16_t address;
+        uint32_t value;
+        uint32_t mask;
+        const char *name;
+    } expected[] = {
+        {0x5000, uint32_t(model_.posted_count()), 0x1FFF, "POSTED_COUNT"},
+        {0x5004, uint32_t(model_.allocated_slots()), 0xFFF, "UNEXPECTED_COUNT"},
+        {0x5008, status, 0xF, "STATUS"},
+        {0x500C, uint32_t(stamp), 0xFFFFFFFF, "STAMP_LOW"},
+        {0x5010, uint32_t(stamp >> 32), 0xFFFF, "STAMP_HIGH"},
+        {0x5014, uint32_t(banks | 4 << 4), 0xFF, "SIZES"},
+    };
+    for (const Expected &entry : expected) {
+        auto reply = register_access(false, entry.address);
+        if (!reply)
+            return false;
+        if (reply->error || reply->busy || (reply->data & entry.mask) != entry.value) {
+            fail(std::string(entry.name) + " reads " + hex(reply->data) + (reply->error ? " with error" : "") +
+                 (reply->busy ? " with busy" : "") + ", expected " + hex(entry.value));
             return false;
         }
     }
@@ -415,7 +485,7 @@ void MatcherBench::handle(const Sample &now)
     // stamp end
     bool exhausted_before = exhausted_seen_;
     if (exhausted_seen_ && !now.stamp_exhausted)
-        fail("stamp_exhausted fell without a reset");
+        fail("stamp_exhausted fell without a reset or a preset");
     if (now.stamp_exhausted)
         exhausted_seen_ = true;
     uint8_t arrivals_taken = now.arrival_valid & now.arrival_ready;
@@ -423,13 +493,22 @@ void MatcherBench::handle(const Sample &now)
     if (exhausted_before && (arrivals_taken || post_taken))
         fail("operation taken after stamp_exhausted");
     if (now.stamp_preset_valid) {
+        model_.preset_stamp(*preset_value_);
         preset_value_.reset();
         accepted_since_preset_ = 0;
+        exhausted_seen_ = false;
     }
 
     for (int port = 0; port < 2; port++)
         if (((now.waiting & now.arrival_ready) >> port) & 1)
             fail("arrival_ready high on a waiting port");
+
+    if (now.register_acknowledge) {
+        if (!register_request_)
+            fail("register_acknowledge without a request");
+        register_reply_ = RegisterReply{now.register_read_data, now.register_error, now.register_busy};
+        register_request_.reset();
+    }
 
     if (failed())
         return;

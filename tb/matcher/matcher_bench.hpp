@@ -41,6 +41,12 @@ struct Statistics {
     uint64_t longest_post_queue = 0;
 };
 
+struct RegisterReply {
+    uint32_t data = 0;
+    bool error = false;
+    bool busy = false;
+};
+
 struct Recorded {
     ResultKind kind = ResultKind::waiting;
     uint16_t request_id = 0;
@@ -79,6 +85,8 @@ public:
     bool run_until(const std::function<bool()> &condition, uint64_t limit);
     bool quiet() const;
     bool check_counts();
+    std::optional<RegisterReply> register_access(bool write, uint16_t address, uint32_t data = 0);
+    bool check_registers();
 
     // OBSERVATION
     uint64_t cycle() const { return cycle_; }
@@ -134,6 +142,13 @@ private:
         uint8_t waiting;
         bool stamp_exhausted, stamp_preset_valid;
         int posted_count, unexpected_count;
+        bool register_acknowledge, register_error, register_busy;
+        uint32_t register_read_data;
+    };
+    struct RegisterRequest {
+        bool write;
+        uint16_t address;
+        uint32_t data;
     };
 
     void drive();
@@ -167,6 +182,9 @@ private:
     ReadyMode ready_mode_ = ReadyMode::always;
     double ready_probability_ = 1.0;
     bool ready_now_ = true;
+
+    std::optional<RegisterRequest> register_request_;
+    std::optional<RegisterReply> register_reply_;
 
     std::optional<uint64_t> preset_value_;
     uint64_t accepted_since_preset_ = 0;

@@ -353,6 +353,7 @@ bool RateWorkload::run(const std::string &name, uint64_t operations)
         receive.tag = 0xDEAD;
         receive.descriptor = descriptor_for(request_++, 256);
         live_.push_back(LiveReceive{receive, true, false, false});
+        appends_in_flight_++;
         bench_.offer_post(receive);
     }
     for (int index = stale; index < live; index++) {
@@ -442,115 +443,142 @@ bool run_rate(MatcherBench &bench, const std::string &workload, uint64_t operati
 
 namespace matcher_tb {
 
-// COLLIDING KEYS
-// Keys that share the exact-shape bin of a base key are found through timing alone: with only the
-// base receive posted, a missing arrival whose bin holds it takes longer than one whose bin is empty.
-namespace {
-
-constexpr uint16_t PROBE_CONTEXT = 0x0ABC;
-constexpr int PROBE_BATCH = 2000;
-
-std::vector<MessageHeader> found_keys;
-uint64_t next_candidate = 1;
-uint64_t probe_baseline = 0;
-uint64_t probes_used = 0;
-
-MessageHeader probe_key(uint64_t serial)
+// BIN HASH
+uint8_t bin_of(int shape, uint16_t context_id, uint16_t source, uint16_t tag)
 {
-    MessageHeader key;
-    key.context_id = PROBE_CONTEXT;
-    key.source = uint16_t(serial);
-    key.tag = uint16_t(serial >> 16);
-    key.length = 64;
-    return key;
+    auto fold = [](uint16_t value) { return uint8_t(value >> 8) ^ uint8_t(value); };
+    auto rotate = [](uint8_t value, int count) { return uint8_t(value << count | value >> (8 - count)); };
+    uint8_t bin = fold(context_id);
+    if (!(shape & 2))
+        bin ^= rotate(fold(source), 3);
+    if (!(shape & 1))
+        bin ^= rotate(fold(tag), 5);
+    return bin;
 }
 
-bool restart_probes(MatcherBench &bench)
+// Flipping the same bits in both bytes of a field keeps its fold, so these keys share every bin of k0.
+const std::vector<MessageHeader> &colliding_keys(MatcherBench &, size_t count)
 {
-    bench.hold_reset(4);
-    Receive base;
-    base.context_id = PROBE_CONTEXT;
-    base.descriptor = descriptor_for(1, 64);
-    bench.offer_post(base);
-    return bench.run_until_idle(100000);
+    static std::vector<MessageHeader> keys;
+    while (keys.size() < count) {
+        size_t index = keys.size();
+        MessageHeader key;
+        key.context_id = uint16_t(0x0ABC ^ 0x0101 * (index % 256));
+        key.source = uint16_t(0x0011 ^ 0x0101 * (index / 256 % 256));
+        key.tag = uint16_t(0x0022 ^ 0x0101 * (index / 65536));
+        key.length = 64;
+        keys.push_back(key);
+    }
+    return keys;
 }
 
-uint64_t probe(MatcherBench &bench, const MessageHeader &key)
+// With one receive posted, a missing arrival whose bin holds it must take longer than one whose
+// bin is empty, and the hash must say which is which.
+bool check_hash(MatcherBench &bench, int probes, uint64_t seed)
 {
-    probes_used++;
-    bench.offer_arrival(0, key.pack());
-    if (!bench.run_until_idle(100000))
-        bench.fail("collision probe did not finish");
-    return bench.last_arrival_service(0);
-}
+    std::mt19937_64 random(seed);
+    for (int shape = 0; shape < 4 && !bench.failed(); shape++) {
+        bench.hold_reset(4);
+        Receive base;
+        base.context_id = 0x3C5A;
+        base.source = 0x1234;
+        base.tag = 0x5678;
+        base.any_source = shape & 2;
+        base.any_tag = shape & 1;
+        base.descriptor = descriptor_for(1, 64);
+        bench.offer_post(base);
+        if (!bench.run_until_idle(100000))
+            return false;
 
-}  // namespace
-
-const std::vector<MessageHeader> &colliding_keys(MatcherBench &bench, size_t count)
-{
-    if (found_keys.size() >= count || bench.failed())
-        return found_keys;
-    uint64_t start = bench.cycle();
-    bench.start_case("colliding_keys");
-    if (!restart_probes(bench)) {
-        bench.fail("collision probes could not start");
-        return found_keys;
-    }
-    int in_batch = 0;
-
-    if (found_keys.empty()) {
-        found_keys.push_back(probe_key(0));
-        probe_baseline = UINT64_MAX;
-        for (uint64_t serial = 1; serial <= 64; serial++)
-            probe_baseline = std::min(probe_baseline, probe(bench, probe_key(serial)));
-        in_batch = 64;
-    }
-
-    uint64_t collided_latency = 0;
-    while (found_keys.size() < count && !bench.failed()) {
-        if (in_batch >= PROBE_BATCH) {
-            if (!restart_probes(bench))
-                bench.fail("collision probes could not restart");
-            in_batch = 0;
+        std::vector<std::pair<bool, uint64_t>> seen;
+        uint64_t fastest = UINT64_MAX;
+        for (int index = 0; index < probes && !bench.failed(); index++) {
+            MessageHeader key;
+            if (index % 2) {
+                key.context_id = uint16_t(base.context_id ^ 0x0101 * (1 + random() % 255));
+                key.source = uint16_t(base.source ^ 0x0101 * (random() % 256));
+                key.tag = uint16_t(base.tag ^ 0x0101 * (random() % 256));
+            } else {
+                key.context_id = uint16_t(random() | 1);
+                key.source = uint16_t(random());
+                key.tag = uint16_t(random());
+            }
+            if (key.context_id == base.context_id)
+                key.context_id ^= 0x0101;
+            bool collides = bin_of(shape, key.context_id, key.source, key.tag) ==
+                            bin_of(shape, base.context_id, base.source, base.tag);
+            bench.offer_arrival(index & 1, key.pack());
+            if (!bench.run_until_idle(100000))
+                return false;
+            uint64_t latency = bench.last_arrival_service(index & 1);
+            fastest = std::min(fastest, latency);
+            seen.emplace_back(collides, latency);
         }
-        if (probes_used > 64 * 256 && found_keys.size() < 2) {
-            bench.fail("no arrival took longer with the base receive in its bin, so no collision was found");
-            break;
-        }
-        if (next_candidate >= (uint64_t(1) << 32)) {
-            bench.fail("no more probe keys");
-            break;
-        }
-        MessageHeader key = probe_key(next_candidate++);
-        uint64_t latency = probe(bench, key);
-        in_batch++;
-        if (latency <= probe_baseline)
-            continue;
-        uint64_t again = probe(bench, key);
-        in_batch++;
-        if (again > probe_baseline) {
-            found_keys.push_back(key);
-            collided_latency = std::max(collided_latency, again);
+        for (auto &[collides, latency] : seen) {
+            if (collides != (latency > fastest)) {
+                bench.fail("shape " + std::to_string(shape) + ": an arrival " +
+                           (collides ? "in the base receive's bin took " : "in another bin took ") +
+                           std::to_string(latency) + " cycles, the fastest " + std::to_string(fastest));
+                return false;
+            }
         }
     }
-    std::printf("colliding keys: %zu found with %llu probes in %llu cycles (miss %llu cycles, colliding miss %llu)\n",
-                found_keys.size(), (unsigned long long)probes_used, (unsigned long long)(bench.cycle() - start),
-                (unsigned long long)probe_baseline, (unsigned long long)collided_latency);
-    return found_keys;
+    return !bench.failed();
 }
 
 // WORST-CASE MATCH
-// Every posted receive shares the exact bin of the arriving keys, and each arrival matches the youngest
-// receive of its bank, so every bank walks its whole bin.
-bool run_worst(MatcherBench &bench, uint64_t)
-{
-    int capacity = bench.model().config().posted_capacity();
-    const std::vector<MessageHeader> &keys = colliding_keys(bench, size_t(capacity));
-    if (bench.failed() || int(keys.size()) < capacity)
-        return false;
+// Every posted receive lies in the bins that the two arriving keys walk, and each arrival matches
+// only the youngest receive of one bank, so every bank reads all of its entries.
+namespace {
 
-    bench.start_case("worst_case");
-    for (int index = 0; index < 2048; index++) {
+constexpr uint16_t WORST_CONTEXT = 0x1234;
+constexpr uint16_t WORST_SOURCE = 0x0011;
+constexpr uint16_t WORST_TAG = 0x0022;
+
+Receive worst_filler(int index, int banks, bool one_bin)
+{
+    Receive receive;
+    int shape = one_bin ? 0 : (index / banks) % 4;
+    receive.context_id = uint16_t(WORST_CONTEXT ^ 0x0101 * (2 + index % 254));
+    receive.source = uint16_t(WORST_SOURCE ^ 0x0101 * (index / 254 % 256));
+    receive.tag = uint16_t(WORST_TAG ^ 0x0101 * (index / (254 * 256)));
+    receive.any_source = shape & 2;
+    receive.any_tag = shape & 1;
+    if (receive.any_source)
+        receive.source = 0;
+    if (receive.any_tag)
+        receive.tag = 0;
+    return receive;
+}
+
+uint64_t worst_header(int port)
+{
+    MessageHeader header;
+    header.context_id = uint16_t(WORST_CONTEXT ^ 0x0101 * port);
+    header.source = WORST_SOURCE;
+    header.tag = WORST_TAG;
+    header.length = 256;
+    return header.pack();
+}
+
+Receive worst_match(int port, uint16_t request)
+{
+    Receive receive;
+    receive.context_id = uint16_t(WORST_CONTEXT ^ 0x0101 * port);
+    receive.any_source = true;
+    receive.any_tag = true;
+    receive.descriptor = descriptor_for(request, 256);
+    return receive;
+}
+
+bool worst_run(MatcherBench &bench, bool one_bin)
+{
+    std::string name = one_bin ? "worst_case_one_bin" : "worst_case_four_bins";
+    const nic_model::VariantConfig &config = bench.model().config();
+    int capacity = config.posted_capacity();
+
+    bench.start_case(name);
+    for (int index = 0; index < config.slot_count; index++) {
         MessageHeader message;
         message.context_id = 0xFFF1;
         message.source = uint16_t(index);
@@ -558,52 +586,53 @@ bool run_worst(MatcherBench &bench, uint64_t)
         bench.offer_arrival(index & 1, message.pack());
     }
     uint16_t request = 1;
-    for (int index = 0; index < capacity; index++) {
-        Receive receive;
-        receive.context_id = keys[index].context_id;
-        receive.source = keys[index].source;
-        receive.tag = keys[index].tag;
+    for (int index = 0; index < capacity - 2; index++) {
+        Receive receive = worst_filler(index, config.posted_banks, one_bin);
         receive.descriptor = descriptor_for(request++, 256);
         bench.offer_post(receive);
     }
+    bench.offer_post(worst_match(1, request++));
+    bench.offer_post(worst_match(0, request++));
     if (!bench.run_until_idle(400000)) {
         bench.fail("lists did not fill");
         return false;
     }
-    std::printf("worst_case: %d posted receives in one bin per bank, %d waiting messages\n",
-                bench.model().posted_count(), bench.model().unexpected_count());
+    std::printf("%s: %d posted receives, %d waiting messages\n", name.c_str(), bench.model().posted_count(),
+                bench.model().unexpected_count());
 
     // one header
-    bench.offer_arrival(0, keys[capacity - 1].pack());
+    bench.offer_arrival(0, worst_header(0));
     bool ok = bench.run_until_idle(100000);
     uint64_t single = bench.last_arrival_service(0);
-
-    Receive again;
-    again.context_id = keys[capacity - 1].context_id;
-    again.source = keys[capacity - 1].source;
-    again.tag = keys[capacity - 1].tag;
-    again.descriptor = descriptor_for(request++, 256);
-    bench.offer_post(again);
+    bench.offer_post(worst_match(0, request++));
     ok = ok && bench.run_until_idle(100000);
 
     // both ports in the same cycle
-    bench.offer_arrival(0, keys[capacity - 1].pack());
-    bench.offer_arrival(1, keys[capacity - 2].pack());
+    bench.offer_arrival(0, worst_header(0));
+    bench.offer_arrival(1, worst_header(1));
     ok = ok && bench.run_until_idle(100000);
     std::array<uint64_t, 2> service = {bench.last_arrival_service(0), bench.last_arrival_service(1)};
     std::array<uint64_t, 2> total = {bench.last_arrival_total(0), bench.last_arrival_total(1)};
     ok = ok && bench.finish_case();
 
-    std::printf("  one worst-case header: %llu cycles from taking the header to its result\n",
-                (unsigned long long)single);
+    std::printf("  one header: %llu cycles from taking the header to its result\n", (unsigned long long)single);
     for (int port = 0; port < 2; port++)
         std::printf("  both ports together, port %d: %llu cycles taken to result, %llu offered to result\n", port,
                     (unsigned long long)service[port], (unsigned long long)total[port]);
     bool within = single <= 600 && service[0] <= 600 && service[1] <= 600;
     std::printf("  service time %s 600 cycles\n", within ? "within" : "over");
     ok = ok && within;
-    std::printf("%s worst_case (%llu cycles)\n", ok ? "PASS" : "FAIL", (unsigned long long)bench.cycle());
+    std::printf("%s %s (%llu cycles)\n", ok ? "PASS" : "FAIL", name.c_str(), (unsigned long long)bench.cycle());
     return ok;
+}
+
+}  // namespace
+
+bool run_worst(MatcherBench &bench, uint64_t)
+{
+    bool four = worst_run(bench, false);
+    bool one = worst_run(bench, true);
+    return four && one;
 }
 
 }  // namespace matcher_tb

@@ -30,5 +30,7 @@ void print_statistics(MatcherBench &bench, const std::string &name);
 bool run_rate(MatcherBench &bench, const std::string &workload, uint64_t operations, uint64_t seed);
 bool run_worst(MatcherBench &bench, uint64_t seed);
 const std::vector<nic_model::MessageHeader> &colliding_keys(MatcherBench &bench, size_t count);
+uint8_t bin_of(int shape, uint16_t context_id, uint16_t source, uint16_t tag);
+bool check_hash(MatcherBench &bench, int probes, uint64_t seed);
 
 }  // namespace matcher_tb

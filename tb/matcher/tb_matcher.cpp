@@ -207,14 +207,11 @@ std::string Scenario::option(const std::vector<std::string> &words, size_t first
     return fallback;
 }
 
-// kN names the Nth key found to share the exact bin of key k0
+// kN names the Nth key that shares every bin of k0
 const MessageHeader &Scenario::collided(const std::string &name)
 {
     size_t index = size_t(number(name.substr(1)));
-    const auto &keys = colliding_keys(bench_, 0);
-    if (index >= keys.size())
-        throw std::runtime_error(name + " needs collide " + std::to_string(index + 1) + " first");
-    return keys[index];
+    return colliding_keys(bench_, index + 1)[index];
 }
 
 // post CONTEXT SOURCE|* TAG|* [length=N] [id=N] [as=LABEL]
@@ -370,12 +367,26 @@ void Scenario::command(const std::vector<std::string> &words, int line)
         if (seen < low || seen > high)
             bench_.fail("line " + std::to_string(line) + ": " + std::to_string(seen) +
                         " operations taken since the preset");
-    } else if (verb == "collide") {
-        colliding_keys(bench_, size_t(number(words.at(1))));
-        std::string problem = bench_.failure();
-        bench_.start_case(name_);
-        if (!problem.empty())
-            bench_.fail("collision search: " + problem);
+    } else if (verb == "check_hash") {
+        check_hash(bench_, int(number(words.at(1))), number(option(words, 2, "seed", "1")));
+    } else if (verb == "check_registers") {
+        if (!bench_.run_until_idle(200000))
+            bench_.fail("drain timed out before the register check");
+        else if (bench_.check_counts())
+            bench_.check_registers();
+    } else if (verb == "register") {
+        // register read|write ADDRESS [DATA] [expect=VALUE] [error=0|1]
+        bool write = words.at(1) == "write";
+        uint16_t address = uint16_t(number(words.at(2)));
+        uint32_t data = write ? uint32_t(number(words.at(3))) : 0;
+        auto reply = bench_.register_access(write, address, data);
+        std::string wanted = option(words, 3, "expect", "");
+        bool error = number(option(words, 3, "error", "0")) != 0;
+        if (reply && (reply->error != error || reply->busy))
+            bench_.fail("line " + std::to_string(line) + ": register error " + std::to_string(reply->error) +
+                        " busy " + std::to_string(reply->busy));
+        else if (reply && !wanted.empty() && reply->data != uint32_t(number(wanted)))
+            bench_.fail("line " + std::to_string(line) + ": register reads " + std::to_string(reply->data));
     } else if (verb == "random") {
         RandomProfile profile = random_profile(words.at(1));
         run_random(bench_, profile, number(words.at(2)), number(option(words, 3, "seed", "1")));
