@@ -207,12 +207,10 @@ public:
     int unexpected_count() const { return int(unexpected_.size()); }
     int free_slots() const { return config_.slot_count - next_slot_ + int(returned_.size()); }
     int allocated_slots() const { return config_.slot_count - free_slots(); }
-    int copying_slots() const { return int(copying_.size()); }
     bool slot_is_free(int slot) const;
     int next_free_slot() const;
     bool slot_is_copying(int slot) const { return copying_.count(slot) != 0; }
     bool is_waiting(int port) const { return heads_[port].has_value(); }
-    uint64_t waiting_header(int port) const { return heads_[port] ? heads_[port]->header : 0; }
     bool stamp_exhausted() const { return exhausted_; }
     uint64_t stamp() const { return stamp_; }
     bool posted_match_exists(const MessageHeader &header) const;

@@ -138,6 +138,9 @@ static void frames()
     CHECK(uint8_t(sent[1].words[6]) == payload[296]);
     CHECK(sent[0].credits == 5 && sent[1].credits == 1);
 
+    uint8_t bytes[8] = {1, 2, 3, 4, 5, 6, 7, 8};
+    CHECK(frame_crc({0x0807060504030201ull}) == crc32(bytes, 8));
+
     auto empty = sender.frame_message(message(1, 2, 3, 0), {});
     CHECK(empty.size() == 1);
     CHECK(empty[0].words.size() == 2);
@@ -172,6 +175,11 @@ static void deposits()
     CHECK(node.completions[1].entry.status == STATUS_OK);
     CHECK(node.completions[1].entry.length == 0);
     CHECK(node.completions[1].address == 0x100010);
+
+    node.post_receive(12, 3, receive_entry(12, 1, 1, 0xC000, 4096, 0xEEEE));
+    node.message_cut(1, message(12, 1, 1, 3000), 700);
+    CHECK(node.completions.back().entry.status == STATUS_PEER_RESET);
+    CHECK(node.completions.back().entry.length == 700 && node.completions.back().entry.request_id == 0xEEEE);
 }
 
 static void bounce_and_copy()

@@ -35,10 +35,14 @@ static std::string describe(const Descriptor &descriptor)
     return text.str();
 }
 
+// The reset input starts low so that raising it is an edge for the asynchronous reset.
 MatcherBench::MatcherBench(const nic_model::VariantConfig &config, uint64_t seed, bool trace)
     : config_(config), dut_(new Vtag_matcher), model_(config), random_(seed), trace_(trace)
 {
     model_.set_track_positions(true);
+    dut_->clk = 0;
+    dut_->reset = 0;
+    dut_->eval();
 }
 
 MatcherBench::~MatcherBench()
@@ -98,15 +102,11 @@ bool MatcherBench::finish_case()
 void MatcherBench::offer_arrival(int port, uint64_t header, const std::string &label)
 {
     arrivals_[port].push_back(OfferedArrival{header, cycle_, label});
-    if (arrivals_[port].size() > statistics_.longest_arrival_queue)
-        statistics_.longest_arrival_queue = arrivals_[port].size();
 }
 
 void MatcherBench::offer_post(const Receive &receive, const std::string &label)
 {
     posts_.push_back(OfferedPost{receive, cycle_, label});
-    if (posts_.size() > statistics_.longest_post_queue)
-        statistics_.longest_post_queue = posts_.size();
 }
 
 void MatcherBench::discard_offers()
@@ -153,12 +153,17 @@ bool MatcherBench::preset_stamp(uint64_t value)
         return false;
     }
     // A preset is obeyed only while the matcher is idle, so wait out the bin sweep after reset.
-    bool ready = run_until([this] {
-        return previous_ && ((previous_->arrival_ready == 3 && previous_->post_ready) || previous_->stamp_exhausted);
-    }, 5000);
-    if (!ready) {
-        fail("matcher never became ready for the stamp preset");
-        return false;
+    uint64_t end = cycle_ + 5000;
+    for (;;) {
+        auto status = register_access(false, 0x5008);
+        if (!status)
+            return false;
+        if (!(status->data & 8))
+            break;
+        if (cycle_ >= end) {
+            fail("bin sweep still in progress 5000 cycles after reset");
+            return false;
+        }
     }
     preset_value_ = value;
     run(4);
@@ -172,6 +177,7 @@ void MatcherBench::hold_reset(int cycles)
 {
     bool acknowledged = false;
     dut_->reset = 1;
+    dut_->eval();
     for (int index = 0; index < cycles + 4; index++) {
         dut_->register_request = !acknowledged;
         dut_->register_write = 0;
@@ -672,8 +678,15 @@ void MatcherBench::compare(const Outcome &expected, const Sample &now, const cha
     } else if (expected.has_slot() && expected.slot != now.result_slot) {
         problem << kind_name(seen) << " slot " << now.result_slot << ", expected " << expected.slot;
     }
-    if (!problem.str().empty())
-        fail(problem.str());
+    if (problem.str().empty())
+        return;
+    problem << "; matcher gave port " << now.result_port << " header " << hex(now.result_header) << " slot "
+            << now.result_slot << " receive " << describe(Descriptor::unpack(now.result_descriptor));
+    if (expected.has_header())
+        problem << "; model header " << hex(expected.header);
+    if (expected.has_slot())
+        problem << " slot " << expected.slot;
+    fail(problem.str());
 }
 
 }  // namespace matcher_tb

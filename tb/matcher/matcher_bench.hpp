@@ -37,8 +37,6 @@ struct Statistics {
     Statistic hit_position;
     std::map<int, uint64_t> kinds;
     uint64_t waits = 0;
-    uint64_t longest_arrival_queue = 0;
-    uint64_t longest_post_queue = 0;
 };
 
 struct RegisterReply {
@@ -94,8 +92,6 @@ public:
     bool exhausted() const;
     size_t queued_arrivals(int port) const { return arrivals_[port].size(); }
     size_t queued_posts() const { return posts_.size(); }
-    bool arrival_pending(int port) const { return pending_arrivals_[port].has_value(); }
-    size_t posts_in_flight() const { return pending_posts_.size(); }
     uint64_t accepted_since_preset() const { return accepted_since_preset_; }
     uint64_t last_arrival_service(int port) const { return last_arrival_service_[port]; }
     uint64_t last_arrival_total(int port) const { return last_arrival_total_[port]; }
