@@ -61,15 +61,15 @@ module completion_unit
   // COMPLETION INTAKE
   logic [$clog2(COMPLETION_SOURCES)-1:0] completion_turn, completion_pick;
   logic completion_found, completion_fifo_ready, completion_head_valid;
-  int   completion_winner, event_winner;
+  logic [4:0] completion_winner, event_winner;
   completion_request_t completion_head, completion_next;
   logic [4:0] completion_count;
   logic completion_pop;
 
   always_comb begin
-    completion_winner = round_robin(16'(completion_valid), int'(completion_turn), COMPLETION_SOURCES);
-    completion_found  = completion_winner >= 0;
-    completion_pick   = ($clog2(COMPLETION_SOURCES))'(completion_winner);
+    completion_winner = round_robin(16'(completion_valid), 4'(completion_turn), COMPLETION_SOURCES);
+    completion_found  = completion_winner[4];
+    completion_pick   = ($clog2(COMPLETION_SOURCES))'(completion_winner[3:0]);
     completion_ready = '0;
     if (completion_found && completion_fifo_ready)
       completion_ready[completion_pick] = 1'b1;
@@ -101,9 +101,9 @@ module completion_unit
   assign event_inputs = {overflow_event, event_in};
 
   always_comb begin
-    event_winner = round_robin(16'(event_inputs_valid), int'(event_turn), EVENT_INPUTS);
-    event_found  = event_winner >= 0;
-    event_pick   = ($clog2(EVENT_INPUTS))'(event_winner);
+    event_winner = round_robin(16'(event_inputs_valid), 4'(event_turn), EVENT_INPUTS);
+    event_found  = event_winner[4];
+    event_pick   = ($clog2(EVENT_INPUTS))'(event_winner[3:0]);
     event_ready = '0;
     if (event_found && event_fifo_ready && event_pick != ($clog2(EVENT_INPUTS))'(EVENT_SOURCES))
       event_ready[event_pick[$clog2(EVENT_SOURCES)-1:0]] = 1'b1;

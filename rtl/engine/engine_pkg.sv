@@ -63,16 +63,19 @@ package engine_pkg;
   endfunction
 
   // ROUND ROBIN
-  // Index of the first request after the last grant, with bit 31 set when
-  // there is none.
-  function automatic int round_robin(input logic [15:0] requests, input int last, input int count);
-    int choice;
-    int candidate;
-    choice = 32'h8000_0000;
+  // First request after the last grant: bit 4 says one was found, bits 3:0
+  // give its index.
+  function automatic logic [4:0] round_robin(input logic [15:0] requests, input logic [3:0] last,
+                                             input int count);
+    logic [4:0] choice;
+    logic [4:0] candidate;
+    choice = '0;
     for (int step = count; step >= 1; step--) begin
-      candidate = (last + step) % count;
-      if (requests[candidate])
-        choice = candidate;
+      candidate = {1'b0, last} + 5'(step);
+      if (candidate >= 5'(count))
+        candidate = candidate - 5'(count);
+      if (requests[candidate[3:0]])
+        choice = {1'b1, candidate[3:0]};
     end
     return choice;
   endfunction

@@ -26,38 +26,42 @@ module memory_read_arbiter
 
   localparam int INDEX_BITS = $clog2(CLIENTS);
 
-  logic [INDEX_BITS-1:0] last_granted, choice, pending_head;
+  logic [INDEX_BITS-1:0] grant, pending_head;
   logic [CLIENTS-1:0] candidates;
-  logic found;
-  int   winner;
+  logic [4:0] winner;
+  logic granted;
   logic pending_ready, pending_valid;
 
-  // REQUEST CHOICE
+  // GRANT
+  // The grant is registered a cycle ahead of the request it serves, so the
+  // choice is off the path from a client's request to its ready. Clients hold
+  // a request until it is taken, so the grant stays good.
   for (genvar c = 0; c < CLIENTS; c++) begin : candidate
     assign candidates[c] = client_valid[c] && client_address[c][5] == 1'(CHANNEL);
   end
 
-  always_comb begin
-    winner = round_robin(16'(candidates), int'(last_granted), CLIENTS);
-    found  = winner >= 0;
-    choice = INDEX_BITS'(winner);
+  assign winner = round_robin(16'(candidates), 4'(grant), CLIENTS);
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      granted <= 1'b0;
+      grant   <= '0;
+    end else if (!granted) begin
+      granted <= winner[4] && pending_ready;
+      if (winner[4])
+        grant <= INDEX_BITS'(winner[3:0]);
+    end else if (memory_read_ready) begin
+      granted <= 1'b0;
+    end
   end
 
-  assign memory_read_valid   = found && pending_ready;
-  assign memory_read_address = channel_address(client_address[choice]);
-  assign memory_read_bursts  = client_bursts[choice];
+  assign memory_read_valid   = granted;
+  assign memory_read_address = channel_address(client_address[grant]);
+  assign memory_read_bursts  = client_bursts[grant];
 
   always_comb begin
     client_ready = '0;
-    if (memory_read_valid)
-      client_ready[choice] = memory_read_ready;
-  end
-
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset)
-      last_granted <= '0;
-    else if (memory_read_valid && memory_read_ready)
-      last_granted <= choice;
+    client_ready[grant] = granted && memory_read_ready;
   end
 
   // DATA ROUTING
@@ -65,7 +69,7 @@ module memory_read_arbiter
     .clk, .reset,
     .write_valid(memory_read_valid && memory_read_ready),
     .write_ready(pending_ready),
-    .write_data(choice),
+    .write_data(grant),
     .read_valid(pending_valid),
     .read_ready(memory_read_data_valid && memory_read_data_last),
     .read_data(pending_head),

@@ -34,60 +34,69 @@ module memory_write_arbiter
 
   localparam int INDEX_BITS = $clog2(CLIENTS);
 
-  logic open;
-  logic [INDEX_BITS-1:0] owner, last_granted, choice;
+  typedef enum logic [1:0] {FREE, GRANTED, DATA} state_t;
+
+  state_t state;
+  logic [INDEX_BITS-1:0] grant;
   logic [6:0] beats_left;
   logic [CLIENTS-1:0] candidates;
-  logic found;
-  int   winner;
+  logic [4:0] winner;
   logic pending_ready, pending_valid;
   logic [INDEX_BITS+1:0] pending_head;
+  logic transfer;
 
-  // REQUEST CHOICE
+  // GRANT
+  // The grant is registered a cycle ahead of the request beat, so the choice
+  // is off the path from a client's request to its ready. Clients hold a
+  // request until it is taken, so the grant stays good.
   for (genvar c = 0; c < CLIENTS; c++) begin : candidate
     assign candidates[c] = client_valid[c] && client_request[c] && client_address[c][5] == 1'(CHANNEL);
   end
 
-  always_comb begin
-    winner = round_robin(16'(candidates), int'(last_granted), CLIENTS);
-    found  = winner >= 0;
-    choice = INDEX_BITS'(winner);
-  end
+  assign winner = round_robin(16'(candidates), 4'(grant), CLIENTS);
 
   // PORT MUX
+  assign memory_write_valid   = state != FREE && client_valid[grant];
+  assign memory_write_address = channel_address(client_address[grant]);
+  assign memory_write_bursts  = client_bursts[grant];
+  assign memory_write_data    = client_data[grant];
+  assign memory_write_mask    = client_mask[grant];
+  assign transfer = memory_write_valid && memory_write_ready;
+
   always_comb begin
     client_ready = '0;
-    memory_write_valid   = 1'b0;
-    memory_write_address = channel_address(client_address[choice]);
-    memory_write_bursts  = client_bursts[choice];
-    memory_write_data    = client_data[owner];
-    memory_write_mask    = client_mask[owner];
-    if (open) begin
-      memory_write_valid  = client_valid[owner];
-      client_ready[owner] = memory_write_ready;
-    end else if (found && pending_ready) begin
-      memory_write_valid   = 1'b1;
-      client_ready[choice] = memory_write_ready;
-    end
+    client_ready[grant] = state != FREE && memory_write_ready;
   end
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      open         <= 1'b0;
-      owner        <= '0;
-      last_granted <= '0;
-      beats_left   <= '0;
-    end else if (!open) begin
-      if (memory_write_valid && memory_write_ready) begin
-        open         <= 1'b1;
-        owner        <= choice;
-        last_granted <= choice;
-        beats_left   <= {client_bursts[choice], 2'b11};
-      end
-    end else if (memory_write_valid && memory_write_ready) begin
-      beats_left <= beats_left - 1'b1;
-      if (beats_left == 7'd0)
-        open <= 1'b0;
+      state      <= FREE;
+      grant      <= '0;
+      beats_left <= '0;
+    end else begin
+      case (state)
+        FREE:
+          if (winner[4] && pending_ready) begin
+            grant <= INDEX_BITS'(winner[3:0]);
+            state <= GRANTED;
+          end
+
+        GRANTED:
+          if (transfer) begin
+            beats_left <= {client_bursts[grant], 2'b11};
+            state <= DATA;
+          end
+
+        DATA:
+          if (transfer) begin
+            beats_left <= beats_left - 1'b1;
+            if (beats_left == 7'd0)
+              state <= FREE;
+          end
+
+        default:
+          state <= FREE;
+      endcase
     end
   end
 
@@ -95,9 +104,9 @@ module memory_write_arbiter
   // Acknowledges come back in request order, so a queue of owners routes them.
   fifo_small #(.WIDTH(INDEX_BITS + 2), .DEPTH_LOG2(5)) pending (
     .clk, .reset,
-    .write_valid(!open && memory_write_valid && memory_write_ready),
+    .write_valid(state == GRANTED && transfer),
     .write_ready(pending_ready),
-    .write_data({choice, client_tag[choice]}),
+    .write_data({grant, client_tag[grant]}),
     .read_valid(pending_valid),
     .read_ready(memory_write_acknowledge),
     .read_data(pending_head),

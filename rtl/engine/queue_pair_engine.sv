@@ -200,7 +200,7 @@ module queue_pair_engine
   logic [2:0] eligible;
   logic [1:0] pick;
   logic picked;
-  int   winner;
+  logic [4:0] winner;
 
   assign outputs_free = !completion_valid && !event_valid;
   assign eligible = {active_count[1] != '0 && !send_valid[1],
@@ -208,9 +208,9 @@ module queue_pair_engine
                      receive_count != 12'd0 && !post_valid} & {3{outputs_free}};
 
   always_comb begin
-    winner = round_robin(16'(eligible), int'(turn) + 2, 3);
-    picked = winner >= 0;
-    pick   = 2'(winner);
+    winner = round_robin(16'(eligible), turn == 2'd0 ? 4'd2 : 4'(turn - 1'b1), 3);
+    picked = winner[4];
+    pick   = 2'(winner[3:0]);
   end
 
   logic doorbell_start, register_start;

@@ -1,0 +1,184 @@
+// One unexpected-list bank: entry, header and bin RAMs and the post walker.
+module unexpected_bank
+  import matcher_pkg::*;
+(
+  input  logic              clk,
+  input  logic              reset,
+
+  // WALK
+  input  logic              walk_start,
+  input  key_t              walk_key,
+  input  logic [1:0]        walk_shape,
+  input  logic [47:0]       walk_stamp,
+  input  logic [9:0]        walk_bin,
+  output logic              walk_done,
+  output logic              candidate_valid,
+  output logic [47:0]       candidate_stamp,
+  output logic [8:0]        candidate_slot,
+
+  // SEQUENCER
+  input  logic              sequencer_owns,
+  input  logic [8:0]        entry_read_address,
+  input  logic [9:0]        bin_read_address,
+  output logic [3:0][8:0]   entry_read_next,
+  output logic [3:0][8:0]   entry_read_previous,
+  output key_t              entry_read_key,
+  output bin_word_t         bin_read_data,
+  output logic [16:0]       header_read_data,
+
+  input  logic [8:0]        entry_write_lanes,  // next[3:0], previous[3:0], body
+  input  logic [8:0]        entry_write_address,
+  input  unexpected_word_t  entry_write_data,
+  input  logic              header_write,
+  input  logic [16:0]       header_write_data,
+  input  logic              bin_write,
+  input  logic [9:0]        bin_write_address,
+  input  bin_word_t         bin_write_data
+);
+
+  // RAMS
+  (* no_rw_check *) logic [167:0] entry_ram [ENTRIES];
+  (* no_rw_check *) logic [16:0]  header_ram [ENTRIES];
+  (* no_rw_check *) logic [9:0]   bin_ram [BINS];
+
+  unexpected_word_t entry_read_data;
+  logic [8:0]       entry_address;
+  logic [9:0]       bin_address_mux;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++)
+      if (entry_write_lanes[lane])
+        entry_ram[entry_write_address][lane*9 +: 9] <= entry_write_data[lane*9 +: 9];
+    if (entry_write_lanes[8])
+      entry_ram[entry_write_address][167:72] <= entry_write_data[167:72];
+  end
+
+  always_ff @(posedge clk)
+    entry_read_data <= entry_ram[entry_address];
+
+  always_ff @(posedge clk)
+    if (header_write)
+      header_ram[entry_write_address] <= header_write_data;
+
+  always_ff @(posedge clk)
+    header_read_data <= header_ram[entry_read_address];
+
+  always_ff @(posedge clk)
+    if (bin_write)
+      bin_ram[bin_write_address] <= bin_write_data;
+
+  always_ff @(posedge clk)
+    bin_read_data <= bin_ram[bin_address_mux];
+
+  // WALKER
+  typedef enum logic [1:0] {STEP_BIN, STEP_HEAD, STEP_ENTRY, STEP_DONE} step_t;
+
+  step_t      step, step_next;
+  logic [8:0] current, current_next;
+  logic [8:0] tail, tail_next;
+  logic       issued;
+  logic       agrees;
+  logic       probe_load;
+
+  logic        probe_valid;
+  logic [47:0] probe_stamp;
+  logic [8:0]  probe_slot;
+
+  logic [3:0][8:0] entry_next;
+  logic [3:0][8:0] entry_previous;
+
+  assign entry_next          = entry_read_data.next;
+  assign entry_previous      = entry_read_data.previous;
+  assign entry_read_next     = entry_next;
+  assign entry_read_previous = entry_previous;
+  assign entry_read_key      = entry_read_data.key;
+  assign agrees              = key_matches(walk_shape, walk_key, entry_read_data.key);
+
+  always_comb begin
+    step_next    = step;
+    current_next = current;
+    tail_next    = tail;
+    probe_load   = 1'b0;
+
+    if (walk_start) begin
+      step_next = STEP_BIN;
+    end else if (!sequencer_owns && issued) begin
+      case (step)
+        STEP_BIN:
+          if (bin_read_data.occupied) begin
+            current_next = bin_read_data.slot;
+            step_next    = STEP_HEAD;
+          end else begin
+            step_next = STEP_DONE;
+          end
+
+        // the head's previous pointer is the tail
+        STEP_HEAD: begin
+          tail_next = entry_previous[walk_shape];
+          if (agrees || current == entry_previous[walk_shape]) begin
+            probe_load = agrees;
+            step_next  = STEP_DONE;
+          end else begin
+            current_next = entry_next[walk_shape];
+            step_next    = STEP_ENTRY;
+          end
+        end
+
+        STEP_ENTRY:
+          if (agrees || current == tail) begin
+            probe_load = agrees;
+            step_next  = STEP_DONE;
+          end else begin
+            current_next = entry_next[walk_shape];
+          end
+
+        default: ;
+      endcase
+    end
+  end
+
+  assign entry_address   = sequencer_owns ? entry_read_address : current_next;
+  assign bin_address_mux = sequencer_owns ? bin_read_address : walk_bin;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      step    <= STEP_DONE;
+      current <= 9'd0;
+      tail    <= 9'd0;
+      issued  <= 1'b0;
+    end else begin
+      step    <= step_next;
+      current <= current_next;
+      tail    <= tail_next;
+      issued  <= !sequencer_owns && step_next != STEP_DONE;
+    end
+  end
+
+  // CANDIDATE
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      probe_valid     <= 1'b0;
+      candidate_valid <= 1'b0;
+    end else begin
+      probe_valid <= probe_load;
+      if (walk_start)
+        candidate_valid <= 1'b0;
+      else if (probe_valid && probe_stamp < walk_stamp)
+        candidate_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_load) begin
+      probe_stamp <= entry_read_data.stamp;
+      probe_slot  <= current;
+    end
+    if (probe_valid) begin
+      candidate_stamp <= probe_stamp;
+      candidate_slot  <= probe_slot;
+    end
+  end
+
+  assign walk_done = step == STEP_DONE && !probe_valid;
+
+endmodule
