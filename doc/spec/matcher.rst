@@ -1,0 +1,306 @@
+Tag matcher
+~~~~~~~~~~~
+
+The matcher keeps two lists in block RAM.
+The posted list holds receives that found no message, and the unexpected list holds messages that found no receive.
+An arrival engine walks the posted list for one message header at a time, and a post engine walks the unexpected list for one receive at a time.
+The two engines walk in parallel, and a single commit sequencer applies their decisions to the tables one operation at a time.
+The order in which operations pass the commit sequencer is the commit order of the specification's Matcher interface, and results leave in that order.
+
+Posted list
+^^^^^^^^^^^
+
+The posted list has ``POSTED_BANKS`` banks of 512 entries (8 in the compute image, 4 in the service image).
+A new receive goes to the next bank in rotation that has a free entry, and the rotation pointer then moves past that bank.
+A receive has one of four shapes, given by its wildcard flags as ``{any_source, any_tag}``: 0 exact, 1 any tag, 2 any source, 3 both.
+Each bank keeps 256 bins per shape, and every bin is a circular singly linked list in age order.
+The bin table stores only an occupied flag and the tail, because the tail's next pointer is the head.
+Free entries are chained through their next pointers, behind a counter of entries never used since reset.
+
+Unexpected list
+^^^^^^^^^^^^^^^
+
+The unexpected list has four banks of 512 entries in both images, 2,048 entries in all, and entry ``i`` of bank ``u`` is bounce slot ``512 u + i``.
+Every entry is linked into four circular doubly linked rings, one per projection of its key: (context, source, tag), (context, source), (context, tag) and (context).
+Projection ``k`` uses the same bins as receive shape ``k``, so a post walks exactly one ring per bank.
+The bin table stores an occupied flag and the head, and the head's previous pointer is the tail.
+Slots are handed out first from a counter that visits bank 0, 1, 2, 3, 0, ... (slot ``512 (c mod 4) + c / 4`` for count ``c``), and then from a FIFO of slots returned on ``slot_free``.
+A slot stays allocated after ``POST_HIT`` until its ``slot_free`` arrives.
+
+Hash
+^^^^
+
+The bin of a key depends only on the fields that its shape names.
+With ``fold(x) = x[15:8] ^ x[7:0]`` and ``rotl(y, n)`` an 8-bit rotate left, the bins are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape or projection
+     - Bin (8 bits)
+   * - 0 exact
+     - ``fold(context_id) ^ rotl(fold(source), 3) ^ rotl(fold(tag), 5)``
+   * - 1 any tag
+     - ``fold(context_id) ^ rotl(fold(source), 3)``
+   * - 2 any source
+     - ``fold(context_id) ^ rotl(fold(tag), 5)``
+   * - 3 both
+     - ``fold(context_id)``
+
+The bin table address is ``{shape, bin}``.
+Two exact keys with the same context collide when, for example, their sources differ by 0x0101 and their tags are equal.
+
+RAMs
+^^^^
+
+Every RAM is an inferred DP16KD with one read port and one write port on ``clk_engine``, and none has an output register.
+Pointer fields sit in their own 9-bit lanes, so a single pointer is written with the block's byte enables and no read-modify-write.
+
+.. list-table:: Posted bank (512 entries)
+   :header-rows: 1
+
+   * - RAM
+     - Shape
+     - Blocks
+     - Contents
+   * - key
+     - 512 x 108
+     - 3
+     - ``next`` [8:0], ``context_id`` [24:9], ``source`` [40:25], ``tag`` [56:41], stamp [104:57]
+   * - descriptor
+     - 512 x 72
+     - 2
+     - the receive descriptor
+   * - bin
+     - 1024 x 10
+     - 1
+     - tail [8:0], occupied [9]
+
+.. list-table:: Unexpected bank (512 entries)
+   :header-rows: 1
+
+   * - RAM
+     - Shape
+     - Blocks
+     - Contents
+   * - entry
+     - 512 x 180
+     - 5
+     - ``next[k]`` in lane ``k`` and ``prev[k]`` in lane ``4 + k`` for projection ``k`` [71:0], ``context_id``, ``source``, ``tag`` [119:72], stamp [167:120]
+   * - header
+     - 512 x 17
+     - 1
+     - header bits 63:48 (``length`` and ``opcode``) [15:0], port [16]
+   * - bin
+     - 1024 x 10
+     - 1
+     - head [8:0], occupied [9]
+
+The free-slot FIFO is 2,048 x 11 in two blocks.
+The compute image therefore uses 8 x 6 + 4 x 7 + 2 = 78 blocks and the service image 4 x 6 + 4 x 7 + 2 = 54.
+After reset the sequencer clears the 1,024 bin words of every bank in parallel, and the matcher takes no arrival or post until that sweep is over (1,024 cycles).
+
+Stamps
+^^^^^^
+
+A 48-bit counter gives every entry its stamp when it is appended to either list, and it then counts up by one.
+An engine notes the counter when its walk starts, and the walk ignores every entry whose stamp is at or above that value.
+Because a bin is in age order and a walk starts at the head, the walk stops at the first entry whose key agrees, and that entry is a candidate only if its stamp is older than the walk.
+
+The counter has room for the two operations that may be in flight when the last one is taken.
+No arrival or post is taken once the counter is above 0xFFFF_FFFF_FFFD, and ``stamp_exhausted`` is set at the same point and held until reset or a preset.
+``stamp_preset_valid`` loads ``stamp_preset`` into the counter and clears ``stamp_exhausted``, and it is obeyed only while both engines and the sequencer are idle.
+
+Arrival pipeline
+^^^^^^^^^^^^^^^^
+
+An arrival is taken from the ports in round robin.
+A waiting head whose re-walk is due goes before new arrivals.
+Every posted bank then walks the four bins of the header in shape order, all banks in parallel, and a bank step takes one cycle:
+
+- read the bin word, and skip the bin if it is empty
+- read the tail entry, whose next pointer is the head
+- read entries from the head, one per cycle, until the key agrees or the tail has been read
+
+The next pointer read in one cycle addresses the read of the next cycle.
+The candidate of each bank is the oldest of its bins' candidates.
+A registered tree of stamp comparisons then picks the oldest candidate across the banks in ``log2(POSTED_BANKS)`` cycles, and the arrival asks for the sequencer.
+
+.. list-table:: Arrival cycles
+   :header-rows: 1
+
+   * - Case
+     - Cycles from the header being taken to the result
+   * - four bins, two of them holding one entry
+     - about 20
+   * - one bank with 512 entries in one walked bin
+     - about 540 (10.8 us)
+
+Post pipeline
+^^^^^^^^^^^^^
+
+A post reads its bin in every unexpected bank, then walks that ring from the head until the key agrees or the tail has been read.
+The tail is taken from the head's previous pointer when the head is read.
+The oldest candidate across the four banks is picked in two cycles.
+
+Commit
+^^^^^^
+
+The sequencer serves one commit at a time and alternates between the engines when both ask in the same cycle.
+While it works for one engine, the other engine's walkers hold their state and do not read, because the sequencer owns every read and write port of the tables.
+A posted walker that has read its bin word but not yet its tail entry goes back to the bin read after a commit, because an append in between changes the tail's next pointer.
+
+The sequencer decides first and then writes:
+
+- An arrival whose walk found a receive takes it.
+- Otherwise the arrival is compared with every receive appended since its walk began (held in a log of up to four entries), and the oldest that agrees is taken.
+- Otherwise the message joins the unexpected list, or, if every slot is allocated, it waits at the head of its port.
+- A post whose walk found a message takes it, and otherwise the post is compared with the log of messages appended since its walk began in the same way.
+- Otherwise the post takes the matching waiting head (the one that waited first when both agree), or joins the posted list, or completes with ``POST_LIST_FULL``.
+
+A walk finds only entries older than itself, and the log holds exactly the entries younger than the walk, so the two together give the oldest match.
+A commit is not started while its result cannot be placed in the result register, or while an append could overflow the other engine's log.
+The other engine then finishes its walk and clears the log, so neither wait can last.
+
+To unlink a receive, the sequencer reads again the bin word, the receive's next pointer and the tail's next pointer.
+The receive is the head when the tail's next pointer points at it, and then its predecessor is the tail.
+Otherwise its predecessor is the one seen by the walk, or for a receive found in the log the tail at the time it was appended.
+Receives are appended only at the tail, so neither predecessor can have changed.
+To unlink a message, the sequencer reads its eight pointers and its four bin words again and rewrites the neighbours in each ring.
+
+.. list-table:: Sequencer cycles
+   :header-rows: 1
+
+   * - Outcome
+     - Cycles
+   * - ``ARRIVAL_HIT``
+     - 4
+   * - ``ARRIVAL_UNEXPECTED``
+     - up to 15
+   * - ``POST_HIT``
+     - up to 13
+   * - ``POST_APPENDED``
+     - 5
+   * - ``POST_TOOK_HEAD``, ``POST_LIST_FULL``, a wait
+     - 1
+
+Waiting heads
+^^^^^^^^^^^^^
+
+An arrival that finds every unexpected slot allocated is held as its port's waiting head, with ``waiting[p]`` high and ``arrival_ready[p]`` low.
+The head is walked again after a slot is freed and after a receive joins the posted list.
+A re-walk that finds the list still full leaves the head waiting and gives no result.
+If a post takes the head while its re-walk is in flight, the re-walk ends at the sequencer without a result.
+
+Registers
+^^^^^^^^^
+
+The block at 0x5000 is read-only.
+A write is acknowledged and ignored, and an address above 0x5014 gives ``register_error``.
+While the matcher is in reset, an access is acknowledged at once with ``register_busy`` high and reads zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+   * - 0x5000
+     - ``POSTED_COUNT``
+     - 12:0 live posted receives
+   * - 0x5004
+     - ``UNEXPECTED_COUNT``
+     - 11:0 allocated unexpected slots, including slots waiting for ``slot_free``
+   * - 0x5008
+     - ``STATUS``
+     - 0 ``waiting[0]``, 1 ``waiting[1]``, 2 ``stamp_exhausted``, 3 bin sweep in progress
+   * - 0x500C
+     - ``STAMP_LOW``
+     - 31:0 of the stamp counter
+   * - 0x5010
+     - ``STAMP_HIGH``
+     - 15:0 bits 47:32 of the stamp counter
+   * - 0x5014
+     - ``SIZES``
+     - 3:0 posted banks, 7:4 unexpected banks
+
+``unexpected_count`` on the port has the same meaning as ``UNEXPECTED_COUNT``.
+``result_port`` is also valid with ``POST_HIT``, where it gives the port on which the message arrived.
+
+Pipeline model
+^^^^^^^^^^^^^^
+
+We checked the pipeline in Murphi before writing the RTL (``model/murphi/matcher.m``, run by ``make model-matcher``).
+The model holds every table of both lists (bin words, next and previous pointers, stamps, the posted free chains, the slot counter and FIFO), both engines with their bank walkers, both append logs, the waiting heads and the sequencer.
+A sequential reference is advanced at every commit, and each commit's outcome and matched entry must equal it.
+After every step the bins must hold exactly the live entries of the reference, each in its own bin and in stamp order, and from every state the model must be able to settle with no engine busy and no head waiting without cause.
+
+The model contains exactly these stalls and bypasses:
+
+- one commit at a time, with the other engine's walkers held for its length
+- a posted walker between its bin read and its tail read goes back to the bin read after a commit
+- walks ignore entries stamped at or after their start
+- the commit check against the other engine's log, and the wait for room in that log
+- the re-read of the winner's link, the bin's tail and the tail's next pointer at an unlink
+
+Every walker step, engine step and commit is a separate rule, so the model lets the walkers and engines run at any relative speed.
+That covers every stall pattern of the RTL rather than its single cycle-exact schedule.
+
+.. list-table:: Model runs (``make model-matcher``, two verifier threads)
+   :header-rows: 1
+
+   * - Run
+     - Size
+     - States
+     - Time
+     - Outcome
+   * - collide
+     - 2 posted banks of 2, 2 unexpected banks of 1, 2 keys, 5 operations, 1 port
+     - 4,716,206
+     - 128 s
+     - no error, 9 covers hit
+   * - limits
+     - 1 posted bank of 1, 1 unexpected bank of 1, 3 keys, 5 operations, 1 port
+     - 5,146,016
+     - 87 s
+     - no error, 5 covers hit
+   * - heads
+     - 1 posted bank of 1, 1 unexpected bank of 1, 2 keys, 5 operations, 2 ports
+     - 7,853,416
+     - 132 s
+     - no error, 5 covers hit
+   * - stale-links
+     - collide, unlink with the walk's link and tail
+     - 267,685
+     - 4 s
+     - error found as expected (a receive is lost)
+   * - no-stamp-filter
+     - collide, walks take newer entries
+     - 106,277
+     - 1 s
+     - error found as expected (an older receive is passed over)
+   * - no-tail-restart
+     - collide, no return to the bin read
+     - 271,681
+     - 3 s
+     - error found as expected (an older receive is passed over)
+
+The three failing runs are kept in the target so that the checks are seen to fail.
+Their traces, and the covers for the review's cases, are written out as directed tests in ``tests/cases/matcher_model_cases.md``.
+
+The model forced these decisions:
+
+- The plan unlinked a receive with the link read by its walk. A receive appended behind it before the commit was then lost, so the sequencer now reads the links again at the commit.
+- The plan let a walk take any agreeing entry. A walk could then take a receive appended to a later bank and pass over an older one appended to a bank already walked, so walks ignore entries younger than themselves and the commit check supplies the oldest of those.
+- The plan let an arrival and a post commit in the same cycle, and then both could miss each other. Commits are now serialized, and each side's log covers the other's appends.
+- Storing only the tail in a posted bin word (to fit one block) made the head a second read, and an append between the two reads made the walk start at the new entry. A walker in that window now goes back to its bin read.
+- Stopping at the first agreeing entry keeps the 48-bit stamp compare out of the one-cycle pointer loop. The return to the bin read makes this safe, because a walk then always starts at the head, and every entry after an entry that is too young is younger still.
+- A re-walk of a head that a post has taken in the meantime must end without a result.
+- A receive that agrees with a waiting head always takes it at its own commit, so a re-walk after a receive joins the posted list can only leave the head waiting. We kept that trigger because it costs a walk only while a head waits.
+
+The model leaves out:
+
+- two of the four shapes and two of the four projections (it has the exact shape and the shape with both wildcards), and the hash (all exact keys share one bin, which gives the most collisions)
+- the order of the sequencer's reads and writes inside one commit, which it applies at once (the other engine is held for the whole commit, so nothing can see the steps in between)
+- the latency of the stamp minimum, the result register and its back-pressure, the bin sweep after reset, stamp exhaustion, the stamp preset, the counts and the registers
+- more than five operations per run, and a log deeper than two entries (the RTL log has four)
