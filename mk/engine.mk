@@ -34,9 +34,11 @@ ENGINE_SANITY_STALL ?= 20
 sanity-engine:
 	$(engine_need_matcher)
 	@test -f $(ENGINE_SANITY_TB) || { echo "missing $(ENGINE_SANITY_TB)"; exit 1; }
+	@mkdir -p $(ENGINE_BUILD)/sanity/$(VARIANT)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style $(ENGINE_DEFINE_$(VARIANT)) \
 		--top-module engine_sanity_tb --Mdir $(ENGINE_BUILD)/sanity/$(VARIANT) -o sanity \
-		$(ENGINE_RTL) $(ENGINE_SANITY_TB)
+		$(ENGINE_RTL) $(ENGINE_SANITY_TB) > $(ENGINE_BUILD)/sanity/$(VARIANT)/build.log 2>&1 \
+		|| { tail -n 40 $(ENGINE_BUILD)/sanity/$(VARIANT)/build.log; exit 1; }
 	$(ENGINE_BUILD)/sanity/$(VARIANT)/sanity +stall=$(ENGINE_SANITY_STALL) | tee $(ENGINE_BUILD)/sanity/$(VARIANT).log
 	@grep -q "^[0-9]* passed, 0 failed" $(ENGINE_BUILD)/sanity/$(VARIANT).log
 
