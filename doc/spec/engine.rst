@@ -421,7 +421,7 @@ Completion writes are not waited for, and a failed one is only counted in ``WRIT
    * - 0x7008
      - ``CQ_SIZE``
      - RW
-     - bits 3:0, log2 of the entries (4 to 14, others disable the queue); a write clears the queue
+     - bits 3:0, log2 of the entries (4 to 14, other values disable the queue), and a write clears the queue
    * - 0x700C
      - ``CQ_PRODUCER``
      - RO
@@ -445,7 +445,7 @@ Completion writes are not waited for, and a failed one is only counted in ``WRIT
    * - 0x7044
      - ``STAMP_PRESET_HIGH``
      - RW
-     - bits 47:32; a write loads the preset into the matcher (``stamp_preset_valid``)
+     - bits 47:32, and a write loads the whole preset into the matcher (``stamp_preset_valid``)
    * - 0x7080
      - ``COMPLETIONS_WRITTEN``
      - RO
