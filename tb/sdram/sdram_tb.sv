@@ -1,0 +1,714 @@
+// Testbench of one SDRAM channel against a byte-level reference memory.
+`timescale 1ns / 1ps
+module sdram_tb;
+
+  parameter real ENGINE_PERIOD  = 20.0;
+  parameter real MEMORY_PERIOD  = 8.0;
+  parameter real CAPTURE_DELAY  = 2.0;        // clk_capture lag behind clk_memory
+  parameter real PIN_DELAY      = 4.0;        // as the output delay of the DQ buffer model
+  parameter int  RANDOM_JOBS    = 300;        // per port
+  parameter int  AFTER_RESET_JOBS = 100;
+  parameter real MIX_WINDOW     = 200_000.0;  // ns
+  parameter real EFFICIENCY_TARGET = 67.4;    // percent of the raw channel rate
+
+  localparam real REFRESH_INTERVAL = 64_000_000.0 / 8192.0;
+
+  // CLOCKS
+  logic clk_engine  = 1'b0;
+  logic clk_memory  = 1'b0;
+  logic clk_capture = 1'b0;
+
+  initial begin
+    #(0.3);
+    forever #(ENGINE_PERIOD / 2.0) clk_engine = ~clk_engine;
+  end
+
+  initial begin
+    #(1.0);
+    forever #(MEMORY_PERIOD / 2.0) clk_memory = ~clk_memory;
+  end
+
+  always @(clk_memory) clk_capture <= #(CAPTURE_DELAY) clk_memory;
+
+  // RESETS
+  // Each reset is asserted at once and released on an edge of its own clock.
+  logic chip_reset_engine = 1'b1;
+  logic chip_reset_memory = 1'b1;
+  logic reset_engine      = 1'b1;
+  logic reset_memory      = 1'b1;
+  logic reset_request_capture = 1'b1;
+
+  task automatic release_engine_reset();
+    @(posedge clk_engine);
+    reset_engine <= 1'b0;
+  endtask
+
+  task automatic release_memory_reset();
+    @(posedge clk_memory);
+    reset_memory          <= 1'b0;
+    reset_request_capture <= 1'b0;
+  endtask
+
+  // DEVICE UNDER TEST
+  logic        memory_write_valid = 1'b0;
+  logic        memory_write_ready;
+  logic [20:0] memory_write_address = '0;
+  logic [4:0]  memory_write_bursts  = '0;
+  logic [63:0] memory_write_data    = '0;
+  logic [7:0]  memory_write_mask    = '0;
+  logic        memory_write_acknowledge;
+  logic        memory_write_failed;
+  logic        memory_read_valid = 1'b0;
+  logic        memory_read_ready;
+  logic [20:0] memory_read_address = '0;
+  logic [4:0]  memory_read_bursts  = '0;
+  logic        memory_read_data_valid;
+  logic [63:0] memory_read_data;
+  logic        memory_read_data_last;
+  logic        memory_read_failed;
+  logic        memory_in_reset;
+
+  logic        sdram_clock, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0]  sdram_bank;
+  logic [12:0] sdram_address;
+  logic [3:0]  sdram_dqm;
+  wire  [31:0] sdram_dq;
+
+  logic        register_acknowledge, register_error, register_busy;
+  logic [31:0] register_read_data;
+
+  sdram_controller #(.CHANNEL(0)) dut (
+    .clk_engine, .reset_engine, .chip_reset_engine,
+    .clk_memory, .reset_memory, .chip_reset_memory, .clk_capture, .reset_request_capture,
+    .memory_write_valid, .memory_write_ready, .memory_write_address, .memory_write_bursts,
+    .memory_write_data, .memory_write_mask, .memory_write_acknowledge, .memory_write_failed,
+    .memory_read_valid, .memory_read_ready, .memory_read_address, .memory_read_bursts,
+    .memory_read_data_valid, .memory_read_data, .memory_read_data_last, .memory_read_failed,
+    .sdram_clock, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_bank, .sdram_address, .sdram_dqm, .sdram_dq,
+    .register_request(1'b0), .register_write(1'b0), .register_address(16'h3000), .register_write_data(32'h0),
+    .register_acknowledge, .register_read_data, .register_error, .register_busy,
+    .memory_in_reset
+  );
+
+  // BOARD
+  // Clock, command and mask pins reach the device after the same output
+  // delay as DQ in the buffer model, so the read data returns about one
+  // clk_memory cycle later than in a zero-delay board.
+  logic        device_clock = 1'b0;
+  logic [23:0] device_command;
+
+  always @(sdram_clock) device_clock <= #(PIN_DELAY) sdram_clock;
+  bit glitch = 1'b0;                          // negative test: one stray ACTIVE
+
+  always @(sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_bank, sdram_address, sdram_dqm, glitch)
+    device_command <= #(PIN_DELAY) {sdram_cke, glitch ? 4'b0011 : {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n},
+                                    sdram_bank, sdram_address, sdram_dqm};
+
+  sdram_device #(.NAME("device")) device (
+    .clock(device_clock), .cke(device_command[23]), .cs_n(device_command[22]), .ras_n(device_command[21]),
+    .cas_n(device_command[20]), .we_n(device_command[19]), .bank(device_command[18:17]),
+    .address(device_command[16:4]), .dqm(device_command[3:0]), .dq(sdram_dq)
+  );
+
+  // CHECK COUNTS
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string message);
+    if (condition) passed++;
+    else begin
+      failed++;
+      if (failed <= 40) $display("FAIL at %0.1f ns: %s", $realtime, message);
+    end
+  endtask
+
+  // RANDOM NUMBERS
+  // A local xorshift keeps the stimulus identical in both simulators.
+  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    return random32() % limit;
+  endfunction
+
+  // REFERENCE MEMORY
+  // The testbench uses 256 rows spread over the device (row 33 s for slot s
+  // up to 8,191), so a reference index is {slot, bank, unit in row, byte}.
+  localparam int REFERENCE_BYTES = 1 << 21;
+  localparam int BLOCKS          = 1 << 11;
+
+  logic [7:0] reference_byte  [REFERENCE_BYTES];
+  bit         reference_known [REFERENCE_BYTES];
+  int         write_busy [BLOCKS];
+  int         read_busy  [BLOCKS];
+
+  initial begin
+    for (int index = 0; index < REFERENCE_BYTES; index++) reference_known[index] = 1'b0;
+    for (int block = 0; block < BLOCKS; block++) begin
+      write_busy[block] = 0;
+      read_busy[block]  = 0;
+    end
+  end
+
+  function automatic logic [20:0] unit_address(input int slot, input int bank, input int unit);
+    logic [12:0] row;
+    row = 13'(slot * 32 + slot % 32);
+    return {row, 2'(bank), 6'(unit)};
+  endfunction
+
+  function automatic int reference_index(input logic [20:0] unit, input int byte_offset);
+    return {8'(unit[20:8] / 32), unit[7:6], unit[5:0], 5'(byte_offset)};
+  endfunction
+
+  function automatic int block_of(input logic [20:0] unit);
+    return {8'(unit[20:8] / 32), unit[7:6], unit[5]};
+  endfunction
+
+  function automatic logic [23:0] device_word(input logic [20:0] unit, input int byte_offset);
+    return {unit, 3'(byte_offset / 4)};
+  endfunction
+
+  task automatic forget_all();
+    for (int index = 0; index < REFERENCE_BYTES; index++) reference_known[index] = 1'b0;
+  endtask
+
+  // STIMULUS CONTROL
+  localparam int MODE_FILL   = 0;
+  localparam int MODE_RANDOM = 1;
+  localparam int MODE_MIX    = 2;
+
+  int  mode            = MODE_FILL;
+  bit  write_enable    = 1'b0;
+  bit  read_enable     = 1'b0;
+  int  write_budget    = 0;                   // jobs left to start
+  int  read_budget     = 0;
+  int  bubble_percent  = 0;
+  int  fill_next       = 0;
+
+  // Four slots at each end of the row range
+  function automatic int random_slot(input int number);
+    return number < 4 ? number : 248 + number;
+  endfunction
+
+  // WRITE JOBS
+  // Jobs are numbered in order. Requests are acknowledged in order, so the
+  // open requests are exactly the numbers from write_acked to write_issued.
+  localparam int JOBS       = 1024;
+  localparam int DATA_BEATS = 1 << 16;
+
+  logic [20:0] write_job_unit   [JOBS];
+  logic [4:0]  write_job_bursts [JOBS];
+  int          write_job_data   [JOBS];
+  logic [63:0] write_beat_data  [DATA_BEATS];
+  logic [7:0]  write_beat_mask  [DATA_BEATS];
+  int write_created = 0;
+  int write_issued  = 0;
+  int write_acked   = 0;
+  int write_failed  = 0;
+  int write_data_next = 0;
+  int write_beat    = -1;                     // -1 is the request beat
+  bit write_has_job = 1'b0;
+  longint write_bursts_done = 0;
+
+  task automatic pick_job(input bit is_write, output logic [20:0] unit, output int bursts);
+    int slot, bank, start, length;
+    if (mode == MODE_FILL) begin
+      slot   = random_slot(fill_next / 8);
+      bank   = (fill_next / 2) % 4;
+      start  = (fill_next % 2) * 32;
+      length = 32;
+    end else if (mode == MODE_RANDOM) begin
+      slot  = random_slot(int'(random_below(8)));
+      bank  = int'(random_below(4));
+      start = int'(random_below(64));
+      if (random_below(4) == 0) length = 32 - start % 32;
+      else if (random_below(2) == 0) length = 1 + int'(random_below(4));
+      else length = 1 + int'(random_below(32 - start % 32));
+      if (length > 32 - start % 32) length = 32 - start % 32;
+    end else begin
+      slot = int'(random_below(256));
+      bank = int'(random_below(4));
+      if (is_write) begin
+        if (random_below(1000) < 481) begin   // completion pair
+          start = int'(random_below(64));
+          length = 1;
+        end else begin                        // deposit or bounce write
+          start = int'(random_below(2)) * 32 + int'(random_below(25));
+          length = 8;
+        end
+      end else begin
+        if (random_below(1000) < 28) begin    // completion read of 1 KB
+          start = int'(random_below(2)) * 32;
+          length = 32;
+        end else begin
+          start = int'(random_below(2)) * 32 + int'(random_below(25));
+          length = 8;
+        end
+      end
+    end
+    unit   = unit_address(slot, bank, start);
+    bursts = length;
+  endtask
+
+  task automatic create_write_job();
+    logic [20:0] unit;
+    int          bursts;
+    int          job;
+    pick_job(1'b1, unit, bursts);
+    if (read_busy[block_of(unit)] != 0) return;
+    job = write_created % JOBS;
+    write_job_unit[job]   = unit;
+    write_job_bursts[job] = 5'(bursts - 1);
+    write_job_data[job]   = write_data_next;
+    for (int beat = 0; beat < 4 * bursts; beat++) begin
+      write_beat_data[(write_data_next + beat) % DATA_BEATS] = {random32(), random32()};
+      if (mode == MODE_RANDOM && random_below(10) < 3)
+        write_beat_mask[(write_data_next + beat) % DATA_BEATS] = 8'(random32());
+      else write_beat_mask[(write_data_next + beat) % DATA_BEATS] = 8'hFF;
+    end
+    write_data_next = (write_data_next + 4 * bursts) % DATA_BEATS;
+    write_busy[block_of(unit)]++;
+    write_created++;
+    write_has_job = 1'b1;
+    write_beat    = -1;
+    if (mode == MODE_FILL) fill_next++;
+    else write_budget--;
+  endtask
+
+  // An acknowledged write must already be in the device, except where a
+  // younger open write covers the same unit and may have landed since.
+  function automatic bit younger_covers(input int job_number, input logic [20:0] unit);
+    for (int younger = job_number + 1; younger < write_created; younger++) begin
+      int job = younger % JOBS;
+      if (unit >= write_job_unit[job] && unit <= write_job_unit[job] + 21'(write_job_bursts[job])) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic finish_write_job(input int job_number, input bit request_failed);
+    int          job;
+    int          mismatches;
+    logic [20:0] unit;
+    logic [7:0]  value;
+    logic [31:0] word;
+    job = job_number % JOBS;
+    mismatches = 0;
+    for (int beat = 0; beat < 4 * (int'(write_job_bursts[job]) + 1); beat++) begin
+      unit = write_job_unit[job] + 21'(beat / 4);
+      for (int lane = 0; lane < 8; lane++) begin
+        int offset = (beat % 4) * 8 + lane;
+        int data_index = (write_job_data[job] + beat) % DATA_BEATS;
+        if (write_beat_mask[data_index][lane]) begin
+          value = write_beat_data[data_index][lane*8 +: 8];
+          if (request_failed) reference_known[reference_index(unit, offset)] = 1'b0;
+          else begin
+            reference_byte[reference_index(unit, offset)]  = value;
+            reference_known[reference_index(unit, offset)] = 1'b1;
+            if (!younger_covers(job_number, unit)) begin
+              word = device.cells[device_word(unit, offset)];
+              if (word[(offset % 4) * 8 +: 8] !== value) begin
+                mismatches++;
+                if (mismatches <= 2)
+                  $display("write %0d unit %h byte %0d: device %h, written %h", job_number, unit, offset,
+                           word[(offset % 4) * 8 +: 8], value);
+              end
+            end
+          end
+        end
+      end
+    end
+    if (!request_failed)
+      check(mismatches == 0, $sformatf("write %0d at unit %h acknowledged with %0d bytes not in the device",
+                                       job_number, write_job_unit[job], mismatches));
+    write_busy[block_of(write_job_unit[job])]--;
+  endtask
+
+  // READ JOBS
+  logic [20:0] read_job_unit   [JOBS];
+  logic [4:0]  read_job_bursts [JOBS];
+  int read_created = 0;
+  int read_issued  = 0;
+  int read_done    = 0;
+  int read_failed  = 0;
+  int read_beat    = 0;                       // beats received for the oldest open read
+  int read_errors  = 0;
+  bit read_has_job = 1'b0;
+  longint read_bursts_done = 0;
+
+  task automatic create_read_job();
+    logic [20:0] unit;
+    int          bursts;
+    int          job;
+    pick_job(1'b0, unit, bursts);
+    if (write_busy[block_of(unit)] != 0) return;
+    job = read_created % JOBS;
+    read_job_unit[job]   = unit;
+    read_job_bursts[job] = 5'(bursts - 1);
+    read_busy[block_of(unit)]++;
+    read_created++;
+    read_has_job = 1'b1;
+    read_budget--;
+  endtask
+
+  // FIRST ACCESS AFTER A RESET
+  bit watch_first       = 1'b0;
+  int first_write_job   = -1;
+  int first_read_job    = -1;
+  bit first_write_seen  = 1'b0;
+  bit first_read_seen   = 1'b0;
+  bit first_write_good  = 1'b0;
+  bit first_read_good   = 1'b0;
+  realtime release_time = 0.0;
+  realtime first_ready_time = 0.0;
+
+  // WRITE PORT DRIVER AND ACKNOWLEDGEMENTS
+  always @(posedge clk_engine) begin
+    int job;
+    if (reset_engine) begin
+      check(!memory_write_ready && !memory_write_acknowledge, "write port active in engine reset");
+      memory_write_valid <= 1'b0;
+    end else begin
+      if (memory_write_acknowledge) begin
+        if (write_acked >= write_issued) check(1'b0, "write acknowledge with no open request");
+        else begin
+          if (memory_write_failed) write_failed++;
+          else write_bursts_done += longint'(write_job_bursts[write_acked % JOBS]) + 1;
+          if (write_acked == first_write_job) begin
+            first_write_seen = 1'b1;
+            first_write_good = !memory_write_failed;
+          end
+          finish_write_job(write_acked, memory_write_failed);
+          write_acked++;
+        end
+      end
+
+      if (memory_write_valid && memory_write_ready) begin
+        job = (write_created - 1) % JOBS;
+        if (write_beat < 0) begin
+          if (watch_first && first_write_job < 0) begin
+            first_write_job  = write_issued;
+            first_ready_time = $realtime;
+          end
+          write_issued++;
+        end
+        write_beat++;
+        if (write_beat == 4 * (int'(write_job_bursts[job]) + 1)) write_has_job = 1'b0;
+      end
+
+      if (!write_has_job && write_enable && (mode == MODE_FILL ? fill_next < 64 : write_budget > 0)
+          && write_created - write_acked < JOBS / 2 && random_below(100) >= bubble_percent)
+        create_write_job();
+
+      if (write_has_job && (memory_write_valid && !memory_write_ready ? 1'b1 :
+                            write_beat < 0 || random_below(100) >= bubble_percent)) begin
+        job = (write_created - 1) % JOBS;
+        memory_write_valid <= 1'b1;
+        if (write_beat < 0) begin
+          memory_write_address <= write_job_unit[job];
+          memory_write_bursts  <= write_job_bursts[job];
+          memory_write_data    <= {random32(), random32()};
+          memory_write_mask    <= 8'(random32());
+        end else begin
+          memory_write_address <= 21'(random32());
+          memory_write_bursts  <= 5'(random32());
+          memory_write_data    <= write_beat_data[(write_job_data[job] + write_beat) % DATA_BEATS];
+          memory_write_mask    <= write_beat_mask[(write_job_data[job] + write_beat) % DATA_BEATS];
+        end
+      end else memory_write_valid <= 1'b0;
+    end
+  end
+
+  // READ PORT DRIVER AND DATA CHECK
+  always @(posedge clk_engine) begin
+    int          job;
+    int          beats;
+    logic [20:0] unit;
+    int          index;
+    if (reset_engine) begin
+      check(!memory_read_ready && !memory_read_data_valid, "read port active in engine reset");
+      memory_read_valid <= 1'b0;
+    end else begin
+      if (memory_read_data_valid) begin
+        if (read_done >= read_issued) check(1'b0, "read data with no open request");
+        else begin
+          job   = read_done % JOBS;
+          beats = 4 * (int'(read_job_bursts[job]) + 1);
+          if (!(memory_read_data_last && memory_read_failed)) begin
+            unit = read_job_unit[job] + 21'(read_beat / 4);
+            for (int lane = 0; lane < 8; lane++) begin
+              index = reference_index(unit, (read_beat % 4) * 8 + lane);
+              if (reference_known[index] && memory_read_data[lane*8 +: 8] !== reference_byte[index]) begin
+                read_errors++;
+                if (read_errors <= 10)
+                  $display("read %0d unit %h beat %0d lane %0d: %h, expected %h", read_done, unit, read_beat, lane,
+                           memory_read_data[lane*8 +: 8], reference_byte[index]);
+              end
+            end
+          end
+          read_beat++;
+          if (memory_read_data_last) begin
+            if (memory_read_failed) read_failed++;
+            else begin
+              check(read_beat == beats, $sformatf("read %0d ended after %0d of %0d beats", read_done, read_beat, beats));
+              read_bursts_done += longint'(read_job_bursts[job]) + 1;
+            end
+            if (read_done == first_read_job) begin
+              first_read_seen = 1'b1;
+              first_read_good = !memory_read_failed && read_beat == beats;
+            end
+            read_busy[block_of(read_job_unit[job])]--;
+            read_done++;
+            read_beat = 0;
+          end else if (read_beat >= beats) check(1'b0, $sformatf("read %0d runs past %0d beats", read_done, beats));
+        end
+      end
+
+      if (memory_read_valid && memory_read_ready) begin
+        if (watch_first && first_read_job < 0) first_read_job = read_issued;
+        read_issued++;
+        read_has_job = 1'b0;
+      end
+
+      if (!read_has_job && read_enable && read_budget > 0 && read_created - read_done < JOBS / 2
+          && random_below(100) >= bubble_percent)
+        create_read_job();
+
+      if (read_has_job) begin
+        job = (read_created - 1) % JOBS;
+        memory_read_valid   <= 1'b1;
+        memory_read_address <= read_job_unit[job];
+        memory_read_bursts  <= read_job_bursts[job];
+      end else memory_read_valid <= 1'b0;
+    end
+  end
+
+  // READY WHILE THE MEMORY DOMAIN IS IN RESET
+  // The reset reaches clk_engine through a synchronizer, so ready may stay
+  // high for three engine cycles after the reset is asserted.
+  int  memory_reset_cycles = 0;
+  bit  saw_memory_in_reset = 1'b0;
+  int  ready_in_reset      = 0;
+
+  always @(posedge clk_engine) begin
+    if (reset_memory) memory_reset_cycles++;
+    else memory_reset_cycles = 0;
+    if (memory_in_reset) saw_memory_in_reset = 1'b1;
+    if ((memory_reset_cycles > 3 || memory_in_reset) && !reset_engine && (memory_write_ready || memory_read_ready)) begin
+      ready_in_reset++;
+      if (ready_in_reset <= 3)
+        $display("ready at %0.1f ns: write %b read %b, memory_in_reset %b, %0d cycles into the reset", $realtime,
+                 memory_write_ready, memory_read_ready, memory_in_reset, memory_reset_cycles);
+    end
+  end
+
+  // ENGINE RESET
+  // The engine forgets every open request. Bytes that an open write may
+  // still change become unknown.
+  task automatic engine_forgets();
+    for (int job_number = write_acked; job_number < write_created; job_number++) begin
+      int job = job_number % JOBS;
+      for (int unit_step = 0; unit_step <= int'(write_job_bursts[job]); unit_step++)
+        for (int offset = 0; offset < 32; offset++)
+          reference_known[reference_index(write_job_unit[job] + 21'(unit_step), offset)] = 1'b0;
+    end
+    for (int block = 0; block < BLOCKS; block++) begin
+      write_busy[block] = 0;
+      read_busy[block]  = 0;
+    end
+    write_issued  = write_created;
+    write_acked   = write_created;
+    write_has_job = 1'b0;
+    write_beat    = -1;
+    read_issued   = read_created;
+    read_done     = read_created;
+    read_has_job  = 1'b0;
+    read_beat     = 0;
+  endtask
+
+  // PHASE HELPERS
+  task automatic drain(input string phase);
+    realtime start;
+    start = $realtime;
+    while ((write_enable && (mode == MODE_FILL ? fill_next < 64 : write_budget > 0)
+            || read_enable && read_budget > 0) && $realtime - start < 2_000_000.0)
+      @(posedge clk_engine);
+    write_enable = 1'b0;
+    read_enable  = 1'b0;
+    start = $realtime;
+    while ((write_has_job || write_acked != write_created || read_has_job || read_done != read_created)
+           && $realtime - start < 500_000.0)
+      @(posedge clk_engine);
+    check(write_acked == write_created && read_done == read_created && !write_has_job && !read_has_job,
+          $sformatf("%s: %0d writes and %0d reads still open after 500 us", phase,
+                    write_created - write_acked, read_created - read_done));
+  endtask
+
+  task automatic run_random(input int jobs, input int bubbles);
+    mode           = MODE_RANDOM;
+    bubble_percent = bubbles;
+    write_budget   = jobs;
+    read_budget    = jobs;
+    write_enable   = 1'b1;
+    read_enable    = 1'b1;
+  endtask
+
+  task automatic fill();
+    mode      = MODE_FILL;
+    fill_next = 0;
+    bubble_percent = 0;
+    write_enable = 1'b1;
+    drain("fill");
+  endtask
+
+  task automatic wait_ready(input string phase);
+    realtime start = $realtime;
+    while (!(memory_write_ready && memory_read_ready) && $realtime - start < 400_000.0) @(posedge clk_engine);
+    check(memory_write_ready && memory_read_ready, $sformatf("%s: ports not ready after 400 us", phase));
+  endtask
+
+  task automatic check_first_access(input string phase);
+    realtime start = $realtime;
+    while (!(first_write_seen && first_read_seen) && $realtime - start < 500_000.0) @(posedge clk_engine);
+    check(first_write_seen && first_write_good,
+          $sformatf("%s: first write after release not acknowledged cleanly", phase));
+    check(first_read_seen && first_read_good, $sformatf("%s: first read after release not returned cleanly", phase));
+    $display("%s: first write accepted %0.1f ns after release", phase, first_ready_time - release_time);
+    watch_first = 1'b0;
+  endtask
+
+  task automatic arm_first_access();
+    watch_first      = 1'b1;
+    first_write_job  = -1;
+    first_read_job   = -1;
+    first_write_seen = 1'b0;
+    first_read_seen  = 1'b0;
+    release_time     = $realtime;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(20_000_000.0);
+    $display("FAIL: time-out at %0.1f ns", $realtime);
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "time-out");
+  end
+
+  // PHASES
+  initial begin
+    int      seed;
+    int      refreshes;
+    int      device_beats;
+    realtime start;
+    real     efficiency;
+    real     bus_busy;
+
+    if ($value$plusargs("seed=%d", seed)) random_state ^= longint'(seed) * 64'h9E37_79B9_7F4A_7C15;
+
+    // Power-up
+    #(200.0);
+    chip_reset_engine = 1'b0;
+    chip_reset_memory = 1'b0;
+    release_memory_reset();
+    release_engine_reset();
+    wait_ready("power-up");
+
+    // Fill and random traffic
+    fill();
+    if ($test$plusargs("corrupt")) begin
+      $display("negative test: bit 0 of every word of the random region flipped in the device");
+      for (int word = 0; word < 8 * 4 * 64 * 8; word++)
+        device.cells[{unit_address(random_slot(word / 2048), (word / 512) % 4, (word / 8) % 64), 3'(word % 8)}][0] ^= 1'b1;
+    end
+    if ($test$plusargs("glitch")) begin
+      $display("negative test: one stray ACTIVE on the device pins");
+      @(negedge clk_memory);
+      glitch = 1'b1;
+      @(negedge clk_memory);
+      glitch = 1'b0;
+    end
+    refreshes = device.refresh_count;
+    start     = $realtime;
+    run_random(RANDOM_JOBS, 20);
+    drain("random traffic");
+    check(read_errors == 0, $sformatf("random traffic: %0d read bytes differ", read_errors));
+    check(device.refresh_count - refreshes >= int'(($realtime - start) / REFRESH_INTERVAL) - 1,
+          $sformatf("refresh under load: %0d refreshes in %0.1f us", device.refresh_count - refreshes,
+                    ($realtime - start) / 1000.0));
+    $display("random traffic: %0d writes, %0d reads, %0d refreshes in %0.1f us", write_created, read_created,
+             device.refresh_count - refreshes, ($realtime - start) / 1000.0);
+
+    // Memory-domain reset in mid-traffic
+    run_random(1_000_000, 10);
+    #(20_000.0 + real'(random_below(1000)));
+    write_failed = 0;
+    read_failed  = 0;
+    reset_memory          = 1'b1;
+    reset_request_capture = 1'b1;
+    device.controller_reset();
+    #(1_500.0);
+    release_memory_reset();
+    arm_first_access();
+    check_first_access("memory reset");
+    drain("memory reset");
+    check(saw_memory_in_reset, "memory_in_reset never rose");
+    check(ready_in_reset == 0, $sformatf("ready high in %0d cycles of the memory reset", ready_in_reset));
+    $display("memory reset: %0d writes and %0d reads failed", write_failed, read_failed);
+    forget_all();
+    read_errors = 0;
+    fill();
+    run_random(AFTER_RESET_JOBS, 20);
+    drain("after memory reset");
+    check(read_errors == 0, $sformatf("after memory reset: %0d read bytes differ", read_errors));
+
+    // Engine-side reset in mid-traffic
+    run_random(1_000_000, 10);
+    #(20_000.0 + real'(random_below(1000)));
+    reset_engine = 1'b1;
+    #(500.0);
+    engine_forgets();
+    run_random(AFTER_RESET_JOBS, 20);
+    release_engine_reset();
+    arm_first_access();
+    check_first_access("engine reset");
+    drain("engine reset");
+    check(read_errors == 0, $sformatf("after engine reset: %0d read bytes differ", read_errors));
+
+    // Efficiency on the rate mix
+    mode           = MODE_MIX;
+    bubble_percent = 0;
+    write_budget   = 1_000_000;
+    read_budget    = 1_000_000;
+    write_enable   = 1'b1;
+    read_enable    = 1'b1;
+    #(20_000.0);
+    write_bursts_done = 0;
+    read_bursts_done  = 0;
+    device_beats = device.read_beats + device.write_beats;
+    start = $realtime;
+    #(MIX_WINDOW);
+    efficiency = 100.0 * real'(write_bursts_done + read_bursts_done) * 8.0 * MEMORY_PERIOD / ($realtime - start);
+    bus_busy   = 100.0 * real'(device.read_beats + device.write_beats - device_beats) * MEMORY_PERIOD
+                 / ($realtime - start);
+    $display("rate mix: %0d write and %0d read bursts in %0.1f us, efficiency %0.1f%%, data bus busy %0.1f%%",
+             write_bursts_done, read_bursts_done, ($realtime - start) / 1000.0, efficiency, bus_busy);
+    drain("rate mix");
+    check(efficiency >= EFFICIENCY_TARGET,
+          $sformatf("rate mix efficiency %0.1f%% below %0.1f%%", efficiency, EFFICIENCY_TARGET));
+    check(read_errors == 0, $sformatf("rate mix: %0d read bytes differ", read_errors));
+
+    // Device protocol
+    device.report();
+    check(device.violations == 0, $sformatf("%0d SDRAM protocol violations", device.violations));
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "sdram_tb failed");
+    $finish;
+  end
+
+endmodule
