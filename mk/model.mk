@@ -1,7 +1,7 @@
 MATCHER_MODEL := model/murphi/matcher.m
-MATCHER_MODEL_RUN := model/murphi/run_model.sh $(MATCHER_MODEL) build/matcher/model
+MATCHER_MODEL_RUN := model/murphi/run_model.sh $(MATCHER_MODEL) $(BUILD)/matcher/model
 
-.PHONY: model model-matcher
+.PHONY: model-matcher
 
 model: model-matcher
 

@@ -110,6 +110,7 @@ Because a bin is in age order and a walk starts at the head, the walk stops at t
 The counter has room for the two operations that may be in flight when the last one is taken.
 No arrival or post is taken once the counter is above 0xFFFF_FFFF_FFFD, and ``stamp_exhausted`` is set at the same point and held until reset or a preset.
 ``stamp_preset_valid`` loads ``stamp_preset`` into the counter and clears ``stamp_exhausted``, and it is obeyed only while both engines and the sequencer are idle.
+A preset below the stamp of a live entry hides that entry from every later walk, so a test must preset only while both lists are empty or to a value above every stamp in use.
 
 Arrival pipeline
 ^^^^^^^^^^^^^^^^
@@ -168,20 +169,20 @@ Otherwise its predecessor is the one seen by the walk, or for a receive found in
 Receives are appended only at the tail, so neither predecessor can have changed.
 To unlink a message, the sequencer reads its eight pointers and its four bin words again and rewrites the neighbours in each ring.
 
-.. list-table:: Sequencer cycles
+.. list-table:: Sequencer cycles, including the decision
    :header-rows: 1
 
    * - Outcome
      - Cycles
    * - ``ARRIVAL_HIT``
-     - 4
+     - 5
    * - ``ARRIVAL_UNEXPECTED``
-     - up to 15
+     - 17
    * - ``POST_HIT``
-     - up to 13
+     - 17
    * - ``POST_APPENDED``
      - 5
-   * - ``POST_TOOK_HEAD``, ``POST_LIST_FULL``, a wait
+   * - ``POST_TOOK_HEAD``, ``POST_LIST_FULL``, a wait, a dropped re-walk
      - 1
 
 Waiting heads
@@ -225,7 +226,7 @@ While the matcher is in reset, an access is acknowledged at once with ``register
      - 3:0 posted banks, 7:4 unexpected banks
 
 ``unexpected_count`` on the port has the same meaning as ``UNEXPECTED_COUNT``.
-``result_port`` is also valid with ``POST_HIT``, where it gives the port on which the message arrived.
+``result_port`` is also valid with ``POST_HIT``, where it gives the port on which the message arrived, and ``result_descriptor`` carries the post's own descriptor with every post kind.
 
 Pipeline model
 ^^^^^^^^^^^^^^

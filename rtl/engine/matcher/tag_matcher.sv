@@ -835,7 +835,8 @@ module tag_matcher
         result_valid <= 1'b0;
 
       case (sequencer)
-        SEQ_IDLE:
+        SEQ_IDLE: begin
+          step <= 4'd0;
           if (arrival_request || post_request) begin
             if (grant_post)
               sequencer <= SEQ_POST_DECIDE;
@@ -843,6 +844,7 @@ module tag_matcher
               sequencer <= SEQ_ARRIVAL_DECIDE;
             priority_post <= !grant_post;
           end
+        end
 
         SEQ_ARRIVAL_DECIDE:
           if (arrival_rewalk && !waiting_valid[arrival_port_q])
