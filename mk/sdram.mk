@@ -3,7 +3,12 @@ SDRAM_SOURCES := rtl/shell/sdram/sdram_pkg.sv rtl/common/reset_sync.sv rtl/commo
   rtl/common/cdc_fifo.sv rtl/common/cdc_handshake.sv \
   $(filter-out rtl/shell/sdram/sdram_pkg.sv,$(sort $(wildcard rtl/shell/sdram/*.sv)))
 
-.PHONY: lint-sdram ooc-sdram
+.PHONY: lint-sdram ooc-sdram check-sdram-negative
+
+# The two buffers must map to block RAM, and only the crossing FIFOs may use
+# LUT RAM (49 cells for their 190 bits).
+SDRAM_RAM_CHECK = awk '$$2 == "DP16KD" {rams = $$1} $$2 == "TRELLIS_DPR16X4" {lut_rams = $$1} \
+  END {print rams + 0 " DP16KD, " lut_rams + 0 " LUT RAMs"; exit !(rams == 2 && lut_rams <= 49)}'
 
 # LINT
 # Verilator and Icarus see the three ECP5 primitives as empty boxes that yosys
@@ -30,9 +35,7 @@ $(SDRAM_BUILD)/ooc/sdram_controller.json: $(SDRAM_SOURCES) mk/sdram.mk
 	  read_slang $(SDRAM_SOURCES) --top sdram_controller; \
 	  synth_ecp5 -nowidelut -top sdram_controller; tee -o $(SDRAM_BUILD)/ooc/stat.txt stat; \
 	  setattr -unset syn_useioff t:TRELLIS_FF; delete t:ODDRX1F; write_json $@"
-	awk '$$2 == "DP16KD" {rams = $$1} $$2 == "TRELLIS_DPR16X4" {lut_rams = $$1} \
-	  END {print rams " DP16KD, " lut_rams " LUT RAMs"; exit !(rams == 2 && lut_rams <= 49)}' \
-	  $(SDRAM_BUILD)/ooc/stat.txt
+	$(SDRAM_RAM_CHECK) $(SDRAM_BUILD)/ooc/stat.txt
 
 ooc-sdram: $(SDRAM_BUILD)/ooc/sdram_controller.json
 	printf 'ctx.addClock("clk_memory", 166.67)\nctx.addClock("clk_capture", 166.67)\nctx.addClock("clk_engine", 66.67)\n' \
@@ -41,3 +44,9 @@ ooc-sdram: $(SDRAM_BUILD)/ooc/sdram_controller.json
 	  --json $< --pre-pack $(SDRAM_BUILD)/ooc/clocks.py \
 	  --report $(SDRAM_BUILD)/ooc/report.json --log $(SDRAM_BUILD)/ooc/nextpnr.log
 	grep -E 'Max frequency|Max delay' $(SDRAM_BUILD)/ooc/nextpnr.log | tail -9
+
+# The RAM check must refuse a netlist whose buffers fell into flops or LUT RAM.
+check-sdram-negative:
+	printf '        2   DP16KD\n       49   TRELLIS_DPR16X4\n' | $(SDRAM_RAM_CHECK)
+	printf '     2262   TRELLIS_FF\n       49   TRELLIS_DPR16X4\n' | { ! $(SDRAM_RAM_CHECK); }
+	printf '        1   DP16KD\n      177   TRELLIS_DPR16X4\n' | { ! $(SDRAM_RAM_CHECK); }

@@ -339,6 +339,7 @@ The read window is taken from the command edge, at the slow corner for the start
      - 1.37
 
 The read capture bounds the phase from below at 0.90 ns and the write setup from above at 1.80 ns, and 1.33 ns sits in the middle.
+A sanity run with the slow delays of these tables, but without skew, phase error or register setup and hold, passed for phases from 0.2 to 2.5 ns and failed at 0.1 and 2.6 ns, as the unmargined window of 0.1 to 2.5 ns predicts.
 Bus turnaround is covered by the 12-cycle READ to WRITE spacing: the device has released DQ at least 6.8 ns before the first write word reaches it.
 
 The two fixed-phase moves inside the FPGA are not timed by nextpnr, because it treats the two clocks as unrelated.
@@ -362,8 +363,8 @@ We estimate the lost cycles for a mix in which every read sits between two write
 
 That is 8.6 M lost cycles against 84 M data cycles, so at saturation the channel would reach about 84 / (84 + 8.6) = 91%.
 
-A sanity run of the controller against a behavioural device model measured 93.7% on this mix at saturation, random rows and banks, 2,940 bursts in 25,110 cycles.
-It was read from the READS, WRITES and CYCLES registers.
+A sanity run of the controller against a behavioural device model measured 93.4% to 94.1% on this mix at saturation over three seeds, with random rows and banks (for example 4,424 bursts in 37,610 cycles).
+The figures were read from the READS, WRITES and CYCLES registers.
 That testbench and its device model are not part of the repository, so the figure must be measured again by the top-level rate run.
 
 Registers
