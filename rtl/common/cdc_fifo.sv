@@ -72,7 +72,8 @@ module cdc_fifo #(
   logic          write_dwell_done;
   logic [1:0]    write_next_state;
   logic [PW-1:0] write_read_pointer;
-  logic          write_full;
+  logic          write_full;                  // registered, one cycle pessimistic
+  logic [PW-1:0] write_used;
 
   // The far state passes three flops and the far pointer two, so a pointer
   // update made with or before a state change is seen no later than the state.
@@ -90,7 +91,7 @@ module cdc_fifo #(
   assign write_far_flushed = write_far_state[1];
   assign write_far_state    = write_far_state_sync[2];
   assign write_read_pointer = from_gray(write_read_gray_sync[1]);
-  assign write_full         = (write_pointer - write_read_pointer) == PW'(DEPTH);
+  assign write_used         = write_pointer - write_read_pointer;
   assign write_up           = write_state == RUN;
   assign write_ready        = write_up && !write_full;
   assign write_dwell_done   = write_dwell == 3'(DWELL);
@@ -126,6 +127,7 @@ module cdc_fifo #(
     if (write_chip_reset) begin
       write_pointer      <= '0;
       write_pointer_gray <= '0;
+      write_full         <= 1'b0;
       write_dwell        <= '0;
       write_dropped      <= 1'b0;
     end else begin
@@ -137,7 +139,13 @@ module cdc_fifo #(
       if (write_state == STOP && write_next_state == FLUSH)
         write_dropped <= write_pointer != write_read_pointer;
 
+      // The full flag is registered so that write_ready comes straight from
+      // flops. It uses the reader pointer seen this cycle, which can only be
+      // behind the one seen next cycle, so it is never late.
+      write_full <= (write_valid && write_ready) ? write_used == PW'(DEPTH - 1) : write_used == PW'(DEPTH);
+
       if (write_next_state == CLEAR && write_state != CLEAR) begin
+        write_full         <= 1'b0;
         write_pointer      <= '0;
         write_pointer_gray <= '0;
       end else if (write_valid && write_ready) begin
@@ -153,6 +161,7 @@ module cdc_fifo #(
 
   // READ SIDE
   logic [PW-1:0]    fetch_pointer;            // entries read from storage
+  logic [PW-1:0]    fetch_pointer_gray;
   logic [PW-1:0]    read_pointer;             // entries handed to the reader
   logic [1:0][PW-1:0] read_write_gray_sync;
   logic [2:0][1:0]    read_far_state_sync;
@@ -188,7 +197,7 @@ module cdc_fifo #(
 
   assign take    = read_valid && read_ready;
   assign advance = fetched_valid && (!output_valid || take);
-  assign fetch   = read_up && (to_gray(fetch_pointer) != read_write_gray_sync[1])
+  assign fetch   = read_up && (fetch_pointer_gray != read_write_gray_sync[1])
                    && (!fetched_valid || advance);
 
   always_comb begin
@@ -221,6 +230,7 @@ module cdc_fifo #(
   always_ff @(posedge read_clk or posedge read_chip_reset) begin
     if (read_chip_reset) begin
       fetch_pointer     <= '0;
+      fetch_pointer_gray <= '0;
       read_pointer      <= '0;
       read_pointer_gray <= '0;
       read_dwell        <= '0;
@@ -232,12 +242,16 @@ module cdc_fifo #(
 
       if (read_next_state == CLEAR && read_state != CLEAR) begin
         fetch_pointer     <= '0;
+        fetch_pointer_gray <= '0;
         read_pointer      <= '0;
         read_pointer_gray <= '0;
         fetched_valid     <= 1'b0;
         output_valid      <= 1'b0;
       end else begin
-        if (fetch) fetch_pointer <= fetch_pointer + 1'b1;
+        if (fetch) begin
+          fetch_pointer      <= fetch_pointer + 1'b1;
+          fetch_pointer_gray <= to_gray(fetch_pointer + 1'b1);
+        end
         if (take) begin
           read_pointer      <= read_pointer + 1'b1;
           read_pointer_gray <= to_gray(read_pointer + 1'b1);
