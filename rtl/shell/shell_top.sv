@@ -252,14 +252,18 @@ module shell_top (
   logic        unit_response_valid, unit_response_ready, unit_response_last;
   logic [63:0] unit_response_data;
 
-  assign mdio = mdio_drive ? mdio_out : 1'bz;
+  logic        mdio_in;
+
+  // The buffer is placed here and not inferred, because the shell keeps its
+  // hierarchy and a tristate inside it would not reach the pad.
+  BB mdio_buffer (.I(mdio_out), .T(!mdio_drive), .O(mdio_in), .B(mdio));
 
   host_port host (
     .clk_engine, .reset_host, .chip_reset_engine,
     .clk_memory, .reset_ethernet_tx, .chip_reset_memory, .reset_request_ethernet_rx,
     .domain_in_reset, .ethernet_rx_in_reset, .ethernet_rx_clock_present,
     .rgmii_rx_clock, .rgmii_rx_data, .rgmii_rx_control, .rgmii_tx_clock, .rgmii_tx_data, .rgmii_tx_control,
-    .phy_reset_n, .mdc, .mdio_out, .mdio_drive, .mdio_in(mdio),
+    .phy_reset_n, .mdc, .mdio_out, .mdio_drive, .mdio_in,
     .master_request, .master_write, .master_address, .master_write_data,
     .master_acknowledge, .master_read_data, .master_error, .master_busy,
     .register_request(slave_request[3]), .register_write(slave_write), .register_address(slave_address),

@@ -4,6 +4,20 @@ FREQUENCY PORT "link0_rx_clock" 150 MHZ;
 FREQUENCY PORT "link1_rx_clock" 150 MHZ;
 FREQUENCY PORT "rgmii_rx_clk" 125 MHZ;
 
+# GENERATED CLOCKS
+# nextpnr also derives these from the PLL and CLKDIVF settings. A net missing
+# from the netlist is only a warning in nextpnr, so the flow fails on it.
+FREQUENCY NET "clk_engine" 50 MHZ;
+FREQUENCY NET "shell.clk_memory" 125 MHZ;
+FREQUENCY NET "shell.clk_capture[0]" 125 MHZ;
+FREQUENCY NET "shell.clk_capture[1]" 125 MHZ;
+FREQUENCY NET "shell.clk_link_edge[0]" 150 MHZ;
+FREQUENCY NET "shell.clk_link_edge[1]" 150 MHZ;
+FREQUENCY NET "shell.link0.phy.clk_link_local" 75 MHZ;
+FREQUENCY NET "shell.link1.phy.clk_link_local" 75 MHZ;
+FREQUENCY NET "shell.link0.phy.clk_link_rx" 75 MHZ;
+FREQUENCY NET "shell.link1.phy.clk_link_rx" 75 MHZ;
+
 # BOARD
 LOCATE COMP "reset_button_n" SITE "P5";
 IOBUF PORT "reset_button_n" IO_TYPE=LVCMOS33;
