@@ -160,7 +160,10 @@ module copy_channel
   logic [10:0] chunk_words;
 
   assign chunk_words = {4'd0, chunk_last[4:0] - burst[4:0], 2'b00} + 11'd4;
-  assign read_valid  = state == READ_REQUEST && 11'd512 - {1'b0, staged_count} >= chunk_words;
+  // Room is judged a cycle late, which is safe because the buffer only drains
+  // while a request waits.
+  logic room;
+  assign read_valid  = state == READ_REQUEST && room;
   assign push = state == READ_DATA && read_data_valid && beat_index < words_needed ||
                 state == PAD && words_pushed < words_needed;
 
@@ -216,6 +219,7 @@ module copy_channel
       beats_left   <= '0;
       truncated    <= 1'b0;
       read_error   <= 1'b0;
+      room         <= 1'b0;
       entry_status <= '0;
       entry_port   <= 1'b0;
       completion_valid <= 1'b0;
@@ -223,6 +227,8 @@ module copy_channel
     end else begin
       if (completion_ready)
         completion_valid <= 1'b0;
+      room <= state == READ_REQUEST && !(read_valid && read_ready) &&
+              11'd512 - {1'b0, staged_count} >= chunk_words;
 
       case (state)
         IDLE:

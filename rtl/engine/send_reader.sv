@@ -54,7 +54,10 @@ module send_reader
   assign chunk_last   = stop_burst[21:5] == burst[21:5] ? stop_burst : {burst[21:5], 5'b11111};
   assign chunk_words  = {4'd0, chunk_last[4:0] - burst[4:0], 2'b00} + 11'd4;
   assign free_words   = (BUFFER_LOG2+1)'(2**BUFFER_LOG2) - level;
-  assign read_valid   = state == REQUEST && 11'(free_words) >= chunk_words;
+  // Room is judged a cycle late, which is safe because the buffer only drains
+  // while a request waits.
+  logic room;
+  assign read_valid   = state == REQUEST && room;
   assign read_address = burst;
   assign read_bursts  = chunk_last[4:0] - burst[4:0];
 
@@ -100,7 +103,9 @@ module send_reader
       burst      <= '0;
       stop_burst <= '0;
       beats_left <= '0;
+      room       <= 1'b0;
     end else begin
+      room <= state == REQUEST && !(read_valid && read_ready) && 11'(free_words) >= chunk_words;
       if (publish && record_ready_in)
         published <= 1'b1;
 

@@ -142,9 +142,28 @@ module posted_bank
     end
   end
 
-  assign key_address     = sequencer_owns ? key_read_address
-                         : (step_next == STEP_TAIL) ? tail_next : current_next;
-  assign bin_address_mux = sequencer_owns ? bin_read_address : walk_bins[shape_next];
+  // Each read is issued before the compare has decided whether it is needed,
+  // so only the step register selects the address and the pointer loop holds
+  // no compare. An unneeded read is ignored in the next cycle.
+  always_comb begin
+    if (sequencer_owns)
+      key_address = key_read_address;
+    else if (!issued)
+      key_address = (step == STEP_TAIL) ? tail : current;
+    else if (step == STEP_BIN)
+      key_address = bin_read_data.slot;
+    else
+      key_address = key_read_data.next;
+
+    if (sequencer_owns)
+      bin_address_mux = bin_read_address;
+    else if (walk_start)
+      bin_address_mux = walk_bins[0];
+    else if (!issued)
+      bin_address_mux = walk_bins[shape];
+    else
+      bin_address_mux = walk_bins[shape + 2'd1];
+  end
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin

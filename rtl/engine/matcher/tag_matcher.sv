@@ -80,7 +80,9 @@ module tag_matcher
     SEQ_ARRIVAL_DECIDE,
     SEQ_POST_DECIDE,
     SEQ_UNLINK_READ,
+    SEQ_UNLINK_LATCH,
     SEQ_UNLINK_TAIL,
+    SEQ_UNLINK_TAIL_LATCH,
     SEQ_UNLINK_WRITE,
     SEQ_UNLINK_FREE,
     SEQ_MESSAGE_ALLOCATE,
@@ -89,7 +91,9 @@ module tag_matcher
     SEQ_REMOVE_READ,
     SEQ_REMOVE_WRITE,
     SEQ_APPEND_READ,
+    SEQ_APPEND_LATCH,
     SEQ_APPEND_TAIL,
+    SEQ_APPEND_TAIL_LATCH,
     SEQ_APPEND_WRITE,
     SEQ_APPEND_LINK
   } sequencer_t;
@@ -108,16 +112,26 @@ module tag_matcher
 
   assign all_idle = arrival_state == ENGINE_IDLE && post_state == ENGINE_IDLE && !sequencer_owns;
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset)
-      stamp <= 48'd0;
-    else if (stamp_preset_valid && all_idle)
-      stamp <= stamp_preset;
+  logic [47:0] stamp_next;
+
+  always_comb begin
+    if (stamp_preset_valid && all_idle)
+      stamp_next = stamp_preset;
     else if (stamp_advance)
-      stamp <= stamp + 48'd1;
+      stamp_next = stamp + 48'd1;
+    else
+      stamp_next = stamp;
   end
 
-  assign stamp_exhausted = stamp > STAMP_LIMIT;
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      stamp           <= 48'd0;
+      stamp_exhausted <= 1'b0;
+    end else begin
+      stamp           <= stamp_next;
+      stamp_exhausted <= stamp_next > STAMP_LIMIT;
+    end
+  end
 
   // WAITING HEADS
   logic             arrival_port_q;
@@ -658,12 +672,20 @@ module tag_matcher
   logic [9:0]           live_selected;
   logic [8:0]           free_head_selected;
 
-  assign posted_next_selected    = posted_next_data[posted_select];
-  assign posted_bin_selected     = posted_bin_data[posted_select];
-  assign entry_next_selected     = unexpected_next_data[unexpected_select];
-  assign entry_previous_selected = unexpected_previous_data[unexpected_select];
-  assign entry_key_selected      = unexpected_key_data[unexpected_select];
-  assign unexpected_bin_selected = unexpected_bin_data[unexpected_select];
+  logic [16:0]          header_selected;
+
+  // The selected bank's read data is registered before the sequencer uses it,
+  // which keeps the bank multiplexers out of the paths from RAM to RAM.
+  always_ff @(posedge clk) begin
+    posted_next_selected    <= posted_next_data[posted_select];
+    posted_bin_selected     <= posted_bin_data[posted_select];
+    entry_next_selected     <= unexpected_next_data[unexpected_select];
+    entry_previous_selected <= unexpected_previous_data[unexpected_select];
+    entry_key_selected      <= unexpected_key_data[unexpected_select];
+    unexpected_bin_selected <= unexpected_bin_data[unexpected_select];
+    header_selected         <= unexpected_header_data[unexpected_select];
+  end
+
   assign fresh_selected          = posted_fresh[posted_select];
   assign live_selected           = posted_live[posted_select];
   assign free_head_selected      = posted_free_head[posted_select];
@@ -686,7 +708,7 @@ module tag_matcher
         table_bin_address = ring_bin[step[1:0]];
         table_key_address = unexpected_bin_selected.slot;
       end
-      SEQ_REMOVE_READ:   table_bin_address = ring_bin[2'(step - 4'd3)];
+      SEQ_REMOVE_READ:   table_bin_address = ring_bin[step[1:0]];
       default: ;
     endcase
   end
@@ -871,8 +893,12 @@ module tag_matcher
 
         // posted unlink
         SEQ_UNLINK_READ:
+          sequencer <= SEQ_UNLINK_LATCH;
+        SEQ_UNLINK_LATCH:
           sequencer <= SEQ_UNLINK_TAIL;
         SEQ_UNLINK_TAIL:
+          sequencer <= SEQ_UNLINK_TAIL_LATCH;
+        SEQ_UNLINK_TAIL_LATCH:
           sequencer <= SEQ_UNLINK_WRITE;
         SEQ_UNLINK_WRITE:
           sequencer <= SEQ_UNLINK_FREE;
@@ -893,7 +919,7 @@ module tag_matcher
               unexpected_fresh <= unexpected_fresh + 12'd1;
           end
         SEQ_MESSAGE_READ:
-          if (step == 4'd5) begin
+          if (step == 4'd7) begin
             sequencer <= SEQ_MESSAGE_WRITE;
             step      <= 4'd0;
           end else begin
@@ -909,7 +935,7 @@ module tag_matcher
 
         // unexpected removal
         SEQ_REMOVE_READ:
-          if (step == 4'd7) begin
+          if (step == 4'd9) begin
             sequencer <= SEQ_REMOVE_WRITE;
             step      <= 4'd0;
           end else begin
@@ -925,9 +951,13 @@ module tag_matcher
 
         // posted append
         SEQ_APPEND_READ:
+          sequencer <= SEQ_APPEND_LATCH;
+        SEQ_APPEND_LATCH:
           sequencer <= SEQ_APPEND_TAIL;
-        SEQ_APPEND_TAIL: begin
+        SEQ_APPEND_TAIL_LATCH:
           sequencer <= SEQ_APPEND_WRITE;
+        SEQ_APPEND_TAIL: begin
+          sequencer <= SEQ_APPEND_TAIL_LATCH;
           if (fresh_selected != 10'd512)
             posted_fresh[posted_select] <= fresh_selected + 10'd1;
           else
@@ -988,26 +1018,26 @@ module tag_matcher
       end
 
       SEQ_MESSAGE_READ: begin
-        if (step >= 4'd1 && step <= 4'd4) begin
-          ring_occupied[step[1:0] - 2'd1] <= unexpected_bin_selected.occupied;
-          ring_head[step[1:0] - 2'd1]     <= unexpected_bin_selected.slot;
+        if (step >= 4'd2 && step <= 4'd5) begin
+          ring_occupied[2'(step - 4'd2)] <= unexpected_bin_selected.occupied;
+          ring_head[2'(step - 4'd2)]     <= unexpected_bin_selected.slot;
         end
-        if (step >= 4'd2)
-          ring_tail[2'(step - 4'd2)] <= entry_previous_selected[2'(step - 4'd2)];
+        if (step >= 4'd4)
+          ring_tail[step[1:0]] <= entry_previous_selected[step[1:0]];
       end
 
       SEQ_REMOVE_READ: begin
-        if (step == 4'd1) begin
+        if (step == 4'd2) begin
           message_next     <= entry_next_selected;
           message_previous <= entry_previous_selected;
           message_key      <= entry_key_selected;
-          message_header <= unexpected_header_data[unexpected_select];
+          message_header   <= header_selected;
         end
-        if (step == 4'd2)
+        if (step == 4'd3)
           for (int k = 0; k < 4; k++)
             ring_bin[k] <= bin_address(2'(k), message_key);
-        if (step >= 4'd4)
-          ring_head[2'(step - 4'd4)] <= unexpected_bin_selected.slot;
+        if (step >= 4'd6)
+          ring_head[2'(step - 4'd6)] <= unexpected_bin_selected.slot;
       end
 
       default: ;
@@ -1021,7 +1051,7 @@ module tag_matcher
         result_port   <= arrival_port_q;
         result_header <= arrival_header_q;
       end
-      SEQ_UNLINK_TAIL:
+      SEQ_UNLINK_LATCH:
         result_descriptor <= posted_descriptor_data[posted_select];
       SEQ_UNLINK_FREE:
         result_kind <= nic_pkg::RESULT_ARRIVAL_HIT;
@@ -1078,7 +1108,7 @@ module tag_matcher
   always_comb begin
     rewalk_set   = 2'b00;
     rewalk_clear = 2'b00;
-    if (slot_free_valid || sequencer == SEQ_APPEND_LINK)
+    if (slot_free_valid)
       rewalk_set = 2'b11;
     if (sequencer == SEQ_ARRIVAL_DECIDE && arrival_rewalk)
       rewalk_clear[arrival_port_q] = 1'b1;

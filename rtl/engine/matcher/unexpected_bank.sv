@@ -137,7 +137,18 @@ module unexpected_bank
     end
   end
 
-  assign entry_address   = sequencer_owns ? entry_read_address : current_next;
+  // The next read is issued before the compare has decided whether it is needed.
+  always_comb begin
+    if (sequencer_owns)
+      entry_address = entry_read_address;
+    else if (!issued)
+      entry_address = current;
+    else if (step == STEP_BIN)
+      entry_address = bin_read_data.slot;
+    else
+      entry_address = entry_next[walk_shape];
+  end
+
   assign bin_address_mux = sequencer_owns ? bin_read_address : walk_bin;
 
   always_ff @(posedge clk or posedge reset) begin
