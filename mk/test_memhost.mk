@@ -24,3 +24,17 @@ test-sdram-negative: $(MEMHOST_BUILD)/sdram/sdram_tb
 	grep -q "^[0-9]* passed, [1-9][0-9]* failed" $(MEMHOST_BUILD)/sdram_negative.log
 	grep -q "random traffic: [1-9][0-9]* read bytes differ" $(MEMHOST_BUILD)/sdram_negative.log
 	grep -q "VIOLATION" $(MEMHOST_BUILD)/sdram_negative.log
+
+# HOST PORT
+MEMHOST_HOST_RTL := rtl/common/nic_pkg.sv rtl/shell/host/host_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_level.sv \
+	rtl/common/cdc_fifo.sv $(filter-out rtl/shell/host/host_pkg.sv,$(sort $(wildcard rtl/shell/host/*.sv)))
+MEMHOST_HOST_TB := tb/models/rgmii_host.sv tb/primitives/IDDRX1F.sv tb/primitives/ODDRX1F.sv tb/host/host_tb.sv
+
+$(MEMHOST_BUILD)/host/host_tb: $(MEMHOST_HOST_RTL) $(MEMHOST_HOST_TB) mk/test_memhost.mk
+	@mkdir -p $(MEMHOST_BUILD)/host
+	verilator --binary --timing -j 2 -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module host_tb --Mdir $(MEMHOST_BUILD)/host -o host_tb $(MEMHOST_HOST_RTL) $(MEMHOST_HOST_TB)
+
+test-host: $(MEMHOST_BUILD)/host/host_tb
+	timeout 170 $< > $(MEMHOST_BUILD)/host.log 2>&1; status=$$?; cat $(MEMHOST_BUILD)/host.log; exit $$status
+	@grep -q "^[0-9]* passed, 0 failed$$" $(MEMHOST_BUILD)/host.log

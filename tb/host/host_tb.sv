@@ -1,0 +1,992 @@
+// Testbench of the host port with an RGMII host, a register bus and an engine responder.
+`timescale 1ns / 1ps
+module host_tb;
+  import nic_pkg::*;
+
+  parameter real ENGINE_PERIOD = 20.0;
+  parameter real MEMORY_PERIOD = 8.0;
+  parameter real HOST_PERIOD   = 8.0008;      // host oscillator 100 ppm slow
+  parameter real RESPONSE_TIMEOUT = 100_000.0;
+
+  // CLOCKS
+  logic clk_engine = 1'b0;
+  logic clk_memory = 1'b0;
+
+  initial begin
+    #(0.7);
+    forever #(ENGINE_PERIOD / 2.0) clk_engine = ~clk_engine;
+  end
+
+  initial begin
+    #(1.3);
+    forever #(MEMORY_PERIOD / 2.0) clk_memory = ~clk_memory;
+  end
+
+  // RESETS
+  logic       chip_reset_engine = 1'b1;
+  logic       chip_reset_memory = 1'b1;
+  logic       reset_host        = 1'b1;
+  logic       reset_ethernet_tx = 1'b1;
+  logic       reset_request_ethernet_rx = 1'b1;
+  logic       engine_in_reset   = 1'b0;
+  logic       memory_in_reset   = 1'b0;
+  logic [8:0] domain_in_reset;
+
+  always_comb begin
+    domain_in_reset = '0;
+    domain_in_reset[RESET_ENGINE]      = engine_in_reset;
+    domain_in_reset[RESET_HOST]        = reset_host;
+    domain_in_reset[RESET_MEMORY]      = memory_in_reset;
+    domain_in_reset[RESET_ETHERNET_RX] = ethernet_rx_in_reset;
+    domain_in_reset[RESET_ETHERNET_TX] = reset_ethernet_tx;
+  end
+
+  // DEVICE UNDER TEST
+  logic        ethernet_rx_in_reset, ethernet_rx_clock_present;
+  logic        rgmii_rx_clock, rgmii_rx_control, rgmii_tx_clock, rgmii_tx_control;
+  logic [3:0]  rgmii_rx_data, rgmii_tx_data;
+  logic        phy_reset_n, mdc, mdio_out, mdio_drive;
+  logic        master_request, master_write;
+  logic [15:0] master_address;
+  logic [31:0] master_write_data;
+  logic        master_acknowledge = 1'b0;
+  logic [31:0] master_read_data   = '0;
+  logic        master_error       = 1'b0;
+  logic        master_busy        = 1'b0;
+  logic        register_request   = 1'b0;
+  logic        register_write     = 1'b0;
+  logic [15:0] register_address   = '0;
+  logic [31:0] register_write_data = '0;
+  logic        register_acknowledge, register_error, register_busy;
+  logic [31:0] register_read_data;
+  logic        host_request_valid;
+  logic        host_request_ready = 1'b0;
+  logic [63:0] host_request_data;
+  logic [7:0]  host_request_keep;
+  logic        host_request_last;
+  logic        host_response_valid = 1'b0;
+  logic        host_response_ready;
+  logic [63:0] host_response_data  = '0;
+  logic        host_response_last  = 1'b0;
+
+  host_port dut (
+    .clk_engine, .reset_host, .chip_reset_engine,
+    .clk_memory, .reset_ethernet_tx, .chip_reset_memory, .reset_request_ethernet_rx,
+    .domain_in_reset, .ethernet_rx_in_reset, .ethernet_rx_clock_present,
+    .rgmii_rx_clock, .rgmii_rx_data, .rgmii_rx_control,
+    .rgmii_tx_clock, .rgmii_tx_data, .rgmii_tx_control,
+    .phy_reset_n, .mdc, .mdio_out, .mdio_drive, .mdio_in(1'b1),
+    .master_request, .master_write, .master_address, .master_write_data,
+    .master_acknowledge, .master_read_data, .master_error, .master_busy,
+    .register_request, .register_write, .register_address, .register_write_data,
+    .register_acknowledge, .register_read_data, .register_error, .register_busy,
+    .host_request_valid, .host_request_ready, .host_request_data, .host_request_keep, .host_request_last,
+    .host_response_valid, .host_response_ready, .host_response_data, .host_response_last
+  );
+
+  rgmii_host #(.PERIOD(HOST_PERIOD)) host (
+    .rx_clock(rgmii_rx_clock), .rx_data(rgmii_rx_data), .rx_control(rgmii_rx_control),
+    .tx_clock(rgmii_tx_clock), .tx_data(rgmii_tx_data), .tx_control(rgmii_tx_control)
+  );
+
+  // CHECK COUNTS
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string message);
+    if (condition) passed++;
+    else begin
+      failed++;
+      $display("FAIL at %0.1f ns: %s", $realtime, message);
+    end
+  endtask
+
+  // RANDOM NUMBERS
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    return random32() % limit;
+  endfunction
+
+  // REGISTER BUS RESPONDER
+  // It stands for the interconnect and every other unit. Each 2 KB block has
+  // 64 registers at its start, and the host block 0x2000 goes to the port's
+  // own slave. The link and engine blocks answer busy while the engine is in
+  // reset, the SDRAM blocks while the memory domain is.
+  logic [31:0] register_file [8192];
+  int          register_writes [8192];
+  int          register_reads  [8192];
+  int          register_protocol_errors = 0;
+  bit          register_open    = 1'b0;
+  bit          register_forward = 1'b0;
+  int          register_delay   = 0;
+  logic [15:0] open_address;
+  logic        open_write;
+  logic [31:0] open_data;
+  bit          acknowledge_cycle = 1'b0;
+
+  initial
+    for (int index = 0; index < 8192; index++) begin
+      register_file[index]   = 32'h1000_0000 + index;
+      register_writes[index] = 0;
+      register_reads[index]  = 0;
+    end
+
+  function automatic bit register_mapped(input logic [15:0] address);
+    return address < 16'h8000 && address[10:0] < 11'h100 && address[15:11] != 5'b00101;
+  endfunction
+
+  function automatic bit register_in_reset(input logic [15:0] address);
+    if (address >= 16'h1000 && address < 16'h2000 || address >= 16'h4000 && address < 16'h8000) return engine_in_reset;
+    if (address >= 16'h3000 && address < 16'h4000) return memory_in_reset;
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk_engine) begin
+    master_acknowledge <= 1'b0;
+    master_error       <= 1'b0;
+    master_busy        <= 1'b0;
+    if (chip_reset_engine) begin
+      register_open     = 1'b0;
+      register_forward  = 1'b0;
+      acknowledge_cycle = 1'b0;
+      register_request <= 1'b0;
+    end else if (acknowledge_cycle) begin
+      acknowledge_cycle = 1'b0;
+    end else if (!register_open) begin
+      if (master_request) begin
+        register_open  = 1'b1;
+        open_address   = master_address;
+        open_write     = master_write;
+        open_data      = master_write_data;
+        register_delay = int'(random_below(6));
+        if (open_address[1:0] != 2'b00) register_protocol_errors++;
+        register_forward = open_address[15:11] == 5'b00100;
+        if (register_forward) begin
+          register_request    <= 1'b1;
+          register_write      <= open_write;
+          register_address    <= open_address;
+          register_write_data <= open_data;
+        end
+      end
+    end else begin
+      if (!master_request || master_address != open_address || master_write != open_write) begin
+        register_protocol_errors++;
+        $display("register bus: request dropped or changed before the acknowledge at %0.1f ns", $realtime);
+      end
+      if (register_forward) begin
+        if (register_acknowledge) begin
+          register_request   <= 1'b0;
+          master_acknowledge <= 1'b1;
+          master_read_data   <= register_read_data;
+          master_error       <= register_error;
+          master_busy        <= register_busy;
+          register_open     = 1'b0;
+          acknowledge_cycle = 1'b1;
+        end
+      end else if (register_delay > 0) register_delay--;
+      else begin
+        master_acknowledge <= 1'b1;
+        master_read_data   <= 32'h0;
+        if (!register_mapped(open_address)) master_error <= 1'b1;
+        else if (register_in_reset(open_address)) master_busy <= 1'b1;
+        else if (open_write) begin
+          register_file[open_address / 4] = open_data;
+          register_writes[open_address / 4]++;
+        end else begin
+          master_read_data <= register_file[open_address / 4];
+          register_reads[open_address / 4]++;
+        end
+        register_open     = 1'b0;
+        acknowledge_cycle = 1'b1;
+      end
+    end
+  end
+
+  // ENGINE RESPONDER
+  // Node memory covers the low 256 KB and the top 4 KB of the 128 MB.
+  localparam int NODE_BYTES = 32'h4_1000;
+
+  logic [7:0]  node_memory [NODE_BYTES];
+  int          write_executions    [65536];
+  int          doorbell_executions [65536];
+  int          memory_reads = 0;
+  int          engine_protocol_errors = 0;
+  int          abandoned_requests = 0;
+  bit          memory_fault  = 1'b0;        // the next memory write loses its second half
+  int          full_queue_pair = 1000;
+  int          ready_percent   = 70;
+  logic [9:0]  last_doorbell_queue_pair;
+  bit          last_doorbell_receive;
+  int          doorbell_count = 0;
+  int          execution_order [$];           // write and doorbell ids in execution order
+
+  function automatic int node_index(input logic [26:0] address);
+    if (address < 27'h4_0000) return int'(address);
+    if (address >= 27'h7FF_F000) return 32'h4_0000 + int'(address - 27'h7FF_F000);
+    return -1;
+  endfunction
+
+  initial
+    for (int index = 0; index < 65536; index++) begin
+      write_executions[index]    = 0;
+      doorbell_executions[index] = 0;
+    end
+
+  typedef enum logic [1:0] {ENGINE_HEADER, ENGINE_DATA, ENGINE_WAIT, ENGINE_RESPOND} engine_state_t;
+
+  engine_state_t engine_state = ENGINE_HEADER;
+  logic [2:0]    engine_opcode;
+  logic [26:0]   engine_address;
+  int            engine_length;
+  int            engine_beats;
+  int            engine_beat;
+  bit            engine_abandoned;
+  logic [7:0]    engine_data [1024];
+  int            engine_delay;
+  logic [7:0]    engine_status;
+  int            response_beat;
+
+  function automatic logic [7:0] expected_keep(input logic [26:0] address, input int length, input int beat);
+    logic [7:0] keep;
+    for (int lane = 0; lane < 8; lane++) begin
+      int offset = beat * 8 + lane - int'(address[2:0]);
+      keep[lane] = offset >= 0 && offset < length;
+    end
+    return keep;
+  endfunction
+
+  task automatic engine_execute();
+    int id;
+    engine_status = HOST_OK;
+    if ($test$plusargs("trace")) $display("engine: opcode %0d address %h length %0d abandoned %b data %h %h at %0.1f ns",
+                                          engine_opcode, engine_address, engine_length, engine_abandoned,
+                                          engine_data[0], engine_data[1], $realtime);
+    if (engine_abandoned) begin
+      abandoned_requests++;
+      return;
+    end
+    if (engine_opcode == 3'd4) begin
+      id = engine_length >= 2 ? {engine_data[0], engine_data[1]} : 0;
+      for (int offset = 0; offset < engine_length; offset++) begin
+        if (memory_fault && offset >= engine_length / 2) break;
+        if (node_index(engine_address + 27'(offset)) < 0) engine_protocol_errors++;
+        else node_memory[node_index(engine_address + 27'(offset))] = engine_data[offset];
+      end
+      if (memory_fault) begin
+        memory_fault  = 1'b0;
+        engine_status = HOST_MEMORY_ERROR;
+      end else begin
+        write_executions[id]++;
+        execution_order.push_back(id);
+      end
+    end else if (engine_opcode == 3'd5) begin
+      id = {engine_data[0], engine_data[1]};
+      last_doorbell_queue_pair = engine_address[9:0];
+      last_doorbell_receive    = engine_address[16];
+      if (int'(engine_address[9:0]) == full_queue_pair) engine_status = HOST_QUEUE_FULL;
+      else begin
+        doorbell_executions[id]++;
+        doorbell_count++;
+        execution_order.push_back(32'h1_0000 + id);
+      end
+    end else memory_reads++;
+  endtask
+
+  always @(posedge clk_engine) begin
+    logic [63:0] word;
+    int          offset;
+    if (chip_reset_engine || engine_in_reset) begin
+      engine_state = ENGINE_HEADER;
+      host_request_ready  <= 1'b0;
+      host_response_valid <= 1'b0;
+    end else begin
+      if (host_request_valid && host_request_ready) begin
+        if ($test$plusargs("trace")) $display("engine beat %h keep %b last %b", host_request_data, host_request_keep, host_request_last);
+        if (engine_state == ENGINE_HEADER) begin
+          engine_opcode    = host_request_data[2:0];
+          engine_address   = host_request_data[29:3];
+          engine_length    = int'(host_request_data[40:30]);
+          engine_abandoned = 1'b0;
+          engine_beat      = 0;
+          if (!(engine_opcode inside {3'd3, 3'd4, 3'd5}) || engine_length < 1 || engine_length > 1024
+              || host_request_data[63:41] != '0) begin
+            engine_protocol_errors++;
+            $display("engine: bad request beat %h at %0.1f ns", host_request_data, $realtime);
+          end
+          engine_beats = engine_opcode == 3'd3 ? 0 : (int'(engine_address[2:0]) + engine_length + 7) / 8;
+          if (host_request_last != (engine_beats == 0)) engine_protocol_errors++;
+          if (engine_beats == 0) begin
+            engine_state = ENGINE_WAIT;
+            engine_delay = int'(random_below(40));
+          end else engine_state = ENGINE_DATA;
+        end else if (engine_state == ENGINE_DATA) begin
+          if (host_request_keep == 8'h00) engine_abandoned = 1'b1;
+          else if (host_request_keep != expected_keep(engine_address, engine_length, engine_beat)) begin
+            engine_protocol_errors++;
+            $display("engine: keep %b in beat %0d of a request at %h, %0d bytes", host_request_keep, engine_beat,
+                     engine_address, engine_length);
+          end
+          for (int lane = 0; lane < 8; lane++) begin
+            offset = engine_beat * 8 + lane - int'(engine_address[2:0]);
+            if (offset >= 0 && offset < engine_length) engine_data[offset] = host_request_data[lane*8 +: 8];
+          end
+          engine_beat++;
+          if (host_request_last != (engine_beat == engine_beats)) begin
+            engine_protocol_errors++;
+            $display("engine: last %b in beat %0d of %0d", host_request_last, engine_beat, engine_beats);
+          end
+          if (engine_beat == engine_beats) begin
+            engine_state = ENGINE_WAIT;
+            engine_delay = int'(random_below(40));
+          end
+        end else begin
+          engine_protocol_errors++;
+          $display("engine: request beat while a response is due at %0.1f ns", $realtime);
+        end
+      end
+
+      if (engine_state == ENGINE_WAIT) begin
+        if (engine_delay > 0) engine_delay--;
+        else begin
+          engine_execute();
+          engine_state  = ENGINE_RESPOND;
+          response_beat = -1;
+          host_response_valid <= 1'b0;
+        end
+      end else if (engine_state == ENGINE_RESPOND && host_response_valid && host_response_ready) begin
+        response_beat++;
+        if (engine_status != HOST_OK || engine_opcode != 3'd3 || response_beat == engine_beats_read())
+          engine_state = ENGINE_HEADER;
+      end
+
+      if (engine_state == ENGINE_RESPOND) begin
+        host_response_valid <= 1'b1;
+        if (response_beat < 0) begin
+          host_response_data <= {56'h0, engine_status};
+          host_response_last <= engine_status != HOST_OK || engine_opcode != 3'd3;
+        end else begin
+          for (int lane = 0; lane < 8; lane++) begin
+            offset = response_beat * 8 + lane - int'(engine_address[2:0]);
+            word[lane*8 +: 8] = offset >= 0 && offset < engine_length
+                                ? node_memory[node_index(engine_address + 27'(offset))] : 8'h00;
+          end
+          host_response_data <= word;
+          host_response_last <= response_beat == engine_beats_read() - 1;
+        end
+      end else host_response_valid <= 1'b0;
+
+      host_request_ready <= engine_state inside {ENGINE_HEADER, ENGINE_DATA} && random_below(100) < ready_percent;
+    end
+  end
+
+  function automatic int engine_beats_read();
+    return (int'(engine_address[2:0]) + engine_length + 7) / 8;
+  endfunction
+
+  // HOST SIDE
+  logic [15:0] expected = 16'h0;              // the port's expected number as the host sees it
+  int          response_next = 0;
+  int          next_id = 1;
+
+  task automatic wait_response(output int index, input realtime timeout);
+    realtime start = $realtime;
+    while (host.response_count <= response_next && $realtime - start < timeout) @(posedge clk_engine);
+    if (host.response_count > response_next) index = response_next++;
+    else index = -1;
+  endtask
+
+  function automatic string status_name(input logic [7:0] status);
+    case (status)
+      HOST_OK:            return "OK";
+      HOST_BUSY:          return "BUSY";
+      HOST_ADDRESS_ERROR: return "ADDRESS_ERROR";
+      HOST_OUT_OF_ORDER:  return "OUT_OF_ORDER";
+      HOST_MEMORY_ERROR:  return "MEMORY_ERROR";
+      HOST_UNSYNCED:      return "UNSYNCED";
+      HOST_QUEUE_FULL:    return "QUEUE_FULL";
+      default:            return $sformatf("status %0d", status);
+    endcase
+  endfunction
+
+  // Data bytes for a write or doorbell start with a 16-bit id
+  task automatic make_data(input int length, input int id);
+    for (int index = 0; index < length; index++) host.request_data[index] = 8'(random32());
+    if (length >= 2) begin
+      host.request_data[0] = 8'(id >> 8);
+      host.request_data[1] = 8'(id);
+    end
+  endtask
+
+  // Sends one request and checks the echo and status of its response
+  task automatic exchange(input logic [15:0] sequence_number, input logic [7:0] opcode, input logic [31:0] address,
+                          input logic [15:0] length, input int data_count, input logic [7:0] status,
+                          input string what, output int index);
+    host.send_request(sequence_number, opcode, address, length, data_count, 1'b0, 1'b0);
+    wait_response(index, RESPONSE_TIMEOUT);
+    if (index < 0) begin
+      check(1'b0, $sformatf("%s: no response to %0d", what, sequence_number));
+      return;
+    end
+    check(host.response_sequence[index] == sequence_number && host.response_opcode[index] == opcode
+          && host.response_address[index] == address && host.response_length[index] == length,
+          $sformatf("%s: response echoes %0d/%h/%h/%0d for %0d/%h/%h/%0d", what, host.response_sequence[index],
+                    host.response_opcode[index], host.response_address[index], host.response_length[index],
+                    sequence_number, opcode, address, length));
+    check(host.response_status[index] == status,
+          $sformatf("%s: %s, expected %s", what, status_name(host.response_status[index]), status_name(status)));
+  endtask
+
+  // A request at the expected number, which then advances on OK or ADDRESS_ERROR
+  task automatic transact(input logic [7:0] opcode, input logic [31:0] address, input logic [15:0] length,
+                          input int data_count, input logic [7:0] status, input string what, output int index);
+    exchange(expected, opcode, address, length, data_count, status, what, index);
+    if (status == HOST_OK || status == HOST_ADDRESS_ERROR) expected++;
+  endtask
+
+  task automatic memory_write(input logic [26:0] address, input int length, input logic [7:0] status,
+                              input string what);
+    int index;
+    int id = next_id++;
+    make_data(length, id);
+    transact(HOST_MEMORY_WRITE, {5'h0, address}, 16'(length), length, status, what, index);
+    if (index >= 0 && status == HOST_OK) begin
+      int mismatches = 0;
+      for (int offset = 0; offset < length; offset++)
+        if (node_memory[node_index(address + 27'(offset))] !== host.request_data[offset]) mismatches++;
+      check(mismatches == 0, $sformatf("%s: %0d bytes differ in node memory", what, mismatches));
+      if (length >= 2) check(write_executions[id] == 1, $sformatf("%s: executed %0d times", what, write_executions[id]));
+    end
+  endtask
+
+  task automatic check_read_data(input int index, input logic [26:0] address, input int length, input string what);
+    int mismatches = 0;
+    for (int offset = 0; offset < length; offset++)
+      if (host.response_bytes[(host.response_data[index] + offset) % (1 << 20)]
+          !== node_memory[node_index(address + 27'(offset))]) mismatches++;
+    check(mismatches == 0, $sformatf("%s: %0d of %0d read bytes differ", what, mismatches, length));
+  endtask
+
+  task automatic memory_read(input logic [26:0] address, input int length, input string what);
+    int index;
+    transact(HOST_MEMORY_READ, {5'h0, address}, 16'(length), 0, HOST_OK, what, index);
+    if (index >= 0 && host.response_status[index] == HOST_OK) check_read_data(index, address, length, what);
+  endtask
+
+  task automatic doorbell(input int queue_pair, input bit receive, input int length, input logic [7:0] status,
+                          input string what);
+    int index;
+    int id = next_id++;
+    make_data(length, id);
+    transact(HOST_DOORBELL, {15'h0, receive, 6'h0, 10'(queue_pair)}, 16'(length), length, status, what, index);
+    if (index >= 0 && status == HOST_OK) begin
+      check(doorbell_executions[id] == 1 && last_doorbell_queue_pair == 10'(queue_pair)
+            && last_doorbell_receive == receive,
+            $sformatf("%s: executed %0d times on queue pair %0d/%0d", what, doorbell_executions[id],
+                      last_doorbell_queue_pair, last_doorbell_receive));
+    end
+  endtask
+
+  function automatic logic [31:0] response_word(input int index, input int word);
+    int base = host.response_data[index] + 4 * word;
+    return {host.response_bytes[base % (1 << 20)], host.response_bytes[(base + 1) % (1 << 20)],
+            host.response_bytes[(base + 2) % (1 << 20)], host.response_bytes[(base + 3) % (1 << 20)]};
+  endfunction
+
+  task automatic read_registers(input logic [15:0] address, input int count, output logic [31:0] value,
+                               input string what);
+    int index;
+    transact(HOST_REGISTER_READ, {16'h0, address}, 16'(4 * count), 0, HOST_OK, what, index);
+    value = index >= 0 ? response_word(index, 0) : 32'hx;
+    if (index >= 0 && address[15:11] != 5'b00100)
+      for (int word = 0; word < count; word++)
+        check(response_word(index, word) == register_file[address / 4 + word],
+              $sformatf("%s: register %h reads %h, holds %h", what, address + 16'(4 * word),
+                        response_word(index, word), register_file[address / 4 + word]));
+  endtask
+
+  task automatic write_registers(input logic [15:0] address, input int count, input logic [7:0] status,
+                                input string what);
+    int index;
+    for (int word = 0; word < count; word++) begin
+      logic [31:0] value = {16'hC0DE, 16'(next_id++)};
+      {host.request_data[4*word], host.request_data[4*word+1], host.request_data[4*word+2],
+       host.request_data[4*word+3]} = value;
+    end
+    transact(HOST_REGISTER_WRITE, {16'h0, address}, 16'(4 * count), 4 * count, status, what, index);
+  endtask
+
+  task automatic expect_silence(input realtime duration, input string what);
+    int index;
+    wait_response(index, duration);
+    check(index < 0, $sformatf("%s: unexpected response %0d", what, index >= 0 ? host.response_sequence[index] : 0));
+  endtask
+
+  task automatic sync(input string what);
+    int index;
+    expected = 16'(random32());
+    exchange(expected, HOST_SYNC, 32'h0, 16'h0, 0, HOST_OK, what, index);
+    expected++;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(60_000_000.0);
+    $display("FAIL: time-out at %0.1f ns", $realtime);
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "time-out");
+  end
+
+  // RESET HELPERS
+  task automatic release_resets();
+    @(posedge clk_engine);
+    reset_host <= 1'b0;
+    @(posedge clk_memory);
+    reset_ethernet_tx <= 1'b0;
+    reset_request_ethernet_rx = 1'b0;
+  endtask
+
+  int slow_register = 0;                      // cycles added to the next register access
+
+  always @(posedge clk_engine)
+    if (slow_register > 0 && register_open && !register_forward && register_delay < slow_register) begin
+      register_delay = slow_register;
+      slow_register  = 0;
+    end
+
+  function automatic int total_writes();
+    int total = 0;
+    for (int id = 0; id < 65536; id++) total += write_executions[id];
+    return total;
+  endfunction
+
+  function automatic int total_register_accesses();
+    int total = 0;
+    for (int index = 0; index < 8192; index++) total += register_writes[index] + register_reads[index];
+    return total;
+  endfunction
+
+  // PHASES
+  initial begin
+    int          index;
+    int          first;
+    int          writes_before;
+    int          reads_before;
+    int          doorbells_before;
+    int          registers_before;
+    int          write_id;
+    int          doorbell_id;
+    int          ids [16];
+    logic [31:0] value;
+    logic [31:0] fcs_errors;
+    logic [31:0] ignored_before;
+    logic [15:0] sequence_number;
+    int          expected_error_frames;
+
+    // Power-up
+    #(300.0);
+    chip_reset_engine = 1'b0;
+    chip_reset_memory = 1'b0;
+    release_resets();
+    #(2_000.0);
+
+    // Synchronization
+    exchange(16'd7, HOST_REGISTER_READ, 32'h0000_0000, 16'd4, 0, HOST_UNSYNCED, "request before SYNC", index);
+    sync("first SYNC");
+    read_registers(16'h200C, 1, value, "STATUS");
+    check(value[0] && value[31:16] == expected - 16'd1,
+          $sformatf("STATUS %h with the expected number %h", value, expected - 16'd1));
+    read_registers(16'h2000, 2, value, "MAC_HIGH and MAC_LOW");
+    index = response_next - 1;
+    check(response_word(index, 0) == 32'h0000_0257 && response_word(index, 1) == 32'h4E49_4300,
+          $sformatf("own address registers %h %h", response_word(index, 0), response_word(index, 1)));
+
+    // Every opcode
+    write_registers(16'h0008, 1, HOST_OK, "register write");
+    read_registers(16'h0008, 1, value, "register read");
+    write_registers(16'h4010, 4, HOST_OK, "four-register write");
+    read_registers(16'h4010, 4, value, "four-register read");
+    memory_write(27'h0100, 1, HOST_OK, "memory write of 1 byte");
+    memory_write(27'h0201, 7, HOST_OK, "memory write of 7 bytes at 1");
+    memory_write(27'h0307, 9, HOST_OK, "memory write of 9 bytes at 7");
+    memory_write(27'h0400, 8, HOST_OK, "memory write of 8 bytes");
+    memory_write(27'h1003, 100, HOST_OK, "memory write of 100 bytes at 3");
+    memory_write(27'h2000, 1024, HOST_OK, "memory write of 1 KB");
+    memory_write(27'h3005, 1024, HOST_OK, "memory write of 1 KB at 5");
+    memory_write(27'h7FF_FC00, 1024, HOST_OK, "memory write up to the top of node memory");
+    memory_read(27'h0100, 1, "memory read of 1 byte");
+    memory_read(27'h0201, 7, "memory read of 7 bytes at 1");
+    memory_read(27'h0307, 9, "memory read of 9 bytes at 7");
+    memory_read(27'h1003, 100, "memory read of 100 bytes at 3");
+    memory_read(27'h3005, 1024, "memory read of 1 KB at 5");
+    memory_read(27'h7FF_FC00, 1024, "memory read up to the top of node memory");
+    doorbell(5, 1'b0, 64, HOST_OK, "send doorbell");
+    doorbell(7, 1'b1, 1024, HOST_OK, "receive doorbell of 1 KB");
+    doorbell(full_queue_pair, 1'b0, 32, HOST_QUEUE_FULL, "doorbell to a full queue");
+    doorbell(9, 1'b0, 32, HOST_OK, "doorbell after QUEUE_FULL at the same number");
+
+    // Window of 16 requests in flight
+    first = expected;
+    for (int step = 0; step < 16; step++) begin
+      ids[step] = next_id++;
+      make_data(64, ids[step]);
+      host.send_request(expected + 16'(step), HOST_MEMORY_WRITE, 32'h8000 + 32'(64 * step), 16'd64, 64, 1'b0, 1'b0);
+    end
+    for (int step = 0; step < 16; step++) begin
+      wait_response(index, RESPONSE_TIMEOUT);
+      check(index >= 0 && host.response_sequence[index] == 16'(first + step) && host.response_status[index] == HOST_OK,
+            $sformatf("window: response %0d of 16 is %0d %s", step, index >= 0 ? host.response_sequence[index] : -1,
+                      index >= 0 ? status_name(host.response_status[index]) : "missing"));
+    end
+    expected = 16'(first + 16);
+
+    // Status cache
+    for (int step = 0; step < 16; step++) begin
+      host.retransmit(16'(first + step));
+      wait_response(index, RESPONSE_TIMEOUT);
+      check(index >= 0 && host.response_status[index] == HOST_OK,
+            $sformatf("cache: retransmission %0d answered %s", first + step,
+                      index >= 0 ? status_name(host.response_status[index]) : "nothing"));
+      check(write_executions[ids[step]] == 1,
+            $sformatf("cache: write %0d executed %0d times", first + step, write_executions[ids[step]]));
+    end
+    host.retransmit(16'(first - 1));
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_OUT_OF_ORDER,
+          "cache: a request 17 before the expected number is not OUT_OF_ORDER");
+
+    memory_read(27'h8000, 64, "read before its retransmission");
+    reads_before = memory_reads;
+    host.retransmit(expected - 16'd1);
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_OK && memory_reads == reads_before + 1,
+          "cache: a retransmitted read is not executed again");
+    if (index >= 0) check_read_data(index, 27'h8000, 64, "retransmitted read");
+
+    registers_before = total_register_accesses();
+    write_registers(16'h2800, 1, HOST_ADDRESS_ERROR, "register write to an unmapped address");
+    host.retransmit(expected - 16'd1);
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_ADDRESS_ERROR,
+          "cache: ADDRESS_ERROR not returned from the cache");
+    check(total_register_accesses() == registers_before, "cache: unmapped register accessed again");
+
+    // Gap and dropped requests
+    writes_before = total_writes();
+    make_data(32, next_id++);
+    exchange(expected + 16'd1, HOST_MEMORY_WRITE, 32'h9000, 16'd32, 32, HOST_OUT_OF_ORDER, "gap of one", index);
+    check(total_writes() == writes_before, "gap: a request after a gap was executed");
+    write_id = next_id++;
+    make_data(32, write_id);
+    host.send_request(expected, HOST_MEMORY_WRITE, 32'h9100, 16'd32, 32, 1'b0, 1'b1);
+    doorbell_id = next_id++;
+    make_data(32, doorbell_id);
+    exchange(expected + 16'd1, HOST_DOORBELL, 32'd11, 16'd32, 32, HOST_OUT_OF_ORDER, "request after a dropped one",
+             index);
+    host.retransmit(expected);
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_OK, "dropped request: resent write not OK");
+    host.retransmit(expected + 16'd1);
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_OK, "dropped request: resent doorbell not OK");
+    check(write_executions[write_id] == 1 && doorbell_executions[doorbell_id] == 1,
+          "dropped request: write or doorbell not executed exactly once");
+    expected += 16'd2;
+
+    // Dropped responses
+    write_id = next_id++;
+    make_data(64, write_id);
+    host.drop_responses = 1;
+    host.send_request(expected, HOST_MEMORY_WRITE, 32'h9200, 16'd64, 64, 1'b0, 1'b0);
+    expect_silence(30_000.0, "dropped response");
+    host.retransmit(expected);
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_OK && write_executions[write_id] == 1,
+          "dropped response: write not answered from the cache");
+    expected++;
+    reads_before = memory_reads;
+    host.drop_responses = 1;
+    host.send_request(expected, HOST_MEMORY_READ, 32'h9200, 16'd64, 0, 1'b0, 1'b0);
+    expect_silence(30_000.0, "dropped read response");
+    host.retransmit(expected);
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_OK && memory_reads == reads_before + 2,
+          "dropped response: read not executed again");
+    if (index >= 0) check_read_data(index, 27'h9200, 64, "read after a dropped response");
+    expected++;
+
+    // Frame errors
+    read_registers(16'h2024, 1, fcs_errors, "FCS_ERRORS");
+    write_id = next_id++;
+    make_data(64, write_id);
+    host.send_request(expected, HOST_MEMORY_WRITE, 32'h9300, 16'd64, 64, 1'b1, 1'b0);
+    expect_silence(30_000.0, "bad FCS");
+    host.build_request(expected, HOST_MEMORY_WRITE, 32'h9300, 16'd64, 64, host.PORT_ADDRESS);
+    host.send_frame(7, 1'b0, 40);
+    expect_silence(30_000.0, "RX_ER in a frame");
+    check(write_executions[write_id] == 0, "frame errors: a bad frame was executed");
+    read_registers(16'h2024, 1, value, "FCS_ERRORS");
+    check(value == fcs_errors + 2, $sformatf("FCS_ERRORS went from %0d to %0d after two bad frames", fcs_errors, value));
+    read_registers(16'h202C, 1, ignored_before, "FRAMES_IGNORED");
+    make_data(64, write_id);
+    host.build_request(expected, HOST_MEMORY_WRITE, 32'h9300, 16'd64, 64, 48'h02_00_00_00_00_99);
+    host.send_frame(7, 1'b0, -1);
+    expect_silence(30_000.0, "frame for another address");
+    read_registers(16'h202C, 1, value, "FRAMES_IGNORED");
+    check(value == ignored_before + 1, "FRAMES_IGNORED did not count a frame for another address");
+    make_data(64, write_id);
+    host.build_request(expected, HOST_MEMORY_WRITE, 32'h9300, 16'd64, 64, 48'hFF_FF_FF_FF_FF_FF);
+    host.send_frame(3, 1'b0, -1);
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_OK && write_executions[write_id] == 1,
+          "broadcast frame with a 3-byte preamble not executed");
+    expected++;
+    host.build_request(expected, HOST_REGISTER_READ, 32'h0000, 16'd4, 0, host.PORT_ADDRESS);
+    host.send_frame(0, 1'b0, -1);
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_OK, "frame without preamble not executed");
+    expected++;
+
+    // Address errors
+    writes_before           = total_writes();
+    reads_before     = memory_reads;
+    doorbells_before = doorbell_count;
+    registers_before = total_register_accesses();
+    transact(HOST_REGISTER_READ, 32'h0002, 16'd4, 0, HOST_ADDRESS_ERROR, "unaligned register read", index);
+    transact(HOST_REGISTER_READ, 32'h0008, 16'd6, 0, HOST_ADDRESS_ERROR, "register read of 6 bytes", index);
+    make_data(8, 0);
+    transact(HOST_REGISTER_WRITE, 32'h07FC, 16'd8, 8, HOST_ADDRESS_ERROR, "register write across 2 KB", index);
+    transact(HOST_MEMORY_READ, 32'h0100, 16'd0, 0, HOST_ADDRESS_ERROR, "memory read of 0 bytes", index);
+    transact(HOST_MEMORY_READ, 32'h0100, 16'd1025, 0, HOST_ADDRESS_ERROR, "memory read of 1,025 bytes", index);
+    make_data(32, next_id++);
+    transact(HOST_MEMORY_WRITE, 32'h7FF_FFF0, 16'd32, 32, HOST_ADDRESS_ERROR, "memory write over the top", index);
+    transact(HOST_MEMORY_READ, 32'h800_0000, 16'd4, 0, HOST_ADDRESS_ERROR, "memory read above node memory", index);
+    make_data(48, next_id++);
+    transact(HOST_DOORBELL, 32'd5, 16'd48, 48, HOST_ADDRESS_ERROR, "doorbell of 48 bytes", index);
+    transact(8'h09, 32'h0, 16'd0, 0, HOST_ADDRESS_ERROR, "unknown opcode", index);
+    make_data(100, next_id++);
+    transact(HOST_MEMORY_WRITE, 32'h9400, 16'd100, 50, HOST_ADDRESS_ERROR, "write with half its data", index);
+    check(total_writes() == writes_before && memory_reads == reads_before && doorbell_count == doorbells_before
+          && total_register_accesses() == registers_before, "address errors: a refused request was executed");
+    exchange(expected - 16'd3, HOST_MEMORY_READ, 32'h0100, 16'd0, 0, HOST_ADDRESS_ERROR, "bad read in the window",
+             index);
+    memory_read(27'h0100, 1, "read at the expected number after a bad read in the window");
+    write_registers(16'h00F8, 4, HOST_ADDRESS_ERROR, "register write running into an unmapped register");
+    check(register_writes[16'h00F8 / 4] == 1 && register_writes[16'h00FC / 4] == 1
+          && register_writes[16'h0104 / 4] == 0, "registers before the failing one not written, or after it written");
+
+    // Target domains in reset
+    engine_in_reset = 1'b1;
+    reads_before = memory_reads;
+    transact(HOST_MEMORY_READ, 32'h0100, 16'd8, 0, HOST_BUSY, "memory read with the engine in reset", index);
+    make_data(32, next_id++);
+    exchange(expected + 16'd1, HOST_MEMORY_WRITE, 32'h0100, 16'd32, 32, HOST_OUT_OF_ORDER, "request after BUSY", index);
+    make_data(32, next_id++);
+    transact(HOST_DOORBELL, 32'd3, 16'd32, 32, HOST_BUSY, "doorbell with the engine in reset", index);
+    registers_before = total_register_accesses();
+    write_registers(16'h4000, 1, HOST_BUSY, "engine register with the engine in reset");
+    write_registers(16'h1000, 1, HOST_BUSY, "link register with the engine in reset");
+    check(total_register_accesses() == registers_before, "register of a domain in reset accessed");
+    write_registers(16'h0008, 1, HOST_OK, "global register with the engine in reset");
+    check(memory_reads == reads_before, "BUSY: a request was executed");
+    @(posedge clk_engine);
+    engine_in_reset = 1'b0;
+    memory_read(27'h0100, 8, "memory read in the first cycle after the engine reset");
+    write_id = next_id++;
+    make_data(256, write_id);
+    memory_in_reset = 1'b1;
+    transact(HOST_MEMORY_WRITE, 32'h0A00, 16'd256, 256, HOST_BUSY, "memory write with the memory in reset", index);
+    transact(HOST_MEMORY_READ, 32'h0A00, 16'd8, 0, HOST_BUSY, "memory read with the memory in reset", index);
+    transact(HOST_REGISTER_READ, 32'h3000, 16'd4, 0, HOST_BUSY, "SDRAM register with the memory in reset", index);
+    doorbell(13, 1'b0, 32, HOST_OK, "doorbell with the memory in reset");
+    @(posedge clk_engine);
+    memory_in_reset = 1'b0;
+    make_data(256, write_id);
+    transact(HOST_MEMORY_WRITE, 32'h0A00, 16'd256, 256, HOST_OK, "resent write after the memory reset", index);
+    check(write_executions[write_id] == 1, "BUSY was cached or the resent write not executed");
+
+    // Engine reset with a request in flight
+    write_id = next_id++;
+    make_data(1024, write_id);
+    fork
+      host.send_request(expected, HOST_MEMORY_WRITE, 32'h0C00, 16'd1024, 1024, 1'b0, 1'b0);
+      begin
+        while (engine_state != ENGINE_DATA) @(posedge clk_engine);
+        repeat (20) @(posedge clk_engine);
+        engine_in_reset = 1'b1;
+      end
+    join
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_BUSY,
+          "engine reset in flight: request not answered BUSY");
+    repeat (50) @(posedge clk_engine);
+    engine_in_reset = 1'b0;
+    make_data(1024, write_id);
+    transact(HOST_MEMORY_WRITE, 32'h0C00, 16'd1024, 1024, HOST_OK, "write resent after an engine reset", index);
+    check(write_executions[write_id] == 1, "engine reset in flight: write not executed exactly once");
+
+    // Memory reset between a payload write and its doorbell
+    write_id = next_id++;
+    make_data(512, write_id);
+    host.send_request(expected, HOST_MEMORY_WRITE, 32'h0E00, 16'd512, 512, 1'b0, 1'b0);
+    doorbell_id = next_id++;
+    make_data(64, doorbell_id);
+    host.send_request(expected + 16'd1, HOST_DOORBELL, 32'd21, 16'd64, 64, 1'b0, 1'b0);
+    memory_fault = 1'b1;
+    while (memory_fault) @(posedge clk_engine);
+    memory_in_reset = 1'b1;
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_sequence[index] == expected && host.response_status[index] == HOST_MEMORY_ERROR,
+          "memory reset: payload write not answered MEMORY_ERROR");
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_OUT_OF_ORDER && doorbell_executions[doorbell_id] == 0,
+          "memory reset: doorbell behind a failed write not refused");
+    host.retransmit(expected);
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_BUSY, "memory reset: resent write not BUSY");
+    host.retransmit(expected + 16'd1);
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_OUT_OF_ORDER && doorbell_executions[doorbell_id] == 0,
+          "memory reset: doorbell executed before its write");
+    repeat (100) @(posedge clk_engine);
+    memory_in_reset = 1'b0;
+    execution_order.delete();
+    host.retransmit(expected);
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_OK, "memory reset: write not executed after the reset");
+    host.retransmit(expected + 16'd1);
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_OK, "memory reset: doorbell not executed after its write");
+    check(execution_order.size() == 2 && execution_order[0] == write_id
+          && execution_order[1] == 32'h1_0000 + doorbell_id && doorbell_executions[doorbell_id] == 1,
+          "memory reset: doorbell not executed once after its write");
+    expected += 16'd2;
+
+    // Host-domain reset with a request in flight to the engine and a register access open
+    write_id = next_id++;
+    make_data(1024, write_id);
+    writes_before = abandoned_requests;
+    fork
+      host.send_request(expected, HOST_MEMORY_WRITE, 32'h1400, 16'd1024, 1024, 1'b0, 1'b0);
+      begin
+        ready_percent = 20;
+        while (engine_state != ENGINE_DATA) @(posedge clk_engine);
+        repeat (10) @(posedge clk_engine);
+        reset_host = 1'b1;
+        #(1_000.0);
+        @(posedge clk_engine);
+        reset_host <= 1'b0;
+        ready_percent = 70;
+      end
+    join
+    expect_silence(30_000.0, "host reset: response of the request in flight");
+    check(write_executions[write_id] == 0 && abandoned_requests == writes_before + 1,
+          "host reset: the request being sent was not finished with empty byte enables");
+    exchange(expected + 16'd1, HOST_REGISTER_READ, 32'h0000, 16'd4, 0, HOST_UNSYNCED, "request after a host reset",
+             index);
+    sync("SYNC after a host reset");
+    slow_register = 300;
+    registers_before = register_writes[16'h0010 / 4];
+    {host.request_data[0], host.request_data[1], host.request_data[2], host.request_data[3]} = 32'h0000_0001;
+    fork
+      host.send_request(expected, HOST_REGISTER_WRITE, 32'h0010, 16'd4, 4, 1'b0, 1'b0);
+      begin
+        while (!register_open) @(posedge clk_engine);
+        repeat (20) @(posedge clk_engine);
+        reset_host = 1'b1;
+        #(500.0);
+        @(posedge clk_engine);
+        reset_host <= 1'b0;
+      end
+    join
+    expect_silence(30_000.0, "host reset: response of the open register access");
+    check(!register_open && register_writes[16'h0010 / 4] == registers_before + 1,
+          "host reset: the open register access was not finished");
+    sync("SYNC in the first frame after a host reset");
+    memory_read(27'h1400, 64, "read after a host reset");
+
+    // Receive-domain reset in mid-frame
+    write_id = next_id++;
+    make_data(1024, write_id);
+    fork
+      host.send_request(expected, HOST_MEMORY_WRITE, 32'h1800, 16'd1024, 1024, 1'b0, 1'b0);
+      begin
+        #(3_000.0);
+        reset_request_ethernet_rx = 1'b1;
+        #(200.0);
+        check(ethernet_rx_in_reset, "ethernet_rx_in_reset not set during the receive reset");
+      end
+    join
+    reset_request_ethernet_rx = 1'b0;
+    host.retransmit(expected);
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_sequence[index] == expected && host.response_status[index] == HOST_OK,
+          "receive reset: the frame sent as the reset ends was not executed");
+    check(write_executions[write_id] == 1, "receive reset: the cut frame was executed, or the resent one twice");
+    expected++;
+
+    // Transmit-domain reset in mid-response
+    expected_error_frames = host.error_frames + host.bad_frames;
+    reads_before = memory_reads;
+    fork
+      host.send_request(expected, HOST_MEMORY_READ, 32'h2000, 16'd1024, 0, 1'b0, 1'b0);
+      begin
+        while (!host.receiving) @(posedge clk_memory);
+        #(2_000.0);
+        reset_ethernet_tx = 1'b1;
+        #(200.0);
+        @(posedge clk_memory);
+        reset_ethernet_tx <= 1'b0;
+      end
+    join
+    expect_silence(30_000.0, "transmit reset: the cut response");
+    check(host.error_frames + host.bad_frames == expected_error_frames + 1,
+          "transmit reset: the cut response did not end as one bad frame");
+    host.retransmit(expected);
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_OK && memory_reads == reads_before + 2,
+          "transmit reset: the read was not executed again");
+    if (index >= 0) check_read_data(index, 27'h2000, 1024, "read after a transmit reset");
+    expected++;
+    write_id = next_id++;
+    make_data(1024, write_id);
+    fork
+      host.send_request(expected, HOST_MEMORY_WRITE, 32'h2400, 16'd1024, 1024, 1'b0, 1'b0);
+      begin
+        while (write_executions[write_id] == 0) @(posedge clk_memory);
+        while (!host.receiving) @(posedge clk_memory);
+        reset_ethernet_tx = 1'b1;
+        #(100.0);
+        @(posedge clk_memory);
+        reset_ethernet_tx <= 1'b0;
+      end
+    join
+    expect_silence(30_000.0, "transmit reset: the cut write response");
+    host.retransmit(expected);
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_OK && write_executions[write_id] == 1,
+          "transmit reset: the write was not answered from the cache");
+    expected++;
+    memory_read(27'h2400, 16, "read after a transmit reset");
+
+    // Bus and line checks
+    check(engine_protocol_errors == 0, $sformatf("%0d errors on the host request stream", engine_protocol_errors));
+    check(register_protocol_errors == 0, $sformatf("%0d errors on the register bus", register_protocol_errors));
+    check(host.gap_errors == 0 && host.other_frames == 0, "transmit gaps or frames for another host");
+    check(host.error_frames + host.bad_frames == expected_error_frames + 2,
+          $sformatf("%0d bad response frames where two were cut", host.error_frames + host.bad_frames));
+    $display("host: %0d frames sent, %0d good responses, %0d memory reads, %0d doorbells", host.frames_sent,
+             host.good_frames, memory_reads, doorbell_count);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "host_tb failed");
+    $finish;
+  end
+
+endmodule
