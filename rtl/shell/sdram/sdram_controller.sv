@@ -96,6 +96,7 @@ module sdram_controller
   sdram_engine_port engine_port (
     .clk_engine               (clk_engine),
     .reset_engine             (reset_engine),
+    .memory_in_reset          (memory_in_reset),
     .memory_write_valid       (memory_write_valid),
     .memory_write_ready       (memory_write_ready),
     .memory_write_address     (memory_write_address),
@@ -284,7 +285,6 @@ module sdram_controller
   logic        write_burst_stored, write_buffer_idle, write_burst_start;
   logic        read_burst_freed, read_word_valid, read_word_last;
   logic        buffers_clear;
-  logic        command_cke;
   command_t    command;
   logic [1:0]  command_bank;
   logic [12:0] command_address;
@@ -316,7 +316,6 @@ module sdram_controller
     .read_word_last      (read_word_last),
     .buffers_clear       (buffers_clear),
     .write_acknowledge   (write_acknowledge),
-    .command_cke         (command_cke),
     .command             (command),
     .command_bank        (command_bank),
     .command_address     (command_address),
@@ -376,28 +375,28 @@ module sdram_controller
   );
 
   sdram_pins pins (
-    .clk_memory      (clk_memory),
-    .reset_memory    (reset_memory),
-    .clk_capture     (clk_capture),
-    .reset_capture   (reset_capture),
-    .command_cke     (command_cke),
-    .command         (command),
-    .command_bank    (command_bank),
-    .command_address (command_address),
-    .write_data      (write_word_data),
-    .write_mask_n    (write_word_mask_n),
-    .write_advance   (write_word_advance),
-    .read_data       (read_word),
-    .sdram_clock     (sdram_clock),
-    .sdram_cke       (sdram_cke),
-    .sdram_cs_n      (sdram_cs_n),
-    .sdram_ras_n     (sdram_ras_n),
-    .sdram_cas_n     (sdram_cas_n),
-    .sdram_we_n      (sdram_we_n),
-    .sdram_bank      (sdram_bank),
-    .sdram_address   (sdram_address),
-    .sdram_dqm       (sdram_dqm),
-    .sdram_dq        (sdram_dq)
+    .clk_memory        (clk_memory),
+    .reset_memory      (reset_memory),
+    .chip_reset_memory (chip_reset_memory),
+    .clk_capture       (clk_capture),
+    .reset_capture     (reset_capture),
+    .command           (command),
+    .command_bank      (command_bank),
+    .command_address   (command_address),
+    .write_data        (write_word_data),
+    .write_mask_n      (write_word_mask_n),
+    .write_advance     (write_word_advance),
+    .read_data         (read_word),
+    .sdram_clock       (sdram_clock),
+    .sdram_cke         (sdram_cke),
+    .sdram_cs_n        (sdram_cs_n),
+    .sdram_ras_n       (sdram_ras_n),
+    .sdram_cas_n       (sdram_cas_n),
+    .sdram_we_n        (sdram_we_n),
+    .sdram_bank        (sdram_bank),
+    .sdram_address     (sdram_address),
+    .sdram_dqm         (sdram_dqm),
+    .sdram_dq          (sdram_dq)
   );
 
 endmodule

@@ -2,6 +2,7 @@
 module sdram_engine_port (
   input  logic        clk_engine,
   input  logic        reset_engine,
+  input  logic        memory_in_reset,
 
   // ENGINE WRITE PORT
   input  logic        memory_write_valid,
@@ -65,12 +66,14 @@ module sdram_engine_port (
   input  logic        bridge_response_failed
 );
 
-  // Requests are only taken while every crossing FIFO runs. When one stops,
-  // every request that has not completed is lost, and it is completed here as
-  // failed, one per cycle, in request order.
+  // Requests are only taken while every crossing FIFO runs and the memory
+  // domain is out of reset. The reset flag arrives a few cycles before the
+  // FIFOs stop. When either goes, every request that has not completed is
+  // lost, and it is completed here as failed, one per cycle, in request order.
   logic path_up;
 
-  assign path_up = write_request_up && write_data_up && read_request_up && acknowledge_up && read_data_up;
+  assign path_up = write_request_up && write_data_up && read_request_up && acknowledge_up && read_data_up
+                   && !memory_in_reset;
 
   // WRITE PORT
   logic       write_open;                     // data beats of a request follow
@@ -162,9 +165,10 @@ module sdram_engine_port (
   // REGISTER ACCESS
   // A request is answered busy at once when the memory side cannot take it,
   // and also when the bridge reports that the memory side went into reset.
-  logic register_pending;
+  logic register_pending, register_start;
 
-  assign bridge_request_valid = register_request && !register_pending && !register_acknowledge;
+  assign register_start       = register_request && !register_pending && !register_acknowledge;
+  assign bridge_request_valid = register_start && !memory_in_reset;
   assign bridge_request_data  = {register_write, register_address[10:2], register_write_data};
 
   always_ff @(posedge clk_engine or posedge reset_engine) begin
@@ -180,8 +184,8 @@ module sdram_engine_port (
       register_error       <= 1'b0;
       register_busy        <= 1'b0;
 
-      if (bridge_request_valid) begin
-        if (bridge_request_ready) begin
+      if (register_start) begin
+        if (bridge_request_valid && bridge_request_ready) begin
           register_pending <= 1'b1;
         end else begin
           register_acknowledge <= 1'b1;

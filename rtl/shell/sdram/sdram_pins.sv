@@ -4,11 +4,11 @@ module sdram_pins
 (
   input  logic        clk_memory,
   input  logic        reset_memory,
+  input  logic        chip_reset_memory,
   input  logic        clk_capture,
   input  logic        reset_capture,
 
   // COMMAND
-  input  logic        command_cke,
   input  command_t    command,
   input  logic [1:0]  command_bank,
   input  logic [12:0] command_address,
@@ -38,7 +38,6 @@ module sdram_pins
   // The stage register lines the command up with the write data, which
   // leaves the write buffer RAM one cycle after the scheduler decides.
   command_t    command_stage;
-  logic        cke_stage;
   logic [1:0]  bank_stage;
   logic [12:0] address_stage;
 
@@ -49,24 +48,28 @@ module sdram_pins
 
   always_ff @(posedge clk_memory or posedge reset_memory) begin
     if (reset_memory) begin
-      cke_stage     <= 1'b0;
       command_stage <= COMMAND_DESELECT;
       bank_stage    <= '0;
       address_stage <= '0;
-      cke_pin       <= 1'b0;
       command_pin   <= COMMAND_DESELECT;
       bank_pin      <= '0;
       address_pin   <= '0;
     end else begin
-      cke_stage     <= command_cke;
       command_stage <= command;
       bank_stage    <= command_bank;
       address_stage <= command_address;
-      cke_pin       <= cke_stage;
       command_pin   <= command_stage;
       bank_pin      <= bank_stage;
       address_pin   <= address_stage;
     end
+  end
+
+  // CKE is low only under the chip reset. A memory-domain reset leaves it
+  // high, because the device would suspend a burst on low CKE and finish it
+  // with garbage once CKE returned. A burst that runs on is masked by DQM.
+  always_ff @(posedge clk_memory or posedge chip_reset_memory) begin
+    if (chip_reset_memory) cke_pin <= 1'b0;
+    else                   cke_pin <= 1'b1;
   end
 
   assign sdram_cke = cke_pin;

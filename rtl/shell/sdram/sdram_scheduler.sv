@@ -27,7 +27,6 @@ module sdram_scheduler
   output logic        write_acknowledge,
 
   // COMMAND
-  output logic        command_cke,
   output command_t    command,
   output logic [1:0]  command_bank,
   output logic [12:0] command_address,
@@ -200,9 +199,7 @@ module sdram_scheduler
       init_wait      <= WAIT_BITS'(POWER_UP_CYCLES - 1);
       init_wait_done <= 1'b0;
       init_refreshes <= '0;
-      command_cke    <= 1'b0;
     end else begin
-      command_cke    <= 1'b1;
       init_wait      <= init_wait_next;
       init_wait_done <= init_wait_next == '0;
 
