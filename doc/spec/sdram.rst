@@ -105,8 +105,10 @@ Two requests of 32 bursts delay a refresh by at most about 560 cycles, which is 
 The mean interval stays 7.68 us and every row is refreshed within 8,192 x 7.68 us plus 4.5 us, which is under 64 ms.
 Because all banks close, a refresh also bounds the time a row stays open far below tRAS(max).
 
-After every memory-domain reset the controller holds CKE low for the reset, raises it, waits 25,000 cycles, precharges all banks, issues eight refreshes and loads the mode register.
+After every memory-domain reset the controller waits 25,000 cycles with CKE high, precharges all banks, issues eight refreshes and loads the mode register.
 Requests are taken during this time and wait in the queues.
+CKE is low only under the chip reset, while the PLL is not locked.
+A memory-domain reset leaves it high, because the device suspends a burst on low CKE and would finish it with undriven data once CKE returned.
 
 Pipeline
 ^^^^^^^^
@@ -171,8 +173,9 @@ The read buffer is needed because the device delivers 4.0 Gb/s and the engine po
      - ``clk_capture`` to ``clk_memory``
      - fixed phase, see the I/O budget
 
-Requests are taken only while all five FIFOs run.
-When one of them stops, every request that has not completed is lost, and the engine side completes each one as failed, one per cycle and in request order:
+Requests are taken only while all five FIFOs run and ``memory_in_reset`` is low.
+``memory_in_reset`` rises a few cycles before the FIFOs stop.
+When it rises or a FIFO stops, every request that has not completed is lost, and the engine side completes each one as failed, one per cycle and in request order:
 
 - a write gets ``memory_write_acknowledge`` with ``memory_write_failed``, and the write may or may not have reached the device,
 - a read gets one beat with ``memory_read_data_last`` and ``memory_read_failed`` and zero data, possibly after some of its data beats.
@@ -181,9 +184,8 @@ A write request that is cut while its data beats are still coming has the rest o
 On the memory side a stopped FIFO makes the scheduler drop its queued and prepared requests between bursts.
 Bursts already issued finish on the bus, so the device never sees a cut write burst, and the buffers are cleared once no word is in flight.
 
-The memory-domain reset is asserted asynchronously, so the command pins can change in mid-cycle.
-The device may then take a partial command.
-Any write it takes is masked, because DQM resets high, and the initialization that follows puts every bank back in a known state.
+The memory-domain reset is asserted asynchronously, so the command pins can change in mid-cycle and the device may take a partial command.
+A write burst cut by the reset, or a write taken that way, has every byte masked from then on, because DQM resets high, and the initialization that follows puts every bank back in a known state.
 
 I/O cells
 ^^^^^^^^^
@@ -210,7 +212,7 @@ They also showed three limits that shape the pins:
    * - ``sdram_cke``
      - OREG
      - ``clk_memory``
-     - 0
+     - 0 under the chip reset only
    * - ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
      - OREG
      - ``clk_memory``
@@ -363,9 +365,9 @@ We estimate the lost cycles for a mix in which every read sits between two write
 
 That is 8.6 M lost cycles against 84 M data cycles, so at saturation the channel would reach about 84 / (84 + 8.6) = 91%.
 
-A sanity run of the controller against a behavioural device model measured 93.4% to 94.1% on this mix at saturation over three seeds, with random rows and banks (for example 4,424 bursts in 37,610 cycles).
-The figures were read from the READS, WRITES and CYCLES registers.
-That testbench and its device model are not part of the repository, so the figure must be measured again by the top-level rate run.
+The channel testbench (``make test-sdram``) measures 94.4% to 95.2% on its rate mix at saturation over seeds 1 to 4.
+A separate sanity run of our own, which is not in the repository, measured 93.4% to 94.1% over three seeds with random rows and banks, read from the READS, WRITES and CYCLES registers.
+The top-level rate run must still measure the figure with real engine traffic.
 
 Registers
 ^^^^^^^^^
