@@ -48,7 +48,9 @@ sanity-link-phy-negative: $(LINKPHY_BUILD)/verilator/link_phy_tb
 
 # LINK PORT
 # The port needs the link layer, so the lint fails until that file exists.
-LINKPORT_RTL := $(LINKPHY_RTL) rtl/shell/link/link_layer.sv rtl/shell/link/link_port.sv
+LINKLAYER_FILES := $(sort $(wildcard rtl/shell/link/link_layer*.sv))
+LINKPORT_PACKAGES := $(LINKPHY_PACKAGES) $(filter %_pkg.sv,$(LINKLAYER_FILES))
+LINKPORT_RTL := $(LINKPHY_RTL) $(filter-out %_pkg.sv,$(LINKLAYER_FILES)) rtl/shell/link/link_port.sv
 
 .PHONY: lint-link-port
 
@@ -56,9 +58,9 @@ lint-link-port:
 	@test -f rtl/shell/link/link_layer.sv || { echo "missing rtl/shell/link/link_layer.sv"; exit 1; }
 	@mkdir -p $(LINKPHY_BUILD)
 	verilator --lint-only -Wall mk/link_phy_lint.vlt --top-module link_port \
-		$(LINKPHY_PACKAGES) $(LINKPORT_RTL) -v $(LINKPHY_CELLS)
-	iverilog -g2012 -o $(LINKPHY_BUILD)/lint_port.vvp -s link_port $(LINKPHY_PACKAGES) $(LINKPHY_PRIMITIVES) $(LINKPORT_RTL)
-	yosys -q -p "read_slang -v $(LINKPHY_CELLS) --empty-blackboxes $(LINKPHY_PACKAGES) $(LINKPORT_RTL) --top link_port; \
+		$(LINKPORT_PACKAGES) $(LINKPORT_RTL) -v $(LINKPHY_CELLS)
+	iverilog -g2012 -o $(LINKPHY_BUILD)/lint_port.vvp -s link_port $(LINKPORT_PACKAGES) $(LINKPHY_PRIMITIVES) $(LINKPORT_RTL)
+	yosys -q -p "read_slang -v $(LINKPHY_CELLS) --empty-blackboxes $(LINKPORT_PACKAGES) $(LINKPORT_RTL) --top link_port; \
 		hierarchy -check -top link_port"
 
 # PLACE AND ROUTE ON THE BANK 7 PINS
