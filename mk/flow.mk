@@ -1,0 +1,146 @@
+FLOW := $(BUILD)/flow
+FLOW_VARIANT := $(FLOW)/$(VARIANT)
+FLOW_SEED := $(FLOW_VARIANT)/seed$(SEED)
+FLOW_DEFINE_compute :=
+FLOW_DEFINE_service := -DNIC_VARIANT_SERVICE
+FLOW_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+FLOW_SHELL_LIST ?= syn/files_shell.f
+FLOW_ENGINE_LIST ?= syn/files_engine.f
+FLOW_LISTS = $(FLOW_SHELL_LIST) $(FLOW_ENGINE_LIST) syn/files_top.f
+FLOW_SOURCES = $(shell cat $(FLOW_LISTS) 2>/dev/null)
+FLOW_DEVICE := --85k --package CABGA554 --speed 7
+
+# Primitives with parameters come from the yosys black-box library through
+# slang, and the I/O cells from the simulation library, which slang cannot parse.
+# Each SDRAM controller keeps its hierarchy, because a flat shell merges equal
+# pin registers of the two channels and one flop cannot fill two I/O cells.
+FLOW_READ = read_verilog -lib -specify +/lattice/cells_sim_ecp5.v; \
+	read_slang $(FLOW_DEFINE_$(VARIANT)) -v $(FLOW_CELLS) --empty-blackboxes
+FLOW_KEEP = setattr -mod -set keep_hierarchy 1 sdram_controller*
+
+.PHONY: synth pack pnr bitstream check-variant check-file-lists check-pins test-check-pins
+
+check-variant:
+	@case "$(VARIANT)" in compute|service) ;; \
+	  *) echo "VARIANT must be compute or service, not '$(VARIANT)'"; exit 1 ;; esac
+
+# FILE LISTS
+check-file-lists:
+	@status=0; \
+	for file in $(FLOW_SOURCES); do \
+	  [ -f "$$file" ] || { echo "listed but missing: $$file"; status=1; }; \
+	done; \
+	for file in $$(find rtl -name '*.sv' | sort); do \
+	  grep -qxF "$$file" $(FLOW_LISTS) || { echo "not in a file list: $$file"; status=1; }; \
+	done; \
+	exit $$status
+
+# PINS
+check-pins:
+	python3 scripts/check_pins.py
+
+test-check-pins:
+	scripts/test_check_pins.sh
+
+# SYNTHESIS
+# The shell is variant-free and has one netlist. Flattening keeps instance
+# paths in the cell names, so the shell names stay stable between runs.
+$(FLOW)/shell/shell_top.json: $(FLOW_LISTS) $(shell cat $(FLOW_SHELL_LIST) 2>/dev/null) | check-file-lists
+	mkdir -p $(FLOW)/shell
+	yosys -q -l $(FLOW)/shell/synth.log -p "$(FLOW_READ) -f $(FLOW_SHELL_LIST) --top shell_top; $(FLOW_KEEP); \
+	  synth_ecp5 -nowidelut -top shell_top -json $@; tee -q -o $(FLOW)/shell/utilization.txt stat"
+
+$(FLOW_VARIANT)/engine_top.json: $(FLOW_LISTS) $(shell cat $(FLOW_ENGINE_LIST) 2>/dev/null) | check-variant check-file-lists
+	mkdir -p $(FLOW_VARIANT)
+	yosys -q -l $(FLOW_VARIANT)/engine_synth.log -p "$(FLOW_READ) -f $(FLOW_ENGINE_LIST) --top engine_top; \
+	  synth_ecp5 -nowidelut -top engine_top -json $@; tee -q -o $(FLOW_VARIANT)/engine_utilization.txt stat"
+
+# The chip top keeps shell_top as its own module (keep_hierarchy), so no
+# engine constant is optimized into the shell.
+$(FLOW_VARIANT)/nic_top.json: $(FLOW_LISTS) $(FLOW_SOURCES) | check-variant check-file-lists
+	mkdir -p $(FLOW_VARIANT)
+	yosys -q -l $(FLOW_VARIANT)/nic_top_synth.log -p "$(FLOW_READ) \
+	  -f $(FLOW_SHELL_LIST) -f $(FLOW_ENGINE_LIST) -f syn/files_top.f --top nic_top; $(FLOW_KEEP); \
+	  synth_ecp5 -nowidelut -top nic_top -json $@; tee -q -o $(FLOW_VARIANT)/nic_top_utilization.txt stat"
+
+synth: $(FLOW)/shell/shell_top.json $(FLOW_VARIANT)/engine_top.json $(FLOW_VARIANT)/nic_top.json
+	grep -E '^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C|EHXPLLL)$$' \
+	  $(FLOW_VARIANT)/nic_top_utilization.txt | tail -6
+
+# PACK AND PLACE AND ROUTE
+pack: $(FLOW_VARIANT)/nic_top.json check-pins | check-variant
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $< --lpf constraints/nic.lpf --pack-only \
+	  --log $(FLOW_VARIANT)/pack.log
+	! grep -E 'does not exist in design|Overriding derived constraint' $(FLOW_VARIANT)/pack.log
+	grep -A 40 'Device utilisation' $(FLOW_VARIANT)/pack.log | grep -E 'TRELLIS_(SLICE|IO)|DP16KD|EHXPLLL'
+
+pnr: $(FLOW_VARIANT)/nic_top.json check-pins | check-variant
+	mkdir -p $(FLOW_SEED)
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $< --lpf constraints/nic.lpf --placer static --seed $(SEED) \
+	  --textcfg $(FLOW_SEED)/nic_top.config --report $(FLOW_SEED)/report.json \
+	  --log $(FLOW_SEED)/pnr.log
+	! grep -E 'does not exist in design|Overriding derived constraint' $(FLOW_SEED)/pnr.log
+	grep -E 'Max frequency for clock' $(FLOW_SEED)/pnr.log | tail -12
+
+bitstream: pnr
+	ecppack --input $(FLOW_SEED)/nic_top.config --bit $(FLOW_SEED)/nic_top.bit
+
+# CROSSING AND SHELL TESTBENCHES
+INFRA_TB := $(BUILD)/infra/tb
+INFRA_RATIOS := 8.0:20.0:1 20.0:8.0:2 20.0:6.667:3 13.333:13.333:4
+
+.PHONY: test-infra test-infra-negative
+
+test-infra: test-infra-negative
+	mkdir -p $(INFRA_TB)
+	set -e; for ratio in $(INFRA_RATIOS); do \
+	  set -- $$(echo $$ratio | tr ':' ' '); \
+	  iverilog -g2012 -o $(INFRA_TB)/fifo_$$3.vvp -P cdc_fifo_reset_tb.WRITE_PERIOD=$$1 \
+	    -P cdc_fifo_reset_tb.READ_PERIOD=$$2 -P cdc_fifo_reset_tb.SEED=$$3 \
+	    tb/common/cdc_fifo_reset_tb.sv rtl/common/cdc_fifo.sv rtl/common/reset_sync.sv; \
+	  vvp -n $(INFRA_TB)/fifo_$$3.vvp > $(INFRA_TB)/fifo_$$3.log || { tail -20 $(INFRA_TB)/fifo_$$3.log; exit 1; }; \
+	  grep passed $(INFRA_TB)/fifo_$$3.log; \
+	  iverilog -g2012 -o $(INFRA_TB)/handshake_$$3.vvp -P cdc_handshake_tb.SOURCE_PERIOD=$$1 \
+	    -P cdc_handshake_tb.DESTINATION_PERIOD=$$2 -P cdc_handshake_tb.SEED=$$3 \
+	    tb/common/cdc_handshake_tb.sv rtl/common/cdc_handshake.sv rtl/common/reset_sync.sv; \
+	  vvp -n $(INFRA_TB)/handshake_$$3.vvp > $(INFRA_TB)/handshake_$$3.log || { tail -20 $(INFRA_TB)/handshake_$$3.log; exit 1; }; \
+	  grep passed $(INFRA_TB)/handshake_$$3.log; \
+	  iverilog -g2012 -o $(INFRA_TB)/pulse_$$3.vvp -P sync_pulse_tb.SOURCE_PERIOD=$$1 \
+	    -P sync_pulse_tb.DESTINATION_PERIOD=$$2 tb/common/sync_pulse_tb.sv rtl/common/sync_pulse.sv \
+	    rtl/common/reset_sync.sv; \
+	  vvp -n $(INFRA_TB)/pulse_$$3.vvp > $(INFRA_TB)/pulse_$$3.log || { tail -20 $(INFRA_TB)/pulse_$$3.log; exit 1; }; \
+	  grep passed $(INFRA_TB)/pulse_$$3.log; \
+	done
+	iverilog -g2012 -o $(INFRA_TB)/clock_reset.vvp rtl/common/nic_pkg.sv rtl/common/reset_sync.sv \
+	  rtl/common/sync_level.sv rtl/common/cdc_handshake.sv rtl/shell/clock_reset.sv tb/primitives/EHXPLLL.sv \
+	  tb/common/clock_reset_tb.sv
+	vvp -n $(INFRA_TB)/clock_reset.vvp > $(INFRA_TB)/clock_reset.log || { tail -20 $(INFRA_TB)/clock_reset.log; exit 1; }
+	grep passed $(INFRA_TB)/clock_reset.log
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module clock_reset_tb \
+	  --Mdir $(INFRA_TB)/clock_reset_verilator -o clock_reset_tb rtl/common/nic_pkg.sv \
+	  rtl/common/reset_sync.sv rtl/common/sync_level.sv rtl/common/cdc_handshake.sv rtl/shell/clock_reset.sv \
+	  tb/primitives/EHXPLLL.sv tb/common/clock_reset_tb.sv > $(INFRA_TB)/clock_reset_build.log 2>&1
+	$(INFRA_TB)/clock_reset_verilator/clock_reset_tb > $(INFRA_TB)/clock_reset_verilator.log \
+	  || { tail -20 $(INFRA_TB)/clock_reset_verilator.log; exit 1; }
+	grep passed $(INFRA_TB)/clock_reset_verilator.log
+	iverilog -g2012 -o $(INFRA_TB)/interconnect.vvp rtl/shell/register_interconnect.sv \
+	  tb/common/register_interconnect_tb.sv
+	vvp -n $(INFRA_TB)/interconnect.vvp > $(INFRA_TB)/interconnect.log || { tail -20 $(INFRA_TB)/interconnect.log; exit 1; }
+	grep passed $(INFRA_TB)/interconnect.log
+	iverilog -g2012 -s boundary_slice_tb -o $(INFRA_TB)/boundary_slice.vvp rtl/common/nic_pkg.sv \
+	  rtl/shell/shell_top.sv tb/common/boundary_slice_tb.sv
+	vvp -n $(INFRA_TB)/boundary_slice.vvp > $(INFRA_TB)/boundary_slice.log || { tail -20 $(INFRA_TB)/boundary_slice.log; exit 1; }
+	grep passed $(INFRA_TB)/boundary_slice.log
+
+# A FIFO whose pointer follows the domain reset, the fault the unit reset
+# exists to prevent, must fail the unit-reset testbench.
+test-infra-negative:
+	mkdir -p $(INFRA_TB)
+	sed 's/if (write_next_state == CLEAR \&\& write_state != CLEAR) begin/if (write_next_state == CLEAR || write_reset) begin/' \
+	  rtl/common/cdc_fifo.sv > $(INFRA_TB)/cdc_fifo_planted.sv
+	! cmp -s rtl/common/cdc_fifo.sv $(INFRA_TB)/cdc_fifo_planted.sv
+	iverilog -g2012 -o $(INFRA_TB)/fifo_planted.vvp tb/common/cdc_fifo_reset_tb.sv \
+	  $(INFRA_TB)/cdc_fifo_planted.sv rtl/common/reset_sync.sv
+	if vvp -n $(INFRA_TB)/fifo_planted.vvp > $(INFRA_TB)/fifo_planted.log; then \
+	  echo "the unit-reset testbench passed a FIFO whose pointer follows its domain reset"; exit 1; \
+	else grep -E 'passed' $(INFRA_TB)/fifo_planted.log; echo "planted FIFO fault caught"; fi
