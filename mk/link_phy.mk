@@ -63,27 +63,38 @@ lint-link-port:
 	yosys -q -p "read_slang -v $(LINKPHY_CELLS) --empty-blackboxes $(LINKPORT_PACKAGES) $(LINKPORT_RTL) --top link_port; \
 		hierarchy -check -top link_port"
 
-# PLACE AND ROUTE ON THE BANK 7 PINS
-# The receive edge clock must come from PCLKT7_0 on its dedicated path and the
-# transmit edge clock from the upper-left PLL, or the gearing timing is not the one analysed.
-LINKPHY_PNR := $(LINKPHY_BUILD)/pnr
+# PLACE AND ROUTE ON THE PORT PINS
+# The receive edge clock must come from the PCLK pair on its dedicated path and
+# the transmit edge clock from the port's PLL, or the gearing timing is not the one analysed.
+LINKPHY_PORT ?= 0
+LINKPHY_PNR := $(LINKPHY_BUILD)/pnr$(filter-out 0,$(LINKPHY_PORT))
+LINKPHY_LPF_0 := tests/cases/link_phy_pnr.lpf
+LINKPHY_LPF_1 := tests/cases/link_phy_pnr_port1.lpf
+LINKPHY_DEFINE_0 :=
+LINKPHY_DEFINE_1 := -DLINK_PORT1
+LINKPHY_RX_EDGE_0 := ECLKI1 G_JPCLKT70
+LINKPHY_RX_EDGE_1 := ECLKI1 G_JPCLKT20
+LINKPHY_TX_EDGE_0 := ECLKI0 G_JULCPLL0CLKOP
+LINKPHY_TX_EDGE_1 := ECLKI0 G_JURCPLL0CLKOP
 
 pnr-link-phy:
+	@test -n "$(filter 0 1,$(LINKPHY_PORT))" || { echo "LINKPHY_PORT must be 0 or 1"; exit 1; }
 	@mkdir -p $(LINKPHY_PNR)
-	yosys -q -l $(LINKPHY_PNR)/synth.log -p "read_slang -v $(LINKPHY_CELLS) --empty-blackboxes $(LINKPHY_PACKAGES) \
-		$(LINKPHY_RTL) tests/cases/link_phy_pnr_top.sv --top link_phy_pnr_top; \
+	yosys -q -l $(LINKPHY_PNR)/synth.log -p "read_slang $(LINKPHY_DEFINE_$(LINKPHY_PORT)) -v $(LINKPHY_CELLS) \
+		--empty-blackboxes $(LINKPHY_PACKAGES) $(LINKPHY_RTL) tests/cases/link_phy_pnr_top.sv --top link_phy_pnr_top; \
 		synth_ecp5 -top link_phy_pnr_top -json $(LINKPHY_PNR)/link_phy.json; tee -o $(LINKPHY_PNR)/utilization.txt stat"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(LINKPHY_PNR)/link_phy.json \
-		--lpf tests/cases/link_phy_pnr.lpf --seed $(SEED) --textcfg $(LINKPHY_PNR)/link_phy.config \
+		--lpf $(LINKPHY_LPF_$(LINKPHY_PORT)) --seed $(SEED) --textcfg $(LINKPHY_PNR)/link_phy.config \
 		--report $(LINKPHY_PNR)/report.json --log $(LINKPHY_PNR)/pnr.log
 	python3 -c "import json, sys; f = json.load(open('$(LINKPHY_PNR)/report.json'))['fmax']; print(f); \
 		sys.exit(0 if len(f) == 3 and all(c['achieved'] >= c['constraint'] for c in f.values()) else 1)"
-	grep -q "ECLKI1 G_JPCLKT70" $(LINKPHY_PNR)/link_phy.config
-	grep -q "ECLKI0 G_JULCPLL0CLKOP" $(LINKPHY_PNR)/link_phy.config
+	grep -q "$(LINKPHY_RX_EDGE_$(LINKPHY_PORT))" $(LINKPHY_PNR)/link_phy.config
+	grep -q "$(LINKPHY_TX_EDGE_$(LINKPHY_PORT))" $(LINKPHY_PNR)/link_phy.config
 	ecppack $(LINKPHY_PNR)/link_phy.config $(LINKPHY_PNR)/link_phy.bit
 
 # The same run with the receive clock moved off the PCLK pair must fail.
 pnr-link-phy-negative:
+	@test "$(LINKPHY_PORT)" = 0 || { echo "the negative run uses port 0"; exit 1; }
 	@mkdir -p $(LINKPHY_PNR)_negative
 	@test -f $(LINKPHY_PNR)/link_phy.json || { echo "run pnr-link-phy first"; exit 1; }
 	sed 's/"rx_clock" SITE "N6"/"rx_clock" SITE "H4"/; s/"rx_lane\[3\]" SITE "H4"/"rx_lane[3]" SITE "N6"/' \

@@ -282,29 +282,35 @@ Clock crossings
 Pins and place and route
 """"""""""""""""""""""""
 
-Port 0 uses bank 7.
-The transmit lanes and clock use A/B pairs, because only those have true LVDS drivers, and the receive clock enters on PCLKT7_0 (N6).
+Port 0 uses bank 7 and port 1 uses bank 2.
+The transmit lanes and clock use A/B pairs, because only those have true LVDS drivers, and the receive clock enters on PCLKT7_0 or PCLKT2_0.
+These are the pins of our place-and-route runs, and the board pinout may move the data lanes within the same banks.
 
 .. list-table::
    :header-rows: 1
 
    * - Signal
-     - Pin (true side)
+     - Port 0 (true side)
+     - Port 1 (true side)
    * - ``tx_lane[0..3]``
      - D4, D2, F2, F5
+     - D23, D25, F25, F22
    * - ``tx_clock``
      - J6
+     - J21
    * - ``rx_clock``
      - N6 (PCLKT7_0)
+     - N21 (PCLKT2_0)
    * - ``rx_lane[0..3]``
      - K4, K5, M6, H4
+     - K23, K22, M21, H23
 
 Because nextpnr support for X2 gearing fed from a side-bank PCLK pair was unproven, we first placed and routed a one-lane design with yosys ``synth_ecp5`` and ``nextpnr-ecp5 --85k --package CABGA554 --speed 7``.
 It routed on bank 7 (receive clock on N6, PLL at the upper left) and on bank 2 (receive clock on N21 PCLKT2_0, PLL at the upper right), and ``ecppack`` packed both.
 In both, nextpnr promoted the two edge clocks to the bank's ECLK0 and ECLK1, fed the receive ECLKSYNCB straight from the PCLK pad and the transmit one from the PLL output, and used the bank's CLKDIVF cells.
 No fallback was needed.
 
-The whole physical layer then routed on the bank 7 pins above (``make pnr-link-phy``), and the bitstream packed.
+The whole physical layer then routed on the port 0 pins above (``make pnr-link-phy``), and the bitstream packed.
 
 .. list-table:: Achieved clock (MHz)
    :header-rows: 1
@@ -329,6 +335,8 @@ The whole physical layer then routed on the bank 7 pins above (``make pnr-link-p
      - 134.5
      - 143.9
      - 139.0
+
+On the port 1 pins (``make pnr-link-phy LINKPHY_PORT=1``, seed 1) it reached 128.9 MHz receive, 135.6 MHz local and 155.4 MHz engine, with the receive edge clock fed from PCLKT2_0 and the transmit one from the upper-right PLL.
 
 The longest routed crossing into a synchronizer flop is 1.6 ns, against 13.3 ns for the faster clock, and the asynchronous reset assertions take at most 2.5 ns.
 On its own the layer synthesizes to 2,068 LUT4, 220 carry cells, 1,672 flip-flops, 39 distributed-RAM blocks and 2 DP16KD per port.

@@ -1,4 +1,4 @@
-// Place-and-route harness for one link physical layer on the bank 7 pins.
+// Place-and-route harness for one link physical layer on its bank pins.
 module link_phy_pnr_top (
   input  logic       clk_reference,     // 25 MHz
   input  logic       reset_button_n,
@@ -20,7 +20,12 @@ module link_phy_pnr_top (
     .ENCLKOP(1'b1), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .CLKOP(clk_engine), .CLKOS(),
     .CLKOS2(), .CLKOS3(), .LOCK(engine_lock), .INTLOCK(), .REFCLK(), .CLKINTFB());
 
+  // Port 1 sits on the right side, so its transmit PLL is the upper-right one.
+`ifdef LINK_PORT1
+  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "150", BEL = "X125/Y4/EHXPLL_UR" *)
+`else
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "150", BEL = "X1/Y4/EHXPLL_UL" *)
+`endif
   EHXPLLL #(.CLKI_DIV(1), .CLKFB_DIV(6), .CLKOP_DIV(5), .CLKOP_CPHASE(4), .CLKOP_ENABLE("ENABLED"),
             .FEEDBK_PATH("CLKOP")) link_pll (
     .CLKI(clk_reference), .CLKFB(clk_link_edge), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
