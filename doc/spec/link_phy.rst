@@ -338,7 +338,7 @@ The whole physical layer then routed on the port 0 pins above (``make pnr-link-p
 
 On the port 1 pins (``make pnr-link-phy LINKPHY_PORT=1``, seed 1) it reached 128.9 MHz receive, 135.6 MHz local and 155.4 MHz engine, with the receive edge clock fed from PCLKT2_0 and the transmit one from the upper-right PLL.
 
-The longest routed crossing into a synchronizer flop is 1.6 ns, against 13.3 ns for the faster clock, and the asynchronous reset assertions take at most 2.5 ns.
+In the port 0 run the longest routed crossing into a synchronizer flop is 1.6 ns, against 13.3 ns for the faster clock, and the asynchronous reset assertions take at most 2.5 ns.
 On its own the layer synthesizes to 2,068 LUT4, 220 carry cells, 1,672 flip-flops, 39 distributed-RAM blocks and 2 DP16KD per port.
 
 With the receive clock moved to an ordinary pin (H4), nextpnr stops with "Unable to route edge clock source 'rx_clock$TRELLIS_IO_IN' to pin 'phy.receive_edge_sync.ECLKI' using dedicated routing".
