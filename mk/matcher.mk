@@ -31,7 +31,7 @@ ooc-matcher:
 	  script syn/ooc_matcher.ys; select -assert-count $(MATCHER_BLOCKS_$(VARIANT)) t:DP16KD; \
 	  tee -o $(MATCHER_BUILD)/$(VARIANT)/utilization.txt stat; write_json $(MATCHER_BUILD)/$(VARIANT)/matcher.json"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(MATCHER_BUILD)/$(VARIANT)/matcher.json \
-	  --out-of-context --placer static --freq 50 --seed 1 \
+	  --out-of-context --placer static --router router2 --freq 50 --seed 1 \
 	  --report $(MATCHER_BUILD)/$(VARIANT)/report.json --log $(MATCHER_BUILD)/$(VARIANT)/pnr.log
 	python3 -c "import json, sys; clocks = json.load(open('$(MATCHER_BUILD)/$(VARIANT)/report.json'))['fmax']; \
 	  print(clocks); sys.exit(0 if clocks and all(c['achieved'] >= $(MATCHER_FMAX_TARGET) for c in clocks.values()) else 1)"

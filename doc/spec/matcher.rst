@@ -124,6 +124,7 @@ Every posted bank then walks the four bins of the header in shape order, all ban
 - read entries from the head, one per cycle, until the key agrees or the tail has been read
 
 The next pointer read in one cycle addresses the read of the next cycle.
+A walker issues that read before its key compare has finished and drops the data when the compare ends the bin, so the compare stays out of the pointer loop.
 The candidate of each bank is the oldest of its bins' candidates.
 A registered tree of stamp comparisons then picks the oldest candidate across the banks in ``log2(POSTED_BANKS)`` cycles, and the arrival asks for the sequencer.
 
@@ -163,6 +164,7 @@ A walk finds only entries older than itself, and the log holds exactly the entri
 A commit is not started while its result cannot be placed in the result register, or while an append could overflow the other engine's log.
 The other engine then finishes its walk and clears the log, so neither wait can last.
 
+The sequencer registers the read data of the selected bank before it uses it, so every table read costs it two cycles.
 To unlink a receive, the sequencer reads again the bin word, the receive's next pointer and the tail's next pointer.
 The receive is the head when the tail's next pointer points at it, and then its predecessor is the tail.
 Otherwise its predecessor is the one seen by the walk, or for a receive found in the log the tail at the time it was appended.
@@ -175,13 +177,13 @@ To unlink a message, the sequencer reads its eight pointers and its four bin wor
    * - Outcome
      - Cycles
    * - ``ARRIVAL_HIT``
-     - 5
+     - 7
    * - ``ARRIVAL_UNEXPECTED``
-     - 17
+     - 19
    * - ``POST_HIT``
-     - 17
+     - 19
    * - ``POST_APPENDED``
-     - 5
+     - 7
    * - ``POST_TOOK_HEAD``, ``POST_LIST_FULL``, a wait, a dropped re-walk
      - 1
 
@@ -189,8 +191,8 @@ Waiting heads
 ^^^^^^^^^^^^^
 
 An arrival that finds every unexpected slot allocated is held as its port's waiting head, with ``waiting[p]`` high and ``arrival_ready[p]`` low.
-The head is walked again after a slot is freed and after a receive joins the posted list.
-A re-walk that finds the list still full leaves the head waiting and gives no result.
+The head is walked again after a slot is freed, and a re-walk that finds the list still full leaves the head waiting and gives no result.
+A receive that joins the posted list does not start a re-walk, because a receive that agrees with a waiting head takes it at its own commit.
 If a post takes the head while its re-walk is in flight, the re-walk ends at the sequencer without a result.
 
 Registers
@@ -257,33 +259,33 @@ That covers every stall pattern of the RTL rather than its single cycle-exact sc
      - Outcome
    * - collide
      - 2 posted banks of 2, 2 unexpected banks of 1, 2 keys, 5 operations, 1 port
-     - 4,716,206
-     - 128 s
+     - 4,701,286
+     - 130 s
      - no error, 9 covers hit
    * - limits
      - 1 posted bank of 1, 1 unexpected bank of 1, 3 keys, 5 operations, 1 port
-     - 5,146,016
-     - 87 s
+     - 4,923,272
+     - 83 s
      - no error, 5 covers hit
    * - heads
      - 1 posted bank of 1, 1 unexpected bank of 1, 2 keys, 5 operations, 2 ports
-     - 7,853,416
-     - 132 s
+     - 7,528,768
+     - 125 s
      - no error, 5 covers hit
    * - stale-links
      - collide, unlink with the walk's link and tail
-     - 267,685
-     - 4 s
+     - 466,821
+     - 7 s
      - error found as expected (a receive is lost)
    * - no-stamp-filter
      - collide, walks take newer entries
-     - 106,277
+     - 118,319
      - 1 s
      - error found as expected (an older receive is passed over)
    * - no-tail-restart
      - collide, no return to the bin read
-     - 271,681
-     - 3 s
+     - 363,337
+     - 5 s
      - error found as expected (an older receive is passed over)
 
 The three failing runs are kept in the target so that the checks are seen to fail.
@@ -297,7 +299,7 @@ The model forced these decisions:
 - Storing only the tail in a posted bin word (to fit one block) made the head a second read, and an append between the two reads made the walk start at the new entry. A walker in that window now goes back to its bin read.
 - Stopping at the first agreeing entry keeps the 48-bit stamp compare out of the one-cycle pointer loop. The return to the bin read makes this safe, because a walk then always starts at the head, and every entry after an entry that is too young is younger still.
 - A re-walk of a head that a post has taken in the meantime must end without a result.
-- A receive that agrees with a waiting head always takes it at its own commit, so a re-walk after a receive joins the posted list can only leave the head waiting. We kept that trigger because it costs a walk only while a head waits.
+- A receive that agrees with a waiting head always takes it at its own commit, so a re-walk after a receive joins the posted list can only leave the head waiting. We dropped that trigger, which the plan had, because with a steady stream of posts the re-walks would hold off the other port's arrivals. The model's progress check still passes without it.
 
 The model leaves out:
 

@@ -1013,11 +1013,6 @@ begin
         end;
       elsif posted_append(post.shape, post.key, post.id) then
         outcome := POST_APPENDED;
-        for p : port_t do
-          if waiting[p].valid then
-            waiting[p].rewalk := true;
-          end;
-        end;
       else
         outcome := POST_LIST_FULL;
       end;

@@ -82,6 +82,7 @@ module posted_bank
   logic [8:0]  tail, tail_next;
   logic [8:0]  pred, pred_next;
   logic        issued;
+  logic        agrees;
   logic        probe_load;
 
   logic        probe_valid;
@@ -89,6 +90,8 @@ module posted_bank
   logic [8:0]  probe_slot;
   logic [1:0]  probe_shape;
   logic [8:0]  probe_pred;
+
+  assign agrees = key_matches(shape, key_read_data.key, walk_key);
 
   always_comb begin
     step_next    = step;
@@ -123,19 +126,20 @@ module posted_bank
           step_next    = STEP_ENTRY;
         end
 
-        STEP_ENTRY:
-          if (key_matches(shape, key_read_data.key, walk_key) || current == tail) begin
-            probe_load = key_matches(shape, key_read_data.key, walk_key);
+        // The links move on every cycle, and only the step waits for the compare.
+        STEP_ENTRY: begin
+          pred_next    = current;
+          current_next = key_read_data.next;
+          if (agrees || current == tail) begin
+            probe_load = agrees;
             if (shape == 2'd3) begin
               step_next = STEP_DONE;
             end else begin
               shape_next = shape + 2'd1;
               step_next  = STEP_BIN;
             end
-          end else begin
-            pred_next    = current;
-            current_next = key_read_data.next;
           end
+        end
 
         default: ;
       endcase
@@ -200,12 +204,10 @@ module posted_bank
   end
 
   always_ff @(posedge clk) begin
-    if (probe_load) begin
-      probe_stamp <= key_read_data.stamp;
-      probe_slot  <= current;
-      probe_shape <= shape;
-      probe_pred  <= pred;
-    end
+    probe_stamp <= key_read_data.stamp;
+    probe_slot  <= current;
+    probe_shape <= shape;
+    probe_pred  <= pred;
     if (probe_valid && probe_stamp < walk_stamp &&
         (!candidate_valid || probe_stamp < candidate_stamp)) begin
       candidate_stamp <= probe_stamp;

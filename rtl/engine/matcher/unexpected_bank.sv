@@ -114,23 +114,23 @@ module unexpected_bank
 
         // the head's previous pointer is the tail
         STEP_HEAD: begin
-          tail_next = entry_previous[walk_shape];
+          tail_next    = entry_previous[walk_shape];
+          current_next = entry_next[walk_shape];
           if (agrees || current == entry_previous[walk_shape]) begin
             probe_load = agrees;
             step_next  = STEP_DONE;
           end else begin
-            current_next = entry_next[walk_shape];
-            step_next    = STEP_ENTRY;
+            step_next = STEP_ENTRY;
           end
         end
 
-        STEP_ENTRY:
+        STEP_ENTRY: begin
+          current_next = entry_next[walk_shape];
           if (agrees || current == tail) begin
             probe_load = agrees;
             step_next  = STEP_DONE;
-          end else begin
-            current_next = entry_next[walk_shape];
           end
+        end
 
         default: ;
       endcase
@@ -180,10 +180,8 @@ module unexpected_bank
   end
 
   always_ff @(posedge clk) begin
-    if (probe_load) begin
-      probe_stamp <= entry_read_data.stamp;
-      probe_slot  <= current;
-    end
+    probe_stamp <= entry_read_data.stamp;
+    probe_slot  <= current;
     if (probe_valid) begin
       candidate_stamp <= probe_stamp;
       candidate_slot  <= probe_slot;

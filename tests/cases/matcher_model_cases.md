@@ -90,7 +90,7 @@ Expected: M is walked again and gives `ARRIVAL_UNEXPECTED` in the freed slot, an
 
 From the model's cover "re-walk dropped after a post took the head".
 
-1. As case 6 steps 1 to 3, then return any slot taken earlier with `slot_free` so that M is walked again.
+1. As case 7 steps 1 and 2, then return the slot with `slot_free` so that M is walked again.
 2. While that walk is in progress, post R with key K.
 
 Expected: exactly one result for M, either `ARRIVAL_UNEXPECTED` (the re-walk committed first, and R then gives `POST_HIT` for that slot) or `POST_TOOK_HEAD` (R committed first, and the re-walk ends without a result). Never both.
