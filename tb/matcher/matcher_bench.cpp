@@ -37,7 +37,7 @@ static std::string describe(const Descriptor &descriptor)
 
 // The reset input starts low so that raising it is an edge for the asynchronous reset.
 MatcherBench::MatcherBench(const nic_model::VariantConfig &config, uint64_t seed, bool trace)
-    : config_(config), dut_(new Vtag_matcher), model_(config), random_(seed), trace_(trace)
+    : config_(config), dut_(new Vtag_matcher), model_(config), random_(seed), seed_(seed), trace_(trace)
 {
     model_.set_track_positions(true);
     dut_->clk = 0;
@@ -65,6 +65,7 @@ void MatcherBench::start_case(const std::string &name)
 {
     case_name_ = name;
     failure_.clear();
+    random_.seed(seed_ ^ std::hash<std::string>{}(name));
     for (auto &queue : arrivals_)
         queue.clear();
     posts_.clear();
@@ -86,7 +87,7 @@ bool MatcherBench::finish_case()
             fail("waiting arrivals were not served after every slot was freed");
     }
     for (int port = 0; port < 2 && !failed(); port++) {
-        auto &arrival = pending_arrivals_[port];
+        PendingArrival *arrival = head(port);
         if (!arrival || model_.is_waiting(port))
             continue;
         Outcome held = model_.hold_head(port, arrival->header, arrival->waiting_since);
@@ -212,7 +213,7 @@ void MatcherBench::hold_reset(int cycles)
     dut_->reset = 0;
 
     for (auto &pending : pending_arrivals_)
-        pending.reset();
+        pending.clear();
     pending_posts_.clear();
     copies_.clear();
     frees_.clear();
@@ -337,10 +338,10 @@ bool MatcherBench::quiet() const
     // A waiting head with no slot coming back is parked, and drains without it.
     bool no_slot_coming = (hold_copies_ || (copies_.empty() && frees_.empty())) && model_.free_slots() == 0;
     for (int port = 0; port < 2; port++) {
-        bool parked = no_slot_coming && pending_arrivals_[port] && pending_arrivals_[port]->waiting_since;
+        bool parked = no_slot_coming && head(port) && head(port)->waiting_since;
         if (parked)
             continue;
-        if (!arrivals_[port].empty() || pending_arrivals_[port])
+        if (!arrivals_[port].empty() || head(port))
             return false;
     }
     return posts_.empty() && pending_posts_.empty() && frees_.empty() && copies_.empty() &&
@@ -390,7 +391,7 @@ bool MatcherBench::check_counts()
     for (int port = 0; port < 2; port++) {
         bool seen = (now.waiting >> port) & 1;
         bool expected = model_.is_waiting(port) ||
-                        (pending_arrivals_[port] && pending_arrivals_[port]->waiting_since);
+                        (head(port) && head(port)->waiting_since);
         if (seen != expected) {
             fail("waiting[" + std::to_string(port) + "] is " + std::to_string(seen));
             return false;
@@ -416,8 +417,8 @@ bool MatcherBench::check_registers()
 {
     int banks = config_.posted_banks;
     uint64_t stamp = model_.stamp();
-    uint32_t status = uint32_t(model_.is_waiting(0) || (pending_arrivals_[0] && pending_arrivals_[0]->waiting_since)) |
-                      uint32_t(model_.is_waiting(1) || (pending_arrivals_[1] && pending_arrivals_[1]->waiting_since)) << 1 |
+    uint32_t status = uint32_t(model_.is_waiting(0) || (head(0) && head(0)->waiting_since)) |
+                      uint32_t(model_.is_waiting(1) || (head(1) && head(1)->waiting_since)) << 1 |
                       uint32_t(model_.stamp_exhausted()) << 2;
     struct Expected {
         uint16_t address;
@@ -459,6 +460,17 @@ const Recorded *MatcherBench::recorded(const std::string &label) const
 {
     auto found = labels_.find(label);
     return found == labels_.end() ? nullptr : &found->second;
+}
+
+bool MatcherBench::recorded_some(const std::string &prefix, ResultKind kind) const
+{
+    for (auto entry = labels_.lower_bound(prefix); entry != labels_.end(); ++entry) {
+        if (entry->first.compare(0, prefix.size(), prefix) != 0)
+            break;
+        if (entry->second.kind == kind)
+            return true;
+    }
+    return false;
 }
 
 void MatcherBench::record(const std::string &label, const Outcome &outcome)
@@ -523,15 +535,18 @@ void MatcherBench::handle(const Sample &now)
         take_result(now);
 
     // arrivals and posts taken
+    // A port may take its next arrival once the previous result is on the result port.
     for (int port = 0; port < 2; port++) {
         if (!((arrivals_taken >> port) & 1))
             continue;
-        if (pending_arrivals_[port]) {
+        bool presented = now.result_valid && now.result_port == port &&
+                         (now.result_kind <= 1 || now.result_kind == int(ResultKind::post_took_head));
+        if (!pending_arrivals_[port].empty() && !(presented && pending_arrivals_[port].size() == 1)) {
             fail("port " + std::to_string(port) + " took an arrival before the previous result");
             return;
         }
         const OfferedArrival &offered = arrivals_[port].front();
-        pending_arrivals_[port] = PendingArrival{offered.header, offered.offered, cycle_, 0, offered.label};
+        pending_arrivals_[port].push_back(PendingArrival{offered.header, offered.offered, cycle_, 0, offered.label});
         arrivals_[port].pop_front();
         accepted_since_preset_++;
         if (trace_)
@@ -549,15 +564,17 @@ void MatcherBench::handle(const Sample &now)
     }
 
     // waiting heads
+    if (trace_ && previous_ && previous_->waiting != now.waiting)
+        std::printf("%8llu waiting %d%d\n", (unsigned long long)cycle_, (now.waiting >> 1) & 1, now.waiting & 1);
     for (int port = 0; port < 2; port++) {
         if (!((now.waiting >> port) & 1))
             continue;
-        if (!pending_arrivals_[port]) {
+        if (pending_arrivals_[port].empty()) {
             fail("waiting[" + std::to_string(port) + "] high with no arrival taken");
             return;
         }
-        if (!pending_arrivals_[port]->waiting_since) {
-            pending_arrivals_[port]->waiting_since = cycle_;
+        if (!pending_arrivals_[port].back().waiting_since) {
+            pending_arrivals_[port].back().waiting_since = cycle_;
             statistics_.waits++;
         }
     }
@@ -582,12 +599,12 @@ void MatcherBench::take_result(const Sample &now)
 
     if (kind <= 1) {
         int port = now.result_port;
-        if (!pending_arrivals_[port]) {
+        if (!head(port)) {
             fail(std::string(kind_name(ResultKind(kind))) + " on port " + std::to_string(port) +
                  " with no arrival taken");
             return;
         }
-        PendingArrival arrival = *pending_arrivals_[port];
+        PendingArrival arrival = *head(port);
         Outcome expected = model_.is_waiting(port)
                                ? model_.rewalk(port, now.result_slot)
                                : model_.arrive(port, arrival.header, now.result_slot, arrival.taken * 2 + 2);
@@ -599,7 +616,7 @@ void MatcherBench::take_result(const Sample &now)
         if (expected.kind == ResultKind::arrival_hit && expected.position >= 0)
             statistics_.hit_position.add(uint64_t(expected.position));
         record(arrival.label, expected);
-        pending_arrivals_[port].reset();
+        pending_arrivals_[port].pop_front();
         if (on_result)
             on_result(expected, true);
         return;
@@ -615,7 +632,7 @@ void MatcherBench::take_result(const Sample &now)
     // A head seen waiting when the post was taken had committed before it, so the model holds it
     // first. A head seen later is held only if the matcher says the post took it.
     for (int port = 0; port < 2; port++) {
-        auto &arrival = pending_arrivals_[port];
+        PendingArrival *arrival = head(port);
         if (!arrival || model_.is_waiting(port) || !arrival->waiting_since)
             continue;
         bool early = arrival->waiting_since <= post.taken;
@@ -638,11 +655,11 @@ void MatcherBench::take_result(const Sample &now)
     record(post.label, expected);
 
     if (expected.kind == ResultKind::post_took_head) {
-        PendingArrival arrival = *pending_arrivals_[expected.port];
+        PendingArrival arrival = *head(expected.port);
         statistics_.arrival_service.add(cycle_ - arrival.taken);
         statistics_.arrival_total.add(cycle_ - arrival.offered);
         record(arrival.label, expected);
-        pending_arrivals_[expected.port].reset();
+        pending_arrivals_[expected.port].pop_front();
     }
     if (expected.kind == ResultKind::post_hit) {
         if (hold_copies_)

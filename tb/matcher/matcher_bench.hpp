@@ -92,10 +92,12 @@ public:
     bool exhausted() const;
     size_t queued_arrivals(int port) const { return arrivals_[port].size(); }
     size_t queued_posts() const { return posts_.size(); }
+    size_t posts_in_flight() const { return pending_posts_.size(); }
     uint64_t accepted_since_preset() const { return accepted_since_preset_; }
     uint64_t last_arrival_service(int port) const { return last_arrival_service_[port]; }
     uint64_t last_arrival_total(int port) const { return last_arrival_total_[port]; }
     const Recorded *recorded(const std::string &label) const;
+    bool recorded_some(const std::string &prefix, ResultKind kind) const;
     nic_model::Matcher &model() { return model_; }
     Statistics &statistics() { return statistics_; }
     const std::string &failure() const { return failure_; }
@@ -158,6 +160,7 @@ private:
     std::unique_ptr<Vtag_matcher> dut_;
     nic_model::Matcher model_;
     std::mt19937_64 random_;
+    uint64_t seed_;
     bool trace_;
 
     uint64_t cycle_ = 0;
@@ -166,7 +169,13 @@ private:
 
     std::array<std::deque<OfferedArrival>, 2> arrivals_;
     std::deque<OfferedPost> posts_;
-    std::array<std::optional<PendingArrival>, 2> pending_arrivals_;
+    std::array<std::deque<PendingArrival>, 2> pending_arrivals_;    // a second one only behind a presented result
+
+    PendingArrival *head(int port) { return pending_arrivals_[port].empty() ? nullptr : &pending_arrivals_[port].front(); }
+    const PendingArrival *head(int port) const
+    {
+        return pending_arrivals_[port].empty() ? nullptr : &pending_arrivals_[port].front();
+    }
     std::deque<PendingPost> pending_posts_;
     std::deque<std::pair<uint64_t, int>> copies_;       // due cycle, slot
     std::deque<int> frees_;

@@ -38,7 +38,7 @@ RandomProfile random_profile(const std::string &name)
         profile.any_source = 0.3;
         profile.any_tag = 0.3;
         profile.arrival_rate = 0.25;
-        profile.post_rate = 0.5;
+        profile.post_rate = 0.25;
         profile.ready = 0.5;
         profile.copy_longest = 8;
         return profile;
@@ -49,8 +49,8 @@ RandomProfile random_profile(const std::string &name)
         profile.tags = 64;
         profile.any_source = 0.05;
         profile.any_tag = 0.05;
-        profile.arrival_rate = 0.1;
-        profile.post_rate = 0.2;
+        profile.arrival_rate = 0.05;
+        profile.post_rate = 0.05;
         return profile;
     }
     if (name == "posted_full") {
@@ -67,7 +67,7 @@ RandomProfile random_profile(const std::string &name)
     }
     if (name == "unexpected_full") {
         profile.arrival_rate = 0.3;
-        profile.post_rate = 0.06;
+        profile.post_rate = 0.02;
         profile.ready = 0.9;
         profile.copy_shortest = 20;
         profile.copy_longest = 300;

@@ -13,8 +13,8 @@ struct RandomProfile {
     int tags = 4;
     double any_source = 0.2;
     double any_tag = 0.2;
-    double arrival_rate = 0.05;      // per port and cycle
-    double post_rate = 0.1;
+    double arrival_rate = 0.02;      // per port and cycle
+    double post_rate = 0.04;
     double ready = 0.7;
     int copy_shortest = 0;
     int copy_longest = 30;

@@ -62,6 +62,7 @@ public:
 
 private:
     struct Expectation {
+        bool some = false;
         std::string label;
         std::vector<ResultKind> kinds;
         int request_id = -1;
@@ -75,6 +76,7 @@ private:
     Receive parse_receive(const std::vector<std::string> &words, size_t first, std::string &label);
     uint64_t parse_arrival(const std::vector<std::string> &words, size_t first, std::string &label);
     const MessageHeader &collided(const std::string &name);
+    void to_bank(int bank);
     std::string option(const std::vector<std::string> &words, size_t first, const std::string &key,
                        const std::string &fallback);
 
@@ -84,6 +86,7 @@ private:
     std::string path_;
     bool open_ = false;
     int next_request_ = 1;
+    int next_filler_ = 0;
     std::vector<Expectation> expectations_;
 };
 
@@ -175,8 +178,14 @@ void Scenario::end()
     for (const Expectation &expectation : expectations_) {
         if (!ok)
             break;
-        const Recorded *seen = bench_.recorded(expectation.label);
         std::string where = "line " + std::to_string(expectation.line) + ": " + expectation.label;
+        if (expectation.some) {
+            if (!bench_.recorded_some(expectation.label, expectation.kinds.front()))
+                bench_.fail(where + "* never gave " + nic_model::kind_name(expectation.kinds.front()));
+            ok = !bench_.failed();
+            continue;
+        }
+        const Recorded *seen = bench_.recorded(expectation.label);
         if (!seen) {
             bench_.fail(where + " has no result");
         } else if (std::find(expectation.kinds.begin(), expectation.kinds.end(), seen->kind) ==
@@ -189,12 +198,18 @@ void Scenario::end()
         }
         ok = !bench_.failed();
     }
-    auto &kinds = bench_.statistics().kinds;
+    const Statistics &statistics = bench_.statistics();
+    std::string mix;
     uint64_t results = 0;
-    for (auto &entry : kinds)
-        results += entry.second;
-    std::printf("%s %s (%llu results, %llu cycles)\n", ok ? "PASS" : "FAIL", name_.c_str(),
-                (unsigned long long)results, (unsigned long long)bench_.cycle());
+    for (int kind = 0; kind <= 5; kind++) {
+        auto found = statistics.kinds.find(kind);
+        uint64_t count = found == statistics.kinds.end() ? 0 : found->second;
+        results += count;
+        mix += (kind ? " " : "") + std::to_string(count);
+    }
+    std::printf("%s %s (%llu results [%s], %llu waits, %llu cycles)\n", ok ? "PASS" : "FAIL", name_.c_str(),
+                (unsigned long long)results, mix.c_str(), (unsigned long long)statistics.waits,
+                (unsigned long long)bench_.cycle());
     tally_.add(name_, ok, bench_.failure());
 }
 
@@ -212,6 +227,25 @@ const MessageHeader &Scenario::collided(const std::string &name)
 {
     size_t index = size_t(number(name.substr(1)));
     return colliding_keys(bench_, index + 1)[index];
+}
+
+// Fillers share one exact bin (0xEE) in unrelated contexts, so they never lengthen a case's walks.
+void Scenario::to_bank(int bank)
+{
+    const nic_model::VariantConfig &config = bench_.model().config();
+    size_t ahead = bench_.queued_posts() + bench_.posts_in_flight();
+    int next = int((size_t(bench_.model().next_bank()) + ahead) % size_t(config.posted_banks));
+    int count = (bank - next + config.posted_banks) % config.posted_banks;
+    for (int index = 0; index < count; index++) {
+        Receive receive;
+        receive.context_id = uint16_t(0x7000 + (next_filler_++ & 0x0FFF));
+        uint8_t folded = uint8_t(receive.context_id >> 8) ^ uint8_t(receive.context_id);
+        uint8_t wanted = uint8_t(0xEE ^ folded);
+        receive.source = uint8_t(wanted >> 3 | wanted << 5);
+        receive.tag = 0;
+        receive.descriptor = descriptor_for(uint16_t(next_request_++), 64);
+        bench_.offer_post(receive);
+    }
 }
 
 // post CONTEXT SOURCE|* TAG|* [length=N] [id=N] [as=LABEL]
@@ -309,7 +343,8 @@ void Scenario::command(const std::vector<std::string> &words, int line)
             header.source = uint16_t(index);
             header.tag = 0xA5A5;
             header.length = 64;
-            bench_.offer_arrival(index & 1, header.pack());
+            std::string port = option(words, 3, "port", "");
+            bench_.offer_arrival(port.empty() ? index & 1 : int(number(port)) & 1, header.pack());
         }
     } else if (verb == "ready") {
         const std::string &mode = words.at(1);
@@ -350,6 +385,24 @@ void Scenario::command(const std::vector<std::string> &words, int line)
         expectation.port = int(std::stol(option(words, 3, "port", "-1"), nullptr, 0));
         expectation.line = line;
         expectations_.push_back(expectation);
+    } else if (verb == "expect_some") {
+        Expectation expectation;
+        expectation.some = true;
+        expectation.label = words.at(1);
+        expectation.kinds.push_back(kind_from(words.at(2)));
+        expectation.line = line;
+        expectations_.push_back(expectation);
+    } else if (verb == "to_bank") {
+        to_bank(int(number(words.at(1))));
+    } else if (verb == "fill_bank") {
+        int bank = int(number(words.at(1)));
+        int count = int(number(words.at(2)));
+        std::vector<std::string> post = {"post", words.at(3), words.at(4), words.at(5)};
+        for (int index = 0; index < count; index++) {
+            to_bank(bank);
+            Receive receive = parse_receive(post, 1, label);
+            bench_.offer_post(receive);
+        }
     } else if (verb == "expect_waiting") {
         int port = int(number(words.at(1)));
         bool wanted = number(words.at(2)) != 0;
