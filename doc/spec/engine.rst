@@ -158,13 +158,13 @@ A queue job starts only when its output register and the completion and event ou
    * - doorbell
      - 4 plus 7 per entry (while the host supplies a beat per cycle)
    * - post of one receive entry
-     - 5
-   * - scheduling of one send entry
      - 6
+   * - scheduling of one send entry
+     - 7
    * - reset initialization (free list, contexts)
      - 2,048
 
-At the rate target the host delivers 2.15 M entries per second, or one every 23 engine cycles, and each entry costs 7 cycles to store and 5 or 6 to hand on.
+At the rate target the host delivers 2.15 M entries per second, or one every 23 engine cycles, and each entry costs 7 cycles to store and 6 or 7 to hand on.
 
 Send scheduling is round robin per port over a list of active queue pairs.
 A queue pair joins the active list of its context's port when its send queue goes from empty to not empty.

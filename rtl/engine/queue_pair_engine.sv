@@ -68,8 +68,8 @@ module queue_pair_engine
     INIT, IDLE, REGISTER_ACCESS, REGISTER_ACKNOWLEDGE,
     DOORBELL_CHECK, DOORBELL_ALLOCATE, DOORBELL_ALLOCATED, DOORBELL_WORD, DOORBELL_LINK,
     DOORBELL_FINISH, DOORBELL_DRAIN, DOORBELL_STATUS,
-    POST_WORD0, POST_WORD1, POST_CHECK, POST_FINISH,
-    SEND_HEAD, SEND_WORD0, SEND_WORD1, SEND_CHECK, SEND_FINISH
+    POST_WORD0, POST_WORD1, POST_FIRST, POST_CHECK, POST_FINISH,
+    SEND_HEAD, SEND_WORD0, SEND_WORD1, SEND_FIRST, SEND_CHECK, SEND_FINISH
   } state_t;
 
   state_t state;
@@ -162,11 +162,14 @@ module queue_pair_engine
   logic [31:0] register_value;
   logic        register_bad;
 
-  // The decode gets a cycle of its own behind the RAM, so a word read in one
-  // state is decoded in the state after next.
+  // The 32-block RAM output is registered and then decoded in a cycle of its
+  // own, so a word addressed in one state is decoded three states later.
+  logic [71:0] work_word;
   secded_result_t decoded;
-  always_ff @(posedge clk)
-    decoded <= secded_decode(work_read);
+  always_ff @(posedge clk) begin
+    work_word <= work_read;
+    decoded <= secded_decode(work_word);
+  end
 
   // WORK ENTRY CHECKS
   work_entry_t entry;
@@ -574,6 +577,10 @@ module queue_pair_engine
 
         POST_WORD1: begin
           receive_cq <= context_read.receive_cq;
+          state <= POST_FIRST;
+        end
+
+        POST_FIRST: begin
           word0      <= decoded.data;
           ecc_corrected     <= decoded.corrected;
           ecc_uncorrectable <= decoded.uncorrectable;
@@ -622,7 +629,10 @@ module queue_pair_engine
           state <= SEND_WORD1;
         end
 
-        SEND_WORD1: begin
+        SEND_WORD1:
+          state <= SEND_FIRST;
+
+        SEND_FIRST: begin
           word0     <= decoded.data;
           ecc_corrected     <= decoded.corrected;
           ecc_uncorrectable <= decoded.uncorrectable;
