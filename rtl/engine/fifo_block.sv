@@ -20,9 +20,9 @@ module fifo_block #(
   logic [WIDTH-1:0] memory_data;
   logic [DEPTH_LOG2:0] write_pointer, fetch_pointer, read_pointer;
   logic fetch, fetched;
-  logic [WIDTH-1:0] output_buffer [2];
-  logic [1:0] buffered;
-  logic buffer_head;
+  logic [WIDTH-1:0] output_buffer [4];
+  logic [2:0] buffered;
+  logic [1:0] buffer_head;
   logic pop;
 
   // RAM
@@ -37,16 +37,16 @@ module fifo_block #(
   assign write_ready = !reset && (write_pointer - read_pointer) != (DEPTH_LOG2+1)'(DEPTH);
 
   // OUTPUT BUFFER
-  // Fetch only while the buffer has room for the word already in flight.
-  assign pop       = read_valid && read_ready;
-  assign read_valid = buffered != 2'd0;
+  // Four entries let a fetch start without looking at this cycle's pop, which
+  // keeps the consumer's ready off the RAM address path.
+  assign pop        = read_valid && read_ready;
+  assign read_valid = buffered != 3'd0;
   assign read_data  = output_buffer[buffer_head];
-  assign fetch = fetch_pointer != write_pointer &&
-                 (3'(buffered) + 3'(fetched) - 3'(pop)) < 3'd2;
+  assign fetch      = fetch_pointer != write_pointer && buffered + 3'(fetched) < 3'd4;
 
   always_ff @(posedge clk) begin
     if (fetched)
-      output_buffer[buffer_head ^ buffered[0]] <= memory_data;
+      output_buffer[buffer_head + buffered[1:0]] <= memory_data;
   end
 
   always_ff @(posedge clk or posedge reset) begin
@@ -55,8 +55,8 @@ module fifo_block #(
       fetch_pointer <= '0;
       read_pointer  <= '0;
       fetched       <= 1'b0;
-      buffered      <= 2'd0;
-      buffer_head   <= 1'b0;
+      buffered      <= 3'd0;
+      buffer_head   <= 2'd0;
     end else begin
       if (write_valid && write_ready)
         write_pointer <= write_pointer + 1'b1;
@@ -65,9 +65,9 @@ module fifo_block #(
       fetched <= fetch;
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
-        buffer_head  <= !buffer_head;
+        buffer_head  <= buffer_head + 1'b1;
       end
-      buffered <= buffered + 2'(fetched) - 2'(pop);
+      buffered <= buffered + 3'(fetched) - 3'(pop);
     end
   end
 
