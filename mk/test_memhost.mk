@@ -5,7 +5,7 @@ MEMHOST_SDRAM_RTL := rtl/shell/sdram/sdram_pkg.sv rtl/common/reset_sync.sv rtl/c
 MEMHOST_SDRAM_TB := tb/models/sdram_device.sv tb/sdram/sdram_io_cells.sv tb/primitives/ODDRX1F.sv tb/sdram/sdram_tb.sv
 MEMHOST_SEED ?= 1
 
-.PHONY: test-sdram test-sdram-negative test-host test-host-negative
+.PHONY: test-sdram test-sdram-negative test-host test-host-negative test-host-icarus
 
 # SDRAM CHANNEL
 $(MEMHOST_BUILD)/sdram/sdram_tb: $(MEMHOST_SDRAM_RTL) $(MEMHOST_SDRAM_TB) mk/test_memhost.mk
@@ -38,3 +38,19 @@ $(MEMHOST_BUILD)/host/host_tb: $(MEMHOST_HOST_RTL) $(MEMHOST_HOST_TB) mk/test_me
 test-host: $(MEMHOST_BUILD)/host/host_tb
 	timeout 170 $< > $(MEMHOST_BUILD)/host.log 2>&1; status=$$?; cat $(MEMHOST_BUILD)/host.log; exit $$status
 	@grep -q "^[0-9]* passed, 0 failed$$" $(MEMHOST_BUILD)/host.log
+
+# The same testbench in the four-state simulator, which also sees unknown
+# control outputs.
+test-host-icarus: $(MEMHOST_HOST_RTL) $(MEMHOST_HOST_TB)
+	@mkdir -p $(MEMHOST_BUILD)/icarus
+	iverilog -g2012 -o $(MEMHOST_BUILD)/icarus/host_tb.vvp -s host_tb $(filter %_pkg.sv,$(MEMHOST_HOST_RTL)) \
+		$(MEMHOST_HOST_TB) $(filter-out %_pkg.sv,$(MEMHOST_HOST_RTL)) 2>&1 | grep -v "sorry: constant selects" || true
+	timeout 170 vvp -n $(MEMHOST_BUILD)/icarus/host_tb.vvp > $(MEMHOST_BUILD)/host_icarus.log 2>&1; status=$$?; \
+		tail -8 $(MEMHOST_BUILD)/host_icarus.log; exit $$status
+	@grep -q "^[0-9]* passed, 0 failed$$" $(MEMHOST_BUILD)/host_icarus.log
+
+# One flipped bit in the data of a memory read must be caught.
+test-host-negative: $(MEMHOST_BUILD)/host/host_tb
+	! timeout 170 $< +corrupt > $(MEMHOST_BUILD)/host_negative.log 2>&1
+	grep -q "^[0-9]* passed, [1-9][0-9]* failed" $(MEMHOST_BUILD)/host_negative.log
+	grep -q "read bytes differ" $(MEMHOST_BUILD)/host_negative.log

@@ -31,6 +31,7 @@ module host_tb;
   logic       engine_in_reset   = 1'b0;
   logic       memory_in_reset   = 1'b0;
   logic [8:0] domain_in_reset;
+  logic       ethernet_rx_in_reset;
 
   always_comb begin
     domain_in_reset = '0;
@@ -42,7 +43,7 @@ module host_tb;
   end
 
   // DEVICE UNDER TEST
-  logic        ethernet_rx_in_reset, ethernet_rx_clock_present;
+  logic        ethernet_rx_clock_present;
   logic        rgmii_rx_clock, rgmii_rx_control, rgmii_tx_clock, rgmii_tx_control;
   logic [3:0]  rgmii_rx_data, rgmii_tx_data;
   logic        phy_reset_n, mdc, mdio_out, mdio_drive;
@@ -222,6 +223,7 @@ module host_tb;
   int          abandoned_requests = 0;
   bit          memory_fault  = 1'b0;        // the next memory write loses its second half
   int          full_queue_pair = 1000;
+  bit          corrupt_read = 1'b0;         // negative test: one bad bit in the fifth read
   int          ready_percent   = 70;
   logic [9:0]  last_doorbell_queue_pair;
   bit          last_doorbell_receive;
@@ -316,7 +318,7 @@ module host_tb;
           engine_length    = int'(host_request_data[40:30]);
           engine_abandoned = 1'b0;
           engine_beat      = 0;
-          if (!(engine_opcode inside {3'd3, 3'd4, 3'd5}) || engine_length < 1 || engine_length > 1024
+          if (engine_opcode < 3'd3 || engine_opcode > 3'd5 || engine_length < 1 || engine_length > 1024
               || host_request_data[63:41] != '0) begin
             engine_protocol_errors++;
             $display("engine: bad request beat %h at %0.1f ns", host_request_data, $realtime);
@@ -378,12 +380,13 @@ module host_tb;
             word[lane*8 +: 8] = offset >= 0 && offset < engine_length
                                 ? node_memory[node_index(engine_address + 27'(offset))] : 8'h00;
           end
+          if (corrupt_read && memory_reads == 5 && response_beat == 0) word[63] = ~word[63];
           host_response_data <= word;
           host_response_last <= response_beat == engine_beats_read() - 1;
         end
       end else host_response_valid <= 1'b0;
 
-      host_request_ready <= engine_state inside {ENGINE_HEADER, ENGINE_DATA} && random_below(100) < ready_percent;
+      host_request_ready <= (engine_state == ENGINE_HEADER || engine_state == ENGINE_DATA) && random_below(100) < ready_percent;
     end
   end
 
@@ -414,6 +417,11 @@ module host_tb;
       HOST_QUEUE_FULL:    return "QUEUE_FULL";
       default:            return $sformatf("status %0d", status);
     endcase
+  endfunction
+
+  function automatic string answer_name(input int index);
+    if (index < 0) return "nothing";
+    return status_name(host.response_status[index]);
   endfunction
 
   // Data bytes for a write or doorbell start with a 16-bit id
@@ -536,6 +544,19 @@ module host_tb;
     expected++;
   endtask
 
+  // UNKNOWN CONTROL OUTPUTS
+  // Only the four-state simulator can see these.
+  int unknown_outputs = 0;
+
+  always @(posedge clk_engine)
+    if (!chip_reset_engine && $isunknown({master_request, host_request_valid, host_response_ready,
+                                          register_acknowledge, phy_reset_n, mdc, mdio_drive}))
+      unknown_outputs++;
+
+  always @(posedge clk_memory)
+    if (!chip_reset_memory && !reset_ethernet_tx && $isunknown({rgmii_tx_clock, rgmii_tx_control}))
+      unknown_outputs++;
+
   // WATCHDOG
   initial begin
     #(60_000_000.0);
@@ -543,6 +564,152 @@ module host_tb;
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "time-out");
   end
+
+  // RANDOM TRAFFIC WITH RETRANSMISSION
+  // The host keeps up to eight requests in flight, loses some requests and
+  // responses on purpose and resends everything unanswered from the oldest
+  // one after a silence. Reads use a region that this traffic never writes,
+  // so a read executed twice still returns the same bytes.
+  localparam int STRESS_SLOTS  = 64;
+  localparam int STRESS_WINDOW = 8;
+
+  int          stress_kind    [STRESS_SLOTS];
+  logic [26:0] stress_address [STRESS_SLOTS];
+  int          stress_length  [STRESS_SLOTS];
+  int          stress_id      [STRESS_SLOTS];
+  bit          stress_answered [STRESS_SLOTS];
+  int          stress_write_ids    [$];
+  int          stress_doorbell_ids [$];
+  int          stress_registers    [$];
+  int          stress_register_next = 0;
+  int          stress_resends = 0;
+  int          stress_fault_percent = 4;
+
+  task automatic stress_send(input logic [15:0] sequence_number, input bit first_time);
+    int  slot = sequence_number % STRESS_SLOTS;
+    int  dice = int'(random_below(100));
+    bit  drop = dice < stress_fault_percent;
+    bit  corrupt = dice >= stress_fault_percent && dice < 2 * stress_fault_percent;
+    if (dice >= 2 * stress_fault_percent && dice < 3 * stress_fault_percent) host.drop_responses++;
+    if (first_time) begin
+      logic [7:0]  opcode;
+      logic [31:0] address;
+      case (stress_kind[slot])
+        0: begin
+          make_data(stress_length[slot], stress_id[slot]);
+          opcode = HOST_MEMORY_WRITE;
+          address = {5'h0, stress_address[slot]};
+        end
+        1: begin
+          opcode = HOST_MEMORY_READ;
+          address = {5'h0, stress_address[slot]};
+        end
+        2: begin
+          make_data(stress_length[slot], stress_id[slot]);
+          opcode = HOST_DOORBELL;
+          address = 32'(stress_id[slot] % 1000);
+        end
+        default: begin
+          {host.request_data[0], host.request_data[1], host.request_data[2], host.request_data[3]} =
+            {16'hC0DE, 16'(stress_id[slot])};
+          opcode = HOST_REGISTER_WRITE;
+          address = {5'h0, stress_address[slot]};
+        end
+      endcase
+      host.send_request(sequence_number, opcode, address, 16'(stress_length[slot]),
+                        stress_kind[slot] == 1 ? 0 : stress_length[slot], corrupt, drop);
+    end else begin
+      stress_resends++;
+      if (!drop) host.retransmit(sequence_number);
+    end
+  endtask
+
+  task automatic stress_create(input logic [15:0] sequence_number);
+    int slot = sequence_number % STRESS_SLOTS;
+    stress_kind[slot]     = int'(random_below(4));
+    stress_answered[slot] = 1'b0;
+    stress_id[slot]       = next_id++;
+    case (stress_kind[slot])
+      0: begin
+        stress_length[slot]  = 2 + int'(random_below(255));
+        stress_address[slot] = 27'h3_0000 + 27'(random_below(32'hFE00));
+        stress_write_ids.push_back(stress_id[slot]);
+      end
+      1: begin
+        stress_length[slot]  = 1 + int'(random_below(256));
+        stress_address[slot] = 27'h2_0000 + 27'(random_below(32'hF00));
+      end
+      2: begin
+        stress_length[slot]  = 32 * (1 + int'(random_below(4)));
+        stress_doorbell_ids.push_back(stress_id[slot]);
+      end
+      default: begin
+        stress_length[slot]  = 4;
+        stress_address[slot] = 27'(16'h4000 + 16'(stress_register_next / 64) * 16'h800
+                                   + 16'(4 * (stress_register_next % 64)));
+        stress_registers.push_back(int'(stress_address[slot]) / 4);
+        stress_register_next = (stress_register_next + 1) % 512;
+      end
+    endcase
+    stress_send(sequence_number, 1'b1);
+  endtask
+
+  task automatic stress(input int requests, input string what);
+    logic [15:0] oldest = expected;
+    logic [15:0] next   = expected;
+    int          created = 0;
+    int          index;
+    int          slot;
+    realtime     progress = $realtime;
+    realtime     start    = $realtime;
+    bit          stuck    = 1'b0;
+    while ((created < requests || oldest != next) && !stuck) begin
+      if (created < requests && 16'(next - oldest) < 16'(STRESS_WINDOW)) begin
+        stress_create(next);
+        next++;
+        created++;
+      end
+      while (host.response_count > response_next) begin
+        index = response_next++;
+        slot  = host.response_sequence[index] % STRESS_SLOTS;
+        if (16'(host.response_sequence[index] - oldest) < 16'(next - oldest)) begin
+          if (host.response_status[index] == HOST_OK && !stress_answered[slot]) begin
+            stress_answered[slot] = 1'b1;
+            progress = $realtime;
+            if (stress_kind[slot] == 1) check_read_data(index, stress_address[slot], stress_length[slot], what);
+          end else if (host.response_status[index] != HOST_OK && host.response_status[index] != HOST_OUT_OF_ORDER)
+            check(1'b0, $sformatf("%s: %0d answered %s", what, host.response_sequence[index],
+                                  status_name(host.response_status[index])));
+        end else if (host.response_status[index] != HOST_OK)
+          check(1'b0, $sformatf("%s: answered request %0d refused as %s", what, host.response_sequence[index],
+                                status_name(host.response_status[index])));
+      end
+      while (oldest != next && stress_answered[oldest % STRESS_SLOTS]) oldest++;
+      if ($realtime - progress > 40_000.0) begin
+        for (logic [15:0] resend = oldest; resend != next; resend++)
+          if (!stress_answered[resend % STRESS_SLOTS]) stress_send(resend, 1'b0);
+        progress = $realtime;
+      end
+      if ($realtime - start > 20_000_000.0) stuck = 1'b1;
+      @(posedge clk_engine);
+    end
+    check(!stuck, $sformatf("%s: %0d requests unanswered after 20 ms", what, 16'(next - oldest)));
+    expected = next;
+    $display("%s: %0d requests, %0d resent, in %0.1f us", what, requests, stress_resends, ($realtime - start) / 1000.0);
+  endtask
+
+  task automatic check_exactly_once(input string what);
+    int wrong = 0;
+    foreach (stress_write_ids[entry]) if (write_executions[stress_write_ids[entry]] != 1) wrong++;
+    foreach (stress_doorbell_ids[entry]) if (doorbell_executions[stress_doorbell_ids[entry]] != 1) wrong++;
+    foreach (stress_registers[entry]) if (register_writes[stress_registers[entry]] != 1) wrong++;
+    check(wrong == 0, $sformatf("%s: %0d of %0d state-changing requests not executed exactly once", what, wrong,
+                                stress_write_ids.size() + stress_doorbell_ids.size() + stress_registers.size()));
+    stress_write_ids.delete();
+    stress_doorbell_ids.delete();
+    for (int index = 0; index < 8192; index++) register_writes[index] = 0;
+    stress_registers.delete();
+  endtask
 
   // RESET HELPERS
   task automatic release_resets();
@@ -591,6 +758,7 @@ module host_tb;
     int          expected_error_frames;
 
     // Power-up
+    corrupt_read = $test$plusargs("corrupt");
     #(300.0);
     chip_reset_engine = 1'b0;
     chip_reset_memory = 1'b0;
@@ -643,7 +811,7 @@ module host_tb;
       wait_response(index, RESPONSE_TIMEOUT);
       check(index >= 0 && host.response_sequence[index] == 16'(first + step) && host.response_status[index] == HOST_OK,
             $sformatf("window: response %0d of 16 is %0d %s", step, index >= 0 ? host.response_sequence[index] : -1,
-                      index >= 0 ? status_name(host.response_status[index]) : "missing"));
+                      answer_name(index)));
     end
     expected = 16'(first + 16);
 
@@ -653,7 +821,7 @@ module host_tb;
       wait_response(index, RESPONSE_TIMEOUT);
       check(index >= 0 && host.response_status[index] == HOST_OK,
             $sformatf("cache: retransmission %0d answered %s", first + step,
-                      index >= 0 ? status_name(host.response_status[index]) : "nothing"));
+                      answer_name(index)));
       check(write_executions[ids[step]] == 1,
             $sformatf("cache: write %0d executed %0d times", first + step, write_executions[ids[step]]));
     end
@@ -976,12 +1144,40 @@ module host_tb;
     expected++;
     memory_read(27'h2400, 16, "read after a transmit reset");
 
+    // Random traffic, then again across a receive and a transmit reset
+    for (int offset = 0; offset < 32'h1000; offset += 256) memory_write(27'h2_0000 + 27'(offset), 256, HOST_OK,
+                                                                        "read region for random traffic");
+    check(host.error_frames + host.bad_frames == expected_error_frames + 2,
+          $sformatf("%0d bad response frames where two were cut", host.error_frames + host.bad_frames
+                    - expected_error_frames));
+    for (int index = 0; index < 8192; index++) register_writes[index] = 0;
+    expected_error_frames = host.error_frames + host.bad_frames;
+    stress(400, "random traffic");
+    check_exactly_once("random traffic");
+    fork
+      stress(400, "random traffic across receive and transmit resets");
+      begin
+        #(40_000.0 + real'(random_below(10_000)));
+        reset_request_ethernet_rx = 1'b1;
+        #(300.0);
+        reset_request_ethernet_rx = 1'b0;
+        #(60_000.0 + real'(random_below(10_000)));
+        reset_ethernet_tx = 1'b1;
+        #(300.0);
+        @(posedge clk_memory);
+        reset_ethernet_tx <= 1'b0;
+      end
+    join
+    check_exactly_once("random traffic across receive and transmit resets");
+
     // Bus and line checks
     check(engine_protocol_errors == 0, $sformatf("%0d errors on the host request stream", engine_protocol_errors));
     check(register_protocol_errors == 0, $sformatf("%0d errors on the register bus", register_protocol_errors));
+    check(unknown_outputs == 0, $sformatf("unknown control outputs in %0d cycles", unknown_outputs));
     check(host.gap_errors == 0 && host.other_frames == 0, "transmit gaps or frames for another host");
-    check(host.error_frames + host.bad_frames == expected_error_frames + 2,
-          $sformatf("%0d bad response frames where two were cut", host.error_frames + host.bad_frames));
+    check(host.error_frames + host.bad_frames <= expected_error_frames + 1,
+          $sformatf("%0d bad response frames where at most one was cut",
+                    host.error_frames + host.bad_frames - expected_error_frames));
     $display("host: %0d frames sent, %0d good responses, %0d memory reads, %0d doorbells", host.frames_sent,
              host.good_frames, memory_reads, doorbell_count);
     $display("%0d passed, %0d failed", passed, failed);

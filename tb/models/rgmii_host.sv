@@ -68,7 +68,8 @@ module rgmii_host #(
 
   initial begin
     logic [9:0] entry;
-    int         next_entry = 0;
+    int         next_entry;
+    next_entry = 0;
     rx_clock   = 1'b0;
     rx_data    = 4'h0;
     rx_control = 1'b0;

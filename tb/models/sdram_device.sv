@@ -114,6 +114,9 @@ module sdram_device #(
   int          write_beats     = 0;
   int          commands        = 0;
   int          bursts_cut      = 0;
+  bit          command_trace;
+
+  initial command_trace = $test$plusargs("sdram_trace");
   bit          cke_previous    = 1'b0;
 
   initial begin
@@ -305,6 +308,9 @@ module sdram_device #(
       end
       else store_beat();
     end
+
+    if (command_trace && cke_previous && !cs_n && command[2:0] != 3'b111)
+      $display("%s: %0.1f ns command %b bank %0d address %h", NAME, $realtime, command[2:0], bank, address);
 
     if (cke_previous && !cs_n) begin
       case (command[2:0])

@@ -257,12 +257,19 @@ module sdram_tb;
     bursts = length;
   endtask
 
+  // The rate mix moves as many bytes each way, so neither port may run
+  // more than 64 bursts ahead of the other.
+  longint write_bursts_created = 0;
+  longint read_bursts_created  = 0;
+
   task automatic create_write_job();
     logic [20:0] unit;
     int          bursts;
     int          job;
+    if (mode == MODE_MIX && write_bursts_created > read_bursts_created + 64) return;
     pick_job(1'b1, unit, bursts);
     if (read_busy[block_of(unit)] != 0) return;
+    write_bursts_created += longint'(bursts);
     job = write_created % JOBS;
     write_job_unit[job]   = unit;
     write_job_bursts[job] = 5'(bursts - 1);
@@ -346,8 +353,10 @@ module sdram_tb;
     logic [20:0] unit;
     int          bursts;
     int          job;
+    if (mode == MODE_MIX && read_bursts_created > write_bursts_created + 64) return;
     pick_job(1'b0, unit, bursts);
     if (write_busy[block_of(unit)] != 0) return;
+    read_bursts_created += longint'(bursts);
     job = read_created % JOBS;
     read_job_unit[job]   = unit;
     read_job_bursts[job] = 5'(bursts - 1);
@@ -605,6 +614,7 @@ module sdram_tb;
     int      seed;
     int      refreshes;
     int      device_beats;
+    int      violations_before;
     realtime start;
     real     efficiency;
     real     bus_busy;
@@ -680,9 +690,21 @@ module sdram_tb;
     drain("engine reset");
     check(read_errors == 0, $sformatf("after engine reset: %0d read bytes differ", read_errors));
 
-    // Efficiency on the rate mix
+    // Reads alone at the rate-mix addresses
+    violations_before = device.violations;
     mode           = MODE_MIX;
     bubble_percent = 0;
+    read_budget    = 400;
+    read_enable    = 1'b1;
+    drain("reads alone");
+    check(device.violations == violations_before,
+          $sformatf("reads alone: %0d SDRAM protocol violations", device.violations - violations_before));
+    check(read_errors == 0, $sformatf("reads alone: %0d read bytes differ", read_errors));
+
+    // Efficiency on the rate mix
+    read_errors          = 0;
+    write_bursts_created = 0;
+    read_bursts_created  = 0;
     write_budget   = 1_000_000;
     read_budget    = 1_000_000;
     write_enable   = 1'b1;
