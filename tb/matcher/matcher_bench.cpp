@@ -612,6 +612,8 @@ void MatcherBench::take_result(const Sample &now)
         last_arrival_service_[port] = cycle_ - arrival.taken;
         last_arrival_total_[port] = cycle_ - arrival.offered;
         statistics_.arrival_service.add(cycle_ - arrival.taken);
+        if (arrival.waiting_since)
+            statistics_.arrival_waited.add(cycle_ - arrival.taken);
         statistics_.arrival_total.add(cycle_ - arrival.offered);
         if (expected.kind == ResultKind::arrival_hit && expected.position >= 0)
             statistics_.hit_position.add(uint64_t(expected.position));
@@ -657,6 +659,7 @@ void MatcherBench::take_result(const Sample &now)
     if (expected.kind == ResultKind::post_took_head) {
         PendingArrival arrival = *head(expected.port);
         statistics_.arrival_service.add(cycle_ - arrival.taken);
+        statistics_.arrival_waited.add(cycle_ - arrival.taken);
         statistics_.arrival_total.add(cycle_ - arrival.offered);
         record(arrival.label, expected);
         pending_arrivals_[expected.port].pop_front();

@@ -31,6 +31,7 @@ struct Statistic {
 
 struct Statistics {
     Statistic arrival_service;      // taken to result
+    Statistic arrival_waited;       // the part of arrival_service whose arrivals waited for a slot
     Statistic arrival_total;        // offered to result
     Statistic post_service;
     Statistic post_total;

@@ -151,6 +151,13 @@ void print_statistics(MatcherBench &bench, const std::string &name)
     std::printf("  arrival cycles taken to result: mean %.1f worst %llu; offered to result: mean %.1f worst %llu\n",
                 statistics.arrival_service.mean(), (unsigned long long)statistics.arrival_service.worst,
                 statistics.arrival_total.mean(), (unsigned long long)statistics.arrival_total.worst);
+    if (statistics.arrival_waited.count) {
+        const Statistic &all = statistics.arrival_service, &waited = statistics.arrival_waited;
+        uint64_t direct = all.count - waited.count;
+        std::printf("  arrivals that waited for a slot: %llu, mean %.1f worst %llu; the other %llu: mean %.1f\n",
+                    (unsigned long long)waited.count, waited.mean(), (unsigned long long)waited.worst,
+                    (unsigned long long)direct, direct ? double(all.sum - waited.sum) / double(direct) : 0.0);
+    }
     std::printf("  post cycles taken to result: mean %.1f worst %llu; offered to result: mean %.1f worst %llu\n",
                 statistics.post_service.mean(), (unsigned long long)statistics.post_service.worst,
                 statistics.post_total.mean(), (unsigned long long)statistics.post_total.worst);
@@ -183,7 +190,6 @@ private:
     void offer_post();
     void observe(const Outcome &outcome, bool arrival);
     double jitter() { return std::uniform_real_distribution<double>(-20.0, 20.0)(random_); }
-    bool chance(double probability) { return std::uniform_real_distribution<double>(0, 1)(random_) < probability; }
 
     MatcherBench &bench_;
     std::mt19937_64 random_;
@@ -196,6 +202,10 @@ private:
     int window_ = 256;
     int appends_in_flight_ = 0;
     int hits_in_flight_ = 0;
+    int arrivals_in_block_ = 0;
+    int unexpected_place_ = 0;
+    int posts_in_block_ = 0;
+    int taking_place_ = 0;
 };
 
 Receive RateWorkload::new_receive()
@@ -247,11 +257,16 @@ uint64_t RateWorkload::unexpected_header()
     return header.pack();
 }
 
-// A tenth of arrivals carry a fresh key, the rest pick a receive among the oldest that are not stale.
+// One arrival in each block of ten, at a random place in the block, carries a fresh key. The rest
+// pick a receive among the oldest that are not stale.
 bool RateWorkload::offer_arrival()
 {
     int port = int(random_() & 1);
-    if (!chance(0.1)) {
+    if (arrivals_in_block_ == 0)
+        unexpected_place_ = int(random_() % 10);
+    bool fresh = arrivals_in_block_ == unexpected_place_;
+    arrivals_in_block_ = (arrivals_in_block_ + 1) % 10;
+    if (!fresh) {
         std::vector<size_t> candidates;
         for (size_t index = 0; index < live_.size() && int(candidates.size()) < window_; index++) {
             const LiveReceive &entry = live_[index];
@@ -270,13 +285,18 @@ bool RateWorkload::offer_arrival()
     return false;
 }
 
-// A post takes a waiting unexpected message a tenth of the time, and always when the list is full.
+// One post in each block of ten takes a waiting message, and so does every post that would find
+// the list full.
 void RateWorkload::offer_post()
 {
     int capacity = bench_.model().config().posted_capacity();
     int predicted = bench_.model().posted_count() + appends_in_flight_;
     bool full = predicted >= capacity;
-    if ((full || chance(0.1)) && !unexpected_.empty()) {
+    if (posts_in_block_ == 0)
+        taking_place_ = int(random_() % 10);
+    bool taking = posts_in_block_ == taking_place_;
+    posts_in_block_ = (posts_in_block_ + 1) % 10;
+    if ((full || taking) && !unexpected_.empty()) {
         size_t chosen = std::uniform_int_distribution<size_t>(0, unexpected_.size() - 1)(random_);
         MessageHeader header = MessageHeader::unpack(unexpected_[chosen]);
         unexpected_[chosen] = unexpected_.back();
