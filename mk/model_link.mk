@@ -1,11 +1,13 @@
 MODEL_LINK_SOURCE := model/murphi/link.m
-MODEL_LINK_BUILD  := build/linklayer/model
+MODEL_LINK_BUILD  := $(or $(BUILD),build)/linklayer/model
 MODEL_LINK_LIMIT  := 300
 
 # Two verifier threads, to leave the shared machine's cores to other jobs
 MODEL_LINK_RUMUR  := rumur --threads 2 --deadlock-detection off
 
 .PHONY: model-link model-link-negative
+
+model: model-link
 
 model-link: model-link-negative
 	mkdir -p $(MODEL_LINK_BUILD)

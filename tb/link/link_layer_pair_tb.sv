@@ -1,0 +1,553 @@
+// Two link layers back to back through lossy channels, with retrains and an engine reset.
+`timescale 1ns/1ps
+
+module link_layer_channel (
+  input  logic        clk,
+  input  logic        flush,
+  input  int          drop_percent,
+  input  int          corrupt_percent,
+  input  int          stall_percent,
+  input  bit          escape,            // let one damaged frame through with a good CRC
+  input  logic        tx_valid,
+  output logic        tx_ready,
+  input  logic [63:0] tx_data,
+  input  logic        tx_last,
+  output logic        rx_valid,
+  output logic [63:0] rx_data,
+  output logic        rx_first,
+  output logic        rx_last,
+  output logic        rx_good
+);
+
+  logic [63:0] building [$];
+  logic [63:0] words [$];
+  int          lengths [$];
+  longint      due [$];
+  bit          bad [$];
+  longint      cycle = 0;
+  longint      wire_free = 0;
+  int          position = 0;
+  int          dropped = 0;
+  int          corrupted = 0;
+  longint      start;
+  int          draw;
+  bit          escaped = 1'b0;
+  logic [63:0] damaged;
+
+  initial begin
+    tx_ready = 1'b0;
+    rx_valid = 1'b0;
+    rx_data  = '0;
+    rx_first = 1'b0;
+    rx_last  = 1'b0;
+    rx_good  = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    cycle    <= cycle + 1;
+    rx_valid <= 1'b0;
+    rx_first <= 1'b0;
+    rx_last  <= 1'b0;
+    rx_good  <= 1'b0;
+
+    // Frame accepted from the transmitter
+    if (tx_valid && tx_ready && !flush) begin
+      building.push_back(tx_data);
+      if (tx_last) begin
+        draw = $urandom % 100;
+        if (draw < drop_percent) begin
+          dropped = dropped + 1;
+        end else begin
+          start = (cycle > wire_free) ? cycle : wire_free;
+          wire_free = start + 3 * (building.size() + 2);
+          due.push_back(wire_free + 20);
+          lengths.push_back(building.size());
+          bad.push_back(draw < drop_percent + corrupt_percent);
+          if (draw < drop_percent + corrupt_percent) corrupted = corrupted + 1;
+          if (escape && !escaped && building.size() > 2) begin
+            damaged      = building[2];
+            damaged[0]   = !damaged[0];
+            building[2]  = damaged;
+            escaped = 1'b1;
+          end
+          while (building.size() != 0) words.push_back(building.pop_front());
+        end
+        building.delete();
+      end
+    end
+
+    // Retrain drops every frame in flight
+    if (flush) begin
+      building.delete();
+      words.delete();
+      lengths.delete();
+      due.delete();
+      bad.delete();
+      position = 0;
+    end else if (lengths.size() != 0 && due[0] <= cycle) begin
+      rx_valid <= 1'b1;
+      rx_data  <= words.pop_front();
+      rx_first <= position == 0;
+      position = position + 1;
+      if (position == lengths[0]) begin
+        rx_last <= 1'b1;
+        rx_good <= !bad[0];
+        void'(lengths.pop_front());
+        void'(due.pop_front());
+        void'(bad.pop_front());
+        position = 0;
+      end
+    end
+
+    // The wire takes a word every three cycles, and about 64 words may queue
+    // in front of it, as in the physical layer's frame buffer.
+    tx_ready <= !flush && wire_free < cycle + 200 && ($urandom % 100) >= stall_percent;
+  end
+
+endmodule
+
+module link_layer_pair_tb;
+  import nic_pkg::*;
+
+  localparam int MAX_MESSAGES = 512;
+
+  logic clk = 1'b0;
+  always #10 clk = !clk;
+
+  longint cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) passed = passed + 1;
+    else begin
+      failed = failed + 1;
+      $display("ERROR at cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  // MESSAGE CONTENT
+  function automatic int message_length(input int side, input int id);
+    case ((id * 7 + side * 3) % 12)
+      0:  return 0;
+      1:  return 5;
+      2:  return 8;
+      3:  return 64;
+      4:  return 200;
+      5:  return 256;
+      6:  return 257;
+      7:  return 600;
+      8:  return 1000;
+      9:  return 4096;
+      10: return 13;
+      default: return 512;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] message_header(input int side, input int id);
+    message_header_t header;
+    header            = '0;
+    header.opcode     = MESSAGE_SEND;
+    header.length     = 13'(message_length(side, id));
+    header.tag        = 16'(id);
+    header.source     = 16'(side);
+    header.context_id = 16'h5A5A;
+    return header;
+  endfunction
+
+  function automatic logic [63:0] payload_word(input int side, input int id, input int index);
+    return {8'(side), 24'(id), 32'(index)} ^ 64'hC3A5_0F1E_5A69_9687;
+  endfunction
+
+  function automatic int message_units(input int length);
+    int units;
+    int left;
+    int bytes;
+    bit first;
+    units = 0;
+    left  = length;
+    first = 1'b1;
+    do begin
+      bytes = (left > 256) ? 256 : left;
+      left  = left - bytes;
+      bytes = bytes + (first ? 8 : 0);
+      units = units + ((bytes == 0) ? 1 : (bytes + 63) / 64);
+      first = 1'b0;
+    end while (left > 0);
+    return units;
+  endfunction
+
+  // LINK LAYERS AND CHANNELS
+  logic [1:0]  reset_layer;
+  logic [1:0]  phy_up;
+  logic        flush;
+  bit          escape;
+  logic [1:0]  escape_side;
+
+  assign escape_side = {1'b0, escape};
+  int          drop_percent;
+  int          corrupt_percent;
+
+  logic [1:0]        phy_rx_valid, phy_rx_first, phy_rx_last, phy_rx_good;
+  logic [1:0][63:0]  phy_rx_data;
+  logic [1:0]        phy_tx_valid, phy_tx_ready, phy_tx_last, phy_retrain;
+  logic [1:0][63:0]  phy_tx_data;
+  logic [1:0]        link_rx_valid, link_rx_ready, link_rx_first, link_rx_last, link_rx_error;
+  logic [1:0][63:0]  link_rx_data;
+  logic [1:0][3:0]   link_rx_free;
+  logic [1:0]        link_tx_valid, link_tx_ready, link_tx_first, link_tx_last;
+  logic [1:0][63:0]  link_tx_data;
+  logic [1:0]        link_tx_done_valid, link_tx_done_status, link_up, link_event_valid;
+  logic [1:0][7:0]   link_event_code;
+  logic [1:0][31:0]  frames_sent, frames_received, frames_replayed, naks_sent, naks_received;
+  logic [1:0][31:0]  crc_errors, sequence_errors, timeouts;
+  logic [1:0][3:0]   epoch, peer_epoch;
+  logic [1:0][15:0]  credits_available;
+
+  for (genvar side = 0; side < 2; side++) begin : node
+    link_layer layer (
+      .clk_engine               (clk),
+      .reset_engine             (reset_layer[side]),
+      .phy_rx_valid             (phy_rx_valid[side]),
+      .phy_rx_data              (phy_rx_data[side]),
+      .phy_rx_first             (phy_rx_first[side]),
+      .phy_rx_last              (phy_rx_last[side]),
+      .phy_rx_good              (phy_rx_good[side]),
+      .phy_tx_valid             (phy_tx_valid[side]),
+      .phy_tx_ready             (phy_tx_ready[side]),
+      .phy_tx_data              (phy_tx_data[side]),
+      .phy_tx_last              (phy_tx_last[side]),
+      .phy_up                   (phy_up[side]),
+      .phy_retrain              (phy_retrain[side]),
+      .link_rx_valid            (link_rx_valid[side]),
+      .link_rx_ready            (link_rx_ready[side]),
+      .link_rx_data             (link_rx_data[side]),
+      .link_rx_first            (link_rx_first[side]),
+      .link_rx_last             (link_rx_last[side]),
+      .link_rx_error            (link_rx_error[side]),
+      .link_rx_free             (link_rx_free[side]),
+      .link_tx_valid            (link_tx_valid[side]),
+      .link_tx_ready            (link_tx_ready[side]),
+      .link_tx_data             (link_tx_data[side]),
+      .link_tx_first            (link_tx_first[side]),
+      .link_tx_last             (link_tx_last[side]),
+      .link_tx_done_valid       (link_tx_done_valid[side]),
+      .link_tx_done_status      (link_tx_done_status[side]),
+      .link_up                  (link_up[side]),
+      .link_event_valid         (link_event_valid[side]),
+      .link_event_code          (link_event_code[side]),
+      .status_frames_sent       (frames_sent[side]),
+      .status_frames_received   (frames_received[side]),
+      .status_frames_replayed   (frames_replayed[side]),
+      .status_naks_sent         (naks_sent[side]),
+      .status_naks_received     (naks_received[side]),
+      .status_crc_errors        (crc_errors[side]),
+      .status_sequence_errors   (sequence_errors[side]),
+      .status_timeouts          (timeouts[side]),
+      .status_epoch             (epoch[side]),
+      .status_peer_epoch        (peer_epoch[side]),
+      .status_credits_available (credits_available[side])
+    );
+
+    link_layer_channel channel (
+      .clk             (clk),
+      .flush           (flush),
+      .drop_percent    (drop_percent),
+      .corrupt_percent (corrupt_percent),
+      .stall_percent   (10),
+      .escape          (escape_side[side]),
+      .tx_valid        (phy_tx_valid[side]),
+      .tx_ready        (phy_tx_ready[side]),
+      .tx_data         (phy_tx_data[side]),
+      .tx_last         (phy_tx_last[side]),
+      .rx_valid        (phy_rx_valid[1 - side]),
+      .rx_data         (phy_rx_data[1 - side]),
+      .rx_first        (phy_rx_first[1 - side]),
+      .rx_last         (phy_rx_last[1 - side]),
+      .rx_good         (phy_rx_good[1 - side])
+    );
+  end
+
+  // ENGINE SENDERS
+  // Message ids run on across an engine reset, and a message the reset
+  // abandons never completes.
+  int  send_limit [2];
+  int  next_id [2];
+  int  beat [2];
+  int  beats [2];
+  int  pending_ids [2][MAX_MESSAGES];     // accepted, not yet completed
+  int  pending_head [2];
+  int  pending_tail [2];
+  bit  done_seen [2][MAX_MESSAGES];
+  bit  done_status [2][MAX_MESSAGES];
+  bit  abandoned [2][MAX_MESSAGES];
+  int  peer_resets_seen [2];
+  int  events [2][8];
+
+  // ENGINE RECEIVERS
+  bit  delivered [2][MAX_MESSAGES];         // by sending side
+  int  last_delivered [2];                  // by sending side
+  bit  receiving [2];
+  int  receive_id [2];
+  int  receive_length [2];
+  int  receive_index [2];
+  int  units_to_free [2];
+  int  cuts [2];
+  bit  strict_order;
+
+  for (genvar side = 0; side < 2; side++) begin : engine
+    always @(posedge clk) begin
+      if (reset_layer[side]) begin
+        link_tx_valid[side] <= 1'b0;
+        link_tx_first[side] <= 1'b0;
+        link_tx_last[side]  <= 1'b0;
+        link_tx_data[side]  <= '0;
+        beat[side]          = 0;
+      end else begin
+        // Send
+        if (link_tx_valid[side] && link_tx_ready[side]) begin
+          if (beat[side] == 0) begin
+            pending_ids[side][pending_tail[side]] = next_id[side];
+            pending_tail[side] = pending_tail[side] + 1;
+          end
+          if (beat[side] == beats[side] - 1) begin
+            next_id[side] = next_id[side] + 1;
+            beat[side]    = 0;
+          end else begin
+            beat[side] = beat[side] + 1;
+          end
+        end
+        if (!link_tx_valid[side] || link_tx_ready[side]) begin
+          if (next_id[side] < send_limit[side] && ($urandom % 100) < 85) begin
+            beats[side]         = 1 + (message_length(side, next_id[side]) + 7) / 8;
+            link_tx_valid[side] <= 1'b1;
+            link_tx_first[side] <= beat[side] == 0;
+            link_tx_last[side]  <= beat[side] == beats[side] - 1;
+            link_tx_data[side]  <= (beat[side] == 0) ? message_header(side, next_id[side])
+                                                     : payload_word(side, next_id[side], beat[side] - 1);
+          end else begin
+            link_tx_valid[side] <= 1'b0;
+          end
+        end
+
+        // Send done
+        if (link_tx_done_valid[side]) begin
+          if (pending_head[side] == pending_tail[side]) begin
+            check(1'b0, $sformatf("side %0d: send done with no message outstanding", side));
+          end else begin
+            done_seen[side][pending_ids[side][pending_head[side]]]   = 1'b1;
+            done_status[side][pending_ids[side][pending_head[side]]] = link_tx_done_status[side];
+            check(link_tx_done_status[side] == 1'b0 || peer_resets_seen[side] != 0,
+                  $sformatf("side %0d: message %0d failed with no peer reset", side,
+                            pending_ids[side][pending_head[side]]));
+            pending_head[side] = pending_head[side] + 1;
+          end
+        end
+
+        if (link_event_valid[side]) begin
+          events[side][link_event_code[side][2:0]] = events[side][link_event_code[side][2:0]] + 1;
+          if (link_event_code[side] == EVENT_PEER_EPOCH) peer_resets_seen[side] = peer_resets_seen[side] + 1;
+        end
+      end
+    end
+
+    // Receive
+    always @(posedge clk) begin
+      link_rx_ready[side] <= ($urandom % 100) < 90;
+      link_rx_free[side]  <= '0;
+      if (reset_layer[side]) begin
+        receiving[side]     = 1'b0;
+        units_to_free[side] = 0;
+        link_rx_ready[side] <= 1'b0;
+      end else begin
+        if (units_to_free[side] != 0 && ($urandom % 4) == 0) begin
+          link_rx_free[side]  <= 4'((units_to_free[side] > 15) ? 15 : units_to_free[side]);
+          units_to_free[side] = units_to_free[side] - ((units_to_free[side] > 15) ? 15 : units_to_free[side]);
+        end
+        if (link_rx_valid[side] && link_rx_ready[side]) receive_beat(side);
+      end
+    end
+  end
+
+  task automatic receive_beat(input int side);
+    int peer;
+    int id;
+    message_header_t header;
+    peer = 1 - side;
+    if (link_rx_error[side]) begin
+      check(receiving[side] && link_rx_last[side] && !link_rx_first[side] && link_rx_data[side] == '0,
+            $sformatf("side %0d: error beat outside a message", side));
+      check(peer_resets_seen[side] != 0, $sformatf("side %0d: message cut with no peer reset", side));
+      units_to_free[side] = units_to_free[side] + 5 + 4 * ((receive_index[side] / 32) - 1);
+      cuts[side] = cuts[side] + 1;
+      receiving[side] = 1'b0;
+    end else if (link_rx_first[side]) begin
+      header = link_rx_data[side];
+      id     = header.tag;
+      check(!receiving[side], $sformatf("side %0d: message %0d starts inside another", side, id));
+      check(header.source == 16'(peer) && header.length == 13'(message_length(peer, id)),
+            $sformatf("side %0d: bad header %h", side, link_rx_data[side]));
+      check(id > last_delivered[peer] && (!strict_order || id == last_delivered[peer] + 1),
+            $sformatf("side %0d: message %0d after %0d", side, id, last_delivered[peer]));
+      receiving[side]      = 1'b1;
+      receive_id[side]     = id;
+      receive_length[side] = header.length;
+      receive_index[side]  = 0;
+      if (header.length == 0) finish_message(side);
+      else check(!link_rx_last[side], $sformatf("side %0d: last on the header of message %0d", side, id));
+    end else begin
+      check(receiving[side] && link_rx_data[side] == payload_word(peer, receive_id[side], receive_index[side]),
+            $sformatf("side %0d: bad payload word %0d of message %0d", side, receive_index[side], receive_id[side]));
+      receive_index[side] = receive_index[side] + 1;
+      if (receive_index[side] == (receive_length[side] + 7) / 8) finish_message(side);
+      else check(!link_rx_last[side], $sformatf("side %0d: early last in message %0d", side, receive_id[side]));
+    end
+  endtask
+
+  task automatic finish_message(input int side);
+    int peer;
+    peer = 1 - side;
+    check(link_rx_last[side], $sformatf("side %0d: no last on message %0d", side, receive_id[side]));
+    check(!delivered[peer][receive_id[side]], $sformatf("side %0d: message %0d twice", side, receive_id[side]));
+    delivered[peer][receive_id[side]] = 1'b1;
+    last_delivered[peer] = receive_id[side];
+    units_to_free[side]  = units_to_free[side] + message_units(receive_length[side]);
+    receiving[side]      = 1'b0;
+  endtask
+
+  // INVARIANTS
+  // Credits are checked only once the layer has its peer's numbering.
+  always @(posedge clk) begin
+    if (!reset_layer[0] && !node[0].layer.fresh && !node[0].layer.flushing && credits_available[0] > 16'd128)
+      check(1'b0, $sformatf("side 0: credit available %0d", credits_available[0]));
+    if (!reset_layer[1] && !node[1].layer.fresh && !node[1].layer.flushing && credits_available[1] > 16'd128)
+      check(1'b0, $sformatf("side 1: credit available %0d", credits_available[1]));
+    if (node[0].layer.occupied > 8'd128) check(1'b0, "side 0: receive buffer over 128 units");
+    if (node[1].layer.occupied > 8'd128) check(1'b0, "side 1: receive buffer over 128 units");
+  end
+
+  // PHASES
+  task automatic wait_idle(input int limit, input string phase);
+    longint start;
+    start = cycle;
+    while (cycle - start < limit
+           && !(next_id[0] == send_limit[0] && next_id[1] == send_limit[1]
+                && pending_head[0] == pending_tail[0] && pending_head[1] == pending_tail[1]
+                && !receiving[0] && !receiving[1]
+                && last_delivered[0] == send_limit[0] - 1 && last_delivered[1] == send_limit[1] - 1))
+      @(posedge clk);
+    check(cycle - start < limit, $sformatf("%s: traffic did not finish within %0d cycles", phase, limit));
+    $display("%s done at cycle %0d: sent %0d/%0d replayed %0d/%0d naks %0d/%0d crc %0d/%0d timeouts %0d/%0d",
+             phase, cycle, frames_sent[0], frames_sent[1], frames_replayed[0], frames_replayed[1],
+             naks_sent[0], naks_sent[1], crc_errors[0], crc_errors[1], timeouts[0], timeouts[1]);
+  endtask
+
+  task automatic retrain(input int length);
+    phy_up = 2'b00;
+    flush  = 1'b1;
+    repeat (length) @(posedge clk);
+    flush  = 1'b0;
+    phy_up = 2'b11;
+  endtask
+
+  initial begin
+    reset_layer     = 2'b11;
+    phy_up          = 2'b00;
+    flush           = 1'b0;
+    drop_percent    = 0;
+    corrupt_percent = 0;
+    strict_order    = 1'b1;
+    escape          = $test$plusargs("escape");
+    for (int side = 0; side < 2; side++) begin
+      send_limit[side]       = 0;
+      next_id[side]          = 0;
+      beat[side]             = 0;
+      beats[side]            = 1;
+      pending_head[side]     = 0;
+      pending_tail[side]     = 0;
+      last_delivered[side]   = -1;
+      peer_resets_seen[side] = 0;
+      units_to_free[side]    = 0;
+      cuts[side]             = 0;
+      receiving[side]        = 1'b0;
+      for (int code = 0; code < 8; code++) events[side][code] = 0;
+      for (int id = 0; id < MAX_MESSAGES; id++) begin
+        done_seen[side][id]   = 1'b0;
+        done_status[side][id] = 1'b0;
+        abandoned[side][id]   = 1'b0;
+        delivered[side][id]   = 1'b0;
+      end
+    end
+    repeat (5) @(posedge clk);
+    reset_layer = 2'b00;
+    phy_up      = 2'b11;
+
+    // Clean link
+    send_limit[0] = 40;
+    send_limit[1] = 40;
+    wait_idle(400000, "clean");
+    check(link_up == 2'b11, "link not up after the clean phase");
+    check(frames_replayed[0] == 0 && frames_replayed[1] == 0, "replays on a clean link");
+
+    // Lost and corrupted frames
+    drop_percent    = 4;
+    corrupt_percent = 4;
+    send_limit[0]   = 120;
+    send_limit[1]   = 120;
+    wait_idle(1500000, "lossy");
+    check(naks_sent[0] + naks_sent[1] != 0, "no NAK in the lossy phase");
+    check(timeouts[0] + timeouts[1] != 0, "no replay timeout in the lossy phase");
+    drop_percent    = 0;
+    corrupt_percent = 0;
+
+    // Retrains in mid-traffic
+    send_limit[0] = 170;
+    send_limit[1] = 170;
+    repeat (3000) @(posedge clk);
+    retrain(300);
+    repeat (5000) @(posedge clk);
+    retrain(50);
+    wait_idle(800000, "retrain");
+    check(events[0][EVENT_LINK_DOWN] == 2 && events[1][EVENT_LINK_DOWN] == 2, "LINK_DOWN not seen twice");
+
+    // Engine reset of side 1 in mid-traffic
+    strict_order  = 1'b0;
+    send_limit[0] = 230;
+    send_limit[1] = 230;
+    repeat (4000) @(posedge clk);
+    reset_layer[1] = 1'b1;
+    while (pending_head[1] != pending_tail[1]) begin
+      abandoned[1][pending_ids[1][pending_head[1]]] = 1'b1;
+      pending_head[1] = pending_head[1] + 1;
+    end
+    if (beat[1] != 0) begin
+      abandoned[1][next_id[1]] = 1'b1;
+      next_id[1] = next_id[1] + 1;
+    end
+    repeat (10) @(posedge clk);
+    reset_layer[1] = 1'b0;
+    wait_idle(800000, "engine reset");
+    check(peer_resets_seen[0] == 1, "side 0 did not see the peer epoch once");
+    check(peer_resets_seen[1] == 0, "side 1 saw a peer epoch");
+
+    // Every message completed, and every acknowledged one was delivered
+    for (int side = 0; side < 2; side++) begin
+      for (int id = 0; id < send_limit[side]; id++) begin
+        if (!abandoned[side][id]) begin
+          check(done_seen[side][id], $sformatf("side %0d: message %0d never completed", side, id));
+          if (done_seen[side][id] && !done_status[side][id])
+            check(delivered[side][id], $sformatf("side %0d: message %0d acknowledged, not delivered", side, id));
+        end
+      end
+    end
+
+    $display("cuts %0d/%0d, epochs %0d/%0d, credits %0d/%0d", cuts[0], cuts[1],
+             epoch[0], epoch[1], credits_available[0], credits_available[1]);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "link layer pair test failed");
+    $finish;
+  end
+
+endmodule
