@@ -14,11 +14,13 @@ FLOW_DEVICE := --85k --package CABGA554 --speed 7
 # slang, and the I/O cells from the simulation library, which slang cannot parse.
 # Each SDRAM controller keeps its hierarchy, because a flat shell merges equal
 # pin registers of the two channels and one flop cannot fill two I/O cells.
-FLOW_READ = read_verilog -lib -specify +/lattice/cells_sim_ecp5.v; \
-	read_slang $(FLOW_DEFINE_$(VARIANT)) -v $(FLOW_CELLS) --empty-blackboxes
+FLOW_READ_CELLS = read_verilog -lib -specify +/lattice/cells_sim_ecp5.v; \
+	read_slang -v $(FLOW_CELLS) --empty-blackboxes
+FLOW_READ = $(FLOW_READ_CELLS) $(FLOW_DEFINE_$(VARIANT))
 FLOW_KEEP = setattr -mod -set keep_hierarchy 1 sdram_controller*
 
-.PHONY: synth pack pnr bitstream check-variant check-file-lists check-pins test-check-pins
+.PHONY: synth pack pnr bitstream check-variant check-file-lists check-pins test-check-pins \
+	check-shell-variant-free
 
 check-variant:
 	@case "$(VARIANT)" in compute|service) ;; \
@@ -47,8 +49,16 @@ test-check-pins:
 # paths in the cell names, so the shell names stay stable between runs.
 $(FLOW)/shell/shell_top.json: $(FLOW_LISTS) $(shell cat $(FLOW_SHELL_LIST) 2>/dev/null) | check-file-lists
 	mkdir -p $(FLOW)/shell
-	yosys -q -l $(FLOW)/shell/synth.log -p "$(FLOW_READ) -f $(FLOW_SHELL_LIST) --top shell_top; $(FLOW_KEEP); \
+	yosys -q -l $(FLOW)/shell/synth.log -p "$(FLOW_READ_CELLS) -f $(FLOW_SHELL_LIST) --top shell_top; $(FLOW_KEEP); \
 	  synth_ecp5 -nowidelut -top shell_top -json $@; tee -q -o $(FLOW)/shell/utilization.txt stat"
+
+# The shell must not depend on the variant: synthesized with the service
+# define it must give the same netlist.
+check-shell-variant-free: $(FLOW)/shell/shell_top.json
+	yosys -q -l $(FLOW)/shell/synth_service.log -p "$(FLOW_READ_CELLS) $(FLOW_DEFINE_service) \
+	  -f $(FLOW_SHELL_LIST) --top shell_top; $(FLOW_KEEP); \
+	  synth_ecp5 -nowidelut -top shell_top -json $(FLOW)/shell/shell_top_service.json"
+	cmp $(FLOW)/shell/shell_top.json $(FLOW)/shell/shell_top_service.json
 
 $(FLOW_VARIANT)/engine_top.json: $(FLOW_LISTS) $(shell cat $(FLOW_ENGINE_LIST) 2>/dev/null) | check-variant check-file-lists
 	mkdir -p $(FLOW_VARIANT)

@@ -31,6 +31,8 @@ rtl/shell/sdram/sdram_read_buffer.sv
 rtl/shell/sdram/sdram_registers.sv
 rtl/shell/sdram/sdram_scheduler.sv
 rtl/shell/sdram/sdram_write_buffer.sv
+rtl/shell/link/link_layer_ram.sv
+rtl/shell/link/link_layer_queue.sv
 rtl/shell/link/link_layer.sv
 rtl/shell/clock_reset.sv
 rtl/shell/register_interconnect.sv

@@ -1,0 +1,449 @@
+Shell
+~~~~~
+
+The shell is one module (``shell_top``) that holds everything outside the engine: the clock and reset unit, the two link ports, the host port, the two SDRAM controllers and the register interconnect.
+Its ports are the FPGA pins plus the shell-engine boundary.
+It carries no variant parameter, so both images use one shell netlist and one shell placement.
+The chip top ``nic_top`` instantiates ``shell_top`` as ``shell`` and ``engine_top`` as ``engine``.
+
+We keep the instance names fixed, because the frozen placement is written against them.
+
+.. list-table:: Shell instances
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``clocks``
+     - ``clock_reset``
+     - PLLs, reset controller, global register block 0x0000
+   * - ``registers``
+     - ``register_interconnect``
+     - register bus decoder
+   * - ``link0``, ``link1``
+     - ``link_port``
+     - link ports 0 and 1, register blocks 0x1000 and 0x1800
+   * - ``host``
+     - ``host_port``
+     - RGMII MAC, host protocol, register bus master, block 0x2000
+   * - ``memory_a``, ``memory_b``
+     - ``sdram_controller``
+     - SDRAM channels A and B, blocks 0x3000 and 0x3800
+
+``shell_top`` carries the ``keep_hierarchy`` attribute.
+Synthesis of the chip top then keeps it as its own module, and no constant from the engine side is optimized into it.
+
+Clocks and PLLs
+^^^^^^^^^^^^^^^
+
+All PLLs run from the 25 MHz reference on LLC_GPLL0T_IN with one VCO plan.
+With ``CLKI_DIV`` = 1 and feedback from ``CLKOP``, the VCO runs at 25 MHz × ``CLKFB_DIV`` × ``CLKOP_DIV``, which is 750 MHz in every PLL (2 × 15 in the lower-left PLL and 6 × 5 in the upper PLLs).
+One VCO period is 1.333 ns.
+An output's phase is set by ``CPHASE`` in whole VCO periods above its zero-phase value of ``DIV`` − 1, and by ``FPHASE`` in eighths of a VCO period.
+
+.. list-table:: PLL settings
+   :header-rows: 1
+
+   * - PLL (nextpnr site)
+     - Output
+     - Clock
+     - DIV
+     - CPHASE, FPHASE
+     - Frequency, phase
+   * - lower left (``X2/Y94/EHXPLL_LL``)
+     - CLKOP
+     - ``clk_engine``
+     - 15
+     - 14, 0
+     - 50 MHz, 0°
+   * -
+     - CLKOS
+     - ``clk_memory``
+     - 6
+     - 5, 0
+     - 125 MHz, 0°
+   * -
+     - CLKOS2
+     - ``clk_capture[0]`` (channel A)
+     - 6
+     - 6, 4
+     - 125 MHz, 90° (2.0 ns late), provisional
+   * -
+     - CLKOS3
+     - ``clk_capture[1]`` (channel B)
+     - 6
+     - 6, 4
+     - 125 MHz, 90° (2.0 ns late), provisional
+   * - upper left (``X1/Y4/EHXPLL_UL``)
+     - CLKOP
+     - ``clk_link_edge[0]``
+     - 5
+     - 4, 0
+     - 150 MHz, 0°
+   * - upper right (``X125/Y4/EHXPLL_UR``)
+     - CLKOP
+     - ``clk_link_edge[1]``
+     - 5
+     - 4, 0
+     - 150 MHz, 0°
+
+The capture phase of 90° is a first value, taken from a read path of about 1 ns clock output delay, 5.4 ns access time and 0.5 ns board flight, which centres the returning data about 2 ns after the next ``clk_memory`` edge.
+The SDRAM read budget sets the final value, and only the two ``CLKOS2``/``CLKOS3`` phase fields change.
+
+Both capture clocks come from the lower-left PLL, while the clock table of this specification names the lower-right PLL for channel B.
+We moved it because two PLLs fed from one reference have a fixed but unknown phase offset (the fabric delay to the second PLL is not compensated), so a capture clock from the lower-right PLL would have no defined phase against ``clk_memory``.
+The lower-right PLL is unused.
+
+The divided link clocks (``clk_link_local[p]`` at 75 MHz) are made from the edge clocks by CLKDIVF in each link port, and the received clocks enter on the PCLK pairs of banks 7 and 2.
+
+We checked the PLL placement with nextpnr 0.11 on small test designs:
+
+* The LFE5U-85F has four EHXPLLL sites, ``X2/Y94/EHXPLL_LL``, ``X1/Y4/EHXPLL_UL``, ``X124/Y94/EHXPLL_LR`` and ``X125/Y4/EHXPLL_UR``.
+* nextpnr ignores a ``LOC`` attribute such as ``"PLL_ULC"`` on an EHXPLLL. It places a PLL whose ``CLKI`` comes from a placed cell at the free site nearest that cell, and any other PLL at the first free site. A ``BEL`` attribute fixes the site, so every PLL in ``clock_reset`` carries one.
+* A PLL away from the reference pin takes ``CLKI`` through the fabric. Four PLLs fed from W2 were placed and routed, and only the lower-left one used the dedicated input path. The fabric path adds input jitter and an uncompensated delay, which is harmless for the link edge clocks because the link receivers are trained against the peer's clock.
+
+.. list-table:: Clock constraints
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - LPF constraint
+   * - ``clk_reference``
+     - 25 MHz
+     - ``FREQUENCY PORT``
+   * - ``link0_rx_clock``, ``link1_rx_clock``
+     - 150 MHz
+     - ``FREQUENCY PORT``
+   * - ``rgmii_rx_clock``
+     - 125 MHz
+     - ``FREQUENCY PORT``
+   * - ``clk_engine``
+     - 50 MHz
+     - ``FREQUENCY NET "clk_engine"``
+   * - ``clk_memory``, ``clk_capture[0]``, ``clk_capture[1]``
+     - 125 MHz
+     - ``FREQUENCY NET "shell.clk_memory"`` and likewise
+   * - ``clk_link_edge[p]``
+     - 150 MHz
+     - ``FREQUENCY NET "shell.clk_link_edge[p]"``
+   * - ``clk_link_local[p]``, ``clk_link_rx[p]`` (CLKDIVF outputs)
+     - 75 MHz
+     - ``FREQUENCY NET "shell.link<p>.phy.clk_link_local"``, ``"...clk_link_rx"``
+
+nextpnr derives the same figures from the PLL and CLKDIVF parameters, so the net constraints serve as a cross-check.
+It reports a mismatch as an overridden derived constraint and a net name that is not in the netlist only as a warning, so the pack and place-and-route targets fail on either message.
+The net names follow the instance paths of the flattened chip top and change if a link port renames its clock nets.
+
+Reset controller
+^^^^^^^^^^^^^^^^
+
+The board reset pin (``reset_button_n``, active low) and PLL lock are the chip reset sources.
+The button resets the PLLs directly, and a loss of lock on any of the three PLLs asserts the chip reset request.
+Each domain reset is that request ORed with the domain's soft-reset hold, asserted asynchronously and released through a ``reset_sync`` on the domain's clock.
+Domains whose clock lives in another unit receive the asynchronous request and synchronize it themselves.
+
+.. list-table:: Reset outputs of ``clock_reset``
+   :header-rows: 1
+
+   * - Domain (bit)
+     - Signal
+     - Synchronized to
+   * - engine (0)
+     - ``reset_engine``
+     - ``clk_engine``
+   * - host (1)
+     - ``reset_host``
+     - ``clk_engine``
+   * - memory (2)
+     - ``reset_memory``, ``reset_request_capture``
+     - ``clk_memory``, and by the SDRAM controllers to the capture clocks
+   * - ethernet_rx (3)
+     - ``reset_request_ethernet_rx``
+     - by the host port to ``clk_ethernet_rx``
+   * - ethernet_tx (4)
+     - ``reset_ethernet_tx``
+     - ``clk_memory``
+   * - link_rx[p] (5, 7)
+     - ``reset_request_link_rx[p]``
+     - by the link port to ``clk_link_rx[p]``
+   * - link_local[p] (6, 8)
+     - ``reset_request_link_local[p]``
+     - by the link port to ``clk_link_local[p]``
+   * - chip
+     - ``chip_reset_engine``, ``chip_reset_memory``
+     - ``clk_engine``, ``clk_memory``; board reset and lock only, for the ``*_chip_reset`` inputs of the crossing FIFOs
+
+A write of ones to ``SOFT_RESET`` gathers the bits on ``clk_engine`` and sends them through a ``cdc_handshake`` to the reference clock, which runs while a PLL is unlocked.
+There each bit loads a counter that holds the domain's request for exactly 64 reference cycles (2.56 µs).
+Bits written while a transfer is pending are merged into the next transfer.
+The hold starts two to three reference cycles after the register write, and the domain reset follows the request through its synchronizer.
+
+The global register block and the reset controller itself are reset by the board reset pin only, so ``SCRATCH`` survives a loss of lock and every soft reset.
+
+Global register block
+^^^^^^^^^^^^^^^^^^^^^
+
+The block answers one cycle after ``register_request`` and is never busy.
+An offset that is not in the global register table is answered with ``register_error``, and a write to a read-only register is ignored without an error.
+``SOFT_RESET`` reads as zero.
+``RESET_STATUS`` shows ``domain_in_reset``, which ``shell_top`` assembles on ``clk_engine`` from ``reset_engine``, ``reset_host``, the two controllers' ``memory_in_reset``, the host port's ``ethernet_rx_in_reset``, a two-flop copy of ``reset_ethernet_tx`` and the link ports' ``link_rx_in_reset`` and ``link_local_in_reset``.
+
+The ``VARIANT`` value enters the shell on the port ``variant_word``, which ``nic_top`` drives from ``nic_pkg``.
+The shell itself has no variant parameter, so the value is a constant input to one shared shell netlist.
+
+Register interconnect
+^^^^^^^^^^^^^^^^^^^^^
+
+The interconnect decodes ``master_address[15:11]`` and forwards the access to exactly one block.
+
+.. list-table:: Address decode
+   :header-rows: 1
+
+   * - Addresses
+     - Slave
+   * - 0x0000 to 0x0FFF
+     - 0, global
+   * - 0x1000 to 0x17FF
+     - 1, link port 0
+   * - 0x1800 to 0x1FFF
+     - 2, link port 1
+   * - 0x2000 to 0x2FFF
+     - 3, host port
+   * - 0x3000 to 0x37FF
+     - 4, SDRAM channel A
+   * - 0x3800 to 0x3FFF
+     - 5, SDRAM channel B
+   * - 0x4000 to 0x7FFF
+     - 6, engine
+   * - 0x8000 to 0xFFFF
+     - none, answered with ``register_error``
+
+The request towards a block is registered and falls in the cycle in which the block acknowledges, so a block never sees one access twice.
+The response is registered towards the master, and the master's request is ignored for one cycle after its acknowledge.
+An access therefore takes the block's own latency plus two cycles.
+The interconnect is reset by ``reset_host``.
+A block that never acknowledges stalls the bus, because there is no time-out.
+
+Shell-engine boundary
+^^^^^^^^^^^^^^^^^^^^^
+
+Every boundary signal passes a register in the shell.
+Each stream goes through a two-entry slice with registered ``valid``, data and ``ready``, which keeps full throughput and adds one cycle.
+The slices of the SDRAM write and read request streams hold ``ready`` low while ``memory_in_reset`` is high, so the engine cannot place a request into the shell while the memory domain is in reset.
+The host stream slices are reset by ``reset_engine`` or ``reset_host``, and all other boundary registers by ``reset_engine``.
+The boundary copy of ``memory_in_reset`` resets to 1.
+
+The engine register bus is the exception to one register per direction.
+The interconnect's request registers drive the engine directly, and the engine's acknowledge goes straight into the interconnect's response registers through the slave select.
+A second register stage would keep the request high for two cycles after the engine's acknowledge, and the engine would answer the same access twice.
+
+LEDs
+^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - LED
+     - Lit while
+   * - ``led[0]``
+     - all three PLLs are locked
+   * - ``led[1]``
+     - link port 0 is up
+   * - ``led[2]``
+     - link port 1 is up
+   * - ``led[3]``
+     - the host port made a register access or sent a request beat in the last 84 ms (2\ :sup:`22` engine cycles)
+
+The LEDs are driven high to light.
+
+Pins and banks
+^^^^^^^^^^^^^^
+
+The pin plan lists all 175 pins with their bank, side, I/O standard, direction and pair side, and the LPF locates each port on the P pin of its pair.
+``scripts/check_pins.py`` checks the LPF against the plan, the chip top ports and the Trellis database of the LFE5U-85F, and ``scripts/test_check_pins.sh`` shows it rejecting three bad cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Side
+     - VCCIO
+     - Use
+     - Pins used of total
+   * - 7
+     - left, upper
+     - 2.5 V
+     - link port 0
+     - 20 of 32
+   * - 2
+     - right, upper
+     - 2.5 V
+     - link port 1
+     - 20 of 32
+   * - 0, 1
+     - top
+     - 3.3 V
+     - SDRAM channel A
+     - 57 of 72
+   * - 3, 4
+     - right lower, bottom
+     - 3.3 V
+     - SDRAM channel B
+     - 57 of 62
+   * - 6
+     - left, lower
+     - 3.3 V
+     - RGMII, MDC, MDIO, PHY reset, reference clock, board reset, LEDs
+     - 21 of 48
+   * - 8
+     - bottom
+     - 3.3 V
+     - configuration only
+     - 0 of 13
+
+A link port uses ten LVDS pairs, four lanes and a clock per direction.
+The five transmit pairs sit on A/B pins, because only those have true LVDS drivers.
+The receive clock sits on PCLKT7_0/PCLKC7_0 (N6/N5) for port 0 and PCLKT2_0/PCLKC2_0 (N21/N22) for port 1, and the receive lanes on the pairs of the same DQS group around it.
+
+.. list-table:: Link port pairs (P/N)
+   :header-rows: 1
+
+   * - Signal
+     - Port 0, bank 7
+     - Port 1, bank 2
+   * - ``tx_lane[0]``
+     - C2/C1
+     - C25/C26
+   * - ``tx_lane[1]``
+     - D4/D3
+     - D23/D24
+   * - ``tx_clock``
+     - D2/E1
+     - D25/E26
+   * - ``tx_lane[2]``
+     - F2/F1
+     - F25/F26
+   * - ``tx_lane[3]``
+     - F5/F4
+     - F22/F23
+   * - ``rx_lane[0]``
+     - K4/L4
+     - K23/L23
+   * - ``rx_lane[1]``
+     - M6/M4
+     - M21/M23
+   * - ``rx_lane[2]``
+     - H4/L5
+     - H23/L22
+   * - ``rx_lane[3]``
+     - J6/K6
+     - J21/K21
+   * - ``rx_clock``
+     - N6/N5
+     - N21/N22
+
+A 32-bit SDR channel needs 57 pins.
+Channel A fills banks 0 and 1 except the four GPLL1 inputs (A2, A3, A24, A25) and eleven of the twelve clock-capable pins, and its clock output uses C11.
+Channel B uses bank 3, except the lower-right GPLL0 input pair, PCLKT3_0/PCLKC3_0 and VREF1_3, plus all fourteen pins of bank 4, where its command, bank and upper address pins and its clock sit.
+In bank 6 the RGMII receive clock is on PCLKT6_0 (H2), the reference clock on LLC_GPLL0T_IN (W2) and the receive data and control next to H2.
+
+Clock crossings
+^^^^^^^^^^^^^^^
+
+Every crossing uses one of the cells of ``rtl/common`` or the link elastic buffer.
+The FIFOs and bridges are reset as a unit, as the Resets section above requires.
+The routed delay from the source register to the first synchronizer flop must stay below one period of the faster clock, and that check is still to be written against the nextpnr report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Cell
+     - Where
+   * - link receive to link local
+     - elastic buffer
+     - ``link_phy``, one per port
+   * - link local to engine (received frame words)
+     - ``cdc_fifo``
+     - ``link_phy`` (``receive_fifo``)
+   * - engine to link local (frame words to send)
+     - ``cdc_fifo``
+     - ``link_phy`` (``transmit_fifo``)
+   * - link status, training and lane settings
+     - ``sync_level``
+     - ``link_phy``, ``link_phy_elastic``
+   * - Ethernet receive to engine
+     - ``cdc_fifo``
+     - ``host_port`` (``u_rx_crossing``)
+   * - engine to Ethernet transmit (``clk_memory``)
+     - ``cdc_fifo``
+     - ``host_port`` (``u_tx_crossing``)
+   * - Ethernet status, MDIO input
+     - ``sync_level``
+     - ``host_port``, ``host_mdio``
+   * - engine to memory (write requests, write data, read requests)
+     - ``cdc_fifo``
+     - ``sdram_controller``, three per channel
+   * - memory to engine (write acknowledgements, read data)
+     - ``cdc_fifo``
+     - ``sdram_controller``, two per channel
+   * - engine to memory (controller registers)
+     - ``cdc_handshake``
+     - ``sdram_controller`` (``register_bridge``)
+   * - memory reset status to engine
+     - ``sync_level``
+     - ``sdram_controller``
+   * - engine to reference (soft-reset bits)
+     - ``cdc_handshake``
+     - ``clock_reset`` (``soft_reset_crossing``)
+   * - PLL lock and Ethernet transmit reset status to engine
+     - ``sync_level`` and a two-flop copy
+     - ``clock_reset``
+   * - reset requests into each domain
+     - ``reset_sync``
+     - ``clock_reset``, ``link_phy``, ``host_port``, ``sdram_controller``
+
+Crossing cells
+^^^^^^^^^^^^^^
+
+``cdc_fifo`` keeps a flush state on each side, Gray coded as RUN, STOP, FLUSH and CLEAR, and each side sees the other's state through three flops and its pointer through two.
+A domain reset sets the low state bit asynchronously, so a side stops in the cycle its reset is asserted.
+The other side stops when it sees STOP, both sides enter FLUSH once each has seen the other stopped, and each clears its own pointer on entry to CLEAR, when its own domain is out of reset and the other side has flushed.
+Both return to RUN once each sees the other in CLEAR or RUN.
+The write side pulses ``write_dropped`` when it enters FLUSH with entries that the reader had not taken, and those entries are never delivered.
+Every state is held for at least eight cycles of its own clock, so a far side on a clock up to seven times slower never sees two state bits change at once.
+The largest ratio in the design is 2.5 (``clk_memory`` against ``clk_engine``).
+
+``cdc_handshake`` carries one request at a time with toggles that have no reset.
+A request that is open while the destination is in reset, or in the four cycles after it, is answered with ``source_response_failed``, and the source also fails an open request as soon as it sees the destination down, so a stopped destination clock never hangs it.
+
+``sync_pulse`` uses a toggle without reset, so a reset on either side never creates a pulse, and its input pulses must be at least three destination cycles apart.
+
+The testbenches in ``tb/common`` check these cells by simulation with random clock ratios and reset times, including the FIFO with both pointers at 5 and one side reset asynchronously.
+Simulation does not model a metastable first flop, so the dwell and three-flop rules above are argued here and not proven.
+
+Synthesis and pack flow
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The flow is a set of make targets on the file lists in ``syn/``.
+
+* ``make synth VARIANT=compute`` (or ``service``) writes three netlists with ``synth_ecp5 -nowidelut``: the shell on its own (``build/flow/shell``), the engine of the variant and the chip top of the variant (``build/flow/<variant>``), each with its utilization report.
+* ``make pack`` runs ``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --pack-only`` on the chip top with the LPF, after the pin check.
+* ``make pnr SEED=n`` places and routes the chip top with ``--placer static`` and the LPF, and ``make bitstream`` adds ``ecppack``. No allow-fail or allow-unconstrained option is used.
+* ``make check-file-lists`` fails when an RTL file is missing from the lists or a listed file does not exist.
+
+Primitives with parameters (EHXPLLL, CLKDIVF, DELAYF) are read through slang from the yosys black-box library, and the I/O cells (``BB``, I/O registers) from the yosys simulation library, which slang cannot parse.
+Two hierarchy rules matter for the netlist:
+
+* ``shell_top`` keeps its hierarchy, so no engine constant reaches into it. The MDIO pad is therefore an explicit ``BB``, because an inferred tristate inside a kept module never reaches the pad.
+* Each ``sdram_controller`` keeps its hierarchy. In a flat shell yosys merged the chip-select registers of the two channels, which are equal, and nextpnr then could not pack the one flop into two I/O cells.
+
+Floorplan
+^^^^^^^^^
+
+The shell is placed once with the compute engine, and its placement is then fixed in every later run of both variants.
+Its cells sit at the edges next to their banks: link port 0 at the upper left beside bank 7, link port 1 at the upper right beside bank 2, channel A along the top, channel B at the lower right and bottom, and the host port at the lower left beside bank 6.
+The PLL sites are fixed by ``BEL`` attributes as above.
+The engine region is the centre of the die between the link banks and is sized for the RAM columns of the larger variant.
+
+Writing out the shell placement, applying it as fixed locations and comparing the shell cell locations of the two routed variants are not built yet.
