@@ -1,0 +1,238 @@
+Link layer
+^^^^^^^^^^
+
+The link layer runs on ``clk_engine`` between the physical layer's frame words and the port's message streams.
+It cuts each message into frames, numbers them, keeps them in a replay buffer until the peer acknowledges them, and spends credit for the peer's receive buffer.
+On the receive side it holds each frame until its CRC result arrives, delivers good in-order frames as message beats and returns acknowledgements and credits.
+Its state lives in the engine reset domain, so a retrain of either link domain loses only frames in flight, which are replayed.
+
+Sending
+"""""""
+
+A message from ``link_tx_*`` is cut by the length in its header into ``max(1, ceil(length / 256))`` frames.
+The first frame holds the message header and up to 256 payload bytes, and every later frame up to 256 bytes.
+A beat taken while no message is open is dropped unless ``link_tx_first`` is high, so the writer always starts on a header.
+``link_tx_last`` is not used, because the header length already fixes the last beat.
+
+Frame bodies (message header and payload words) go into the 4 KB replay buffer, 512 words of 64 bits in two DP16KD.
+The link header is not stored.
+Its type, ``first``, ``last`` and ``payload_length`` are kept per frame in a 64-entry table with the frame's end address, and the acknowledgement, credit limit and epoch are filled in each time the frame is sent.
+A frame is opened only when fewer than 64 frames are held and at least 34 words are free, so a full ring never looks empty.
+Every frame takes a sequence number, modulo 4,096, when it is written.
+
+The transmitter picks one frame at each frame boundary, in this order:
+
+#. SYNC_ACK, when a SYNC has arrived since the last one
+#. SYNC, while the handshake is open and the SYNC timer has run out
+#. NAK, when one is pending
+#. DATA, when the link is up, no flush is running and the next frame has credit (a replayed frame needs none)
+#. ACK, when an acknowledgement has waited the ACK delay or the transmitter has been idle for the repeat period
+
+DATA frames therefore leave in sequence order, and the frames of one message go back to back with only control frames between them.
+A new frame is charged ``max(1, ceil((payload_length + 8 first) / 64))`` units when it is first sent.
+It may go only if the peer's credit limit minus the units sent so far, modulo 65,536, is at least that cost.
+
+Send-done pulses come from the retire step, which frees one frame per cycle from the oldest up to the acknowledged sequence number.
+Retiring a frame with ``last`` set gives one ``link_tx_done_valid`` pulse, so pulses leave in send order.
+
+Receiving
+"""""""""
+
+A DATA frame is stored in a 512-word staging ring (two DP16KD) as it arrives, if its sequence number is the expected one, its epoch is not 0 and at least 35 words are free.
+The spare word is kept for the cut-message beat described below.
+With the last word the frame is committed when ``phy_rx_good`` is high, the word count matches its header and the receive buffer has room for its cost.
+Otherwise the words are dropped.
+Committed words leave on ``link_rx_*`` through a two-beat queue, and ``link_rx_ready`` stalls only that queue, so frame words are always taken at line rate.
+
+Each good frame is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Action
+   * - any good frame
+     - take its credit limit, note its epoch, and, unless fresh or flushing, apply its acknowledgement if it lies between the acknowledged and the highest sent sequence number
+   * - DATA, expected number, stored
+     - commit, advance the expected number, add its cost to the units received and to the buffer occupancy, allow a new NAK
+   * - DATA, expected number, not stored
+     - drop (no staging room, or the buffer lacks room for its cost), send a NAK unless one was sent for this expected number
+   * - DATA, up to 2,047 ahead
+     - drop, count a sequence error, send a NAK unless one was sent for this expected number
+   * - DATA, behind
+     - drop as a duplicate and acknowledge again
+   * - NAK
+     - send again from the oldest unacknowledged frame
+   * - SYNC
+     - send again from the oldest unacknowledged frame, answer with SYNC_ACK
+   * - SYNC_ACK
+     - close the handshake if it is open
+   * - bad frame
+     - drop, count a CRC error, send a NAK unless one was sent for this expected number
+
+Acknowledgements and credits
+""""""""""""""""""""""""""""
+
+Every frame carries the expected sequence number as ``acknowledge`` and the credit limit, which is the units received plus 128 minus the units the engine still holds, modulo 65,536.
+Both are cumulative, so a lost frame costs nothing once a later one arrives.
+An in-order or duplicate DATA frame and every nonzero ``link_rx_free`` mark an acknowledgement as pending.
+It rides in the next header, or in a standalone ACK once it has waited the ACK delay.
+An ACK needs no credit.
+An idle transmitter also repeats the ACK every repeat period, which carries a lost credit return to a sender that has nothing else to hear.
+
+The sender keeps a replay timer that runs while unacknowledged frames exist and restarts on every retire step.
+When it expires the sender goes back to the oldest unacknowledged frame.
+This covers a single-frame message lost whole and a lost NAK, where the receiver sees no gap and sends nothing.
+
+Timers
+""""""
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timer
+     - Engine cycles
+     - Time
+     - Runs while
+   * - ACK delay
+     - 32
+     - 0.64 us
+     - an acknowledgement or credit change waits for a header
+   * - Acknowledgement repeat
+     - 500
+     - 10 us
+     - the handshake is closed and no frame has been sent
+   * - SYNC repeat
+     - 1,000
+     - 20 us
+     - the handshake is open
+   * - Replay timeout
+     - 1,000
+     - 20 us
+     - unacknowledged frames exist and none has been retired
+   * - Quiet time
+     - 2,000
+     - 40 us
+     - after an engine reset
+   * - Retrain request
+     - 10,000
+     - 200 us
+     - the handshake is open and ``phy_up`` is high
+
+We size them from the wire.
+A frame word takes four 16-bit wire words at 75 MHz (53 ns), so the largest frame, with start word, 34 frame words and CRC, takes 139 wire words or 1.85 us.
+The physical layer sends a frame only once it is whole in its buffer, so a frame can wait one frame for itself and up to two frames ahead of it, and it reaches the peer's link layer within about 6 us.
+The acknowledgement waits at most the ACK delay or one frame and flies back in the same time, so the round trip stays below about 13 us.
+The replay timeout is 1.5 times that.
+The repeat and SYNC periods are longer than the one-way flight, which is what the protocol model assumes.
+The quiet time must outlast a frame sent before the reset, the peer's answer to it and that answer's flight back, about 14 us, and it is set at 40 us.
+
+At 64 frames per worst-case round trip the window limits only frames with at most two body words (messages of up to 8 bytes), and the 4 KB buffer holds about two worst-case round trips of full frames.
+
+SYNC handshake and epochs
+"""""""""""""""""""""""""
+
+The handshake opens after an engine reset and whenever ``phy_up`` falls.
+While it is open the link layer sends SYNC at once and then every SYNC period, sends no DATA and no ACK, and holds ``link_up`` low.
+``phy_up`` low also aborts the frame being sent, clears pending NAK and SYNC_ACK, and marks a go-back to the oldest unacknowledged frame.
+The first SYNC_ACK that arrives closes the handshake.
+After a retrain each side goes back to the other's acknowledgement, so no frame is lost or delivered twice.
+
+The epoch field takes two values.
+
+- After an engine reset the link layer is fresh and sends epoch 0. It keeps epoch 0 until a SYNC_ACK arrives, and sends epoch 1 from then on.
+- A fresh link layer sends no DATA, takes no DATA and does not acknowledge. It sets all its sequence numbers to the ``acknowledge`` of each good frame, so it starts where the peer expects it.
+- A frame with epoch 0 from a peer whose last epoch was not 0 is a new epoch. Repeated epoch-0 frames change nothing.
+
+Nothing survives the reset to tell the new SYNC_ACK from one sent to the old life of the link layer, because both answer a SYNC.
+For that reason the link layer stays quiet for the quiet time after an engine reset.
+It discards every frame it receives and sends nothing, so every frame and answer of its earlier life has gone before its first epoch-0 SYNC leaves.
+
+On a new epoch the surviving side does the following.
+
+- It raises ``PEER_EPOCH``.
+- It fails every frame held in the replay buffer. Frames already acknowledged are retired first with status 0, and every other message gets a done pulse with ``link_tx_done_status`` 1, in send order, including a message whose beats the engine is still handing over. No new message is taken during the flush.
+- After the flush it restarts all its sequence numbers at the peer's latest ``acknowledge`` and its units sent at 0.
+- On the receive side it restarts the units received at 0, so its credit limit becomes the free space of its buffer.
+- If a message from the peer is partly delivered, one more beat follows it with ``link_rx_last`` and ``link_rx_error`` high and zero data. This beat uses no credit. The engine still frees the units of the delivered part.
+
+Two link layers that are both reset both start with a peer epoch of 0, so neither sees a new epoch.
+
+Resets
+""""""
+
+An engine reset clears the link layer and both its buffers.
+``link_tx_ready``, ``link_rx_valid``, ``phy_tx_valid`` and ``link_up`` are low in reset and stay low until the quiet time and the handshake are over (``link_tx_ready`` and ``link_up``) or until there is something to send.
+Messages handed over before the reset complete neither way, because the engine that would see the pulses was reset with them.
+The peer sees a new epoch as described above.
+
+A reset of either link domain of this port or of the peer shows as ``phy_up`` low and is an ordinary retrain.
+The link layer relies on the physical layer to drop a frame cut by ``phy_up`` falling, and it restarts with a link header after ``phy_up`` rises.
+
+Status outputs
+""""""""""""""
+
+All counters are 32 bits, wrap and are cleared by an engine reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Meaning
+   * - ``status_frames_sent``
+     - DATA frames sent, replays included
+   * - ``status_frames_received``
+     - DATA frames committed
+   * - ``status_frames_replayed``
+     - DATA frames sent again
+   * - ``status_naks_sent``, ``status_naks_received``
+     - NAK frames
+   * - ``status_crc_errors``
+     - frames ended with ``phy_rx_good`` low or with a word count that disagrees with the header
+   * - ``status_sequence_errors``
+     - DATA frames ahead of the expected sequence number
+   * - ``status_timeouts``
+     - replay timer expiries
+   * - ``status_epoch``
+     - own epoch, 0 while fresh and 1 after
+   * - ``status_peer_epoch``
+     - epoch of the last good frame from the peer
+   * - ``status_credits_available``
+     - credit limit minus units sent, modulo 65,536
+
+Protocol model
+""""""""""""""
+
+The Murphi model has two link layers joined by two channels that may lose any frame whole, fail any frame's CRC, or be cleared by a retrain.
+One engine reset of either side may happen at any time.
+It checks that messages are delivered in order and at most once, that a message acknowledged was delivered, that done pulses leave in send order, that a new epoch is seen only after a real peer engine reset, that credits never go below zero or above the buffer, and that every acknowledgement lies inside the sender's window.
+A liveness property requires that every message completes from any state once faults stop.
+``make model-link`` runs it in about three minutes with two verifier threads (6,784,020 states) and first checks that it fails with the quiet time removed.
+
+It is cut down to stay under five minutes, and it leaves out the following.
+
+- Only one side sends, two messages of three frames in all.
+- The sequence space is 4 with a window of 2 frames, the buffer is 2 units, credit counts are modulo 4 and each channel holds one frame.
+- A timer fires whenever it is armed, except that a repeat waits for an empty channel and the replay timer for both channels, which stands for periods longer than the flight time.
+- A retrain reaches both sides at once.
+- The quiet time is modelled as lasting until no frame from before the reset is left, which is what its value ensures.
+- The engine frees its whole buffer at once.
+- Buffer addresses, the staging ring, frame cutting, timer values and line rates are not modelled.
+
+Decisions from the model
+""""""""""""""""""""""""
+
+Each rule below was removed in turn and the model found a counterexample, which is kept as a directed test case.
+
+- The replay timer. Without it a single-frame message lost whole hangs the link.
+- The acknowledgement repeat. Without it a lost credit return leaves the sender waiting for credit forever.
+- The quiet time. Without it an old SYNC_ACK ended the fresh state before the peer had seen epoch 0, and the two sides disagreed on sequence numbers.
+- The new-epoch check. Without it the survivor took the fresh peer's acknowledgement as an old one.
+
+The model also fixed these choices.
+
+- An epoch is new only when 0 follows a nonzero value, and a fresh side neither sends nor takes DATA, so two lives of a side that never left epoch 0 can be treated as one.
+- A fresh side takes its sequence numbers from the peer's acknowledgement, and a survivor restarts at the fresh peer's acknowledgement after the flush.
+- The flush fails messages that are only partly handed over, and the writer takes no new message until the flush is done.
+- Credit is charged when a frame is first sent and never for a replay, so the receiver's units received catch up as replays arrive.
+- The credit limit is taken from the latest good frame, which is the largest because frames arrive in order.

@@ -419,11 +419,21 @@ module link_layer_pair_tb;
 
   // INVARIANTS
   // Credits are checked only once the layer has its peer's numbering.
+  logic [6:0] controls;
+
   always @(posedge clk) begin
     if (!reset_layer[0] && !node[0].layer.fresh && !node[0].layer.flushing && credits_available[0] > 16'd128)
       check(1'b0, $sformatf("side 0: credit available %0d", credits_available[0]));
     if (!reset_layer[1] && !node[1].layer.fresh && !node[1].layer.flushing && credits_available[1] > 16'd128)
       check(1'b0, $sformatf("side 1: credit available %0d", credits_available[1]));
+    for (int side = 0; side < 2; side++) begin
+      if (reset_layer[side] && (link_tx_ready[side] || link_rx_valid[side] || phy_tx_valid[side]))
+        check(1'b0, $sformatf("side %0d: a port is open in reset", side));
+      controls = {link_tx_ready[side], link_rx_valid[side], phy_tx_valid[side], link_up[side],
+                  link_tx_done_valid[side], link_event_valid[side], phy_retrain[side]};
+      if (!reset_layer[side] && (^controls === 1'bx))
+        check(1'b0, $sformatf("side %0d: unknown control output %b", side, controls));
+    end
     if (node[0].layer.occupied > 8'd128) check(1'b0, "side 0: receive buffer over 128 units");
     if (node[1].layer.occupied > 8'd128) check(1'b0, "side 1: receive buffer over 128 units");
   end
@@ -481,6 +491,7 @@ module link_layer_pair_tb;
       end
     end
     repeat (5) @(posedge clk);
+    @(negedge clk);
     reset_layer = 2'b00;
     phy_up      = 2'b11;
 
@@ -517,6 +528,7 @@ module link_layer_pair_tb;
     send_limit[0] = 230;
     send_limit[1] = 230;
     repeat (4000) @(posedge clk);
+    @(negedge clk);
     reset_layer[1] = 1'b1;
     while (pending_head[1] != pending_tail[1]) begin
       abandoned[1][pending_ids[1][pending_head[1]]] = 1'b1;
@@ -527,6 +539,7 @@ module link_layer_pair_tb;
       next_id[1] = next_id[1] + 1;
     end
     repeat (10) @(posedge clk);
+    @(negedge clk);
     reset_layer[1] = 1'b0;
     wait_idle(800000, "engine reset");
     check(peer_resets_seen[0] == 1, "side 0 did not see the peer epoch once");

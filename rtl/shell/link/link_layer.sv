@@ -53,7 +53,7 @@ module link_layer
 
   // TIMERS, IN ENGINE CYCLES
   localparam int ACK_DELAY       = 32;
-  localparam int SYNC_PERIOD     = 250;
+  localparam int SYNC_PERIOD     = 1000;
   localparam int REPEAT_PERIOD   = 500;
   localparam int REPLAY_TIMEOUT  = 1000;
   localparam int QUIET_TIME      = 2000;
@@ -109,7 +109,7 @@ module link_layer
   logic        sync_ack_pending;
 
   logic [5:0]  ack_age;
-  logic [7:0]  sync_timer;
+  logic [9:0]  sync_timer;
   logic [8:0]  idle_age;
   logic [9:0]  replay_age;
   logic [10:0] quiet_age;
@@ -698,9 +698,9 @@ module link_layer
       if (header_push || !phy_up)               idle_age <= '0;
       else if (idle_age != 9'(REPEAT_PERIOD - 1)) idle_age <= idle_age + 9'd1;
 
-      if (send_sync)              sync_timer <= 8'(SYNC_PERIOD - 1);
+      if (send_sync)              sync_timer <= 10'(SYNC_PERIOD - 1);
       else if (!phy_up)           sync_timer <= '0;
-      else if (sync_timer != '0)  sync_timer <= sync_timer - 8'd1;
+      else if (sync_timer != '0)  sync_timer <= sync_timer - 10'd1;
 
       // Acknowledgement progress restarts the replay timer.
       if (retire_step || oldest_sequence == high_sequence || fresh || flushing || !phy_up
