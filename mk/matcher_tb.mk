@@ -1,6 +1,7 @@
 # MATCHER TESTBENCH
 MATCHERTB := $(BUILD)/matchertb
-MATCHER_RTL := rtl/common/nic_pkg.sv $(sort $(wildcard rtl/engine/matcher/*.sv))
+MATCHER_RTL := rtl/common/nic_pkg.sv rtl/engine/matcher/matcher_pkg.sv \
+	$(filter-out %_pkg.sv,$(sort $(wildcard rtl/engine/matcher/*.sv)))
 MATCHERTB_CPP := tb/matcher/tb_matcher.cpp tb/matcher/matcher_bench.cpp tb/matcher/matcher_workloads.cpp \
 	model/ref/node_model.cpp
 MATCHERTB_DEPENDS := $(MATCHER_RTL) $(MATCHERTB_CPP) $(wildcard tb/matcher/*.hpp model/ref/*.hpp)
@@ -10,7 +11,7 @@ MATCHER_RATE_OPERATIONS ?= 100000
 MATCHER_RATE_SEED ?= 7
 
 .PHONY: test-matcher test-matcher-model test-matcher-compute test-matcher-service test-matcher-negative \
-	rate-matcher
+	rate-matcher coverage-matcher
 
 test-matcher: test-matcher-model test-matcher-compute test-matcher-service test-matcher-negative
 
@@ -28,7 +29,7 @@ test-matcher-model: $(MATCHERTB)/test_matcher_model $(MATCHERTB)/test_node_model
 define matchertb_build
 	@$(if $(filter %/tag_matcher.sv,$(MATCHER_RTL)),true,echo "missing rtl/engine/matcher/tag_matcher.sv"; exit 1)
 	@mkdir -p $(MATCHERTB)/$(1)
-	verilator --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style $(2) --top-module tag_matcher \
+	verilator --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style $(2) $(3) --top-module tag_matcher \
 		-Mdir $(MATCHERTB)/$(1) -o tb_matcher \
 		-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/ref -I$(CURDIR)/tb/matcher $(2)" \
 		$(MATCHER_RTL) $(MATCHERTB_CPP) > $(MATCHERTB)/$(1)/build.log 2>&1 \
@@ -40,6 +41,9 @@ $(MATCHERTB)/compute/tb_matcher: $(MATCHERTB_DEPENDS)
 
 $(MATCHERTB)/service/tb_matcher: $(MATCHERTB_DEPENDS)
 	$(call matchertb_build,service,-DNIC_VARIANT_SERVICE)
+
+$(MATCHERTB)/coverage/tb_matcher: $(MATCHERTB_DEPENDS)
+	$(call matchertb_build,coverage,,--coverage-line)
 
 # SHORT RUNS
 test-matcher-compute test-matcher-service: test-matcher-%: $(MATCHERTB)/%/tb_matcher
@@ -64,3 +68,12 @@ rate-matcher: $(MATCHERTB)/compute/tb_matcher $(MATCHERTB)/service/tb_matcher
 		cat $(MATCHERTB)/rate_$$variant.log; \
 	done; \
 	exit $$status
+
+# LINE COVERAGE OF THE SHORT RUN (compute image)
+coverage-matcher: $(MATCHERTB)/coverage/tb_matcher
+	rm -rf $(MATCHERTB)/coverage/annotated
+	$< --seed 1 $(addprefix --cases ,$(MATCHERTB_CASES)) --coverage $(MATCHERTB)/coverage/coverage.dat \
+		> $(MATCHERTB)/coverage/run.log 2>&1; status=$$?; tail -n 1 $(MATCHERTB)/coverage/run.log; \
+		verilator_coverage --annotate $(MATCHERTB)/coverage/annotated --annotate-min 1 \
+			$(MATCHERTB)/coverage/coverage.dat || status=1; \
+		exit $$status

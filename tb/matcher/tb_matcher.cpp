@@ -8,6 +8,9 @@
 #include "matcher_bench.hpp"
 #include "matcher_workloads.hpp"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 using namespace matcher_tb;
 using nic_model::MessageHeader;
@@ -451,7 +454,7 @@ void Scenario::command(const std::vector<std::string> &words, int line)
 void usage()
 {
     std::printf("tb_matcher [--seed N] [--trace] [--cases FILE]... [--random PROFILE:OPERATIONS:SEED]...\n"
-                "           [--rate WORKLOAD --operations N] [--worst]\n");
+                "           [--rate WORKLOAD --operations N] [--worst] [--coverage FILE]\n");
 }
 
 }  // namespace
@@ -462,6 +465,7 @@ int main(int argc, char **argv)
     uint64_t seed = 1;
     bool trace = false;
     uint64_t operations = 20000;
+    std::string coverage_file = "coverage.dat";
     std::vector<std::pair<std::string, std::string>> jobs;
 
     for (int index = 1; index < argc; index++) {
@@ -479,6 +483,8 @@ int main(int argc, char **argv)
             trace = true;
         else if (argument == "--operations")
             operations = number(value());
+        else if (argument == "--coverage")
+            coverage_file = value();
         else if (argument == "--cases" || argument == "--random" || argument == "--rate")
             jobs.emplace_back(argument, value());
         else if (argument == "--worst")
@@ -530,6 +536,9 @@ int main(int argc, char **argv)
         tally.add("testbench", false, error.what());
     }
 
+#if VM_COVERAGE
+    Verilated::threadContextp()->coveragep()->write(coverage_file.c_str());
+#endif
     for (const std::string &miss : tally.misses)
         std::printf("miss: %s\n", miss.c_str());
     std::printf("%d passed, %d failed\n", tally.passed, tally.failed);
