@@ -150,7 +150,7 @@ It discards every frame it receives and sends nothing, so every frame and answer
 
 On a new epoch the surviving side does the following.
 
-- It raises ``PEER_EPOCH``.
+- It raises ``PEER_EPOCH``, no later than the first done pulse with status 1.
 - It fails every frame held in the replay buffer. Frames already acknowledged are retired first with status 0, and every other message gets a done pulse with ``link_tx_done_status`` 1, in send order, including a message whose beats the engine is still handing over. No new message is taken during the flush.
 - After the flush it restarts all its sequence numbers at the peer's latest ``acknowledge`` and its units sent at 0.
 - On the receive side it restarts the units received at 0, so its credit limit becomes the free space of its buffer.

@@ -1,13 +1,16 @@
 // Two link layers back to back through lossy channels, with retrains and an engine reset.
 `timescale 1ns/1ps
 
-module link_layer_channel (
+module link_layer_channel
+  import nic_pkg::*;
+(
   input  logic        clk,
   input  logic        flush,
   input  int          drop_percent,
   input  int          corrupt_percent,
   input  int          stall_percent,
   input  bit          escape,            // let one damaged frame through with a good CRC
+  input  int          drop_tag,          // drop the single-frame message with this tag, once
   input  logic        tx_valid,
   output logic        tx_ready,
   input  logic [63:0] tx_data,
@@ -32,6 +35,10 @@ module link_layer_channel (
   longint      start;
   int          draw;
   bit          escaped = 1'b0;
+  int          tag_drops = 0;
+  int          dropped_tag = -1;
+  link_header_t first_word;
+  message_header_t second_word;
   logic [63:0] damaged;
 
   initial begin
@@ -55,7 +62,14 @@ module link_layer_channel (
       building.push_back(tx_data);
       if (tx_last) begin
         draw = $urandom % 100;
-        if (draw < drop_percent) begin
+        first_word = building[0];
+        if (building.size() > 1) second_word = building[1];
+        if (drop_tag >= 0 && drop_tag != dropped_tag && building.size() > 1
+            && first_word.frame_type == FRAME_DATA && first_word.first && first_word.last
+            && second_word.tag == 16'(drop_tag)) begin
+          tag_drops = tag_drops + 1;
+          dropped_tag = drop_tag;
+        end else if (draw < drop_percent) begin
           dropped = dropped + 1;
         end else begin
           start = (cycle > wire_free) ? cycle : wire_free;
@@ -184,6 +198,7 @@ module link_layer_pair_tb;
   logic [1:0]  phy_up;
   logic        flush;
   bit          escape;
+  int          drop_tag [2];
   logic [1:0]  escape_side;
 
   assign escape_side = {1'b0, escape};
@@ -258,6 +273,7 @@ module link_layer_pair_tb;
       .corrupt_percent (corrupt_percent),
       .stall_percent   (10),
       .escape          (escape_side[side]),
+      .drop_tag        (drop_tag[side]),
       .tx_valid        (phy_tx_valid[side]),
       .tx_ready        (phy_tx_ready[side]),
       .tx_data         (phy_tx_data[side]),
@@ -332,6 +348,12 @@ module link_layer_pair_tb;
           end
         end
 
+        // Events come before the send-done check, which may fall in the same cycle
+        if (link_event_valid[side]) begin
+          events[side][link_event_code[side][2:0]] = events[side][link_event_code[side][2:0]] + 1;
+          if (link_event_code[side] == EVENT_PEER_EPOCH) peer_resets_seen[side] = peer_resets_seen[side] + 1;
+        end
+
         // Send done
         if (link_tx_done_valid[side]) begin
           if (pending_head[side] == pending_tail[side]) begin
@@ -346,10 +368,6 @@ module link_layer_pair_tb;
           end
         end
 
-        if (link_event_valid[side]) begin
-          events[side][link_event_code[side][2:0]] = events[side][link_event_code[side][2:0]] + 1;
-          if (link_event_code[side] == EVENT_PEER_EPOCH) peer_resets_seen[side] = peer_resets_seen[side] + 1;
-        end
       end
     end
 
@@ -439,6 +457,17 @@ module link_layer_pair_tb;
   end
 
   // PHASES
+  int stale_sync_acks = 0;
+  int single_id;
+  int failed_sends [2] = '{0, 0};
+  int timeouts_before;
+  int naks_before;
+
+  always @(posedge clk)
+    if (node[0].layer.frame_end && node[0].layer.quiet
+        && node[0].layer.end_header.frame_type == FRAME_SYNC_ACK)
+      stale_sync_acks <= stale_sync_acks + 1;
+
   task automatic wait_idle(input int limit, input string phase);
     longint start;
     start = cycle;
@@ -452,6 +481,22 @@ module link_layer_pair_tb;
     $display("%s done at cycle %0d: sent %0d/%0d replayed %0d/%0d naks %0d/%0d crc %0d/%0d timeouts %0d/%0d",
              phase, cycle, frames_sent[0], frames_sent[1], frames_replayed[0], frames_replayed[1],
              naks_sent[0], naks_sent[1], crc_errors[0], crc_errors[1], timeouts[0], timeouts[1]);
+  endtask
+
+  task automatic engine_reset(input int side);
+    @(negedge clk);
+    reset_layer[side] = 1'b1;
+    while (pending_head[side] != pending_tail[side]) begin
+      abandoned[side][pending_ids[side][pending_head[side]]] = 1'b1;
+      pending_head[side] = pending_head[side] + 1;
+    end
+    if (beat[side] != 0) begin
+      abandoned[side][next_id[side]] = 1'b1;
+      next_id[side] = next_id[side] + 1;
+    end
+    repeat (10) @(posedge clk);
+    @(negedge clk);
+    reset_layer[side] = 1'b0;
   endtask
 
   task automatic retrain(input int length);
@@ -470,6 +515,8 @@ module link_layer_pair_tb;
     corrupt_percent = 0;
     strict_order    = 1'b1;
     escape          = $test$plusargs("escape");
+    drop_tag[0]     = -1;
+    drop_tag[1]     = -1;
     for (int side = 0; side < 2; side++) begin
       send_limit[side]       = 0;
       next_id[side]          = 0;
@@ -528,22 +575,33 @@ module link_layer_pair_tb;
     send_limit[0] = 230;
     send_limit[1] = 230;
     repeat (4000) @(posedge clk);
-    @(negedge clk);
-    reset_layer[1] = 1'b1;
-    while (pending_head[1] != pending_tail[1]) begin
-      abandoned[1][pending_ids[1][pending_head[1]]] = 1'b1;
-      pending_head[1] = pending_head[1] + 1;
-    end
-    if (beat[1] != 0) begin
-      abandoned[1][next_id[1]] = 1'b1;
-      next_id[1] = next_id[1] + 1;
-    end
-    repeat (10) @(posedge clk);
-    @(negedge clk);
-    reset_layer[1] = 1'b0;
+    engine_reset(1);
     wait_idle(800000, "engine reset");
     check(peer_resets_seen[0] == 1, "side 0 did not see the peer epoch once");
     check(peer_resets_seen[1] == 0, "side 1 saw a peer epoch");
+
+    // A SYNC_ACK in flight when side 0 is reset must not end its fresh state
+    send_limit[0] = 290;
+    send_limit[1] = 290;
+    repeat (3000) @(posedge clk);
+    retrain(50);
+    while (!node[1].layer.send_sync_ack) @(posedge clk);
+    engine_reset(0);
+    wait_idle(800000, "stale SYNC_ACK");
+    check(stale_sync_acks != 0, "no SYNC_ACK reached side 0 in its quiet time");
+    check(peer_resets_seen[1] == 1, "side 1 did not see the peer epoch once");
+
+    // A single-frame message lost whole is replayed by the timer
+    single_id = next_id[0];
+    while (message_length(0, single_id) > 256) single_id = single_id + 1;
+    drop_tag[0]   = single_id;
+    timeouts_before = timeouts[0];
+    naks_before     = naks_sent[1];
+    send_limit[0] = single_id + 1;
+    wait_idle(100000, "lost single frame");
+    check(node[0].channel.tag_drops == 1, "the single-frame message was not dropped");
+    check(timeouts[0] == timeouts_before + 1, "no replay timeout for the lost single frame");
+    check(naks_sent[1] == naks_before, "a NAK for a frame the receiver never saw");
 
     // Every message completed, and every acknowledged one was delivered
     for (int side = 0; side < 2; side++) begin
@@ -556,8 +614,11 @@ module link_layer_pair_tb;
       end
     end
 
-    $display("cuts %0d/%0d, epochs %0d/%0d, credits %0d/%0d", cuts[0], cuts[1],
-             epoch[0], epoch[1], credits_available[0], credits_available[1]);
+    for (int side = 0; side < 2; side++)
+      for (int id = 0; id < send_limit[side]; id++)
+        if (done_seen[side][id] && done_status[side][id]) failed_sends[side] = failed_sends[side] + 1;
+    $display("cuts %0d/%0d, peer-reset sends %0d/%0d, epochs %0d/%0d, credits %0d/%0d", cuts[0], cuts[1],
+             failed_sends[0], failed_sends[1], epoch[0], epoch[1], credits_available[0], credits_available[1]);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "link layer pair test failed");
     $finish;
