@@ -91,13 +91,15 @@ module sdram_pins
   // WRITE DATA STAGES
   // DQ and DQM leave their I/O registers on clk_capture, because an I/O cell
   // has one clock and DQ is also captured on it. The falling-edge stage gives
-  // the move from clk_memory half a period plus the capture phase.
+  // the move from clk_memory half a period plus the capture phase, and it is
+  // a plain copy because half a period is short. DQM is cleared outside write
+  // bursts on the way into its I/O register, where the time is longer.
   logic [31:0] data_stage;
   logic [3:0]  mask_stage;
-  logic        drive_stage;
+  logic        release_stage;                 // 1 leaves DQ undriven
   logic [31:0] data_falling;
   logic [3:0]  mask_falling;
-  logic        release_falling;               // 1 leaves DQ undriven
+  logic        release_falling;
 
   // The block RAM output is slow, so it goes straight into a register.
   always_ff @(posedge clk_memory) begin
@@ -106,22 +108,18 @@ module sdram_pins
   end
 
   always_ff @(posedge clk_memory or posedge reset_memory) begin
-    if (reset_memory) drive_stage <= 1'b0;
-    else              drive_stage <= write_advance;
+    if (reset_memory) release_stage <= 1'b1;
+    else              release_stage <= !write_advance;
   end
 
   always_ff @(negedge clk_memory) begin
     data_falling <= data_stage;
+    mask_falling <= mask_stage;
   end
 
   always_ff @(negedge clk_memory or posedge reset_memory) begin
-    if (reset_memory) begin
-      mask_falling    <= '1;
-      release_falling <= 1'b1;
-    end else begin
-      mask_falling    <= drive_stage ? mask_stage : 4'b0000;
-      release_falling <= !drive_stage;
-    end
+    if (reset_memory) release_falling <= 1'b1;
+    else              release_falling <= release_stage;
   end
 
   // DQ AND DQM PINS
@@ -139,7 +137,7 @@ module sdram_pins
     end else begin
       dq_out_pin <= data_falling;
       dq_in_pin  <= dq_in;
-      dqm_pin    <= mask_falling;
+      dqm_pin    <= release_falling ? 4'b0000 : mask_falling;
     end
   end
 

@@ -161,22 +161,35 @@ module sdram_scheduler
   assign just_selected = next_valid && next_phase == PHASE_EVALUATE;
 
   // SELECTION
-  assign write_candidate = write_head_valid && write_head_settled && write_eligible;
-  assign read_candidate  = read_head_valid && read_head_settled && read_eligible;
+  // The candidates, the preference and the permission to select are all
+  // registered, so the selection itself is one gate. A new head becomes a
+  // candidate three cycles after it is loaded, and by then its eligibility
+  // counts the credits of the selection before. The permission drops for the
+  // cycle after a selection, and selections are at least three cycles apart,
+  // so the preference has always seen the last one.
+  logic select_allowed;
 
-  // The preference is registered. Selections are at least three cycles apart,
-  // so it has always seen the last one.
+  always_ff @(posedge clk_memory or posedge reset_memory) begin
+    if (reset_memory) begin
+      write_candidate <= 1'b0;
+      read_candidate  <= 1'b0;
+      select_allowed  <= 1'b0;
+    end else begin
+      write_candidate <= write_head_valid && write_head_settled && write_eligible;
+      read_candidate  <= read_head_valid && read_head_settled && read_eligible;
+      select_allowed  <= initialized && !(next_valid && !handover) && !select_write && !select_read
+                         && !refresh_due && refresh_state == REFRESH_IDLE && !flushing;
+    end
+  end
+
   always_ff @(posedge clk_memory) begin
     if (streak == 3'(FAIRNESS_LIMIT))   prefer_write <= !last_select_write;
     else if (write_score != read_score) prefer_write <= write_score > read_score;
     else                                prefer_write <= last_select_write;
   end
 
-  logic select_allowed;
-  assign select_allowed = initialized && !next_valid && !refresh_due && refresh_state == REFRESH_IDLE
-                          && !flushing;
-  assign select_write   = select_allowed && write_candidate && (!read_candidate || prefer_write);
-  assign select_read    = select_allowed && read_candidate && !select_write;
+  assign select_write = select_allowed && write_candidate && (!read_candidate || prefer_write);
+  assign select_read  = select_allowed && read_candidate && (!write_candidate || !prefer_write);
 
   // INITIALIZATION
   logic [WAIT_BITS-1:0] init_wait_next;
@@ -313,7 +326,8 @@ module sdram_scheduler
 
       case (refresh_state)
         REFRESH_IDLE:
-          if (initialized && refresh_due && !next_valid && !current_busy) refresh_state <= REFRESH_PRECHARGE;
+          if (initialized && refresh_due && !next_valid && !current_busy && !select_write && !select_read)
+            refresh_state <= REFRESH_PRECHARGE;
         REFRESH_PRECHARGE:
           if (fire_precharge_all) refresh_state <= REFRESH_COMMAND;
         REFRESH_COMMAND:
@@ -421,6 +435,12 @@ module sdram_scheduler
   end
 
   // NEXT REQUEST
+  // The open-row test of a selected request is taken from the row compares of
+  // its head. No command changed the bank table in the cycle before a
+  // selection or changes it before the request is evaluated, because the
+  // request ahead had finished its preparation and a refresh waits for both.
+  logic next_open, next_match;
+
   always_ff @(posedge clk_memory) begin
     if (select_write) begin
       next_write <= 1'b1;
@@ -428,12 +448,16 @@ module sdram_scheduler
       next_bank  <= write_head.bank;
       next_burst <= write_head.burst;
       next_count <= 6'(write_head.bursts) + 6'd1;
+      next_open  <= bank_open[write_head.bank];
+      next_match <= write_row_match[write_head.bank];
     end else if (select_read) begin
       next_write <= 1'b0;
       next_row   <= read_head.row;
       next_bank  <= read_head.bank;
       next_burst <= read_head.burst;
       next_count <= 6'(read_head.bursts) + 6'd1;
+      next_open  <= bank_open[read_head.bank];
+      next_match <= read_row_match[read_head.bank];
     end
   end
 
@@ -455,10 +479,10 @@ module sdram_scheduler
       end else if (next_valid) begin
         case (next_phase)
           PHASE_EVALUATE:
-            if (!bank_open[next_bank]) begin
+            if (!next_open) begin
               next_phase     <= PHASE_ACTIVATE;
               event_row_miss <= 1'b1;
-            end else if (bank_row[next_bank] != next_row) begin
+            end else if (!next_match) begin
               next_phase     <= PHASE_PRECHARGE;
               event_row_miss <= 1'b1;
             end else begin
