@@ -143,7 +143,10 @@ module link_layer_pair_tb;
   endtask
 
   // MESSAGE CONTENT
+  int fixed_length = -1;                    // every message this long when set
+
   function automatic int message_length(input int side, input int id);
+    if (fixed_length >= 0) return fixed_length;
     case ((id * 7 + side * 3) % 12)
       0:  return 0;
       1:  return 5;
@@ -459,6 +462,7 @@ module link_layer_pair_tb;
   // PHASES
   int stale_sync_acks = 0;
   int single_id;
+  longint rate_start;
   int failed_sends [2] = '{0, 0};
   int timeouts_before;
   int naks_before;
@@ -602,6 +606,16 @@ module link_layer_pair_tb;
     check(node[0].channel.tag_drops == 1, "the single-frame message was not dropped");
     check(timeouts[0] == timeouts_before + 1, "no replay timeout for the lost single frame");
     check(naks_sent[1] == naks_before, "a NAK for a frame the receiver never saw");
+
+    // Full rate both ways with 256-byte messages, one 34-word frame each,
+    // which the channel carries in 108 cycles
+    fixed_length  = 256;
+    rate_start    = cycle;
+    send_limit[0] = next_id[0] + 100;
+    send_limit[1] = next_id[1] + 100;
+    wait_idle(100000, "full rate");
+    $display("full rate: %0d cycles for 100 frames each way, %0d on the wire", cycle - rate_start, 100 * 108);
+    check(cycle - rate_start <= 100 * 108 * 105 / 100 + 300, "the link layer did not keep the wire busy");
 
     // Every message completed, and every acknowledged one was delivered
     for (int side = 0; side < 2; side++) begin
