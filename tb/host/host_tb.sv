@@ -545,17 +545,27 @@ module host_tb;
   endtask
 
   // UNKNOWN CONTROL OUTPUTS
-  // Only the four-state simulator can see these.
+  // Only the four-state simulator can see these. The reduction stands in
+  // for $isunknown, which Icarus misreports on a concatenation.
   int unknown_outputs = 0;
 
   always @(posedge clk_engine)
-    if (!chip_reset_engine && $isunknown({master_request, host_request_valid, host_response_ready,
-                                          register_acknowledge, phy_reset_n, mdc, mdio_drive}))
+    if (!chip_reset_engine && (^{master_request, host_request_valid, host_response_ready, register_acknowledge,
+                                 phy_reset_n, mdc, mdio_drive}) === 1'bx) begin
       unknown_outputs++;
+      if (unknown_outputs <= 3)
+        $display("unknown control output at %0.1f ns: master_request %b, host_request_valid %b, host_response_ready %b, register_acknowledge %b, phy_reset_n %b, mdc %b, mdio_drive %b",
+                 $realtime, master_request, host_request_valid, host_response_ready, register_acknowledge,
+                 phy_reset_n, mdc, mdio_drive);
+    end
 
   always @(posedge clk_memory)
-    if (!chip_reset_memory && !reset_ethernet_tx && $isunknown({rgmii_tx_clock, rgmii_tx_control}))
+    if (!chip_reset_memory && !reset_ethernet_tx && (^{rgmii_tx_clock, rgmii_tx_control}) === 1'bx) begin
       unknown_outputs++;
+      if (unknown_outputs <= 3)
+        $display("unknown control output at %0.1f ns: rgmii_tx_clock %b, rgmii_tx_control %b", $realtime,
+                 rgmii_tx_clock, rgmii_tx_control);
+    end
 
   // WATCHDOG
   initial begin

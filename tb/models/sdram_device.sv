@@ -87,6 +87,15 @@ module sdram_device #(
   // without its two low bits.
   logic [31:0] cells [0:(1 << 24) - 1];
 
+  // Backdoor access for testbenches
+  function automatic logic [31:0] peek(input logic [23:0] index);
+    return cells[index];
+  endfunction
+
+  task automatic flip(input logic [23:0] index, input int bit_index);
+    cells[index][bit_index] = ~cells[index][bit_index];
+  endtask
+
   function automatic logic [23:0] cell_index(input logic [12:0] row, input logic [1:0] bank_number,
                                              input logic [8:0] column);
     return {row, bank_number, column};
@@ -166,13 +175,20 @@ module sdram_device #(
   end
 
   // A resolved value that differs from our own drive means a second driver.
-  always @(dq or drive_enable or drive_value) begin
-    if (drive_enable && !$isunknown(drive_value)) begin
-      for (int lane = 0; lane < 4; lane++)
-        if (drive_lanes[lane] && dq[lane*8 +: 8] !== drive_value[lane*8 +: 8])
-          violation(V_CONTENTION, $sformatf("lane %0d reads %h while driving %h", lane,
-                                            dq[lane*8 +: 8], drive_value[lane*8 +: 8]));
-    end
+  // The comparison is repeated 10 ps later, because our own drive reaches the
+  // net one delta after drive_value changes. Unknown bits are found by
+  // reduction, because $isunknown misreports selects in Icarus.
+  logic [3:0] lane_conflict;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_check
+    assign lane_conflict[lane] = drive_enable && drive_lanes[lane] && (^drive_value[lane*8 +: 8]) !== 1'bx
+                                 && dq[lane*8 +: 8] !== drive_value[lane*8 +: 8];
+  end
+
+  always @(posedge (|lane_conflict)) begin
+    #(0.01);
+    if (|lane_conflict)
+      violation(V_CONTENTION, $sformatf("lanes %b read %h while driving %h", lane_conflict, dq, drive_value));
   end
 
   // SUMMARY
@@ -232,7 +248,7 @@ module sdram_device #(
     merged = cells[index];
     for (int lane = 0; lane < 4; lane++)
       if (!dqm[lane]) begin
-        if ($isunknown(dq[lane*8 +: 8]))
+        if ((^dq[lane*8 +: 8]) === 1'bx)
           violation(V_WRITE_DATA, $sformatf("lane %0d reads %h in a write burst", lane, dq[lane*8 +: 8]));
         merged[lane*8 +: 8] = dq[lane*8 +: 8];
       end

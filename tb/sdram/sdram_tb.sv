@@ -319,7 +319,7 @@ module sdram_tb;
             reference_byte[reference_index(unit, offset)]  = value;
             reference_known[reference_index(unit, offset)] = 1'b1;
             if (!younger_covers(job_number, unit)) begin
-              word = device.cells[device_word(unit, offset)];
+              word = device.peek(device_word(unit, offset));
               if (word[(offset % 4) * 8 +: 8] !== value) begin
                 mismatches++;
                 if (mismatches <= 2)
@@ -377,11 +377,18 @@ module sdram_tb;
   realtime release_time = 0.0;
   realtime first_ready_time = 0.0;
 
+  // The outputs are checked from the second cycle of an engine reset,
+  // because at time zero the reset has not yet reached any flop.
+  int engine_reset_cycles = 0;
+
+  always @(posedge clk_engine) engine_reset_cycles <= reset_engine ? engine_reset_cycles + 1 : 0;
+
   // WRITE PORT DRIVER AND ACKNOWLEDGEMENTS
   always @(posedge clk_engine) begin
     int job;
     if (reset_engine) begin
-      check(!memory_write_ready && !memory_write_acknowledge, "write port active in engine reset");
+      if (engine_reset_cycles > 0)
+        check(!memory_write_ready && !memory_write_acknowledge, "write port active in engine reset");
       memory_write_valid <= 1'b0;
     end else begin
       if (memory_write_acknowledge) begin
@@ -441,7 +448,8 @@ module sdram_tb;
     logic [20:0] unit;
     int          index;
     if (reset_engine) begin
-      check(!memory_read_ready && !memory_read_data_valid, "read port active in engine reset");
+      if (engine_reset_cycles > 0)
+        check(!memory_read_ready && !memory_read_data_valid, "read port active in engine reset");
       memory_read_valid <= 1'b0;
     end else begin
       if (memory_read_data_valid) begin
@@ -634,7 +642,7 @@ module sdram_tb;
     if ($test$plusargs("corrupt")) begin
       $display("negative test: bit 0 of every word of the random region flipped in the device");
       for (int word = 0; word < 8 * 4 * 64 * 8; word++)
-        device.cells[{unit_address(random_slot(word / 2048), (word / 512) % 4, (word / 8) % 64), 3'(word % 8)}][0] ^= 1'b1;
+        device.flip({unit_address(random_slot(word / 2048), (word / 512) % 4, (word / 8) % 64), 3'(word % 8)}, 0);
     end
     if ($test$plusargs("glitch")) begin
       $display("negative test: one stray ACTIVE on the device pins");
