@@ -778,6 +778,13 @@ module host_tb;
     // Synchronization
     exchange(16'd7, HOST_REGISTER_READ, 32'h0000_0000, 16'd4, 0, HOST_UNSYNCED, "request before SYNC", index);
     sync("first SYNC");
+    sequence_number = expected - 16'd1;
+    host.retransmit(sequence_number);
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_OK, "retransmitted SYNC not answered OK");
+    make_data(32, next_id++);
+    exchange(sequence_number, HOST_MEMORY_WRITE, 32'h0100, 16'd32, 32, HOST_OUT_OF_ORDER,
+             "write at the number of the cached SYNC", index);
     read_registers(16'h200C, 1, value, "STATUS");
     check(value[0] && value[31:16] == expected - 16'd1,
           $sformatf("STATUS %h with the expected number %h", value, expected - 16'd1));
@@ -1064,11 +1071,10 @@ module host_tb;
         ready_percent = 70;
       end
     join
-    expect_silence(30_000.0, "host reset: response of the request in flight");
+    exchange(expected + 16'd1, HOST_REGISTER_READ, 32'h0000, 16'd4, 0, HOST_UNSYNCED,
+             "request sent as the host reset ends", index);
     check(write_executions[write_id] == 0 && abandoned_requests == writes_before + 1,
           "host reset: the request being sent was not finished with empty byte enables");
-    exchange(expected + 16'd1, HOST_REGISTER_READ, 32'h0000, 16'd4, 0, HOST_UNSYNCED, "request after a host reset",
-             index);
     sync("SYNC after a host reset");
     slow_register = 300;
     registers_before = register_writes[16'h0010 / 4];
@@ -1124,13 +1130,12 @@ module host_tb;
         reset_ethernet_tx <= 1'b0;
       end
     join
-    expect_silence(30_000.0, "transmit reset: the cut response");
-    check(host.error_frames + host.bad_frames == expected_error_frames + 1,
-          "transmit reset: the cut response did not end as one bad frame");
     host.retransmit(expected);
     wait_response(index, RESPONSE_TIMEOUT);
-    check(index >= 0 && host.response_status[index] == HOST_OK && memory_reads == reads_before + 2,
-          "transmit reset: the read was not executed again");
+    check(index >= 0 && host.response_sequence[index] == expected && host.response_status[index] == HOST_OK
+          && memory_reads == reads_before + 2, "transmit reset: the read sent as the reset ends was not executed again");
+    check(host.error_frames + host.bad_frames == expected_error_frames + 1,
+          "transmit reset: the cut response did not end as one bad frame");
     if (index >= 0) check_read_data(index, 27'h2000, 1024, "read after a transmit reset");
     expected++;
     write_id = next_id++;
@@ -1146,7 +1151,6 @@ module host_tb;
         reset_ethernet_tx <= 1'b0;
       end
     join
-    expect_silence(30_000.0, "transmit reset: the cut write response");
     host.retransmit(expected);
     wait_response(index, RESPONSE_TIMEOUT);
     check(index >= 0 && host.response_status[index] == HOST_OK && write_executions[write_id] == 1,
