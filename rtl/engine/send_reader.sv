@@ -56,7 +56,7 @@ module send_reader
   assign free_words   = (BUFFER_LOG2+1)'(2**BUFFER_LOG2) - level;
   // Room is judged a cycle late, which is safe because the buffer only drains
   // while a request waits.
-  logic room;
+  logic room, starved;
   assign read_valid   = state == REQUEST && room;
   assign read_address = burst;
   assign read_bursts  = chunk_last[4:0] - burst[4:0];
@@ -79,9 +79,7 @@ module send_reader
   // A job that nearly fills the buffer is published while it is still being
   // read, so the streamer can start and make room for the rest.
   logic publish;
-  assign publish = !published && (state == PUBLISH ||
-                                  state == REQUEST && 11'(free_words) < chunk_words &&
-                                  11'(current.words) > 11'(2**BUFFER_LOG2 - 128));
+  assign publish = !published && (state == PUBLISH || starved);
 
   fifo_small #(.WIDTH($bits(send_record_t)), .DEPTH_LOG2(1)) records (
     .clk, .reset,
@@ -104,8 +102,11 @@ module send_reader
       stop_burst <= '0;
       beats_left <= '0;
       room       <= 1'b0;
+      starved    <= 1'b0;
     end else begin
       room <= state == REQUEST && !(read_valid && read_ready) && 11'(free_words) >= chunk_words;
+      starved <= state == REQUEST && 11'(free_words) < chunk_words &&
+                 11'(current.words) > 11'(2**BUFFER_LOG2 - 128);
       if (publish && record_ready_in)
         published <= 1'b1;
 

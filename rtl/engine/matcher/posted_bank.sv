@@ -18,7 +18,7 @@ module posted_bank
   output logic [8:0]       candidate_pred,
 
   // SEQUENCER
-  input  logic             sequencer_owns,   // sequencer drives every port, the walker holds
+  input  logic             sequencer_claim,  // the sequencer owns every port in the next cycle
   input  logic [8:0]       key_read_address,
   input  logic [9:0]       bin_read_address,
   input  logic [8:0]       descriptor_read_address,
@@ -38,6 +38,55 @@ module posted_bank
   input  logic [71:0]      descriptor_write_data
 );
 
+  // SEQUENCER CLAIM
+  // Each bank keeps its own copy of the claim, which spares the walkers a
+  // long route from the sequencer.
+  logic sequencer_owns;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      sequencer_owns <= 1'b1;
+    else
+      sequencer_owns <= sequencer_claim;
+  end
+
+  // WRITE PORT REGISTERS
+  // Writes land a cycle after the sequencer issues them, which keeps the
+  // sequencer logic out of the long routes to the RAMs.
+  logic         write_next_q;
+  logic         write_body_q;
+  logic [8:0]   write_address_q;
+  posted_word_t write_data_q;
+  logic         bin_write_q;
+  logic [9:0]   bin_write_address_q;
+  bin_word_t    bin_write_data_q;
+  logic         descriptor_write_q;
+  logic [8:0]   descriptor_write_address_q;
+  logic [71:0]  descriptor_write_data_q;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      write_next_q       <= 1'b0;
+      write_body_q       <= 1'b0;
+      bin_write_q        <= 1'b0;
+      descriptor_write_q <= 1'b0;
+    end else begin
+      write_next_q       <= key_write_next;
+      write_body_q       <= key_write_body;
+      bin_write_q        <= bin_write;
+      descriptor_write_q <= descriptor_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_address_q            <= key_write_address;
+    write_data_q               <= key_write_data;
+    bin_write_address_q        <= bin_write_address;
+    bin_write_data_q           <= bin_write_data;
+    descriptor_write_address_q <= descriptor_write_address;
+    descriptor_write_data_q    <= descriptor_write_data;
+  end
+
   // RAMS
   (* no_rw_check *) logic [104:0] key_ram [ENTRIES];
   (* no_rw_check *) logic [9:0]   bin_ram [BINS];
@@ -48,10 +97,10 @@ module posted_bank
   logic [9:0]   bin_address_mux;
 
   always_ff @(posedge clk) begin
-    if (key_write_next)
-      key_ram[key_write_address][8:0] <= key_write_data[8:0];
-    if (key_write_body)
-      key_ram[key_write_address][104:9] <= key_write_data[104:9];
+    if (write_next_q)
+      key_ram[write_address_q][8:0] <= write_data_q[8:0];
+    if (write_body_q)
+      key_ram[write_address_q][104:9] <= write_data_q[104:9];
   end
 
   always_ff @(posedge clk)
@@ -60,15 +109,15 @@ module posted_bank
   assign key_read_next = key_read_data.next;
 
   always_ff @(posedge clk)
-    if (bin_write)
-      bin_ram[bin_write_address] <= bin_write_data;
+    if (bin_write_q)
+      bin_ram[bin_write_address_q] <= bin_write_data_q;
 
   always_ff @(posedge clk)
     bin_read_data <= bin_ram[bin_address_mux];
 
   always_ff @(posedge clk)
-    if (descriptor_write)
-      descriptor_ram[descriptor_write_address] <= descriptor_write_data;
+    if (descriptor_write_q)
+      descriptor_ram[descriptor_write_address_q] <= descriptor_write_data_q;
 
   always_ff @(posedge clk)
     descriptor_read_data <= descriptor_ram[descriptor_read_address];
@@ -82,16 +131,23 @@ module posted_bank
   logic [8:0]  tail, tail_next;
   logic [8:0]  pred, pred_next;
   logic        issued;
-  logic        agrees;
-  logic        probe_load;
 
-  logic        probe_valid;
-  logic [47:0] probe_stamp;
-  logic [8:0]  probe_slot;
-  logic [1:0]  probe_shape;
-  logic [8:0]  probe_pred;
+  // The entry under test is registered and judged a cycle after its read,
+  // while the read of its successor is already under way. The key compare is
+  // thereby off the RAM output, and the successor's read is dropped when the
+  // entry ends the bin.
+  logic        check_valid;
+  key_t        check_key;
+  logic [47:0] check_stamp;
+  logic [8:0]  check_slot;
+  logic [8:0]  check_pred;
+  logic        check_tail;
+  logic        check_agrees;
+  logic        check_stop;
+  logic        check_load;
 
-  assign agrees = key_matches(shape, key_read_data.key, walk_key);
+  assign check_agrees = key_matches(shape, check_key, walk_key);
+  assign check_stop   = check_valid && (check_agrees || check_tail);
 
   always_comb begin
     step_next    = step;
@@ -99,7 +155,7 @@ module posted_bank
     current_next = current;
     tail_next    = tail;
     pred_next    = pred;
-    probe_load   = 1'b0;
+    check_load   = 1'b0;
 
     if (walk_start) begin
       step_next  = STEP_BIN;
@@ -108,6 +164,13 @@ module posted_bank
       // an append may have moved the tail's next pointer since the bin read
       if (step == STEP_TAIL)
         step_next = STEP_BIN;
+    end else if (step == STEP_ENTRY && check_stop) begin
+      if (shape == 2'd3) begin
+        step_next = STEP_DONE;
+      end else begin
+        shape_next = shape + 2'd1;
+        step_next  = STEP_BIN;
+      end
     end else if (issued) begin
       case (step)
         STEP_BIN:
@@ -126,19 +189,10 @@ module posted_bank
           step_next    = STEP_ENTRY;
         end
 
-        // The links move on every cycle, and only the step waits for the compare.
         STEP_ENTRY: begin
+          check_load   = 1'b1;
           pred_next    = current;
           current_next = key_read_data.next;
-          if (agrees || current == tail) begin
-            probe_load = agrees;
-            if (shape == 2'd3) begin
-              step_next = STEP_DONE;
-            end else begin
-              shape_next = shape + 2'd1;
-              step_next  = STEP_BIN;
-            end
-          end
         end
 
         default: ;
@@ -146,9 +200,8 @@ module posted_bank
     end
   end
 
-  // Each read is issued before the compare has decided whether it is needed,
-  // so only the step register selects the address and the pointer loop holds
-  // no compare. An unneeded read is ignored in the next cycle.
+  // Read addresses depend on the step register and the RAM data alone, never
+  // on the compare. A read that the next step does not need is ignored.
   always_comb begin
     if (sequencer_owns)
       key_address = key_read_address;
@@ -163,7 +216,7 @@ module posted_bank
       bin_address_mux = bin_read_address;
     else if (walk_start)
       bin_address_mux = walk_bins[0];
-    else if (!issued)
+    else if (step == STEP_BIN && !issued)
       bin_address_mux = walk_bins[shape];
     else
       bin_address_mux = walk_bins[shape + 2'd1];
@@ -171,12 +224,13 @@ module posted_bank
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      step    <= STEP_DONE;
-      shape   <= 2'd0;
-      current <= 9'd0;
-      tail    <= 9'd0;
-      pred    <= 9'd0;
-      issued  <= 1'b0;
+      step        <= STEP_DONE;
+      shape       <= 2'd0;
+      current     <= 9'd0;
+      tail        <= 9'd0;
+      pred        <= 9'd0;
+      issued      <= 1'b0;
+      check_valid <= 1'b0;
     end else begin
       step    <= step_next;
       shape   <= shape_next;
@@ -184,32 +238,53 @@ module posted_bank
       tail    <= tail_next;
       pred    <= pred_next;
       issued  <= !sequencer_owns && step_next != STEP_DONE;
+      if (walk_start || (!sequencer_owns && check_stop))
+        check_valid <= 1'b0;
+      else if (check_load)
+        check_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_load) begin
+      check_key   <= key_read_data.key;
+      check_stamp <= key_read_data.stamp;
+      check_slot  <= current;
+      check_pred  <= pred;
+      check_tail  <= current == tail;
     end
   end
 
   // CANDIDATE
-  // The age test runs a cycle behind the walk to keep the stamp compare off the pointer loop.
+  logic        probe_valid;
+  logic [47:0] probe_stamp;
+  logic [8:0]  probe_slot;
+  logic [1:0]  probe_shape;
+  logic [8:0]  probe_pred;
+  logic        probe_older;
+
+  assign probe_older = probe_valid && probe_stamp < walk_stamp &&
+                       (!candidate_valid || probe_stamp < candidate_stamp);
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       probe_valid     <= 1'b0;
       candidate_valid <= 1'b0;
     end else begin
-      probe_valid <= probe_load;
+      probe_valid <= !sequencer_owns && step == STEP_ENTRY && check_stop && check_agrees;
       if (walk_start)
         candidate_valid <= 1'b0;
-      else if (probe_valid && probe_stamp < walk_stamp &&
-               (!candidate_valid || probe_stamp < candidate_stamp))
+      else if (probe_older)
         candidate_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    probe_stamp <= key_read_data.stamp;
-    probe_slot  <= current;
+    probe_stamp <= check_stamp;
+    probe_slot  <= check_slot;
     probe_shape <= shape;
-    probe_pred  <= pred;
-    if (probe_valid && probe_stamp < walk_stamp &&
-        (!candidate_valid || probe_stamp < candidate_stamp)) begin
+    probe_pred  <= check_pred;
+    if (probe_older) begin
       candidate_stamp <= probe_stamp;
       candidate_slot  <= probe_slot;
       candidate_shape <= probe_shape;
@@ -217,6 +292,6 @@ module posted_bank
     end
   end
 
-  assign walk_done = step == STEP_DONE && !probe_valid;
+  assign walk_done = step == STEP_DONE && !check_valid && !probe_valid;
 
 endmodule

@@ -103,7 +103,22 @@ module tag_matcher
   sequencer_t sequencer;
   logic       sequencer_owns;
 
-  assign sequencer_owns = sequencer != SEQ_IDLE;
+  logic       sequencer_claim;
+  logic       arrival_request;
+  logic       post_request;
+
+  // The sequencer owns the tables from its grant until a cycle after it is
+  // done, because the banks register their write ports and the last writes of
+  // a commit or of the sweep land that cycle later. Ownership is registered one
+  // cycle ahead so that every bank can keep its own copy.
+  assign sequencer_claim = arrival_request || post_request || sequencer != SEQ_IDLE || sweeping;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      sequencer_owns <= 1'b1;
+    else
+      sequencer_owns <= sequencer_claim;
+  end
 
   // STAMP
   logic [47:0] stamp;
@@ -371,7 +386,7 @@ module tag_matcher
       .candidate_slot           (slot),
       .candidate_shape          (shape),
       .candidate_pred           (pred),
-      .sequencer_owns           (sequencer_owns),
+      .sequencer_claim          (sequencer_claim),
       .key_read_address         (table_key_address),
       .bin_read_address         (table_bin_address),
       .descriptor_read_address  (table_key_address),
@@ -436,7 +451,7 @@ module tag_matcher
       .candidate_valid     (unexpected_candidate[bank]),
       .candidate_stamp     (unexpected_stamp[bank]),
       .candidate_slot      (slot),
-      .sequencer_owns      (sequencer_owns),
+      .sequencer_claim     (sequencer_claim),
       .entry_read_address  (table_key_address),
       .bin_read_address    (table_bin_address),
       .entry_read_next     (unexpected_next_data[bank]),
@@ -646,8 +661,6 @@ module tag_matcher
 
   // SEQUENCER
   logic                 grant_post;
-  logic                 arrival_request;
-  logic                 post_request;
   logic                 priority_post;
   logic [3:0]           step;
   logic [8:0]           target_pred;

@@ -17,7 +17,7 @@ module unexpected_bank
   output logic [8:0]        candidate_slot,
 
   // SEQUENCER
-  input  logic              sequencer_owns,
+  input  logic              sequencer_claim,
   input  logic [8:0]        entry_read_address,
   input  logic [9:0]        bin_read_address,
   output logic [3:0][8:0]   entry_read_next,
@@ -36,6 +36,49 @@ module unexpected_bank
   input  bin_word_t         bin_write_data
 );
 
+  // SEQUENCER CLAIM
+  // Each bank keeps its own copy of the claim, which spares the walkers a
+  // long route from the sequencer.
+  logic sequencer_owns;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      sequencer_owns <= 1'b1;
+    else
+      sequencer_owns <= sequencer_claim;
+  end
+
+  // WRITE PORT REGISTERS
+  // Writes land a cycle after the sequencer issues them.
+  logic [8:0]       write_lanes_q;
+  logic [8:0]       write_address_q;
+  unexpected_word_t write_data_q;
+  logic             header_write_q;
+  logic [16:0]      header_write_data_q;
+  logic             bin_write_q;
+  logic [9:0]       bin_write_address_q;
+  bin_word_t        bin_write_data_q;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      write_lanes_q  <= 9'd0;
+      header_write_q <= 1'b0;
+      bin_write_q    <= 1'b0;
+    end else begin
+      write_lanes_q  <= entry_write_lanes;
+      header_write_q <= header_write;
+      bin_write_q    <= bin_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_address_q     <= entry_write_address;
+    write_data_q        <= entry_write_data;
+    header_write_data_q <= header_write_data;
+    bin_write_address_q <= bin_write_address;
+    bin_write_data_q    <= bin_write_data;
+  end
+
   // RAMS
   (* no_rw_check *) logic [167:0] entry_ram [ENTRIES];
   (* no_rw_check *) logic [16:0]  header_ram [ENTRIES];
@@ -47,25 +90,25 @@ module unexpected_bank
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++)
-      if (entry_write_lanes[lane])
-        entry_ram[entry_write_address][lane*9 +: 9] <= entry_write_data[lane*9 +: 9];
-    if (entry_write_lanes[8])
-      entry_ram[entry_write_address][167:72] <= entry_write_data[167:72];
+      if (write_lanes_q[lane])
+        entry_ram[write_address_q][lane*9 +: 9] <= write_data_q[lane*9 +: 9];
+    if (write_lanes_q[8])
+      entry_ram[write_address_q][167:72] <= write_data_q[167:72];
   end
 
   always_ff @(posedge clk)
     entry_read_data <= entry_ram[entry_address];
 
   always_ff @(posedge clk)
-    if (header_write)
-      header_ram[entry_write_address] <= header_write_data;
+    if (header_write_q)
+      header_ram[write_address_q] <= header_write_data_q;
 
   always_ff @(posedge clk)
     header_read_data <= header_ram[entry_read_address];
 
   always_ff @(posedge clk)
-    if (bin_write)
-      bin_ram[bin_write_address] <= bin_write_data;
+    if (bin_write_q)
+      bin_ram[bin_write_address_q] <= bin_write_data_q;
 
   always_ff @(posedge clk)
     bin_read_data <= bin_ram[bin_address_mux];
@@ -73,17 +116,10 @@ module unexpected_bank
   // WALKER
   typedef enum logic [1:0] {STEP_BIN, STEP_HEAD, STEP_ENTRY, STEP_DONE} step_t;
 
-  step_t      step, step_next;
-  logic [8:0] current, current_next;
-  logic [8:0] tail, tail_next;
-  logic       issued;
-  logic       agrees;
-  logic       probe_load;
-
-  logic        probe_valid;
-  logic [47:0] probe_stamp;
-  logic [8:0]  probe_slot;
-
+  step_t           step, step_next;
+  logic [8:0]      current, current_next;
+  logic [8:0]      tail, tail_next;
+  logic            issued;
   logic [3:0][8:0] entry_next;
   logic [3:0][8:0] entry_previous;
 
@@ -92,17 +128,33 @@ module unexpected_bank
   assign entry_read_next     = entry_next;
   assign entry_read_previous = entry_previous;
   assign entry_read_key      = entry_read_data.key;
-  assign agrees              = key_matches(walk_shape, walk_key, entry_read_data.key);
+
+  // As in the posted walker, an entry is judged a cycle after its read.
+  logic        check_valid;
+  key_t        check_key;
+  logic [47:0] check_stamp;
+  logic [8:0]  check_slot;
+  logic        check_tail;
+  logic        check_agrees;
+  logic        check_stop;
+  logic        check_load;
+
+  assign check_agrees = key_matches(walk_shape, walk_key, check_key);
+  assign check_stop   = check_valid && (check_agrees || check_tail);
 
   always_comb begin
     step_next    = step;
     current_next = current;
     tail_next    = tail;
-    probe_load   = 1'b0;
+    check_load   = 1'b0;
 
     if (walk_start) begin
       step_next = STEP_BIN;
-    end else if (!sequencer_owns && issued) begin
+    end else if (sequencer_owns) begin
+      step_next = step;
+    end else if (step == STEP_ENTRY && check_stop) begin
+      step_next = STEP_DONE;
+    end else if (issued) begin
       case (step)
         STEP_BIN:
           if (bin_read_data.occupied) begin
@@ -114,22 +166,15 @@ module unexpected_bank
 
         // the head's previous pointer is the tail
         STEP_HEAD: begin
+          check_load   = 1'b1;
           tail_next    = entry_previous[walk_shape];
           current_next = entry_next[walk_shape];
-          if (agrees || current == entry_previous[walk_shape]) begin
-            probe_load = agrees;
-            step_next  = STEP_DONE;
-          end else begin
-            step_next = STEP_ENTRY;
-          end
+          step_next    = STEP_ENTRY;
         end
 
         STEP_ENTRY: begin
+          check_load   = 1'b1;
           current_next = entry_next[walk_shape];
-          if (agrees || current == tail) begin
-            probe_load = agrees;
-            step_next  = STEP_DONE;
-          end
         end
 
         default: ;
@@ -137,7 +182,6 @@ module unexpected_bank
     end
   end
 
-  // The next read is issued before the compare has decided whether it is needed.
   always_comb begin
     if (sequencer_owns)
       entry_address = entry_read_address;
@@ -153,25 +197,43 @@ module unexpected_bank
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      step    <= STEP_DONE;
-      current <= 9'd0;
-      tail    <= 9'd0;
-      issued  <= 1'b0;
+      step        <= STEP_DONE;
+      current     <= 9'd0;
+      tail        <= 9'd0;
+      issued      <= 1'b0;
+      check_valid <= 1'b0;
     end else begin
       step    <= step_next;
       current <= current_next;
       tail    <= tail_next;
       issued  <= !sequencer_owns && step_next != STEP_DONE;
+      if (walk_start || (!sequencer_owns && check_stop))
+        check_valid <= 1'b0;
+      else if (check_load)
+        check_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_load) begin
+      check_key   <= entry_read_data.key;
+      check_stamp <= entry_read_data.stamp;
+      check_slot  <= current;
+      check_tail  <= current == ((step == STEP_HEAD) ? entry_previous[walk_shape] : tail);
     end
   end
 
   // CANDIDATE
+  logic        probe_valid;
+  logic [47:0] probe_stamp;
+  logic [8:0]  probe_slot;
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       probe_valid     <= 1'b0;
       candidate_valid <= 1'b0;
     end else begin
-      probe_valid <= probe_load;
+      probe_valid <= !sequencer_owns && step == STEP_ENTRY && check_stop && check_agrees;
       if (walk_start)
         candidate_valid <= 1'b0;
       else if (probe_valid && probe_stamp < walk_stamp)
@@ -180,14 +242,14 @@ module unexpected_bank
   end
 
   always_ff @(posedge clk) begin
-    probe_stamp <= entry_read_data.stamp;
-    probe_slot  <= current;
+    probe_stamp <= check_stamp;
+    probe_slot  <= check_slot;
     if (probe_valid) begin
       candidate_stamp <= probe_stamp;
       candidate_slot  <= probe_slot;
     end
   end
 
-  assign walk_done = step == STEP_DONE && !probe_valid;
+  assign walk_done = step == STEP_DONE && !check_valid && !probe_valid;
 
 endmodule
