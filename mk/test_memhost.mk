@@ -36,7 +36,7 @@ $(MEMHOST_BUILD)/host/host_tb: $(MEMHOST_HOST_RTL) $(MEMHOST_HOST_TB) mk/test_me
 		--top-module host_tb --Mdir $(MEMHOST_BUILD)/host -o host_tb $(MEMHOST_HOST_RTL) $(MEMHOST_HOST_TB)
 
 test-host: $(MEMHOST_BUILD)/host/host_tb
-	timeout 170 $< > $(MEMHOST_BUILD)/host.log 2>&1; status=$$?; cat $(MEMHOST_BUILD)/host.log; exit $$status
+	timeout 170 $< +seed=$(MEMHOST_SEED) > $(MEMHOST_BUILD)/host.log 2>&1; status=$$?; cat $(MEMHOST_BUILD)/host.log; exit $$status
 	@grep -q "^[0-9]* passed, 0 failed$$" $(MEMHOST_BUILD)/host.log
 
 # The same testbench in the four-state simulator, which also sees unknown

@@ -766,8 +766,10 @@ module host_tb;
     logic [31:0] ignored_before;
     logic [15:0] sequence_number;
     int          expected_error_frames;
+    int          seed;
 
     // Power-up
+    if ($value$plusargs("seed=%d", seed)) random_state ^= longint'(seed) * 64'h2545_F491_4F6C_DD1D;
     corrupt_read = $test$plusargs("corrupt");
     #(300.0);
     chip_reset_engine = 1'b0;
