@@ -116,3 +116,31 @@ $(LINKPHY_BUILD)/skew/link_phy_tb: $(LINKPHY_PACKAGES) $(LINKPHY_RTL) $(LINKPHY_
 sanity-link-phy-skew: $(LINKPHY_BUILD)/skew/link_phy_tb
 	$(LINKPHY_BUILD)/skew/link_phy_tb | tee $(LINKPHY_BUILD)/sanity_skew.log
 	@grep -q "^[0-9]* passed, 0 failed" $(LINKPHY_BUILD)/sanity_skew.log
+
+# Two ports back to back with the real link layer: register block, messages
+# and a retrain forced through the register.
+LINKPORT_TB := tb/link/link_port_tb.sv
+
+$(LINKPHY_BUILD)/port/link_port_tb: $(LINKPORT_PACKAGES) $(LINKPORT_RTL) $(LINKPHY_PRIMITIVES) $(LINKPORT_TB)
+	@mkdir -p $(LINKPHY_BUILD)/port
+	verilator --binary --timing -j 2 -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module link_port_tb --Mdir $(LINKPHY_BUILD)/port -o link_port_tb \
+		$(LINKPORT_PACKAGES) $(LINKPORT_RTL) $(LINKPHY_PRIMITIVES) $(LINKPORT_TB)
+
+.PHONY: sanity-link-port sanity-link-port-icarus sanity-link-port-negative
+
+sanity-link-port: $(LINKPHY_BUILD)/port/link_port_tb
+	$(LINKPHY_BUILD)/port/link_port_tb | tee $(LINKPHY_BUILD)/sanity_port.log
+	@grep -q "^[0-9]* passed, 0 failed" $(LINKPHY_BUILD)/sanity_port.log
+
+sanity-link-port-icarus:
+	@mkdir -p $(LINKPHY_BUILD)/port
+	iverilog -g2012 -o $(LINKPHY_BUILD)/port/link_port_tb.vvp -s link_port_tb \
+		$(LINKPORT_PACKAGES) $(LINKPORT_TB) $(LINKPHY_PRIMITIVES) $(LINKPORT_RTL)
+	vvp -n $(LINKPHY_BUILD)/port/link_port_tb.vvp | tee $(LINKPHY_BUILD)/sanity_port_icarus.log
+	@grep -q "^[0-9]* passed, 0 failed" $(LINKPHY_BUILD)/sanity_port_icarus.log
+
+# Port 1 addressed at port 0's block must answer with an error and fail the check.
+sanity-link-port-negative: $(LINKPHY_BUILD)/port/link_port_tb
+	! $(LINKPHY_BUILD)/port/link_port_tb +wrong_block > $(LINKPHY_BUILD)/sanity_port_negative.log 2>&1
+	@grep -q "FAIL port 1 answers at its own block" $(LINKPHY_BUILD)/sanity_port_negative.log

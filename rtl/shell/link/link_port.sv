@@ -186,23 +186,29 @@ module link_port
   logic        in_block;
   logic [31:0] read_value;
   logic        mapped;
+  logic [31:0] status_word;
+  logic [31:0] lane_taps;
+  logic [31:0] lane_shifts;
 
-  assign offset   = register_address[10:0];
-  assign in_block = register_address[15:11] == BLOCK_BASE[15:11];
+  assign offset      = register_address[10:0];
+  assign in_block    = register_address[15:11] == BLOCK_BASE[15:11];
+  assign status_word = {status_credits_available, status_peer_epoch, status_epoch, 1'b0, status_elastic_overflow,
+                        status_receiver_locked, link_local_in_reset, link_rx_in_reset, link_rx_clock_present,
+                        link_up, phy_up};
+  assign lane_taps   = {1'b0, status_lane_tap[3], 1'b0, status_lane_tap[2],
+                        1'b0, status_lane_tap[1], 1'b0, status_lane_tap[0]};
+  assign lane_shifts = {3'b0, status_lane_shift[3], 3'b0, status_lane_shift[2],
+                        3'b0, status_lane_shift[1], 3'b0, status_lane_shift[0]};
 
   always_comb begin
     read_value = '0;
     mapped     = in_block;
     case (offset)
-      REGISTER_STATUS: read_value = {status_credits_available, status_peer_epoch, status_epoch, 1'b0,
-                                     status_elastic_overflow, status_receiver_locked, link_local_in_reset,
-                                     link_rx_in_reset, link_rx_clock_present, link_up, phy_up};
+      REGISTER_STATUS:          read_value = status_word;
       REGISTER_CONTROL:         read_value = '0;
       REGISTER_RETRAINS:        read_value = status_retrains;
-      REGISTER_LANE_TAPS:       read_value = {1'b0, status_lane_tap[3], 1'b0, status_lane_tap[2],
-                                              1'b0, status_lane_tap[1], 1'b0, status_lane_tap[0]};
-      REGISTER_LANE_SHIFTS:     read_value = {3'b0, status_lane_shift[3], 3'b0, status_lane_shift[2],
-                                              3'b0, status_lane_shift[1], 3'b0, status_lane_shift[0]};
+      REGISTER_LANE_TAPS:       read_value = lane_taps;
+      REGISTER_LANE_SHIFTS:     read_value = lane_shifts;
       REGISTER_FRAMES_SENT:     read_value = status_frames_sent;
       REGISTER_FRAMES_RECEIVED: read_value = status_frames_received;
       REGISTER_FRAMES_REPLAYED: read_value = status_frames_replayed;
