@@ -344,6 +344,31 @@ On its own the layer synthesizes to 2,068 LUT4, 220 carry cells, 1,672 flip-flop
 With the receive clock moved to an ordinary pin (H4), nextpnr stops with "Unable to route edge clock source 'rx_clock$TRELLIS_IO_IN' to pin 'phy.receive_edge_sync.ECLKI' using dedicated routing".
 The receive clock must therefore stay on the PCLK pair, and ``make pnr-link-phy-negative`` repeats this run.
 
+Tests
+"""""
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - What runs
+     - Result
+   * - ``lint-link-phy``, ``lint-link-port``
+     - Verilator ``-Wall``, Icarus and yosys ``read_slang``
+     - clean
+   * - ``sanity-link-phy``, ``sanity-link-phy-icarus``
+     - two physical layers back to back with skewed, jittered lanes and 300 ppm between them, frames both ways, every retrain trigger, each link domain reset and an engine reset
+     - 35 of 35 checks in both simulators
+   * - ``sanity-link-phy-skew``
+     - the same with one lane 36 ns late
+     - 35 of 35
+   * - ``sanity-link-port``, ``sanity-link-port-icarus``
+     - two link ports with the link layer, register accesses, 60 messages and a retrain forced through ``LINK_CONTROL``
+     - 14 of 14 in both simulators, no message lost or repeated
+   * - ``sanity-link-phy-negative``, ``sanity-link-port-negative``, ``pnr-link-phy-negative``
+     - a lane inverted for 200 ns, port 1 addressed at port 0's block, and the receive clock off the PCLK pair
+     - each fails as it must
+
 Caveats
 """""""
 
