@@ -124,7 +124,8 @@ Every posted bank then walks the four bins of the header in shape order, all ban
 - read entries from the head, one per cycle, until the key agrees or the tail has been read
 
 The next pointer read in one cycle addresses the read of the next cycle.
-A walker issues that read before its key compare has finished and drops the data when the compare ends the bin, so the compare stays out of the pointer loop.
+An entry is judged a cycle after its read, while the read of its successor is already under way, and that read is dropped when the entry ends the bin.
+The key compare therefore works on registered data and stays out of the pointer loop, and a bin that holds entries costs one cycle more than its reads.
 The candidate of each bank is the oldest of its bins' candidates.
 A registered tree of stamp comparisons then picks the oldest candidate across the banks in ``log2(POSTED_BANKS)`` cycles, and the arrival asks for the sequencer.
 
@@ -133,8 +134,8 @@ A registered tree of stamp comparisons then picks the oldest candidate across th
 
    * - Case
      - Cycles from the header being taken to the result
-   * - four bins, two of them holding one entry
-     - about 20
+   * - four bins, one of them holding the matching entry
+     - about 22
    * - one bank with 512 entries in one walked bin
      - about 540 (10.8 us)
 
@@ -165,6 +166,7 @@ A commit is not started while its result cannot be placed in the result register
 The other engine then finishes its walk and clears the log, so neither wait can last.
 
 The sequencer registers the read data of the selected bank before it uses it, so every table read costs it two cycles.
+The banks register the sequencer's writes, so they land a cycle late, and the walkers are held for one more cycle after each commit to avoid reading a word while it is written.
 To unlink a receive, the sequencer reads again the bin word, the receive's next pointer and the tail's next pointer.
 The receive is the head when the tail's next pointer points at it, and then its predecessor is the tail.
 Otherwise its predecessor is the one seen by the walk, or for a receive found in the log the tail at the time it was appended.

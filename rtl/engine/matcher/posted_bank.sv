@@ -50,6 +50,20 @@ module posted_bank
       sequencer_owns <= sequencer_claim;
   end
 
+  // WALK COPIES
+  // The walk's key, stamp and bins are copied into every bank when the walk
+  // starts, so the compares do not reach back across the die.
+  key_t            key_q;
+  logic [47:0]     stamp_q;
+  logic [3:0][9:0] bins_q;
+
+  always_ff @(posedge clk)
+    if (walk_start) begin
+      key_q   <= walk_key;
+      stamp_q <= walk_stamp;
+      bins_q  <= walk_bins;
+    end
+
   // WRITE PORT REGISTERS
   // Writes land a cycle after the sequencer issues them, which keeps the
   // sequencer logic out of the long routes to the RAMs.
@@ -146,7 +160,7 @@ module posted_bank
   logic        check_stop;
   logic        check_load;
 
-  assign check_agrees = key_matches(shape, check_key, walk_key);
+  assign check_agrees = key_matches(shape, check_key, key_q);
   assign check_stop   = check_valid && (check_agrees || check_tail);
 
   always_comb begin
@@ -217,9 +231,9 @@ module posted_bank
     else if (walk_start)
       bin_address_mux = walk_bins[0];
     else if (step == STEP_BIN && !issued)
-      bin_address_mux = walk_bins[shape];
+      bin_address_mux = bins_q[shape];
     else
-      bin_address_mux = walk_bins[shape + 2'd1];
+      bin_address_mux = bins_q[shape + 2'd1];
   end
 
   always_ff @(posedge clk or posedge reset) begin
@@ -245,8 +259,10 @@ module posted_bank
     end
   end
 
+  // The copy is taken on every walker read of an entry, including the one
+  // dropped when a bin ends, so that its enable does not wait for the compare.
   always_ff @(posedge clk) begin
-    if (check_load) begin
+    if (!sequencer_owns && issued && step == STEP_ENTRY) begin
       check_key   <= key_read_data.key;
       check_stamp <= key_read_data.stamp;
       check_slot  <= current;
@@ -263,7 +279,7 @@ module posted_bank
   logic [8:0]  probe_pred;
   logic        probe_older;
 
-  assign probe_older = probe_valid && probe_stamp < walk_stamp &&
+  assign probe_older = probe_valid && probe_stamp < stamp_q &&
                        (!candidate_valid || probe_stamp < candidate_stamp);
 
   always_ff @(posedge clk or posedge reset) begin

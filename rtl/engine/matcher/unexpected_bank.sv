@@ -48,6 +48,20 @@ module unexpected_bank
       sequencer_owns <= sequencer_claim;
   end
 
+  // WALK COPIES
+  key_t        key_q;
+  logic [1:0]  shape_q;
+  logic [47:0] stamp_q;
+  logic [9:0]  bin_q;
+
+  always_ff @(posedge clk)
+    if (walk_start) begin
+      key_q   <= walk_key;
+      shape_q <= walk_shape;
+      stamp_q <= walk_stamp;
+      bin_q   <= walk_bin;
+    end
+
   // WRITE PORT REGISTERS
   // Writes land a cycle after the sequencer issues them.
   logic [8:0]       write_lanes_q;
@@ -139,7 +153,7 @@ module unexpected_bank
   logic        check_stop;
   logic        check_load;
 
-  assign check_agrees = key_matches(walk_shape, walk_key, check_key);
+  assign check_agrees = key_matches(shape_q, key_q, check_key);
   assign check_stop   = check_valid && (check_agrees || check_tail);
 
   always_comb begin
@@ -167,14 +181,14 @@ module unexpected_bank
         // the head's previous pointer is the tail
         STEP_HEAD: begin
           check_load   = 1'b1;
-          tail_next    = entry_previous[walk_shape];
-          current_next = entry_next[walk_shape];
+          tail_next    = entry_previous[shape_q];
+          current_next = entry_next[shape_q];
           step_next    = STEP_ENTRY;
         end
 
         STEP_ENTRY: begin
           check_load   = 1'b1;
-          current_next = entry_next[walk_shape];
+          current_next = entry_next[shape_q];
         end
 
         default: ;
@@ -190,10 +204,10 @@ module unexpected_bank
     else if (step == STEP_BIN)
       entry_address = bin_read_data.slot;
     else
-      entry_address = entry_next[walk_shape];
+      entry_address = entry_next[shape_q];
   end
 
-  assign bin_address_mux = sequencer_owns ? bin_read_address : walk_bin;
+  assign bin_address_mux = sequencer_owns ? bin_read_address : walk_start ? walk_bin : bin_q;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -215,11 +229,11 @@ module unexpected_bank
   end
 
   always_ff @(posedge clk) begin
-    if (check_load) begin
+    if (!sequencer_owns && issued && (step == STEP_HEAD || step == STEP_ENTRY)) begin
       check_key   <= entry_read_data.key;
       check_stamp <= entry_read_data.stamp;
       check_slot  <= current;
-      check_tail  <= current == ((step == STEP_HEAD) ? entry_previous[walk_shape] : tail);
+      check_tail  <= current == ((step == STEP_HEAD) ? entry_previous[shape_q] : tail);
     end
   end
 
@@ -236,7 +250,7 @@ module unexpected_bank
       probe_valid <= !sequencer_owns && step == STEP_ENTRY && check_stop && check_agrees;
       if (walk_start)
         candidate_valid <= 1'b0;
-      else if (probe_valid && probe_stamp < walk_stamp)
+      else if (probe_valid && probe_stamp < stamp_q)
         candidate_valid <= 1'b1;
     end
   end
