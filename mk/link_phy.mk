@@ -6,7 +6,7 @@ LINKPHY_RTL := rtl/common/crc32_d16.sv rtl/common/reset_sync.sv rtl/common/sync_
 	rtl/shell/link/link_phy_deframe.sv rtl/shell/link/link_phy_transmit.sv rtl/shell/link/link_phy.sv
 LINKPHY_PRIMITIVES := $(addprefix tb/primitives/,ECLKSYNCB.sv CLKDIVF.sv IDDRX2F.sv ODDRX2F.sv DELAYF.sv)
 LINKPHY_TB := tb/link/link_phy_tb.sv tb/link/link_phy_traffic.sv
-LINKPHY_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+LINKPHY_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: lint-link-phy sanity-link-phy sanity-link-phy-icarus sanity-link-phy-negative pnr-link-phy \
 	pnr-link-phy-negative
@@ -47,7 +47,7 @@ sanity-link-phy-negative: $(LINKPHY_BUILD)/verilator/link_phy_tb
 	@grep -q "ERROR .*outside a retrain" $(LINKPHY_BUILD)/sanity_negative.log
 
 # LINK PORT
-# The port needs the link layer, so the lint fails until that file exists.
+# The port lint fails when the link layer is missing.
 LINKLAYER_FILES := $(sort $(wildcard rtl/shell/link/link_layer*.sv))
 LINKPORT_PACKAGES := $(LINKPHY_PACKAGES) $(filter %_pkg.sv,$(LINKLAYER_FILES))
 LINKPORT_RTL := $(LINKPHY_RTL) $(filter-out %_pkg.sv,$(LINKLAYER_FILES)) rtl/shell/link/link_port.sv
