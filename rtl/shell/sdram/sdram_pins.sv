@@ -35,11 +35,10 @@ module sdram_pins
 );
 
   // COMMAND PINS
-  // The stage register lines the command up with the write data, which
-  // leaves the write buffer RAM one cycle after the scheduler decides.
-  command_t    command_stage;
-  logic [1:0]  bank_stage;
-  logic [12:0] address_stage;
+  // Two stage registers line the command up with the write data, which
+  // leaves the write buffer RAM one cycle after the scheduler decides and
+  // then takes two stages of its own on the way to the pins.
+  logic [1:0][18:0] command_stage;            // {command, bank, address}
 
   (* syn_useioff *) logic        cke_pin;
   (* syn_useioff *) logic [3:0]  command_pin;
@@ -48,19 +47,13 @@ module sdram_pins
 
   always_ff @(posedge clk_memory or posedge reset_memory) begin
     if (reset_memory) begin
-      command_stage <= COMMAND_DESELECT;
-      bank_stage    <= '0;
-      address_stage <= '0;
+      command_stage <= {2{COMMAND_DESELECT, 15'd0}};
       command_pin   <= COMMAND_DESELECT;
       bank_pin      <= '0;
       address_pin   <= '0;
     end else begin
-      command_stage <= command;
-      bank_stage    <= command_bank;
-      address_stage <= command_address;
-      command_pin   <= command_stage;
-      bank_pin      <= bank_stage;
-      address_pin   <= address_stage;
+      command_stage <= {command_stage[0], command, command_bank, command_address};
+      {command_pin, bank_pin, address_pin} <= command_stage[1];
     end
   end
 
@@ -91,12 +84,13 @@ module sdram_pins
   // WRITE DATA STAGES
   // DQ and DQM leave their I/O registers on clk_capture, because an I/O cell
   // has one clock and DQ is also captured on it. The falling-edge stage gives
-  // the move from clk_memory half a period plus the capture phase, and it is
-  // a plain copy because half a period is short. DQM is cleared outside write
-  // bursts on the way into its I/O register, where the time is longer.
-  logic [31:0] data_stage;
-  logic [3:0]  mask_stage;
-  logic        release_stage;                 // 1 leaves DQ undriven
+  // the move from clk_memory half a period plus the capture phase. The half
+  // period before it is short, so it is a plain copy from a second stage that
+  // can sit near the pins. DQM is cleared outside write bursts on the way
+  // into its I/O register, where the time is longer.
+  logic [31:0] data_stage, data_late;
+  logic [3:0]  mask_stage, mask_late;
+  logic        release_stage, release_late;   // 1 leaves DQ undriven
   logic [31:0] data_falling;
   logic [3:0]  mask_falling;
   logic        release_falling;
@@ -105,21 +99,28 @@ module sdram_pins
   always_ff @(posedge clk_memory) begin
     data_stage <= write_data;
     mask_stage <= write_mask_n;
+    data_late  <= data_stage;
+    mask_late  <= mask_stage;
   end
 
   always_ff @(posedge clk_memory or posedge reset_memory) begin
-    if (reset_memory) release_stage <= 1'b1;
-    else              release_stage <= !write_advance;
+    if (reset_memory) begin
+      release_stage <= 1'b1;
+      release_late  <= 1'b1;
+    end else begin
+      release_stage <= !write_advance;
+      release_late  <= release_stage;
+    end
   end
 
   always_ff @(negedge clk_memory) begin
-    data_falling <= data_stage;
-    mask_falling <= mask_stage;
+    data_falling <= data_late;
+    mask_falling <= mask_late;
   end
 
   always_ff @(negedge clk_memory or posedge reset_memory) begin
     if (reset_memory) release_falling <= 1'b1;
-    else              release_falling <= release_stage;
+    else              release_falling <= release_late;
   end
 
   // DQ AND DQM PINS

@@ -30,10 +30,12 @@ package sdram_pkg;
   localparam logic [12:0] MODE_REGISTER = 13'h033;  // burst of 8, sequential, CAS latency 3
 
   // PIPELINE
-  // A command decided in cycle d leaves the command pins in cycle d + 3, and
-  // its first read word reaches the clk_memory read register in cycle d + 8.
-  localparam int COMMAND_DELAY   = 3;
-  localparam int READ_RETURN     = 8;
+  // A command decided in cycle d leaves the command pins in cycle d + 4. With
+  // the board delays of the I/O budget the first read word is captured just
+  // after the fourth clk_memory edge that follows, and it reaches the
+  // clk_memory read register one cycle later, in cycle d + 9.
+  localparam int COMMAND_DELAY   = 4;
+  localparam int READ_RETURN     = COMMAND_DELAY + CAS_LATENCY + 2;
   localparam int WRITE_ACK_DELAY = COMMAND_DELAY + BURST_LENGTH + 1;
 
   // BUFFERS
