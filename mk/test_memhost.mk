@@ -5,7 +5,7 @@ MEMHOST_SDRAM_RTL := rtl/shell/sdram/sdram_pkg.sv rtl/common/reset_sync.sv rtl/c
 MEMHOST_SDRAM_TB := tb/models/sdram_device.sv tb/sdram/sdram_io_cells.sv tb/primitives/ODDRX1F.sv tb/sdram/sdram_tb.sv
 MEMHOST_SEED ?= 1
 
-.PHONY: test-sdram test-sdram-negative test-host test-host-negative test-host-icarus
+.PHONY: test-sdram test-sdram-negative test-sdram-model test-host test-host-negative test-host-icarus
 
 # SDRAM CHANNEL
 $(MEMHOST_BUILD)/sdram/sdram_tb: $(MEMHOST_SDRAM_RTL) $(MEMHOST_SDRAM_TB) mk/test_memhost.mk
@@ -17,6 +17,21 @@ test-sdram: $(MEMHOST_BUILD)/sdram/sdram_tb
 	timeout 170 $< +seed=$(MEMHOST_SEED) > $(MEMHOST_BUILD)/sdram.log 2>&1; status=$$?; \
 		cat $(MEMHOST_BUILD)/sdram.log; exit $$status
 	@grep -q "^[0-9]* passed, 0 failed$$" $(MEMHOST_BUILD)/sdram.log
+
+# Every protocol check of the device model must fire on its own bad case,
+# in both simulators.
+MEMHOST_MODEL_TB := tb/models/sdram_device.sv tb/sdram/sdram_device_tb.sv
+
+test-sdram-model: $(MEMHOST_MODEL_TB)
+	@mkdir -p $(MEMHOST_BUILD)/model
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module sdram_device_tb --Mdir $(MEMHOST_BUILD)/model -o sdram_device_tb $(MEMHOST_MODEL_TB)
+	timeout 60 $(MEMHOST_BUILD)/model/sdram_device_tb > $(MEMHOST_BUILD)/sdram_model.log 2>&1
+	iverilog -g2012 -o $(MEMHOST_BUILD)/model/sdram_device_tb.vvp -s sdram_device_tb $(MEMHOST_MODEL_TB)
+	timeout 60 vvp -n $(MEMHOST_BUILD)/model/sdram_device_tb.vvp > $(MEMHOST_BUILD)/sdram_model_icarus.log 2>&1
+	grep "passed," $(MEMHOST_BUILD)/sdram_model.log $(MEMHOST_BUILD)/sdram_model_icarus.log
+	@grep -q "^[0-9]* passed, 0 failed$$" $(MEMHOST_BUILD)/sdram_model.log
+	@grep -q "^[0-9]* passed, 0 failed$$" $(MEMHOST_BUILD)/sdram_model_icarus.log
 
 # A flipped bit in the device and a stray ACTIVE must both be caught.
 test-sdram-negative: $(MEMHOST_BUILD)/sdram/sdram_tb
