@@ -93,7 +93,7 @@ Rows stay open until another row of the same bank is wanted or a refresh closes 
 
 Reads and writes are not ordered against each other.
 A read of bytes whose write is not yet acknowledged may see old or new data, burst by burst, so a client that needs its own data waits for the acknowledge, as the engine does.
-A write is acknowledged 12 cycles after its last WRITE command is decided, once the device has sampled the last word.
+A write is acknowledged 13 cycles after its last WRITE command is decided, once the device has sampled the last word.
 
 Refresh
 ^^^^^^^
@@ -114,9 +114,9 @@ Pipeline
 ^^^^^^^^
 
 Every command, PRECHARGE and ACTIVE included, is decided one cycle ahead and leaves a register, so the decision logic sees only registered flags.
-A command decided in cycle d is registered in d + 1, passes a stage register in d + 2 and leaves its I/O register in d + 3.
-The stage register lines the command up with the write data, which leaves the write buffer RAM one cycle after the WRITE is decided.
-The first read word reaches the ``clk_memory`` read register in cycle d + 8 (``READ_RETURN``).
+A command decided in cycle d is registered in d + 1, passes two stage registers and leaves its I/O register in d + 4.
+The stages line the command up with the write data, which leaves the write buffer RAM in d + 1 and then passes two stages and the falling-edge register.
+The first read word reaches the ``clk_memory`` read register in cycle d + 9 (``READ_RETURN``).
 
 Buffers and crossings
 ^^^^^^^^^^^^^^^^^^^^^
@@ -233,6 +233,7 @@ They also showed three limits that shape the pins:
 The forwarded clock rises half a period after the command pins change, so the device samples commands in the middle of their window.
 Write data leaves on ``clk_capture``, so it goes through a register on the falling edge of ``clk_memory`` first.
 That move has half a period plus the capture phase, and the move of read data back into ``clk_memory`` has a period minus the capture phase.
+The half period into the falling-edge register is the shortest path of the write data, so that register copies a second ``clk_memory`` stage without logic.
 
 I/O timing budget
 ^^^^^^^^^^^^^^^^^

@@ -1,57 +1,55 @@
 # SDRAM controller out of context
 
-We ran `make ooc-sdram SEED=n` for seeds 1 to 4 on the controller at commit 4ceeeb9 (yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--85k --package CABGA554 --speed 7 --out-of-context --placer static`).
+We ran `make ooc-sdram SEED=n` for seeds 1 to 4 (yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--85k --package CABGA554 --speed 7 --out-of-context --placer static`).
 The clocks are constrained to 166.67 MHz on `clk_memory` and `clk_capture` (125 MHz x 4/3) and 66.67 MHz on `clk_engine`.
 nextpnr packs I/O registers only on pin-constrained I/O, so this netlist keeps them as fabric flops and drops the ODDRX1F of the forwarded clock.
 
-The run fails.
-`clk_memory` reaches 115 to 124 MHz, below the 166.67 MHz target and also below 125 MHz on every seed.
-On every seed the worst path lies inside the read data `cdc_fifo`, on its write side in `clk_memory`.
-The synchronized read pointer is converted from Gray code, subtracted from the write pointer and compared for full, and that flag gates `write_ready` and the write pointer enable in the same cycle.
+The final run, on commit c05270f, fails the 166.67 MHz target on every seed and meets 125 MHz on every seed.
+`clk_memory` reaches 160.54, 148.24, 153.82 and 160.62 MHz.
+Two kinds of path remain.
+On seeds 1 and 4 it is the read of a block RAM, whose clock to output is 5.05 ns in nextpnr's model because yosys maps RAMs without the output register.
+On seeds 2 and 3 it is the state logic inside a crossing FIFO.
 
 ```
-Info:   clk-to-q  0.46  0.46 Source read_buffer.entry_ready_...TRELLIS_FF_Q.Q
-Info:      logic  0.40  3.00 Source read_buffer.entry_ready_...CCU2C...FCO
-Info:    routing  1.16  6.12 Net memory_entry_ready (61,43) -> (69,40)
-Info:      setup  0.00  8.05 Source read_data_fifo.write_pointer_TRELLIS_FF_Q_4.CE
-Info: 2.67 ns logic, 5.38 ns routing
-ERROR: Max frequency for clock  'clk_memory': 124.27 MHz (FAIL at 166.69 MHz)
+Info:   clk-to-q  5.05  5.05 Source read_buffer.storage.0.0.DOB2
+Info:      setup  0.00  6.23 Source read_buffer.odd_word_TRELLIS_FF_Q_21.M
+Info: Max frequency for clock  'clk_memory': 160.54 MHz (FAIL at 166.69 MHz)
+
+Info:   clk-to-q  0.46  0.46 Source acknowledge_fifo.write_read_gray_sync_TRELLIS_FF_DI_Q_TRELLIS_FF_Q
+Info:      setup  0.00  6.75 Source acknowledge_fifo.write_next_state_LUT4_Z_D_LUT4_D_1_Z_LUT4_Z_B_TREL...
+Info: Max frequency for clock  'clk_memory': 148.24 MHz (FAIL at 166.69 MHz)
 ```
 
-The controller cannot shorten this path, because it lies between two registers of the FIFO.
-A registered full flag, formed from the next write pointer and the next synchronized read pointer, removes it.
-We tried that change on a local copy of `cdc_fifo` that is not committed, and `clk_memory` then reached 156.3 and 154.7 MHz on seeds 1 and 2.
-The worst paths were then the scheduler's PRECHARGE and ACTIVATE decisions and the read-side state logic of the FIFO.
+The first runs failed 125 MHz as well.
+There the worst path ran inside `cdc_fifo` from the synchronized read pointer through the full compare to `write_ready` and the write pointer enable, 8.0 to 8.7 ns.
+The controller could not shorten it, because it lies between two registers of the FIFO.
+`cdc_fifo` now registers its full flag (commit b40cdac), and that path is gone.
+We had measured the same change on a local copy of the FIFO (156.3 and 154.7 MHz on seeds 1 and 2 at 4ceeeb9).
 
-The first committed RTL (f1d20b3, seed 1) gave 123.64 MHz, with the same kind of path inside the acknowledge FIFO.
-Its own logic was slower than the FIFOs let us see.
-To measure it we ran, on seed 1, a local variant with registered stand-ins for the FIFOs and with the read ports of the two block RAMs on a separate clock.
-That variant gave 159.90 MHz for f1d20b3.
-For 4ceeeb9 we registered every command decision, formed the timer flags from the load and the old count, registered the selection preference and split the row scores over two cycles, and the same variant then gave 167.25 MHz.
-Earlier, before the first commit, the block RAM outputs had gone through logic and the read buffer had used the FIFO ready combinationally. Those paths were fixed first.
-The block RAM read itself needs 5.05 ns clock to output in nextpnr's model plus about 1.2 ns of routing, so with inferred block RAM (no output register) `clk_memory` stays near 160 MHz.
+Our own changes were measured with a local variant that replaces the FIFOs by registered stand-ins and puts the block RAM reads on a separate clock (seed 1 only).
+It gave 159.90 MHz for f1d20b3 and 167.25 MHz for 4ceeeb9, after every command decision went into a register, the timer flags were formed from the load and the old count, and the selection preference and the row scores were registered.
+Later commits moved the open-row test of a selected request to the registered row compares of its head, registered the selection inputs and added a second stage before the half-cycle write register, which had reached 3.26 ns against the 3.00 ns half period on seed 2 of 6841eae.
 
-| Run | Seed | `clk_memory` (MHz) | Worst path |
-|---|---|---|---|
-| f1d20b3 | 1 | 123.64 | acknowledge FIFO full flag to its write pointer |
-| f1d20b3, registered FIFO stand-ins, block RAM reads on their own clock (local) | 1 | 159.90 | scheduler |
-| 4ceeeb9 | 1, 2, 3, 4 | 124.27, 117.72, 115.49, 118.84 | read data FIFO full flag to its write pointer |
-| 4ceeeb9, FIFO copy with a registered full flag (local) | 1, 2 | 156.30, 154.73 | scheduler PRECHARGE decision, FIFO read state |
-| 4ceeeb9, registered FIFO stand-ins, block RAM reads on their own clock (local) | 1 | 167.25 | scheduler initialization counter |
+| Commit | `clk_memory` on seeds 1, 2, 3, 4 (MHz) | Worst paths |
+|---|---|---|
+| f1d20b3 | 123.64 (seed 1 only) | FIFO full flag |
+| 4ceeeb9 | 124.27, 117.72, 115.49, 118.84 | FIFO full flag |
+| f060341, after the FIFO change | 143.37, 150.47, 139.59, 151.98 | scheduler selection, FIFO full compare |
+| 6841eae | 151.01, 153.61, 153.89, 139.96 | FIFO state logic, half-cycle write stage |
+| c05270f | 160.54, 148.24, 153.82, 160.62 | block RAM read, FIFO state logic |
 
-`clk_engine` reached 110 to 117 MHz and `clk_capture` 243 to 331 MHz, both passing.
-The fixed-phase moves between `clk_memory` and `clk_capture`, which nextpnr does not time, stay well inside the limits of the I/O budget (seed 1):
+`clk_engine` reached 133 to 153 MHz and `clk_capture` 281 to 341 MHz, both passing.
+The fixed-phase moves between `clk_memory` and `clk_capture`, which nextpnr does not time, stay inside the limits of the I/O budget on every seed:
 
 ```
-Info: Max delay posedge clk_capture -> posedge clk_memory : 1.37 ns   (limit 6.37 ns)
-Info: Max delay negedge clk_memory  -> posedge clk_capture: 1.93 ns   (limit 5.03 ns)
+Info: Max delay posedge clk_capture -> posedge clk_memory : 1.45 ns   (worst, seed 4, limit 6.37 ns)
+Info: Max delay negedge clk_memory  -> posedge clk_capture: 3.79 ns   (worst, seed 2, limit 5.03 ns)
 ```
 
-Utilization on seed 1: 2,656 LUT4 cells (1,632 logic LUT4, 262 CCU2C, 49 LUT RAM cells, five crossing FIFOs and the register bridge included), 2,301 flip-flops, 2 DP16KD and 32 I/O buffers.
-The RAM check of the target passed (2 DP16KD, 49 LUT RAM cells).
+Utilization on seed 1 is 2,638 LUT4 cells (the five crossing FIFOs and the register bridge included), 2,388 flip-flops, 2 DP16KD and 32 I/O buffers, and the RAM check of the target passed (2 DP16KD, 49 LUT RAM cells).
 
 Not checked here:
 
 - hold, which nextpnr 0.11 does not report for ECP5,
-- packing of the I/O registers on real pins, which was tried only on small pinned probes of one DQ bit, four DQ bits and the forwarded clock,
-- the full chip, where the FIFO path above will also fail 125 MHz unless `cdc_fifo` changes.
+- packing of the I/O registers on real pins, which this run cannot do (small pinned probes packed one DQ bit, four DQ bits and the forwarded clock),
+- the routed delays of the half-cycle stage and the fixed-phase moves in the full chip, where the pins are far from the core.
