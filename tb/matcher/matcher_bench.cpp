@@ -499,6 +499,9 @@ void MatcherBench::handle(const Sample &now)
     }
     if (now.result_valid && now.result_kind > 5)
         fail("result_kind " + std::to_string(now.result_kind) + " is not defined");
+    if (now.posted_count > config_.posted_capacity() || now.unexpected_count > config_.slot_count)
+        fail("posted_count " + std::to_string(now.posted_count) + " or unexpected_count " +
+             std::to_string(now.unexpected_count) + " out of range");
 
     // stamp end
     bool exhausted_before = exhausted_seen_;

@@ -138,6 +138,14 @@ void run_random(MatcherBench &bench, const RandomProfile &profile, uint64_t oper
             offered++;
         }
         bench.step();
+
+        // a register read in mid-traffic
+        if (bench.cycle() % 997 == 0) {
+            auto sizes = bench.register_access(false, 0x5014);
+            uint32_t expected = uint32_t(bench.model().config().posted_banks) | 4u << 4;
+            if (sizes && (sizes->error || sizes->busy || (sizes->data & 0xFF) != expected))
+                bench.fail("SIZES read in mid-traffic gave " + std::to_string(sizes->data));
+        }
     }
 }
 

@@ -300,6 +300,15 @@ uint64_t Scenario::parse_arrival(const std::vector<std::string> &words, size_t f
     return header.pack();
 }
 
+// COMMANDS
+//   post CONTEXT SOURCE|* TAG|* [length=N] [id=N] [as=LABEL], or post kN for a colliding key
+//   arrive PORT CONTEXT SOURCE TAG [length=N] [as=LABEL], or arrive PORT kN
+//   idle N, drain [LIMIT], reset N, discard, ready always|never|random P, copy hold|CYCLES, release
+//   fill_posted N|full CONTEXT, fill_unexpected N CONTEXT [port=P], to_bank B, fill_bank B N C S T
+//   preset STAMP, register read|write ADDRESS [DATA] [expect=V] [error=1], check_registers, check_hash N
+//   wait_waiting P, expect LABEL KIND[|KIND] [request=ID] [port=P], expect_some PREFIX KIND
+//   expect_waiting P 0|1, expect_exhausted 0|1, expect_accepted LOW HIGH, random PROFILE N [seed=S]
+//   repeat NAME FIRST LAST ... end, with $NAME replaced in the lines between
 void Scenario::command(const std::vector<std::string> &words, int line)
 {
     const std::string &verb = words[0];
