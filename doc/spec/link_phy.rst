@@ -60,8 +60,8 @@ A port trains both directions after every reset of either link domain.
 The receiver first looks at the raw nibbles of each lane while the peer sends training blocks.
 
 #. Load tap 0 into every DELAYF and wait 64 cycles for the gearing and the history to fill.
-#. Scan all 128 taps. At each tap we wait 12 cycles and then compare each nibble with the one 8 words earlier for 12 cycles. A tap passes when at most one nibble changed, because a peer that switches from ``TS1`` to ``TS2`` changes word 7 once.
-#. Take the longest run of passing taps on each lane and set the tap to its middle. A lane whose longest run is under 8 taps fails the pass.
+#. Scan every second tap, 64 points in all. At each point we move two taps, wait 14 cycles and then compare each nibble with the one 8 words earlier for 12 cycles. A point passes when at most one nibble changed, because a peer that switches from ``TS1`` to ``TS2`` changes word 7 once.
+#. Take the longest run of passing points on each lane and set the tap to its middle. A lane whose longest run is under 4 points (8 taps) fails the pass.
 #. Try bit shifts 0 to 31 on every lane at once against the expected training nibble, 16 cycles per shift, ignoring word 7. A lane keeps the first shift that matches throughout.
 #. Deskew. Lane 0 is moved to shift 16 to 19 in whole words, and every other lane keeps its offset to lane 0 taken the shortest way round. A lane that falls outside shifts 0 to 31 fails the pass.
 
@@ -77,8 +77,8 @@ The peer reaches its own 8 ``TS2`` words within those 16 blocks, so both sides c
      - Cycles
    * - load and fill
      - 64
-   * - eye scan, 128 taps of 25 cycles
-     - 3,200
+   * - eye scan, 64 points of 27 cycles
+     - 1,728
    * - centring, tap load and 128 steps of 4 cycles
      - 516
    * - alignment, at most 32 shifts of 20 cycles
@@ -86,11 +86,11 @@ The peer reaches its own 8 ``TS2`` words within those 16 blocks, so both sides c
    * - ``TS2`` exchange, 24 blocks of 8 words plus synchronizers
      - about 200
    * - total
-     - about 4,620 (61.6 us)
+     - about 3,150 (42 us)
 
-The clock monitor sees a returning clock within 0.2 us and holds the reset for another 16 engine cycles, so a single pass ends within about 62 us of the peer clock returning, against the 100 us target.
-A second pass would miss the target.
-It is needed only when the peer's words change in the middle of a pass, for instance when the peer itself resets, and then the target runs from the peer's own restart.
+The clock monitor sees a returning clock within 0.2 us and holds the reset for another 16 engine cycles, so a single pass ends within about 43 us of the peer clock returning.
+Scanning every second tap keeps two whole passes inside the 100 us target.
+A second pass is needed only when the peer's words change in the middle of a pass, for instance when the peer itself resets, and a third would miss the target.
 The back-to-back testbench measures these times, the same in Verilator and Icarus:
 
 .. list-table::
@@ -99,21 +99,22 @@ The back-to-back testbench measures these times, the same in Verilator and Icaru
    * - Event
      - Both ports up after (us)
    * - power-up
-     - 60.0
+     - 40.4
    * - forced retrain
-     - 57.0
+     - 42.6
    * - peer clock returns after 3.3 us away
-     - 55.8
+     - 37.9
    * - 1 us ``link_rx`` reset of one port, from its start
-     - 62.0
+     - 43.1
    * - 1 us ``link_local`` reset of one port, from its start
-     - 58.3
+     - 44.0
    * - link-layer ``phy_retrain``
-     - 60.9
+     - 39.4
 
 The DELAYF tap is taken as about 25 ps, so 128 taps cover about 3.2 ns, close to one 3.33 ns bit.
 This figure is assumed and has not been measured on a board.
-An eye wider than the tap range gives a run from tap 0 to tap 127 and the middle tap is used.
+An eye wider than the tap range gives a run over every point and the middle tap is used.
+A step of two taps (about 50 ps) is fine against a 3.33 ns bit.
 
 Deskew range
 """"""""""""
@@ -322,24 +323,24 @@ The whole physical layer then routed on the port 0 pins above (``make pnr-link-p
      - Seed 3
    * - ``clk_link_rx``
      - 75
-     - 134.3
-     - 130.7
-     - 133.2
+     - 131.0
+     - 132.0
+     - 135.0
    * - ``clk_link_local``
      - 75
-     - 125.2
-     - 129.0
-     - 129.7
+     - 140.5
+     - 142.1
+     - 141.2
    * - ``clk_engine``
      - 50
-     - 134.5
-     - 143.9
-     - 139.0
+     - 158.7
+     - 165.5
+     - 172.6
 
-On the port 1 pins (``make pnr-link-phy LINKPHY_PORT=1``, seed 1) it reached 128.9 MHz receive, 135.6 MHz local and 155.4 MHz engine, with the receive edge clock fed from PCLKT2_0 and the transmit one from the upper-right PLL.
+On the port 1 pins (``make pnr-link-phy LINKPHY_PORT=1``, seed 1) it reached 143.4 MHz receive, 150.5 MHz local and 160.5 MHz engine, with the receive edge clock fed from PCLKT2_0 and the transmit one from the upper-right PLL.
 
-In the port 0 run the longest routed crossing into a synchronizer flop is 1.6 ns, against 13.3 ns for the faster clock, and the asynchronous reset assertions take at most 2.5 ns.
-On its own the layer synthesizes to 2,068 LUT4, 220 carry cells, 1,672 flip-flops, 39 distributed-RAM blocks and 2 DP16KD per port.
+In the port 0 run the longest routed crossing into a synchronizer flop is 1.6 ns, against 13.3 ns for the faster clock, and the asynchronous reset assertions take at most 2.2 ns.
+On its own the layer synthesizes to 1,996 LUT4, 217 carry cells, 1,662 flip-flops, 39 distributed-RAM blocks and 2 DP16KD per port.
 
 With the receive clock moved to an ordinary pin (H4), nextpnr stops with "Unable to route edge clock source 'rx_clock$TRELLIS_IO_IN' to pin 'phy.receive_edge_sync.ECLKI' using dedicated routing".
 The receive clock must therefore stay on the PCLK pair, and ``make pnr-link-phy-negative`` repeats this run.
@@ -375,5 +376,5 @@ Caveats
 - nextpnr does not time the transfer between the edge clock and the divided clock inside the gearing cells, so that margin rests on the vendor cells and is not checked.
 - nextpnr reports setup timing only, so hold is not checked in these runs.
 - The ECLKSYNCB and CLKDIVF start-up sequence that aligns the divided clock to the edge clock is not used. The bit shift in the fabric absorbs whatever phase the divider starts in, because every lane of a direction shares one divider.
-- The eye scan takes 48 bit samples per tap, so a rarely failing tap can pass, and a board with more jitter needs a longer check.
+- The eye scan takes 48 bit samples per point, so a rarely failing point can pass, and a board with more jitter needs a longer check.
 - The primitive models used in simulation are written here from the port lists. ``ALIGNWD`` is not modelled and stops the simulation if it is used.

@@ -11,7 +11,7 @@ module link_phy_lane
   input  logic       scan_count,
   input  logic       scan_record,
   input  logic       scan_move,
-  input  logic [6:0] tap_index,
+  input  logic [6:0] tap_index,          // scan point while scanning, tap while centring
   input  logic       centre_set,
   input  logic       centre_step,
   input  logic       align_clear,
@@ -44,13 +44,13 @@ module link_phy_lane
   // EYE RECORD
   logic [1:0] changes;
   logic [7:0] run_length;
-  logic [6:0] run_start;
+  logic [5:0] run_start;
   logic [7:0] best_length;
-  logic [6:0] best_start;
+  logic [5:0] best_start;
   logic       tap_pass;
 
   assign tap_pass  = changes <= 2'(SCAN_TOLERANCE);
-  assign eye_found = best_length >= 8'(MIN_EYE_TAPS);
+  assign eye_found = best_length >= 8'(MIN_EYE_POINTS);
 
   // ALIGNMENT
   logic       match;
@@ -94,17 +94,17 @@ module link_phy_lane
       if (scan_record) begin
         if (tap_pass) begin
           run_length <= run_length + 8'd1;
-          if (run_length == 8'd0) run_start <= tap_index;
+          if (run_length == 8'd0) run_start <= tap_index[5:0];
           if (run_length + 8'd1 > best_length) begin
             best_length <= run_length + 8'd1;
-            best_start  <= (run_length == 8'd0) ? tap_index : run_start;
+            best_start  <= (run_length == 8'd0) ? tap_index[5:0] : run_start;
           end
         end else begin
           run_length <= '0;
         end
       end
 
-      if (centre_set) tap <= best_start + best_length[7:1];
+      if (centre_set) tap <= {best_start + best_length[6:1], 1'b0};
 
       if (align_clear) match <= 1'b1;
       else if (align_check && window != align_expected) match <= 1'b0;

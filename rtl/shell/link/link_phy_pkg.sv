@@ -38,11 +38,14 @@ package link_phy_pkg;
   localparam logic [1:0] TAG_ABORT  = 2'd3;   // last header word of a frame with an illegal header
 
   // TRAINING TIMES (receive clock cycles)
+  // The eye is scanned on every second tap, which keeps two whole training
+  // passes inside the 100 us budget.
   localparam int DELAY_TAPS     = 128;
-  localparam int SCAN_SETTLE    = 12;   // past the 8-word compare distance
+  localparam int SCAN_POINTS    = 64;
+  localparam int SCAN_SETTLE    = 14;   // two moves, then past the 8-word compare distance
   localparam int SCAN_DWELL     = 12;
-  localparam int SCAN_TOLERANCE = 1;     // changed nibbles allowed per tap
-  localparam int MIN_EYE_TAPS   = 8;
+  localparam int SCAN_TOLERANCE = 1;     // changed nibbles allowed per point
+  localparam int MIN_EYE_POINTS = 4;
   localparam int MOVE_SPACING   = 4;
   localparam int ALIGN_SETTLE   = 3;
   localparam int ALIGN_DWELL    = 16;

@@ -118,6 +118,7 @@ module link_phy_receive
 
         // EYE SCAN
         TRAIN_SCAN_SETTLE: begin
+          if (step != 8'd0 && (timer == 8'd0 || timer == 8'd2)) scan_move <= 1'b1;
           if (timer == 8'(SCAN_SETTLE - 1)) begin
             timer <= '0;
             state <= TRAIN_SCAN_CHECK;
@@ -130,12 +131,11 @@ module link_phy_receive
 
         TRAIN_SCAN_NEXT: begin
           timer <= '0;
-          if (step == 8'(DELAY_TAPS - 1)) begin
+          if (step == 8'(SCAN_POINTS - 1)) begin
             state <= TRAIN_CENTRE_LOAD;
           end else begin
-            scan_move <= 1'b1;
-            step      <= step + 8'd1;
-            state     <= TRAIN_SCAN_SETTLE;
+            step  <= step + 8'd1;
+            state <= TRAIN_SCAN_SETTLE;
           end
         end
 
