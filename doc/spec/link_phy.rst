@@ -128,7 +128,7 @@ Clock compensation
 
 Between boards that differ by 300 ppm, the faster clock gains one word every 3,333 words.
 The transmitter sends ``SKIP`` at the first frame boundary after 885 words without one.
-A frame is at most 139 wire words (``START``, 34 frame words, two CRC words), so a ``SKIP`` goes out at least once every 1,024 words and at most once every 886.
+A frame is at most 139 wire words (``START``, 136 words for 34 frame words, two CRC words), so a ``SKIP`` goes out at least once every 1,024 words and at most once every 886.
 That costs about 2 bytes per 2 KB, as the link budget assumes.
 
 The receiver writes only frame words into the elastic buffer, tagged as first header word, frame word, CRC word, or the last header word of a frame with an illegal header.
@@ -207,7 +207,7 @@ Registers
 
 The block is at 0x1000 for port 0 and 0x1800 for port 1, and the offsets are within the block.
 While the engine domain is in reset every access is acknowledged with ``register_busy`` high.
-Other offsets answer with ``register_error``.
+Other offsets answer with ``register_error``, and writes to read-only registers are ignored without an error.
 
 .. list-table::
    :header-rows: 1
