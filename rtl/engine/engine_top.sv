@@ -177,6 +177,9 @@ module engine_top
   logic doorbell_valid, doorbell_ready, doorbell_first, doorbell_last;
   logic [63:0] doorbell_data;
   logic [7:0] doorbell_keep;
+  logic sliced_valid, sliced_ready, sliced_first, sliced_last;
+  logic [63:0] sliced_data;
+  logic [7:0] sliced_keep;
   logic doorbell_status_valid;
   logic [7:0] doorbell_status;
   logic host_busy, host_request_done;
@@ -210,6 +213,18 @@ module engine_top
     .busy(host_busy)
   );
 
+  // The doorbell stream is sliced, because otherwise the host channel's
+  // request handshake and the queue-pair engine's state decode form one path.
+  stream_register #(.WIDTH(74)) doorbell_slice (
+    .clk, .reset,
+    .in_valid(doorbell_valid),
+    .in_ready(doorbell_ready),
+    .in_data({doorbell_first, doorbell_last, doorbell_keep, doorbell_data}),
+    .out_valid(sliced_valid),
+    .out_ready(sliced_ready),
+    .out_data({sliced_first, sliced_last, sliced_keep, sliced_data})
+  );
+
   // QUEUE-PAIR ENGINE
   logic engine_post_valid, engine_post_ready;
   logic [15:0] post_context, post_source, post_tag;
@@ -225,7 +240,12 @@ module engine_top
 
   queue_pair_engine queue_pairs (
     .clk, .reset,
-    .doorbell_valid, .doorbell_ready, .doorbell_data, .doorbell_keep, .doorbell_first, .doorbell_last,
+    .doorbell_valid(sliced_valid),
+    .doorbell_ready(sliced_ready),
+    .doorbell_data(sliced_data),
+    .doorbell_keep(sliced_keep),
+    .doorbell_first(sliced_first),
+    .doorbell_last(sliced_last),
     .doorbell_status_valid, .doorbell_status,
     .post_valid(engine_post_valid),
     .post_ready(engine_post_ready),
