@@ -8,7 +8,7 @@ ENGINE_DEFINE_compute :=
 ENGINE_DEFINE_service := -DNIC_VARIANT_SERVICE
 ENGINE_FREQUENCY ?= 67
 
-.PHONY: lint-engine sanity-engine ooc-engine
+.PHONY: lint-engine sanity-engine xcheck-engine ooc-engine
 
 # The matcher is part of the engine, so every engine target needs it.
 define engine_need_matcher
@@ -41,6 +41,17 @@ sanity-engine:
 		|| { tail -n 40 $(ENGINE_BUILD)/sanity/$(VARIANT)/build.log; exit 1; }
 	$(ENGINE_BUILD)/sanity/$(VARIANT)/sanity +stall=$(ENGINE_SANITY_STALL) | tee $(ENGINE_BUILD)/sanity/$(VARIANT).log
 	@grep -q "^[0-9]* passed, 0 failed" $(ENGINE_BUILD)/sanity/$(VARIANT).log
+
+# FOUR-STATE CHECK AFTER RESET
+ENGINE_XCHECK_TB := $(ENGINE_BUILD)/sanity/engine_xcheck_tb.sv
+
+xcheck-engine:
+	$(engine_need_matcher)
+	@test -f $(ENGINE_XCHECK_TB) || { echo "missing $(ENGINE_XCHECK_TB)"; exit 1; }
+	iverilog -g2012 $(ENGINE_DEFINE_$(VARIANT)) -o $(ENGINE_BUILD)/sanity/xcheck_$(VARIANT).vvp \
+		-s engine_xcheck_tb $(ENGINE_RTL) $(ENGINE_XCHECK_TB)
+	vvp -n $(ENGINE_BUILD)/sanity/xcheck_$(VARIANT).vvp | tee $(ENGINE_BUILD)/sanity/xcheck_$(VARIANT).log
+	@grep -q "^[0-9]* passed, 0 failed" $(ENGINE_BUILD)/sanity/xcheck_$(VARIANT).log
 
 # OUT-OF-CONTEXT PLACE AND ROUTE
 ENGINE_OOC := $(ENGINE_BUILD)/$(VARIANT)
