@@ -124,16 +124,14 @@ module sdram_scheduler
   // DECISIONS
   logic fire_column, fire_precharge, fire_activate;
   logic fire_precharge_all, fire_refresh, fire_mode;
-  logic write_candidate, read_candidate, select_write, select_read;
+  logic want_precharge, want_activate;
+  logic write_candidate, read_candidate, select_allowed, select_write, select_read;
   logic prefer_write, handover, pipeline_empty, just_selected;
 
   assign initialized = init_state == INIT_DONE;
 
-
   // PRECHARGE and ACTIVATE for the next request are also decided a cycle
   // ahead, and they give way to a column command in the same cycle.
-  logic want_precharge, want_activate;
-
   assign fire_precharge = want_precharge && !fire_column;
   assign fire_activate  = want_activate && !fire_column;
 
@@ -167,8 +165,6 @@ module sdram_scheduler
   // counts the credits of the selection before. The permission drops for the
   // cycle after a selection, and selections are at least three cycles apart,
   // so the preference has always seen the last one.
-  logic select_allowed;
-
   always_ff @(posedge clk_memory or posedge reset_memory) begin
     if (reset_memory) begin
       write_candidate <= 1'b0;
@@ -182,10 +178,11 @@ module sdram_scheduler
     end
   end
 
-  always_ff @(posedge clk_memory) begin
-    if (streak == 3'(FAIRNESS_LIMIT))   prefer_write <= !last_select_write;
-    else if (write_score != read_score) prefer_write <= write_score > read_score;
-    else                                prefer_write <= last_select_write;
+  always_ff @(posedge clk_memory or posedge reset_memory) begin
+    if (reset_memory)                      prefer_write <= 1'b0;
+    else if (streak == 3'(FAIRNESS_LIMIT)) prefer_write <= !last_select_write;
+    else if (write_score != read_score)    prefer_write <= write_score > read_score;
+    else                                   prefer_write <= last_select_write;
   end
 
   assign select_write = select_allowed && write_candidate && (!read_candidate || prefer_write);
@@ -321,7 +318,7 @@ module sdram_scheduler
       if (refresh_timer == '0) refresh_timer <= 10'(REFRESH_INTERVAL - 1);
       else                     refresh_timer <= refresh_timer - 10'd1;
 
-      if (refresh_timer == '0)                             refresh_due <= 1'b1;
+      if (refresh_timer == '0)                                   refresh_due <= 1'b1;
       else if (refresh_state == REFRESH_COMMAND && fire_refresh) refresh_due <= 1'b0;
 
       case (refresh_state)
@@ -364,26 +361,35 @@ module sdram_scheduler
     if (read_request_valid && read_request_ready)   read_head  <= read_request;
   end
 
-  // Scores are a preference only, so they are formed over two cycles: the
-  // row compares against every bank first, then the pick by bank.
+  // The row compares against every bank are registered. They give the head
+  // scores a cycle later and the open-row test of a selected request.
   logic [3:0] write_row_match, read_row_match;
   logic       write_row_differs, read_row_differs;
 
-  always_ff @(posedge clk_memory) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      write_row_match[bank] <= bank_row[bank] == write_head.row;
-      read_row_match[bank]  <= bank_row[bank] == read_head.row;
+  always_ff @(posedge clk_memory or posedge reset_memory) begin
+    if (reset_memory) begin
+      write_row_match   <= '0;
+      read_row_match    <= '0;
+      write_row_differs <= 1'b0;
+      read_row_differs  <= 1'b0;
+      write_score       <= 2'd1;
+      read_score        <= 2'd1;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        write_row_match[bank] <= bank_row[bank] == write_head.row;
+        read_row_match[bank]  <= bank_row[bank] == read_head.row;
+      end
+      write_row_differs <= current_row != write_head.row;
+      read_row_differs  <= current_row != read_head.row;
+
+      if (bank_open[write_head.bank] && write_row_match[write_head.bank])             write_score <= 2'd2;
+      else if (current_busy && current_bank == write_head.bank && write_row_differs) write_score <= 2'd0;
+      else                                                                          write_score <= 2'd1;
+
+      if (bank_open[read_head.bank] && read_row_match[read_head.bank])                read_score <= 2'd2;
+      else if (current_busy && current_bank == read_head.bank && read_row_differs)  read_score <= 2'd0;
+      else                                                                          read_score <= 2'd1;
     end
-    write_row_differs <= current_row != write_head.row;
-    read_row_differs  <= current_row != read_head.row;
-
-    if (bank_open[write_head.bank] && write_row_match[write_head.bank])             write_score <= 2'd2;
-    else if (current_busy && current_bank == write_head.bank && write_row_differs) write_score <= 2'd0;
-    else                                                                          write_score <= 2'd1;
-
-    if (bank_open[read_head.bank] && read_row_match[read_head.bank])                read_score <= 2'd2;
-    else if (current_busy && current_bank == read_head.bank && read_row_differs)  read_score <= 2'd0;
-    else                                                                          read_score <= 2'd1;
   end
 
   always_ff @(posedge clk_memory or posedge reset_memory) begin
@@ -417,7 +423,7 @@ module sdram_scheduler
         else if (select_read)                           read_head_valid <= 1'b0;
 
         // The bursts of a selected request are taken one cycle later, while
-        // it is evaluated. The next selection comes two cycles after that.
+        // it is evaluated, which is before any later selection sees a count.
         write_unclaimed <= write_unclaimed + COUNT_BITS'(write_burst_stored)
                            - (just_selected && next_write ? COUNT_BITS'(next_count) : '0);
         read_credits    <= read_credits + COUNT_BITS'(read_burst_freed)
