@@ -19,3 +19,4 @@ rtl/engine/queue_pair_engine.sv
 rtl/engine/receive_channel.sv
 rtl/engine/send_channel.sv
 rtl/engine/send_reader.sv
+rtl/engine/stream_register.sv
