@@ -4,20 +4,20 @@ We ran `make ooc-sdram SEED=n` for seeds 1 to 4 (yosys 0.69 `synth_ecp5 -nowidel
 The clocks are constrained to 166.67 MHz on `clk_memory` and `clk_capture` (125 MHz x 4/3) and 66.67 MHz on `clk_engine`.
 nextpnr packs I/O registers only on pin-constrained I/O, so this netlist keeps them as fabric flops and drops the ODDRX1F of the forwarded clock.
 
-The final run, on commit c05270f, fails the 166.67 MHz target on every seed and meets 125 MHz on every seed.
-`clk_memory` reaches 160.54, 148.24, 153.82 and 160.62 MHz.
-Two kinds of path remain.
-On seeds 1 and 4 it is the read of a block RAM, whose clock to output is 5.05 ns in nextpnr's model because yosys maps RAMs without the output register.
-On seeds 2 and 3 it is the state logic inside a crossing FIFO.
+The final run, on commit e4daf65, fails the 166.67 MHz target on every seed and meets 125 MHz on every seed.
+`clk_memory` reaches 152.00, 157.98, 155.13 and 145.94 MHz.
+Every worst path now starts inside a crossing FIFO.
+On seeds 1 and 3 it runs from the synchronized read pointer of the read data FIFO through its full compare, on seed 2 from the read state of the read request FIFO into the load of the request head, and on seed 4 through the state logic of the acknowledge FIFO.
+The next limit behind them is the read of a block RAM, whose clock to output is 5.05 ns in nextpnr's model because yosys maps RAMs without the output register, and which reached 6.23 ns (160.5 MHz) on two seeds of c05270f.
 
 ```
+Info:   clk-to-q  0.46  0.46 Source acknowledge_fifo.write_read_gray_sync_TRELLIS_FF_DI_Q_TRELLIS_FF_Q
+Info:      setup  0.00  6.85 Source acknowledge_fifo.write_next_state_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_B_TREL...
+Info: Max frequency for clock  'clk_memory': 145.94 MHz (FAIL at 166.69 MHz)
+
 Info:   clk-to-q  5.05  5.05 Source read_buffer.storage.0.0.DOB2
 Info:      setup  0.00  6.23 Source read_buffer.odd_word_TRELLIS_FF_Q_21.M
-Info: Max frequency for clock  'clk_memory': 160.54 MHz (FAIL at 166.69 MHz)
-
-Info:   clk-to-q  0.46  0.46 Source acknowledge_fifo.write_read_gray_sync_TRELLIS_FF_DI_Q_TRELLIS_FF_Q
-Info:      setup  0.00  6.75 Source acknowledge_fifo.write_next_state_LUT4_Z_D_LUT4_D_1_Z_LUT4_Z_B_TREL...
-Info: Max frequency for clock  'clk_memory': 148.24 MHz (FAIL at 166.69 MHz)
+Info: Max frequency for clock  'clk_memory': 160.54 MHz (FAIL at 166.69 MHz)   (c05270f, seed 1)
 ```
 
 The first runs failed 125 MHz as well.
@@ -37,16 +37,17 @@ Later commits moved the open-row test of a selected request to the registered ro
 | f060341, after the FIFO change | 143.37, 150.47, 139.59, 151.98 | scheduler selection, FIFO full compare |
 | 6841eae | 151.01, 153.61, 153.89, 139.96 | FIFO state logic, half-cycle write stage |
 | c05270f | 160.54, 148.24, 153.82, 160.62 | block RAM read, FIFO state logic |
+| e4daf65 | 152.00, 157.98, 155.13, 145.94 | FIFO full compare and state logic |
 
-`clk_engine` reached 133 to 153 MHz and `clk_capture` 281 to 341 MHz, both passing.
+`clk_engine` reached 137 to 151 MHz and `clk_capture` 259 to 358 MHz on e4daf65, both passing.
 The fixed-phase moves between `clk_memory` and `clk_capture`, which nextpnr does not time, stay inside the limits of the I/O budget on every seed:
 
 ```
-Info: Max delay posedge clk_capture -> posedge clk_memory : 1.45 ns   (worst, seed 4, limit 6.37 ns)
-Info: Max delay negedge clk_memory  -> posedge clk_capture: 3.79 ns   (worst, seed 2, limit 5.03 ns)
+Info: Max delay posedge clk_capture -> posedge clk_memory : 1.38 ns   (worst, seed 3, limit 6.37 ns)
+Info: Max delay negedge clk_memory  -> posedge clk_capture: 2.98 ns   (worst, seed 1, limit 5.03 ns)
 ```
 
-Utilization on seed 1 is 2,638 LUT4 cells (the five crossing FIFOs and the register bridge included), 2,388 flip-flops, 2 DP16KD and 32 I/O buffers, and the RAM check of the target passed (2 DP16KD, 49 LUT RAM cells).
+Utilization on seed 1 is 2,630 LUT4 cells (the five crossing FIFOs and the register bridge included), 2,388 flip-flops, 2 DP16KD and 32 I/O buffers, and the RAM check of the target passed (2 DP16KD, 49 LUT RAM cells).
 
 Not checked here:
 
