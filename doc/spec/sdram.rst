@@ -107,13 +107,13 @@ Because all banks close, a refresh also bounds the time a row stays open far bel
 
 After every memory-domain reset the controller waits 25,000 cycles with CKE high, precharges all banks, issues eight refreshes and loads the mode register.
 Requests are taken during this time and wait in the queues.
-CKE is low only under the chip reset, while the PLL is not locked.
+CKE is low only under the chip reset, which the board reset pin and a loss of PLL lock assert.
 A memory-domain reset leaves it high, because the device suspends a burst on low CKE and would finish it with undriven data once CKE returned.
 
 Pipeline
 ^^^^^^^^
 
-Every command, PRECHARGE and ACTIVE included, is decided one cycle ahead and leaves a register, so the decision logic sees only registered flags.
+The READ, WRITE, PRECHARGE and ACTIVE commands of requests are decided one cycle ahead, and every command leaves a register, so the decision logic sees only registered flags.
 A command decided in cycle d is registered in d + 1, passes two stage registers and leaves its I/O register in d + 4.
 The stages line the command up with the write data, which leaves the write buffer RAM in d + 1 and then passes two stages and the falling-edge register.
 The first read word reaches the ``clk_memory`` read register in cycle d + 9 (``READ_RETURN``).
