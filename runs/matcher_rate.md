@@ -67,7 +67,7 @@ The trace of the compute run (`build/matchertb/compute/tb_matcher --seed 7 --ope
 
 Port 0 reaches its next fresh message quickly, because its other arrivals match, so while slots free at exactly the rate that messages need them, port 1 can lose every slot for a long time.
 Each result is still the sequential one, and the specification leaves the order of re-walks open, so the functional tests pass.
-Giving a freed slot to the head that waited first, as `POST_TOOK_HEAD` already does, would bound the wait to the slot interval.
+Giving a freed slot to the head that waited first, as `POST_TOOK_HEAD` already does, should bound each wait to about one slot interval, but we have not tried it.
 This is a change in the matcher RTL and specification, and it is not made here, so the target stays missed in both images.
 
 ## Functional runs
