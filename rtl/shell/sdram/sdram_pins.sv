@@ -36,8 +36,7 @@ module sdram_pins
 
   // COMMAND PINS
   // Two stage registers line the command up with the write data, which
-  // leaves the write buffer RAM one cycle after the scheduler decides and
-  // then takes two stages of its own on the way to the pins.
+  // passes two stages of its own after the write buffer RAM.
   logic [1:0][18:0] command_stage;            // {command, bank, address}
 
   (* syn_useioff *) logic        cke_pin;
@@ -59,7 +58,7 @@ module sdram_pins
 
   // CKE is low only under the chip reset. A memory-domain reset leaves it
   // high, because the device would suspend a burst on low CKE and finish it
-  // with garbage once CKE returned. A burst that runs on is masked by DQM.
+  // with undriven data once CKE returned. A burst that runs on is masked by DQM.
   always_ff @(posedge clk_memory or posedge chip_reset_memory) begin
     if (chip_reset_memory) cke_pin <= 1'b0;
     else                   cke_pin <= 1'b1;
