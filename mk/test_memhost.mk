@@ -13,10 +13,15 @@ $(MEMHOST_BUILD)/sdram/sdram_tb: $(MEMHOST_SDRAM_RTL) $(MEMHOST_SDRAM_TB) mk/tes
 	verilator --binary --timing -j 2 -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 		--top-module sdram_tb --Mdir $(MEMHOST_BUILD)/sdram -o sdram_tb $(MEMHOST_SDRAM_RTL) $(MEMHOST_SDRAM_TB)
 
+# The board delays are the slow corner of the read budget by default, and the
+# second run takes its fast corner.
 test-sdram: $(MEMHOST_BUILD)/sdram/sdram_tb
-	timeout 170 $< +seed=$(MEMHOST_SEED) > $(MEMHOST_BUILD)/sdram.log 2>&1; status=$$?; \
-		cat $(MEMHOST_BUILD)/sdram.log; exit $$status
+	timeout 80 $< +seed=$(MEMHOST_SEED) > $(MEMHOST_BUILD)/sdram.log 2>&1; status=$$?; \
+		grep -v "^read .* lane\|^write .* byte" $(MEMHOST_BUILD)/sdram.log | tail -20; exit $$status
 	@grep -q "^[0-9]* passed, 0 failed$$" $(MEMHOST_BUILD)/sdram.log
+	timeout 80 $< +seed=$(MEMHOST_SEED) +board_out=4.0 +board_in=1.0 > $(MEMHOST_BUILD)/sdram_fast.log 2>&1; \
+		status=$$?; grep -v "^read .* lane\|^write .* byte" $(MEMHOST_BUILD)/sdram_fast.log | tail -20; exit $$status
+	@grep -q "^[0-9]* passed, 0 failed$$" $(MEMHOST_BUILD)/sdram_fast.log
 
 # Every protocol check of the device model must fire on its own bad case,
 # in both simulators.

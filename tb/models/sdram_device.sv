@@ -1,18 +1,19 @@
 // Behavioural 512 Mb x32 SDR SDRAM with protocol checks.
 `timescale 1ns / 1ps
 module sdram_device #(
-  parameter real T_RCD     = 18.0,            // ns
-  parameter real T_RP      = 18.0,
+  parameter real T_RCD     = 20.0,            // ns
+  parameter real T_RP      = 20.0,
   parameter real T_RAS     = 42.0,
   parameter real T_RAS_MAX = 100_000.0,
-  parameter real T_RC      = 60.0,
-  parameter real T_RRD     = 12.0,
-  parameter real T_WR      = 12.0,
-  parameter real T_RFC     = 60.0,
+  parameter real T_RC      = 63.0,
+  parameter real T_RRD     = 14.0,
+  parameter real T_WR      = 15.0,
+  parameter real T_RFC     = 70.0,
   parameter real T_LZ      = 1.0,
   parameter real T_AC      = 5.4,
   parameter real T_OH      = 2.5,
-  parameter real POWER_UP  = 100_000.0,
+  parameter real T_HZ      = 5.4,
+  parameter real POWER_UP  = 200_000.0,       // with CKE high
   parameter real REFRESH_PERIOD    = 64_000_000.0,
   parameter int  REFRESH_ROWS      = 8192,
   parameter int  REFRESH_POSTPONED = 8,
@@ -123,6 +124,9 @@ module sdram_device #(
   int          write_beats     = 0;
   int          commands        = 0;
   int          bursts_cut      = 0;
+  int          read_commands   = 0;
+  int          write_commands  = 0;
+  int          activates       = 0;
   bit          command_trace;
 
   initial command_trace = $test$plusargs("sdram_trace");
@@ -267,7 +271,7 @@ module sdram_device #(
     logic [3:0] command;
     int         b;
 
-    if (first_edge < 0.0) first_edge = $realtime;
+    if (first_edge < 0.0 && cke) first_edge = $realtime;
     edge_count++;
 
     for (int slot = 0; slot < PIPE - 1; slot++) begin
@@ -303,7 +307,7 @@ module sdram_device #(
       commands++;
       if (!powered) begin
         if ($realtime - first_edge < POWER_UP)
-          violation(V_INITIALIZE, $sformatf("first command %0.1f ns after the clock started", $realtime - first_edge));
+          violation(V_INITIALIZE, $sformatf("first command %0.1f ns after CKE rose", $realtime - first_edge));
         powered = 1'b1;
       end
       if (mode_wait > 0) violation(V_MRD, "command too soon after LOAD MODE");
@@ -340,6 +344,7 @@ module sdram_device #(
           if (since(last_activate) < T_RRD - 0.001)
             violation(V_RRD, $sformatf("ACTIVE %0.1f ns after ACTIVE of another bank", since(last_activate)));
           check_refresh_gap("ACTIVE");
+          activates++;
           bank_open[b]     = 1'b1;
           bank_row[b]      = address;
           activate_time[b] = $realtime;
@@ -356,6 +361,7 @@ module sdram_device #(
                                        since(activate_time[b]), b));
 
           if (command[0]) begin
+            read_commands++;
             cancel_reads(CAS_LATENCY);
             read_bank = bank;
             for (int beat = 0; beat < BURST; beat++) begin
@@ -373,6 +379,7 @@ module sdram_device #(
             cancel_reads(1);
             if (read_due[0] && dqm_history[2] != 4'hF)
               violation(V_CONTENTION, "read data due at the edge of a WRITE without DQM");
+            write_commands++;
             write_active         = 1'b1;
             write_beat           = 0;
             write_bank           = bank;
@@ -422,6 +429,7 @@ module sdram_device #(
   // OUTPUT TIMING
   // After each edge the beat of the next edge is driven. The old beat holds
   // for tOH, the bus goes unknown from tLZ and the new data settles at tAC.
+  // After the last beat the bus stays unknown until tHZ.
   always @(posedge clock) begin
     bit          next_due;
     logic [31:0] next_word;
@@ -442,8 +450,10 @@ module sdram_device #(
       drive_value = 'x;
       #(T_AC - T_OH);
       drive_value = next_word;
-    end else begin
+    end else if (drive_enable) begin
       #(T_OH);
+      drive_value = 'x;
+      #(T_HZ - T_OH);
       drive_enable = 1'b0;
       drive_lanes  = '0;
     end

@@ -4,8 +4,7 @@ module sdram_tb;
 
   parameter real ENGINE_PERIOD  = 20.0;
   parameter real MEMORY_PERIOD  = 8.0;
-  parameter real CAPTURE_DELAY  = 2.0;        // clk_capture lag behind clk_memory
-  parameter real PIN_DELAY      = 4.0;        // as the output delay of the DQ buffer model
+  parameter real CAPTURE_DELAY  = 1.33;       // clk_capture lag behind clk_memory
   parameter int  RANDOM_JOBS    = 300;        // per port
   parameter int  AFTER_RESET_JOBS = 100;
   parameter real MIX_WINDOW     = 200_000.0;  // ns
@@ -74,6 +73,10 @@ module sdram_tb;
   logic [3:0]  sdram_dqm;
   wire  [31:0] sdram_dq;
 
+  logic        register_request    = 1'b0;
+  logic        register_write      = 1'b0;
+  logic [15:0] register_address    = '0;
+  logic [31:0] register_write_data = '0;
   logic        register_acknowledge, register_error, register_busy;
   logic [31:0] register_read_data;
 
@@ -86,24 +89,23 @@ module sdram_tb;
     .memory_read_data_valid, .memory_read_data, .memory_read_data_last, .memory_read_failed,
     .sdram_clock, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_bank, .sdram_address, .sdram_dqm, .sdram_dq,
-    .register_request(1'b0), .register_write(1'b0), .register_address(16'h3000), .register_write_data(32'h0),
+    .register_request, .register_write, .register_address, .register_write_data,
     .register_acknowledge, .register_read_data, .register_error, .register_busy,
     .memory_in_reset
   );
 
   // BOARD
-  // Clock, command and mask pins reach the device after the same output
-  // delay as DQ in the buffer model, so the read data returns about one
-  // clk_memory cycle later than in a zero-delay board.
-  logic        device_clock = 1'b0;
+  // Clock, command and mask pins reach the device after the same delay as DQ
+  // in the buffer model.
+  logic        device_clock;
   logic [23:0] device_command;
+  bit          glitch = 1'b0;                 // negative test: one stray ACTIVE
 
-  always @(sdram_clock) device_clock <= #(PIN_DELAY) sdram_clock;
-  bit glitch = 1'b0;                          // negative test: one stray ACTIVE
-
-  always @(sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_bank, sdram_address, sdram_dqm, glitch)
-    device_command <= #(PIN_DELAY) {sdram_cke, glitch ? 4'b0011 : {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n},
-                                    sdram_bank, sdram_address, sdram_dqm};
+  board_delay #(.WIDTH(25)) command_path (
+    .in  ({sdram_clock, sdram_cke, glitch ? 4'b0011 : {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n},
+           sdram_bank, sdram_address, sdram_dqm}),
+    .out ({device_clock, device_command})
+  );
 
   sdram_device #(.NAME("device")) device (
     .clock(device_clock), .cke(device_command[23]), .cs_n(device_command[22]), .ras_n(device_command[21]),
@@ -471,7 +473,10 @@ module sdram_tb;
           end
           read_beat++;
           if (memory_read_data_last) begin
-            if (memory_read_failed) read_failed++;
+            if (memory_read_failed) begin
+              read_failed++;
+              check(memory_read_data == '0, $sformatf("failed read %0d ends with data %h", read_done, memory_read_data));
+            end
             else begin
               check(read_beat == beats, $sformatf("read %0d ended after %0d of %0d beats", read_done, read_beat, beats));
               read_bursts_done += longint'(read_job_bursts[job]) + 1;
@@ -549,6 +554,66 @@ module sdram_tb;
     read_beat     = 0;
   endtask
 
+  // REGISTER BLOCK
+  task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                 output logic [31:0] value, output bit error, output bit busy);
+    int cycles = 0;
+    @(posedge clk_engine);
+    register_request    <= 1'b1;
+    register_write      <= write;
+    register_address    <= address;
+    register_write_data <= data;
+    do begin
+      @(posedge clk_engine);
+      cycles++;
+    end while (!register_acknowledge && cycles < 1000);
+    value = register_read_data;
+    error = register_error;
+    busy  = register_busy;
+    register_request <= 1'b0;
+    check(cycles < 1000, $sformatf("register %h not acknowledged", address));
+  endtask
+
+  // Counter registers in the order of the model counts below
+  localparam int COUNTERS = 5;
+  function automatic logic [15:0] counter_offset(input int counter);
+    case (counter)
+      0:       return 16'h04;                 // READS
+      1:       return 16'h08;                 // WRITES
+      2:       return 16'h10;                 // ROW_MISSES
+      3:       return 16'h14;                 // REFRESHES
+      default: return 16'h0C;                 // ROW_HITS
+    endcase
+  endfunction
+
+  function automatic int model_count(input int counter);
+    case (counter)
+      0:       return device.read_commands;
+      1:       return device.write_commands;
+      2:       return device.activates;
+      3:       return device.refresh_count;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Each register is read between two looks at the model, so a command
+  // issued during the access is allowed on either side.
+  task automatic read_counters(output logic [31:0] value [COUNTERS], output int low [COUNTERS],
+                               output int high [COUNTERS]);
+    bit error, busy;
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      low[counter] = model_count(counter);
+      register_access(1'b0, 16'h3000 + counter_offset(counter), 32'h0, value[counter], error, busy);
+      high[counter] = model_count(counter);
+      check(!error && !busy, $sformatf("counter %h answered error %b busy %b", counter_offset(counter), error, busy));
+    end
+  endtask
+
+  // CKE stays high through a memory-domain reset
+  int cke_low = 0;
+
+  always @(posedge clk_memory) if (!chip_reset_memory && !sdram_cke && device.powered) cke_low++;
+
   // PHASE HELPERS
   task automatic drain(input string phase);
     realtime start;
@@ -622,6 +687,18 @@ module sdram_tb;
     int      seed;
     int      refreshes;
     int      device_beats;
+    logic [31:0] value;
+    logic [31:0] cycles_before;
+    bit          error;
+    bit          busy;
+    int          jobs_before;
+    logic [31:0] counters_before [COUNTERS];
+    logic [31:0] counters_after  [COUNTERS];
+    int          low_before  [COUNTERS];
+    int          high_before [COUNTERS];
+    int          low_after   [COUNTERS];
+    int          high_after  [COUNTERS];
+    real         register_efficiency;
     int      violations_before;
     realtime start;
     real     efficiency;
@@ -637,6 +714,19 @@ module sdram_tb;
     release_engine_reset();
     wait_ready("power-up");
 
+    // Register block
+    start = $realtime;
+    value = '0;
+    while (!value[0] && $realtime - start < 400_000.0) register_access(1'b0, 16'h3000, 32'h0, value, error, busy);
+    check(value[0] && !error && !busy && value[8] == 1'b0,
+          $sformatf("STATUS %h after power-up, error %b, busy %b", value, error, busy));
+    register_access(1'b0, 16'h301C, 32'h0, value, error, busy);
+    check(error, "offset 0x1C not answered with an error");
+    register_access(1'b0, 16'h3100, 32'h0, value, error, busy);
+    check(error, "offset 0x100 not answered with an error");
+    register_access(1'b1, 16'h3004, 32'hFFFF_FFFF, value, error, busy);
+    check(!error && !busy, "write to READS not acknowledged plainly");
+
     // Fill and random traffic
     fill();
     if ($test$plusargs("corrupt")) begin
@@ -651,10 +741,24 @@ module sdram_tb;
       @(negedge clk_memory);
       glitch = 1'b0;
     end
+    jobs_before = write_created + read_created;
+    read_counters(counters_before, low_before, high_before);
     refreshes = device.refresh_count;
     start     = $realtime;
     run_random(RANDOM_JOBS, 20);
     drain("random traffic");
+    read_counters(counters_after, low_after, high_after);
+    for (int counter = 0; counter < 4; counter++)
+      check(int'(counters_after[counter] - counters_before[counter]) >= low_after[counter] - high_before[counter]
+            && int'(counters_after[counter] - counters_before[counter]) <= high_after[counter] - low_before[counter],
+            $sformatf("counter %h moved by %0d where the device saw %0d to %0d", counter_offset(counter),
+                      counters_after[counter] - counters_before[counter], low_after[counter] - high_before[counter],
+                      high_after[counter] - low_before[counter]));
+    check(counters_after[2] + counters_after[4] - counters_before[2] - counters_before[4]
+          == 32'(write_created + read_created - jobs_before),
+          $sformatf("ROW_HITS and ROW_MISSES moved by %0d for %0d requests",
+                    counters_after[2] + counters_after[4] - counters_before[2] - counters_before[4],
+                    write_created + read_created - jobs_before));
     check(read_errors == 0, $sformatf("random traffic: %0d read bytes differ", read_errors));
     check(device.refresh_count - refreshes >= int'(($realtime - start) / REFRESH_INTERVAL) - 1,
           $sformatf("refresh under load: %0d refreshes in %0.1f us", device.refresh_count - refreshes,
@@ -670,13 +774,17 @@ module sdram_tb;
     reset_memory          = 1'b1;
     reset_request_capture = 1'b1;
     device.controller_reset();
-    #(1_500.0);
+    #(500.0);
+    register_access(1'b0, 16'h3000, 32'h0, value, error, busy);
+    check(busy, "register access in a memory reset not answered busy");
+    #(1_000.0);
     release_memory_reset();
     arm_first_access();
     check_first_access("memory reset");
     drain("memory reset");
     check(saw_memory_in_reset, "memory_in_reset never rose");
     check(ready_in_reset == 0, $sformatf("ready high in %0d cycles of the memory reset", ready_in_reset));
+    check(cke_low == 0, $sformatf("CKE low in %0d cycles after the chip reset", cke_low));
     $display("memory reset: %0d writes and %0d reads failed", write_failed, read_failed);
     forget_all();
     read_errors = 0;
@@ -722,12 +830,21 @@ module sdram_tb;
     read_bursts_done  = 0;
     device_beats = device.read_beats + device.write_beats;
     start = $realtime;
+    read_counters(counters_before, low_before, high_before);
+    register_access(1'b0, 16'h3018, 32'h0, cycles_before, error, busy);
     #(MIX_WINDOW);
+    read_counters(counters_after, low_after, high_after);
+    register_access(1'b0, 16'h3018, 32'h0, value, error, busy);
+    register_efficiency = 800.0 * real'(counters_after[0] + counters_after[1] - counters_before[0] - counters_before[1])
+                          / real'(value - cycles_before);
     efficiency = 100.0 * real'(write_bursts_done + read_bursts_done) * 8.0 * MEMORY_PERIOD / ($realtime - start);
     bus_busy   = 100.0 * real'(device.read_beats + device.write_beats - device_beats) * MEMORY_PERIOD
                  / ($realtime - start);
-    $display("rate mix: %0d write and %0d read bursts in %0.1f us, efficiency %0.1f%%, data bus busy %0.1f%%",
-             write_bursts_done, read_bursts_done, ($realtime - start) / 1000.0, efficiency, bus_busy);
+    $display("rate mix: %0d write and %0d read bursts in %0.1f us, efficiency %0.1f%%, data bus busy %0.1f%%, %0.1f%% from the registers",
+             write_bursts_done, read_bursts_done, ($realtime - start) / 1000.0, efficiency, bus_busy,
+             register_efficiency);
+    check(register_efficiency > bus_busy - 2.0 && register_efficiency < bus_busy + 2.0,
+          "efficiency from READS, WRITES and CYCLES differs from the data bus by more than 2 points");
     drain("rate mix");
     check(efficiency >= EFFICIENCY_TARGET,
           $sformatf("rate mix efficiency %0.1f%% below %0.1f%%", efficiency, EFFICIENCY_TARGET));
