@@ -109,6 +109,7 @@ After every memory-domain reset the controller waits 25,000 cycles with CKE high
 Requests are taken during this time and wait in the queues.
 CKE is low only under the chip reset, which the board reset pin and a loss of PLL lock assert.
 A memory-domain reset leaves it high, because the device suspends a burst on low CKE and would finish it with undriven data once CKE returned.
+Before the FPGA is configured the pin is not driven, so the board must pull CKE low (*assumed*).
 
 Pipeline
 ^^^^^^^^
