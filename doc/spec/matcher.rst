@@ -64,13 +64,9 @@ Pointer fields sit in their own 9-bit lanes, so a single pointer is written with
      - Blocks
      - Contents
    * - key
-     - 512 x 108
+     - 512 x 105
      - 3
      - ``next`` [8:0], ``context_id`` [24:9], ``source`` [40:25], ``tag`` [56:41], stamp [104:57]
-   * - descriptor
-     - 512 x 72
-     - 2
-     - the receive descriptor
    * - bin
      - 1024 x 10
      - 1
@@ -84,7 +80,7 @@ Pointer fields sit in their own 9-bit lanes, so a single pointer is written with
      - Blocks
      - Contents
    * - entry
-     - 512 x 180
+     - 512 x 168
      - 5
      - ``next[k]`` in lane ``k`` and ``prev[k]`` in lane ``4 + k`` for projection ``k`` [71:0], ``context_id``, ``source``, ``tag`` [119:72], stamp [167:120]
    * - header
@@ -96,8 +92,9 @@ Pointer fields sit in their own 9-bit lanes, so a single pointer is written with
      - 1
      - head [8:0], occupied [9]
 
+The receive descriptors of all posted banks share one RAM of ``512 POSTED_BANKS`` x 72 addressed by ``{bank, entry}`` (16 blocks in the compute image, 8 in the service image), which keeps the wide descriptor out of the banks' read multiplexer.
 The free-slot FIFO is 2,048 x 11 in two blocks.
-The compute image therefore uses 8 x 6 + 4 x 7 + 2 = 78 blocks and the service image 4 x 6 + 4 x 7 + 2 = 54.
+The compute image therefore uses 8 x 4 + 16 + 4 x 7 + 2 = 78 blocks and the service image 4 x 4 + 8 + 4 x 7 + 2 = 54.
 After reset the sequencer clears the 1,024 bin words of every bank in parallel, and the matcher takes no arrival or post until that sweep is over (1,024 cycles).
 
 Stamps

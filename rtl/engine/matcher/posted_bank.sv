@@ -1,4 +1,4 @@
-// One posted-list bank: key, descriptor and bin RAMs and the arrival walker.
+// One posted-list bank: key and bin RAMs and the arrival walker.
 module posted_bank
   import matcher_pkg::*;
 (
@@ -21,10 +21,8 @@ module posted_bank
   input  logic             sequencer_claim,  // the sequencer owns every port in the next cycle
   input  logic [8:0]       key_read_address,
   input  logic [9:0]       bin_read_address,
-  input  logic [8:0]       descriptor_read_address,
   output logic [8:0]       key_read_next,
   output bin_word_t        bin_read_data,
-  output logic [71:0]      descriptor_read_data,
 
   input  logic             key_write_next,
   input  logic             key_write_body,
@@ -32,10 +30,7 @@ module posted_bank
   input  posted_word_t     key_write_data,
   input  logic             bin_write,
   input  logic [9:0]       bin_write_address,
-  input  bin_word_t        bin_write_data,
-  input  logic             descriptor_write,
-  input  logic [8:0]       descriptor_write_address,
-  input  logic [71:0]      descriptor_write_data
+  input  bin_word_t        bin_write_data
 );
 
   // SEQUENCER CLAIM
@@ -64,6 +59,17 @@ module posted_bank
       bins_q  <= walk_bins;
     end
 
+  // SEQUENCER READ ADDRESSES
+  // The sequencer's read addresses are registered in the bank, so its reads
+  // take effect a cycle after it issues them.
+  logic [8:0] key_read_address_q;
+  logic [9:0] bin_read_address_q;
+
+  always_ff @(posedge clk) begin
+    key_read_address_q <= key_read_address;
+    bin_read_address_q <= bin_read_address;
+  end
+
   // WRITE PORT REGISTERS
   // Writes land a cycle after the sequencer issues them, which keeps the
   // sequencer logic out of the long routes to the RAMs.
@@ -74,21 +80,16 @@ module posted_bank
   logic         bin_write_q;
   logic [9:0]   bin_write_address_q;
   bin_word_t    bin_write_data_q;
-  logic         descriptor_write_q;
-  logic [8:0]   descriptor_write_address_q;
-  logic [71:0]  descriptor_write_data_q;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       write_next_q       <= 1'b0;
       write_body_q       <= 1'b0;
       bin_write_q        <= 1'b0;
-      descriptor_write_q <= 1'b0;
     end else begin
       write_next_q       <= key_write_next;
       write_body_q       <= key_write_body;
       bin_write_q        <= bin_write;
-      descriptor_write_q <= descriptor_write;
     end
   end
 
@@ -97,14 +98,11 @@ module posted_bank
     write_data_q               <= key_write_data;
     bin_write_address_q        <= bin_write_address;
     bin_write_data_q           <= bin_write_data;
-    descriptor_write_address_q <= descriptor_write_address;
-    descriptor_write_data_q    <= descriptor_write_data;
   end
 
   // RAMS
   (* no_rw_check *) logic [104:0] key_ram [ENTRIES];
   (* no_rw_check *) logic [9:0]   bin_ram [BINS];
-  (* no_rw_check *) logic [71:0]  descriptor_ram [ENTRIES];
 
   posted_word_t key_read_data;
   logic [8:0]   key_address;
@@ -128,13 +126,6 @@ module posted_bank
 
   always_ff @(posedge clk)
     bin_read_data <= bin_ram[bin_address_mux];
-
-  always_ff @(posedge clk)
-    if (descriptor_write_q)
-      descriptor_ram[descriptor_write_address_q] <= descriptor_write_data_q;
-
-  always_ff @(posedge clk)
-    descriptor_read_data <= descriptor_ram[descriptor_read_address];
 
   // WALKER
   typedef enum logic [1:0] {STEP_BIN, STEP_TAIL, STEP_ENTRY, STEP_DONE} step_t;
@@ -218,7 +209,7 @@ module posted_bank
   // on the compare. A read that the next step does not need is ignored.
   always_comb begin
     if (sequencer_owns)
-      key_address = key_read_address;
+      key_address = key_read_address_q;
     else if (!issued)
       key_address = (step == STEP_TAIL) ? tail : current;
     else if (step == STEP_BIN)
@@ -227,7 +218,7 @@ module posted_bank
       key_address = key_read_data.next;
 
     if (sequencer_owns)
-      bin_address_mux = bin_read_address;
+      bin_address_mux = bin_read_address_q;
     else if (walk_start)
       bin_address_mux = walk_bins[0];
     else if (step == STEP_BIN && !issued)

@@ -80,8 +80,10 @@ module tag_matcher
     SEQ_ARRIVAL_DECIDE,
     SEQ_POST_DECIDE,
     SEQ_UNLINK_READ,
+    SEQ_UNLINK_WAIT,
     SEQ_UNLINK_LATCH,
     SEQ_UNLINK_TAIL,
+    SEQ_UNLINK_TAIL_WAIT,
     SEQ_UNLINK_TAIL_LATCH,
     SEQ_UNLINK_WRITE,
     SEQ_UNLINK_FREE,
@@ -91,8 +93,10 @@ module tag_matcher
     SEQ_REMOVE_READ,
     SEQ_REMOVE_WRITE,
     SEQ_APPEND_READ,
+    SEQ_APPEND_WAIT,
     SEQ_APPEND_LATCH,
     SEQ_APPEND_TAIL,
+    SEQ_APPEND_TAIL_WAIT,
     SEQ_APPEND_TAIL_LATCH,
     SEQ_APPEND_WRITE,
     SEQ_APPEND_LINK
@@ -363,7 +367,6 @@ module tag_matcher
   logic [POSTED_BANKS-1:0][POSTED_PAYLOAD-1:0]  posted_payload;
   logic [8:0]                                   posted_next_data [POSTED_BANKS];
   bin_word_t                                    posted_bin_data [POSTED_BANKS];
-  logic [71:0]                                  posted_descriptor_data [POSTED_BANKS];
 
   for (genvar bank = 0; bank < POSTED_BANKS; bank++) begin : g_posted
     logic [8:0] slot;
@@ -389,26 +392,38 @@ module tag_matcher
       .sequencer_claim          (sequencer_claim),
       .key_read_address         (table_key_address),
       .bin_read_address         (table_bin_address),
-      .descriptor_read_address  (table_key_address),
       .key_read_next            (posted_next_data[bank]),
       .bin_read_data            (posted_bin_data[bank]),
-      .descriptor_read_data     (posted_descriptor_data[bank]),
       .key_write_next           (table_key_next && selected),
       .key_write_body           (table_key_body && selected),
       .key_write_address        (table_key_write_address),
       .key_write_data           (table_key_data),
       .bin_write                (sweeping || (table_posted_bin_write && selected)),
       .bin_write_address        (sweeping ? sweep_address : table_bin_write_address),
-      .bin_write_data           (sweeping ? bin_word_t'(10'd0) : table_bin_data),
-      .descriptor_write         (table_descriptor_write && selected),
-      .descriptor_write_address (table_key_write_address),
-      .descriptor_write_data    (post_descriptor_q)
+      .bin_write_data           (sweeping ? bin_word_t'(10'd0) : table_bin_data)
     );
 
     assign posted_payload[bank] = {BANK_BITS'(bank), slot, shape, pred};
   end
 
   assign arrival_done = &posted_done;
+
+  // DESCRIPTORS
+  // One RAM for every posted bank, addressed by bank and entry, keeps the wide
+  // descriptor away from the banks and out of their read multiplexer.
+  (* no_rw_check *) logic [71:0] descriptor_ram [POSTED_BANKS * ENTRIES];
+  logic [71:0] descriptor_read_data;
+  logic [BANK_BITS+8:0] descriptor_read_address;
+
+  always_ff @(posedge clk)
+    descriptor_read_address <= {posted_select, table_key_address};
+
+  always_ff @(posedge clk)
+    if (table_descriptor_write)
+      descriptor_ram[{posted_select, table_key_write_address}] <= post_descriptor_q;
+
+  always_ff @(posedge clk)
+    descriptor_read_data <= descriptor_ram[descriptor_read_address];
 
   logic                      arrival_found;
   logic [POSTED_PAYLOAD-1:0] arrival_found_payload;
@@ -721,7 +736,7 @@ module tag_matcher
         table_bin_address = ring_bin[step[1:0]];
         table_key_address = unexpected_bin_selected.slot;
       end
-      SEQ_REMOVE_READ:   table_bin_address = ring_bin[step[1:0]];
+      SEQ_REMOVE_READ:   table_bin_address = ring_bin[2'(step - 4'd5)];
       default: ;
     endcase
   end
@@ -906,10 +921,14 @@ module tag_matcher
 
         // posted unlink
         SEQ_UNLINK_READ:
+          sequencer <= SEQ_UNLINK_WAIT;
+        SEQ_UNLINK_WAIT:
           sequencer <= SEQ_UNLINK_LATCH;
         SEQ_UNLINK_LATCH:
           sequencer <= SEQ_UNLINK_TAIL;
         SEQ_UNLINK_TAIL:
+          sequencer <= SEQ_UNLINK_TAIL_WAIT;
+        SEQ_UNLINK_TAIL_WAIT:
           sequencer <= SEQ_UNLINK_TAIL_LATCH;
         SEQ_UNLINK_TAIL_LATCH:
           sequencer <= SEQ_UNLINK_WRITE;
@@ -932,7 +951,7 @@ module tag_matcher
               unexpected_fresh <= unexpected_fresh + 12'd1;
           end
         SEQ_MESSAGE_READ:
-          if (step == 4'd7) begin
+          if (step == 4'd9) begin
             sequencer <= SEQ_MESSAGE_WRITE;
             step      <= 4'd0;
           end else begin
@@ -948,7 +967,7 @@ module tag_matcher
 
         // unexpected removal
         SEQ_REMOVE_READ:
-          if (step == 4'd9) begin
+          if (step == 4'd11) begin
             sequencer <= SEQ_REMOVE_WRITE;
             step      <= 4'd0;
           end else begin
@@ -964,13 +983,17 @@ module tag_matcher
 
         // posted append
         SEQ_APPEND_READ:
+          sequencer <= SEQ_APPEND_WAIT;
+        SEQ_APPEND_WAIT:
           sequencer <= SEQ_APPEND_LATCH;
         SEQ_APPEND_LATCH:
           sequencer <= SEQ_APPEND_TAIL;
         SEQ_APPEND_TAIL_LATCH:
           sequencer <= SEQ_APPEND_WRITE;
-        SEQ_APPEND_TAIL: begin
+        SEQ_APPEND_TAIL_WAIT:
           sequencer <= SEQ_APPEND_TAIL_LATCH;
+        SEQ_APPEND_TAIL: begin
+          sequencer <= SEQ_APPEND_TAIL_WAIT;
           if (fresh_selected != 10'd512)
             posted_fresh[posted_select] <= fresh_selected + 10'd1;
           else
@@ -1031,26 +1054,26 @@ module tag_matcher
       end
 
       SEQ_MESSAGE_READ: begin
-        if (step >= 4'd2 && step <= 4'd5) begin
-          ring_occupied[2'(step - 4'd2)] <= unexpected_bin_selected.occupied;
-          ring_head[2'(step - 4'd2)]     <= unexpected_bin_selected.slot;
+        if (step >= 4'd3 && step <= 4'd6) begin
+          ring_occupied[2'(step - 4'd3)] <= unexpected_bin_selected.occupied;
+          ring_head[2'(step - 4'd3)]     <= unexpected_bin_selected.slot;
         end
-        if (step >= 4'd4)
-          ring_tail[step[1:0]] <= entry_previous_selected[step[1:0]];
+        if (step >= 4'd6)
+          ring_tail[2'(step - 4'd6)] <= entry_previous_selected[2'(step - 4'd6)];
       end
 
       SEQ_REMOVE_READ: begin
-        if (step == 4'd2) begin
+        if (step == 4'd3) begin
           message_next     <= entry_next_selected;
           message_previous <= entry_previous_selected;
           message_key      <= entry_key_selected;
           message_header   <= header_selected;
         end
-        if (step == 4'd3)
+        if (step == 4'd4)
           for (int k = 0; k < 4; k++)
             ring_bin[k] <= bin_address(2'(k), message_key);
-        if (step >= 4'd6)
-          ring_head[2'(step - 4'd6)] <= unexpected_bin_selected.slot;
+        if (step >= 4'd8)
+          ring_head[2'(step - 4'd8)] <= unexpected_bin_selected.slot;
       end
 
       default: ;
@@ -1065,7 +1088,7 @@ module tag_matcher
         result_header <= arrival_header_q;
       end
       SEQ_UNLINK_LATCH:
-        result_descriptor <= posted_descriptor_data[posted_select];
+        result_descriptor <= descriptor_read_data;
       SEQ_UNLINK_FREE:
         result_kind <= nic_pkg::RESULT_ARRIVAL_HIT;
       SEQ_MESSAGE_WRITE: begin

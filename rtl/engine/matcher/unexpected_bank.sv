@@ -62,6 +62,17 @@ module unexpected_bank
       bin_q   <= walk_bin;
     end
 
+  // SEQUENCER READ ADDRESSES
+  // The sequencer's read addresses are registered in the bank, so its reads
+  // take effect a cycle after it issues them.
+  logic [8:0] entry_read_address_q;
+  logic [9:0] bin_read_address_q;
+
+  always_ff @(posedge clk) begin
+    entry_read_address_q <= entry_read_address;
+    bin_read_address_q <= bin_read_address;
+  end
+
   // WRITE PORT REGISTERS
   // Writes land a cycle after the sequencer issues them.
   logic [8:0]       write_lanes_q;
@@ -118,7 +129,7 @@ module unexpected_bank
       header_ram[write_address_q] <= header_write_data_q;
 
   always_ff @(posedge clk)
-    header_read_data <= header_ram[entry_read_address];
+    header_read_data <= header_ram[entry_read_address_q];
 
   always_ff @(posedge clk)
     if (bin_write_q)
@@ -198,7 +209,7 @@ module unexpected_bank
 
   always_comb begin
     if (sequencer_owns)
-      entry_address = entry_read_address;
+      entry_address = entry_read_address_q;
     else if (!issued)
       entry_address = current;
     else if (step == STEP_BIN)
@@ -207,7 +218,7 @@ module unexpected_bank
       entry_address = entry_next[shape_q];
   end
 
-  assign bin_address_mux = sequencer_owns ? bin_read_address : walk_start ? walk_bin : bin_q;
+  assign bin_address_mux = sequencer_owns ? bin_read_address_q : walk_start ? walk_bin : bin_q;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
