@@ -411,6 +411,7 @@ A domain reset sets the low state bit asynchronously, so a side stops in the cyc
 The other side stops when it sees STOP, both sides enter FLUSH once each has seen the other stopped, and each clears its own pointer on entry to CLEAR, when its own domain is out of reset and the other side has flushed.
 Both return to RUN once each sees the other in CLEAR or RUN.
 The write side pulses ``write_dropped`` when it enters FLUSH with entries that the reader had not taken, and those entries are never delivered.
+The full flag is registered from the reader pointer seen in the previous cycle, so ``write_ready`` comes from flops and can stay low one cycle longer than needed.
 Every state is held for at least eight cycles of its own clock, so a far side on a clock up to seven times slower never sees two state bits change at once.
 The largest ratio in the design is 2.5 (``clk_memory`` against ``clk_engine``).
 

@@ -1,0 +1,42 @@
+# Chip top synthesis and pack
+
+We ran `make synth pack VARIANT=compute` and `make synth pack VARIANT=service` (yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--85k --package CABGA554 --speed 7 --pack-only` with `constraints/nic.lpf`).
+The first compute runs used a stand-in for the link layer, which had not landed, kept under the build folder and passed in through `FLOW_SHELL_LIST`.
+The service run used the link layer RTL as it stood in the working tree shortly before it was committed in 3d082fa, and the last compute run used the committed link layer.
+
+The first pack of the chip top failed:
+
+```
+ERROR: Failed to pack flipflop 'shell.sdram_a_cs_n_TRELLIS_FF_Q' with 'syn_useioff' set into IOLOGIC.
+ERROR: Packing design failed.
+```
+
+The shell netlist was flat below `shell_top`, and yosys had merged the chip-select output registers of the two SDRAM channels, which hold the same value.
+One flop then drove two pins, and nextpnr can put a flop into one I/O cell only.
+The same netlist still held a `$_TBUF_` for MDIO, because `shell_top` keeps its hierarchy and yosys maps a tristate to a pad only at the top.
+We now give each `sdram_controller` its own hierarchy in the flow (`setattr -mod -set keep_hierarchy 1 sdram_controller*`) and drive MDIO through an explicit `BB` in the shell.
+Both packs then finished with no warning.
+
+Every generated clock is also constrained by net in the LPF.
+A test with a misspelt net showed that nextpnr only warns (`net '...' does not exist in design, ignoring clock constraint`), so the pack and place-and-route targets now fail on that message and on an overridden derived constraint.
+
+| Run | LUT4 (logic, carry, RAM) | DFF | DP16KD | I/O | PLL | Result |
+|---|---|---|---|---|---|---|
+| compute, stand-in link layer, flat shell | | | 82 | 64 | 3 | pack error above |
+| compute, stand-in link layer | 41,374 (29,008, 7,548, 3,212) | 23,826 | 160 | 155 | 3 | packs |
+| service, link layer from the working tree | 45,320 (30,848, 8,850, 3,748) | 25,687 | 146 | 155 | 3 | packs |
+| compute, committed link layer | 45,345 (31,023, 9,216, 3,404) | 28,507 | 168 | 155 | 3 | packs |
+
+The separate netlists of the same runs give the split below (yosys cell counts, a CCU2C is two LUT4 in nextpnr).
+
+| Netlist | LUT4 | CCU2C | LUT RAM (DPR16X4) | DFF | DP16KD |
+|---|---|---|---|---|---|
+| shell (with the link layer) | 12,977 | 2,248 | 267 | 14,517 | 20 |
+| engine, compute | 18,198 | 2,357 | 584 | 11,462 | 148 |
+| engine, service | 17,961 | 2,176 | 670 | 11,165 | 126 |
+
+The compute image therefore needs 168 of 208 block RAMs and the service image 146.
+Synthesis took 57 to 92 s for the shell, 90 to 123 s for an engine and 168 to 219 s for a chip top, and a pack about 9 s.
+In the last compute pack nextpnr placed 48,237 of 83,640 logic cells (57%) and 28,267 flops (33%).
+
+Not run yet: place and route, timing of any clock, `ecppack`, and the shell variant check (`make check-shell-variant-free`).
