@@ -59,8 +59,10 @@ module completion_unit
   localparam int EVENT_INPUTS = EVENT_SOURCES + 1;
 
   // COMPLETION INTAKE
+  // A source is granted a cycle before it is taken, which keeps the choice off
+  // its ready path. Every source holds its request until it is taken.
   logic [$clog2(COMPLETION_SOURCES)-1:0] completion_turn, completion_pick;
-  logic completion_found, completion_fifo_ready, completion_head_valid;
+  logic completion_found, completion_fifo_ready, completion_head_valid, completion_granted;
   logic [4:0] completion_winner, event_winner;
   completion_request_t completion_head, completion_next;
   logic [4:0] completion_count;
@@ -71,15 +73,14 @@ module completion_unit
     completion_found  = completion_winner[4];
     completion_pick   = ($clog2(COMPLETION_SOURCES))'(completion_winner[3:0]);
     completion_ready = '0;
-    if (completion_found && completion_fifo_ready)
-      completion_ready[completion_pick] = 1'b1;
+    completion_ready[completion_turn] = completion_granted;
   end
 
   fifo_small #(.WIDTH($bits(completion_request_t)), .DEPTH_LOG2(4)) completions (
     .clk, .reset,
-    .write_valid(completion_found),
+    .write_valid(completion_granted),
     .write_ready(completion_fifo_ready),
-    .write_data(completion_in[completion_pick]),
+    .write_data(completion_in[completion_turn]),
     .read_valid(completion_head_valid),
     .read_ready(completion_pop),
     .read_data(completion_head),
@@ -90,7 +91,7 @@ module completion_unit
   // EVENT INTAKE
   // The last input carries this unit's own overflow events.
   logic [$clog2(EVENT_INPUTS)-1:0] event_turn, event_pick;
-  logic event_found, event_fifo_ready, event_head_valid, event_pop;
+  logic event_found, event_fifo_ready, event_head_valid, event_pop, event_granted;
   logic [EVENT_INPUTS-1:0] event_inputs_valid;
   event_request_t [EVENT_INPUTS-1:0] event_inputs;
   event_request_t event_head;
@@ -105,15 +106,15 @@ module completion_unit
     event_found  = event_winner[4];
     event_pick   = ($clog2(EVENT_INPUTS))'(event_winner[3:0]);
     event_ready = '0;
-    if (event_found && event_fifo_ready && event_pick != ($clog2(EVENT_INPUTS))'(EVENT_SOURCES))
-      event_ready[event_pick[$clog2(EVENT_SOURCES)-1:0]] = 1'b1;
+    if (event_granted && event_turn != ($clog2(EVENT_INPUTS))'(EVENT_SOURCES))
+      event_ready[event_turn[$clog2(EVENT_SOURCES)-1:0]] = 1'b1;
   end
 
   fifo_small #(.WIDTH($bits(event_request_t)), .DEPTH_LOG2(3)) events (
     .clk, .reset,
-    .write_valid(event_found),
+    .write_valid(event_granted),
     .write_ready(event_fifo_ready),
-    .write_data(event_inputs[event_pick]),
+    .write_data(event_inputs[event_turn]),
     .read_valid(event_head_valid),
     .read_ready(event_pop),
     .read_data(event_head),
@@ -314,6 +315,8 @@ module completion_unit
       cycle_count <= '0;
       completion_turn <= '0;
       event_turn <= '0;
+      completion_granted <= 1'b0;
+      event_granted <= 1'b0;
       overflow_event_valid <= 1'b0;
       overflow_event <= '0;
       register_queue <= '0;
@@ -335,13 +338,14 @@ module completion_unit
       register_acknowledge <= 1'b0;
       if (!register_request)
         register_armed <= 1'b1;
-      if (completion_found && completion_fifo_ready)
+      completion_granted <= !completion_granted && completion_found && completion_fifo_ready;
+      if (!completion_granted && completion_found && completion_fifo_ready)
         completion_turn <= completion_pick;
-      if (event_found && event_fifo_ready) begin
+      event_granted <= !event_granted && event_found && event_fifo_ready;
+      if (!event_granted && event_found && event_fifo_ready)
         event_turn <= event_pick;
-        if (event_pick == ($clog2(EVENT_INPUTS))'(EVENT_SOURCES))
-          overflow_event_valid <= 1'b0;
-      end
+      if (event_granted && event_turn == ($clog2(EVENT_INPUTS))'(EVENT_SOURCES))
+        overflow_event_valid <= 1'b0;
       write_errors <= write_errors + 32'(write_acknowledge[0] && write_failed[0])
                                    + 32'(write_acknowledge[1] && write_failed[1]);
 

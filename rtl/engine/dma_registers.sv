@@ -30,6 +30,7 @@ module dma_registers
 
   logic [1:0][31:0] received, unexpected, sent;
   logic [31:0] copies, host_requests;
+  logic [7:0]  pulses;                 // counted a cycle late, away from their sources
   logic register_armed, register_bad;
   logic [31:0] register_value;
 
@@ -56,6 +57,7 @@ module dma_registers
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
+      pulses <= '0;
       received <= '0;
       unexpected <= '0;
       sent <= '0;
@@ -66,13 +68,14 @@ module dma_registers
       register_read_data <= '0;
       register_error <= 1'b0;
     end else begin
+      pulses <= {message_received, message_unexpected, message_sent, copy_done, host_request_done};
       for (int p = 0; p < 2; p++) begin
-        received[p]   <= received[p] + 32'(message_received[p]);
-        unexpected[p] <= unexpected[p] + 32'(message_unexpected[p]);
-        sent[p]       <= sent[p] + 32'(message_sent[p]);
+        received[p]   <= received[p] + 32'(pulses[6 + p]);
+        unexpected[p] <= unexpected[p] + 32'(pulses[4 + p]);
+        sent[p]       <= sent[p] + 32'(pulses[2 + p]);
       end
-      copies <= copies + 32'(copy_done);
-      host_requests <= host_requests + 32'(host_request_done);
+      copies <= copies + 32'(pulses[1]);
+      host_requests <= host_requests + 32'(pulses[0]);
 
       register_acknowledge <= 1'b0;
       if (!register_request)
