@@ -44,6 +44,7 @@ Node-memory access
 Every unit that touches node memory is a client of two arbiters per SDRAM channel, one for writes and one for reads.
 A client request never crosses a 1 KB block, so byte address bit 10 of the request names its channel, and a client splits its transfers at block boundaries.
 Each arbiter grants round robin among the clients whose pending request names its channel.
+The grant is registered a cycle before the request beat passes, so a client holds its request until it is taken, and a new grant follows each request or write chunk after one idle cycle.
 
 .. list-table:: Memory clients
    :header-rows: 1
@@ -383,6 +384,7 @@ Completions, events and counters
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Seven sources feed completion requests into a 16-entry queue (the two receive channels, the copy channel, the two send channels, the queue-pair engine and the post results), and five feed event requests into an 8-entry queue (the two link ports, the queue-pair engine, the matcher's ``stamp_exhausted`` and ``memory_in_reset``), each round robin.
+A source is granted a cycle before its request is taken, so the queues take at most one request every second cycle.
 The writer serves events before completions.
 
 For a completion the writer reads the queue's state, checks it and writes the entry at ``base + 16 (producer mod size)`` as one 32-byte burst, with the other half of the burst masked.
