@@ -764,6 +764,10 @@ module host_tb;
     logic [31:0] value;
     logic [31:0] fcs_errors;
     logic [31:0] ignored_before;
+    logic [31:0] size_errors;
+    logic [31:0] counters_before [9];
+    logic [31:0] change;
+    logic [31:0] wanted;
     logic [15:0] sequence_number;
     int          expected_error_frames;
     int          seed;
@@ -940,6 +944,59 @@ module host_tb;
     wait_response(index, RESPONSE_TIMEOUT);
     check(index >= 0 && host.response_status[index] == HOST_OK, "frame without preamble not executed");
     expected++;
+
+    // Size errors
+    read_registers(16'h2028, 1, size_errors, "SIZE_ERRORS");
+    make_data(64, next_id++);
+    host.build_request(expected, HOST_REGISTER_READ, 32'h0000, 16'd4, 0, host.PORT_ADDRESS);
+    host.frame_length = 40;
+    host.send_frame(7, 1'b0, -1);
+    host.build_request(expected, HOST_MEMORY_WRITE, 32'h9400, 16'd1024, 1024, host.PORT_ADDRESS);
+    for (int extra = 0; extra < 8; extra++) host.frame_bytes[host.frame_length++] = 8'hA5;
+    host.send_frame(7, 1'b0, -1);
+    expect_silence(30_000.0, "frames of 44 and 1,058 bytes");
+    read_registers(16'h2028, 1, value, "SIZE_ERRORS");
+    check(value == size_errors + 2, $sformatf("SIZE_ERRORS went from %0d to %0d after two bad sizes", size_errors,
+                                              value));
+
+    // Counters over four requests with known outcomes
+    read_registers(16'h2020, 9, value, "counters before");
+    index = response_next - 1;
+    for (int word = 0; word < 9; word++) counters_before[word] = response_word(index, word);
+    memory_write(27'h9500, 16, HOST_OK, "write counted as OK");
+    make_data(16, next_id++);
+    exchange(expected + 16'd3, HOST_MEMORY_WRITE, 32'h9500, 16'd16, 16, HOST_OUT_OF_ORDER, "gap counted as refused",
+             index);
+    host.retransmit(expected - 16'd1);
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_OK, "retransmission counted not answered OK");
+    transact(HOST_MEMORY_READ, 32'h9500, 16'd0, 0, HOST_ADDRESS_ERROR, "address error counted as refused", index);
+    read_registers(16'h2020, 9, value, "counters after");
+    index = response_next - 1;
+    for (int word = 0; word < 9; word++) begin
+      change = response_word(index, word) - counters_before[word];
+      case (word)
+        0:       wanted = 5;                  // FRAMES_RECEIVED
+        5:       wanted = 5;                  // REQUESTS
+        6:       wanted = 2;                  // REQUESTS_REFUSED
+        7:       wanted = 1;                  // RETRANSMISSIONS
+        8:       wanted = 5;                  // FRAMES_SENT
+        default: wanted = 0;                  // error and drop counters
+      endcase
+      check(change == wanted, $sformatf("counter %h moved by %0d over four requests, expected %0d",
+                                        16'h2020 + 16'(4 * word), change, wanted));
+    end
+
+    // Receive clock stopped between frames
+    host.clock_running = 1'b0;
+    #(2_000.0);
+    check(ethernet_rx_clock_present, "receive clock reported lost 2 us after it stopped, before 127 engine cycles");
+    #(1_500.0);
+    check(!ethernet_rx_clock_present, "receive clock still reported present 3.5 us after it stopped");
+    host.clock_running = 1'b1;
+    #(5_000.0);
+    check(ethernet_rx_clock_present, "receive clock not reported again 5 us after it returned");
+    memory_read(27'h9500, 16, "read after the receive clock returned");
 
     // Address errors
     writes_before           = total_writes();

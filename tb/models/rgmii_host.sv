@@ -65,6 +65,7 @@ module rgmii_host #(
   int          line_length = 0;
   bit          line_busy   = 1'b0;
   int          frames_sent = 0;
+  bit          clock_running = 1'b1;          // cleared to stop RXC between frames
 
   initial begin
     logic [9:0] entry;
@@ -74,6 +75,7 @@ module rgmii_host #(
     rx_data    = 4'h0;
     rx_control = 1'b0;
     forever begin
+      if (!clock_running && !line_busy) wait (clock_running);
       entry = 10'h000;
       if (line_busy) begin
         entry = line_bytes[next_entry++];
