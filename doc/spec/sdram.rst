@@ -367,7 +367,7 @@ We estimate the lost cycles for a mix in which every read sits between two write
 
 That is 8.6 M lost cycles against 84 M data cycles, so at saturation the channel would reach about 84 / (84 + 8.6) = 91%.
 
-The channel testbench (``make test-sdram``) measures 93.9% to 94.6% on its rate mix at saturation over seeds 1 to 4.
+The channel testbench (``make test-sdram``) measures 94.3% to 94.6% on its rate mix at saturation over seeds 1 to 4, and 94.1% to 94.5% from the READS, WRITES and CYCLES registers.
 A separate sanity run of our own, which is not in the repository, measured 93.4% to 94.1% over three seeds with random rows and banks, read from the READS, WRITES and CYCLES registers.
 The top-level rate run must still measure the figure with real engine traffic.
 
