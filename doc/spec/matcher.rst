@@ -132,7 +132,7 @@ A registered tree of stamp comparisons then picks the oldest candidate across th
    * - Case
      - Cycles from the header being taken to the result
    * - four bins, one of them holding the matching entry
-     - about 22
+     - about 24
    * - one bank with 512 entries in one walked bin
      - about 540 (10.8 us)
 
@@ -162,7 +162,7 @@ A walk finds only entries older than itself, and the log holds exactly the entri
 A commit is not started while its result cannot be placed in the result register, or while an append could overflow the other engine's log.
 The other engine then finishes its walk and clears the log, so neither wait can last.
 
-The sequencer registers the read data of the selected bank before it uses it, so every table read costs it two cycles.
+Each bank registers the sequencer's read addresses, and the sequencer registers the read data of the selected bank before it uses it, so every table read costs it three cycles.
 The banks register the sequencer's writes, so they land a cycle late, and the walkers are held for one more cycle after each commit to avoid reading a word while it is written.
 To unlink a receive, the sequencer reads again the bin word, the receive's next pointer and the tail's next pointer.
 The receive is the head when the tail's next pointer points at it, and then its predecessor is the tail.
@@ -176,13 +176,13 @@ To unlink a message, the sequencer reads its eight pointers and its four bin wor
    * - Outcome
      - Cycles
    * - ``ARRIVAL_HIT``
-     - 7
+     - 9
    * - ``ARRIVAL_UNEXPECTED``
-     - 19
+     - 21
    * - ``POST_HIT``
-     - 19
+     - 21
    * - ``POST_APPENDED``
-     - 7
+     - 9
    * - ``POST_TOOK_HEAD``, ``POST_LIST_FULL``, a wait, a dropped re-walk
      - 1
 
