@@ -47,6 +47,7 @@ module host_tb;
   logic        rgmii_rx_clock, rgmii_rx_control, rgmii_tx_clock, rgmii_tx_control;
   logic [3:0]  rgmii_rx_data, rgmii_tx_data;
   logic        phy_reset_n, mdc, mdio_out, mdio_drive;
+  logic        mdio_in = 1'b1;
   logic        master_request, master_write;
   logic [15:0] master_address;
   logic [31:0] master_write_data;
@@ -76,7 +77,7 @@ module host_tb;
     .domain_in_reset, .ethernet_rx_in_reset, .ethernet_rx_clock_present,
     .rgmii_rx_clock, .rgmii_rx_data, .rgmii_rx_control,
     .rgmii_tx_clock, .rgmii_tx_data, .rgmii_tx_control,
-    .phy_reset_n, .mdc, .mdio_out, .mdio_drive, .mdio_in(1'b1),
+    .phy_reset_n, .mdc, .mdio_out, .mdio_drive, .mdio_in,
     .master_request, .master_write, .master_address, .master_write_data,
     .master_acknowledge, .master_read_data, .master_error, .master_busy,
     .register_request, .register_write, .register_address, .register_write_data,
@@ -531,6 +532,20 @@ module host_tb;
     transact(HOST_REGISTER_WRITE, {16'h0, address}, 16'(4 * count), 4 * count, status, what, index);
   endtask
 
+  task automatic write_registers_value(input logic [15:0] address, input logic [31:0] value, input string what);
+    int index;
+    {host.request_data[0], host.request_data[1], host.request_data[2], host.request_data[3]} = value;
+    transact(HOST_REGISTER_WRITE, {16'h0, address}, 16'd4, 4, HOST_OK, what, index);
+  endtask
+
+  // Polls MDIO_STATUS until the access ends
+  task automatic wait_mdio(input string what);
+    logic [31:0] value = 32'h8000_0000;
+    realtime     start = $realtime;
+    while (value[31] && $realtime - start < 100_000.0) read_registers(16'h2014, 1, value, "MDIO_STATUS");
+    check(!value[31], $sformatf("%s still busy after 100 us", what));
+  endtask
+
   task automatic expect_silence(input realtime duration, input string what);
     int index;
     wait_response(index, duration);
@@ -543,6 +558,58 @@ module host_tb;
     exchange(expected, HOST_SYNC, 32'h0, 16'h0, 0, HOST_OK, what, index);
     expected++;
   endtask
+
+  // MDIO PHY
+  // It samples on the rising edge of MDC and, in a read, drives the second
+  // turnaround bit and the data after the rising edges before them.
+  logic [15:0] phy_registers [32];
+  logic [31:0] mdio_command;                  // ST, OP, PHYAD, REGAD, TA, data
+  int          mdio_bits   = 0;
+  int          mdio_frames = 0;
+  int          mdio_errors = 0;
+  realtime     mdc_rise_time = 0.0;
+  realtime     mdc_period    = 0.0;
+  logic [15:0] mdio_read_value;
+
+  initial for (int index = 0; index < 32; index++) phy_registers[index] = 16'h7000 + 16'(index);
+
+  always @(mdio_out)
+    if (mdc && mdio_drive) begin
+      mdio_errors++;
+      $display("MDIO changed while MDC was high at %0.1f ns", $realtime);
+    end
+
+  always @(posedge mdc) begin
+    int position;
+    mdc_period    = $realtime - mdc_rise_time;
+    mdc_rise_time = $realtime;
+    if (mdio_bits < 32) begin
+      if (mdio_drive && mdio_out) mdio_bits++;
+      else mdio_bits = 0;
+    end else begin
+      position = mdio_bits - 32;
+      mdio_command[31 - position] = mdio_drive ? mdio_out : mdio_in;
+      mdio_bits++;
+      if (position >= 14 && mdio_command[29:28] == 2'b10 && mdio_drive) begin
+        mdio_errors++;
+        $display("MDIO driven by the port in bit %0d of a read", position);
+      end
+      if (position == 14 && mdio_command[29:28] == 2'b10) begin
+        mdio_read_value = phy_registers[mdio_command[22:18]];
+        mdio_in <= 1'b0;
+      end else if (position >= 15 && position < 31 && mdio_command[29:28] == 2'b10)
+        mdio_in <= mdio_read_value[30 - position];
+      else if (position == 31) begin
+        if (mdio_command[29:28] == 2'b01) begin
+          if (mdio_command[17:16] != 2'b10) mdio_errors++;
+          phy_registers[mdio_command[22:18]] = mdio_command[15:0];
+        end
+        mdio_frames++;
+        mdio_bits = 0;
+        mdio_in <= 1'b1;
+      end
+    end
+  end
 
   // UNKNOWN CONTROL OUTPUTS
   // Only the four-state simulator can see these. The reduction stands in
@@ -997,6 +1064,21 @@ module host_tb;
     #(5_000.0);
     check(ethernet_rx_clock_present, "receive clock not reported again 5 us after it returned");
     memory_read(27'h9500, 16, "read after the receive clock returned");
+
+    // MDIO read and write
+    write_registers_value(16'h2010, {5'h0, 1'b1, 5'd5, 5'd2, 16'h0}, "MDIO read command");
+    write_registers_value(16'h2010, {5'h0, 1'b0, 5'd5, 5'd9, 16'hBEEF}, "MDIO command while one runs");
+    wait_mdio("MDIO read");
+    read_registers(16'h2014, 1, value, "MDIO_STATUS after the read");
+    check(value[31] == 1'b0 && value[15:0] == 16'h7002 && mdio_frames == 1 && mdio_command[27:18] == {5'd5, 5'd2},
+          $sformatf("MDIO read: status %h after %0d frames to %0d/%0d", value, mdio_frames, mdio_command[27:23],
+                    mdio_command[22:18]));
+    check(mdc_period > 479.0 && mdc_period < 481.0, $sformatf("MDC period %0.1f ns", mdc_period));
+    write_registers_value(16'h2010, {5'h0, 1'b0, 5'd5, 5'd4, 16'h1234}, "MDIO write command");
+    wait_mdio("MDIO write");
+    check(mdio_frames == 2 && phy_registers[4] == 16'h1234 && phy_registers[9] == 16'h7009,
+          $sformatf("MDIO write: %0d frames, register 4 holds %h", mdio_frames, phy_registers[4]));
+    check(mdio_errors == 0, $sformatf("%0d MDIO timing or direction errors", mdio_errors));
 
     // Address errors
     writes_before           = total_writes();
