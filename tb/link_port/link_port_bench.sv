@@ -1,0 +1,1160 @@
+`timescale 1ps/1ps
+module link_port_bench;
+  import nic_pkg::*;
+  import link_wire_pkg::*;
+
+  // RUN SETTINGS
+  int      ppm [2];                // clock offset of each board
+  int      seed = 1;
+  int      traffic_messages = 30;
+  int      damage_per_million = 0;
+  realtime timeout = 20_000_000_000.0;
+  string   test_list = "";
+
+  localparam int MAX_MESSAGES = 16384;
+  localparam int CREDIT_UNITS = 128;
+
+  // REGISTER OFFSETS
+  localparam logic [10:0] LINK_STATUS     = 11'h000;
+  localparam logic [10:0] LINK_CONTROL    = 11'h004;
+  localparam logic [10:0] RETRAINS        = 11'h008;
+  localparam logic [10:0] FRAMES_SENT     = 11'h020;
+  localparam logic [10:0] FRAMES_RECEIVED = 11'h024;
+  localparam logic [10:0] FRAMES_REPLAYED = 11'h028;
+  localparam logic [10:0] NAKS_SENT       = 11'h02C;
+  localparam logic [10:0] NAKS_RECEIVED   = 11'h030;
+  localparam logic [10:0] CRC_ERRORS      = 11'h034;
+  localparam logic [10:0] SEQUENCE_ERRORS = 11'h038;
+  localparam logic [10:0] TIMEOUTS        = 11'h03C;
+
+  // CLOCKS
+  logic [1:0] clk_engine = '0;
+  logic [1:0] clk_link_edge = '0;
+
+  initial begin
+    ppm[0] = 160;
+    ppm[1] = -160;
+    void'($value$plusargs("ppm_a=%d", ppm[0]));
+    void'($value$plusargs("ppm_b=%d", ppm[1]));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("messages=%d", traffic_messages));
+    void'($value$plusargs("damage=%d", damage_per_million));
+    void'($value$plusargs("tests=%s", test_list));
+    if ($value$plusargs("timeout_us=%f", timeout)) timeout = timeout * 1.0e6;
+    void'($urandom(seed));
+  end
+
+  // Each board runs its edge and engine clocks from one reference, so both
+  // carry the same offset. Edges are placed on an exact grid and rounded to 1 ps.
+  for (genvar s = 0; s < 2; s++) begin : clocks
+    initial begin
+      realtime half, next;
+      #1;
+      half = 3333.3333 * (1.0 - ppm[s] * 1.0e-6);
+      next = 1000.0 + 1777.0 * s;
+      forever begin
+        #(next - $realtime);
+        clk_link_edge[s] = ~clk_link_edge[s];
+        next += half;
+      end
+    end
+    initial begin
+      realtime half, next;
+      #1;
+      half = 10000.0 * (1.0 - ppm[s] * 1.0e-6);
+      next = 2000.0 + 3113.0 * s;
+      forever begin
+        #(next - $realtime);
+        clk_engine[s] = ~clk_engine[s];
+        next += half;
+      end
+    end
+  end
+
+  // RESETS
+  logic [1:0] chip_reset_engine = '1;
+  logic [1:0] reset_engine = '1;
+  logic [1:0] reset_request_link_rx = '1;
+  logic [1:0] reset_request_link_local = '1;
+  logic [1:0] link_rx_in_reset, link_local_in_reset, link_rx_clock_present;
+
+  // BOUNDARY
+  logic [1:0]  link_rx_valid, link_rx_ready = '0, link_rx_first, link_rx_last, link_rx_error;
+  logic [63:0] link_rx_data [2];
+  logic [3:0]  link_rx_free [2];
+  logic [1:0]  link_tx_valid = '0, link_tx_ready, link_tx_first = '0, link_tx_last = '0;
+  logic [63:0] link_tx_data [2];
+  logic [1:0]  link_tx_done_valid, link_tx_done_status, link_up, link_event_valid;
+  logic [7:0]  link_event_code [2];
+
+  logic [1:0]  register_request = '0, register_write = '0;
+  logic [15:0] register_address [2];
+  logic [31:0] register_write_data [2];
+  logic [1:0]  register_acknowledge, register_error, register_busy;
+  logic [31:0] register_read_data [2];
+
+  // PINS
+  logic [3:0] tx_lane [2];
+  logic [3:0] rx_lane [2];
+  logic [1:0] tx_clock, rx_clock;
+
+  initial begin
+    for (int s = 0; s < 2; s++) begin
+      link_rx_free[s] = '0;
+      link_tx_data[s] = '0;
+      register_address[s] = '0;
+      register_write_data[s] = '0;
+    end
+  end
+
+  // PORTS UNDER TEST
+  for (genvar s = 0; s < 2; s++) begin : side
+    link_port #(.PORT(s)) port (
+      .clk_engine               (clk_engine[s]),
+      .reset_engine             (reset_engine[s]),
+      .chip_reset_engine        (chip_reset_engine[s]),
+      .clk_link_edge            (clk_link_edge[s]),
+      .reset_request_link_rx    (reset_request_link_rx[s]),
+      .reset_request_link_local (reset_request_link_local[s]),
+      .link_rx_in_reset         (link_rx_in_reset[s]),
+      .link_local_in_reset      (link_local_in_reset[s]),
+      .link_rx_clock_present    (link_rx_clock_present[s]),
+      .tx_lane                  (tx_lane[s]),
+      .tx_clock                 (tx_clock[s]),
+      .rx_lane                  (rx_lane[s]),
+      .rx_clock                 (rx_clock[s]),
+      .link_rx_valid            (link_rx_valid[s]),
+      .link_rx_ready            (link_rx_ready[s]),
+      .link_rx_data             (link_rx_data[s]),
+      .link_rx_first            (link_rx_first[s]),
+      .link_rx_last             (link_rx_last[s]),
+      .link_rx_error            (link_rx_error[s]),
+      .link_rx_free             (link_rx_free[s]),
+      .link_tx_valid            (link_tx_valid[s]),
+      .link_tx_ready            (link_tx_ready[s]),
+      .link_tx_data             (link_tx_data[s]),
+      .link_tx_first            (link_tx_first[s]),
+      .link_tx_last             (link_tx_last[s]),
+      .link_tx_done_valid       (link_tx_done_valid[s]),
+      .link_tx_done_status      (link_tx_done_status[s]),
+      .link_up                  (link_up[s]),
+      .link_event_valid         (link_event_valid[s]),
+      .link_event_code          (link_event_code[s]),
+      .register_request         (register_request[s]),
+      .register_write           (register_write[s]),
+      .register_address         (register_address[s]),
+      .register_write_data      (register_write_data[s]),
+      .register_acknowledge     (register_acknowledge[s]),
+      .register_read_data       (register_read_data[s]),
+      .register_error           (register_error[s]),
+      .register_busy            (register_busy[s])
+    );
+  end
+
+  // CABLES
+  // Lane skews reach 9 ns and differ per direction. The forwarded clock has its own skew.
+  int          frame_count [2];
+  logic [63:0] frame_header [2];
+  realtime     frame_start_time [2];
+  logic [1:0]  frame_dropped, frame_damaged;
+
+  link_wire #(.NAME("A to B"), .LANE_SKEW_0(0), .LANE_SKEW_1(2_150), .LANE_SKEW_2(5_330), .LANE_SKEW_3(8_710),
+              .CLOCK_SKEW(1_270)) wire_ab (
+    .tx_lane(tx_lane[0]), .tx_clock(tx_clock[0]), .rx_lane(rx_lane[1]), .rx_clock(rx_clock[1]),
+    .frame_count(frame_count[0]), .frame_header(frame_header[0]), .frame_start_time(frame_start_time[0]),
+    .frame_dropped(frame_dropped[0]), .frame_damaged(frame_damaged[0])
+  );
+
+  link_wire #(.NAME("B to A"), .LANE_SKEW_0(6_920), .LANE_SKEW_1(0), .LANE_SKEW_2(8_990), .LANE_SKEW_3(3_410),
+              .CLOCK_SKEW(4_480)) wire_ba (
+    .tx_lane(tx_lane[1]), .tx_clock(tx_clock[1]), .rx_lane(rx_lane[0]), .rx_clock(rx_clock[0]),
+    .frame_count(frame_count[1]), .frame_header(frame_header[1]), .frame_start_time(frame_start_time[1]),
+    .frame_dropped(frame_dropped[1]), .frame_damaged(frame_damaged[1])
+  );
+
+  // RESULTS
+  int passed = 0;
+  int failed = 0;
+  int errors = 0;
+  string side_name [2] = '{"A", "B"};
+
+  function automatic void check(input bit condition, input string name);
+    if (condition) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endfunction
+
+  function automatic void error(input string text);
+    if (errors < 200) $display("ERROR %0.3f us %s", $realtime / 1.0e6, text);
+    errors++;
+  endfunction
+
+  function automatic int wire_errors();
+    return wire_ab.crc_errors + wire_ab.format_errors + wire_ab.skip_errors
+         + wire_ba.crc_errors + wire_ba.format_errors + wire_ba.skip_errors;
+  endfunction
+
+  // MESSAGES
+  typedef struct {
+    int      length;
+    int      pause_beat;           // the sender stops after this beat until released
+    bit      handed;
+    bit      lost;                 // its sender's engine was reset before the done pulse
+    bit      cancelled;            // dropped from the send queue by an engine reset
+    realtime handed_start;
+    realtime handed_end;
+    int      done_status;
+    realtime done_time;
+    int      delivered;
+    bit      partial;
+    realtime delivered_time;
+  } message_t;
+
+  message_t messages [2][MAX_MESSAGES];
+  int       next_id [2] = '{0, 0};
+  int       first_open_id [2] = '{0, 0};
+  int       send_queue [2][$];
+  int       awaiting [2][$];
+  realtime  engine_reset_times [2][$];
+
+  function automatic logic [63:0] message_header(input int d, input int id);
+    return {3'd0, 13'(messages[d][id].length), 16'(id), 16'(d), 16'h0C0D};
+  endfunction
+
+  function automatic int payload_beats(input int length);
+    return (length + 7) / 8;
+  endfunction
+
+  function automatic logic [63:0] payload_word(input int d, input int id, input int index, input int length);
+    logic [63:0] value;
+    int          valid_bytes = length - 8 * index;
+    value = {32'(id * 32'h9E37_79B1 + index * 32'h85EB_CA77 + d * 32'h1B87_3593),
+             32'((id + 17) * 32'hC2B2_AE3D ^ (index + 3) * 32'h27D4_EB2F)};
+    for (int b = 0; b < 8; b++) if (b >= valid_bytes) value[8 * b +: 8] = 8'h00;
+    return value;
+  endfunction
+
+  function automatic int frame_cost(input int length, input int frame);
+    int bytes = (frame == 0) ? ((length < 256) ? length : 256) + 8
+                             : ((length - 256 * frame < 256) ? length - 256 * frame : 256);
+    return (bytes + 63) / 64 > 0 ? (bytes + 63) / 64 : 1;
+  endfunction
+
+  function automatic int message_cost(input int length);
+    int total = 0;
+    int frames = (length + 255) / 256 > 0 ? (length + 255) / 256 : 1;
+    for (int f = 0; f < frames; f++) total += frame_cost(length, f);
+    return total;
+  endfunction
+
+  function automatic int send(input int d, input int length, input int pause_beat = -1);
+    int id = next_id[d]++;
+    if (id >= MAX_MESSAGES) $fatal(1, "message table full");
+    messages[d][id] = '{length: length, pause_beat: pause_beat, handed: 0, lost: 0, cancelled: 0,
+                        handed_start: 0, handed_end: 0, done_status: -1, done_time: 0, delivered: 0,
+                        partial: 0, delivered_time: 0};
+    send_queue[d].push_back(id);
+    return id;
+  endfunction
+
+  function automatic int random_length();
+    int pick = $urandom_range(99);
+    if (pick < 8)  return 0;
+    if (pick < 25) return $urandom_range(64, 1);
+    if (pick < 70) return $urandom_range(1024, 65);
+    if (pick < 95) return $urandom_range(4095, 1025);
+    return 4096;
+  endfunction
+
+  // SENDERS
+  int   sender_gap_percent [2] = '{0, 0};
+  logic [1:0] sender_paused = '0;
+  int   current_message [2] = '{-1, -1};
+  int   current_beat [2];
+
+  for (genvar s = 0; s < 2; s++) begin : sender
+    always @(posedge clk_engine[s]) begin
+      if (reset_engine[s]) begin
+        link_tx_valid[s] <= 1'b0;
+        current_message[s] = -1;
+        sender_paused[s] = 1'b0;
+      end else begin
+        logic gap;
+        int   id, beat;
+        gap = 1'b0;
+        if (link_tx_valid[s] && link_tx_ready[s]) begin
+          id = current_message[s];
+          if (current_beat[s] == 0) begin
+            messages[s][id].handed = 1'b1;
+            messages[s][id].handed_start = $realtime;
+            awaiting[s].push_back(id);
+          end
+          if (current_beat[s] == messages[s][id].pause_beat) sender_paused[s] = 1'b1;
+          current_beat[s]++;
+          if (current_beat[s] > payload_beats(messages[s][id].length)) begin
+            messages[s][id].handed_end = $realtime;
+            current_message[s] = -1;
+          end
+          gap = $urandom_range(99) < sender_gap_percent[s];
+        end
+        if (current_message[s] < 0 && send_queue[s].size() > 0 && !sender_paused[s]) begin
+          current_message[s] = send_queue[s].pop_front();
+          current_beat[s] = 0;
+        end
+        if (current_message[s] >= 0 && !sender_paused[s] && !gap) begin
+          id = current_message[s];
+          beat = current_beat[s];
+          link_tx_valid[s] <= 1'b1;
+          link_tx_first[s] <= beat == 0;
+          link_tx_last[s]  <= beat == payload_beats(messages[s][id].length);
+          link_tx_data[s]  <= (beat == 0) ? message_header(s, id)
+                                          : payload_word(s, id, beat - 1, messages[s][id].length);
+        end else begin
+          link_tx_valid[s] <= 1'b0;
+        end
+      end
+    end
+
+    // Done pulses
+    always @(posedge clk_engine[s]) begin
+      int id;
+      if (link_tx_done_valid[s] && reset_engine[s]) error($sformatf("%s done pulse during its engine reset", side_name[s]));
+      if (link_tx_done_valid[s] && !reset_engine[s]) begin
+        if (awaiting[s].size() == 0) begin
+          error($sformatf("%s done pulse with no message outstanding", side_name[s]));
+        end else begin
+          id = awaiting[s].pop_front();
+          messages[s][id].done_status = int'(link_tx_done_status[s]);
+          messages[s][id].done_time = $realtime;
+          if (link_tx_done_status[s] && peer_epoch_events[s] == peer_epoch_at_open[s])
+            error($sformatf("%s done status 1 for message %0d before any PEER_EPOCH", side_name[s], id));
+        end
+      end
+    end
+  end
+
+  // RECEIVERS
+  int   receiver_stall_percent [2] = '{0, 0};
+  logic [1:0] receiver_hold = '0;
+  logic [1:0] free_hold = '0;
+  int   free_delay_max [2] = '{40, 40};
+  int   held_units [2] = '{0, 0};
+  int   held_peak [2] = '{0, 0};
+  int   free_due [2][$];
+  int   free_units [2][$];
+  int   free_ready [2] = '{0, 0};
+  int   engine_cycle [2] = '{0, 0};
+  logic [1:0] in_message = '0;
+  int   receive_id [2];
+  int   receive_beat [2];
+  int   last_delivered [2] = '{-1, -1};
+
+  for (genvar r = 0; r < 2; r++) begin : receiver
+    localparam int D = 1 - r;
+
+    always @(posedge clk_engine[r]) begin
+      engine_cycle[r]++;
+      if (reset_engine[r]) begin
+        if (link_rx_valid[r]) error($sformatf("%s link_rx_valid during its engine reset", side_name[r]));
+        if (link_tx_ready[r]) error($sformatf("%s link_tx_ready during its engine reset", side_name[r]));
+        if (link_up[r])       error($sformatf("%s link_up during its engine reset", side_name[r]));
+        link_rx_ready[r] <= 1'b0;
+        link_rx_free[r]  <= '0;
+        in_message[r] = 1'b0;
+        held_units[r] = 0;
+        free_ready[r] = 0;
+        free_due[r].delete();
+        free_units[r].delete();
+      end else begin
+        int freed;
+        if (link_rx_valid[r] && link_rx_ready[r]) take_beat(r);
+
+        while (free_due[r].size() > 0 && free_due[r][0] <= engine_cycle[r]) begin
+          void'(free_due[r].pop_front());
+          free_ready[r] += free_units[r].pop_front();
+        end
+        freed = (free_hold[r] || free_ready[r] == 0) ? 0 : (free_ready[r] > 15 ? 15 : free_ready[r]);
+        free_ready[r] -= freed;
+        held_units[r] -= freed;
+        link_rx_free[r] <= 4'(freed);
+
+        link_rx_ready[r] <= !receiver_hold[r] && $urandom_range(99) >= receiver_stall_percent[r];
+      end
+    end
+  end
+
+  function automatic void hold_units(input int r, input int units);
+    held_units[r] += units;
+    if (held_units[r] > held_peak[r]) held_peak[r] = held_units[r];
+    if (held_units[r] > CREDIT_UNITS)
+      error($sformatf("%s engine holds %0d units, above the %0d credits", side_name[r], held_units[r], CREDIT_UNITS));
+    free_due[r].push_back(engine_cycle[r] + $urandom_range(free_delay_max[r]));
+    free_units[r].push_back(units);
+  endfunction
+
+  function automatic void take_beat(input int r);
+    int d = 1 - r;
+    logic [63:0] data = link_rx_data[r];
+    if (!in_message[r]) begin
+      int id = int'(data[47:32]);
+      if (!link_rx_first[r]) begin
+        error($sformatf("%s beat %h outside a message without first", side_name[r], data));
+        return;
+      end
+      if (link_rx_error[r]) error($sformatf("%s header beat with error", side_name[r]));
+      if (data[15:0] != 16'h0C0D || data[31:16] != 16'(d) || id >= next_id[d] || data[63:61] != 3'd0) begin
+        error($sformatf("%s received an unknown header %h", side_name[r], data));
+        return;
+      end
+      if (data != message_header(d, id)) error($sformatf("%s header %h of message %0d damaged", side_name[r], data, id));
+      if (!messages[d][id].handed) error($sformatf("%s received message %0d that was never handed over", side_name[r], id));
+      if (id <= last_delivered[r])
+        error($sformatf("%s received message %0d after message %0d", side_name[r], id, last_delivered[r]));
+      if (messages[d][id].delivered > 0) error($sformatf("%s received message %0d twice", side_name[r], id));
+      last_delivered[r] = id;
+      receive_id[r] = id;
+      receive_beat[r] = 0;
+      in_message[r] = 1'b1;
+    end else begin
+      int id = receive_id[r];
+      int length = messages[d][id].length;
+      if (link_rx_first[r]) error($sformatf("%s first inside message %0d", side_name[r], id));
+      if (link_rx_error[r]) begin
+        if (!link_rx_last[r]) error($sformatf("%s error beat without last in message %0d", side_name[r], id));
+        if (data != 64'd0) error($sformatf("%s error beat with data %h", side_name[r], data));
+        if (receive_beat[r] == 0 || receive_beat[r] % 32 != 0)
+          error($sformatf("%s message %0d cut after beat %0d, inside a frame", side_name[r], id, receive_beat[r]));
+        messages[d][id].partial = 1'b1;
+        in_message[r] = 1'b0;
+        return;
+      end
+      receive_beat[r]++;
+      if (data != payload_word(d, id, receive_beat[r] - 1, length))
+        error($sformatf("%s message %0d payload beat %0d is %h, expected %h", side_name[r], id, receive_beat[r],
+                        data, payload_word(d, id, receive_beat[r] - 1, length)));
+    end
+
+    // Frame ends and message end
+    begin
+      int id = receive_id[r];
+      int length = messages[d][id].length;
+      int beats = payload_beats(length);
+      int beat = receive_beat[r];
+      if (beat == beats || (beat > 0 && beat % 32 == 0))
+        hold_units(r, frame_cost(length, (beat == 0) ? 0 : (beat - 1) / 32));
+      if (link_rx_last[r] != (beat == beats))
+        error($sformatf("%s last is %0b on beat %0d of message %0d (%0d bytes)", side_name[r], link_rx_last[r], beat,
+                        id, length));
+      if (beat == beats) begin
+        messages[d][id].delivered++;
+        messages[d][id].delivered_time = $realtime;
+        in_message[r] = 1'b0;
+      end
+    end
+  endfunction
+
+  // EVENTS AND LINK STATE
+  int      events [2][4];
+  int      peer_epoch_events [2] = '{0, 0};
+  int      peer_epoch_at_open [2] = '{0, 0};
+  realtime peer_epoch_time [2];
+  realtime link_up_time [2];
+  realtime link_down_time [2];
+
+  initial for (int s = 0; s < 2; s++) for (int c = 0; c < 4; c++) events[s][c] = 0;
+
+  for (genvar s = 0; s < 2; s++) begin : monitor
+    always @(posedge clk_engine[s]) begin
+      if (link_event_valid[s]) begin
+        if (link_event_code[s] < EVENT_LINK_UP || link_event_code[s] > EVENT_PEER_EPOCH)
+          error($sformatf("%s event code %0d", side_name[s], link_event_code[s]));
+        else events[s][link_event_code[s]]++;
+        if (link_event_code[s] == EVENT_PEER_EPOCH) begin
+          peer_epoch_events[s]++;
+          peer_epoch_time[s] = $realtime;
+        end
+      end
+    end
+    always @(posedge link_up[s]) link_up_time[s] = $realtime;
+    always @(negedge link_up[s]) link_down_time[s] = $realtime;
+  end
+
+  // WIRE CREDIT CHECK
+  // A new DATA frame must fit under the latest credit limit its peer has put on
+  // the wire, which is never below the limit the sender holds.
+  bit      tracker_valid [2] = '{0, 0};
+  int      tracker_units [2];
+  int      tracker_next_sequence [2];
+  int      tracker_limit [2];
+  int      tracker_acknowledge [2];
+  int      frames_seen [2][16];
+  realtime first_frame_after [2];
+  logic    [63:0] first_header_after [2];
+  bit      watch_first_frame [2] = '{0, 0};
+  realtime dropped_ack_time [2];
+  realtime ack_gap [2];
+  bit      watch_ack_gap [2] = '{0, 0};
+
+  initial for (int d = 0; d < 2; d++) for (int t = 0; t < 16; t++) frames_seen[d][t] = 0;
+
+  for (genvar d = 0; d < 2; d++) begin : tracker
+    always @(frame_count[d]) begin
+      logic [63:0] header;
+      int frame_type, sequence_number, ahead, cost;
+      header = frame_header[d];
+      frame_type = int'(header[3:0]);
+      frames_seen[d][frame_type]++;
+      tracker_limit[1 - d] = int'(header[47:32]);
+      tracker_acknowledge[1 - d] = int'(header[31:20]);
+      if (header[60:57] == 4'd0) begin
+        tracker_valid[0] = 0;
+        tracker_valid[1] = 0;
+      end
+      if (watch_first_frame[d]) begin
+        watch_first_frame[d] = 0;
+        first_frame_after[d] = frame_start_time[d];
+        first_header_after[d] = header;
+      end
+      if (watch_ack_gap[d]) begin
+        if (frame_dropped[d] && frame_type == 2) dropped_ack_time[d] = frame_start_time[d];
+        else if (dropped_ack_time[d] > 0) begin
+          ack_gap[d] = frame_start_time[d] - dropped_ack_time[d];
+          watch_ack_gap[d] = 0;
+        end
+      end
+      if (frame_type == 1 && tracker_valid[d]) begin
+        sequence_number = int'(header[19:8]);
+        ahead = (sequence_number - tracker_next_sequence[d] + 4096) % 4096;
+        if (ahead == 0) begin
+          cost = (int'(header[56:48]) + 8 * int'(header[4]) + 63) / 64;
+          if (cost == 0) cost = 1;
+          tracker_units[d] = (tracker_units[d] + cost) % 65536;
+          tracker_next_sequence[d] = (tracker_next_sequence[d] + 1) % 4096;
+          if (16'(tracker_limit[d] - tracker_units[d]) >= 16'h8000)
+            error($sformatf("%s sent frame %0d beyond its credit (limit %0d, units %0d)", side_name[d],
+                            sequence_number, tracker_limit[d], tracker_units[d]));
+        end else if (ahead < 2048) begin
+          error($sformatf("%s sent frame %0d while %0d was next", side_name[d], sequence_number,
+                          tracker_next_sequence[d]));
+        end
+      end
+    end
+  end
+
+  function automatic void rebaseline();
+    for (int d = 0; d < 2; d++) begin
+      tracker_units[d] = (tracker_limit[d] - CREDIT_UNITS + 65536) % 65536;
+      tracker_next_sequence[d] = tracker_acknowledge[d];
+      tracker_valid[d] = 1;
+    end
+  endfunction
+
+  // REGISTER BUS
+  function automatic logic [15:0] block(input int s);
+    return (s == 0) ? BLOCK_LINK0 : BLOCK_LINK1;
+  endfunction
+
+  logic [31:0] read_value;
+  logic        read_busy, read_error, read_done;
+
+  // Starts at once when immediate is set, otherwise just after the next edge.
+  task automatic register_access(input int s, input bit write, input logic [10:0] offset, input logic [31:0] data,
+                                 input bit immediate = 0);
+    int waited = 0;
+    if (!immediate) begin
+      @(posedge clk_engine[s]);
+      #1;
+    end
+    register_request[s] = 1'b1;
+    register_write[s] = write;
+    register_address[s] = block(s) | 16'(offset);
+    register_write_data[s] = data;
+    read_done = 1'b0;
+    while (!read_done && waited < 200) begin
+      @(posedge clk_engine[s]);
+      waited++;
+      if (register_acknowledge[s]) begin
+        read_done  = 1'b1;
+        read_value = register_read_data[s];
+        read_busy  = register_busy[s];
+        read_error = register_error[s];
+        #1;
+        register_request[s] = 1'b0;
+        @(posedge clk_engine[s]);
+        if (register_acknowledge[s]) error($sformatf("%s register acknowledge longer than one cycle", side_name[s]));
+      end
+    end
+    register_request[s] = 1'b0;
+    if (!read_done) error($sformatf("%s register access at %h not acknowledged", side_name[s], offset));
+  endtask
+
+  task automatic read_register(input int s, input logic [10:0] offset, output logic [31:0] value);
+    register_access(s, 1'b0, offset, 32'd0);
+    if (read_busy || read_error)
+      error($sformatf("%s register %h answered busy %0b error %0b", side_name[s], offset, read_busy, read_error));
+    value = read_value;
+  endtask
+
+  task automatic read_counters(input int s, output int values [8]);
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] value;
+      read_register(s, FRAMES_SENT + 11'(4 * i), value);
+      values[i] = int'(value);
+    end
+  endtask
+
+  // SCENARIO HELPERS
+  task automatic wait_us(input real time_us);
+    #(time_us * 1.0e6);
+  endtask
+
+  function automatic bit quiet();
+    for (int s = 0; s < 2; s++)
+      if (send_queue[s].size() > 0 || current_message[s] >= 0 || awaiting[s].size() > 0 || in_message[s]
+          || held_units[s] > 0 || sender_paused[s])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_quiet(input real limit_us, output bit reached);
+    realtime start = $realtime;
+    while (!quiet() && $realtime - start < limit_us * 1.0e6) wait_us(0.5);
+    reached = quiet();
+  endtask
+
+  task automatic wait_link_up(input real limit_us, output real taken_us);
+    realtime start = $realtime;
+    while (!(link_up[0] && link_up[1]) && $realtime - start < limit_us * 1.0e6) #(10_000);
+    taken_us = ($realtime - start) / 1.0e6;
+  endtask
+
+  int errors_at_open;
+
+  function automatic void open_scenario();
+    errors_at_open = errors + wire_errors();
+    for (int s = 0; s < 2; s++) begin
+      peer_epoch_at_open[s] = peer_epoch_events[s];
+      engine_reset_times[s].delete();
+    end
+  endfunction
+
+  function automatic bit reset_after(input int s, input realtime moment);
+    foreach (engine_reset_times[s][i]) if (engine_reset_times[s][i] > moment) return 1;
+    return 0;
+  endfunction
+
+  // Checks every message of the scenario against its outcome and reads the status of both ports.
+  task automatic settle(input string name, input real limit_us = 2000.0);
+    bit reached;
+    int bad = 0;
+    int count = 0;
+    logic [31:0] status [2];
+    wait_quiet(limit_us, reached);
+    check(reached, {name, ": every send completed and every received unit freed"});
+    if (!reached) begin
+      for (int s = 0; s < 2; s++)
+        $display("       %s: queue %0d, current %0d, awaiting %0d, receiving %0b, held %0d, paused %0b", side_name[s],
+                 send_queue[s].size(), current_message[s], awaiting[s].size(), in_message[s], held_units[s],
+                 sender_paused[s]);
+    end
+
+    for (int d = 0; d < 2; d++) begin
+      for (int id = first_open_id[d]; id < next_id[d]; id++) begin
+        message_t m = messages[d][id];
+        string problem = "";
+        if (m.cancelled) continue;
+        count++;
+        if (m.delivered > 1) problem = "delivered more than once";
+        else if (m.partial && !m.lost) problem = "cut with an error while its sender kept running";
+        else if (m.lost) problem = "";
+        else if (!m.handed) problem = "never handed over";
+        else if (m.done_status < 0) problem = "no done pulse";
+        else if (m.done_status == 0 && m.delivered == 0 && !reset_after(1 - d, m.handed_start))
+          problem = "acknowledged but not delivered";
+        else if (m.done_status == 1 && !reset_after(1 - d, m.handed_start))
+          problem = "failed with PEER_RESET although the peer engine kept running";
+        else if (m.done_status == 1 && m.delivered > 0 && reset_after(1 - d, m.delivered_time))
+          problem = "failed with PEER_RESET but delivered after the peer reset";
+        if (problem != "") begin
+          if (bad < 10) $display("       %s message %0d (%0d bytes): %s", side_name[d], id, m.length, problem);
+          bad++;
+        end
+      end
+      first_open_id[d] = next_id[d];
+    end
+    check(bad == 0, $sformatf("%s: %0d messages delivered exactly once, in order and intact, with the right done status",
+                              name, count));
+
+    for (int s = 0; s < 2; s++) begin
+      int tries = 0;
+      read_register(s, LINK_STATUS, status[s]);
+      while (status[s][31:16] != 16'(CREDIT_UNITS) && tries < 12) begin
+        tries++;
+        wait_us(1.0);
+        read_register(s, LINK_STATUS, status[s]);
+      end
+    end
+    check(status[0][6:0] == 7'h27 && status[1][6:0] == 7'h27,
+          $sformatf("%s: both ports up, clock present, out of reset, locked, no elastic overflow (%h %h)", name,
+                    status[0][6:0], status[1][6:0]));
+    check(status[0][15:8] == 8'h11 && status[1][15:8] == 8'h11,
+          $sformatf("%s: own and peer epoch 1 on both ports (%h %h)", name, status[0][15:8], status[1][15:8]));
+    check(status[0][31:16] == 16'(CREDIT_UNITS) && status[1][31:16] == 16'(CREDIT_UNITS),
+          $sformatf("%s: all %0d credits available again on both ports (%0d %0d)", name, CREDIT_UNITS,
+                    status[0][31:16], status[1][31:16]));
+    check(errors + wire_errors() == errors_at_open,
+          $sformatf("%s: no stream, credit or wire errors (%0d)", name, errors + wire_errors() - errors_at_open));
+    rebaseline();
+  endtask
+
+  // Asserts the engine reset between edges and releases it on an edge.
+  task automatic engine_reset(input int s, input int cycles);
+    #(1_234);
+    reset_engine[s] = 1'b1;
+    engine_reset_times[s].push_back($realtime);
+    tracker_valid[0] = 0;
+    tracker_valid[1] = 0;
+    foreach (awaiting[s][i]) messages[s][awaiting[s][i]].lost = 1'b1;
+    awaiting[s].delete();
+    if (current_message[s] >= 0) messages[s][current_message[s]].lost = 1'b1;
+    foreach (send_queue[s][i]) messages[s][send_queue[s][i]].cancelled = 1'b1;
+    send_queue[s].delete();
+    repeat (cycles) @(posedge clk_engine[s]);
+    reset_engine[s] <= 1'b0;
+  endtask
+
+  task automatic power_up();
+    real taken;
+    #(500_000);
+    chip_reset_engine = '0;
+    reset_request_link_rx = '0;
+    reset_request_link_local = '0;
+    register_access(1, 1'b0, LINK_STATUS, 32'd0);
+    check(read_done && read_busy && read_value == 32'd0 && !read_error,
+          "power-up: an access during the engine reset is busy and reads zero");
+    @(posedge clk_engine[0]);
+    reset_engine[0] <= 1'b0;
+    @(posedge clk_engine[1]);
+    reset_engine[1] <= 1'b0;
+    #1;
+    register_access(1, 1'b0, LINK_STATUS, 32'd0, 1);
+    check(read_done && !read_busy && !read_error, "power-up: an access in the first cycle after the engine reset is served");
+    wait_link_up(100.0, taken);
+    check(link_up[0] && link_up[1], $sformatf("power-up: both links up within 100 us (%0.1f us)", taken));
+    wait_us(1.0);
+    check(events[0][EVENT_LINK_UP] == 1 && events[1][EVENT_LINK_UP] == 1 && peer_epoch_events[0] == 0
+          && peer_epoch_events[1] == 0, $sformatf("power-up: one LINK_UP on each port and no PEER_EPOCH (%0d %0d %0d %0d)",
+          events[0][EVENT_LINK_UP], events[1][EVENT_LINK_UP], peer_epoch_events[0], peer_epoch_events[1]));
+    wait_us(11.0);
+    settle("power-up", 50.0);
+  endtask
+
+  // SCENARIOS
+  task automatic scenario_traffic(input string name, input int count);
+    int values [2][8];
+    int counts_after [2][8];
+    int data_frames [2];
+    int expected_frames [2] = '{0, 0};
+    open_scenario();
+    for (int s = 0; s < 2; s++) read_counters(s, values[s]);
+    data_frames = '{frames_seen[0][1], frames_seen[1][1]};
+    sender_gap_percent = '{10, 20};
+    receiver_stall_percent = '{5, 10};
+    free_delay_max = '{200, 60};
+    wire_ab.random_damage_per_million = damage_per_million;
+    wire_ba.random_damage_per_million = damage_per_million;
+    for (int i = 0; i < count; i++) begin
+      for (int d = 0; d < 2; d++) begin
+        int length = random_length();
+        void'(send(d, length));
+        expected_frames[d] += (length + 255) / 256 > 0 ? (length + 255) / 256 : 1;
+      end
+    end
+    settle(name, 200.0 + 30.0 * count);
+    wire_ab.random_damage_per_million = 0;
+    wire_ba.random_damage_per_million = 0;
+    sender_gap_percent = '{0, 0};
+    receiver_stall_percent = '{0, 0};
+    free_delay_max = '{40, 40};
+    for (int s = 0; s < 2; s++) read_counters(s, counts_after[s]);
+    if (damage_per_million == 0) begin
+      check(counts_after[0][5] == values[0][5] && counts_after[1][5] == values[1][5] && counts_after[0][7] == values[0][7]
+            && counts_after[1][7] == values[1][7], {name, ": no CRC error or replay timeout without a fault"});
+    end else begin
+      check(counts_after[0][5] + counts_after[1][5] - values[0][5] - values[1][5] == wire_ab.data_damaged + wire_ba.data_damaged,
+            $sformatf("%s: every damaged frame counted as a CRC error (%0d)", name,
+                      wire_ab.data_damaged + wire_ba.data_damaged));
+    end
+    check(counts_after[0][0] - values[0][0] == frames_seen[0][1] - data_frames[0] && counts_after[1][0] - values[1][0]
+          == frames_seen[1][1] - data_frames[1], $sformatf("%s: FRAMES_SENT counts every DATA frame on the wire", name));
+    if (damage_per_million == 0)
+      check(counts_after[1][1] - values[1][1] == expected_frames[0] && counts_after[0][1] - values[0][1] == expected_frames[1],
+            $sformatf("%s: FRAMES_RECEIVED counts each frame once (%0d %0d)", name, counts_after[1][1] - values[1][1],
+                      counts_after[0][1] - values[0][1]));
+  endtask
+
+  task automatic scenario_lengths();
+    int lengths [14] = '{0, 4096, 0, 0, 4096, 1, 8, 9, 248, 255, 256, 257, 4095, 0};
+    open_scenario();
+    foreach (lengths[i]) begin
+      void'(send(0, lengths[i]));
+      void'(send(1, lengths[13 - i]));
+    end
+    settle("lengths", 1000.0);
+  endtask
+
+  task automatic scenario_blocking();
+    real worst [2] = '{0.0, 0.0};
+    int  data_frames;
+    int  lengths [5] = '{1, 100, 0, 256, 200};
+    open_scenario();
+    for (int d = 0; d < 2; d++) begin
+      data_frames = frames_seen[1 - d][1];
+      foreach (lengths[i]) begin
+        int id = send(d, lengths[i]);
+        while (messages[d][id].done_status < 0 && $realtime - messages[d][id].handed_start < 100.0e6) wait_us(0.1);
+        if ((messages[d][id].done_time - messages[d][id].handed_end) / 1.0e6 > worst[d])
+          worst[d] = (messages[d][id].done_time - messages[d][id].handed_end) / 1.0e6;
+      end
+      check(frames_seen[1 - d][1] == data_frames,
+            $sformatf("blocking: %s sent no DATA while %s sent one message at a time", side_name[1 - d], side_name[d]));
+      check(worst[d] < 8.0, $sformatf("blocking: %s sends completed by standalone ACKs within 8 us (worst %0.2f us)",
+                                      side_name[d], worst[d]));
+    end
+    settle("blocking", 100.0);
+  endtask
+
+  task automatic scenario_crc_error();
+    int counts_before [2][8];
+    int counts_after [2][8];
+    int naks;
+    int id;
+    bit reached;
+    open_scenario();
+    wire_ab.data_damaged = 0;
+    for (int s = 0; s < 2; s++) read_counters(s, counts_before[s]);
+
+    // Single-frame message
+    naks = frames_seen[1][3];
+    wire_ab.arm(ARM_DAMAGE_DATA);
+    id = send(0, 200);
+    wait_quiet(100.0, reached);
+    check(wire_ab.data_damaged == 1 && messages[0][id].delivered == 1 && messages[0][id].done_status == 0,
+          "bit error: a damaged single-frame message is delivered once");
+    check(frames_seen[1][3] > naks, "bit error: B answers the damaged frame with a NAK");
+    check((messages[0][id].done_time - messages[0][id].handed_end) / 1.0e6 < 12.0,
+          $sformatf("bit error: the NAK recovers the frame well before the replay timeout (%0.2f us)",
+                    (messages[0][id].done_time - messages[0][id].handed_end) / 1.0e6));
+
+    // Second of four frames
+    wire_ab.arm(ARM_DAMAGE_DATA, 1, 1);
+    id = send(0, 1000);
+    wait_quiet(200.0, reached);
+    check(wire_ab.data_damaged == 2 && messages[0][id].delivered == 1 && messages[0][id].done_status == 0,
+          "bit error: a message with a damaged second frame is delivered once");
+    for (int s = 0; s < 2; s++) read_counters(s, counts_after[s]);
+    check(counts_after[1][5] - counts_before[1][5] == 2 && counts_after[1][3] - counts_before[1][3] == 2 && counts_after[0][4] - counts_before[0][4] == 2,
+          $sformatf("bit error: B counts 2 CRC errors and 2 NAKs sent, A 2 NAKs received (%0d %0d %0d)",
+                    counts_after[1][5] - counts_before[1][5], counts_after[1][3] - counts_before[1][3], counts_after[0][4] - counts_before[0][4]));
+    check(counts_after[0][2] > counts_before[0][2] && counts_after[0][7] == counts_before[0][7],
+          $sformatf("bit error: A replays (%0d frames) without a replay timeout", counts_after[0][2] - counts_before[0][2]));
+    settle("bit error", 100.0);
+  endtask
+
+  task automatic scenario_lost_last_frame();
+    int counts_before [8];
+    int counts_after [8];
+    int naks;
+    int lengths [2] = '{200, 1000};
+    open_scenario();
+    foreach (lengths[i]) begin
+      int id;
+      real recovery;
+      bit reached;
+      read_counters(0, counts_before);
+      naks = frames_seen[1][3];
+      wire_ab.arm(ARM_DROP_LAST_DATA);
+      id = send(0, lengths[i]);
+      wait_quiet(100.0, reached);
+      read_counters(0, counts_after);
+      recovery = (messages[0][id].done_time - messages[0][id].handed_end) / 1.0e6;
+      check(wire_ab.data_dropped > 0 && messages[0][id].delivered == 1 && messages[0][id].done_status == 0,
+            $sformatf("lost start word: %0d-byte message with its last frame lost is delivered once", lengths[i]));
+      check(frames_seen[1][3] == naks, $sformatf("lost start word: B sends no NAK for the %0d-byte message",
+                                                 lengths[i]));
+      check(counts_after[7] > counts_before[7] && recovery > 15.0 && recovery < 40.0,
+            $sformatf("lost start word: A recovers through the replay timeout (%0d, %0.1f us)", counts_after[7] - counts_before[7],
+                      recovery));
+      wire_ab.data_dropped = 0;
+    end
+    settle("lost start word", 100.0);
+  endtask
+
+  task automatic scenario_lost_nak();
+    int counts_before [2][8];
+    int counts_after [2][8];
+    int id;
+    bit reached;
+    open_scenario();
+    for (int s = 0; s < 2; s++) read_counters(s, counts_before[s]);
+    wire_ab.arm(ARM_DAMAGE_DATA, 1, 1);
+    wire_ba.arm(ARM_DROP_NAK);
+    wire_ba.naks_dropped = 0;
+    id = send(0, 700);
+    wait_quiet(150.0, reached);
+    for (int s = 0; s < 2; s++) read_counters(s, counts_after[s]);
+    check(wire_ba.naks_dropped == 1 && messages[0][id].delivered == 1 && messages[0][id].done_status == 0,
+          "lost NAK: the message is delivered once after B's NAK is lost");
+    check(counts_after[0][7] > counts_before[0][7] && counts_after[1][6] > counts_before[1][6],
+          $sformatf("lost NAK: B counts the sequence error and A replays on its timeout (%0d %0d)",
+                    counts_after[1][6] - counts_before[1][6], counts_after[0][7] - counts_before[0][7]));
+    settle("lost NAK", 100.0);
+  endtask
+
+  // A uses up B's credit, B frees it and the credit return is lost.
+  task automatic scenario_credit();
+    int count = 30;
+    int first;
+    int delivered = 0;
+    logic [31:0] status;
+    open_scenario();
+    free_hold[1] = 1'b1;
+    first = next_id[0];
+    for (int i = 0; i < count; i++) void'(send(0, 256));
+    wait_us(60.0);
+    for (int i = first; i < first + count; i++) delivered += messages[0][i].delivered;
+    check(delivered == 25 && held_units[1] == 125,
+          $sformatf("credit: A stops at the credit limit (%0d messages, %0d units held by B)", delivered, held_units[1]));
+    read_register(0, LINK_STATUS, status);
+    check(status[31:16] == 16'(CREDIT_UNITS - held_units[1]),
+          $sformatf("credit: A shows %0d credits available (%0d)", CREDIT_UNITS - held_units[1], status[31:16]));
+
+    wire_ba.drop_acks = 1'b1;
+    wire_ba.acks_dropped = 0;
+    watch_ack_gap[1] = 1;
+    dropped_ack_time[1] = 0;
+    free_hold[1] = 1'b0;
+    wait_us(3.0);
+    wire_ba.drop_acks = 1'b0;
+    wait_us(20.0);
+    check(wire_ba.acks_dropped > 0 && !watch_ack_gap[1] && ack_gap[1] > 9.0e6 && ack_gap[1] < 12.0e6,
+          $sformatf("credit: B repeats the lost credit return after the 10 us repeat period (%0d lost, %0.2f us)",
+                    wire_ba.acks_dropped, ack_gap[1] / 1.0e6));
+    check(held_peak[1] <= CREDIT_UNITS, $sformatf("credit: B never holds more than %0d units (peak %0d)", CREDIT_UNITS,
+                                                  held_peak[1]));
+    settle("credit", 200.0);
+  endtask
+
+  task automatic scenario_receiver_stall();
+    int counts_before [2][8];
+    int counts_after [2][8];
+    open_scenario();
+    for (int s = 0; s < 2; s++) read_counters(s, counts_before[s]);
+    receiver_hold[1] = 1'b1;
+    for (int i = 0; i < 14; i++) void'(send(0, 512));
+    wait_us(60.0);
+    receiver_hold[1] = 1'b0;
+    settle("receiver stall", 400.0);
+    for (int s = 0; s < 2; s++) read_counters(s, counts_after[s]);
+    check(counts_after[0][2] > counts_before[0][2] && counts_after[1][3] > counts_before[1][3],
+          $sformatf("receiver stall: frames dropped behind a stalled engine come back by NAK and replay (%0d NAKs, %0d replays)",
+                    counts_after[1][3] - counts_before[1][3], counts_after[0][2] - counts_before[0][2]));
+  endtask
+
+  task automatic traffic_in_background(input int count);
+    sender_gap_percent = '{5, 5};
+    for (int i = 0; i < count; i++) begin
+      void'(send(0, random_length()));
+      void'(send(1, random_length()));
+    end
+  endtask
+
+  task automatic retrain_window(input bit on);
+    wire_ab.tolerate_cut = on;
+    wire_ba.tolerate_cut = on;
+  endtask
+
+  task automatic scenario_clock_stop(input int s);
+    realtime returned;
+    real     taken;
+    logic [31:0] retrains_before, retrains_after;
+    bit      absent_seen = 0;
+    string   name = $sformatf("clock stop at %s", side_name[s]);
+    open_scenario();
+    read_register(s, RETRAINS, retrains_before);
+    traffic_in_background(10);
+    wait_us(15.0);
+    retrain_window(1);
+    fork
+      if (s == 1) wire_ab.stop_clock(3.0e6);
+      else        wire_ba.stop_clock(3.0e6);
+      begin
+        wait_us(2.0);
+        absent_seen = !link_rx_clock_present[s] && link_rx_in_reset[s];
+      end
+    join
+    returned = $realtime;
+    check(absent_seen, $sformatf("%s: the port reports the received clock absent and holds link_rx in reset", name));
+    while (link_up[0] && link_up[1] && $realtime - returned < 20.0e6) #(10_000);
+    wait_link_up(100.0, taken);
+    check(link_up[0] && link_up[1] && link_down_time[s] > returned - 3.0e6,
+          $sformatf("%s: both links up again within 100 us of the clock returning (%0.1f us)", name,
+                    ($realtime - returned) / 1.0e6));
+    settle(name, 600.0);
+    retrain_window(0);
+    read_register(s, RETRAINS, retrains_after);
+    check(retrains_after > retrains_before && peer_epoch_events[0] == peer_epoch_at_open[0]
+          && peer_epoch_events[1] == peer_epoch_at_open[1],
+          $sformatf("%s: counted as a retrain and no PEER_EPOCH on either port", name));
+  endtask
+
+  task automatic scenario_link_reset(input int s, input bit local_domain);
+    string   name = $sformatf("%s reset at %s", local_domain ? "link_local" : "link_rx", side_name[s]);
+    realtime released;
+    real     taken;
+    int      late_id;
+    open_scenario();
+    traffic_in_background(8);
+    void'(send(s, 4096));
+    void'(send(1 - s, 4096));
+    while (!(in_message[1 - s] && receive_beat[1 - s] > 40)) #(10_000);
+    retrain_window(1);
+    #(3_777);
+    if (local_domain) reset_request_link_local[s] = 1'b1;
+    else              reset_request_link_rx[s] = 1'b1;
+    wait_us(1.0);
+    late_id = send(s, 300);
+    if (local_domain) reset_request_link_local[s] = 1'b0;
+    else              reset_request_link_rx[s] = 1'b0;
+    released = $realtime;
+
+    if (local_domain) begin
+      if (link_local_in_reset[s]) @(negedge link_local_in_reset[s]);
+    end else begin
+      if (link_rx_in_reset[s]) @(negedge link_rx_in_reset[s]);
+    end
+    register_access(s, 1'b0, LINK_STATUS, 32'd0, 1);
+    check(read_done && !read_busy && !read_error,
+          $sformatf("%s: an access in the first cycle after the reset ends is served", name));
+    wait_us(1.0);
+    wait_link_up(100.0, taken);
+    check(link_up[0] && link_up[1], $sformatf("%s: both links up within 100 us of the reset (%0.1f us)", name,
+                                              ($realtime - released) / 1.0e6));
+    settle(name, 800.0);
+    retrain_window(0);
+    check(messages[s][late_id].delivered == 1 && peer_epoch_events[0] == peer_epoch_at_open[0]
+          && peer_epoch_events[1] == peer_epoch_at_open[1],
+          $sformatf("%s: the message offered across the reset arrives and no PEER_EPOCH is raised", name));
+  endtask
+
+  // Side s is reset while both sides are in mid-message. The survivor is 1 - s.
+  task automatic scenario_engine_reset(input int s, input bit stale_sync_ack);
+    string   name = $sformatf("engine reset of %s", side_name[s]);
+    int      survivor = 1 - s;
+    int      cut_id, failed_id, after_id, survivor_after_id;
+    realtime released;
+    logic [15:0] stale [$];
+    open_scenario();
+    stale = (s == 0) ? wire_ba.sync_ack_words : wire_ab.sync_ack_words;
+    cut_id = send(s, 500, 32);
+    failed_id = send(survivor, 500, 32);
+    while (!(messages[s][cut_id].handed && messages[survivor][failed_id].handed && in_message[survivor]
+             && in_message[s] && receive_beat[survivor] == 32 && receive_beat[s] == 32))
+      #(10_000);
+    wait_us(2.0);
+
+    engine_reset(s, 60);
+    @(negedge reset_engine[s]);
+    released = $realtime;
+    watch_first_frame[s] = 1;
+    register_access(s, 1'b0, LINK_STATUS, 32'd0, 1);
+    check(read_done && !read_busy && !read_error,
+          $sformatf("%s: an access in the first cycle after the reset ends is served", name));
+    after_id = send(s, 64);
+    if (stale_sync_ack) begin
+      check(stale.size() == 7, $sformatf("%s: a SYNC_ACK of the peer was recorded for replay", name));
+      if (s == 0) wire_ba.inject(stale);
+      else        wire_ab.inject(stale);
+    end
+
+    // The survivor releases its half-sent message once it has failed.
+    while (messages[survivor][failed_id].done_status < 0 && $realtime - released < 150.0e6) wait_us(0.5);
+    check(messages[survivor][failed_id].done_status == 1 && peer_epoch_events[survivor] == peer_epoch_at_open[survivor] + 1
+          && peer_epoch_time[survivor] <= messages[survivor][failed_id].done_time,
+          $sformatf("%s: %s raises PEER_EPOCH once and fails its half-sent message with status 1", name,
+                    side_name[survivor]));
+    sender_paused[survivor] = 1'b0;
+    survivor_after_id = send(survivor, 1500);
+    if (stale_sync_ack)
+      check((s == 0 ? wire_ba.injected : wire_ab.injected) == 1,
+            $sformatf("%s: the stale SYNC_ACK reached %s during its quiet time", name, side_name[s]));
+    settle(name, 300.0);
+
+    check(messages[s][cut_id].partial && messages[s][cut_id].delivered == 0,
+          $sformatf("%s: %s ends the partly received message with link_rx_error", name, side_name[survivor]));
+    check(messages[s][after_id].delivered == 1 && messages[survivor][survivor_after_id].delivered == 1,
+          $sformatf("%s: the first messages after the reset are delivered once both ways", name));
+    check(first_frame_after[s] - released > 39.0e6 && first_header_after[s][3:0] == 4'd4
+          && first_header_after[s][60:57] == 4'd0,
+          $sformatf("%s: its first frame after the quiet time is SYNC with epoch 0 (%0.1f us, header %h)", name,
+                    (first_frame_after[s] - released) / 1.0e6, first_header_after[s]));
+    check(peer_epoch_events[s] == peer_epoch_at_open[s],
+          $sformatf("%s: %s raises no PEER_EPOCH of its own", name, side_name[s]));
+  endtask
+
+  // SEQUENCE
+  function automatic bit selected(input string name);
+    string padded = {",", test_list, ","};
+    string key = {",", name, ","};
+    if (test_list == "") return 1;
+    for (int i = 0; i + key.len() <= padded.len(); i++) if (padded.substr(i, i + key.len() - 1) == key) return 1;
+    return 0;
+  endfunction
+
+  initial begin
+    #2;
+    $display("clocks: A %0d ppm, B %0d ppm, seed %0d", ppm[0], ppm[1], seed);
+    power_up();
+    if (selected("traffic"))         scenario_traffic("traffic", traffic_messages);
+    if (selected("lengths"))         scenario_lengths();
+    if (selected("blocking"))        scenario_blocking();
+    if (selected("crc"))             scenario_crc_error();
+    if (selected("lost_start"))      scenario_lost_last_frame();
+    if (selected("lost_nak"))        scenario_lost_nak();
+    if (selected("credit"))          scenario_credit();
+    if (selected("stall"))           scenario_receiver_stall();
+    if (selected("clock_stop"))      scenario_clock_stop(1);
+    if (selected("link_rx_a"))       scenario_link_reset(0, 0);
+    if (selected("link_local_a"))    scenario_link_reset(0, 1);
+    if (selected("link_rx_b"))       scenario_link_reset(1, 0);
+    if (selected("link_local_b"))    scenario_link_reset(1, 1);
+    if (selected("engine_b"))        scenario_engine_reset(1, 0);
+    if (selected("engine_a"))        scenario_engine_reset(0, 1);
+    if (selected("traffic_end"))     scenario_traffic("traffic after faults", traffic_messages);
+    finish();
+  end
+
+  function automatic void finish();
+    $display("messages: A sent %0d, B sent %0d; wire A to B %0d DATA, B to A %0d DATA", next_id[0], next_id[1],
+             frames_seen[0][1], frames_seen[1][1]);
+    $display("wires: %0d and %0d training blocks, %0d and %0d frames, %0d frames cut by retrains",
+             wire_ab.training_blocks, wire_ba.training_blocks, frame_count[0], frame_count[1],
+             wire_ab.cut_frames + wire_ba.cut_frames);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed > 0) $fatal(1, "link port testbench failed");
+    $finish;
+  endfunction
+
+  initial begin
+    #2;
+    #(timeout);
+    $display("ERROR time-out at %0.1f us", $realtime / 1.0e6);
+    failed++;
+    finish();
+  end
+
+endmodule
