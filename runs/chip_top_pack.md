@@ -39,4 +39,6 @@ The compute image therefore needs 168 of 208 block RAMs and the service image 14
 Synthesis took 57 to 92 s for the shell, 90 to 123 s for an engine and 168 to 219 s for a chip top, and a pack about 9 s.
 In the last compute pack nextpnr placed 48,237 of 83,640 logic cells (57%) and 28,267 flops (33%).
 
-Not run yet: place and route, timing of any clock, `ecppack`, and the shell variant check (`make check-shell-variant-free`).
+`make check-shell-variant-free` synthesized the shell a second time with `-DNIC_VARIANT_SERVICE`, and the two JSON netlists are byte-identical (34,371,721 bytes, `cmp` clean), so no variant parameter reaches the shell.
+
+Not run yet: place and route, timing of any clock and `ecppack`.
