@@ -244,20 +244,21 @@ module copy_channel
             entry_status <= table_read.status;
             entry_port   <= table_read.port;
             copy_length  <= limited;
-            words_needed <= 10'((limited + 13'd7) >> 3);
             words_pushed <= '0;
             beat_index   <= '0;
             truncated    <= job.header.length > job.descriptor.length;
             read_error   <= 1'b0;
             burst        <= BOUNCE_BASE[26:5] + {4'd0, job.slot, 7'd0};
-            stop_burst   <= BOUNCE_BASE[26:5] + {4'd0, job.slot, 7'd0} + 22'(13'(limited + 13'd31) >> 5) - 22'd1;
             state        <= CLEAR;
           end else begin
             state <= LOOK;
           end
 
-        CLEAR:
-          state <= JOB;
+        CLEAR: begin
+          words_needed <= 10'((copy_length + 13'd7) >> 3);
+          stop_burst   <= burst + 22'(13'(copy_length + 13'd31) >> 5) - 22'd1;
+          state        <= JOB;
+        end
 
         JOB:
           if (writer_job_ready && copy_length == 13'd0)
