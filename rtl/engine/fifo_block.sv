@@ -1,4 +1,4 @@
-// Show-ahead FIFO in block RAM with a two-entry output buffer.
+// Show-ahead FIFO in block RAM with a four-entry output buffer.
 module fifo_block #(
   parameter int WIDTH = 72,
   parameter int DEPTH_LOG2 = 9
