@@ -1,0 +1,1699 @@
+Queue-pair engine prototype interface
+=====================================
+
+The prototype is one LFE5U-85F (speed grade 7, CABGA554) on a board with two SDR SDRAM channels, a gigabit Ethernet PHY and two link connectors.
+Each link port goes to a peer board that runs the same image.
+The host reaches the chip only through the Ethernet port, where it reads and writes registers, loads and reads node memory and rings doorbells that carry work-queue entries.
+The engine sends the messages that the entries describe, matches the messages it receives against the posted receives, deposits them in node memory and writes a completion entry for every operation.
+
+This document gives everything that is seen at the pins, on the link wire, in host-port frames, in node memory and in the registers.
+The compute-node and service-node images differ only in the sizes of the specification's Variants table, and the ``VARIANT`` register tells them apart.
+The internal streams and the design of each unit are in the specification.
+
+Chip ports
+----------
+
+Every port is a single-ended LVCMOS33 pin or an LVDS pair.
+The constraints set no on-chip termination, so the board terminates every LVDS receive pair.
+The pin plan (``constraints/pin_plan.csv``) gives the ball, bank, I/O standard, direction and pair side of all 175 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Direction
+     - I/O standard
+     - Bank
+     - Clock
+   * - link port 0 transmit
+     - ``link0_tx_lane[3:0]``, ``link0_tx_clock``
+     - output
+     - LVDS, 5 pairs
+     - 7
+     - 150 MHz forwarded on ``link0_tx_clock``
+   * - link port 0 receive
+     - ``link0_rx_lane[3:0]``, ``link0_rx_clock``
+     - input
+     - LVDS, 5 pairs
+     - 7
+     - 150 MHz from the peer on ``link0_rx_clock`` (PCLKT7_0)
+   * - link port 1 transmit
+     - ``link1_tx_lane[3:0]``, ``link1_tx_clock``
+     - output
+     - LVDS, 5 pairs
+     - 2
+     - 150 MHz forwarded on ``link1_tx_clock``
+   * - link port 1 receive
+     - ``link1_rx_lane[3:0]``, ``link1_rx_clock``
+     - input
+     - LVDS, 5 pairs
+     - 2
+     - 150 MHz from the peer on ``link1_rx_clock`` (PCLKT2_0)
+   * - SDRAM channel A
+     - ``sdram_a_dq[31:0]``, ``sdram_a_dqm[3:0]``, ``sdram_a_address[12:0]``, ``sdram_a_bank[1:0]``, ``sdram_a_cs_n``, ``sdram_a_ras_n``, ``sdram_a_cas_n``, ``sdram_a_we_n``, ``sdram_a_cke``, ``sdram_a_clock``
+     - DQ bidirectional, others output
+     - LVCMOS33
+     - 0 and 1
+     - 125 MHz forwarded on ``sdram_a_clock``
+   * - SDRAM channel B
+     - as channel A with ``sdram_b_``
+     - DQ bidirectional, others output
+     - LVCMOS33
+     - 3 and 4
+     - 125 MHz forwarded on ``sdram_b_clock``
+   * - RGMII receive
+     - ``rgmii_rx_clock``, ``rgmii_rx_data[3:0]``, ``rgmii_rx_control``
+     - input
+     - LVCMOS33
+     - 6
+     - 125 MHz from the PHY on ``rgmii_rx_clock`` (PCLKT6_0)
+   * - RGMII transmit
+     - ``rgmii_tx_clock``, ``rgmii_tx_data[3:0]``, ``rgmii_tx_control``
+     - output
+     - LVCMOS33
+     - 6
+     - 125 MHz forwarded on ``rgmii_tx_clock``
+   * - PHY management
+     - ``mdc``, ``mdio``, ``phy_reset_n``
+     - output, bidirectional, output
+     - LVCMOS33
+     - 6
+     - MDC at 2.08 MHz
+   * - board
+     - ``clk_reference``, ``reset_button_n``
+     - input
+     - LVCMOS33
+     - 6
+     - 25 MHz oscillator on ``clk_reference`` (LLC_GPLL0T_IN)
+   * - LEDs
+     - ``led[3:0]``
+     - output
+     - LVCMOS33
+     - 6
+     - none
+
+The link pairs are fixed because the receive clock must enter on the bank's PCLK pair and the transmit pairs need true LVDS drivers.
+
+.. list-table:: Link port pairs (P/N)
+   :header-rows: 1
+
+   * - Port
+     - Port 0, bank 7
+     - Port 1, bank 2
+   * - ``tx_lane[0]``
+     - C2/C1
+     - C25/C26
+   * - ``tx_lane[1]``
+     - D4/D3
+     - D23/D24
+   * - ``tx_lane[2]``
+     - F2/F1
+     - F25/F26
+   * - ``tx_lane[3]``
+     - F5/F4
+     - F22/F23
+   * - ``tx_clock``
+     - D2/E1
+     - D25/E26
+   * - ``rx_lane[0]``
+     - K4/L4
+     - K23/L23
+   * - ``rx_lane[1]``
+     - M6/M4
+     - M21/M23
+   * - ``rx_lane[2]``
+     - H4/L5
+     - H23/L22
+   * - ``rx_lane[3]``
+     - J6/K6
+     - J21/K21
+   * - ``rx_clock``
+     - N6/N5
+     - N21/N22
+
+``reset_button_n`` is active low and resets every domain and the PLLs.
+The board must provide the following:
+
+- a pull-down on each ``sdram_*_cke``, because the pin is not driven before configuration (*assumed* sufficient for the fitted SDRAM)
+- a PHY that adds the RGMII clock delays in both directions (RGMII-ID) and runs at 1000 Mb/s, strapped or set up over MDIO, because the port has no autonegotiation logic and supports no other speed
+
+The chip drives ``phy_reset_n`` low while ``CONTROL.PHY_RESET`` is set.
+
+.. list-table:: LEDs (driven high to light)
+   :header-rows: 1
+
+   * - LED
+     - Lit while
+   * - ``led[0]``
+     - all three PLLs are locked
+   * - ``led[1]``
+     - link port 0 is up (``link_up``)
+   * - ``led[2]``
+     - link port 1 is up
+   * - ``led[3]``
+     - the host port made a register access or sent a request beat in the last 84 ms (2\ :sup:`22` engine cycles)
+
+The I/O timing budgets of the link, RGMII and SDRAM pins are in the unit sections of the specification, with their assumed figures marked.
+
+Link ports
+----------
+
+Wire
+~~~~
+
+Each direction of a port carries four LVDS lanes at 300 Mb/s and a forwarded 150 MHz clock whose both edges carry data, so the line rate is 1.2 Gb/s.
+The wire moves 16-bit words at 75 MHz.
+Lane ``l`` carries bits ``4l`` to ``4l+3`` of each word, and bit ``4l`` goes first.
+A receiver aligns and deskews every lane on its own during training, so lanes may differ by up to 12 bits (40 ns) of skew.
+
+.. list-table:: Wire words
+   :header-rows: 1
+
+   * - Word
+     - Value
+     - Use
+   * - ``START``
+     - 0x3CC3
+     - opens a frame, the link header follows
+   * - ``IDLE``
+     - 0xA5A5
+     - sent between frames when no frame is ready
+   * - ``SKIP``
+     - 0x5A5A
+     - clock compensation, between frames only
+   * - training words 0 to 6
+     - 0x5555, 0x5555, 0x5555, 0x5555, 0x3333, 0xFFFF, 0x0000
+     - every lane carries the same nibble, so each lane can be aligned on its own
+   * - ``TS1``
+     - 0x6666
+     - training word 7, the sender's receiver is not locked
+   * - ``TS2``
+     - 0x9999
+     - training word 7, the sender's receiver is locked
+
+Any two of these words differ in at least 8 bits.
+A training block is training words 0 to 6 followed by ``TS1`` or ``TS2``.
+
+A frame on the wire is ``START``, the frame words and two CRC words, with CRC bits 15:0 first.
+Every frame word is 64 bits and goes out as four wire words, bits 15:0 first.
+Frames go back to back, and only a ``SKIP`` may come between them when one is due.
+The longest frame is 139 wire words (``START``, 34 frame words and the CRC), which takes 1.85 us.
+
+Link frame
+~~~~~~~~~~
+
+Between the start word and the CRC a frame carries, in order:
+
+#. the link header
+#. the message header, in the first frame of a message only
+#. the payload, ``ceil(payload_length / 8)`` words, padded with zero bytes
+#. CRC-32 (IEEE 802.3, reflected, initial value and final XOR 0xFFFFFFFF) over every frame word after the start word, as two 16-bit words
+
+Control frames (every type except DATA) carry the link header alone.
+A message of ``n`` bytes is sent as ``max(1, ceil(n / 256))`` DATA frames, back to back, and every frame but the last carries 256 payload bytes.
+
+.. list-table:: Link header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``type``
+     - 1 DATA, 2 ACK (acknowledgement and credit only), 3 NAK, 4 SYNC, 5 SYNC_ACK, others reserved
+   * - 4
+     - ``first``
+     - DATA: first frame of a message (a message header follows)
+   * - 5
+     - ``last``
+     - DATA: last frame of a message
+   * - 7:6
+     - reserved
+     -
+   * - 19:8
+     - ``sequence_number``
+     - DATA: frame sequence number, modulo 4,096
+   * - 31:20
+     - ``acknowledge``
+     - next sequence number the sender of this frame expects (cumulative)
+   * - 47:32
+     - ``credit_limit``
+     - cumulative count of 64-byte receive-buffer units the peer may have consumed, modulo 65,536
+   * - 56:48
+     - ``payload_length``
+     - DATA: message bytes in this frame, 0 to 256
+   * - 60:57
+     - ``epoch``
+     - sender's link epoch, 0 until its first handshake after an engine reset and 1 after it
+   * - 63:61
+     - reserved
+     -
+
+Every frame, of any type, carries the current ``acknowledge`` and ``credit_limit``.
+A DATA frame costs ``max(1, ceil((payload_length + 8 first) / 64))`` credit units, where ``first`` is 1 when a message header is present.
+An ACK frame needs no credit, and a replayed DATA frame is not charged again.
+
+A receiver ends a frame from its header alone, so a sender must send exactly the words that its header announces.
+A header with an unknown type or a ``payload_length`` over 256 ends the frame at once as bad, and the receiver hunts for the next ``START``.
+
+Message header
+~~~~~~~~~~~~~~
+
+The message header is one 64-bit word in the first frame of every message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``context_id``
+     - communicator context
+   * - 31:16
+     - ``source``
+     - sender's rank in that context, taken from the send entry's ``rank``
+   * - 47:32
+     - ``tag``
+     - message tag
+   * - 60:48
+     - ``length``
+     - message length in bytes, 0 to 4,096
+   * - 63:61
+     - ``opcode``
+     - 0 send, 1 fetch-and-add, others reserved
+
+Training
+~~~~~~~~
+
+A port trains both directions after a power-up and after every retrain.
+While training, a transmitter sends training blocks with ``TS1`` until its own receiver has locked, then with ``TS2``.
+A receiver that has seen eight ``TS2`` blocks in a row reports the peer locked, and its transmitter sends 16 more ``TS2`` blocks and then starts sending frames, ``IDLE`` and ``SKIP``.
+A port whose link-local domain is in reset sends training word 0 on every lane.
+
+A port retrains when any of these occurs:
+
+- its received clock has not toggled for 1 us
+- four training words arrive in a row outside a frame after the peer has sent ``START``, ``IDLE`` or ``SKIP`` (the peer asks for training)
+- its link layer asks for training, after 200 us of an open SYNC handshake with the physical layer up
+- a write of 1 to ``LINK_CONTROL`` bit 0
+- its receiver loses lock after training
+- a reset of either of its link domains
+
+A retrain holds both link domains of the port in reset for at least 16 engine cycles and then trains.
+The other port is not touched.
+One training pass takes about 42 us, and both ports are up again within about 43 us of the peer clock returning.
+A pass is repeated only when the peer's words change in the middle of it, and two passes fit in the 100 us target.
+
+.. list-table:: Measured in the back-to-back testbench (Verilator and Icarus)
+   :header-rows: 1
+
+   * - Event
+     - Both ports up after (us)
+   * - power-up
+     - 40.4
+   * - forced retrain
+     - 42.6
+   * - peer clock returns after 3.3 us away
+     - 37.9
+   * - 1 us ``link_rx`` reset of one port, from its start
+     - 43.1
+   * - 1 us ``link_local`` reset of one port, from its start
+     - 44.0
+   * - link-layer retrain request
+     - 39.4
+
+Clock compensation
+~~~~~~~~~~~~~~~~~~
+
+The two boards' clocks may differ by up to 300 ppm.
+A transmitter sends ``SKIP`` at the first frame boundary after 885 words without one, so a ``SKIP`` goes out at least once every 1,024 words.
+A receiver drops ``START``, ``IDLE``, ``SKIP`` and training words before its elastic buffer, and a write into a full buffer sets the sticky overflow bit of ``LINK_STATUS``.
+
+Protocol
+~~~~~~~~
+
+Both boards run the same link layer, and a peer must follow these rules.
+
+- DATA frames are numbered in send order, modulo 4,096, and at most 64 are unacknowledged at a time.
+- A receiver takes only the DATA frame with the expected sequence number, a good CRC and room in its buffer for the frame's cost.
+- A DATA frame ahead of the expected number, or a bad frame, is dropped and answered with one NAK per expected number. A frame behind it is a duplicate and is dropped and acknowledged again.
+- A NAK, a SYNC or an expired replay timer sends the sender back to its oldest unacknowledged frame, and it sends every frame from there again in order.
+- ``acknowledge`` and ``credit_limit`` are cumulative, so a lost frame costs nothing once a later one arrives. The credit limit is the units received plus 128 minus the units the engine still holds.
+- A new DATA frame may go only when the peer's credit limit minus the units already sent, modulo 65,536, is at least its cost.
+- A pending acknowledgement rides in the next header, or in an ACK frame once it has waited the ACK delay. An idle transmitter repeats the ACK every repeat period.
+- The frames of one message go back to back with only control frames between them.
+
+.. list-table:: Timers
+   :header-rows: 1
+
+   * - Timer
+     - Engine cycles
+     - Time
+     - Runs while
+   * - ACK delay
+     - 32
+     - 0.64 us
+     - an acknowledgement or credit change waits for a header
+   * - Acknowledgement repeat
+     - 500
+     - 10 us
+     - the handshake is closed and no frame has been sent
+   * - SYNC repeat
+     - 1,000
+     - 20 us
+     - the handshake is open
+   * - Replay timeout
+     - 1,000
+     - 20 us
+     - unacknowledged frames exist and none has been retired
+   * - Quiet time
+     - 2,000
+     - 40 us
+     - after an engine reset
+   * - Retrain request
+     - 10,000
+     - 200 us
+     - the handshake is open and the physical layer is up
+
+Retrain and epochs
+~~~~~~~~~~~~~~~~~~
+
+A link layer opens a SYNC handshake after every retrain and after its own engine reset.
+While it is open it sends SYNC at once and then every SYNC period, sends no DATA and no ACK, and holds ``link_up`` low.
+A SYNC is answered with SYNC_ACK, and the first SYNC_ACK received closes the handshake.
+Both sides then resend from the other side's acknowledgement, so a retrain loses no message and delivers none twice.
+The other board sees a retrain only as a pause, a ``LINK_DOWN`` event and a ``LINK_UP`` event.
+
+An engine reset ends the life of a link layer, and the peer sees it as a new epoch.
+
+- After an engine reset the link layer receives nothing and sends nothing for the quiet time, so every frame of its earlier life has gone.
+- It then sends SYNC with epoch 0, sends and takes no DATA, and takes its sequence numbers from the ``acknowledge`` of the peer's frames. It sends epoch 1 from the first SYNC_ACK on.
+- A frame with epoch 0 from a peer whose last epoch was not 0 is a new epoch. Repeated epoch-0 frames change nothing, and two link layers reset together see no new epoch.
+
+On a new epoch the surviving board does the following.
+
+- It raises ``PEER_EPOCH`` no later than the first send that fails.
+- Sends that the peer had acknowledged complete with ``OK``. Every other send handed to the port completes with ``PEER_RESET``, in send order, including one that is partly handed over.
+- A message from the peer that was partly received completes with ``PEER_RESET`` and the bytes received.
+- It restarts its sequence numbers at the peer's acknowledgement and its credit at the free space of its receive buffer.
+
+Ordering and rates
+~~~~~~~~~~~~~~~~~~
+
+- Messages sent on one port reach the peer in the order of their send entries' scheduling, and messages between two endpoints on one link never overtake each other.
+- Each message is delivered exactly once across any number of retrains. Only a peer engine reset loses messages, and each lost send completes with ``PEER_RESET``.
+- A send completes with ``OK`` only after the peer's link layer has acknowledged its last frame.
+- Messages on different ports have no order between them.
+
+A 256-byte message takes 278.27 byte times on the wire with its share of ``SKIP``, so one port carries 539,045 such messages per second, or 1.104 Gb/s of message data, in each direction.
+A receiving port takes frames at this rate without throttling unless its engine falls behind, and it then withholds credit.
+
+Host port
+---------
+
+Ethernet
+~~~~~~~~
+
+The host port is a gigabit Ethernet MAC on RGMII at 1000 Mb/s only.
+Requests and responses travel in Ethernet II frames with EtherType 0x88B5 (IEEE local experimental), one request or one response per frame.
+A received frame is executed only when its FCS is good, its size is legal and it is addressed to the port.
+
+.. list-table:: Frame sizes (bytes with FCS)
+   :header-rows: 1
+
+   * - Limit
+     - Value
+     - Derivation
+   * - minimum
+     - 64
+     - Ethernet minimum, a request without data is padded to it
+   * - maximum
+     - 1,054
+     - 14 Ethernet header + 12 request header + 1,024 data + 4 FCS
+
+Every received frame ends in one of the outcomes below, and only an accepted frame is answered.
+
+.. list-table:: Receive outcomes
+   :header-rows: 1
+
+   * - Condition, first that applies
+     - Outcome
+     - Counter
+   * - a word lost in a crossing reset
+     - dropped
+     - ``FRAMES_DROPPED``
+   * - shorter than 64 or longer than 1,054 bytes
+     - dropped
+     - ``SIZE_ERRORS``
+   * - bad FCS, or RX_ER during the frame
+     - dropped
+     - ``FCS_ERRORS``
+   * - destination neither the port's own address nor broadcast, or EtherType not 0x88B5
+     - ignored
+     - ``FRAMES_IGNORED``
+   * - receive ring or frame queue full
+     - dropped
+     - ``FRAMES_DROPPED``
+   * - otherwise
+     - accepted
+     - ``FRAMES_RECEIVED``
+
+The port's own address is held in ``MAC_HIGH`` and ``MAC_LOW`` and is 02:57:4E:49:43:00 after a host-domain reset.
+Broadcast is accepted so that a host can reach a board before it knows its address.
+A response goes to the source address of its request, from the port's own address.
+The transmitter sends a preamble of seven bytes and the delimiter, pads a response to 60 bytes before the FCS and keeps a gap of 12 bytes.
+A response frame that is cut inside the chip ends with a byte sent with TX_ER, so the host drops it.
+
+Requests and responses
+~~~~~~~~~~~~~~~~~~~~~~
+
+The request header follows the EtherType, and its multi-byte fields are big-endian.
+Data bytes are node-memory bytes in address order, and register values are big-endian 32-bit words.
+
+.. list-table:: Request and response header
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Meaning
+   * - 0 to 1
+     - ``sequence_number``
+     - request sequence number, modulo 65,536, echoed in the response
+   * - 2
+     - ``opcode``
+     - see the table below
+   * - 3
+     - ``status``
+     - zero in a request, the outcome in a response
+   * - 4 to 7
+     - ``address``
+     - register byte address, node-memory byte address, or doorbell target
+   * - 8 to 9
+     - ``length``
+     - data bytes that follow in the request (writes, doorbells) or are asked for (reads)
+   * - 10 to 11
+     - reserved
+     -
+   * - 12 onwards
+     - data
+     - up to 1,024 bytes
+
+.. list-table:: Host opcodes
+   :header-rows: 1
+
+   * - Code
+     - Request
+     - State-changing
+     - Data
+   * - 0x00
+     - ``SYNC``: set the expected sequence number to this request's plus one
+     - yes
+     - none
+   * - 0x01
+     - ``REGISTER_READ``: ``length / 4`` consecutive registers
+     - no
+     - response
+   * - 0x02
+     - ``REGISTER_WRITE``: ``length / 4`` consecutive registers
+     - yes
+     - request
+   * - 0x03
+     - ``MEMORY_READ``: 1 to 1,024 bytes
+     - no
+     - response
+   * - 0x04
+     - ``MEMORY_WRITE``: 1 to 1,024 bytes
+     - yes
+     - request
+   * - 0x05
+     - ``DOORBELL``: work-queue entries, a multiple of 32 bytes up to 1,024
+     - yes
+     - request
+
+For a doorbell, ``address`` bits 9:0 are the queue pair and bit 16 selects the receive queue (0 send, 1 receive).
+A register request must be 4-byte aligned, a multiple of 4 bytes long and must not cross a 2 KB boundary, so it stays in one register block.
+A memory request must not run past the top of node memory.
+
+.. list-table:: Host response status
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - ``OK``
+     - executed
+   * - 1
+     - ``BUSY``
+     - not executed, because the logic behind it is in reset
+   * - 2
+     - ``ADDRESS_ERROR``
+     - not executed (unknown opcode, unmapped register, bad length or alignment, memory range over the top of node memory, fewer data bytes in the frame than ``length``, doorbell refused by the queue-pair engine)
+   * - 3
+     - ``OUT_OF_ORDER``
+     - not executed, because it is not the expected sequence number
+   * - 4
+     - ``MEMORY_ERROR``
+     - partly executed, because a memory-domain reset lost a write or read
+   * - 5
+     - ``UNSYNCED``
+     - not executed, because no ``SYNC`` has been received since the host domain was reset
+   * - 6
+     - ``QUEUE_FULL``
+     - not executed, because the work-queue pool has no room for every entry of the doorbell
+
+A response carries the request's sequence number, opcode, address and length with the outcome in ``status``.
+Read data follows the header only when the status is ``OK``, and then it holds exactly ``length`` bytes.
+
+Sequence window and status cache
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port serves one host with one sequence space.
+It executes requests strictly in order of sequence number, one at a time, and answers every accepted frame once.
+
+- A request whose sequence number is the expected one is executed. The expected number advances only when its status is ``OK`` or ``ADDRESS_ERROR``.
+- Any other status leaves the expected number where it is, so every later request is refused as ``OUT_OF_ORDER`` until the host resends from the refused one. This keeps a doorbell from running after its payload write was refused.
+- A request whose sequence number is one of the 16 before the expected one is a retransmission. A state-changing retransmission gets its cached status again and is not executed. A read is executed again.
+- The status cache holds the final status of the last 16 state-changing requests that advanced the expected number. ``BUSY``, ``MEMORY_ERROR``, ``QUEUE_FULL`` and ``OUT_OF_ORDER`` are never cached.
+- ``SYNC`` is accepted with any sequence number. It sets the expected number to its own plus one, clears the cache and records itself in it. A ``SYNC`` whose number is in the window and whose cache entry is a ``SYNC`` is a retransmission and is answered ``OK`` without effect.
+- A state-changing retransmission whose cache entry is empty or holds a ``SYNC`` is answered ``OUT_OF_ORDER``.
+- An unknown opcode is answered ``ADDRESS_ERROR``, counts as state-changing and advances the expected number.
+
+The checks run in this order for every accepted frame, and the first that applies gives the status.
+
+.. list-table:: Request outcomes
+   :header-rows: 1
+
+   * - Condition
+     - Status
+     - Executed
+     - Expected number
+   * - ``SYNC`` retransmission (in the window, cached ``SYNC``)
+     - ``OK``
+     - no
+     - kept
+   * - other ``SYNC``
+     - ``OK``
+     - yes
+     - set to sequence + 1
+   * - no ``SYNC`` since the host domain was reset
+     - ``UNSYNCED``
+     - no
+     - kept
+   * - expected number, or a read within the 16 before it, with a bad opcode, length, address or data size
+     - ``ADDRESS_ERROR``
+     - no
+     - advances if expected
+   * - as above, target in reset
+     - ``BUSY``
+     - no
+     - kept
+   * - as above, executed
+     - the target's status (``OK``, ``ADDRESS_ERROR``, ``BUSY``, ``MEMORY_ERROR``, ``QUEUE_FULL``)
+     - yes
+     - advances on ``OK`` and ``ADDRESS_ERROR`` if expected
+   * - state-changing, within the 16 before the expected number, cached
+     - cached status
+     - no
+     - kept
+   * - state-changing, within the 16, not cached
+     - ``OUT_OF_ORDER``
+     - no
+     - kept
+   * - any other number
+     - ``OUT_OF_ORDER``
+     - no
+     - kept
+
+Busy and refusal
+~~~~~~~~~~~~~~~~
+
+A target is in reset when its bit of ``RESET_STATUS`` is set as the request is decided:
+
+- memory reads and writes: the ``engine`` or ``memory`` domain
+- doorbells: the ``engine`` domain
+- registers 0x1000 to 0x1FFF and 0x4000 to 0x7FFF: the ``engine`` domain
+- any register whose block answers busy (the SDRAM blocks while their memory domain is in reset and shortly after)
+
+A reset of the target that starts while a request executes turns its answer into ``BUSY``, or into ``MEMORY_ERROR`` when a memory transfer was lost, and the host must resend the request whole.
+
+Register requests are executed one register at a time, in address order.
+A register that answers with an error or busy stops the request with ``ADDRESS_ERROR`` or ``BUSY``, and the registers before it stay written.
+For that reason a register write that the host resends after ``BUSY`` writes the earlier registers again.
+
+A memory write is answered only after every SDRAM burst of it is written to the device, so a doorbell that follows a write never runs before the write is complete.
+A doorbell is accepted whole or not at all.
+It is refused with ``ADDRESS_ERROR`` when its queue pair is out of range or not enabled, and with ``QUEUE_FULL`` when the work-queue pool has fewer free entries than it carries.
+
+Worked example
+~~~~~~~~~~~~~~
+
+The host (02:00:00:00:00:01) sets up queue pair 5 on port 0 with completion queue 2, loads a 256-byte payload and sends it.
+Register data is shown as the bytes that follow the request header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence
+     - Request
+     - Data
+     - Status
+     - Expected after
+   * - 100
+     - ``SYNC``
+     -
+     - ``OK``
+     - 101
+   * - 101
+     - ``REGISTER_WRITE`` 0x7000, length 12 (``CQ_INDEX``, ``CQ_BASE``, ``CQ_SIZE``)
+     - 00 00 00 02, 00 10 00 00, 00 00 00 08
+     - ``OK``
+     - 102
+   * - 102
+     - ``REGISTER_WRITE`` 0x4000, length 8 (``QP_INDEX``, ``QP_CONTEXT``)
+     - 00 00 00 05, 00 03 02 01
+     - ``OK``
+     - 103
+   * - 103
+     - ``MEMORY_WRITE`` 0x000_1000, length 256
+     - payload
+     - ``OK``
+     - 104
+   * - 104
+     - ``DOORBELL`` 0x0000_0005, length 32
+     - one send entry
+     - ``OK``
+     - 105
+   * - 105
+     - ``MEMORY_WRITE`` 0x000_1100, length 256, during a memory-domain reset
+     - payload
+     - ``BUSY``
+     - 105
+   * - 106
+     - ``DOORBELL`` 0x0000_0005, length 32, sent right behind 105
+     - one send entry
+     - ``OUT_OF_ORDER``
+     - 105
+   * - 105
+     - ``MEMORY_WRITE`` resent once ``RESET_STATUS`` bit 2 is clear
+     - payload
+     - ``OK``
+     - 106
+   * - 106
+     - ``DOORBELL`` resent
+     - one send entry
+     - ``OK``
+     - 107
+   * - 106
+     - ``DOORBELL`` resent again because its response was lost
+     - one send entry
+     - ``OK`` from the cache, not executed
+     - 107
+
+Completion queue 2 is placed at 0x010_0000 with 256 entries, and queue pair 5 is enabled on port 0 with send completion queue 2 and receive completion queue 3.
+The send entry of request 104 is the 32 bytes below (``request_id`` 7, ``tag`` 0x42, ``context_id`` 1, ``address`` 0x000_1000, ``length`` 256, own rank 3), and words 2 and 3 are zero.
+
+::
+
+   01 00 07 00 42 00 01 00   00 10 00 00 00 01 03 00
+
+The frame of request 104 is 58 bytes before padding:
+
+::
+
+   02 57 4E 49 43 00  02 00 00 00 00 01  88 B5     Ethernet header
+   00 68  05  00  00 00 00 05  00 20  00 00         request header
+   01 00 07 00 42 00 01 00 00 10 00 00 ...         32 data bytes
+
+Once the peer has acknowledged the message, entry 0 of completion queue 2 holds opcode 1, status 0, ``request_id`` 7, ``tag`` 0x42, ``source`` 3, ``length`` 256, ``context_id`` 1, queue pair 5, port 0 and ``phase`` 1.
+The host finds it with a ``MEMORY_READ`` of 0x010_0000, and then writes 1 to ``CQ_CONSUMER``.
+
+MDIO
+~~~~
+
+``MDC`` runs at ``clk_engine`` / 24 (2.08 MHz).
+A write of ``MDIO_COMMAND`` starts one clause 22 access of 32 preamble bits and 32 command bits, which takes 30.7 us, and ``MDIO_STATUS`` bit 31 is set until it ends.
+A write of ``MDIO_COMMAND`` while an access is running is ignored.
+
+Node memory
+-----------
+
+Node memory is 128 MB with 27-bit byte addresses, held in the two SDRAM channels.
+Addresses are interleaved between the channels every 1 KB, and address bit 10 selects channel B.
+In a channel, byte address bits 26:11 and 9:0 form the channel address, which splits from the top into row (13 bits), bank (2 bits), column (9 bits, 32-bit words) and byte (2 bits).
+A 1 KB block therefore lies in one row of one bank of one channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Byte addresses
+     - Use
+   * - general
+     - 0x000_0000 to 0x77F_FFFF
+     - payload buffers, completion queues and the event queue, placed by the host
+   * - bounce
+     - 0x780_0000 to 0x7FF_FFFF
+     - 2,048 unexpected-message slots of 4 KB (slot ``s`` at 0x780_0000 + 4,096 s)
+
+The host must not write to the bounce region while the engine runs, and the outcome of such a write is undefined.
+A buffer must not run past the top of node memory, and the part that does wraps to address 0.
+
+Every format in node memory is little-endian: bit 0 of a 64-bit word is bit 0 of its lowest-addressed byte.
+Reserved fields are written as zero and ignored on receipt.
+
+Alignment
+~~~~~~~~~
+
+Payload buffers may start at any byte.
+A transfer of ``n`` bytes at address ``a`` occupies ``ceil(((a mod 32) + n) / 32)`` SDRAM bursts of 32 bytes.
+An unaligned 256-byte transfer therefore costs a ninth burst, and the rate targets assume 32-byte-aligned buffers.
+Completion and event queues must be 32-byte aligned, because their base registers hold address bits 26:5.
+
+Work-queue entry
+~~~~~~~~~~~~~~~~
+
+A work-queue entry is 32 bytes (four 64-bit words) and reaches the engine in a doorbell.
+Send and receive entries share one layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+     - Meaning
+   * - 0
+     - 7:0
+     - ``opcode``
+     - 1 send, 2 receive, 3 fetch-and-add (reserved until that operation is built)
+   * - 0
+     - 8
+     - ``any_source``
+     - receive: source is a wildcard
+   * - 0
+     - 9
+     - ``any_tag``
+     - receive: tag is a wildcard
+   * - 0
+     - 10
+     - ``unsignaled``
+     - send: write no completion entry on success
+   * - 0
+     - 15:11
+     - reserved
+     -
+   * - 0
+     - 31:16
+     - ``request_id``
+     - returned in the completion entry
+   * - 0
+     - 47:32
+     - ``tag``
+     -
+   * - 0
+     - 63:48
+     - ``context_id``
+     -
+   * - 1
+     - 26:0
+     - ``address``
+     - node-memory byte address of the buffer
+   * - 1
+     - 31:27
+     - reserved
+     -
+   * - 1
+     - 44:32
+     - ``length``
+     - bytes to send, or receive buffer size, 0 to 4,096
+   * - 1
+     - 47:45
+     - reserved
+     -
+   * - 1
+     - 63:48
+     - ``rank``
+     - send: own rank placed in the message header, receive: source rank to match
+   * - 2, 3
+     - 63:0
+     - reserved
+     - fetch-and-add operands
+
+An entry whose opcode does not fit its queue, whose length is over 4,096 or which holds an uncorrectable ECC error completes with ``QUEUE_ERROR``.
+Fetch-and-add entries complete with ``QUEUE_ERROR`` until that operation is built.
+
+Completion entry
+~~~~~~~~~~~~~~~~
+
+A completion entry is 16 bytes, written to one of 64 completion queues.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+     - Meaning
+   * - 0
+     - 7:0
+     - ``opcode``
+     - 1 send done, 2 receive done, 3 fetch-and-add done
+   * - 0
+     - 15:8
+     - ``status``
+     - see the table below
+   * - 0
+     - 31:16
+     - ``request_id``
+     - from the work-queue entry
+   * - 0
+     - 47:32
+     - ``tag``
+     - receive: the message's tag, send: the entry's tag
+   * - 0
+     - 63:48
+     - ``source``
+     - receive: the message's source rank, send: the entry's ``rank``
+   * - 1
+     - 12:0
+     - ``length``
+     - receive: bytes deposited, send: bytes sent
+   * - 1
+     - 15:13
+     - reserved
+     -
+   * - 1
+     - 31:16
+     - ``context_id``
+     -
+   * - 1
+     - 41:32
+     - ``queue_pair``
+     -
+   * - 1
+     - 42
+     - ``port``
+     - link port of the message
+   * - 1
+     - 62:43
+     - reserved
+     -
+   * - 1
+     - 63
+     - ``phase``
+     - 1 on the first pass through the queue, inverted on every wrap
+
+.. list-table:: Completion status
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - ``OK``
+     -
+   * - 1
+     - ``TRUNCATED``
+     - the message was longer than the receive buffer, and ``length`` bytes were deposited
+   * - 2
+     - ``PEER_RESET``
+     - the peer's engine was reset before the send was acknowledged, or while this message was arriving
+   * - 3
+     - ``LIST_FULL``
+     - the receive missed and the posted list was full, so it was not posted
+   * - 4
+     - ``MEMORY_ERROR``
+     - a node-memory transfer of this operation was lost to a memory-domain reset
+   * - 5
+     - ``QUEUE_ERROR``
+     - the work-queue entry was malformed (bad opcode, length over 4,096) or held an uncorrectable error
+
+When more than one status applies to a receive, the first of ``MEMORY_ERROR``, ``PEER_RESET``, ``TRUNCATED`` and ``OK`` is reported.
+An unsignaled send writes an entry only when its status is not ``OK``.
+
+Event entry
+~~~~~~~~~~~
+
+The event queue receives 16-byte event entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+     - Meaning
+   * - 0
+     - 7:0
+     - ``code``
+     - see the table below
+   * - 0
+     - 15:8
+     - ``unit``
+     - 0 global, 1 link port 0, 2 link port 1, 3 host port, 4 memory, 5 queue-pair engine, 6 matcher, 7 DMA, 8 completions
+   * - 0
+     - 31:16
+     - ``argument``
+     - code-specific (completion queue, queue pair, slot)
+   * - 0
+     - 63:32
+     - ``time``
+     - engine cycle counter (``CYCLE_COUNT``), low 32 bits
+   * - 1
+     - 62:0
+     - ``detail``
+     - code-specific
+   * - 1
+     - 63
+     - ``phase``
+     - as for completion entries
+
+.. list-table:: Event codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Raised when
+   * - 1
+     - ``LINK_UP``
+     - a port's link layer closes its handshake
+   * - 2
+     - ``LINK_DOWN``
+     - a retrain started
+   * - 3
+     - ``PEER_EPOCH``
+     - the peer's engine was reset
+   * - 4
+     - ``COMPLETION_OVERFLOW``
+     - a completion queue first dropped an entry (unit 8, argument the queue)
+   * - 5
+     - ``ECC_CORRECTED``
+     - a work-queue entry was read with a corrected error (unit 5, argument the queue pair, detail the entry index)
+   * - 6
+     - ``ECC_UNCORRECTABLE``
+     - as above, with an uncorrectable error
+   * - 7
+     - ``STAMP_EXHAUSTED``
+     - the matcher reached the end of its stamp space (fatal)
+   * - 8
+     - ``MEMORY_RESET``
+     - the memory domain entered reset
+
+Link events, ``STAMP_EXHAUSTED`` and ``MEMORY_RESET`` are each held in one register until the event queue takes them, and a second one from the same source arriving meanwhile is lost.
+
+Completion and event queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each completion queue has a base address (32-byte aligned), a size of 2\ :sup:`n` entries (``n`` from 4 to 14), a producer index kept by the engine and a consumer index written by the host.
+The host sets a queue up by writing ``CQ_INDEX``, then ``CQ_BASE``, then ``CQ_SIZE``.
+Writing the size clears the producer, the consumer and the overflow flag, and a size outside 4 to 14 disables the queue.
+
+- The engine writes entry ``producer mod size`` at ``base + 16 (producer mod size)`` and then advances the producer.
+- Entries of one queue are written in the order in which the completion unit takes them, and the host finds new entries by their ``phase`` bit.
+- The host writes ``CQ_CONSUMER`` with the index of the next entry it will read, which returns the entries before it to the engine.
+- A queue is full when ``(producer - consumer) mod size`` is ``size - 1``. An entry for a full queue is dropped and counted in ``COMPLETIONS_DROPPED``.
+- The first drop sets the queue's overflow flag and raises ``COMPLETION_OVERFLOW``, and further drops raise nothing until the host clears the flag.
+- An entry for a disabled queue is dropped and counted without a flag.
+- Completion writes are not waited for, and a failed one is only counted in ``WRITE_ERRORS``.
+
+The event queue works the same way with its own registers, except that on overflow it only sets its flag and drops the event.
+
+Registers
+---------
+
+Registers are read and written with host requests, one 32-bit register per 4 bytes of data, big-endian in the frame.
+The register map has ten blocks.
+An address inside a block that no register uses answers ``ADDRESS_ERROR``, and so does an address outside every block.
+A write to a read-only register is ignored without an error, and reads have no side effects.
+A block whose logic is in reset answers ``BUSY``, reads zero and drops writes.
+All counters are 32 bits and wrap, and software takes differences between two reads.
+
+Access is RO (read-only), RW, W1P (a 1 written starts an action, and the bit reads 0) or W1C (a 1 written clears the bit).
+The Reset column gives the value after a reset of the domain that holds the register, unless the row says otherwise.
+That is the engine domain for the link-layer counters and blocks 0x4000 to 0x7FFF, the host domain for block 0x2000 and the memory domain for the SDRAM blocks.
+An empty Reset cell marks a status that follows the hardware.
+
+.. list-table:: Register blocks
+   :header-rows: 1
+
+   * - Base
+     - Block
+     - Busy while
+   * - 0x0000
+     - global (identity, resets, clocks)
+     - never
+   * - 0x1000
+     - link port 0
+     - ``engine`` in reset
+   * - 0x1800
+     - link port 1
+     - ``engine`` in reset
+   * - 0x2000
+     - host port
+     - never (the host domain resets the master too)
+   * - 0x3000
+     - SDRAM channel A
+     - ``memory`` in reset and a few cycles after
+   * - 0x3800
+     - SDRAM channel B
+     - ``memory`` in reset and a few cycles after
+   * - 0x4000
+     - queue-pair engine
+     - ``engine`` in reset
+   * - 0x5000
+     - tag matcher
+     - ``engine`` in reset
+   * - 0x6000
+     - DMA channels
+     - ``engine`` in reset
+   * - 0x7000
+     - completions, events and counters
+     - ``engine`` in reset
+
+The blocks 0x1000, 0x1800, 0x3000 and 0x3800 span 2 KB and the others 4 KB.
+Addresses 0x8000 to 0xFFFF belong to no block.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+The global block is reset only by the board reset pin and a loss of PLL lock does not clear it, so ``SCRATCH`` survives every soft reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x0000
+     - ``IDENTITY``
+     - RO
+     - 0x574E_4943
+     -
+   * - 0x0004
+     - ``VARIANT``
+     - RO
+     - 0x0680_0800 compute, 0x0840_0A01 service
+     - bits 7:0 variant (0 compute, 1 service), 19:8 log2 queue pairs, 23:20 posted banks, 27:24 DMA channels
+   * - 0x0008
+     - ``SCRATCH``
+     - RW
+     - 0
+     -
+   * - 0x0010
+     - ``SOFT_RESET``
+     - W1P
+     - reads 0
+     - bits 8:0, a 1 holds that reset domain (see `Reset behaviour`_) in reset for 64 reference cycles (2.56 us)
+   * - 0x0014
+     - ``RESET_STATUS``
+     - RO
+     -
+     - bits 8:0, 1 while that domain is in reset
+   * - 0x0018
+     - ``CLOCK_STATUS``
+     - RO
+     -
+     - bit 0 PLLs locked, 1 and 2 link receive clock present (ports 0 and 1), 3 Ethernet receive clock present
+
+The soft reset starts two to three reference cycles after the write and follows through each domain's reset synchronizer.
+Bits written while an earlier soft reset is being passed on are merged into the next one.
+The Ethernet receive clock counts as absent after 2.5 us without an edge.
+
+Link port registers
+~~~~~~~~~~~~~~~~~~~
+
+The block is at 0x1000 for port 0 and 0x1800 for port 1, and the offsets are within the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``LINK_STATUS``
+     - RO
+     -
+     - bit 0 physical layer up, 1 ``link_up``, 2 received clock present, 3 ``link_rx`` in reset, 4 ``link_local`` in reset, 5 receiver locked, 6 elastic buffer overflow (sticky), 11:8 own epoch, 15:12 peer epoch, 31:16 credits available
+   * - 0x004
+     - ``LINK_CONTROL``
+     - W1P
+     - reads 0
+     - bit 0 forces a retrain
+   * - 0x008
+     - ``RETRAINS``
+     - RO
+     - 0 after a board reset only
+     - retrains started
+   * - 0x00C
+     - ``LANE_TAPS``
+     - RO
+     -
+     - DELAYF tap of lane ``l`` in bits ``8l+6:8l``, valid while locked
+   * - 0x010
+     - ``LANE_SHIFTS``
+     - RO
+     -
+     - bit shift of lane ``l`` in bits ``8l+4:8l``, valid while locked
+   * - 0x020
+     - ``FRAMES_SENT``
+     - RO
+     - 0
+     - DATA frames sent, replays included
+   * - 0x024
+     - ``FRAMES_RECEIVED``
+     - RO
+     - 0
+     - DATA frames committed
+   * - 0x028
+     - ``FRAMES_REPLAYED``
+     - RO
+     - 0
+     - DATA frames sent again
+   * - 0x02C
+     - ``NAKS_SENT``
+     - RO
+     - 0
+     -
+   * - 0x030
+     - ``NAKS_RECEIVED``
+     - RO
+     - 0
+     -
+   * - 0x034
+     - ``CRC_ERRORS``
+     - RO
+     - 0
+     - frames ended bad or with a word count that disagrees with the header
+   * - 0x038
+     - ``SEQUENCE_ERRORS``
+     - RO
+     - 0
+     - DATA frames ahead of the expected sequence number
+   * - 0x03C
+     - ``TIMEOUTS``
+     - RO
+     - 0
+     - replay timer expiries
+
+Host port registers
+~~~~~~~~~~~~~~~~~~~
+
+The block is reset by the host domain, and its counters are cleared only by that reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x2000
+     - ``MAC_HIGH``
+     - RW
+     - 0x0000_0257
+     - bits 15:0, own address bytes 0 and 1 (byte 0 in bits 15:8)
+   * - 0x2004
+     - ``MAC_LOW``
+     - RW
+     - 0x4E49_4300
+     - own address bytes 2 to 5 (byte 2 in bits 31:24)
+   * - 0x2008
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``PHY_RESET``, holds ``phy_reset_n`` low while set
+   * - 0x200C
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 synchronized (a ``SYNC`` was received), bits 31:16 expected sequence number
+   * - 0x2010
+     - ``MDIO_COMMAND``
+     - RW
+     - 0
+     - bits 15:0 write data, 20:16 register, 25:21 PHY address, 26 read (1) or write (0)
+   * - 0x2014
+     - ``MDIO_STATUS``
+     - RO
+     - 0
+     - bit 31 busy, bits 15:0 data of the last read
+   * - 0x2020
+     - ``FRAMES_RECEIVED``
+     - RO
+     - 0
+     - frames accepted for execution
+   * - 0x2024
+     - ``FCS_ERRORS``
+     - RO
+     - 0
+     - frames dropped for a bad FCS or RX_ER
+   * - 0x2028
+     - ``SIZE_ERRORS``
+     - RO
+     - 0
+     - frames dropped for their size
+   * - 0x202C
+     - ``FRAMES_IGNORED``
+     - RO
+     - 0
+     - good frames for another address or EtherType
+   * - 0x2030
+     - ``FRAMES_DROPPED``
+     - RO
+     - 0
+     - good frames lost to a full ring or queue or to a crossing reset
+   * - 0x2034
+     - ``REQUESTS``
+     - RO
+     - 0
+     - requests answered
+   * - 0x2038
+     - ``REQUESTS_REFUSED``
+     - RO
+     - 0
+     - requests answered with any status but ``OK``
+   * - 0x203C
+     - ``RETRANSMISSIONS``
+     - RO
+     - 0
+     - requests within the 16 before the expected number
+   * - 0x2040
+     - ``FRAMES_SENT``
+     - RO
+     - 0
+     - responses handed whole to the transmitter
+
+SDRAM registers
+~~~~~~~~~~~~~~~
+
+The block is at 0x3000 for channel A and 0x3800 for channel B.
+Its counters run freely and are cleared by a memory-domain reset.
+The channel efficiency over an interval is 8 (``READS`` + ``WRITES``) / ``CYCLES``.
+Writes to this block are acknowledged and dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``STATUS``
+     - RO
+     -
+     - bit 0 initialized, bit 1 request path being flushed, bits 7:4 banks with an open row, bit 8 channel (0 A, 1 B)
+   * - 0x04
+     - ``READS``
+     - RO
+     - 0
+     - READ commands (bursts)
+   * - 0x08
+     - ``WRITES``
+     - RO
+     - 0
+     - WRITE commands (bursts)
+   * - 0x0C
+     - ``ROW_HITS``
+     - RO
+     - 0
+     - requests whose row was open when they were prepared
+   * - 0x10
+     - ``ROW_MISSES``
+     - RO
+     - 0
+     - requests that needed an ACTIVE
+   * - 0x14
+     - ``REFRESHES``
+     - RO
+     - 0
+     - AUTO REFRESH commands after initialization
+   * - 0x18
+     - ``CYCLES``
+     - RO
+     - 0
+     - ``clk_memory`` cycles
+
+Queue-pair engine registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block waits behind a doorbell in progress, and it does not answer during the 2,048 cycles (41 us) of initialization after an engine reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x4000
+     - ``QP_INDEX``
+     - RW
+     - 0
+     - bits 9:0, the queue pair that ``QP_CONTEXT`` and ``QP_SEND_STATE`` address
+   * - 0x4004
+     - ``QP_CONTEXT``
+     - RW
+     - 0 for every queue pair
+     - bit 0 enable, bit 1 port, bits 13:8 send completion queue, bits 21:16 receive completion queue
+   * - 0x4008
+     - ``QP_SEND_STATE``
+     - RO
+     - 0
+     - bits 11:0, send entries queued for the indexed queue pair
+   * - 0x400C
+     - ``WQ_FREE``
+     - RO
+     - 2,048
+     - free work-queue entries in the pool shared by every queue
+   * - 0x4010
+     - ``RECEIVE_PENDING``
+     - RO
+     - 0
+     - receive entries waiting to be posted
+   * - 0x4014
+     - ``ECC_INJECT``
+     - RW
+     - 0
+     - 1 or 2 flips that many data bits (bits 0 and 1) in the next stored word, then clears
+   * - 0x4018
+     - ``ECC_CORRECTED``
+     - RO
+     - 0
+     - entries read with a corrected error
+   * - 0x401C
+     - ``ECC_UNCORRECTABLE``
+     - RO
+     - 0
+     - entries read with an uncorrectable error
+   * - 0x4020
+     - ``QUEUE_ERRORS``
+     - RO
+     - 0
+     - entries completed with ``QUEUE_ERROR``
+   * - 0x4024
+     - ``ACTIVE_QUEUE_PAIRS``
+     - RO
+     - 0
+     - bits 15:0 port 0, bits 31:16 port 1, queue pairs waiting for the send scheduler
+
+Tag matcher registers
+~~~~~~~~~~~~~~~~~~~~~
+
+The block is read-only, a write is acknowledged and ignored, and an address above 0x5014 answers ``ADDRESS_ERROR``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x5000
+     - ``POSTED_COUNT``
+     - RO
+     - 0
+     - bits 12:0, live posted receives
+   * - 0x5004
+     - ``UNEXPECTED_COUNT``
+     - RO
+     - 0
+     - bits 11:0, allocated unexpected slots, including slots whose copy has not finished
+   * - 0x5008
+     - ``STATUS``
+     - RO
+     - 0x8 during the bin sweep
+     - bit 0 port 0 arrival waiting, 1 port 1 arrival waiting, 2 stamp space exhausted, 3 bin sweep in progress (1,024 cycles after reset)
+   * - 0x500C
+     - ``STAMP_LOW``
+     - RO
+     - 0
+     - bits 31:0 of the stamp counter
+   * - 0x5010
+     - ``STAMP_HIGH``
+     - RO
+     - 0
+     - bits 15:0, bits 47:32 of the stamp counter
+   * - 0x5014
+     - ``SIZES``
+     - RO
+     - 0x48 compute, 0x44 service
+     - bits 3:0 posted banks, 7:4 unexpected banks
+
+DMA registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x6000
+     - ``DMA_STATUS``
+     - RO
+     - 0
+     - bit 0 host channel busy, bit 1 copy channel busy, bits 5:4 ``link_up`` of ports 0 and 1
+   * - 0x6004
+     - ``RECEIVE_LEVEL``
+     - RO
+     - 0
+     - words in the receive buffers, port 0 in bits 10:0, port 1 in bits 26:16
+   * - 0x6008
+     - ``TRANSMIT_LEVEL``
+     - RO
+     - 0
+     - words in the transmit buffers, same layout
+   * - 0x600C
+     - ``CHANNELS``
+     - RO
+     - 6 compute, 8 service
+     - DMA channels of the variant
+   * - 0x6010, 0x6014
+     - ``MESSAGES_RECEIVED``
+     - RO
+     - 0
+     - messages taken from ports 0 and 1
+   * - 0x6018, 0x601C
+     - ``MESSAGES_UNEXPECTED``
+     - RO
+     - 0
+     - messages of ports 0 and 1 that joined the unexpected list
+   * - 0x6020, 0x6024
+     - ``MESSAGES_SENT``
+     - RO
+     - 0
+     - messages streamed to ports 0 and 1
+   * - 0x6028
+     - ``COPIES``
+     - RO
+     - 0
+     - finished copies out of bounce slots
+   * - 0x602C
+     - ``HOST_REQUESTS``
+     - RO
+     - 0
+     - memory and doorbell requests answered by the engine
+   * - 0x6030
+     - ``MATCHER_LISTS``
+     - RO
+     - 0
+     - bits 12:0 live posted receives, bits 27:16 allocated unexpected slots, bits 29:28 arrivals waiting (ports 1 and 0)
+
+Completion registers
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x7000
+     - ``CQ_INDEX``
+     - RW
+     - 0
+     - bits 5:0, the completion queue that 0x7004 to 0x7014 address
+   * - 0x7004
+     - ``CQ_BASE``
+     - RW
+     - 0
+     - byte address, bits 26:5
+   * - 0x7008
+     - ``CQ_SIZE``
+     - RW
+     - 0 (disabled)
+     - bits 3:0, log2 of the entries (4 to 14, other values disable the queue), and a write clears the queue
+   * - 0x700C
+     - ``CQ_PRODUCER``
+     - RO
+     - 0
+     - index of the next entry the engine writes
+   * - 0x7010
+     - ``CQ_CONSUMER``
+     - RW
+     - 0
+     - bits 13:0, index of the next entry the host reads
+   * - 0x7014
+     - ``CQ_STATUS``
+     - W1C
+     - 0
+     - bit 0 overflow, write 1 to clear
+   * - 0x7020 to 0x7030
+     - ``EQ_BASE``, ``EQ_SIZE``, ``EQ_PRODUCER``, ``EQ_CONSUMER``, ``EQ_STATUS``
+     - as for the completion queue
+     - 0
+     - the event queue
+   * - 0x7040
+     - ``STAMP_PRESET_LOW``
+     - RW
+     - 0
+     - bits 31:0 of the matcher stamp preset
+   * - 0x7044
+     - ``STAMP_PRESET_HIGH``
+     - RW
+     - 0
+     - bits 15:0, bits 47:32 of the preset, and a write loads the whole preset into the matcher's stamp counter and clears its exhausted flag (test only, see Limits)
+   * - 0x7080
+     - ``COMPLETIONS_WRITTEN``
+     - RO
+     - 0
+     -
+   * - 0x7084
+     - ``COMPLETIONS_DROPPED``
+     - RO
+     - 0
+     - entries for full or disabled queues
+   * - 0x7088
+     - ``EVENTS_WRITTEN``
+     - RO
+     - 0
+     -
+   * - 0x708C
+     - ``EVENTS_DROPPED``
+     - RO
+     - 0
+     -
+   * - 0x7090
+     - ``WRITE_ERRORS``
+     - RO
+     - 0
+     - completion and event writes acknowledged as failed
+   * - 0x7094
+     - ``CYCLE_COUNT``
+     - RO
+     - 0
+     - free-running ``clk_engine`` cycles, the ``time`` of events
+
+Reset behaviour
+---------------
+
+Each domain has its own reset and its own ``SOFT_RESET`` and ``RESET_STATUS`` bit.
+A board reset or a loss of PLL lock resets every domain together and returns the chip to its power-up state, with ``sdram_*_cke`` low.
+In every case the ports in front of a domain in reset accept nothing, and the first request after release is accepted as soon as the port is ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Domain
+     - Seen at the ports and registers
+     - Work in flight
+     - The host then
+   * - 0
+     - ``engine``
+     - Memory, doorbell and engine-register requests, and registers of blocks 0x1000 and 0x1800, are answered ``BUSY``. Queue-pair contexts, work queues, matcher lists, completion and event queue settings, DMA and link-layer counters are cleared. After release the block 0x4000 and doorbells wait 41 us for initialization, and ``link_up`` stays low for the quiet time and the handshake. Each peer sees a new epoch.
+     - Lost, with no completion. Each peer completes its unacknowledged sends to this node with ``PEER_RESET``.
+     - sets up the contexts and queues again
+   * - 1
+     - ``host``
+     - Every request gets ``UNSYNCED`` until a ``SYNC``. The host block is cleared, so the own address returns to 02:57:4E:49:43:00, ``PHY_RESET`` is released and the counters are zero.
+     - A request already passed to the engine finishes there, and its response is lost. An open register access finishes.
+     - sends ``SYNC``
+   * - 2
+     - ``memory``
+     - Memory requests are answered ``BUSY`` and the SDRAM blocks busy. A ``MEMORY_RESET`` event is raised. After release the controllers initialize the devices for 200 us, and requests wait for it. ``sdram_*_cke`` stays high.
+     - Every engine operation that loses a transfer completes with ``MEMORY_ERROR``. A host request in flight is answered ``MEMORY_ERROR`` and does not advance the expected number. Node-memory contents are not guaranteed.
+     - resends the refused request, and reloads node memory if it needs its contents
+   * - 3
+     - ``ethernet_rx``
+     - Frames are not received.
+     - The frame being received is lost.
+     - retransmits after its time-out
+   * - 4
+     - ``ethernet_tx``
+     - Responses queue until the port's buffer fills, and then execution stalls.
+     - The response being sent is lost or cut with TX_ER.
+     - retransmits after its time-out
+   * - 5, 6
+     - ``link_rx[0]``, ``link_local[0]``
+     - Port 0 retrains. ``LINK_DOWN`` and then ``LINK_UP`` events are raised, and port 1 keeps running.
+     - Frames in the link domains are replayed after training. No message is lost or delivered twice.
+     - nothing
+   * - 7, 8
+     - ``link_rx[1]``, ``link_local[1]``
+     - as for port 0
+     - as for port 0
+     - nothing
+
+Ordering and races
+------------------
+
+Where two requests meet on one address or resource, the outcome is given below or the order is said to be free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - an arrival and a post on the same key
+     - The matcher applies arrivals and posts one at a time, and the order between an arrival and a post that meet is free. The result is exactly what sequential MPI matching gives in the order chosen. Posts keep their doorbell order and the arrivals of one port keep their arrival order.
+   * - arrivals on the two ports
+     - The order between the ports is free. Each port's messages are matched in the order they arrived on that port.
+   * - a host write and a deposit to the same address
+     - Both writes land, byte by byte with masks, and a byte written by both ends with either value, so the order is free. The host must not write a buffer that a posted receive owns, nor the bounce region.
+   * - a doorbell and a register write
+     - The host port executes them one at a time in sequence order, and each is complete before the next starts. A doorbell is checked against the context written before it. An entry already queued takes its completion queue from the context when it is posted or scheduled, not when it was rung. Disabling a queue pair refuses later doorbells but does not remove queued entries. The port of a queue pair must not change while it has send entries queued.
+   * - two doorbells to one queue pair
+     - They run in sequence order, so the entries of the first come before those of the second. Sends of one queue pair leave in doorbell order, and receive entries of every queue pair are posted in doorbell order.
+   * - completions of one queue from different sources
+     - The completion unit takes its sources round robin, so the order between sources is free. Send completions of one port keep their send order, including ``QUEUE_ERROR`` entries, which take their place in it. Receive completions come from the two ports' deposits, the bounce copies and refused posts, and the host must pair them with receives by ``request_id``.
+   * - a host read of a completion queue and the engine's write
+     - An entry lies in one 32-byte burst, and each burst is read or written whole, so the host sees the old or the new entry whole and tells them apart by ``phase``. ``CQ_PRODUCER`` advances when the entry is handed to the memory port, which can be before it is written, so the host must use ``phase`` and not ``CQ_PRODUCER`` to find valid entries. The payload of a receive is written before its completion entry, so an entry seen valid means its payload can be read.
+   * - a write of ``CQ_CONSUMER`` or ``CQ_SIZE`` and a completion
+     - The completion unit serves a register access and a completion write one at a time, and the order between them is free. A completion decided before a consumer write can be dropped although the write made room. A queue must be set up before a queue pair that names it is enabled.
+   * - a soft reset and traffic
+     - Work in flight at the reset ends as `Reset behaviour`_ gives. The response to a ``SOFT_RESET`` write that resets the host domain may be lost, and the host then sends ``SYNC``.
+   * - the two SDRAM channels
+     - The channels run independently and have no order between them. A host request that spans both is answered after both, and a completion waits for the deposit writes of both.
+   * - a read and a write of one node-memory address
+     - Reads and writes are not ordered in the memory controllers, so a read of bytes whose write is not yet complete sees old or new data, burst by burst. A host read after a write answered ``OK`` sees the new data.
+
+Limits
+------
+
+- A message is 0 to 4,096 bytes. A send or receive entry with a longer length completes with ``QUEUE_ERROR``.
+- A zero-length message is one frame with the header alone, costs one credit unit and completes its receive with ``OK`` and length 0.
+- A message longer than the receive buffer deposits the buffer length and completes with ``TRUNCATED``. The rest of its payload is dropped.
+- The posted list holds 512 receives per posted bank (4,096 compute, 2,048 service). A receive that misses when it is full completes with ``LIST_FULL`` and length 0 and is not posted.
+- The unexpected list holds 2,048 messages, and a slot stays allocated until its copy has finished. An arrival that finds every slot allocated waits at the head of its port, which takes no further message and withholds credit from its peer. It is served when a receive that matches it is posted or when a slot is freed and it is walked again.
+- The matcher gives every receive and message a 48-bit stamp. When the stamp counter passes 0xFFFF_FFFF_FFFD it raises ``STAMP_EXHAUSTED`` and takes no further arrival or post until an engine reset. ``STAMP_PRESET_HIGH`` is a test hook, and a preset below a live entry's stamp hides that entry.
+- A doorbell carries 1 to 32 entries. The work-queue pool holds 2,048 entries for every queue pair together, and a doorbell that does not fit is refused whole with ``QUEUE_FULL`` (see ``WQ_FREE``).
+- A completion queue holds at most ``size - 1`` unconsumed entries, and the event queue likewise. Beyond that entries are dropped as described in `Completion and event queues`_.
+- Each port keeps up to 31 sent messages waiting for acknowledgement, and its send channel starts no further message while that queue is full.
