@@ -634,6 +634,29 @@ module host_tb;
                  rgmii_tx_clock, rgmii_tx_control);
     end
 
+  // Engine reset while the engine holds a whole request
+  task automatic engine_reset_in_flight(input logic [7:0] opcode, input string what);
+    int index;
+    make_data(1024, next_id++);
+    ready_percent = 100;
+    fork
+      host.send_request(expected, opcode, opcode == HOST_MEMORY_READ ? 32'h0C00 : 32'd17, 16'd1024,
+                        opcode == HOST_MEMORY_READ ? 0 : 1024, 1'b0, 1'b0);
+      begin
+        while (engine_state != ENGINE_WAIT) @(posedge clk_engine);
+        engine_delay = 200;
+        repeat (20) @(posedge clk_engine);
+        engine_in_reset = 1'b1;
+      end
+    join
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_BUSY,
+          $sformatf("engine reset while the engine works on a %s: not answered BUSY", what));
+    repeat (50) @(posedge clk_engine);
+    engine_in_reset = 1'b0;
+    ready_percent = 70;
+  endtask
+
   // WATCHDOG
   initial begin
     #(60_000_000.0);
@@ -838,6 +861,8 @@ module host_tb;
     logic [15:0] sequence_number;
     int          expected_error_frames;
     int          seed;
+    int          error_frames_before;
+    int          bad_frames_before;
 
     // Power-up
     if ($value$plusargs("seed=%d", seed)) random_state ^= longint'(seed) * 64'h2545_F491_4F6C_DD1D;
@@ -1080,6 +1105,50 @@ module host_tb;
           $sformatf("MDIO write: %0d frames, register 4 holds %h", mdio_frames, phy_registers[4]));
     check(mdio_errors == 0, $sformatf("%0d MDIO timing or direction errors", mdio_errors));
 
+    // PHY reset bit and an unmapped host register
+    write_registers_value(16'h2008, 32'h1, "CONTROL with PHY_RESET");
+    check(!phy_reset_n, "phy_reset_n not low with PHY_RESET set");
+    read_registers(16'h2008, 1, value, "CONTROL");
+    check(value == 32'h1, $sformatf("CONTROL reads %h", value));
+    write_registers_value(16'h2008, 32'h0, "CONTROL cleared");
+    check(phy_reset_n, "phy_reset_n not high with PHY_RESET clear");
+    transact(HOST_REGISTER_READ, 32'h2018, 16'd4, 0, HOST_ADDRESS_ERROR, "unmapped host-port register", index);
+
+    // A preamble byte other than 0x55 drops the carrier
+    make_data(64, next_id++);
+    host.build_request(expected, HOST_MEMORY_WRITE, 32'h9600, 16'd64, 64, host.PORT_ADDRESS);
+    host.third_preamble_byte = 8'hAA;
+    host.send_frame(7, 1'b0, -1);
+    host.third_preamble_byte = 8'h55;
+    expect_silence(30_000.0, "frame with a bad preamble byte");
+    memory_read(27'h9500, 16, "read after a frame with a bad preamble byte");
+
+    // Receive ring overflow while the engine is slow
+    ready_percent = 2;
+    read_registers(16'h2030, 1, value, "FRAMES_DROPPED");
+    first = expected;
+    for (int step = 0; step < 6; step++) begin
+      ids[step] = next_id++;
+      make_data(1024, ids[step]);
+      host.send_request(expected + 16'(step), HOST_MEMORY_WRITE, 32'hA000 + 32'(1024 * step), 16'd1024, 1024,
+                        1'b0, 1'b0);
+    end
+    ready_percent = 70;
+    for (int round = 0; round < 4; round++) begin
+      wait_response(index, 60_000.0);
+      while (index >= 0) begin
+        if (host.response_status[index] == HOST_OK && host.response_sequence[index] == expected) expected++;
+        wait_response(index, 30_000.0);
+      end
+      for (logic [15:0] resend = expected; resend != first + 16'd6; resend++) host.retransmit(resend);
+    end
+    check(expected == first + 16'd6, $sformatf("ring overflow: %0d of 6 writes done", expected - first));
+    for (int step = 0; step < 6; step++)
+      check(write_executions[ids[step]] == 1,
+            $sformatf("ring overflow: write %0d executed %0d times", step, write_executions[ids[step]]));
+    read_registers(16'h2030, 1, fcs_errors, "FRAMES_DROPPED");
+    check(fcs_errors > value, "FRAMES_DROPPED did not count the frames lost to a full ring");
+
     // Address errors
     writes_before           = total_writes();
     reads_before     = memory_reads;
@@ -1157,6 +1226,9 @@ module host_tb;
     make_data(1024, write_id);
     transact(HOST_MEMORY_WRITE, 32'h0C00, 16'd1024, 1024, HOST_OK, "write resent after an engine reset", index);
     check(write_executions[write_id] == 1, "engine reset in flight: write not executed exactly once");
+
+    engine_reset_in_flight(HOST_MEMORY_READ, "read");
+    engine_reset_in_flight(HOST_DOORBELL, "doorbell");
 
     // Memory reset between a payload write and its doorbell
     write_id = next_id++;
@@ -1236,6 +1308,23 @@ module host_tb;
           "host reset: the open register access was not finished");
     sync("SYNC in the first frame after a host reset");
     memory_read(27'h1400, 64, "read after a host reset");
+    error_frames_before = host.error_frames;
+    bad_frames_before   = host.bad_frames;
+    fork
+      host.send_request(expected, HOST_MEMORY_READ, 32'h2000, 16'd1024, 0, 1'b0, 1'b0);
+      begin
+        while (!host.receiving) @(posedge clk_memory);
+        #(1_000.0);
+        reset_host = 1'b1;
+        #(500.0);
+        @(posedge clk_engine);
+        reset_host <= 1'b0;
+      end
+    join
+    expect_silence(30_000.0, "host reset: the response being sent");
+    check(host.error_frames == error_frames_before + 1 && host.bad_frames == bad_frames_before,
+          "host reset: the response being sent did not end as one frame with TX_ER");
+    sync("SYNC after a host reset in mid-response");
 
     // Receive-domain reset in mid-frame
     write_id = next_id++;

@@ -66,6 +66,7 @@ module rgmii_host #(
   bit          line_busy   = 1'b0;
   int          frames_sent = 0;
   bit          clock_running = 1'b1;          // cleared to stop RXC between frames
+  logic [7:0]  third_preamble_byte = 8'h55;
 
   initial begin
     logic [9:0] entry;
@@ -100,7 +101,8 @@ module rgmii_host #(
     logic [31:0] crc = 32'hFFFF_FFFF;
     int          position = 0;
     while (line_busy) @(negedge rx_clock);
-    for (int index = 0; index < preamble_bytes; index++) line_bytes[position++] = {2'b01, 8'h55};
+    for (int index = 0; index < preamble_bytes; index++)
+      line_bytes[position++] = {2'b01, index == 2 ? third_preamble_byte : 8'h55};
     line_bytes[position++] = {2'b01, 8'hD5};
     for (int index = 0; index < frame_length; index++) begin
       crc = crc_byte(crc, frame_bytes[index]);
