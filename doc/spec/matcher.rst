@@ -147,8 +147,10 @@ Commit
 ^^^^^^
 
 The sequencer serves one commit at a time and alternates between the engines when both ask in the same cycle.
-While it works for one engine, the other engine's walkers hold their state and do not read, because the sequencer owns every read and write port of the tables.
-A posted walker that has read its bin word but not yet its tail entry goes back to the bin read after a commit, because an append in between changes the tail's next pointer.
+A commit reads and writes the tables of one bank, and while it does so that bank's walker holds its state and does not read, because the sequencer owns the bank's read and write ports.
+Walkers in other banks carry on, because no walk reads another bank's tables.
+No arrival or post is taken while a commit is in progress.
+A posted walker that has read its bin word but not yet its tail entry goes back to the bin read after a commit in its bank, because an append in between changes the tail's next pointer.
 
 The sequencer decides first and then writes:
 
@@ -163,7 +165,7 @@ A commit is not started while its result cannot be placed in the result register
 The other engine then finishes its walk and clears the log, so neither wait can last.
 
 Each bank registers the sequencer's read addresses, and the sequencer registers the read data of the selected bank before it uses it, so every table read costs it three cycles.
-The banks register the sequencer's writes, so they land a cycle late, and the walkers are held for one more cycle after each commit to avoid reading a word while it is written.
+The banks register the sequencer's writes, so they land a cycle late, and a bank's walker is held for one more cycle after each commit in that bank to avoid reading a word while it is written.
 To unlink a receive, the sequencer reads again the bin word, the receive's next pointer and the tail's next pointer.
 The receive is the head when the tail's next pointer points at it, and then its predecessor is the tail.
 Otherwise its predecessor is the one seen by the walk, or for a receive found in the log the tail at the time it was appended.
@@ -239,7 +241,7 @@ After every step the bins must hold exactly the live entries of the reference, e
 
 The model contains exactly these stalls and bypasses:
 
-- one commit at a time, with the other engine's walkers held for its length
+- one commit at a time, with the other engine's walkers held for its length (the RTL holds only the walker of the bank that the commit reads and writes, which is the same to every walk because a walk reads no other bank's tables)
 - a posted walker between its bin read and its tail read goes back to the bin read after a commit
 - walks ignore entries stamped at or after their start
 - the commit check against the other engine's log, and the wait for room in that log

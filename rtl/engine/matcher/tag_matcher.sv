@@ -105,23 +105,18 @@ module tag_matcher
   engine_t    arrival_state;
   engine_t    post_state;
   sequencer_t sequencer;
-  logic       sequencer_owns;
-
-  logic       sequencer_claim;
+  logic       sequencer_busy;
   logic       arrival_request;
   logic       post_request;
 
-  // The sequencer owns the tables from its grant until a cycle after it is
-  // done, because the banks register their write ports and the last writes of
-  // a commit or of the sweep land that cycle later. Ownership is registered one
-  // cycle ahead so that every bank can keep its own copy.
-  assign sequencer_claim = arrival_request || post_request || sequencer != SEQ_IDLE || sweeping;
-
+  // No operation is taken from a grant until a cycle after the commit ends,
+  // because the banks register their write ports and the last writes land
+  // that cycle later.
   always_ff @(posedge clk or posedge reset) begin
     if (reset)
-      sequencer_owns <= 1'b1;
+      sequencer_busy <= 1'b1;
     else
-      sequencer_owns <= sequencer_claim;
+      sequencer_busy <= arrival_request || post_request || sequencer != SEQ_IDLE || sweeping;
   end
 
   // STAMP
@@ -129,7 +124,7 @@ module tag_matcher
   logic        stamp_advance;
   logic        all_idle;
 
-  assign all_idle = arrival_state == ENGINE_IDLE && post_state == ENGINE_IDLE && !sequencer_owns;
+  assign all_idle = arrival_state == ENGINE_IDLE && post_state == ENGINE_IDLE && !sequencer_busy;
 
   logic [47:0] stamp_next;
 
@@ -208,7 +203,7 @@ module tag_matcher
   logic             arrival_port_next;
   logic [63:0]      arrival_header_next;
 
-  assign take_allowed = !sweeping && !stamp_exhausted && !sequencer_owns && !stamp_preset_valid;
+  assign take_allowed = !sweeping && !stamp_exhausted && !sequencer_busy && !stamp_preset_valid;
   assign rewalk_due   = waiting_valid & rewalk;
   assign rewalk_port  = !rewalk_due[0];
 
@@ -360,6 +355,28 @@ module tag_matcher
   logic                 table_header_write;
   logic [16:0]          table_header_data;
 
+  // BANK CLAIMS
+  // A commit holds only the walker of the one bank that it reads and writes,
+  // because no walk reads another bank's tables. A bank's claim starts with the
+  // first read of the commit and ends with the state that issues its last write.
+  logic posted_touch;
+  logic unexpected_touch;
+
+  always_comb begin
+    posted_touch     = 1'b0;
+    unexpected_touch = 1'b0;
+    case (sequencer)
+      SEQ_UNLINK_READ, SEQ_UNLINK_WAIT, SEQ_UNLINK_LATCH, SEQ_UNLINK_TAIL, SEQ_UNLINK_TAIL_WAIT,
+      SEQ_UNLINK_TAIL_LATCH, SEQ_UNLINK_WRITE, SEQ_UNLINK_FREE,
+      SEQ_APPEND_READ, SEQ_APPEND_WAIT, SEQ_APPEND_LATCH, SEQ_APPEND_TAIL, SEQ_APPEND_TAIL_WAIT,
+      SEQ_APPEND_TAIL_LATCH, SEQ_APPEND_WRITE, SEQ_APPEND_LINK:
+        posted_touch = 1'b1;
+      SEQ_MESSAGE_READ, SEQ_MESSAGE_WRITE, SEQ_REMOVE_READ, SEQ_REMOVE_WRITE:
+        unexpected_touch = 1'b1;
+      default: ;
+    endcase
+  end
+
   // POSTED BANKS
   logic [POSTED_BANKS-1:0]                      posted_done;
   logic [POSTED_BANKS-1:0]                      posted_candidate;
@@ -389,7 +406,7 @@ module tag_matcher
       .candidate_slot           (slot),
       .candidate_shape          (shape),
       .candidate_pred           (pred),
-      .sequencer_claim          (sequencer_claim),
+      .sequencer_claim          (sweeping || (posted_touch && selected)),
       .key_read_address         (table_key_address),
       .bin_read_address         (table_bin_address),
       .key_read_next            (posted_next_data[bank]),
@@ -466,7 +483,7 @@ module tag_matcher
       .candidate_valid     (unexpected_candidate[bank]),
       .candidate_stamp     (unexpected_stamp[bank]),
       .candidate_slot      (slot),
-      .sequencer_claim     (sequencer_claim),
+      .sequencer_claim     (sweeping || (unexpected_touch && selected)),
       .entry_read_address  (table_key_address),
       .bin_read_address    (table_bin_address),
       .entry_read_next     (unexpected_next_data[bank]),
