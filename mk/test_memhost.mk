@@ -74,3 +74,24 @@ test-host-negative: $(MEMHOST_BUILD)/host/host_tb
 	! timeout 170 $< +corrupt > $(MEMHOST_BUILD)/host_negative.log 2>&1
 	grep -q "^[0-9]* passed, [1-9][0-9]* failed" $(MEMHOST_BUILD)/host_negative.log
 	grep -q "read bytes differ" $(MEMHOST_BUILD)/host_negative.log
+
+# LINE COVERAGE
+# Only the RTL is instrumented, because Verilator 5.046 fails to compile the
+# testbench forks with coverage on.
+.PHONY: coverage-memhost
+
+coverage-memhost: $(MEMHOST_SDRAM_RTL) $(MEMHOST_SDRAM_TB) $(MEMHOST_HOST_RTL) $(MEMHOST_HOST_TB)
+	@mkdir -p $(MEMHOST_BUILD)/coverage
+	printf '`verilator_config\ncoverage_off -file "tb/*"\n' > $(MEMHOST_BUILD)/coverage/testbench.vlt
+	verilator --binary --timing -j 2 -O2 --coverage-line --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module sdram_tb --Mdir $(MEMHOST_BUILD)/coverage/sdram -o sdram_tb \
+		$(MEMHOST_BUILD)/coverage/testbench.vlt $(MEMHOST_SDRAM_RTL) $(MEMHOST_SDRAM_TB)
+	verilator --binary --timing -j 2 -O2 --coverage-line --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module host_tb --Mdir $(MEMHOST_BUILD)/coverage/host -o host_tb \
+		$(MEMHOST_BUILD)/coverage/testbench.vlt $(MEMHOST_HOST_RTL) $(MEMHOST_HOST_TB)
+	$(MEMHOST_BUILD)/coverage/sdram/sdram_tb +seed=$(MEMHOST_SEED) +verilator+coverage+file+$(MEMHOST_BUILD)/coverage/sdram.dat \
+		> $(MEMHOST_BUILD)/coverage/sdram.log 2>&1
+	$(MEMHOST_BUILD)/coverage/host/host_tb +seed=$(MEMHOST_SEED) +verilator+coverage+file+$(MEMHOST_BUILD)/coverage/host.dat \
+		> $(MEMHOST_BUILD)/coverage/host.log 2>&1
+	verilator_coverage --annotate-min 1 --annotate $(MEMHOST_BUILD)/coverage/sdram_annotated $(MEMHOST_BUILD)/coverage/sdram.dat
+	verilator_coverage --annotate-min 1 --annotate $(MEMHOST_BUILD)/coverage/host_annotated $(MEMHOST_BUILD)/coverage/host.dat
