@@ -160,9 +160,11 @@ module copy_channel
   logic [10:0] chunk_words;
 
   assign chunk_words = {4'd0, chunk_last[4:0] - burst[4:0], 2'b00} + 11'd4;
-  // Room is judged a cycle late, which is safe because the buffer only drains
-  // while a request waits.
+  // Room is judged from registered space and size, which is safe because the
+  // buffer only drains while a request waits. The space reads zero in the
+  // first cycle of a request, before it is measured.
   logic room;
+  logic [10:0] space, request_words;
   assign read_valid  = state == READ_REQUEST && room;
   assign push = state == READ_DATA && read_data_valid && beat_index < words_needed ||
                 state == PAD && words_pushed < words_needed;
@@ -220,6 +222,8 @@ module copy_channel
       truncated    <= 1'b0;
       read_error   <= 1'b0;
       room         <= 1'b0;
+      space        <= '0;
+      request_words <= '0;
       entry_status <= '0;
       entry_port   <= 1'b0;
       completion_valid <= 1'b0;
@@ -227,8 +231,9 @@ module copy_channel
     end else begin
       if (completion_ready)
         completion_valid <= 1'b0;
-      room <= state == READ_REQUEST && !(read_valid && read_ready) &&
-              11'd512 - {1'b0, staged_count} >= chunk_words;
+      space <= state == READ_REQUEST ? 11'd512 - {1'b0, staged_count} : 11'd0;
+      request_words <= chunk_words;
+      room <= state == READ_REQUEST && !(read_valid && read_ready) && space >= request_words;
 
       case (state)
         IDLE:

@@ -54,9 +54,12 @@ module send_reader
   assign chunk_last   = stop_burst[21:5] == burst[21:5] ? stop_burst : {burst[21:5], 5'b11111};
   assign chunk_words  = {4'd0, chunk_last[4:0] - burst[4:0], 2'b00} + 11'd4;
   assign free_words   = (BUFFER_LOG2+1)'(2**BUFFER_LOG2) - level;
-  // Room is judged a cycle late, which is safe because the buffer only drains
-  // while a request waits.
+  // Room is judged from registered space and size, which is safe because the
+  // buffer only drains while a request waits. The space reads zero in the
+  // first cycle of a request, before it is measured.
   logic room, starved;
+  logic [10:0] space, request_words;
+  logic        measured;
   assign read_valid   = state == REQUEST && room;
   assign read_address = burst;
   assign read_bursts  = chunk_last[4:0] - burst[4:0];
@@ -103,9 +106,15 @@ module send_reader
       beats_left <= '0;
       room       <= 1'b0;
       starved    <= 1'b0;
+      space      <= '0;
+      request_words <= '0;
+      measured   <= 1'b0;
     end else begin
-      room <= state == REQUEST && !(read_valid && read_ready) && 11'(free_words) >= chunk_words;
-      starved <= state == REQUEST && 11'(free_words) < chunk_words &&
+      measured <= state == REQUEST;
+      space <= state == REQUEST ? 11'(free_words) : 11'd0;
+      request_words <= chunk_words;
+      room <= state == REQUEST && !(read_valid && read_ready) && space >= request_words;
+      starved <= state == REQUEST && measured && space < request_words &&
                  11'(current.words) > 11'(2**BUFFER_LOG2 - 128);
       if (publish && record_ready_in)
         published <= 1'b1;
