@@ -1,0 +1,509 @@
+`timescale 1ns / 1ps
+// Two chips back to back on both link ports, run from a command script made by the reference model.
+module top_tb;
+
+  // CLOCKS
+  // Node B's reference is 350 ppm slow against node A's.
+  localparam real REFERENCE_A = 40.0;
+  localparam real REFERENCE_B = 40.014;
+
+  logic clk_reference_a = 1'b0;
+  logic clk_reference_b = 1'b0;
+  logic reset_button_n  = 1'b0;
+
+  initial forever #(REFERENCE_A / 2.0) clk_reference_a = ~clk_reference_a;
+  initial begin
+    #(7.3);
+    forever #(REFERENCE_B / 2.0) clk_reference_b = ~clk_reference_b;
+  end
+
+  // LINKS
+  // Port p of node A is cabled to port p of node B. Every direction has its
+  // own lane skews, up to 9 ns (2.7 bits).
+  logic [3:0] a0_tx_lane, a1_tx_lane, b0_tx_lane, b1_tx_lane;
+  logic [3:0] a0_rx_lane, a1_rx_lane, b0_rx_lane, b1_rx_lane;
+  logic       a0_tx_clock, a1_tx_clock, b0_tx_clock, b1_tx_clock;
+  logic       a0_rx_clock, a1_rx_clock, b0_rx_clock, b1_rx_clock;
+  logic [1:0][3:0] corrupt_into_a = '0;
+  logic [1:0][3:0] corrupt_into_b = '0;
+  logic [1:0]      stopped_into_a = '0;
+  logic [1:0]      stopped_into_b = '0;
+
+  link_channel #(.SKEW_0(0), .SKEW_1(1500), .SKEW_2(4000), .SKEW_3(9000)) cable_a0_b0 (
+    .tx_lane(a0_tx_lane), .tx_clock(a0_tx_clock), .rx_lane(b0_rx_lane), .rx_clock(b0_rx_clock),
+    .corrupt(corrupt_into_b[0]), .clock_stopped(stopped_into_b[0]));
+  link_channel #(.SKEW_0(3000), .SKEW_1(0), .SKEW_2(700), .SKEW_3(6500)) cable_b0_a0 (
+    .tx_lane(b0_tx_lane), .tx_clock(b0_tx_clock), .rx_lane(a0_rx_lane), .rx_clock(a0_rx_clock),
+    .corrupt(corrupt_into_a[0]), .clock_stopped(stopped_into_a[0]));
+  link_channel #(.SKEW_0(5200), .SKEW_1(2100), .SKEW_2(0), .SKEW_3(800)) cable_a1_b1 (
+    .tx_lane(a1_tx_lane), .tx_clock(a1_tx_clock), .rx_lane(b1_rx_lane), .rx_clock(b1_rx_clock),
+    .corrupt(corrupt_into_b[1]), .clock_stopped(stopped_into_b[1]));
+  link_channel #(.SKEW_0(400), .SKEW_1(7700), .SKEW_2(3300), .SKEW_3(0)) cable_b1_a1 (
+    .tx_lane(b1_tx_lane), .tx_clock(b1_tx_clock), .rx_lane(a1_rx_lane), .rx_clock(a1_rx_clock),
+    .corrupt(corrupt_into_a[1]), .clock_stopped(stopped_into_a[1]));
+
+  // NODES
+  top_node #(.NAME("node A")) node_a (
+    .clk_reference(clk_reference_a), .reset_button_n,
+    .link0_tx_lane(a0_tx_lane), .link0_tx_clock(a0_tx_clock), .link0_rx_lane(a0_rx_lane), .link0_rx_clock(a0_rx_clock),
+    .link1_tx_lane(a1_tx_lane), .link1_tx_clock(a1_tx_clock), .link1_rx_lane(a1_rx_lane), .link1_rx_clock(a1_rx_clock));
+
+  top_node #(.NAME("node B")) node_b (
+    .clk_reference(clk_reference_b), .reset_button_n,
+    .link0_tx_lane(b0_tx_lane), .link0_tx_clock(b0_tx_clock), .link0_rx_lane(b0_rx_lane), .link0_rx_clock(b0_rx_clock),
+    .link1_tx_lane(b1_tx_lane), .link1_tx_clock(b1_tx_clock), .link1_rx_lane(b1_rx_lane), .link1_rx_clock(b1_rx_clock));
+
+  // LINK SEND MONITORS
+`ifndef NO_LINK_MONITOR
+  link_monitor sends_a0 (.clk(node_a.chip.clk_engine), .valid(node_a.chip.link_tx_valid[0]),
+    .ready(node_a.chip.link_tx_ready[0]), .data(node_a.chip.link_tx_data[0]),
+    .first(node_a.chip.link_tx_first[0]), .last(node_a.chip.link_tx_last[0]));
+  link_monitor sends_a1 (.clk(node_a.chip.clk_engine), .valid(node_a.chip.link_tx_valid[1]),
+    .ready(node_a.chip.link_tx_ready[1]), .data(node_a.chip.link_tx_data[1]),
+    .first(node_a.chip.link_tx_first[1]), .last(node_a.chip.link_tx_last[1]));
+  link_monitor sends_b0 (.clk(node_b.chip.clk_engine), .valid(node_b.chip.link_tx_valid[0]),
+    .ready(node_b.chip.link_tx_ready[0]), .data(node_b.chip.link_tx_data[0]),
+    .first(node_b.chip.link_tx_first[0]), .last(node_b.chip.link_tx_last[0]));
+  link_monitor sends_b1 (.clk(node_b.chip.clk_engine), .valid(node_b.chip.link_tx_valid[1]),
+    .ready(node_b.chip.link_tx_ready[1]), .data(node_b.chip.link_tx_data[1]),
+    .first(node_b.chip.link_tx_first[1]), .last(node_b.chip.link_tx_last[1]));
+`endif
+
+  // CHECK COUNTS
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string message);
+    if (condition) passed++;
+    else begin
+      failed++;
+      if (failed <= 60) $display("FAIL at %0.3f us: %s", $realtime / 1000.0, message);
+    end
+  endtask
+
+  task automatic finish();
+`ifndef NO_LINK_MONITOR
+    check(sends_a0.stray + sends_a1.stray + sends_b0.stray + sends_b1.stray == 0,
+          "link send beats outside a message");
+`endif
+    report_devices();
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "top-level test failed");
+    $finish;
+  endtask
+
+  task automatic report_devices();
+    node_a.sdram_a.report();
+    node_a.sdram_b.report();
+    node_b.sdram_a.report();
+    node_b.sdram_b.report();
+    check(node_a.sdram_a.violations + node_a.sdram_b.violations + node_b.sdram_a.violations
+          + node_b.sdram_b.violations == 0, "SDRAM protocol violations");
+  endtask
+
+  // HOST ACCESS
+  localparam logic [7:0] HOST_SYNC           = 8'h00;
+  localparam logic [7:0] HOST_REGISTER_READ  = 8'h01;
+  localparam logic [7:0] HOST_REGISTER_WRITE = 8'h02;
+  localparam logic [7:0] HOST_MEMORY_READ    = 8'h03;
+  localparam logic [7:0] HOST_MEMORY_WRITE   = 8'h04;
+  localparam logic [7:0] HOST_DOORBELL       = 8'h05;
+
+  localparam logic [7:0] STATUS_OK            = 8'd0;
+  localparam logic [7:0] STATUS_BUSY          = 8'd1;
+  localparam logic [7:0] STATUS_ADDRESS_ERROR = 8'd2;
+
+  real         retry_us = 300.0;
+  int          retransmissions = 0;
+  logic [15:0] sequence_number [2] = '{16'd0, 16'd0};
+  logic [7:0]  request_bytes   [4096];
+  logic [7:0]  response_bytes  [1024];
+  logic [7:0]  response_status;
+  bit          response_lost;
+
+  function automatic string node_name(input int node);
+    return node == 0 ? "A" : "B";
+  endfunction
+
+  // Sends one request and waits for its response, and sends it again when
+  // no answer comes, as a host does after a frame lost in a receive reset.
+  // Answers with another sequence number belong to an earlier copy and are
+  // skipped. The expected sequence number moves on only where the host port
+  // advances it.
+  task automatic host_exchange(input int node, input logic [7:0] opcode, input logic [31:0] address,
+                               input int length, input int data_count);
+    int          scanned;
+    int          index;
+    int          data_start;
+    int          attempts;
+    real         deadline;
+    bit          answered;
+    logic [15:0] number;
+
+    number        = sequence_number[node];
+    response_lost = 1'b0;
+    answered      = 1'b0;
+    index         = 0;
+    if (node == 0) begin
+      for (int k = 0; k < data_count; k++) node_a.host.request_data[k] = request_bytes[k];
+      scanned = node_a.host.response_count;
+      node_a.host.send_request(number, opcode, address, 16'(length), data_count, 1'b0, 1'b0);
+    end else begin
+      for (int k = 0; k < data_count; k++) node_b.host.request_data[k] = request_bytes[k];
+      scanned = node_b.host.response_count;
+      node_b.host.send_request(number, opcode, address, 16'(length), data_count, 1'b0, 1'b0);
+    end
+
+    for (attempts = 1; attempts <= 4 && !answered; attempts++) begin
+      deadline = $realtime + (opcode >= HOST_MEMORY_READ ? retry_us : 30.0) * 1000.0;
+      while (!answered && $realtime < deadline) begin
+        #(100.0);
+        while (!answered && scanned < (node == 0 ? node_a.host.response_count : node_b.host.response_count)) begin
+          if (node == 0) answered = node_a.host.response_sequence[scanned] == number;
+          else           answered = node_b.host.response_sequence[scanned] == number;
+          if (answered) index = scanned;
+          scanned++;
+        end
+      end
+      if (!answered && attempts < 4) begin
+        retransmissions++;
+        if (node == 0) node_a.host.retransmit(number);
+        else           node_b.host.retransmit(number);
+      end
+    end
+
+    if (!answered) begin
+      response_lost   = 1'b1;
+      response_status = 8'hFF;
+      check(1'b0, $sformatf("node %s: no response to opcode %0d at %h (sequence %0d) after %0d tries", node_name(node),
+                            opcode, address, number, attempts - 1));
+      return;
+    end
+
+    if (node == 0) begin
+      check(node_a.host.response_opcode[index] == opcode, $sformatf("node A: response opcode %0d to request %0d",
+                                                                    node_a.host.response_opcode[index], opcode));
+      response_status = node_a.host.response_status[index];
+      data_start      = node_a.host.response_data[index];
+      for (int k = 0; k < 1024; k++) response_bytes[k] = node_a.host.response_bytes[(data_start + k) % (1 << 20)];
+    end else begin
+      check(node_b.host.response_opcode[index] == opcode, $sformatf("node B: response opcode %0d to request %0d",
+                                                                    node_b.host.response_opcode[index], opcode));
+      response_status = node_b.host.response_status[index];
+      data_start      = node_b.host.response_data[index];
+      for (int k = 0; k < 1024; k++) response_bytes[k] = node_b.host.response_bytes[(data_start + k) % (1 << 20)];
+    end
+
+    if (opcode == HOST_SYNC) sequence_number[node] = number + 16'd1;
+    else if (response_status == STATUS_OK || response_status == STATUS_ADDRESS_ERROR)
+      sequence_number[node] = number + 16'd1;
+  endtask
+
+  task automatic host_sync(input int node);
+    host_exchange(node, HOST_SYNC, 32'h0, 0, 0);
+    check(response_status == STATUS_OK, $sformatf("node %s: SYNC answered %0d", node_name(node), response_status));
+  endtask
+
+  task automatic register_write(input int node, input logic [15:0] address, input logic [31:0] value,
+                                input logic [7:0] expected);
+    {request_bytes[0], request_bytes[1], request_bytes[2], request_bytes[3]} = value;
+    host_exchange(node, HOST_REGISTER_WRITE, {16'h0, address}, 4, 4);
+    check(response_status == expected, $sformatf("node %s: register write %h answered %0d, expected %0d",
+                                                 node_name(node), address, response_status, expected));
+  endtask
+
+  task automatic register_read(input int node, input logic [15:0] address, output logic [31:0] value);
+    host_exchange(node, HOST_REGISTER_READ, {16'h0, address}, 4, 0);
+    value = {response_bytes[0], response_bytes[1], response_bytes[2], response_bytes[3]};
+    if (response_status != STATUS_OK) value = 'x;
+  endtask
+
+  // Polls a register until the masked value appears or the time runs out
+  task automatic register_poll(input int node, input logic [15:0] address, input logic [31:0] mask,
+                               input logic [31:0] expected, input real limit_us);
+    logic [31:0] value;
+    real         deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    forever begin
+      register_read(node, address, value);
+      if (response_lost) return;
+      if ((value & mask) === expected || $realtime >= deadline) break;
+      #(2000.0);
+    end
+    check((value & mask) === expected, $sformatf("node %s: register %h reads %h under mask %h, expected %h",
+                                                 node_name(node), address, value, mask, expected));
+  endtask
+
+  // Node memory in requests of up to 1 KB that never cross a 1 KB block
+  task automatic memory_write(input int node, input logic [26:0] address, input int length,
+                              input logic [7:0] expected);
+    int done = 0;
+    while (done < length) begin
+      int chunk;
+      logic [26:0] at;
+      at    = address + 27'(done);
+      chunk = 1024 - int'(at[9:0]);
+      if (chunk > length - done) chunk = length - done;
+      for (int k = 0; k < chunk; k++) request_bytes[k] = memory_image[done + k];
+      host_exchange(node, HOST_MEMORY_WRITE, {5'h0, at}, chunk, chunk);
+      check(response_status == expected, $sformatf("node %s: memory write of %0d bytes at %h answered %0d",
+                                                   node_name(node), chunk, at, response_status));
+      done += chunk;
+    end
+  endtask
+
+  task automatic memory_read(input int node, input logic [26:0] address, input int length);
+    int done = 0;
+    while (done < length) begin
+      int chunk;
+      logic [26:0] at;
+      at    = address + 27'(done);
+      chunk = 1024 - int'(at[9:0]);
+      if (chunk > length - done) chunk = length - done;
+      host_exchange(node, HOST_MEMORY_READ, {5'h0, at}, chunk, 0);
+      check(response_status == STATUS_OK, $sformatf("node %s: memory read of %0d bytes at %h answered %0d",
+                                                    node_name(node), chunk, at, response_status));
+      for (int k = 0; k < chunk; k++) read_image[done + k] = response_bytes[k];
+      done += chunk;
+    end
+  endtask
+
+  // SCRIPT
+  logic [7:0] memory_image [4096];
+  logic [7:0] read_image   [4096];
+  int         script;
+  int         line_number = 0;
+  int         send_seen [2][2] = '{'{0, 0}, '{0, 0}};
+
+  function automatic logic [63:0] next_number();
+    logic [63:0] value;
+    if ($fscanf(script, "%h", value) != 1) begin
+      $display("FAIL: script ends inside a command");
+      $fatal(1, "bad script");
+    end
+    return value;
+  endfunction
+
+  task automatic read_bytes(input int count);
+    for (int k = 0; k < count; k++) memory_image[k] = 8'(next_number());
+  endtask
+
+  // The message the engine handed to a port, against the model's link send
+  task automatic compare_send(input int node, input int port, input logic [63:0] header, input int length);
+    logic [63:0] seen_header;
+    int          start, index, count;
+    bit          last_placed;
+    logic [7:0]  seen;
+    int          differ = 0;
+`ifndef NO_LINK_MONITOR
+    index = send_seen[node][port]++;
+    case ({node[0], port[0]})
+      2'b00: begin count = sends_a0.count; seen_header = sends_a0.header[index]; start = sends_a0.byte_start[index];
+             last_placed = sends_a0.last_placed[index]; end
+      2'b01: begin count = sends_a1.count; seen_header = sends_a1.header[index]; start = sends_a1.byte_start[index];
+             last_placed = sends_a1.last_placed[index]; end
+      2'b10: begin count = sends_b0.count; seen_header = sends_b0.header[index]; start = sends_b0.byte_start[index];
+             last_placed = sends_b0.last_placed[index]; end
+      default: begin count = sends_b1.count; seen_header = sends_b1.header[index]; start = sends_b1.byte_start[index];
+             last_placed = sends_b1.last_placed[index]; end
+    endcase
+    if (index >= count) begin
+      check(1'b0, $sformatf("node %s port %0d: link send %0d never left the engine", node_name(node), port, index));
+      return;
+    end
+    check(seen_header === header, $sformatf("node %s port %0d: link send %0d header %h, model %h", node_name(node),
+                                            port, index, seen_header, header));
+    check(last_placed, $sformatf("node %s port %0d: link send %0d last flag misplaced", node_name(node), port, index));
+    for (int k = 0; k < length; k++) begin
+      case ({node[0], port[0]})
+        2'b00:   seen = sends_a0.payload[(start + k) % (1 << 18)];
+        2'b01:   seen = sends_a1.payload[(start + k) % (1 << 18)];
+        2'b10:   seen = sends_b0.payload[(start + k) % (1 << 18)];
+        default: seen = sends_b1.payload[(start + k) % (1 << 18)];
+      endcase
+      if (seen !== memory_image[k]) begin
+        if (differ < 4) $display("  node %s port %0d send %0d byte %0d: %h, model %h", node_name(node), port, index, k,
+                                 seen, memory_image[k]);
+        differ++;
+      end
+    end
+    check(differ == 0, $sformatf("node %s port %0d: link send %0d has %0d payload bytes unlike the model",
+                                 node_name(node), port, index, differ));
+`endif
+  endtask
+
+  task automatic compare_memory(input int node, input logic [26:0] address, input int length);
+    int differ = 0;
+    memory_read(node, address, length);
+    for (int k = 0; k < length; k++)
+      if (read_image[k] !== memory_image[k]) begin
+        if (differ < 4) $display("  node %s byte %h: %h, model %h", node_name(node), address + 27'(k), read_image[k],
+                                 memory_image[k]);
+        differ++;
+      end
+    check(differ == 0, $sformatf("node %s: %0d of %0d bytes at %h unlike the model", node_name(node), differ, length,
+                                 address));
+  endtask
+
+  // One completion entry read back through the host, compared under the
+  // model's mask of defined fields
+  task automatic compare_completion(input int node, input logic [26:0] address, input logic [63:0] word0,
+                                    input logic [63:0] word1, input logic [63:0] mask0, input logic [63:0] mask1);
+    logic [63:0] seen0, seen1;
+    memory_read(node, address, 16);
+    for (int k = 0; k < 8; k++) begin
+      seen0[8*k +: 8] = read_image[k];
+      seen1[8*k +: 8] = read_image[8 + k];
+    end
+    check((seen0 & mask0) === (word0 & mask0) && (seen1 & mask1) === (word1 & mask1),
+          $sformatf("node %s: completion at %h is %h %h, model %h %h", node_name(node), address, seen1, seen0,
+                    word1, word0));
+  endtask
+
+  task automatic run_script(input string path);
+    string       command;
+    logic [63:0] a, b, c, d, e, f, g;
+    int          node;
+    logic [7:0]  expected_status;
+    logic [31:0] value;
+
+    script = $fopen(path, "r");
+    if (script == 0) begin
+      $display("FAIL: cannot open script %s", path);
+      $fatal(1, "no script");
+    end
+    expected_status = STATUS_OK;
+
+    while ($fscanf(script, "%s", command) == 1) begin
+      line_number++;
+      if (command == "end") break;
+      node = int'(next_number());
+      case (command)
+        "note": begin
+          a = next_number();
+          $display("%0.3f us: step %0d", $realtime / 1000.0, a);
+        end
+        "sync": host_sync(node);
+        "status": expected_status = 8'(next_number());
+        "regw": begin
+          a = next_number(); b = next_number();
+          register_write(node, 16'(a), 32'(b), expected_status);
+          expected_status = STATUS_OK;
+        end
+        "regr": begin
+          a = next_number(); b = next_number(); c = next_number();
+          register_read(node, 16'(a), value);
+          check((value & 32'(b)) === 32'(c), $sformatf("node %s: register %h reads %h under mask %h, expected %h",
+                                                       node_name(node), a, value, b, c));
+        end
+        "poll": begin
+          a = next_number(); b = next_number(); c = next_number(); d = next_number();
+          register_poll(node, 16'(a), 32'(b), 32'(c), real'(d));
+        end
+        "memw": begin
+          a = next_number(); b = next_number();
+          read_bytes(int'(b));
+          memory_write(node, 27'(a), int'(b), expected_status);
+          expected_status = STATUS_OK;
+        end
+        "memr": begin
+          a = next_number(); b = next_number();
+          read_bytes(int'(b));
+          compare_memory(node, 27'(a), int'(b));
+        end
+        "bell": begin
+          a = next_number(); b = next_number(); c = next_number();
+          read_bytes(32 * int'(c));
+          for (int k = 0; k < 32 * int'(c); k++) request_bytes[k] = memory_image[k];
+          host_exchange(node, HOST_DOORBELL, {15'h0, b[0], 6'h0, a[9:0]}, 32 * int'(c), 32 * int'(c));
+          check(response_status == expected_status, $sformatf("node %s: doorbell of %0d entries answered %0d",
+                                                              node_name(node), c, response_status));
+          expected_status = STATUS_OK;
+        end
+        "cqe": begin
+          a = next_number(); b = next_number(); c = next_number(); d = next_number(); e = next_number();
+          compare_completion(node, 27'(a), b, c, d, e);
+        end
+        "send": begin
+          a = next_number(); b = next_number(); c = next_number();
+          read_bytes(int'(c));
+          compare_send(node, int'(a), b, int'(c));
+        end
+        "sendcount": begin
+          a = next_number(); b = next_number();
+          check_send_count(node, int'(a), int'(b));
+        end
+        "wait": begin
+          a = next_number();
+          #(real'(a) * 1000.0);
+        end
+        "corrupt": begin
+          a = next_number(); b = next_number();
+          if (node == 0) corrupt_into_a[a[0]] = 4'b0001; else corrupt_into_b[a[0]] = 4'b0001;
+          #(real'(b));
+          if (node == 0) corrupt_into_a[a[0]] = 4'b0000; else corrupt_into_b[a[0]] = 4'b0000;
+        end
+        "stopclock": begin
+          a = next_number(); b = next_number();
+          if (node == 0) stopped_into_a[a[0]] = 1'b1; else stopped_into_b[a[0]] = 1'b1;
+          #(real'(b));
+          if (node == 0) stopped_into_a[a[0]] = 1'b0; else stopped_into_b[a[0]] = 1'b0;
+        end
+        default: begin
+          $display("FAIL: unknown script command %s in command %0d", command, line_number);
+          $fatal(1, "bad script");
+        end
+      endcase
+    end
+    $fclose(script);
+  endtask
+
+  task automatic check_send_count(input int node, input int port, input int expected);
+`ifndef NO_LINK_MONITOR
+    int count;
+    case ({node[0], port[0]})
+      2'b00:   count = sends_a0.count;
+      2'b01:   count = sends_a1.count;
+      2'b10:   count = sends_b0.count;
+      default: count = sends_b1.count;
+    endcase
+    check(count == expected, $sformatf("node %s port %0d: %0d link sends, model %0d", node_name(node), port, count,
+                                       expected));
+`endif
+  endtask
+
+  // MAIN
+  string script_path;
+  real   limit_us;
+
+  initial begin
+    if (!$value$plusargs("script=%s", script_path)) script_path = "build/test_top/main.script";
+    if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 3000.0;
+    #(500.0);
+    reset_button_n = 1'b1;
+
+    // PLL lock is on led[0], and the domain resets follow within a few cycles
+    wait (node_a.led[0] === 1'b1 && node_b.led[0] === 1'b1);
+    #(2000.0);
+    run_script(script_path);
+    finish();
+  end
+
+  initial begin
+    real limit;
+    #(1.0);
+    limit = limit_us;
+    #(limit * 1000.0);
+    $display("FAIL: time-out after %0.0f us", limit);
+    failed++;
+    $display("%0d passed, %0d failed", passed, failed);
+    $fatal(1, "top-level test timed out");
+  end
+
+  // PROGRESS
+  initial if ($test$plusargs("progress")) forever begin
+    #(20_000.0);
+    $display("%0.0f us", $realtime / 1000.0);
+  end
+
+endmodule
