@@ -290,21 +290,29 @@ Training
 A port trains both directions after a power-up and after every retrain.
 While training, a transmitter sends training blocks with ``TS1`` until its own receiver has locked, then with ``TS2``.
 A receiver that has seen eight ``TS2`` blocks in a row reports the peer locked, and its transmitter sends 16 more ``TS2`` blocks and then starts sending frames, ``IDLE`` and ``SKIP``.
-A port whose link-local domain is in reset sends training word 0 on every lane.
 
-A port retrains when any of these occurs:
+A port retrains on any of these triggers:
 
-- its received clock has not toggled for 1 us
-- four training words arrive in a row outside a frame after the peer has sent ``START``, ``IDLE`` or ``SKIP`` (the peer asks for training)
-- its link layer asks for training, after 200 us of an open SYNC handshake with the physical layer up
-- a write of 1 to ``LINK_CONTROL`` bit 0
-- its receiver loses lock after training
-- a reset of either of its link domains
+.. list-table::
+   :header-rows: 1
 
-A retrain holds both link domains of the port in reset for at least 16 engine cycles and then trains.
+   * - Trigger
+     - Detected
+   * - received clock absent for 1 us
+     - no change of a divided receive-clock bit for 50 engine cycles
+   * - peer asks for training
+     - 4 training words in a row outside a frame, after the peer has sent ``START``, ``IDLE`` or ``SKIP``
+   * - link layer asks for training
+     - the SYNC handshake has been open for the retrain-request time with the physical layer up
+   * - force retrain bit
+     - write of 1 to bit 0 of ``LINK_CONTROL``
+   * - lost lock
+     - the receiver lock drops while the transmitter is past ``TS1``
+
+Every trigger resets both link domains of the port for at least 16 engine cycles, and a soft reset of either link domain has the same effect.
+While the local domain is in reset the port sends training word 0 on every lane, which a running peer takes as a training request.
 The other port is not touched.
-One training pass takes about 42 us, and both ports are up again within about 43 us of the peer clock returning.
-A pass is repeated only when the peer's words change in the middle of it, and two passes fit in the 100 us target.
+Both ports are up again within 100 us of the cause of a retrain.
 
 .. list-table:: Measured in the back-to-back testbench (Verilator and Icarus)
    :header-rows: 1
@@ -328,22 +336,46 @@ Clock compensation
 ~~~~~~~~~~~~~~~~~~
 
 The two boards' clocks may differ by up to 300 ppm.
-A transmitter sends ``SKIP`` at the first frame boundary after 885 words without one, so a ``SKIP`` goes out at least once every 1,024 words.
-A receiver drops ``START``, ``IDLE``, ``SKIP`` and training words before its elastic buffer, and a write into a full buffer sets the sticky overflow bit of ``LINK_STATUS``.
+A transmitter sends ``SKIP`` at the first frame boundary after 885 words without one.
 
 Protocol
 ~~~~~~~~
 
 Both boards run the same link layer, and a peer must follow these rules.
 
-- DATA frames are numbered in send order, modulo 4,096, and at most 64 are unacknowledged at a time.
-- A receiver takes only the DATA frame with the expected sequence number, a good CRC and room in its buffer for the frame's cost.
-- A DATA frame ahead of the expected number, or a bad frame, is dropped and answered with one NAK per expected number. A frame behind it is a duplicate and is dropped and acknowledged again.
-- A NAK, a SYNC or an expired replay timer sends the sender back to its oldest unacknowledged frame, and it sends every frame from there again in order.
-- ``acknowledge`` and ``credit_limit`` are cumulative, so a lost frame costs nothing once a later one arrives. The credit limit is the units received plus 128 minus the units the engine still holds.
-- A new DATA frame may go only when the peer's credit limit minus the units already sent, modulo 65,536, is at least its cost.
-- A pending acknowledgement rides in the next header, or in an ACK frame once it has waited the ACK delay. An idle transmitter repeats the ACK every repeat period.
+- A sender numbers its DATA frames in send order, modulo 4,096, and holds at most 64 unacknowledged frames.
+- It charges a DATA frame its cost when the frame is first sent, and sends a new frame only when the peer's credit limit minus the units already sent, modulo 65,536, is at least that cost. A replayed frame needs no credit.
 - The frames of one message go back to back with only control frames between them.
+- The credit limit that a receiver sends is the units received plus 128 minus the units its engine still holds, modulo 65,536. The credit limit and ``acknowledge`` are cumulative, so a lost frame costs nothing once a later one arrives.
+- A pending acknowledgement rides in the next header, or in an ACK frame once it has waited the ACK delay. An idle transmitter repeats the ACK every repeat period, which carries a lost credit return to a sender that has nothing else to hear.
+- A sender keeps a replay timer that runs while unacknowledged frames exist and restarts whenever a frame is retired. On expiry it goes back to its oldest unacknowledged frame, which covers a single-frame message lost whole and a lost NAK.
+- A receiver stores a DATA frame only when its sequence number is the expected one and its epoch is not 0, and commits it only when its CRC and word count are good and the receive buffer has room for its cost.
+
+A receiver handles each good frame as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Action
+   * - any good frame
+     - take its credit limit, note its epoch, and, unless fresh or flushing (see `Retrain and epochs`_), apply its acknowledgement if it lies between the acknowledged and the highest sent sequence number
+   * - DATA, expected number, stored
+     - commit, advance the expected number, add its cost to the units received and to the buffer occupancy, allow a new NAK
+   * - DATA, expected number, not stored
+     - drop (no staging room, or the buffer lacks room for its cost), send a NAK unless one was sent for this expected number
+   * - DATA, up to 2,047 ahead
+     - drop, count a sequence error, send a NAK unless one was sent for this expected number
+   * - DATA, behind
+     - drop as a duplicate and acknowledge again
+   * - NAK
+     - send again from the oldest unacknowledged frame
+   * - SYNC
+     - send again from the oldest unacknowledged frame, answer with SYNC_ACK
+   * - SYNC_ACK
+     - close the handshake if it is open
+   * - bad frame
+     - drop, count a CRC error, send a NAK unless one was sent for this expected number
 
 .. list-table:: Timers
    :header-rows: 1
@@ -383,21 +415,24 @@ Retrain and epochs
 A link layer opens a SYNC handshake after every retrain and after its own engine reset.
 While it is open it sends SYNC at once and then every SYNC period, sends no DATA and no ACK, and holds ``link_up`` low.
 A SYNC is answered with SYNC_ACK, and the first SYNC_ACK received closes the handshake.
-Both sides then resend from the other side's acknowledgement, so a retrain loses no message and delivers none twice.
+After a retrain each side goes back to the other's acknowledgement, so a retrain loses no message and delivers none twice.
 The other board sees a retrain only as a pause, a ``LINK_DOWN`` event and a ``LINK_UP`` event.
 
 An engine reset ends the life of a link layer, and the peer sees it as a new epoch.
+The epoch field takes two values.
 
-- After an engine reset the link layer receives nothing and sends nothing for the quiet time, so every frame of its earlier life has gone.
-- It then sends SYNC with epoch 0, sends and takes no DATA, and takes its sequence numbers from the ``acknowledge`` of the peer's frames. It sends epoch 1 from the first SYNC_ACK on.
+- After an engine reset the link layer receives nothing and sends nothing for the quiet time, so every frame and answer of its earlier life has gone.
+- It is then fresh and sends SYNC with epoch 0. It keeps epoch 0 until a SYNC_ACK arrives, and sends epoch 1 from then on.
+- A fresh link layer sends no DATA, takes no DATA and does not acknowledge. It sets all its sequence numbers to the ``acknowledge`` of each good frame, so it starts where the peer expects it.
 - A frame with epoch 0 from a peer whose last epoch was not 0 is a new epoch. Repeated epoch-0 frames change nothing, and two link layers reset together see no new epoch.
 
-On a new epoch the surviving board does the following.
+On a new epoch the surviving side flushes its sends and does the following.
 
 - It raises ``PEER_EPOCH`` no later than the first send that fails.
-- Sends that the peer had acknowledged complete with ``OK``. Every other send handed to the port completes with ``PEER_RESET``, in send order, including one that is partly handed over.
+- Sends that the peer had acknowledged complete with ``OK``. Every other send handed to the port completes with ``PEER_RESET``, in send order, including one that is partly handed over. No new message is taken during the flush.
+- After the flush it restarts all its sequence numbers at the peer's latest ``acknowledge`` and its units sent at 0.
+- It restarts its units received at 0, so its credit limit becomes the free space of its receive buffer.
 - A message from the peer that was partly received completes with ``PEER_RESET`` and the bytes received.
-- It restarts its sequence numbers at the peer's acknowledgement and its credit at the free space of its receive buffer.
 
 Ordering and rates
 ~~~~~~~~~~~~~~~~~~
@@ -576,7 +611,7 @@ It executes requests strictly in order of sequence number, one at a time, and an
 - A request whose sequence number is the expected one is executed. The expected number advances only when its status is ``OK`` or ``ADDRESS_ERROR``.
 - Any other status leaves the expected number where it is, so every later request is refused as ``OUT_OF_ORDER`` until the host resends from the refused one. This keeps a doorbell from running after its payload write was refused.
 - A request whose sequence number is one of the 16 before the expected one is a retransmission. A state-changing retransmission gets its cached status again and is not executed. A read is executed again.
-- The status cache holds the final status of the last 16 state-changing requests that advanced the expected number. ``BUSY``, ``MEMORY_ERROR``, ``QUEUE_FULL`` and ``OUT_OF_ORDER`` are never cached.
+- The status cache holds the final status of the last 16 state-changing requests that advanced the expected number. ``BUSY``, ``MEMORY_ERROR``, ``QUEUE_FULL`` and ``OUT_OF_ORDER`` are never cached, and a read that advances the expected number leaves its entry empty.
 - ``SYNC`` is accepted with any sequence number. It sets the expected number to its own plus one, clears the cache and records itself in it. A ``SYNC`` whose number is in the window and whose cache entry is a ``SYNC`` is a retransmission and is answered ``OK`` without effect.
 - A state-changing retransmission whose cache entry is empty or holds a ``SYNC`` is answered ``OUT_OF_ORDER``.
 - An unknown opcode is answered ``ADDRESS_ERROR``, counts as state-changing and advances the expected number.

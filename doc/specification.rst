@@ -104,445 +104,47 @@ Every crossing is one of the following, and `Clock crossings`_ lists them all:
 Node memory
 -----------
 
-Node memory is 128 MB with 27-bit byte addresses.
-It is made of two SDRAM channels, and addresses are interleaved between them every 1 KB (address bit 10 selects channel B).
-A channel address is ``{address[26:11], address[9:0]}``, which splits into row (13 bits), bank (2 bits), column (9 bits, 32-bit words) and byte (2 bits) from the top.
-A 1 KB block therefore lies in one row of one bank of one channel.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Byte addresses
-     - Use
-   * - General
-     - 0x000_0000 to 0x77F_FFFF
-     - payload buffers, completion queues, event queue (placed by the host)
-   * - Bounce
-     - 0x780_0000 to 0x7FF_FFFF
-     - 2,048 unexpected-message slots of 4 KB (slot ``s`` at 0x780_0000 + 4,096 s)
-
-The host must not write to the bounce region while the engine runs, and the outcome of such a write is undefined.
-Buffers should be 32-byte aligned, because an unaligned 256-byte transfer costs a ninth burst (see `Budgets`_).
+The node-memory address map, the bounce region and the cost of unaligned buffers are given in the Node memory section of the Queue-pair engine prototype interface.
 
 Data formats
 ------------
 
-Every format is little-endian in node memory and in the engine: bit 0 of a 64-bit word is bit 0 of its lowest-addressed byte.
-Reserved fields are written as zero and ignored on receipt.
+Every format is little-endian in the engine as in node memory.
 
 Message header
 ~~~~~~~~~~~~~~
 
-One 64-bit word that travels in the first link frame of every message and enters the matcher.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bits
-     - Field
-     - Meaning
-   * - 15:0
-     - ``context_id``
-     - communicator context
-   * - 31:16
-     - ``source``
-     - sender's rank in that context
-   * - 47:32
-     - ``tag``
-     - message tag
-   * - 60:48
-     - ``length``
-     - message length in bytes, 0 to 4,096
-   * - 63:61
-     - ``opcode``
-     - 0 send, 1 fetch-and-add, others reserved
+The message header is given in the Link ports section of the interface document.
 
 Link frame
 ~~~~~~~~~~
 
-A link frame is a sequence of 16-bit words on the four lanes of one direction.
-The physical layer owns the start word, the idle, clock-compensation and training words and the CRC, and `Link ports`_ defines them.
-Between the start word and the CRC a frame carries 64-bit words, sent low half first:
-
-#. the link header
-#. the message header, in the first frame of a message only
-#. the payload, ``ceil(payload_length / 8)`` words, padded with zero bytes
-#. CRC-32 (IEEE 802.3, reflected, initial value and final XOR 0xFFFFFFFF) over every frame word after the start word, as two 16-bit words
-
-Control frames (every type except DATA) carry the link header alone.
-A message of ``n`` bytes is sent as ``max(1, ceil(n / 256))`` frames, back to back, and every frame but the last carries 256 payload bytes.
-
-.. list-table:: Link header
-   :header-rows: 1
-
-   * - Bits
-     - Field
-     - Meaning
-   * - 3:0
-     - ``type``
-     - 1 DATA, 2 ACK (acknowledgement and credit only), 3 NAK, 4 SYNC, 5 SYNC_ACK, others reserved
-   * - 4
-     - ``first``
-     - DATA: first frame of a message (a message header follows)
-   * - 5
-     - ``last``
-     - DATA: last frame of a message
-   * - 7:6
-     - reserved
-     -
-   * - 19:8
-     - ``sequence_number``
-     - DATA: frame sequence number, modulo 4,096
-   * - 31:20
-     - ``acknowledge``
-     - next sequence number the sender of this frame expects (cumulative)
-   * - 47:32
-     - ``credit_limit``
-     - cumulative count of 64-byte receive-buffer units the peer may have consumed, modulo 65,536
-   * - 56:48
-     - ``payload_length``
-     - DATA: message bytes in this frame, 0 to 256
-   * - 60:57
-     - ``epoch``
-     - sender's link epoch (see `Link ports`_)
-   * - 63:61
-     - reserved
-     -
-
-Every frame, of any type, carries the current ``acknowledge`` and ``credit_limit``.
-An ACK frame needs no credit.
-A DATA frame consumes ``max(1, ceil((payload_length + 8 first) / 64))`` credit units, where ``first`` is 1 when a message header is present.
+The link frame, the link header and the credit cost of a frame are given in the Link ports section of the interface document.
 
 Work-queue entries
 ~~~~~~~~~~~~~~~~~~
 
-A work-queue entry is 32 bytes (four 64-bit words) and reaches the engine in a doorbell.
-Send and receive entries share one layout.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Bits
-     - Field
-     - Meaning
-   * - 0
-     - 7:0
-     - ``opcode``
-     - 1 send, 2 receive, 3 fetch-and-add (reserved until that operation is built)
-   * - 0
-     - 8
-     - ``any_source``
-     - receive: source is a wildcard
-   * - 0
-     - 9
-     - ``any_tag``
-     - receive: tag is a wildcard
-   * - 0
-     - 10
-     - ``unsignaled``
-     - send: write no completion entry on success
-   * - 0
-     - 15:11
-     - reserved
-     -
-   * - 0
-     - 31:16
-     - ``request_id``
-     - returned in the completion entry
-   * - 0
-     - 47:32
-     - ``tag``
-     -
-   * - 0
-     - 63:48
-     - ``context_id``
-     -
-   * - 1
-     - 26:0
-     - ``address``
-     - node-memory byte address of the buffer
-   * - 1
-     - 31:27
-     - reserved
-     -
-   * - 1
-     - 44:32
-     - ``length``
-     - bytes to send, or receive buffer size, 0 to 4,096
-   * - 1
-     - 47:45
-     - reserved
-     -
-   * - 1
-     - 63:48
-     - ``rank``
-     - send: own rank placed in the message header; receive: source rank to match
-   * - 2, 3
-     - 63:0
-     - reserved
-     - fetch-and-add operands
+The work-queue entry is given in the Node memory section of the interface document.
 
 Completion entry
 ~~~~~~~~~~~~~~~~
 
-A completion entry is 16 bytes, written to one of 64 completion queues in node memory.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Bits
-     - Field
-     - Meaning
-   * - 0
-     - 7:0
-     - ``opcode``
-     - 1 send done, 2 receive done, 3 fetch-and-add done
-   * - 0
-     - 15:8
-     - ``status``
-     - see the table below
-   * - 0
-     - 31:16
-     - ``request_id``
-     - from the work-queue entry
-   * - 0
-     - 47:32
-     - ``tag``
-     - receive: the message's tag
-   * - 0
-     - 63:48
-     - ``source``
-     - receive: the message's source rank
-   * - 1
-     - 12:0
-     - ``length``
-     - receive: bytes deposited; send: bytes sent
-   * - 1
-     - 15:13
-     - reserved
-     -
-   * - 1
-     - 31:16
-     - ``context_id``
-     -
-   * - 1
-     - 41:32
-     - ``queue_pair``
-     -
-   * - 1
-     - 42
-     - ``port``
-     - link port of the message
-   * - 1
-     - 62:43
-     - reserved
-     -
-   * - 1
-     - 63
-     - ``phase``
-     - 1 on the first pass through the queue, inverted on every wrap
-
-.. list-table:: Completion status
-   :header-rows: 1
-
-   * - Code
-     - Name
-     - Meaning
-   * - 0
-     - ``OK``
-     -
-   * - 1
-     - ``TRUNCATED``
-     - the message was longer than the receive buffer, and ``length`` bytes were deposited
-   * - 2
-     - ``PEER_RESET``
-     - the peer's engine was reset before the send was acknowledged, or while this message was arriving
-   * - 3
-     - ``LIST_FULL``
-     - the receive missed and the posted list was full, so it was not posted
-   * - 4
-     - ``MEMORY_ERROR``
-     - a node-memory transfer of this operation was lost to a memory-domain reset
-   * - 5
-     - ``QUEUE_ERROR``
-     - the work-queue entry was malformed (bad opcode, length over 4,096)
+The completion entry and its status codes are given in the Node memory section of the interface document.
 
 Event entry
 ~~~~~~~~~~~
 
-One event queue in node memory receives 16-byte event entries.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Bits
-     - Field
-     - Meaning
-   * - 0
-     - 7:0
-     - ``code``
-     - see the table below
-   * - 0
-     - 15:8
-     - ``unit``
-     - 0 global, 1 link port 0, 2 link port 1, 3 host port, 4 memory, 5 queue-pair engine, 6 matcher, 7 DMA, 8 completions
-   * - 0
-     - 31:16
-     - ``argument``
-     - code-specific (completion queue, queue pair, slot)
-   * - 0
-     - 63:32
-     - ``time``
-     - engine cycle counter, low 32 bits
-   * - 1
-     - 62:0
-     - ``detail``
-     - code-specific
-   * - 1
-     - 63
-     - ``phase``
-     - as for completion entries
-
-.. list-table:: Event codes
-   :header-rows: 1
-
-   * - Code
-     - Name
-   * - 1
-     - ``LINK_UP``
-   * - 2
-     - ``LINK_DOWN`` (retrain started)
-   * - 3
-     - ``PEER_EPOCH`` (the peer's engine was reset)
-   * - 4
-     - ``COMPLETION_OVERFLOW``
-   * - 5
-     - ``ECC_CORRECTED``
-   * - 6
-     - ``ECC_UNCORRECTABLE``
-   * - 7
-     - ``STAMP_EXHAUSTED`` (fatal)
-   * - 8
-     - ``MEMORY_RESET``
+The event entry and its codes are given in the Node memory section of the interface document.
 
 Completion and event queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each completion queue has a base address (32-byte aligned), a size of 2\ :sup:`n` entries (n from 4 to 14), a producer index kept by the engine and a consumer index written by the host.
-The engine writes entry ``producer mod size`` and then advances the producer index.
-Entries of one queue are written in completion order, and the host finds new entries by their ``phase`` bit.
-When a queue holds ``size - 1`` unconsumed entries the next entry is not written, the queue's overflow flag is set and a ``COMPLETION_OVERFLOW`` event is raised.
-The event queue works the same way, and on its own overflow it sets a flag and drops the event.
+The completion and event queues are given in the Node memory section of the interface document.
 
 Host-port frame
 ~~~~~~~~~~~~~~~
 
-Host requests travel in raw Ethernet II frames with EtherType 0x88B5 (IEEE local experimental).
-A frame carries one request or one response, and the frame check sequence must be good before a request is executed.
-The header follows the EtherType, and its multi-byte fields are big-endian.
-Data bytes are node-memory bytes in address order, and register values are big-endian 32-bit words.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bytes
-     - Field
-     - Meaning
-   * - 0 to 1
-     - ``sequence_number``
-     - request sequence number, modulo 65,536, echoed in the response
-   * - 2
-     - ``opcode``
-     - see the table below
-   * - 3
-     - ``status``
-     - zero in a request, the outcome in a response
-   * - 4 to 7
-     - ``address``
-     - register byte address, node-memory byte address, or doorbell target (below)
-   * - 8 to 9
-     - ``length``
-     - data bytes that follow in the request (writes, doorbells) or are asked for (reads)
-   * - 10 to 11
-     - reserved
-     -
-   * - 12 onwards
-     - data
-     - up to 1,024 bytes
-
-.. list-table:: Host opcodes
-   :header-rows: 1
-
-   * - Code
-     - Request
-     - State-changing
-     - Data
-   * - 0x00
-     - ``SYNC``: set the expected sequence number to this request's plus one
-     - yes
-     - none
-   * - 0x01
-     - ``REGISTER_READ``: ``length / 4`` consecutive registers
-     - no
-     - response
-   * - 0x02
-     - ``REGISTER_WRITE``
-     - yes
-     - request, multiple of 4 bytes
-   * - 0x03
-     - ``MEMORY_READ``: 1 to 1,024 bytes
-     - no
-     - response
-   * - 0x04
-     - ``MEMORY_WRITE``: 1 to 1,024 bytes
-     - yes
-     - request
-   * - 0x05
-     - ``DOORBELL``: work-queue entries, a multiple of 32 bytes up to 1,024
-     - yes
-     - request
-
-For a doorbell, ``address`` bits 9:0 are the queue pair and bit 16 selects the receive queue (0 send, 1 receive).
-
-.. list-table:: Host response status
-   :header-rows: 1
-
-   * - Code
-     - Name
-     - Meaning
-   * - 0
-     - ``OK``
-     - executed
-   * - 1
-     - ``BUSY``
-     - not executed, because the logic behind it is in reset
-   * - 2
-     - ``ADDRESS_ERROR``
-     - not executed (unmapped register, length out of range, memory range over the top of node memory)
-   * - 3
-     - ``OUT_OF_ORDER``
-     - not executed, because it is not the expected sequence number
-   * - 4
-     - ``MEMORY_ERROR``
-     - partly executed, because a memory-domain reset lost a write or read
-   * - 5
-     - ``UNSYNCED``
-     - not executed, because no ``SYNC`` has been received since the host port was reset
-   * - 6
-     - ``QUEUE_FULL``
-     - not executed, because the queue pair's work queue has no room for every entry of the doorbell
-
-The host port executes requests strictly in order of sequence number, one at a time.
-A request whose sequence number is the expected one is executed, and the expected number advances only when its status is ``OK`` or ``ADDRESS_ERROR``.
-Any other status leaves the expected number where it is, so every later request is refused as ``OUT_OF_ORDER`` until the host resends from the refused one.
-This keeps a doorbell from being executed after its payload write was refused.
-A request whose sequence number is one of the 16 before the expected one is a retransmission: a state-changing request gets its cached status again without being executed, and a read is executed again.
-The status cache holds the final status of the last 16 state-changing requests, and ``BUSY`` is never cached.
-A memory write counts as executed only when the SDRAM controller has acknowledged every write burst, so a doorbell never overtakes the payload written before it.
+The host-port frame, its opcodes and statuses and the sequence rules are given in the Host port section of the interface document.
 
 Register bus and register map
 -----------------------------
@@ -594,76 +196,7 @@ A unit whose logic is in reset acknowledges at once with ``register_busy`` high,
 The interconnect raises ``register_request`` only towards the block that the address selects, and answers an address outside every block with ``register_error``.
 Reads have no side effects unless a register's description says otherwise.
 
-.. list-table:: Register blocks
-   :header-rows: 1
-
-   * - Base
-     - Block
-     - Unit
-   * - 0x0000
-     - global (identity, resets, clocks)
-     - shell
-   * - 0x1000
-     - link port 0
-     - shell
-   * - 0x1800
-     - link port 1
-     - shell
-   * - 0x2000
-     - host port
-     - shell
-   * - 0x3000
-     - SDRAM channel A
-     - shell
-   * - 0x3800
-     - SDRAM channel B
-     - shell
-   * - 0x4000
-     - queue-pair engine
-     - engine
-   * - 0x5000
-     - tag matcher
-     - engine
-   * - 0x6000
-     - DMA channels
-     - engine
-   * - 0x7000
-     - completions, events and counters
-     - engine
-
-.. list-table:: Global registers
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Meaning
-   * - 0x0000
-     - ``IDENTITY``
-     - RO
-     - 0x574E_4943
-   * - 0x0004
-     - ``VARIANT``
-     - RO
-     - bits 7:0 variant (0 compute, 1 service), 19:8 log2 queue pairs, 23:20 posted banks, 27:24 DMA channels
-   * - 0x0008
-     - ``SCRATCH``
-     - RW
-     -
-   * - 0x0010
-     - ``SOFT_RESET``
-     - W1P
-     - one bit per reset domain (see `Resets`_), each held for 64 reference cycles
-   * - 0x0014
-     - ``RESET_STATUS``
-     - RO
-     - one bit per reset domain, 1 while that domain is in reset
-   * - 0x0018
-     - ``CLOCK_STATUS``
-     - RO
-     - bit 0 PLLs locked, 1 and 2 link receive clock present (ports 0 and 1), 3 Ethernet receive clock present
-
-The registers of each unit block are given in that unit's section and gathered in the interface document.
+The register blocks and every register in them are given in the Registers section of the interface document.
 
 Shell-engine boundary
 ---------------------

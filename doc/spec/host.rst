@@ -14,7 +14,7 @@ The executor then takes the kept frames one at a time and in order.
 Memory and doorbell requests go to the engine on the host request stream, and register requests go out on the register bus.
 Each response is built in one of two response slots and streamed through a second ``cdc_fifo`` to the transmit MAC.
 
-Only 1000 Mb/s is supported. There is no autonegotiation logic, so the PHY must be strapped or set up over MDIO for 1000BASE-T.
+Only 1000 Mb/s is supported, and the interface document states what the PHY must provide.
 
 RGMII and I/O cells
 ^^^^^^^^^^^^^^^^^^^
@@ -90,49 +90,7 @@ Frame bytes are counted and run through CRC-32 from the destination address to t
 A good frame leaves the register at the residue 0xDEBB20E3.
 The last four bytes are held back, so the FCS never reaches the ring.
 
-.. list-table:: Frame sizes (bytes with FCS)
-   :header-rows: 1
-
-   * - Limit
-     - Value
-     - Derivation
-   * - minimum
-     - 64
-     - Ethernet minimum, a request without data is padded to it
-   * - maximum
-     - 1,054
-     - 14 Ethernet header + 12 request header + 1,024 data + 4 FCS
-
-Every frame ends in one of the outcomes below, and only an accepted frame is answered.
-
-.. list-table:: Receive outcomes
-   :header-rows: 1
-
-   * - Condition, first that applies
-     - Outcome
-     - Counter
-   * - a word lost in a crossing reset
-     - dropped
-     - ``FRAMES_DROPPED``
-   * - shorter than 64 or longer than 1,054 bytes
-     - dropped
-     - ``SIZE_ERRORS``
-   * - bad FCS, or RX_ER during the frame
-     - dropped
-     - ``FCS_ERRORS``
-   * - destination neither the port's own address nor broadcast, or EtherType not 0x88B5
-     - ignored
-     - ``FRAMES_IGNORED``
-   * - receive ring or frame queue full
-     - dropped
-     - ``FRAMES_DROPPED``
-   * - otherwise
-     - accepted
-     - ``FRAMES_RECEIVED``
-
-The port's own address is held in ``MAC_HIGH`` and ``MAC_LOW`` and is 02:57:4E:49:43:00 after reset.
-Broadcast is accepted so that a host can reach a board before it knows the board's address.
-A response always goes to the source address of its request, from the port's own address.
+The frame sizes, the receive outcomes with their counters and the port's own address are given in the Host port section of the Queue-pair engine prototype interface.
 
 Receive ring
 ^^^^^^^^^^^^
@@ -153,168 +111,23 @@ Request execution
 The executor reads words 0 to 2 of the oldest kept frame, decides the outcome, executes the request if it is due, writes the response header into a free slot, hands the slot to the sender and frees the frame.
 It takes the next frame only when a slot is free, the engine channel is idle and no register access is outstanding.
 
-The sequence rules of the host-port frame section apply.
-Where that section leaves a choice, we made the following decisions:
+The sequence window, the status cache, the ``SYNC`` rules, the order of the request checks and the targets that answer ``BUSY`` are given in the Host port section of the interface document.
 
-- ``SYNC`` is accepted with any sequence number. It sets the expected number to its own plus one, clears the status cache and then records itself in the cache. A ``SYNC`` whose number is in the window and whose cache entry is a ``SYNC`` is a retransmission and is answered ``OK`` without effect.
-- The cache entry of a sequence number is written when the expected number advances past it. It records whether the request was state-changing and whether it ended ``OK`` or ``ADDRESS_ERROR``, which are the only statuses that advance. A read leaves the entry empty.
-- A state-changing retransmission whose cache entry is empty or holds a ``SYNC`` is answered ``OUT_OF_ORDER``.
-- An unknown opcode is answered ``ADDRESS_ERROR``, is counted as state-changing and advances the expected number.
-- A write or doorbell whose frame holds fewer data bytes than its ``length`` is answered ``ADDRESS_ERROR``.
-- A register request must be 4-byte aligned, a multiple of 4 bytes long and must not cross a 2 KB boundary, so it stays inside one register block.
-
-The checks run in this order for every accepted frame, and the first that applies gives the status.
-
-.. list-table:: Request outcomes
-   :header-rows: 1
-
-   * - Condition
-     - Status
-     - Executed
-     - Expected number
-   * - ``SYNC`` retransmission (in the window, cached ``SYNC``)
-     - ``OK``
-     - no
-     - kept
-   * - other ``SYNC``
-     - ``OK``
-     - yes
-     - set to sequence + 1
-   * - no ``SYNC`` since the host domain was reset
-     - ``UNSYNCED``
-     - no
-     - kept
-   * - expected number, or a read within the 16 before it, with a bad opcode, length, address or data size
-     - ``ADDRESS_ERROR``
-     - no
-     - advances if expected
-   * - as above, target domain in reset (see below)
-     - ``BUSY``
-     - no
-     - kept
-   * - as above, executed
-     - the target's status (``OK``, ``ADDRESS_ERROR``, ``BUSY``, ``MEMORY_ERROR``, ``QUEUE_FULL``)
-     - yes
-     - advances on ``OK`` and ``ADDRESS_ERROR`` if expected
-   * - state-changing, within the 16 before the expected number, cached
-     - cached status
-     - no
-     - kept
-   * - state-changing, within the 16, not cached
-     - ``OUT_OF_ORDER``
-     - no
-     - kept
-   * - any other number
-     - ``OUT_OF_ORDER``
-     - no
-     - kept
-
-A target is in reset when its ``domain_in_reset`` bit is set as the request is decided.
-
-- memory reads and writes: the ``engine`` or ``memory`` domain
-- doorbells: the ``engine`` domain
-- registers 0x1000 to 0x1FFF and 0x4000 to 0x7FFF: the ``engine`` domain
-- any register that acknowledges with ``register_busy``
-
-Register requests are executed one register at a time, in address order, each with one bus access.
-An access that ends with ``register_error`` or ``register_busy`` stops the request, and registers before it stay written.
-A reset of the target that starts during a memory, doorbell or register request turns its answer into ``BUSY`` (or ``MEMORY_ERROR`` from the engine), and the host must resend the request whole.
-
-The engine's answer to a memory write comes only after every SDRAM burst is acknowledged, so a doorbell that follows a write is never executed before the write is complete.
-A write that fails in a memory-domain reset is answered ``MEMORY_ERROR`` and does not advance the expected number, so the doorbell behind it gets ``OUT_OF_ORDER`` until the host resends the write.
-Because ``BUSY`` and ``MEMORY_ERROR`` are never cached, the resent write is executed again.
-
-Responses
-^^^^^^^^^
-
-A response carries the request's sequence number, opcode, address and length with the outcome in ``status``.
-Read data follows the header only when the status is ``OK``, and then it holds exactly ``length`` bytes.
-Register values are big-endian, as in the request.
+A register request makes one bus access per register.
 
 MAC transmit
 ^^^^^^^^^^^^
 
-The transmitter sends seven preamble bytes and the delimiter, the response bytes, zero padding up to 60 bytes and the FCS, and then stays idle for a gap of 12 bytes.
-Responses therefore leave as frames of 64 to 1,054 bytes.
+The transmitter frames each response as the Host port section of the interface document gives.
 The sender streams a slot at one word per ``clk_engine`` cycle, which is faster than the 8 ``clk_memory`` cycles that a word takes on the wire, so the transmitter does not run dry unless the crossing is reset.
-If it does run dry in a frame, it sends one byte with TX_ER set and ends the frame, so the PHY sends an error symbol and the host drops the frame.
+If it does run dry in a frame, it ends the frame with TX_ER as the interface document gives, and the PHY sends an error symbol.
 
 Register block
 ^^^^^^^^^^^^^^
 
-.. list-table:: Host port registers (block 0x2000)
-   :header-rows: 1
+The registers of block 0x2000 are given in the Registers section of the interface document.
 
-   * - Address
-     - Name
-     - Access
-     - Meaning
-   * - 0x2000
-     - ``MAC_HIGH``
-     - RW
-     - bits 15:0 own address bytes 0 and 1 (byte 0 in bits 15:8), reset 0x0257
-   * - 0x2004
-     - ``MAC_LOW``
-     - RW
-     - own address bytes 2 to 5 (byte 2 in bits 31:24), reset 0x4E49_4300
-   * - 0x2008
-     - ``CONTROL``
-     - RW
-     - bit 0 ``PHY_RESET`` holds ``phy_reset_n`` low while set, reset 0
-   * - 0x200C
-     - ``STATUS``
-     - RO
-     - bit 0 synchronized (a ``SYNC`` was received), bits 31:16 expected sequence number
-   * - 0x2010
-     - ``MDIO_COMMAND``
-     - RW
-     - bits 15:0 write data, 20:16 register, 25:21 PHY address, 26 read (1) or write (0). A write starts a clause 22 access and is ignored while one is running
-   * - 0x2014
-     - ``MDIO_STATUS``
-     - RO
-     - bit 31 busy, bits 15:0 data of the last read
-   * - 0x2020
-     - ``FRAMES_RECEIVED``
-     - RO
-     - frames accepted for execution
-   * - 0x2024
-     - ``FCS_ERRORS``
-     - RO
-     - frames dropped for a bad FCS or RX_ER
-   * - 0x2028
-     - ``SIZE_ERRORS``
-     - RO
-     - frames dropped for their size
-   * - 0x202C
-     - ``FRAMES_IGNORED``
-     - RO
-     - good frames for another address or EtherType
-   * - 0x2030
-     - ``FRAMES_DROPPED``
-     - RO
-     - good frames lost to a full ring or queue or to a crossing reset
-   * - 0x2034
-     - ``REQUESTS``
-     - RO
-     - requests answered
-   * - 0x2038
-     - ``REQUESTS_REFUSED``
-     - RO
-     - requests answered with any status but ``OK``
-   * - 0x203C
-     - ``RETRANSMISSIONS``
-     - RO
-     - requests within the 16 before the expected number
-   * - 0x2040
-     - ``FRAMES_SENT``
-     - RO
-     - responses handed whole to the transmitter
-
-Counters are 32 bits, wrap, and are cleared only by a host-domain reset.
-Writes to read-only registers are ignored, and any other address in the block answers ``register_error``.
-
-MDC runs at ``clk_engine`` / 24 (2.08 MHz), below the 2.5 MHz limit of clause 22.
-A frame is 32 preamble bits and 32 command bits, so an access takes 30.7 us.
+MDC runs at ``clk_engine`` / 24, which keeps it below the 2.5 MHz limit of clause 22, and the interface document gives the access time.
 ``mdio_out`` changes while MDC is low, and read data is sampled just before MDC rises, through a two-flop synchronizer.
 ``mdio_drive`` is low during the turnaround and data bits of a read.
 
@@ -330,7 +143,7 @@ The port reports it on ``ethernet_rx_in_reset`` and reports a running receive cl
    * - Domain
      - Effect in the host port
    * - ``host``
-     - Executor, ring, slots, registers and counters are cleared, and every request gets ``UNSYNCED`` until a ``SYNC``. The engine channel and the register bus master are reset by the board only. They finish a request that is being sent to the engine with beats whose byte enables are all clear, take and drop its response, and finish an open register access, so the engine and the units never see a half request.
+     - Executor, ring, slots, registers and counters are cleared. The engine channel and the register bus master are reset by the board only. They finish a request that is being sent to the engine with beats whose byte enables are all clear, take and drop its response, and finish an open register access, so the engine and the units never see a half request.
    * - ``engine``
      - Memory, doorbell and engine-register requests are answered ``BUSY``. A request in flight is abandoned at once and answered ``BUSY``.
    * - ``memory``

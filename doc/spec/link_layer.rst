@@ -29,8 +29,7 @@ The transmitter picks one frame at each frame boundary, in this order:
 #. ACK, when an acknowledgement has waited the ACK delay or the transmitter has been idle for the repeat period
 
 DATA frames therefore leave in sequence order, and the frames of one message go back to back with only control frames between them.
-A new frame is charged ``max(1, ceil((payload_length + 8 first) / 64))`` units when it is first sent.
-It may go only if the peer's credit limit minus the units sent so far, modulo 65,536, is at least that cost.
+Credit is charged and checked as the Protocol section of the interface document gives.
 
 Send-done pulses come from the retire step, which frees one frame per cycle from the oldest up to the acknowledged sequence number.
 Retiring a frame with ``last`` set gives one ``link_tx_done_valid`` pulse, so pulses leave in send order.
@@ -45,81 +44,18 @@ Otherwise the words are dropped.
 Committed words leave on ``link_rx_*`` through a two-beat queue, and ``link_rx_ready`` stalls only that queue, so frame words are always taken at line rate.
 An engine that stalls long enough to fill the ring makes later frames drop, and they come back through NAK and replay.
 
-Each good frame is handled as follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Frame
-     - Action
-   * - any good frame
-     - take its credit limit, note its epoch, and, unless fresh or flushing, apply its acknowledgement if it lies between the acknowledged and the highest sent sequence number
-   * - DATA, expected number, stored
-     - commit, advance the expected number, add its cost to the units received and to the buffer occupancy, allow a new NAK
-   * - DATA, expected number, not stored
-     - drop (no staging room, or the buffer lacks room for its cost), send a NAK unless one was sent for this expected number
-   * - DATA, up to 2,047 ahead
-     - drop, count a sequence error, send a NAK unless one was sent for this expected number
-   * - DATA, behind
-     - drop as a duplicate and acknowledge again
-   * - NAK
-     - send again from the oldest unacknowledged frame
-   * - SYNC
-     - send again from the oldest unacknowledged frame, answer with SYNC_ACK
-   * - SYNC_ACK
-     - close the handshake if it is open
-   * - bad frame
-     - drop, count a CRC error, send a NAK unless one was sent for this expected number
+Each good frame is then handled as the table in the Protocol section of the interface document gives.
 
 Acknowledgements and credits
 """"""""""""""""""""""""""""
 
-Every frame carries the expected sequence number as ``acknowledge`` and the credit limit, which is the units received plus 128 minus the units the engine still holds, modulo 65,536.
-Both are cumulative, so a lost frame costs nothing once a later one arrives.
+The credit limit, the acknowledgement rules and the replay timer are given in the Protocol section of the interface document.
 An in-order or duplicate DATA frame and every nonzero ``link_rx_free`` mark an acknowledgement as pending.
-It rides in the next header, or in a standalone ACK once it has waited the ACK delay.
-An ACK needs no credit.
-An idle transmitter also repeats the ACK every repeat period, which carries a lost credit return to a sender that has nothing else to hear.
-
-The sender keeps a replay timer that runs while unacknowledged frames exist and restarts on every retire step.
-When it expires the sender goes back to the oldest unacknowledged frame.
-This covers a single-frame message lost whole and a lost NAK, where the receiver sees no gap and sends nothing.
 
 Timers
 """"""
 
-.. list-table::
-   :header-rows: 1
-
-   * - Timer
-     - Engine cycles
-     - Time
-     - Runs while
-   * - ACK delay
-     - 32
-     - 0.64 us
-     - an acknowledgement or credit change waits for a header
-   * - Acknowledgement repeat
-     - 500
-     - 10 us
-     - the handshake is closed and no frame has been sent
-   * - SYNC repeat
-     - 1,000
-     - 20 us
-     - the handshake is open
-   * - Replay timeout
-     - 1,000
-     - 20 us
-     - unacknowledged frames exist and none has been retired
-   * - Quiet time
-     - 2,000
-     - 40 us
-     - after an engine reset
-   * - Retrain request
-     - 10,000
-     - 200 us
-     - the handshake is open and ``phy_up`` is high
-
+The timer values are in the Timers table of the interface document.
 We size them from the wire.
 A frame word takes four 16-bit wire words at 75 MHz (53 ns), so the largest frame, with start word, 34 frame words and CRC, takes 139 wire words or 1.85 us.
 The physical layer sends a frame only once it is whole in its buffer, so a frame can wait one frame for itself and up to two frames ahead of it, and it reaches the peer's link layer within about 6 us.
@@ -134,30 +70,17 @@ SYNC handshake and epochs
 """""""""""""""""""""""""
 
 The handshake opens after an engine reset and whenever ``phy_up`` falls.
-While it is open the link layer sends SYNC at once and then every SYNC period, sends no DATA and no ACK, and holds ``link_up`` low.
 ``phy_up`` low also aborts the frame being sent, clears pending NAK and SYNC_ACK, and marks a go-back to the oldest unacknowledged frame.
-The first SYNC_ACK that arrives closes the handshake.
-After a retrain each side goes back to the other's acknowledgement, so no frame is lost or delivered twice.
-
-The epoch field takes two values.
-
-- After an engine reset the link layer is fresh and sends epoch 0. It keeps epoch 0 until a SYNC_ACK arrives, and sends epoch 1 from then on.
-- A fresh link layer sends no DATA, takes no DATA and does not acknowledge. It sets all its sequence numbers to the ``acknowledge`` of each good frame, so it starts where the peer expects it.
-- A frame with epoch 0 from a peer whose last epoch was not 0 is a new epoch. Repeated epoch-0 frames change nothing.
+The handshake, the epoch field and what the surviving side does on a new epoch are given in the Retrain and epochs section of the interface document.
 
 Nothing survives the reset to tell the new SYNC_ACK from one sent to the old life of the link layer, because both answer a SYNC.
 For that reason the link layer stays quiet for the quiet time after an engine reset.
-It discards every frame it receives and sends nothing, so every frame and answer of its earlier life has gone before its first epoch-0 SYNC leaves.
+It discards every frame it receives and sends nothing.
 
-On a new epoch the surviving side does the following.
-
-- It raises ``PEER_EPOCH``, no later than the first done pulse with status 1.
-- It fails every frame held in the replay buffer. Frames already acknowledged are retired first with status 0, and every other message gets a done pulse with ``link_tx_done_status`` 1, in send order, including a message whose beats the engine is still handing over. No new message is taken during the flush.
-- After the flush it restarts all its sequence numbers at the peer's latest ``acknowledge`` and its units sent at 0.
-- On the receive side it restarts the units received at 0, so its credit limit becomes the free space of its buffer.
-- If a message from the peer is partly delivered, one more beat follows it with ``link_rx_last`` and ``link_rx_error`` high and zero data. This beat uses no credit. The engine still frees the units of the delivered part.
-
-Two link layers that are both reset both start with a peer epoch of 0, so neither sees a new epoch.
+On a new epoch the link layer flushes the replay buffer.
+Frames already acknowledged are retired first with done status 0, and every other message gets a done pulse with ``link_tx_done_status`` 1, in send order, including a message whose beats the engine is still handing over.
+If a message from the peer is partly delivered, one more beat follows it with ``link_rx_last`` and ``link_rx_error`` high and zero data.
+This beat uses no credit, and the engine still frees the units of the delivered part.
 
 Resets
 """"""

@@ -18,40 +18,8 @@ Frame boundaries are found in the receive domain, ahead of the elastic buffer, b
 Lanes and words
 """""""""""""""
 
-Lane ``l`` carries bits ``4l`` to ``4l+3`` of each word, and bit ``4l`` goes out first.
-Frame words go out low half first, so a 64-bit frame word takes four wire words, bits 15:0 first.
-
-.. list-table:: Wire words
-   :header-rows: 1
-
-   * - Word
-     - Value
-     - Use
-   * - ``START``
-     - 0x3CC3
-     - opens a frame, the link header follows
-   * - ``IDLE``
-     - 0xA5A5
-     - sent between frames when no frame is ready
-   * - ``SKIP``
-     - 0x5A5A
-     - clock compensation, between frames only
-   * - training words 0 to 6
-     - 0x5555, 0x5555, 0x5555, 0x5555, 0x3333, 0xFFFF, 0x0000
-     - every lane carries the same nibble, so each lane can be aligned on its own
-   * - ``TS1``
-     - 0x6666
-     - training word 7, the sender's receiver is not locked
-   * - ``TS2``
-     - 0x9999
-     - training word 7, the sender's receiver is locked
-
-Any two of these words differ in at least 8 bits.
+The lane mapping, the wire words and the frame on the wire are given in the Link ports section of the Queue-pair engine prototype interface.
 The 28 bits of training words 0 to 6 on one lane match the 32-bit training block at exactly one bit offset, whichever of ``TS1`` and ``TS2`` comes in word 7.
-
-A frame on the wire is ``START``, the frame words and the two CRC words, CRC bits 15:0 first.
-Frames go back to back with no other word between them, except a ``SKIP`` when one is due.
-The receiver finds the end of a frame from its header as given above, so the transmitter must send exactly the words that its header announces.
 
 Training
 """"""""
@@ -67,8 +35,8 @@ The receiver first looks at the raw nibbles of each lane while the peer sends tr
 
 A failed pass starts again at the first step.
 Once locked, the receiver decodes words, and the transmitter changes from ``TS1`` to ``TS2`` at the next block boundary.
-A receiver that has seen 8 ``TS2`` words in a row (``TS1`` starts the count again) reports the peer locked, and its transmitter then sends 16 more ``TS2`` blocks and starts sending frames, ``IDLE`` and ``SKIP``.
-The peer reaches its own 8 ``TS2`` words within those 16 blocks, so both sides come up.
+The ``TS2`` exchange that follows is given in the interface document, and a ``TS1`` starts the count of ``TS2`` words again.
+The peer reaches its own 8 ``TS2`` words within the 16 blocks sent after lock, so both sides come up.
 
 .. list-table:: Training time (75 MHz cycles)
    :header-rows: 1
@@ -90,26 +58,8 @@ The peer reaches its own 8 ``TS2`` words within those 16 blocks, so both sides c
 
 The clock monitor sees a returning clock within 0.2 us and holds the reset for another 16 engine cycles, so a single pass ends within about 43 us of the peer clock returning.
 Scanning every second tap keeps two whole passes inside the 100 us target.
-A second pass is needed only when the peer's words change in the middle of a pass, for instance when the peer itself resets, and a third would miss the target.
-The back-to-back testbench measures these times, the same in Verilator and Icarus:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Event
-     - Both ports up after (us)
-   * - power-up
-     - 40.4
-   * - forced retrain
-     - 42.6
-   * - peer clock returns after 3.3 us away
-     - 37.9
-   * - 1 us ``link_rx`` reset of one port, from its start
-     - 43.1
-   * - 1 us ``link_local`` reset of one port, from its start
-     - 44.0
-   * - link-layer ``phy_retrain``
-     - 39.4
+A second pass is needed only when the peer's words change in the middle of a pass, and a third would miss the target.
+The back-to-back testbench measures these times, the same in Verilator and Icarus, and the interface document lists them with its retrain triggers.
 
 The DELAYF tap is taken as about 25 ps, so 128 taps cover about 3.2 ns, close to one 3.33 ns bit.
 This figure is assumed and has not been measured on a board.
@@ -127,7 +77,7 @@ Clock compensation
 """"""""""""""""""
 
 Between boards that differ by 300 ppm, the faster clock gains one word every 3,333 words.
-The transmitter sends ``SKIP`` at the first frame boundary after 885 words without one.
+The transmitter sends ``SKIP`` by the rule in the Clock compensation section of the interface document.
 A frame is at most 139 wire words (``START``, 136 words for 34 frame words, two CRC words), so a ``SKIP`` goes out at least once every 1,024 words and at most once every 886.
 That costs about 2 bytes per 2 KB, as the link budget assumes.
 
@@ -162,26 +112,8 @@ After ``phy_up`` falls the link layer must start again with a new frame, and the
 Retrain triggers
 """"""""""""""""
 
-.. list-table::
-   :header-rows: 1
-
-   * - Trigger
-     - Detected
-   * - received clock absent for 1 us
-     - no change of a divided receive-clock bit for 50 engine cycles
-   * - peer asks for training
-     - 4 training words in a row outside a frame, after the peer has sent ``START``, ``IDLE`` or ``SKIP``
-   * - link layer asks for training
-     - ``phy_retrain`` pulse
-   * - force retrain bit
-     - write of 1 to bit 0 of ``LINK_CONTROL``
-   * - lost lock
-     - the receiver lock drops while the transmitter is past ``TS1``
-
-Every trigger resets both link domains of the port for at least 16 engine cycles.
+The triggers, and what the port does on each, are given in the Training section of the interface document.
 The receive domain also stays in reset while its clock is absent, and the local domain does not, so the peer keeps getting ``TS1`` blocks and can train at once.
-While the local domain is in reset the port sends training word 0 on every lane, which a running peer takes as a training request.
-The other port is not touched.
 
 Resets
 """"""
@@ -205,41 +137,7 @@ An engine reset does not retrain the physical layer, because the monitor and the
 Registers
 """""""""
 
-The block is at 0x1000 for port 0 and 0x1800 for port 1, and the offsets are within the block.
-While the engine domain is in reset every access is acknowledged with ``register_busy`` high.
-Other offsets answer with ``register_error``, and writes to read-only registers are ignored without an error.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Offset
-     - Name
-     - Access
-     - Meaning
-   * - 0x000
-     - ``LINK_STATUS``
-     - RO
-     - bit 0 ``phy_up``, 1 ``link_up``, 2 received clock present, 3 ``link_rx`` in reset, 4 ``link_local`` in reset, 5 receiver locked, 6 elastic overflow, 11:8 epoch, 15:12 peer epoch, 31:16 credits available
-   * - 0x004
-     - ``LINK_CONTROL``
-     - W1P
-     - bit 0 forces a retrain, reads zero
-   * - 0x008
-     - ``RETRAINS``
-     - RO
-     - retrains since the board reset
-   * - 0x00C
-     - ``LANE_TAPS``
-     - RO
-     - DELAYF tap of lane ``l`` in bits ``8l+6:8l``, valid while locked
-   * - 0x010
-     - ``LANE_SHIFTS``
-     - RO
-     - bit shift of lane ``l`` in bits ``8l+4:8l``, valid while locked
-   * - 0x020 to 0x03C
-     - ``FRAMES_SENT``, ``FRAMES_RECEIVED``, ``FRAMES_REPLAYED``, ``NAKS_SENT``, ``NAKS_RECEIVED``, ``CRC_ERRORS``, ``SEQUENCE_ERRORS``, ``TIMEOUTS``
-     - RO
-     - link-layer counters, in this order
+The port's register block at 0x1000 (port 0) and 0x1800 (port 1) is given in the Registers section of the interface document.
 
 Clock crossings
 """""""""""""""

@@ -91,8 +91,7 @@ A request to the busy bank in another row waits for that bank's last burst.
 The request then issues its bursts back to back, one READ or WRITE per eight cycles, with auto precharge off.
 Rows stay open until another row of the same bank is wanted or a refresh closes them.
 
-Reads and writes are not ordered against each other.
-A read of bytes whose write is not yet acknowledged may see old or new data, burst by burst, so a client that needs its own data waits for the acknowledge, as the engine does.
+Reads and writes are not ordered against each other, with the outcome given in the Ordering and races section of the Queue-pair engine prototype interface, so a client that needs its own data waits for the acknowledge, as the engine does.
 A write is acknowledged 13 cycles after its last WRITE command is decided, once the device has sampled the last word.
 
 Refresh
@@ -109,7 +108,7 @@ After every memory-domain reset the controller waits 25,000 cycles with CKE high
 Requests are taken during this time and wait in the queues.
 CKE is low only under the chip reset, which the board reset pin and a loss of PLL lock assert.
 A memory-domain reset leaves it high, because the device suspends a burst on low CKE and would finish it with undriven data once CKE returned.
-Before the FPGA is configured the pin is not driven, so the board must pull CKE low (*assumed*).
+Before the FPGA is configured the pin is not driven, and the interface document lists the board pull-down that this needs.
 
 Pipeline
 ^^^^^^^^
@@ -374,46 +373,4 @@ The top-level rate run must still measure the figure with real engine traffic.
 Registers
 ^^^^^^^^^
 
-The register block sits at 0x3000 for channel A and 0x3800 for channel B.
-The counters are 32 bits, run freely and wrap, and software takes differences between two reads.
-The channel efficiency is 8 (READS + WRITES) / CYCLES over an interval.
-Writes are acknowledged and dropped, and an offset that is not in the table is answered with ``register_error``.
-While the memory domain is in reset, and for a few cycles after it, an access is answered with ``register_busy``.
-
-.. list-table:: SDRAM registers
-   :header-rows: 1
-
-   * - Offset
-     - Name
-     - Access
-     - Meaning
-   * - 0x00
-     - ``STATUS``
-     - RO
-     - bit 0 initialized, bit 1 request path being flushed, bits 7:4 banks with an open row, bit 8 channel (0 A, 1 B)
-   * - 0x04
-     - ``READS``
-     - RO
-     - READ commands (bursts)
-   * - 0x08
-     - ``WRITES``
-     - RO
-     - WRITE commands (bursts)
-   * - 0x0C
-     - ``ROW_HITS``
-     - RO
-     - requests whose row was open when they were prepared
-   * - 0x10
-     - ``ROW_MISSES``
-     - RO
-     - requests that needed an ACTIVE
-   * - 0x14
-     - ``REFRESHES``
-     - RO
-     - AUTO REFRESH commands after initialization
-   * - 0x18
-     - ``CYCLES``
-     - RO
-     - ``clk_memory`` cycles
-
-A memory-domain reset clears the counters.
+The register block at 0x3000 (channel A) and 0x3800 (channel B) is given in the Registers section of the interface document.
