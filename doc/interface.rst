@@ -437,13 +437,13 @@ On a new epoch the surviving side flushes its sends and does the following.
 Ordering and rates
 ~~~~~~~~~~~~~~~~~~
 
-- Messages sent on one port reach the peer in the order of their send entries' scheduling, and messages between two endpoints on one link never overtake each other.
-- Each message is delivered exactly once across any number of retrains. Only a peer engine reset loses messages, and each lost send completes with ``PEER_RESET``.
+- Messages on one port reach the peer in the order in which the engine scheduled them, so the sends of one queue pair arrive in doorbell order. Messages between two endpoints on one link never overtake each other.
+- Each message is delivered exactly once across any number of retrains. The link loses messages only in a peer engine reset, and each lost send then completes with ``PEER_RESET``.
 - A send completes with ``OK`` only after the peer's link layer has acknowledged its last frame.
 - Messages on different ports have no order between them.
 
-A 256-byte message takes 278.27 byte times on the wire with its share of ``SKIP``, so one port carries 539,045 such messages per second, or 1.104 Gb/s of message data, in each direction.
-A receiving port takes frames at this rate without throttling unless its engine falls behind, and it then withholds credit.
+The specification's Budgets section derives the message rate that one direction of a port carries, and the engine takes frames at that rate without throttling.
+A receiving port whose engine falls behind withholds credit, so its peer waits and loses nothing.
 
 Host port
 ---------
@@ -567,7 +567,7 @@ Data bytes are node-memory bytes in address order, and register values are big-e
      - yes
      - request
 
-For a doorbell, ``address`` bits 9:0 are the queue pair and bit 16 selects the receive queue (0 send, 1 receive).
+For a doorbell, ``address`` bits 9:0 are the queue pair and bit 16 selects the receive queue (0 send, 1 receive), and the other bits must be zero.
 A register request must be 4-byte aligned, a multiple of 4 bytes long and must not cross a 2 KB boundary, so it stays in one register block.
 A memory request must not run past the top of node memory.
 
@@ -1114,7 +1114,7 @@ Addresses 0x8000 to 0xFFFF belong to no block.
 Global registers
 ~~~~~~~~~~~~~~~~
 
-The global block is reset only by the board reset pin and a loss of PLL lock does not clear it, so ``SCRATCH`` survives every soft reset.
+The global block is reset by the board reset pin only, so ``SCRATCH`` survives a loss of PLL lock and every soft reset.
 
 .. list-table::
    :header-rows: 1
@@ -1396,7 +1396,7 @@ The block waits behind a doorbell in progress, and it does not answer during the
      - ``QP_INDEX``
      - RW
      - 0
-     - bits 9:0, the queue pair that ``QP_CONTEXT`` and ``QP_SEND_STATE`` address
+     - bits 9:0, the queue pair that ``QP_CONTEXT`` and ``QP_SEND_STATE`` address, below the variant's queue-pair count
    * - 0x4004
      - ``QP_CONTEXT``
      - RW
@@ -1446,7 +1446,7 @@ The block waits behind a doorbell in progress, and it does not answer during the
 Tag matcher registers
 ~~~~~~~~~~~~~~~~~~~~~
 
-The block is read-only, a write is acknowledged and ignored, and an address above 0x5014 answers ``ADDRESS_ERROR``.
+The block is read-only, and a write is acknowledged and ignored.
 
 .. list-table::
    :header-rows: 1
@@ -1640,7 +1640,7 @@ Reset behaviour
 ---------------
 
 Each domain has its own reset and its own ``SOFT_RESET`` and ``RESET_STATUS`` bit.
-A board reset or a loss of PLL lock resets every domain together and returns the chip to its power-up state, with ``sdram_*_cke`` low.
+A board reset or a loss of PLL lock resets every domain together and drives ``sdram_*_cke`` low. A board reset returns the chip to its power-up state, and a loss of lock leaves only the global block as it was.
 In every case the ports in front of a domain in reset accept nothing, and the first request after release is accepted as soon as the port is ready.
 
 .. list-table::
@@ -1653,7 +1653,7 @@ In every case the ports in front of a domain in reset accept nothing, and the fi
      - The host then
    * - 0
      - ``engine``
-     - Memory, doorbell and engine-register requests, and registers of blocks 0x1000 and 0x1800, are answered ``BUSY``. Queue-pair contexts, work queues, matcher lists, completion and event queue settings, DMA and link-layer counters are cleared. After release the block 0x4000 and doorbells wait 41 us for initialization, and ``link_up`` stays low for the quiet time and the handshake. Each peer sees a new epoch.
+     - Requests that need the engine are answered ``BUSY`` (see `Busy and refusal`_). Queue-pair contexts, work queues, matcher lists, completion and event queue settings, DMA and link-layer counters are cleared. After release the block 0x4000 and doorbells wait 41 us for initialization, and ``link_up`` stays low for the quiet time and the handshake. Each peer sees a new epoch.
      - Lost, with no completion. Each peer completes its unacknowledged sends to this node with ``PEER_RESET``.
      - sets up the contexts and queues again
    * - 1
@@ -1663,7 +1663,7 @@ In every case the ports in front of a domain in reset accept nothing, and the fi
      - sends ``SYNC``
    * - 2
      - ``memory``
-     - Memory requests are answered ``BUSY`` and the SDRAM blocks busy. A ``MEMORY_RESET`` event is raised. After release the controllers initialize the devices for 200 us, and requests wait for it. ``sdram_*_cke`` stays high.
+     - Memory requests and the SDRAM blocks are answered ``BUSY``. A ``MEMORY_RESET`` event is raised. After release the controllers initialize the devices for 200 us, and requests wait for it. ``sdram_*_cke`` stays high.
      - Every engine operation that loses a transfer completes with ``MEMORY_ERROR``. A host request in flight is answered ``MEMORY_ERROR`` and does not advance the expected number. Node-memory contents are not guaranteed.
      - resends the refused request, and reloads node memory if it needs its contents
    * - 3
