@@ -135,6 +135,7 @@ The link pairs are fixed because the receive clock must enter on the bank's PCLK
 ``reset_button_n`` is active low and resets every domain and the PLLs.
 The board must provide the following:
 
+- VCCIO of 2.5 V on banks 2 and 7 (LVDS) and 3.3 V on banks 0, 1, 3, 4 and 6
 - a pull-down on each ``sdram_*_cke``, because the pin is not driven before configuration (*assumed* sufficient for the fitted SDRAM)
 - a PHY that adds the RGMII clock delays in both directions (RGMII-ID) and runs at 1000 Mb/s, strapped or set up over MDIO, because the port has no autonegotiation logic and supports no other speed
 
@@ -582,7 +583,7 @@ A memory request must not run past the top of node memory.
      - executed
    * - 1
      - ``BUSY``
-     - not executed, because the logic behind it is in reset
+     - not executed because the logic behind it is in reset, or cut short by a reset that started while it ran
    * - 2
      - ``ADDRESS_ERROR``
      - not executed (unknown opcode, unmapped register, bad length or alignment, memory range over the top of node memory, fewer data bytes in the frame than ``length``, doorbell refused by the queue-pair engine)
@@ -1703,6 +1704,8 @@ Where two requests meet on one address or resource, the outcome is given below o
      - The order between the ports is free. Each port's messages are matched in the order they arrived on that port.
    * - a host write and a deposit to the same address
      - Both writes land, byte by byte with masks, and a byte written by both ends with either value, so the order is free. The host must not write a buffer that a posted receive owns, nor the bounce region.
+   * - a host write and the payload read of a send
+     - A send reads its payload when the scheduler hands it to the send channel, which can be any time after its doorbell, so the message carries old or new bytes and the order is free. The host must leave a send buffer unchanged until the send completes.
    * - a doorbell and a register write
      - The host port executes them one at a time in sequence order, and each is complete before the next starts. A doorbell is checked against the context written before it. An entry already queued takes its completion queue from the context when it is posted or scheduled, not when it was rung. Disabling a queue pair refuses later doorbells but does not remove queued entries. The port of a queue pair must not change while it has send entries queued.
    * - two doorbells to one queue pair
