@@ -4,7 +4,7 @@ Queue-pair engine prototype interface
 The prototype is one LFE5U-85F (speed grade 7, CABGA554) on a board with two SDR SDRAM channels, a gigabit Ethernet PHY and two link connectors.
 Each link port goes to a peer board that runs the same image.
 The host reaches the chip only through the Ethernet port, where it reads and writes registers, loads and reads node memory and rings doorbells that carry work-queue entries.
-The engine sends the messages that the entries describe, matches the messages it receives against the posted receives, deposits them in node memory and writes a completion entry for every operation.
+The engine sends the messages that the entries describe, matches the messages it receives against the posted receives, deposits them in node memory and writes a completion entry for each operation.
 
 This document gives everything that is seen at the pins, on the link wire, in host-port frames, in node memory and in the registers.
 The compute-node and service-node images differ only in the sizes of the specification's Variants table, and the ``VARIANT`` register tells them apart.
@@ -14,7 +14,7 @@ Chip ports
 ----------
 
 Every port is a single-ended LVCMOS33 pin or an LVDS pair.
-The constraints set no on-chip termination, so the board terminates every LVDS receive pair.
+The constraints set no on-chip termination, so the board terminates the LVDS receive pairs.
 The pin plan (``constraints/pin_plan.csv``) gives the ball, bank, I/O standard, direction and pair side of all 175 pins.
 
 .. list-table::
@@ -132,7 +132,7 @@ The link pairs are fixed because the receive clock must enter on the bank's PCLK
      - N6/N5
      - N21/N22
 
-``reset_button_n`` is active low and resets every domain and the PLLs.
+``reset_button_n`` is active low and resets all domains and the PLLs.
 The board must provide the following:
 
 - VCCIO of 2.5 V on banks 2 and 7 (LVDS) and 3.3 V on banks 0, 1, 3, 4 and 6
@@ -166,7 +166,7 @@ Wire
 Each direction of a port carries four LVDS lanes at 300 Mb/s and a forwarded 150 MHz clock whose both edges carry data, so the line rate is 1.2 Gb/s.
 The wire moves 16-bit words at 75 MHz.
 Lane ``l`` carries bits ``4l`` to ``4l+3`` of each word, and bit ``4l`` goes first.
-A receiver aligns and deskews every lane on its own during training, so lanes may differ by up to 12 bits (40 ns) of skew.
+A receiver aligns and deskews each lane separately during training, so lanes may differ by up to 12 bits (40 ns) of skew.
 
 .. list-table:: Wire words
    :header-rows: 1
@@ -197,7 +197,7 @@ Any two of these words differ in at least 8 bits.
 A training block is training words 0 to 6 followed by ``TS1`` or ``TS2``.
 
 A frame on the wire is ``START``, the frame words and two CRC words, with CRC bits 15:0 first.
-Every frame word is 64 bits and goes out as four wire words, bits 15:0 first.
+A frame word is 64 bits and goes out as four wire words, bits 15:0 first.
 Frames go back to back, and only a ``SKIP`` may come between them when one is due.
 The longest frame is 139 wire words (``START``, 34 frame words and the CRC), which takes 1.85 us.
 
@@ -251,17 +251,17 @@ A message of ``n`` bytes is sent as ``max(1, ceil(n / 256))`` DATA frames, back 
      - reserved
      -
 
-Every frame, of any type, carries the current ``acknowledge`` and ``credit_limit``.
+A frame of any type carries the current ``acknowledge`` and ``credit_limit``.
 A DATA frame costs ``max(1, ceil((payload_length + 8 first) / 64))`` credit units, where ``first`` is 1 when a message header is present.
 An ACK frame needs no credit, and a replayed DATA frame is not charged again.
 
-A receiver ends a frame from its header alone, so a sender must send exactly the words that its header announces.
+A receiver ends a frame from its header alone, so a sender must send the words that its header announces.
 A header with an unknown type or a ``payload_length`` over 256 ends the frame at once as bad, and the receiver hunts for the next ``START``.
 
 Message header
 ~~~~~~~~~~~~~~
 
-The message header is one 64-bit word in the first frame of every message.
+The message header is one 64-bit word in the first frame of each message.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +288,7 @@ The message header is one 64-bit word in the first frame of every message.
 Training
 ~~~~~~~~
 
-A port trains both directions after a power-up and after every retrain.
+A port trains both directions after a power-up and after each retrain.
 While training, a transmitter sends training blocks with ``TS1`` until its own receiver has locked, then with ``TS2``.
 A receiver that has seen eight ``TS2`` blocks in a row reports the peer locked, and its transmitter sends 16 more ``TS2`` blocks and then starts sending frames, ``IDLE`` and ``SKIP``.
 
@@ -310,7 +310,7 @@ A port retrains on any of these triggers:
    * - lost lock
      - the receiver lock drops while the transmitter is past ``TS1``
 
-Every trigger resets both link domains of the port for at least 16 engine cycles, and a soft reset of either link domain has the same effect.
+Each trigger resets both link domains of the port for at least 16 engine cycles, and a soft reset of either link domain has the same effect.
 While the local domain is in reset the port sends training word 0 on every lane, which a running peer takes as a training request.
 The other port is not touched.
 Both ports are up again within 100 us of the cause of a retrain.
@@ -413,7 +413,7 @@ A receiver handles each good frame as follows.
 Retrain and epochs
 ~~~~~~~~~~~~~~~~~~
 
-A link layer opens a SYNC handshake after every retrain and after its own engine reset.
+A link layer opens a SYNC handshake after each retrain and after its own engine reset.
 While it is open it sends SYNC at once and then every SYNC period, sends no DATA and no ACK, and holds ``link_up`` low.
 A SYNC is answered with SYNC_ACK, and the first SYNC_ACK received closes the handshake.
 After a retrain each side goes back to the other's acknowledgement, so a retrain loses no message and delivers none twice.
@@ -422,7 +422,7 @@ The other board sees a retrain only as a pause, a ``LINK_DOWN`` event and a ``LI
 An engine reset ends the life of a link layer, and the peer sees it as a new epoch.
 The epoch field takes two values.
 
-- After an engine reset the link layer receives nothing and sends nothing for the quiet time, so every frame and answer of its earlier life has gone.
+- After an engine reset the link layer receives nothing and sends nothing for the quiet time, so no frame or answer of its earlier life is left.
 - It is then fresh and sends SYNC with epoch 0. It keeps epoch 0 until a SYNC_ACK arrives, and sends epoch 1 from then on.
 - A fresh link layer sends no DATA, takes no DATA and does not acknowledge. It sets all its sequence numbers to the ``acknowledge`` of each good frame, so it starts where the peer expects it.
 - A frame with epoch 0 from a peer whose last epoch was not 0 is a new epoch. Repeated epoch-0 frames change nothing, and two link layers reset together see no new epoch.
@@ -430,7 +430,7 @@ The epoch field takes two values.
 On a new epoch the surviving side flushes its sends and does the following.
 
 - It raises ``PEER_EPOCH`` no later than the first send that fails.
-- Sends that the peer had acknowledged complete with ``OK``. Every other send handed to the port completes with ``PEER_RESET``, in send order, including one that is partly handed over. No new message is taken during the flush.
+- Sends that the peer had acknowledged complete with ``OK``. All other sends handed to the port complete with ``PEER_RESET``, in send order, including one that is partly handed over. No new message is taken during the flush.
 - After the flush it restarts all its sequence numbers at the peer's latest ``acknowledge`` and its units sent at 0.
 - It restarts its units received at 0, so its credit limit becomes the free space of its receive buffer.
 - A message from the peer that was partly received completes with ``PEER_RESET`` and the bytes received.
@@ -469,7 +469,7 @@ A received frame is executed only when its FCS is good, its size is legal and it
      - 1,054
      - 14 Ethernet header + 12 request header + 1,024 data + 4 FCS
 
-Every received frame ends in one of the outcomes below, and only an accepted frame is answered.
+A received frame ends in one of the outcomes below, and only an accepted frame is answered.
 
 .. list-table:: Receive outcomes
    :header-rows: 1
@@ -598,26 +598,26 @@ A memory request must not run past the top of node memory.
      - not executed, because no ``SYNC`` has been received since the host domain was reset
    * - 6
      - ``QUEUE_FULL``
-     - not executed, because the work-queue pool has no room for every entry of the doorbell
+     - not executed, because the work-queue pool has no room for all entries of the doorbell
 
 A response carries the request's sequence number, opcode, address and length with the outcome in ``status``.
-Read data follows the header only when the status is ``OK``, and then it holds exactly ``length`` bytes.
+Read data follows the header only when the status is ``OK``, and then it holds ``length`` bytes.
 
 Sequence window and status cache
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port serves one host with one sequence space.
-It executes requests strictly in order of sequence number, one at a time, and answers every accepted frame once.
+It executes requests strictly in order of sequence number, one at a time, and answers each accepted frame once.
 
 - A request whose sequence number is the expected one is executed. The expected number advances only when its status is ``OK`` or ``ADDRESS_ERROR``.
-- Any other status leaves the expected number where it is, so every later request is refused as ``OUT_OF_ORDER`` until the host resends from the refused one. This keeps a doorbell from running after its payload write was refused.
+- Any other status leaves the expected number where it is, so all later requests are refused as ``OUT_OF_ORDER`` until the host resends from the refused one. This keeps a doorbell from running after its payload write was refused.
 - A request whose sequence number is one of the 16 before the expected one is a retransmission. A state-changing retransmission gets its cached status again and is not executed. A read is executed again.
 - The status cache holds the final status of the last 16 state-changing requests that advanced the expected number. ``BUSY``, ``MEMORY_ERROR``, ``QUEUE_FULL`` and ``OUT_OF_ORDER`` are never cached, and a read that advances the expected number leaves its entry empty.
 - ``SYNC`` is accepted with any sequence number. It sets the expected number to its own plus one, clears the cache and records itself in it. A ``SYNC`` whose number is in the window and whose cache entry is a ``SYNC`` is a retransmission and is answered ``OK`` without effect.
 - A state-changing retransmission whose cache entry is empty or holds a ``SYNC`` is answered ``OUT_OF_ORDER``.
 - An unknown opcode is answered ``ADDRESS_ERROR``, counts as state-changing and advances the expected number.
 
-The checks run in this order for every accepted frame, and the first that applies gives the status.
+The checks run in this order for each accepted frame, and the first that applies gives the status.
 
 .. list-table:: Request outcomes
    :header-rows: 1
@@ -679,7 +679,7 @@ Register requests are executed one register at a time, in address order.
 A register that answers with an error or busy stops the request with ``ADDRESS_ERROR`` or ``BUSY``, and the registers before it stay written.
 For that reason a register write that the host resends after ``BUSY`` writes the earlier registers again.
 
-A memory write is answered only after every SDRAM burst of it is written to the device, so a doorbell that follows a write never runs before the write is complete.
+A memory write is answered only after all its SDRAM bursts are written to the device, so a doorbell that follows a write cannot run before the write is complete.
 A doorbell is accepted whole or not at all.
 It is refused with ``ADDRESS_ERROR`` when its queue pair is out of range or not enabled, and with ``QUEUE_FULL`` when the work-queue pool has fewer free entries than it carries.
 
@@ -797,7 +797,7 @@ A 1 KB block therefore lies in one row of one bank of one channel.
 The host must not write to the bounce region while the engine runs, and the outcome of such a write is undefined.
 A buffer must not run past the top of node memory, and the part that does wraps to address 0.
 
-Every format in node memory is little-endian: bit 0 of a 64-bit word is bit 0 of its lowest-addressed byte.
+All formats in node memory are little-endian: bit 0 of a 64-bit word is bit 0 of its lowest-addressed byte.
 Reserved fields are written as zero and ignored on receipt.
 
 Alignment
@@ -1062,7 +1062,7 @@ Registers
 
 Registers are read and written with host requests, one 32-bit register per 4 bytes of data, big-endian in the frame.
 The register map has ten blocks.
-An address inside a block that no register uses answers ``ADDRESS_ERROR``, and so does an address outside every block.
+An address inside a block that no register uses answers ``ADDRESS_ERROR``, and so does an address outside all blocks.
 A write to a read-only register is ignored without an error, and reads have no side effects.
 A block whose logic is in reset answers ``BUSY``, reads zero and drops writes.
 All counters are 32 bits and wrap, and software takes differences between two reads.
@@ -1115,7 +1115,7 @@ Addresses 0x8000 to 0xFFFF belong to no block.
 Global registers
 ~~~~~~~~~~~~~~~~
 
-The global block is reset by the board reset pin only, so ``SCRATCH`` survives a loss of PLL lock and every soft reset.
+The global block is reset by the board reset pin only, so ``SCRATCH`` survives a loss of PLL lock and all soft resets.
 
 .. list-table::
    :header-rows: 1
@@ -1401,7 +1401,7 @@ The block waits behind a doorbell in progress, and it does not answer during the
    * - 0x4004
      - ``QP_CONTEXT``
      - RW
-     - 0 for every queue pair
+     - 0 for all queue pairs
      - bit 0 enable, bit 1 port, bits 13:8 send completion queue, bits 21:16 receive completion queue
    * - 0x4008
      - ``QP_SEND_STATE``
@@ -1412,7 +1412,7 @@ The block waits behind a doorbell in progress, and it does not answer during the
      - ``WQ_FREE``
      - RO
      - 2,048
-     - free work-queue entries in the pool shared by every queue
+     - free work-queue entries in the pool shared by all queues
    * - 0x4010
      - ``RECEIVE_PENDING``
      - RO
@@ -1641,8 +1641,8 @@ Reset behaviour
 ---------------
 
 Each domain has its own reset and its own ``SOFT_RESET`` and ``RESET_STATUS`` bit.
-A board reset or a loss of PLL lock resets every domain together and drives ``sdram_*_cke`` low. A board reset returns the chip to its power-up state, and a loss of lock leaves only the global block as it was.
-In every case the ports in front of a domain in reset accept nothing, and the first request after release is accepted as soon as the port is ready.
+A board reset or a loss of PLL lock resets all domains together and drives ``sdram_*_cke`` low. A board reset returns the chip to its power-up state, and a loss of lock leaves only the global block as it was.
+In each case the ports in front of a domain in reset accept nothing, and the first request after release is accepted as soon as the port is ready.
 
 .. list-table::
    :header-rows: 1
@@ -1665,8 +1665,8 @@ In every case the ports in front of a domain in reset accept nothing, and the fi
    * - 2
      - ``memory``
      - Memory requests and the SDRAM blocks are answered ``BUSY``. A ``MEMORY_RESET`` event is raised. After release the controllers initialize the devices for 200 us, and requests wait for it. ``sdram_*_cke`` stays high.
-     - Every engine operation that loses a transfer completes with ``MEMORY_ERROR``. A host request in flight is answered ``MEMORY_ERROR`` and does not advance the expected number. Node-memory contents are not guaranteed.
-     - resends the refused request, and reloads node memory if it needs its contents
+     - An engine operation that loses a transfer completes with ``MEMORY_ERROR``. A host request in flight is answered ``MEMORY_ERROR`` and does not advance the expected number. Node-memory contents are not guaranteed.
+     - resends the refused request, sets up the completion and event queues again because an entry written around the reset can be missing (counted in ``WRITE_ERRORS``), and reloads node memory if it needs its contents
    * - 3
      - ``ethernet_rx``
      - Frames are not received.
@@ -1699,7 +1699,7 @@ Where two requests meet on one address or resource, the outcome is given below o
    * - Case
      - Outcome
    * - an arrival and a post on the same key
-     - The matcher applies arrivals and posts one at a time, and the order between an arrival and a post that meet is free. The result is exactly what sequential MPI matching gives in the order chosen. Posts keep their doorbell order and the arrivals of one port keep their arrival order.
+     - The matcher applies arrivals and posts one at a time, and the order between an arrival and a post that meet is free. The result is what sequential MPI matching gives in the order chosen. Posts keep their doorbell order and the arrivals of one port keep their arrival order.
    * - arrivals on the two ports
      - The order between the ports is free. Each port's messages are matched in the order they arrived on that port.
    * - a host write and a deposit to the same address
@@ -1709,7 +1709,7 @@ Where two requests meet on one address or resource, the outcome is given below o
    * - a doorbell and a register write
      - The host port executes them one at a time in sequence order, and each is complete before the next starts. A doorbell is checked against the context written before it. An entry already queued takes its completion queue from the context when it is posted or scheduled, not when it was rung. Disabling a queue pair refuses later doorbells but does not remove queued entries. The port of a queue pair must not change while it has send entries queued.
    * - two doorbells to one queue pair
-     - They run in sequence order, so the entries of the first come before those of the second. Sends of one queue pair leave in doorbell order, and receive entries of every queue pair are posted in doorbell order.
+     - They run in sequence order, so the entries of the first come before those of the second. Sends of one queue pair leave in doorbell order, and receive entries of all queue pairs are posted in doorbell order.
    * - completions of one queue from different sources
      - The completion unit takes its sources round robin, so the order between sources is free. Send completions of one port keep their send order, including ``QUEUE_ERROR`` entries, which take their place in it. Receive completions come from the two ports' deposits, the bounce copies and refused posts, and the host must pair them with receives by ``request_id``.
    * - a host read of a completion queue and the engine's write
@@ -1730,8 +1730,8 @@ Limits
 - A zero-length message is one frame with the header alone, costs one credit unit and completes its receive with ``OK`` and length 0.
 - A message longer than the receive buffer deposits the buffer length and completes with ``TRUNCATED``. The rest of its payload is dropped.
 - The posted list holds 512 receives per posted bank (4,096 compute, 2,048 service). A receive that misses when it is full completes with ``LIST_FULL`` and length 0 and is not posted.
-- The unexpected list holds 2,048 messages, and a slot stays allocated until its copy has finished. An arrival that finds every slot allocated waits at the head of its port, which takes no further message and withholds credit from its peer. It is served when a receive that matches it is posted or when a slot is freed and it is walked again.
-- The matcher gives every receive and message a 48-bit stamp. When the stamp counter passes 0xFFFF_FFFF_FFFD it raises ``STAMP_EXHAUSTED`` and takes no further arrival or post until an engine reset. ``STAMP_PRESET_HIGH`` is a test hook, and a preset below a live entry's stamp hides that entry.
-- A doorbell carries 1 to 32 entries. The work-queue pool holds 2,048 entries for every queue pair together, and a doorbell that does not fit is refused whole with ``QUEUE_FULL`` (see ``WQ_FREE``).
+- The unexpected list holds 2,048 messages, and a slot stays allocated until its copy has finished. An arrival that finds all slots allocated waits at the head of its port, which takes no further message and withholds credit from its peer. It is served when a receive that matches it is posted or when a slot is freed and it is walked again.
+- The matcher gives each receive and message a 48-bit stamp. When the stamp counter passes 0xFFFF_FFFF_FFFD it raises ``STAMP_EXHAUSTED`` and takes no further arrival or post until an engine reset. ``STAMP_PRESET_HIGH`` is a test hook, and a preset below a live entry's stamp hides that entry.
+- A doorbell carries 1 to 32 entries. The work-queue pool holds 2,048 entries for all queue pairs together, and a doorbell that does not fit is refused whole with ``QUEUE_FULL`` (see ``WQ_FREE``).
 - A completion queue holds at most ``size - 1`` unconsumed entries, and the event queue likewise. Beyond that entries are dropped as described in `Completion and event queues`_.
 - Each port keeps up to 31 sent messages waiting for acknowledgement, and its send channel starts no further message while that queue is full.
