@@ -1659,7 +1659,7 @@ In each case the ports in front of a domain in reset accept nothing, and the fir
      - sets up the contexts and queues again
    * - 1
      - ``host``
-     - Every request gets ``UNSYNCED`` until a ``SYNC``. The host block is cleared, so the own address returns to 02:57:4E:49:43:00, ``PHY_RESET`` is released and the counters are zero.
+     - Every request gets ``UNSYNCED`` until a ``SYNC``. The host block is cleared, so the port address returns to 02:57:4E:49:43:00, ``PHY_RESET`` is released and the counters are zero.
      - A request already passed to the engine finishes there, and its response is lost. An open register access finishes.
      - sends ``SYNC``
    * - 2
