@@ -5,10 +5,48 @@ TESTLINK_PRIMITIVES := $(sort $(wildcard tb/primitives/*.sv))
 TESTLINK_TB := tb/link_port/link_wire.sv tb/link_port/link_port_bench.sv
 TESTLINK_BINARY := $(TESTLINK_BUILD)/verilator/link_port_bench
 
+# The second short run swaps the clock offsets, so each board is once the faster one.
+TESTLINK_SHORT_SWAPPED := traffic,clock_stop,link_rx_b,link_local_a,engine_a,traffic_end
+TESTLINK_LONG_MESSAGES := 300
+TESTLINK_LONG_DAMAGE := 20000
+
 .PHONY: test-link test-link-long test-link-negative
 
+# BUILD
 $(TESTLINK_BINARY): $(TESTLINK_PACKAGES) $(TESTLINK_RTL) $(TESTLINK_PRIMITIVES) $(TESTLINK_TB)
 	@mkdir -p $(TESTLINK_BUILD)
 	verilator --binary --timing -j 4 -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
 		--top-module link_port_bench --Mdir $(TESTLINK_BUILD)/verilator -o link_port_bench \
 		$(TESTLINK_PACKAGES) $(TESTLINK_RTL) $(TESTLINK_PRIMITIVES) $(TESTLINK_TB)
+
+# SHORT RUNS
+test-link: $(TESTLINK_BINARY) test-link-negative
+	$(TESTLINK_BINARY) +ppm_a=160 +ppm_b=-160 +seed=1 +timeout_us=4000 > $(TESTLINK_BUILD)/short.log 2>&1 \
+		|| { tail -40 $(TESTLINK_BUILD)/short.log; exit 1; }
+	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_BUILD)/short.log
+	$(TESTLINK_BINARY) +ppm_a=-160 +ppm_b=160 +seed=2 +timeout_us=2500 +tests=$(TESTLINK_SHORT_SWAPPED) \
+		> $(TESTLINK_BUILD)/short_swapped.log 2>&1 || { tail -40 $(TESTLINK_BUILD)/short_swapped.log; exit 1; }
+	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_BUILD)/short_swapped.log
+	@grep -h "passed, .* failed" $(TESTLINK_BUILD)/short.log $(TESTLINK_BUILD)/short_swapped.log
+
+# A payload bit flipped under a good CRC and a time-out must each fail the run.
+test-link-negative: $(TESTLINK_BINARY)
+	! $(TESTLINK_BINARY) +tests=escape +timeout_us=400 > $(TESTLINK_BUILD)/negative_escape.log 2>&1
+	@grep -q "^ERROR .* payload beat .* expected" $(TESTLINK_BUILD)/negative_escape.log
+	@grep -q "^[0-9]* passed, [1-9][0-9]* failed" $(TESTLINK_BUILD)/negative_escape.log
+	! $(TESTLINK_BINARY) +tests=traffic +timeout_us=80 > $(TESTLINK_BUILD)/negative_timeout.log 2>&1
+	@grep -q "^ERROR time-out" $(TESTLINK_BUILD)/negative_timeout.log
+	@grep -q "^[0-9]* passed, [1-9][0-9]* failed" $(TESTLINK_BUILD)/negative_timeout.log
+
+# LONG RUNS
+# Every scenario with both clock signs, longer traffic and a damaged DATA frame in fifty.
+test-link-long: $(TESTLINK_BINARY)
+	$(TESTLINK_BINARY) +ppm_a=160 +ppm_b=-160 +seed=3 +messages=$(TESTLINK_LONG_MESSAGES) \
+		+damage=$(TESTLINK_LONG_DAMAGE) +timeout_us=40000 > $(TESTLINK_BUILD)/long.log 2>&1 \
+		|| { tail -40 $(TESTLINK_BUILD)/long.log; exit 1; }
+	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_BUILD)/long.log
+	$(TESTLINK_BINARY) +ppm_a=-160 +ppm_b=160 +seed=4 +messages=$(TESTLINK_LONG_MESSAGES) \
+		+damage=$(TESTLINK_LONG_DAMAGE) +timeout_us=40000 > $(TESTLINK_BUILD)/long_swapped.log 2>&1 \
+		|| { tail -40 $(TESTLINK_BUILD)/long_swapped.log; exit 1; }
+	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_BUILD)/long_swapped.log
+	@grep -h "passed, .* failed" $(TESTLINK_BUILD)/long.log $(TESTLINK_BUILD)/long_swapped.log

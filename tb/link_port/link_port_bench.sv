@@ -211,6 +211,7 @@ module link_port_bench;
     realtime done_time;
     int      delivered;
     bit      partial;
+    bit      corrupt;              // a header or payload beat arrived wrong
     realtime delivered_time;
   } message_t;
 
@@ -256,7 +257,7 @@ module link_port_bench;
     if (id >= MAX_MESSAGES) $fatal(1, "message table full");
     messages[d][id] = '{length: length, pause_beat: pause_beat, handed: 0, lost: 0, cancelled: 0,
                         handed_start: 0, handed_end: 0, done_status: -1, done_time: 0, delivered: 0,
-                        partial: 0, delivered_time: 0};
+                        partial: 0, corrupt: 0, delivered_time: 0};
     send_queue[d].push_back(id);
     return id;
   endfunction
@@ -410,7 +411,10 @@ module link_port_bench;
         error($sformatf("%s received an unknown header %h", side_name[r], data));
         return;
       end
-      if (data != message_header(d, id)) error($sformatf("%s header %h of message %0d damaged", side_name[r], data, id));
+      if (data != message_header(d, id)) begin
+        error($sformatf("%s header %h of message %0d damaged", side_name[r], data, id));
+        messages[d][id].corrupt = 1'b1;
+      end
       if (!messages[d][id].handed) error($sformatf("%s received message %0d that was never handed over", side_name[r], id));
       if (id <= last_delivered[r])
         error($sformatf("%s received message %0d after message %0d", side_name[r], id, last_delivered[r]));
@@ -433,9 +437,11 @@ module link_port_bench;
         return;
       end
       receive_beat[r]++;
-      if (data != payload_word(d, id, receive_beat[r] - 1, length))
+      if (data != payload_word(d, id, receive_beat[r] - 1, length)) begin
+        messages[d][id].corrupt = 1'b1;
         error($sformatf("%s message %0d payload beat %0d is %h, expected %h", side_name[r], id, receive_beat[r],
                         data, payload_word(d, id, receive_beat[r] - 1, length)));
+      end
     end
 
     // Frame ends and message end
@@ -460,6 +466,7 @@ module link_port_bench;
   // EVENTS AND LINK STATE
   int      events [2][4];
   int      peer_epoch_events [2] = '{0, 0};
+  logic [7:0] last_event [2];
   int      peer_epoch_at_open [2] = '{0, 0};
   realtime peer_epoch_time [2];
   realtime link_up_time [2];
@@ -473,6 +480,7 @@ module link_port_bench;
         if (link_event_code[s] < EVENT_LINK_UP || link_event_code[s] > EVENT_PEER_EPOCH)
           error($sformatf("%s event code %0d", side_name[s], link_event_code[s]));
         else events[s][link_event_code[s]]++;
+        last_event[s] = link_event_code[s];
         if (link_event_code[s] == EVENT_PEER_EPOCH) begin
           peer_epoch_events[s]++;
           peer_epoch_time[s] = $realtime;
@@ -669,6 +677,7 @@ module link_port_bench;
         if (m.cancelled) continue;
         count++;
         if (m.delivered > 1) problem = "delivered more than once";
+        else if (m.corrupt) problem = "arrived with a damaged header or payload";
         else if (m.partial && !m.lost) problem = "cut with an error while its sender kept running";
         else if (m.lost) problem = "";
         else if (!m.handed) problem = "never handed over";
@@ -711,7 +720,7 @@ module link_port_bench;
     rebaseline();
   endtask
 
-  // Asserts the engine reset between edges and releases it on an edge.
+  // Asserts the engine reset between edges and releases it just after an edge.
   task automatic engine_reset(input int s, input int cycles);
     #(1_234);
     reset_engine[s] = 1'b1;
@@ -724,7 +733,8 @@ module link_port_bench;
     foreach (send_queue[s][i]) messages[s][send_queue[s][i]].cancelled = 1'b1;
     send_queue[s].delete();
     repeat (cycles) @(posedge clk_engine[s]);
-    reset_engine[s] <= 1'b0;
+    #1;
+    reset_engine[s] = 1'b0;
   endtask
 
   task automatic power_up();
@@ -1013,7 +1023,9 @@ module link_port_bench;
   endtask
 
   task automatic scenario_link_reset(input int s, input bit local_domain);
-    string   name = $sformatf("%s reset at %s", local_domain ? "link_local" : "link_rx", side_name[s]);
+    string   domain = local_domain ? "link_local" : "link_rx";
+    string   name = {domain, " reset at ", side_name[s]};
+    int      downs [2];
     realtime released;
     real     taken;
     int      late_id;
@@ -1023,10 +1035,14 @@ module link_port_bench;
     void'(send(1 - s, 4096));
     while (!(in_message[1 - s] && receive_beat[1 - s] > 40)) #(10_000);
     retrain_window(1);
+    downs = '{events[0][EVENT_LINK_DOWN], events[1][EVENT_LINK_DOWN]};
     #(3_777);
     if (local_domain) reset_request_link_local[s] = 1'b1;
     else              reset_request_link_rx[s] = 1'b1;
-    wait_us(1.0);
+    wait_us(0.5);
+    check(local_domain ? link_local_in_reset[s] : link_rx_in_reset[s],
+          $sformatf("%s: the port reports the domain in reset", name));
+    wait_us(0.5);
     late_id = send(s, 300);
     if (local_domain) reset_request_link_local[s] = 1'b0;
     else              reset_request_link_rx[s] = 1'b0;
@@ -1046,6 +1062,10 @@ module link_port_bench;
                                               ($realtime - released) / 1.0e6));
     settle(name, 800.0);
     retrain_window(0);
+    check(events[0][EVENT_LINK_DOWN] > downs[0] && events[1][EVENT_LINK_DOWN] > downs[1] && last_event[0] == EVENT_LINK_UP
+          && last_event[1] == EVENT_LINK_UP, $sformatf("%s: both ports raise LINK_DOWN and then LINK_UP (%0d %0d LINK_DOWN, last %0d %0d)", name,
+                    events[0][EVENT_LINK_DOWN] - downs[0], events[1][EVENT_LINK_DOWN] - downs[1], last_event[0],
+                    last_event[1]));
     check(messages[s][late_id].delivered == 1 && peer_epoch_events[0] == peer_epoch_at_open[0]
           && peer_epoch_events[1] == peer_epoch_at_open[1],
           $sformatf("%s: the message offered across the reset arrives and no PEER_EPOCH is raised", name));
@@ -1059,16 +1079,45 @@ module link_port_bench;
     realtime released;
     logic [15:0] stale [$];
     open_scenario();
-    stale = (s == 0) ? wire_ba.sync_ack_words : wire_ab.sync_ack_words;
+
+    // A retrain forced through LINK_CONTROL makes the peer answer a SYNC of this life.
+    if (stale_sync_ack) begin
+      logic [31:0] retrains_before, retrains_after;
+      real taken;
+      realtime forced;
+      read_register(s, RETRAINS, retrains_before);
+      retrain_window(1);
+      register_access(s, 1'b1, LINK_CONTROL, 32'd1);
+      forced = $realtime;
+      while (link_up[0] && link_up[1] && $realtime - forced < 20.0e6) #(10_000);
+      wait_link_up(100.0, taken);
+      taken = ($realtime - forced) / 1.0e6;
+      retrain_window(0);
+      read_register(s, RETRAINS, retrains_after);
+      check(link_up[0] && link_up[1] && retrains_after == retrains_before + 1,
+            $sformatf("%s: a retrain forced through LINK_CONTROL brings both links up again (%0.1f us)", name, taken));
+      wait_us(12.0);
+      stale = (s == 0) ? wire_ba.sync_ack_words : wire_ab.sync_ack_words;
+      check(stale.size() == 7 && stale[4][12:9] == 4'd1,
+            $sformatf("%s: a SYNC_ACK with epoch 1 from the peer was recorded for replay", name));
+    end
     cut_id = send(s, 500, 32);
     failed_id = send(survivor, 500, 32);
     while (!(messages[s][cut_id].handed && messages[survivor][failed_id].handed && in_message[survivor]
-             && in_message[s] && receive_beat[survivor] == 32 && receive_beat[s] == 32))
+             && in_message[s] && receive_beat[survivor] == 32 && receive_beat[s] == 32)) begin
       #(10_000);
+    end
     wait_us(2.0);
 
-    engine_reset(s, 60);
-    @(negedge reset_engine[s]);
+    fork
+      engine_reset(s, 60);
+      begin
+        wait_us(0.4);
+        register_access(s, 1'b0, LINK_STATUS, 32'd0);
+        check(read_done && read_busy && !read_error && read_value == 32'd0,
+              $sformatf("%s: an access during the reset is busy and reads zero", name));
+      end
+    join
     released = $realtime;
     watch_first_frame[s] = 1;
     register_access(s, 1'b0, LINK_STATUS, 32'd0, 1);
@@ -1076,18 +1125,21 @@ module link_port_bench;
           $sformatf("%s: an access in the first cycle after the reset ends is served", name));
     after_id = send(s, 64);
     if (stale_sync_ack) begin
-      check(stale.size() == 7, $sformatf("%s: a SYNC_ACK of the peer was recorded for replay", name));
       if (s == 0) wire_ba.inject(stale);
       else        wire_ab.inject(stale);
     end
 
-    // The survivor releases its half-sent message once it has failed.
-    while (messages[survivor][failed_id].done_status < 0 && $realtime - released < 150.0e6) wait_us(0.5);
+    // The survivor hands over the rest of its half-sent message after the new epoch is seen.
+    while (peer_epoch_events[survivor] == peer_epoch_at_open[survivor] && $realtime - released < 150.0e6) wait_us(0.5);
+    wait_us(5.0);
+    sender_paused[survivor] = 1'b0;
+    while (messages[survivor][failed_id].done_status < 0 && $realtime - released < 200.0e6) wait_us(0.5);
     check(messages[survivor][failed_id].done_status == 1 && peer_epoch_events[survivor] == peer_epoch_at_open[survivor] + 1
           && peer_epoch_time[survivor] <= messages[survivor][failed_id].done_time,
-          $sformatf("%s: %s raises PEER_EPOCH once and fails its half-sent message with status 1", name,
-                    side_name[survivor]));
-    sender_paused[survivor] = 1'b0;
+          $sformatf("%s: %s raises PEER_EPOCH once and fails its half-sent message with status 1 (status %0d, %0d events, %0.2f us after the event)",
+                    name, side_name[survivor], messages[survivor][failed_id].done_status,
+                    peer_epoch_events[survivor] - peer_epoch_at_open[survivor],
+                    (messages[survivor][failed_id].done_time - peer_epoch_time[survivor]) / 1.0e6));
     survivor_after_id = send(survivor, 1500);
     if (stale_sync_ack)
       check((s == 0 ? wire_ba.injected : wire_ab.injected) == 1,
@@ -1106,11 +1158,23 @@ module link_port_bench;
           $sformatf("%s: %s raises no PEER_EPOCH of its own", name, side_name[s]));
   endtask
 
+  // A payload bit flipped under a matching CRC must be caught by the stream check.
+  task automatic scenario_escape();
+    int id;
+    bit reached;
+    open_scenario();
+    wire_ab.arm(ARM_ESCAPE_DATA);
+    id = send(0, 300);
+    wait_quiet(100.0, reached);
+    check(wire_ab.data_escaped == 1, "escape: one frame damaged under a good CRC");
+    settle("escape", 100.0);
+  endtask
+
   // SEQUENCE
-  function automatic bit selected(input string name);
+  function automatic bit selected(input string name, input bit by_default = 1);
     string padded = {",", test_list, ","};
     string key = {",", name, ","};
-    if (test_list == "") return 1;
+    if (test_list == "") return by_default;
     for (int i = 0; i + key.len() <= padded.len(); i++) if (padded.substr(i, i + key.len() - 1) == key) return 1;
     return 0;
   endfunction
@@ -1135,6 +1199,7 @@ module link_port_bench;
     if (selected("engine_b"))        scenario_engine_reset(1, 0);
     if (selected("engine_a"))        scenario_engine_reset(0, 1);
     if (selected("traffic_end"))     scenario_traffic("traffic after faults", traffic_messages);
+    if (selected("escape", 0))       scenario_escape();
     finish();
   end
 

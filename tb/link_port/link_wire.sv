@@ -1,7 +1,7 @@
 `timescale 1ps/1ps
 package link_wire_pkg;
   typedef enum int {ARM_NONE, ARM_DROP_LAST_DATA, ARM_DROP_DATA, ARM_DROP_NAK, ARM_DAMAGE_DATA,
-                    ARM_DAMAGE_LAST_DATA} arm_t;
+                    ARM_DAMAGE_LAST_DATA, ARM_ESCAPE_DATA} arm_t;
 endpackage
 
 module link_wire
@@ -97,6 +97,7 @@ module link_wire
   int          naks_dropped = 0;
   int          data_dropped = 0;
   int          data_damaged = 0;
+  int          data_escaped = 0;
   int          random_damage_per_million = 0;   // chance per DATA frame
   int unsigned random_state = 32'h1234_5678;
 
@@ -170,6 +171,8 @@ module link_wire
   logic         dropping;
   logic         damaging;
   logic         damaged;
+  logic         escaping;                  // the damage is hidden by a matching CRC
+  logic [31:0]  crc_altered;
   realtime      start_time;
   int unsigned  start_slot;
   logic [15:0]  frame_words [$];
@@ -229,6 +232,8 @@ module link_wire
           dropping   = 1'b0;
           damaging   = 1'b0;
           damaged    = 1'b0;
+          escaping   = 1'b0;
+          crc_altered = 32'hFFFF_FFFF;
           start_time = $realtime;
           start_slot = first_slot;
           frame_words = {word};
@@ -252,6 +257,7 @@ module link_wire
         frame_words.push_back(word);
         header[16 * word_index +: 16] = word;
         crc = crc_word(crc, word);
+        crc_altered = crc_word(crc_altered, word);
         word_index++;
         if (word_index == 1) decide_on_start(word);
         if (word_index == 4) begin
@@ -270,13 +276,17 @@ module link_wire
       end
 
       BODY: begin
+        logic [15:0] mask;
         frame_words.push_back(word);
         crc = crc_word(crc, word);
         word_index++;
+        mask = '0;
         if (damaging && word_index == body_words) begin
-          flip_word(first_slot, 16'h0001 << (next_random() % 16));
+          mask = 16'h0001 << (next_random() % 16);
+          flip_word(first_slot, mask);
           damaged = 1'b1;
         end
+        crc_altered = crc_word(crc_altered, word ^ mask);
         if (word_index == body_words) begin
           word_index = 0;
           state = CRC;
@@ -286,6 +296,7 @@ module link_wire
       CRC: begin
         frame_words.push_back(word);
         crc_received[16 * word_index +: 16] = word;
+        if (escaping) flip_word(first_slot, crc[16 * word_index +: 16] ^ crc_altered[16 * word_index +: 16]);
         word_index++;
         if (word_index == 2) begin
           finish_frame();
@@ -307,6 +318,7 @@ module link_wire
       ARM_DROP_NAK:         take = frame_type == 4'd3;
       ARM_DAMAGE_DATA:      take = frame_type == 4'd1;
       ARM_DAMAGE_LAST_DATA: take = frame_type == 4'd1 && last;
+      ARM_ESCAPE_DATA:      take = frame_type == 4'd1;
       default:              take = 1'b0;
     endcase
     if (take && arm_skip > 0) begin
@@ -314,7 +326,9 @@ module link_wire
       take = 1'b0;
     end
     if (take) begin
-      if (arm_kind == ARM_DAMAGE_DATA || arm_kind == ARM_DAMAGE_LAST_DATA) damaging = 1'b1;
+      if (arm_kind == ARM_ESCAPE_DATA) escaping = 1'b1;
+      if (arm_kind == ARM_DAMAGE_DATA || arm_kind == ARM_DAMAGE_LAST_DATA || arm_kind == ARM_ESCAPE_DATA)
+        damaging = 1'b1;
       else dropping = 1'b1;
       if (--arm_count <= 0) arm_kind = ARM_NONE;
     end
@@ -337,7 +351,8 @@ module link_wire
       if (frame_type == 4'd3) naks_dropped++;
       if (frame_type == 4'd1) data_dropped++;
     end
-    if (damaged) data_damaged++;
+    if (damaged && !escaping) data_damaged++;
+    if (damaged && escaping) data_escaped++;
     if (frame_type == 4'd5) sync_ack_words = frame_words;
     frame_header     = header;
     frame_start_time = start_time;
