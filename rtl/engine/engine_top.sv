@@ -135,6 +135,18 @@ module engine_top
     );
   end
 
+  // READ RETURN
+  // Returned beats are delayed a cycle to meet the registered data valid of
+  // the read arbiters.
+  logic [1:0][63:0] returned_data;
+  logic [1:0]       returned_last, returned_failed;
+
+  always_ff @(posedge clk) begin
+    returned_data   <= memory_read_data;
+    returned_last   <= memory_read_data_last;
+    returned_failed <= memory_read_failed;
+  end
+
   // Every client keeps at most one read outstanding, so data reaches it
   // from one channel at a time.
   always_comb begin
@@ -145,9 +157,9 @@ module engine_top
     for (int c = 0; c < READ_CLIENTS; c++) begin
       read_ready[c]      = channel_read_ready[0][c] || channel_read_ready[1][c];
       read_data_valid[c] = channel_data_valid[0][c] || channel_data_valid[1][c];
-      read_data[c]       = channel_data_valid[1][c] ? memory_read_data[1] : memory_read_data[0];
-      read_data_last[c]  = channel_data_valid[1][c] ? memory_read_data_last[1] : memory_read_data_last[0];
-      read_failed[c]     = channel_data_valid[1][c] ? memory_read_failed[1] : memory_read_failed[0];
+      read_data[c]       = channel_data_valid[1][c] ? returned_data[1] : returned_data[0];
+      read_data_last[c]  = channel_data_valid[1][c] ? returned_last[1] : returned_last[0];
+      read_failed[c]     = channel_data_valid[1][c] ? returned_failed[1] : returned_failed[0];
     end
   end
 

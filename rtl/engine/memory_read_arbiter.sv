@@ -77,10 +77,16 @@ module memory_read_arbiter
     .count()
   );
 
-  always_comb begin
-    client_data_valid = '0;
-    if (memory_read_data_valid && pending_valid)
-      client_data_valid[pending_head] = 1'b1;
+  // The owner's data valid is registered, and engine_top delays the data
+  // beside it, so returned data reaches its client a cycle later.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      client_data_valid <= '0;
+    end else begin
+      client_data_valid <= '0;
+      if (memory_read_data_valid && pending_valid)
+        client_data_valid[pending_head] <= 1'b1;
+    end
   end
 
 endmodule
