@@ -117,12 +117,12 @@ A waiting head whose re-walk is due goes before new arrivals.
 Every posted bank then walks the four bins of the header in shape order, all banks in parallel, and a bank step takes one cycle:
 
 - read the bin word, and skip the bin if it is empty
-- read the tail entry, whose next pointer is the head
+- read the tail entry, whose next pointer is the head (this read is issued a cycle after the bin word arrives, from a register, to keep the bin RAM out of the key RAM's address path)
 - read entries from the head, one per cycle, until the key agrees or the tail has been read
 
 The next pointer read in one cycle addresses the read of the next cycle.
 An entry is judged a cycle after its read, while the read of its successor is already under way, and that read is dropped when the entry ends the bin.
-The key compare therefore works on registered data and stays out of the pointer loop, and a bin that holds entries costs one cycle more than its reads.
+The key compare therefore works on registered data and stays out of the pointer loop, and a bin that holds entries costs two cycles more than its reads.
 The candidate of each bank is the oldest of its bins' candidates.
 A registered tree of stamp comparisons then picks the oldest candidate across the banks in ``log2(POSTED_BANKS)`` cycles, and the arrival asks for the sequencer.
 
@@ -132,7 +132,7 @@ A registered tree of stamp comparisons then picks the oldest candidate across th
    * - Case
      - Cycles from the header being taken to the result
    * - four bins, one of them holding the matching entry
-     - about 24
+     - about 25
    * - one bank with 512 entries in one walked bin
      - about 540 (10.8 us)
 
@@ -195,6 +195,15 @@ An arrival that finds every unexpected slot allocated is held as its port's wait
 The head is walked again after a slot is freed, and a re-walk that finds the list still full leaves the head waiting and gives no result.
 A receive that joins the posted list does not start a re-walk, because a receive that agrees with a waiting head takes it at its own commit.
 If a post takes the head while its re-walk is in flight, the re-walk ends at the sequencer without a result.
+
+Handshakes
+^^^^^^^^^^
+
+``arrival_ready`` is high for at most one port at a time, and only for a port that offers an arrival in that cycle, so it depends on ``arrival_valid``.
+``post_ready`` does not depend on ``post_valid``.
+Both stay low during reset and the bin sweep, while a commit is in progress, while ``stamp_preset_valid`` is high and once ``stamp_exhausted`` is set.
+The result register holds one result, which stays valid until ``result_ready``, and no commit starts while it is full.
+``slot_free_valid`` is accepted in every cycle.
 
 Registers
 ^^^^^^^^^

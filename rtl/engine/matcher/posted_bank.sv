@@ -205,15 +205,13 @@ module posted_bank
     end
   end
 
-  // Read addresses depend on the step register and the RAM data alone, never
-  // on the compare. A read that the next step does not need is ignored.
+  // Read addresses depend on the step register and the key RAM's next pointer,
+  // never on the compare. A read that the next step does not need is ignored.
   always_comb begin
     if (sequencer_owns)
       key_address = key_read_address_q;
     else if (!issued)
       key_address = (step == STEP_TAIL) ? tail : current;
-    else if (step == STEP_BIN)
-      key_address = bin_read_data.slot;
     else
       key_address = key_read_data.next;
 
@@ -242,7 +240,9 @@ module posted_bank
       current <= current_next;
       tail    <= tail_next;
       pred    <= pred_next;
-      issued  <= !sequencer_owns && step_next != STEP_DONE;
+      // The tail read is issued from the tail register a cycle after the bin
+      // read, which keeps the bin RAM out of the key RAM's address path.
+      issued  <= !sequencer_owns && step_next != STEP_DONE && (step_next != STEP_TAIL || step == STEP_TAIL);
       if (walk_start || (!sequencer_owns && check_stop))
         check_valid <= 1'b0;
       else if (check_load)

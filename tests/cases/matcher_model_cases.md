@@ -7,7 +7,7 @@ Some facts that the cases rely on:
 
 - Receives go to the posted banks in rotation from bank 0 after reset, skipping full banks, so append number `n` lands in bank `n mod 8` while no bank is full.
 - Two exact keys with the same context and source fall into the same bin when their tags have the same `tag[15:8] ^ tag[7:0]`, for example tags 0x0001 and 0x0100.
-- A walk costs one cycle per bin read, per tail read and per entry read, and one more for each bin that holds entries. To make a walk last long enough for the posts of a case to commit during it, fill another bank with receives whose exact key collides with the arrival's but does not agree (same context and source, tag 0x0100 against an arrival tag of 0x0001). Each such receive adds a cycle to the arrival's walk.
+- A walk costs one cycle per bin read, per tail read and per entry read, and two more for each posted bin that holds entries (one for an unexpected ring). To make a walk last long enough for the posts of a case to commit during it, fill another bank with receives whose exact key collides with the arrival's but does not agree (same context and source, tag 0x0100 against an arrival tag of 0x0001). Each such receive adds a cycle to the arrival's walk.
 - One bank is filled alone by posting rounds of 8 receives in which only the receive that lands in that bank is a collider and the others use unrelated contexts.
 - "Key K" below means context 1, source 2, tag 0x0001, and "collider" means context 1, source 2, tag 0x0100.
 
