@@ -5,7 +5,7 @@ MEMHOST_SDRAM_RTL := rtl/shell/sdram/sdram_pkg.sv rtl/common/reset_sync.sv rtl/c
 MEMHOST_SDRAM_TB := tb/models/sdram_device.sv tb/sdram/sdram_io_cells.sv tb/primitives/ODDRX1F.sv tb/sdram/sdram_tb.sv
 MEMHOST_SEED ?= 1
 
-.PHONY: test-sdram test-sdram-negative test-sdram-model test-host test-host-negative test-host-icarus
+.PHONY: test-sdram test-sdram-negative test-sdram-icarus test-sdram-model test-host test-host-negative test-host-icarus
 
 # SDRAM CHANNEL
 $(MEMHOST_BUILD)/sdram/sdram_tb: $(MEMHOST_SDRAM_RTL) $(MEMHOST_SDRAM_TB) mk/test_memhost.mk
@@ -22,6 +22,16 @@ test-sdram: $(MEMHOST_BUILD)/sdram/sdram_tb
 	timeout 80 $< +seed=$(MEMHOST_SEED) +board_out=4.0 +board_in=1.0 > $(MEMHOST_BUILD)/sdram_fast.log 2>&1; \
 		status=$$?; grep -v "^read .* lane\|^write .* byte" $(MEMHOST_BUILD)/sdram_fast.log | tail -20; exit $$status
 	@grep -q "^[0-9]* passed, 0 failed$$" $(MEMHOST_BUILD)/sdram_fast.log
+
+# The four-state run also sees unknown DQ bits, undriven write data and two
+# drivers on the bus. It takes about 7 minutes, so it stays out of CI.
+test-sdram-icarus: $(MEMHOST_SDRAM_RTL) $(MEMHOST_SDRAM_TB)
+	@mkdir -p $(MEMHOST_BUILD)/icarus
+	iverilog -g2012 -o $(MEMHOST_BUILD)/icarus/sdram_tb.vvp -s sdram_tb $(filter %_pkg.sv,$(MEMHOST_SDRAM_RTL)) \
+		$(MEMHOST_SDRAM_TB) $(filter-out %_pkg.sv,$(MEMHOST_SDRAM_RTL)) 2>&1 | grep -v "sorry: constant selects" || true
+	timeout 900 vvp -n $(MEMHOST_BUILD)/icarus/sdram_tb.vvp +seed=$(MEMHOST_SEED) > $(MEMHOST_BUILD)/sdram_icarus.log 2>&1; \
+		status=$$?; grep -v "^read .* lane\|^write .* byte" $(MEMHOST_BUILD)/sdram_icarus.log | tail -12; exit $$status
+	@grep -q "^[0-9]* passed, 0 failed$$" $(MEMHOST_BUILD)/sdram_icarus.log
 
 # Every protocol check of the device model must fire on its own bad case,
 # in both simulators.

@@ -293,12 +293,16 @@ module sdram_tb;
 
   // An acknowledged write must already be in the device, except where a
   // younger open write covers the same unit and may have landed since.
+  // The loop runs to its end, because Icarus 13 frees a loop scope twice
+  // when a function returns from inside it.
   function automatic bit younger_covers(input int job_number, input logic [20:0] unit);
+    bit covered = 1'b0;
+    int job;
     for (int younger = job_number + 1; younger < write_created; younger++) begin
-      int job = younger % JOBS;
-      if (unit >= write_job_unit[job] && unit <= write_job_unit[job] + 21'(write_job_bursts[job])) return 1'b1;
+      job = younger % JOBS;
+      if (unit >= write_job_unit[job] && unit <= write_job_unit[job] + 21'(write_job_bursts[job])) covered = 1'b1;
     end
-    return 1'b0;
+    return covered;
   endfunction
 
   task automatic finish_write_job(input int job_number, input bit request_failed);
@@ -598,13 +602,18 @@ module sdram_tb;
 
   // Each register is read between two looks at the model, so a command
   // issued during the access is allowed on either side.
-  task automatic read_counters(output logic [31:0] value [COUNTERS], output int low [COUNTERS],
-                               output int high [COUNTERS]);
-    bit error, busy;
+  logic [31:0] counter_value [COUNTERS];
+  int          counter_low   [COUNTERS];
+  int          counter_high  [COUNTERS];
+
+  task automatic read_counters();
+    bit          error, busy;
+    logic [31:0] value;
     for (int counter = 0; counter < COUNTERS; counter++) begin
-      low[counter] = model_count(counter);
-      register_access(1'b0, 16'h3000 + counter_offset(counter), 32'h0, value[counter], error, busy);
-      high[counter] = model_count(counter);
+      counter_low[counter] = model_count(counter);
+      register_access(1'b0, 16'h3000 + counter_offset(counter), 32'h0, value, error, busy);
+      counter_value[counter] = value;
+      counter_high[counter] = model_count(counter);
       check(!error && !busy, $sformatf("counter %h answered error %b busy %b", counter_offset(counter), error, busy));
     end
   endtask
@@ -742,12 +751,22 @@ module sdram_tb;
       glitch = 1'b0;
     end
     jobs_before = write_created + read_created;
-    read_counters(counters_before, low_before, high_before);
+    read_counters();
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      counters_before[counter] = counter_value[counter];
+      low_before[counter]      = counter_low[counter];
+      high_before[counter]     = counter_high[counter];
+    end
     refreshes = device.refresh_count;
     start     = $realtime;
     run_random(RANDOM_JOBS, 20);
     drain("random traffic");
-    read_counters(counters_after, low_after, high_after);
+    read_counters();
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      counters_after[counter] = counter_value[counter];
+      low_after[counter]      = counter_low[counter];
+      high_after[counter]     = counter_high[counter];
+    end
     for (int counter = 0; counter < 4; counter++)
       check(int'(counters_after[counter] - counters_before[counter]) >= low_after[counter] - high_before[counter]
             && int'(counters_after[counter] - counters_before[counter]) <= high_after[counter] - low_before[counter],
@@ -830,10 +849,12 @@ module sdram_tb;
     read_bursts_done  = 0;
     device_beats = device.read_beats + device.write_beats;
     start = $realtime;
-    read_counters(counters_before, low_before, high_before);
+    read_counters();
+    for (int counter = 0; counter < COUNTERS; counter++) counters_before[counter] = counter_value[counter];
     register_access(1'b0, 16'h3018, 32'h0, cycles_before, error, busy);
     #(MIX_WINDOW);
-    read_counters(counters_after, low_after, high_after);
+    read_counters();
+    for (int counter = 0; counter < COUNTERS; counter++) counters_after[counter] = counter_value[counter];
     register_access(1'b0, 16'h3018, 32'h0, value, error, busy);
     register_efficiency = 800.0 * real'(counters_after[0] + counters_after[1] - counters_before[0] - counters_before[1])
                           / real'(value - cycles_before);
