@@ -141,8 +141,9 @@ module sdram_tb;
   endfunction
 
   // REFERENCE MEMORY
-  // The testbench uses 256 rows spread over the device (row 33 s for slot s
-  // up to 8,191), so a reference index is {slot, bank, unit in row, byte}.
+  // The testbench uses 256 rows spread over the device (row 32 s + s mod 32
+  // for slot s, up to 8,191), so a reference index is {slot, bank, unit in
+  // row, byte}.
   localparam int REFERENCE_BYTES = 1 << 21;
   localparam int BLOCKS          = 1 << 11;
 
@@ -235,6 +236,10 @@ module sdram_tb;
       else length = 1 + int'(random_below(32 - start % 32));
       if (length > 32 - start % 32) length = 32 - start % 32;
     end else begin
+      // Request shares follow the bytes of the budget. Against 2.42 Gb/s of
+      // 256-byte transfers each way, 0.28 Gb/s of 32-byte completion writes
+      // is 48.1% of write requests and 0.28 Gb/s of 1 KB reads is 2.8% of
+      // read requests.
       slot = int'(random_below(256));
       bank = int'(random_below(4));
       if (is_write) begin
