@@ -6,9 +6,10 @@ TESTLINK_TB := tb/link_port/link_wire.sv tb/link_port/link_port_bench.sv
 TESTLINK_BINARY := $(TESTLINK_BUILD)/verilator/link_port_bench
 
 # The second short run swaps the clock offsets, so each board is once the faster one.
-TESTLINK_SHORT_SWAPPED := traffic,clock_stop,link_rx_b,link_local_a,engine_a,traffic_end
+TESTLINK_SHORT_SWAPPED := traffic,clock_stop,link_local_a,engine_a
 TESTLINK_LONG_MESSAGES := 300
 TESTLINK_LONG_DAMAGE := 20000
+TESTLINK_LONG_SMALL := 5000
 
 .PHONY: test-link test-link-long test-link-negative
 
@@ -24,28 +25,32 @@ test-link: $(TESTLINK_BINARY) test-link-negative
 	$(TESTLINK_BINARY) +ppm_a=160 +ppm_b=-160 +seed=1 +timeout_us=4000 > $(TESTLINK_BUILD)/short.log 2>&1 \
 		|| { tail -40 $(TESTLINK_BUILD)/short.log; exit 1; }
 	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_BUILD)/short.log
-	$(TESTLINK_BINARY) +ppm_a=-160 +ppm_b=160 +seed=2 +timeout_us=2500 +tests=$(TESTLINK_SHORT_SWAPPED) \
+	$(TESTLINK_BINARY) +ppm_a=-160 +ppm_b=160 +seed=2 +messages=20 +timeout_us=1500 +tests=$(TESTLINK_SHORT_SWAPPED) \
 		> $(TESTLINK_BUILD)/short_swapped.log 2>&1 || { tail -40 $(TESTLINK_BUILD)/short_swapped.log; exit 1; }
 	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_BUILD)/short_swapped.log
 	@grep -h "passed, .* failed" $(TESTLINK_BUILD)/short.log $(TESTLINK_BUILD)/short_swapped.log
 
-# A payload bit flipped under a good CRC and a time-out must each fail the run.
+# A payload bit flipped under a good CRC, credit limits read 4 units low and a time-out
+# must each fail the run.
 test-link-negative: $(TESTLINK_BINARY)
 	! $(TESTLINK_BINARY) +tests=escape +timeout_us=400 > $(TESTLINK_BUILD)/negative_escape.log 2>&1
 	@grep -q "^ERROR .* payload beat .* expected" $(TESTLINK_BUILD)/negative_escape.log
 	@grep -q "^[0-9]* passed, [1-9][0-9]* failed" $(TESTLINK_BUILD)/negative_escape.log
+	! $(TESTLINK_BINARY) +tests=credit +credit_shift=4 +timeout_us=400 > $(TESTLINK_BUILD)/negative_credit.log 2>&1
+	@grep -q "^ERROR .* beyond its credit" $(TESTLINK_BUILD)/negative_credit.log
 	! $(TESTLINK_BINARY) +tests=traffic +timeout_us=80 > $(TESTLINK_BUILD)/negative_timeout.log 2>&1
 	@grep -q "^ERROR time-out" $(TESTLINK_BUILD)/negative_timeout.log
 	@grep -q "^[0-9]* passed, [1-9][0-9]* failed" $(TESTLINK_BUILD)/negative_timeout.log
 
 # LONG RUNS
-# Every scenario with both clock signs, longer traffic and a damaged DATA frame in fifty.
+# Every scenario with both clock signs, longer traffic, a damaged DATA frame in fifty and
+# enough small messages to wrap the sequence numbers.
 test-link-long: $(TESTLINK_BINARY)
-	$(TESTLINK_BINARY) +ppm_a=160 +ppm_b=-160 +seed=3 +messages=$(TESTLINK_LONG_MESSAGES) \
+	$(TESTLINK_BINARY) +ppm_a=160 +ppm_b=-160 +seed=3 +messages=$(TESTLINK_LONG_MESSAGES) +small=$(TESTLINK_LONG_SMALL) \
 		+damage=$(TESTLINK_LONG_DAMAGE) +timeout_us=40000 > $(TESTLINK_BUILD)/long.log 2>&1 \
 		|| { tail -40 $(TESTLINK_BUILD)/long.log; exit 1; }
 	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_BUILD)/long.log
-	$(TESTLINK_BINARY) +ppm_a=-160 +ppm_b=160 +seed=4 +messages=$(TESTLINK_LONG_MESSAGES) \
+	$(TESTLINK_BINARY) +ppm_a=-160 +ppm_b=160 +seed=4 +messages=$(TESTLINK_LONG_MESSAGES) +small=$(TESTLINK_LONG_SMALL) \
 		+damage=$(TESTLINK_LONG_DAMAGE) +timeout_us=40000 > $(TESTLINK_BUILD)/long_swapped.log 2>&1 \
 		|| { tail -40 $(TESTLINK_BUILD)/long_swapped.log; exit 1; }
 	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_BUILD)/long_swapped.log

@@ -7,6 +7,8 @@ module link_port_bench;
   int      ppm [2];                // clock offset of each board
   int      seed = 1;
   int      traffic_messages = 30;
+  int      small_messages = 400;
+  int      credit_shift = 0;      // units the credit check holds back, for the negative run
   int      damage_per_million = 0;
   realtime timeout = 20_000_000_000.0;
   string   test_list = "";
@@ -14,18 +16,28 @@ module link_port_bench;
   localparam int MAX_MESSAGES = 16384;
   localparam int CREDIT_UNITS = 128;
 
+  // Link frame types
+  localparam int TYPE_DATA     = 1;
+  localparam int TYPE_ACK      = 2;
+  localparam int TYPE_NAK      = 3;
+  localparam int TYPE_SYNC     = 4;
+  localparam int TYPE_SYNC_ACK = 5;
+
   // REGISTER OFFSETS
   localparam logic [10:0] LINK_STATUS     = 11'h000;
   localparam logic [10:0] LINK_CONTROL    = 11'h004;
   localparam logic [10:0] RETRAINS        = 11'h008;
-  localparam logic [10:0] FRAMES_SENT     = 11'h020;
-  localparam logic [10:0] FRAMES_RECEIVED = 11'h024;
-  localparam logic [10:0] FRAMES_REPLAYED = 11'h028;
-  localparam logic [10:0] NAKS_SENT       = 11'h02C;
-  localparam logic [10:0] NAKS_RECEIVED   = 11'h030;
-  localparam logic [10:0] CRC_ERRORS      = 11'h034;
-  localparam logic [10:0] SEQUENCE_ERRORS = 11'h038;
-  localparam logic [10:0] TIMEOUTS        = 11'h03C;
+  localparam logic [10:0] COUNTERS        = 11'h020;
+
+  // Counter positions from COUNTERS on
+  localparam int FRAMES_SENT     = 0;
+  localparam int FRAMES_RECEIVED = 1;
+  localparam int FRAMES_REPLAYED = 2;
+  localparam int NAKS_SENT       = 3;
+  localparam int NAKS_RECEIVED   = 4;
+  localparam int CRC_ERRORS      = 5;
+  localparam int SEQUENCE_ERRORS = 6;
+  localparam int TIMEOUTS        = 7;
 
   // CLOCKS
   logic [1:0] clk_engine = '0;
@@ -38,6 +50,8 @@ module link_port_bench;
     void'($value$plusargs("ppm_b=%d", ppm[1]));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("messages=%d", traffic_messages));
+    void'($value$plusargs("small=%d", small_messages));
+    void'($value$plusargs("credit_shift=%d", credit_shift));
     void'($value$plusargs("damage=%d", damage_per_million));
     void'($value$plusargs("tests=%s", test_list));
     if ($value$plusargs("timeout_us=%f", timeout)) timeout = timeout * 1.0e6;
@@ -355,8 +369,6 @@ module link_port_bench;
   int   last_delivered [2] = '{-1, -1};
 
   for (genvar r = 0; r < 2; r++) begin : receiver
-    localparam int D = 1 - r;
-
     always @(posedge clk_engine[r]) begin
       engine_cycle[r]++;
       if (reset_engine[r]) begin
@@ -512,7 +524,7 @@ module link_port_bench;
   for (genvar d = 0; d < 2; d++) begin : tracker
     always @(frame_count[d]) begin
       logic [63:0] header;
-      int frame_type, sequence_number, ahead, cost;
+      int frame_type, sequence_number, ahead, cost, margin;
       header = frame_header[d];
       frame_type = int'(header[3:0]);
       frames_seen[d][frame_type]++;
@@ -528,13 +540,13 @@ module link_port_bench;
         first_header_after[d] = header;
       end
       if (watch_ack_gap[d]) begin
-        if (frame_dropped[d] && frame_type == 2) dropped_ack_time[d] = frame_start_time[d];
+        if (frame_dropped[d] && frame_type == TYPE_ACK) dropped_ack_time[d] = frame_start_time[d];
         else if (dropped_ack_time[d] > 0) begin
           ack_gap[d] = frame_start_time[d] - dropped_ack_time[d];
           watch_ack_gap[d] = 0;
         end
       end
-      if (frame_type == 1 && tracker_valid[d]) begin
+      if (frame_type == TYPE_DATA && tracker_valid[d]) begin
         sequence_number = int'(header[19:8]);
         ahead = (sequence_number - tracker_next_sequence[d] + 4096) % 4096;
         if (ahead == 0) begin
@@ -542,7 +554,8 @@ module link_port_bench;
           if (cost == 0) cost = 1;
           tracker_units[d] = (tracker_units[d] + cost) % 65536;
           tracker_next_sequence[d] = (tracker_next_sequence[d] + 1) % 4096;
-          if (16'(tracker_limit[d] - tracker_units[d]) >= 16'h8000)
+          margin = int'($signed(16'(tracker_limit[d] - tracker_units[d])));
+          if (margin < credit_shift)
             error($sformatf("%s sent frame %0d beyond its credit (limit %0d, units %0d)", side_name[d],
                             sequence_number, tracker_limit[d], tracker_units[d]));
         end else if (ahead < 2048) begin
@@ -610,8 +623,24 @@ module link_port_bench;
   task automatic read_counters(input int s, output int values [8]);
     for (int i = 0; i < 8; i++) begin
       logic [31:0] value;
-      read_register(s, FRAMES_SENT + 11'(4 * i), value);
+      read_register(s, COUNTERS + 11'(4 * i), value);
       values[i] = int'(value);
+    end
+  endtask
+
+  int counter_base [2][8];
+  int grown [2][8];
+
+  task automatic mark_counters();
+    for (int s = 0; s < 2; s++) read_counters(s, counter_base[s]);
+  endtask
+
+  // Leaves in grown the change of every counter since mark_counters.
+  task automatic measure_counters();
+    int values [8];
+    for (int s = 0; s < 2; s++) begin
+      read_counters(s, values);
+      for (int i = 0; i < 8; i++) grown[s][i] = values[i] - counter_base[s][i];
     end
   endtask
 
@@ -765,13 +794,13 @@ module link_port_bench;
 
   // SCENARIOS
   task automatic scenario_traffic(input string name, input int count);
-    int values [2][8];
-    int counts_after [2][8];
     int data_frames [2];
     int expected_frames [2] = '{0, 0};
     open_scenario();
-    for (int s = 0; s < 2; s++) read_counters(s, values[s]);
-    data_frames = '{frames_seen[0][1], frames_seen[1][1]};
+    mark_counters();
+    data_frames = '{frames_seen[0][TYPE_DATA], frames_seen[1][TYPE_DATA]};
+    wire_ab.data_damaged = 0;
+    wire_ba.data_damaged = 0;
     sender_gap_percent = '{10, 20};
     receiver_stall_percent = '{5, 10};
     free_delay_max = '{200, 60};
@@ -790,21 +819,23 @@ module link_port_bench;
     sender_gap_percent = '{0, 0};
     receiver_stall_percent = '{0, 0};
     free_delay_max = '{40, 40};
-    for (int s = 0; s < 2; s++) read_counters(s, counts_after[s]);
+
+    measure_counters();
+    check(grown[0][FRAMES_SENT] == frames_seen[0][TYPE_DATA] - data_frames[0]
+          && grown[1][FRAMES_SENT] == frames_seen[1][TYPE_DATA] - data_frames[1],
+          $sformatf("%s: FRAMES_SENT counts every DATA frame on the wire (%0d %0d)", name, grown[0][FRAMES_SENT],
+                    grown[1][FRAMES_SENT]));
     if (damage_per_million == 0) begin
-      check(counts_after[0][5] == values[0][5] && counts_after[1][5] == values[1][5] && counts_after[0][7] == values[0][7]
-            && counts_after[1][7] == values[1][7], {name, ": no CRC error or replay timeout without a fault"});
+      check(grown[0][CRC_ERRORS] == 0 && grown[1][CRC_ERRORS] == 0 && grown[0][TIMEOUTS] == 0 && grown[1][TIMEOUTS] == 0,
+            {name, ": no CRC error or replay timeout without a fault"});
+      check(grown[1][FRAMES_RECEIVED] == expected_frames[0] && grown[0][FRAMES_RECEIVED] == expected_frames[1],
+            $sformatf("%s: FRAMES_RECEIVED counts each frame once (%0d %0d)", name, grown[1][FRAMES_RECEIVED],
+                      grown[0][FRAMES_RECEIVED]));
     end else begin
-      check(counts_after[0][5] + counts_after[1][5] - values[0][5] - values[1][5] == wire_ab.data_damaged + wire_ba.data_damaged,
-            $sformatf("%s: every damaged frame counted as a CRC error (%0d)", name,
+      check(grown[0][CRC_ERRORS] + grown[1][CRC_ERRORS] == wire_ab.data_damaged + wire_ba.data_damaged,
+            $sformatf("%s: every damaged frame is counted as a CRC error (%0d)", name,
                       wire_ab.data_damaged + wire_ba.data_damaged));
     end
-    check(counts_after[0][0] - values[0][0] == frames_seen[0][1] - data_frames[0] && counts_after[1][0] - values[1][0]
-          == frames_seen[1][1] - data_frames[1], $sformatf("%s: FRAMES_SENT counts every DATA frame on the wire", name));
-    if (damage_per_million == 0)
-      check(counts_after[1][1] - values[1][1] == expected_frames[0] && counts_after[0][1] - values[0][1] == expected_frames[1],
-            $sformatf("%s: FRAMES_RECEIVED counts each frame once (%0d %0d)", name, counts_after[1][1] - values[1][1],
-                      counts_after[0][1] - values[0][1]));
   endtask
 
   task automatic scenario_lengths();
@@ -817,20 +848,35 @@ module link_port_bench;
     settle("lengths", 1000.0);
   endtask
 
+  // Frames of one or two body words are limited by the 64-frame window, not by credit.
+  task automatic scenario_small(input int count);
+    open_scenario();
+    mark_counters();
+    for (int i = 0; i < count; i++) begin
+      void'(send(0, $urandom_range(8)));
+      void'(send(1, $urandom_range(8)));
+    end
+    settle("small messages", 100.0 + 0.5 * count);
+    measure_counters();
+    check(grown[1][FRAMES_RECEIVED] == count && grown[0][FRAMES_RECEIVED] == count,
+          $sformatf("small messages: %0d frames each way, sequence numbers now at %0d and %0d", count,
+                    tracker_next_sequence[0], tracker_next_sequence[1]));
+  endtask
+
   task automatic scenario_blocking();
     real worst [2] = '{0.0, 0.0};
     int  data_frames;
     int  lengths [5] = '{1, 100, 0, 256, 200};
     open_scenario();
     for (int d = 0; d < 2; d++) begin
-      data_frames = frames_seen[1 - d][1];
+      data_frames = frames_seen[1 - d][TYPE_DATA];
       foreach (lengths[i]) begin
         int id = send(d, lengths[i]);
         while (messages[d][id].done_status < 0 && $realtime - messages[d][id].handed_start < 100.0e6) wait_us(0.1);
         if ((messages[d][id].done_time - messages[d][id].handed_end) / 1.0e6 > worst[d])
           worst[d] = (messages[d][id].done_time - messages[d][id].handed_end) / 1.0e6;
       end
-      check(frames_seen[1 - d][1] == data_frames,
+      check(frames_seen[1 - d][TYPE_DATA] == data_frames,
             $sformatf("blocking: %s sent no DATA while %s sent one message at a time", side_name[1 - d], side_name[d]));
       check(worst[d] < 8.0, $sformatf("blocking: %s sends completed by standalone ACKs within 8 us (worst %0.2f us)",
                                       side_name[d], worst[d]));
@@ -839,26 +885,25 @@ module link_port_bench;
   endtask
 
   task automatic scenario_crc_error();
-    int counts_before [2][8];
-    int counts_after [2][8];
-    int naks;
-    int id;
-    bit reached;
+    int  naks;
+    int  id;
+    real recovery;
+    bit  reached;
     open_scenario();
     wire_ab.data_damaged = 0;
-    for (int s = 0; s < 2; s++) read_counters(s, counts_before[s]);
+    mark_counters();
 
     // Single-frame message
-    naks = frames_seen[1][3];
+    naks = frames_seen[1][TYPE_NAK];
     wire_ab.arm(ARM_DAMAGE_DATA);
     id = send(0, 200);
     wait_quiet(100.0, reached);
+    recovery = (messages[0][id].done_time - messages[0][id].handed_end) / 1.0e6;
     check(wire_ab.data_damaged == 1 && messages[0][id].delivered == 1 && messages[0][id].done_status == 0,
           "bit error: a damaged single-frame message is delivered once");
-    check(frames_seen[1][3] > naks, "bit error: B answers the damaged frame with a NAK");
-    check((messages[0][id].done_time - messages[0][id].handed_end) / 1.0e6 < 12.0,
-          $sformatf("bit error: the NAK recovers the frame well before the replay timeout (%0.2f us)",
-                    (messages[0][id].done_time - messages[0][id].handed_end) / 1.0e6));
+    check(frames_seen[1][TYPE_NAK] > naks, "bit error: B answers the damaged frame with a NAK");
+    check(recovery < 12.0, $sformatf("bit error: the NAK recovers the frame well before the replay timeout (%0.2f us)",
+                                     recovery));
 
     // Second of four frames
     wire_ab.arm(ARM_DAMAGE_DATA, 1, 1);
@@ -866,62 +911,58 @@ module link_port_bench;
     wait_quiet(200.0, reached);
     check(wire_ab.data_damaged == 2 && messages[0][id].delivered == 1 && messages[0][id].done_status == 0,
           "bit error: a message with a damaged second frame is delivered once");
-    for (int s = 0; s < 2; s++) read_counters(s, counts_after[s]);
-    check(counts_after[1][5] - counts_before[1][5] == 2 && counts_after[1][3] - counts_before[1][3] == 2 && counts_after[0][4] - counts_before[0][4] == 2,
+    measure_counters();
+    check(grown[1][CRC_ERRORS] == 2 && grown[1][NAKS_SENT] == 2 && grown[0][NAKS_RECEIVED] == 2,
           $sformatf("bit error: B counts 2 CRC errors and 2 NAKs sent, A 2 NAKs received (%0d %0d %0d)",
-                    counts_after[1][5] - counts_before[1][5], counts_after[1][3] - counts_before[1][3], counts_after[0][4] - counts_before[0][4]));
-    check(counts_after[0][2] > counts_before[0][2] && counts_after[0][7] == counts_before[0][7],
-          $sformatf("bit error: A replays (%0d frames) without a replay timeout", counts_after[0][2] - counts_before[0][2]));
+                    grown[1][CRC_ERRORS], grown[1][NAKS_SENT], grown[0][NAKS_RECEIVED]));
+    check(grown[0][FRAMES_REPLAYED] > 0 && grown[0][TIMEOUTS] == 0,
+          $sformatf("bit error: A replays (%0d frames) without a replay timeout", grown[0][FRAMES_REPLAYED]));
     settle("bit error", 100.0);
   endtask
 
   task automatic scenario_lost_last_frame();
-    int counts_before [8];
-    int counts_after [8];
-    int naks;
     int lengths [2] = '{200, 1000};
     open_scenario();
     foreach (lengths[i]) begin
-      int id;
+      int  id;
+      int  naks;
       real recovery;
-      bit reached;
-      read_counters(0, counts_before);
-      naks = frames_seen[1][3];
+      bit  reached;
+      mark_counters();
+      naks = frames_seen[1][TYPE_NAK];
+      wire_ab.data_dropped = 0;
       wire_ab.arm(ARM_DROP_LAST_DATA);
       id = send(0, lengths[i]);
       wait_quiet(100.0, reached);
-      read_counters(0, counts_after);
+      measure_counters();
       recovery = (messages[0][id].done_time - messages[0][id].handed_end) / 1.0e6;
-      check(wire_ab.data_dropped > 0 && messages[0][id].delivered == 1 && messages[0][id].done_status == 0,
+      check(wire_ab.data_dropped == 1 && messages[0][id].delivered == 1 && messages[0][id].done_status == 0,
             $sformatf("lost start word: %0d-byte message with its last frame lost is delivered once", lengths[i]));
-      check(frames_seen[1][3] == naks, $sformatf("lost start word: B sends no NAK for the %0d-byte message",
-                                                 lengths[i]));
-      check(counts_after[7] > counts_before[7] && recovery > 15.0 && recovery < 40.0,
-            $sformatf("lost start word: A recovers through the replay timeout (%0d, %0.1f us)", counts_after[7] - counts_before[7],
+      check(frames_seen[1][TYPE_NAK] == naks,
+            $sformatf("lost start word: B sends no NAK for the %0d-byte message", lengths[i]));
+      check(grown[0][TIMEOUTS] == 1 && recovery > 15.0 && recovery < 40.0,
+            $sformatf("lost start word: A recovers through one replay timeout (%0d, %0.1f us)", grown[0][TIMEOUTS],
                       recovery));
-      wire_ab.data_dropped = 0;
     end
     settle("lost start word", 100.0);
   endtask
 
   task automatic scenario_lost_nak();
-    int counts_before [2][8];
-    int counts_after [2][8];
     int id;
     bit reached;
     open_scenario();
-    for (int s = 0; s < 2; s++) read_counters(s, counts_before[s]);
+    mark_counters();
     wire_ab.arm(ARM_DAMAGE_DATA, 1, 1);
     wire_ba.arm(ARM_DROP_NAK);
     wire_ba.naks_dropped = 0;
     id = send(0, 700);
     wait_quiet(150.0, reached);
-    for (int s = 0; s < 2; s++) read_counters(s, counts_after[s]);
+    measure_counters();
     check(wire_ba.naks_dropped == 1 && messages[0][id].delivered == 1 && messages[0][id].done_status == 0,
           "lost NAK: the message is delivered once after B's NAK is lost");
-    check(counts_after[0][7] > counts_before[0][7] && counts_after[1][6] > counts_before[1][6],
-          $sformatf("lost NAK: B counts the sequence error and A replays on its timeout (%0d %0d)",
-                    counts_after[1][6] - counts_before[1][6], counts_after[0][7] - counts_before[0][7]));
+    check(grown[1][SEQUENCE_ERRORS] > 0 && grown[1][NAKS_SENT] == 1 && grown[0][TIMEOUTS] == 1,
+          $sformatf("lost NAK: B counts the sequence error without a second NAK and A replays on its timeout (%0d %0d %0d)",
+                    grown[1][SEQUENCE_ERRORS], grown[1][NAKS_SENT], grown[0][TIMEOUTS]));
     settle("lost NAK", 100.0);
   endtask
 
@@ -933,6 +974,7 @@ module link_port_bench;
     logic [31:0] status;
     open_scenario();
     free_hold[1] = 1'b1;
+    held_peak[1] = 0;
     first = next_id[0];
     for (int i = 0; i < count; i++) void'(send(0, 256));
     wait_us(60.0);
@@ -960,19 +1002,17 @@ module link_port_bench;
   endtask
 
   task automatic scenario_receiver_stall();
-    int counts_before [2][8];
-    int counts_after [2][8];
     open_scenario();
-    for (int s = 0; s < 2; s++) read_counters(s, counts_before[s]);
+    mark_counters();
     receiver_hold[1] = 1'b1;
     for (int i = 0; i < 14; i++) void'(send(0, 512));
     wait_us(60.0);
     receiver_hold[1] = 1'b0;
     settle("receiver stall", 400.0);
-    for (int s = 0; s < 2; s++) read_counters(s, counts_after[s]);
-    check(counts_after[0][2] > counts_before[0][2] && counts_after[1][3] > counts_before[1][3],
+    measure_counters();
+    check(grown[0][FRAMES_REPLAYED] > 0 && grown[1][NAKS_SENT] > 0,
           $sformatf("receiver stall: frames dropped behind a stalled engine come back by NAK and replay (%0d NAKs, %0d replays)",
-                    counts_after[1][3] - counts_before[1][3], counts_after[0][2] - counts_before[0][2]));
+                    grown[1][NAKS_SENT], grown[0][FRAMES_REPLAYED]));
   endtask
 
   task automatic traffic_in_background(input int count);
@@ -988,20 +1028,20 @@ module link_port_bench;
     wire_ba.tolerate_cut = on;
   endtask
 
-  task automatic scenario_clock_stop(input int s);
+  task automatic scenario_clock_stop(input int s, input real stop_us);
     realtime returned;
     real     taken;
     logic [31:0] retrains_before, retrains_after;
     bit      absent_seen = 0;
-    string   name = $sformatf("clock stop at %s", side_name[s]);
+    string   name = $sformatf("%0.0f us clock stop at %s", stop_us, side_name[s]);
     open_scenario();
     read_register(s, RETRAINS, retrains_before);
     traffic_in_background(10);
     wait_us(15.0);
     retrain_window(1);
     fork
-      if (s == 1) wire_ab.stop_clock(3.0e6);
-      else        wire_ba.stop_clock(3.0e6);
+      if (s == 1) wire_ab.stop_clock(stop_us * 1.0e6);
+      else        wire_ba.stop_clock(stop_us * 1.0e6);
       begin
         wait_us(2.0);
         absent_seen = !link_rx_clock_present[s] && link_rx_in_reset[s];
@@ -1011,7 +1051,7 @@ module link_port_bench;
     check(absent_seen, $sformatf("%s: the port reports the received clock absent and holds link_rx in reset", name));
     while (link_up[0] && link_up[1] && $realtime - returned < 20.0e6) #(10_000);
     wait_link_up(100.0, taken);
-    check(link_up[0] && link_up[1] && link_down_time[s] > returned - 3.0e6,
+    check(link_up[0] && link_up[1] && link_down_time[s] > returned - stop_us * 1.0e6,
           $sformatf("%s: both links up again within 100 us of the clock returning (%0.1f us)", name,
                     ($realtime - returned) / 1.0e6));
     settle(name, 600.0);
@@ -1150,12 +1190,41 @@ module link_port_bench;
           $sformatf("%s: %s ends the partly received message with link_rx_error", name, side_name[survivor]));
     check(messages[s][after_id].delivered == 1 && messages[survivor][survivor_after_id].delivered == 1,
           $sformatf("%s: the first messages after the reset are delivered once both ways", name));
-    check(first_frame_after[s] - released > 39.0e6 && first_header_after[s][3:0] == 4'd4
+    check(first_frame_after[s] - released > 39.0e6 && first_header_after[s][3:0] == 4'(TYPE_SYNC)
           && first_header_after[s][60:57] == 4'd0,
           $sformatf("%s: its first frame after the quiet time is SYNC with epoch 0 (%0.1f us, header %h)", name,
                     (first_frame_after[s] - released) / 1.0e6, first_header_after[s]));
     check(peer_epoch_events[s] == peer_epoch_at_open[s],
           $sformatf("%s: %s raises no PEER_EPOCH of its own", name, side_name[s]));
+  endtask
+
+  // Both engines reset 5 us apart in mid-message. Both come back fresh, so neither sees a new epoch.
+  task automatic scenario_engine_both();
+    int  lost_id [2];
+    int  after_id [2];
+    real taken;
+    open_scenario();
+    lost_id[0] = send(0, 2000);
+    lost_id[1] = send(1, 2000);
+    while (!(in_message[0] && in_message[1] && receive_beat[0] > 40 && receive_beat[1] > 40)) #(10_000);
+    fork
+      engine_reset(0, 60);
+      begin
+        wait_us(5.0);
+        engine_reset(1, 60);
+      end
+    join
+    after_id[0] = send(0, 700);
+    after_id[1] = send(1, 700);
+    wait_link_up(150.0, taken);
+    check(link_up[0] && link_up[1], $sformatf("engine reset of both: both links up again (%0.1f us)", taken));
+    settle("engine reset of both", 300.0);
+    check(peer_epoch_events[0] == peer_epoch_at_open[0] && peer_epoch_events[1] == peer_epoch_at_open[1],
+          "engine reset of both: neither port raises PEER_EPOCH");
+    check(messages[0][lost_id[0]].delivered == 0 && messages[1][lost_id[1]].delivered == 0
+          && !messages[0][lost_id[0]].partial && !messages[1][lost_id[1]].partial
+          && messages[0][after_id[0]].delivered == 1 && messages[1][after_id[1]].delivered == 1,
+          "engine reset of both: the cut messages vanish without an error beat and the next ones arrive once");
   endtask
 
   // A payload bit flipped under a matching CRC must be caught by the stream check.
@@ -1191,13 +1260,16 @@ module link_port_bench;
     if (selected("lost_nak"))        scenario_lost_nak();
     if (selected("credit"))          scenario_credit();
     if (selected("stall"))           scenario_receiver_stall();
-    if (selected("clock_stop"))      scenario_clock_stop(1);
+    if (selected("small"))           scenario_small(small_messages);
+    if (selected("clock_stop"))      scenario_clock_stop(1, 3.0);
+    if (selected("clock_stop_long")) scenario_clock_stop(0, 20.0);
     if (selected("link_rx_a"))       scenario_link_reset(0, 0);
     if (selected("link_local_a"))    scenario_link_reset(0, 1);
     if (selected("link_rx_b"))       scenario_link_reset(1, 0);
     if (selected("link_local_b"))    scenario_link_reset(1, 1);
     if (selected("engine_b"))        scenario_engine_reset(1, 0);
     if (selected("engine_a"))        scenario_engine_reset(0, 1);
+    if (selected("engine_both"))     scenario_engine_both();
     if (selected("traffic_end"))     scenario_traffic("traffic after faults", traffic_messages);
     if (selected("escape", 0))       scenario_escape();
     finish();
@@ -1205,7 +1277,7 @@ module link_port_bench;
 
   function automatic void finish();
     $display("messages: A sent %0d, B sent %0d; wire A to B %0d DATA, B to A %0d DATA", next_id[0], next_id[1],
-             frames_seen[0][1], frames_seen[1][1]);
+             frames_seen[0][TYPE_DATA], frames_seen[1][TYPE_DATA]);
     $display("wires: %0d and %0d training blocks, %0d and %0d frames, %0d frames cut by retrains",
              wire_ab.training_blocks, wire_ba.training_blocks, frame_count[0], frame_count[1],
              wire_ab.cut_frames + wire_ba.cut_frames);
