@@ -1,7 +1,9 @@
 `timescale 1ns / 1ps
 // One board of the two-node testbench: the chip, its two SDRAM devices and the host on RGMII.
 module top_node #(
-  parameter string NAME = "node"
+  parameter string SDRAM_A_NAME = "node sdram a",
+  parameter string SDRAM_B_NAME = "node sdram b",
+  parameter string HOST_NAME    = "node host"
 ) (
   input  logic       clk_reference,
   input  logic       reset_button_n,
@@ -69,14 +71,25 @@ module top_node #(
     .out ({device_b_clock, device_b_command})
   );
 
-  sdram_device #(.POWER_UP(POWER_UP_NS), .NAME({NAME, " sdram a"})) sdram_a (
+
+  // Icarus cannot hand a string parameter on, so its devices keep their
+  // default names.
+`ifdef __ICARUS__
+  sdram_device #(.POWER_UP(POWER_UP_NS)) sdram_a (
+`else
+  sdram_device #(.POWER_UP(POWER_UP_NS), .NAME(SDRAM_A_NAME)) sdram_a (
+`endif
     .clock(device_a_clock), .cke(device_a_command[23]), .cs_n(device_a_command[22]),
     .ras_n(device_a_command[21]), .cas_n(device_a_command[20]), .we_n(device_a_command[19]),
     .bank(device_a_command[18:17]), .address(device_a_command[16:4]), .dqm(device_a_command[3:0]),
     .dq(sdram_a_dq)
   );
 
-  sdram_device #(.POWER_UP(POWER_UP_NS), .NAME({NAME, " sdram b"})) sdram_b (
+`ifdef __ICARUS__
+  sdram_device #(.POWER_UP(POWER_UP_NS)) sdram_b (
+`else
+  sdram_device #(.POWER_UP(POWER_UP_NS), .NAME(SDRAM_B_NAME)) sdram_b (
+`endif
     .clock(device_b_clock), .cke(device_b_command[23]), .cs_n(device_b_command[22]),
     .ras_n(device_b_command[21]), .cas_n(device_b_command[20]), .we_n(device_b_command[19]),
     .bank(device_b_command[18:17]), .address(device_b_command[16:4]), .dqm(device_b_command[3:0]),
@@ -84,10 +97,38 @@ module top_node #(
   );
 
   // HOST
-  rgmii_host #(.NAME({NAME, " host"})) host (
+`ifdef __ICARUS__
+  rgmii_host host (
+`else
+  rgmii_host #(.NAME(HOST_NAME)) host (
+`endif
     .rx_clock(rgmii_rx_clock), .rx_data(rgmii_rx_data), .rx_control(rgmii_rx_control),
     .tx_clock(rgmii_tx_clock), .tx_data(rgmii_tx_data), .tx_control(rgmii_tx_control)
   );
+
+  // The devices keep no contents across a memory-domain reset, so their
+  // retention checks stop until the controllers load the mode again.
+`ifndef NETLIST
+  always @(posedge chip.shell.reset_memory) begin
+    sdram_a.controller_reset();
+    sdram_b.controller_reset();
+  end
+`endif
+
+  // RESET ENTRIES
+  // Counts the times each domain entered reset, from the chip's own status.
+  int reset_entries [9];
+  bit in_reset [9];
+
+  initial for (int k = 0; k < 9; k++) reset_entries[k] = 0;
+
+`ifndef NETLIST
+  always @(posedge chip.clk_engine)
+    for (int k = 0; k < 9; k++) begin
+      if (chip.shell.domain_in_reset[k] === 1'b1 && !in_reset[k]) reset_entries[k]++;
+      in_reset[k] = chip.shell.domain_in_reset[k] === 1'b1;
+    end
+`endif
 
   // NODE MEMORY BACKDOOR
   // Byte address bit 10 picks the channel, and the channel word index is the

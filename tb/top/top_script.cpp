@@ -72,20 +72,41 @@ public:
 
     void setup()
     {
-        for (int node = 0; node < 2; node++) {
-            line("sync", node);
-            for (const auto &[number, pair] : QUEUE_PAIRS[node]) {
-                regw(node, QP_INDEX, number);
-                regw(node, QP_CONTEXT, 1 | pair.port << 1 | pair.send_queue << 8 | pair.receive_queue << 16);
-                for (int queue : {pair.send_queue, pair.receive_queue}) {
-                    regw(node, CQ_INDEX, queue);
-                    regw(node, CQ_BASE, queue_base(queue));
-                    regw(node, CQ_SIZE, CQ_LOG2);
-                    nodes_[node].configure_queue(queue, queue_base(queue), CQ_LOG2);
-                }
+        for (int node = 0; node < 2; node++)
+            setup_node(node);
+        wait_links(400);
+    }
+
+    void setup_node(int node)
+    {
+        line("sync", node);
+        for (const auto &[number, pair] : QUEUE_PAIRS[node]) {
+            regw(node, QP_INDEX, number);
+            regw(node, QP_CONTEXT, 1 | pair.port << 1 | pair.send_queue << 8 | pair.receive_queue << 16);
+            for (int queue : {pair.send_queue, pair.receive_queue}) {
+                regw(node, CQ_INDEX, queue);
+                regw(node, CQ_BASE, queue_base(queue));
+                regw(node, CQ_SIZE, CQ_LOG2);
+                nodes_[node].configure_queue(queue, queue_base(queue), CQ_LOG2);
             }
         }
-        wait_links(400);
+    }
+
+    // A soft reset of some domains of one node. An engine reset clears the
+    // node's contexts, queues and matcher lists, so the model starts afresh
+    // with the memory it had and the host sets the node up again.
+    void soft_reset(int node, uint32_t domains)
+    {
+        line("softreset", node, hex(domains));
+        if (domains & 1) {
+            check();
+            NodeMemory memory = nodes_[node].memory;
+            nodes_[node] = Node(VariantConfig::compute());
+            nodes_[node].memory = memory;
+            checked_[node] = 0;
+            setup_node(node);
+            wait_links(400);
+        }
     }
 
     void wait_links(int limit_us)
@@ -146,40 +167,68 @@ public:
         line("poll", node, hex(MATCHER_LISTS), "3fff1fff", hex(lists), "400");
     }
 
+    // Waits until every completion queue of a node holds what the model wrote
+    void complete(int node)
+    {
+        for (const auto &[number, pair] : QUEUE_PAIRS[node])
+            for (int queue : {pair.send_queue, pair.receive_queue}) {
+                size_t count = 0;
+                for (const auto &written : nodes_[node].completions)
+                    count += written.queue == queue;
+                regw(node, CQ_INDEX, queue);
+                line("poll", node, hex(CQ_PRODUCER), "ffffffff", hex(count), "400");
+            }
+    }
+
+    // Emits the checks of everything done since the last check
     void check()
     {
         for (int node = 0; node < 2; node++)
             nodes_[node].finish_copies();
 
         for (int node = 0; node < 2; node++) {
-            std::map<int, std::vector<WrittenCompletion>> by_queue;
-            for (const auto &written : nodes_[node].completions)
-                by_queue[written.queue].push_back(written);
+            const auto &written = nodes_[node].completions;
             for (const auto &[number, pair] : QUEUE_PAIRS[node])
                 for (int queue : {pair.send_queue, pair.receive_queue}) {
-                    const auto &list = by_queue[queue];
+                    size_t count = 0;
+                    for (const auto &entry : written)
+                        count += entry.queue == queue;
                     regw(node, CQ_INDEX, queue);
-                    line("poll", node, hex(CQ_PRODUCER), "ffffffff", hex(list.size()), "400");
-                    for (const auto &written : list)
-                        completion(node, written);
+                    line("poll", node, hex(CQ_PRODUCER), "ffffffff", hex(count), "400");
+                    for (size_t i = checked_[node]; i < written.size(); i++)
+                        if (written[i].queue == queue)
+                            completion(node, written[i]);
                 }
+            checked_[node] = written.size();
         }
 
         for (const Region &region : regions_) {
             auto bytes = nodes_[region.node].memory.read(region.address, region.length);
-            data_line("memr", region.node, {hex(region.address), hex(bytes.size())}, bytes);
+            if (planted_ && !bytes.empty())
+                bytes[bytes.size() / 2] ^= 0x40;
+            data_line(through_host_ ? "hostmemr" : "memr", region.node, {hex(region.address), hex(bytes.size())},
+                      bytes);
         }
+        regions_.clear();
 
-        int counts[2][2] = {{0, 0}, {0, 0}};
         for (const LinkSend &sent : sends_) {
-            data_line("send", sent.node, {std::to_string(sent.port), hex(sent.header), hex(sent.payload.size())},
-                      sent.payload);
-            counts[sent.node][sent.port]++;
+            std::vector<uint8_t> payload = sent.payload;
+            if (planted_ && !payload.empty())
+                payload.front() ^= 0x01;
+            data_line("send", sent.node, {std::to_string(sent.port), hex(sent.header), hex(payload.size())}, payload);
+            send_counts_[sent.node][sent.port]++;
         }
+        sends_.clear();
         for (int node = 0; node < 2; node++)
             for (int port = 0; port < 2; port++)
-                line("sendcount", node, std::to_string(port), hex(counts[node][port]));
+                line("sendcount", node, std::to_string(port), hex(send_counts_[node][port]));
     }
+
+    // Deposits are read back through the host port instead of the devices
+    void read_through_host() { through_host_ = true; }
+
+    // A wrong expectation in every deposit and link send, which the testbench must catch
+    void plant() { planted_ = true; }
 
     void note(int step) { line("note", 0, std::to_string(step)); }
 
@@ -257,6 +306,10 @@ private:
     Node nodes_[2];
     std::vector<Region> regions_;
     std::vector<LinkSend> sends_;
+    size_t checked_[2] = {0, 0};
+    int send_counts_[2][2] = {{0, 0}, {0, 0}};
+    bool through_host_ = false;
+    bool planted_ = false;
 };
 
 // CASE FILE
@@ -372,10 +425,22 @@ int main(int argc, char **argv)
                 bench.post(node, queue_pair, entry_from(fields, WQE_RECEIVE), settle);
             else
                 bench.send(node, queue_pair, entry_from(fields, WQE_SEND), settle);
+        } else if (verb == "softreset") {
+            if (rest.size() != 2) {
+                std::cerr << argv[1] << ":" << line_number << ": softreset needs a node and a domain mask\n";
+                return 2;
+            }
+            bench.soft_reset(node_of(rest[0]), uint32_t(std::stoul(rest[1], nullptr, 0)));
+        } else if (verb == "complete") {
+            bench.complete(node_of(rest.at(0)));
         } else if (verb == "settle") {
             bench.settle_node(node_of(rest.at(0)));
         } else if (verb == "links") {
             bench.wait_links(rest.empty() ? 400 : std::stoi(rest[0]));
+        } else if (verb == "readback") {
+            bench.read_through_host();
+        } else if (verb == "plant") {
+            bench.plant();
         } else if (verb == "check") {
             bench.check();
         } else if (verb == "wait" || verb == "corrupt" || verb == "stopclock" || verb == "regw" || verb == "status" ||

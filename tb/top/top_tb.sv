@@ -43,18 +43,33 @@ module top_tb;
     .corrupt(corrupt_into_a[1]), .clock_stopped(stopped_into_a[1]));
 
   // NODES
-  top_node #(.NAME("node A")) node_a (
+  top_node #(.SDRAM_A_NAME("node A sdram a"), .SDRAM_B_NAME("node A sdram b"), .HOST_NAME("node A host")) node_a (
     .clk_reference(clk_reference_a), .reset_button_n,
     .link0_tx_lane(a0_tx_lane), .link0_tx_clock(a0_tx_clock), .link0_rx_lane(a0_rx_lane), .link0_rx_clock(a0_rx_clock),
     .link1_tx_lane(a1_tx_lane), .link1_tx_clock(a1_tx_clock), .link1_rx_lane(a1_rx_lane), .link1_rx_clock(a1_rx_clock));
 
-  top_node #(.NAME("node B")) node_b (
+  top_node #(.SDRAM_A_NAME("node B sdram a"), .SDRAM_B_NAME("node B sdram b"), .HOST_NAME("node B host")) node_b (
     .clk_reference(clk_reference_b), .reset_button_n,
     .link0_tx_lane(b0_tx_lane), .link0_tx_clock(b0_tx_clock), .link0_rx_lane(b0_rx_lane), .link0_rx_clock(b0_rx_clock),
     .link1_tx_lane(b1_tx_lane), .link1_tx_clock(b1_tx_clock), .link1_rx_lane(b1_rx_lane), .link1_rx_clock(b1_rx_clock));
 
   // LINK SEND MONITORS
-`ifndef NO_LINK_MONITOR
+  // The synthesized netlist keeps the boundary nets under the engine's
+  // flattened names.
+`ifdef NETLIST
+  link_monitor sends_a0 (.clk(node_a.chip.clk_engine), .valid(node_a.chip.\engine.link_tx_valid [0]),
+    .ready(node_a.chip.\engine.link_tx_ready [0]), .data(node_a.chip.\engine.link_tx_data [63:0]),
+    .first(node_a.chip.\engine.link_tx_first [0]), .last(node_a.chip.\engine.link_tx_last [0]));
+  link_monitor sends_a1 (.clk(node_a.chip.clk_engine), .valid(node_a.chip.\engine.link_tx_valid [1]),
+    .ready(node_a.chip.\engine.link_tx_ready [1]), .data(node_a.chip.\engine.link_tx_data [127:64]),
+    .first(node_a.chip.\engine.link_tx_first [1]), .last(node_a.chip.\engine.link_tx_last [1]));
+  link_monitor sends_b0 (.clk(node_b.chip.clk_engine), .valid(node_b.chip.\engine.link_tx_valid [0]),
+    .ready(node_b.chip.\engine.link_tx_ready [0]), .data(node_b.chip.\engine.link_tx_data [63:0]),
+    .first(node_b.chip.\engine.link_tx_first [0]), .last(node_b.chip.\engine.link_tx_last [0]));
+  link_monitor sends_b1 (.clk(node_b.chip.clk_engine), .valid(node_b.chip.\engine.link_tx_valid [1]),
+    .ready(node_b.chip.\engine.link_tx_ready [1]), .data(node_b.chip.\engine.link_tx_data [127:64]),
+    .first(node_b.chip.\engine.link_tx_first [1]), .last(node_b.chip.\engine.link_tx_last [1]));
+`else
   link_monitor sends_a0 (.clk(node_a.chip.clk_engine), .valid(node_a.chip.link_tx_valid[0]),
     .ready(node_a.chip.link_tx_ready[0]), .data(node_a.chip.link_tx_data[0]),
     .first(node_a.chip.link_tx_first[0]), .last(node_a.chip.link_tx_last[0]));
@@ -69,6 +84,29 @@ module top_tb;
     .first(node_b.chip.link_tx_first[1]), .last(node_b.chip.link_tx_last[1]));
 `endif
 
+  // BOUNDARY CHECKS
+`ifndef NETLIST
+  boundary_checker #(.NAME("node A")) boundary_a (
+    .clk_engine(node_a.chip.clk_engine), .reset_engine(node_a.chip.reset_engine),
+    .reset_host(node_a.chip.shell.reset_host), .memory_in_reset(node_a.chip.memory_in_reset),
+    .link_rx_valid(node_a.chip.link_rx_valid), .link_rx_ready(node_a.chip.link_rx_ready),
+    .link_tx_valid(node_a.chip.link_tx_valid), .link_tx_ready(node_a.chip.link_tx_ready),
+    .host_request_valid(node_a.chip.host_request_valid), .host_request_ready(node_a.chip.host_request_ready),
+    .host_response_valid(node_a.chip.host_response_valid), .host_response_ready(node_a.chip.host_response_ready),
+    .memory_write_valid(node_a.chip.memory_write_valid), .memory_write_ready(node_a.chip.memory_write_ready),
+    .memory_read_valid(node_a.chip.memory_read_valid), .memory_read_ready(node_a.chip.memory_read_ready));
+
+  boundary_checker #(.NAME("node B")) boundary_b (
+    .clk_engine(node_b.chip.clk_engine), .reset_engine(node_b.chip.reset_engine),
+    .reset_host(node_b.chip.shell.reset_host), .memory_in_reset(node_b.chip.memory_in_reset),
+    .link_rx_valid(node_b.chip.link_rx_valid), .link_rx_ready(node_b.chip.link_rx_ready),
+    .link_tx_valid(node_b.chip.link_tx_valid), .link_tx_ready(node_b.chip.link_tx_ready),
+    .host_request_valid(node_b.chip.host_request_valid), .host_request_ready(node_b.chip.host_request_ready),
+    .host_response_valid(node_b.chip.host_response_valid), .host_response_ready(node_b.chip.host_response_ready),
+    .memory_write_valid(node_b.chip.memory_write_valid), .memory_write_ready(node_b.chip.memory_write_ready),
+    .memory_read_valid(node_b.chip.memory_read_valid), .memory_read_ready(node_b.chip.memory_read_ready));
+`endif
+
   // CHECK COUNTS
   int passed = 0;
   int failed = 0;
@@ -78,15 +116,23 @@ module top_tb;
     else begin
       failed++;
       if (failed <= 60) $display("FAIL at %0.3f us: %s", $realtime / 1000.0, message);
+      $fflush();
     end
   endtask
 
   task automatic finish();
-`ifndef NO_LINK_MONITOR
     check(sends_a0.stray + sends_a1.stray + sends_b0.stray + sends_b1.stray == 0,
           "link send beats outside a message");
-`endif
     report_devices();
+`ifndef NETLIST
+    $display("node A: %0d engine, %0d host and %0d memory resets seen at the boundary", boundary_a.engine_resets,
+             boundary_a.host_resets, boundary_a.memory_resets);
+    $display("node B: %0d engine, %0d host and %0d memory resets seen at the boundary", boundary_b.engine_resets,
+             boundary_b.host_resets, boundary_b.memory_resets);
+    check(boundary_a.violations == 0 && boundary_b.violations == 0,
+          $sformatf("%0d boundary rule violations", boundary_a.violations + boundary_b.violations));
+`endif
+    $display("%0d host retransmissions", retransmissions);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "top-level test failed");
     $finish;
@@ -268,6 +314,56 @@ module top_tb;
     end
   endtask
 
+  // SOFT RESETS
+  // Pulses the soft-reset bits of some domains and makes the first host
+  // access as soon as the last of them is out of reset. A host-domain reset
+  // may swallow the answer to its own write, and the access after it must be
+  // refused as unsynchronized until the host sends a SYNC.
+  localparam logic [7:0] STATUS_UNSYNCED = 8'd5;
+
+  function automatic bit domain_in_reset(input int node, input int domain);
+    return node == 0 ? node_a.in_reset[domain] : node_b.in_reset[domain];
+  endfunction
+
+  function automatic int domain_entries(input int node, input int domain);
+    return node == 0 ? node_a.reset_entries[domain] : node_b.reset_entries[domain];
+  endfunction
+
+  task automatic soft_reset(input int node, input logic [8:0] domains);
+    int          entries [9];
+    bit          pending;
+    real         deadline;
+    logic [31:0] value;
+
+    for (int k = 0; k < 9; k++) entries[k] = domain_entries(node, k);
+    {request_bytes[0], request_bytes[1], request_bytes[2], request_bytes[3]} = {23'h0, domains};
+    host_exchange(node, HOST_REGISTER_WRITE, 32'h0010, 4, 4);
+    check(response_status == STATUS_OK || domains[1] && response_status == STATUS_UNSYNCED,
+          $sformatf("node %s: soft reset %h answered %0d", node_name(node), domains, response_status));
+
+    deadline = $realtime + 400_000.0;
+    do begin
+      @(posedge clk_reference_a);
+      pending = 1'b0;
+      for (int k = 0; k < 9; k++)
+        if (domains[k] && (domain_entries(node, k) == entries[k] || domain_in_reset(node, k))) pending = 1'b1;
+    end while (pending && $realtime < deadline);
+    check(!pending, $sformatf("node %s: domains %h never went through a reset", node_name(node), domains));
+    $display("%0.3f us: node %s domains %h out of reset", $realtime / 1000.0, node_name(node), domains);
+    $fflush();
+
+    register_read(node, 16'h0000, value);
+    if (domains[1]) begin
+      check(response_status == STATUS_UNSYNCED, $sformatf("node %s: first access after a host reset answered %0d",
+                                                          node_name(node), response_status));
+      host_sync(node);
+      register_read(node, 16'h0000, value);
+    end
+    check(response_status == STATUS_OK && value == 32'h574E_4943,
+          $sformatf("node %s: identity after a reset of %h reads %h, status %0d", node_name(node), domains, value,
+                    response_status));
+  endtask
+
   // SCRIPT
   logic [7:0] memory_image [4096];
   logic [7:0] read_image   [4096];
@@ -295,7 +391,6 @@ module top_tb;
     bit          last_placed;
     logic [7:0]  seen;
     int          differ = 0;
-`ifndef NO_LINK_MONITOR
     index = send_seen[node][port]++;
     case ({node[0], port[0]})
       2'b00: begin count = sends_a0.count; seen_header = sends_a0.header[index]; start = sends_a0.byte_start[index];
@@ -329,12 +424,14 @@ module top_tb;
     end
     check(differ == 0, $sformatf("node %s port %0d: link send %0d has %0d payload bytes unlike the model",
                                  node_name(node), port, index, differ));
-`endif
   endtask
 
-  task automatic compare_memory(input int node, input logic [26:0] address, input int length);
+  // Read back through the host, or straight from the SDRAM devices
+  task automatic compare_memory(input int node, input logic [26:0] address, input int length, input bit through_host);
     int differ = 0;
-    memory_read(node, address, length);
+    if (through_host) memory_read(node, address, length);
+    else for (int k = 0; k < length; k++)
+      read_image[k] = node == 0 ? node_a.memory_byte(address + 27'(k)) : node_b.memory_byte(address + 27'(k));
     for (int k = 0; k < length; k++)
       if (read_image[k] !== memory_image[k]) begin
         if (differ < 4) $display("  node %s byte %h: %h, model %h", node_name(node), address + 27'(k), read_image[k],
@@ -382,6 +479,7 @@ module top_tb;
         "note": begin
           a = next_number();
           $display("%0.3f us: step %0d", $realtime / 1000.0, a);
+          $fflush();
         end
         "sync": host_sync(node);
         "status": expected_status = 8'(next_number());
@@ -406,10 +504,10 @@ module top_tb;
           memory_write(node, 27'(a), int'(b), expected_status);
           expected_status = STATUS_OK;
         end
-        "memr": begin
+        "memr", "hostmemr": begin
           a = next_number(); b = next_number();
           read_bytes(int'(b));
-          compare_memory(node, 27'(a), int'(b));
+          compare_memory(node, 27'(a), int'(b), command == "hostmemr");
         end
         "bell": begin
           a = next_number(); b = next_number(); c = next_number();
@@ -432,6 +530,10 @@ module top_tb;
         "sendcount": begin
           a = next_number(); b = next_number();
           check_send_count(node, int'(a), int'(b));
+        end
+        "softreset": begin
+          a = next_number();
+          soft_reset(node, 9'(a));
         end
         "wait": begin
           a = next_number();
@@ -459,7 +561,6 @@ module top_tb;
   endtask
 
   task automatic check_send_count(input int node, input int port, input int expected);
-`ifndef NO_LINK_MONITOR
     int count;
     case ({node[0], port[0]})
       2'b00:   count = sends_a0.count;
@@ -469,7 +570,6 @@ module top_tb;
     endcase
     check(count == expected, $sformatf("node %s port %0d: %0d link sends, model %0d", node_name(node), port, count,
                                        expected));
-`endif
   endtask
 
   // MAIN

@@ -1,0 +1,67 @@
+`timescale 1ns / 1ps
+// Checks at the shell-engine boundary of one chip that no stream moves or offers a beat while a side is in reset.
+module boundary_checker #(
+  parameter string NAME = "node"
+) (
+  input  logic       clk_engine,
+  input  logic       reset_engine,
+  input  logic       reset_host,
+  input  logic       memory_in_reset,
+  input  logic [1:0] link_rx_valid,
+  input  logic [1:0] link_rx_ready,
+  input  logic [1:0] link_tx_valid,
+  input  logic [1:0] link_tx_ready,
+  input  logic       host_request_valid,
+  input  logic       host_request_ready,
+  input  logic       host_response_valid,
+  input  logic       host_response_ready,
+  input  logic [1:0] memory_write_valid,
+  input  logic [1:0] memory_write_ready,
+  input  logic [1:0] memory_read_valid,
+  input  logic [1:0] memory_read_ready
+);
+
+  int violations = 0;
+  int engine_resets = 0;
+  int memory_resets = 0;
+  int host_resets = 0;
+
+  task automatic violation(input string what);
+    violations++;
+    if (violations <= 10) $display("%s: BOUNDARY %s at %0.3f us", NAME, what, $realtime / 1000.0);
+  endtask
+
+  bit engine_was, memory_was, host_was;
+
+  always @(posedge clk_engine) begin
+    if (reset_engine === 1'b1) begin
+      if (link_tx_valid !== 2'b00)  violation($sformatf("link_tx_valid %b in an engine reset", link_tx_valid));
+      if (link_rx_ready !== 2'b00)  violation($sformatf("link_rx_ready %b in an engine reset", link_rx_ready));
+      if (link_rx_valid !== 2'b00)  violation($sformatf("link_rx_valid %b in an engine reset", link_rx_valid));
+      if (link_tx_ready !== 2'b00)  violation($sformatf("link_tx_ready %b in an engine reset", link_tx_ready));
+      if (host_request_ready !== 1'b0)  violation("host_request_ready in an engine reset");
+      if (host_request_valid !== 1'b0)  violation("host_request_valid in an engine reset");
+      if (host_response_valid !== 1'b0) violation("host_response_valid in an engine reset");
+      if (memory_write_valid !== 2'b00) violation($sformatf("memory_write_valid %b in an engine reset",
+                                                            memory_write_valid));
+      if (memory_read_valid !== 2'b00)  violation($sformatf("memory_read_valid %b in an engine reset",
+                                                            memory_read_valid));
+    end
+    if (reset_host === 1'b1 && (host_request_valid & host_request_ready) === 1'b1)
+      violation("host request beat taken in a host reset");
+    if (memory_in_reset === 1'b1) begin
+      if (memory_write_ready !== 2'b00) violation($sformatf("memory_write_ready %b in a memory reset",
+                                                            memory_write_ready));
+      if (memory_read_ready !== 2'b00)  violation($sformatf("memory_read_ready %b in a memory reset",
+                                                            memory_read_ready));
+    end
+
+    if (reset_engine === 1'b1 && !engine_was) engine_resets++;
+    if (memory_in_reset === 1'b1 && !memory_was) memory_resets++;
+    if (reset_host === 1'b1 && !host_was) host_resets++;
+    engine_was = reset_engine === 1'b1;
+    memory_was = memory_in_reset === 1'b1;
+    host_was   = reset_host === 1'b1;
+  end
+
+endmodule
