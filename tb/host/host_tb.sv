@@ -133,6 +133,9 @@ module host_tb;
   logic        open_write;
   logic [31:0] open_data;
   bit          acknowledge_cycle = 1'b0;
+  logic [15:0] last_register_written = '0;
+  bit          register_order_check  = 1'b0;
+  int          register_order_errors = 0;
 
   initial
     for (int index = 0; index < 8192; index++) begin
@@ -202,6 +205,8 @@ module host_tb;
         else if (open_write) begin
           register_file[open_address / 4] = open_data;
           register_writes[open_address / 4]++;
+          if (open_address <= last_register_written && register_order_check) register_order_errors++;
+          last_register_written = open_address;
         end else begin
           master_read_data <= register_file[open_address / 4];
           register_reads[open_address / 4]++;
@@ -559,6 +564,8 @@ module host_tb;
     expected++;
   endtask
 
+  int cut_frames_base;                        // bad response frames before the cuts
+
   // MDIO PHY
   // It samples on the rising edge of MDC and, in a read, drives the second
   // turnaround bit and the data after the rising edges before them.
@@ -841,37 +848,12 @@ module host_tb;
   endfunction
 
   // PHASES
-  initial begin
+  // Each phase runs in a process of its own, because Verilator 5.046 splits
+  // a long process and loses the fork state of its later forks.
+  task automatic opcodes();
     int          index;
-    int          first;
-    int          writes_before;
-    int          reads_before;
-    int          doorbells_before;
-    int          registers_before;
-    int          write_id;
-    int          doorbell_id;
-    int          ids [16];
     logic [31:0] value;
-    logic [31:0] fcs_errors;
-    logic [31:0] ignored_before;
-    logic [31:0] size_errors;
-    logic [31:0] counters_before [9];
-    logic [31:0] change;
-    logic [31:0] wanted;
     logic [15:0] sequence_number;
-    int          expected_error_frames;
-    int          seed;
-    int          error_frames_before;
-    int          bad_frames_before;
-
-    // Power-up
-    if ($value$plusargs("seed=%d", seed)) random_state ^= longint'(seed) * 64'h2545_F491_4F6C_DD1D;
-    corrupt_read = $test$plusargs("corrupt");
-    #(300.0);
-    chip_reset_engine = 1'b0;
-    chip_reset_memory = 1'b0;
-    release_resets();
-    #(2_000.0);
 
     // Synchronization
     exchange(16'd7, HOST_REGISTER_READ, 32'h0000_0000, 16'd4, 0, HOST_UNSYNCED, "request before SYNC", index);
@@ -894,7 +876,12 @@ module host_tb;
     // Every opcode
     write_registers(16'h0008, 1, HOST_OK, "register write");
     read_registers(16'h0008, 1, value, "register read");
+    last_register_written = '0;
+    register_order_check  = 1'b1;
     write_registers(16'h4010, 4, HOST_OK, "four-register write");
+    register_order_check  = 1'b0;
+    check(register_order_errors == 0 && register_writes[16'h401C / 4] == 1,
+          "four-register write not made one register at a time in address order");
     read_registers(16'h4010, 4, value, "four-register read");
     memory_write(27'h0100, 1, HOST_OK, "memory write of 1 byte");
     memory_write(27'h0201, 7, HOST_OK, "memory write of 7 bytes at 1");
@@ -914,6 +901,17 @@ module host_tb;
     doorbell(7, 1'b1, 1024, HOST_OK, "receive doorbell of 1 KB");
     doorbell(full_queue_pair, 1'b0, 32, HOST_QUEUE_FULL, "doorbell to a full queue");
     doorbell(9, 1'b0, 32, HOST_OK, "doorbell after QUEUE_FULL at the same number");
+  endtask
+
+  task automatic window_and_cache();
+    int          index;
+    int          first;
+    int          writes_before;
+    int          reads_before;
+    int          registers_before;
+    int          write_id;
+    int          doorbell_id;
+    int          ids [16];
 
     // Window of 16 requests in flight
     first = expected;
@@ -1004,6 +1002,21 @@ module host_tb;
           "dropped response: read not executed again");
     if (index >= 0) check_read_data(index, 27'h9200, 64, "read after a dropped response");
     expected++;
+  endtask
+
+  task automatic frames_and_registers();
+    int          index;
+    int          first;
+    int          writes_before;
+    int          write_id;
+    int          ids [16];
+    logic [31:0] value;
+    logic [31:0] fcs_errors;
+    logic [31:0] ignored_before;
+    logic [31:0] size_errors;
+    logic [31:0] counters_before [9];
+    logic [31:0] change;
+    logic [31:0] wanted;
 
     // Frame errors
     read_registers(16'h2024, 1, fcs_errors, "FCS_ERRORS");
@@ -1035,6 +1048,22 @@ module host_tb;
     host.send_frame(0, 1'b0, -1);
     wait_response(index, RESPONSE_TIMEOUT);
     check(index >= 0 && host.response_status[index] == HOST_OK, "frame without preamble not executed");
+    expected++;
+    read_registers(16'h202C, 1, ignored_before, "FRAMES_IGNORED");
+    host.build_request(expected, HOST_REGISTER_READ, 32'h0000, 16'd4, 0, host.PORT_ADDRESS);
+    {host.frame_bytes[12], host.frame_bytes[13]} = 16'h0800;
+    host.send_frame(7, 1'b0, -1);
+    expect_silence(30_000.0, "frame with another EtherType");
+    read_registers(16'h202C, 1, value, "FRAMES_IGNORED");
+    check(value == ignored_before + 1, "FRAMES_IGNORED did not count a frame with another EtherType");
+    writes_before = host.other_frames;
+    host.build_request(expected, HOST_REGISTER_READ, 32'h0000, 16'd4, 0, host.PORT_ADDRESS);
+    {host.frame_bytes[6], host.frame_bytes[7], host.frame_bytes[8], host.frame_bytes[9], host.frame_bytes[10],
+     host.frame_bytes[11]} = 48'h02_48_4F_53_54_02;
+    host.send_frame(7, 1'b0, -1);
+    expect_silence(30_000.0, "request from a second host");
+    check(host.other_frames == writes_before + 1 && host.last_other_destination == 48'h02_48_4F_53_54_02,
+          $sformatf("response to a second host went to %h", host.last_other_destination));
     expected++;
 
     // Size errors
@@ -1148,6 +1177,14 @@ module host_tb;
             $sformatf("ring overflow: write %0d executed %0d times", step, write_executions[ids[step]]));
     read_registers(16'h2030, 1, fcs_errors, "FRAMES_DROPPED");
     check(fcs_errors > value, "FRAMES_DROPPED did not count the frames lost to a full ring");
+  endtask
+
+  task automatic refusals();
+    int          index;
+    int          writes_before;
+    int          reads_before;
+    int          doorbells_before;
+    int          registers_before;
 
     // Address errors
     writes_before           = total_writes();
@@ -1166,6 +1203,10 @@ module host_tb;
     make_data(48, next_id++);
     transact(HOST_DOORBELL, 32'd5, 16'd48, 48, HOST_ADDRESS_ERROR, "doorbell of 48 bytes", index);
     transact(8'h09, 32'h0, 16'd0, 0, HOST_ADDRESS_ERROR, "unknown opcode", index);
+    host.retransmit(expected - 16'd1);
+    wait_response(index, RESPONSE_TIMEOUT);
+    check(index >= 0 && host.response_status[index] == HOST_ADDRESS_ERROR,
+          "unknown opcode not cached as a state-changing ADDRESS_ERROR");
     make_data(100, next_id++);
     transact(HOST_MEMORY_WRITE, 32'h9400, 16'd100, 50, HOST_ADDRESS_ERROR, "write with half its data", index);
     check(total_writes() == writes_before && memory_reads == reads_before && doorbell_count == doorbells_before
@@ -1173,9 +1214,20 @@ module host_tb;
     exchange(expected - 16'd3, HOST_MEMORY_READ, 32'h0100, 16'd0, 0, HOST_ADDRESS_ERROR, "bad read in the window",
              index);
     memory_read(27'h0100, 1, "read at the expected number after a bad read in the window");
+    make_data(8, next_id++);
+    exchange(expected - 16'd1, HOST_MEMORY_WRITE, 32'h0100, 16'd8, 8, HOST_OUT_OF_ORDER,
+             "write at the number of a read in the window", index);
     write_registers(16'h00F8, 4, HOST_ADDRESS_ERROR, "register write running into an unmapped register");
     check(register_writes[16'h00F8 / 4] == 1 && register_writes[16'h00FC / 4] == 1
           && register_writes[16'h0104 / 4] == 0, "registers before the failing one not written, or after it written");
+  endtask
+
+  task automatic target_resets();
+    int          index;
+    int          reads_before;
+    int          registers_before;
+    int          write_id;
+    int          doorbell_id;
 
     // Target domains in reset
     engine_in_reset = 1'b1;
@@ -1266,6 +1318,16 @@ module host_tb;
           && execution_order[1] == 32'h1_0000 + doorbell_id && doorbell_executions[doorbell_id] == 1,
           "memory reset: doorbell not executed once after its write");
     expected += 16'd2;
+  endtask
+
+  task automatic port_resets();
+    int          index;
+    int          writes_before;
+    int          reads_before;
+    int          registers_before;
+    int          write_id;
+    int          error_frames_before;
+    int          bad_frames_before;
 
     // Host-domain reset with a request in flight to the engine and a register access open
     write_id = next_id++;
@@ -1347,7 +1409,7 @@ module host_tb;
     expected++;
 
     // Transmit-domain reset in mid-response
-    expected_error_frames = host.error_frames + host.bad_frames;
+    cut_frames_base = host.error_frames + host.bad_frames;
     reads_before = memory_reads;
     fork
       host.send_request(expected, HOST_MEMORY_READ, 32'h2000, 16'd1024, 0, 1'b0, 1'b0);
@@ -1364,7 +1426,7 @@ module host_tb;
     wait_response(index, RESPONSE_TIMEOUT);
     check(index >= 0 && host.response_sequence[index] == expected && host.response_status[index] == HOST_OK
           && memory_reads == reads_before + 2, "transmit reset: the read sent as the reset ends was not executed again");
-    check(host.error_frames + host.bad_frames == expected_error_frames + 1,
+    check(host.error_frames + host.bad_frames == cut_frames_base + 1,
           "transmit reset: the cut response did not end as one bad frame");
     if (index >= 0) check_read_data(index, 27'h2000, 1024, "read after a transmit reset");
     expected++;
@@ -1387,15 +1449,19 @@ module host_tb;
           "transmit reset: the write was not answered from the cache");
     expected++;
     memory_read(27'h2400, 16, "read after a transmit reset");
+  endtask
+
+  task automatic random_traffic();
+    int          index;
 
     // Random traffic, then again across a receive and a transmit reset
     for (int offset = 0; offset < 32'h1000; offset += 256) memory_write(27'h2_0000 + 27'(offset), 256, HOST_OK,
                                                                         "read region for random traffic");
-    check(host.error_frames + host.bad_frames == expected_error_frames + 2,
+    check(host.error_frames + host.bad_frames == cut_frames_base + 2,
           $sformatf("%0d bad response frames where two were cut", host.error_frames + host.bad_frames
-                    - expected_error_frames));
+                    - cut_frames_base));
     for (int index = 0; index < 8192; index++) register_writes[index] = 0;
-    expected_error_frames = host.error_frames + host.bad_frames;
+    cut_frames_base = host.error_frames + host.bad_frames;
     stress(400, "random traffic");
     check_exactly_once("random traffic");
     fork
@@ -1413,15 +1479,41 @@ module host_tb;
       end
     join
     check_exactly_once("random traffic across receive and transmit resets");
+  endtask
+
+  int phase = 0;
+
+  initial begin wait (phase == 1); opcodes();              phase = 2; end
+  initial begin wait (phase == 2); window_and_cache();     phase = 3; end
+  initial begin wait (phase == 3); frames_and_registers(); phase = 4; end
+  initial begin wait (phase == 4); refusals();             phase = 5; end
+  initial begin wait (phase == 5); target_resets();        phase = 6; end
+  initial begin wait (phase == 6); port_resets();          phase = 7; end
+  initial begin wait (phase == 7); random_traffic();       phase = 8; end
+
+  initial begin
+    int seed;
+
+    // Power-up
+    if ($value$plusargs("seed=%d", seed)) random_state ^= longint'(seed) * 64'h2545_F491_4F6C_DD1D;
+    corrupt_read = $test$plusargs("corrupt");
+    #(300.0);
+    chip_reset_engine = 1'b0;
+    chip_reset_memory = 1'b0;
+    release_resets();
+    #(2_000.0);
+
+    phase = 1;
+    wait (phase == 8);
 
     // Bus and line checks
     check(engine_protocol_errors == 0, $sformatf("%0d errors on the host request stream", engine_protocol_errors));
     check(register_protocol_errors == 0, $sformatf("%0d errors on the register bus", register_protocol_errors));
     check(unknown_outputs == 0, $sformatf("unknown control outputs in %0d cycles", unknown_outputs));
-    check(host.gap_errors == 0 && host.other_frames == 0, "transmit gaps or frames for another host");
-    check(host.error_frames + host.bad_frames <= expected_error_frames + 1,
+    check(host.gap_errors == 0 && host.other_frames == 1, "transmit gaps, or frames for another host beside the one answer to a second host");
+    check(host.error_frames + host.bad_frames <= cut_frames_base + 1,
           $sformatf("%0d bad response frames where at most one was cut",
-                    host.error_frames + host.bad_frames - expected_error_frames));
+                    host.error_frames + host.bad_frames - cut_frames_base));
     $display("host: %0d frames sent, %0d good responses, %0d memory reads, %0d doorbells", host.frames_sent,
              host.good_frames, memory_reads, doorbell_count);
     $display("%0d passed, %0d failed", passed, failed);

@@ -150,6 +150,7 @@ module rgmii_host #(
   int         error_frames  = 0;
   int         good_frames   = 0;
   int         other_frames  = 0;
+  logic [47:0] last_other_destination = '0;
   int         drop_responses = 0;
 
   // Received responses in arrival order
@@ -226,6 +227,8 @@ module rgmii_host #(
             receive_bytes[19]} != PORT_ADDRESS
         || {receive_bytes[20], receive_bytes[21]} != 16'h88B5) begin
       other_frames++;
+      last_other_destination = {receive_bytes[8], receive_bytes[9], receive_bytes[10], receive_bytes[11],
+                                receive_bytes[12], receive_bytes[13]};
       return;
     end
     good_frames++;
