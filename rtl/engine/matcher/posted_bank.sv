@@ -52,6 +52,9 @@ module posted_bank
   logic [47:0]     stamp_q;
   logic [3:0][9:0] bins_q;
 
+  // Keep the copies apart, because synthesis otherwise merges the equal
+  // copies of all banks into one.
+  (* keep *)
   always_ff @(posedge clk)
     if (walk_start) begin
       key_q   <= walk_key;

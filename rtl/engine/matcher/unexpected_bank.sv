@@ -54,6 +54,9 @@ module unexpected_bank
   logic [47:0] stamp_q;
   logic [9:0]  bin_q;
 
+  // Keep the copies apart, because synthesis otherwise merges the equal
+  // copies of all banks into one.
+  (* keep *)
   always_ff @(posedge clk)
     if (walk_start) begin
       key_q   <= walk_key;
