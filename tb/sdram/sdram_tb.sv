@@ -623,6 +623,10 @@ module sdram_tb;
     end
   endtask
 
+  function automatic logic [3:0] open_banks();
+    return {device.bank_open[3], device.bank_open[2], device.bank_open[1], device.bank_open[0]};
+  endfunction
+
   // CKE stays high through a memory-domain reset
   int cke_low = 0;
 
@@ -713,6 +717,7 @@ module sdram_tb;
     int          low_after   [COUNTERS];
     int          high_after  [COUNTERS];
     real         register_efficiency;
+    logic [3:0]  open_before;
     int      violations_before;
     realtime start;
     real     efficiency;
@@ -787,6 +792,10 @@ module sdram_tb;
     check(device.refresh_count - refreshes >= int'(($realtime - start) / REFRESH_INTERVAL) - 1,
           $sformatf("refresh under load: %0d refreshes in %0.1f us", device.refresh_count - refreshes,
                     ($realtime - start) / 1000.0));
+    open_before = open_banks();
+    register_access(1'b0, 16'h3000, 32'h0, value, error, busy);
+    check(open_before != open_banks() || value[7:4] == open_before && value[1:0] == 2'b01,
+          $sformatf("STATUS %h with banks %b open in the device", value, open_before));
     $display("random traffic: %0d writes, %0d reads, %0d refreshes in %0.1f us", write_created, read_created,
              device.refresh_count - refreshes, ($realtime - start) / 1000.0);
 
