@@ -84,9 +84,13 @@ pack: $(FLOW_VARIANT)/nic_top.json check-pins | check-variant
 	! grep -E 'does not exist in design|Overriding derived constraint' $(FLOW_VARIANT)/pack.log
 	grep -A 40 'Device utilisation' $(FLOW_VARIANT)/pack.log | grep -E 'TRELLIS_(SLICE|IO)|DP16KD|EHXPLLL'
 
+# router1 left 184,674 of 216,046 arcs unrouted after 15 minutes on the
+# compute image, so router2 is the default.
+FLOW_ROUTER ?= router2
+
 pnr: $(FLOW_VARIANT)/nic_top.json check-pins | check-variant
 	mkdir -p $(FLOW_SEED)
-	nextpnr-ecp5 $(FLOW_DEVICE) --json $< --lpf constraints/nic.lpf --placer static --seed $(SEED) \
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $< --lpf constraints/nic.lpf --placer static --router $(FLOW_ROUTER) --seed $(SEED) \
 	  --textcfg $(FLOW_SEED)/nic_top.config --report $(FLOW_SEED)/report.json \
 	  --log $(FLOW_SEED)/pnr.log
 	! grep -E 'does not exist in design|Overriding derived constraint' $(FLOW_SEED)/pnr.log
