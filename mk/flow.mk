@@ -84,7 +84,7 @@ pack: $(FLOW_VARIANT)/nic_top.json check-pins | check-variant
 	! grep -E 'does not exist in design|Overriding derived constraint' $(FLOW_VARIANT)/pack.log
 	grep -A 40 'Device utilisation' $(FLOW_VARIANT)/pack.log | grep -E 'TRELLIS_(SLICE|IO)|DP16KD|EHXPLLL'
 
-# router1 left 184,674 of 216,046 arcs unrouted after 15 minutes on the
+# router1 left 185,442 of 216,046 arcs unrouted after 30 minutes on the
 # compute image, so router2 is the default.
 FLOW_ROUTER ?= router2
 
