@@ -5,10 +5,11 @@ TOP_PRIMITIVES := $(addprefix tb/primitives/,EHXPLLL.sv ECLKSYNCB.sv CLKDIVF.sv 
 TOP_MODELS := tb/models/sdram_device.sv tb/models/rgmii_host.sv
 TOP_TB := tb/top/link_channel.sv tb/top/link_monitor.sv tb/top/boundary_checker.sv tb/top/top_node.sv tb/top/top_tb.sv
 TOP_CASES := tests/cases/top_cases.txt
-TOP_VERILATOR := verilator --binary --timing -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+TOP_JOBS ?= 1
+TOP_VERILATOR = verilator --binary --timing -j $(TOP_JOBS) -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
 	--top-module top_tb
-TOP_SHORT_CASES := main mix
-TOP_LONG_CASES := main_full
+TOP_SHORT_CASES := ci
+TOP_LONG_CASES := mix faults resets stall
 
 .PHONY: test-top test-top-long test-top-negative test-top-netlist test-top-fourstate
 
@@ -18,7 +19,7 @@ $(TOP_BUILD)/top_script: tb/top/top_script.cpp model/ref/node_model.cpp model/re
 	g++ -std=c++17 -O2 -Wall -Wextra -Werror -o $@ tb/top/top_script.cpp model/ref/node_model.cpp
 
 $(TOP_BUILD)/%.script: $(TOP_BUILD)/top_script $(TOP_CASES)
-	$(TOP_BUILD)/top_script $(TOP_CASES) $(patsubst %_full,%,$*) $@
+	$(TOP_BUILD)/top_script $(TOP_CASES) $* $@
 
 # VERILATOR BUILDS
 # The short build waits 20 us for the SDRAM power-up, the full one 200 us.
@@ -56,8 +57,13 @@ test-top-negative: $(TOP_BUILD)/short/top_tb $(TOP_BUILD)/main_planted.script
 	grep -q "node B: 1 of 288 bytes at 0010000 unlike the model" $(TOP_BUILD)/main_planted.log
 	grep -q "node A port 0: link send 0 has 1 payload bytes unlike the model" $(TOP_BUILD)/main_planted.log
 
-test-top-long: $(TOP_BUILD)/full/top_tb $(addprefix $(TOP_BUILD)/,$(addsuffix .script,$(TOP_LONG_CASES)))
+# The longer cases run on the short build too, and the main path once more
+# with the whole SDRAM power-up.
+test-top-long: $(TOP_BUILD)/short/top_tb $(TOP_BUILD)/full/top_tb \
+		$(addprefix $(TOP_BUILD)/,$(addsuffix .script,$(TOP_LONG_CASES) main))
 	$(call top_run,$<,$(TOP_LONG_CASES),3600,4000,$(TOP_BUILD))
+	@mkdir -p $(TOP_BUILD)/full
+	$(call top_run,$(TOP_BUILD)/full/top_tb,main,1200,1500,$(TOP_BUILD)/full)
 
 # NETLIST SMOKE TEST
 # The chip top is synthesized as the flow does it and written as Verilog,

@@ -13,10 +13,10 @@ module fourstate_tb;
 
   link_channel #(.SKEW_0(0), .SKEW_1(1500), .SKEW_2(4000), .SKEW_3(9000)) cable_0 (
     .tx_lane(tx_lane_0), .tx_clock(tx_clock_0), .rx_lane(rx_lane_0), .rx_clock(rx_clock_0),
-    .corrupt(4'b0000), .clock_stopped(1'b0));
+    .corrupt(4'b0000), .clock_stopped(1'b0), .wander_ps(0));
   link_channel #(.SKEW_0(5200), .SKEW_1(2100), .SKEW_2(0), .SKEW_3(800)) cable_1 (
     .tx_lane(tx_lane_1), .tx_clock(tx_clock_1), .rx_lane(rx_lane_1), .rx_clock(rx_clock_1),
-    .corrupt(4'b0000), .clock_stopped(1'b0));
+    .corrupt(4'b0000), .clock_stopped(1'b0), .wander_ps(0));
 
   top_node node (
     .clk_reference, .reset_button_n,

@@ -12,7 +12,8 @@ module link_channel #(
   output logic [3:0] rx_lane,
   output logic       rx_clock,
   input  logic [3:0] corrupt,                 // inverts lanes while set
-  input  logic       clock_stopped            // holds the received clock low
+  input  logic       clock_stopped,           // holds the received clock low
+  input  int         wander_ps                // extra delay of the whole cable, changed slowly
 );
 
   localparam int STAGES = 6;
@@ -26,30 +27,27 @@ module link_channel #(
     endcase
   endfunction
 
-  logic clock_delayed = 1'b0;
-
-  always @(tx_clock) clock_delayed <= #(BOARD_PS) tx_clock;
-
-  assign rx_clock = clock_delayed & !clock_stopped;
-
-  // Each lane delay is split into stages shorter than a bit, so no stage ever
+  // Every delay is split into stages shorter than a bit, so no stage ever
   // holds two edges, whichever way a simulator orders a delayed assignment
-  // against a later change of its input.
-  logic [3:0] delayed;
+  // against a later change of its input. A wander of a few picoseconds per
+  // step therefore never reorders edges.
+  logic [4:0] delayed;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : lane_delay
+  for (genvar wire_index = 0; wire_index < 5; wire_index++) begin : wire_delay
     logic [STAGES:0] stage;
 
-    assign stage[0] = tx_lane[lane];
+    assign stage[0] = wire_index < 4 ? tx_lane[wire_index] : tx_clock;
 
     for (genvar index = 0; index < STAGES; index++) begin : delay_stage
       initial stage[index + 1] = 1'b0;
-      always @(stage[index]) stage[index + 1] <= #((BOARD_PS + skew(lane)) / STAGES) stage[index];
+      always @(stage[index])
+        stage[index + 1] <= #((BOARD_PS + (wire_index < 4 ? skew(wire_index) : 0) + wander_ps) / STAGES) stage[index];
     end
 
-    assign delayed[lane] = stage[STAGES];
+    assign delayed[wire_index] = stage[STAGES];
   end
 
-  assign rx_lane = delayed ^ corrupt;
+  assign rx_lane  = delayed[3:0] ^ corrupt;
+  assign rx_clock = delayed[4] & !clock_stopped;
 
 endmodule

@@ -24,6 +24,7 @@ constexpr uint32_t CQ_INDEX = 0x7000;
 constexpr uint32_t CQ_BASE = 0x7004;
 constexpr uint32_t CQ_SIZE = 0x7008;
 constexpr uint32_t CQ_PRODUCER = 0x700C;
+constexpr uint32_t CQ_CONSUMER = 0x7010;
 
 constexpr int CQ_LOG2 = 6;
 constexpr uint32_t CQ_REGION = 0x0100000;
@@ -81,13 +82,12 @@ public:
     {
         line("sync", node);
         for (const auto &[number, pair] : QUEUE_PAIRS[node]) {
-            regw(node, QP_INDEX, number);
-            regw(node, QP_CONTEXT, 1 | pair.port << 1 | pair.send_queue << 8 | pair.receive_queue << 16);
+            line("regws", node, hex(QP_INDEX), "2", hex(number),
+                 hex(1 | pair.port << 1 | pair.send_queue << 8 | pair.receive_queue << 16));
             for (int queue : {pair.send_queue, pair.receive_queue}) {
-                regw(node, CQ_INDEX, queue);
-                regw(node, CQ_BASE, queue_base(queue));
-                regw(node, CQ_SIZE, CQ_LOG2);
+                line("regws", node, hex(CQ_INDEX), "3", hex(queue), hex(queue_base(queue)), hex(CQ_LOG2));
                 nodes_[node].configure_queue(queue, queue_base(queue), CQ_LOG2);
+                log2_size_[node][queue] = CQ_LOG2;
             }
         }
     }
@@ -116,47 +116,80 @@ public:
                 line("poll", node, hex(LINK_STATUS[port]), "2", "2", std::to_string(limit_us));
     }
 
-    void post(int node, int queue_pair, const WorkEntry &entry, bool settle)
+    // A batch of receives in one doorbell, each buffer filled first
+    void post(int node, int queue_pair, const std::vector<WorkEntry> &entries, bool settle)
     {
         const QueuePair &pair = QUEUE_PAIRS[node].at(queue_pair);
-        std::vector<uint8_t> fill(entry.length + FILL_MARGIN);
-        for (size_t i = 0; i < fill.size(); i++)
-            fill[i] = fill_byte(int(i));
-        memw(node, entry.address, fill);
-        regions_.push_back(Region{node, entry.address, int(fill.size())});
+        for (const WorkEntry &entry : entries) {
+            std::vector<uint8_t> fill(entry.length + FILL_MARGIN);
+            for (size_t i = 0; i < fill.size(); i++)
+                fill[i] = fill_byte(int(i));
+            memw(node, entry.address, fill);
+            regions_.push_back(Region{node, entry.address, int(fill.size())});
+        }
 
-        nodes_[node].post_receive(queue_pair, pair.receive_queue, entry);
-        doorbell(node, queue_pair, true, entry);
+        for (const WorkEntry &entry : entries)
+            nodes_[node].post_receive(queue_pair, pair.receive_queue, entry);
+        doorbell(node, queue_pair, true, entries);
         if (settle)
             settle_node(node);
     }
 
-    void send(int node, int queue_pair, const WorkEntry &entry, bool settle)
+    // A batch of sends in one doorbell. The peer's model takes each message
+    // as it arrives, in send order on the port.
+    void send(int node, int queue_pair, const std::vector<WorkEntry> &entries, bool settle)
     {
         const QueuePair &pair = QUEUE_PAIRS[node].at(queue_pair);
-        std::vector<uint8_t> payload(entry.length);
-        for (size_t i = 0; i < payload.size(); i++)
-            payload[i] = payload_byte(entry.request_id, int(i));
-        if (!payload.empty())
-            memw(node, entry.address, payload);
+        for (const WorkEntry &entry : entries) {
+            std::vector<uint8_t> payload(entry.length);
+            for (size_t i = 0; i < payload.size(); i++)
+                payload[i] = payload_byte(entry.request_id, int(i));
+            if (!payload.empty())
+                memw(node, entry.address, payload);
 
-        auto frames = nodes_[node].send(pair.port, queue_pair, pair.send_queue, entry);
-        MessageHeader header;
-        header.context_id = entry.context_id;
-        header.source = entry.rank;
-        header.tag = entry.tag;
-        header.length = entry.length;
-        if (frames.empty() || frames[0].words.size() < 2 || frames[0].words[1] != header.pack()) {
-            std::cerr << "model gave no frames for the send of request " << entry.request_id << "\n";
-            errors++;
+            auto frames = nodes_[node].send(pair.port, queue_pair, pair.send_queue, entry);
+            MessageHeader header;
+            header.context_id = entry.context_id;
+            header.source = entry.rank;
+            header.tag = entry.tag;
+            header.length = entry.length;
+            if (frames.empty() || frames[0].words.size() < 2 || frames[0].words[1] != header.pack()) {
+                std::cerr << "model gave no frames for the send of request " << entry.request_id << "\n";
+                errors++;
+            }
+            sends_.push_back(LinkSend{node, pair.port, header.pack(), payload});
+
+            nodes_[1 - node].message_arrives(pair.port, header, payload);
+            nodes_[node].send_done(pair.port, false);
         }
-        sends_.push_back(LinkSend{node, pair.port, header.pack(), payload});
-
-        nodes_[1 - node].message_arrives(pair.port, header, payload);
-        nodes_[node].send_done(pair.port, false);
-        doorbell(node, queue_pair, false, entry);
+        doorbell(node, queue_pair, false, entries);
         if (settle)
             settle_node(1 - node);
+    }
+
+    // A completion queue of another size, cleared by the size write
+    void queue_size(int node, int queue, int log2_size)
+    {
+        line("regws", node, hex(CQ_INDEX), "3", hex(queue), hex(queue_base(queue)), hex(log2_size));
+        nodes_[node].configure_queue(queue, queue_base(queue), log2_size);
+        log2_size_[node][queue] = log2_size;
+    }
+
+    // The producer is compared as an index into the queue, because the
+    // specification leaves open whether the register counts past the size.
+    void poll_producer(int node, int queue, size_t count)
+    {
+        uint32_t mask = (uint32_t(1) << log2_size_[node][queue]) - 1;
+        regw(node, CQ_INDEX, queue);
+        line("poll", node, hex(CQ_PRODUCER), hex(mask), hex(count & mask), "400");
+    }
+
+    // The host reports entries up to an index as read
+    void consume(int node, int queue, int index)
+    {
+        regw(node, CQ_INDEX, queue);
+        regw(node, CQ_CONSUMER, index);
+        nodes_[node].consume(queue, index);
     }
 
     // Waits until the matcher lists of a node hold what the model holds
@@ -175,8 +208,7 @@ public:
                 size_t count = 0;
                 for (const auto &written : nodes_[node].completions)
                     count += written.queue == queue;
-                regw(node, CQ_INDEX, queue);
-                line("poll", node, hex(CQ_PRODUCER), "ffffffff", hex(count), "400");
+                poll_producer(node, queue, count);
             }
     }
 
@@ -193,11 +225,12 @@ public:
                     size_t count = 0;
                     for (const auto &entry : written)
                         count += entry.queue == queue;
-                    regw(node, CQ_INDEX, queue);
-                    line("poll", node, hex(CQ_PRODUCER), "ffffffff", hex(count), "400");
+                    poll_producer(node, queue, count);
+                    std::vector<WrittenCompletion> fresh;
                     for (size_t i = checked_[node]; i < written.size(); i++)
                         if (written[i].queue == queue)
-                            completion(node, written[i]);
+                            fresh.push_back(written[i]);
+                    completions(node, fresh);
                 }
             checked_[node] = written.size();
         }
@@ -282,24 +315,34 @@ private:
         data_line("memw", node, {hex(address), hex(bytes.size())}, bytes);
     }
 
-    void doorbell(int node, int queue_pair, bool receive, const WorkEntry &entry)
+    void doorbell(int node, int queue_pair, bool receive, const std::vector<WorkEntry> &entries)
     {
         std::vector<uint8_t> bytes;
-        for (uint64_t word : entry.pack())
-            for (int i = 0; i < 8; i++)
-                bytes.push_back(uint8_t(word >> (8 * i)));
-        data_line("bell", node, {hex(queue_pair), receive ? "1" : "0", "1"}, bytes);
+        for (const WorkEntry &entry : entries)
+            for (uint64_t word : entry.pack())
+                for (int i = 0; i < 8; i++)
+                    bytes.push_back(uint8_t(word >> (8 * i)));
+        data_line("bell", node, {hex(queue_pair), receive ? "1" : "0", hex(entries.size())}, bytes);
     }
 
-    // Send completions do not define tag and source.
-    void completion(int node, const WrittenCompletion &written)
+    // New entries of one queue, read back in one host request. Send
+    // completions do not define tag and source.
+    void completions(int node, const std::vector<WrittenCompletion> &fresh)
     {
-        auto words = written.entry.pack();
-        uint64_t mask0 = ~uint64_t(0);
-        if (written.entry.opcode == COMPLETION_SEND)
-            mask0 = 0x00000000FFFFFFFFull;
-        out_ << "cqe " << node << " " << hex(written.address) << " " << hex(words[0]) << " " << hex(words[1]) << " "
-             << hex(mask0) << " " << hex(~uint64_t(0)) << "\n";
+        if (fresh.empty())
+            return;
+        out_ << "cqes " << node << " " << hex(fresh.front().address) << " " << hex(fresh.size()) << "\n";
+        for (const auto &written : fresh) {
+            if (written.address != fresh.front().address + 16 * uint32_t(&written - &fresh.front())) {
+                std::cerr << "completion queue " << written.queue << " wrapped inside one check\n";
+                errors++;
+            }
+            auto words = written.entry.pack();
+            uint64_t mask0 = ~uint64_t(0);
+            if (written.entry.opcode == COMPLETION_SEND)
+                mask0 = 0x00000000FFFFFFFFull;
+            out_ << hex(words[0]) << " " << hex(words[1]) << " " << hex(mask0) << " " << hex(~uint64_t(0)) << "\n";
+        }
     }
 
     std::ostream &out_;
@@ -307,6 +350,7 @@ private:
     std::vector<Region> regions_;
     std::vector<LinkSend> sends_;
     size_t checked_[2] = {0, 0};
+    std::map<int, int> log2_size_[2];
     int send_counts_[2][2] = {{0, 0}, {0, 0}};
     bool through_host_ = false;
     bool planted_ = false;
@@ -421,10 +465,31 @@ int main(int argc, char **argv)
             }
             bench.note(++step);
             bool settle = fields.get("settle", 1) != 0;
+
+            // repeat=n gives n entries in one doorbell, with request ids counting
+            // up and buffers every stride bytes
+            int count = int(fields.get("repeat", 1));
+            uint32_t stride = uint32_t(fields.get("stride", 0x400));
+            std::vector<WorkEntry> entries;
+            for (int k = 0; k < count; k++) {
+                WorkEntry entry = entry_from(fields, verb == "post" ? WQE_RECEIVE : WQE_SEND);
+                entry.request_id = uint16_t(entry.request_id + k);
+                entry.address += stride * uint32_t(k);
+                entries.push_back(entry);
+            }
             if (verb == "post")
-                bench.post(node, queue_pair, entry_from(fields, WQE_RECEIVE), settle);
+                bench.post(node, queue_pair, entries, settle);
             else
-                bench.send(node, queue_pair, entry_from(fields, WQE_SEND), settle);
+                bench.send(node, queue_pair, entries, settle);
+        } else if (verb == "cqsize" || verb == "consume") {
+            if (rest.size() != 3) {
+                std::cerr << argv[1] << ":" << line_number << ": " << verb << " needs a node, a queue and a number\n";
+                return 2;
+            }
+            if (verb == "cqsize")
+                bench.queue_size(node_of(rest[0]), std::stoi(rest[1]), std::stoi(rest[2]));
+            else
+                bench.consume(node_of(rest[0]), std::stoi(rest[1]), std::stoi(rest[2]));
         } else if (verb == "softreset") {
             if (rest.size() != 2) {
                 std::cerr << argv[1] << ":" << line_number << ": softreset needs a node and a domain mask\n";
@@ -443,8 +508,8 @@ int main(int argc, char **argv)
             bench.plant();
         } else if (verb == "check") {
             bench.check();
-        } else if (verb == "wait" || verb == "corrupt" || verb == "stopclock" || verb == "regw" || verb == "status" ||
-                   verb == "sync") {
+        } else if (verb == "wait" || verb == "corrupt" || verb == "stopclock" || verb == "drift" || verb == "regw" || verb == "regr" ||
+                   verb == "status" || verb == "sync") {
             if (rest.empty()) {
                 std::cerr << argv[1] << ":" << line_number << ": " << verb << " needs a node\n";
                 return 2;

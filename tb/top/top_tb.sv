@@ -28,19 +28,21 @@ module top_tb;
   logic [1:0][3:0] corrupt_into_b = '0;
   logic [1:0]      stopped_into_a = '0;
   logic [1:0]      stopped_into_b = '0;
+  int              wander_into_a  = 0;
+  int              wander_into_b  = 0;
 
   link_channel #(.SKEW_0(0), .SKEW_1(1500), .SKEW_2(4000), .SKEW_3(9000)) cable_a0_b0 (
     .tx_lane(a0_tx_lane), .tx_clock(a0_tx_clock), .rx_lane(b0_rx_lane), .rx_clock(b0_rx_clock),
-    .corrupt(corrupt_into_b[0]), .clock_stopped(stopped_into_b[0]));
+    .corrupt(corrupt_into_b[0]), .clock_stopped(stopped_into_b[0]), .wander_ps(wander_into_b));
   link_channel #(.SKEW_0(3000), .SKEW_1(0), .SKEW_2(700), .SKEW_3(6500)) cable_b0_a0 (
     .tx_lane(b0_tx_lane), .tx_clock(b0_tx_clock), .rx_lane(a0_rx_lane), .rx_clock(a0_rx_clock),
-    .corrupt(corrupt_into_a[0]), .clock_stopped(stopped_into_a[0]));
+    .corrupt(corrupt_into_a[0]), .clock_stopped(stopped_into_a[0]), .wander_ps(wander_into_a));
   link_channel #(.SKEW_0(5200), .SKEW_1(2100), .SKEW_2(0), .SKEW_3(800)) cable_a1_b1 (
     .tx_lane(a1_tx_lane), .tx_clock(a1_tx_clock), .rx_lane(b1_rx_lane), .rx_clock(b1_rx_clock),
-    .corrupt(corrupt_into_b[1]), .clock_stopped(stopped_into_b[1]));
+    .corrupt(corrupt_into_b[1]), .clock_stopped(stopped_into_b[1]), .wander_ps(wander_into_b));
   link_channel #(.SKEW_0(400), .SKEW_1(7700), .SKEW_2(3300), .SKEW_3(0)) cable_b1_a1 (
     .tx_lane(b1_tx_lane), .tx_clock(b1_tx_clock), .rx_lane(a1_rx_lane), .rx_clock(a1_rx_clock),
-    .corrupt(corrupt_into_a[1]), .clock_stopped(stopped_into_a[1]));
+    .corrupt(corrupt_into_a[1]), .clock_stopped(stopped_into_a[1]), .wander_ps(wander_into_a));
 
   // NODES
   top_node #(.SDRAM_A_NAME("node A sdram a"), .SDRAM_B_NAME("node A sdram b"), .HOST_NAME("node A host")) node_a (
@@ -213,6 +215,8 @@ module top_tb;
       end
       if (!answered && attempts < 4) begin
         retransmissions++;
+        $display("%0.3f us: node %s retransmits opcode %0d at %h (sequence %0d)", $realtime / 1000.0,
+                 node_name(node), opcode, address, number);
         if (node == 0) node_a.host.retransmit(number);
         else           node_b.host.retransmit(number);
       end
@@ -364,6 +368,31 @@ module top_tb;
                     response_status));
   endtask
 
+  // CABLE DRIFT
+  // Moves the delay of both cables into a node to a new value in 6 ps steps
+  // spread over the given time, which shifts the frequency of everything the
+  // node receives. A delay growing by 1 ns every 10 us is 100 ppm slower.
+  task automatic drift(input int node, input int target_ps, input real span_us);
+    int  current;
+    int  steps;
+    real pause;
+    current = node == 0 ? wander_into_a : wander_into_b;
+    steps   = (target_ps > current ? target_ps - current : current - target_ps) / 6;
+    pause   = steps > 0 ? span_us * 1000.0 / steps : 0.0;
+    for (int k = 0; k < steps; k++) begin
+      #(pause);
+      current += target_ps > current ? 6 : -6;
+      if (node == 0) wander_into_a = current; else wander_into_b = current;
+    end
+  endtask
+
+  // The script goes on while the cable drifts
+  task automatic drift_start(input int node, input int target_ps, input real span_us);
+    fork
+      drift(node, target_ps, span_us);
+    join_none
+  endtask
+
   // SCRIPT
   logic [7:0] memory_image [4096];
   logic [7:0] read_image   [4096];
@@ -444,17 +473,20 @@ module top_tb;
 
   // One completion entry read back through the host, compared under the
   // model's mask of defined fields
-  task automatic compare_completion(input int node, input logic [26:0] address, input logic [63:0] word0,
-                                    input logic [63:0] word1, input logic [63:0] mask0, input logic [63:0] mask1);
-    logic [63:0] seen0, seen1;
-    memory_read(node, address, 16);
-    for (int k = 0; k < 8; k++) begin
-      seen0[8*k +: 8] = read_image[k];
-      seen1[8*k +: 8] = read_image[8 + k];
+  // Consecutive entries of one queue read in one request
+  task automatic compare_completions(input int node, input logic [26:0] address, input int count);
+    logic [63:0] seen0, seen1, word0, word1, mask0, mask1;
+    memory_read(node, address, 16 * count);
+    for (int entry = 0; entry < count; entry++) begin
+      word0 = next_number(); word1 = next_number(); mask0 = next_number(); mask1 = next_number();
+      for (int k = 0; k < 8; k++) begin
+        seen0[8*k +: 8] = read_image[16 * entry + k];
+        seen1[8*k +: 8] = read_image[16 * entry + 8 + k];
+      end
+      check((seen0 & mask0) === (word0 & mask0) && (seen1 & mask1) === (word1 & mask1),
+            $sformatf("node %s: completion at %h is %h %h, model %h %h", node_name(node), address + 27'(16 * entry),
+                      seen1, seen0, word1, word0));
     end
-    check((seen0 & mask0) === (word0 & mask0) && (seen1 & mask1) === (word1 & mask1),
-          $sformatf("node %s: completion at %h is %h %h, model %h %h", node_name(node), address, seen1, seen0,
-                    word1, word0));
   endtask
 
   task automatic run_script(input string path);
@@ -488,6 +520,14 @@ module top_tb;
           register_write(node, 16'(a), 32'(b), expected_status);
           expected_status = STATUS_OK;
         end
+        "regws": begin
+          a = next_number(); b = next_number();
+          for (int k = 0; k < int'(b); k++) {request_bytes[4*k], request_bytes[4*k+1], request_bytes[4*k+2],
+                                              request_bytes[4*k+3]} = 32'(next_number());
+          host_exchange(node, HOST_REGISTER_WRITE, {16'h0, a[15:0]}, 4 * int'(b), 4 * int'(b));
+          check(response_status == STATUS_OK, $sformatf("node %s: write of %0d registers at %h answered %0d",
+                                                        node_name(node), b, a, response_status));
+        end
         "regr": begin
           a = next_number(); b = next_number(); c = next_number();
           register_read(node, 16'(a), value);
@@ -518,9 +558,9 @@ module top_tb;
                                                               node_name(node), c, response_status));
           expected_status = STATUS_OK;
         end
-        "cqe": begin
-          a = next_number(); b = next_number(); c = next_number(); d = next_number(); e = next_number();
-          compare_completion(node, 27'(a), b, c, d, e);
+        "cqes": begin
+          a = next_number(); b = next_number();
+          compare_completions(node, 27'(a), int'(b));
         end
         "send": begin
           a = next_number(); b = next_number(); c = next_number();
@@ -534,6 +574,10 @@ module top_tb;
         "softreset": begin
           a = next_number();
           soft_reset(node, 9'(a));
+        end
+        "drift": begin
+          a = next_number(); b = next_number();
+          drift_start(node, int'(a), real'(b));
         end
         "wait": begin
           a = next_number();
