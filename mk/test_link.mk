@@ -11,7 +11,7 @@ TESTLINK_LONG_MESSAGES := 300
 TESTLINK_LONG_DAMAGE := 20000
 TESTLINK_LONG_SMALL := 5000
 
-.PHONY: test-link test-link-long test-link-negative
+.PHONY: test-link test-link-main test-link-swapped test-link-long test-link-negative
 
 # BUILD
 $(TESTLINK_BINARY): $(TESTLINK_PACKAGES) $(TESTLINK_RTL) $(TESTLINK_PRIMITIVES) $(TESTLINK_TB)
@@ -21,14 +21,19 @@ $(TESTLINK_BINARY): $(TESTLINK_PACKAGES) $(TESTLINK_RTL) $(TESTLINK_PRIMITIVES) 
 		$(TESTLINK_PACKAGES) $(TESTLINK_RTL) $(TESTLINK_PRIMITIVES) $(TESTLINK_TB)
 
 # SHORT RUNS
-test-link: $(TESTLINK_BINARY) test-link-negative
+# The three parts are separate targets, so make -j2 runs them side by side.
+test-link: test-link-negative test-link-main test-link-swapped
+	@grep -h "passed, .* failed" $(TESTLINK_BUILD)/short.log $(TESTLINK_BUILD)/short_swapped.log
+
+test-link-main: $(TESTLINK_BINARY)
 	$(TESTLINK_BINARY) +ppm_a=160 +ppm_b=-160 +seed=1 +timeout_us=4000 > $(TESTLINK_BUILD)/short.log 2>&1 \
 		|| { tail -40 $(TESTLINK_BUILD)/short.log; exit 1; }
 	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_BUILD)/short.log
+
+test-link-swapped: $(TESTLINK_BINARY)
 	$(TESTLINK_BINARY) +ppm_a=-160 +ppm_b=160 +seed=2 +messages=20 +timeout_us=1500 +tests=$(TESTLINK_SHORT_SWAPPED) \
 		> $(TESTLINK_BUILD)/short_swapped.log 2>&1 || { tail -40 $(TESTLINK_BUILD)/short_swapped.log; exit 1; }
 	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_BUILD)/short_swapped.log
-	@grep -h "passed, .* failed" $(TESTLINK_BUILD)/short.log $(TESTLINK_BUILD)/short_swapped.log
 
 # A payload bit flipped under a good CRC, credit limits read 4 units low and a time-out
 # must each fail the run.

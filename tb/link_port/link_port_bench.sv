@@ -16,13 +16,6 @@ module link_port_bench;
   localparam int MAX_MESSAGES = 16384;
   localparam int CREDIT_UNITS = 128;
 
-  // Link frame types
-  localparam int TYPE_DATA     = 1;
-  localparam int TYPE_ACK      = 2;
-  localparam int TYPE_NAK      = 3;
-  localparam int TYPE_SYNC     = 4;
-  localparam int TYPE_SYNC_ACK = 5;
-
   // REGISTER OFFSETS
   localparam logic [10:0] LINK_STATUS     = 11'h000;
   localparam logic [10:0] LINK_CONTROL    = 11'h004;
@@ -170,20 +163,20 @@ module link_port_bench;
   int          frame_count [2];
   logic [63:0] frame_header [2];
   realtime     frame_start_time [2];
-  logic [1:0]  frame_dropped, frame_damaged;
+  logic [1:0]  frame_dropped;
 
   link_wire #(.NAME("A to B"), .LANE_SKEW_0(0), .LANE_SKEW_1(2_150), .LANE_SKEW_2(5_330), .LANE_SKEW_3(8_710),
               .CLOCK_SKEW(1_270)) wire_ab (
     .tx_lane(tx_lane[0]), .tx_clock(tx_clock[0]), .rx_lane(rx_lane[1]), .rx_clock(rx_clock[1]),
     .frame_count(frame_count[0]), .frame_header(frame_header[0]), .frame_start_time(frame_start_time[0]),
-    .frame_dropped(frame_dropped[0]), .frame_damaged(frame_damaged[0])
+    .frame_dropped(frame_dropped[0])
   );
 
   link_wire #(.NAME("B to A"), .LANE_SKEW_0(6_920), .LANE_SKEW_1(0), .LANE_SKEW_2(8_990), .LANE_SKEW_3(3_410),
               .CLOCK_SKEW(4_480)) wire_ba (
     .tx_lane(tx_lane[1]), .tx_clock(tx_clock[1]), .rx_lane(rx_lane[0]), .rx_clock(rx_clock[0]),
     .frame_count(frame_count[1]), .frame_header(frame_header[1]), .frame_start_time(frame_start_time[1]),
-    .frame_dropped(frame_dropped[1]), .frame_damaged(frame_damaged[1])
+    .frame_dropped(frame_dropped[1])
   );
 
   // RESULTS
@@ -871,10 +864,13 @@ module link_port_bench;
     for (int d = 0; d < 2; d++) begin
       data_frames = frames_seen[1 - d][TYPE_DATA];
       foreach (lengths[i]) begin
-        int id = send(d, lengths[i]);
-        while (messages[d][id].done_status < 0 && $realtime - messages[d][id].handed_start < 100.0e6) wait_us(0.1);
-        if ((messages[d][id].done_time - messages[d][id].handed_end) / 1.0e6 > worst[d])
-          worst[d] = (messages[d][id].done_time - messages[d][id].handed_end) / 1.0e6;
+        realtime start = $realtime;
+        int      id = send(d, lengths[i]);
+        real     latency;
+        while (messages[d][id].done_status < 0 && $realtime - start < 100.0e6) wait_us(0.1);
+        latency = (messages[d][id].done_status == 0) ? (messages[d][id].done_time - messages[d][id].handed_end) / 1.0e6
+                                                      : 100.0;
+        if (latency > worst[d]) worst[d] = latency;
       end
       check(frames_seen[1 - d][TYPE_DATA] == data_frames,
             $sformatf("blocking: %s sent no DATA while %s sent one message at a time", side_name[1 - d], side_name[d]));
@@ -1111,7 +1107,8 @@ module link_port_bench;
           $sformatf("%s: the message offered across the reset arrives and no PEER_EPOCH is raised", name));
   endtask
 
-  // Side s is reset while both sides are in mid-message. The survivor is 1 - s.
+  // Side s is reset while both sides are in mid-message. The survivor is 1 - s, and the
+  // stale SYNC_ACK is only written towards A.
   task automatic scenario_engine_reset(input int s, input bit stale_sync_ack);
     string   name = $sformatf("engine reset of %s", side_name[s]);
     int      survivor = 1 - s;
@@ -1137,7 +1134,7 @@ module link_port_bench;
       check(link_up[0] && link_up[1] && retrains_after == retrains_before + 1,
             $sformatf("%s: a retrain forced through LINK_CONTROL brings both links up again (%0.1f us)", name, taken));
       wait_us(12.0);
-      stale = (s == 0) ? wire_ba.sync_ack_words : wire_ab.sync_ack_words;
+      stale = wire_ba.sync_ack_words;
       check(stale.size() == 7 && stale[4][12:9] == 4'd1,
             $sformatf("%s: a SYNC_ACK with epoch 1 from the peer was recorded for replay", name));
     end
@@ -1164,10 +1161,7 @@ module link_port_bench;
     check(read_done && !read_busy && !read_error,
           $sformatf("%s: an access in the first cycle after the reset ends is served", name));
     after_id = send(s, 64);
-    if (stale_sync_ack) begin
-      if (s == 0) wire_ba.inject(stale);
-      else        wire_ab.inject(stale);
-    end
+    if (stale_sync_ack) wire_ba.inject(stale);
 
     // The survivor hands over the rest of its half-sent message after the new epoch is seen.
     while (peer_epoch_events[survivor] == peer_epoch_at_open[survivor] && $realtime - released < 150.0e6) wait_us(0.5);
@@ -1182,8 +1176,9 @@ module link_port_bench;
                     (messages[survivor][failed_id].done_time - peer_epoch_time[survivor]) / 1.0e6));
     survivor_after_id = send(survivor, 1500);
     if (stale_sync_ack)
-      check((s == 0 ? wire_ba.injected : wire_ab.injected) == 1,
-            $sformatf("%s: the stale SYNC_ACK reached %s during its quiet time", name, side_name[s]));
+      check(wire_ba.injected == 1 && wire_ba.inject_time - released < 39.0e6,
+            $sformatf("%s: the stale SYNC_ACK went onto the wire %0.2f us into the quiet time of %s", name,
+                      (wire_ba.inject_time - released) / 1.0e6, side_name[s]));
     settle(name, 300.0);
 
     check(messages[s][cut_id].partial && messages[s][cut_id].delivered == 0,

@@ -1,14 +1,20 @@
 `timescale 1ps/1ps
 package link_wire_pkg;
-  typedef enum int {ARM_NONE, ARM_DROP_LAST_DATA, ARM_DROP_DATA, ARM_DROP_NAK, ARM_DAMAGE_DATA,
-                    ARM_DAMAGE_LAST_DATA, ARM_ESCAPE_DATA} arm_t;
+  typedef enum int {ARM_NONE, ARM_DROP_LAST_DATA, ARM_DROP_NAK, ARM_DAMAGE_DATA, ARM_ESCAPE_DATA} arm_t;
+
+  // Link frame types
+  localparam int TYPE_DATA     = 1;
+  localparam int TYPE_ACK      = 2;
+  localparam int TYPE_NAK      = 3;
+  localparam int TYPE_SYNC     = 4;
+  localparam int TYPE_SYNC_ACK = 5;
 endpackage
 
 module link_wire
   import link_wire_pkg::*;
  #(
   parameter string NAME        = "wire",
-  parameter int    BASE_DELAY  = 120000,   // ps, above nine wire words
+  parameter int    BASE_DELAY  = 120000,   // ps, above nine wire words so faults land after decoding
   parameter int    LANE_SKEW_0 = 0,
   parameter int    LANE_SKEW_1 = 0,
   parameter int    LANE_SKEW_2 = 0,
@@ -23,8 +29,7 @@ module link_wire
   output int          frame_count,         // advances once per frame seen on the sending end
   output logic [63:0] frame_header,
   output realtime     frame_start_time,
-  output logic        frame_dropped,       // its start word was destroyed on the wire
-  output logic        frame_damaged        // a bit of its last body word was flipped on the wire
+  output logic        frame_dropped        // its start word was destroyed on the wire
 );
 
   // WIRE WORDS
@@ -92,7 +97,7 @@ module link_wire
   int          arm_count = 0;
   int          arm_skip = 0;                // matching frames let through first
   logic        tolerate_cut = 1'b0;         // a retrain may cut a frame on the wire
-  logic        drop_acks = 1'b0;           // destroy the start word of every ACK while set
+  logic        drop_acks = 1'b0;            // destroys the start word of every ACK while set
   int          acks_dropped = 0;
   int          naks_dropped = 0;
   int          data_dropped = 0;
@@ -171,7 +176,7 @@ module link_wire
   logic         dropping;
   logic         damaging;
   logic         damaged;
-  logic         escaping;                  // the damage is hidden by a matching CRC
+  logic         escaping;                  // the damage is hidden under a matching CRC
   logic [31:0]  crc_altered;
   realtime      start_time;
   int unsigned  start_slot;
@@ -182,7 +187,6 @@ module link_wire
   int           crc_errors = 0;
   int           skip_errors = 0;
   int           cut_frames = 0;
-  int           frames_by_type [16];
   logic [15:0]  sync_ack_words [$];        // last SYNC_ACK as sent, for replay into the wire
 
   // Recent words outside frames with their slots, for injection over idle words
@@ -193,8 +197,7 @@ module link_wire
   logic         inject_pending = 1'b0;
   logic [15:0]  inject_words [$];
   int           injected = 0;
-
-  initial for (int t = 0; t < 16; t++) frames_by_type[t] = 0;
+  realtime      inject_time;
 
   function automatic logic [31:0] crc_word(input logic [31:0] value, input logic [15:0] word);
     logic [31:0] next = value;
@@ -244,6 +247,7 @@ module link_wire
             flip_word(recent_slot[position], recent_word[position] ^ inject_words[i]);
           end
           inject_pending = 1'b0;
+          inject_time = $realtime;
           injected++;
           idle_run = 0;
         end
@@ -263,12 +267,12 @@ module link_wire
         if (word_index == 4) begin
           logic [3:0] frame_type = header[3:0];
           logic [8:0] payload_length = header[56:48];
-          if (frame_type < 1 || frame_type > 5 || payload_length > 256) begin
+          if (frame_type < TYPE_DATA || frame_type > TYPE_SYNC_ACK || payload_length > 256) begin
             if (tolerate_cut) cut_frames++;
             else if (format_errors++ < 5) report($sformatf("illegal link header %h", header));
             state = OUTSIDE;
           end else begin
-            body_words = (frame_type == 4'd1) ? 4 * (int'(header[4]) + (int'(payload_length) + 7) / 8) : 0;
+            body_words = (frame_type == TYPE_DATA) ? 4 * (int'(header[4]) + (int'(payload_length) + 7) / 8) : 0;
             word_index = 0;
             state = (body_words == 0) ? CRC : BODY;
           end
@@ -313,27 +317,24 @@ module link_wire
     logic       last = first_word[5];
     logic       take = 1'b0;
     case (arm_kind)
-      ARM_DROP_LAST_DATA:   take = frame_type == 4'd1 && last;
-      ARM_DROP_DATA:        take = frame_type == 4'd1;
-      ARM_DROP_NAK:         take = frame_type == 4'd3;
-      ARM_DAMAGE_DATA:      take = frame_type == 4'd1;
-      ARM_DAMAGE_LAST_DATA: take = frame_type == 4'd1 && last;
-      ARM_ESCAPE_DATA:      take = frame_type == 4'd1;
-      default:              take = 1'b0;
+      ARM_DROP_LAST_DATA: take = frame_type == TYPE_DATA && last;
+      ARM_DROP_NAK:       take = frame_type == TYPE_NAK;
+      ARM_DAMAGE_DATA:    take = frame_type == TYPE_DATA;
+      ARM_ESCAPE_DATA:    take = frame_type == TYPE_DATA;
+      default:            take = 1'b0;
     endcase
     if (take && arm_skip > 0) begin
       arm_skip--;
       take = 1'b0;
     end
     if (take) begin
-      if (arm_kind == ARM_ESCAPE_DATA) escaping = 1'b1;
-      if (arm_kind == ARM_DAMAGE_DATA || arm_kind == ARM_DAMAGE_LAST_DATA || arm_kind == ARM_ESCAPE_DATA)
-        damaging = 1'b1;
-      else dropping = 1'b1;
+      escaping = arm_kind == ARM_ESCAPE_DATA;
+      damaging = arm_kind == ARM_DAMAGE_DATA || arm_kind == ARM_ESCAPE_DATA;
+      dropping = !damaging;
       if (--arm_count <= 0) arm_kind = ARM_NONE;
     end
-    if (frame_type == 4'd2 && drop_acks) dropping = 1'b1;
-    if (frame_type == 4'd1 && !dropping && !damaging && random_damage_per_million > 0)
+    if (frame_type == TYPE_ACK && drop_acks) dropping = 1'b1;
+    if (frame_type == TYPE_DATA && !dropping && !damaging && random_damage_per_million > 0)
       damaging = (next_random() % 1_000_000) < random_damage_per_million;
     if (dropping) flip_word(start_slot, 16'hFFFF);
   endfunction
@@ -345,19 +346,17 @@ module link_wire
       if (tolerate_cut) cut_frames++;
       else if (crc_errors++ < 5) report($sformatf("frame %h sent with CRC %h, expected %h", header, crc_received, expected));
     end
-    frames_by_type[frame_type]++;
     if (dropping) begin
-      if (frame_type == 4'd2) acks_dropped++;
-      if (frame_type == 4'd3) naks_dropped++;
-      if (frame_type == 4'd1) data_dropped++;
+      if (frame_type == TYPE_ACK)  acks_dropped++;
+      if (frame_type == TYPE_NAK)  naks_dropped++;
+      if (frame_type == TYPE_DATA) data_dropped++;
     end
     if (damaged && !escaping) data_damaged++;
     if (damaged && escaping) data_escaped++;
-    if (frame_type == 4'd5) sync_ack_words = frame_words;
+    if (frame_type == TYPE_SYNC_ACK) sync_ack_words = frame_words;
     frame_header     = header;
     frame_start_time = start_time;
     frame_dropped    = dropping;
-    frame_damaged    = damaged;
     frame_count++;
   endfunction
 

@@ -1,0 +1,123 @@
+# Link port testbench
+
+The testbench connects two `link_port` instances back to back, port A (`PORT` 0) and port B (`PORT` 1), with the physical layer, the link layer and the register block of each. It drives the boundary of both ports from engine models and checks every message against what was handed over. The expected behaviour is taken from the specification's sections "Link frame", "Link message streams", "Physical layer", "Link layer" and "Reset behaviour", and from the link layer cases of the protocol model (`tests/cases/link_model_cases.md`). The RTL is only compiled.
+
+It runs in Verilator 5 with `--timing`. The ECP5 gearing cells come from the behavioural models in `tb/primitives`.
+
+## Boards and cables
+
+Each board has its own 150 MHz edge clock and 50 MHz engine clock, both offset by the same amount, because both come from one reference on a real board. The default offsets are +160 ppm on A and -160 ppm on B, so the boards differ by 320 ppm, and a second run swaps the signs.
+
+A cable (`link_wire.sv`) carries one direction. It samples the four lanes and the forwarded clock in the middle of every bit and puts each bit back on the far end after its own delay:
+
+| Signal | A to B delay (ns) | B to A delay (ns) |
+|---|---|---|
+| lane 0 | 120.00 | 126.92 |
+| lane 1 | 122.15 | 120.00 |
+| lane 2 | 125.33 | 128.99 |
+| lane 3 | 128.71 | 123.41 |
+| forwarded clock | 121.27 | 124.48 |
+
+The 120 ns base delay is longer than nine wire words. The cable decodes each word at the sending end before it leaves the far end, so it can still change it. A flip table indexed by bit slot carries these faults:
+
+- the start word of a chosen frame inverted, so the receiver never sees the frame (the last DATA frame of a message, a NAK, or every ACK for a while)
+- one bit of the last body word of a DATA frame flipped, so the CRC fails
+- the same flip with both CRC words corrected, which only the stream check can catch (negative run)
+- a recorded SYNC_ACK written over eight idle words, standing in for a SYNC_ACK still in flight
+- the forwarded clock held low for a set time
+
+The cable also checks the transmitter. Every frame must have a legal link header and a good CRC-32, and a `SKIP` must follow within 1,024 words. A frame cut by a retrain is counted apart and is not an error. The word boundary is taken from the training block, which matches at one bit offset only.
+
+## Engine models
+
+The sender of each side hands over messages from a queue, with random gaps after accepted beats and an optional pause after a chosen beat. The message header carries the message number as `tag` and the sending side as `source`, and the payload is a hash of side, number and beat, with zero padding. Done pulses are matched to handed-over messages in send order.
+
+The receiver takes beats with random or held-off `link_rx_ready`, and works out the frame boundaries and credit cost of each frame from the message length. It frees the units of a frame after a random delay, at most 15 per cycle, and can hold them back.
+
+The register master issues one access at a time and holds `register_request` until the one-cycle acknowledge.
+
+## Checks
+
+These run all the time:
+
+- Every header beat has `first`, belongs to a message that was handed over, and comes after the last message delivered from that side. `last` marks exactly the last beat, and every payload beat equals the one sent.
+- An error beat has `last`, zero data, and follows a frame boundary.
+- The receiving engine never holds more than 128 units.
+- A new DATA frame on the wire never costs more than the latest credit limit its peer has put on the wire, and DATA sequence numbers never skip ahead. This check is suspended from an engine reset until the next settle point.
+- A done pulse with status 1 only follows a `PEER_EPOCH` event.
+- During an engine reset `link_tx_ready`, `link_rx_valid`, `link_up` and `link_tx_done_valid` stay low.
+- Every event code is `LINK_UP`, `LINK_DOWN` or `PEER_EPOCH`.
+
+At the end of each scenario the testbench waits until every queue is empty and every unit is freed, and then checks each message:
+
+| Outcome | Allowed when |
+|---|---|
+| delivered once, done status 0 | always |
+| not delivered, done status 0 | the receiving engine was reset after the message was handed over |
+| done status 1 | the receiving engine was reset after the message was handed over, and any delivery came before that reset |
+| no done pulse, delivered at most once | the sending engine was reset before the pulse |
+| cut by an error beat | the sending engine was reset |
+
+Both ports must then show `phy_up`, `link_up`, the clock present, both link domains out of reset, the receiver locked, no elastic overflow, own and peer epoch 1, and 128 credits available.
+
+## Scenarios
+
+| Name | What happens | Main checks |
+|---|---|---|
+| power-up | reset, an access during and right after the engine reset | busy during reset, links up within 100 us, one `LINK_UP` each |
+| `traffic` | 30 random messages each way (0 to 4,096 bytes), gaps, stalls, slow frees | frame counters agree with the wire |
+| `lengths` | 0, 1, 8, 9, 248, 255, 256, 257, 4,095 and 4,096 bytes both ways | delivery and credit return |
+| `small` | 400 messages of 0 to 8 bytes each way | the 64-frame window |
+| `blocking` | one side sends one message at a time and waits for its done pulse, the other sends nothing | done within 8 us, carried by standalone ACKs |
+| `crc` | a damaged single-frame message, then a damaged second frame of four | NAK recovery in under 12 us, CRC and NAK counters |
+| `lost_start` | the start word of the last frame lost, for 200 and 1,000 bytes | no NAK, one replay timeout |
+| `lost_nak` | second of three frames damaged and B's NAK lost | sequence error, one NAK only, replay timeout |
+| `credit` | B holds its units while A sends 30 messages of 256 bytes, then frees them and its credit returns are lost for 3 us | A stops at 25 messages with 3 credits left, the repeat ACK 10 us after the lost one |
+| `stall` | B's engine stops taking beats for 60 us | later frames dropped and replayed |
+| `clock_stop`, `clock_stop_long` | B's received clock stopped for 3 us, A's for 20 us, traffic both ways | clock reported absent, both links up within 100 us of its return, no `PEER_EPOCH` |
+| `link_rx_a`, `link_local_a`, `link_rx_b`, `link_local_b` | a 1 us reset request of one domain in mid-message, a message offered across it | access served in the first cycle after the reset, links up within 100 us, `LINK_DOWN` then `LINK_UP` on both ports |
+| `engine_b` | B's engine reset while both sides are half-way through a message | access busy during and served after the reset, `PEER_EPOCH` at A, A's message failed with status 1, error beat at A, B's first frame a SYNC with epoch 0 after the quiet time |
+| `engine_a` | a forced retrain through `LINK_CONTROL`, then the same with A reset and B's last SYNC_ACK written onto the wire during A's quiet time | as for `engine_b` with the sides swapped |
+| `engine_both` | both engines reset 5 us apart in mid-message | no `PEER_EPOCH` on either port, no error beat |
+| `traffic_end` | the `traffic` scenario again after all the faults | as for `traffic` |
+| `escape` | a payload bit flipped under a good CRC (negative run only) | must fail |
+
+## Running
+
+| Target | Runs |
+|---|---|
+| `make test-link` | the negative runs, every scenario at +160/-160 ppm (`test-link-main`), and `traffic`, `clock_stop`, `link_local_a` and `engine_a` at -160/+160 ppm (`test-link-swapped`) |
+| `make test-link-negative` | `escape`, the credit check made 4 units stricter, and an 80 us time-out, each of which must fail |
+| `make test-link-long` | every scenario at both signs, 300 traffic messages, 5,000 small messages (the sequence numbers wrap), and one DATA frame in fifty damaged at random |
+
+Plusargs select the rest: `+tests=a,b` (power-up always runs), `+ppm_a`, `+ppm_b`, `+seed`, `+messages`, `+small`, `+damage` (per million DATA frames), `+credit_shift` and `+timeout_us`. Logs go to `build/test_link/`.
+
+## Results
+
+We ran every target on the current RTL. Verilator simulates about 25 us per second of wall time.
+
+| Run | Checks | Simulated | Wall time |
+|---|---|---|---|
+| `test-link-main` | 200 passed, 0 failed | 2.5 ms | 104 s |
+| `test-link-swapped` | 55 passed, 0 failed | 0.65 ms | 28 s |
+| `test-link-negative` | each of the three runs fails as it must | | 12 s |
+| `test-link-long`, +160/-160 ppm | 198 passed, 0 failed | 8.8 ms | 352 s |
+| `test-link-long`, -160/+160 ppm | 198 passed, 0 failed | 8.8 ms | 371 s |
+
+The build takes about 30 s, so `make test-link` takes about 3 minutes, or 2 minutes with `make -j2`. In the long runs about 9,000 DATA frames cross each way, 174 of them damaged, and the sequence numbers wrap twice.
+
+Some figures from `test-link-main`:
+
+- Both links come up 41.2 us after the power-up reset, and 38 to 44 us after a link domain reset or a returning clock.
+- A single-frame send completes 4.7 us after its last beat is handed over when the peer sends nothing.
+- A damaged frame is recovered by NAK 7.6 us after its message was handed over, and a lost last frame by the replay timeout after 24 to 31 us.
+- The lost credit return is repeated 10.0 us after the lost ACK.
+
+A first version of the engine reset scenario kept the survivor's half-sent message paused and expected its done pulse (status 1) within 150 us. The pulse came only after the remaining beats were handed over. The specification says that such a message gets a status 1 pulse but not whether the pulse may wait for its last beat, so the scenario now hands over the rest 5 us after `PEER_EPOCH` and then expects the pulse.
+
+## Limits
+
+- The stale SYNC_ACK is a copy written onto the wire, and whether A's link layer dropped it is seen only through what follows (B's `PEER_EPOCH`, A's epoch-0 SYNC after the quiet time, the error beat at B).
+- The lanes carry no jitter, and the sampling point of the receiver is not checked against the eye.
+- Frames cut by a retrain are not checked for CRC, and the credit check on the wire is suspended from an engine reset to the next settle point.
+- Icarus is not used, and line coverage is not measured.
