@@ -41,4 +41,30 @@ In the last compute pack nextpnr placed 48,237 of 83,640 logic cells (57%) and 2
 
 `make check-shell-variant-free` synthesized the shell a second time with `-DNIC_VARIANT_SERVICE`, and the two JSON netlists are byte-identical (34,371,721 bytes, `cmp` clean), so no variant parameter reaches the shell.
 
-Not run yet: place and route, timing of any clock and `ecppack`.
+## Place and route
+
+We then ran `make pnr VARIANT=compute` on the compute netlist with the committed link layer, on a machine shared with other place-and-route jobs.
+With nextpnr's default router (router1, seed 1) the static placer finished in about 10 minutes, but routing stalled:
+
+```
+Info: Routing 216046 arcs.
+Info:      94000 |    25972      68027 |  454   546 |    185442|     135.28    1805.57|
+```
+
+After 30 minutes 185,442 arcs were still unrouted, so we stopped it and made router2 the default of the flow.
+With router2 (seed 2) the overuse fell to 781 wires by iteration 32 and then rose again to about 1,900 by iteration 56, and the run had not finished when this record was written.
+The timing estimates after placement already show two failing clocks:
+
+| Clock | Seed 1, placed (MHz) | Seed 2, placed (MHz) | Target (MHz) |
+|---|---|---|---|
+| `clk_engine` | 52.18 | 51.34 | 50 |
+| `clk_memory` | 64.91 | 45.58 | 125 |
+| `clk_capture[0]` | 97.89 | 105.99 | 125 |
+| `clk_capture[1]` | 135.57 | 92.73 | 125 |
+| `clk_link_local[0]`, `[1]` | 126.31, 125.53 | 114.60, 99.15 | 75 |
+| `clk_link_rx[0]`, `[1]` | 140.88, 133.17 | 144.18, 134.52 | 75 |
+| `rgmii_rx_clock` | 157.78 | 154.80 | 125 |
+
+Placement estimates are not routed figures, and we have not yet looked at the critical paths.
+`clk_memory` carries both SDRAM controllers and the Ethernet transmit side, and in the chip top its worst path is far slower than the 115 to 124 MHz that the controller reached out of context.
+Not run yet: a finished route, the routed critical paths, the crossing delay check, other seeds, the service image and `ecppack`.
