@@ -430,7 +430,7 @@ The flow is a set of make targets on the file lists in ``syn/``.
 
 * ``make synth VARIANT=compute`` (or ``service``) writes three netlists with ``synth_ecp5 -nowidelut``: the shell on its own (``build/flow/shell``), the engine of the variant and the chip top of the variant (``build/flow/<variant>``), each with its utilization report.
 * ``make pack`` runs ``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --pack-only`` on the chip top with the LPF, after the pin check.
-* ``make pnr SEED=n`` places and routes the chip top with ``--placer static`` and the LPF, and ``make bitstream`` adds ``ecppack``. No allow-fail or allow-unconstrained option is used.
+* ``make pnr SEED=n`` places and routes the chip top with ``--placer static``, ``--router router2`` and the LPF, and ``make bitstream`` adds ``ecppack``. No allow-fail or allow-unconstrained option is used.
 * ``make check-file-lists`` fails when an RTL file is missing from the lists or a listed file does not exist.
 
 Primitives with parameters (EHXPLLL, CLKDIVF, DELAYF) are read through slang from the yosys black-box library, and the I/O cells (``BB``, I/O registers) from the yosys simulation library, which slang cannot parse.
