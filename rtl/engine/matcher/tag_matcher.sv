@@ -522,12 +522,12 @@ module tag_matcher
   logic [BANK_BITS-1:0] posted_log_bank [LOG_DEPTH];
   logic [8:0]           posted_log_slot [LOG_DEPTH];
   logic [1:0]           posted_log_shape [LOG_DEPTH];
-  key_t                 posted_log_key [LOG_DEPTH];
+  logic [LOG_DEPTH-1:0] posted_log_agrees;         // with the walking arrival
   logic [8:0]           posted_log_pred [LOG_DEPTH];
   logic [2:0]           posted_log_count;
   logic                 posted_log_write;
   logic [10:0]          unexpected_log_slot [LOG_DEPTH];
-  key_t                 unexpected_log_key [LOG_DEPTH];
+  logic [LOG_DEPTH-1:0] unexpected_log_agrees;     // with the walking post
   logic [2:0]           unexpected_log_count;
   logic                 unexpected_log_write;
 
@@ -547,17 +547,19 @@ module tag_matcher
     end
   end
 
+  // An entry is logged only while the other engine walks, so it is compared
+  // with that engine's key as it is logged and the commit check reads one bit.
   always_ff @(posedge clk) begin
     if (posted_log_write) begin
-      posted_log_bank[posted_log_count[1:0]]  <= posted_select;
-      posted_log_slot[posted_log_count[1:0]]  <= target;
-      posted_log_shape[posted_log_count[1:0]] <= post_shape;
-      posted_log_key[posted_log_count[1:0]]   <= post_key;
-      posted_log_pred[posted_log_count[1:0]]  <= append_occupied ? append_tail : target;
+      posted_log_bank[posted_log_count[1:0]]    <= posted_select;
+      posted_log_slot[posted_log_count[1:0]]    <= target;
+      posted_log_shape[posted_log_count[1:0]]   <= post_shape;
+      posted_log_agrees[posted_log_count[1:0]]  <= key_matches(post_shape, post_key, arrival_key);
+      posted_log_pred[posted_log_count[1:0]]    <= append_occupied ? append_tail : target;
     end
     if (unexpected_log_write) begin
-      unexpected_log_slot[unexpected_log_count[1:0]] <= {unexpected_select, target};
-      unexpected_log_key[unexpected_log_count[1:0]]  <= arrival_key;
+      unexpected_log_slot[unexpected_log_count[1:0]]   <= {unexpected_select, target};
+      unexpected_log_agrees[unexpected_log_count[1:0]] <= key_matches(post_shape, post_key, arrival_key);
     end
   end
 
@@ -577,7 +579,7 @@ module tag_matcher
     log_hit_shape = posted_log_shape[0];
     log_hit_pred  = posted_log_pred[0];
     for (int i = LOG_DEPTH - 1; i >= 0; i--)
-      if (3'(i) < posted_log_count && key_matches(posted_log_shape[i], posted_log_key[i], arrival_key)) begin
+      if (3'(i) < posted_log_count && posted_log_agrees[i]) begin
         log_hit       = 1'b1;
         log_hit_bank  = posted_log_bank[i];
         log_hit_slot  = posted_log_slot[i];
@@ -590,7 +592,7 @@ module tag_matcher
     message_log_hit  = 1'b0;
     message_log_slot = unexpected_log_slot[0];
     for (int i = LOG_DEPTH - 1; i >= 0; i--)
-      if (3'(i) < unexpected_log_count && key_matches(post_shape, post_key, unexpected_log_key[i])) begin
+      if (3'(i) < unexpected_log_count && unexpected_log_agrees[i]) begin
         message_log_hit  = 1'b1;
         message_log_slot = unexpected_log_slot[i];
       end
@@ -600,12 +602,15 @@ module tag_matcher
   logic       head_hit;
   logic       head_port;
 
-  always_comb begin
-    head_agrees[0] = waiting_valid[0] && key_matches(post_shape, post_key, key_t'(waiting_header[0][47:0]));
-    head_agrees[1] = waiting_valid[1] && key_matches(post_shape, post_key, key_t'(waiting_header[1][47:0]));
-    head_hit  = head_agrees != 2'b00;
-    head_port = (head_agrees == 2'b11) ? older_port : head_agrees[1];
+  // Registered a cycle early, which is safe because waiting heads change only
+  // in a commit and the next decision comes two cycles after it at the earliest.
+  always_ff @(posedge clk) begin
+    head_agrees[0] <= waiting_valid[0] && key_matches(post_shape, post_key, key_t'(waiting_header[0][47:0]));
+    head_agrees[1] <= waiting_valid[1] && key_matches(post_shape, post_key, key_t'(waiting_header[1][47:0]));
   end
+
+  assign head_hit  = head_agrees != 2'b00;
+  assign head_port = (head_agrees == 2'b11) ? older_port : head_agrees[1];
 
   // POSTED FREE LISTS
   logic [POSTED_BANKS-1:0][9:0] posted_fresh;
