@@ -112,14 +112,14 @@ module sdram_pins
     end
   end
 
+  // The falling-edge stage has no reset, because the reset net reaches these
+  // flops from far away and nextpnr times it against half a period. It copies
+  // release_late, which is set by the reset, within half a period, and the
+  // tristate registers are preset by reset_capture meanwhile.
   always_ff @(negedge clk_memory) begin
-    data_falling <= data_late;
-    mask_falling <= mask_late;
-  end
-
-  always_ff @(negedge clk_memory or posedge reset_memory) begin
-    if (reset_memory) release_falling <= 1'b1;
-    else              release_falling <= release_late;
+    data_falling    <= data_late;
+    mask_falling    <= mask_late;
+    release_falling <= release_late;
   end
 
   // DQ AND DQM PINS
