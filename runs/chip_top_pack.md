@@ -52,7 +52,8 @@ Info:      94000 |    25972      68027 |  454   546 |    185442|     135.28    1
 ```
 
 After 30 minutes 185,442 arcs were still unrouted, so we stopped it and made router2 the default of the flow.
-With router2 (seed 2) the overuse fell to 781 wires by iteration 32 and then rose again to about 1,900 by iteration 56, and the run had not finished when this record was written.
+With router2 (seed 2) the overuse fell to 781 wires by iteration 32 and then rose again, to 2,714 overused wires at iteration 63 after about 30 minutes of routing, where we stopped it.
+Neither router finished, so this image has no routed result yet. Congestion rather than run time looks like the cause, and the placement is the next thing to examine.
 The timing estimates after placement already show two failing clocks:
 
 | Clock | Seed 1, placed (MHz) | Seed 2, placed (MHz) | Target (MHz) |
