@@ -73,8 +73,8 @@ Clocks
    * - Memory capture
      - ``clk_capture_a``, ``clk_capture_b``
      - 125 MHz, phase from the SDRAM budget
-     - lower-left and lower-right PLL
-     - SDRAM read capture registers
+     - lower-left PLL
+     - SDRAM I/O registers
    * - Ethernet receive
      - ``clk_ethernet_rx``
      - 125 MHz

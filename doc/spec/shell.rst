@@ -66,14 +66,14 @@ An output's phase is set by ``CPHASE`` in whole VCO periods above its zero-phase
      - CLKOS2
      - ``clk_capture[0]`` (channel A)
      - 6
-     - 6, 4
-     - 125 MHz, 90° (2.0 ns late), provisional
+     - 6, 0
+     - 125 MHz, 60° (1.33 ns late)
    * -
      - CLKOS3
      - ``clk_capture[1]`` (channel B)
      - 6
-     - 6, 4
-     - 125 MHz, 90° (2.0 ns late), provisional
+     - 6, 0
+     - 125 MHz, 60° (1.33 ns late)
    * - upper left (``X1/Y4/EHXPLL_UL``)
      - CLKOP
      - ``clk_link_edge[0]``
@@ -87,11 +87,9 @@ An output's phase is set by ``CPHASE`` in whole VCO periods above its zero-phase
      - 4, 0
      - 150 MHz, 0°
 
-The capture phase of 90° is a first value, taken from a read path of about 1 ns clock output delay, 5.4 ns access time and 0.5 ns board flight, which centres the returning data about 2 ns after the next ``clk_memory`` edge.
-The SDRAM read budget sets the final value, and only the two ``CLKOS2``/``CLKOS3`` phase fields change.
+The capture phase of 60° is the one the SDRAM read and write budget sets (see `SDRAM controller`_), and it is one VCO period, so the fine phase field stays 0.
 
-Both capture clocks come from the lower-left PLL, while the clock table of this specification names the lower-right PLL for channel B.
-We moved it because two PLLs fed from one reference have a fixed but unknown phase offset (the fabric delay to the second PLL is not compensated), so a capture clock from the lower-right PLL would have no defined phase against ``clk_memory``.
+Both capture clocks come from the lower-left PLL, although the architecture placed channel B's on the lower-right PLL, because two PLLs fed from one reference have a fixed but unknown phase offset (the fabric delay to the second PLL is not compensated), so a capture clock from the lower-right PLL would have no defined phase against ``clk_memory``.
 The lower-right PLL is unused.
 
 The divided link clocks (``clk_link_local[p]`` at 75 MHz) are made from the edge clocks by CLKDIVF in each link port, and the received clocks enter on the PCLK pairs of banks 7 and 2.

@@ -64,10 +64,10 @@ module clock_reset (
     .CLKI_DIV(1), .CLKFB_DIV(2), .FEEDBK_PATH("CLKOP"),
     .CLKOP_ENABLE("ENABLED"),  .CLKOP_DIV(15), .CLKOP_CPHASE(14), .CLKOP_FPHASE(0),
     .CLKOS_ENABLE("ENABLED"),  .CLKOS_DIV(6),  .CLKOS_CPHASE(5),  .CLKOS_FPHASE(0),
-    // Capture clocks lag clk_memory by 90 degrees (2 ns). This is a
-    // provisional value until the SDRAM read budget sets it.
-    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(6), .CLKOS2_FPHASE(4),
-    .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(6), .CLKOS3_CPHASE(6), .CLKOS3_FPHASE(4)
+    // Capture clocks lag clk_memory by one VCO period (1.33 ns, 60 degrees),
+    // the middle of the SDRAM read and write budget.
+    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(6), .CLKOS2_FPHASE(0),
+    .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(6), .CLKOS3_CPHASE(6), .CLKOS3_FPHASE(0)
   ) pll_lower_left (
     .CLKI(clk_reference), .CLKFB(clk_engine_feedback), .RST(board_reset),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),

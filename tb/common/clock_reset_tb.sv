@@ -111,7 +111,7 @@ module clock_reset_tb;
     check(near(engine_period, 20.0),  $sformatf("engine period %0.3f ns", engine_period));
     check(near(memory_period, 8.0),   $sformatf("memory period %0.3f ns", memory_period));
     check(near(capture_period, 8.0),  $sformatf("capture period %0.3f ns", capture_period));
-    check(near(capture_lag, 2.0),     $sformatf("capture lag %0.3f ns", capture_lag));
+    check(near(capture_lag, 1.333),     $sformatf("capture lag %0.3f ns", capture_lag));
     check(near(link_period, 20.0 / 3.0), $sformatf("link edge period %0.3f ns", link_period));
     check(plls_locked && !reset_host && !reset_ethernet_tx && !chip_reset_memory,
           "resets released after lock");
