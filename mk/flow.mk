@@ -92,11 +92,13 @@ pnr: $(FLOW_VARIANT)/nic_top.json check-pins | check-variant
 	mkdir -p $(FLOW_SEED)
 	nextpnr-ecp5 $(FLOW_DEVICE) --json $< --lpf constraints/nic.lpf --placer static --router $(FLOW_ROUTER) --seed $(SEED) \
 	  --textcfg $(FLOW_SEED)/nic_top.config --report $(FLOW_SEED)/report.json \
-	  --log $(FLOW_SEED)/pnr.log
+	  --write $(FLOW_SEED)/nic_top_routed.json --log $(FLOW_SEED)/pnr.log
 	! grep -E 'does not exist in design|Overriding derived constraint' $(FLOW_SEED)/pnr.log
 	grep -E 'Max frequency for clock' $(FLOW_SEED)/pnr.log | tail -12
 
-bitstream: pnr
+# The bitstream packs the configuration of an existing route of this seed.
+bitstream: | check-variant
+	test -f $(FLOW_SEED)/nic_top.config || { echo "no route of $(VARIANT) seed $(SEED)"; exit 1; }
 	ecppack --input $(FLOW_SEED)/nic_top.config --bit $(FLOW_SEED)/nic_top.bit
 
 # CROSSING AND SHELL TESTBENCHES
