@@ -51,11 +51,11 @@ test-link-negative: $(TESTLINK_BINARY)
 # Every scenario with both clock signs, longer traffic, a damaged DATA frame in fifty and
 # enough small messages to wrap the sequence numbers.
 test-link-long: $(TESTLINK_BINARY)
-	$(TESTLINK_BINARY) +ppm_a=160 +ppm_b=-160 +seed=3 +messages=$(TESTLINK_LONG_MESSAGES) +small=$(TESTLINK_LONG_SMALL) \
+	$(TESTLINK_BINARY) +long +ppm_a=160 +ppm_b=-160 +seed=3 +messages=$(TESTLINK_LONG_MESSAGES) +small=$(TESTLINK_LONG_SMALL) \
 		+damage=$(TESTLINK_LONG_DAMAGE) +timeout_us=40000 > $(TESTLINK_BUILD)/long.log 2>&1 \
 		|| { tail -40 $(TESTLINK_BUILD)/long.log; exit 1; }
 	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_BUILD)/long.log
-	$(TESTLINK_BINARY) +ppm_a=-160 +ppm_b=160 +seed=4 +messages=$(TESTLINK_LONG_MESSAGES) +small=$(TESTLINK_LONG_SMALL) \
+	$(TESTLINK_BINARY) +long +ppm_a=-160 +ppm_b=160 +seed=4 +messages=$(TESTLINK_LONG_MESSAGES) +small=$(TESTLINK_LONG_SMALL) \
 		+damage=$(TESTLINK_LONG_DAMAGE) +timeout_us=40000 > $(TESTLINK_BUILD)/long_swapped.log 2>&1 \
 		|| { tail -40 $(TESTLINK_BUILD)/long_swapped.log; exit 1; }
 	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_BUILD)/long_swapped.log

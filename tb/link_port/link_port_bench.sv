@@ -9,6 +9,7 @@ module link_port_bench;
   int      traffic_messages = 30;
   int      small_messages = 400;
   int      credit_shift = 0;      // units the credit check holds back, for the negative run
+  bit      long_run = 0;
   int      damage_per_million = 0;
   realtime timeout = 20_000_000_000.0;
   string   test_list = "";
@@ -45,6 +46,7 @@ module link_port_bench;
     void'($value$plusargs("messages=%d", traffic_messages));
     void'($value$plusargs("small=%d", small_messages));
     void'($value$plusargs("credit_shift=%d", credit_shift));
+    long_run = $test$plusargs("long");
     void'($value$plusargs("damage=%d", damage_per_million));
     void'($value$plusargs("tests=%s", test_list));
     if ($value$plusargs("timeout_us=%f", timeout)) timeout = timeout * 1.0e6;
@@ -672,6 +674,11 @@ module link_port_bench;
     end
   endfunction
 
+  function automatic bit reset_before(input int s, input realtime moment);
+    foreach (engine_reset_times[s][i]) if (engine_reset_times[s][i] < moment) return 1;
+    return 0;
+  endfunction
+
   function automatic bit reset_after(input int s, input realtime moment);
     foreach (engine_reset_times[s][i]) if (engine_reset_times[s][i] > moment) return 1;
     return 0;
@@ -706,9 +713,9 @@ module link_port_bench;
         else if (m.done_status < 0) problem = "no done pulse";
         else if (m.done_status == 0 && m.delivered == 0 && !reset_after(1 - d, m.handed_start))
           problem = "acknowledged but not delivered";
-        else if (m.done_status == 1 && !reset_after(1 - d, m.handed_start))
+        else if (m.done_status == 1 && !reset_before(1 - d, m.done_time))
           problem = "failed with PEER_RESET although the peer engine kept running";
-        else if (m.done_status == 1 && m.delivered > 0 && reset_after(1 - d, m.delivered_time))
+        else if (m.done_status == 1 && m.delivered > 0 && !reset_after(1 - d, m.delivered_time))
           problem = "failed with PEER_RESET but delivered after the peer reset";
         if (problem != "") begin
           if (bad < 10) $display("       %s message %0d (%0d bytes): %s", side_name[d], id, m.length, problem);
@@ -723,7 +730,8 @@ module link_port_bench;
     for (int s = 0; s < 2; s++) begin
       int tries = 0;
       read_register(s, LINK_STATUS, status[s]);
-      while (status[s][31:16] != 16'(CREDIT_UNITS) && tries < 12) begin
+      // The peer epoch can wait for the 10 us acknowledgement repeat.
+      while ((status[s][31:16] != 16'(CREDIT_UNITS) || status[s][15:8] != 8'h11) && tries < 12) begin
         tries++;
         wait_us(1.0);
         read_register(s, LINK_STATUS, status[s]);
@@ -1109,8 +1117,9 @@ module link_port_bench;
 
   // Side s is reset while both sides are in mid-message. The survivor is 1 - s, and the
   // stale SYNC_ACK is only written towards A.
-  task automatic scenario_engine_reset(input int s, input bit stale_sync_ack);
-    string   name = $sformatf("engine reset of %s", side_name[s]);
+  task automatic scenario_engine_reset(input int s, input bit stale_sync_ack, input bit retrain_survivor = 0);
+    string   name = retrain_survivor ? $sformatf("engine reset of %s during a retrain", side_name[s])
+                                     : $sformatf("engine reset of %s", side_name[s]);
     int      survivor = 1 - s;
     int      cut_id, failed_id, after_id, survivor_after_id;
     realtime released;
@@ -1146,8 +1155,14 @@ module link_port_bench;
     end
     wait_us(2.0);
 
+    if (retrain_survivor) retrain_window(1);
     fork
       engine_reset(s, 60);
+      if (retrain_survivor) begin
+        reset_request_link_local[survivor] = 1'b1;
+        wait_us(1.0);
+        reset_request_link_local[survivor] = 1'b0;
+      end
       begin
         wait_us(0.4);
         register_access(s, 1'b0, LINK_STATUS, 32'd0);
@@ -1180,10 +1195,12 @@ module link_port_bench;
             $sformatf("%s: the stale SYNC_ACK went onto the wire %0.2f us into the quiet time of %s", name,
                       (wire_ba.inject_time - released) / 1.0e6, side_name[s]));
     settle(name, 300.0);
+    retrain_window(0);
 
     check(messages[s][cut_id].partial && messages[s][cut_id].delivered == 0,
           $sformatf("%s: %s ends the partly received message with link_rx_error", name, side_name[survivor]));
-    check(messages[s][after_id].delivered == 1 && messages[survivor][survivor_after_id].delivered == 1,
+    check(messages[s][after_id].delivered == 1 && messages[survivor][survivor_after_id].delivered == 1
+          && messages[s][after_id].done_status == 0 && messages[survivor][survivor_after_id].done_status == 0,
           $sformatf("%s: the first messages after the reset are delivered once both ways", name));
     check(first_frame_after[s] - released > 39.0e6 && first_header_after[s][3:0] == 4'(TYPE_SYNC)
           && first_header_after[s][60:57] == 4'd0,
@@ -1222,6 +1239,57 @@ module link_port_bench;
           "engine reset of both: the cut messages vanish without an error beat and the next ones arrive once");
   endtask
 
+  // One engine reset at a random moment of random traffic both ways.
+  task automatic scenario_engine_random();
+    int  s = $urandom_range(1);
+    int  cycles = $urandom_range(200, 10);
+    real delay = $urandom_range(60, 5);
+    real taken;
+    string name = $sformatf("engine reset of %s after %0.0f us of traffic", side_name[s], delay);
+    open_scenario();
+    traffic_in_background(12);
+    wait_us(delay);
+    engine_reset(s, cycles);
+    wait_us(1.0);
+    wait_link_up(150.0, taken);
+    check(link_up[0] && link_up[1], $sformatf("%s: both links up again (%0.1f us)", name, taken));
+    settle(name, 800.0);
+    check(peer_epoch_events[1 - s] == peer_epoch_at_open[1 - s] + 1 && peer_epoch_events[s] == peer_epoch_at_open[s],
+          $sformatf("%s: only %s raises PEER_EPOCH, once", name, side_name[1 - s]));
+  endtask
+
+  // One link domain reset at a random moment of random traffic both ways.
+  task automatic scenario_link_random();
+    int  s = $urandom_range(1);
+    bit  local_domain = $urandom_range(1);
+    real length = $urandom_range(3000, 100) / 1000.0;
+    real delay = $urandom_range(60, 5);
+    real taken;
+    string domain = local_domain ? "link_local" : "link_rx";
+    string name = $sformatf("%0.2f us %s reset of %s after %0.0f us of traffic", length, domain, side_name[s], delay);
+    realtime started, released;
+    open_scenario();
+    traffic_in_background(12);
+    wait_us(delay);
+    retrain_window(1);
+    started = $realtime;
+    if (local_domain) reset_request_link_local[s] = 1'b1;
+    else              reset_request_link_rx[s] = 1'b1;
+    wait_us(length);
+    reset_request_link_local[s] = 1'b0;
+    reset_request_link_rx[s] = 1'b0;
+    released = $realtime;
+    while (link_up[0] && link_up[1] && $realtime - released < 5.0e6) #(10_000);
+    wait_link_up(100.0, taken);
+    check(link_up[0] && link_up[1] && link_down_time[0] > started && link_down_time[1] > started,
+          $sformatf("%s: both links go down and are up again within 100 us (%0.1f us)", name,
+                    ($realtime - released) / 1.0e6));
+    settle(name, 800.0);
+    retrain_window(0);
+    check(peer_epoch_events[0] == peer_epoch_at_open[0] && peer_epoch_events[1] == peer_epoch_at_open[1],
+          $sformatf("%s: no PEER_EPOCH", name));
+  endtask
+
   // A payload bit flipped under a matching CRC must be caught by the stream check.
   task automatic scenario_escape();
     int id;
@@ -1243,9 +1311,29 @@ module link_port_bench;
     return 0;
   endfunction
 
+  // A misspelt name would select nothing, so every name must be known.
+  function automatic void check_test_list();
+    string known [23] = '{"traffic", "lengths", "blocking", "crc", "lost_start", "lost_nak", "credit", "stall", "small",
+                          "clock_stop", "clock_stop_long", "link_rx_a", "link_local_a", "link_rx_b", "link_local_b",
+                          "engine_b", "engine_a", "engine_retrain", "engine_both", "engine_random", "link_random",
+                          "traffic_end", "escape"};
+    string name = "";
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        bit found = 0;
+        foreach (known[k]) if (known[k] == name) found = 1;
+        if (name != "" && !found) check(0, {"the scenario ", name, " exists"});
+        name = "";
+      end else begin
+        name = {name, string'(test_list[i])};
+      end
+    end
+  endfunction
+
   initial begin
     #2;
     $display("clocks: A %0d ppm, B %0d ppm, seed %0d", ppm[0], ppm[1], seed);
+    check_test_list();
     power_up();
     if (selected("traffic"))         scenario_traffic("traffic", traffic_messages);
     if (selected("lengths"))         scenario_lengths();
@@ -1257,15 +1345,18 @@ module link_port_bench;
     if (selected("stall"))           scenario_receiver_stall();
     if (selected("small"))           scenario_small(small_messages);
     if (selected("clock_stop"))      scenario_clock_stop(1, 3.0);
-    if (selected("clock_stop_long")) scenario_clock_stop(0, 20.0);
+    if (selected("clock_stop_long", long_run)) scenario_clock_stop(0, 20.0);
     if (selected("link_rx_a"))       scenario_link_reset(0, 0);
     if (selected("link_local_a"))    scenario_link_reset(0, 1);
     if (selected("link_rx_b"))       scenario_link_reset(1, 0);
     if (selected("link_local_b"))    scenario_link_reset(1, 1);
     if (selected("engine_b"))        scenario_engine_reset(1, 0);
     if (selected("engine_a"))        scenario_engine_reset(0, 1);
+    if (selected("engine_retrain"))  scenario_engine_reset(1, 0, 1);
     if (selected("engine_both"))     scenario_engine_both();
-    if (selected("traffic_end"))     scenario_traffic("traffic after faults", traffic_messages);
+    if (selected("engine_random"))   scenario_engine_random();
+    if (selected("link_random", long_run)) scenario_link_random();
+    if (selected("traffic_end", long_run)) scenario_traffic("traffic after faults", traffic_messages);
     if (selected("escape", 0))       scenario_escape();
     finish();
   end

@@ -54,7 +54,7 @@ At the end of each scenario the testbench waits until every queue is empty and e
 |---|---|
 | delivered once, done status 0 | always |
 | not delivered, done status 0 | the receiving engine was reset after the message was handed over |
-| done status 1 | the receiving engine was reset after the message was handed over, and any delivery came before that reset |
+| done status 1 | the receiving engine was reset before the done pulse, and any delivery came before that reset |
 | no done pulse, delivered at most once | the sending engine was reset before the pulse |
 | cut by an error beat | the sending engine was reset |
 
