@@ -1,8 +1,8 @@
 # Matcher out-of-context timing
 
 We synthesize `tag_matcher` alone with `make ooc-matcher VARIANT=compute|service` and place and route it with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --router router2 --freq 50 --seed 1`.
-The target is 67 MHz, a third above the 50 MHz engine clock, and the target fails below it.
-Both images now meet it on seed 1.
+The target is 67 MHz, a third above the 50 MHz engine clock, and the make target fails below it.
+Both images now meet it on seeds 1 to 3.
 
 ## Cause
 
@@ -15,63 +15,58 @@ Info:      setup  0.00  16.67 Source g_unexpected[0].u_bank.probe_stamp_TRELLIS_
 Info: 6.47 ns logic, 10.20 ns routing
 ```
 
-Taking the compare out of the read-address path brought both images to 64 MHz.
-The remaining paths were of two kinds, and both were mostly routing across the die:
-
-- the key compare on the RAM output, feeding the walker state in the same cycle
-- the sequencer's state decode and multiplexers, feeding the write and read ports of RAMs in every bank (13.7 ns of routing in a 15.7 ns path in the service image)
+Every later worst path was mostly routing across the die.
+In turn they ran from the key compare into the walker state, from the sequencer's state decode into the RAM ports of every bank, from a bank's bin RAM through a multiplexer placed 42 columns away into its key RAM, from a single shared copy of the walk key into the compares of all banks (yosys had merged the per-bank copies), and from the arrival key through the four log compares into the sequencer's target registers.
 
 ## Fix
 
-We pipelined at both causes:
+We pipelined at each cause:
 
-- A walker registers the entry it reads and judges it in the next cycle, while the read of its successor is already issued. That read is dropped when the entry ends the bin, so a bin with entries costs one cycle more.
-- Every bank registers the sequencer's write ports and read addresses, keeps its own copy of the walk key, stamp and bins, and keeps its own copy of the sequencer's claim on the tables, which is registered a cycle ahead.
-- The walkers are held for the cycle in which the last writes of a commit land, because the writes are now a cycle late.
-- The descriptors of all posted banks share one RAM, which removes their 8-way read multiplexer. Before that change the compute image did not finish routing.
+- A walker registers each entry it reads and judges it in the next cycle, while the read of its successor is already issued. That read is dropped when the entry ends the bin.
+- Every bank registers the sequencer's write ports and read addresses and keeps its own copy of the walk key, stamp and bins (the copy block carries the keep attribute) and of the sequencer's claim on its tables.
+- A commit holds only the walker of the bank that it reads and writes, for its length and one more cycle while its last writes land.
+- The descriptors of all posted banks share one RAM, which removed their 8-way read multiplexer. Before that the compute image did not finish routing.
+- The posted tail read is issued from the tail register a cycle after the bin word.
+- A logged append is compared with the walking key as it is logged, and the waiting-head compare is registered a cycle early.
 
-An arrival hit now takes 24 cycles from the header being offered to its result in our own sanity run, and the 512-entry colliding walk 535 cycles, against 19 and 530 before.
+In our own sanity run an arrival hit now takes 25 cycles from the header being offered to its result and the 512-entry colliding walk 536 cycles, against 19 and 530 before.
 
 ## Results
 
-| Version | Compute | Service |
+| Version | Compute, seed 1 | Service, seed 1 |
 |---|---|---|
 | compare gating the probe enables | 59.98 MHz | not run |
 | compare out of the read-address path | 64.00 MHz | 63.88 MHz |
-| entries judged a cycle late, write ports registered, addresses still from the next state | 54.84 MHz | 65.54 MHz |
-| addresses from the step register, claim copied in every bank | stopped after 212 router iterations with 65 overused wires | 69.33 MHz |
-| walk copies in every bank | stopped after 123 iterations with 382 overused wires | 78.96 MHz |
-| shared descriptor RAM | stopped after 165 iterations with 71 overused wires | 65.09 MHz |
-| sequencer read addresses registered in the banks (committed) | 72.46 MHz | 71.91 MHz |
+| entries judged a cycle late, write ports registered | 54.84 MHz | 65.54 MHz |
+| addresses from the step register, claim copied in every bank | stopped after 212 router iterations, 65 wires overused | 69.33 MHz |
+| walk copies in every bank (merged by yosys, as it turned out) | stopped after 123 iterations, 382 wires overused | 78.96 MHz |
+| shared descriptor RAM | stopped after 165 iterations, 71 wires overused | 65.09 MHz |
+| sequencer read addresses registered in the banks | 72.46 MHz | 71.91 MHz |
+| commit holds one bank | 68.86 MHz (seed 3 66.92 MHz) | 71.44 MHz |
+| tail read from the register | 69.67 MHz (seed 2 68.73, seed 3 63.53 MHz) | 75.37 MHz |
+| walk copies kept apart | 75.46 MHz (seed 3 72.65 MHz) | 67.75 MHz |
+| log compares at logging (committed) | 74.81 MHz | 75.19 MHz |
 
-The committed version uses:
+The committed version on three seeds:
 
-| Image | LUT4 | CCU2C | Flip-flops | DP16KD | Route time |
-|---|---|---|---|---|---|
-| compute | 6,624 | 837 | 6,592 | 78 | 4 min 7 s |
-| service | 5,322 | 549 | 5,021 | 54 | 2 min 59 s |
+| Image | Seed 1 | Seed 2 | Seed 3 | LUT4 | CCU2C | Flip-flops | DP16KD | Seed 1 run time |
+|---|---|---|---|---|---|---|---|---|
+| compute | 74.81 MHz | 68.58 MHz | 75.96 MHz | 6,356 | 837 | 7,420 | 78 | 6 min 48 s |
+| service | 75.19 MHz | 69.52 MHz | 67.95 MHz | 4,933 | 549 | 5,333 | 54 | 3 min 50 s |
 
-The compute image's worst path is now the walker's one-cycle pointer loop, from a key RAM output to the address of the same RAM:
-
-```
-Info:   clk-to-q  4.85  4.85 Source g_posted[0].u_bank.key_ram.0.0.DOA8
-Info:      setup  0.19  13.80 Source g_posted[0].u_bank.key_ram.0.0.ADB13
-Info: 5.46 ns logic, 8.34 ns routing
-Info: Max frequency for clock 'clk': 72.46 MHz (PASS at 50.00 MHz)
-```
-
-The service image's worst path runs from the claim flop of a posted bank to a registered bin write in an unexpected bank:
+In both images the worst path on seed 1 is now the post walker's one-cycle pointer loop, from an unexpected entry RAM output to the address of the same bank's entry RAM:
 
 ```
-Info:   clk-to-q  0.46  0.46 Source g_posted[0].u_bank.sequencer_claim_LUT4_Z_D_LUT4_D_C_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_CE.Q
-Info:      setup  0.00  13.91 Source g_unexpected[3].u_bank.bin_write_data_q_TRELLIS_FF_Q_8.DI
-Info: 2.09 ns logic, 11.82 ns routing
-Info: Max frequency for clock 'clk': 71.91 MHz (PASS at 50.00 MHz)
+Info:   clk-to-q  5.05  5.05 Source g_unexpected[2].u_bank.entry_ram.0.0.DOB14
+Info:      setup  0.19  13.37 Source g_unexpected[2].u_bank.entry_ram.0.4.ADB10
+Info: 5.88 ns logic, 7.49 ns routing
+Info: Max frequency for clock 'clk': 74.81 MHz (PASS at 50.00 MHz)
 ```
 
 ## Not checked
 
-- Only seed 1 was run, and the margin is 8% (compute) and 7% (service).
-- The runs are out of context, so the paths to and from the engine and the placement next to the frozen shell are not covered.
+- The lowest of the six figures (service, seed 3) is 1.4% above the target.
+- The runs are out of context, so the paths to and from the rest of the engine and the placement next to the frozen shell are not covered.
+- The per-bank copies rely on the keep attribute surviving the engine flow's synthesis, which we checked only in this target.
 - The routing runs marked stopped were ended by us once the next change was ready, not by the router.
 - The first run used router1 and was stopped during routing, so its placement estimate (41 MHz) is the only figure from it.
