@@ -1,5 +1,4 @@
 #!/bin/sh
-# Usage: run_model.sh MODEL DIRECTORY NAME pass|fail:PATTERN [CONSTANT=VALUE | drop=COVER] ...
 set -u
 
 model=$1
