@@ -21,19 +21,22 @@ module boundary_checker #(
   input  logic [1:0] memory_read_ready
 );
 
-  int violations = 0;
+  int     violations = 0;
+  longint cycle = 0;                          // clk_engine cycles since time zero
   int engine_resets = 0;
   int memory_resets = 0;
   int host_resets = 0;
 
   task automatic violation(input string what);
     violations++;
-    if (violations <= 10) $display("%s: BOUNDARY %s at %0.3f us", NAME, what, $realtime / 1000.0);
+    if (violations <= 10) $display("%s: BOUNDARY %s at %0.3f us (engine cycle %0d)", NAME, what, $realtime / 1000.0,
+                                   cycle);
   endtask
 
   bit engine_was, memory_was, host_was;
 
   always @(posedge clk_engine) begin
+    cycle++;
     if (reset_engine === 1'b1) begin
       if (link_tx_valid !== 2'b00)  violation($sformatf("link_tx_valid %b in an engine reset", link_tx_valid));
       if (link_rx_ready !== 2'b00)  violation($sformatf("link_rx_ready %b in an engine reset", link_rx_ready));
@@ -50,10 +53,12 @@ module boundary_checker #(
     if (reset_host === 1'b1 && (host_request_valid & host_request_ready) === 1'b1)
       violation("host request beat taken in a host reset");
     if (memory_in_reset === 1'b1) begin
-      if (memory_write_ready !== 2'b00) violation($sformatf("memory_write_ready %b in a memory reset",
-                                                            memory_write_ready));
-      if (memory_read_ready !== 2'b00)  violation($sformatf("memory_read_ready %b in a memory reset",
-                                                            memory_read_ready));
+      if (memory_write_ready !== 2'b00)
+        violation($sformatf("memory_write_ready %b with memory_write_valid %b in a memory reset", memory_write_ready,
+                            memory_write_valid));
+      if (memory_read_ready !== 2'b00)
+        violation($sformatf("memory_read_ready %b with memory_read_valid %b in a memory reset", memory_read_ready,
+                            memory_read_valid));
     end
 
     if (reset_engine === 1'b1 && !engine_was) engine_resets++;

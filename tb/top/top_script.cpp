@@ -113,7 +113,7 @@ public:
     {
         for (int node = 0; node < 2; node++)
             for (int port = 0; port < 2; port++)
-                line("poll", node, hex(LINK_STATUS[port]), "2", "2", std::to_string(limit_us));
+                line("poll", node, hex(LINK_STATUS[port]), "2", "2", hex(limit_us));
     }
 
     // A batch of receives in one doorbell, each buffer filled first
@@ -181,7 +181,7 @@ public:
     {
         uint32_t mask = (uint32_t(1) << log2_size_[node][queue]) - 1;
         regw(node, CQ_INDEX, queue);
-        line("poll", node, hex(CQ_PRODUCER), hex(mask), hex(count & mask), "400");
+        line("poll", node, hex(CQ_PRODUCER), hex(mask), hex(count & mask), hex(400));
     }
 
     // The host reports entries up to an index as read
@@ -197,7 +197,16 @@ public:
     {
         const Matcher &matcher = nodes_[node].matcher;
         uint32_t lists = uint32_t(matcher.posted_count()) | uint32_t(matcher.unexpected_count()) << 16;
-        line("poll", node, hex(MATCHER_LISTS), "3fff1fff", hex(lists), "400");
+        line("poll", node, hex(MATCHER_LISTS), "3fff1fff", hex(lists), hex(400));
+    }
+
+    // Waits until one completion queue holds what the model wrote
+    void drain(int node, int queue)
+    {
+        size_t count = 0;
+        for (const auto &written : nodes_[node].completions)
+            count += written.queue == queue;
+        poll_producer(node, queue, count);
     }
 
     // Waits until every completion queue of a node holds what the model wrote
@@ -263,15 +272,15 @@ public:
     // A wrong expectation in every deposit and link send, which the testbench must catch
     void plant() { planted_ = true; }
 
-    void note(int step) { line("note", 0, std::to_string(step)); }
+    void note(int step) { line("note", 0, hex(step)); }
 
+    // Numbers in the case file are C literals and go to the script in hex
     void pass_through(const std::string &command, int node, const std::vector<std::string> &arguments)
     {
-        std::ostringstream text;
-        text << command << " " << node;
+        out_ << command << " " << node;
         for (const auto &argument : arguments)
-            text << " " << argument;
-        out_ << text.str() << "\n";
+            out_ << " " << hex(std::stoull(argument, nullptr, 0));
+        out_ << "\n";
     }
 
     void finish() { out_ << "end\n"; }
@@ -481,6 +490,12 @@ int main(int argc, char **argv)
                 bench.post(node, queue_pair, entries, settle);
             else
                 bench.send(node, queue_pair, entries, settle);
+        } else if (verb == "drain") {
+            if (rest.size() != 2) {
+                std::cerr << argv[1] << ":" << line_number << ": drain needs a node and a queue\n";
+                return 2;
+            }
+            bench.drain(node_of(rest[0]), std::stoi(rest[1]));
         } else if (verb == "cqsize" || verb == "consume") {
             if (rest.size() != 3) {
                 std::cerr << argv[1] << ":" << line_number << ": " << verb << " needs a node, a queue and a number\n";
@@ -509,6 +524,7 @@ int main(int argc, char **argv)
         } else if (verb == "check") {
             bench.check();
         } else if (verb == "wait" || verb == "corrupt" || verb == "stopclock" || verb == "drift" || verb == "regw" || verb == "regr" ||
+                   verb == "regge" || verb == "snap" || verb == "same" ||
                    verb == "status" || verb == "sync") {
             if (rest.empty()) {
                 std::cerr << argv[1] << ":" << line_number << ": " << verb << " needs a node\n";

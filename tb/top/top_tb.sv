@@ -278,7 +278,7 @@ module top_tb;
       register_read(node, address, value);
       if (response_lost) return;
       if ((value & mask) === expected || $realtime >= deadline) break;
-      #(2000.0);
+      #(1000.0);
     end
     check((value & mask) === expected, $sformatf("node %s: register %h reads %h under mask %h, expected %h",
                                                  node_name(node), address, value, mask, expected));
@@ -399,6 +399,7 @@ module top_tb;
   int         script;
   int         line_number = 0;
   int         send_seen [2][2] = '{'{0, 0}, '{0, 0}};
+  logic [31:0] snapshot [logic [16:0]];           // register values kept by snap for same
 
   function automatic logic [63:0] next_number();
     logic [63:0] value;
@@ -533,6 +534,19 @@ module top_tb;
           register_read(node, 16'(a), value);
           check((value & 32'(b)) === 32'(c), $sformatf("node %s: register %h reads %h under mask %h, expected %h",
                                                        node_name(node), a, value, b, c));
+        end
+        "regge": begin
+          a = next_number(); b = next_number();
+          register_read(node, 16'(a), value);
+          check(value !== 'x && value >= 32'(b), $sformatf("node %s: register %h reads %h, expected at least %h",
+                                                           node_name(node), a, value, b));
+        end
+        "snap", "same": begin
+          a = next_number();
+          register_read(node, 16'(a), value);
+          if (command == "snap") snapshot[{node[0], a[15:0]}] = value;
+          else check(snapshot.exists({node[0], a[15:0]}) && value === snapshot[{node[0], a[15:0]}],
+                     $sformatf("node %s: register %h changed to %h", node_name(node), a, value));
         end
         "poll": begin
           a = next_number(); b = next_number(); c = next_number(); d = next_number();
