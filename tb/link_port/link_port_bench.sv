@@ -340,8 +340,11 @@ module link_port_bench;
           id = awaiting[s].pop_front();
           messages[s][id].done_status = int'(link_tx_done_status[s]);
           messages[s][id].done_time = $realtime;
-          if (link_tx_done_status[s] && peer_epoch_events[s] == peer_epoch_at_open[s])
-            error($sformatf("%s done status 1 for message %0d before any PEER_EPOCH", side_name[s], id));
+          // The event may come in the same cycle as the first failed send.
+          if (link_tx_done_status[s] && peer_epoch_events[s] == peer_epoch_at_open[s]
+              && !(link_event_valid[s] && link_event_code[s] == EVENT_PEER_EPOCH))
+            error($sformatf("%s done status 1 for message %0d before any PEER_EPOCH (last at %0.3f us)", side_name[s],
+                            id, peer_epoch_time[s] / 1.0e6));
         end
       end
     end
@@ -755,6 +758,7 @@ module link_port_bench;
     #(1_234);
     reset_engine[s] = 1'b1;
     engine_reset_times[s].push_back($realtime);
+    $display("       %s engine reset at %0.3f us for %0d cycles", side_name[s], $realtime / 1.0e6, cycles);
     tracker_valid[0] = 0;
     tracker_valid[1] = 0;
     foreach (awaiting[s][i]) messages[s][awaiting[s][i]].lost = 1'b1;

@@ -74,13 +74,18 @@ Both ports must then show `phy_up`, `link_up`, the clock present, both link doma
 | `lost_nak` | second of three frames damaged and B's NAK lost | sequence error, one NAK only, replay timeout |
 | `credit` | B holds its units while A sends 30 messages of 256 bytes, then frees them and its credit returns are lost for 3 us | A stops at 25 messages with 3 credits left, the repeat ACK 10 us after the lost one |
 | `stall` | B's engine stops taking beats for 60 us | later frames dropped and replayed |
-| `clock_stop`, `clock_stop_long` | B's received clock stopped for 3 us, A's for 20 us, traffic both ways | clock reported absent, both links up within 100 us of its return, no `PEER_EPOCH` |
+| `clock_stop`, `clock_stop_long` | B's received clock stopped for 3 us, or A's for 20 us, with traffic both ways | clock reported absent, both links up within 100 us of its return, no `PEER_EPOCH` |
 | `link_rx_a`, `link_local_a`, `link_rx_b`, `link_local_b` | a 1 us reset request of one domain in mid-message, a message offered across it | access served in the first cycle after the reset, links up within 100 us, `LINK_DOWN` then `LINK_UP` on both ports |
 | `engine_b` | B's engine reset while both sides are half-way through a message | access busy during and served after the reset, `PEER_EPOCH` at A, A's message failed with status 1, error beat at A, B's first frame a SYNC with epoch 0 after the quiet time |
 | `engine_a` | a forced retrain through `LINK_CONTROL`, then the same with A reset and B's last SYNC_ACK written onto the wire during A's quiet time | as for `engine_b` with the sides swapped |
+| `engine_retrain` | as `engine_b`, with a 1 us `link_local` reset of A at the same moment | as for `engine_b` |
 | `engine_both` | both engines reset 5 us apart in mid-message | no `PEER_EPOCH` on either port, no error beat |
+| `engine_random` | one engine reset of random side and length at a random moment of random traffic | `PEER_EPOCH` at the other port only |
+| `link_random` | one link domain reset of random side, domain and length (0.1 to 3 us) at a random moment of random traffic | both links down and up again within 100 us, no `PEER_EPOCH` |
 | `traffic_end` | the `traffic` scenario again after all the faults | as for `traffic` |
 | `escape` | a payload bit flipped under a good CRC (negative run only) | must fail |
+
+`clock_stop_long`, `link_random` and `traffic_end` run by default only with `+long`.
 
 ## Running
 
@@ -88,9 +93,9 @@ Both ports must then show `phy_up`, `link_up`, the clock present, both link doma
 |---|---|
 | `make test-link` | the negative runs, every scenario at +160/-160 ppm (`test-link-main`), and `traffic`, `clock_stop`, `link_local_a` and `engine_a` at -160/+160 ppm (`test-link-swapped`) |
 | `make test-link-negative` | `escape`, the credit check made 4 units stricter, and an 80 us time-out, each of which must fail |
-| `make test-link-long` | every scenario at both signs, 300 traffic messages, 5,000 small messages (the sequence numbers wrap), and one DATA frame in fifty damaged at random |
+| `make test-link-long` | every scenario with `+long` at both signs, 300 traffic messages, 5,000 small messages (the sequence numbers wrap), and one DATA frame in fifty damaged at random |
 
-Plusargs select the rest: `+tests=a,b` (power-up always runs), `+ppm_a`, `+ppm_b`, `+seed`, `+messages`, `+small`, `+damage` (per million DATA frames), `+credit_shift` and `+timeout_us`. Logs go to `build/test_link/`.
+Plusargs select the rest: `+tests=a,b` (power-up always runs, and an unknown name fails the run), `+long`, `+ppm_a`, `+ppm_b`, `+seed`, `+messages`, `+small`, `+damage` (per million DATA frames), `+credit_shift` and `+timeout_us`. Logs go to `build/test_link/`.
 
 ## Results
 
