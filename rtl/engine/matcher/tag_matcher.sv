@@ -205,7 +205,11 @@ module tag_matcher
 
   assign take_allowed = !sweeping && !stamp_exhausted && !sequencer_busy && !stamp_preset_valid;
   assign rewalk_due   = waiting_valid & rewalk;
-  assign rewalk_port  = !rewalk_due[0];
+
+  // The older head re-walks first when both are due. With the unexpected list
+  // full and slots freeing as fast as fresh messages need them, a fixed order
+  // lets one port take every freed slot and starves the other head.
+  assign rewalk_port  = (rewalk_due == 2'b11) ? older_port : rewalk_due[1];
 
   always_comb begin
     arrival_grant = 2'b00;
