@@ -52,7 +52,7 @@ module completion_unit
   } queue_t;
 
   typedef enum logic [3:0] {
-    IDLE, QUEUE_READ, MEASURE, DECIDE, WRITE_REQUEST, WRITE_DATA, UPDATE, SECOND,
+    SWEEP, IDLE, QUEUE_READ, MEASURE, DECIDE, WRITE_REQUEST, WRITE_DATA, UPDATE, SECOND,
     REGISTER_ACCESS, REGISTER_ACKNOWLEDGE
   } state_t;
 
@@ -123,9 +123,11 @@ module completion_unit
   );
 
   // QUEUE STATE
+  // The queue RAM has no reset, so it is swept to zero after every reset and
+  // the unit takes nothing until the sweep ends.
   queue_t queue_memory [64];
   queue_t queue_read, queue_write_data;
-  logic [5:0] queue_address;
+  logic [5:0] queue_address, sweep_index;
   logic queue_write;
 
   always_ff @(posedge clk) begin
@@ -145,6 +147,9 @@ module completion_unit
   logic [31:0] cycle_count;
 
   queue_t event_queue;
+
+  logic sweeping;
+  assign sweeping = state == SWEEP;
 
   // WRITE DECISION
   // The queue state is measured in a cycle of its own, because the RAM output
@@ -260,6 +265,11 @@ module completion_unit
     queue_write = 1'b0;
     queue_write_data = queue;
     case (state)
+      SWEEP: begin
+        queue_address = sweep_index;
+        queue_write = 1'b1;
+        queue_write_data = '0;
+      end
       REGISTER_ACCESS:
         queue_address = register_queue;
       REGISTER_ACKNOWLEDGE: begin
@@ -295,7 +305,8 @@ module completion_unit
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      state <= IDLE;
+      state <= SWEEP;
+      sweep_index <= '0;
       queue <= '0;
       queue_index <= '0;
       beat_data <= '0;
@@ -338,11 +349,11 @@ module completion_unit
       register_acknowledge <= 1'b0;
       if (!register_request)
         register_armed <= 1'b1;
-      completion_granted <= !completion_granted && completion_found && completion_fifo_ready;
-      if (!completion_granted && completion_found && completion_fifo_ready)
+      completion_granted <= !completion_granted && completion_found && completion_fifo_ready && !sweeping;
+      if (!completion_granted && completion_found && completion_fifo_ready && !sweeping)
         completion_turn <= completion_pick;
-      event_granted <= !event_granted && event_found && event_fifo_ready;
-      if (!event_granted && event_found && event_fifo_ready)
+      event_granted <= !event_granted && event_found && event_fifo_ready && !sweeping;
+      if (!event_granted && event_found && event_fifo_ready && !sweeping)
         event_turn <= event_pick;
       if (event_granted && event_turn == ($clog2(EVENT_INPUTS))'(EVENT_SOURCES))
         overflow_event_valid <= 1'b0;
@@ -350,6 +361,12 @@ module completion_unit
                                    + 32'(write_acknowledge[1] && write_failed[1]);
 
       case (state)
+        SWEEP: begin
+          sweep_index <= sweep_index + 1'b1;
+          if (sweep_index == 6'd63)
+            state <= IDLE;
+        end
+
         IDLE: begin
           paired <= 1'b0;
           written <= 1'b0;
