@@ -1,6 +1,6 @@
 # Link port testbench
 
-The testbench connects two `link_port` instances back to back, port A (`PORT` 0) and port B (`PORT` 1), with the physical layer, the link layer and the register block of each. It drives the boundary of both ports from engine models and checks every message against what was handed over. The expected behaviour is taken from the specification's sections "Link frame", "Link message streams", "Physical layer", "Link layer" and "Reset behaviour", and from the link layer cases of the protocol model (`tests/cases/link_model_cases.md`). The RTL is only compiled.
+The testbench connects two `link_port` instances back to back, port A (`PORT` 0) and port B (`PORT` 1), with the physical layer, the link layer and the register block of each. It drives the boundary of both ports from engine models and checks every message against what was handed over. The expected behaviour is taken from the specification's sections "Link frame", "Link message streams", "Physical layer", "Link layer" and "Reset behaviour", and from "Link layer cases from the protocol model". The RTL is not used to decide what is correct.
 
 It runs in Verilator 5 with `--timing`. The ECP5 gearing cells come from the behavioural models in `tb/primitives`.
 
@@ -87,6 +87,8 @@ Both ports must then show `phy_up`, `link_up`, the clock present, both link doma
 
 `clock_stop_long`, `link_random` and `traffic_end` run by default only with `+long`.
 
+The four cases from the protocol model are covered as follows: case 1 (lost single-frame message) by `lost_start`, with its bad-CRC variant in `crc`, case 2 (lost credit return) by `credit`, case 3 (stale SYNC_ACK after an engine reset) by `engine_a`, and case 4 (receiver engine reset) by `engine_b`.
+
 ## Running
 
 | Target | Runs |
@@ -103,20 +105,28 @@ We ran every target on the current RTL. Verilator simulates about 25 us per seco
 
 | Run | Checks | Simulated | Wall time |
 |---|---|---|---|
-| `test-link-main` | 200 passed, 0 failed | 2.5 ms | 104 s |
-| `test-link-swapped` | 55 passed, 0 failed | 0.65 ms | 28 s |
+| `test-link-main` | 203 passed, 0 failed | 2.1 ms | 90 s |
+| `test-link-swapped` | 55 passed, 0 failed | 0.65 ms | 29 s |
 | `test-link-negative` | each of the three runs fails as it must | | 12 s |
-| `test-link-long`, +160/-160 ppm | 198 passed, 0 failed | 8.8 ms | 352 s |
-| `test-link-long`, -160/+160 ppm | 198 passed, 0 failed | 8.8 ms | 371 s |
+| `test-link-long`, +160/-160 ppm | 227 passed, 0 failed | 8.6 ms | 359 s |
+| `test-link-long`, -160/+160 ppm | 227 passed, 0 failed | 9.1 ms | 360 s |
 
-The build takes about 30 s, so `make test-link` takes about 3 minutes, or 2 minutes with `make -j2`. In the long runs about 9,000 DATA frames cross each way, 174 of them damaged, and the sequence numbers wrap twice.
+The build takes about 30 s, so `make test-link` takes about 2.5 minutes, or 2 minutes with `make -j2`. In each long run about 9,000 DATA frames cross each way, so the sequence numbers wrap twice, and 166 and 176 of them were damaged. The random reset scenarios also ran with seeds 20 to 70, alternating the clock signs.
 
 Some figures from `test-link-main`:
 
-- Both links come up 41.2 us after the power-up reset, and 38 to 44 us after a link domain reset or a returning clock.
+- Both links come up 41.2 us after the power-up reset, and 38 to 46 us after a link domain reset or a returning clock.
 - A single-frame send completes 4.7 us after its last beat is handed over when the peer sends nothing.
 - A damaged frame is recovered by NAK 7.6 us after its message was handed over, and a lost last frame by the replay timeout after 24 to 31 us.
 - The lost credit return is repeated 10.0 us after the lost ACK.
+
+No check has failed on the RTL. These faults were found in the testbench and fixed:
+
+- The rule for a send that failed with `PEER_RESET` although it had been delivered was inverted. It now allows a delivery only before the peer reset.
+- A send handed over after the peer reset, but before the survivor saw the new epoch, was wrongly refused `PEER_RESET`. The rule now asks for a peer reset before the done pulse.
+- The peer epoch was read before the 10 us acknowledgement repeat had carried an epoch-1 frame, so the settle point now waits for it.
+- `PEER_EPOCH` and the first failed send can come in the same cycle, as the specification allows.
+- The blocking scenario timed its wait from the handover of a message that had not been handed over yet.
 
 A first version of the engine reset scenario kept the survivor's half-sent message paused and expected its done pulse (status 1) within 150 us. The pulse came only after the remaining beats were handed over. The specification says that such a message gets a status 1 pulse but not whether the pulse may wait for its last beat, so the scenario now hands over the rest 5 us after `PEER_EPOCH` and then expects the pulse.
 
