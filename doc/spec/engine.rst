@@ -394,6 +394,8 @@ The ``phase`` bit is 1 on the first pass and flips on every wrap.
 A queue counts as full when ``(producer - consumer) mod size`` is ``size - 1``.
 An entry for a full queue is dropped and counted.
 The first drop sets the queue's overflow flag and raises ``COMPLETION_OVERFLOW`` (unit 8, argument the queue), and further drops raise nothing until the host clears the flag.
+Each queue has a pending bit for its overflow event, and the unit raises one pending event at a time, lowest queue first, so first drops on several queues close together raise one event each.
+A first drop on a queue whose event is still pending raises no second event.
 An entry for a queue whose size field is not 4 to 14 is dropped and counted without a flag.
 The event queue follows the same rules, except that an event for a full queue only sets its overflow flag.
 The event writer fills in ``time`` from a free-running 32-bit cycle counter.

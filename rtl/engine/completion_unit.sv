@@ -97,6 +97,8 @@ module completion_unit
   event_request_t event_head;
   logic overflow_event_valid;
   event_request_t overflow_event;
+  logic [63:0] overflow_pending;        // queues whose first drop still needs its event
+  logic [5:0]  overflow_next;
 
   assign event_inputs_valid = {overflow_event_valid, event_valid};
   assign event_inputs = {overflow_event, event_in};
@@ -303,6 +305,14 @@ module completion_unit
 
   assign stamp_preset = {preset_high, preset_low};
 
+  // OVERFLOW EVENTS
+  always_comb begin
+    overflow_next = '0;
+    for (int q = 63; q >= 0; q--)
+      if (overflow_pending[q])
+        overflow_next = 6'(q);
+  end
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       state <= SWEEP;
@@ -330,6 +340,7 @@ module completion_unit
       event_granted <= 1'b0;
       overflow_event_valid <= 1'b0;
       overflow_event <= '0;
+      overflow_pending <= '0;
       register_queue <= '0;
       preset_low <= '0;
       preset_high <= '0;
@@ -355,8 +366,18 @@ module completion_unit
       event_granted <= !event_granted && event_found && event_fifo_ready && !sweeping;
       if (!event_granted && event_found && event_fifo_ready && !sweeping)
         event_turn <= event_pick;
+
+      // One overflow event at a time, lowest queue first
       if (event_granted && event_turn == ($clog2(EVENT_INPUTS))'(EVENT_SOURCES))
         overflow_event_valid <= 1'b0;
+      if (!overflow_event_valid && overflow_pending != '0) begin
+        overflow_event_valid <= 1'b1;
+        overflow_event.code <= EVENT_COMPLETION_OVERFLOW;
+        overflow_event.unit <= UNIT_COMPLETIONS;
+        overflow_event.argument <= {10'd0, overflow_next};
+        overflow_event.detail <= '0;
+        overflow_pending[overflow_next] <= 1'b0;
+      end
       write_errors <= write_errors + 32'(write_acknowledge[0] && write_failed[0])
                                    + 32'(write_acknowledge[1] && write_failed[1]);
 
@@ -412,14 +433,8 @@ module completion_unit
               completions_dropped <= completions_dropped + 1'b1;
               if (measured_good && !queue.overflow) begin
                 queue.overflow <= 1'b1;
+                overflow_pending[queue_index] <= 1'b1;
                 state <= UPDATE;
-                if (!overflow_event_valid) begin
-                  overflow_event_valid <= 1'b1;
-                  overflow_event.code <= EVENT_COMPLETION_OVERFLOW;
-                  overflow_event.unit <= UNIT_COMPLETIONS;
-                  overflow_event.argument <= {10'd0, completion_head.completion_queue};
-                  overflow_event.detail <= '0;
-                end
               end
             end
           end else begin
