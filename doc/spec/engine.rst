@@ -219,7 +219,7 @@ An entry with a corrected word raises ``ECC_CORRECTED`` and one with an uncorrec
    * - 0x4000
      - ``QP_INDEX``
      - RW
-     - bits 9:0, the queue pair that ``QP_CONTEXT`` and ``QP_SEND_STATE`` address
+     - bits 9:0, the queue pair that ``QP_CONTEXT`` and ``QP_SEND_STATE`` address (see below for values at or above ``QP_COUNT``)
    * - 0x4004
      - ``QP_CONTEXT``
      - RW
@@ -258,6 +258,7 @@ An entry with a corrected word raises ``ECC_CORRECTED`` and one with an uncorrec
      - bits 15:0 port 0, bits 31:16 port 1, queue pairs waiting for the send scheduler
 
 Register reads and writes of the block take two cycles inside the queue-pair engine and wait behind an operation in progress, which is at most one doorbell.
+While ``QP_INDEX`` is at or above ``QP_COUNT`` (256 and up in the compute image), an access to ``QP_CONTEXT`` or ``QP_SEND_STATE`` is answered with ``register_error``, reads zero and writes nothing.
 The block does not answer during the 2,048 cycles of initialization after reset.
 
 Send channels

@@ -161,6 +161,9 @@ module queue_pair_engine
   logic        register_armed;
   logic [31:0] register_value;
   logic        register_bad;
+  logic        index_in_range;
+
+  assign index_in_range = (register_index >> QP_BITS) == 10'd0;
 
   // The 32-block RAM output is registered and then decoded in a cycle of its
   // own, so a word addressed in one state is decoded three states later.
@@ -273,7 +276,7 @@ module queue_pair_engine
       REGISTER_ACCESS: begin
         context_address = register_index[QP_BITS-1:0];
         state_address   = register_index[QP_BITS-1:0];
-        context_write   = register_write && register_address[11:0] == 12'h004;
+        context_write   = register_write && register_address[11:0] == 12'h004 && index_in_range;
       end
 
       DOORBELL_ALLOCATE: begin
@@ -346,9 +349,15 @@ module queue_pair_engine
     register_value = 32'd0;
     case (register_address[11:0])
       12'h000: register_value = {22'd0, register_index};
-      12'h004: register_value = {10'd0, context_read.receive_cq, 2'd0, context_read.send_cq,
-                                 6'd0, context_read.port, context_read.enable};
-      12'h008: register_value = {20'd0, state_read.count};
+      12'h004: begin
+        register_value = {10'd0, context_read.receive_cq, 2'd0, context_read.send_cq,
+                          6'd0, context_read.port, context_read.enable};
+        register_bad = !index_in_range;
+      end
+      12'h008: begin
+        register_value = {20'd0, state_read.count};
+        register_bad = !index_in_range;
+      end
       12'h00C: register_value = {20'd0, free_count};
       12'h010: register_value = {20'd0, receive_count};
       12'h014: register_value = {30'd0, inject_bits};
