@@ -175,7 +175,9 @@ The context of a queue pair must not change its port while the queue pair has se
 
 A receive entry goes to the matcher's post input with the descriptor built from the entry and the queue pair's receive completion queue.
 A send entry goes to the send channel with the queue pair's send completion queue.
-An entry whose opcode does not fit its queue, whose length is over 4,096 or which holds an uncorrectable error completes with ``QUEUE_ERROR`` on the queue pair's completion queue for that direction, in its place in the order.
+An entry whose opcode does not fit its queue, whose length is over 4,096 or which holds an uncorrectable error completes with ``QUEUE_ERROR`` and length 0 on the queue pair's completion queue for that direction.
+A bad receive entry completes at once.
+A bad send entry is still scheduled and handed to the send channel marked as a queue error, so its completion waits behind the earlier sends of its queue pair that are still waiting for the link.
 Fetch-and-add entries complete with ``QUEUE_ERROR`` until that operation is built.
 
 Work-queue words are stored with an extended Hamming code (72,64).
@@ -280,6 +282,7 @@ Every sent message enters a queue of up to 31 messages waiting for ``link_tx_don
 Each pulse completes the oldest message, with ``OK``, or with ``PEER_RESET`` when ``link_tx_done_status`` is set.
 An unsignaled send that completes with ``OK`` writes no entry.
 Unsent jobs take their place in the same queue, so the completions of one queue pair keep their order.
+These are jobs whose payload read failed and jobs marked as a queue error, which read no payload and complete with ``QUEUE_ERROR`` and length 0.
 
 Receive channels
 ^^^^^^^^^^^^^^^^

@@ -27,6 +27,7 @@ package engine_pkg;
     work_entry_t entry;
     logic [9:0]  queue_pair;
     logic [5:0]  completion_queue;
+    logic        queue_error;      // not sent, completes with QUEUE_ERROR in its place
   } send_request_t;
 
   // A send job whose payload sits in the transmit buffer

@@ -184,6 +184,7 @@ module queue_pair_engine
   assign scheduled.entry = entry;
   assign scheduled.queue_pair = 10'(queue_pair);
   assign scheduled.completion_queue = send_cq;
+  assign scheduled.queue_error = !(entry_good_send && !ecc_uncorrectable && !decoded.uncorrectable);
 
   function automatic completion_request_t queue_error(input logic [5:0] completion_queue,
                                                       input logic [7:0] opcode, input logic on_port);
@@ -657,12 +658,11 @@ module queue_pair_engine
             send_request[1] <= scheduled;
           else
             send_request[0] <= scheduled;
-          send_valid[port] <= entry_good_send && !ecc_uncorrectable && !decoded.uncorrectable;
-          if (!(entry_good_send && !ecc_uncorrectable && !decoded.uncorrectable)) begin
-            completion_valid <= 1'b1;
-            completion <= queue_error(send_cq, COMPLETION_SEND, port);
+          // A bad send entry still goes to the send channel, so its QUEUE_ERROR
+          // completion waits behind the sends of the queue pair already there.
+          send_valid[port] <= 1'b1;
+          if (scheduled.queue_error)
             queue_error_count <= queue_error_count + 1'b1;
-          end
           state <= SEND_FINISH;
         end
 

@@ -124,7 +124,7 @@ module send_channel
   assign need_next = beat + 10'd1 < raw_words;
   assign pair      = 64'({need_next ? word_head : 64'd0, hold} >> {job.shift, 3'b000});
   assign emit      = state == PAYLOAD && (!need_next || word_head_valid);
-  assign not_sent  = job.failed;
+  assign not_sent  = job.failed || job.request.queue_error;
 
   always_comb begin
     link_tx_valid = 1'b0;
@@ -174,9 +174,9 @@ module send_channel
             beats     <= 10'((job.request.entry.length + 13'd7) >> 3);
             raw_words <= job.request.entry.length == 13'd0 ? 10'd0
                          : 10'(({10'd0, job.shift} + job.request.entry.length + 13'd7) >> 3);
-            skip_left <= job.failed || job.request.entry.length == 13'd0 ? job.words
-                                                                          : {8'd0, job.lead};
-            if (job.failed)
+            skip_left <= not_sent || job.request.entry.length == 13'd0 ? job.words
+                                                                      : {8'd0, job.lead};
+            if (not_sent)
               state <= SKIP_TRAIL;
             else
               state <= HEADER;
@@ -232,11 +232,12 @@ module send_channel
   // SENT MESSAGES
   assign sent_in.request.completion_queue = job.request.completion_queue;
   assign sent_in.request.opcode     = COMPLETION_SEND;
-  assign sent_in.request.status     = job.failed ? STATUS_MEMORY_ERROR : STATUS_OK;
+  assign sent_in.request.status     = job.request.queue_error ? STATUS_QUEUE_ERROR :
+                                      job.failed ? STATUS_MEMORY_ERROR : STATUS_OK;
   assign sent_in.request.request_id = job.request.entry.request_id;
   assign sent_in.request.tag        = job.request.entry.tag;
   assign sent_in.request.source     = job.request.entry.rank;
-  assign sent_in.request.length     = job.request.entry.length;
+  assign sent_in.request.length     = job.request.queue_error ? 13'd0 : job.request.entry.length;
   assign sent_in.request.context_id = job.request.entry.context_id;
   assign sent_in.request.queue_pair = job.request.queue_pair;
   assign sent_in.request.port       = 1'(PORT);
@@ -275,7 +276,7 @@ module send_channel
   assign done_space = sent_count < 6'd31;
   assign completion_take = done_head_valid && (sent_head.not_sent || status_valid) &&
                            (!completion_valid || completion_ready);
-  assign message_sent = state == FINISH && done_space && !job.failed;
+  assign message_sent = state == FINISH && done_space && !not_sent;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin

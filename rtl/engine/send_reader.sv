@@ -126,12 +126,12 @@ module send_reader
             current.lead    <= job.entry.address[4:3];
             current.shift   <= job.entry.address[2:0];
             current.failed  <= 1'b0;
-            current.words   <= job.entry.length == 13'd0 ? 10'd0
+            current.words   <= job.entry.length == 13'd0 || job.queue_error ? 10'd0
                                : 10'({job_end[27:5] - {1'b0, job.entry.address[26:5]} + 23'd1, 2'b00});
             burst      <= job.entry.address[26:5];
             stop_burst <= job_end[26:5];
             published  <= 1'b0;
-            if (job.entry.length == 13'd0)
+            if (job.entry.length == 13'd0 || job.queue_error)
               state <= PUBLISH;
             else
               state <= REQUEST;
