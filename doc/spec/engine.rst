@@ -118,7 +118,8 @@ A refused request has its data beats drained before the answer.
 
 Doorbell data sits at lane ``address mod 8`` of its first beat like the data of a memory write, and for a doorbell those address bits are the low bits of the queue pair.
 The host channel shifts the doorbell beats back by that many bytes, so the queue-pair engine always sees whole work-queue entries, one 64-bit word per beat.
-A doorbell whose length is not a multiple of 32 is refused with ``ADDRESS_ERROR``.
+A doorbell is refused with ``ADDRESS_ERROR`` when its length is not a multiple of 32, when its address has any bit set other than 9:0 and 16, or when its queue pair is at or above ``QP_COUNT``.
+The host channel sees address bits 26:0 only, so bits 31:27 must be checked by the host port.
 
 The doorbell stream into the queue-pair engine starts with a header beat and carries the entries behind it with their byte enables.
 

@@ -86,7 +86,8 @@ module host_channel
   assign memory_range_good = request_length != 11'd0 && request_length <= 11'd1024 &&
                              request_end <= 28'h800_0000;
   assign doorbell_good = request_length != 11'd0 && request_length <= 11'd1024 &&
-                         request_length[4:0] == 5'd0;
+                         request_length[4:0] == 5'd0 && request_address[26:17] == 10'd0 &&
+                         request_address[15:10] == 6'd0 && 11'(request_address[9:0]) < 11'(QP_COUNT);
 
   // READ CHUNKS
   logic [21:0] read_burst;
