@@ -317,7 +317,9 @@ The channel returns exactly what the link layer charged for the message, which f
 - 4 units for each frame between the first and the last,
 - ``ceil(last / 64)`` units for the last frame when ``f > 1``, where ``last = n - 256 (f - 1)``.
 
-For a message cut by ``link_rx_error``, ``n`` is eight times the payload beats received.
+A cut message ends with one more beat from the link layer, with ``link_rx_last`` and ``link_rx_error`` high and zero data.
+That beat carries no payload and was charged no credit, so the channel hands it to its writer masked and does not count it.
+For a cut message, ``n`` is therefore eight times the payload beats before that beat, which for ``k`` whole frames delivered gives ``5 + 4 (k - 1)`` units and a received length of ``256 k`` bytes.
 Freed units wait in a counter and leave at up to 15 per cycle.
 
 Copy channel

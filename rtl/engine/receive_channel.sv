@@ -133,6 +133,8 @@ module receive_channel
         if (!ended) begin
           writer_data_valid = ring_valid && given < writer_beats;
           ring_pop = ring_valid && (given >= writer_beats || data_ready);
+          if (ring_head.error)
+            writer_keep = 8'h00;
         end else begin
           writer_data_valid = given < writer_beats;
           writer_keep = 8'h00;
@@ -185,8 +187,10 @@ module receive_channel
 
         PAYLOAD: begin
           if (!ended) begin
+            // The closing beat of a cut message carries no payload and no credit
             if (ring_pop) begin
-              payload_words <= payload_words + 1'b1;
+              if (!ring_head.error)
+                payload_words <= payload_words + 1'b1;
               if (writer_data_valid)
                 given <= given + 1'b1;
               if (ring_head.last) begin
