@@ -407,7 +407,9 @@ An entry for a queue whose size field is not 4 to 14 is dropped and counted with
 The event queue follows the same rules, except that an event for a full queue only sets its overflow flag.
 The event writer fills in ``time`` from a free-running 32-bit cycle counter.
 
-Link events, the end of the stamp space and a memory reset are each held in one register until the event queue takes them, and a second one arriving meanwhile from the same source is lost.
+Link events wait in an 8-entry FIFO per port until the event queue takes them, because the link layer can raise ``PEER_EPOCH``, ``LINK_DOWN`` and ``LINK_UP`` on consecutive cycles.
+An event is lost only when its FIFO is full, which takes eight events of one port while the event writer is stalled (for example by a memory reset).
+The end of the stamp space and a memory reset are each held in one register until the event queue takes them, and a second one arriving meanwhile from the same source is lost.
 ``STAMP_EXHAUSTED`` and ``MEMORY_RESET`` are raised on the rising edge of their signals.
 
 The host sets up a queue by writing ``CQ_INDEX``, then ``CQ_BASE``, then ``CQ_SIZE``.

@@ -516,31 +516,36 @@ module engine_top
   );
 
   // EVENT SOURCES
-  // Link events, the end of the stamp space and a memory reset are held
-  // until the event queue takes them; a second one arriving meanwhile is lost.
+  // Link events wait in a FIFO per port, because the link layer can raise
+  // PEER_EPOCH, LINK_DOWN and LINK_UP on consecutive cycles. The end of the
+  // stamp space and a memory reset are each held in one register until the
+  // event queue takes them.
   logic [1:0] link_event_held;
   logic [1:0][7:0] link_event_held_code;
   logic stamp_event_held, memory_event_held;
   logic stamp_exhausted_seen, memory_reset_seen;
 
+  for (genvar p = 0; p < 2; p++) begin : link_events
+    fifo_small #(.WIDTH(8), .DEPTH_LOG2(3)) pending (
+      .clk, .reset,
+      .write_valid(link_event_valid[p]),
+      .write_ready(),
+      .write_data(link_event_code[p]),
+      .read_valid(link_event_held[p]),
+      .read_ready(event_ready[p]),
+      .read_data(link_event_held_code[p]),
+      .read_data_next(),
+      .count()
+    );
+  end
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      link_event_held <= '0;
-      link_event_held_code <= '0;
       stamp_event_held <= 1'b0;
       memory_event_held <= 1'b0;
       stamp_exhausted_seen <= 1'b0;
       memory_reset_seen <= 1'b0;
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (event_ready[p])
-          link_event_held[p] <= 1'b0;
-        if (link_event_valid[p] && !link_event_held[p]) begin
-          link_event_held[p] <= 1'b1;
-          link_event_held_code[p] <= link_event_code[p];
-        end
-      end
-
       stamp_exhausted_seen <= stamp_exhausted;
       if (event_ready[3])
         stamp_event_held <= 1'b0;
