@@ -131,8 +131,8 @@ MDC runs at ``clk_engine`` / 24, which keeps it below the 2.5 MHz limit of claus
 ``mdio_out`` changes while MDC is low, and read data is sampled just before MDC rises, through a two-flop synchronizer.
 ``mdio_drive`` is low during the turnaround and data bits of a read.
 
-Resets
-^^^^^^
+Host port resets
+^^^^^^^^^^^^^^^^
 
 The ``ethernet_rx`` reset is made inside the port from ``reset_request_ethernet_rx`` by a ``reset_sync`` on the receive clock.
 The port reports it on ``ethernet_rx_in_reset`` and reports a running receive clock on ``ethernet_rx_clock_present``, which falls after 127 ``clk_engine`` cycles (2.5 us) without a clock.
@@ -153,8 +153,8 @@ The port reports it on ``ethernet_rx_in_reset`` and reports a running receive cl
    * - ``ethernet_tx``
      - A response that was partly handed over is dropped and its slot freed. A response not yet started waits. The transmitter drops crossing entries until the first word of a frame, so a cut frame never restarts in the middle.
 
-Clock crossings
-^^^^^^^^^^^^^^^
+Host port crossings
+^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1

@@ -82,8 +82,8 @@ Frames already acknowledged are retired first with done status 0, and every othe
 If a message from the peer is partly delivered, one more beat follows it with ``link_rx_last`` and ``link_rx_error`` high and zero data.
 This beat uses no credit, and the engine still frees the units of the delivered part.
 
-Resets
-""""""
+Link layer resets
+"""""""""""""""""
 
 An engine reset clears the link layer and both its buffers.
 ``link_tx_ready``, ``link_rx_valid``, ``phy_tx_valid`` and ``link_up`` are low in reset and stay low until the quiet time and the handshake are over (``link_tx_ready`` and ``link_up``) or until there is something to send.

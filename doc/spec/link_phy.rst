@@ -115,8 +115,8 @@ Retrain triggers
 The triggers, and what the port does on each, are given in the Training section of the interface document.
 The receive domain also stays in reset while its clock is absent, and the local domain does not, so the peer keeps getting ``TS1`` blocks and can train at once.
 
-Resets
-""""""
+Physical layer resets
+"""""""""""""""""""""
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +139,8 @@ Registers
 
 The port's register block at 0x1000 (port 0) and 0x1800 (port 1) is given in the Registers section of the interface document.
 
-Clock crossings
-"""""""""""""""
+Physical layer crossings
+""""""""""""""""""""""""
 
 .. list-table::
    :header-rows: 1
