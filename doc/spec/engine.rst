@@ -504,7 +504,7 @@ The host must set up the contexts and queues again.
 Limits
 ^^^^^^
 
-- The receive channel handles one message at a time, so the matcher latency of each arrival adds to the time the port needs per message. For 256-byte messages the port has about 93 cycles per message, and the channel needs about 40 of them plus the matcher latency.
+- The receive channel handles one message at a time, so the matcher latency of each arrival adds to the time the port needs per message. For 256-byte messages the port has about 93 cycles per message. In the engine sanity run (32 back-to-back messages, 20 % memory stalls) the channel took 60 cycles per message, of which 25 were matcher latency with short lists.
 - Each send reader keeps one read outstanding, so the read latency of every request adds to its time per message.
 - A copy that waits for its slot holds up the copies behind it.
 - A message published before its payload is fully read (service image only) is sent even if a later read of it fails, and it then completes with ``OK``.
