@@ -84,14 +84,17 @@ $(TOP_BUILD)/netlist/nic_top.v: $(FLOW_LISTS) $(FLOW_SOURCES) | check-variant
 	  select -assert-none t:TRELLIS_IO r:DIR=BIDIR %d; chtype -set BB t:TRELLIS_IO; setparam -unset DIR t:BB; \
 	  write_verilog -noattr $@"
 
-# The logic cells come from the yosys simulation library where it lies, and
-# the block RAM, which that library has only as a black box, from our own
-# model. The PLL, gearing, delay, DDR and pad cells use the same models as
-# the RTL run.
+# The netlist gives about 350 MB of C++, so it is compiled with light
+# optimization, which takes about half an hour on one core and still
+# simulates at about 0.8 us per second. The logic cells come from the yosys
+# simulation library where it lies, and the block RAM, which that library has
+# only as a black box, from our own model. The PLL, gearing, delay, DDR and
+# pad cells use the same models as the RTL run.
 TOP_CELLS_SIM = $(addprefix $(shell yosys-config --datdir)/ecp5/,common_sim.vh ccu2c_sim.vh)
 
 $(TOP_BUILD)/netlist/top_tb: $(TOP_BUILD)/netlist/nic_top.v tb/top/dp16kd.sv $(TOP_PRIMITIVES) $(TOP_MODELS) $(TOP_TB)
-	$(TOP_VERILATOR) -DNETLIST -DNO_INCLUDES -Wno-MODDUP --Mdir $(TOP_BUILD)/netlist/verilator -o ../top_tb \
+	$(TOP_VERILATOR) -DNETLIST -DNO_INCLUDES -Wno-MODDUP -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+		--Mdir $(TOP_BUILD)/netlist/verilator -o ../top_tb \
 		$(TOP_CELLS_SIM) tb/top/dp16kd.sv $(TOP_BUILD)/netlist/nic_top.v $(TOP_PRIMITIVES) $(TOP_MODELS) $(TOP_TB) \
 		> $(TOP_BUILD)/netlist/build.log 2>&1 || { tail -30 $(TOP_BUILD)/netlist/build.log; exit 1; }
 
@@ -102,7 +105,7 @@ test-top-netlist: $(TOP_BUILD)/netlist/top_tb $(TOP_BUILD)/main.script
 # Icarus takes the packages first and the testbench before the RTL, so that
 # every module without a timescale of its own gets the testbench's.
 TOP_PACKAGES = $(filter %_pkg.sv,$(TOP_RTL))
-TOP_FOURSTATE_WINDOW ?= 20
+TOP_FOURSTATE_WINDOW ?= 250
 
 test-top-fourstate: $(TOP_RTL) $(TOP_PRIMITIVES) $(TOP_MODELS) tb/top/link_channel.sv tb/top/top_node.sv \
 		tb/top/fourstate_tb.sv
