@@ -356,10 +356,10 @@ bool RateWorkload::run(const std::string &name, uint64_t operations)
     int live = std::min(4096, capacity);
     int waiting_messages = 0;
     int stale = 0;
-    if (name == "unexpected256") {
-        waiting_messages = 256;
-    } else if (name == "unexpected2048") {
-        waiting_messages = 2048;
+    if (name.rfind("unexpected", 0) == 0 && name.size() > 10) {
+        waiting_messages = std::stoi(name.substr(10));
+        if (waiting_messages < 0 || waiting_messages > config.slot_count)
+            throw std::runtime_error("rate workload " + name + " holds more messages than slots");
     } else if (name == "stale255") {
         waiting_messages = 256;
         stale = 255;

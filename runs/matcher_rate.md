@@ -1,6 +1,6 @@
 # Matcher rate and worst-case runs
 
-We ran `make rate-matcher` (100,000 arrivals and 100,000 posts per workload, seed 7) and `make test-matcher` at commit 6841eae, on the matcher RTL as last changed in 152a08d.
+We ran `make test-matcher rate-matcher` (100,000 arrivals and 100,000 posts per rate workload, seed 7) at commit 0068133, which is also the last change to the matcher RTL.
 Both images were built by Verilator 5.046 from the committed files.
 Every result of every run was checked against the reference model in result order, and no run had a mismatch.
 The figures are engine cycles, counted from the cycle in which the matcher took the header or the receive to the cycle in which its result was accepted.
@@ -14,13 +14,13 @@ The unexpected list was full (2,048 messages) in both.
 
 | Image | Layout | One header | Both ports, first result | Both ports, second result from its offer |
 |---|---|---|---|---|
-| compute | four bins | 536 | 536 | 1,072 (21.4 us) |
-| compute | one bin | 534 | 534 | 1,068 |
-| service | four bins | 535 | 535 | 1,070 |
-| service | one bin | 533 | 533 | 1,066 |
+| compute | four bins | 546 | 546 | 1,093 (21.9 us) |
+| compute | one bin | 540 | 540 | 1,081 |
+| service | four bins | 545 | 545 | 1,091 |
+| service | one bin | 539 | 539 | 1,079 |
 
-The target is 600 cycles of service time, and every run meets it with 64 cycles to spare.
-When both ports deliver such a header in the same cycle, port 1 is served first and port 0 takes its header only after that result, so its service time is again 536 cycles and its wait is one full match.
+The target is 600 cycles of service time, and every run meets it with at least 54 cycles to spare.
+When both ports deliver such a header in the same cycle, port 1 is served first and port 0 takes its header only after that result, so its own service time is again one full match and its wait is another.
 
 ## Rate workload
 
@@ -35,23 +35,22 @@ We count the matcher as keeping up when no more than four operations ever wait t
 
 | Image | Waiting messages | Arrival mean, worst | Post mean, worst | Kept up | Result |
 |---|---|---|---|---|---|
-| compute | 256 | 31.3, 76 | 18.7, 51 | yes | pass |
-| compute | 2,048 | 104.7, 142,683 | 18.7, 121 | no (40,280 offers queued) | **miss** |
-| service | 256 | 28.9, 75 | 18.7, 51 | yes | pass |
-| service | 2,048 | 104.8, 130,322 | 18.5, 131 | no (42,352 offers queued) | **miss** |
-| service, 255 stale receives | 256 | 28.8, 76 | 18.7, 51 | yes | pass |
+| compute | 256 | 37.4, 78 | 21.4, 55 | yes | pass |
+| compute | 2,048 | 87.8, 2,415 | 21.4, 105 | no (30,734 offers queued) | **miss** |
+| service | 256 | 35.4, 79 | 21.4, 57 | yes | pass |
+| service | 2,048 | 108.5, 2,357 | 20.5, 121 | no (41,094 offers queued) | **miss** |
+| service, 255 stale receives | 256 | 35.1, 74 | 21.4, 56 | yes | pass |
 
-In the passing runs the live count stayed between 4,091 and 4,096 (compute) or 2,043 and 2,048 (service), the waiting count between 251 and 256, and the matched receive was at most the 257th oldest (the 256th and 257th for the stale run, right behind the 255 stale receives).
+In the passing runs the live count stayed between 4,090 and 4,096 (compute) or 2,043 and 2,048 (service), and the waiting count between 250 and 256.
+The matched receive was at most the 256th oldest, and in the stale run it was the 256th or 257th, right behind the 255 stale receives.
 No arrival waited for a slot.
+Counted from the offer instead of the take, arrivals took 44.7 cycles on average (compute) and 41.5 (service), because the two ports share one arrival engine.
 
 ## The 2,048-message miss
 
-With the unexpected list full, every fresh message waits for a slot, and a slot frees once per block of ten posts.
-The arrivals that did not wait took 31.0 cycles on average (compute) and 28.8 (service), but the 5,307 and 5,026 that waited took 860 and 900 on average, and one port stalled for up to 142,683 cycles.
-The stalled port then stopped taking the receives that its arrivals would have matched, the posted list filled, and 40,281 (compute) and 42,353 (service) posts ended as `POST_LIST_FULL` once no waiting message was left to take.
-
-The cause is the order in which waiting heads get freed slots.
-The trace of the compute run (`build/matchertb/compute/tb_matcher --seed 7 --operations 100000 --rate unexpected2048 --trace`) shows port 1 waiting first and port 0 taking two freed slots in a row:
+With the unexpected list full, every fresh message must wait for a slot, and a slot frees once per block of ten posts.
+Our first run (commit 6841eae, matcher RTL of 152a08d) showed that freed slots did not go to the head that had waited longest.
+In its trace (`build/matchertb/compute/tb_matcher --seed 7 --operations 100000 --rate unexpected2048 --trace`) port 1 waits first and port 0 takes two freed slots in a row:
 
 ```
  2115519 waiting 10
@@ -65,10 +64,22 @@ The trace of the compute run (`build/matchertb/compute/tb_matcher --seed 7 --ope
  2116663 result ARRIVAL_UNEXPECTED port 1 slot 1593 header 0x10012340001c06f
 ```
 
-Port 0 reaches its next fresh message quickly, because its other arrivals match, so while slots free at exactly the rate that messages need them, port 1 can lose every slot for a long time.
-Each result is still the sequential one, and the specification leaves the order of re-walks open, so the functional tests pass.
-Giving a freed slot to the head that waited first, as `POST_TOOK_HEAD` already does, should bound each wait to about one slot interval, but we have not tried it.
-This is a change in the matcher RTL and specification, and it is not made here, so the target stays missed in both images.
+Port 0 reached its next fresh message quickly, because its other arrivals matched, so port 1 could lose every slot for a long time.
+Every result was still the sequential one, and the specification leaves the order of re-walks open, so the functional tests passed.
+The matcher now gives a freed slot to the head that began waiting first (0068133).
+
+| Run | Image | Longest slot wait | Mean of arrivals that waited | Mean of the others | Offers queued at worst |
+|---|---|---|---|---|---|
+| before (6841eae) | compute | 142,683 | 860.5 | 31.0 | 40,280 |
+| before (6841eae) | service | 130,322 | 899.7 | 28.8 | 42,352 |
+| after (0068133) | compute | 2,415 | 826.2 | 37.0 | 30,734 |
+| after (0068133) | service | 2,357 | 890.0 | 35.3 | 41,094 |
+
+The longest wait is now bounded, but the runs still miss.
+About 4,500 (compute) and 5,000 (service) of the 100,000 arrivals each hold their port for about 850 cycles out of the roughly 930 between that port's fresh messages, which leaves too little time to drain the arrivals that queued behind them.
+The stalled port stops taking the receives that its arrivals would match, the posted list fills, and 30,736 (compute) and 41,095 (service) posts end as `POST_LIST_FULL` once no waiting message is left to take.
+A run with 2,040 waiting messages (`--rate unexpected2040`) missed in the same way, because the list was back at 2,048 within the run.
+The wait is set by how soon the host posts a receive for a waiting message, so the matcher alone cannot remove it, and the target stays missed in both images.
 
 ## Functional runs
 
@@ -78,15 +89,16 @@ The reference model's own tests gave 109 passed, 0 failed (matching) and 100 pas
 |---|---|---|
 | `test-matcher`, directed, model and random cases | 42 passed, 0 failed | 42 passed, 0 failed |
 | negative cases, each of which must fail | 0 passed, 3 failed, as required | not run |
-| 80 random runs of 20,000 operations, seeds 200 to 215 | 80 passed, 0 failed (31.3 M cycles, 52 s) | 80 passed, 0 failed (30.4 M cycles, 32 s) |
-| `coverage-matcher`, line coverage points of the matcher RTL | 714 of 720 | not run |
+| 80 random runs of 20,000 operations, seeds 200 to 215 | 80 passed, 0 failed (33.8 M cycles, 54 s) | 80 passed, 0 failed (32.6 M cycles, 44 s) |
+| `coverage-matcher`, line coverage points of the matcher RTL | 811 of 816 | not run |
 
-The six uncovered points are the `default` arms of the engine, sequencer and bank state machines, which cannot be reached.
-`test-matcher` takes 33 s for both images, the two Verilator builds included, and `rate-matcher` about 90 s.
+The five uncovered points are the `default` arms of the engine, sequencer and bank state machines, which cannot be reached.
+`test-matcher` took between 33 s and 84 s for both images on the shared machine, the two Verilator builds included, and `rate-matcher` about 2 minutes.
 
 ## Not covered
 
 - The rate runs hold `result_ready` high and return every slot after 50 cycles. The random runs vary both, but they are not timed.
 - The four-state and netlist runs of the matcher were not made.
+- The 600-cycle and rate checks of `rate-matcher` have not been shown to fail on a planted slow matcher. Only the 2,048-message runs show the rate check failing.
 - A port may take its next arrival while its previous result is still waiting for `result_ready`, and the testbench accepts that. We read "given" in the interface rules as placed on the result port, which is what the matcher does.
 - The stamp end is checked as the matcher section gives it. The matcher stops taking operations when the counter reaches 0xFFFF_FFFF_FFFE, one value before the last value named in the interface section.
