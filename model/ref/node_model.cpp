@@ -265,6 +265,8 @@ void Matcher::reset()
     exhausted_ = false;
     posted_.clear();
     posted_bins_.clear();
+    bank_entries_.assign(size_t(config_.posted_banks), 0);
+    next_bank_ = 0;
     unexpected_.clear();
     unexpected_bins_.clear();
     next_slot_ = 0;
@@ -360,6 +362,7 @@ Outcome Matcher::place_arrival(int port, uint64_t header_word, int slot_choice, 
             outcome.position = int(std::distance(posted_.begin(), posted_.find(*match)));
         const Receive &receive = entry.receive;
         posted_bins_[posted_key(receive.shape(), receive.context_id, receive.source, receive.tag)].erase(*match);
+        bank_entries_[size_t(entry.bank)]--;
         posted_.erase(*match);
         return outcome;
     }
@@ -474,7 +477,12 @@ Outcome Matcher::post(const Receive &receive, int tie_port)
     }
 
     uint64_t order = ++order_;
-    posted_[order] = PostedEntry{receive};
+    int bank = next_bank_;
+    while (bank_entries_[size_t(bank)] >= config_.bank_entries)
+        bank = (bank + 1) % config_.posted_banks;
+    bank_entries_[size_t(bank)]++;
+    next_bank_ = (bank + 1) % config_.posted_banks;
+    posted_[order] = PostedEntry{receive, bank};
     posted_bins_[posted_key(receive.shape(), receive.context_id, receive.source, receive.tag)].insert(order);
     outcome.kind = ResultKind::post_appended;
     take_stamp(outcome.fault);

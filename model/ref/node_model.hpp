@@ -214,11 +214,13 @@ public:
     bool stamp_exhausted() const { return exhausted_; }
     uint64_t stamp() const { return stamp_; }
     bool posted_match_exists(const MessageHeader &header) const;
+    int next_bank() const { return next_bank_; }
     const VariantConfig &config() const { return config_; }
 
 private:
     struct PostedEntry {
         Receive receive;
+        int bank;
     };
     struct UnexpectedEntry {
         uint64_t header;
@@ -247,6 +249,8 @@ private:
     bool exhausted_ = false;
 
     std::map<uint64_t, PostedEntry> posted_;
+    std::vector<int> bank_entries_;
+    int next_bank_ = 0;                  // rotation pointer for new receives
     std::map<uint64_t, std::set<uint64_t>> posted_bins_;          // exact key per shape
     std::map<uint64_t, UnexpectedEntry> unexpected_;
     std::map<uint64_t, std::set<uint64_t>> unexpected_bins_;      // one per projection

@@ -228,6 +228,19 @@ static void stamp_end()
     CHECK(matcher.free_slots() == 2048);
 }
 
+static void bank_rotation()
+{
+    Matcher matcher(VariantConfig::service());
+    for (int index = 0; index < 10; index++)
+        matcher.post(receive(2, uint16_t(index), 0, uint16_t(index)));
+    CHECK(matcher.next_bank() == 2);
+    matcher.arrive(0, header(2, 9, 0));
+    matcher.arrive(0, header(2, 5, 0));
+    CHECK(matcher.next_bank() == 2);
+    matcher.post(receive(2, 20, 0, 20));
+    CHECK(matcher.next_bank() == 3);
+}
+
 static void positions()
 {
     Matcher matcher(VariantConfig::compute());
@@ -252,6 +265,7 @@ int main()
     unexpected_full_and_heads();
     held_head_rules();
     stamp_end();
+    bank_rotation();
     positions();
     return nic_model_test::finish();
 }
