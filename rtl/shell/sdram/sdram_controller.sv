@@ -9,9 +9,7 @@ module sdram_controller
   input  logic        reset_engine,
   input  logic        chip_reset_engine,
   input  logic        clk_memory,
-  /* verilator lint_off SYNCASYNCNET */
-  input  logic        reset_memory,           // also sampled as status on clk_engine
-  /* verilator lint_on SYNCASYNCNET */
+  input  logic        reset_memory,
   input  logic        chip_reset_memory,
   input  logic        clk_capture,
   input  logic        reset_request_capture,
@@ -59,10 +57,24 @@ module sdram_controller
 );
 
   // RESETS
-  // The capture clock belongs to the memory reset domain, and its reset
-  // request is synchronized here because the clock unit does not run it.
+  // Every clock of the channel has its own synchronizers, which are placed
+  // with the channel. The shared reset nets then drive only these flops, and
+  // the channel's reset nets stay within the channel. Each local reset
+  // asserts with its source and releases two cycles after it.
+  logic channel_reset_engine, channel_chip_reset_engine;
+  logic channel_chip_reset_memory;
+  /* verilator lint_off SYNCASYNCNET */
+  logic channel_reset_memory;                 // also sampled as status on clk_engine
+  /* verilator lint_on SYNCASYNCNET */
   logic reset_capture;
 
+  reset_sync engine_reset      (.clk(clk_engine), .reset_in(reset_engine),      .reset_out(channel_reset_engine));
+  reset_sync engine_chip_reset (.clk(clk_engine), .reset_in(chip_reset_engine), .reset_out(channel_chip_reset_engine));
+  reset_sync memory_reset      (.clk(clk_memory), .reset_in(reset_memory),      .reset_out(channel_reset_memory));
+  reset_sync memory_chip_reset (.clk(clk_memory), .reset_in(chip_reset_memory), .reset_out(channel_chip_reset_memory));
+
+  // The capture clock belongs to the memory reset domain, and its reset
+  // request is synchronized here because the clock unit does not run it.
   reset_sync capture_reset (
     .clk       (clk_capture),
     .reset_in  (reset_request_capture),
@@ -73,8 +85,8 @@ module sdram_controller
   // engine domain itself is in reset.
   sync_level memory_reset_status (
     .clk       (clk_engine),
-    .reset     (chip_reset_engine),
-    .level_in  (reset_memory),
+    .reset     (channel_chip_reset_engine),
+    .level_in  (channel_reset_memory),
     .level_out (memory_in_reset)
   );
 
@@ -95,7 +107,7 @@ module sdram_controller
 
   sdram_engine_port engine_port (
     .clk_engine               (clk_engine),
-    .reset_engine             (reset_engine),
+    .reset_engine             (channel_reset_engine),
     .memory_in_reset          (memory_in_reset),
     .memory_write_valid       (memory_write_valid),
     .memory_write_ready       (memory_write_ready),
@@ -169,16 +181,16 @@ module sdram_controller
 
   cdc_fifo #(.WIDTH(26), .DEPTH_LOG2(4)) write_request_fifo (
     .write_clk        (clk_engine),
-    .write_reset      (reset_engine),
-    .write_chip_reset (chip_reset_engine),
+    .write_reset      (channel_reset_engine),
+    .write_chip_reset (channel_chip_reset_engine),
     .write_valid      (write_request_valid),
     .write_ready      (write_request_ready),
     .write_data       (write_request_data),
     .write_dropped    (),
     .write_up         (write_request_up),
     .read_clk         (clk_memory),
-    .read_reset       (reset_memory),
-    .read_chip_reset  (chip_reset_memory),
+    .read_reset       (channel_reset_memory),
+    .read_chip_reset  (channel_chip_reset_memory),
     .read_valid       (memory_write_request_valid),
     .read_ready       (memory_write_request_ready),
     .read_data        (memory_write_request),
@@ -187,16 +199,16 @@ module sdram_controller
 
   cdc_fifo #(.WIDTH(72), .DEPTH_LOG2(4)) write_data_fifo (
     .write_clk        (clk_engine),
-    .write_reset      (reset_engine),
-    .write_chip_reset (chip_reset_engine),
+    .write_reset      (channel_reset_engine),
+    .write_chip_reset (channel_chip_reset_engine),
     .write_valid      (write_data_valid),
     .write_ready      (write_data_ready),
     .write_data       (write_data_data),
     .write_dropped    (),
     .write_up         (write_data_up),
     .read_clk         (clk_memory),
-    .read_reset       (reset_memory),
-    .read_chip_reset  (chip_reset_memory),
+    .read_reset       (channel_reset_memory),
+    .read_chip_reset  (channel_chip_reset_memory),
     .read_valid       (memory_write_beat_valid),
     .read_ready       (memory_write_beat_ready),
     .read_data        (memory_write_beat),
@@ -205,16 +217,16 @@ module sdram_controller
 
   cdc_fifo #(.WIDTH(26), .DEPTH_LOG2(4)) read_request_fifo (
     .write_clk        (clk_engine),
-    .write_reset      (reset_engine),
-    .write_chip_reset (chip_reset_engine),
+    .write_reset      (channel_reset_engine),
+    .write_chip_reset (channel_chip_reset_engine),
     .write_valid      (read_request_valid),
     .write_ready      (read_request_ready),
     .write_data       (read_request_data),
     .write_dropped    (),
     .write_up         (read_request_up),
     .read_clk         (clk_memory),
-    .read_reset       (reset_memory),
-    .read_chip_reset  (chip_reset_memory),
+    .read_reset       (channel_reset_memory),
+    .read_chip_reset  (channel_chip_reset_memory),
     .read_valid       (memory_read_request_valid),
     .read_ready       (memory_read_request_ready),
     .read_data        (memory_read_request),
@@ -223,16 +235,16 @@ module sdram_controller
 
   cdc_fifo #(.WIDTH(1), .DEPTH_LOG2(4)) acknowledge_fifo (
     .write_clk        (clk_memory),
-    .write_reset      (reset_memory),
-    .write_chip_reset (chip_reset_memory),
+    .write_reset      (channel_reset_memory),
+    .write_chip_reset (channel_chip_reset_memory),
     .write_valid      (write_acknowledge),
     .write_ready      (memory_acknowledge_ready),
     .write_data       (1'b0),
     .write_dropped    (),
     .write_up         (memory_acknowledge_up),
     .read_clk         (clk_engine),
-    .read_reset       (reset_engine),
-    .read_chip_reset  (chip_reset_engine),
+    .read_reset       (channel_reset_engine),
+    .read_chip_reset  (channel_chip_reset_engine),
     .read_valid       (acknowledge_valid),
     .read_ready       (acknowledge_ready),
     .read_data        (),
@@ -241,16 +253,16 @@ module sdram_controller
 
   cdc_fifo #(.WIDTH(65), .DEPTH_LOG2(4)) read_data_fifo (
     .write_clk        (clk_memory),
-    .write_reset      (reset_memory),
-    .write_chip_reset (chip_reset_memory),
+    .write_reset      (channel_reset_memory),
+    .write_chip_reset (channel_chip_reset_memory),
     .write_valid      (memory_entry_valid),
     .write_ready      (memory_entry_ready),
     .write_data       (memory_entry),
     .write_dropped    (),
     .write_up         (memory_entry_up),
     .read_clk         (clk_engine),
-    .read_reset       (reset_engine),
-    .read_chip_reset  (chip_reset_engine),
+    .read_reset       (channel_reset_engine),
+    .read_chip_reset  (channel_chip_reset_engine),
     .read_valid       (read_data_valid),
     .read_ready       (read_data_ready),
     .read_data        (read_data_data),
@@ -265,7 +277,7 @@ module sdram_controller
 
   cdc_handshake #(.REQUEST_WIDTH(42), .RESPONSE_WIDTH(33)) register_bridge (
     .source_clk                 (clk_engine),
-    .source_reset               (reset_engine),
+    .source_reset               (channel_reset_engine),
     .source_request_valid       (bridge_request_valid),
     .source_request_ready       (bridge_request_ready),
     .source_request_data        (bridge_request_data),
@@ -273,7 +285,7 @@ module sdram_controller
     .source_response_data       (bridge_response_data),
     .source_response_failed     (bridge_response_failed),
     .destination_clk            (clk_memory),
-    .destination_reset          (reset_memory),
+    .destination_reset          (channel_reset_memory),
     .destination_request_valid  (register_request_valid),
     .destination_request_data   (register_request_data),
     .destination_response_valid (register_response_valid),
@@ -300,7 +312,7 @@ module sdram_controller
 
   sdram_scheduler #(.POWER_UP_CYCLES(POWER_UP_CYCLES)) scheduler (
     .clk_memory          (clk_memory),
-    .reset_memory        (reset_memory),
+    .reset_memory        (channel_reset_memory),
     .path_up             (path_up),
     .write_request_valid (memory_write_request_valid),
     .write_request_ready (memory_write_request_ready),
@@ -331,7 +343,7 @@ module sdram_controller
 
   sdram_write_buffer write_buffer (
     .clk_memory   (clk_memory),
-    .reset_memory (reset_memory),
+    .reset_memory (channel_reset_memory),
     .clear        (buffers_clear),
     .beat_valid   (memory_write_beat_valid),
     .beat_ready   (memory_write_beat_ready),
@@ -346,7 +358,7 @@ module sdram_controller
 
   sdram_read_buffer read_buffer (
     .clk_memory   (clk_memory),
-    .reset_memory (reset_memory),
+    .reset_memory (channel_reset_memory),
     .clear        (buffers_clear),
     .word_valid   (read_word_valid),
     .word_last    (read_word_last),
@@ -359,7 +371,7 @@ module sdram_controller
 
   sdram_registers #(.CHANNEL(CHANNEL)) registers (
     .clk_memory     (clk_memory),
-    .reset_memory   (reset_memory),
+    .reset_memory   (channel_reset_memory),
     .request_valid  (register_request_valid),
     .request_data   (register_request_data),
     .response_valid (register_response_valid),
@@ -376,8 +388,8 @@ module sdram_controller
 
   sdram_pins pins (
     .clk_memory        (clk_memory),
-    .reset_memory      (reset_memory),
-    .chip_reset_memory (chip_reset_memory),
+    .reset_memory      (channel_reset_memory),
+    .chip_reset_memory (channel_chip_reset_memory),
     .clk_capture       (clk_capture),
     .reset_capture     (reset_capture),
     .command           (command),

@@ -45,15 +45,17 @@ module sdram_pins
   (* syn_useioff *) logic [12:0] address_pin;
 
   always_ff @(posedge clk_memory or posedge reset_memory) begin
-    if (reset_memory) begin
-      command_stage <= {2{COMMAND_DESELECT, 15'd0}};
-      command_pin   <= COMMAND_DESELECT;
-      bank_pin      <= '0;
-      address_pin   <= '0;
-    end else begin
-      command_stage <= {command_stage[0], command, command_bank, command_address};
-      {command_pin, bank_pin, address_pin} <= command_stage[1];
-    end
+    if (reset_memory) command_stage <= {2{COMMAND_DESELECT, 15'd0}};
+    else              command_stage <= {command_stage[0], command, command_bank, command_address};
+  end
+
+  // The command pins have no reset, because their I/O cells spread along the
+  // bank edge and no reset net reaches them all within a period. They take
+  // DESELECT from the stage at the first edge after the reset asserts, so the
+  // last command stays whole for its cycle. Their power-up value is ignored
+  // by the device, because CKE is low until the chip reset ends.
+  always_ff @(posedge clk_memory) begin
+    {command_pin, bank_pin, address_pin} <= command_stage[1];
   end
 
   // CKE is low only under the chip reset. A memory-domain reset leaves it
@@ -112,10 +114,9 @@ module sdram_pins
     end
   end
 
-  // The falling-edge stage has no reset, because the reset net reaches these
-  // flops from far away and nextpnr times it against half a period. It copies
-  // release_late, which is set by the reset, within half a period, and the
-  // tristate registers are preset by reset_capture meanwhile.
+  // The falling-edge stage has no reset, because nextpnr times a reset into
+  // these flops against half a period. It copies release_late, which the
+  // reset sets, at the next falling edge.
   always_ff @(negedge clk_memory) begin
     data_falling    <= data_late;
     mask_falling    <= mask_late;
@@ -129,25 +130,32 @@ module sdram_pins
   logic [31:0] dq_release_pin;
   logic [31:0] dq_in;
 
+  // DQM keeps its asynchronous preset, so a write burst cut by the reset is
+  // masked from the first cut word. Its four I/O cells are the only loads of
+  // reset_capture.
   always_ff @(posedge clk_capture or posedge reset_capture) begin
-    if (reset_capture) begin
-      dq_out_pin <= '0;
-      dq_in_pin  <= '0;
-      dqm_pin    <= '1;
-    end else begin
-      dq_out_pin <= data_falling;
-      dq_in_pin  <= dq_in;
-      dqm_pin    <= release_falling ? 4'b0000 : mask_falling;
-    end
+    if (reset_capture) dqm_pin <= '1;
+    else               dqm_pin <= release_falling ? 4'b0000 : mask_falling;
   end
 
   assign sdram_dqm = dqm_pin;
+
+  // The DQ I/O cells have no reset, because their 32 cells spread along the
+  // bank edge. The release registers take the reset value of release_late
+  // within two cycles of the reset, and the device never drives DQ then,
+  // because the command stages turn to DESELECT at once and a read issued
+  // before them already runs with DQ released. Output and input data are
+  // plain data.
+  always_ff @(posedge clk_capture) begin
+    dq_out_pin <= data_falling;
+    dq_in_pin  <= dq_in;
+  end
 
   // The tristate registers are instances, one per pin, because synthesis
   // merges identical inferred flops and nextpnr only packs an unshared one.
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : dq_bit
     OFS1P3BX release_register (
-      .PD   (reset_capture),
+      .PD   (1'b0),
       .SP   (1'b1),
       .SCLK (clk_capture),
       .D    (release_falling),
