@@ -171,6 +171,48 @@ Domains whose clock lives in another unit receive the asynchronous request and s
      - ``chip_reset_engine``, ``chip_reset_memory``
      - ``clk_engine``, ``clk_memory``; board reset and lock only, for the ``*_chip_reset`` inputs of the crossing FIFOs
 
+The synchronizers in ``clock_reset`` are the roots of a reset tree.
+A unit that lies far from the clock unit does not use a root directly.
+It passes each root through a ``reset_sync`` of its own on the same clock, and only that local reset fans out inside the unit.
+Because the root is already synchronous to that clock, the local reset asserts with the root and is released exactly two cycles after it.
+nextpnr times the root net into the local synchronizers as an ordinary path of the clock, and the root drives only a few flops.
+Synthesis merges reset flops that have the same clock and the same input, so two local synchronizers of one root stay apart only in different kept modules, as the two SDRAM controllers are.
+
+.. list-table:: Local reset synchronizers
+   :header-rows: 1
+
+   * - Unit
+     - Root
+     - Local reset, clock
+     - Loads
+   * - each SDRAM controller
+     - ``reset_engine``
+     - ``channel_reset_engine``, ``clk_engine``
+     - engine port, engine sides of the crossing FIFOs and the register bridge
+   * - each SDRAM controller
+     - ``chip_reset_engine``
+     - ``channel_chip_reset_engine``, ``clk_engine``
+     - ``*_chip_reset`` of the FIFOs, ``memory_in_reset`` synchronizer
+   * - each SDRAM controller
+     - ``reset_memory``
+     - ``channel_reset_memory``, ``clk_memory``
+     - scheduler, buffers, registers, command stages, memory sides of the FIFOs and the bridge
+   * - each SDRAM controller
+     - ``chip_reset_memory``
+     - ``channel_chip_reset_memory``, ``clk_memory``
+     - ``*_chip_reset`` of the FIFOs, CKE register
+   * - each SDRAM controller
+     - ``reset_request_capture`` (asynchronous)
+     - ``reset_capture``, ``clk_capture[c]``
+     - the four DQM registers
+
+A unit behind a local synchronizer leaves reset two cycles after the boundary registers in front of it.
+Its ``ready`` outputs are reset low or follow the up flags of its crossing FIFOs, which are low in reset, so the boundary slices keep a transfer until the unit is out of reset.
+The command, address and DQ I/O registers of the SDRAM pins have no reset, because their I/O cells spread along a whole bank edge.
+They copy stages that are reset, so the command pins show DESELECT one cycle after the reset asserts and DQ is released within two cycles.
+The device does not drive DQ in that time, because no READ can reach it after the reset and a READ issued before it already runs with DQ released.
+DQM keeps its asynchronous preset, so a write burst cut by the reset is masked at once.
+
 A write of ones to ``SOFT_RESET`` gathers the bits on ``clk_engine`` and sends them through a ``cdc_handshake`` to the reference clock, which runs while a PLL is unlocked.
 There each bit loads a counter that holds the domain's request for exactly 64 reference cycles (2.56 µs).
 Bits written while a transfer is pending are merged into the next transfer.
