@@ -169,7 +169,8 @@ module tag_matcher
       older_port    <= 1'b0;
     end else begin
       for (int p = 0; p < 2; p++)
-        rewalk[p] <= waiting_valid[p] && (rewalk_set[p] || (rewalk[p] && !rewalk_clear[p]));
+        rewalk[p] <= (waiting_valid[p] || (wait_load && arrival_port_q == 1'(p))) &&
+                     (rewalk_set[p] || (rewalk[p] && !rewalk_clear[p]));
       if (wait_load) begin
         waiting_valid[arrival_port_q] <= 1'b1;
         older_port <= waiting_valid[!arrival_port_q] ? !arrival_port_q : arrival_port_q;
@@ -1167,6 +1168,8 @@ module tag_matcher
     end
   end
 
+  // A slot freed in the cycle that a head starts to wait is not yet seen by
+  // the room check, so that head is marked for a re-walk as well.
   always_comb begin
     rewalk_set   = 2'b00;
     rewalk_clear = 2'b00;
