@@ -6,6 +6,7 @@ MATCHER_DEFINE_service := -DNIC_VARIANT_SERVICE
 MATCHER_BLOCKS_compute := 78
 MATCHER_BLOCKS_service := 54
 MATCHER_FMAX_TARGET := 67
+MATCHER_SEED ?= 1
 
 .PHONY: lint-matcher ooc-matcher
 
@@ -30,8 +31,10 @@ ooc-matcher:
 	yosys -l $(MATCHER_BUILD)/$(VARIANT)/synth.log -p "read_slang $(MATCHER_DEFINE_$(VARIANT)) $(MATCHER_SOURCES) --top tag_matcher; \
 	  script syn/ooc_matcher.ys; select -assert-count $(MATCHER_BLOCKS_$(VARIANT)) t:DP16KD; \
 	  tee -o $(MATCHER_BUILD)/$(VARIANT)/utilization.txt stat; write_json $(MATCHER_BUILD)/$(VARIANT)/matcher.json"
+	@mkdir -p $(MATCHER_BUILD)/$(VARIANT)/seed$(MATCHER_SEED)
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(MATCHER_BUILD)/$(VARIANT)/matcher.json \
-	  --out-of-context --placer static --router router2 --freq 50 --seed 1 \
-	  --report $(MATCHER_BUILD)/$(VARIANT)/report.json --log $(MATCHER_BUILD)/$(VARIANT)/pnr.log
-	python3 -c "import json, sys; clocks = json.load(open('$(MATCHER_BUILD)/$(VARIANT)/report.json'))['fmax']; \
+	  --out-of-context --placer static --router router2 --freq 50 --seed $(MATCHER_SEED) \
+	  --report $(MATCHER_BUILD)/$(VARIANT)/seed$(MATCHER_SEED)/report.json \
+	  --log $(MATCHER_BUILD)/$(VARIANT)/seed$(MATCHER_SEED)/pnr.log
+	python3 -c "import json, sys; clocks = json.load(open('$(MATCHER_BUILD)/$(VARIANT)/seed$(MATCHER_SEED)/report.json'))['fmax']; \
 	  print(clocks); sys.exit(0 if clocks and all(c['achieved'] >= $(MATCHER_FMAX_TARGET) for c in clocks.values()) else 1)"
