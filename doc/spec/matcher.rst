@@ -113,7 +113,7 @@ Arrival pipeline
 ^^^^^^^^^^^^^^^^
 
 An arrival is taken from the ports in round robin.
-A waiting head whose re-walk is due goes before new arrivals.
+A waiting head whose re-walk is due goes before new arrivals, and when both heads are due the one that began waiting first goes first.
 Every posted bank then walks the four bins of the header in shape order, all banks in parallel, and a bank step takes one cycle:
 
 - read the bin word, and skip the bin if it is empty
@@ -195,6 +195,16 @@ An arrival that finds every unexpected slot allocated is held as its port's wait
 The head is walked again after a slot is freed, and a re-walk that finds the list still full leaves the head waiting and gives no result.
 A receive that joins the posted list does not start a re-walk, because a receive that agrees with a waiting head takes it at its own commit.
 If a post takes the head while its re-walk is in flight, the re-walk ends at the sequencer without a result.
+
+Freed slots go to the waiting heads in the order in which they began to wait (the cycle in which ``waiting[p]`` rose).
+Every freed slot marks both heads for a re-walk, and the older head is walked first, which is the same choice that ``POST_TOOK_HEAD`` makes.
+With a fixed port order, the port whose other arrivals matched quickly could take every freed slot while the other head waited, and at the rate workload with the list full one head waited up to 131,881 cycles.
+With the older head first, a head waits for at most one freed slot per head ahead of it.
+
+There is one exception.
+An arrival that was taken before the slot was freed can commit first and take the slot, because at its commit the list has room and the sequential rule then lets it join.
+The older head then takes the next freed slot.
+A head that begins to wait in the cycle in which a slot is freed is marked for a re-walk as well, because the room check of that cycle does not yet count the slot.
 
 Handshakes
 ^^^^^^^^^^
@@ -317,3 +327,4 @@ The model leaves out:
 - the order of the sequencer's reads and writes inside one commit, which it applies at once (the other engine is held for the whole commit, so nothing can see the steps in between)
 - the latency of the stamp minimum, the result register and its back-pressure, the bin sweep after reset, stamp exhaustion, the stamp preset, the counts and the registers
 - more than five operations per run, and a log deeper than two entries (the RTL log has four)
+- the order of re-walks, since either due head may go first, and a slot freed in the cycle in which a head starts to wait, since every rule is applied at once
