@@ -523,7 +523,7 @@ int main(int argc, char **argv)
             bench.plant();
         } else if (verb == "check") {
             bench.check();
-        } else if (verb == "wait" || verb == "corrupt" || verb == "stopclock" || verb == "drift" || verb == "regw" || verb == "regr" ||
+        } else if (verb == "wait" || verb == "corrupt" || verb == "corruptframe" || verb == "stopclock" || verb == "drift" || verb == "regw" || verb == "regr" ||
                    verb == "regge" || verb == "snap" || verb == "same" ||
                    verb == "status" || verb == "sync") {
             if (rest.empty()) {

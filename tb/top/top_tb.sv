@@ -368,6 +368,37 @@ module top_tb;
                     response_status));
   endtask
 
+  // Waits until a node starts handing a message to a port and then 3 us
+  // more. The first frame of the message then is on the wire, which it
+  // reaches about 2 us after the header beat and leaves 1.85 us later.
+  task automatic wait_frame(input int node, input int port);
+    int  count;
+    real deadline;
+    deadline = $realtime + 100_000.0;
+    count    = send_count(node, port);
+    while (send_count(node, port) == count && !send_open(node, port) && $realtime < deadline) #(10.0);
+    check($realtime < deadline, $sformatf("node %s port %0d: no message to corrupt", node_name(node), port));
+    #(3000.0);
+  endtask
+
+  function automatic int send_count(input int node, input int port);
+    case ({node[0], port[0]})
+      2'b00:   return sends_a0.count;
+      2'b01:   return sends_a1.count;
+      2'b10:   return sends_b0.count;
+      default: return sends_b1.count;
+    endcase
+  endfunction
+
+  function automatic bit send_open(input int node, input int port);
+    case ({node[0], port[0]})
+      2'b00:   return sends_a0.open;
+      2'b01:   return sends_a1.open;
+      2'b10:   return sends_b0.open;
+      default: return sends_b1.open;
+    endcase
+  endfunction
+
   // CABLE DRIFT
   // Moves the delay of both cables into a node to a new value in 6 ps steps
   // spread over the given time, which shifts the frequency of everything the
@@ -597,8 +628,9 @@ module top_tb;
           a = next_number();
           #(real'(a) * 1000.0);
         end
-        "corrupt": begin
+        "corrupt", "corruptframe": begin
           a = next_number(); b = next_number();
+          if (command == "corruptframe") wait_frame(1 - node, int'(a));
           if (node == 0) corrupt_into_a[a[0]] = 4'b0001; else corrupt_into_b[a[0]] = 4'b0001;
           #(real'(b));
           if (node == 0) corrupt_into_a[a[0]] = 4'b0000; else corrupt_into_b[a[0]] = 4'b0000;
