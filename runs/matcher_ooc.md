@@ -1,8 +1,8 @@
 # Matcher out-of-context timing
 
-We synthesize `tag_matcher` alone with `make ooc-matcher VARIANT=compute|service` and place and route it with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --router router2 --freq 50 --seed 1`.
+We synthesize `tag_matcher` alone with `make ooc-matcher VARIANT=compute|service` and place and route it with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --router router2 --freq 50 --seed 1`, or another seed with `MATCHER_SEED=N`.
 The target is 67 MHz, a third above the 50 MHz engine clock, and the make target fails below it.
-Both images now meet it on seeds 1 to 3.
+After the change to the waiting-head order, both images meet it on seeds 1 and 2, and the compute image misses it on seed 3.
 
 ## Cause
 
@@ -63,9 +63,46 @@ Info: 5.88 ns logic, 7.49 ns routing
 Info: Max frequency for clock 'clk': 74.81 MHz (PASS at 50.00 MHz)
 ```
 
+## Waiting-head order
+
+We reran both images after two changes to the waiting heads.
+The older head is now walked first when both are due, and a head that starts to wait in the cycle in which a slot is freed is marked for a re-walk.
+Both changes add a select and a term to the two re-walk flags, and neither appears on a worst path.
+
+| Version | Compute, seed 1 | Compute, seed 2 | Compute, seed 3 | Service, seed 1 | Service, seed 2 | Service, seed 3 |
+|---|---|---|---|---|---|---|
+| log compares at logging | 74.81 MHz | 68.58 MHz | 75.96 MHz | 75.19 MHz | 69.52 MHz | 67.95 MHz |
+| older head first (0068133) | 77.49 MHz | not run | not run | not run | not run | not run |
+| and the wake-up in the cycle of a free (fc42fce, committed) | 69.60 MHz | 75.07 MHz | **66.27 MHz** | 83.56 MHz | 83.05 MHz | 75.23 MHz |
+
+| Image | LUT4 | CCU2C | Flip-flops | DP16KD | Seed 1 run time, synthesis included |
+|---|---|---|---|---|---|
+| compute | 6,209 | 837 | 7,420 | 78 | 3 min 37 s |
+| service | 4,895 | 549 | 5,333 | 54 | 2 min 32 s |
+
+The seed 1 worst path of the compute image is still the post walker's pointer loop:
+
+```
+Info:   clk-to-q  5.05  5.05 Source g_unexpected[2].u_bank.entry_ram.0.0.DOB17
+Info:      setup  0.19  14.37 Source g_unexpected[2].u_bank.entry_ram.0.1.ADB13
+Info: 5.88 ns logic, 8.49 ns routing
+```
+
+On seed 3 the compute image closes at 66.27 MHz, 1.1% under the target, and `make ooc-matcher` fails.
+Its worst path runs from a posted bank's candidate stamp to the stamp register of the oldest-candidate tree and is almost all routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_posted[3].u_bank.candidate_stamp_TRELLIS_FF_Q_20.Q
+Info:      setup  0.00  15.09 Source u_posted_oldest.stamp_TRELLIS_FF_Q_187.DI
+Info: 2.48 ns logic, 12.61 ns routing
+```
+
+Neither change touches that path, and the same seed gave 75.96 MHz before, so we take it for placement spread, which we have not checked further.
+It stays listed as a miss until that path is fixed, for example by registering the candidate stamps once more near the tree.
+
 ## Not checked
 
-- The lowest of the six figures (service, seed 3) is 1.4% above the target.
+- Before the waiting-head change, the lowest of the six figures (service, seed 3) was 1.4% above the target. After it, the compute image misses the target on seed 3, and seed 4 was not run.
 - The runs are out of context, so the paths to and from the rest of the engine and the placement next to the frozen shell are not covered.
 - The per-bank copies rely on the keep attribute surviving the engine flow's synthesis, which we checked only in this target.
 - The routing runs marked stopped were ended by us once the next change was ready, not by the router.
