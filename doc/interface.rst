@@ -1038,7 +1038,7 @@ The event queue receives 16-byte event entries.
      - ``MEMORY_RESET``
      - the memory domain entered reset
 
-Link events, ``STAMP_EXHAUSTED`` and ``MEMORY_RESET`` are each held in one register until the event queue takes them, and a second one from the same source arriving meanwhile is lost.
+Link events wait in an 8-entry FIFO per port, and a ninth event of one port is lost while the event writer is stalled (for example during a memory reset). ``STAMP_EXHAUSTED`` and ``MEMORY_RESET`` are each held in one register until the event queue takes them, and a second one arriving meanwhile is lost.
 
 Completion and event queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1397,7 +1397,7 @@ The block waits behind a doorbell in progress, and it does not answer during the
      - ``QP_INDEX``
      - RW
      - 0
-     - bits 9:0, the queue pair that ``QP_CONTEXT`` and ``QP_SEND_STATE`` address, below the variant's queue-pair count
+     - bits 9:0, the queue pair that ``QP_CONTEXT`` and ``QP_SEND_STATE`` address; with an index at or above the variant's queue-pair count those two registers answer with ``register_error``, read zero and ignore writes
    * - 0x4004
      - ``QP_CONTEXT``
      - RW
@@ -1654,7 +1654,7 @@ In each case the ports in front of a domain in reset accept nothing, and the fir
      - The host then
    * - 0
      - ``engine``
-     - Requests that need the engine are answered ``BUSY`` (see `Busy and refusal`_). Queue-pair contexts, work queues, matcher lists, completion and event queue settings, DMA and link-layer counters are cleared. After release the block 0x4000 and doorbells wait 41 us for initialization, and ``link_up`` stays low for the quiet time and the handshake. Each peer sees a new epoch.
+     - Requests that need the engine are answered ``BUSY`` (see `Busy and refusal`_). Queue-pair contexts, work queues, matcher lists, completion and event queue settings, DMA and link-layer counters are cleared. After release the block 0x4000 and doorbells wait 41 us for initialization, the block 0x7000 answers after 64 cycles, and ``link_up`` stays low for the quiet time and the handshake. Each peer sees a new epoch.
      - Lost, with no completion. Each peer completes its unacknowledged sends to this node with ``PEER_RESET``.
      - sets up the contexts and queues again
    * - 1
