@@ -72,7 +72,20 @@ module engine_top
 
   logic clk, reset;
   assign clk = clk_engine;
-  assign reset = reset_engine;
+
+  // RESETS
+  // reset_engine is synchronized once more inside the engine, so the engine's
+  // reset net starts among its loads and not in the clock unit. The stages
+  // are written here because the engine's file lists do not hold reset_sync.
+  // One pair serves every unit, because synthesis merges equal reset flops.
+  logic [1:0] reset_stages;
+
+  always_ff @(posedge clk or posedge reset_engine) begin
+    if (reset_engine) reset_stages <= '1;
+    else              reset_stages <= {reset_stages[0], 1'b0};
+  end
+
+  assign reset = reset_stages[1];
 
   // MEMORY CLIENT BUSES
   logic [WRITE_CLIENTS-1:0]       write_valid, write_ready, write_request;
