@@ -386,7 +386,7 @@ module shell_top (
 
   for (genvar channel = 0; channel < 2; channel++) begin : memory_boundary
     boundary_slice #(.WIDTH(98)) write (
-      .clk(clk_engine), .reset(reset_engine), .hold(memory_in_reset),
+      .clk(clk_engine), .reset(reset_engine), .hold(memory_in_reset_any),
       .input_valid(memory_write_valid[channel]), .input_ready(memory_write_ready[channel]),
       .input_data({memory_write_address[channel], memory_write_bursts[channel],
                    memory_write_data[channel], memory_write_mask[channel]}),
@@ -396,7 +396,7 @@ module shell_top (
     );
 
     boundary_slice #(.WIDTH(26)) read (
-      .clk(clk_engine), .reset(reset_engine), .hold(memory_in_reset),
+      .clk(clk_engine), .reset(reset_engine), .hold(memory_in_reset_any),
       .input_valid(memory_read_valid[channel]), .input_ready(memory_read_ready[channel]),
       .input_data({memory_read_address[channel], memory_read_bursts[channel]}),
       .output_valid(channel_read_valid[channel]), .output_ready(channel_read_ready[channel]),

@@ -97,9 +97,12 @@ public:
     // with the memory it had and the host sets the node up again.
     void soft_reset(int node, uint32_t domains)
     {
+        // The completions issued before an engine reset are read back first,
+        // because the reset clears the completion-queue states.
+        if (domains & 1)
+            check();
         line("softreset", node, hex(domains));
         if (domains & 1) {
-            check();
             NodeMemory memory = nodes_[node].memory;
             nodes_[node] = Node(VariantConfig::compute());
             nodes_[node].memory = memory;
