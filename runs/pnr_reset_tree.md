@@ -2,7 +2,7 @@
 
 We placed and routed the images from clean clones with `make pnr VARIANT=compute|service SEED=1` (`--placer static --router router2`).
 8c3df36 holds the SDRAM part of the reset tree and d111257 adds the engine part.
-No run of either commit finished routing, so the figures below are nextpnr's estimates after placement, and the only routed figures are those of the service image at 1b16400.
+Only the service image at d111257 routed. The other figures are nextpnr's estimates after placement.
 
 ## Cause
 
@@ -30,7 +30,7 @@ The same net also made `clk_memory` to `clk_engine` fail its crossing bound (9.6
 | 8c3df36 | compute | fewest overused wires 1 at iteration 127, then diverged to 1,241 at iteration 386, stopped after 28 minutes of routing |
 | 8c3df36 | service | fewest 771 at iteration 22, then 2,157 at iteration 44, stopped |
 | a44b95e | service | fewest 308 at iteration 27, then 815 at iteration 49, stopped |
-| d111257 | service | still routing when this record was written |
+| d111257 | service | routed, no overused wire from iteration 69, router2 294 s after 516 s of placement |
 
 a44b95e is the parent of 8c3df36 and has no part of the reset tree, so the service image no longer routes even without it.
 The compute image did not route at 1b16400 either, where it diverged from 846 overused wires.
@@ -38,40 +38,58 @@ We did not run the compute image at d111257, because two runs were the limit and
 
 ## Timing
 
-Estimates after placement, in MHz.
-The first column is the routed result of 1b16400 for reference.
+The routed service image, before and after, in MHz:
 
-| Clock | Target | 1b16400 service, routed | a44b95e service | 8c3df36 service | d111257 service | 1b16400 compute | 8c3df36 compute |
-|---|---|---|---|---|---|---|---|
-| `clk_engine` | 50 | 47.9 | 44.8 | 50.6 | 48.5 | 48.0 | 47.9 |
-| `clk_memory` | 125 | 58.0 | 69.0 | 79.5 | 71.8 | 83.7 | 70.0 |
-| `clk_capture[0]` | 125 | 99.3 | 84.9 | 142.4 | 120.5 | 89.8 | 143.9 |
-| `clk_capture[1]` | 125 | 131.7 | 85.4 | 155.0 | 256.6 | 98.6 | 131.8 |
-| `rgmii_rx_clock` | 125 | 133.0 | 156.3 | 146.5 | 137.9 | 171.5 | 169.4 |
-| link 0 receive / local | 75 | 104.6 / 120.8 | 136.4 / 139.9 | 114.3 / 114.0 | 133.8 / 121.3 | 134.0 / 120.8 | 130.2 / 129.2 |
-| link 1 receive / local | 75 | 105.2 / 101.7 | 122.0 / 121.3 | 135.2 / 122.4 | 121.1 / 89.6 | 123.4 / 116.4 | 124.4 / 110.9 |
+| Clock | Target | 1b16400 service | d111257 service |
+|---|---|---|---|
+| `clk_engine` | 50 | 47.9 | 49.9 |
+| `clk_memory` | 125 | 58.0 | 88.4 |
+| `clk_capture[0]` | 125 | 99.3 | 196.4 |
+| `clk_capture[1]` | 125 | 131.7 | 368.5 |
+| `rgmii_rx_clock` | 125 | 133.0 | 130.8 |
+| link 0 receive / local | 75 | 104.6 / 120.8 | 105.3 / 105.7 |
+| link 1 receive / local | 75 | 105.2 / 101.7 | 104.7 / 97.6 |
 
-The capture clocks gain most, because the DQ I/O cells lost their reset net.
-`clk_memory` stays far below target in every estimate, and without a routed report we cannot name the path that limits it.
-nextpnr prints no critical path before routing.
+`scripts/check_timing.py` reports 8 passed and 3 failed at d111257 (`clk_engine`, `clk_memory` and the `ERROR:` lines of the log).
+No reset net limits a clock any more.
+`clk_engine` now ends in link port 1's link layer, through the send table and the send data adder, and `clk_memory` in channel A's crossing FIFO, where the channel's own reset enters the FIFO state logic from 5.47 ns away:
+
+```
+Info:   clk-to-q  0.46  0.46 Source shell.memory_a.acknowledge_fifo.write_reset_TRELLIS_FF_Q.Q
+Info:    routing  5.47  5.93 Net shell.memory_a.channel_reset_memory (94,33) -> (51,6)
+...
+Info:      setup  0.00 11.31 Source shell.memory_a.write_request_fifo.advance_LUT4_Z_B_TRELLIS_FF_Q.CE
+Info: 1.50 ns logic, 9.81 ns routing
+```
+
+Channel A's logic spreads along the whole top edge, so one synchronizer per channel is still too far from part of it.
+
+Estimates after placement, in MHz, for the runs that did not route:
+
+| Clock | Target | a44b95e service | 8c3df36 service | 1b16400 compute | 8c3df36 compute |
+|---|---|---|---|---|---|
+| `clk_engine` | 50 | 44.8 | 50.6 | 48.0 | 47.9 |
+| `clk_memory` | 125 | 69.0 | 79.5 | 83.7 | 70.0 |
+| `clk_capture[0]` | 125 | 84.9 | 142.4 | 89.8 | 143.9 |
+| `clk_capture[1]` | 125 | 85.4 | 155.0 | 98.6 | 131.8 |
+
+## Crossings
 
 The reset requests now cross the die before their synchronizers instead of after them.
-The estimates for the service image at d111257 against a44b95e:
+`scripts/check_crossings.py` passes 38 pairs and fails 3 at d111257:
 
 ```
-d111257  Max delay <async>                    -> posedge shell.clk_capture[1] : 15.40 ns
-d111257  Max delay <async>                    -> posedge shell.clk_memory     : 12.77 ns
-d111257  Max delay posedge clk_reference      -> posedge shell.clk_capture[1] : 11.74 ns
-a44b95e  Max delay <async>                    -> posedge shell.clk_capture[1] :  5.81 ns
-a44b95e  Max delay <async>                    -> posedge shell.clk_memory     :  6.95 ns
+FAIL async -> posedge shell.clk_capture[1]: 10.87 ns, bound 8.00 ns (reset or input pin into a synchronizer)
+FAIL async -> posedge shell.clk_memory: 8.66 ns, bound 8.00 ns (reset or input pin into a synchronizer)
+FAIL negedge shell.clk_memory -> posedge shell.clk_capture[0]: 5.65 ns, bound 5.03 ns (SDRAM write data ...)
 ```
 
-These paths end in the first flop of a `reset_sync`, and the rows of `constraints/crossings.csv` for them allow 8.00 ns.
-We left the table unchanged.
+The first two end in the first flop of a `reset_sync`. We left the table unchanged.
+The third was 5.81 ns at 1b16400. One release flop drives the tristate registers of all 32 DQ pins of channel A, which spread along the whole top edge.
 
 ## Not checked or still failing
 
-- `scripts/check_timing.py` and `scripts/check_crossings.py` fail on every run of these commits, with `missing report.json` and `not a finished route`.
-- The placement pictures were not drawn, because `scripts/placement_png.py` reads the routed netlist.
-- The write-data move of channel A (falling `clk_memory` to `clk_capture[0]`) is estimated at 7.37 ns against 5.03 ns. One release flop drives the tristate registers of all 32 DQ pins, which spread along the whole top edge.
-- The top-level CI case failed one check (`node B: register 0x1034 reads 0`, the CRC error count) at 8c3df36 and in the same way at a44b95e.
+- The compute image has no routed result, and its picture was not drawn. `scripts/placement_png.py` reads the routed netlist, so only `runs/pictures/service_seed1.png` exists.
+- The checks fail on the unrouted runs with `missing report.json` and `not a finished route`.
+- Hold was not looked at separately.
+- The top-level CI case passed at d111257 (224 passed, 0 failed). At 8c3df36 it failed one check (`node B: register 0x1034 reads 0`, the CRC error count), and it failed the same way at a44b95e.
