@@ -91,5 +91,5 @@ The third was 5.81 ns at 1b16400. One release flop drives the tristate registers
 
 - The compute image has no routed result, and its picture was not drawn. `scripts/placement_png.py` reads the routed netlist, so only `runs/pictures/service_seed1.png` exists.
 - The checks fail on the unrouted runs with `missing report.json` and `not a finished route`.
-- Hold was not looked at separately.
+- The routed log of d111257 has no hold-violation line, which `scripts/check_timing.py` looks for.
 - The top-level CI case passed at d111257 (224 passed, 0 failed). At 8c3df36 it failed one check (`node B: register 0x1034 reads 0`, the CRC error count), and it failed the same way at a44b95e.
