@@ -2,6 +2,9 @@ Engine
 ~~~~~~
 
 The engine runs on ``clk_engine`` and is reset by ``reset_engine`` alone.
+``reset_engine`` passes through one two-flop synchronizer inside ``engine_top``, which asserts with it and releases two cycles later, and every engine unit and the register decode use its output.
+The synchronizer lets the placer start the engine's reset net among its loads instead of at the clock unit, across the die.
+The engine's ready signals are reset low, so the shell's boundary slices, which leave reset two cycles earlier, hold every transfer until the engine is out.
 It holds the queue-pair engine, the tag matcher, the DMA channels, the packet buffers and the completion, event and counter unit, and it meets the shell only at the boundary streams and the register bus.
 Every engine unit is a plain pipeline or state machine on that one clock, so the engine has no clock crossing of its own.
 

@@ -184,8 +184,9 @@ A write request that is cut while its data beats are still coming has the rest o
 On the memory side a stopped FIFO makes the scheduler drop its queued and prepared requests between bursts.
 Bursts already issued finish on the bus, so the device never sees a cut write burst, and the buffers are cleared once no word is in flight.
 
-The memory-domain reset is asserted asynchronously, so the command pins can change in mid-cycle and the device may take a partial command.
-A write burst cut by the reset, or a write taken that way, has every byte masked from then on, because DQM resets high, and the initialization that follows puts every bank back in a known state.
+The command and DQ pins have no reset, because their I/O cells spread along the bank edge and no reset net reaches them all within a period.
+At the first edge after the memory-domain reset asserts, the command pins take DESELECT from their stage, and the DQ tristate registers take the released state within two cycles.
+A write burst cut by the reset has every byte masked from then on, because DQM keeps its asynchronous preset from ``reset_capture``, and the initialization that follows puts every bank back in a known state.
 
 I/O cells
 ^^^^^^^^^
@@ -194,7 +195,7 @@ Every pin has an I/O register.
 nextpnr 0.11 packs flip-flops marked ``syn_useioff`` into the I/O logic as input, output or tristate registers (IREG, OREG and TSREG) and supports ODDRX1F, as small place-and-route runs showed.
 They also showed three limits that shape the pins:
 
-- An I/O cell has one clock and one set/reset net for all of its registers. DQ is captured on ``clk_capture``, so its output and tristate registers and the DQM registers run on ``clk_capture`` too, all reset by the capture reset.
+- An I/O cell has one clock and one set/reset net for all of its registers. DQ is captured on ``clk_capture``, so its output and tristate registers and the DQM registers run on ``clk_capture`` too, and only the DQM registers are reset (preset by the capture reset).
 - A tristate register packs only when a flop of its own drives T of the buffer directly, so each DQ bit has an ``OFS1P3BX`` instance and a ``BB`` buffer. Inferred flops would be merged into one.
 - Packing needs pin-constrained I/O. Out of context the I/O registers stay in the fabric.
 
@@ -216,11 +217,11 @@ They also showed three limits that shape the pins:
    * - ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
      - OREG
      - ``clk_memory``
-     - 1 (deselect)
+     - none, deselect from the first edge in reset
    * - ``sdram_bank``, ``sdram_address``
      - OREG
      - ``clk_memory``
-     - 0
+     - none
    * - ``sdram_dqm``
      - OREG
      - ``clk_capture``
@@ -228,7 +229,7 @@ They also showed three limits that shape the pins:
    * - ``sdram_dq``
      - OREG, OFS1P3BX as TSREG, IREG, BB
      - ``clk_capture``
-     - not driven
+     - none, not driven within two cycles of the reset
 
 The forwarded clock rises half a period after the command pins change, so the device samples commands in the middle of their window.
 Write data leaves on ``clk_capture``, so it goes through a register on the falling edge of ``clk_memory`` first.
