@@ -498,6 +498,7 @@ Results of one port's arrivals come out in arrival order, and results of posts i
 An arrival that finds the unexpected list full is held at the head of its port (``waiting`` high, ``arrival_ready`` low) and gives its result later, either as ``ARRIVAL_HIT`` or ``ARRIVAL_UNEXPECTED`` when it is walked again, or through a post's ``POST_TOOK_HEAD``.
 
 Results leave in commit order, and every result equals what sequential MPI matching gives when the operations are applied one at a time in that order.
+The rules are MPI point-to-point matching as described in *FPGA Message Passing Cluster Architectures* (E. Creedon, Trinity College Dublin, 2010), sections 2.2.2 (MPI) and 2.6 (FPGA Message Passing), where unexpected messages are stored and searched whenever a receive is posted.
 In the sequential rules an arrival takes the oldest posted receive that matches it, and otherwise joins the unexpected list, or waits at its port head when the list is full.
 A post takes the oldest matching unexpected message, otherwise the matching waiting port head (the older one when both match), otherwise it joins the posted list, or completes with ``POST_LIST_FULL`` when the list is full.
 When the stamp counter reaches its last value the matcher sets ``stamp_exhausted`` and takes no further arrival or post.
