@@ -53,7 +53,7 @@ The tools are the ones on the machine: yosys 0.69 with `read_slang`, nextpnr-ecp
 ## Status
 
 Figures come from the runs named beside them, and each run record in `runs/` gives its commit.
-`.ci/run` on a clean clone of 0a74da2 with an empty HOME passed 30 of 30 checks in 12 min 20 s on this 15-core machine; the later commits of this landing change documents only.
+`.ci/run` on a clean clone of 83e8d6e with CI=true and an empty HOME passed 30 of 30 checks in 12 min 46 s on this 15-core machine; the later commits of this landing change documents only.
 
 ### Met
 
