@@ -153,8 +153,8 @@ Domains whose clock lives in another unit receive the asynchronous request and s
      - ``reset_host``
      - ``clk_engine``
    * - memory (2)
-     - ``reset_memory``, ``reset_request_capture``
-     - ``clk_memory``, and by the SDRAM controllers to the capture clocks
+     - ``reset_request_memory[c]``, ``reset_request_capture[c]``
+     - by SDRAM controller ``c`` to ``clk_memory`` and its capture clock
    * - ethernet_rx (3)
      - ``reset_request_ethernet_rx``
      - by the host port to ``clk_ethernet_rx``
@@ -168,8 +168,13 @@ Domains whose clock lives in another unit receive the asynchronous request and s
      - ``reset_request_link_local[p]``
      - by the link port to ``clk_link_local[p]``
    * - chip
-     - ``chip_reset_engine``, ``chip_reset_memory``
-     - ``clk_engine``, ``clk_memory``; board reset and lock only, for the ``*_chip_reset`` inputs of the crossing FIFOs
+     - ``chip_reset_engine``, ``chip_reset_memory``, ``chip_reset_request_memory[c]``
+     - ``clk_engine``, ``clk_memory``, and by SDRAM controller ``c`` to ``clk_memory``; board reset and lock only, for the ``*_chip_reset`` inputs of the crossing FIFOs
+
+Every synchronizer takes its request from a copy of its own on the reference clock.
+A copy is two flops, set asynchronously by the domain's request and cleared on two reference edges after it falls, so a reset still asserts at once, and its release is a timed path from the copy to the synchronizer.
+The 16 copies are kept apart in synthesis, and the placer puts each beside its synchronizer, because one request net that reaches across the die took 9.0 to 13.7 ns and missed the crossing bound of one destination period (``runs/pnr_2971c2f.md``).
+The SDRAM channels take their memory and chip-memory requests as copies and synchronize them in the channel, so no memory-domain root crosses the die.
 
 The synchronizers in ``clock_reset`` are the roots of a reset tree.
 A unit that lies far from the clock unit does not use a root directly.
@@ -194,7 +199,7 @@ Synthesis merges reset flops that have the same clock and the same input, so two
      - ``channel_chip_reset_engine``, ``clk_engine``
      - ``*_chip_reset`` of the FIFOs, ``memory_in_reset`` synchronizer
    * - each SDRAM controller
-     - ``reset_memory``
+     - ``reset_request_memory[c]`` (a request copy)
      - ``channel_reset_memory``, ``clk_memory``
      - memory sides of the FIFOs, ``memory_in_reset`` synchronizer, the core reset flop
    * - each SDRAM controller
@@ -202,11 +207,11 @@ Synthesis merges reset flops that have the same clock and the same input, so two
      - ``core_reset_memory``, ``clk_memory`` (one flop, a cycle later)
      - scheduler, buffers, registers, bridge destination, core pin stages, the reset flops of the five pin groups
    * - each SDRAM controller
-     - ``chip_reset_memory``
+     - ``chip_reset_request_memory[c]`` (a request copy)
      - ``channel_chip_reset_memory``, ``clk_memory``
      - ``*_chip_reset`` of the FIFOs, CKE register
    * - each SDRAM controller
-     - ``reset_request_capture`` (asynchronous)
+     - ``reset_request_capture[c]`` (a request copy)
      - ``reset_capture``, ``clk_capture[c]``
      - the four DQM registers
 
@@ -218,7 +223,7 @@ The device does not drive DQ in that time, because no READ can reach it after th
 DQM keeps its asynchronous preset, so a write burst cut by the reset is masked at once.
 
 A write of ones to ``SOFT_RESET`` gathers the bits on ``clk_engine`` and sends them through a ``cdc_handshake`` to the reference clock, which runs while a PLL is unlocked.
-There each bit loads a counter that holds the domain's request for exactly 64 reference cycles (2.56 µs).
+There each bit loads a counter that holds the domain's request, as seen at its synchronizers after the request copy, for exactly 64 reference cycles (2.56 µs).
 Bits written while a transfer is pending are merged into the next transfer.
 The hold starts two to three reference cycles after the register write, and the domain reset follows the request through its synchronizer.
 
@@ -339,93 +344,7 @@ The LEDs are driven high to light.
 Pins and banks
 ^^^^^^^^^^^^^^
 
-The pin plan lists all 175 pins with their bank, side, I/O standard, direction and pair side, and the LPF locates each port on the P pin of its pair.
-``scripts/check_pins.py`` checks the LPF against the plan, the chip top ports and the Trellis database of the LFE5U-85F, and ``scripts/test_check_pins.sh`` shows it rejecting three bad cases.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bank
-     - Side
-     - VCCIO
-     - Use
-     - Pins used of total
-   * - 7
-     - left, upper
-     - 2.5 V
-     - link port 0
-     - 20 of 32
-   * - 2
-     - right, upper
-     - 2.5 V
-     - link port 1
-     - 20 of 32
-   * - 0, 1
-     - top
-     - 3.3 V
-     - SDRAM channel A
-     - 57 of 72
-   * - 3, 4
-     - right lower, bottom
-     - 3.3 V
-     - SDRAM channel B
-     - 57 of 62
-   * - 6
-     - left, lower
-     - 3.3 V
-     - RGMII, MDC, MDIO, PHY reset, reference clock, board reset, LEDs
-     - 21 of 48
-   * - 8
-     - bottom
-     - 3.3 V
-     - configuration only
-     - 0 of 13
-
-A link port uses ten LVDS pairs, four lanes and a clock per direction.
-The five transmit pairs sit on A/B pins, because only those have true LVDS drivers.
-The receive clock sits on PCLKT7_0/PCLKC7_0 (N6/N5) for port 0 and PCLKT2_0/PCLKC2_0 (N21/N22) for port 1, and the receive lanes on the pairs of the same DQS group around it.
-
-.. list-table:: Link port pairs (P/N)
-   :header-rows: 1
-
-   * - Signal
-     - Port 0, bank 7
-     - Port 1, bank 2
-   * - ``tx_lane[0]``
-     - C2/C1
-     - C25/C26
-   * - ``tx_lane[1]``
-     - D4/D3
-     - D23/D24
-   * - ``tx_clock``
-     - D2/E1
-     - D25/E26
-   * - ``tx_lane[2]``
-     - F2/F1
-     - F25/F26
-   * - ``tx_lane[3]``
-     - F5/F4
-     - F22/F23
-   * - ``rx_lane[0]``
-     - K4/L4
-     - K23/L23
-   * - ``rx_lane[1]``
-     - M6/M4
-     - M21/M23
-   * - ``rx_lane[2]``
-     - H4/L5
-     - H23/L22
-   * - ``rx_lane[3]``
-     - J6/K6
-     - J21/K21
-   * - ``rx_clock``
-     - N6/N5
-     - N21/N22
-
-A 32-bit SDR channel needs 57 pins.
-Channel A fills banks 0 and 1 except the four GPLL1 inputs (A2, A3, A24, A25) and eleven of the twelve clock-capable pins, and its clock output uses C11.
-Channel B uses bank 3, except the lower-right GPLL0 input pair, PCLKT3_0/PCLKC3_0 and VREF1_3, plus all fourteen pins of bank 4, where its command, bank and upper address pins and its clock sit.
-In bank 6 the RGMII receive clock is on PCLKT6_0 (H2), the reference clock on LLC_GPLL0T_IN (W2) and the receive data and control next to H2.
+Every pin, its bank and I/O settings, and the parts that the board must fit are given in the Pin and bank plan.
 
 Clock crossings
 ^^^^^^^^^^^^^^^
