@@ -699,8 +699,9 @@ A register that answers with an error, busy or a time-out stops the request with
 For that reason a register write that the host resends after ``BUSY`` writes the earlier registers again.
 
 A memory write is answered only after all its SDRAM bursts are written to the device, so a doorbell that follows a write cannot run before the write is complete.
-A doorbell is accepted whole or not at all.
+A doorbell is accepted or refused whole, and a refused doorbell stores nothing.
 It is refused with ``ADDRESS_ERROR`` when its queue pair is out of range or not enabled, and with ``QUEUE_FULL`` when the work-queue pool has fewer free entries than it carries.
+A doorbell that was accepted but cut short by a host-domain reset or a time-out queues, in order, the entries that reached the engine with all 32 bytes, and the rest go back to the pool.
 
 Time-outs
 ~~~~~~~~~
@@ -733,7 +734,7 @@ A cut-off block that was reset meanwhile therefore stays cut off until a soft re
 When a memory or doorbell request times out, the port sends the rest of its beats to the engine with all byte enables clear and drops the engine's response when it comes.
 Until that response has arrived or the engine domain is reset, every memory and doorbell request is answered ``BUSY``, while register requests and ``SYNC`` are served as usual.
 A memory request that timed out can be resent as it is.
-A doorbell that timed out may have posted its entries, so before it resends the doorbell the host must find out from ``QP_SEND_STATE``, ``RECEIVE_PENDING`` and ``WQ_FREE`` or from the completions whether it ran.
+A doorbell that timed out may have posted all, some or none of its entries (see `Busy and refusal`_), so before it resends the doorbell the host must find out from ``QP_SEND_STATE``, ``RECEIVE_PENDING`` and ``WQ_FREE`` or from the completions whether it ran.
 
 No legitimate request comes near these bounds.
 The longest wait that the specification allows is a completion-queue register or a memory request caught behind the initialization of an SDRAM channel after a memory-domain reset, which is about 12,000 cycles.
@@ -1095,6 +1096,10 @@ The event queue receives 16-byte event entries.
 
 Link events wait in an 8-entry FIFO per port, and a ninth event of one port is lost while the event writer is stalled (for example during a memory reset). ``STAMP_EXHAUSTED`` and ``MEMORY_RESET`` are each held in one register until the event queue takes them, and a second one arriving meanwhile is lost.
 
+The event queue takes its sources in turn (each link port, the queue-pair engine, the matcher, the memory domain and the completion overflows), so events of different sources raised close together have no order between them.
+Events of one source keep their order.
+``time`` is taken when the event writer prepares the entry, not when the cause occurs, so it trails the cause by the time the event waited and never decreases from one entry of the queue to the next.
+
 Completion and event queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1110,6 +1115,15 @@ Writing the size clears the producer, the consumer and the overflow flag, and a 
 - An entry for a disabled queue is dropped and counted without a flag.
 - Completion writes are not waited for, and a failed one is only counted in ``WRITE_ERRORS``.
 
+The engine writes ``phase`` 1 on the first pass, so every entry of a queue must hold ``phase`` 0 in node memory before ``CQ_SIZE`` is written.
+Entries can land out of index order, because completion writes are not waited for and consecutive 1 KB blocks of a queue lie on different SDRAM channels.
+The host must therefore take entries in index order and stop at the first entry whose ``phase`` is not the current one.
+
+The completion unit serves a register access, a completion and an event one at a time, and a waiting register access goes first.
+A write of ``CQ_BASE``, ``CQ_SIZE``, ``CQ_CONSUMER`` or ``CQ_STATUS`` therefore applies to every entry that the unit takes after the write is answered, and an entry taken before it is checked and placed with the old values.
+An entry already handed to the memory port can still land at its old place after a ``CQ_BASE`` or ``CQ_SIZE`` write has been answered, so a queue must be set up only while no operation that completes on it is outstanding.
+A ``COMPLETION_OVERFLOW`` that is waiting to be raised is raised even when the host clears the flag or sets the queue up again in the meantime.
+
 The event queue works the same way with its own registers, except that on overflow it only sets its flag and drops the event.
 
 Registers
@@ -1122,6 +1136,11 @@ A write to a read-only register is ignored without an error, and reads have no s
 A block whose logic is in reset answers ``BUSY``, reads zero and drops writes.
 A block that does not answer within the register bound of `Time-outs`_ gives ``TIMEOUT``.
 All counters are 32 bits and wrap, and software takes differences between two reads.
+
+An access can meet the hardware updating the same register.
+A read returns the register's value in one cycle of the access, so an update in that cycle shows in this read or in the next one.
+A request of several registers makes one access per register and is not a snapshot, so ``STAMP_LOW`` and ``STAMP_HIGH`` read together can straddle a carry.
+``MATCHER_LISTS`` gives the matcher's two counts and waiting bits from one cycle.
 
 Access is RO (read-only), RW, W1P (a 1 written starts an action, and the bit reads 0) or W1C (a 1 written clears the bit).
 The Reset column gives the value after a reset of the domain that holds the register, unless the row says otherwise.
@@ -1295,6 +1314,9 @@ The block is at 0x1000 for port 0 and 0x1800 for port 1, and the offsets are wit
      - 0
      - replay timer expiries
 
+A retrain trigger that comes while the port is already retraining starts the retrain again and counts in ``RETRAINS``, unless it falls in the 16 cycles in which the link domains are still held in reset, where it only lengthens that reset.
+This holds for a write of ``LINK_CONTROL`` as for every other trigger.
+
 Host port registers
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1439,7 +1461,9 @@ Writes to this block are acknowledged and dropped.
 Queue-pair engine registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block waits behind a doorbell in progress, and it does not answer during the 2,048 cycles (41 us) of initialization after an engine reset.
+The queue-pair engine executes register accesses, doorbells, receive posts and send scheduling one at a time, and a waiting register access goes first.
+An access therefore waits behind at most one doorbell, post or scheduling step, and it sees the queues and the pool between two whole operations.
+The block does not answer during the 2,048 cycles (41 us) of initialization after an engine reset.
 
 .. list-table::
    :header-rows: 1
@@ -1499,6 +1523,15 @@ The block waits behind a doorbell in progress, and it does not answer during the
      - RO
      - 0
      - bits 15:0 port 0, bits 31:16 port 1, queue pairs waiting for the send scheduler
+
+A write of ``QP_CONTEXT`` applies from the next operation on.
+Later doorbells are checked against the new enable bit, and entries already queued still run after the bit is cleared.
+A receive entry takes its completion queue from the context when it is posted to the matcher, and a send entry when it is scheduled.
+A send queue joins the scheduler of the context's port when a doorbell finds it empty, and it stays with that port until it runs empty.
+A change of port therefore applies to sends rung after the queue has emptied, and the entries queued before it leave on the old port.
+
+An entry goes back to the pool, and counts in ``WQ_FREE`` again, when it is handed to the matcher or to a send channel, not when it completes.
+``ECC_INJECT`` acts on word 0 of the first entry of the next doorbell that is accepted, because a refused doorbell stores no word and leaves the injection armed.
 
 Tag matcher registers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1606,6 +1639,8 @@ DMA registers
      - 0
      - bits 12:0 live posted receives, bits 27:16 allocated unexpected slots, bits 29:28 arrivals waiting (ports 1 and 0)
 
+The host port answers each memory or doorbell request before it sends the next, so ``DMA_STATUS`` bit 0 reads 1 only while the engine still works on a request whose answer the port no longer waits for, after a time-out or a host-domain reset.
+
 Completion registers
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1661,7 +1696,7 @@ Completion registers
      - ``STAMP_PRESET_HIGH``
      - RW
      - 0
-     - bits 15:0, bits 47:32 of the preset, and a write loads the whole preset into the matcher's stamp counter and clears its exhausted flag (test only, see Limits)
+     - bits 15:0, bits 47:32 of the preset, and a write asks the matcher to load the whole preset into its stamp counter and clear its exhausted flag (test only, see Limits)
    * - 0x7080
      - ``COMPLETIONS_WRITTEN``
      - RO
@@ -1747,37 +1782,114 @@ In each case the ports in front of a domain in reset accept nothing, and the fir
 Ordering and races
 ------------------
 
-Where two requests meet on one address or resource, the outcome is given below or the order is said to be free.
+Where two requests meet on one address or resource, the outcome is given below or in the section named, or the order is said to be free.
+The host port executes host requests and register accesses one at a time in sequence order, and each is complete at its target before the next starts (see `Busy and refusal`_).
+Two host requests therefore meet only after a time-out, as `Time-outs`_ gives, and every case below is a host request meeting the engine or two engine units meeting each other.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - an arrival and a post on the same key
-     - The matcher applies arrivals and posts one at a time, and the order between an arrival and a post that meet is free. The result is what sequential MPI matching gives in the order chosen. Posts keep their doorbell order and the arrivals of one port keep their arrival order.
-   * - arrivals on the two ports
-     - The order between the ports is free. Each port's messages are matched in the order they arrived on that port.
-   * - a host write and a deposit to the same address
-     - Both writes land, byte by byte with masks, and a byte written by both ends with either value, so the order is free. The host must not write a buffer that a posted receive owns, nor the bounce region.
-   * - a host write and the payload read of a send
-     - A send reads its payload when the scheduler hands it to the send channel, which can be any time after its doorbell, so the message carries old or new bytes and the order is free. The host must leave a send buffer unchanged until the send completes.
-   * - a doorbell and a register write
-     - The host port executes them one at a time in sequence order, and each is complete before the next starts. A doorbell is checked against the context written before it. An entry already queued takes its completion queue from the context when it is posted or scheduled, not when it was rung. Disabling a queue pair refuses later doorbells but does not remove queued entries. The port of a queue pair must not change while it has send entries queued.
+   * - a register access and the hardware updating that register
+     - A read sees the value of one cycle (see `Registers`_). The queue-pair engine and the completion unit serve an access between two whole operations (see `Queue-pair engine registers`_ and `Completion and event queues`_).
+   * - a ``QP_CONTEXT`` write and entries already queued
+     - given in `Queue-pair engine registers`_
    * - two doorbells to one queue pair
      - They run in sequence order, so the entries of the first come before those of the second. Sends of one queue pair leave in doorbell order, and receive entries of all queue pairs are posted in doorbell order.
-   * - completions of one queue from different sources
-     - The completion unit takes its sources round robin, so the order between sources is free. Send completions of one port keep their send order, including ``QUEUE_ERROR`` entries, which take their place in it. Receive completions come from the two ports' deposits, the bounce copies and refused posts, and the host must pair them with receives by ``request_id``.
-   * - a host read of a completion queue and the engine's write
-     - An entry lies in one 32-byte burst, and each burst is read or written whole, so the host sees the old or the new entry whole and tells them apart by ``phase``. ``CQ_PRODUCER`` advances when the entry is handed to the memory port, which can be before it is written, so the host must use ``phase`` and not ``CQ_PRODUCER`` to find valid entries. The payload of a receive is written before its completion entry, so an entry seen valid means its payload can be read.
-   * - a write of ``CQ_CONSUMER`` or ``CQ_SIZE`` and a completion
-     - The completion unit serves a register access and a completion write one at a time, and the order between them is free. A completion decided before a consumer write can be dropped although the write made room. A queue must be set up before a queue pair that names it is enabled.
-   * - a soft reset and traffic
-     - Work in flight at the reset ends as `Reset behaviour`_ gives. The response to a ``SOFT_RESET`` write that resets the host domain may be lost, and the host then sends ``SYNC``.
-   * - the two SDRAM channels
-     - The channels run independently and have no order between them. A host request that spans both is answered after both, and a completion waits for the deposit writes of both.
+   * - a refused doorbell and the doorbells after it
+     - given in `Sequence window and status cache`_, and for a doorbell cut short by a reset or a time-out in `Busy and refusal`_. Note that a doorbell refused with ``ADDRESS_ERROR`` advances the expected number, so the doorbells after it run without it.
+   * - an arrival and a post on the same key
+     - The matcher applies arrivals and posts one at a time, and the order between an arrival and a post that meet is free. When both wait to commit, the side that did not commit last goes first. The result is what sequential MPI matching gives in the order chosen, and `Matching results`_ gives what each result shows. Posts keep their doorbell order and the arrivals of one port keep their arrival order.
+   * - arrivals on the two ports
+     - The matcher takes the ports in turn when both offer an arrival, and the order between the ports is free. Each port's messages are matched in the order they arrived on that port.
+   * - a post and an arrival waiting at a port head
+     - The post takes the oldest matching unexpected message if there is one, and otherwise the waiting arrival, the one that began waiting first when the heads of both ports match. A re-walk of that arrival that is already under way then ends without a result, so the message is delivered once.
+   * - a freed unexpected slot and the waiting arrivals
+     - given in `Limits`_
+   * - two writes to one node-memory byte (host write, deposit, copy, completion or event)
+     - Each channel writes requests in the order that its arbiter grants them, and the arbiter takes the units in turn, so a byte written by two units ends with either value and the order is free. Receives whose buffers overlap therefore get both deposits byte by byte. The host must not write a buffer that a posted receive owns, nor the bounce region.
+   * - a host write and the payload read of a send
+     - A send reads its payload when the scheduler hands it to the send channel, which can be any time after its doorbell, so the message carries old or new bytes and the order is free. The host must leave a send buffer unchanged until the send completes.
    * - a read and a write of one node-memory address
      - Reads and writes are not ordered in the memory controllers, so a read of bytes whose write is not yet complete sees old or new data, burst by burst. A host read after a write answered ``OK`` sees the new data.
+   * - the two SDRAM channels
+     - The channels run independently and have no order between them. A host request that spans both is answered after both, and a completion waits for the deposit writes of both.
+   * - completions of one queue from different sources
+     - The completion unit takes its sources in turn, so the order between sources is free. Each source keeps its own order. Send completions of one port keep their send order, including ``QUEUE_ERROR`` entries. Receive completions come from the deposits of each port in arrival order, the copies in post order, ``LIST_FULL`` results in post order and malformed receive entries as they reach the head of the receive list. The host must pair receive completions with receives by ``request_id``.
+   * - a host read of a completion queue and the engine's write
+     - An entry lies in one 32-byte burst, and each burst is read or written whole, so the host sees the old or the new entry whole and tells them apart by ``phase``. ``CQ_PRODUCER`` advances when the entry is handed to the memory port, which can be before it is written, so the host must use ``phase`` and not ``CQ_PRODUCER`` to find valid entries. The payload of a receive is written before its completion entry, so an entry seen valid means its payload can be read.
+   * - a completion-queue register write and a completion
+     - given in `Completion and event queues`_
+   * - events of several sources in one cycle
+     - given in `Event entry`_
+   * - a ``STAMP_PRESET_HIGH`` write and matcher traffic
+     - given in `Limits`_
+   * - a forced retrain and a retrain in progress
+     - given in `Link port registers`_
+   * - a memory-domain reset and an operation on node memory
+     - given in `Memory reset and operations`_
+   * - a soft reset and traffic
+     - Work in flight at the reset ends as `Reset behaviour`_ gives. The response to a ``SOFT_RESET`` write that resets the host domain may be lost, and the host then sends ``SYNC``.
+
+Matching results
+~~~~~~~~~~~~~~~~
+
+Each arrival and each post ends in one of the results below when the matcher commits it.
+The matcher's counts and waiting bits change during the commit, and ``UNEXPECTED_COUNT`` falls only when the copy out of a slot has read it.
+``MESSAGES_RECEIVED`` counts every message of a port once its last word has left the receive buffer, whatever its result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Registers
+     - Node memory and completions
+   * - an arrival takes a posted receive
+     - ``POSTED_COUNT`` falls by one
+     - the message is deposited in the receive's buffer, then the port writes the receive completion
+   * - an arrival joins the unexpected list
+     - ``UNEXPECTED_COUNT`` and the port's ``MESSAGES_UNEXPECTED`` rise by one
+     - the message is written to its bounce slot, with no completion
+   * - an arrival finds the unexpected list full
+     - the port's waiting bit rises (``STATUS`` bits 1:0 and ``MATCHER_LISTS`` bits 29:28)
+     - nothing until the arrival is served
+   * - a post takes an unexpected message
+     - ``COPIES`` rises when the copy completes
+     - the copy waits until the whole message is in its slot, copies it to the receive's buffer and writes the receive completion with the message's port
+   * - a post takes the arrival waiting at a port head
+     - that port's waiting bit falls, and no count changes
+     - as for an arrival that takes a posted receive, with no bounce slot and no copy
+   * - a post joins the posted list
+     - ``POSTED_COUNT`` rises by one
+     - nothing
+   * - a post misses with the posted list full
+     - no count changes
+     - a receive completion with ``LIST_FULL`` and length 0
+
+Memory reset and operations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every transfer that has not completed when a memory-domain reset starts is lost, and the operation that owns it ends as below.
+An engine operation that asks for node memory while the domain is in reset waits and runs after the controller has initialized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Outcome
+   * - host memory write or read
+     - given in `Busy and refusal`_
+   * - deposit into a posted receive
+     - receive completion with ``MEMORY_ERROR``
+   * - write of an unexpected message to its bounce slot
+     - the message stays in the unexpected list, and the receive that takes it completes with ``MEMORY_ERROR`` after its copy
+   * - copy out of a bounce slot
+     - receive completion with ``MEMORY_ERROR``, and the slot is freed
+   * - payload read of a send
+     - the message is not sent and completes with ``MEMORY_ERROR``, except in the service image for a message published before its last read (an unaligned message of more than 4,064 bytes), which is sent with zeros in place of the lost words and completes with ``OK``
+   * - completion or event write
+     - the entry is missing from its queue, its index is still used and ``WRITE_ERRORS`` rises
 
 Limits
 ------
@@ -1787,7 +1899,7 @@ Limits
 - A message longer than the receive buffer deposits the buffer length and completes with ``TRUNCATED``. The rest of its payload is dropped.
 - The posted list holds 512 receives per posted bank (4,096 compute, 2,048 service). A receive that misses when it is full completes with ``LIST_FULL`` and length 0 and is not posted.
 - The unexpected list holds 2,048 messages, and a slot stays allocated until its copy has finished. An arrival that finds all slots allocated waits at the head of its port, which takes no further message and withholds credit from its peer. It is served when a receive that matches it is posted or when a slot is freed and it is walked again. When arrivals of both ports wait, a freed slot goes to the one that began waiting first, except that an arrival taken before the slot was freed may take it first, and the other waiting arrival is then served by the next freed slot.
-- The matcher gives each receive and message a 48-bit stamp. When the stamp counter passes 0xFFFF_FFFF_FFFD it raises ``STAMP_EXHAUSTED`` and takes no further arrival or post until an engine reset. ``STAMP_PRESET_HIGH`` is a test hook, and a preset below a live entry's stamp hides that entry.
+- The matcher gives each receive and message a 48-bit stamp. When the stamp counter passes 0xFFFF_FFFF_FFFD it raises ``STAMP_EXHAUSTED`` and takes no further arrival or post until an engine reset. ``STAMP_PRESET_HIGH`` is a test hook, and a preset below a live entry's stamp hides that entry. The matcher takes the preset only when it has no arrival or post in progress and its bin sweep has ended, in the cycle of the write. Otherwise the write is acknowledged and ignored, so a test reads ``STAMP_LOW`` and ``STAMP_HIGH`` back.
 - A doorbell carries 1 to 32 entries. The work-queue pool holds 2,048 entries for all queue pairs together, and a doorbell that does not fit is refused whole with ``QUEUE_FULL`` (see ``WQ_FREE``).
 - A completion queue holds at most ``size - 1`` unconsumed entries, and the event queue likewise. Beyond that entries are dropped as described in `Completion and event queues`_.
 - Each port keeps up to 31 sent messages waiting for acknowledgement, and its send channel starts no further message while that queue is full.
