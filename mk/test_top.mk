@@ -82,23 +82,42 @@ test-top-faults:
 	$(PYTHON) scripts/mutation.py run --state long --timeout 5400
 
 # NETLIST SMOKE TEST
-# The chip top is synthesized as the flow does it and written as Verilog,
-# with two changes for the simulation. The PLL model takes only the
-# parameters that set its clocks, so the eight that the netlist sets to their
-# defaults are removed. The bidirectional pads go back from TRELLIS_IO to BB,
-# because Verilator cannot take the tristate of the library's TRELLIS_IO
-# through the kept hierarchy, and the BB model adds the board delays of the
-# RTL run.
+# The main case runs on the netlist that place and route reads, taken back
+# from JSON into Verilog with two changes for the simulation. The PLL model
+# takes only the parameters that set its clocks, so the eight that the
+# netlist sets to their defaults are removed. The bidirectional pads go back
+# from TRELLIS_IO to BB, because Verilator cannot take the tristate of the
+# library's TRELLIS_IO through the kept hierarchy, and the BB model adds the
+# board delays of the RTL run.
+TOP_NETLIST = $(TOP_OUT)/netlist
 TOP_PLL_DEFAULTS := INT_LOCK_STICKY OUTDIVIDER_MUXA OUTDIVIDER_MUXB OUTDIVIDER_MUXC OUTDIVIDER_MUXD \
 	PLL_LOCK_DELAY REFIN_RESET SYNC_ENABLE
 
-$(TOP_BUILD)/netlist/nic_top.v: $(FLOW_LISTS) $(FLOW_SOURCES) | check-variant
-	@mkdir -p $(TOP_BUILD)/netlist
-	yosys -q -l $(TOP_BUILD)/netlist/synth.log -p "$(FLOW_READ) \
-	  -f $(FLOW_SHELL_LIST) -f $(FLOW_ENGINE_LIST) -f syn/files_top.f --top nic_top; $(FLOW_KEEP); \
-	  synth_ecp5 -nowidelut -top nic_top; setparam $(addprefix -unset ,$(TOP_PLL_DEFAULTS)) t:EHXPLLL; \
+# The JSON holds every library cell as an empty box, and so would a module
+# left out of the chip assembly. All boxes are deleted and the ECP5 library
+# read in their place, so hierarchy -check fails on any instance that has no
+# module with contents.
+define top_netlist_convert
+yosys -q -l $(3) -p "read_json $(1); delete =A:blackbox; \
+	  read_verilog -lib +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v; hierarchy -check -top nic_top; \
+	  setparam $(addprefix -unset ,$(TOP_PLL_DEFAULTS)) t:EHXPLLL; \
 	  select -assert-none t:TRELLIS_IO r:DIR=BIDIR %d; chtype -set BB t:TRELLIS_IO; setparam -unset DIR t:BB; \
-	  write_verilog -noattr $@"
+	  write_verilog -noattr $(2)"
+endef
+
+.PHONY: test-top-netlist-negative release-netlist
+
+$(TOP_NETLIST)/nic_top.v: $(FLOW_VARIANT)/nic_top.json | check-variant
+	@mkdir -p $(TOP_NETLIST)
+	$(call top_netlist_convert,$<,$@,$(TOP_NETLIST)/convert.log)
+
+# The shell of this netlist exists only as an empty box.
+test-top-netlist-negative:
+	@mkdir -p $(TOP_BUILD)/netlist_negative
+	! $(call top_netlist_convert,tests/cases/netlist_empty_shell.json,$(TOP_BUILD)/netlist_negative/nic_top.v,$(TOP_BUILD)/netlist_negative/convert.log)
+	grep -q "shell_top' referenced in module .*nic_top' in cell .*shell' is not part of the design" \
+	  $(TOP_BUILD)/netlist_negative/convert.log
+	@echo "empty shell box refused"
 
 # The netlist gives about 350 MB of C++, so it is compiled with light
 # optimization, which takes about half an hour on one core and still
@@ -108,34 +127,54 @@ $(TOP_BUILD)/netlist/nic_top.v: $(FLOW_LISTS) $(FLOW_SOURCES) | check-variant
 # pad cells use the same models as the RTL run.
 TOP_CELLS_SIM = $(addprefix $(shell yosys-config --datdir)/ecp5/,common_sim.vh ccu2c_sim.vh)
 
-$(TOP_BUILD)/netlist/top_tb: $(TOP_BUILD)/netlist/nic_top.v tb/top/dp16kd.sv $(TOP_PRIMITIVES) $(TOP_MODELS) $(TOP_TB)
-	$(TOP_VERILATOR) -DNETLIST -DNO_INCLUDES -Wno-MODDUP -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
-		--Mdir $(TOP_BUILD)/netlist/verilator -o ../top_tb \
-		$(TOP_CELLS_SIM) tb/top/dp16kd.sv $(TOP_BUILD)/netlist/nic_top.v $(TOP_PRIMITIVES) $(TOP_MODELS) $(TOP_TB) \
-		> $(TOP_BUILD)/netlist/build.log 2>&1 || { tail -30 $(TOP_BUILD)/netlist/build.log; exit 1; }
+$(TOP_NETLIST)/top_tb: $(TOP_NETLIST)/nic_top.v tb/top/dp16kd.sv $(TOP_PRIMITIVES) $(TOP_MODELS) $(TOP_TB)
+	$(TOP_VERILATOR) $(TOP_DEFINE_$(VARIANT)) -DNETLIST -DNO_INCLUDES -Wno-MODDUP \
+		-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --Mdir $(TOP_NETLIST)/verilator -o ../top_tb \
+		$(TOP_CELLS_SIM) tb/top/dp16kd.sv $< $(TOP_PRIMITIVES) $(TOP_MODELS) $(TOP_TB) \
+		> $(TOP_NETLIST)/build.log 2>&1 || { tail -30 $(TOP_NETLIST)/build.log; exit 1; }
 
-test-top-netlist: $(TOP_BUILD)/netlist/top_tb $(TOP_BUILD)/main.script
-	$(call top_run,$<,main,14400,1500,$(TOP_BUILD)/netlist)
+test-top-netlist: $(TOP_NETLIST)/top_tb $(TOP_OUT)/main.script
+	$(call top_run,$<,main,3600,1500,$(TOP_NETLIST))
 
 # FOUR-STATE RUN
 # Icarus takes the packages first and the testbench before the RTL, so that
 # every module without a timescale of its own gets the testbench's.
+TOP_FOURSTATE = $(TOP_OUT)/fourstate
 TOP_PACKAGES = $(filter %_pkg.sv,$(TOP_RTL))
 TOP_FOURSTATE_WINDOW ?= 250
 
 test-top-fourstate: $(TOP_RTL) $(TOP_PRIMITIVES) $(TOP_MODELS) tb/top/link_channel.sv tb/top/top_node.sv \
-		tb/top/fourstate_tb.sv
-	@mkdir -p $(TOP_BUILD)/fourstate
-	iverilog -g2012 -s fourstate_tb -o $(TOP_BUILD)/fourstate/fourstate_tb.vvp $(TOP_PACKAGES) \
+		tb/top/fourstate_tb.sv | check-variant
+	@mkdir -p $(TOP_FOURSTATE)
+	iverilog -g2012 $(TOP_DEFINE_$(VARIANT)) -s fourstate_tb -o $(TOP_FOURSTATE)/fourstate_tb.vvp $(TOP_PACKAGES) \
 		tb/top/link_channel.sv tb/top/top_node.sv tb/top/fourstate_tb.sv $(TOP_MODELS) $(TOP_PRIMITIVES) \
-		$(filter-out $(TOP_PACKAGES),$(TOP_RTL)) > $(TOP_BUILD)/fourstate/build.log 2>&1 \
-		|| { grep -v "sorry: constant selects" $(TOP_BUILD)/fourstate/build.log | tail -20; exit 1; }
-	timeout 3600 vvp -n $(TOP_BUILD)/fourstate/fourstate_tb.vvp +window_us=$(TOP_FOURSTATE_WINDOW) \
-		> $(TOP_BUILD)/fourstate/fourstate.log 2>&1; status=$$?; grep -E "FAIL|passed,|checking" \
-		$(TOP_BUILD)/fourstate/fourstate.log | head -40; exit $$status
-	@grep -q "^[0-9]* passed, 0 failed$$" $(TOP_BUILD)/fourstate/fourstate.log
-	! timeout 600 vvp -n $(TOP_BUILD)/fourstate/fourstate_tb.vvp +window_us=20 +plant_unknown \
-		> $(TOP_BUILD)/fourstate/planted.log 2>&1
-	grep -q "^FAIL: led\[3\] unknown at" $(TOP_BUILD)/fourstate/planted.log
-	grep -q "^72 passed, 1 failed$$" $(TOP_BUILD)/fourstate/planted.log
-	@echo "planted unknown on led[3] caught"
+		$(filter-out $(TOP_PACKAGES),$(TOP_RTL)) > $(TOP_FOURSTATE)/build.log 2>&1 \
+		|| { grep -v "sorry: constant selects" $(TOP_FOURSTATE)/build.log | tail -20; exit 1; }
+	timeout 3600 vvp -n $(TOP_FOURSTATE)/fourstate_tb.vvp +window_us=$(TOP_FOURSTATE_WINDOW) \
+		> $(TOP_FOURSTATE)/fourstate.log 2>&1; status=$$?; grep -E "FAIL|passed,|checking" \
+		$(TOP_FOURSTATE)/fourstate.log | head -40; exit $$status
+	@grep -q "^[0-9]* passed, 0 failed$$" $(TOP_FOURSTATE)/fourstate.log
+	! timeout 600 vvp -n $(TOP_FOURSTATE)/fourstate_tb.vvp +window_us=20 +plant_unknown \
+		> $(TOP_FOURSTATE)/planted.log 2>&1
+	grep -q "^FAIL: led\[3\] unknown at" $(TOP_FOURSTATE)/planted.log
+	grep -q "^72 passed, 1 failed$$" $(TOP_FOURSTATE)/planted.log
+	@echo "planted unknown on led[3] caught ($(VARIANT) image)"
+
+# RELEASE STEP
+# The two images run side by side on two cores each. Both netlists are
+# synthesized first, one after the other, because they share the shell
+# netlist and two makes must not build it at once.
+release-netlist:
+	$(MAKE) synth VARIANT=compute
+	$(MAKE) synth VARIANT=service
+	$(MAKE) test-top-netlist-negative
+	$(MAKE) -j2 --output-sync=recurse release-fourstate-compute release-fourstate-service
+	$(MAKE) -j2 --output-sync=recurse release-netlist-compute release-netlist-service
+
+.PHONY: release-fourstate-compute release-fourstate-service release-netlist-compute release-netlist-service
+
+release-fourstate-compute release-fourstate-service: release-fourstate-%:
+	$(MAKE) test-top-fourstate VARIANT=$*
+
+release-netlist-compute release-netlist-service: release-netlist-%:
+	$(MAKE) test-top-netlist VARIANT=$* TOP_JOBS=2

@@ -28,6 +28,12 @@ module fourstate_tb;
   // pins, and the RGMII data while TX_CTL is low.
   localparam int CONTROLS = 73;
 
+`ifdef NIC_VARIANT_SERVICE
+  localparam string IMAGE = "service";
+`else
+  localparam string IMAGE = "compute";
+`endif
+
   logic [CONTROLS-1:0] controls;
 
   assign controls = {
@@ -81,7 +87,7 @@ module fourstate_tb;
     // PLL lock is on led[0], and the domain resets follow it through their synchronizers
     wait (node.led[0] === 1'b1);
     #(1000.0);
-    $display("checking control outputs from %0.3f us", $realtime / 1000.0);
+    $display("checking control outputs of the %s image from %0.3f us", IMAGE, $realtime / 1000.0);
     checking = 1'b1;
     sample();
 
