@@ -1098,7 +1098,7 @@ Link events wait in an 8-entry FIFO per port, and a ninth event of one port is l
 
 The event queue takes its sources in turn (each link port, the queue-pair engine, the matcher, the memory domain and the completion overflows), so events of different sources raised close together have no order between them.
 Events of one source keep their order.
-``time`` is taken when the event writer prepares the entry, not when the cause occurs, so it trails the cause by the time the event waited and never decreases from one entry of the queue to the next.
+``time`` is taken when the event writer prepares the entry, not when the cause occurs, so it trails the cause by the time the event waited and rises from each entry of the queue to the next, modulo 2\ :sup:`32`.
 
 Completion and event queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1756,7 +1756,7 @@ In each case the ports in front of a domain in reset accept nothing, and the fir
    * - 2
      - ``memory``
      - Memory requests and the SDRAM blocks are answered ``BUSY``. A ``MEMORY_RESET`` event is raised. After release the controllers initialize the devices for 200 us, and requests wait for it. ``sdram_*_cke`` stays high.
-     - An engine operation that loses a transfer completes with ``MEMORY_ERROR``. A host request in flight is answered ``MEMORY_ERROR`` and does not advance the expected number. Node-memory contents are not guaranteed.
+     - An engine operation that loses a transfer ends as `Memory reset and operations`_ gives. A host request in flight is answered ``MEMORY_ERROR`` and does not advance the expected number. Node-memory contents are not guaranteed.
      - resends the refused request, sets up the completion and event queues again because an entry written around the reset can be missing (counted in ``WRITE_ERRORS``), and reloads node memory if it needs its contents
    * - 3
      - ``ethernet_rx``
