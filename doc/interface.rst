@@ -1880,7 +1880,7 @@ An engine operation that asks for node memory while the domain is in reset waits
      - Outcome
    * - host memory write or read
      - given in `Busy and refusal`_
-   * - deposit into a posted receive
+   * - deposit into a receive buffer
      - receive completion with ``MEMORY_ERROR``
    * - write of an unexpected message to its bounce slot
      - the message stays in the unexpected list, and the receive that takes it completes with ``MEMORY_ERROR`` after its copy
