@@ -1,0 +1,250 @@
+Clock and reset plan
+====================
+
+The chip runs from one 25 MHz board oscillator and from the clocks that arrive with the data of the two peers and the Ethernet PHY.
+Three PLLs on one 750 MHz VCO plan make every internal clock.
+The lower-left PLL sits on the reference pin and makes the engine clock, the memory clock and the two SDRAM capture clocks.
+The upper-left and upper-right PLLs each make the 150 MHz edge clock of one link port, from which a CLKDIVF divides that port's 75 MHz local clock.
+Each received link clock is divided the same way.
+The PLL settings and their phases are derived in the Clocks and PLLs part of the specification's shell section, and the LPF constrains every clock listed below.
+
+Clocks
+------
+
+The table names each clock by its net in the chip netlist, as the LPF and the nextpnr reports do.
+The buffer column is taken from the pack log of the compute image (``nextpnr-ecp5 --pack-only``), which promotes ten clocks to global buffers (DCCA) and the four link edge clocks to bank edge clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock net
+     - Source
+     - Frequency
+     - Buffer
+     - Runs
+   * - ``clk_reference``
+     - pin W2 (LLC_GPLL0T_IN), board oscillator
+     - 25 MHz
+     - global
+     - the three PLL inputs, the soft-reset hold and the request copies of the clock unit
+   * - ``clk_engine``
+     - lower-left PLL, CLKOP
+     - 50 MHz
+     - global
+     - every engine unit, both link layers, the host protocol, the register bus, the shell-engine boundary, the global registers, the link retrain control and the received-clock monitors
+   * - ``shell.clk_memory``
+     - lower-left PLL, CLKOS
+     - 125 MHz
+     - global
+     - both SDRAM controllers and the Ethernet transmit MAC, and through ODDRX1F cells the ``sdram_a_clock``, ``sdram_b_clock`` and ``rgmii_tx_clock`` pins
+   * - ``shell.clk_capture[0]``, ``shell.clk_capture[1]``
+     - lower-left PLL, CLKOS2 and CLKOS3
+     - 125 MHz, 1.33 ns after ``clk_memory``
+     - global
+     - the DQ and DQM I/O registers of SDRAM channel A and B
+   * - ``shell.clk_link_edge[p]``
+     - upper-left PLL (port 0), upper-right PLL (port 1), CLKOP
+     - 150 MHz
+     - ECLKSYNCB to ECLK0 of bank 7 (port 0) or bank 2 (port 1)
+     - the five ODDRX2F cells of the port (four lanes and ``link<p>_tx_clock``)
+   * - ``shell.link<p>.phy.clk_link_local``
+     - CLKDIVF, transmit edge clock divided by 2
+     - 75 MHz
+     - global
+     - the ``link_local`` domain of the port
+   * - ``link<p>_rx_clock``
+     - pin N6 (port 0) or N21 (port 1), forwarded by the peer
+     - 150 MHz
+     - ECLKSYNCB to ECLK1 of bank 7 or bank 2
+     - the four IDDRX2F cells of the port
+   * - ``shell.link<p>.phy.clk_link_rx``
+     - CLKDIVF, receive edge clock divided by 2
+     - 75 MHz
+     - global
+     - the ``link_rx`` domain of the port
+   * - ``rgmii_rx_clock``
+     - pin H2 (PCLKT6_0), from the PHY
+     - 125 MHz
+     - global
+     - the Ethernet receive MAC (``clk_ethernet_rx`` inside ``host_port``)
+
+The image uses three of the four PLLs, all four CLKDIVF, four of the ten ECLKSYNCB and ten of the 56 DCCA.
+The lower-right PLL stays free, and a new divided clock would need a CLKDIVF that the device does not have.
+MDC is not a clock net. It is a 2.08 MHz output toggled by logic on ``clk_engine``.
+
+Related and asynchronous clocks
+-------------------------------
+
+Clocks are related when nextpnr times the paths between them, and every other pair is asynchronous and crosses only through a cell.
+
+- ``clk_memory`` and the two capture clocks come from one PLL with a defined phase. The SDRAM write data passes from the falling edge of ``clk_memory`` to the capture clock, and read data from the capture clock back to ``clk_memory``, as timed paths.
+- Each edge clock and the clock divided from it form a gearing pair. The transfer inside IDDRX2F and ODDRX2F is not timed by nextpnr, and its margin is argued in the physical layer part of the specification's link section.
+- ``clk_engine`` shares the lower-left PLL with ``clk_memory``, but we treat the pair as asynchronous, so the engine and memory sides meet only in crossing FIFOs and bridges.
+- The upper PLLs take the reference through the fabric, so the link edge clocks have an unknown phase against the lower-left PLL and are asynchronous to it.
+- The received link clocks drift with the peer's oscillator, and ``rgmii_rx_clock`` with the PHY's, so both are asynchronous to every internal clock.
+- ``clk_reference`` is asynchronous to every PLL output.
+
+Crossings
+---------
+
+Every crossing is one of the cells named in the Clock crossings part of the specification's shell section, which also lists each crossing and states the rule that bounds it.
+``scripts/check_crossings.py`` reads the routed delay of each clock pair from the nextpnr report and compares it with ``constraints/crossings.csv``, where each bound is one period of the faster clock of the pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Crossings
+     - Bound
+   * - ``clk_engine``
+     - ``clk_memory``, ``rgmii_rx_clock`` and back
+     - crossing FIFOs of the SDRAM controllers and the host port, register bridges, status synchronizers
+     - 8.00 ns
+   * - ``clk_engine``
+     - link local and receive clocks and back
+     - crossing FIFOs of each physical layer, status synchronizers, the retrain and hold resets
+     - 13.33 ns
+   * - ``clk_engine``
+     - ``clk_reference`` and back
+     - soft-reset bridge
+     - 20.00 ns
+   * - ``clk_reference``
+     - every other clock
+     - request copies into reset synchronizers
+     - 8.00 ns (125 MHz clocks), 13.33 ns (link clocks), 20.00 ns (``clk_engine``)
+   * - link receive clock
+     - link local clock of the same port, and back
+     - elastic buffer, training synchronizers
+     - 13.33 ns
+   * - falling ``clk_memory``
+     - capture clock
+     - SDRAM write data, DQM and DQ release
+     - 5.03 ns
+   * - capture clock
+     - ``clk_memory``
+     - SDRAM read data
+     - 6.37 ns
+   * - reset requests and input pins
+     - every clock
+     - set inputs of the request copies, the board-reset synchronizers, the MDIO input synchronizer
+     - one period of the destination clock
+   * - every clock
+     - output pins
+     - LEDs, MDC and PHY reset on ``clk_engine``, SDRAM and RGMII pins on ``clk_memory``
+     - one period of the source clock
+
+Resets
+------
+
+Every clock domain has a reset of its own, asserted asynchronously and released on two edges of the domain's clock.
+The domains, their register bits and what each one clears are listed in the Resets section of the specification.
+What a reset of one domain alone does to the others and to transfers in flight is given in its Reset behaviour section.
+
+Sources
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Domains
+     - Notes
+   * - board reset pin (``reset_button_n``, active low)
+     - every domain, the PLLs, the reference-clock logic and the global registers
+     - the only reset of the PLLs and of the global registers, so ``SCRATCH`` survives every other reset
+   * - loss of lock of any PLL
+     - every domain
+     - the chip reset request
+   * - ``SOFT_RESET`` bit of a domain
+     - that domain
+     - held for 64 reference cycles (2.56 us)
+   * - retrain trigger of a link port (lost lock, loss of the received clock, peer retrain, ``LINK_CONTROL``, a link-layer request)
+     - ``link_rx[p]`` and ``link_local[p]``
+     - at least 16 ``clk_engine`` cycles, from the retrain control of the physical layer
+   * - absent received clock of a link port
+     - ``link_rx[p]``
+     - held while the clock monitor sees no clock
+
+Request path
+~~~~~~~~~~~~
+
+The clock unit forms a chip reset request from the board pin and the three lock outputs, and ORs it with each domain's soft-reset hold into that domain's request.
+Every reset synchronizer then takes its request from a copy of its own on ``clk_reference``.
+A copy is two flops that its request sets asynchronously and that clear on the second reference edge after the request falls.
+A reset therefore still asserts at once, while its release is a timed path from a copy that the placer puts beside its synchronizer, so the release meets the ``clk_reference`` bounds of the crossing table.
+The retrain and hold resets of a link port are registers on ``clk_engine`` inside the physical layer, and the chip reset roots on ``clk_engine`` feed the chip-reset synchronizers of the link ports and the Ethernet receive side, so those releases are timed against the ``clk_engine`` bounds.
+
+The outputs of the clock unit and the local synchronizers of the SDRAM controllers are listed in the Reset controller part of the specification's shell section.
+The other units synchronize their resets as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Synchronizer
+     - Request
+     - Clock
+     - Clears
+   * - ``clock_reset``
+     - ``reference_reset_sync``
+     - board reset pin
+     - ``clk_reference``
+     - soft-reset hold counters and the reference side of the soft-reset bridge
+   * - ``clock_reset``
+     - ``global_reset_sync``
+     - board reset pin
+     - ``clk_engine``
+     - global registers, lock synchronizers, the engine side of the soft-reset bridge
+   * - ``engine_top``
+     - ``reset_stages``
+     - ``reset_engine``
+     - ``clk_engine``
+     - every engine unit
+   * - ``link_phy``, each port
+     - ``rx_reset_sync``
+     - ``link_rx[p]`` copy or the hold reset
+     - ``clk_link_rx``
+     - the ``link_rx`` domain
+   * - ``link_phy``, each port
+     - ``local_reset_sync``
+     - ``link_local[p]`` copy or the retrain reset
+     - ``clk_link_local``
+     - the ``link_local`` domain
+   * - ``link_phy``, each port
+     - ``elastic_write_reset_sync``, ``elastic_read_reset_sync``
+     - either reset source of the port
+     - ``clk_link_rx``, ``clk_link_local``
+     - both pointers of the elastic buffer, so they restart together
+   * - ``link_phy``, each port
+     - ``chip_reset_rx_sync``, ``chip_reset_local_sync``
+     - ``chip_reset_engine``
+     - ``clk_link_rx``, ``clk_link_local``
+     - the received-clock divider and the chip-reset inputs of the crossing FIFOs
+   * - ``host_port``
+     - ``u_rx_reset``
+     - ``ethernet_rx`` copy
+     - ``clk_ethernet_rx``
+     - the receive MAC, and a flop one cycle later for the receive crossing FIFO
+   * - ``host_port``
+     - ``u_rx_chip_reset``
+     - ``chip_reset_engine``
+     - ``clk_ethernet_rx``
+     - the receive-clock divider and the chip-reset input of the receive crossing FIFO
+
+Power-up and lock
+~~~~~~~~~~~~~~~~~
+
+The domains leave reset together, and no order between them is needed.
+Every crossing FIFO and bridge holds ``ready`` low until both of its sides are out of reset, and every port keeps ``ready`` low while the logic behind it is in reset.
+After configuration, or after the board reset pin is released, the sequence is as follows:
+
+#. The PLLs leave reset with the pin. The chip reset request stays asserted until all three report lock, and ``led[0]`` lights once they do.
+#. Every request copy releases on the second reference edge after lock, within 80 ns.
+#. Each root synchronizer releases on the second edge of its own clock after its copy, and a local synchronizer behind a root two edges later again.
+#. The SDRAM controllers wait 25,000 ``clk_memory`` cycles (200 us), precharge, refresh and load the mode register before the first request reaches the device. Requests are taken and queued in that time.
+#. Each link port trains with its peer (about 42 us a pass) and then synchronizes its link layer. The engine sees ``link_up`` and a ``PEER_EPOCH`` event.
+#. The host port answers ``UNSYNCED`` until the host sends ``SYNC``.
+
+A loss of lock later repeats the sequence from the second step without resetting the PLLs or the global registers.
+A soft reset of one domain holds that domain's copies for 64 reference cycles and then releases its synchronizers in the same way, while every other domain keeps running.
