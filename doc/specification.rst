@@ -8,7 +8,7 @@ The compute-node and service-node images are built from one source tree by the p
 
 This document fixes every format and interface before the RTL is written.
 The design of each unit follows in its own section, and the sizes and margins are derived in `Budgets`_.
-The pin and bank plan and the clock and reset plan are hand-off documents of their own, the Pin and bank plan and the Clock and reset plan.
+The pins and banks, the clocks and the reset order as the board and the integration see them are hand-off documents of their own, the Pin and bank plan and the Clock and reset plan.
 
 Variants
 --------
