@@ -80,7 +80,7 @@ Clocks are related when nextpnr times the paths between them, and every other pa
 - ``clk_memory`` and the two capture clocks come from one PLL with a defined phase. The SDRAM write data passes from the falling edge of ``clk_memory`` to the capture clock, and read data from the capture clock back to ``clk_memory``, as timed paths.
 - Each edge clock and the clock divided from it form a gearing pair. The transfer inside IDDRX2F and ODDRX2F is not timed by nextpnr, and its margin is argued in the physical layer part of the specification's link section.
 - ``clk_engine`` shares the lower-left PLL with ``clk_memory``, but we treat the pair as asynchronous, so the engine and memory sides meet only in crossing FIFOs and bridges.
-- The upper PLLs take the reference through the fabric, so the link edge clocks have an unknown phase against the lower-left PLL and are asynchronous to it.
+- The upper PLLs take the reference through the fabric, because their dedicated input pairs (C2/C1 and C25/C26) carry transmit lane 0 of the link ports. The link edge clocks therefore have an unknown phase against the lower-left PLL and are asynchronous to it.
 - The received link clocks drift with the peer's oscillator, and ``rgmii_rx_clock`` with the PHY's, so both are asynchronous to every internal clock.
 - ``clk_reference`` is asynchronous to every PLL output.
 
