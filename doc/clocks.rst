@@ -68,6 +68,8 @@ The buffer column is taken from the pack log of the compute image (``nextpnr-ecp
      - global
      - the Ethernet receive MAC (``clk_ethernet_rx`` inside ``host_port``)
 
+``make check-pin-table`` fails when a clock of the LPF is missing from this table or has another frequency here.
+
 The image uses three of the four PLLs, all four CLKDIVF, four of the ten ECLKSYNCB and ten of the 56 DCCA.
 The lower-right PLL stays free, and a new divided clock would need a CLKDIVF that the device does not have.
 MDC is not a clock net. It is a 2.08 MHz output toggled by logic on ``clk_engine``.

@@ -56,6 +56,7 @@ BOARD_PARTS = [
 parser = argparse.ArgumentParser(description="Write or check the generated pin tables of the pin and bank plan.")
 parser.add_argument("mode", choices=["write", "check"])
 parser.add_argument("--document", default="doc/pins.rst")
+parser.add_argument("--clocks", default="doc/clocks.rst")
 parser.add_argument("--lpf", default="constraints/nic.lpf")
 parser.add_argument("--top", default="rtl/top/nic_top.sv")
 parser.add_argument("--iodb", default=IODB)
@@ -68,7 +69,7 @@ def fail(message):
     sys.exit(1)
 
 
-for path in (arguments.document, arguments.lpf, arguments.top, arguments.iodb):
+for path in (arguments.document, arguments.clocks, arguments.lpf, arguments.top, arguments.iodb):
     if not Path(path).is_file():
         fail(f"missing file {path}")
 
@@ -142,9 +143,10 @@ for item in header.group(1).split(","):
 # LPF
 sites = {}
 settings = {}
+frequencies = {}
 statement = re.compile(r'^(?:LOCATE\s+COMP\s+"(?P<locate>[^"]+)"\s+SITE\s+"(?P<site>[^"]+)"'
                        r'|IOBUF\s+PORT\s+"(?P<iobuf>[^"]+)"(?P<attributes>(?:\s+\w+=\S+)+)'
-                       r'|FREQUENCY\s+(?:PORT|NET)\s+"[^"]+"\s+[\d.]+\s+MHZ'
+                       r'|FREQUENCY\s+(?:PORT|NET)\s+"(?P<clock>[^"]+)"\s+(?P<frequency>[\d.]+)\s+MHZ'
                        r'|BLOCK\s+\w+(?:\s+\w+)*)\s*;$', re.I)
 for number, line in enumerate(Path(arguments.lpf).read_text().splitlines(), 1):
     line = line.split("#", 1)[0].strip()
@@ -153,7 +155,9 @@ for number, line in enumerate(Path(arguments.lpf).read_text().splitlines(), 1):
     match = statement.match(line)
     if match is None:
         fail(f"{arguments.lpf}:{number}: cannot parse '{line}'")
-    if match.group("locate"):
+    if match.group("clock"):
+        frequencies[match.group("clock")] = float(match.group("frequency"))
+    elif match.group("locate"):
         if match.group("locate") in sites:
             fail(f"{arguments.lpf}:{number}: {match.group('locate')} located twice")
         sites[match.group("locate")] = match.group("site")
@@ -348,6 +352,49 @@ if arguments.mode == "write":
     print(f"pin_table: wrote {len(rows)} ports on {total_used} pins into {arguments.document}")
     sys.exit(0)
 
+# CLOCK TABLE
+# The clock table of the clock and reset plan is written by hand, so the
+# check only compares its nets and frequencies with the LPF.
+def list_tables(lines):
+    tables = []
+    for line in lines:
+        if line.startswith(".. list-table::"):
+            tables.append([])
+        elif tables and line.startswith("   * - "):
+            tables[-1].append([line[7:]])
+        elif tables and tables[-1] and line.startswith("     - "):
+            tables[-1][-1].append(line[7:])
+    return tables
+
+
+clock_tables = [rows for rows in list_tables(Path(arguments.clocks).read_text().splitlines())
+                if rows and rows[0][0] == "Clock net"]
+clock_rows = clock_tables[0] if len(clock_tables) == 1 else []
+if not clock_rows or clock_rows[0][0] != "Clock net":
+    fail(f"{arguments.clocks}: needs exactly one table with a 'Clock net' column")
+documented = {}
+for row in clock_rows[1:]:
+    frequency = re.match(r"([\d.]+) MHz", row[2] if len(row) > 2 else "")
+    names = re.findall(r"``([^`]+)``", row[0])
+    if frequency is None or not names:
+        fail(f"{arguments.clocks}: cannot read the clock row '{' | '.join(row)}'")
+    for name in names:
+        for expanded in sorted({name.replace("<p>", port).replace("[p]", f"[{port}]") for port in "01"}):
+            documented[expanded] = float(frequency.group(1))
+clock_errors = []
+for name, frequency in sorted(frequencies.items()):
+    if name not in documented:
+        clock_errors.append(f"{arguments.clocks}: LPF clock {name} is not in the clock table")
+    elif documented[name] != frequency:
+        clock_errors.append(f"{arguments.clocks}: {name} is {documented[name]:g} MHz, the LPF gives {frequency:g} MHz")
+for name in sorted(set(documented) - set(frequencies)):
+    clock_errors.append(f"{arguments.clocks}: {name} has no FREQUENCY in {arguments.lpf}")
+
+if clock_errors:
+    for message in clock_errors:
+        print(f"pin_table: {message}")
+    fail(f"{arguments.clocks} does not match {arguments.lpf}")
+
 if current_text != generated:
     difference = list(difflib.unified_diff(current_text.splitlines(), generated.splitlines(),
                                            f"{arguments.document}", f"from {arguments.lpf}", lineterm="", n=1))
@@ -357,4 +404,5 @@ if current_text != generated:
         if block not in current_text:
             print(f"pin_table: the row of {port} differs")
     fail(f"{arguments.document} does not match {arguments.lpf}")
-print(f"pin_table: {arguments.document} matches {arguments.lpf}: {len(rows)} ports on {total_used} of {len(balls)} pins")
+print(f"pin_table: {arguments.document} matches {arguments.lpf}: {len(rows)} ports on {total_used} of {len(balls)} pins, "
+      f"and {arguments.clocks} gives its {len(frequencies)} clocks")

@@ -62,6 +62,14 @@ if plant doc/pins.rst "$work/pins.rst" 's|- N6/N5$|- N6/N4|'; then
   expect_rejection "pair edited in the document" "does not match" --document "$work/pins.rst"
 fi
 
+if plant constraints/nic.lpf "$work/frequency.lpf" 's/PORT "rgmii_rx_clock" 125 MHZ;/PORT "rgmii_rx_clock" 100 MHZ;/'; then
+  expect_rejection "clock frequency changed in the LPF" "rgmii_rx_clock is 125 MHz, the LPF gives 100 MHz" --lpf "$work/frequency.lpf"
+fi
+
+if plant doc/clocks.rst "$work/clocks.rst" 's|^   \* - ``shell.clk_memory``$|   * - ``shell.clk_memory_fast``|'; then
+  expect_rejection "clock renamed in the clock table" "LPF clock shell.clk_memory is not in the clock table" --clocks "$work/clocks.rst"
+fi
+
 expect_rejection "missing LPF" "missing file" --lpf "$work/no_such_file.lpf"
 
 echo "test_pin_table: $passes passed, $failures failed"
