@@ -172,9 +172,9 @@ Request path
 ~~~~~~~~~~~~
 
 The clock unit forms a chip reset request from the board pin and the three lock outputs, and ORs it with each domain's soft-reset hold into that domain's request.
-Every reset synchronizer then takes its request from a copy of its own on ``clk_reference``.
+Each synchronizer that takes a domain or chip request from the clock unit gets it from a copy of its own on ``clk_reference``, 16 copies in all.
 A copy is two flops that its request sets asynchronously and that clear on the second reference edge after the request falls.
-A reset therefore still asserts at once, while its release is a timed path from a copy that the placer puts beside its synchronizer, so the release meets the ``clk_reference`` bounds of the crossing table.
+A reset therefore still asserts at once, while its release is a timed path from a copy that the placer puts beside its synchronizer, and the ``clk_reference`` rows of the crossing table bound it.
 The retrain and hold resets of a link port are registers on ``clk_engine`` inside the physical layer, and the chip reset roots on ``clk_engine`` feed the chip-reset synchronizers of the link ports and the Ethernet receive side, so those releases are timed against the ``clk_engine`` bounds.
 
 The outputs of the clock unit and the local synchronizers of the SDRAM controllers are listed in the Reset controller part of the specification's shell section.
