@@ -83,7 +83,7 @@ test-top-faults:
 
 # NETLIST SMOKE TEST
 # The main case runs on the netlist that place and route reads, taken back
-# from JSON into Verilog with two changes for the simulation. The PLL model
+# from JSON into Verilog with a few changes for the simulation. The PLL model
 # takes only the parameters that set its clocks, so the eight that the
 # netlist sets to their defaults are removed. The bidirectional pads go back
 # from TRELLIS_IO to BB, because Verilator cannot take the tristate of the
@@ -93,6 +93,13 @@ TOP_NETLIST = $(TOP_OUT)/netlist
 TOP_PLL_DEFAULTS := INT_LOCK_STICKY OUTDIVIDER_MUXA OUTDIVIDER_MUXB OUTDIVIDER_MUXC OUTDIVIDER_MUXD \
 	PLL_LOCK_DELAY REFIN_RESET SYNC_ENABLE
 
+# The SDRAM buffer model takes only REGMODE, so the other PDPW16KD
+# parameters are removed where they hold their library defaults. A parameter
+# with any other value stays and stops the Verilator build.
+TOP_RAM_DEFAULTS := ASYNC_RESET_RELEASE=SYNC CLKRMUX=CLKR CLKWMUX=CLKW CSDECODE_R=0b000 CSDECODE_W=0b000 \
+	DATA_WIDTH_R=36 DATA_WIDTH_W=36 GSR=ENABLED INIT_DATA=STATIC RESETMODE=SYNC \
+	$(foreach row,$(shell printf '%02X ' $$(seq 0 63)),INITVAL_$(row)=320'h0)
+
 # The JSON holds every library cell as an empty box, and so would a module
 # left out of the chip assembly. All boxes are deleted and the ECP5 library
 # read in their place, so hierarchy -check fails on any instance that has no
@@ -101,6 +108,7 @@ define top_netlist_convert
 yosys -q -l $(3) -p "read_json $(1); delete =A:blackbox; \
 	  read_verilog -lib +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v; hierarchy -check -top nic_top; \
 	  setparam $(addprefix -unset ,$(TOP_PLL_DEFAULTS)) t:EHXPLLL; \
+	  $(foreach default,$(TOP_RAM_DEFAULTS),setparam -unset $(firstword $(subst =, ,$(default))) t:PDPW16KD r:$(default) %i;) \
 	  select -assert-none t:TRELLIS_IO r:DIR=BIDIR %d; chtype -set BB t:TRELLIS_IO; setparam -unset DIR t:BB; \
 	  write_verilog -noattr $(2)"
 endef
