@@ -153,8 +153,8 @@ Domains whose clock lives in another unit receive the asynchronous request and s
      - ``reset_host``
      - ``clk_engine``
    * - memory (2)
-     - ``reset_memory``, ``reset_request_capture``
-     - ``clk_memory``, and by the SDRAM controllers to the capture clocks
+     - ``reset_request_memory[c]``, ``reset_request_capture[c]``
+     - by SDRAM controller ``c`` to ``clk_memory`` and its capture clock
    * - ethernet_rx (3)
      - ``reset_request_ethernet_rx``
      - by the host port to ``clk_ethernet_rx``
@@ -168,8 +168,13 @@ Domains whose clock lives in another unit receive the asynchronous request and s
      - ``reset_request_link_local[p]``
      - by the link port to ``clk_link_local[p]``
    * - chip
-     - ``chip_reset_engine``, ``chip_reset_memory``
-     - ``clk_engine``, ``clk_memory``; board reset and lock only, for the ``*_chip_reset`` inputs of the crossing FIFOs
+     - ``chip_reset_engine``, ``chip_reset_memory``, ``chip_reset_request_memory[c]``
+     - ``clk_engine``, ``clk_memory``, and by SDRAM controller ``c`` to ``clk_memory``; board reset and lock only, for the ``*_chip_reset`` inputs of the crossing FIFOs
+
+Every synchronizer takes its request from a copy of its own on the reference clock.
+A copy is two flops, set asynchronously by the domain's request and cleared on two reference edges after it falls, so a reset still asserts at once, and its release is a timed path from the copy to the synchronizer.
+The 16 copies are kept apart in synthesis, and the placer puts each beside its synchronizer, because one request net that reaches across the die took 9.0 to 13.7 ns and missed the crossing bound of one destination period (``runs/pnr_2971c2f.md``).
+The SDRAM channels take their memory and chip-memory requests as copies and synchronize them in the channel, so no memory-domain root crosses the die.
 
 The synchronizers in ``clock_reset`` are the roots of a reset tree.
 A unit that lies far from the clock unit does not use a root directly.
@@ -194,7 +199,7 @@ Synthesis merges reset flops that have the same clock and the same input, so two
      - ``channel_chip_reset_engine``, ``clk_engine``
      - ``*_chip_reset`` of the FIFOs, ``memory_in_reset`` synchronizer
    * - each SDRAM controller
-     - ``reset_memory``
+     - ``reset_request_memory[c]`` (a request copy)
      - ``channel_reset_memory``, ``clk_memory``
      - memory sides of the FIFOs, ``memory_in_reset`` synchronizer, the core reset flop
    * - each SDRAM controller
@@ -202,11 +207,11 @@ Synthesis merges reset flops that have the same clock and the same input, so two
      - ``core_reset_memory``, ``clk_memory`` (one flop, a cycle later)
      - scheduler, buffers, registers, bridge destination, core pin stages, the reset flops of the five pin groups
    * - each SDRAM controller
-     - ``chip_reset_memory``
+     - ``chip_reset_request_memory[c]`` (a request copy)
      - ``channel_chip_reset_memory``, ``clk_memory``
      - ``*_chip_reset`` of the FIFOs, CKE register
    * - each SDRAM controller
-     - ``reset_request_capture`` (asynchronous)
+     - ``reset_request_capture[c]`` (a request copy)
      - ``reset_capture``, ``clk_capture[c]``
      - the four DQM registers
 
@@ -218,7 +223,7 @@ The device does not drive DQ in that time, because no READ can reach it after th
 DQM keeps its asynchronous preset, so a write burst cut by the reset is masked at once.
 
 A write of ones to ``SOFT_RESET`` gathers the bits on ``clk_engine`` and sends them through a ``cdc_handshake`` to the reference clock, which runs while a PLL is unlocked.
-There each bit loads a counter that holds the domain's request for exactly 64 reference cycles (2.56 µs).
+There each bit loads a counter that holds the domain's request, as seen at its synchronizers after the request copy, for exactly 64 reference cycles (2.56 µs).
 Bits written while a transfer is pending are merged into the next transfer.
 The hold starts two to three reference cycles after the register write, and the domain reset follows the request through its synchronizer.
 

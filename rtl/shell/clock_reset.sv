@@ -10,14 +10,15 @@ module clock_reset (
 
   output logic        reset_engine,                 // clk_engine
   output logic        reset_host,                   // clk_engine
-  output logic        reset_memory,                 // clk_memory
+  output logic [1:0]  reset_request_memory,         // asynchronous, one per SDRAM channel
   output logic        reset_ethernet_tx,            // clk_memory
   output logic        reset_request_ethernet_rx,    // asynchronous
-  output logic        reset_request_capture,
+  output logic [1:0]  reset_request_capture,      // one per SDRAM channel
   output logic [1:0]  reset_request_link_rx,
   output logic [1:0]  reset_request_link_local,
   output logic        chip_reset_engine,
   output logic        chip_reset_memory,
+  output logic [1:0]  chip_reset_request_memory,    // asynchronous, one per SDRAM channel
   output logic        ethernet_tx_in_reset,         // clk_engine
   output logic        plls_locked,                  // clk_engine
 
@@ -111,9 +112,6 @@ module clock_reset (
 
   assign chip_reset_request = board_reset || !(lock_lower_left && lock_upper_left && lock_upper_right);
 
-  reset_sync engine_chip_sync (.clk(clk_engine), .reset_in(chip_reset_request), .reset_out(chip_reset_engine));
-  reset_sync memory_chip_sync (.clk(clk_memory), .reset_in(chip_reset_request), .reset_out(chip_reset_memory));
-
   // Each lock bit is synchronized on its own and the AND is formed after, because
   // two locks changing together could make a false level at a gate before the first stage.
   logic [2:0] locks_engine;
@@ -154,6 +152,8 @@ module clock_reset (
   end
 
   // SOFT RESET HOLD
+  // The count is two short of the 64-cycle hold, because each request copy
+  // below adds two reference cycles to the release.
   logic [RESET_DOMAINS-1:0][6:0] hold_count;
   logic [RESET_DOMAINS-1:0]      soft_hold;
 
@@ -165,7 +165,7 @@ module clock_reset (
     end else begin
       soft_answer <= soft_arrived;
       for (int domain = 0; domain < RESET_DOMAINS; domain++) begin
-        if (soft_arrived && soft_arrived_bits[domain]) hold_count[domain] <= 7'd64;
+        if (soft_arrived && soft_arrived_bits[domain]) hold_count[domain] <= 7'd62;
         else if (hold_count[domain] != '0)           hold_count[domain] <= hold_count[domain] - 7'd1;
         soft_hold[domain] <= (soft_arrived && soft_arrived_bits[domain]) || hold_count[domain] > 7'd1;
       end
@@ -177,17 +177,69 @@ module clock_reset (
 
   assign domain_request = {RESET_DOMAINS{chip_reset_request}} | soft_hold;
 
-  reset_sync engine_reset_sync      (.clk(clk_engine), .reset_in(domain_request[RESET_ENGINE]),      .reset_out(reset_engine));
-  reset_sync host_reset_sync        (.clk(clk_engine), .reset_in(domain_request[RESET_HOST]),        .reset_out(reset_host));
-  reset_sync memory_reset_sync      (.clk(clk_memory), .reset_in(domain_request[RESET_MEMORY]),      .reset_out(reset_memory));
-  reset_sync ethernet_tx_reset_sync (.clk(clk_memory), .reset_in(domain_request[RESET_ETHERNET_TX]), .reset_out(reset_ethernet_tx));
+  // REQUEST COPIES
+  // Each synchronizer takes its request from a two-flop copy on the reference
+  // clock, set at once by the request and cleared on reference edges. The
+  // copies are kept apart so that each is placed beside its synchronizer,
+  // because one request net across the die misses the crossing bound of the
+  // release.
+  localparam int COPIES = 16;
+  localparam int COPY_ENGINE        = 0;
+  localparam int COPY_HOST          = 1;
+  localparam int COPY_ETHERNET_TX   = 2;
+  localparam int COPY_ETHERNET_RX   = 3;
+  localparam int COPY_MEMORY_A      = 4;
+  localparam int COPY_MEMORY_B      = 5;
+  localparam int COPY_CAPTURE_A     = 6;
+  localparam int COPY_CAPTURE_B     = 7;
+  localparam int COPY_LINK0_RX      = 8;
+  localparam int COPY_LINK0_LOCAL   = 9;
+  localparam int COPY_LINK1_RX      = 10;
+  localparam int COPY_LINK1_LOCAL   = 11;
+  localparam int COPY_CHIP_ENGINE   = 12;
+  localparam int COPY_CHIP_MEMORY   = 13;
+  localparam int COPY_CHIP_MEMORY_A = 14;
+  localparam int COPY_CHIP_MEMORY_B = 15;
 
-  assign reset_request_capture       = domain_request[RESET_MEMORY];
-  assign reset_request_ethernet_rx   = domain_request[RESET_ETHERNET_RX];
-  assign reset_request_link_rx[0]    = domain_request[RESET_LINK0_RX];
-  assign reset_request_link_local[0] = domain_request[RESET_LINK0_LOCAL];
-  assign reset_request_link_rx[1]    = domain_request[RESET_LINK1_RX];
-  assign reset_request_link_local[1] = domain_request[RESET_LINK1_LOCAL];
+  logic [COPIES-1:0] copy_source;
+  logic [COPIES-1:0] request_copy;
+
+  assign copy_source = {
+    {4{chip_reset_request}},
+    domain_request[RESET_LINK1_LOCAL],    domain_request[RESET_LINK1_RX],
+    domain_request[RESET_LINK0_LOCAL],    domain_request[RESET_LINK0_RX],
+    {4{domain_request[RESET_MEMORY]}},
+    domain_request[RESET_ETHERNET_RX],    domain_request[RESET_ETHERNET_TX],
+    domain_request[RESET_HOST],           domain_request[RESET_ENGINE]
+  };
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    logic [1:0] stages;
+
+    (* keep *)
+    always_ff @(posedge clk_reference or posedge copy_source[copy]) begin
+      if (copy_source[copy]) stages <= '1;
+      else                   stages <= {stages[0], 1'b0};
+    end
+
+    assign request_copy[copy] = stages[1];
+  end
+
+  // The SDRAM channels synchronize their memory resets in the channel.
+  reset_sync engine_chip_sync       (.clk(clk_engine), .reset_in(request_copy[COPY_CHIP_ENGINE]), .reset_out(chip_reset_engine));
+  reset_sync memory_chip_sync       (.clk(clk_memory), .reset_in(request_copy[COPY_CHIP_MEMORY]), .reset_out(chip_reset_memory));
+  reset_sync engine_reset_sync      (.clk(clk_engine), .reset_in(request_copy[COPY_ENGINE]),      .reset_out(reset_engine));
+  reset_sync host_reset_sync        (.clk(clk_engine), .reset_in(request_copy[COPY_HOST]),        .reset_out(reset_host));
+  reset_sync ethernet_tx_reset_sync (.clk(clk_memory), .reset_in(request_copy[COPY_ETHERNET_TX]), .reset_out(reset_ethernet_tx));
+
+  assign reset_request_memory        = {request_copy[COPY_MEMORY_B], request_copy[COPY_MEMORY_A]};
+  assign chip_reset_request_memory   = {request_copy[COPY_CHIP_MEMORY_B], request_copy[COPY_CHIP_MEMORY_A]};
+  assign reset_request_capture       = {request_copy[COPY_CAPTURE_B], request_copy[COPY_CAPTURE_A]};
+  assign reset_request_ethernet_rx   = request_copy[COPY_ETHERNET_RX];
+  assign reset_request_link_rx[0]    = request_copy[COPY_LINK0_RX];
+  assign reset_request_link_local[0] = request_copy[COPY_LINK0_LOCAL];
+  assign reset_request_link_rx[1]    = request_copy[COPY_LINK1_RX];
+  assign reset_request_link_local[1] = request_copy[COPY_LINK1_LOCAL];
 
   // The status sync resets to 1 so that RESET_STATUS never shows the domain
   // out of reset before the synchronizer has seen it.

@@ -120,8 +120,9 @@ module shell_top (
   logic       clk_memory;
   logic [1:0] clk_capture;
   logic [1:0] clk_link_edge;
-  logic       reset_host, reset_memory, reset_ethernet_tx;
-  logic       reset_request_ethernet_rx, reset_request_capture;
+  logic       reset_host, reset_ethernet_tx;
+  logic       reset_request_ethernet_rx;
+  logic [1:0] reset_request_memory, chip_reset_request_memory, reset_request_capture;
   logic [1:0] reset_request_link_rx, reset_request_link_local;
   logic       chip_reset_engine, chip_reset_memory;
   logic       ethernet_tx_in_reset, plls_locked;
@@ -148,9 +149,9 @@ module shell_top (
   clock_reset clocks (
     .clk_reference, .reset_button_n,
     .clk_engine, .clk_memory, .clk_capture, .clk_link_edge,
-    .reset_engine, .reset_host, .reset_memory, .reset_ethernet_tx,
+    .reset_engine, .reset_host, .reset_request_memory, .reset_ethernet_tx,
     .reset_request_ethernet_rx, .reset_request_capture, .reset_request_link_rx, .reset_request_link_local,
-    .chip_reset_engine, .chip_reset_memory, .ethernet_tx_in_reset, .plls_locked,
+    .chip_reset_engine, .chip_reset_memory, .chip_reset_request_memory, .ethernet_tx_in_reset, .plls_locked,
     .domain_in_reset, .link_rx_clock_present, .ethernet_rx_clock_present, .variant_word,
     .register_request(slave_request[0]), .register_write(slave_write), .register_address(slave_address),
     .register_write_data(slave_write_data), .register_acknowledge(slave_acknowledge[0]),
@@ -287,7 +288,8 @@ module shell_top (
 
   sdram_controller #(.CHANNEL(0)) memory_a (
     .clk_engine, .reset_engine, .chip_reset_engine,
-    .clk_memory, .reset_memory, .chip_reset_memory, .clk_capture(clk_capture[0]), .reset_request_capture,
+    .clk_memory, .reset_memory(reset_request_memory[0]), .chip_reset_memory(chip_reset_request_memory[0]),
+    .clk_capture(clk_capture[0]), .reset_request_capture(reset_request_capture[0]),
     .memory_write_valid(channel_write_valid[0]), .memory_write_ready(channel_write_ready[0]),
     .memory_write_address(channel_write_address[0]), .memory_write_bursts(channel_write_bursts[0]),
     .memory_write_data(channel_write_data[0]), .memory_write_mask(channel_write_mask[0]),
@@ -307,7 +309,8 @@ module shell_top (
 
   sdram_controller #(.CHANNEL(1)) memory_b (
     .clk_engine, .reset_engine, .chip_reset_engine,
-    .clk_memory, .reset_memory, .chip_reset_memory, .clk_capture(clk_capture[1]), .reset_request_capture,
+    .clk_memory, .reset_memory(reset_request_memory[1]), .chip_reset_memory(chip_reset_request_memory[1]),
+    .clk_capture(clk_capture[1]), .reset_request_capture(reset_request_capture[1]),
     .memory_write_valid(channel_write_valid[1]), .memory_write_ready(channel_write_ready[1]),
     .memory_write_address(channel_write_address[1]), .memory_write_bursts(channel_write_bursts[1]),
     .memory_write_data(channel_write_data[1]), .memory_write_mask(channel_write_mask[1]),

@@ -18,7 +18,8 @@ module clock_reset_tb;
   logic        clk_engine, clk_memory;
   logic [1:0]  clk_capture, clk_link_edge;
   logic        reset_engine, reset_host, reset_memory, reset_ethernet_tx;
-  logic        reset_request_ethernet_rx, reset_request_capture;
+  logic        reset_request_ethernet_rx;
+  logic [1:0]  reset_request_memory, chip_reset_request_memory, reset_request_capture;
   logic [1:0]  reset_request_link_rx, reset_request_link_local;
   logic        chip_reset_engine, chip_reset_memory, ethernet_tx_in_reset, plls_locked;
   logic [8:0]  domain_in_reset           = 9'h0A5;
@@ -33,6 +34,9 @@ module clock_reset_tb;
   logic [31:0] register_read_data;
 
   clock_reset dut (.*);
+
+  // The SDRAM channel synchronizes its memory reset request itself.
+  reset_sync channel_memory_sync (.clk(clk_memory), .reset_in(reset_request_memory[0]), .reset_out(reset_memory));
 
   // CHECK COUNTS
   int passed = 0;
@@ -116,7 +120,8 @@ module clock_reset_tb;
     check(plls_locked && !reset_host && !reset_ethernet_tx && !chip_reset_memory,
           "resets released after lock");
     check(reset_request_link_rx == 2'b00 && reset_request_link_local == 2'b00 && !reset_request_ethernet_rx
-          && !reset_request_capture, "reset requests released after lock");
+          && reset_request_capture == 2'b00 && reset_request_memory == 2'b00 && chip_reset_request_memory == 2'b00,
+          "reset requests released after lock");
 
     // Registers
     access(1'b0, 16'h0000, '0);
@@ -171,7 +176,8 @@ module clock_reset_tb;
     // Board reset clears them
     reset_button_n = 1'b0;
     #10;
-    check(reset_engine && reset_memory && chip_reset_engine && reset_request_capture, "board reset not applied at once");
+    check(reset_engine && reset_memory && chip_reset_engine && reset_request_capture == 2'b11
+          && reset_request_memory == 2'b11 && chip_reset_request_memory == 2'b11, "board reset not applied at once");
     #500;
     reset_button_n = 1'b1;
     wait (chip_reset_engine === 1'b0 && reset_engine === 1'b0);

@@ -109,10 +109,8 @@ module top_node #(
   // The devices keep no contents across a memory-domain reset, so their
   // retention checks stop until the controllers load the mode again.
 `ifndef NETLIST
-  always @(posedge chip.shell.reset_memory) begin
-    sdram_a.controller_reset();
-    sdram_b.controller_reset();
-  end
+  always @(posedge chip.shell.reset_request_memory[0]) sdram_a.controller_reset();
+  always @(posedge chip.shell.reset_request_memory[1]) sdram_b.controller_reset();
 `endif
 
   // RESET ENTRIES
