@@ -53,3 +53,23 @@ coverage-engine: $(ENGINETB)/coverage/engine_tb
 	rm -rf $(ENGINETB)/coverage/annotated
 	cd $(ENGINETB)/coverage && timeout 1800 ./engine_tb > run.log 2>&1; status=$$?; tail -n 1 run.log; \
 	verilator_coverage --annotate annotated --annotate-min 1 coverage.dat | tail -n 3 || status=1; exit $$status
+
+# CUT DOORBELL
+# A send doorbell whose entries are all cut must leave the queue pair off the
+# scheduler, and the engine without the guard must fail the same run.
+CUT_DOORBELL_RTL := rtl/common/nic_pkg.sv rtl/engine/engine_pkg.sv rtl/engine/queue_pair_engine.sv
+
+.PHONY: test-cut-doorbell
+
+test-cut-doorbell:
+	mkdir -p $(ENGINETB)/cut
+	iverilog -g2012 -o $(ENGINETB)/cut/tb.vvp $(CUT_DOORBELL_RTL) tb/engine/cut_doorbell_tb.sv
+	vvp -n $(ENGINETB)/cut/tb.vvp > $(ENGINETB)/cut/run.log || { tail -20 $(ENGINETB)/cut/run.log; exit 1; }
+	grep "passed," $(ENGINETB)/cut/run.log
+	sed 's/ \&\& queue.count != 12.d0) begin/) begin/' rtl/engine/queue_pair_engine.sv > $(ENGINETB)/cut/planted.sv
+	! cmp -s rtl/engine/queue_pair_engine.sv $(ENGINETB)/cut/planted.sv
+	iverilog -g2012 -o $(ENGINETB)/cut/planted.vvp $(filter-out %queue_pair_engine.sv,$(CUT_DOORBELL_RTL)) \
+	  $(ENGINETB)/cut/planted.sv tb/engine/cut_doorbell_tb.sv
+	! vvp -n $(ENGINETB)/cut/planted.vvp > $(ENGINETB)/cut/planted.log
+	grep -q "FAIL: .* send requests for a cut doorbell" $(ENGINETB)/cut/planted.log
+	@echo "unguarded cut doorbell caught"

@@ -321,7 +321,8 @@ module queue_pair_engine
         state_address  = doorbell_queue_pair[QP_BITS-1:0];
         state_write    = !doorbell_receive;
         active_address = active_tail[doorbell_port];
-        active_write   = !doorbell_receive && doorbell_was_empty && active_count[doorbell_port] != '0;
+        active_write   = !doorbell_receive && doorbell_was_empty && queue.count != 12'd0
+                         && active_count[doorbell_port] != '0;
         active_write_data = doorbell_queue_pair[QP_BITS-1:0];
       end
 
@@ -579,7 +580,9 @@ module queue_pair_engine
         end
 
         DOORBELL_FINISH: begin
-          if (!doorbell_receive && doorbell_was_empty) begin
+          // A doorbell cut short before its first whole entry links nothing,
+          // so the queue pair stays off the scheduler.
+          if (!doorbell_receive && doorbell_was_empty && queue.count != 12'd0) begin
             if (active_count[doorbell_port] == '0)
               active_head[doorbell_port] <= doorbell_queue_pair[QP_BITS-1:0];
             active_tail[doorbell_port]  <= doorbell_queue_pair[QP_BITS-1:0];
