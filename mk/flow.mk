@@ -19,7 +19,7 @@ FLOW_READ_CELLS = read_verilog -lib -specify +/lattice/cells_sim_ecp5.v; \
 FLOW_READ = $(FLOW_READ_CELLS) $(FLOW_DEFINE_$(VARIANT))
 FLOW_KEEP = setattr -mod -set keep_hierarchy 1 sdram_controller*
 
-.PHONY: synth pack pnr bitstream test-ram-plan-negative check-variant check-file-lists check-pins test-check-pins \
+.PHONY: synth pack pnr pnr-free shell-placement check-shell-placement test-compare-shell-negative bitstream test-ram-plan-negative check-variant check-file-lists check-pins test-check-pins \
 	check-shell-variant-free
 
 check-variant:
@@ -67,11 +67,17 @@ $(FLOW_VARIANT)/engine_top.json: $(FLOW_LISTS) $(shell cat $(FLOW_ENGINE_LIST) 2
 
 # The chip top keeps shell_top as its own module (keep_hierarchy), so no
 # engine constant is optimized into the shell.
-$(FLOW_VARIANT)/nic_top.json: $(FLOW_LISTS) $(FLOW_SOURCES) | check-variant check-file-lists
+$(FLOW_VARIANT)/nic_top_chip.json: $(FLOW_LISTS) $(FLOW_SOURCES) | check-variant check-file-lists
 	mkdir -p $(FLOW_VARIANT)
 	yosys -q -l $(FLOW_VARIANT)/nic_top_synth.log -p "$(FLOW_READ) \
 	  -f $(FLOW_SHELL_LIST) -f $(FLOW_ENGINE_LIST) -f syn/files_top.f --top nic_top; $(FLOW_KEEP); \
 	  synth_ecp5 -nowidelut -top nic_top -json $@; tee -q -o $(FLOW_VARIANT)/nic_top_utilization.txt stat"
+
+# The shell synthesized with the chip differs between the variants in its
+# generated cell names, so it is replaced by the one shell netlist, and the
+# frozen shell placement then names the same cells in both images.
+$(FLOW_VARIANT)/nic_top.json: $(FLOW_VARIANT)/nic_top_chip.json $(FLOW)/shell/shell_top.json scripts/merge_shell.py
+	python3 scripts/merge_shell.py $< $(FLOW)/shell/shell_top.json $@
 
 synth: $(FLOW)/shell/shell_top.json $(FLOW_VARIANT)/engine_top.json $(FLOW_VARIANT)/nic_top.json
 	grep -E '^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|PDPW16KD|TRELLIS_DPR16X4|CCU2C|EHXPLLL)$$' \
@@ -88,26 +94,61 @@ pack: $(FLOW_VARIANT)/nic_top.json check-pins | check-variant
 # compute image, so router2 is the default.
 FLOW_ROUTER ?= router2
 
-# The block RAMs of the shell and the matcher are placed from
-# constraints/ram_plan.csv, and the SDRAM controllers and the clk_memory
-# chip-reset root are held in the rectangles of constraints/region_plan.csv,
-# before the placer runs (specification, floorplan).
-pnr: $(FLOW_VARIANT)/nic_top.json check-pins constraints/ram_plan.csv constraints/region_plan.csv \
-		scripts/place_rams.py | check-variant
+# Before the placer runs, scripts/floorplan.py places the block RAMs of the
+# shell and the matcher from constraints/ram_plan.csv, locks every shell cell
+# to its site in constraints/shell_placement.csv and holds the engine in its
+# region of constraints/region_plan.csv (specification, floorplan).
+FLOW_FLOORPLAN := scripts/floorplan.py scripts/shell_cells.py constraints/ram_plan.csv constraints/region_plan.csv
+FLOW_PNR = nextpnr-ecp5 $(FLOW_DEVICE) --json $< --lpf constraints/nic.lpf --pre-place scripts/floorplan.py \
+	  --placer static --router $(FLOW_ROUTER) --seed $(SEED)
+
+pnr: $(FLOW_VARIANT)/nic_top.json check-pins $(FLOW_FLOORPLAN) constraints/shell_placement.csv | check-variant
 	mkdir -p $(FLOW_SEED)
-	nextpnr-ecp5 $(FLOW_DEVICE) --json $< --lpf constraints/nic.lpf --pre-place scripts/place_rams.py \
-	  --placer static --router $(FLOW_ROUTER) --seed $(SEED) \
-	  --textcfg $(FLOW_SEED)/nic_top.config --report $(FLOW_SEED)/report.json \
+	$(FLOW_PNR) --textcfg $(FLOW_SEED)/nic_top.config --report $(FLOW_SEED)/report.json \
 	  --write $(FLOW_SEED)/nic_top_routed.json --log $(FLOW_SEED)/pnr.log
 	! grep -E 'does not exist in design|Overriding derived constraint' $(FLOW_SEED)/pnr.log
 	grep -E 'Max frequency for clock' $(FLOW_SEED)/pnr.log | tail -12
+
+# SHELL PLACEMENT
+# The shell is placed once, in a run of the compute image with the shell
+# free in its own region, and constraints/shell_placement.csv is written from
+# that route. Both images are then placed with the shell locked.
+FLOW_FREE_SEED := $(FLOW_VARIANT)/free_seed$(SEED)
+SHELL_SOURCE_VARIANT := compute
+SHELL_SOURCE_SEED := 2
+
+pnr-free: $(FLOW_VARIANT)/nic_top.json check-pins $(FLOW_FLOORPLAN) | check-variant
+	mkdir -p $(FLOW_FREE_SEED)
+	SHELL_PLACEMENT=free $(FLOW_PNR) --report $(FLOW_FREE_SEED)/report.json \
+	  --write $(FLOW_FREE_SEED)/nic_top_routed.json --log $(FLOW_FREE_SEED)/pnr.log
+	! grep -E 'does not exist in design|Overriding derived constraint' $(FLOW_FREE_SEED)/pnr.log
+	grep -E 'Max frequency for clock' $(FLOW_FREE_SEED)/pnr.log | tail -12
+
+shell-placement:
+	$(MAKE) pnr-free VARIANT=$(SHELL_SOURCE_VARIANT) SEED=$(SHELL_SOURCE_SEED)
+	python3 scripts/freeze_shell.py $(FLOW)/$(SHELL_SOURCE_VARIANT)/free_seed$(SHELL_SOURCE_SEED)/nic_top_routed.json \
+	  "the route of the $(SHELL_SOURCE_VARIANT) image with a free shell, seed $(SHELL_SOURCE_SEED)" \
+	  constraints/shell_placement.csv
+
+# Every shell cell must sit on the same site in the routed images of both
+# variants.
+check-shell-placement:
+	python3 scripts/compare_shell.py $(FLOW)/compute/seed$(SEED)/nic_top_routed.json \
+	  $(FLOW)/service/seed$(SEED)/nic_top_routed.json
+
+# The cases move one shell cell, drop one and add one, and each must fail.
+test-compare-shell-negative:
+	python3 scripts/compare_shell.py tests/cases/shell_sites_a.json tests/cases/shell_sites_a.json
+	! python3 scripts/compare_shell.py tests/cases/shell_sites_a.json tests/cases/shell_sites_moved.json
+	! python3 scripts/compare_shell.py tests/cases/shell_sites_a.json tests/cases/shell_sites_dropped.json
+	! python3 scripts/compare_shell.py tests/cases/shell_sites_a.json tests/cases/shell_sites_unplaced.json
 
 # The RAM plan of tests/cases/ram_plan_bad.csv overfills one row, and the
 # pre-place script must refuse it before placement starts.
 test-ram-plan-negative: $(FLOW)/compute/nic_top.json
 	! RAM_PLAN=tests/cases/ram_plan_bad.csv timeout 900 nextpnr-ecp5 $(FLOW_DEVICE) --json $< --lpf constraints/nic.lpf \
-	  --pre-place scripts/place_rams.py --placer static --no-route > $(FLOW)/compute/ram_plan_bad.log 2>&1
-	grep -q "place_rams: sites 0 to 51 of row 82 cannot hold 54" $(FLOW)/compute/ram_plan_bad.log
+	  --pre-place scripts/floorplan.py --placer static --no-route > $(FLOW)/compute/ram_plan_bad.log 2>&1
+	grep -q "floorplan: sites 0 to 51 of row 82 cannot hold 54" $(FLOW)/compute/ram_plan_bad.log
 
 # The bitstream packs the configuration of an existing route of this seed.
 bitstream: | check-variant

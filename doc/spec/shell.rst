@@ -544,7 +544,7 @@ The compute image uses 164 of them and the service image fewer, so every row is 
 Rows 70 and 82 lie only 12 tile rows apart, and the placer left to itself puts the whole matcher into that lower band.
 There the banks' RAM ports and walker logic overloaded the routing, and router2 diverged on every compute run and on some service runs (``runs/pnr_ram_plan.md``).
 
-Before placement, ``scripts/place_rams.py`` (run by nextpnr's pre-place hook) binds the block RAMs of the shell and of the matcher to sites given in ``constraints/ram_plan.csv``:
+Before placement, ``scripts/floorplan.py`` (run by nextpnr's pre-place hook) binds the block RAMs of the shell and of the matcher to sites given in ``constraints/ram_plan.csv``:
 
 .. list-table:: Block-RAM plan
    :header-rows: 1
