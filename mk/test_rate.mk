@@ -3,7 +3,7 @@ RATE_RTL = $(shell cat syn/files_shell.f syn/files_engine.f syn/files_top.f 2>/d
 RATE_PRIMITIVES := $(addprefix tb/primitives/,EHXPLLL.sv ECLKSYNCB.sv CLKDIVF.sv DELAYF.sv IDDRX2F.sv ODDRX2F.sv \
 	IDDRX1F.sv ODDRX1F.sv) tb/sdram/sdram_io_cells.sv
 RATE_MODELS := tb/models/sdram_device.sv tb/models/rgmii_host.sv
-RATE_TB := tb/top/link_channel.sv tb/top/top_node.sv tb/rate/rate_meter.sv tb/rate/rate_tb.sv
+RATE_TB := tb/top/link_channel.sv tb/top/top_node.sv tb/rate/rate_meter.sv tb/rate/link_meter.sv tb/rate/rate_tb.sv
 RATE_DEFINE_compute :=
 RATE_DEFINE_service := -DNIC_VARIANT_SERVICE
 
@@ -15,7 +15,7 @@ RATE_WINDOW_US ?= 800
 RATE_LIMIT_US ?= 3000
 RATE_JOBS ?= 1
 
-.PHONY: test-rate rate-top
+.PHONY: test-rate rate-top release-rate rate-force
 
 # PLANS FROM THE REFERENCE MODEL
 $(RATE_BUILD)/rate_plan: tb/rate/rate_plan.cpp model/ref/node_model.cpp model/ref/node_model.hpp
@@ -65,15 +65,48 @@ test-rate: $(RATE_BUILD)/compute/rate_tb $(RATE_BUILD)/compute/short.plan
 	@echo "short run passed, planted bad delivery caught"
 
 # FULL-LENGTH RUNS
-# The rate run and the worst-case run of one image, one after the other.
-# The figures go to figures.txt, and the target fails on a missed rate as
-# well as on a failed check.
-rate-top: $(RATE_BUILD)/$(VARIANT)/rate_tb $(RATE_BUILD)/$(VARIANT)/rate.plan $(RATE_BUILD)/$(VARIANT)/worst.plan
-	cd $(RATE_BUILD)/$(VARIANT) && ( time ./rate_tb +plan=rate.plan +limit_us=$(RATE_LIMIT_US) \
-		+warm_us=$(RATE_WARM_US) +window_us=$(RATE_WINDOW_US) +progress ) > rate.log 2>&1; \
+# A run never stops the make on a missed target, so the runs of a release
+# all finish. Its exit status goes to the end of its log, and the judgement
+# reads the logs.
+RATE_WINDOW_BLOCKS ?= 43
+
+rate-run-%-rate: $(RATE_BUILD)/%/rate_tb $(RATE_BUILD)/%/rate.plan rate-force
+	cd $(RATE_BUILD)/$* && ./rate_tb +plan=rate.plan +limit_us=$(RATE_LIMIT_US) +warm_us=$(RATE_WARM_US) \
+		+window_us=$(RATE_WINDOW_US) +window_blocks=$(RATE_WINDOW_BLOCKS) +progress > rate.log 2>&1; \
 		echo "rate run exit $$?" >> rate.log
-	cd $(RATE_BUILD)/$(VARIANT) && ( time ./rate_tb +plan=worst.plan +limit_us=4000 +progress ) > worst.log 2>&1; \
+
+rate-run-%-worst: $(RATE_BUILD)/%/rate_tb $(RATE_BUILD)/%/worst.plan rate-force
+	cd $(RATE_BUILD)/$* && ./rate_tb +plan=worst.plan +limit_us=4000 +progress > worst.log 2>&1; \
 		echo "worst-case run exit $$?" >> worst.log
-	cd $(RATE_BUILD)/$(VARIANT) && grep -hE "^(window|node|TARGET|FAIL|[0-9]+ (passed|targets)|rate run|worst-case run|- Verilator)" \
-		rate.log worst.log > figures.txt; cat figures.txt
-	! grep -qE "^TARGET missed|^FAIL|exit [1-9]" $(RATE_BUILD)/$(VARIANT)/figures.txt
+
+# A log passes with exactly its number of targets met, no miss or failure,
+# a clean summary line and exit status 0. A missing log fails.
+rate_judge = test "`grep -c '^TARGET met' $(1)`" = $(2) && ! grep -qE '^(TARGET missed|FAIL)' $(1) \
+	&& grep -qE '^0 targets missed$$' $(1) && grep -qE '^[0-9]+ passed, 0 failed$$' $(1) \
+	&& grep -qE ' run exit 0$$' $(1)
+
+RATE_FIGURES = grep -hE "^(node|TARGET|FAIL|[0-9]+ (passed|targets)|rate run|worst-case run|- Verilator)"
+
+# The rate run and the worst-case run of one image, one after the other.
+rate-top: $(RATE_BUILD)/$(VARIANT)/rate_tb
+	$(MAKE) rate-run-$(VARIANT)-rate RATE_BUILD=$(RATE_BUILD)
+	$(MAKE) rate-run-$(VARIANT)-worst RATE_BUILD=$(RATE_BUILD)
+	cd $(RATE_BUILD)/$(VARIANT) && $(RATE_FIGURES) rate.log worst.log > figures.txt; cat figures.txt
+	$(call rate_judge,$(RATE_BUILD)/$(VARIANT)/rate.log,14)
+	$(call rate_judge,$(RATE_BUILD)/$(VARIANT)/worst.log,2)
+
+# RELEASE STEP
+# Both images on two cores. The compute worst case (about 45 minutes) runs
+# alone beside the other three runs (about 20 minutes each).
+release-rate:
+	$(MAKE) -j2 $(RATE_BUILD)/compute/rate_tb $(RATE_BUILD)/service/rate_tb RATE_BUILD=$(RATE_BUILD)
+	$(MAKE) -j2 rate-run-compute-worst rate-run-compute-rate rate-run-service-rate rate-run-service-worst \
+		RATE_BUILD=$(RATE_BUILD)
+	status=0; for variant in compute service; do \
+	  ( cd $(RATE_BUILD)/$$variant && $(RATE_FIGURES) rate.log worst.log > figures.txt ); \
+	  sed "s/^/$$variant: /" $(RATE_BUILD)/$$variant/figures.txt; \
+	  $(call rate_judge,$(RATE_BUILD)/$$variant/rate.log,14) || { echo "$$variant: rate run failed"; status=1; }; \
+	  $(call rate_judge,$(RATE_BUILD)/$$variant/worst.log,2) || { echo "$$variant: worst-case run failed"; status=1; }; \
+	done; exit $$status
+
+rate-force:

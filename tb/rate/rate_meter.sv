@@ -70,6 +70,7 @@ module rate_meter
   longint memory_cycles = 0;
   longint rx_messages    [2] = '{0, 0};
   longint rx_bytes       [2] = '{0, 0};         // payload beats times 8
+  real    header_time    [2][$];              // when each message header reached the engine
   longint tx_messages    [2] = '{0, 0};
   longint tx_bytes       [2] = '{0, 0};
   longint tx_held        [2] = '{0, 0};         // link_tx_valid without ready
@@ -137,8 +138,10 @@ module rate_meter
 
     for (int p = 0; p < 2; p++) begin
       if (link_rx_valid[p] === 1'b1 && link_rx_ready[p] === 1'b1) begin
-        if (link_rx_first[p]) rx_messages[p]++;
-        else rx_bytes[p] += 8;
+        if (link_rx_first[p]) begin
+          rx_messages[p]++;
+          header_time[p].push_back($realtime);
+        end else rx_bytes[p] += 8;
       end
       if (link_tx_valid[p] === 1'b1 && link_tx_ready[p] === 1'b1) begin
         if (link_tx_first[p]) tx_messages[p]++;

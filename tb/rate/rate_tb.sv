@@ -109,6 +109,30 @@ module rate_tb;
     .rgmii_rx_clock(node_b.rgmii_rx_clock), .rgmii_rx_control(node_b.rgmii_rx_control),
     .rgmii_tx_clock(node_b.rgmii_tx_clock), .rgmii_tx_control(node_b.rgmii_tx_control));
 
+  // LINK METERS
+`define LINK_METER(INSTANCE, NODE, PORT) \
+  link_meter INSTANCE ( \
+    .clk_engine(NODE.chip.clk_engine), .clk_link_local(NODE.chip.shell.link``PORT.phy.clk_link_local), \
+    .tx_running(NODE.chip.shell.link``PORT.phy.transmit.link_running), \
+    .tx_word(NODE.chip.shell.link``PORT.phy.transmit.tx_word), \
+    .phy_buffer_empty(NODE.chip.shell.link``PORT.phy.transmit.write_pointer \
+                      == NODE.chip.shell.link``PORT.phy.transmit.read_pointer), \
+    .send_data(NODE.chip.shell.link``PORT.layer.send_data), .entry_new(NODE.chip.shell.link``PORT.layer.entry_new), \
+    .send_ack(NODE.chip.shell.link``PORT.layer.send_ack), .send_nak(NODE.chip.shell.link``PORT.layer.send_nak), \
+    .send_sync(NODE.chip.shell.link``PORT.layer.send_sync || NODE.chip.shell.link``PORT.layer.send_sync_ack), \
+    .credit_blocked(NODE.chip.shell.link``PORT.layer.entry_written && NODE.chip.shell.link``PORT.layer.entry_new \
+                    && !NODE.chip.shell.link``PORT.layer.entry_credit), \
+    .unsent(NODE.chip.shell.link``PORT.layer.send_sequence != NODE.chip.shell.link``PORT.layer.written_sequence), \
+    .writing(NODE.chip.shell.link``PORT.layer.write_state != 2'd0), \
+    .transmit_busy(NODE.chip.shell.link``PORT.layer.send_state != 1'b0 \
+                   || NODE.chip.shell.link``PORT.layer.transmit_count != 2'd0), \
+    .host_queued(NODE.chip.engine.queue_pairs.active_count[PORT] != '0))
+
+  `LINK_METER(link_a0, node_a, 0);
+  `LINK_METER(link_a1, node_a, 1);
+  `LINK_METER(link_b0, node_b, 0);
+  `LINK_METER(link_b1, node_b, 1);
+
   // CHECK COUNTS
   int passed = 0;
   int failed = 0;
@@ -711,8 +735,31 @@ module rate_tb;
   // Snapshots of every counter, and the figures over the window between two
   // of them.
   localparam int SNAPSHOTS = 5;
+  localparam int LINK_FIELDS = 19;            // wire words, frames by kind, idle and ACK reasons
 
-  real    snap_time     [SNAPSHOTS];
+  function automatic longint link_field(input int node, input int port, input int field);
+`define LINK_FIELD(METER) \
+    case (field) \
+      0: return METER.wire_cycles; \
+      1: return METER.wire_idle; \
+      2: return METER.wire_skip; \
+      3: return METER.wire_frames; \
+      4: return METER.data_frames; \
+      5: return METER.replays; \
+      6: return METER.ack_frames; \
+      7: return METER.nak_frames; \
+      8: return METER.sync_frames; \
+      default: return field < 14 ? METER.idle_reason[field - 9] : METER.ack_reason[field - 14]; \
+    endcase
+    case ({node[0], port[0]})
+      2'b00:   `LINK_FIELD(link_a0)
+      2'b01:   `LINK_FIELD(link_a1)
+      2'b10:   `LINK_FIELD(link_b0)
+      default: `LINK_FIELD(link_b1)
+    endcase
+  endfunction
+
+  real    snap_time     [2][SNAPSHOTS];
   longint snap_engine   [2][SNAPSHOTS];
   longint snap_memory   [2][SNAPSHOTS];
   longint snap_rx_bytes [2][2][SNAPSHOTS];
@@ -732,54 +779,58 @@ module rate_tb;
   longint snap_copy     [2][SNAPSHOTS];
   longint snap_tx       [2][2][6][SNAPSHOTS];  // payload bytes, held, idle, no send job, send job held, queue empty
   longint snap_reads    [2][READ_CLIENTS][3][SNAPSHOTS];  // requests, cycles outstanding, latency sum
+  longint snap_link     [2][2][LINK_FIELDS][SNAPSHOTS];
+  longint snap_pending  [2][SNAPSHOTS];       // bounce bytes not yet copied
 
-  task automatic snapshot(input int at);
-    snap_time[at] = $realtime;
-    for (int node = 0; node < 2; node++) begin
-      snap_engine[node][at] = node == 0 ? meter_a.engine_cycles : meter_b.engine_cycles;
-      snap_memory[node][at] = node == 0 ? meter_a.memory_cycles : meter_b.memory_cycles;
-      snap_posted[node][at] = node == 0 ? meter_a.posted_sum : meter_b.posted_sum;
-      snap_copy[node][at]   = node == 0 ? meter_a.copy_busy_cycles : meter_b.copy_busy_cycles;
-      snap_host[node][0][at] = node == 0 ? meter_a.host_rx_cycles : meter_b.host_rx_cycles;
-      snap_host[node][1][at] = node == 0 ? meter_a.host_rx_frames : meter_b.host_rx_frames;
-      snap_host[node][2][at] = node == 0 ? meter_a.host_tx_cycles : meter_b.host_tx_cycles;
-      snap_host[node][3][at] = node == 0 ? meter_a.host_tx_frames : meter_b.host_tx_frames;
-      for (int c = 0; c < WRITE_CLIENTS; c++) begin
-        snap_write[node][c][at]  = node == 0 ? meter_a.write_bytes[c] : meter_b.write_bytes[c];
-        snap_bounce[node][c][at] = node == 0 ? meter_a.bounce_bytes[c] : meter_b.bounce_bytes[c];
-      end
-      for (int c = 0; c < READ_CLIENTS; c++) begin
-        snap_read[node][c][at]     = node == 0 ? meter_a.read_bytes[c] : meter_b.read_bytes[c];
-        snap_reads[node][c][0][at] = node == 0 ? meter_a.read_requests[c] : meter_b.read_requests[c];
-        snap_reads[node][c][1][at] = node == 0 ? meter_a.read_waiting[c] : meter_b.read_waiting[c];
-        snap_reads[node][c][2][at] = node == 0 ? meter_a.read_latency[c] : meter_b.read_latency[c];
-      end
-      for (int p = 0; p < 2; p++) begin
-        snap_rx_bytes[node][p][at]   = node == 0 ? meter_a.rx_bytes[p] : meter_b.rx_bytes[p];
-        snap_rx_count[node][p][at]   = node == 0 ? meter_a.rx_messages[p] : meter_b.rx_messages[p];
-        snap_arrivals[node][p][at]   = node == 0 ? meter_a.arrivals[p] : meter_b.arrivals[p];
-        snap_service[node][p][at]    = node == 0 ? meter_a.service[p] : meter_b.service[p];
-        snap_offer[node][p][at]      = node == 0 ? meter_a.offer_wait[p] : meter_b.offer_wait[p];
-        snap_busy[node][p][at]       = node == 0 ? meter_a.busy_cycles[p] : meter_b.busy_cycles[p];
-        snap_unexpected[node][p][at] = node == 0 ? meter_a.unexpected[p] : meter_b.unexpected[p];
-        snap_tx[node][p][0][at] = node == 0 ? meter_a.tx_bytes[p] : meter_b.tx_bytes[p];
-        snap_tx[node][p][1][at] = node == 0 ? meter_a.tx_held[p] : meter_b.tx_held[p];
-        snap_tx[node][p][2][at] = node == 0 ? meter_a.tx_idle[p] : meter_b.tx_idle[p];
-        snap_tx[node][p][3][at] = node == 0 ? meter_a.send_empty[p] : meter_b.send_empty[p];
-        snap_tx[node][p][4][at] = node == 0 ? meter_a.send_held[p] : meter_b.send_held[p];
-        snap_tx[node][p][5][at] = node == 0 ? meter_a.queue_empty[p] : meter_b.queue_empty[p];
-        for (int s = 0; s < 6; s++)
-          snap_state[node][p][s][at] = node == 0 ? meter_a.state_cycles[p][s] : meter_b.state_cycles[p][s];
-      end
-      snap_beats[node][0][at] = node == 0 ? node_a.sdram_a.read_beats + node_a.sdram_a.write_beats
-                                          : node_b.sdram_a.read_beats + node_b.sdram_a.write_beats;
-      snap_beats[node][1][at] = node == 0 ? node_a.sdram_b.read_beats + node_a.sdram_b.write_beats
-                                          : node_b.sdram_b.read_beats + node_b.sdram_b.write_beats;
+  task automatic snapshot(input int node, input int at);
+    snap_time[node][at] = $realtime;
+    snap_engine[node][at] = node == 0 ? meter_a.engine_cycles : meter_b.engine_cycles;
+    snap_memory[node][at] = node == 0 ? meter_a.memory_cycles : meter_b.memory_cycles;
+    snap_posted[node][at] = node == 0 ? meter_a.posted_sum : meter_b.posted_sum;
+    snap_copy[node][at]   = node == 0 ? meter_a.copy_busy_cycles : meter_b.copy_busy_cycles;
+    snap_host[node][0][at] = node == 0 ? meter_a.host_rx_cycles : meter_b.host_rx_cycles;
+    snap_host[node][1][at] = node == 0 ? meter_a.host_rx_frames : meter_b.host_rx_frames;
+    snap_host[node][2][at] = node == 0 ? meter_a.host_tx_cycles : meter_b.host_tx_cycles;
+    snap_host[node][3][at] = node == 0 ? meter_a.host_tx_frames : meter_b.host_tx_frames;
+    for (int c = 0; c < WRITE_CLIENTS; c++) begin
+      snap_write[node][c][at]  = node == 0 ? meter_a.write_bytes[c] : meter_b.write_bytes[c];
+      snap_bounce[node][c][at] = node == 0 ? meter_a.bounce_bytes[c] : meter_b.bounce_bytes[c];
     end
+    for (int c = 0; c < READ_CLIENTS; c++) begin
+      snap_read[node][c][at]     = node == 0 ? meter_a.read_bytes[c] : meter_b.read_bytes[c];
+      snap_reads[node][c][0][at] = node == 0 ? meter_a.read_requests[c] : meter_b.read_requests[c];
+      snap_reads[node][c][1][at] = node == 0 ? meter_a.read_waiting[c] : meter_b.read_waiting[c];
+      snap_reads[node][c][2][at] = node == 0 ? meter_a.read_latency[c] : meter_b.read_latency[c];
+    end
+    for (int p = 0; p < 2; p++) begin
+      snap_rx_bytes[node][p][at]   = node == 0 ? meter_a.rx_bytes[p] : meter_b.rx_bytes[p];
+      snap_rx_count[node][p][at]   = node == 0 ? meter_a.rx_messages[p] : meter_b.rx_messages[p];
+      snap_arrivals[node][p][at]   = node == 0 ? meter_a.arrivals[p] : meter_b.arrivals[p];
+      snap_service[node][p][at]    = node == 0 ? meter_a.service[p] : meter_b.service[p];
+      snap_offer[node][p][at]      = node == 0 ? meter_a.offer_wait[p] : meter_b.offer_wait[p];
+      snap_busy[node][p][at]       = node == 0 ? meter_a.busy_cycles[p] : meter_b.busy_cycles[p];
+      snap_unexpected[node][p][at] = node == 0 ? meter_a.unexpected[p] : meter_b.unexpected[p];
+      snap_tx[node][p][0][at] = node == 0 ? meter_a.tx_bytes[p] : meter_b.tx_bytes[p];
+      snap_tx[node][p][1][at] = node == 0 ? meter_a.tx_held[p] : meter_b.tx_held[p];
+      snap_tx[node][p][2][at] = node == 0 ? meter_a.tx_idle[p] : meter_b.tx_idle[p];
+      snap_tx[node][p][3][at] = node == 0 ? meter_a.send_empty[p] : meter_b.send_empty[p];
+      snap_tx[node][p][4][at] = node == 0 ? meter_a.send_held[p] : meter_b.send_held[p];
+      snap_tx[node][p][5][at] = node == 0 ? meter_a.queue_empty[p] : meter_b.queue_empty[p];
+      for (int s = 0; s < 6; s++)
+        snap_state[node][p][s][at] = node == 0 ? meter_a.state_cycles[p][s] : meter_b.state_cycles[p][s];
+    end
+    for (int p = 0; p < 2; p++)
+      for (int f = 0; f < LINK_FIELDS; f++) snap_link[node][p][f][at] = link_field(node, p, f);
+    snap_pending[node][at] = snap_bounce[node][WRITE_DEPOSIT0][at] + snap_bounce[node][WRITE_DEPOSIT0 + 1][at]
+                             - snap_write[node][WRITE_COPY][at];
+    snap_beats[node][0][at] = node == 0 ? node_a.sdram_a.read_beats + node_a.sdram_a.write_beats
+                                        : node_b.sdram_a.read_beats + node_b.sdram_a.write_beats;
+    snap_beats[node][1][at] = node == 0 ? node_a.sdram_b.read_beats + node_a.sdram_b.write_beats
+                                        : node_b.sdram_b.read_beats + node_b.sdram_b.write_beats;
   endtask
 
-  function automatic real gbps(input longint bytes, input int from, input int to);
-    return 8.0 * real'(bytes) / (snap_time[to] - snap_time[from]);
+  function automatic real gbps(input int node, input longint bytes, input int from, input int to);
+    return 8.0 * real'(bytes) / (snap_time[node][to] - snap_time[node][from]);
   endfunction
 
   function automatic longint deposit_bytes(input int node, input int from, input int to);
@@ -819,24 +870,64 @@ module rate_tb;
     if (!met) missed++;
   endtask
 
+  // Port figures are taken over whole blocks of ten messages, so the window
+  // holds exactly the tenth of late messages that the plan puts in every
+  // block. A window cut at a fixed time holds one late message more or fewer
+  // per port, which moves the copy figure by 0.6%.
+  int window_blocks = 43;
+
   task automatic report_rate();
     int  from, to;
     real window_us, engine_cycles;
     from = 0;
     to   = SNAPSHOTS - 1;
-    window_us = (snap_time[to] - snap_time[from]) / 1000.0;
-    $display("window %0.1f to %0.1f us (%0.1f us)", snap_time[from] / 1000.0, snap_time[to] / 1000.0, window_us);
 
     for (int node = 0; node < 2; node++) begin
-      real deposits, send_reads, copies, port_rate [2], quarter [4];
+      real deposits, send_reads, copies, memory_copies, port_rate [2], port_copies [2], quarter [4];
       real spread;
-      deposits   = gbps(deposit_bytes(node, from, to), from, to);
-      send_reads = gbps(send_read_bytes(node, from, to), from, to);
-      copies     = gbps(copy_bytes(node, from, to), from, to);
-      for (int p = 0; p < 2; p++) port_rate[p] = gbps(snap_rx_bytes[node][p][to] - snap_rx_bytes[node][p][from], from, to);
+      window_us = (snap_time[node][to] - snap_time[node][from]) / 1000.0;
+      $display("node %s: window %0.3f to %0.3f us (%0.3f us), %0.2f and %0.2f copies waiting at the opening and the close",
+               node_name(node), snap_time[node][from] / 1000.0, snap_time[node][to] / 1000.0, window_us,
+               real'(snap_pending[node][from]) / 256.0, real'(snap_pending[node][to]) / 256.0);
+
+      // Whole blocks of each receiving port
+      for (int p = 0; p < 2; p++) begin
+        int  first, last, lates, sender;
+        real span;
+        sender = 1 - node;
+        first  = 0;
+        while (first < stream_count[sender][p]
+               && (node == 0 ? meter_a.header_time[p].size() : meter_b.header_time[p].size()) > first
+               && (node == 0 ? meter_a.header_time[p][first] : meter_b.header_time[p][first]) < snap_time[node][from])
+          first += 10;
+        last = first + 10 * window_blocks;
+        port_rate[p]   = 0.0;
+        port_copies[p] = 0.0;
+        if ((node == 0 ? meter_a.header_time[p].size() : meter_b.header_time[p].size()) <= last) begin
+          check(1'b0, $sformatf("node %s port %0d: fewer than %0d blocks after the window opened", node_name(node), p,
+                                window_blocks));
+          continue;
+        end
+        span  = node == 0 ? meter_a.header_time[p][last] - meter_a.header_time[p][first]
+                          : meter_b.header_time[p][last] - meter_b.header_time[p][first];
+        lates = 0;
+        for (int m = first; m < last; m++) lates += int'(late[sender][p][m]);
+        port_rate[p]   = 8.0 * 256.0 * real'(last - first) / span;
+        port_copies[p] = 8.0 * 512.0 * real'(lates) / span;
+        $display("node %s port %0d: messages %0d to %0d (%0d blocks, %0d late) from %0.3f to %0.3f us, %0.3f Gb/s of message data, %0.3f Gb/s of copies",
+                 node_name(node), p, first, last - 1, window_blocks, lates,
+                 (node == 0 ? meter_a.header_time[p][first] : meter_b.header_time[p][first]) / 1000.0,
+                 (node == 0 ? meter_a.header_time[p][last] : meter_b.header_time[p][last]) / 1000.0, port_rate[p],
+                 port_copies[p]);
+      end
+
+      deposits      = gbps(node, deposit_bytes(node, from, to), from, to);
+      send_reads    = gbps(node, send_read_bytes(node, from, to), from, to);
+      memory_copies = gbps(node, copy_bytes(node, from, to), from, to);
+      copies        = port_copies[0] + port_copies[1];
       spread = 0.0;
       for (int q = 0; q < 4; q++) begin
-        quarter[q] = gbps(deposit_bytes(node, q, q + 1), q, q + 1);
+        quarter[q] = gbps(node, deposit_bytes(node, q, q + 1), q, q + 1);
         if ((quarter[q] - deposits) / deposits > spread) spread = (quarter[q] - deposits) / deposits;
         if ((deposits - quarter[q]) / deposits > spread) spread = (deposits - quarter[q]) / deposits;
       end
@@ -844,18 +935,19 @@ module rate_tb;
 
       $display("node %s: deposits %0.3f Gb/s (quarters %0.3f %0.3f %0.3f %0.3f, largest step from the mean %0.1f%%)",
                node_name(node), deposits, quarter[0], quarter[1], quarter[2], quarter[3], 100.0 * spread);
-      $display("node %s: message data received %0.3f Gb/s on port 0 and %0.3f Gb/s on port 1, %0d and %0d messages",
-               node_name(node), port_rate[0], port_rate[1],
+      $display("node %s: message data received in the window %0.3f Gb/s on port 0 and %0.3f Gb/s on port 1, %0d and %0d messages",
+               node_name(node), gbps(node, snap_rx_bytes[node][0][to] - snap_rx_bytes[node][0][from], from, to),
+               gbps(node, snap_rx_bytes[node][1][to] - snap_rx_bytes[node][1][from], from, to),
                snap_rx_count[node][0][to] - snap_rx_count[node][0][from],
                snap_rx_count[node][1][to] - snap_rx_count[node][1][from]);
-      $display("node %s: send reads %0.3f Gb/s, unexpected copies %0.3f Gb/s (bounce writes and copy reads), %0d and %0d messages unexpected",
-               node_name(node), send_reads, copies,
+      $display("node %s: send reads %0.3f Gb/s, unexpected copies %0.3f Gb/s over the blocks and %0.3f Gb/s of bounce writes and copy reads in the window, %0d and %0d messages unexpected",
+               node_name(node), send_reads, copies, memory_copies,
                snap_unexpected[node][0][to] - snap_unexpected[node][0][from],
                snap_unexpected[node][1][to] - snap_unexpected[node][1][from]);
       $display("node %s: host %0.3f Gb/s, completion %0.3f Gb/s of writes, host %0.3f Gb/s of reads",
-               node_name(node), gbps(snap_write[node][WRITE_HOST][to] - snap_write[node][WRITE_HOST][from], from, to),
-               gbps(snap_write[node][WRITE_COMPLETION][to] - snap_write[node][WRITE_COMPLETION][from], from, to),
-               gbps(snap_read[node][READ_HOST][to] - snap_read[node][READ_HOST][from], from, to));
+               node_name(node), gbps(node, snap_write[node][WRITE_HOST][to] - snap_write[node][WRITE_HOST][from], from, to),
+               gbps(node, snap_write[node][WRITE_COMPLETION][to] - snap_write[node][WRITE_COMPLETION][from], from, to),
+               gbps(node, snap_read[node][READ_HOST][to] - snap_read[node][READ_HOST][from], from, to));
       target(deposits >= DEPOSIT_TARGET, $sformatf("node %s deposits %0.3f Gb/s against %0.2f", node_name(node),
                                                    deposits, DEPOSIT_TARGET));
       for (int p = 0; p < 2; p++)
@@ -899,12 +991,25 @@ module rate_tb;
       end
       for (int p = 0; p < 2; p++)
         $display("node %s port %0d: message data sent %0.3f Gb/s, link_tx held by the link on %0.1f%% and idle on %0.1f%% of cycles, no send job offered on %0.1f%%, a send job held by the send channel on %0.1f%%, no send entry queued on %0.1f%%",
-                 node_name(node), p, gbps(snap_tx[node][p][0][to] - snap_tx[node][p][0][from], from, to),
+                 node_name(node), p, gbps(node, snap_tx[node][p][0][to] - snap_tx[node][p][0][from], from, to),
                  100.0 * real'(snap_tx[node][p][1][to] - snap_tx[node][p][1][from]) / engine_cycles,
                  100.0 * real'(snap_tx[node][p][2][to] - snap_tx[node][p][2][from]) / engine_cycles,
                  100.0 * real'(snap_tx[node][p][3][to] - snap_tx[node][p][3][from]) / engine_cycles,
                  100.0 * real'(snap_tx[node][p][4][to] - snap_tx[node][p][4][from]) / engine_cycles,
                  100.0 * real'(snap_tx[node][p][5][to] - snap_tx[node][p][5][from]) / engine_cycles);
+      for (int p = 0; p < 2; p++) begin
+        longint field [LINK_FIELDS];
+        real    words;
+        for (int f = 0; f < LINK_FIELDS; f++) field[f] = snap_link[node][p][f][to] - snap_link[node][p][f][from];
+        words = field[0] > 0 ? real'(field[0]) : 1.0;
+        $display("node %s port %0d wire: %0d frames started, %0d data (%0d replayed), %0d ACK, %0d NAK, %0d SYNC; idle on %0.2f%% and skip on %0.3f%% of words",
+                 node_name(node), p, field[3], field[4], field[5], field[6], field[7], field[8],
+                 100.0 * real'(field[1]) / words, 100.0 * real'(field[2]) / words);
+        $display("node %s port %0d wire idle words: %0d waiting for credit, %0d with a frame on its way, %0d while the engine wrote a frame, %0d with no send entry queued, %0d with entries queued and no frame started",
+                 node_name(node), p, field[9], field[10], field[11], field[12], field[13]);
+        $display("node %s port %0d ACK frames: %0d waiting for credit, %0d with a frame written or on its way, %0d while the engine wrote a frame, %0d with no send entry queued, %0d with entries queued and no frame started",
+                 node_name(node), p, field[14], field[15], field[16], field[17], field[18]);
+      end
       for (int c = READ_COPY; c < READ_CLIENTS; c++) begin
         real requests;
         requests = real'(snap_reads[node][c][0][to] - snap_reads[node][c][0][from]);
@@ -925,7 +1030,7 @@ module rate_tb;
       // Host line, with preamble and the 12-byte gap of every frame
       begin
         real line_bytes, host_to_chip, chip_to_host;
-        line_bytes   = (snap_time[to] - snap_time[from]) / 8.0;
+        line_bytes   = (snap_time[node][to] - snap_time[node][from]) / 8.0;
         host_to_chip = real'(snap_host[node][0][to] - snap_host[node][0][from]
                              + 12 * (snap_host[node][1][to] - snap_host[node][1][from])) / line_bytes;
         chip_to_host = real'(snap_host[node][2][to] - snap_host[node][2][from]
@@ -1092,6 +1197,7 @@ module rate_tb;
     debug = $test$plusargs("debug");
     if ($value$plusargs("receive_ahead=%d", ahead)) receive_ahead = ahead;
     if ($value$plusargs("send_ahead=%d", ahead)) send_ahead = ahead;
+    if ($value$plusargs("window_blocks=%d", ahead)) window_blocks = ahead;
     read_plan(plan_path);
     $display("plan %s: %0s, %0d %0d %0d %0d messages, %0d receive buffers, %0d completions", plan_path, mode,
              stream_count[0][0], stream_count[0][1], stream_count[1][0], stream_count[1][1], region_node.size(),
@@ -1147,19 +1253,78 @@ module rate_tb;
     node_finished[node] = 1'b1;
   endtask
 
+  // Each node's window opens with its copy channel idle and closes at the
+  // first idle cycle after window_us in which as many bounced messages wait
+  // for their copy as at the opening. A copy trails its message by tens of
+  // microseconds, so a window cut at a fixed time holds a few copies more or
+  // fewer than arrivals, each worth 0.0026 Gb/s.
+  real close_limit_us = 200.0;
+  bit  matched [2] = '{1'b0, 1'b0};
+
+  function automatic bit copy_idle(input int node);
+    return node == 0 ? meter_a.copy_busy !== 1'b1 : meter_b.copy_busy !== 1'b1;
+  endfunction
+
+  function automatic longint copies_waiting(input int node);
+    longint bounced;
+    bounced = node == 0 ? meter_a.bounce_bytes[WRITE_DEPOSIT0] + meter_a.bounce_bytes[WRITE_DEPOSIT0 + 1]
+                        : meter_b.bounce_bytes[WRITE_DEPOSIT0] + meter_b.bounce_bytes[WRITE_DEPOSIT0 + 1];
+    return bounced - (node == 0 ? meter_a.write_bytes[WRITE_COPY] : meter_b.write_bytes[WRITE_COPY]);
+  endfunction
+
+  task automatic wait_until(input real time_ns);
+    if (time_ns > $realtime) #(time_ns - $realtime);
+  endtask
+
   task automatic measure();
+    real    start, deadline;
+    bit     opened [2];
+    bit     closed [2];
+    longint waiting [2];
     wait (first_send_time[0] >= 0.0 && first_send_time[1] >= 0.0 || stop);
     #(warm_us * 1000.0);
-    for (int at = 0; at < SNAPSHOTS; at++) begin
-      snapshot(at);
-      if (at < SNAPSHOTS - 1) #(window_us * 1000.0 / real'(SNAPSHOTS - 1));
+    start = $realtime;
+
+    // OPEN
+    opened = '{1'b0, 1'b0};
+    while (!(opened[0] && opened[1]) && !stop) begin
+      for (int node = 0; node < 2; node++)
+        if (!opened[node] && copy_idle(node)) begin
+          snapshot(node, 0);
+          waiting[node] = copies_waiting(node);
+          opened[node] = 1'b1;
+        end
+      if (!(opened[0] && opened[1])) #(20.0);
+    end
+
+    // QUARTERS
+    for (int at = 1; at < SNAPSHOTS - 1; at++) begin
+      wait_until(start + window_us * 1000.0 * real'(at) / real'(SNAPSHOTS - 1));
+      for (int node = 0; node < 2; node++) snapshot(node, at);
+    end
+
+    // CLOSE
+    wait_until(start + window_us * 1000.0);
+    deadline = $realtime + close_limit_us * 1000.0;
+    closed = '{1'b0, 1'b0};
+    while (!(closed[0] && closed[1]) && !stop) begin
+      for (int node = 0; node < 2; node++)
+        if (!closed[node] && (copy_idle(node) && copies_waiting(node) == waiting[node] || $realtime >= deadline)) begin
+          snapshot(node, SNAPSHOTS - 1);
+          matched[node] = $realtime < deadline;
+          closed[node]  = 1'b1;
+        end
+      if (!(closed[0] && closed[1])) #(20.0);
     end
 
     // The window counts only while every stream still has messages to deliver
-    for (int node = 0; node < 2; node++)
+    for (int node = 0; node < 2; node++) begin
+      check(matched[node], $sformatf("node %s: no idle copy channel with %0d copies waiting within %0.0f us of the window end",
+                                     node_name(node), waiting[node] / 256, close_limit_us));
       for (int port = 0; port < 2; port++)
         check(snap_rx_count[node][port][SNAPSHOTS - 1] + 32 < stream_count[1 - node][port],
               $sformatf("node %s port %0d: traffic ran dry inside the window", node_name(node), port));
+    end
     $display("%0.3f us: window closed", $realtime / 1000.0);
     $fflush();
     measured = 1'b1;
