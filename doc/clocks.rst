@@ -171,13 +171,11 @@ Sources
 Request path
 ~~~~~~~~~~~~
 
-The clock unit forms a chip reset request from the board pin and the three lock outputs, and ORs it with each domain's soft-reset hold into that domain's request.
-Each synchronizer that takes a domain or chip request from the clock unit gets it from a copy of its own on ``clk_reference``, 16 copies in all.
-A copy is two flops that its request sets asynchronously and that clear on the second reference edge after the request falls.
-A reset therefore still asserts at once, while its release is a timed path from a copy that the placer puts beside its synchronizer, and the ``clk_reference`` rows of the crossing table bound it.
-The retrain and hold resets of a link port are registers on ``clk_engine`` inside the physical layer, and the chip reset roots on ``clk_engine`` feed the chip-reset synchronizers of the link ports and the Ethernet receive side, so those releases are timed against the ``clk_engine`` bounds.
+The clock unit forms the chip reset request from the board pin and the three lock outputs, and every domain or chip reset synchronizer takes its request from a copy of its own on ``clk_reference`` (16 in all).
+The copies, the outputs of the clock unit and the local synchronizers of the SDRAM controllers are described in the Reset controller part of the specification's shell section.
+The release of each copy is bounded by the ``clk_reference`` rows of the crossing table.
+The retrain and hold resets of a link port are registers on ``clk_engine`` inside the physical layer, and ``chip_reset_engine`` feeds the chip-reset synchronizers of the link ports and of the Ethernet receive side, so those releases are bounded by the ``clk_engine`` rows.
 
-The outputs of the clock unit and the local synchronizers of the SDRAM controllers are listed in the Reset controller part of the specification's shell section.
 The other units synchronize their resets as follows.
 
 .. list-table::
