@@ -239,3 +239,23 @@ Rows R1 to R13 come from the first review of the architecture, R14 to R19 from a
      - H
      - The host channel takes a header only once it is running, in the same cycle as its ready.
      - ``engine_reset`` case of ``make test-engine``, the engine's own testbench written from the specification.
+   * - R46
+     - A send doorbell to an empty queue that is cut before its first whole entry (a time-out or a host reset in mid-doorbell) put the queue pair on the scheduler with no entry linked, so the engine sent stale entries, freed pool slots twice and wrapped ``QP_SEND_STATE``.
+     - H
+     - The queue pair joins the scheduler only when the doorbell linked at least one entry.
+     - ``make test-cut-doorbell`` (in CI), which also fails on the engine without the guard.
+   * - R47
+     - One asynchronous reset request per domain reached synchronizers across the die, and its routed release took 9.0 to 13.7 ns against the crossing bounds of 8.00 and 13.33 ns.
+     - M
+     - Every synchronizer takes a two-flop request copy of its own on the reference clock, placed beside it, and the SDRAM channels synchronize their memory requests in the channel. The soft-reset hold count is two shorter, so the request still lasts 64 reference cycles at each synchronizer.
+     - ``make test-infra`` (reset hold lengths), ``make check-crossing-cells`` (475 of 475 with the copies listed) and the routed crossing bounds of the release run.
+   * - R48
+     - The shell synthesized inside each chip netlist got different generated cell names in the two images (10,544 of 21,409 cells of the shell module), so no placement written against one image could be applied to the other.
+     - H
+     - Each chip netlist takes the one shell netlist in place of its own shell (``scripts/merge_shell.py``), and the 34,284 shell cells then carry the same names in both images after packing.
+     - The frozen-shell flow fails on any shell cell missing from either side, and ``make check-shell-placement`` compares the routed images.
+   * - R49
+     - The SDRAM and RGMII transmit outputs, which switch at 125 MHz, had the pads' default slow slew, which no I/O budget allowed for.
+     - M
+     - The LPF sets fast slew on them, and the pin tables are generated from the LPF.
+     - ``make check-pin-table`` (in CI).
