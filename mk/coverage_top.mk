@@ -1,7 +1,8 @@
 COVERAGE_TOP := $(BUILD)/coverage_top
-# Cases as image/case, longest first
-COVERAGE_TOP_RUNS := compute/took_head compute/counters compute/resets service/service compute/reset_traffic \
-	compute/faults compute/copy compute/mix compute/engines_together compute/ecc compute/ci compute/stall
+# Cases as image/case, longest first. The six compute cases left out (faults,
+# copy, mix, stall, reset_traffic and engines_together) reached no line that
+# these do not.
+COVERAGE_TOP_RUNS := compute/took_head compute/counters compute/resets service/service compute/ecc compute/ci
 COVERAGE_TOP_JOBS ?= 4
 COVERAGE_TOP_MINIMUM ?= 90
 
