@@ -19,7 +19,7 @@ FLOW_READ_CELLS = read_verilog -lib -specify +/lattice/cells_sim_ecp5.v; \
 FLOW_READ = $(FLOW_READ_CELLS) $(FLOW_DEFINE_$(VARIANT))
 FLOW_KEEP = setattr -mod -set keep_hierarchy 1 sdram_controller*
 
-.PHONY: synth pack pnr pnr-free shell-placement check-shell-placement test-compare-shell-negative bitstream test-ram-plan-negative check-variant check-file-lists check-pins test-check-pins \
+.PHONY: synth pack pnr pnr-free shell-placement floorplan-pictures check-shell-placement test-compare-shell-negative bitstream test-ram-plan-negative check-variant check-file-lists check-pins test-check-pins \
 	check-shell-variant-free
 
 check-variant:
@@ -129,6 +129,11 @@ shell-placement:
 	python3 scripts/freeze_shell.py $(FLOW)/$(SHELL_SOURCE_VARIANT)/free_seed$(SHELL_SOURCE_SEED)/nic_top_routed.json \
 	  "the route of the $(SHELL_SOURCE_VARIANT) image with a free shell, seed $(SHELL_SOURCE_SEED)" \
 	  constraints/shell_placement.csv
+
+# The floorplan drawings of the specification come from the two plans.
+floorplan-pictures:
+	python3 scripts/floorplan_png.py constraints/region_plan.csv constraints/ram_plan.csv compute doc/pictures/floorplan_compute.png
+	python3 scripts/floorplan_png.py constraints/region_plan.csv constraints/ram_plan.csv service doc/pictures/floorplan_service.png
 
 # Every shell cell must sit on the same site in the routed images of both
 # variants.

@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
-from shell_cells import is_shell  # noqa: E402
+from shell_cells import json_entries, shell_keys  # noqa: E402
 
 if len(sys.argv) != 3:
     sys.exit("usage: compare_shell.py ROUTED_JSON_A ROUTED_JSON_B")
@@ -20,12 +20,12 @@ def shell_sites(path):
     if len(tops) != 1:
         sys.exit(f"FAIL {path} has {len(tops)} top modules")
     sites = {}
-    for name, cell in tops[0]["cells"].items():
-        if is_shell(name, cell["type"]):
-            bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
-            if not re.fullmatch(r"X\d+/Y\d+/\S+", bel):
-                sys.exit(f"FAIL {path}: shell cell {name} has no placed site")
-            sites[name] = bel
+    cells = tops[0]["cells"]
+    for name, key in shell_keys(json_entries(cells)).items():
+        bel = cells[name].get("attributes", {}).get("NEXTPNR_BEL", "")
+        if not re.fullmatch(r"X\d+/Y\d+/\S+", bel):
+            sys.exit(f"FAIL {path}: shell cell {name} has no placed site")
+        sites[key] = bel
     if not sites:
         sys.exit(f"FAIL {path} has no shell cell")
     return sites

@@ -5,7 +5,7 @@ import re
 import sys
 
 sys.path.insert(0, "scripts")
-from shell_cells import LOGIC_TYPES, is_shell  # noqa: E402
+from shell_cells import LOGIC_TYPES, shell_keys  # noqa: E402
 
 PLAN = os.environ.get("RAM_PLAN", "constraints/ram_plan.csv")
 REGIONS = "constraints/region_plan.csv"
@@ -103,22 +103,34 @@ if missing:
 cells = {}
 for item in ctx.cells:
     cells[item.first] = item.second
-shell_names = {name for name, cell in cells.items() if is_shell(name, cell.type)}
+
+
+def carry_net(cell, port):
+    for item in cell.ports:
+        if item.first == port:
+            return None if item.second.net is None else item.second.net.name
+    return None
+
+
+keys = shell_keys([(name, cell.type, carry_net(cell, "FCI"), carry_net(cell, "FCO")) if cell.type == "TRELLIS_COMB"
+                   else (name, cell.type, None, None) for name, cell in cells.items()])
+names_by_key = {key: name for name, key in keys.items()}
 frozen = SHELL_PLACEMENT != "free"
 if frozen:
-    sites_by_name = {}
+    sites_by_key = {}
     with open(SHELL_PLACEMENT) as placement:
         for line in csv.DictReader(row for row in placement if not row.startswith("#")):
-            sites_by_name[line["cell"]] = line["bel"]
-    missing = sorted(shell_names - set(sites_by_name))
-    stale = sorted(set(sites_by_name) - shell_names)
+            sites_by_key[line["cell"]] = line["bel"]
+    missing = sorted(set(names_by_key) - set(sites_by_key))
+    stale = sorted(set(sites_by_key) - set(names_by_key))
     if missing or stale:
         raise SystemExit(f"floorplan: {len(missing)} shell cells not in {SHELL_PLACEMENT} ({' '.join(missing[:3])}), "
                          f"{len(stale)} listed cells not in the design ({' '.join(stale[:3])})")
     bels_by_name = {}
     for bel in ctx.getBels():
         bels_by_name[str(bel)] = bel
-    for name, site in sorted(sites_by_name.items()):
+    for key, site in sorted(sites_by_key.items()):
+        name = names_by_key[key]
         cell = cells[name]
         if name in bound_cells:
             if str(cell.bel) != site:
@@ -129,44 +141,69 @@ if frozen:
         bel = bels_by_name[site]
         ctx.bindBel(bel, cell, STRENGTH_LOCKED)
         bound_cells.add(name)
-    print(f"floorplan: {len(sites_by_name)} shell cells locked from {SHELL_PLACEMENT}")
+    print(f"floorplan: {len(sites_by_key)} shell cells locked from {SHELL_PLACEMENT}")
 
 # REGIONS
-# The shell and the engine each have one region, a union of tile rectangles
-# and, for the engine, block-RAM sites (constraints/region_plan.csv). Cells
-# already bound are left where they are.
-regions = {}
+# Each shell unit has a rectangle beside its pins and the engine one in the
+# middle, with every block-RAM site for its RAMs (constraints/region_plan.csv).
+# A cell goes to the first line whose cell list matches it: a name prefix, or
+# "shell", "engine" or "engine-ram" for the rest of its kind. Cells already
+# bound are left where they are.
+plan_lines = []
 with open(REGIONS) as plan:
     for line in csv.DictReader(plan):
-        name, kind = line["region"], line["kind"]
-        if name not in ("shell", "engine") or kind not in ("tiles", "ram"):
+        if line["kind"] not in ("tiles", "ram") or not line["cells"].split():
             raise SystemExit(f"floorplan: bad region line {dict(line)}")
-        x0, y0, x1, y1 = (int(line[key]) for key in ("x0", "y0", "x1", "y1"))
-        regions.setdefault(name, []).append((kind, x0, y0, x1, y1))
-for name, parts in regions.items():
-    ctx.createRectangularRegion(name, 0, 0, 0, 0)
-    count = 0
+        plan_lines.append(line)
+if not plan_lines:
+    raise SystemExit(f"floorplan: {REGIONS} has no region")
+
+parts = {}
+for line in plan_lines:
+    parts.setdefault(line["region"], []).append(
+        (line["kind"], int(line["x0"]), int(line["y0"]), int(line["x1"]), int(line["y1"])))
+# The first rectangle of a region makes it, and any further one adds its
+# sites (only block-RAM sites for a "ram" line).
+sites_in = {}
+for name, rectangles in parts.items():
+    ctx.createRectangularRegion(name, *rectangles[0][1:])
+    sites_in[name] = sum((x1 - x0 + 1) * (y1 - y0 + 1) for _, x0, y0, x1, y1 in rectangles[:1])
+extra = [(name, part) for name, rectangles in parts.items() for part in rectangles[1:]]
+if extra:
     for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
-        ram = ctx.getBelType(bel) == "DP16KD"
-        for kind, x0, y0, x1, y1 in parts:
-            if x0 <= location.x <= x1 and y0 <= location.y <= y1 and (kind == "tiles" or ram):
+        for name, (kind, x0, y0, x1, y1) in extra:
+            if x0 <= location.x <= x1 and y0 <= location.y <= y1 and (kind == "tiles" or ctx.getBelType(bel) == "DP16KD"):
                 ctx.addBelToRegion(name, bel)
-                count += 1
-                break
-    print(f"floorplan: region {name} has {count} sites")
-if set(regions) != {"shell", "engine"}:
-    raise SystemExit("floorplan: the region plan must give the shell and the engine")
 
-held = {"shell": 0, "engine": 0}
+
+def region_of(name, cell_type):
+    shell = name in keys
+    if shell and "@" in keys[name]:
+        name = keys[name].split("@")[0]
+    for line in plan_lines:
+        for token in line["cells"].split():
+            if token == "shell" and shell:
+                return line["region"]
+            if token == "engine" and not shell and cell_type != "DP16KD":
+                return line["region"]
+            if token == "engine-ram" and not shell and cell_type == "DP16KD":
+                return line["region"]
+            if token.endswith(".") and name.startswith(token):
+                return line["region"]
+    return None
+
+
+held = {name: 0 for name in parts}
 for name, cell in cells.items():
-    if name in bound_cells or cell.bel is not None:
+    if name in bound_cells or cell.bel is not None or cell.type not in LOGIC_TYPES:
         continue
-    region = "shell" if is_shell(name, cell.type) else "engine"
-    if region == "shell" and frozen:
+    if frozen and name in keys:
         continue
-    if cell.type not in LOGIC_TYPES:
-        continue
+    region = region_of(name, cell.type)
+    if region is None:
+        raise SystemExit(f"floorplan: no region for {name}")
     ctx.constrainCellToRegion(name, region)
     held[region] += 1
-print(f"floorplan: {held['shell']} shell and {held['engine']} engine cells held in their regions")
+for name in parts:
+    print(f"floorplan: region {name}, {sites_in[name]} tiles in its first rectangle, {held[name]} cells held")

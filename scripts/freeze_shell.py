@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
-from shell_cells import is_shell  # noqa: E402
+from shell_cells import json_entries, shell_keys  # noqa: E402
 
 if len(sys.argv) != 4:
     sys.exit("usage: freeze_shell.py ROUTED_JSON SOURCE_NOTE OUTPUT_CSV")
@@ -18,13 +18,12 @@ if len(tops) != 1:
     sys.exit(f"freeze_shell: {routed} has {len(tops)} top modules")
 
 rows = []
-for name, cell in tops[0]["cells"].items():
-    if not is_shell(name, cell["type"]):
-        continue
-    bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+cells = tops[0]["cells"]
+for name, key in shell_keys(json_entries(cells)).items():
+    bel = cells[name].get("attributes", {}).get("NEXTPNR_BEL", "")
     if not re.fullmatch(r"X\d+/Y\d+/\S+", bel):
         sys.exit(f"freeze_shell: shell cell {name} has no placed site")
-    rows.append((name, bel))
+    rows.append((key, bel))
 if not rows:
     sys.exit(f"freeze_shell: {routed} has no shell cell")
 if len({bel for _, bel in rows}) != len(rows):

@@ -1,4 +1,4 @@
-"""Which placed cells belong to the shell and which to the engine."""
+"""Which placed cells belong to the shell, and stable names for the ones nextpnr names itself."""
 
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "PDPW16KD")
 
@@ -8,5 +8,63 @@ def is_shell(name, cell_type):
     return name.startswith("shell.") or cell_type not in LOGIC_TYPES
 
 
-def is_engine(name, cell_type):
-    return not is_shell(name, cell_type)
+def chain_anchors(members):
+    """Name the cells that the packer adds to shell carry chains.
+
+    The packer gives feed-in and feed-out cells of a carry chain names from
+    a counter of its own, which differ between the images. Such a cell is
+    named here by the nearest shell cell of its chain and its distance from
+    it (for example shell.link0.count_CCU2C_S0$CCU2_COMB0@-1). members holds
+    (name, carry-in net, carry-out net) of every cell with a carry port.
+    """
+    following = {}
+    by_input = {}
+    for name, carry_in, carry_out in members:
+        if carry_in is not None:
+            by_input.setdefault(carry_in, []).append(name)
+    has_previous = set()
+    for name, _, carry_out in members:
+        if carry_out is not None:
+            for user in by_input.get(carry_out, []):
+                following[name] = user
+                has_previous.add(user)
+    anchors = {}
+    for name, _, _ in members:
+        if name in has_previous:
+            continue
+        chain = [name]
+        while chain[-1] in following and len(chain) <= len(members):
+            chain.append(following[chain[-1]])
+        named = [index for index, member in enumerate(chain) if member.startswith("shell.")]
+        if not named:
+            continue
+        for index, member in enumerate(chain):
+            if member.startswith("shell."):
+                continue
+            nearest = min(named, key=lambda position: (abs(position - index), position))
+            anchors[member] = f"{chain[nearest]}@{index - nearest:+d}"
+    return anchors
+
+
+def shell_keys(entries):
+    """Map every shell cell to the name that the frozen placement uses for it.
+
+    entries holds (name, type, carry-in net, carry-out net) of every placed
+    cell, with None for an unconnected carry port.
+    """
+    keys = {name: name for name, cell_type, _, _ in entries if is_shell(name, cell_type)}
+    members = [(name, carry_in, carry_out) for name, cell_type, carry_in, carry_out in entries
+               if cell_type == "TRELLIS_COMB" and (carry_in is not None or carry_out is not None)]
+    for name, key in chain_anchors(members).items():
+        keys[name] = key
+    if len(set(keys.values())) != len(keys):
+        raise ValueError("two shell cells share one key")
+    return keys
+
+
+def json_entries(cells):
+    """The entries of shell_keys from the cells of a nextpnr JSON netlist."""
+    def net(cell, port):
+        bits = cell.get("connections", {}).get(port) or []
+        return bits[0] if bits and isinstance(bits[0], int) else None
+    return [(name, cell["type"], net(cell, "FCI"), net(cell, "FCO")) for name, cell in cells.items()]

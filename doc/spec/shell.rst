@@ -570,23 +570,67 @@ The blocks of one matcher bank take every second site of their stretch, and the 
 Every other engine RAM is left to the placer, which fills the free sites between the banks.
 The script fails when a group has no block RAM, a stretch cannot hold its groups, a site is given twice, or a shell or matcher block is missing from the plan, and ``make test-ram-plan-negative`` shows it refusing an overfull row.
 
-In the service image the same script holds each SDRAM controller in a rectangle beside its pins, from ``constraints/region_plan.csv``:
+Shell and engine regions
+""""""""""""""""""""""""
 
-.. list-table:: Placement regions of the service image
+The shell is placed once and then locked, and the engine of either variant is placed in one region beside it.
+The logic tiles of the die (X 2 to 124, Y 2 to 93, without the block-RAM and DSP rows) are divided into rectangles in ``constraints/region_plan.csv``:
+
+.. list-table:: Placement regions
    :header-rows: 1
 
    * - Region
      - Tiles (X, Y)
      - Cells
-   * - channel A
-     - 40 to 122, 0 to 18
-     - ``shell.memory_a``
-   * - channel B
-     - 88 to 126, 58 to 95
-     - ``shell.memory_b``
+     - COMB cells, used of available (compute)
+   * - link port 0
+     - 2 to 27, 2 to 57
+     - ``shell.link0``, its boundary slice
+     - 4,671 of 10,816
+   * - link port 1
+     - 105 to 124, 2 to 57
+     - ``shell.link1``, its boundary slice
+     - 4,847 of 8,320
+   * - SDRAM channel A
+     - 28 to 104, 2 to 13
+     - ``shell.memory_a``, its boundary slice
+     - 2,497 of 6,776
+   * - SDRAM channel B
+     - 105 to 124, 59 to 93
+     - ``shell.memory_b``, its boundary slice
+     - 2,495 of 5,280
+   * - host port and the rest of the shell
+     - 2 to 27, 59 to 93
+     - every other shell cell (host port, clock unit, register interconnect, host boundary slices)
+     - 4,958 of 6,864
+   * - engine
+     - 28 to 104, 14 to 93, and every block-RAM site
+     - every engine cell
+     - 29,542 of 45,584
 
-Without them each controller's core spread along its whole bank edge, and ``clk_memory`` ended at 70.3 MHz on a reset net 13.40 ns long; with them it ended at 114.4 MHz inside a crossing FIFO.
-The compute image routed without the regions on two seeds and with them on one seed of two, so it has none.
+.. figure:: ../pictures/floorplan_compute.png
 
-The requirements ask for the shell to be placed once and kept in place for both variants.
-Writing out the shell placement, applying it as fixed locations and comparing the shell cell locations of the two routed variants are not built yet, so today only the shell's block RAMs are held in the same places in both images.
+   Floorplan of the compute image: the shell rectangles in shades of orange along the pins, the engine in blue, and the block-RAM rows with the sites of the RAM plan (shell blocks red, matcher blocks dark blue, free sites white).
+   Drawn by ``scripts/floorplan_png.py`` from the two plans.
+
+Each shell rectangle lies against the pins of its unit (`Pin and bank plan`), and each holds its unit at 36 to 72% of its COMB sites.
+The engine rectangle is as wide as the shell allows, because the engine's 148 block RAMs (compute) need the block-RAM rows across the whole die and the matcher banks of the RAM plan reach the die edges.
+The engine region therefore holds every block-RAM site, and the matcher banks at the ends of rows 46, 70 and 82 sit under the link and SDRAM rectangles, up to 24 tiles from the engine's logic.
+The service image uses the same regions, with fewer engine cells.
+
+A carry chain is placed as one cluster, and the packer adds feed-in and feed-out cells to some chains under names from a counter of its own, which differ between the images.
+Such a cell belongs to the shell when its chain does, and the flow names it by the nearest shell cell of its chain and its distance from it (``scripts/shell_cells.py``).
+A shell chain whose added cells were held in the engine region could not be placed at all, and the legaliser of both nextpnr placers ran without end on it.
+
+Frozen shell
+""""""""""""
+
+The shell netlist is the same in both images (``make check-shell-variant-free``), but a shell synthesized inside each chip netlist gets different generated cell names in the two images.
+The flow therefore synthesizes each chip netlist with the shell as a kept module and then puts the one shell netlist in its place (``scripts/merge_shell.py``), so the 35,958 shell cells after packing have the same names in both images.
+
+* ``make shell-placement`` places and routes the compute image with the shell free in its rectangles (``make pnr-free``, ``SHELL_PLACEMENT=free``) and writes the site of every shell cell into ``constraints/shell_placement.csv`` with ``scripts/freeze_shell.py``. The file is generated and says from which run.
+* ``make pnr`` of either image binds every shell cell to its site with a locked strength before placement and holds the engine in its region. It stops when a shell cell of the design is missing from the file or a listed cell is missing from the design.
+* ``make check-shell-placement SEED=n`` reads the two routed images and fails unless every shell cell sits on the same site in both (``scripts/compare_shell.py``). ``make test-compare-shell-negative`` shows it failing on a moved, a missing and an unplaced cell.
+
+A shell cell is every cell named under ``shell.``, every cell that is not fabric logic (I/O cells, I/O registers, PLLs, clock dividers, edge-clock buffers and the global buffers) and the added cells of shell carry chains.
+The routing is not frozen, so a shell path can differ between the images by its routing alone, and the release record gives every clock of every run.
