@@ -83,22 +83,22 @@ test-top-faults:
 
 # NETLIST SMOKE TEST
 # The main case runs on the netlist that place and route reads, taken back
-# from JSON into Verilog with a few changes for the simulation. The PLL model
-# takes only the parameters that set its clocks, so the eight that the
-# netlist sets to their defaults are removed. The bidirectional pads go back
-# from TRELLIS_IO to BB, because Verilator cannot take the tristate of the
-# library's TRELLIS_IO through the kept hierarchy, and the BB model adds the
-# board delays of the RTL run.
+# from JSON into Verilog with a few changes for the simulation. The
+# bidirectional pads go back from TRELLIS_IO to BB, because Verilator cannot
+# take the tristate of the library's TRELLIS_IO through the kept hierarchy,
+# and the BB model adds the board delays of the RTL run.
 TOP_NETLIST = $(TOP_OUT)/netlist
-TOP_PLL_DEFAULTS := INT_LOCK_STICKY OUTDIVIDER_MUXA OUTDIVIDER_MUXB OUTDIVIDER_MUXC OUTDIVIDER_MUXD \
-	PLL_LOCK_DELAY REFIN_RESET SYNC_ENABLE
 
-# The SDRAM buffer model takes only REGMODE, so the other PDPW16KD
-# parameters are removed where they hold their library defaults. A parameter
-# with any other value stays and stops the Verilator build.
+# The PLL model takes only the parameters that set its clocks, and the SDRAM
+# buffer model only REGMODE. The others are removed where they hold their
+# library defaults. A parameter with any other value stays and stops the
+# Verilator build.
+TOP_PLL_DEFAULTS := INT_LOCK_STICKY=ENABLED OUTDIVIDER_MUXA=DIVA OUTDIVIDER_MUXB=DIVB OUTDIVIDER_MUXC=DIVC \
+	OUTDIVIDER_MUXD=DIVD PLL_LOCK_DELAY=200 REFIN_RESET=DISABLED SYNC_ENABLE=DISABLED
 TOP_RAM_DEFAULTS := ASYNC_RESET_RELEASE=SYNC CLKRMUX=CLKR CLKWMUX=CLKW CSDECODE_R=0b000 CSDECODE_W=0b000 \
 	DATA_WIDTH_R=36 DATA_WIDTH_W=36 GSR=ENABLED INIT_DATA=STATIC RESETMODE=SYNC \
 	$(foreach row,$(shell printf '%02X ' $$(seq 0 63)),INITVAL_$(row)=320'h0)
+top_unset_defaults = $(foreach default,$(2),setparam -unset $(firstword $(subst =, ,$(default))) t:$(1) r:$(default) %i;)
 
 # The JSON holds every library cell as an empty box, and so would a module
 # left out of the chip assembly. All boxes are deleted and the ECP5 library
@@ -107,8 +107,7 @@ TOP_RAM_DEFAULTS := ASYNC_RESET_RELEASE=SYNC CLKRMUX=CLKR CLKWMUX=CLKW CSDECODE_
 define top_netlist_convert
 yosys -q -l $(3) -p "read_json $(1); delete =A:blackbox; \
 	  read_verilog -lib +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v; hierarchy -check -top nic_top; \
-	  setparam $(addprefix -unset ,$(TOP_PLL_DEFAULTS)) t:EHXPLLL; \
-	  $(foreach default,$(TOP_RAM_DEFAULTS),setparam -unset $(firstword $(subst =, ,$(default))) t:PDPW16KD r:$(default) %i;) \
+	  $(call top_unset_defaults,EHXPLLL,$(TOP_PLL_DEFAULTS)) $(call top_unset_defaults,PDPW16KD,$(TOP_RAM_DEFAULTS)) \
 	  select -assert-none t:TRELLIS_IO r:DIR=BIDIR %d; chtype -set BB t:TRELLIS_IO; setparam -unset DIR t:BB; \
 	  write_verilog -noattr $(2)"
 endef
