@@ -126,9 +126,9 @@ test-top-netlist-negative:
 	  $(TOP_BUILD)/netlist_negative/convert.log
 	@echo "empty shell box refused"
 
-# The netlist gives about 350 MB of C++, so it is compiled with light
-# optimization, which takes about half an hour on one core and still
-# simulates at about 0.8 us per second. The logic cells come from the yosys
+# The netlist gives about 330 MB of C++, so it is compiled with light
+# optimization, which takes about 20 minutes at two jobs and still simulates
+# at about 1.1 us per second. The logic cells come from the yosys
 # simulation library where it lies, and the block RAM, which that library has
 # only as a black box, from our own model. The PLL, gearing, delay, DDR and
 # pad cells use the same models as the RTL run.
