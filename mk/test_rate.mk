@@ -16,6 +16,7 @@ RATE_LIMIT_US ?= 3000
 RATE_JOBS ?= 1
 
 .PHONY: test-rate rate-top release-rate rate-force
+.PRECIOUS: $(RATE_BUILD)/%/rate_tb $(RATE_BUILD)/%/rate.plan $(RATE_BUILD)/%/worst.plan
 
 # PLANS FROM THE REFERENCE MODEL
 $(RATE_BUILD)/rate_plan: tb/rate/rate_plan.cpp model/ref/node_model.cpp model/ref/node_model.hpp

@@ -17,6 +17,7 @@ module link_meter (
   input  logic        send_sync,
   input  logic        credit_blocked,         // the next frame is written but has no credit
   input  logic        unsent,                 // a written frame waits to be sent
+  input  logic        stale,                  // its table entry is being refreshed this cycle
   input  logic        writing,                // the engine is inside a frame
   input  logic        transmit_busy,          // a frame body or the transmit queue is not drained
   input  logic        host_queued             // a queue pair of the port has send entries
@@ -25,12 +26,13 @@ module link_meter (
   import link_phy_pkg::*;
 
   // Reasons, in order of precedence
-  localparam int REASONS       = 5;
-  localparam int REASON_CREDIT = 0;
-  localparam int REASON_TRANSIT = 1;           // the frame is on its way to the wire
-  localparam int REASON_WRITING = 2;           // the engine is still writing the next frame
-  localparam int REASON_HOST   = 3;            // no send entry queued
-  localparam int REASON_ENGINE = 4;            // entries queued, no frame started
+  localparam int REASONS        = 6;
+  localparam int REASON_CREDIT  = 0;
+  localparam int REASON_STALE   = 1;
+  localparam int REASON_TRANSIT = 2;           // the frame is on its way to the wire
+  localparam int REASON_WRITING = 3;           // the engine is still writing the next frame
+  localparam int REASON_HOST    = 4;           // no send entry queued
+  localparam int REASON_ENGINE  = 5;           // entries queued, no frame started
 
   longint wire_cycles  = 0;
   longint wire_idle    = 0;
@@ -50,9 +52,12 @@ module link_meter (
       ack_reason[r]  = 0;
     end
 
-  function automatic int reason();
+  // A standalone ACK is judged without the PHY buffer, which is never empty
+  // while the wire is busy.
+  function automatic int reason(input bit on_wire);
     if (credit_blocked === 1'b1) return REASON_CREDIT;
-    if (unsent === 1'b1 || transmit_busy === 1'b1 || phy_buffer_empty !== 1'b1) return REASON_TRANSIT;
+    if (stale === 1'b1) return REASON_STALE;
+    if (unsent === 1'b1 || transmit_busy === 1'b1 || (on_wire && phy_buffer_empty !== 1'b1)) return REASON_TRANSIT;
     if (writing === 1'b1) return REASON_WRITING;
     if (host_queued !== 1'b1) return REASON_HOST;
     return REASON_ENGINE;
@@ -64,7 +69,7 @@ module link_meter (
       wire_cycles++;
       if (tx_word == WORD_IDLE) begin
         wire_idle++;
-        idle_reason[reason()]++;
+        idle_reason[reason(1'b1)]++;
       end
       if (tx_word == WORD_SKIP) wire_skip++;
       if (tx_word == WORD_START) wire_frames++;
@@ -79,7 +84,7 @@ module link_meter (
     end
     if (send_ack === 1'b1) begin
       ack_frames++;
-      ack_reason[reason()]++;
+      ack_reason[reason(1'b0)]++;
     end
     if (send_nak === 1'b1) nak_frames++;
     if (send_sync === 1'b1) sync_frames++;

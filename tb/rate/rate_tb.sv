@@ -123,6 +123,8 @@ module rate_tb;
     .credit_blocked(NODE.chip.shell.link``PORT.layer.entry_written && NODE.chip.shell.link``PORT.layer.entry_new \
                     && !NODE.chip.shell.link``PORT.layer.entry_credit), \
     .unsent(NODE.chip.shell.link``PORT.layer.send_sequence != NODE.chip.shell.link``PORT.layer.written_sequence), \
+    .stale(NODE.chip.shell.link``PORT.layer.send_sequence != NODE.chip.shell.link``PORT.layer.written_sequence \
+           && !NODE.chip.shell.link``PORT.layer.entry_current), \
     .writing(NODE.chip.shell.link``PORT.layer.write_state != 2'd0), \
     .transmit_busy(NODE.chip.shell.link``PORT.layer.send_state != 1'b0 \
                    || NODE.chip.shell.link``PORT.layer.transmit_count != 2'd0), \
@@ -551,12 +553,16 @@ module rate_tb;
   endtask
 
   // RATE TRAFFIC
-  // Receives run up to RECEIVE_AHEAD ahead of the completions that the
-  // host has read, and sends up to SEND_AHEAD. A late receive is posted
+  // Receives run up to receive_ahead ahead of the completions that the
+  // host has read, and sends up to send_ahead. A late receive is posted
   // once the host has read the completion of a normal message behind it on
   // the same port, because the matcher has then seen the late message.
+  // A send counts as done only once its completion is read, which can be
+  // 30 us or a 1 KB block late, so 96 sends ahead let the chip's send queue
+  // run dry. 192 keeps it fed, and with the receives the host still holds
+  // at most 640 of the 2,048 work-queue entries.
   int  receive_ahead = 128;
-  int  send_ahead    = 96;
+  int  send_ahead    = 192;
   real bell_patience_us = 20.0;
   real read_interval_us = 30.0;
 
@@ -735,7 +741,7 @@ module rate_tb;
   // Snapshots of every counter, and the figures over the window between two
   // of them.
   localparam int SNAPSHOTS = 5;
-  localparam int LINK_FIELDS = 19;            // wire words, frames by kind, idle and ACK reasons
+  localparam int LINK_FIELDS = 21;            // wire words, frames by kind, idle and ACK reasons
 
   function automatic longint link_field(input int node, input int port, input int field);
 `define LINK_FIELD(METER) \
@@ -749,7 +755,7 @@ module rate_tb;
       6: return METER.ack_frames; \
       7: return METER.nak_frames; \
       8: return METER.sync_frames; \
-      default: return field < 14 ? METER.idle_reason[field - 9] : METER.ack_reason[field - 14]; \
+      default: return field < 15 ? METER.idle_reason[field - 9] : METER.ack_reason[field - 15]; \
     endcase
     case ({node[0], port[0]})
       2'b00:   `LINK_FIELD(link_a0)
@@ -1005,10 +1011,10 @@ module rate_tb;
         $display("node %s port %0d wire: %0d frames started, %0d data (%0d replayed), %0d ACK, %0d NAK, %0d SYNC; idle on %0.2f%% and skip on %0.3f%% of words",
                  node_name(node), p, field[3], field[4], field[5], field[6], field[7], field[8],
                  100.0 * real'(field[1]) / words, 100.0 * real'(field[2]) / words);
-        $display("node %s port %0d wire idle words: %0d waiting for credit, %0d with a frame on its way, %0d while the engine wrote a frame, %0d with no send entry queued, %0d with entries queued and no frame started",
-                 node_name(node), p, field[9], field[10], field[11], field[12], field[13]);
-        $display("node %s port %0d ACK frames: %0d waiting for credit, %0d with a frame written or on its way, %0d while the engine wrote a frame, %0d with no send entry queued, %0d with entries queued and no frame started",
-                 node_name(node), p, field[14], field[15], field[16], field[17], field[18]);
+        $display("node %s port %0d wire idle words: %0d waiting for credit, %0d with a written frame's entry refreshing, %0d with a frame on its way, %0d while the engine wrote a frame, %0d with no send entry queued, %0d with entries queued and no frame started",
+                 node_name(node), p, field[9], field[10], field[11], field[12], field[13], field[14]);
+        $display("node %s port %0d ACK frames: %0d waiting for credit, %0d with a written frame's entry refreshing, %0d with a frame written or on its way, %0d while the engine wrote a frame, %0d with no send entry queued, %0d with entries queued and no frame started",
+                 node_name(node), p, field[15], field[16], field[17], field[18], field[19], field[20]);
       end
       for (int c = READ_COPY; c < READ_CLIENTS; c++) begin
         real requests;
