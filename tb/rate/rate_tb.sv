@@ -787,6 +787,7 @@ module rate_tb;
   longint snap_reads    [2][READ_CLIENTS][3][SNAPSHOTS];  // requests, cycles outstanding, latency sum
   longint snap_link     [2][2][LINK_FIELDS][SNAPSHOTS];
   longint snap_pending  [2][SNAPSHOTS];       // bounce bytes not yet copied
+  longint snap_waiting  [2][SNAPSHOTS];       // received bytes not yet deposited
 
   task automatic snapshot(input int node, input int at);
     snap_time[node][at] = $realtime;
@@ -829,6 +830,7 @@ module rate_tb;
       for (int f = 0; f < LINK_FIELDS; f++) snap_link[node][p][f][at] = link_field(node, p, f);
     snap_pending[node][at] = snap_bounce[node][WRITE_DEPOSIT0][at] + snap_bounce[node][WRITE_DEPOSIT0 + 1][at]
                              - snap_write[node][WRITE_COPY][at];
+    snap_waiting[node][at] = waiting_bytes(node);
     snap_beats[node][0][at] = node == 0 ? node_a.sdram_a.read_beats + node_a.sdram_a.write_beats
                                         : node_b.sdram_a.read_beats + node_b.sdram_a.write_beats;
     snap_beats[node][1][at] = node == 0 ? node_a.sdram_b.read_beats + node_a.sdram_b.write_beats
@@ -892,8 +894,9 @@ module rate_tb;
       real deposits, send_reads, copies, memory_copies, port_rate [2], port_copies [2], quarter [4];
       real spread;
       window_us = (snap_time[node][to] - snap_time[node][from]) / 1000.0;
-      $display("node %s: window %0.3f to %0.3f us (%0.3f us), %0.2f and %0.2f copies waiting at the opening and the close",
+      $display("node %s: window %0.3f to %0.3f us (%0.3f us), %0.0f and %0.0f messages waiting to be deposited at the opening and the close, %0.0f and %0.0f of them for their copy",
                node_name(node), snap_time[node][from] / 1000.0, snap_time[node][to] / 1000.0, window_us,
+               real'(snap_waiting[node][from]) / 256.0, real'(snap_waiting[node][to]) / 256.0,
                real'(snap_pending[node][from]) / 256.0, real'(snap_pending[node][to]) / 256.0);
 
       // Whole blocks of each receiving port
@@ -1259,23 +1262,25 @@ module rate_tb;
     node_finished[node] = 1'b1;
   endtask
 
-  // Each node's window opens with its copy channel idle and closes at the
-  // first idle cycle after window_us in which as many bounced messages wait
-  // for their copy as at the opening. A copy trails its message by tens of
-  // microseconds, so a window cut at a fixed time holds a few copies more or
-  // fewer than arrivals, each worth 0.0026 Gb/s.
+  // Each node's window closes at the first cycle after window_us in which
+  // as many received messages wait to be deposited as at the opening. A
+  // message waits in the receive buffer behind the matcher and, if it is
+  // unexpected, in its bounce slot for tens of microseconds, so a window cut
+  // at a fixed time holds a few deposits more or fewer than arrivals, each
+  // worth 0.0026 Gb/s.
   real close_limit_us = 200.0;
   bit  matched [2] = '{1'b0, 1'b0};
 
-  function automatic bit copy_idle(input int node);
-    return node == 0 ? meter_a.copy_busy !== 1'b1 : meter_b.copy_busy !== 1'b1;
-  endfunction
-
-  function automatic longint copies_waiting(input int node);
-    longint bounced;
-    bounced = node == 0 ? meter_a.bounce_bytes[WRITE_DEPOSIT0] + meter_a.bounce_bytes[WRITE_DEPOSIT0 + 1]
-                        : meter_b.bounce_bytes[WRITE_DEPOSIT0] + meter_b.bounce_bytes[WRITE_DEPOSIT0 + 1];
-    return bounced - (node == 0 ? meter_a.write_bytes[WRITE_COPY] : meter_b.write_bytes[WRITE_COPY]);
+  function automatic longint waiting_bytes(input int node);
+    longint received, deposited;
+    received  = node == 0 ? 256 * (meter_a.rx_messages[0] + meter_a.rx_messages[1])
+                          : 256 * (meter_b.rx_messages[0] + meter_b.rx_messages[1]);
+    deposited = 0;
+    for (int p = 0; p < 2; p++)
+      deposited += node == 0 ? meter_a.write_bytes[WRITE_DEPOSIT0 + p] - meter_a.bounce_bytes[WRITE_DEPOSIT0 + p]
+                             : meter_b.write_bytes[WRITE_DEPOSIT0 + p] - meter_b.bounce_bytes[WRITE_DEPOSIT0 + p];
+    deposited += node == 0 ? meter_a.write_bytes[WRITE_COPY] : meter_b.write_bytes[WRITE_COPY];
+    return received - deposited;
   endfunction
 
   task automatic wait_until(input real time_ns);
@@ -1284,30 +1289,18 @@ module rate_tb;
 
   task automatic measure();
     real    start, deadline;
-    bit     opened [2];
     bit     closed [2];
     longint waiting [2];
     wait (first_send_time[0] >= 0.0 && first_send_time[1] >= 0.0 || stop);
     #(warm_us * 1000.0);
     start = $realtime;
 
-    // OPEN
-    opened = '{1'b0, 1'b0};
-    while (!(opened[0] && opened[1]) && !stop) begin
-      for (int node = 0; node < 2; node++)
-        if (!opened[node] && copy_idle(node)) begin
-          snapshot(node, 0);
-          waiting[node] = copies_waiting(node);
-          opened[node] = 1'b1;
-        end
-      if (!(opened[0] && opened[1])) #(20.0);
-    end
-
-    // QUARTERS
-    for (int at = 1; at < SNAPSHOTS - 1; at++) begin
+    // OPEN AND QUARTERS
+    for (int at = 0; at < SNAPSHOTS - 1; at++) begin
       wait_until(start + window_us * 1000.0 * real'(at) / real'(SNAPSHOTS - 1));
       for (int node = 0; node < 2; node++) snapshot(node, at);
     end
+    for (int node = 0; node < 2; node++) waiting[node] = snap_waiting[node][0];
 
     // CLOSE
     wait_until(start + window_us * 1000.0);
@@ -1315,7 +1308,7 @@ module rate_tb;
     closed = '{1'b0, 1'b0};
     while (!(closed[0] && closed[1]) && !stop) begin
       for (int node = 0; node < 2; node++)
-        if (!closed[node] && (copy_idle(node) && copies_waiting(node) == waiting[node] || $realtime >= deadline)) begin
+        if (!closed[node] && (waiting_bytes(node) == waiting[node] || $realtime >= deadline)) begin
           snapshot(node, SNAPSHOTS - 1);
           matched[node] = $realtime < deadline;
           closed[node]  = 1'b1;
@@ -1325,8 +1318,8 @@ module rate_tb;
 
     // The window counts only while every stream still has messages to deliver
     for (int node = 0; node < 2; node++) begin
-      check(matched[node], $sformatf("node %s: no idle copy channel with %0d copies waiting within %0.0f us of the window end",
-                                     node_name(node), waiting[node] / 256, close_limit_us));
+      check(matched[node], $sformatf("node %s: never again %0.0f messages waiting to be deposited within %0.0f us of the window end",
+                                     node_name(node), real'(waiting[node]) / 256.0, close_limit_us));
       for (int port = 0; port < 2; port++)
         check(snap_rx_count[node][port][SNAPSHOTS - 1] + 32 < stream_count[1 - node][port],
               $sformatf("node %s port %0d: traffic ran dry inside the window", node_name(node), port));
