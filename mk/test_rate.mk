@@ -15,7 +15,7 @@ RATE_WINDOW_US ?= 800
 RATE_LIMIT_US ?= 3000
 RATE_JOBS ?= 1
 
-.PHONY: test-rate rate-top release-rate rate-force
+.PHONY: test-rate test-rate-judge rate-top release-rate rate-force
 .PRECIOUS: $(RATE_BUILD)/%/rate_tb $(RATE_BUILD)/%/rate.plan $(RATE_BUILD)/%/worst.plan
 
 # PLANS FROM THE REFERENCE MODEL
@@ -109,5 +109,26 @@ release-rate:
 	  $(call rate_judge,$(RATE_BUILD)/$$variant/rate.log,14) || { echo "$$variant: rate run failed"; status=1; }; \
 	  $(call rate_judge,$(RATE_BUILD)/$$variant/worst.log,2) || { echo "$$variant: worst-case run failed"; status=1; }; \
 	done; exit $$status
+
+# JUDGEMENT NEGATIVE
+# A log that meets every target passes, and each log spoiled in one way
+# must fail.
+RATE_JUDGE_DIR := $(RATE_BUILD)/judge
+
+test-rate-judge:
+	@mkdir -p $(RATE_JUDGE_DIR)
+	printf 'TARGET met:    a\nTARGET met:    b\n0 targets missed\n33 passed, 0 failed\nworst-case run exit 0\n' \
+		> $(RATE_JUDGE_DIR)/good.log
+	sed 's/^0 targets missed/TARGET missed: c\n0 targets missed/' $(RATE_JUDGE_DIR)/good.log > $(RATE_JUDGE_DIR)/missed.log
+	sed 's/^0 targets missed/FAIL at 1.000 us: c\n0 targets missed/' $(RATE_JUDGE_DIR)/good.log > $(RATE_JUDGE_DIR)/fail.log
+	sed '/^TARGET met:    b/d' $(RATE_JUDGE_DIR)/good.log > $(RATE_JUDGE_DIR)/short.log
+	sed 's/^33 passed, 0 failed/32 passed, 1 failed/' $(RATE_JUDGE_DIR)/good.log > $(RATE_JUDGE_DIR)/failed.log
+	sed 's/exit 0$$/exit 1/' $(RATE_JUDGE_DIR)/good.log > $(RATE_JUDGE_DIR)/exit.log
+	sed '/exit 0$$/d' $(RATE_JUDGE_DIR)/good.log > $(RATE_JUDGE_DIR)/cut.log
+	$(call rate_judge,$(RATE_JUDGE_DIR)/good.log,2)
+	for bad in missed fail short failed exit cut absent; do \
+	  if { $(call rate_judge,$(RATE_JUDGE_DIR)/$$bad.log,2); } 2> /dev/null; then echo "$$bad log passed"; exit 1; fi; \
+	done
+	@echo "rate judgement passes the good log and fails 7 spoiled ones"
 
 rate-force:
