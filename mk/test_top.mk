@@ -161,6 +161,7 @@ test-top-fourstate: $(TOP_RTL) $(TOP_PRIMITIVES) $(TOP_MODELS) tb/top/link_chann
 		> $(TOP_FOURSTATE)/fourstate.log 2>&1; status=$$?; grep -E "FAIL|passed,|checking" \
 		$(TOP_FOURSTATE)/fourstate.log | head -40; exit $$status
 	@grep -q "^[0-9]* passed, 0 failed$$" $(TOP_FOURSTATE)/fourstate.log
+	@grep -q "^checking control outputs of the $(VARIANT) image" $(TOP_FOURSTATE)/fourstate.log
 	! timeout 600 vvp -n $(TOP_FOURSTATE)/fourstate_tb.vvp +window_us=20 +plant_unknown \
 		> $(TOP_FOURSTATE)/planted.log 2>&1
 	grep -q "^FAIL: led\[3\] unknown at" $(TOP_FOURSTATE)/planted.log
