@@ -33,11 +33,10 @@ $(COVERAGE_TOP)/%/top_tb: $(TOP_RTL) $(TOP_PRIMITIVES) $(TOP_MODELS) $(TOP_TB) s
 # RUNS
 # A case that fails or leaves no data fails the target, but the cases that
 # ran are still merged and reported.
-
 coverage-top:
 	$(MAKE) -j 2 TOP_JOBS=2 $(COVERAGE_TOP)/compute/top_tb $(COVERAGE_TOP)/service/top_tb \
 		$(addprefix $(COVERAGE_TOP)/,$(addsuffix .script,$(notdir $(COVERAGE_TOP_RUNS))))
-	rm -f $(COVERAGE_TOP)/*/*.dat
+	rm -f $(COVERAGE_TOP)/*/*.dat $(COVERAGE_TOP)/merged.dat
 	status=0; printf '%s\n' $(COVERAGE_TOP_RUNS) | xargs -P $(COVERAGE_TOP_JOBS) -I RUN sh -c ' \
 	  start=$$(date +%s); \
 	  timeout 5400 $(COVERAGE_TOP)/$$(dirname RUN)/top_tb +script=$(COVERAGE_TOP)/$$(basename RUN).script \
@@ -66,7 +65,7 @@ test-coverage-report-negative:
 	! $(PYTHON) scripts/coverage_report.py --out $(COVERAGE_NEGATIVE) tests/cases/coverage_below.dat \
 		> $(COVERAGE_NEGATIVE)/below.log 2>&1
 	grep -q "line coverage 75.0% is below 90%" $(COVERAGE_NEGATIVE)/below.log
-	grep -q "rtl/common/sync_level.sv:14 if:" $(COVERAGE_NEGATIVE)/uncovered_lines.txt
+	grep -q "rtl/common/sync_level.sv:14-16 if: if (reset) begin" $(COVERAGE_NEGATIVE)/uncovered_lines.txt
 	! $(PYTHON) scripts/coverage_report.py --out $(COVERAGE_NEGATIVE) tests/cases/coverage_unparsed.dat \
 		> $(COVERAGE_NEGATIVE)/unparsed.log 2>&1
 	grep -q "coverage_unparsed.dat:4: cannot parse" $(COVERAGE_NEGATIVE)/unparsed.log

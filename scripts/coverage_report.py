@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Line coverage of the RTL per unit from Verilator coverage data."""
 import argparse
 import re
 import sys
@@ -8,6 +7,7 @@ from pathlib import Path
 
 HEADER = "# SystemC::Coverage-3"
 POINT = re.compile(r"^C '(.*)' (\d+)$")
+LINES = re.compile(r"^\d+(-\d+)?(,\d+(-\d+)?)*$")
 LINE_KINDS = {"block", "if", "else", "elsif", "case"}
 BRANCH_KINDS = {"if", "else", "cond_then", "cond_else"}
 
@@ -29,6 +29,7 @@ def unit_of(path):
 def read_points(files):
     points = {}
     branches = {}
+    spans = {}
     for name in files:
         path = Path(name)
         if not path.is_file():
@@ -55,6 +56,9 @@ def read_points(files):
                 fail(f"{name}:{number}: point without {', '.join(sorted(missing))}")
             if not fields["l"].isdigit() or not fields["n"].isdigit():
                 fail(f"{name}:{number}: line or column is not a number")
+            lines = fields.get("S", fields["l"])
+            if not LINES.match(lines):
+                fail(f"{name}:{number}: bad line list {lines[:40]!r}")
             kind, comment = fields["t"], fields["o"]
             if kind == "line" and comment in LINE_KINDS:
                 table = points
@@ -72,9 +76,10 @@ def read_points(files):
                 continue
             key = (source, int(fields["l"]), int(fields["n"]), comment)
             table[key] = table.get(key, 0) + int(match.group(2))
+            spans[key] = lines
     if not points:
         fail("no line points of files under rtl/")
-    return points, branches
+    return points, branches, spans
 
 
 def main():
@@ -84,21 +89,30 @@ def main():
     parser.add_argument("--minimum", type=float, default=90.0, help="least total line coverage in percent")
     arguments = parser.parse_args()
 
-    points, branches = read_points(arguments.data)
+    points, branches, spans = read_points(arguments.data)
 
     # SOURCE TEXT OF UNCOVERED POINTS
+    # A point is keyed by the line of its if or case, but its statements may
+    # lie further down (an else arm), so the listing shows the point's own
+    # lines, at most three of them.
     sources = {}
     uncovered = defaultdict(list)
-    for (source, line, column, comment), count in sorted(points.items()):
+    for key, count in sorted(points.items()):
         if count:
             continue
+        source, _, _, comment = key
         if source not in sources:
             if not Path(source).is_file():
                 fail(f"{source}: source file not found")
             sources[source] = Path(source).read_text(errors="replace").splitlines()
-        if line > len(sources[source]):
-            fail(f"{source}:{line}: beyond the end of the file")
-        uncovered[unit_of(source)].append((source, line, comment, sources[source][line - 1].strip()))
+        numbers = []
+        for span in spans[key].split(","):
+            first, _, last = span.partition("-")
+            numbers += range(int(first), int(last or first) + 1)
+        if numbers[-1] > len(sources[source]):
+            fail(f"{source}:{numbers[-1]}: beyond the end of the file")
+        text = " / ".join(sources[source][number - 1].strip() for number in numbers[:3])
+        uncovered[unit_of(source)].append((source, numbers[0], spans[key], comment, text))
 
     # TABLE PER UNIT
     totals = defaultdict(lambda: [0, 0])
@@ -122,8 +136,8 @@ def main():
     listing = []
     for unit in sorted(uncovered):
         listing.append(f"{unit} ({len(uncovered[unit])} uncovered)")
-        for source, line, comment, text in uncovered[unit]:
-            listing.append(f"  {source}:{line} {comment}: {text}")
+        for source, _, lines, comment, text in sorted(uncovered[unit]):
+            listing.append(f"  {source}:{lines} {comment}: {text}")
     (out / "uncovered_lines.txt").write_text("\n".join(listing) + "\n")
 
     # TOTAL
