@@ -21,7 +21,7 @@ def shell_sites(path):
         sys.exit(f"FAIL {path} has {len(tops)} top modules")
     sites = {}
     cells = tops[0]["cells"]
-    for name, key in shell_keys(json_entries(cells)).items():
+    for name, key in shell_keys(json_entries(cells), drivers=False).items():
         bel = cells[name].get("attributes", {}).get("NEXTPNR_BEL", "")
         if not re.fullmatch(r"X\d+/Y\d+/\S+", bel):
             sys.exit(f"FAIL {path}: shell cell {name} has no placed site")

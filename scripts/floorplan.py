@@ -3,9 +3,10 @@ import csv
 import os
 import re
 import sys
+from collections import Counter
 
 sys.path.insert(0, "scripts")
-from shell_cells import LOGIC_TYPES, shell_keys  # noqa: E402
+from shell_cells import LOGIC_TYPES, PORTS, anchor, shell_keys  # noqa: E402
 
 PLAN = os.environ.get("RAM_PLAN", "constraints/ram_plan.csv")
 REGIONS = "constraints/region_plan.csv"
@@ -105,16 +106,19 @@ for item in ctx.cells:
     cells[item.first] = item.second
 
 
-def carry_net(cell, port):
+def cell_nets(cell):
+    found = {}
     for item in cell.ports:
-        if item.first == port:
-            return None if item.second.net is None else item.second.net.name
-    return None
+        if item.first in PORTS and item.second.net is not None:
+            found[item.first] = item.second.net.name
+    return found
 
 
-keys = shell_keys([(name, cell.type, carry_net(cell, "FCI"), carry_net(cell, "FCO")) if cell.type == "TRELLIS_COMB"
-                   else (name, cell.type, None, None) for name, cell in cells.items()])
-names_by_key = {key: name for name, key in keys.items()}
+entries = [(name, cell.type, cell_nets(cell) if cell.type in ("TRELLIS_COMB", "TRELLIS_FF") else {})
+           for name, cell in cells.items()]
+keys = shell_keys(entries)
+frozen_keys = shell_keys(entries, drivers=False)
+names_by_key = {key: name for name, key in frozen_keys.items()}
 frozen = SHELL_PLACEMENT != "free"
 if frozen:
     sites_by_key = {}
@@ -141,7 +145,21 @@ if frozen:
         bel = bels_by_name[site]
         ctx.bindBel(bel, cell, STRENGTH_LOCKED)
         bound_cells.add(name)
-    print(f"floorplan: {len(sites_by_key)} shell cells locked from {SHELL_PLACEMENT}")
+    # A LUT that feeds a shell flop through DI goes to the LUT site of the
+    # flop's slice half.
+    beside = 0
+    for name, key in keys.items():
+        if "#DI" not in key:
+            continue
+        cell = cells[name]
+        flop = cells[names_by_key[anchor(key)]]
+        site = str(flop.bel).replace(".FF", ".COMB")
+        if cell.bel is not None or site not in bels_by_name:
+            raise SystemExit(f"floorplan: {name} cannot go beside {flop.name} at {site}")
+        ctx.bindBel(bels_by_name[site], cell, STRENGTH_LOCKED)
+        bound_cells.add(name)
+        beside += 1
+    print(f"floorplan: {len(sites_by_key)} shell cells locked from {SHELL_PLACEMENT}, {beside} LUTs beside their flops")
 
 # REGIONS
 # Each shell unit has a rectangle beside its pins and the engine one in the
@@ -177,10 +195,10 @@ if extra:
                 ctx.addBelToRegion(name, bel)
 
 
-def region_of(name, cell_type):
+def own_region(name, cell_type):
     shell = name in keys
-    if shell and "@" in keys[name]:
-        name = keys[name].split("@")[0]
+    if shell:
+        name = anchor(keys[name])
     for line in plan_lines:
         for token in line["cells"].split():
             if token == "shell" and shell:
@@ -192,6 +210,61 @@ def region_of(name, cell_type):
             if token.endswith(".") and name.startswith(token):
                 return line["region"]
     return None
+
+
+# PLACEMENT GROUPS
+# A carry chain and a distributed RAM are each one cluster, and a LUT that
+# feeds a flop through DI shares its slice, so each group of cells joined that way takes the region that
+# most of its cells would have on their own.
+parent = {}
+
+
+def join(first, second):
+    parent.setdefault(first, first)
+    parent.setdefault(second, second)
+    parent[root(first)] = root(second)
+
+
+def root(name):
+    while parent.get(name, name) != name:
+        parent[name] = parent.get(parent[name], parent[name])
+        name = parent[name]
+    return name
+
+
+luts_by_net = {nets["F"]: name for name, cell_type, nets in entries if cell_type == "TRELLIS_COMB" and "F" in nets}
+chain_by_net = {}
+for name, cell_type, nets in entries:
+    if cell_type == "TRELLIS_COMB" and "FCI" in nets:
+        chain_by_net.setdefault(nets["FCI"], []).append(name)
+memories = {}
+for name, _, _ in entries:
+    if "$DPRAM_" in name or "$RAMW_" in name:
+        memories.setdefault(re.sub(r"\$(DPRAM|RAMW)_\w+$", "", name), []).append(name)
+for members in memories.values():
+    for other in members[1:]:
+        join(other, members[0])
+for name, cell_type, nets in entries:
+    joined = []
+    if cell_type == "TRELLIS_FF" and nets.get("DI") in luts_by_net:
+        joined.append(luts_by_net[nets["DI"]])
+    if cell_type == "TRELLIS_COMB" and "FCO" in nets:
+        joined.extend(chain_by_net.get(nets["FCO"], []))
+    for other in joined:
+        join(other, name)
+
+votes = {}
+types = {name: cell_type for name, cell_type, _ in entries}
+for name in parent:
+    votes.setdefault(root(name), Counter())[own_region(name, types[name])] += 1
+group_region = {group: sorted(count.items(), key=lambda item: (-item[1], str(item[0])))[0][0]
+                for group, count in votes.items()}
+
+
+def region_of(name, cell_type):
+    if name in parent:
+        return group_region[root(name)]
+    return own_region(name, cell_type)
 
 
 held = {name: 0 for name in parts}

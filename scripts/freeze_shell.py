@@ -19,7 +19,7 @@ if len(tops) != 1:
 
 rows = []
 cells = tops[0]["cells"]
-for name, key in shell_keys(json_entries(cells)).items():
+for name, key in shell_keys(json_entries(cells), drivers=False).items():
     bel = cells[name].get("attributes", {}).get("NEXTPNR_BEL", "")
     if not re.fullmatch(r"X\d+/Y\d+/\S+", bel):
         sys.exit(f"freeze_shell: shell cell {name} has no placed site")

@@ -46,25 +46,51 @@ def chain_anchors(members):
     return anchors
 
 
-def shell_keys(entries):
+def shell_keys(entries, drivers=True):
     """Map every shell cell to the name that the frozen placement uses for it.
 
-    entries holds (name, type, carry-in net, carry-out net) of every placed
-    cell, with None for an unconnected carry port.
+    entries holds (name, type, nets) of every placed cell, where nets maps
+    the ports FCI, FCO, F and DI to their nets. Besides the shell's own
+    cells, the packer's feed cells of shell carry chains belong to the
+    shell, and so does the LUT that feeds a shell flop through its DI pin,
+    because nextpnr places the two in one slice. Such a LUT is named by its
+    flop (for example shell.link_boundary[0].transmit.spare_data_TRELLIS_FF_Q#DI).
+    The frozen placement leaves these LUTs out (drivers=False), because the
+    engine and the packer's constant cells differ between the images, and
+    each goes to the LUT site beside its flop instead.
     """
-    keys = {name: name for name, cell_type, _, _ in entries if is_shell(name, cell_type)}
-    members = [(name, carry_in, carry_out) for name, cell_type, carry_in, carry_out in entries
-               if cell_type == "TRELLIS_COMB" and (carry_in is not None or carry_out is not None)]
+    keys = {name: name for name, cell_type, _ in entries if is_shell(name, cell_type)}
+    members = [(name, nets.get("FCI"), nets.get("FCO")) for name, cell_type, nets in entries
+               if cell_type == "TRELLIS_COMB" and (nets.get("FCI") is not None or nets.get("FCO") is not None)]
     for name, key in chain_anchors(members).items():
         keys[name] = key
+    luts = {nets["F"]: name for name, cell_type, nets in entries
+            if drivers and cell_type == "TRELLIS_COMB" and nets.get("F") is not None}
+    for name, cell_type, nets in entries:
+        if cell_type == "TRELLIS_FF" and name in keys and nets.get("DI") in luts:
+            driver = luts[nets["DI"]]
+            if driver not in keys:
+                keys[driver] = f"{keys[name]}#DI"
     if len(set(keys.values())) != len(keys):
         raise ValueError("two shell cells share one key")
     return keys
 
 
+def anchor(key):
+    """The shell cell that a derived key is named by."""
+    return key.split("@")[0].split("#")[0]
+
+
+PORTS = ("FCI", "FCO", "F", "DI")
+
+
 def json_entries(cells):
     """The entries of shell_keys from the cells of a nextpnr JSON netlist."""
-    def net(cell, port):
-        bits = cell.get("connections", {}).get(port) or []
-        return bits[0] if bits and isinstance(bits[0], int) else None
-    return [(name, cell["type"], net(cell, "FCI"), net(cell, "FCO")) for name, cell in cells.items()]
+    def nets(cell):
+        found = {}
+        for port in PORTS:
+            bits = cell.get("connections", {}).get(port) or []
+            if bits and isinstance(bits[0], int):
+                found[port] = bits[0]
+        return found
+    return [(name, cell["type"], nets(cell)) for name, cell in cells.items()]
