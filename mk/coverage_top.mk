@@ -1,8 +1,8 @@
 COVERAGE_TOP := $(BUILD)/coverage_top
-# Cases as image/case, longest first. The six compute cases left out (faults,
-# copy, mix, stall, reset_traffic and engines_together) reached no line that
-# these do not.
-COVERAGE_TOP_RUNS := compute/took_head compute/counters compute/resets service/service compute/ecc compute/ci
+# Cases as image/case, longest first. The compute cases mix and
+# engines_together are left out because they reach no line that these do not.
+COVERAGE_TOP_RUNS := compute/took_head compute/counters compute/resets compute/reset_traffic compute/faults \
+	service/service compute/copy compute/ecc compute/stall compute/ci
 COVERAGE_TOP_JOBS ?= 4
 COVERAGE_TOP_MINIMUM ?= 90
 
@@ -55,7 +55,7 @@ coverage-top:
 	exit $$status
 
 # REPORT ON BAD INPUTS
-# Three of four points are covered, so the report passes at 75% and must fail
+# Four of five points are covered, so the report passes at 75% and must fail
 # at 90%. A cut line, a missing file and an empty file must each fail.
 COVERAGE_NEGATIVE := $(COVERAGE_TOP)/negative
 
@@ -64,7 +64,7 @@ test-coverage-report-negative:
 	$(PYTHON) scripts/coverage_report.py --out $(COVERAGE_NEGATIVE) --minimum 75 tests/cases/coverage_below.dat > /dev/null
 	! $(PYTHON) scripts/coverage_report.py --out $(COVERAGE_NEGATIVE) tests/cases/coverage_below.dat \
 		> $(COVERAGE_NEGATIVE)/below.log 2>&1
-	grep -q "line coverage 75.0% is below 90%" $(COVERAGE_NEGATIVE)/below.log
+	grep -q "line coverage 80.0% is below 90%" $(COVERAGE_NEGATIVE)/below.log
 	grep -q "rtl/common/sync_level.sv:14-16 if: if (reset) begin" $(COVERAGE_NEGATIVE)/uncovered_lines.txt
 	! $(PYTHON) scripts/coverage_report.py --out $(COVERAGE_NEGATIVE) tests/cases/coverage_unparsed.dat \
 		> $(COVERAGE_NEGATIVE)/unparsed.log 2>&1

@@ -9,6 +9,7 @@ HEADER = "# SystemC::Coverage-3"
 POINT = re.compile(r"^C '(.*)' (\d+)$")
 LINES = re.compile(r"^\d+(-\d+)?(,\d+(-\d+)?)*$")
 LINE_KINDS = {"block", "if", "else", "elsif", "case"}
+ARM_KINDS = {"if", "else"}
 BRANCH_KINDS = {"if", "else", "cond_then", "cond_else"}
 
 
@@ -59,8 +60,14 @@ def read_points(files):
             lines = fields.get("S", fields["l"])
             if not LINES.match(lines):
                 fail(f"{name}:{number}: bad line list {lines[:40]!r}")
+
+            # Verilator 5.046 gives the arms of a plain if and else branch
+            # points only, so an arm that holds statements counts as a line
+            # point. An empty else and the arms of ?: are left out.
             kind, comment = fields["t"], fields["o"]
             if kind == "line" and comment in LINE_KINDS:
+                table = points
+            elif kind == "branch" and comment in ARM_KINDS and "S" in fields:
                 table = points
             elif kind == "branch" and comment in BRANCH_KINDS:
                 table = branches
@@ -74,7 +81,7 @@ def read_points(files):
                     continue
             if not source.startswith("rtl/"):
                 continue
-            key = (source, int(fields["l"]), int(fields["n"]), comment)
+            key = (source, int(fields["l"]), int(fields["n"]), kind, comment)
             table[key] = table.get(key, 0) + int(match.group(2))
             spans[key] = lines
     if not points:
@@ -100,7 +107,9 @@ def main():
     for key, count in sorted(points.items()):
         if count:
             continue
-        source, _, _, comment = key
+        source, _, _, kind, comment = key
+        if kind == "branch":
+            comment = f"{comment} arm"
         if source not in sources:
             if not Path(source).is_file():
                 fail(f"{source}: source file not found")
@@ -143,7 +152,7 @@ def main():
     # TOTAL
     branch_hit = sum(1 for count in branches.values() if count)
     print("\n".join(rows))
-    print(f"branch arms (not counted): {branch_hit} of {len(branches)} taken")
+    print(f"empty else and ?: arms (not counted): {branch_hit} of {len(branches)} taken")
     print(f"line coverage: {covered} of {total} points, {percent:.1f}% (minimum {arguments.minimum:.0f}%)")
     if percent < arguments.minimum:
         fail(f"line coverage {percent:.1f}% is below {arguments.minimum:.0f}%")
