@@ -584,43 +584,45 @@ The logic tiles of the die (X 2 to 124, Y 2 to 93, without the block-RAM and DSP
      - Cells
      - COMB cells, used of available (compute)
    * - link port 0
-     - 2 to 27, 2 to 57
+     - 2 to 31, 2 to 57
      - ``shell.link0``, its boundary slice
-     - 4,671 of 10,816
+     - 5,135 of 12,480
    * - link port 1
      - 105 to 124, 2 to 57
      - ``shell.link1``, its boundary slice
-     - 4,847 of 8,320
+     - 5,370 of 8,320
    * - SDRAM channel A
-     - 28 to 104, 2 to 13
+     - 32 to 104, 2 to 13
      - ``shell.memory_a``, its boundary slice
-     - 2,497 of 6,776
+     - 2,814 of 6,424
    * - SDRAM channel B
      - 105 to 124, 59 to 93
      - ``shell.memory_b``, its boundary slice
-     - 2,495 of 5,280
+     - 2,809 of 5,280
    * - host port and the rest of the shell
-     - 2 to 27, 59 to 93
+     - 2 to 31, 59 to 93
      - every other shell cell (host port, clock unit, register interconnect, host boundary slices)
-     - 4,958 of 6,864
+     - 5,460 of 7,920
    * - engine
-     - 28 to 104, 14 to 93, and every block-RAM site
+     - 32 to 104, 14 to 93, and every block-RAM site
      - every engine cell
-     - 29,542 of 45,584
+     - 27,355 of 43,216
 
 .. figure:: ../pictures/floorplan_compute.png
 
    Floorplan of the compute image: the shell rectangles in shades of orange along the pins, the engine in blue, and the block-RAM rows with the sites of the RAM plan (shell blocks red, matcher blocks dark blue, free sites white).
    Drawn by ``scripts/floorplan_png.py`` from the two plans.
 
-Each shell rectangle lies against the pins of its unit (`Pin and bank plan`), and each holds its unit at 36 to 72% of its COMB sites.
+Each shell rectangle lies against the pins of its unit (see the pin and bank plan) and holds its unit at 41 to 69% of its COMB sites, and the engine fills 63% of its own.
+The counts are those of the compute image after packing, with each placement group counted in its region as below.
 The engine rectangle is as wide as the shell allows, because the engine's 148 block RAMs (compute) need the block-RAM rows across the whole die and the matcher banks of the RAM plan reach the die edges.
-The engine region therefore holds every block-RAM site, and the matcher banks at the ends of rows 46, 70 and 82 sit under the link and SDRAM rectangles, up to 24 tiles from the engine's logic.
+The engine region therefore holds every block-RAM site, and the matcher banks at the ends of rows 46, 70 and 82 sit under the link and SDRAM rectangles, up to 28 tiles from the engine's logic.
 The service image uses the same regions, with fewer engine cells.
 
-A carry chain is placed as one cluster, and the packer adds feed-in and feed-out cells to some chains under names from a counter of its own, which differ between the images.
-Such a cell belongs to the shell when its chain does, and the flow names it by the nearest shell cell of its chain and its distance from it (``scripts/shell_cells.py``).
-A shell chain whose added cells were held in the engine region could not be placed at all, and the legaliser of both nextpnr placers ran without end on it.
+nextpnr places a carry chain, a distributed RAM and a LUT with the flop that it feeds through DI as one cluster, and a cluster split between two regions can never be placed (both nextpnr placers then legalised without end).
+``scripts/floorplan.py`` therefore joins the cells of each cluster into one group and gives the group the region that most of its cells would have alone.
+The packer adds feed-in and feed-out cells to some carry chains under names from a counter of its own, which differ between the images, so such a cell belongs to the shell when its chain does and is named by the nearest shell cell of its chain and its distance from it (``scripts/shell_cells.py``).
+A LUT that feeds a shell flop through DI belongs to the shell for its region, but the frozen placement does not list it, because it may be engine logic or one of the packer's constant cells, which differ between the images. It is bound to the LUT site of its flop's slice half instead.
 
 Frozen shell
 """"""""""""
