@@ -178,6 +178,11 @@ release-netlist:
 	$(MAKE) test-top-netlist-negative
 	$(MAKE) -j2 --output-sync=recurse release-fourstate-compute release-fourstate-service
 	$(MAKE) -j2 --output-sync=recurse release-netlist-compute release-netlist-service
+	@for image in compute service; do \
+	  folder=$(TOP_BUILD)$$([ $$image = service ] && echo /service); \
+	  echo "$$image image: four-state run $$(grep -h 'passed,' $$folder/fourstate/fourstate.log)," \
+	    "netlist main $$(grep -h 'passed,' $$folder/netlist/main.log)"; \
+	done
 
 .PHONY: release-fourstate-compute release-fourstate-service release-netlist-compute release-netlist-service
 
