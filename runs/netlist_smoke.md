@@ -14,6 +14,13 @@ We ran the target twice, each time from a clean export into an empty build folde
 The target changed after these runs in three ways: the PLL parameters are removed only at their defaults, the four-state run fails if its log names the other image, and the target ends with one summary line per image.
 Converted again under the new rule, the four netlists of both runs came out byte-identical to those that were simulated.
 The four-state runs of both images were repeated at 43477d4 (73 passed, 0 failed and the planted unknown caught in each, 53 s for both).
+The whole target then ran once more, as committed, at 2c5d5d7, whose RTL and synthesis flow are those of 0b8316e.
+It took 32 min 23 s and ended with:
+
+```
+compute image: four-state run 73 passed, 0 failed, netlist main 100 passed, 0 failed
+service image: four-state run 73 passed, 0 failed, netlist main 100 passed, 0 failed
+```
 
 ## Results
 
