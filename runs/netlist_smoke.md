@@ -6,7 +6,7 @@ yosys reads it with `read_json`, deletes every empty box, reads the ECP5 cell li
 It then removes the PLL and PDPW16KD parameters that hold their library defaults, turns the bidirectional `TRELLIS_IO` back into `BB` and writes Verilog.
 The four-state run is of the RTL, with the chip's link ports looped back, and checks 73 control outputs for unknowns over a 250 us window after the PLLs lock.
 
-We ran the target twice, each time from a clean export into an empty build folder, with the two images side by side at two jobs each:
+We first ran the target twice, each time from a clean export into an empty build folder, with the two images side by side at two jobs each:
 
 - at 935ed34, where the chip netlist still holds the shell that was synthesized with it (an export of 5dc9b8e with `mk/test_top.mk` of 935ed34, and no other file that the run reads differs between the two);
 - at 0b8316e, where each chip netlist is built around the one shell netlist that both images share.
@@ -77,7 +77,7 @@ Both converted netlists of 935ed34 came out byte-identical under the two rules.
 
 - `make test-top-netlist-negative` converts `tests/cases/netlist_empty_shell.json`, whose shell exists only as an empty box, and must stop with the yosys error that `\shell_top`, referenced by cell `\shell` of `\nic_top`, is not part of the design. It does, in under a second, and it runs in CI.
 - The compute netlist of 935ed34, merged with its shell netlist by the shell merge script and with one `sdram_controller` module deleted, failed in the same way. This was a one-off check and is not committed.
-- A copy with one PLL at `PLL_LOCK_DELAY` 100 kept that parameter in the written Verilog. Its Verilator build was not run.
+- A copy of the same compute netlist with one PLL at `PLL_LOCK_DELAY` 100 kept that parameter in the written Verilog. Its Verilator build was not run.
 - The planted unknown (`led[3]` forced to X for 10 ns) was caught in both images, `72 passed, 1 failed`.
 
 ## Not run
@@ -86,5 +86,5 @@ Both converted netlists of 935ed34 came out byte-identical under the two rules.
 - The netlist build of the testbench leaves out the boundary checker, the arrival monitors, the reset-entry counts and the SDRAM models' reset hook, which reach into the RTL hierarchy.
 - The four-state run is of the RTL only. Icarus was not run on a netlist. The SDRAM DQ bus and the RGMII data while `TX_CTL` is low are not among the checked outputs, and no host traffic runs in the window.
 - The routed netlists were not simulated.
-- `make release` runs this target beside place and route, coverage and the rate runs. The times above were taken without those jobs, so a release will take longer.
+- `make release` runs this target beside place and route, coverage and the rate runs. Our times were taken without the release's own jobs beside it, so a release will take longer.
 - Two separate `make test-top-netlist` calls for the two images, started at once into an empty build folder, would both build the shell netlist. The release target avoids this by synthesizing the images one after the other first.
