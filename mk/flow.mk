@@ -79,12 +79,21 @@ $(FLOW_VARIANT)/nic_top_chip.json: $(FLOW_LISTS) $(FLOW_SOURCES) | check-variant
 $(FLOW_VARIANT)/nic_top.json: $(FLOW_VARIANT)/nic_top_chip.json $(FLOW)/shell/shell_top.json scripts/merge_shell.py
 	python3 scripts/merge_shell.py $< $(FLOW)/shell/shell_top.json $@
 
-synth: $(FLOW)/shell/shell_top.json $(FLOW_VARIANT)/engine_top.json $(FLOW_VARIANT)/nic_top.json
+# Place and route read a copy in which the flops fed across the shell
+# boundary take their data on M, as nextpnr does for every flop that it does
+# not pair with a LUT, so that the pairing cannot differ between the images.
+# Simulation reads nic_top.json, because the yosys cell model takes data on
+# DI only.
+$(FLOW_VARIANT)/nic_top_pnr.json: $(FLOW_VARIANT)/nic_top.json scripts/boundary_flops.py
+	python3 scripts/boundary_flops.py $< $@
+
+synth: $(FLOW)/shell/shell_top.json $(FLOW_VARIANT)/engine_top.json $(FLOW_VARIANT)/nic_top.json \
+		$(FLOW_VARIANT)/nic_top_pnr.json
 	grep -E '^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|PDPW16KD|TRELLIS_DPR16X4|CCU2C|EHXPLLL)$$' \
 	  $(FLOW_VARIANT)/nic_top_utilization.txt | tail -7
 
 # PACK AND PLACE AND ROUTE
-pack: $(FLOW_VARIANT)/nic_top.json check-pins | check-variant
+pack: $(FLOW_VARIANT)/nic_top_pnr.json check-pins | check-variant
 	nextpnr-ecp5 $(FLOW_DEVICE) --json $< --lpf constraints/nic.lpf --pack-only \
 	  --log $(FLOW_VARIANT)/pack.log
 	! grep -E 'does not exist in design|Overriding derived constraint' $(FLOW_VARIANT)/pack.log
@@ -102,7 +111,7 @@ FLOW_FLOORPLAN := scripts/floorplan.py scripts/shell_cells.py constraints/ram_pl
 FLOW_PNR = nextpnr-ecp5 $(FLOW_DEVICE) --json $< --lpf constraints/nic.lpf --pre-place scripts/floorplan.py \
 	  --placer static --router $(FLOW_ROUTER) --seed $(SEED)
 
-pnr: $(FLOW_VARIANT)/nic_top.json check-pins $(FLOW_FLOORPLAN) constraints/shell_placement.csv | check-variant
+pnr: $(FLOW_VARIANT)/nic_top_pnr.json check-pins $(FLOW_FLOORPLAN) constraints/shell_placement.csv | check-variant
 	mkdir -p $(FLOW_SEED)
 	$(FLOW_PNR) --textcfg $(FLOW_SEED)/nic_top.config --report $(FLOW_SEED)/report.json \
 	  --write $(FLOW_SEED)/nic_top_routed.json --log $(FLOW_SEED)/pnr.log
@@ -117,7 +126,7 @@ FLOW_FREE_SEED := $(FLOW_VARIANT)/free_seed$(SEED)
 SHELL_SOURCE_VARIANT := compute
 SHELL_SOURCE_SEED := 2
 
-pnr-free: $(FLOW_VARIANT)/nic_top.json check-pins $(FLOW_FLOORPLAN) | check-variant
+pnr-free: $(FLOW_VARIANT)/nic_top_pnr.json check-pins $(FLOW_FLOORPLAN) | check-variant
 	mkdir -p $(FLOW_FREE_SEED)
 	SHELL_PLACEMENT=free $(FLOW_PNR) --report $(FLOW_FREE_SEED)/report.json \
 	  --write $(FLOW_FREE_SEED)/nic_top_routed.json --log $(FLOW_FREE_SEED)/pnr.log
@@ -150,7 +159,7 @@ test-compare-shell-negative:
 
 # The RAM plan of tests/cases/ram_plan_bad.csv overfills one row, and the
 # pre-place script must refuse it before placement starts.
-test-ram-plan-negative: $(FLOW)/compute/nic_top.json
+test-ram-plan-negative: $(FLOW)/compute/nic_top_pnr.json
 	! RAM_PLAN=tests/cases/ram_plan_bad.csv timeout 900 nextpnr-ecp5 $(FLOW_DEVICE) --json $< --lpf constraints/nic.lpf \
 	  --pre-place scripts/floorplan.py --placer static --no-route > $(FLOW)/compute/ram_plan_bad.log 2>&1
 	grep -q "floorplan: sites 0 to 51 of row 82 cannot hold 54" $(FLOW)/compute/ram_plan_bad.log

@@ -6,7 +6,7 @@ import sys
 from collections import Counter
 
 sys.path.insert(0, "scripts")
-from shell_cells import LOGIC_TYPES, PORTS, anchor, shell_keys  # noqa: E402
+from shell_cells import LOGIC_TYPES, PORTS, anchor, is_constant, shell_keys  # noqa: E402
 
 PLAN = os.environ.get("RAM_PLAN", "constraints/ram_plan.csv")
 REGIONS = "constraints/region_plan.csv"
@@ -136,13 +136,16 @@ if frozen:
     for key, site in sorted(sites_by_key.items()):
         name = names_by_key[key]
         cell = cells[name]
-        if name in bound_cells:
+        if cell.bel is not None:
             if str(cell.bel) != site:
-                raise SystemExit(f"floorplan: {name} is at {cell.bel} in the RAM plan, {site} in the shell placement")
+                raise SystemExit(f"floorplan: {name} is already at {cell.bel}, not at {site} of the shell placement")
             continue
         if site not in bels_by_name:
             raise SystemExit(f"floorplan: {name} has no site {site}")
         bel = bels_by_name[site]
+        occupant = ctx.getBoundBelCell(bel)
+        if occupant is not None:
+            raise SystemExit(f"floorplan: site {site} of {name} is taken by {occupant.name}")
         ctx.bindBel(bel, cell, STRENGTH_LOCKED)
         bound_cells.add(name)
     # A LUT that feeds a shell flop through DI goes to the LUT site of the
@@ -232,7 +235,8 @@ def root(name):
     return name
 
 
-luts_by_net = {nets["F"]: name for name, cell_type, nets in entries if cell_type == "TRELLIS_COMB" and "F" in nets}
+luts_by_net = {nets["F"]: name for name, cell_type, nets in entries
+               if cell_type == "TRELLIS_COMB" and "F" in nets and not is_constant(name)}
 chain_by_net = {}
 for name, cell_type, nets in entries:
     if cell_type == "TRELLIS_COMB" and "FCI" in nets:

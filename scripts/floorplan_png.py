@@ -23,16 +23,22 @@ ENGINE = (160, 200, 240)
 SHELL_SHADES = [(250, 200, 140), (245, 175, 110), (252, 215, 165), (240, 160, 95), (248, 190, 125)]
 SHELL_RAM, ENGINE_RAM, FREE_RAM, RAM_ROW, DSP_ROW = (200, 80, 20), (30, 70, 170), (255, 255, 255), (90, 90, 90), (190, 190, 190)
 
+# Tiles of the shell units' rectangles are drawn by unit, and every other
+# logic tile belongs to the engine.
 tiles = {}
 with open(region_path) as handle:
     for line in csv.DictReader(handle):
-        if line["kind"] != "tiles":
+        tokens = line["cells"].split()
+        if line["kind"] != "tiles" or not all(token.startswith("shell.") for token in tokens):
             continue
         for x in range(int(line["x0"]), int(line["x1"]) + 1):
             for y in range(int(line["y0"]), int(line["y1"]) + 1):
                 if (x, y) in tiles:
-                    sys.exit(f"floorplan_png: tile X{x}/Y{y} in two regions")
-                tiles[(x, y)] = "engine" if line["cells"].split()[0].startswith("engine") else line["region"]
+                    sys.exit(f"floorplan_png: tile X{x}/Y{y} in two shell regions")
+                tiles[(x, y)] = line["region"]
+for x in range(2, 125):
+    for y in range(2, 94):
+        tiles.setdefault((x, y), "engine")
 
 sites = {}
 with open(ram_path) as handle:

@@ -8,6 +8,11 @@ def is_shell(name, cell_type):
     return name.startswith("shell.") or cell_type not in LOGIC_TYPES
 
 
+def is_constant(name):
+    """The packer's constant drivers, which drive DI pins without sharing their slice."""
+    return name in ("$PACKER_GND", "$PACKER_VCC")
+
+
 def chain_anchors(members):
     """Name the cells that the packer adds to shell carry chains.
 
@@ -65,7 +70,7 @@ def shell_keys(entries, drivers=True):
     for name, key in chain_anchors(members).items():
         keys[name] = key
     luts = {nets["F"]: name for name, cell_type, nets in entries
-            if drivers and cell_type == "TRELLIS_COMB" and nets.get("F") is not None}
+            if drivers and cell_type == "TRELLIS_COMB" and nets.get("F") is not None and not is_constant(name)}
     for name, cell_type, nets in entries:
         if cell_type == "TRELLIS_FF" and name in keys and nets.get("DI") in luts:
             driver = luts[nets["DI"]]

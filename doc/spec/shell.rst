@@ -573,10 +573,10 @@ The script fails when a group has no block RAM, a stretch cannot hold its groups
 Shell and engine regions
 """"""""""""""""""""""""
 
-The shell is placed once and then locked, and the engine of either variant is placed in one region beside it.
-The logic tiles of the die (X 2 to 124, Y 2 to 93, without the block-RAM and DSP rows) are divided into rectangles in ``constraints/region_plan.csv``:
+The shell is placed once and then locked, and the engine of either variant is placed around it.
+When the shell is placed, each shell unit is held in a rectangle against its pins (``constraints/region_plan.csv``):
 
-.. list-table:: Placement regions
+.. list-table:: Shell regions
    :header-rows: 1
 
    * - Region
@@ -584,40 +584,35 @@ The logic tiles of the die (X 2 to 124, Y 2 to 93, without the block-RAM and DSP
      - Cells
      - COMB cells, used of available (compute)
    * - link port 0
-     - 2 to 31, 2 to 57
+     - 2 to 19, 2 to 57
      - ``shell.link0``, its boundary slice
-     - 5,135 of 12,480
+     - 5,071 of 7,488
    * - link port 1
-     - 105 to 124, 2 to 57
+     - 107 to 124, 2 to 57
      - ``shell.link1``, its boundary slice
-     - 5,370 of 8,320
+     - 5,306 of 7,488
    * - SDRAM channel A
-     - 32 to 104, 2 to 13
+     - 20 to 106, 2 to 9
      - ``shell.memory_a``, its boundary slice
-     - 2,814 of 6,424
+     - 2,691 of 5,568
    * - SDRAM channel B
-     - 105 to 124, 59 to 93
+     - 107 to 124, 59 to 93
      - ``shell.memory_b``, its boundary slice
-     - 2,809 of 5,280
-   * - host port and the rest of the shell
+     - 2,687 of 4,752
+   * - host port
      - 2 to 31, 59 to 93
-     - every other shell cell (host port, clock unit, register interconnect, host boundary slices)
-     - 5,460 of 7,920
-   * - engine
-     - 32 to 104, 14 to 93, and every block-RAM site
-     - every engine cell
-     - 27,355 of 43,216
+     - ``shell.host``, its two boundary slices
+     - 3,516 of 7,920
 
 .. figure:: ../pictures/floorplan_compute.png
 
-   Floorplan of the compute image: the shell rectangles in shades of orange along the pins, the engine in blue, and the block-RAM rows with the sites of the RAM plan (shell blocks red, matcher blocks dark blue, free sites white).
-   Drawn by ``scripts/floorplan_png.py`` from the two plans.
+   Floorplan of the compute image: the shell rectangles in shades of orange along the pins, the engine's tiles in blue, and the block-RAM rows with the sites of the RAM plan (shell blocks red, matcher blocks dark blue, free sites white).
+   Drawn by ``scripts/floorplan_png.py`` from the two plans; the service image has the same drawing.
 
-Each shell rectangle lies against the pins of its unit (see the pin and bank plan) and holds its unit at 41 to 69% of its COMB sites, and the engine fills 63% of its own.
-The counts are those of the compute image after packing, with each placement group counted in its region as below.
-The engine rectangle is as wide as the shell allows, because the engine's 148 block RAMs (compute) need the block-RAM rows across the whole die and the matcher banks of the RAM plan reach the die edges.
-The engine region therefore holds every block-RAM site, and the matcher banks at the ends of rows 46, 70 and 82 sit under the link and SDRAM rectangles, up to 28 tiles from the engine's logic.
-The service image uses the same regions, with fewer engine cells.
+The rest of the shell (the clock unit, the register interconnect and the shell top's own logic, 1,293 COMB cells) is free, because it talks to every unit and to the engine, and held in the host rectangle it drew nets across the whole die.
+The engine is held only by the locked shell: it takes every site that the shell leaves, between and inside the shell rectangles.
+The block-RAM rows run across the whole die, and the matcher banks of the RAM plan reach both edges, so the engine needs the RAM sites under the shell rectangles in any case.
+We tried an engine rectangle (X 32 to 104 or X 20 to 106, Y 11 to 93, 54 to 63% of its COMB sites) with the shell at 41 to 73% in its rectangles, and router2 stalled at 9,000 to 17,000 overused wires after 8 to 14 iterations on every seed, where the free engine was at 2,400 to 5,900 (``runs/pnr_frozen_shell.md``).
 
 nextpnr places a carry chain, a distributed RAM and a LUT with the flop that it feeds through DI as one cluster, and a cluster split between two regions can never be placed (both nextpnr placers then legalised without end).
 ``scripts/floorplan.py`` therefore joins the cells of each cluster into one group and gives the group the region that most of its cells would have alone.
@@ -630,9 +625,14 @@ Frozen shell
 The shell netlist is the same in both images (``make check-shell-variant-free``), but a shell synthesized inside each chip netlist gets different generated cell names in the two images.
 The flow therefore synthesizes each chip netlist with the shell as a kept module and then puts the one shell netlist in its place (``scripts/merge_shell.py``), so the 35,958 shell cells after packing have the same names in both images.
 
-* ``make shell-placement`` places and routes the compute image with the shell free in its rectangles (``make pnr-free``, ``SHELL_PLACEMENT=free``) and writes the site of every shell cell into ``constraints/shell_placement.csv`` with ``scripts/freeze_shell.py``. The file is generated and says from which run.
-* ``make pnr`` of either image binds every shell cell to its site with a locked strength before placement and holds the engine in its region. It stops when a shell cell of the design is missing from the file or a listed cell is missing from the design.
+* ``make shell-placement`` places and routes one image with the shell free in its rectangles (``make pnr-free``, ``SHELL_PLACEMENT=free``) and writes the site of every shell cell into ``constraints/shell_placement.csv`` with ``scripts/freeze_shell.py``. The file is generated and says from which run.
+* ``make pnr`` of either image binds every shell cell to its site with a locked strength before placement. It stops when a shell cell of the design is missing from the file, a listed cell is missing from the design, or a site is taken.
 * ``make check-shell-placement SEED=n`` reads the two routed images and fails unless every shell cell sits on the same site in both (``scripts/compare_shell.py``). ``make test-compare-shell-negative`` shows it failing on a moved, a missing and an unplaced cell.
 
 A shell cell is every cell named under ``shell.``, every cell that is not fabric logic (I/O cells, I/O registers, PLLs, clock dividers, edge-clock buffers and the global buffers) and the added cells of shell carry chains.
 The routing is not frozen, so a shell path can differ between the images by its routing alone, and the release record gives every clock of every run.
+
+nextpnr puts a flop into one slice half with the LUT that alone drives its DI pin, and otherwise moves the flop's data to M.
+Across the shell boundary that choice depends on the engine (in the first frozen trial a shell flop needed the LUT site of its own slice half, which its shell neighbour held), so place and route read ``nic_top_pnr.json``, in which ``scripts/boundary_flops.py`` gives every flop fed across the boundary its data on M with SD 0, the packer's own form of an unpaired flop (582 shell and 462 engine flops).
+Simulation and the netlist smoke test read ``nic_top.json``, because the yosys cell model takes a flop's data on DI only.
+Flops fed by a constant are left to the packer, which stops on a constant M.
