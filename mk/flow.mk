@@ -119,12 +119,12 @@ pnr: $(FLOW_VARIANT)/nic_top_pnr.json check-pins $(FLOW_FLOORPLAN) constraints/s
 	grep -E 'Max frequency for clock' $(FLOW_SEED)/pnr.log | tail -12
 
 # SHELL PLACEMENT
-# The shell is placed once, in a run of the compute image with the shell
-# free in its own region, and constraints/shell_placement.csv is written from
-# that route. Both images are then placed with the shell locked.
+# The shell is placed once, in a run of one image with each shell unit free
+# in its rectangle, and constraints/shell_placement.csv is written from that
+# route. Both images are then placed with the shell locked.
 FLOW_FREE_SEED := $(FLOW_VARIANT)/free_seed$(SEED)
-SHELL_SOURCE_VARIANT := compute
-SHELL_SOURCE_SEED := 2
+SHELL_SOURCE_VARIANT := service
+SHELL_SOURCE_SEED := 1
 
 pnr-free: $(FLOW_VARIANT)/nic_top_pnr.json check-pins $(FLOW_FLOORPLAN) | check-variant
 	mkdir -p $(FLOW_FREE_SEED)

@@ -74,6 +74,44 @@ def walk(module_name, crossing):
 
 walk(shell_cell["type"], set(port_bits(modules[shell_cell["type"]])))
 
+# SHARED DATA
+# A LUT that feeds the DI pins of several shell flops is paired with one of
+# them in an order that differs between the images, so all of them take M. A
+# net is followed through the ports of the kept modules to find every flop on
+# it.
+def flops_on_nets(module_name, net_of, found):
+    module = modules[module_name]
+    for cell_name, cell in module["cells"].items():
+        if cell["type"] == "TRELLIS_FF" and "DI" in cell["connections"]:
+            bit = cell["connections"]["DI"][0]
+            if not isinstance(bit, str):
+                found.setdefault(net_of(bit), []).append(cell)
+        child = modules.get(cell["type"])
+        if child is not None and child.get("cells") and not int(str(child.get("attributes", {}).get("blackbox", "0")), 2):
+            outer_of = {}
+            for port, bits in port_bits_list(child).items():
+                outer = cell["connections"].get(port, [])
+                for index, bit in enumerate(bits):
+                    if index < len(outer) and not isinstance(outer[index], str):
+                        outer_of[bit] = net_of(outer[index])
+            flops_on_nets(cell["type"], lambda bit, outer_of=outer_of, name=cell_name, parent=net_of:
+                          outer_of.get(bit, (name, parent(bit))), found)
+
+
+def port_bits_list(module):
+    return {name: port["bits"] for name, port in module["ports"].items()}
+
+
+shared = {}
+flops_on_nets(shell_cell["type"], lambda bit: bit, shared)
+moved["shared"] = 0
+for flops in shared.values():
+    if len(flops) > 1:
+        for cell in flops:
+            if "DI" in cell["connections"]:
+                move_to_m(cell)
+                moved["shared"] += 1
+
 # ENGINE SIDE
 # Engine flops fed straight from a shell output.
 shell_outputs = set()
@@ -89,4 +127,5 @@ for cell in top["cells"].values():
 
 with open(output, "w") as handle:
     json.dump(design, handle)
-print(f"boundary_flops: {moved['shell']} shell and {moved['engine']} engine flops take their data on M")
+print(f"boundary_flops: {moved['shell']} shell and {moved['engine']} engine flops fed across the boundary and "
+      f"{moved['shared']} flops on shared data take their data on M")
