@@ -19,7 +19,7 @@ FLOW_READ_CELLS = read_verilog -lib -specify +/lattice/cells_sim_ecp5.v; \
 FLOW_READ = $(FLOW_READ_CELLS) $(FLOW_DEFINE_$(VARIANT))
 FLOW_KEEP = setattr -mod -set keep_hierarchy 1 sdram_controller*
 
-.PHONY: synth pack pnr pnr-free shell-placement floorplan-pictures check-shell-placement test-compare-shell-negative bitstream test-ram-plan-negative check-variant check-file-lists check-pins test-check-pins \
+.PHONY: synth pack pnr pnr-free paired-flops shell-placement floorplan-pictures check-shell-placement test-compare-shell-negative bitstream test-ram-plan-negative check-variant check-file-lists check-pins test-check-pins \
 	check-shell-variant-free
 
 check-variant:
@@ -80,12 +80,30 @@ $(FLOW_VARIANT)/nic_top.json: $(FLOW_VARIANT)/nic_top_chip.json $(FLOW)/shell/sh
 	python3 scripts/merge_shell.py $< $(FLOW)/shell/shell_top.json $@
 
 # Place and route read a copy in which the flops fed across the shell
-# boundary take their data on M, as nextpnr does for every flop that it does
-# not pair with a LUT, so that the pairing cannot differ between the images.
-# Simulation reads nic_top.json, because the yosys cell model takes data on
-# DI only.
-$(FLOW_VARIANT)/nic_top_pnr.json: $(FLOW_VARIANT)/nic_top.json scripts/boundary_flops.py
-	python3 scripts/boundary_flops.py $< $@
+# boundary, and those of constraints/paired_flops.txt, take their data on M,
+# as nextpnr does for every flop that it does not pair with a LUT, so that
+# the pairing cannot differ between the images. Simulation reads
+# nic_top.json, because the yosys cell model takes data on DI only.
+$(FLOW_VARIANT)/nic_top_pnr.json: $(FLOW_VARIANT)/nic_top.json scripts/boundary_flops.py \
+		constraints/shell_placement.csv constraints/paired_flops.txt
+	python3 scripts/boundary_flops.py $< $@ constraints/shell_placement.csv constraints/paired_flops.txt
+
+# The free shell run and the pairing comparison read the copy without the
+# list.
+$(FLOW_VARIANT)/nic_top_free.json: $(FLOW_VARIANT)/nic_top.json scripts/boundary_flops.py
+	python3 scripts/boundary_flops.py $< $@ /dev/null /dev/null
+
+# constraints/paired_flops.txt lists the shell flops that the packer pairs
+# with their LUT in one image and not in the other.
+paired-flops:
+	$(MAKE) $(FLOW)/compute/nic_top_free.json VARIANT=compute
+	$(MAKE) $(FLOW)/service/nic_top_free.json VARIANT=service
+	for variant in compute service; do \
+	  nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW)/$$variant/nic_top_free.json --lpf constraints/nic.lpf --pack-only \
+	    --write $(FLOW)/$$variant/packed_free.json --log $(FLOW)/$$variant/pack_free.log || exit 1; \
+	done
+	python3 scripts/paired_flops.py $(FLOW)/compute/packed_free.json $(FLOW)/service/packed_free.json \
+	  constraints/paired_flops.txt
 
 synth: $(FLOW)/shell/shell_top.json $(FLOW_VARIANT)/engine_top.json $(FLOW_VARIANT)/nic_top.json \
 		$(FLOW_VARIANT)/nic_top_pnr.json
@@ -126,7 +144,7 @@ FLOW_FREE_SEED := $(FLOW_VARIANT)/free_seed$(SEED)
 SHELL_SOURCE_VARIANT := service
 SHELL_SOURCE_SEED := 1
 
-pnr-free: $(FLOW_VARIANT)/nic_top_pnr.json check-pins $(FLOW_FLOORPLAN) | check-variant
+pnr-free: $(FLOW_VARIANT)/nic_top_free.json check-pins $(FLOW_FLOORPLAN) | check-variant
 	mkdir -p $(FLOW_FREE_SEED)
 	SHELL_PLACEMENT=free $(FLOW_PNR) --report $(FLOW_FREE_SEED)/report.json \
 	  --write $(FLOW_FREE_SEED)/nic_top_routed.json --log $(FLOW_FREE_SEED)/pnr.log

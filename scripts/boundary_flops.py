@@ -3,9 +3,17 @@
 import json
 import sys
 
-if len(sys.argv) != 3:
-    sys.exit("usage: boundary_flops.py CHIP_JSON OUTPUT_JSON")
-source, output = sys.argv[1:]
+if len(sys.argv) != 5:
+    sys.exit("usage: boundary_flops.py CHIP_JSON OUTPUT_JSON SHELL_PLACEMENT PAIRED_FLOPS")
+source, output = sys.argv[1:3]
+placement = {}
+with open(sys.argv[3]) as handle:
+    for line in handle:
+        if not line.startswith("#") and line.strip() != "cell,bel":
+            name, bel = line.rstrip("\n").rsplit(",", 1)
+            placement[name] = bel
+with open(sys.argv[4]) as handle:
+    unsettled = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
 with open(source) as handle:
     design = json.load(handle)
 modules = design["modules"]
@@ -75,42 +83,61 @@ def walk(module_name, crossing):
 walk(shell_cell["type"], set(port_bits(modules[shell_cell["type"]])))
 
 # SHARED DATA
-# A LUT that feeds the DI pins of several shell flops is paired with one of
-# them in an order that differs between the images, so all of them take M. A
-# net is followed through the ports of the kept modules to find every flop on
-# it.
-def flops_on_nets(module_name, net_of, found):
+# The packer pairs a LUT that feeds the DI pins of several shell flops with
+# one of them, in an order that differs between the images. For each flop
+# of constraints/paired_flops.txt, whose pairing differed between the images,
+# the flop on its net that sits beside the LUT in the shell placement keeps
+# DI and the others take M. A net is followed through the ports of the kept
+# modules to find every flop on it.
+OUTPUTS = {"LUT4": {"Z": ""}, "CCU2C": {"S0": "$CCU2_COMB0", "S1": "$CCU2_COMB1"}}
+
+
+def flops_on_nets(module_name, prefix, net_of, found, drivers):
     module = modules[module_name]
     for cell_name, cell in module["cells"].items():
         if cell["type"] == "TRELLIS_FF" and "DI" in cell["connections"]:
             bit = cell["connections"]["DI"][0]
             if not isinstance(bit, str):
-                found.setdefault(net_of(bit), []).append(cell)
+                found.setdefault(net_of(bit), []).append((prefix + cell_name, cell))
+        for port, suffix in OUTPUTS.get(cell["type"], {}).items():
+            bits = cell["connections"].get(port, [])
+            if bits and not isinstance(bits[0], str):
+                drivers[net_of(bits[0])] = prefix + cell_name + suffix
         child = modules.get(cell["type"])
         if child is not None and child.get("cells") and not int(str(child.get("attributes", {}).get("blackbox", "0")), 2):
             outer_of = {}
-            for port, bits in port_bits_list(child).items():
+            for port, port_data in child["ports"].items():
                 outer = cell["connections"].get(port, [])
-                for index, bit in enumerate(bits):
+                for index, bit in enumerate(port_data["bits"]):
                     if index < len(outer) and not isinstance(outer[index], str):
                         outer_of[bit] = net_of(outer[index])
-            flops_on_nets(cell["type"], lambda bit, outer_of=outer_of, name=cell_name, parent=net_of:
-                          outer_of.get(bit, (name, parent(bit))), found)
+            flops_on_nets(cell["type"], prefix + cell_name + ".",
+                          lambda bit, outer_of=outer_of, name=cell_name, parent=net_of:
+                          outer_of.get(bit, (name, parent(bit))), found, drivers)
 
 
-def port_bits_list(module):
-    return {name: port["bits"] for name, port in module["ports"].items()}
+def beside(flop, lut):
+    flop_site, lut_site = placement.get(flop, ""), placement.get(lut, "")
+    return bool(flop_site) and flop_site.replace(".FF", ".K") == lut_site
 
 
 shared = {}
-flops_on_nets(shell_cell["type"], lambda bit: bit, shared)
+drivers = {}
+flops_on_nets(shell_cell["type"], "shell.", lambda bit: bit, shared, drivers)
 moved["shared"] = 0
-for flops in shared.values():
-    if len(flops) > 1:
-        for cell in flops:
-            if "DI" in cell["connections"]:
-                move_to_m(cell)
-                moved["shared"] += 1
+settled = set()
+for net, flops in shared.items():
+    if not unsettled & {name for name, _ in flops}:
+        continue
+    settled |= unsettled & {name for name, _ in flops}
+    kept = [name for name, _ in flops if beside(name, drivers.get(net, ""))][:1]
+    for name, cell in flops:
+        if name not in kept and "DI" in cell["connections"]:
+            move_to_m(cell)
+            moved["shared"] += 1
+
+if settled != unsettled:
+    sys.exit(f"boundary_flops: no shell net holds {' '.join(sorted(unsettled - settled)[:3])}")
 
 # ENGINE SIDE
 # Engine flops fed straight from a shell output.

@@ -156,13 +156,24 @@ if frozen:
             continue
         cell = cells[name]
         flop = cells[names_by_key[anchor(key)]]
-        site = str(flop.bel).replace(".FF", ".COMB")
+        site = str(flop.bel).replace(".FF", ".K")
         if cell.bel is not None or site not in bels_by_name:
             raise SystemExit(f"floorplan: {name} cannot go beside {flop.name} at {site}")
         ctx.bindBel(bels_by_name[site], cell, STRENGTH_LOCKED)
         bound_cells.add(name)
         beside += 1
     print(f"floorplan: {len(sites_by_key)} shell cells locked from {SHELL_PLACEMENT}, {beside} LUTs beside their flops")
+
+    # A locked flop on DI needs its LUT in its own slice half. When the packer
+    # paired it otherwise than in the run that the placement came from, the
+    # route would fail much later.
+    lut_of_net = {nets["F"]: name for name, cell_type, nets in entries if cell_type == "TRELLIS_COMB" and "F" in nets}
+    for name, cell_type, nets in entries:
+        if cell_type == "TRELLIS_FF" and name in frozen_keys and nets.get("DI") in lut_of_net:
+            lut = cells[lut_of_net[nets["DI"]]]
+            if lut.bel is not None and str(lut.bel) != str(cells[name].bel).replace(".FF", ".K"):
+                raise SystemExit(f"floorplan: {name} takes DI from {lut.name}, which is not in its slice half; "
+                                 "make paired-flops lists the flops paired differently in the two images")
 
 # REGIONS
 # Each shell unit has a rectangle beside its pins and the engine one in the

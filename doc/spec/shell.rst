@@ -626,7 +626,7 @@ The shell netlist is the same in both images (``make check-shell-variant-free``)
 The flow therefore synthesizes each chip netlist with the shell as a kept module and then puts the one shell netlist in its place (``scripts/merge_shell.py``), so the 35,958 shell cells after packing have the same names in both images.
 
 * ``make shell-placement`` places and routes one image with the shell free in its rectangles (``make pnr-free``, ``SHELL_PLACEMENT=free``) and writes the site of every shell cell into ``constraints/shell_placement.csv`` with ``scripts/freeze_shell.py``. The file is generated and says from which run.
-  The committed file comes from the service image, seed 1, at ca11238, whose route met every clock and every crossing bound. The later move of the shared-data flops to M changes the netlist that a new free run would place, so ``make shell-placement`` today writes a different, equally complete placement. The committed one stays valid, because a flop that takes its data on M may sit on any flop site.
+  The committed file comes from the service image, seed 1, at ca11238, whose route met every clock and every crossing bound. The later move of the paired flops to M keeps it valid, because a flop that takes its data on M may sit on any flop site.
 * ``make pnr`` of either image binds every shell cell to its site with a locked strength before placement. It stops when a shell cell of the design is missing from the file, a listed cell is missing from the design, or a site is taken.
 * ``make check-shell-placement SEED=n`` reads the two routed images and fails unless every shell cell sits on the same site in both (``scripts/compare_shell.py``). ``make test-compare-shell-negative`` shows it failing on a moved, a missing and an unplaced cell.
 
@@ -635,6 +635,8 @@ The routing is not frozen, so a shell path can differ between the images by its 
 
 nextpnr puts a flop into one slice half with the LUT that alone drives its DI pin, and otherwise moves the flop's data to M.
 Across the shell boundary that choice depends on the engine (in the first frozen trial a shell flop needed the LUT site of its own slice half, which its shell neighbour held), and where one LUT feeds several shell flops the packer pairs it with a different flop in each image (25 flops of the link layers differed, and the compute image then could not route a DI arc).
-Place and route therefore read ``nic_top_pnr.json``, in which ``scripts/boundary_flops.py`` gives these flops their data on M with SD 0, the packer's own form of an unpaired flop: 582 shell and 462 engine flops fed across the boundary and 1,977 shell flops on shared data.
+Place and route therefore read ``nic_top_pnr.json``, in which ``scripts/boundary_flops.py`` gives these flops their data on M with SD 0, the packer's own form of an unpaired flop: the 582 shell and 462 engine flops fed across the boundary, and on each net of a flop listed in ``constraints/paired_flops.txt`` every flop except the one that sits beside the LUT in the shell placement (12 flops).
+``make paired-flops`` writes that list (``scripts/paired_flops.py``) by packing both images without it and naming the shell flops that are paired in one image only (24 of 14,206).
+Moving every flop on shared data to M (1,977 flops) made the nextpnr packer crash, so only the flops whose pairing really differs are moved, and ``scripts/floorplan.py`` stops with a message when a locked flop's LUT is not in its slice half.
 Simulation and the netlist smoke test read ``nic_top.json``, because the yosys cell model takes a flop's data on DI only.
 Flops fed by a constant are left to the packer, which stops on a constant M.
