@@ -126,12 +126,18 @@ FLOW_ROUTER ?= router2
 # to its site in constraints/shell_placement.csv and holds the engine in its
 # region of constraints/region_plan.csv (specification, floorplan).
 FLOW_FLOORPLAN := scripts/floorplan.py scripts/shell_cells.py constraints/ram_plan.csv constraints/region_plan.csv
+# With the shell locked, the same shell paths routed up to 17 MHz apart
+# (runs/pnr_frozen_shell.md), so router2 rips up and reroutes nets that
+# fail timing.
 FLOW_PNR = nextpnr-ecp5 $(FLOW_DEVICE) --json $< --lpf constraints/nic.lpf --pre-place scripts/floorplan.py \
-	  --placer static --router $(FLOW_ROUTER) --seed $(SEED)
+	  --placer static --router $(FLOW_ROUTER) --tmg-ripup --seed $(SEED)
+
+# PNR_SECONDS stops a route that runs longer (0 for no limit).
+PNR_SECONDS ?= 0
 
 pnr: $(FLOW_VARIANT)/nic_top_pnr.json check-pins $(FLOW_FLOORPLAN) constraints/shell_placement.csv | check-variant
 	mkdir -p $(FLOW_SEED)
-	$(FLOW_PNR) --textcfg $(FLOW_SEED)/nic_top.config --report $(FLOW_SEED)/report.json \
+	timeout $(PNR_SECONDS) $(FLOW_PNR) --textcfg $(FLOW_SEED)/nic_top.config --report $(FLOW_SEED)/report.json \
 	  --write $(FLOW_SEED)/nic_top_routed.json --log $(FLOW_SEED)/pnr.log
 	! grep -E 'does not exist in design|Overriding derived constraint' $(FLOW_SEED)/pnr.log
 	grep -E 'Max frequency for clock' $(FLOW_SEED)/pnr.log | tail -12

@@ -4,7 +4,9 @@
 # step runs even when another fails, and the record lists them all.
 RELEASE := $(BUILD)/release
 RELEASE_SEEDS := 1 2 3 4
-RELEASE_COMMITTED_SEED := 1
+# The committed seed of each image, from the frozen-shell runs of runs/pnr_frozen_shell.md.
+RELEASE_SEED_compute := 1
+RELEASE_SEED_service := 1
 RELEASE_CLOCKS := 'clk_engine' 'clk_memory' 'clk_capture\[0\]' 'clk_capture\[1\]' 'rgmii_rx_clock' \
 	'link0.phy.clk_link_rx' 'link0.phy.clk_link_local' 'link1.phy.clk_link_rx' 'link1.phy.clk_link_local'
 RELEASE_JOBS ?= 8
@@ -18,9 +20,12 @@ release-synth:
 	$(MAKE) synth VARIANT=service
 
 # Eight place-and-route runs go side by side, because nextpnr uses one core.
+# A route still running after 45 minutes is stopped and counts as failed.
+RELEASE_PNR_SECONDS := 2700
+
 release-pnr:
 	printf '%s\n' $(foreach variant,compute service,$(foreach seed,$(RELEASE_SEEDS),"$(variant) $(seed)")) | \
-	  xargs -P $(RELEASE_JOBS) -L 1 sh -c '$(MAKE) pnr VARIANT=$$0 SEED=$$1 > /dev/null 2>&1 || true'
+	  xargs -P $(RELEASE_JOBS) -L 1 sh -c '$(MAKE) pnr VARIANT=$$0 SEED=$$1 PNR_SECONDS=$(RELEASE_PNR_SECONDS) > /dev/null 2>&1 || true'
 
 # A variant passes when its committed seed and at least one other seed meet
 # every clock and every crossing bound, and every run is reported either way.
@@ -36,7 +41,8 @@ release-timing:
 	    [ $$timing -eq 0 ] && [ $$crossings -eq 0 ] && met="$$met $$seed"; \
 	    echo "$$variant seed $$seed: $$(tail -n 1 $(RELEASE)/timing_$${variant}_$$seed.txt), $$(tail -n 1 $(RELEASE)/crossings_$${variant}_$$seed.txt)"; \
 	  done; \
-	  case " $$met " in *" $(RELEASE_COMMITTED_SEED) "*) ;; *) echo "$$variant: committed seed fails"; status=1 ;; esac; \
+	  committed=$$(case $$variant in compute) echo $(RELEASE_SEED_compute);; *) echo $(RELEASE_SEED_service);; esac); \
+	  case " $$met " in *" $$committed "*) ;; *) echo "$$variant: committed seed $$committed fails"; status=1 ;; esac; \
 	  [ $$(echo $$met | wc -w) -ge 2 ] || { echo "$$variant: fewer than two seeds meet timing"; status=1; }; \
 	done; exit $$status
 
@@ -50,15 +56,15 @@ release-shell:
 	done; exit $$status
 
 release-bitstream:
-	$(MAKE) bitstream VARIANT=compute SEED=$(RELEASE_COMMITTED_SEED)
-	$(MAKE) bitstream VARIANT=service SEED=$(RELEASE_COMMITTED_SEED)
+	$(MAKE) bitstream VARIANT=compute SEED=$(RELEASE_SEED_compute)
+	$(MAKE) bitstream VARIANT=service SEED=$(RELEASE_SEED_service)
 
 release-pictures:
 	mkdir -p $(RELEASE)
-	for variant in compute service; do \
-	  python3 scripts/placement_png.py $(FLOW)/$$variant/seed$(RELEASE_COMMITTED_SEED)/nic_top_routed.json \
-	    "$$variant image, seed $(RELEASE_COMMITTED_SEED)" $(RELEASE)/$$variant.png || exit 1; \
-	done
+	python3 scripts/placement_png.py $(FLOW)/compute/seed$(RELEASE_SEED_compute)/nic_top_routed.json \
+	  "compute image, seed $(RELEASE_SEED_compute)" $(RELEASE)/compute.png
+	python3 scripts/placement_png.py $(FLOW)/service/seed$(RELEASE_SEED_service)/nic_top_routed.json \
+	  "service image, seed $(RELEASE_SEED_service)" $(RELEASE)/service.png
 
 # The long steps run side by side after synthesis, then the checks of the
 # routed images. The record names the commit and gives every step's result.
