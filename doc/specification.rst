@@ -72,7 +72,7 @@ Clocks
      - lower-left PLL
      - both SDRAM controllers, Ethernet transmit
    * - Memory capture
-     - ``clk_capture_a``, ``clk_capture_b``
+     - ``clk_capture[0]``, ``clk_capture[1]``
      - 125 MHz, phase from the SDRAM budget
      - lower-left PLL
      - SDRAM I/O registers
@@ -535,7 +535,7 @@ Resets
 ------
 
 Each reset domain is asserted asynchronously and released synchronously to its own clock.
-Its sources are PLL lock, the board reset pin (through ``reset_n`` on bank 6), its own ``SOFT_RESET`` bit and, for the link domains, loss of the received clock or a training request from the peer.
+Its sources are PLL lock, the board reset pin (``reset_button_n``, ball P5), its own ``SOFT_RESET`` bit and, for the link domains, loss of the received clock or a training request from the peer.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@ Link ports
 ~~~~~~~~~~
 
 Each link port is a physical layer on the link clocks and a link layer on ``clk_engine``.
-The physical layer moves 16-bit words over four LVDS25 lanes per direction at 300 Mb/s, trains and deskews the lanes, delimits frames and checks their CRC.
+The physical layer moves 16-bit words over four LVDS lanes (2.5 V banks) per direction at 300 Mb/s, trains and deskews the lanes, delimits frames and checks their CRC.
 The link layer numbers the frames, keeps the replay buffer, returns acknowledgements and credits, and turns frames into the message streams of the shell-engine boundary.
 
 The two layers meet at a pair of crossing FIFOs, and the engine side of that meeting point is fixed below.

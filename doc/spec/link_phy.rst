@@ -1,7 +1,7 @@
 Physical layer
 ^^^^^^^^^^^^^^
 
-Each direction of a port has four LVDS25 lanes at 300 Mb/s and a forwarded 150 MHz clock.
+Each direction of a port has four LVDS lanes (2.5 V banks) at 300 Mb/s and a forwarded 150 MHz clock.
 The transmitter takes ``clk_link_edge`` from the port's PLL through an ECLKSYNCB into five ODDRX2F cells, and a CLKDIVF divides the edge clock by two to give ``clk_link_local`` (75 MHz).
 The fifth ODDRX2F sends the fixed pattern 1010, which is the forwarded clock.
 The receiver takes the peer's clock on the bank's PCLK pair into its own ECLKSYNCB, IDDRX2F and CLKDIVF, which gives ``clk_link_rx`` (75 MHz), and every data lane passes a DELAYF first.
