@@ -45,8 +45,12 @@ for pattern in expected:
         problems.append(f"no constrained clock matches '{pattern}'")
 
 # HOLD AND LOG
+# nextpnr 0.11 prints no hold analysis for the ECP5, so hold cannot be
+# judged from its report and is failed unless the log carries one.
 hold = re.findall(r"(\d+) Hold/min time violations", log)
-if hold:
+if not hold:
+    problems.append("hold not analysed (the log has no hold report)")
+elif int(hold[-1]):
     problems.append(f"{hold[-1]} hold violations")
 for text in ("ERROR:", "does not exist in design", "Overriding derived constraint"):
     if text in log:
