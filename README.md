@@ -11,6 +11,9 @@ The firmware and MPI library teams program the images through the host port and 
 | `doc/specification.rst` | design of every unit, internal interfaces, clocks, resets, budgets (with `doc/spec/*.rst`) |
 | `doc/interface.rst` | pins, link wire protocol, host-port protocol, node-memory formats, registers, reset behaviour, ordering and races |
 | `doc/design_review.rst` | review findings, their fixes and the test or run that covers each |
+| `doc/pins.rst` | pin and bank plan: every port's ball, bank, standard and pad settings, board parts, free pins (tables generated from the LPF) |
+| `doc/clocks.rst` | clock and reset plan: every clock, its source and buffer, related and asynchronous clocks, crossing bounds, reset sources and order |
+| `doc/spec/shell.rst`, Floorplan | block-RAM plan, shell regions, the frozen shell placement and the drawings of `doc/pictures` |
 | `runs/` | records of the runs that decided something, with report excerpts and placement pictures |
 
 ## Building and testing
@@ -29,8 +32,14 @@ Other targets:
 |---|---|
 | `make model` | the Murphi models of the link protocol and the matcher pipeline (rumur, C compiled with `-O2 -mcx16`), outside CI |
 | `make synth pack VARIANT=compute\|service` | synthesis (yosys `synth_ecp5 -nowidelut`) and the nextpnr pack of one image |
-| `make pnr VARIANT=compute\|service SEED=n` | place and route of one image with `--placer static --router router2`, after the block-RAM plan and placement regions of `constraints/` are applied |
-| `make release` | both images at seeds 1 to 4, the timing and crossing judgement of every run, the bitstreams and the placement pictures |
+| `make pnr VARIANT=compute\|service SEED=n` | place and route of one image with `--placer static --router router2 --tmg-ripup`, with the block-RAM plan and every shell cell locked from `constraints/` |
+| `make release` | from a clean checkout into an empty build folder: synthesis, both images at seeds 1 to 4 with the frozen shell, the timing, crossing and shell-placement judgement of every run, bitstreams, placement pictures, `coverage-top`, `release-netlist` and `release-rate`, and a record in `build/release/record.txt` |
+| `make shell-placement`, `make paired-flops` | the frozen shell placement from a route with a free shell, and the list of shell flops paired differently in the two images |
+| `make check-shell-placement SEED=n` | every shell cell on the same site in the routed images of both variants |
+| `make coverage-top` | line coverage of the RTL by the two-node testbench, both images merged, with the uncovered lines by unit |
+| `make release-netlist` | the two-node smoke test on the netlist that place and route reads, and the Icarus four-state run, both images |
+| `make release-rate` | the chip rate and worst-case runs of both images, failing on any missed rate |
+| `make pin-table`, `make check-pin-table` | the generated tables of the pin and bank plan, and their check against the LPF |
 | `make rate-matcher` | the matcher's full-length rate and worst-case runs |
 | `make rate-top VARIANT=compute\|service` | the two-node chip rate run (deposits, send reads, copies, SDRAM efficiency, matcher share, host line load) and the top-level worst-case match |
 | `make test-top-long`, `make test-top-faults` | the long two-node cases and the planted faults that are too slow for CI |
@@ -47,7 +56,7 @@ The tools are the ones on the machine: yosys 0.69 with `read_slang`, nextpnr-ecp
 | `rtl/shell` | clock and reset unit, register interconnect, link ports, host port, SDRAM controllers, shell top |
 | `rtl/engine` | queue-pair engine, DMA channels, packet buffers, completion unit, engine top, and the tag matcher in `matcher/` |
 | `rtl/top` | chip top |
-| `constraints` | LPF, pin plan, crossing bounds |
+| `constraints` | LPF, pin plan, crossing bounds and crossing cells, block-RAM plan, shell regions, the frozen shell placement and the paired-flop list (both generated) |
 | `model` | Murphi models (`murphi/`) and the C++ reference model of one node (`ref/`) |
 | `tb` | testbenches, behavioural models of the ECP5 cells used (`primitives/`), SDRAM and RGMII host models (`models/`) |
 | `tests/cases` | test inputs written here, planted-fault table |
@@ -109,7 +118,7 @@ Of the planted faults of the top-level cases, six are caught. Row 10 (the DMA wr
 
 ### Known weaknesses
 
-- Place and route: the images route only with the block-RAM plan of `constraints/ram_plan.csv`, and the compute image is close to the limit of router2 (it diverged on every seed without the plan, and with the SDRAM regions on one seed of two). The service image's SDRAM regions were chosen from two runs.
+- Place and route: the shell is locked from one route of the service image (seed 1 at ca11238), and each image routes the shell's nets anew, so the same locked shell paths routed up to 17 MHz apart (`runs/pnr_frozen_shell.md`). The compute image is close to the limit of router2 with the frozen shell. The engine has no region of its own: an engine rectangle stalled router2 on every seed tried, so the engine takes every site that the locked shell leaves. The placement needs the block-RAM plan, and place and route read a netlist in which 1,056 flops fed across the shell boundary or listed in `constraints/paired_flops.txt` take their data on M (the packer's own form of an unpaired flop); simulation reads the netlist before that change. The paired-flop list comes from one pack of each image, and a shell change needs both lists rebuilt (`make paired-flops`, `make shell-placement`).
 - Hold: nextpnr's min-delay check reported no violation on the routed runs, but nextpnr does not time the edge-to-divided transfer inside the gearing cells. The specification gives that transfer at least 4.17 ns against an assumed 400 MHz design point, and the device's stop, divider reset and restart sequence is not used, so training absorbs the divider phase (`runs/link_phy_gearing.md`). Only the A to B direction is swept for skew.
 - Crossings: `make check-crossing-cells` works on the netlist before techmap, lets any logic into a reset synchronizer's reset pin, checks no Gray coding on RAM crossings and does not look at unclocked primitive inputs (PLL and divider resets, ECLK stop) or output pins. `scripts/check_crossings.py` bounds routed delays per clock pair only.
 - The crossing FIFO's unit reset and its registered flags rest on simulation at four clock ratios and an argument in the specification. A bounded formal check found nothing to step 124 but did not catch the planted fault at depth 120, and the unbounded proof did not converge, so neither is committed.
@@ -123,3 +132,8 @@ Of the planted faults of the top-level cases, six are caught. Row 10 (the DMA wr
 - The reference model gives send completions no tag or source, writes zero where the RTL writes the receive's tag, source and port in `QUEUE_ERROR` and `LIST_FULL` receive completions (the interface document leaves those fields open), and has no ECC, memory errors, event queue or drop counts; the top-level testbench fills these in.
 - The 8-entry link-event FIFO is never filled at the top level, and an access in the first cycle after a reset is checked at the boundary for the memory domain only.
 - The engine out of context is placed without the chip's block-RAM plan, so its figures are pessimistic for the chip but are the only engine figures at 67 MHz.
+- The interface document states, where requests meet on one address or resource, the outcome read from the RTL, and many of those outcomes have no test (listed in its races section). Found while writing it and left as they are: a stamp preset that meets matcher traffic is acknowledged and dropped; in the service image an unaligned send longer than 4,064 bytes is released before all its payload is read, so a later read failure sends zeros and completes `OK`; a completion already handed to memory can land after a `CQ_SIZE` or `CQ_BASE` write; and a pending `COMPLETION_OVERFLOW` is not cancelled when the host clears the flag or sets the queue up again.
+- Line coverage merges every instance and both images and does not judge `?:` arms or empty `else` arms; the 145 uncovered points (reset arms, error paths never driven, unreachable defaults, host-port registers, MDIO, `SCRATCH`, channel B's register block, the matcher's collision logs and re-walks) are listed by unit in `runs/coverage.md`.
+- The netlist smoke test runs only the `main` case, without cell delays, and the four-state run sends no host traffic.
+- The chip rate bench's host keeps 192 sends ahead per port; every port runs at the link limit, 0.3 to 0.4% above each rate target, on one seed and one window per image. The link layer can send a standalone ACK ahead of a written data frame in the cycle after a frame closes (15 such ACKs, at most 0.06% of a port's wire time); a one-term fix was tried in a private copy only.
+- The pad defaults of the pin and bank plan come from one nextpnr 0.11 run read back with ecpunpack, and the board parts (CKE pull-downs, pull-ups on `reset_button_n` and `mdio`, LVDS termination) rest on the RTL and assumed figures.
