@@ -77,7 +77,9 @@ Figures marked *assumed* are not yet checked against the PHY and device data she
      - 0.15
 
 The transmit setup margin is taken at the shortest PHY delay and the hold margin at the longest (4.0 - 2.5 = 1.5 ns).
-The margins are small, so the board must match the RGMII traces to 0.1 ns and the pin skews must be read from the routed design before a release.
+The margins are small, so the board must match the RGMII traces to 0.1 ns and the pin skews must be read from the routed design.
+The release run did not read them: the RGMII registers sit in the I/O cells (IDDRX1F, ODDRX1F), nextpnr reports no clock-to-pad or pad-to-pad figure for them, and the skews of the tables stay assumed.
+The routed figures of the release that touch this interface are its crossings (``rgmii_rx_clock`` to ``clk_engine`` and back, ``runs/release_1.0.md``).
 
 MAC receive
 ^^^^^^^^^^^

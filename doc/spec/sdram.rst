@@ -403,6 +403,9 @@ Their routed delay is read from its cross-domain report and must stay below thes
 - falling ``clk_memory`` to ``clk_capture`` registers: 4.00 + 1.33 - 0.30 = 5.03 ns,
 - ``clk_capture`` input registers to ``clk_memory``: 8.00 - 1.33 - 0.30 = 6.37 ns.
 
+In the release run (``runs/release_1.0.md``) they took 3.22 to 3.88 ns and 2.01 to 3.14 ns on every routed image of both variants, with both channels' I/O registers in the frozen shell.
+The pad delays and the device figures of the tables stay assumed, because nextpnr reports no clock-to-pad figure for registers in the I/O cells.
+
 Efficiency
 ^^^^^^^^^^
 
