@@ -609,6 +609,11 @@ When the shell is placed, each shell unit is held in a rectangle against its pin
    Floorplan of the compute image: the shell rectangles in shades of orange along the pins, the engine's tiles in blue, and the block-RAM rows with the sites of the RAM plan (shell blocks red, matcher blocks dark blue, free sites white).
    Drawn by ``scripts/floorplan_png.py`` from the two plans; the service image has the same drawing.
 
+.. figure:: ../pictures/placement_service.png
+
+   Placement of the service image, seed 1, in the release run: link ports orange and yellow, host port green, SDRAM channels blue, the rest of the shell grey, the matcher red and the rest of the engine purple.
+   Drawn by ``scripts/placement_png.py``; ``placement_compute.png`` beside it shows the compute image, seed 4.
+
 The rest of the shell (the clock unit, the register interconnect and the shell top's own logic, 1,293 COMB cells) is free, because it talks to every unit and to the engine, and held in the host rectangle it drew nets across the whole die.
 The engine is held only by the locked shell: it takes every site that the shell leaves, between and inside the shell rectangles.
 The block-RAM rows run across the whole die, and the matcher banks of the RAM plan reach both edges, so the engine needs the RAM sites under the shell rectangles in any case.
@@ -640,3 +645,4 @@ Place and route therefore read ``nic_top_pnr.json``, in which ``scripts/boundary
 Moving every flop on shared data to M (1,977 flops) made the nextpnr packer crash, so only the flops whose pairing really differs are moved, and ``scripts/floorplan.py`` stops with a message when a locked flop's LUT is not in its slice half.
 Simulation and the netlist smoke test read ``nic_top.json``, because the yosys cell model takes a flop's data on DI only.
 Flops fed by a constant are left to the packer, which stops on a constant M.
+Where the packer pairs such a flop with its constant cell through DI, nextpnr moved the locked flop in the release run: channel A's command reset flop in every run of both images, and link 0's lost-lock flag in the service image, where it is paired (the compute image gives it M). So 35,956 of the 35,958 shell cells sit on their frozen sites in both images, and these two flops are the open remainder.
