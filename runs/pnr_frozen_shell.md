@@ -46,3 +46,10 @@ Every compute run stopped in the router: `Failed to route arc 0.0 of net 'shell.
 The packer had paired that LUT with another of the flops it feeds, which it does in an order that differs between the images (24 of 14,206 shell flops).
 `make paired-flops` now lists them and `scripts/boundary_flops.py` keeps DI only on the flop that sits beside the LUT in the shell placement.
 Moving every flop on shared data to M (1,977) instead crashed the packer (segmentation fault after global promotion, on every try).
+
+## Frozen runs with the paired-flop list
+
+With the 12 flops of the list on M (4cce5d9), the compute image routed: seed 4 gave `clk_engine` 54.8 and `clk_memory` 123.7 MHz and 32 of 33 crossings, and seeds 1 to 3 were still above 300 to 1,600 overused wires after 30 to 62 iterations when they were stopped.
+The service runs were the same as without the list.
+One service run with router2's timing-driven rip-up (`--tmg-ripup`) on seed 1 met `clk_memory` at 129.3 MHz where the same placement routed at 119.6 MHz without it, so the flow now uses it; its one failed crossing, `clk_engine` to `rgmii_rx_clock` at 14.23 ns, is the chip reset of the engine domain into the host port's receive chip-reset synchronizer, a net of two locked flops across the die (6.03 ns on seed 4 of the same placement).
+The release run of 2639deb (`runs/release_1.0.md`) repeats these runs with the committed flow.
