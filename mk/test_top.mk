@@ -17,7 +17,7 @@ TOP_SHORT_CASES_compute := ci
 TOP_SHORT_CASES_service := service
 TOP_SHORT_CASES = $(TOP_SHORT_CASES_$(VARIANT))
 TOP_LONG_CASES_compute := mix faults resets stall ecc counters copy took_head reset_traffic engines_together
-TOP_LONG_CASES_service := service_long
+TOP_LONG_CASES_service := service
 TOP_LONG_CASES = $(TOP_LONG_CASES_$(VARIANT))
 
 .PHONY: test-top test-top-long test-top-negative test-top-netlist test-top-fourstate test-top-faults

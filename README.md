@@ -64,19 +64,29 @@ The tools are the ones on the machine: yosys 0.69 with `read_slang`, nextpnr-ecp
 
 ## Status
 
+Release 1.0 is marked at 2639deb, the commit on which `make release` ran from a clean checkout into an empty build folder (`runs/release_1.0.md`).
+The run completed every step; its judgement fails on the open rows below, which are listed with their best figures and causes.
 Figures come from the runs named beside them, and each run record in `runs/` gives its commit.
-`.ci/run` on a clean clone of b5ca26d with CI=true and an empty HOME passed 37 of 37 checks in 16 min 10 s on this 15-core machine, with no known miss; the later commits change documents and run records only.
-The place-and-route figures are from a clean clone of 2971c2f. The only later RTL change is 78b9d9e, a one-line fix of the host channel's first cycle after reset, which was not placed and routed.
+`.ci/run` on a clean clone of e662260 (2639deb with documents added) with CI=true and an empty HOME passed 42 of 42 checks in 11 min 13 s on this 15-core machine, with no known miss; the later commits change documents and run records only.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| Both images route with router2 on seed 1 and on at least one of seeds 2 to 4 at one commit | compute seeds 1, 2 and 4; service seeds 1 to 4 | `make pnr` at 2971c2f (`runs/pnr_2971c2f.md`, pictures `runs/pictures/*_2971c2f_seed1.png`) |
-| `clk_engine` 50 MHz in the chip | 52.6 to 55.4 MHz (compute), 58.8 to 63.1 MHz (service) on every routed seed | same |
-| Every clock met, setup, in one routed image | service seed 4: every clock, `clk_memory` 146.4 MHz; `scripts/check_timing.py` 10 of 10; `ecppack` packed its bitstream | same |
+| Shell placed once and locked in both images | 35,958 shell cells (logic, I/O cells, I/O registers, PLLs, dividers, edge and global buffers) locked from `constraints/shell_placement.csv`; 35,956 on the same site in both routed images (see the open row) | release run, `make check-shell-placement` |
+| Every clock met, setup, on the committed seed and one more (service image) | seeds 1 to 4, `clk_engine` 58.8 to 62.4 MHz, `clk_memory` 129.3 to 133.6 MHz, every other clock met | release run (`runs/release_1.0.md`) |
+| `clk_engine` 50 MHz in every routed image | compute 54.8 MHz (seed 4), service 58.8 to 62.4 MHz | same |
+| Routed crossings within their bounds | service seeds 3 and 4: 33 of 33 clock pairs; every run: the reset request copies (capture clocks 1.4 to 2.5 ns against 8.00 ns, where 2971c2f had 9.0 to 13.7 ns) and the SDRAM I/O transfers (3.22 to 3.88 ns against 5.03, 2.01 to 3.14 ns against 6.37) | same |
+| Bitstream packs | `ecppack` of service seeds 1 and 4 and compute seed 4 of the release run | `make bitstream` in the release folder |
+| Chip rate: 2.2 Gb/s of deposits, 2.2 Gb/s of send reads and 0.44 Gb/s of copies per node | compute: deposits 2.205 and 2.209 Gb/s, send reads 2.207 and 2.217, copies 0.441 and 0.441; service: 2.207 and 2.207, 2.207 and 2.206, 0.441 and 0.441 (nodes A and B) | `make release-rate` in the release run (`runs/chip_rate.md`) |
+| Worst-case match at the top level, from the header reaching the matcher | 536 cycles (10.72 us, compute) and 535 (service) against 600; the second port's header queued a further 503 and 500 cycles | same |
+| Line coverage of the RTL by the top-level testbench of at least 90% | 1,764 of 1,909 line points (92.4%), both images merged, uncovered lines by unit in `runs/coverage.md` | `make coverage-top` in the release run |
+| Smoke test on the synthesized netlist, both images | `main` 100 passed, 0 failed on the netlist that place and route reads | `make release-netlist` in the release run (`runs/netlist_smoke.md`) |
+| No unknown control output after reset (Icarus four-state run, both images) | 73 passed, 0 failed each, and the planted unknown caught | same, and `make test-top-fourstate` in CI |
+| Every crossing ends in a listed crossing cell | 475 of 475 crossings in both images, the reset request copies included | `make check-crossing-cells` (in CI) |
+| Pin plan: 175 of 259 pins, LVDS on the 2.5 V banks 7 and 2, LVCMOS33 elsewhere, receive clocks on PCLK pairs, fast slew on the 125 MHz outputs | checked against the Trellis database; `doc/pins.rst` generated from the LPF and checked | `make check-pins`, `make check-pin-table` (in CI) |
+| Cut send doorbell (review R46) | a doorbell cut before its first whole entry leaves the queue pair off the scheduler | `make test-cut-doorbell` (in CI) |
 | Worst-case match against a full list within 12 us (600 cycles) | arrival 546 cycles (compute) and 545 (service); post 561 measured, 587 derived for a full bank | `make rate-matcher` at e31c2af (`runs/matcher_rate.md`) |
-| Worst-case match at the top level, from the header reaching the matcher | 536 cycles (10.72 us) against 4,096 posted receives (compute, f013d17), 535 against 2,048 (service, 5ca4c78); the second port's header queued a further 503 and 500 cycles | `make rate-top` (`runs/chip_rate.md`) |
 | Arrival and post within 46.5 cycles, 256 waiting messages | arrival 37.4 and post 22.3 cycles (compute), 35.5 and 22.3 (service) | `make rate-matcher` at e31c2af |
 | Arrival and post within 46.5 cycles with the unexpected list held just below full (1,984 to 2,047 of 2,048 slots) | 2,035 to 2,041 slots allocated; arrival 37.4 and post 25.3 cycles (compute), 35.6 and 25.4 (service) | `make rate-matcher` at e31c2af |
 | Service image with 255 stale receives ahead of every match | arrival 35.2 cycles | same |
@@ -86,40 +96,38 @@ The place-and-route figures are from a clean clone of 2971c2f. The only later RT
 | Crossing FIFO out of context at 167 MHz | 177.2 to 215.3 MHz write side, 220.3 to 239.3 MHz read side | `make ooc-fifo` (`runs/fifo_ooc.md`) |
 | Link physical layer at 75 MHz with a third in hand | receive 131 to 143 MHz, local 140 to 151 MHz | `make pnr-link-phy` (specification, link physical layer) |
 | Link trained within 100 us of the peer clock returning | 36 to 46 us | `make test-link` |
-| Chip rate: 2.2 Gb/s of deposits, 2.2 Gb/s of send reads and 0.44 Gb/s of copies per node | compute at cf467c7: deposits 2.207 and 2.212 Gb/s, send reads 2.217 and 2.214, copies 0.445 and 0.445 (nodes A and B); see the open row for later commits | `make rate-top` (`runs/chip_rate.md`) |
 | SDRAM efficiency of at least 67.4% on the rate mix | 94.1 to 95.0% in the controller's testbench; 78 to 85% while busy in the chip rate run | `make test-sdram` at 51098a9, `make rate-top` |
 | SDRAM limits | a request crossing its 1 KB block is refused; the acknowledge FIFO holds at most 3 of 16 entries by rate (asserted at 4); the longest refresh wait is 464 cycles measured, 543 derived, against 560 | `make test-sdram` and `make test-sdram-planted` |
 | Time-outs of the register interconnect and the host port | an access or engine request unanswered for 32,768 `clk_engine` cycles ends with `TIMEOUT`; a late answer is dropped | `make test-interconnect`, `make test-host` and their negatives |
 | Both engines reset together, and power-up | each port raises `PEER_EPOCH` once | `make test-link`, top-level `engines_together` case |
-| Every crossing ends in a listed crossing cell | 470 of 470 crossings in both images | `make check-crossing-cells` (`runs/crossing_cells_sync_inputs.md`) |
-| Pin plan: 175 of 259 pins, LVDS25 on banks 7 and 2, LVCMOS33 elsewhere, receive clocks on PCLK pairs | checked against the Trellis database | `make check-pins` |
 | Shell netlist free of the variant | byte-identical under the service define | `make check-shell-variant-free` |
 | Two-node runs of every unit at the top level | `ci` 224, `ecc` 309, `copy` 243, `counters` 878, `took_head` 6,597, `reset_traffic` 313, `engines_together` 250 checks passed (compute), `service` 371 (service image, all eight DMA channels busy at once), 0 failed | `make test-top`, `make test-top-long` (`runs/top_cases.md`) |
 | The engine's own testbench, written from the specification | 15 cases per image against the reference model (send, receive, unexpected copies, wildcards, truncation, zero length, back-pressure on every boundary stream, SECDED, completion overflow, register reset values, engine reset in mid-traffic); 15 of 15 cases pass in both images (29,699 and 29,712 checks, 0 failed) after the host-channel fix of 78b9d9e, which the `engine_reset` case found, and the planted run is caught | `make test-engine` and `make test-engine-negative` (in CI) |
-| No unknown control output after reset (Icarus four-state run of one node) | 73 passed, 0 failed, and the planted unknown caught | `make test-top-fourstate` (in CI) |
 
 ### Open
 
 | Target | Best figure | Limit or cause | Run |
 |---|---|---|---|
-| `clk_memory` 125 MHz in the chip | compute 89.1, 101.5 and 96.6 MHz (seeds 1, 2, 4); service 87.0, 121.2 and 124.5 MHz (seeds 1 to 3) | compute: channel A's scheduler pulls a LUT into the middle of the die, because the compute image has no placement regions (it routed less reliably with them); service: the `clk_memory` chip-reset root at the left of the die and channel B's write buffer outside its region | `runs/pnr_2971c2f.md` |
-| Compute image routes on every seed | seed 3 diverged after 228 overused wires at iteration 40 | router2 is near its limit in the compute image even with the block-RAM plan | same |
-| Routed crossings within their bounds (`constraints/crossings.csv`) | 37 to 39 of 41 clock pairs | the asynchronous reset requests from the clock unit reach the capture-clock, `clk_memory` and link local synchronizers in 9.0 to 13.7 ns against 8.00 and 13.33 ns | same |
-| Chip rate in every run | compute at 5ca4c78: one direction 2.194 Gb/s of deposits (one port 1.088 Gb/s of data); service at 5ca4c78: node B 2.199 Gb/s of deposits and 0.437 Gb/s of copies | the budget leaves 0.4% spare, less than the 1% spread between quarters of one 800 us window; in the compute run a send reader keeps its second read only on the same SDRAM channel and the host had no send queued 9.6% of the time, and the run cannot separate the two | `runs/chip_rate.md` |
-| Host line load within the budget | 64 to 65% host to chip and 47 to 49% chip to host in the chip rate run | the budget assumed 58% and 29% | `runs/chip_rate.md` |
+| Every clock met in the compute image on the committed seed and one more | seed 4 routed: `clk_engine` 54.8 MHz, `clk_memory` 123.7 MHz (missed), every other clock met; seeds 1 to 3 stopped at 45 minutes with router2 diverging (5,400 to 7,200 overused wires) | with the frozen shell the compute image is past router2's limit on three seeds of four; on seed 4 channel A's scheduler choice runs through a LUT that the shell placement holds 31 tiles from the rest of its path. Attempts: the block-RAM plan (2971c2f), shell regions and the frozen shell, timing-driven rip-up | `runs/release_1.0.md`, `runs/pnr_frozen_shell.md` |
+| Hold met in every run | not analysed | nextpnr 0.11 prints no hold analysis for the ECP5, so `scripts/check_timing.py` fails hold on every run | same |
+| Every routed crossing within its bound in every run | 32 of 33 clock pairs on compute seed 4 and service seeds 1 and 2: `clk_engine` to `rgmii_rx_clock` 9.95 to 14.23 ns against 8.00 ns | the engine chip reset reaches the host port's receive chip-reset synchronizer across the die; that synchronizer is the one that still takes another domain's synchronized reset instead of a request copy | same |
+| Every shell cell on the same site in both images | 35,956 of 35,958 | channel A's command reset flop and link 0's lost-lock flag take their data from the packer's constant cell through DI, and nextpnr moved them off their locked sites | same |
+| Engine kept to a region of its own | the engine takes every site that the locked shell leaves | an engine rectangle stalled router2 at 9,000 to 17,000 overused wires on every seed tried, and one trial stalled in the annealing refinement | `runs/pnr_frozen_shell.md` |
+| I/O budgets with routed pad figures | SDRAM I/O transfers from the release run; pad and board figures assumed | nextpnr reports no clock-to-pad or pad-to-pad figure for registers in the I/O cells, so the RGMII pin skews and the SDRAM pad delays stay assumed | specification, SDRAM and host port budgets |
+| Host line load within the budget | 65 to 66% host to chip and 45 to 48% chip to host in the chip rate run | the budget assumed 58% and 29% | `runs/chip_rate.md` |
 | Engine out of context at 67 MHz | service 61.86 MHz (seed 4), 57.0 and 58.0 MHz (seeds 3 and 2); the compute engine alone did not route at b868540 | the host channel writer (staging RAM 74 columns from its logic) and matcher paths; the engine alone is placed without the block-RAM plan of the chip | `make ooc-engine` (`runs/engine_ooc.md`) |
-| Shell placed once and frozen for both images, release runs and release 1.0 | not built | only the shell's block RAMs sit at the same sites in both images; the shell-placement freeze, the compare script, 90% line coverage of the top-level testbench and the netlist smoke test at a release commit are not done | |
 | Remote fetch-and-add | not built | such work-queue entries complete with `QUEUE_ERROR` | |
 
 ### Planted faults and known misses
 
 `tests/known_misses.txt` is empty: every CI check passes.
+The known issues of the release are the open rows above and the weaknesses below.
 Of the planted faults of the top-level cases, six are caught. Row 10 (the DMA writer's failed acknowledge) survives, because `reset_traffic` accepts either `OK` or `MEMORY_ERROR` for the receive cut by a memory reset. Row 8 (`POST_TOOK_HEAD` routing in `engine_top`) is undecided: its run stopped at the 1,800 s case limit with no failed check, and a clean `took_head` run takes 1,719 s.
 
 ### Known weaknesses
 
 - Place and route: the shell is locked from one route of the service image (seed 1 at ca11238), and each image routes the shell's nets anew, so the same locked shell paths routed up to 17 MHz apart (`runs/pnr_frozen_shell.md`). The compute image is close to the limit of router2 with the frozen shell. The engine has no region of its own: an engine rectangle stalled router2 on every seed tried, so the engine takes every site that the locked shell leaves. The placement needs the block-RAM plan, and place and route read a netlist in which 1,056 flops fed across the shell boundary or listed in `constraints/paired_flops.txt` take their data on M (the packer's own form of an unpaired flop); simulation reads the netlist before that change. The paired-flop list comes from one pack of each image, and a shell change needs both lists rebuilt (`make paired-flops`, `make shell-placement`).
-- Hold: nextpnr's min-delay check reported no violation on the routed runs, but nextpnr does not time the edge-to-divided transfer inside the gearing cells. The specification gives that transfer at least 4.17 ns against an assumed 400 MHz design point, and the device's stop, divider reset and restart sequence is not used, so training absorbs the divider phase (`runs/link_phy_gearing.md`). Only the A to B direction is swept for skew.
+- Hold: nextpnr 0.11 prints no hold analysis for the ECP5, so no run checks hold. nextpnr also does not time the edge-to-divided transfer inside the gearing cells; the specification gives that transfer at least 4.17 ns against an assumed 400 MHz design point, and the device's stop, divider reset and restart sequence is not used, so training absorbs the divider phase (`runs/link_phy_gearing.md`). Only the A to B direction is swept for skew.
 - Crossings: `make check-crossing-cells` works on the netlist before techmap, lets any logic into a reset synchronizer's reset pin, checks no Gray coding on RAM crossings and does not look at unclocked primitive inputs (PLL and divider resets, ECLK stop) or output pins. `scripts/check_crossings.py` bounds routed delays per clock pair only.
 - The crossing FIFO's unit reset and its registered flags rest on simulation at four clock ratios and an argument in the specification. A bounded formal check found nothing to step 124 but did not catch the planted fault at depth 120, and the unbounded proof did not converge, so neither is committed.
 - The I/O budgets rest on assumed figures, each marked in its section: the RGMII PHY's internal clock delay, the SDRAM device and board figures (tREF among them), the 25 ps DELAYF tap, board termination of the LVDS receive pairs and a CKE pull-down before configuration. The SDRAM buffers are `PDPW16KD` instances, because yosys cannot infer the output register, and their clock-to-output comes from the Trellis database.
