@@ -259,3 +259,13 @@ Rows R1 to R13 come from the first review of the architecture, R14 to R19 from a
      - M
      - The LPF sets fast slew on them, and the pin tables are generated from the LPF.
      - ``make check-pin-table`` (in CI).
+   * - R50
+     - A carry chain, a distributed RAM or a LUT with the flop it feeds through DI, held partly in one placement region and partly in another, could never be placed, and both nextpnr placers legalised without end.
+     - H
+     - ``scripts/floorplan.py`` joins each such cluster into one group and gives the group one region, and the packer's feed cells of shell carry chains belong to the shell.
+     - The free-shell runs of ``runs/pnr_frozen_shell.md``, which legalise in minutes.
+   * - R51
+     - The packer paired a LUT that feeds several shell flops with a different flop in each image, so the compute image could not route a DI arc against the shell placement written from the service image.
+     - H
+     - ``make paired-flops`` lists the flops paired in one image only, and the netlist that place and route read keeps DI only on the flop beside its LUT in the shell placement. The floorplan script stops on a locked flop whose LUT is not in its slice half.
+     - The compute routes of the release run (``runs/release_1.0.md``).
