@@ -617,7 +617,7 @@ When the shell is placed, each shell unit is held in a rectangle against its pin
 The rest of the shell (the clock unit, the register interconnect and the shell top's own logic, 1,293 COMB cells) is free, because it talks to every unit and to the engine, and held in the host rectangle it drew nets across the whole die.
 The engine is held only by the locked shell: it takes every site that the shell leaves, between and inside the shell rectangles.
 The block-RAM rows run across the whole die, and the matcher banks of the RAM plan reach both edges, so the engine needs the RAM sites under the shell rectangles in any case.
-We tried an engine rectangle (X 32 to 104 or X 20 to 106, Y 11 to 93, 54 to 63% of its COMB sites) with the shell at 41 to 73% in its rectangles, and router2 stalled at 9,000 to 17,000 overused wires after 8 to 14 iterations on every seed, where the free engine was at 2,400 to 5,900 (``runs/pnr_frozen_shell.md``).
+We tried an engine rectangle (X 32 to 104 or X 20 to 106, Y 11 to 93, 54 to 63% of its COMB sites) with the shell at 41 to 73% in its rectangles, and router2 stalled at 9,000 to 17,000 overused wires after 8 to 14 iterations on every seed, where with a free engine the same iterations were at 500 to 6,700 and falling (``runs/pnr_frozen_shell.md``).
 
 nextpnr places a carry chain, a distributed RAM and a LUT with the flop that it feeds through DI as one cluster, and a cluster split between two regions can never be placed (both nextpnr placers then legalised without end).
 ``scripts/floorplan.py`` therefore joins the cells of each cluster into one group and gives the group the region that most of its cells would have alone.
