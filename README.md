@@ -67,7 +67,7 @@ The tools are the ones on the machine: yosys 0.69 with `read_slang`, nextpnr-ecp
 Release 1.0 is marked at 2639deb, the commit on which `make release` ran from a clean checkout into an empty build folder (`runs/release_1.0.md`).
 The run completed every step; its judgement fails on the open rows below, which are listed with their best figures and causes.
 Figures come from the runs named beside them, and each run record in `runs/` gives its commit.
-`.ci/run` on a clean clone of e662260 (2639deb with documents added) with CI=true and an empty HOME passed 42 of 42 checks in 11 min 13 s on this 15-core machine, with no known miss; the later commits change documents and run records only.
+`.ci/run` on a clean clone of a6937d0 with CI=true and an empty HOME passed 42 of 42 checks in 12 min 6 s on this 15-core machine, with no known miss; the later commits change documents only.
 
 ### Met
 
