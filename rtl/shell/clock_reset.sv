@@ -19,6 +19,7 @@ module clock_reset (
   output logic        chip_reset_engine,
   output logic        chip_reset_memory,
   output logic [1:0]  chip_reset_request_memory,    // asynchronous, one per SDRAM channel
+  output logic        chip_reset_request_ethernet_rx, // asynchronous
   output logic        ethernet_tx_in_reset,         // clk_engine
   output logic        plls_locked,                  // clk_engine
 
@@ -183,7 +184,7 @@ module clock_reset (
   // copies are kept apart so that each is placed beside its synchronizer,
   // because one request net across the die misses the crossing bound of the
   // release.
-  localparam int COPIES = 16;
+  localparam int COPIES = 17;
   localparam int COPY_ENGINE        = 0;
   localparam int COPY_HOST          = 1;
   localparam int COPY_ETHERNET_TX   = 2;
@@ -200,12 +201,13 @@ module clock_reset (
   localparam int COPY_CHIP_MEMORY   = 13;
   localparam int COPY_CHIP_MEMORY_A = 14;
   localparam int COPY_CHIP_MEMORY_B = 15;
+  localparam int COPY_CHIP_ETHERNET_RX = 16;
 
   logic [COPIES-1:0] copy_source;
   logic [COPIES-1:0] request_copy;
 
   assign copy_source = {
-    {4{chip_reset_request}},
+    {5{chip_reset_request}},
     domain_request[RESET_LINK1_LOCAL],    domain_request[RESET_LINK1_RX],
     domain_request[RESET_LINK0_LOCAL],    domain_request[RESET_LINK0_RX],
     {4{domain_request[RESET_MEMORY]}},
@@ -236,6 +238,7 @@ module clock_reset (
   assign chip_reset_request_memory   = {request_copy[COPY_CHIP_MEMORY_B], request_copy[COPY_CHIP_MEMORY_A]};
   assign reset_request_capture       = {request_copy[COPY_CAPTURE_B], request_copy[COPY_CAPTURE_A]};
   assign reset_request_ethernet_rx   = request_copy[COPY_ETHERNET_RX];
+  assign chip_reset_request_ethernet_rx = request_copy[COPY_CHIP_ETHERNET_RX];
   assign reset_request_link_rx[0]    = request_copy[COPY_LINK0_RX];
   assign reset_request_link_local[0] = request_copy[COPY_LINK0_LOCAL];
   assign reset_request_link_rx[1]    = request_copy[COPY_LINK1_RX];

@@ -124,7 +124,7 @@ module shell_top (
   logic       reset_request_ethernet_rx;
   logic [1:0] reset_request_memory, chip_reset_request_memory, reset_request_capture;
   logic [1:0] reset_request_link_rx, reset_request_link_local;
-  logic       chip_reset_engine, chip_reset_memory;
+  logic       chip_reset_engine, chip_reset_memory, chip_reset_request_ethernet_rx;
   logic       ethernet_tx_in_reset, plls_locked;
   logic [8:0] domain_in_reset;
   logic [1:0] link_rx_in_reset, link_local_in_reset, link_rx_clock_present;
@@ -151,7 +151,8 @@ module shell_top (
     .clk_engine, .clk_memory, .clk_capture, .clk_link_edge,
     .reset_engine, .reset_host, .reset_request_memory, .reset_ethernet_tx,
     .reset_request_ethernet_rx, .reset_request_capture, .reset_request_link_rx, .reset_request_link_local,
-    .chip_reset_engine, .chip_reset_memory, .chip_reset_request_memory, .ethernet_tx_in_reset, .plls_locked,
+    .chip_reset_engine, .chip_reset_memory, .chip_reset_request_memory, .chip_reset_request_ethernet_rx,
+    .ethernet_tx_in_reset, .plls_locked,
     .domain_in_reset, .link_rx_clock_present, .ethernet_rx_clock_present, .variant_word,
     .register_request(slave_request[0]), .register_write(slave_write), .register_address(slave_address),
     .register_write_data(slave_write_data), .register_acknowledge(slave_acknowledge[0]),
@@ -261,7 +262,7 @@ module shell_top (
 
   host_port host (
     .clk_engine, .reset_host, .chip_reset_engine,
-    .clk_memory, .reset_ethernet_tx, .chip_reset_memory, .reset_request_ethernet_rx,
+    .clk_memory, .reset_ethernet_tx, .chip_reset_memory, .reset_request_ethernet_rx, .chip_reset_request_ethernet_rx,
     .domain_in_reset, .ethernet_rx_in_reset, .ethernet_rx_clock_present,
     .rgmii_rx_clock, .rgmii_rx_data, .rgmii_rx_control, .rgmii_tx_clock, .rgmii_tx_data, .rgmii_tx_control,
     .phy_reset_n, .mdc, .mdio_out, .mdio_drive, .mdio_in,

@@ -21,7 +21,7 @@ module clock_reset_tb;
   logic        reset_request_ethernet_rx;
   logic [1:0]  reset_request_memory, chip_reset_request_memory, reset_request_capture;
   logic [1:0]  reset_request_link_rx, reset_request_link_local;
-  logic        chip_reset_engine, chip_reset_memory, ethernet_tx_in_reset, plls_locked;
+  logic        chip_reset_engine, chip_reset_memory, chip_reset_request_ethernet_rx, ethernet_tx_in_reset, plls_locked;
   logic [8:0]  domain_in_reset           = 9'h0A5;
   logic [1:0]  link_rx_clock_present     = 2'b10;
   logic        ethernet_rx_clock_present = 1'b1;
@@ -120,8 +120,8 @@ module clock_reset_tb;
     check(plls_locked && !reset_host && !reset_ethernet_tx && !chip_reset_memory,
           "resets released after lock");
     check(reset_request_link_rx == 2'b00 && reset_request_link_local == 2'b00 && !reset_request_ethernet_rx
-          && reset_request_capture == 2'b00 && reset_request_memory == 2'b00 && chip_reset_request_memory == 2'b00,
-          "reset requests released after lock");
+          && reset_request_capture == 2'b00 && reset_request_memory == 2'b00 && chip_reset_request_memory == 2'b00
+          && !chip_reset_request_ethernet_rx, "reset requests released after lock");
 
     // Registers
     access(1'b0, 16'h0000, '0);
@@ -158,7 +158,7 @@ module clock_reset_tb;
     check(reset_engine && reset_host && reset_memory && reset_ethernet_tx && reset_request_ethernet_rx
           && reset_request_link_rx == 2'b11 && reset_request_link_local == 2'b11,
           "all domains in reset after writing 0x1FF");
-    check(!chip_reset_engine && !chip_reset_memory, "soft reset reached the chip reset");
+    check(!chip_reset_engine && !chip_reset_memory && !chip_reset_request_ethernet_rx, "soft reset reached the chip reset");
     #3000;
     check(!reset_engine && !reset_host && !reset_memory && reset_request_link_rx == 2'b00, "all domains released");
 
@@ -177,7 +177,8 @@ module clock_reset_tb;
     reset_button_n = 1'b0;
     #10;
     check(reset_engine && reset_memory && chip_reset_engine && reset_request_capture == 2'b11
-          && reset_request_memory == 2'b11 && chip_reset_request_memory == 2'b11, "board reset not applied at once");
+          && reset_request_memory == 2'b11 && chip_reset_request_memory == 2'b11 && chip_reset_request_ethernet_rx,
+          "board reset not applied at once");
     #500;
     reset_button_n = 1'b1;
     wait (chip_reset_engine === 1'b0 && reset_engine === 1'b0);

@@ -75,6 +75,7 @@ module host_tb;
   host_port dut (
     .clk_engine, .reset_host, .chip_reset_engine,
     .clk_memory, .reset_ethernet_tx, .chip_reset_memory, .reset_request_ethernet_rx,
+    .chip_reset_request_ethernet_rx(chip_reset_engine),
     .domain_in_reset, .ethernet_rx_in_reset, .ethernet_rx_clock_present,
     .rgmii_rx_clock, .rgmii_rx_data, .rgmii_rx_control,
     .rgmii_tx_clock, .rgmii_tx_data, .rgmii_tx_control,

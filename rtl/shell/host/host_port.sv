@@ -7,6 +7,7 @@ module host_port (
   input  logic        reset_ethernet_tx,
   input  logic        chip_reset_memory,
   input  logic        reset_request_ethernet_rx,
+  input  logic        chip_reset_request_ethernet_rx,
   input  logic [8:0]  domain_in_reset,
   output logic        ethernet_rx_in_reset,
   output logic        ethernet_rx_clock_present,
@@ -70,7 +71,7 @@ module host_port (
 
   reset_sync u_rx_chip_reset (
     .clk       (clk_ethernet_rx),
-    .reset_in  (chip_reset_engine),
+    .reset_in  (chip_reset_request_ethernet_rx),
     .reset_out (chip_reset_ethernet_rx)
   );
 

@@ -134,7 +134,10 @@ module link_phy_transmit
     end else begin
       block_position <= block_position + 3'd1;
       frame_taken    <= 1'b0;
-      if (link_state != LINK_TRAIN && !receiver_locked) lost_lock <= 1'b1;
+      // Written as logic rather than a set with a constant, for the same
+      // packer reason as the SDRAM command reset. The state leaves training
+      // only through reset_link_local, so the flag still holds until then.
+      lost_lock      <= link_state != LINK_TRAIN && (lost_lock || !receiver_locked);
 
       case (link_state)
         LINK_TRAIN: begin

@@ -53,9 +53,11 @@ module sdram_pins
     else              command_core <= {command, command_bank, command_address};
   end
 
+  // The edge reset takes reset_memory as data, not a constant, because the
+  // packer moves a locked flop that it pairs with its constant cell.
   always_ff @(posedge clk_memory or posedge reset_memory) begin
     if (reset_memory) command_reset <= 1'b1;
-    else              command_reset <= 1'b0;
+    else              command_reset <= reset_memory;
   end
 
   always_ff @(posedge clk_memory or posedge command_reset) begin
