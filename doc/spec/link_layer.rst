@@ -13,10 +13,12 @@ A message from ``link_tx_*`` is cut by the length in its header into ``max(1, ce
 The first frame holds the message header and up to 256 payload bytes, and every later frame up to 256 bytes.
 A beat taken while no message is open is dropped unless ``link_tx_first`` is high, so the writer always starts on a header.
 ``link_tx_last`` is not used, because the header length already fixes the last beat.
+``link_tx_abort`` is sampled with that last beat and ignored on every other beat.
+The engine raises it when it could not read the message whole, and the link layer then sends ``abort`` in the link header of the message's last frame, on every replay too.
 
 Frame bodies (message header and payload words) go into the 4 KB replay buffer, 512 words of 64 bits in two DP16KD.
 The link header is not stored.
-Its type, ``first``, ``last`` and ``payload_length`` are kept per frame in a 64-entry table with the frame's end address, and the acknowledgement, credit limit and epoch are filled in each time the frame is sent.
+Its type, ``first``, ``last``, ``abort`` and ``payload_length`` are kept per frame in a 64-entry table with the frame's end address, and the acknowledgement, credit limit and epoch are filled in each time the frame is sent.
 A frame is opened only when fewer than 64 frames are held and at least 34 words are free, so a full ring never looks empty.
 Every frame takes a sequence number, modulo 4,096, when it is written.
 
@@ -25,8 +27,8 @@ The transmitter picks one frame at each frame boundary, in this order:
 #. SYNC_ACK, when a SYNC has arrived since the last one
 #. SYNC, while the handshake is open and the SYNC timer has run out
 #. NAK, when one is pending
-#. DATA, when the link is up, no flush is running and the next frame has credit (a replayed frame needs none)
-#. ACK, when an acknowledgement has waited the ACK delay or the transmitter has been idle for the repeat period
+#. DATA, when the link is up, no flush is running, the peer's last epoch is not 0 and the next frame has credit (a replayed frame needs none)
+#. ACK, when an acknowledgement has waited the ACK delay, or when the transmitter has been idle for the repeat period
 
 DATA frames therefore leave in sequence order, and the frames of one message go back to back with only control frames between them.
 Credit is charged and checked as the Protocol section of the interface document gives.
@@ -35,6 +37,9 @@ The choice of a DATA frame uses registered copies of the table entry at the send
 They are loaded every cycle and trusted only if neither the send position nor the table changed in the cycle before.
 This adds one cycle between the write of a frame, a go-back or a retire that moves the send position, and the choice of that frame.
 It costs no rate, because a DATA frame can be chosen at most every third cycle anyway.
+An acknowledgement that has waited the ACK delay is held back in such a cycle if a written frame is still unsent, because that frame will carry it.
+Without the hold, an ACK frame went out in the cycle after a frame was written, just ahead of the DATA frame with the same acknowledgement.
+The repeat ACK of an idle transmitter is not held.
 The credit limit only grows within an epoch, so a credit check that is one cycle old can hold a frame back but never pass one that lacks credit.
 A frame retired while it is the next to send is skipped, so the send position never falls behind the oldest frame.
 
@@ -54,6 +59,31 @@ Committed words leave on ``link_rx_*`` through a two-beat queue, and ``link_rx_r
 An engine that stalls long enough to fill the ring makes later frames drop, and they come back through NAK and replay.
 
 Each good frame is then handled as the table in the Protocol section of the interface document gives.
+
+A committed last frame with ``abort`` set is delivered like any other, and its final beat leaves with ``link_rx_error`` as well as ``link_rx_last``.
+No beat is added and the frame costs its usual credit.
+If the final beat is a payload beat, its data is replaced by all ones.
+
+The engine therefore sees ``link_rx_error`` with ``link_rx_last`` in two cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Error beat
+     - Data
+     - Credit
+   * - aborted message
+     - the beat that the header length makes last (the header beat of an empty message)
+     - all ones on a payload beat, the message header on a header beat
+     - the whole message, as for any message
+   * - message cut by a new epoch
+     - one extra beat after ``k`` whole frames, never a header beat
+     - zero
+     - the ``k`` frames delivered, the extra beat none
+
+An error beat is therefore a cut only if it is not a header beat and its data is zero.
+The beat count is not enough, because a cut after ``k`` frames of a message whose last frame holds at most 8 bytes (a 264-byte message with ``k`` = 1, for example) puts its extra beat where the final beat of the aborted message would be.
 
 Acknowledgements and credits
 """"""""""""""""""""""""""""
@@ -91,6 +121,17 @@ A good frame with epoch 0 that arrives while the flag is clear raises ``PEER_EPO
 The flag is cleared only by an engine reset, so this happens at most once in the life of a link layer.
 A fresh link layer that has heard the peer at epoch 1 treats a later epoch-0 frame as a new epoch, like any survivor, and its flush finds nothing to fail.
 The SYNC_ACK that ends the fresh state also marks an acknowledgement as pending, so an ACK with epoch 1 follows within the ACK delay.
+
+DATA frames, first sends and replays alike, are sent only while the epoch of the last good frame from the peer (``status_peer_epoch``) is not 0, which is exactly when an epoch-0 frame would be taken as a new epoch.
+The gate opens with a good frame with epoch 1 from the peer and closes with a good frame with epoch 0.
+A peer life from which no epoch-1 frame arrived has therefore taken no DATA from this side, and a life that did send one is seen to end by the new-epoch rule.
+A survivor that misses a peer reset for lack of epoch 1 thus replays nothing to the new life that the old one delivered.
+A retrain leaves the gate open, because a peer that keeps its state sends epoch 1 in its SYNC and SYNC_ACK as well.
+
+The wait is bounded.
+A peer that leaves its fresh state sends its first epoch-1 frame within the ACK delay (0.64 us), and the frame arrives one flight later, about 7 us after the SYNC_ACK reached the peer.
+If that frame is lost, the next follows within a repeat period (10 us), because every frame that the peer sends from then on carries epoch 1 and an idle peer repeats its ACK.
+During a retrain the peer's SYNC frames carry epoch 1 as well.
 
 On a new epoch the link layer flushes the replay buffer.
 Frames already acknowledged are retired first with done status 0, and every other message gets a done pulse with ``link_tx_done_status`` 1, in send order, including a message whose beats the engine is still handing over.
@@ -185,4 +226,4 @@ The model also fixed these choices.
 - The flush fails messages that are only partly handed over, and the writer takes no new message until the flush is done.
 - Credit is charged when a frame is first sent and never for a replay, so the receiver's units received catch up as replays arrive.
 - The credit limit is taken from the latest good frame, which is the largest because frames arrive in order.
-- A survivor cannot see the reset of a peer from which it never received epoch 1. The first version of the second run required a report for every reset, and it failed where the peer closed its handshake and was reset before any of its epoch-1 frames arrived. The ACK that now follows the handshake narrows that window to the ACK delay, and the interface document states the limit.
+- A survivor cannot see the reset of a peer from which it never received epoch 1. The first version of the second run required a report for every reset, and it failed where the peer closed its handshake and was reset before any of its epoch-1 frames arrived. The ACK that now follows the handshake narrows that window to the ACK delay, and the DATA gate makes it harmless, because such a life took no DATA.
