@@ -284,7 +284,11 @@ The reader takes its next job as soon as the last request of the current one is 
 The read latency of one message then overlaps the data of the message before it.
 When all of a job's payload is in the buffer, the reader publishes the job to the streamer, in the order in which the jobs were taken.
 A job that reads nothing (length 0 or a queue error) is taken only when no other job of the reader is open, so that it keeps its place.
-A job that needs more than the buffer less 128 words (only an unaligned message of more than 4,064 bytes in the service image) is published when its next request does not fit and no older job is open, so that the streamer can make room, and such a message may then leave with gaps between its beats.
+A job that needs more words than the whole buffer (only a message of more than 4,064 bytes that is not 32-byte aligned, in the service image) is published when its next request does not fit and no older job is open, so that the streamer can make room.
+Such a message may leave with gaps between its beats, and it starts before its outcome is known.
+The reader therefore gives the outcome of an early job a second time when its last read has returned, and the streamer holds the final beat of the message until then.
+If any read of the job failed, the final beat goes out with ``link_tx_abort`` high, so the peer completes the message with an error.
+Every other job is published only after its last read has returned, so a failed read of it never reaches the link.
 
 A failed read may return fewer beats than it asked for, and the reader pads the rest of its words with zeros.
 A read outstanding behind a failed one was lost with it and returns one failed beat, which can arrive while the padding of the first runs.
@@ -293,6 +297,7 @@ The reader then pads the second read whole, and it issues nothing while it pads.
 The streamer sends the message header beat (opcode send, the entry's length, tag, context and its ``rank`` as source) and then ``ceil(length / 8)`` payload beats, shifted from the buffered bursts so that payload byte 0 is in lane 0 of the first payload beat.
 Bytes after the end of the payload in the last beat are whatever node memory held there.
 A job whose payload read failed is not sent, and it completes with ``MEMORY_ERROR``.
+An aborted message is sent, and it completes with ``MEMORY_ERROR`` on its ``link_tx_done_valid`` pulse, whatever ``link_tx_done_status`` says.
 
 Every sent message enters a queue of up to 31 messages waiting for ``link_tx_done_valid``, and the streamer starts no message while the queue is full.
 Each pulse completes the oldest message, with ``OK``, or with ``PEER_RESET`` when ``link_tx_done_status`` is set.
@@ -317,13 +322,23 @@ It offers the header to the matcher's arrival input, waits for the result and th
      - the receive buffer of the matched descriptor
      - the message length, cut to the buffer length (``TRUNCATED``)
    * - ``ARRIVAL_UNEXPECTED``
-     - bounce slot ``s`` at 0x780_0000 + 4,096 s
+     - bounce slot ``s`` at 0x760_0000 + 5,120 s
      - the whole message
 
+Bounce slots lie 5 KB apart, so slot ``s`` starts on channel A when ``s`` is even and on channel B when it is odd, and the last 1 KB of every 5 KB is unused.
+The matcher hands out slot numbers so that the parity changes every four slots, and the bounce writes and copies of short messages therefore split evenly between the channels.
+A 4 KB stride would start every slot on channel A.
+
 Payload words past the deposit length are read and dropped.
-A message whose last beat carries ``link_rx_error`` ends there, the channel feeds its writer masked beats for the rest of the deposit length, and the deposit completes with ``PEER_RESET`` and the number of bytes received (at most the buffer length).
-When the writer reports that every request of a deposit is acknowledged, the channel writes the receive completion (status ``MEMORY_ERROR``, ``PEER_RESET``, ``TRUNCATED`` or ``OK``, in that priority).
-For a bounce write it instead marks the slot as written in the copy channel's slot table, with the received length, the port and the same status.
+A beat with ``link_rx_error`` always has ``link_rx_last`` and ends the message, and the channel tells two cases apart by its data:
+
+- An error beat whose data is all ones, or an error on the header beat, is the final beat of a message that its sender aborted. It was charged credit like any other beat, so the channel writes it and counts it, and the deposit completes with ``REMOTE_ERROR`` and the bytes written, whose contents are not the message.
+- An error beat with any other data (the link layer sends zero) is the closing beat of a message cut by a new epoch. The channel feeds its writer masked beats for the rest of the deposit length, and the deposit completes with ``PEER_RESET`` and the number of bytes received (at most the buffer length).
+
+The beat count alone cannot tell them apart, because a message whose last frame holds 1 to 8 bytes and that is cut after the frame before puts its closing beat where the final beat would be.
+
+When the writer reports that every request of a deposit is acknowledged, the channel writes the receive completion (status ``MEMORY_ERROR``, ``PEER_RESET``, ``REMOTE_ERROR``, ``TRUNCATED`` or ``OK``, in that priority).
+For a bounce write it instead marks the slot as written in the copy channel's slot table, with the received length, the port and a 2-bit status (0 whole, 1 cut, 2 memory error, 3 aborted).
 
 Credits go back through ``link_rx_free`` once the last word of a message has left the buffer.
 The channel returns exactly what the link layer charged for the message, which for ``n`` payload bytes in ``f = max(1, ceil(n / 256))`` frames is
@@ -333,7 +348,7 @@ The channel returns exactly what the link layer charged for the message, which f
 - ``ceil(last / 64)`` units for the last frame when ``f > 1``, where ``last = n - 256 (f - 1)``.
 
 A cut message ends with one more beat from the link layer, with ``link_rx_last`` and ``link_rx_error`` high and zero data.
-That beat carries no payload and was charged no credit, so the channel hands it to its writer masked and does not count it.
+That closing beat carries no payload and was charged no credit, so the channel hands it to its writer masked and does not count it.
 For a cut message, ``n`` is therefore eight times the payload beats before that beat, which for ``k`` whole frames delivered gives ``5 + 4 (k - 1)`` units and a received length of ``256 k`` bytes.
 Freed units wait in a counter and leave at up to 15 per cycle.
 
@@ -347,7 +362,7 @@ The receive channels set an entry when every bounce write of the slot is acknowl
 A copy waits, polling the slot table every second cycle, until the slot's payload is complete.
 It then reads the slot in requests of up to 1 KB into a 512-word buffer and writes the data to the posted receive buffer through its own writer, cut to the buffer length.
 The slot goes back to the matcher with ``slot_free`` when the last read of the copy has returned, and the receive completion is written once every write is acknowledged.
-Its status is ``MEMORY_ERROR`` when the bounce write, a read or a write failed, else ``PEER_RESET`` when the bounce write was cut, else ``TRUNCATED`` or ``OK``.
+Its status is ``MEMORY_ERROR`` when the bounce write, a read or a write failed, else ``PEER_RESET`` when the message was cut, else ``REMOTE_ERROR`` when its sender aborted it, else ``TRUNCATED`` or ``OK``.
 
 Post results do not carry the descriptor of a ``POST_HIT``, so the engine keeps the receive of every post in flight (descriptor, context, source, tag) in a 16-entry queue and pairs each post result with its head.
 A ``POST_LIST_FULL`` result writes a receive completion with status ``LIST_FULL`` and length 0 from that queue.
@@ -416,8 +431,15 @@ The ``phase`` bit is 1 on the first pass and flips on every wrap.
 A queue counts as full when ``(producer - consumer) mod size`` is ``size - 1``.
 An entry for a full queue is dropped and counted.
 The first drop sets the queue's overflow flag and raises ``COMPLETION_OVERFLOW`` (unit 8, argument the queue), and further drops raise nothing until the host clears the flag.
-Each queue has a pending bit for its overflow event, and the unit raises one pending event at a time, lowest queue first, so first drops on several queues close together raise one event each.
+Each queue has a pending bit for its overflow event, and the unit passes one pending event at a time to the event intake, lowest queue first, so first drops on several queues close together raise one event each.
+A queue whose event is in the event FIFO is not passed again until the writer has taken that event.
 A first drop on a queue whose event is still pending raises no second event.
+
+A write of ``CQ_SIZE``, or of ``CQ_STATUS`` with bit 0 set, clears the queue's pending bit in the cycle in which the write is applied to the queue state.
+When the event writer takes a ``COMPLETION_OVERFLOW`` from the event FIFO, it writes the event only if the queue's pending bit is still set, and it clears the bit as it starts.
+Otherwise the event is dropped without a count.
+The writer serves register accesses and events one at a time, so once a clearing write has been answered, no overflow event is written for a drop before it.
+A first drop after a clearing write sets the pending bit again, and an event of the queue that is still in the event FIFO then reports it.
 An entry for a queue whose size field is not 4 to 14 is dropped and counted without a flag.
 The event queue follows the same rules, except that an event for a full queue only sets its overflow flag.
 The event writer fills in ``time`` from a free-running 32-bit cycle counter.
@@ -426,6 +448,11 @@ Link events wait in an 8-entry FIFO per port until the event queue takes them, b
 An event is lost only when its FIFO is full, which takes eight events of one port while the event writer is stalled (for example by a memory reset).
 The end of the stamp space and a memory reset are each held in one register until the event queue takes them, and a second one arriving meanwhile from the same source is lost.
 ``STAMP_EXHAUSTED`` and ``MEMORY_RESET`` are raised on the rising edge of their signals.
+
+A write of ``STAMP_PRESET_HIGH`` raises ``stamp_preset_valid`` and holds it until the matcher raises ``stamp_preset_ready``, and the access is answered in the cycle after.
+The matcher starts no arrival or post while the preset is offered, so it takes the preset once the operation in progress has committed (a commit waits until the result before it has been taken) and not before its bin sweep has ended.
+That is at most the longest operation (about 600 cycles) or the rest of the bin sweep (1,024 cycles after reset), unless a result waits on a stalled consumer, such as a deposit that waits out a memory reset.
+The completion unit writes completions and events during the wait, and the register interconnect's time-out ends an access that waits too long, after which the preset is still taken.
 
 The host sets up a queue by writing ``CQ_INDEX``, then ``CQ_BASE``, then ``CQ_SIZE``.
 Writing the size clears the producer, the consumer and the overflow flag, and ``CQ_CONSUMER`` takes the index of the next entry that the host will read.
@@ -473,7 +500,7 @@ Completion writes are not waited for, and a failed one is only counted in ``WRIT
    * - 0x7044
      - ``STAMP_PRESET_HIGH``
      - RW
-     - bits 47:32, and a write loads the whole preset into the matcher (``stamp_preset_valid``)
+     - bits 47:32, and a write loads the whole preset into the matcher (``stamp_preset_valid``) and is answered once the matcher has taken it
    * - 0x7080
      - ``COMPLETIONS_WRITTEN``
      - RO
@@ -550,4 +577,4 @@ Limits
 - Out of context the engine does not reach 67 MHz on any seed. The service engine reaches 57 to 62 MHz, limited by the host channel writer, whose staging RAM is placed far from its control logic, and by matcher paths. The compute engine does not finish routing with the current matcher.
 - A failed send read with a second read outstanding behind it is handled as described above, but no test resets the memory domain of a node while it reads a send payload.
 - A copy that waits for its slot holds up the copies behind it.
-- A message published before its payload is fully read (service image only) is sent even if a later read of it fails, and it then completes with ``OK``.
+- A message published before its payload is fully read (service image only) is aborted on the link when a later read of it fails. Its final beat waits for the outcome of the last read, which can add a read round trip to such a message.
