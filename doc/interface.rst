@@ -844,11 +844,14 @@ A 1 KB block therefore lies in one row of one bank of one channel.
      - Byte addresses
      - Use
    * - general
-     - 0x000_0000 to 0x77F_FFFF
+     - 0x000_0000 to 0x75F_FFFF
      - payload buffers, completion queues and the event queue, placed by the host
    * - bounce
-     - 0x780_0000 to 0x7FF_FFFF
-     - 2,048 unexpected-message slots of 4 KB (slot ``s`` at 0x780_0000 + 4,096 s)
+     - 0x760_0000 to 0x7FF_FFFF
+     - 2,048 unexpected-message slots of 4 KB, 5 KB apart (slot ``s`` at 0x760_0000 + 5,120 s)
+
+Bounce slots are 5 KB apart so that slot ``s`` starts on channel A when ``s`` is even and on channel B when it is odd, which spreads the unexpected copies over both channels.
+The last 1 KB of every 5 KB of the bounce region is not used.
 
 The host must not write to the bounce region while the engine runs, and the outcome of such a write is undefined.
 A buffer must not run past the top of node memory, and the part that does wraps to address 0.
