@@ -238,7 +238,7 @@ A message is one header beat (the message header) followed by ``ceil(length / 8)
    * - ``link_rx_error``
      - 1
      - shell to engine
-     - with ``last``: the message is cut short because its sender's engine was reset
+     - with ``last``: the message is cut short because its sender's engine was reset, or its sender aborted it (the link layer section tells the two apart)
    * - ``link_rx_free``
      - 4
      - engine to shell
@@ -251,6 +251,10 @@ A message is one header beat (the message header) followed by ``ceil(length / 8)
      - 64, 1, 1
      - engine to shell
      - as for receive
+   * - ``link_tx_abort``
+     - 1
+     - engine to shell
+     - with the beat that the header length makes last: the message could not be read whole and is sent with ``abort``
    * - ``link_tx_done_valid``
      - 1
      - shell to engine
