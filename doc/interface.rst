@@ -1130,7 +1130,8 @@ The host must therefore take entries in index order and stop at the first entry 
 The completion unit serves a register access, a completion and an event one at a time, and a waiting register access goes first.
 A write of ``CQ_BASE``, ``CQ_SIZE``, ``CQ_CONSUMER`` or ``CQ_STATUS`` therefore applies to every entry that the unit takes after the write is answered, and an entry taken before it is checked and placed with the old values.
 An entry already handed to the memory port can still land at its old place after a ``CQ_BASE`` or ``CQ_SIZE`` write has been answered, so a queue must be set up only while no operation that completes on it is outstanding.
-A ``COMPLETION_OVERFLOW`` that is waiting to be raised is raised even when the host clears the flag or sets the queue up again in the meantime.
+A write of ``CQ_SIZE``, or of ``CQ_STATUS`` that clears the flag, cancels the queue's ``COMPLETION_OVERFLOW`` if the event queue has not started to write it.
+The completion unit serves a register access and an event one at a time, so once such a write has been answered, no ``COMPLETION_OVERFLOW`` is written for a drop that came before it.
 
 The event queue works the same way with its own registers, except that on overflow it only sets its flag and drops the event.
 
