@@ -114,7 +114,8 @@ The counter has room for the two operations that may be in flight when the last 
 No arrival or post is taken once the counter is above 0xFFFF_FFFF_FFFD, and ``stamp_exhausted`` is set at the same point and held until reset or a preset.
 A re-walk of a waiting head passes the same gate as a new arrival, so it is refused as well, and a head that is still waiting then waits until reset or a preset.
 Without that, a slot freed with the counter at 0xFFFF_FFFF_FFFF would start a re-walk that joins with that stamp and wraps the counter to 0.
-``stamp_preset_valid`` loads ``stamp_preset`` into the counter and clears ``stamp_exhausted``, and it is obeyed only while both engines and the sequencer are idle.
+``stamp_preset_valid`` is held until ``stamp_preset_ready``, which rises in the first cycle in which both engines and the sequencer are idle and the bin sweep has ended.
+In that cycle ``stamp_preset`` is loaded into the counter and ``stamp_exhausted`` is cleared, and no operation is taken while the preset waits.
 A preset below the stamp of a live entry hides that entry from every later walk, so a test must preset only while both lists are empty or to a value above every stamp in use.
 
 Arrival pipeline
