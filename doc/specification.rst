@@ -499,7 +499,10 @@ The matcher takes arrivals from both ports and posts from the queue-pair engine,
      - sticky, the end of the stamp space was reached
    * - ``stamp_preset_valid``, ``stamp_preset``
      - 1, 48
-     - test hook, loads the stamp counter while the matcher is idle
+     - test hook, held until ``stamp_preset_ready``
+   * - ``stamp_preset_ready``
+     - 1
+     - the matcher is idle and loads the preset into its stamp counter in this cycle
 
 An arrival is taken when ``arrival_ready`` is high, and the port's next arrival is not taken until the result of the previous one has been given.
 Results of one port's arrivals come out in arrival order, and results of posts in post order.
