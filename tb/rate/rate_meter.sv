@@ -28,6 +28,8 @@ module rate_meter
   input  logic [WRITE_CLIENTS-1:0][4:0]  write_bursts,
   input  logic [READ_CLIENTS-1:0]        read_valid,
   input  logic [READ_CLIENTS-1:0]        read_ready,
+  input  logic [READ_CLIENTS-1:0][21:0]  read_address,
+  input  logic [READ_CLIENTS-1:0][4:0]   read_bursts,
   input  logic [READ_CLIENTS-1:0]        read_data_valid,
   input  logic [READ_CLIENTS-1:0]        read_data_last,
 
@@ -79,6 +81,9 @@ module rate_meter
   longint write_bytes    [WRITE_CLIENTS];
   longint bounce_bytes   [WRITE_CLIENTS];       // the part of write_bytes that went to bounce slots
   longint read_bytes     [READ_CLIENTS];
+  longint channel_write  [2][WRITE_CLIENTS];    // bytes asked for per SDRAM channel, counted at the request
+  longint channel_bounce [2][WRITE_CLIENTS];
+  longint channel_read   [2][READ_CLIENTS];
   longint read_requests  [READ_CLIENTS];
   longint read_waiting   [READ_CLIENTS];        // cycles with a read of the client outstanding
   longint read_latency   [READ_CLIENTS];        // cycles from each request being taken to its last beat
@@ -109,6 +114,10 @@ module rate_meter
     for (int c = 0; c < WRITE_CLIENTS; c++) begin
       write_bytes[c]  = 0;
       bounce_bytes[c] = 0;
+      for (int channel = 0; channel < 2; channel++) begin
+        channel_write[channel][c]  = 0;
+        channel_bounce[channel][c] = 0;
+      end
     end
     for (int c = 0; c < READ_CLIENTS; c++) begin
       read_bytes[c]    = 0;
@@ -117,6 +126,7 @@ module rate_meter
       read_latency[c]  = 0;
       read_open[c]     = 0;
       read_first[c]    = 0;
+      for (int channel = 0; channel < 2; channel++) channel_read[channel][c] = 0;
     end
     for (int p = 0; p < 2; p++)
       for (int s = 0; s < STATES; s++) state_cycles[p][s] = 0;
@@ -160,10 +170,16 @@ module rate_meter
       else if (receive_state[p] < 3'd5) state_cycles[p][receive_state[p]]++;
     end
 
+    // A request never crosses a 1 KB block, so burst address bit 5 (byte
+    // address bit 10) names its channel.
     for (int c = 0; c < WRITE_CLIENTS; c++)
       if (write_valid[c] === 1'b1 && write_ready[c] === 1'b1 && write_request[c] === 1'b1) begin
         write_bytes[c] += 32 * (longint'(write_bursts[c]) + 1);
-        if (write_address[c] >= 22'h3C_0000) bounce_bytes[c] += 32 * (longint'(write_bursts[c]) + 1);
+        channel_write[write_address[c][5]][c] += 32 * (longint'(write_bursts[c]) + 1);
+        if (write_address[c] >= BOUNCE_BASE[26:5]) begin
+          bounce_bytes[c] += 32 * (longint'(write_bursts[c]) + 1);
+          channel_bounce[write_address[c][5]][c] += 32 * (longint'(write_bursts[c]) + 1);
+        end
       end
     for (int c = 0; c < READ_CLIENTS; c++) begin
       if (read_open[c] > 0) read_waiting[c]++;
@@ -174,6 +190,7 @@ module rate_meter
         read_open[c]--;
       end
       if (read_valid[c] === 1'b1 && read_ready[c] === 1'b1) begin
+        channel_read[read_address[c][5]][c] += 32 * (longint'(read_bursts[c]) + 1);
         taken_cycle[c][(read_first[c] + read_open[c]) % 4] = engine_cycles;
         read_open[c]++;
         read_requests[c]++;

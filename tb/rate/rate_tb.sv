@@ -61,7 +61,8 @@ module rate_tb;
     .write_valid(node_a.chip.engine.write_valid), .write_ready(node_a.chip.engine.write_ready),
     .write_request(node_a.chip.engine.write_request), .write_address(node_a.chip.engine.write_address),
     .write_bursts(node_a.chip.engine.write_bursts), .read_valid(node_a.chip.engine.read_valid),
-    .read_ready(node_a.chip.engine.read_ready), .read_data_valid(node_a.chip.engine.read_data_valid),
+    .read_ready(node_a.chip.engine.read_ready), .read_address(node_a.chip.engine.read_address),
+    .read_bursts(node_a.chip.engine.read_bursts), .read_data_valid(node_a.chip.engine.read_data_valid),
     .read_data_last(node_a.chip.engine.read_data_last),
     .arrival_valid(node_a.chip.engine.arrival_valid), .arrival_ready(node_a.chip.engine.arrival_ready),
     .result_valid(node_a.chip.engine.result_valid), .result_ready(node_a.chip.engine.result_ready),
@@ -90,7 +91,8 @@ module rate_tb;
     .write_valid(node_b.chip.engine.write_valid), .write_ready(node_b.chip.engine.write_ready),
     .write_request(node_b.chip.engine.write_request), .write_address(node_b.chip.engine.write_address),
     .write_bursts(node_b.chip.engine.write_bursts), .read_valid(node_b.chip.engine.read_valid),
-    .read_ready(node_b.chip.engine.read_ready), .read_data_valid(node_b.chip.engine.read_data_valid),
+    .read_ready(node_b.chip.engine.read_ready), .read_address(node_b.chip.engine.read_address),
+    .read_bursts(node_b.chip.engine.read_bursts), .read_data_valid(node_b.chip.engine.read_data_valid),
     .read_data_last(node_b.chip.engine.read_data_last),
     .arrival_valid(node_b.chip.engine.arrival_valid), .arrival_ready(node_b.chip.engine.arrival_ready),
     .result_valid(node_b.chip.engine.result_valid), .result_ready(node_b.chip.engine.result_ready),
@@ -337,6 +339,59 @@ module rate_tb;
   int          responses_seen [2] = '{0, 0};
   logic [31:0] register_value [2];
 
+  // HOST LINE BY KIND
+  // Every frame is charged when the host sends the request or takes the
+  // response, by kind and by the parts of its line time.
+  localparam int LINE_KINDS     = 4;
+  localparam int LINE_REGISTER  = 0;          // register accesses and SYNC
+  localparam int LINE_RECEIVE   = 1;
+  localparam int LINE_SEND      = 2;
+  localparam int LINE_READ      = 3;          // completion queue reads
+  localparam int LINE_PARTS     = 8;
+  localparam int PART_WIRE      = 0;          // preamble, delimiter and gap (20 bytes)
+  localparam int PART_ETHERNET  = 1;          // Ethernet header and FCS (18 bytes)
+  localparam int PART_HEADER    = 2;          // request or response header (12 bytes)
+  localparam int PART_PAD       = 3;
+  localparam int PART_ENTRIES   = 4;          // work-queue entries
+  localparam int PART_DONE      = 5;          // completion entries written by the engine
+  localparam int PART_UNWRITTEN = 6;          // completion entries read before the engine wrote them
+  localparam int PART_REGISTER  = 7;
+
+  longint host_frames [2][2][LINE_KINDS];     // [node][0 host to chip, 1 chip to host][kind]
+  longint host_bytes  [2][2][LINE_KINDS][LINE_PARTS];
+  longint host_items  [2][LINE_KINDS];        // entries per doorbell kind, entries asked for by reads
+
+  initial
+    for (int n = 0; n < 2; n++)
+      for (int d = 0; d < 2; d++)
+        for (int k = 0; k < LINE_KINDS; k++) begin
+          host_frames[n][d][k] = 0;
+          if (d == 0) host_items[n][k] = 0;
+          for (int part = 0; part < LINE_PARTS; part++) host_bytes[n][d][k][part] = 0;
+        end
+
+  function automatic int line_kind(input int kind);
+    case (kind)
+      KIND_RECEIVE_BELL: return LINE_RECEIVE;
+      KIND_SEND_BELL:    return LINE_SEND;
+      KIND_QUEUE_READ:   return LINE_READ;
+      default:           return LINE_REGISTER;
+    endcase
+  endfunction
+
+  task automatic charge_frame(input int node, input int direction, input int kind, input int part, input int data,
+                              input int unwritten);
+    int body;
+    body = 26 + data + unwritten;
+    host_frames[node][direction][kind]++;
+    host_bytes[node][direction][kind][PART_WIRE]      += 20;
+    host_bytes[node][direction][kind][PART_ETHERNET]  += 18;
+    host_bytes[node][direction][kind][PART_HEADER]    += 12;
+    host_bytes[node][direction][kind][PART_PAD]       += body < 60 ? 60 - body : 0;
+    host_bytes[node][direction][kind][part]           += data;
+    host_bytes[node][direction][kind][PART_UNWRITTEN] += unwritten;
+  endtask
+
   function automatic int response_count(input int node);
     return node == 0 ? node_a.host.response_count : node_b.host.response_count;
   endfunction
@@ -364,6 +419,9 @@ module rate_tb;
     pending_tail[node]++;
     outstanding[node]++;
     next_sequence[node]++;
+    charge_frame(node, 0, line_kind(kind), opcode == HOST_DOORBELL ? PART_ENTRIES : PART_REGISTER, data_count, 0);
+    if (opcode == HOST_DOORBELL) host_items[node][line_kind(kind)] += data_count / 32;
+    if (kind == KIND_QUEUE_READ) host_items[node][LINE_READ] += length / 16;
     if (node == 0) begin
       for (int k = 0; k < data_count; k++) node_a.host.request_data[k] = staged[0][k];
       node_a.host.send_request(number, opcode, address, 16'(length), data_count, 1'b0, 1'b0);
@@ -438,9 +496,9 @@ module rate_tb;
   real first_send_time  [2] = '{-1.0, -1.0};
   int  completion_errors = 0;
 
-  task automatic take_completions(input int node, input int response, input int queue, input int entries);
+  task automatic take_completions(input int node, input int response, input int queue, input int entries,
+                                  output int valid);
     logic [63:0] word0, word1;
-    int          valid;
     int          port;
     bit          receive;
     port    = (queue - 1) / 2;
@@ -495,16 +553,27 @@ module rate_tb;
           continue;
         end
         case (pending_kind[node][slot])
-          KIND_REGISTER:
+          KIND_REGISTER: begin
             register_value[node] = {response_byte(node, response, 0), response_byte(node, response, 1),
                                     response_byte(node, response, 2), response_byte(node, response, 3)};
-          KIND_RECEIVE_BELL:
+            charge_frame(node, 1, LINE_REGISTER, PART_REGISTER, 4, 0);
+          end
+          KIND_RECEIVE_BELL: begin
             normal_confirmed[node][pending_arg[node][slot] & 1] += (pending_arg[node][slot] >> 4) & 255;
-          KIND_SEND_BELL:
+            charge_frame(node, 1, LINE_RECEIVE, PART_DONE, 0, 0);
+          end
+          KIND_SEND_BELL: begin
             if (first_send_time[node] < 0.0) first_send_time[node] = $realtime;
-          KIND_QUEUE_READ:
-            take_completions(node, response, pending_arg[node][slot] & 15, pending_arg[node][slot] >> 4);
-          default: ;
+            charge_frame(node, 1, LINE_SEND, PART_DONE, 0, 0);
+          end
+          KIND_QUEUE_READ: begin
+            int entries, valid;
+            entries = pending_arg[node][slot] >> 4;
+            take_completions(node, response, pending_arg[node][slot] & 15, entries, valid);
+            charge_frame(node, 1, LINE_READ, PART_DONE, 16 * valid, 16 * (entries - valid));
+          end
+          default:
+            charge_frame(node, 1, LINE_REGISTER, PART_REGISTER, 0, 0);
         endcase
       end
       if (outstanding[node] != 0 && $realtime - pending_time[node][pending_head[node] % 16] > 1_000_000.0) begin
@@ -788,6 +857,12 @@ module rate_tb;
   longint snap_link     [2][2][LINK_FIELDS][SNAPSHOTS];
   longint snap_pending  [2][SNAPSHOTS];       // bounce bytes not yet copied
   longint snap_waiting  [2][SNAPSHOTS];       // received bytes not yet deposited
+  longint snap_line_frames [2][2][LINE_KINDS][SNAPSHOTS];
+  longint snap_line     [2][2][LINE_KINDS][LINE_PARTS][SNAPSHOTS];
+  longint snap_line_items [2][LINE_KINDS][SNAPSHOTS];
+  longint snap_channel_write  [2][2][WRITE_CLIENTS][SNAPSHOTS];   // [node][channel][client]
+  longint snap_channel_bounce [2][2][WRITE_CLIENTS][SNAPSHOTS];
+  longint snap_channel_read   [2][2][READ_CLIENTS][SNAPSHOTS];
 
   task automatic snapshot(input int node, input int at);
     snap_time[node][at] = $realtime;
@@ -831,6 +906,23 @@ module rate_tb;
     snap_pending[node][at] = snap_bounce[node][WRITE_DEPOSIT0][at] + snap_bounce[node][WRITE_DEPOSIT0 + 1][at]
                              - snap_write[node][WRITE_COPY][at];
     snap_waiting[node][at] = waiting_bytes(node);
+    for (int d = 0; d < 2; d++)
+      for (int k = 0; k < LINE_KINDS; k++) begin
+        snap_line_frames[node][d][k][at] = host_frames[node][d][k];
+        if (d == 0) snap_line_items[node][k][at] = host_items[node][k];
+        for (int part = 0; part < LINE_PARTS; part++) snap_line[node][d][k][part][at] = host_bytes[node][d][k][part];
+      end
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int c = 0; c < WRITE_CLIENTS; c++) begin
+        snap_channel_write[node][channel][c][at]  = node == 0 ? meter_a.channel_write[channel][c]
+                                                              : meter_b.channel_write[channel][c];
+        snap_channel_bounce[node][channel][c][at] = node == 0 ? meter_a.channel_bounce[channel][c]
+                                                              : meter_b.channel_bounce[channel][c];
+      end
+      for (int c = 0; c < READ_CLIENTS; c++)
+        snap_channel_read[node][channel][c][at] = node == 0 ? meter_a.channel_read[channel][c]
+                                                            : meter_b.channel_read[channel][c];
+    end
     snap_beats[node][0][at] = node == 0 ? node_a.sdram_a.read_beats + node_a.sdram_a.write_beats
                                         : node_b.sdram_a.read_beats + node_b.sdram_a.write_beats;
     snap_beats[node][1][at] = node == 0 ? node_a.sdram_b.read_beats + node_a.sdram_b.write_beats
@@ -981,6 +1073,33 @@ module rate_tb;
                                                       node_name(node), c == 0 ? "A" : "B", efficiency,
                                                       MEMORY_TARGET));
       end
+      for (int c = 0; c < 2; c++) begin
+        longint written [WRITE_CLIENTS], bounced [WRITE_CLIENTS], reads [READ_CLIENTS];
+        longint deposit_part, bounce_part, send_part, write_total, read_total;
+        for (int w = 0; w < WRITE_CLIENTS; w++) begin
+          written[w] = snap_channel_write[node][c][w][to] - snap_channel_write[node][c][w][from];
+          bounced[w] = snap_channel_bounce[node][c][w][to] - snap_channel_bounce[node][c][w][from];
+        end
+        for (int r = 0; r < READ_CLIENTS; r++)
+          reads[r] = snap_channel_read[node][c][r][to] - snap_channel_read[node][c][r][from];
+        deposit_part = 0;
+        bounce_part  = 0;
+        for (int p = 0; p < 2; p++) begin
+          deposit_part += written[WRITE_DEPOSIT0 + p] - bounced[WRITE_DEPOSIT0 + p];
+          bounce_part  += bounced[WRITE_DEPOSIT0 + p];
+        end
+        send_part = 0;
+        for (int r = READ_SEND0; r < READ_CLIENTS; r++) send_part += reads[r];
+        write_total = deposit_part + bounce_part + written[WRITE_COPY] + written[WRITE_COMPLETION] + written[WRITE_HOST];
+        read_total  = send_part + reads[READ_COPY] + reads[READ_HOST];
+        $display("node %s channel %s: written %0d bytes (%0.3f Gb/s: deposits %0.3f, bounce writes %0.3f, copy writes %0.3f, completions %0.3f, host %0.3f), read %0d bytes (%0.3f Gb/s: send reads %0.3f, copy reads %0.3f, host %0.3f)",
+                 node_name(node), c == 0 ? "A" : "B", write_total, gbps(node, write_total, from, to),
+                 gbps(node, deposit_part, from, to), gbps(node, bounce_part, from, to),
+                 gbps(node, written[WRITE_COPY], from, to), gbps(node, written[WRITE_COMPLETION], from, to),
+                 gbps(node, written[WRITE_HOST], from, to), read_total, gbps(node, read_total, from, to),
+                 gbps(node, send_part, from, to), gbps(node, reads[READ_COPY], from, to),
+                 gbps(node, reads[READ_HOST], from, to));
+      end
 
       // Receive channels and matcher
       for (int p = 0; p < 2; p++) begin
@@ -1011,9 +1130,10 @@ module rate_tb;
         real    words;
         for (int f = 0; f < LINK_FIELDS; f++) field[f] = snap_link[node][p][f][to] - snap_link[node][p][f][from];
         words = field[0] > 0 ? real'(field[0]) : 1.0;
-        $display("node %s port %0d wire: %0d frames started, %0d data (%0d replayed), %0d ACK, %0d NAK, %0d SYNC; idle on %0.2f%% and skip on %0.3f%% of words",
+        // A standalone ACK frame is 7 words on the wire.
+        $display("node %s port %0d wire: %0d frames started, %0d data (%0d replayed), %0d ACK, %0d NAK, %0d SYNC; idle on %0.2f%%, skip on %0.3f%% and standalone ACK frames on %0.3f%% of words",
                  node_name(node), p, field[3], field[4], field[5], field[6], field[7], field[8],
-                 100.0 * real'(field[1]) / words, 100.0 * real'(field[2]) / words);
+                 100.0 * real'(field[1]) / words, 100.0 * real'(field[2]) / words, 100.0 * real'(7 * field[6]) / words);
         $display("node %s port %0d wire idle words: %0d waiting for credit, %0d with a written frame's entry refreshing, %0d with a frame on its way, %0d while the engine wrote a frame, %0d with no send entry queued, %0d with entries queued and no frame started",
                  node_name(node), p, field[9], field[10], field[11], field[12], field[13], field[14]);
         $display("node %s port %0d ACK frames: %0d waiting for credit, %0d with a written frame's entry refreshing, %0d with a frame written or on its way, %0d while the engine wrote a frame, %0d with no send entry queued, %0d with entries queued and no frame started",
@@ -1047,6 +1167,52 @@ module rate_tb;
         $display("node %s: host line busy %0.1f%% host to chip (%0d frames), %0.1f%% chip to host (%0d frames)",
                  node_name(node), 100.0 * host_to_chip, snap_host[node][1][to] - snap_host[node][1][from],
                  100.0 * chip_to_host, snap_host[node][3][to] - snap_host[node][3][from]);
+
+        // Shares of the line by kind and by part, from the host's own count
+        for (int d = 0; d < 2; d++) begin
+          longint frames [LINE_KINDS], bytes [LINE_KINDS][LINE_PARTS], kind_total [LINE_KINDS], part_total [LINE_PARTS];
+          longint all;
+          all = 0;
+          for (int part = 0; part < LINE_PARTS; part++) part_total[part] = 0;
+          for (int k = 0; k < LINE_KINDS; k++) begin
+            frames[k] = snap_line_frames[node][d][k][to] - snap_line_frames[node][d][k][from];
+            kind_total[k] = 0;
+            for (int part = 0; part < LINE_PARTS; part++) begin
+              bytes[k][part] = snap_line[node][d][k][part][to] - snap_line[node][d][k][part][from];
+              kind_total[k]    += bytes[k][part];
+              part_total[part] += bytes[k][part];
+            end
+            all += kind_total[k];
+          end
+          $display("node %s %s by kind: %0.1f%% in all, send doorbells %0d frames %0.1f%%, receive doorbells %0d frames %0.1f%%, completion reads %0d frames %0.1f%%, register accesses %0d frames %0.1f%%",
+                   node_name(node), d == 0 ? "host to chip" : "chip to host", 100.0 * real'(all) / line_bytes,
+                   frames[LINE_SEND], 100.0 * real'(kind_total[LINE_SEND]) / line_bytes,
+                   frames[LINE_RECEIVE], 100.0 * real'(kind_total[LINE_RECEIVE]) / line_bytes,
+                   frames[LINE_READ], 100.0 * real'(kind_total[LINE_READ]) / line_bytes,
+                   frames[LINE_REGISTER], 100.0 * real'(kind_total[LINE_REGISTER]) / line_bytes);
+          $display("node %s %s by part: preamble and gap %0.1f%%, Ethernet header and FCS %0.1f%%, request header %0.1f%%, padding %0.1f%%, work-queue entries %0.1f%%, completion entries %0.1f%%, entries read before written %0.1f%%, register data %0.1f%%",
+                   node_name(node), d == 0 ? "host to chip" : "chip to host",
+                   100.0 * real'(part_total[PART_WIRE]) / line_bytes, 100.0 * real'(part_total[PART_ETHERNET]) / line_bytes,
+                   100.0 * real'(part_total[PART_HEADER]) / line_bytes, 100.0 * real'(part_total[PART_PAD]) / line_bytes,
+                   100.0 * real'(part_total[PART_ENTRIES]) / line_bytes, 100.0 * real'(part_total[PART_DONE]) / line_bytes,
+                   100.0 * real'(part_total[PART_UNWRITTEN]) / line_bytes,
+                   100.0 * real'(part_total[PART_REGISTER]) / line_bytes);
+        end
+        begin
+          real items [LINE_KINDS], frames [LINE_KINDS], done, asked;
+          for (int k = 0; k < LINE_KINDS; k++) begin
+            items[k]  = real'(snap_line_items[node][k][to] - snap_line_items[node][k][from]);
+            frames[k] = real'(snap_line_frames[node][0][k][to] - snap_line_frames[node][0][k][from]);
+            if (frames[k] < 1.0) frames[k] = 1.0;
+          end
+          asked = real'(snap_line[node][1][LINE_READ][PART_DONE][to] - snap_line[node][1][LINE_READ][PART_DONE][from]
+                        + snap_line[node][1][LINE_READ][PART_UNWRITTEN][to]
+                        - snap_line[node][1][LINE_READ][PART_UNWRITTEN][from]) / 16.0;
+          done  = real'(snap_line[node][1][LINE_READ][PART_DONE][to] - snap_line[node][1][LINE_READ][PART_DONE][from]) / 16.0;
+          $display("node %s host: %0.1f entries per send doorbell, %0.1f per receive doorbell, %0.1f completion entries asked for and %0.1f written per read, %0.0f work-queue entries and %0.0f completion entries taken in the window",
+                   node_name(node), items[LINE_SEND] / frames[LINE_SEND], items[LINE_RECEIVE] / frames[LINE_RECEIVE],
+                   asked / frames[LINE_READ], done / frames[LINE_READ], items[LINE_SEND] + items[LINE_RECEIVE], done);
+        end
       end
     end
   endtask
