@@ -136,6 +136,76 @@ Every crossing is one of the cells named in the Clock crossings part of the spec
      - LEDs, MDC and PHY reset on ``clk_engine``, SDRAM and RGMII pins on ``clk_memory``
      - one period of the source clock
 
+Hold
+----
+
+nextpnr analyses hold after routing, on paths within one clock and on paths between clocks that it finds related (two clock nets traced back through combinational cells to one driver).
+It prints a count line (``N Hold/min time violations``) and one error per path only when it finds a violation, so a clean run shows no hold line at all.
+``scripts/check_timing.py`` therefore fails a run on any hold line, and also when the post-route report is missing or cut short.
+After the last ``Routing complete.`` it requires, in this order, the critical path of every clock with its logic and routing total, an Fmax line for each of those clocks, the 20 bins of the slack histogram and ``Program finished normally.``
+``make test-timing-check`` runs it on a trimmed routed log, which passes, and on copies with a hold violation, a cut in the Fmax lines, a cut in the histogram and no route, which fail.
+
+Every clock of the image comes from a PLL, a CLKDIVF or a pin through its own buffer, so nextpnr relates no pair of them, and the release runs print no clock-to-clock line.
+Hold is therefore analysed by nextpnr within each clock only.
+
+Within one clock
+~~~~~~~~~~~~~~~~
+
+The figures below are the speed grade 7 entries of the Trellis timing database on this machine (``database/ECP5/timing/speed_7``, ``cells.json`` and ``interconnect.json``).
+Clock-to-output takes the fast column and hold the slow one, as nextpnr does in its hold analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Entry
+   * - least clock-to-output of a slice flop
+     - 0.378 ns
+     - ``SLOGICB``, CLK to Q1
+   * - largest hold time of a slice input
+     - 0.269 ns
+     - ``SLOGICB``, M1 (DI0 and DI1 0.268 ns, CE 0.133 ns)
+   * - largest hold time of a block RAM input
+     - 0.357 ns
+     - ``DP16KD``, WEB to CLKB
+   * - largest hold time of a distributed RAM write input
+     - 0.320 ns
+     - ``SDPRAME``, WAD1 to WCK
+   * - largest hold time of an output or tristate register
+     - 0.066 ns
+     - ``IOLOGIC`` in ``OREG`` and ``TSREG`` mode, CE
+   * - least clock-to-output of a block RAM
+     - 0.781 ns
+     - ``DP16KD`` with the output register, CLKB to DOB0
+   * - least routing delay
+     - 0 ns
+     - several span wires of ``interconnect.json`` have no delay
+
+A slice flop driving any of these inputs over a route of no delay keeps a hold margin of 0.109 ns to a slice flop, 0.021 ns to a block RAM, 0.058 ns to a distributed RAM and 0.312 ns to an I/O register.
+A block RAM output starts 0.781 ns after its clock, which is above every hold time in the table.
+These margins leave no room for clock skew.
+The Trellis database has no delay for the global or edge clock networks, and nextpnr, which adds each clock pin's routed delay to the analysis, shows no clock-skew term in any critical path of the release runs.
+The argument is therefore complete in nextpnr's model only. On the device it also needs the skew between two sinks of one global clock to stay below 21 ps on block RAM write-enable paths, a figure we have no source for.
+
+Between clocks
+~~~~~~~~~~~~~~
+
+- Every asynchronous pair crosses only through a synchronizer, a Gray-pointer FIFO or a bridge. A hold miss at the first flop is a metastable capture like any other, and the crossing table bounds only the maximum delay.
+- The SDRAM I/O transfers run between ``clk_memory`` and a capture clock 1.33 ns later from the same PLL, and nextpnr reports them as maximum delays only. Write data leaves on the falling edge of ``clk_memory`` at 4.00 ns, so the capture edge before it (at 1.33 ns) is 2.67 ns earlier. Read data leaves the capture register at 1.33 ns, 1.33 ns after the ``clk_memory`` edge before it. Both margins exceed every hold time above by more than 1 ns before the path delay is added, and they rest on the PLL phase and not on a routed figure.
+- The transfer from an edge clock to its divided clock inside the gearing cells is not timed by nextpnr (see Related and asynchronous clocks).
+- Hold at the pins belongs to the I/O budgets of the specification.
+
+Demonstration
+~~~~~~~~~~~~~
+
+``make hold-demo`` routes ``tests/cases/hold_demo.sv`` alone with ``tests/cases/hold_demo.lpf``.
+Two flop pairs cross between a global clock and ``clock_chain[12]``, which is the same clock passed through twelve LUT4 cells in the fabric, so nextpnr sees a related pair with a clock-to-clock delay of 2.50 ns.
+The target fails unless nextpnr prints its hold-violation line and ``scripts/check_timing.py`` fails on it, and CI runs it.
+Note that nextpnr flags the path from ``clock_chain[12]`` to the global clock, with a clock-to-clock term of -2.50 ns, and passes the path the other way.
+By the usual hold arithmetic the second path is the one at risk, because its capture clock arrives after twelve LUT delays and their routing (2.11 to 2.50 ns of cell delay alone), while its data takes under 1.1 ns.
+We take the demonstration as proof that the check reads nextpnr's hold report, not as evidence for nextpnr's hold arithmetic between related clocks, which the image does not use.
+
 Resets
 ------
 
