@@ -40,18 +40,17 @@ release-pnr:
 release-judgement:
 	mkdir -p $(RELEASE)
 	rm -f $(RELEASE)/judgement.txt $(RELEASE)/meets.txt
-	status=0; for seed in $(RELEASE_SEEDS); do \
+	status=0; shell=same; for seed in $(RELEASE_SEEDS); do \
 	  compute=$(FLOW)/compute/seed$$seed/nic_top_routed.json; service=$(FLOW)/service/seed$$seed/nic_top_routed.json; \
 	  if [ -f $$compute ] && [ -f $$service ]; then \
-	    python3 scripts/compare_shell.py $$compute $$service > $(RELEASE)/shell_$$seed.txt 2>&1 || status=1; \
+	    python3 scripts/compare_shell.py $$compute $$service > $(RELEASE)/shell_$$seed.txt 2>&1 || shell=moved; \
 	    echo "seed $$seed shell: $$(tail -n 1 $(RELEASE)/shell_$$seed.txt)" >> $(RELEASE)/judgement.txt; \
 	  else \
 	    echo "seed $$seed shell: not compared, routed in $$(ls $$compute $$service 2>/dev/null | wc -l) of 2 images" \
 	      >> $(RELEASE)/judgement.txt; \
 	  fi; \
 	done; \
-	grep -q "^seed [0-9]* shell: shell cells" $(RELEASE)/judgement.txt || \
-	  { echo "shell: no seed routed in both images, so the shell placement is not checked" >> $(RELEASE)/judgement.txt; status=1; }; \
+	grep -q "^seed [0-9]* shell: shell cells" $(RELEASE)/judgement.txt || shell="not compared"; \
 	for variant in $(RELEASE_VARIANTS); do \
 	  met=""; \
 	  for seed in $(RELEASE_SEEDS); do \
@@ -61,14 +60,18 @@ release-judgement:
 	      > $(RELEASE)/crossings_$${variant}_$$seed.txt 2>&1; crossings=$$?; \
 	    verdict=fails; [ $$timing -eq 0 ] && [ $$crossings -eq 0 ] && { verdict=meets; met="$$met $$seed"; \
 	      echo "$$variant $$seed" >> $(RELEASE)/meets.txt; }; \
-	    echo "$$variant seed $$seed: $$(tail -n 1 $(RELEASE)/timing_$${variant}_$$seed.txt)," \
+	    routed=routed; [ -f $$run/nic_top_routed.json ] || routed="not routed"; \
+	    echo "$$variant seed $$seed: $$routed, $$(tail -n 1 $(RELEASE)/timing_$${variant}_$$seed.txt)," \
 	      "$$(tail -n 1 $(RELEASE)/crossings_$${variant}_$$seed.txt), $$verdict" >> $(RELEASE)/judgement.txt; \
 	  done; \
 	  committed=$$(case $$variant in compute) echo $(RELEASE_SEED_compute);; *) echo $(RELEASE_SEED_service);; esac); \
-	  case " $$met " in *" $$committed "*) committed_state=meets ;; *) committed_state=fails; status=1 ;; esac; \
-	  [ $$(echo $$met | wc -w) -ge 2 ] || status=1; \
-	  echo "$$variant: committed seed $$committed $$committed_state, seeds meeting every check:$${met:- none}" \
-	    >> $(RELEASE)/judgement.txt; \
+	  verdict=PASS; \
+	  case " $$met " in *" $$committed "*) committed_state=meets ;; *) committed_state=fails; verdict=FAIL ;; esac; \
+	  [ $$(echo $$met | wc -w) -ge 2 ] || verdict=FAIL; \
+	  [ "$$shell" = same ] || verdict=FAIL; \
+	  [ $$verdict = PASS ] || status=1; \
+	  echo "$$variant: $$verdict, committed seed $$committed $$committed_state, seeds meeting every check:$${met:- none}," \
+	    "shell cells on the seeds routed in both images: $$shell" >> $(RELEASE)/judgement.txt; \
 	done; \
 	cat $(RELEASE)/judgement.txt; exit $$status
 
