@@ -67,6 +67,7 @@ module shell_top (
   input  logic [1:0][63:0]  link_tx_data,
   input  logic [1:0]        link_tx_first,
   input  logic [1:0]        link_tx_last,
+  input  logic [1:0]        link_tx_abort,
   output logic [1:0]        link_tx_done_valid,
   output logic [1:0]        link_tx_done_status,
   output logic [1:0]        link_up,
@@ -193,7 +194,7 @@ module shell_top (
   // LINK PORTS
   logic [1:0]       port_rx_valid, port_rx_ready, port_rx_first, port_rx_last, port_rx_error;
   logic [1:0][63:0] port_rx_data;
-  logic [1:0]       port_tx_valid, port_tx_ready, port_tx_first, port_tx_last;
+  logic [1:0]       port_tx_valid, port_tx_ready, port_tx_first, port_tx_last, port_tx_abort;
   logic [1:0][63:0] port_tx_data;
   logic [1:0][3:0]  port_rx_free;
   logic [1:0]       port_tx_done_valid, port_tx_done_status, port_up, port_event_valid;
@@ -220,7 +221,7 @@ module shell_top (
     .link_rx_first(port_rx_first[0]), .link_rx_last(port_rx_last[0]), .link_rx_error(port_rx_error[0]),
     .link_rx_free(port_rx_free[0]),
     .link_tx_valid(port_tx_valid[0]), .link_tx_ready(port_tx_ready[0]), .link_tx_data(port_tx_data[0]),
-    .link_tx_first(port_tx_first[0]), .link_tx_last(port_tx_last[0]),
+    .link_tx_first(port_tx_first[0]), .link_tx_last(port_tx_last[0]), .link_tx_abort(port_tx_abort[0]),
     .link_tx_done_valid(port_tx_done_valid[0]), .link_tx_done_status(port_tx_done_status[0]),
     .link_up(port_up[0]), .link_event_valid(port_event_valid[0]), .link_event_code(port_event_code[0]),
     .register_request(slave_request[1]), .register_write(slave_write), .register_address(slave_address),
@@ -238,7 +239,7 @@ module shell_top (
     .link_rx_first(port_rx_first[1]), .link_rx_last(port_rx_last[1]), .link_rx_error(port_rx_error[1]),
     .link_rx_free(port_rx_free[1]),
     .link_tx_valid(port_tx_valid[1]), .link_tx_ready(port_tx_ready[1]), .link_tx_data(port_tx_data[1]),
-    .link_tx_first(port_tx_first[1]), .link_tx_last(port_tx_last[1]),
+    .link_tx_first(port_tx_first[1]), .link_tx_last(port_tx_last[1]), .link_tx_abort(port_tx_abort[1]),
     .link_tx_done_valid(port_tx_done_valid[1]), .link_tx_done_status(port_tx_done_status[1]),
     .link_up(port_up[1]), .link_event_valid(port_event_valid[1]), .link_event_code(port_event_code[1]),
     .register_request(slave_request[2]), .register_write(slave_write), .register_address(slave_address),
@@ -345,12 +346,12 @@ module shell_top (
       .output_data({link_rx_data[port], link_rx_first[port], link_rx_last[port], link_rx_error[port]})
     );
 
-    boundary_slice #(.WIDTH(66)) transmit (
+    boundary_slice #(.WIDTH(67)) transmit (
       .clk(clk_engine), .reset(reset_engine), .hold(1'b0),
       .input_valid(link_tx_valid[port]), .input_ready(link_tx_ready[port]),
-      .input_data({link_tx_data[port], link_tx_first[port], link_tx_last[port]}),
+      .input_data({link_tx_data[port], link_tx_first[port], link_tx_last[port], link_tx_abort[port]}),
       .output_valid(port_tx_valid[port]), .output_ready(port_tx_ready[port]),
-      .output_data({port_tx_data[port], port_tx_first[port], port_tx_last[port]})
+      .output_data({port_tx_data[port], port_tx_first[port], port_tx_last[port], port_tx_abort[port]})
     );
 
     always_ff @(posedge clk_engine or posedge reset_engine) begin

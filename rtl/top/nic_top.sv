@@ -82,7 +82,7 @@ module nic_top (
   logic [15:0]       register_address;
   logic [31:0]       register_write_data, register_read_data;
 
-  shell_top shell (.*);
+  shell_top shell (.*, .link_tx_abort('0));
 
   engine_top engine (.*);
 

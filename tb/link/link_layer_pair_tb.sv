@@ -256,6 +256,7 @@ module link_layer_pair_tb;
       .link_tx_data             (link_tx_data[side]),
       .link_tx_first            (link_tx_first[side]),
       .link_tx_last             (link_tx_last[side]),
+      .link_tx_abort            (1'b0),
       .link_tx_done_valid       (link_tx_done_valid[side]),
       .link_tx_done_status      (link_tx_done_status[side]),
       .link_up                  (link_up[side]),

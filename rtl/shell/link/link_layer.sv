@@ -32,6 +32,7 @@ module link_layer
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        link_tx_last,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        link_tx_abort,
   output logic        link_tx_done_valid,
   output logic        link_tx_done_status,
   output logic        link_up,
@@ -68,6 +69,7 @@ module link_layer
   localparam logic [11:0] WINDOW             = 12'd64;
   localparam logic [11:0] HALF_SEQUENCE      = 12'd2048;
   localparam logic [8:0]  BUFFER_UNITS       = 9'(RECEIVE_BUFFER_UNITS);
+  localparam int          ABORT_BIT          = 6;  // link header bit, reserved in nic_pkg
 
   function automatic logic [5:0] body_words(input logic first, input logic [8:0] payload);
     return 6'(first) + 6'((payload + 9'd7) >> 3);
@@ -126,7 +128,7 @@ module link_layer
   // Written when a frame closes and read without a clock, so they map to
   // distributed RAM.
   logic [9:0]  retire_table [64];   // last, end address
-  logic [10:0] send_table [64];     // first, last, payload length
+  logic [11:0] send_table [64];     // first, last, abort, payload length
 
   // WRITER
   typedef enum logic [1:0] {
@@ -207,7 +209,8 @@ module link_layer
   always_ff @(posedge clk_engine) begin
     if (write_store && write_closes) begin
       retire_table[written_sequence[5:0]] <= {remaining_after == '0, write_address + 9'd1};
-      send_table[written_sequence[5:0]]   <= {close_first, remaining_after == '0, close_payload};
+      send_table[written_sequence[5:0]]   <= {close_first, remaining_after == '0,
+                                              link_tx_abort && remaining_after == '0, close_payload};
     end
   end
 
@@ -275,6 +278,8 @@ module link_layer
   logic [11:0]  acknowledge_offset;
   logic         acknowledge_valid;
   logic         terminate;
+  logic         header_beat;
+  logic         abort_beat;
   logic         staging_write_enable;
   logic [8:0]   staging_write_address;
   logic [66:0]  staging_write_data;
@@ -318,9 +323,14 @@ module link_layer
     terminate             = new_epoch && rx_in_message;
     staging_write_enable  = body_store || terminate;
     staging_write_address = terminate ? staging_commit : staging_write;
-    staging_write_data    = terminate ? {1'b0, 1'b1, 1'b1, 64'd0}
-                                      : {rx_header.first && rx_words == 6'd0,
-                                         rx_header.last && phy_rx_last, 1'b0, phy_rx_data};
+
+    // An aborted payload beat is delivered as all ones, because a cut
+    // message's closing beat is zero and can fall on the same beat count.
+    header_beat        = rx_header.first && rx_words == 6'd0;
+    abort_beat         = rx_header.last && phy_rx_last && rx_header[ABORT_BIT];
+    staging_write_data = terminate ? {1'b0, 1'b1, 1'b1, 64'd0}
+                                   : {header_beat, rx_header.last && phy_rx_last, abort_beat,
+                                      (abort_beat && !header_beat) ? 64'hFFFF_FFFF_FFFF_FFFF : phy_rx_data};
   end
 
   always_ff @(posedge clk_engine or posedge reset_engine) begin
@@ -432,6 +442,7 @@ module link_layer
   logic         sending;
   logic         header_slot;
   logic         data_ready;
+  logic         data_unsettled;
   logic         sync_due;
   logic         ack_due;
   logic         repeat_due;
@@ -448,12 +459,13 @@ module link_layer
   // compares are registered a cycle before the choice. They are used only if
   // neither the send position nor the table changed in that cycle. The credit
   // limit can only grow within an epoch, so a stale credit check errs low.
-  logic [10:0]  table_entry;
+  logic [11:0]  table_entry;
   logic [2:0]   table_cost;
   logic         send_moved;
   logic         entry_current;
   logic         entry_first;
   logic         entry_last;
+  logic         entry_abort;
   logic [8:0]   entry_payload;
   logic [5:0]   entry_words;
   logic [2:0]   entry_cost;
@@ -462,13 +474,14 @@ module link_layer
   logic         entry_credit;
 
   assign table_entry = send_table[send_sequence[5:0]];
-  assign table_cost  = frame_cost(table_entry[10], table_entry[8:0]);
+  assign table_cost  = frame_cost(table_entry[11], table_entry[8:0]);
 
   always_ff @(posedge clk_engine or posedge reset_engine) begin
     if (reset_engine) begin
       entry_current <= 1'b0;
       entry_first   <= 1'b0;
       entry_last    <= 1'b0;
+      entry_abort   <= 1'b0;
       entry_payload <= '0;
       entry_words   <= '0;
       entry_cost    <= '0;
@@ -477,8 +490,8 @@ module link_layer
       entry_credit  <= 1'b0;
     end else begin
       entry_current <= !send_moved && !(write_store && write_closes);
-      {entry_first, entry_last, entry_payload} <= table_entry;
-      entry_words   <= body_words(table_entry[10], table_entry[8:0]);
+      {entry_first, entry_last, entry_abort, entry_payload} <= table_entry;
+      entry_words   <= body_words(table_entry[11], table_entry[8:0]);
       entry_cost    <= table_cost;
       entry_written <= send_sequence != written_sequence;
       entry_new     <= send_sequence == high_sequence;
@@ -491,18 +504,25 @@ module link_layer
     sending     = phy_up && !quiet && send_state == SEND_IDLE;
     header_slot = sending && !go_back && !read_pending && transmit_count != 2'd2;
 
+    // DATA waits for epoch 1 from the peer's current life. A peer life that
+    // ends before this side hears epoch 1 has then taken no DATA that a
+    // replay to its next life could deliver again.
     data_ready = entry_current && entry_written && !syncing && !flushing && !fresh
-                 && (!entry_new || entry_credit);
+                 && peer_epoch != 4'd0 && (!entry_new || entry_credit);
     sync_due   = syncing && sync_timer == '0;
     ack_due    = !syncing && ack_pending && ack_age >= 6'(ACK_DELAY);
     repeat_due = !syncing && idle_age >= 9'(REPEAT_PERIOD - 1);
+
+    // A due ACK waits out the cycle in which the copies are not trusted, so
+    // that the written frame carries the acknowledgement instead.
+    data_unsettled = !entry_current && send_sequence != written_sequence;
 
     send_sync_ack = header_slot && sync_ack_pending;
     send_sync     = header_slot && !sync_ack_pending && sync_due;
     send_nak      = header_slot && !sync_ack_pending && !sync_due && nak_pending;
     send_data     = header_slot && !sync_ack_pending && !sync_due && !nak_pending && data_ready;
     send_ack      = header_slot && !sync_ack_pending && !sync_due && !nak_pending && !data_ready
-                    && (ack_due || repeat_due);
+                    && ((ack_due && !data_unsettled) || repeat_due);
     header_push   = send_sync_ack || send_sync || send_nak || send_data || send_ack;
 
     header                 = '0;
@@ -517,6 +537,7 @@ module link_layer
     if (send_data) begin
       header.first           = entry_first;
       header.last            = entry_last;
+      header[ABORT_BIT]      = entry_abort;
       header.sequence_number = send_sequence;
       header.payload_length  = entry_payload;
     end
