@@ -54,6 +54,8 @@ Constructions tried, in order:
 - The LUT4 chain with only the two crossing pairs. nextpnr printed the same hold line, but the post-route report had no Fmax line because no path stayed within one clock.
 - The committed design, which adds one flop per clock after each capture flop so that the post-route report is whole and the check fails on hold and the related-clock Fmax line only.
 
+In a private copy with the two late flops moved onto the global clock, nextpnr routed without an error and `make hold-demo` failed, as it must when no hold line is printed.
+
 ## Release record
 
 The record now holds only figure lines written by the steps, under one heading per step.
