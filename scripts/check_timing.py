@@ -81,7 +81,7 @@ def first(pattern, start=0):
     return None
 
 
-path_clocks, open_path, summary_end = set(), None, None
+path_clocks, open_path = set(), None
 fmax_start = first(r"Max frequency for clock ")
 path_end = fmax_start if fmax_start is not None else len(report)
 for index in range(path_end):
@@ -93,7 +93,7 @@ for index in range(path_end):
         if header.group(2):
             path_clocks.add(header.group(2))
     elif re.search(r"Info: -?[0-9.]+ ns logic, -?[0-9.]+ ns routing$", report[index]):
-        open_path, summary_end = None, index
+        open_path = None
 if open_path is not None:
     problems.append(f"post-route report cut inside a path: {report[open_path].strip()}")
 if not path_clocks:
