@@ -1912,3 +1912,132 @@ Limits
 - A doorbell carries 1 to 32 entries. The work-queue pool holds 2,048 entries for all queue pairs together, and a doorbell that does not fit is refused whole with ``QUEUE_FULL`` (see ``WQ_FREE``).
 - A completion queue holds at most ``size - 1`` unconsumed entries, and the event queue likewise. Beyond that entries are dropped as described in `Completion and event queues`_.
 - Each port keeps up to 31 sent messages waiting for acknowledgement, and its send channel starts no further message while that queue is full.
+
+Fetch-and-add
+-------------
+
+A fetch-and-add adds a 64-bit operand to an aligned 64-bit word in the node memory of the peer on the queue pair's port, writes the word's old value to a result address in local node memory and completes on the queue pair's send completion queue.
+The host posts it as a send work-queue entry with opcode 3 (see `Work-queue entry`_), and it is sent in that entry's place among the sends of its queue pair.
+Every fetch-and-add writes a completion entry, and ``unsignaled`` is ignored.
+
+Entry
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+     - Rule
+   * - 0
+     - 7:0, 31:16
+     - ``opcode`` 3, ``request_id``
+     - other bits of word 0 are ignored
+   * - 1
+     - 26:0
+     - result address
+     - 8-byte aligned and outside the bounce region, bits 63:27 ignored
+   * - 2
+     - 63:0
+     - remote address
+     - byte address in the peer's node memory, 8-byte aligned, outside the bounce region, bits 63:27 zero
+   * - 3
+     - 63:0
+     - operand
+     - added modulo 2\ :sup:`64`
+
+The engine checks the result address and completes a bad entry with ``QUEUE_ERROR`` without sending anything.
+The peer checks the remote address, and a bad one comes back as ``QUEUE_ERROR`` with nothing applied.
+Until the host has written ``FETCH_ADD_LIFE`` after an engine reset, every fetch-and-add completes with ``QUEUE_ERROR``.
+
+Messages
+~~~~~~~~
+
+A request is a message with opcode 1 and length 16, and a response a message with opcode 2 and length 8.
+Each is one DATA frame costing one credit unit.
+They use the message header as follows, and ``length`` and ``opcode`` keep their places.
+
+.. list-table:: Message header, opcodes 1 and 2
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 2:0
+     - ``slot``
+     - requester slot, 0 to 7
+   * - 3
+     - ``generation``
+     - the slot's generation bit when the request was sent
+   * - 7:4
+     - reserved
+     -
+   * - 15:8
+     - ``status``
+     - response: ``OK``, ``MEMORY_ERROR`` or ``QUEUE_ERROR`` as in the completion status table, request: 0
+   * - 31:16
+     - ``life``
+     - the requester's ``FETCH_ADD_LIFE``
+   * - 47:32
+     - reserved
+     -
+
+The payload of a request is the remote address (word 2 of the entry) followed by the operand (word 3).
+The payload of a response is the old value, or zero when ``status`` is not ``OK``.
+
+Completion
+~~~~~~~~~~
+
+The completion entry has ``opcode`` 3, the entry's ``request_id``, the queue pair, the queue pair's port, ``length`` 8 when the old value was written and 0 otherwise, and zero ``tag``, ``source`` and ``context_id``.
+
+.. list-table:: Fetch-and-add status
+   :header-rows: 1
+
+   * - Status
+     - Add applied at the peer
+     - Result address
+   * - ``OK``
+     - once
+     - holds the old value
+   * - ``QUEUE_ERROR``
+     - never
+     - unchanged
+   * - ``PEER_RESET``
+     - at most once
+     - unchanged
+   * - ``MEMORY_ERROR``
+     - at most once
+     - unchanged, or written in part when the requester's own write failed
+
+A ``PEER_RESET`` or ``MEMORY_ERROR`` completion does not say whether the add was applied, and the host must read the word if it needs to know.
+
+Ordering and atomicity
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Each port has 8 slots, so at most 8 fetch-and-adds per port are in flight. A further fetch-and-add waits at the head of the port's sends, and the sends behind it on that port wait too. ``FETCH_ADD_SLOTS`` shows the busy slots.
+- The peer applies fetch-and-adds one at a time, each port's in arrival order and the two ports in turn, so adds to one word from any number of requesters all land and the word ends at the sum.
+- A host write, a deposit, a copy, a completion or an event write that meets a fetch-and-add on the same word is written wholly before or wholly after it, and which one is free. The word and every returned old value agree with one serial order of all these writes.
+- A read of the word by the host, a send or a copy sees the value before or after a fetch-and-add.
+- A response goes out at the next message boundary of its port ahead of queued sends, and it never splits a message.
+- The completion of a fetch-and-add has no order against the send completions of its queue pair, because it waits for the response and not for the link acknowledge.
+
+Peer and engine resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+An entry completes once, from its slot, whatever order its response, the link acknowledge of its request and a ``PEER_EPOCH`` arrive in.
+The link acknowledge completes nothing.
+
+- When the peer's engine is reset, every slot of the port still waiting completes with ``PEER_RESET`` once the messages that arrived before the ``PEER_EPOCH`` event have been taken. A response that arrived before the event completes its entry normally.
+- The peer drops the requests and responses of that port that it still holds when it sees our new epoch.
+- After an engine reset the host must write ``FETCH_ADD_LIFE`` with a nonzero value that this engine has not used in an earlier life, for example a count of engine resets kept by the host. A response that answers a request of an earlier life is then recognized by its ``life`` and dropped.
+- A response whose slot is free, whose generation differs from its slot's, whose ``life`` differs from ``FETCH_ADD_LIFE`` or which arrives cut or aborted is dropped, ``FETCH_ADD_STALE`` counts it and the port raises a ``FETCH_ADD_STALE`` event (unit 7, argument the port, detail the response header). While one such event of a port waits to be written, further drops of that port are only counted.
+- A memory-domain reset ends a fetch-and-add as `Memory reset and operations`_ gives.
+
+Credit and waiting heads
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Requests and responses use the same link credits as every other message and wait in the receive buffer behind the messages before them.
+A port whose head waits on a full unexpected list (see `Limits`_) therefore holds the fetch-and-adds that it carries in both directions until a receive is posted that serves the head, and it holds the ``PEER_RESET`` completions of a peer reset as well.
+The engine raises ``HEAD_WAITING`` (unit 6, argument the port) when an arrival starts to wait, so that the host can post receives.
+Nothing is lost while the head waits.
