@@ -283,7 +283,9 @@ The message header is one 64-bit word in the first frame of each message.
      - message length in bytes, 0 to 4,096
    * - 63:61
      - ``opcode``
-     - 0 send, 1 fetch-and-add, others reserved
+     - 0 send, 1 fetch-and-add request, 2 fetch-and-add response, others reserved
+
+Opcodes 1 and 2 use bits 47:0 as given in `Messages`_ of the Fetch-and-add section.
 
 Training
 ~~~~~~~~
@@ -883,7 +885,7 @@ Send and receive entries share one layout.
    * - 0
      - 7:0
      - ``opcode``
-     - 1 send, 2 receive, 3 fetch-and-add (reserved until that operation is built)
+     - 1 send, 2 receive, 3 fetch-and-add (posted on a send queue)
    * - 0
      - 8
      - ``any_source``
@@ -915,7 +917,7 @@ Send and receive entries share one layout.
    * - 1
      - 26:0
      - ``address``
-     - node-memory byte address of the buffer
+     - node-memory byte address of the buffer, or for a fetch-and-add the result address
    * - 1
      - 31:27
      - reserved
@@ -932,13 +934,17 @@ Send and receive entries share one layout.
      - 63:48
      - ``rank``
      - send: own rank placed in the message header, receive: source rank to match
-   * - 2, 3
+   * - 2
      - 63:0
-     - reserved
-     - fetch-and-add operands
+     - ``remote_address``
+     - fetch-and-add: the word in the peer's node memory, reserved otherwise
+   * - 3
+     - 63:0
+     - ``operand``
+     - fetch-and-add: added to the word, reserved otherwise
 
 An entry whose opcode does not fit its queue, whose length is over 4,096 or which holds an uncorrectable ECC error completes with ``QUEUE_ERROR``.
-Fetch-and-add entries complete with ``QUEUE_ERROR`` until that operation is built.
+A fetch-and-add entry is checked as the Fetch-and-add section gives, and its ``length`` and ``rank`` are ignored.
 
 Completion entry
 ~~~~~~~~~~~~~~~~
@@ -967,15 +973,15 @@ A completion entry is 16 bytes, written to one of 64 completion queues.
    * - 0
      - 47:32
      - ``tag``
-     - receive: the message's tag, send: the entry's tag
+     - receive: the message's tag, send: the entry's tag, fetch-and-add: 0
    * - 0
      - 63:48
      - ``source``
-     - receive: the message's source rank, send: the entry's ``rank``
+     - receive: the message's source rank, send: the entry's ``rank``, fetch-and-add: 0
    * - 1
      - 12:0
      - ``length``
-     - receive: bytes deposited, send: bytes sent
+     - receive: bytes deposited, send: bytes sent, fetch-and-add: 8 when the old value was written, else 0
    * - 1
      - 15:13
      - reserved
