@@ -1021,7 +1021,7 @@ A completion entry is 16 bytes, written to one of 64 completion queues.
      - the message was longer than the receive buffer, and ``length`` bytes were deposited
    * - 2
      - ``PEER_RESET``
-     - the peer's engine was reset before the send was acknowledged, or while this message was arriving
+     - the peer's engine was reset before the send was acknowledged, or while this message was arriving, or before the response of a fetch-and-add was taken
    * - 3
      - ``LIST_FULL``
      - the receive missed and the posted list was full, so it was not posted
@@ -1030,7 +1030,7 @@ A completion entry is 16 bytes, written to one of 64 completion queues.
      - a node-memory transfer of this operation was lost to a memory-domain reset
    * - 5
      - ``QUEUE_ERROR``
-     - the work-queue entry was malformed (bad opcode, length over 4,096) or held an uncorrectable error
+     - the work-queue entry was malformed (bad opcode, length over 4,096, a bad fetch-and-add address) or held an uncorrectable error
    * - 6
      - ``REMOTE_ERROR``
      - receive: the sender could not read the whole payload and aborted the message, and ``length`` bytes were written to the buffer but do not hold the message
@@ -1107,6 +1107,12 @@ The event queue receives 16-byte event entries.
    * - 8
      - ``MEMORY_RESET``
      - the memory domain entered reset
+   * - 9
+     - ``FETCH_ADD_STALE``
+     - a fetch-and-add response was dropped (unit 7, argument the port, detail the response header, see Fetch-and-add)
+   * - 10
+     - ``HEAD_WAITING``
+     - an arrival began to wait at a port head because the unexpected list is full (unit 6, argument the port)
 
 Link events wait in an 8-entry FIFO per port, and a ninth event of one port is lost while the event writer is stalled (for example during a memory reset). ``STAMP_EXHAUSTED`` and ``MEMORY_RESET`` are each held in one register until the event queue takes them, and a second one arriving meanwhile is lost.
 
@@ -1653,6 +1659,31 @@ DMA registers
      - RO
      - 0
      - bits 12:0 live posted receives, bits 27:16 allocated unexpected slots, bits 29:28 arrivals waiting (ports 1 and 0)
+   * - 0x6034
+     - ``FETCH_ADD_LIFE``
+     - RW
+     - 0
+     - bits 15:0, the life value carried by fetch-and-add requests, which the host must set after every engine reset (see Fetch-and-add)
+   * - 0x6038
+     - ``FETCH_ADD_SLOTS``
+     - RO
+     - 0
+     - busy fetch-and-add slots, port 0 in bits 7:0, port 1 in bits 15:8
+   * - 0x603C
+     - ``FETCH_ADD_SENT``
+     - RO
+     - 0
+     - fetch-and-add requests sent, both ports
+   * - 0x6040
+     - ``FETCH_ADD_SERVED``
+     - RO
+     - 0
+     - fetch-and-add requests executed by this node's atomic unit, any status
+   * - 0x6044
+     - ``FETCH_ADD_STALE``
+     - RO
+     - 0
+     - fetch-and-add responses dropped, both ports
 
 The host port answers each memory or doorbell request before it sends the next, so ``DMA_STATUS`` bit 0 reads 1 only while the engine still works on a request whose answer the port no longer waits for, after a time-out or a host-domain reset.
 
@@ -1846,6 +1877,18 @@ Two host requests therefore meet only after a time-out, as `Time-outs`_ gives, a
      - given in `Memory reset and operations`_
    * - a soft reset and traffic
      - Work in flight at the reset ends as `Reset behaviour`_ gives. The response to a ``SOFT_RESET`` write that resets the host domain may be lost, and the host then sends ``SYNC``.
+   * - a fetch-and-add and another write to its word (host write, deposit, copy, completion or event)
+     - The other write lands wholly before or wholly after the fetch-and-add, and which one is free. The word and the returned old value agree with that order.
+   * - two fetch-and-adds to one word, from one or both ports of one or both peers
+     - The atomic unit applies them one at a time, each port in arrival order and the ports in turn, so the word ends at the sum and the old values form one serial order.
+   * - a fetch-and-add and a read of its word (host read, send payload, copy)
+     - The read sees the value before or after the add, and the order is free.
+   * - a fetch-and-add and sends on one port
+     - The request leaves in its entry's place among the sends of its queue pair. A response leaves at the next message boundary, ahead of queued sends. The completion has no order against send completions.
+   * - a fetch-and-add response, the link acknowledge of its request and a ``PEER_EPOCH``
+     - The entry completes once, from its slot, as `Peer and engine resets`_ gives. The link acknowledge completes nothing.
+   * - fetch-and-add traffic and a port head waiting on a full unexpected list
+     - held until the head is served, as `Credit and waiting heads`_ gives
 
 Matching results
 ~~~~~~~~~~~~~~~~
@@ -1905,6 +1948,12 @@ An engine operation that asks for node memory while the domain is in reset waits
      - the message is not sent and completes with ``MEMORY_ERROR``, except in the service image for a message that starts on the link before its last read (one of more than 4,064 bytes that is not 32-byte aligned). That message is sent to its end with ``abort`` in its last frame, the peer completes its receive with ``REMOTE_ERROR``, and the send completes with ``MEMORY_ERROR`` once the peer has acknowledged it
    * - completion or event write
      - the entry is missing from its queue, its index is still used and ``WRITE_ERRORS`` rises
+   * - fetch-and-add at the target, read lost
+     - response ``MEMORY_ERROR``, the word is not written
+   * - fetch-and-add at the target, write lost
+     - response ``MEMORY_ERROR``, the word holds the old value or the sum
+   * - fetch-and-add at the requester, old-value write lost
+     - completion ``MEMORY_ERROR``, the add was applied once
 
 Limits
 ------
@@ -1918,6 +1967,7 @@ Limits
 - A doorbell carries 1 to 32 entries. The work-queue pool holds 2,048 entries for all queue pairs together, and a doorbell that does not fit is refused whole with ``QUEUE_FULL`` (see ``WQ_FREE``).
 - A completion queue holds at most ``size - 1`` unconsumed entries, and the event queue likewise. Beyond that entries are dropped as described in `Completion and event queues`_.
 - Each port keeps up to 31 sent messages waiting for acknowledgement, and its send channel starts no further message while that queue is full.
+- Each port has at most 8 fetch-and-adds in flight, and the peer's atomic unit serves about one million per second for both its ports (see the specification's Fetch-and-add section).
 
 Fetch-and-add
 -------------
