@@ -606,6 +606,8 @@ Units
 
 .. include:: spec/engine.rst
 
+.. include:: spec/fetch_add.rst
+
 .. include:: spec/shell.rst
 
 .. include:: spec/budgets.rst

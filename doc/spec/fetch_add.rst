@@ -1,0 +1,339 @@
+Fetch-and-add
+~~~~~~~~~~~~~
+
+A fetch-and-add adds a 64-bit operand to an aligned 64-bit word in the peer's node memory and returns the word's old value.
+It is built in the engine alone, so the shell netlist and its placement stay as released.
+The requester sends a request message with header opcode 1, the peer's atomic unit applies it, and the peer answers with a response message with header opcode 2.
+The link layer cuts both like any message, because it reads no opcode.
+The entry, message and completion formats, the statuses and the outcomes seen by the host are given in the Fetch-and-add section of the interface document.
+This section gives the design behind them.
+
+We keep three rules in mind throughout:
+
+- an add is applied at most once, and exactly once when its entry completes with ``OK``,
+- an entry completes exactly once, from its slot, whatever order its response, the link acknowledge of its request and a peer epoch arrive in,
+- the word and every returned old value agree with one serial order of the adds and the other writes to that word.
+
+Modules
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Role
+   * - queue-pair engine
+     - ``queue_pair_engine``
+     - reads all four words of an opcode 3 entry and checks its result address
+   * - send channels
+     - ``send_channel``
+     - allocate a slot, send the request in the entry's place among the queue pair's sends, inject responses at message boundaries
+   * - fetch-and-add tables
+     - ``fetch_add_table``, one per port
+     - 8 requester slots and the port's life and epoch state
+   * - receive channels
+     - ``receive_channel``
+     - pass requests to the atomic unit, check responses, write old values, apply the epoch marker
+   * - atomic unit
+     - ``atomic_unit``
+     - one for both ports: response slots, read, add, write, responses
+   * - SDRAM write arbiters
+     - ``memory_write_arbiter``
+     - hold writes to the atomic's burst, report the writes still unacknowledged
+   * - completion unit, DMA registers
+     - ``completion_unit``, ``dma_registers``
+     - two new event codes, the life register and the counters
+
+Requester
+^^^^^^^^^
+
+The host posts an opcode 3 entry on a send queue.
+The queue-pair engine reads all four words of such an entry, which adds two cycles to its scheduling (9 instead of 7).
+An entry whose result address is not 8-byte aligned or lies in the bounce region, or whose words hold an uncorrectable error, is handed on marked as a queue error.
+The engine does not check the remote address, because the target owns that memory map and checks it.
+While ``FETCH_ADD_LIFE`` reads zero after an engine reset, every opcode 3 entry is marked as a queue error.
+
+The send channel treats an opcode 3 entry as a job with no payload read, so it keeps its place among the sends of its queue pair.
+When the job reaches the streamer, the channel takes the lowest free slot of its port's table, waiting if all 8 are busy, and sends the 16-byte request.
+The slot keeps the result address, the queue pair, its send completion queue and the ``request_id``.
+The request carries the slot number, the slot's generation bit and the value of ``FETCH_ADD_LIFE``.
+The request enters the channel's queue of messages waiting for ``link_tx_done_valid`` like any message, and its done pulse completes nothing, whatever its status.
+A queue-error job is not sent and completes from that queue with ``QUEUE_ERROR`` in its turn, without a slot.
+
+Note that a job waiting for a free slot holds the sends behind it on that port, because the sends of a queue pair must stay in order.
+
+Responses reach the receive channel of the port in arrival order, behind every message that arrived before them.
+The receive channel does not offer opcode 1 or 2 headers to the matcher, but it takes them only in their turn, so they keep their place among the messages of the port, including one waiting at the port head.
+A response is accepted only when all of the following hold:
+
+- its ``life`` equals ``FETCH_ADD_LIFE``,
+- its slot is busy,
+- its generation bit equals the slot's,
+- the message is whole (neither cut by ``link_rx_error`` nor aborted).
+
+Otherwise it is dropped, ``FETCH_ADD_STALE`` counts it and the port raises ``FETCH_ADD_STALE`` unless that port's event is still waiting to be taken.
+An accepted response with status ``OK`` is written by the port's deposit writer as an 8-byte job at the result address, and the completion follows its acknowledge, with ``MEMORY_ERROR`` if the write failed.
+A response with an error status writes nothing and completes at once with that status.
+The slot is freed and its generation bit flips when its completion request is handed to the completion unit.
+
+Peer epoch at the requester
+"""""""""""""""""""""""""""
+
+When the engine takes a ``PEER_EPOCH`` event from a port, it records the write position of that port's receive buffer as the epoch marker.
+Frames delivered on ``link_rx`` before the event reached the engine lie ahead of the marker, and their responses are accepted as usual.
+When the receive channel has taken every message ahead of the marker, every busy slot of the port completes with ``PEER_RESET`` and length 0, frees and flips its generation.
+A second event before the first marker is reached moves the marker forward, and the slots fail once.
+
+A request can be taken by the link layer after its flush and before the event reaches the engine, a window of a few cycles.
+It then goes to the peer's new life, which applies it, while its slot fails at the marker.
+Its response arrives later with the old generation bit and is dropped, so the entry still completes once, with ``PEER_RESET``.
+A slot can flip back to that generation only by a later response, which the link delivers after this one, or by a later marker.
+A later marker needs another peer engine reset, which takes at least the peer's quiet time of 2,000 cycles, while an old frame left in the link layer's delivery ring reaches the receive buffer within about 40 cycles.
+The ring drains at one word per cycle whenever the receive buffer has room, and the buffer holds 1,024 words while the credit allows at most 128 units of 8 words, so it always has room for the committed frames.
+
+Own engine reset at the requester
+"""""""""""""""""""""""""""""""""
+
+An engine reset clears the slots, so nothing in the engine remembers which requests are still answered by the peer.
+The peer drops its queued requests and responses of our old life when it takes the ``PEER_EPOCH`` of our reset, but a response that it had already handed to the shell's boundary slice is taken by its link layer after the flush and delivered to our new life.
+A slot number and a generation bit cannot tell that response from one of the new life, so every request carries the life value that the host wrote into ``FETCH_ADD_LIFE`` after the reset, and a response with another life is dropped.
+The host must write a value that no earlier life of this engine used, and a 16-bit count of engine resets kept by the host will do.
+
+Target
+^^^^^^
+
+The receive channel takes a request in its turn and hands its header and two payload words to the atomic unit, waiting while the port's response slots are full.
+The atomic unit keeps 8 response slots per port, which is the requester's limit of requests in flight, so the slots are never full within one life of the requester and the atomic unit never waits for link credit.
+It serves one request at a time, the ports round robin and each port in arrival order.
+
+A request is checked first.
+A remote address with any of bits 2:0 or 63:27 set, or inside the bounce region, gives status ``QUEUE_ERROR`` with no memory access.
+Otherwise the unit does the following on the SDRAM channel that holds the word (address bit 10):
+
+#. It raises the hold of that channel's write arbiter with the word's 32-byte burst address.
+#. Two cycles later it samples the number of write requests that the arbiter has granted and that are not yet acknowledged, and it waits for that many acknowledges.
+#. It reads the burst, takes the word from data beat ``address[4:3]`` and adds the operand modulo 2\ :sup:`64`.
+#. It writes the sum as one burst with only the word's 8 bytes unmasked, and waits for its acknowledge.
+#. It drops the hold and stores the response (status and old value) in the request's response slot.
+
+The arbiter samples its grant a cycle ahead, so a grant already chosen when the hold rises still passes, and the two-cycle delay before the sample counts it.
+While the hold is up the arbiter grants no other client a write whose bursts cover the held burst (same 1 KB block, ``address <= burst <= address + bursts``), and other writes go on.
+Every write granted before the hold has landed before the read, and none granted after it lands before the atomic's write, so a host write, a deposit, a copy or a completion write to the word falls wholly before or wholly after the atomic.
+The atomic unit is a client of both arbiters of each channel, and its own write is never held.
+
+A failed read gives ``MEMORY_ERROR`` with nothing written, and a failed write gives ``MEMORY_ERROR`` with the word holding either value.
+A response with an error status carries an old value of zero.
+
+Responses go out at the next message boundary of their port, ahead of the messages queued in the send channel.
+The streamer checks for a waiting response each time it would start a message, and it never places one inside a message, whose frames must go back to back.
+A response takes a place in the channel's queue of messages waiting for ``link_tx_done_valid`` like any message, and its done pulse completes nothing.
+Its response slot is freed when its last beat is handed to the link layer.
+
+Peer epoch at the target
+""""""""""""""""""""""""
+
+When the engine takes a ``PEER_EPOCH`` event from a port, the atomic unit drops every request and response of that port that waits in its slots.
+A request that it is executing finishes its memory access, because the write may already be granted, and its response is then dropped.
+Requests of the old life still ahead of the port's epoch marker in the receive buffer are dropped when the receive channel takes them.
+A request of the old life that reaches the receive buffer after the marker is executed and its response is dropped by the requester's life check, so the add is applied once and its entry completed ``PEER_RESET``.
+
+Resets and errors
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Requester
+     - Target
+   * - peer engine reset, request not yet applied
+     - ``PEER_RESET`` at the epoch marker
+     - request lost or dropped, nothing applied
+   * - peer engine reset, request applied, response not yet taken
+     - ``PEER_RESET`` at the epoch marker, response dropped if it arrives
+     - add applied once
+   * - response taken before the marker
+     - completes with the response's status, then the marker finds the slot free
+     - add applied once
+   * - own engine reset at the requester
+     - slots lost with no completion, old responses dropped by ``life``
+     - old-life requests and responses dropped on its ``PEER_EPOCH``, an executing one finishes
+   * - own engine reset at the target
+     - ``PEER_RESET`` at the epoch marker
+     - a granted atomic write may or may not land
+   * - memory reset at the target during the read
+     - ``MEMORY_ERROR``
+     - nothing written
+   * - memory reset at the target during the write
+     - ``MEMORY_ERROR``
+     - the word holds the old value or the sum
+   * - memory reset at the requester during the old-value write
+     - ``MEMORY_ERROR``
+     - add applied once
+   * - memory domain in reset when the atomic wants the channel
+     - waits
+     - the read waits in the controller queue until initialization ends, with the hold up
+   * - full completion queue at the requester
+     - entry dropped and counted as for any completion, slot freed
+     -
+   * - retrain of either link domain
+     - nothing, the link replays
+     - nothing
+
+A ``PEER_RESET`` or ``MEMORY_ERROR`` entry therefore may or may not have had its add applied, and never twice.
+The link layer sends no DATA to a peer's life until it has heard epoch 1 from it, so a request taken by a life that is then reset is never delivered again to the next life, and the flush fails it instead.
+The atomicity argument needs exactly this guarantee, and the Murphi model below fails without it.
+
+Flow control and its limit
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Requests and responses share the port's link credits with all other messages, each costing one credit unit.
+A second credit class would change the link layer in the frozen shell.
+Both kinds wait in the receive buffer behind the messages ahead of them, so a port whose head waits on a full unexpected list holds all fetch-and-add traffic of that port, requests for this node and responses to it, until a receive is posted that lets the head go.
+The epoch marker of that port is also reached only then.
+The engine raises ``HEAD_WAITING`` when an arrival begins to wait, so that software can post receives, and ``MATCHER_LISTS`` shows the waiting bits.
+Note that a requester whose 8 slots are busy then also holds its sends on that port behind the waiting fetch-and-add job.
+
+Without the 8 response slots per port, two nodes that send each other fetch-and-adds could each fill the other's receive buffer with requests whose responses have no credit left.
+With them a request always finds a slot, so the receive channel keeps taking messages and the credits come back.
+
+Cycle figures
+^^^^^^^^^^^^^
+
+The atomic unit's service time with an idle controller and an open row is about 52 engine cycles, so one node serves about 0.96 M fetch-and-adds per second for both ports together.
+
+.. list-table:: Atomic unit, one request, unloaded
+   :header-rows: 1
+
+   * - Step
+     - Engine cycles
+   * - take the request and check the address
+     - 2
+   * - raise the hold and sample the unacknowledged writes
+     - 2
+   * - read request through the arbiter (grant a cycle ahead)
+     - 2
+   * - read round trip to the last data beat (two boundary registers each way, two crossing FIFOs, 9 memory cycles to the first word)
+     - 20
+   * - add and stage the write
+     - 1
+   * - write request and 4 data beats through the arbiter
+     - 6
+   * - acknowledge after the last data beat (crossing FIFO, write buffer fill at one beat per two memory cycles, 13 memory cycles from the WRITE decision, crossing FIFO back)
+     - 18
+   * - drop the hold and store the response
+     - 1
+   * - total
+     - 52
+
+Under load the unit also waits for the writes granted before its hold.
+At the rate target about one 8-burst deposit is outstanding on a channel, which adds about 50 cycles.
+The controller's write buffer (64 bursts) and crossing FIFO bound the writes ahead of the atomic to about 72 bursts, 580 memory cycles or 230 engine cycles, plus the reads that the scheduler places between write selections.
+A write held behind the atomic waits for the rest of its service, at most about 52 cycles after the writes ahead of it.
+
+.. list-table:: Request to completion, unloaded
+   :header-rows: 1
+
+   * - Step
+     - Engine cycles
+   * - queue-pair engine schedules the entry and reads its four words
+     - 9
+   * - send channel takes a slot and hands over three beats
+     - 6
+   * - link to the peer: link layer, 19 wire words (253 ns), both physical layers (about 0.5 us), commit and delivery, boundary registers
+     - 47
+   * - peer receive channel passes the request
+     - 4
+   * - atomic unit
+     - 52
+   * - response handed to the link layer
+     - 3
+   * - link back: 15 wire words (200 ns) and the same stages
+     - 43
+   * - receive channel checks the response, writes the old value and waits for its acknowledge
+     - 26
+   * - completion request and the completion unit's entry write handed to memory
+     - 8
+   * - total
+     - 198
+
+That is about 4.0 us, and the entry lands in memory about 18 cycles later.
+With 8 slots a port can keep about 2 M fetch-and-adds per second in flight, so the peer's atomic unit is the limit when both ports of one peer are loaded.
+
+At the rate target a 1% mix of fetch-and-adds adds about 10,700 requests and as many responses per second and node.
+Each is one frame of 19 or 15 wire words against 139 for a 256-byte message, so the link carries them in about 0.14% of its time, and the atomic unit is busy about 1.1% of the time.
+
+Size
+^^^^
+
+The limit is the smaller of 720 LUTs with one block RAM and a tenth of the DMA unit as synthesized.
+We synthesized the engine of 70acc0b with its hierarchy kept (``synth_ecp5 -nowidelut -noflatten`` after ``read_slang --keep-hierarchy``), which counts the DMA unit as the host, receive, send and copy channels, the four SDRAM arbiters and the DMA register block.
+Without the packet buffers (the receive and transmit buffers), it has 8,990 LUTs and 14 block RAMs in the compute image and 10,181 LUTs and 14 block RAMs in the service image, so a tenth is 899 and 1,018 LUTs and one block RAM.
+The limit is therefore 720 LUTs and one block RAM in both images.
+The flat engine of the flow has 18,510 LUTs against 20,854 with the hierarchy kept, so the measured growth in the flat netlist may come out about a tenth below the estimate.
+
+.. list-table:: Estimate of the growth, LUTs (``LUT4``), flops, carry cells and block RAM
+   :header-rows: 1
+
+   * - Unit
+     - LUTs
+     - Flops
+     - Carry
+     - Block RAM
+   * - queue-pair engine (words 2 and 3, result address checks)
+     - 40
+     - 10
+     -
+     -
+   * - send channels, two (request header, operand beat, response input on the data register, slot request)
+     - 190
+     - 20
+     -
+     -
+   * - fetch-and-add tables, two (8 slots of 57 bits in distributed RAM, busy and generation flops, life compare)
+     - 50
+     - 40
+     -
+     -
+   * - receive channels, two (opcode path, response checks, 8-byte deposit job, epoch marker)
+     - 110
+     - 40
+     -
+     -
+   * - atomic unit (response slots in one block RAM as 36-bit halves, state machine, round robin, address checks, adder)
+     - 220
+     - 300
+     - 32
+     - 1
+   * - write arbiters, two (atomic client, hold compare for six clients, outstanding count)
+     - 230
+     - 10
+     -
+     -
+   * - read arbiters, two (atomic client)
+     - 50
+     - 4
+     -
+     -
+   * - events and counters (two event sources, three counters, life register, register read)
+     - 60
+     - 130
+     - 48
+     -
+   * - total
+     - 950
+     - 554
+     - 80
+     - 1
+
+The estimate is above the limit.
+The largest items are the 64-bit data paths that the operation adds to existing multiplexers, about 64 LUTs each: the operand and the response beat on each port's ``link_tx`` data, and the atomic write data on each channel's write arbiter.
+These reductions are open to the RTL, in order of their saving:
+
+- The atomic write can be carried by the completion unit's write client, which already writes single masked bursts on both channels (saves about 80).
+- The write arbiters can hold every other write of the channel during an atomic instead of comparing each client's burst range (saves about 100). At a 1% mix the channel's writes are then held about 1.1% of the time. Under a stream of atomics each release must let at least one waiting write through, which keeps deposits moving at one 256-byte chunk per atomic.
+- The request's operand can reach the link through the response input of the data register instead of a path of its own (saves about 60).
+
+With all three the estimate is about 710 LUTs, with no margin.
+The figure that counts is the growth of the flat engine of both images from release 1.1, measured by synthesis.
