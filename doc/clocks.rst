@@ -298,7 +298,7 @@ The other units synchronize their resets as follows.
      - the receive MAC, and a flop one cycle later for the receive crossing FIFO
    * - ``host_port``
      - ``u_rx_chip_reset``
-     - ``chip_reset_engine``
+     - chip ``ethernet_rx`` copy
      - ``clk_ethernet_rx``
      - the receive-clock divider and the chip-reset input of the receive crossing FIFO
 

@@ -168,12 +168,12 @@ Domains whose clock lives in another unit receive the asynchronous request and s
      - ``reset_request_link_local[p]``
      - by the link port to ``clk_link_local[p]``
    * - chip
-     - ``chip_reset_engine``, ``chip_reset_memory``, ``chip_reset_request_memory[c]``
-     - ``clk_engine``, ``clk_memory``, and by SDRAM controller ``c`` to ``clk_memory``; board reset and lock only, for the ``*_chip_reset`` inputs of the crossing FIFOs
+     - ``chip_reset_engine``, ``chip_reset_memory``, ``chip_reset_request_memory[c]``, ``chip_reset_request_ethernet_rx``
+     - ``clk_engine``, ``clk_memory``, by SDRAM controller ``c`` to ``clk_memory`` and by the host port to ``clk_ethernet_rx``; board reset and lock only, for the ``*_chip_reset`` inputs of the crossing FIFOs and the receive-clock divider
 
 Every synchronizer takes its request from a copy of its own on the reference clock.
 A copy is two flops, set asynchronously by the domain's request and cleared on two reference edges after it falls, so a reset still asserts at once, and its release is a timed path from the copy to the synchronizer.
-The 16 copies are kept apart in synthesis, and the placer puts each beside its synchronizer, because one request net that reaches across the die took 9.0 to 13.7 ns and missed the crossing bound of one destination period (``runs/pnr_2971c2f.md``).
+The 17 copies are kept apart in synthesis, and the placer puts each beside its synchronizer, because one request net that reaches across the die took 9.0 to 13.7 ns and missed the crossing bound of one destination period (``runs/pnr_2971c2f.md``).
 The SDRAM channels take their memory and chip-memory requests as copies and synchronize them in the channel, so no memory-domain root crosses the die.
 
 The synchronizers in ``clock_reset`` are the roots of a reset tree.
