@@ -20,14 +20,23 @@ $(TESTLINK_BINARY): $(TESTLINK_PACKAGES) $(TESTLINK_RTL) $(TESTLINK_PRIMITIVES) 
 		--top-module link_port_bench --Mdir $(TESTLINK_BUILD)/verilator -o link_port_bench \
 		$(TESTLINK_PACKAGES) $(TESTLINK_RTL) $(TESTLINK_PRIMITIVES) $(TESTLINK_TB)
 
-# A copy of the link layer that raises no PEER_EPOCH for a fresh peer, for the negative run
+# A copy of the link layer with four planted faults for the negative runs: no PEER_EPOCH
+# for a fresh peer, a due ACK sent ahead of a frame written the cycle before, DATA sent
+# before the peer's epoch 1 is heard, and no abort bit on the wire. Each sed must change
+# its line, and each fault fails a different scenario.
 TESTLINK_PLANTED := $(TESTLINK_BUILD)/planted
 TESTLINK_PLANTED_BINARY := $(TESTLINK_PLANTED)/verilator/link_port_bench
 
 $(TESTLINK_PLANTED)/link_layer.sv: rtl/shell/link/link_layer.sv
 	@mkdir -p $(@D)
-	sed 's/if (new_epoch || peer_fresh)/if (new_epoch)/' $< > $@
-	! cmp -s $< $@
+	sed 's/if (new_epoch || peer_fresh)/if (new_epoch)/' $< > $@.1
+	! cmp -s $< $@.1
+	sed 's/((ack_due \&\& !data_unsettled) || repeat_due)/(ack_due || repeat_due)/' $@.1 > $@.2
+	! cmp -s $@.1 $@.2
+	sed 's/ \&\& peer_epoch != 4.d0 \&\& (!entry_new/ \&\& (!entry_new/' $@.2 > $@.3
+	! cmp -s $@.2 $@.3
+	sed '/header\[ABORT_BIT\] *= entry_abort;/d' $@.3 > $@
+	! cmp -s $@.3 $@
 
 $(TESTLINK_PLANTED_BINARY): $(TESTLINK_PACKAGES) $(TESTLINK_RTL) $(TESTLINK_PRIMITIVES) $(TESTLINK_TB) \
 		$(TESTLINK_PLANTED)/link_layer.sv
@@ -52,7 +61,8 @@ test-link-swapped: $(TESTLINK_BINARY)
 	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_BUILD)/short_swapped.log
 
 # A payload bit flipped under a good CRC, credit limits read 4 units low, a time-out and
-# the planted link layer must each fail the run.
+# the planted link layer must each fail the run, the planted copy once in each scenario
+# that its faults break.
 test-link-negative: $(TESTLINK_BINARY) $(TESTLINK_PLANTED_BINARY)
 	! $(TESTLINK_BINARY) +tests=escape +timeout_us=400 > $(TESTLINK_BUILD)/negative_escape.log 2>&1
 	@grep -q "^ERROR .* payload beat .* expected" $(TESTLINK_BUILD)/negative_escape.log
@@ -66,6 +76,13 @@ test-link-negative: $(TESTLINK_BINARY) $(TESTLINK_PLANTED_BINARY)
 	@grep -q "^FAIL power-up: one PEER_EPOCH on each port" $(TESTLINK_BUILD)/negative_epoch.log
 	@grep -q "^FAIL engine reset of both together: A raises PEER_EPOCH once" $(TESTLINK_BUILD)/negative_epoch.log
 	@grep -q "^[0-9]* passed, [1-9][0-9]* failed" $(TESTLINK_BUILD)/negative_epoch.log
+	! $(TESTLINK_PLANTED_BINARY) +tests=ack_ahead,abort,epoch_lost +timeout_us=1500 > $(TESTLINK_BUILD)/negative_fixes.log 2>&1
+	@grep -q "^FAIL ACK ahead of DATA: no ACK chosen while a written frame had credit" $(TESTLINK_BUILD)/negative_fixes.log
+	@grep -q "^FAIL abort: the abort bit is set in 7 frames each way" $(TESTLINK_BUILD)/negative_fixes.log
+	@grep -q "aborted but arrived without link_rx_error" $(TESTLINK_BUILD)/negative_fixes.log
+	@grep -q "^FAIL reset of B before A hears its epoch 1: A sent the life that it never heard" $(TESTLINK_BUILD)/negative_fixes.log
+	@grep -q "^ERROR .* B received message [0-9]* twice" $(TESTLINK_BUILD)/negative_fixes.log
+	@grep -q "^[0-9]* passed, [1-9][0-9]* failed" $(TESTLINK_BUILD)/negative_fixes.log
 
 # LONG RUNS
 # Every scenario with both clock signs, longer traffic, a damaged DATA frame in fifty and
@@ -80,3 +97,35 @@ test-link-long: $(TESTLINK_BINARY)
 		|| { tail -40 $(TESTLINK_BUILD)/long_swapped.log; exit 1; }
 	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_BUILD)/long_swapped.log
 	@grep -h "passed, .* failed" $(TESTLINK_BUILD)/long.log $(TESTLINK_BUILD)/long_swapped.log
+
+# LINK LAYER BEFORE THE CHANGE
+# The link layer of 7a90bd7, the commit before the ACK hold, the epoch-1 wait and the abort
+# bit, given the abort input unconnected inside. Each of the three scenarios must fail on it.
+TESTLINK_BEFORE_COMMIT := 7a90bd7
+TESTLINK_BEFORE := $(TESTLINK_BUILD)/before
+TESTLINK_BEFORE_BINARY := $(TESTLINK_BEFORE)/verilator/link_port_bench
+
+.PHONY: test-link-before
+
+$(TESTLINK_BEFORE)/link_layer.sv:
+	@mkdir -p $(@D)
+	git show $(TESTLINK_BEFORE_COMMIT):rtl/shell/link/link_layer.sv > $@.old
+	sed 's/^  input  logic        link_tx_last,$$/&\n  input  logic        link_tx_abort,/' $@.old > $@
+	! cmp -s $@.old $@
+
+$(TESTLINK_BEFORE_BINARY): $(TESTLINK_PACKAGES) $(TESTLINK_RTL) $(TESTLINK_PRIMITIVES) $(TESTLINK_TB) \
+		$(TESTLINK_BEFORE)/link_layer.sv
+	verilator --binary --timing -j 4 -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module link_port_bench --Mdir $(TESTLINK_BEFORE)/verilator -o link_port_bench \
+		$(TESTLINK_PACKAGES) $(filter-out rtl/shell/link/link_layer.sv,$(TESTLINK_RTL)) $(TESTLINK_BEFORE)/link_layer.sv \
+		$(TESTLINK_PRIMITIVES) $(TESTLINK_TB)
+
+test-link-before: $(TESTLINK_BEFORE_BINARY)
+	! $(TESTLINK_BEFORE_BINARY) +tests=ack_ahead +timeout_us=1000 > $(TESTLINK_BEFORE)/ack_ahead.log 2>&1
+	@grep -q "^FAIL ACK ahead of DATA: no ACK chosen while a written frame had credit" $(TESTLINK_BEFORE)/ack_ahead.log
+	! $(TESTLINK_BEFORE_BINARY) +tests=abort +timeout_us=1000 > $(TESTLINK_BEFORE)/abort.log 2>&1
+	@grep -q "aborted but arrived without link_rx_error" $(TESTLINK_BEFORE)/abort.log
+	! $(TESTLINK_BEFORE_BINARY) +tests=epoch_lost +timeout_us=1000 > $(TESTLINK_BEFORE)/epoch_lost.log 2>&1
+	@grep -q "^ERROR .* B received message [0-9]* twice" $(TESTLINK_BEFORE)/epoch_lost.log
+	@grep -h "^FAIL\|^ERROR\|ACK ahead of DATA: .*share\|passed, .* failed" $(TESTLINK_BEFORE)/ack_ahead.log \
+		$(TESTLINK_BEFORE)/abort.log $(TESTLINK_BEFORE)/epoch_lost.log

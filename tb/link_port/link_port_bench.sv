@@ -91,7 +91,7 @@ module link_port_bench;
   logic [1:0]  link_rx_valid, link_rx_ready = '0, link_rx_first, link_rx_last, link_rx_error;
   logic [63:0] link_rx_data [2];
   logic [3:0]  link_rx_free [2];
-  logic [1:0]  link_tx_valid = '0, link_tx_ready, link_tx_first = '0, link_tx_last = '0;
+  logic [1:0]  link_tx_valid = '0, link_tx_ready, link_tx_first = '0, link_tx_last = '0, link_tx_abort = '0;
   logic [63:0] link_tx_data [2];
   logic [1:0]  link_tx_done_valid, link_tx_done_status, link_up, link_event_valid;
   logic [7:0]  link_event_code [2];
@@ -144,6 +144,7 @@ module link_port_bench;
       .link_tx_data             (link_tx_data[s]),
       .link_tx_first            (link_tx_first[s]),
       .link_tx_last             (link_tx_last[s]),
+      .link_tx_abort            (link_tx_abort[s]),
       .link_tx_done_valid       (link_tx_done_valid[s]),
       .link_tx_done_status      (link_tx_done_status[s]),
       .link_up                  (link_up[s]),
@@ -222,6 +223,8 @@ module link_port_bench;
     bit      partial;
     bit      corrupt;              // a header or payload beat arrived wrong
     realtime delivered_time;
+    bit      abort;                // link_tx_abort goes with the final beat
+    bit      flagged;              // link_rx_error came with the final beat
   } message_t;
 
   message_t messages [2][MAX_MESSAGES];
@@ -261,12 +264,12 @@ module link_port_bench;
     return total;
   endfunction
 
-  function automatic int send(input int d, input int length, input int pause_beat = -1);
+  function automatic int send(input int d, input int length, input int pause_beat = -1, input bit abort = 0);
     int id = next_id[d]++;
     if (id >= MAX_MESSAGES) $fatal(1, "message table full");
     messages[d][id] = '{length: length, pause_beat: pause_beat, handed: 0, lost: 0, cancelled: 0,
                         handed_start: 0, handed_end: 0, done_status: -1, done_time: 0, delivered: 0,
-                        partial: 0, corrupt: 0, delivered_time: 0};
+                        partial: 0, corrupt: 0, delivered_time: 0, abort: abort, flagged: 0};
     send_queue[d].push_back(id);
     return id;
   endfunction
@@ -279,6 +282,62 @@ module link_port_bench;
     if (pick < 95) return $urandom_range(4095, 1025);
     return 4096;
   endfunction
+
+  // The beat that ends a frame: the header of an empty message, every 32nd payload beat and the last one.
+  function automatic bit closes_frame(input int length, input int beat);
+    if (beat == payload_beats(length)) return 1;
+    return beat > 0 && beat % 32 == 0;
+  endfunction
+
+  // STANDALONE ACK METER
+  // Counts ACK frames chosen while the next new DATA frame was written in an
+  // earlier cycle and had credit in both cycles before the choice. The choice
+  // is taken where the header enters the link layer's transmit queue. The
+  // meter assumes a run without replays, which its scenario checks.
+  bit          meter_on = 0;
+  realtime     written_time [2][$];
+  int          written_cost [2][$];
+  int          acks_chosen [2] = '{0, 0};
+  int          acks_ahead [2] = '{0, 0};
+  int          data_chosen [2] = '{0, 0};
+  logic [15:0] credit_before [2][2];
+  bit          header_next [2] = '{1, 1};
+
+  for (genvar s = 0; s < 2; s++) begin : meter
+    always @(posedge clk_engine[s]) begin
+      logic [64:0] word;
+      logic [15:0] credit;
+      word = side[s].port.layer.transmit_queue.push_data;
+      if (reset_engine[s] || !side[s].port.phy_up) begin
+        header_next[s] = 1;
+      end else if (side[s].port.layer.transmit_queue.push) begin
+        if (header_next[s] && meter_on) begin
+          credit = ($signed(credit_before[s][0]) < $signed(credit_before[s][1])) ? credit_before[s][0]
+                                                                                 : credit_before[s][1];
+          if (word[3:0] == 4'(TYPE_ACK)) begin
+            acks_chosen[s]++;
+            if (written_time[s].size() > 0 && written_time[s][0] < $realtime
+                && $signed(credit) >= $signed(16'(written_cost[s][0]))) begin
+              acks_ahead[s]++;
+              if (acks_ahead[s] <= 5)
+                $display("       %s chose an ACK at %0.3f us with a frame written %0.0f ns before and %0d credits",
+                         side_name[s], $realtime / 1.0e6, ($realtime - written_time[s][0]) / 1.0e3, $signed(credit));
+            end
+          end
+          if (word[3:0] == 4'(TYPE_DATA)) begin
+            data_chosen[s]++;
+            if (written_time[s].size() > 0) begin
+              void'(written_time[s].pop_front());
+              void'(written_cost[s].pop_front());
+            end
+          end
+        end
+        header_next[s] = word[64];
+      end
+      credit_before[s][1] = credit_before[s][0];
+      credit_before[s][0] = side[s].port.status_credits_available;
+    end
+  end
 
   // SENDERS
   int   sender_gap_percent [2] = '{0, 0};
@@ -304,6 +363,11 @@ module link_port_bench;
             awaiting[s].push_back(id);
           end
           if (current_beat[s] == messages[s][id].pause_beat) sender_paused[s] = 1'b1;
+          if (meter_on && closes_frame(messages[s][id].length, current_beat[s])) begin
+            written_time[s].push_back($realtime);
+            written_cost[s].push_back(frame_cost(messages[s][id].length,
+                                                 (current_beat[s] == 0) ? 0 : (current_beat[s] - 1) / 32));
+          end
           current_beat[s]++;
           if (current_beat[s] > payload_beats(messages[s][id].length)) begin
             messages[s][id].handed_end = $realtime;
@@ -321,10 +385,12 @@ module link_port_bench;
           link_tx_valid[s] <= 1'b1;
           link_tx_first[s] <= beat == 0;
           link_tx_last[s]  <= beat == payload_beats(messages[s][id].length);
+          link_tx_abort[s] <= messages[s][id].abort && beat == payload_beats(messages[s][id].length);
           link_tx_data[s]  <= (beat == 0) ? message_header(s, id)
                                           : payload_word(s, id, beat - 1, messages[s][id].length);
         end else begin
           link_tx_valid[s] <= 1'b0;
+          link_tx_abort[s] <= 1'b0;
         end
       end
     end
@@ -410,13 +476,13 @@ module link_port_bench;
   function automatic void take_beat(input int r);
     int d = 1 - r;
     logic [63:0] data = link_rx_data[r];
+    logic [63:0] expected;
     if (!in_message[r]) begin
       int id = int'(data[47:32]);
       if (!link_rx_first[r]) begin
         error($sformatf("%s beat %h outside a message without first", side_name[r], data));
         return;
       end
-      if (link_rx_error[r]) error($sformatf("%s header beat with error", side_name[r]));
       if (data[15:0] != 16'h0C0D || data[31:16] != 16'(d) || id >= next_id[d] || data[63:61] != 3'd0) begin
         error($sformatf("%s received an unknown header %h", side_name[r], data));
         return;
@@ -429,6 +495,8 @@ module link_port_bench;
       if (id <= last_delivered[r])
         error($sformatf("%s received message %0d after message %0d", side_name[r], id, last_delivered[r]));
       if (messages[d][id].delivered > 0) error($sformatf("%s received message %0d twice", side_name[r], id));
+      if (link_rx_error[r] && !(messages[d][id].abort && messages[d][id].length == 0))
+        error($sformatf("%s header beat of message %0d with error", side_name[r], id));
       last_delivered[r] = id;
       receive_id[r] = id;
       receive_beat[r] = 0;
@@ -437,7 +505,9 @@ module link_port_bench;
       int id = receive_id[r];
       int length = messages[d][id].length;
       if (link_rx_first[r]) error($sformatf("%s first inside message %0d", side_name[r], id));
-      if (link_rx_error[r]) begin
+      // An error on the final payload beat of an aborted message comes with all
+      // ones. Anywhere else it is the zero beat that closes a cut message.
+      if (link_rx_error[r] && !(messages[d][id].abort && receive_beat[r] + 1 == payload_beats(length))) begin
         if (!link_rx_last[r]) error($sformatf("%s error beat without last in message %0d", side_name[r], id));
         if (data != 64'd0) error($sformatf("%s error beat with data %h", side_name[r], data));
         if (receive_beat[r] == 0 || receive_beat[r] % 32 != 0)
@@ -447,10 +517,12 @@ module link_port_bench;
         return;
       end
       receive_beat[r]++;
-      if (data != payload_word(d, id, receive_beat[r] - 1, length)) begin
+      expected = payload_word(d, id, receive_beat[r] - 1, length);
+      if (link_rx_error[r]) expected = '1;
+      if (data != expected) begin
         messages[d][id].corrupt = 1'b1;
         error($sformatf("%s message %0d payload beat %0d is %h, expected %h", side_name[r], id, receive_beat[r],
-                        data, payload_word(d, id, receive_beat[r] - 1, length)));
+                        data, expected));
       end
     end
 
@@ -468,6 +540,7 @@ module link_port_bench;
       if (beat == beats) begin
         messages[d][id].delivered++;
         messages[d][id].delivered_time = $realtime;
+        messages[d][id].flagged = link_rx_error[r];
         in_message[r] = 1'b0;
       end
     end
@@ -515,6 +588,7 @@ module link_port_bench;
   int      tracker_limit [2];
   int      tracker_acknowledge [2];
   int      frames_seen [2][16];
+  int      abort_frames [2] = '{0, 0};
   realtime first_frame_after [2];
   logic    [63:0] first_header_after [2];
   bit      watch_first_frame [2] = '{0, 0};
@@ -531,6 +605,11 @@ module link_port_bench;
       header = frame_header[d];
       frame_type = int'(header[3:0]);
       frames_seen[d][frame_type]++;
+      if (header[6]) begin
+        abort_frames[d]++;
+        if (frame_type != TYPE_DATA || !header[5])
+          error($sformatf("%s sent the abort bit in a frame that is not a last DATA frame (%h)", side_name[d], header));
+      end
       tracker_limit[1 - d] = int'(header[47:32]);
       tracker_acknowledge[1 - d] = int'(header[31:20]);
       if (header[60:57] == 4'd0) begin
@@ -716,6 +795,8 @@ module link_port_bench;
         if (m.delivered > 1) problem = "delivered more than once";
         else if (m.corrupt) problem = "arrived with a damaged header or payload";
         else if (m.partial && !m.lost) problem = "cut with an error while its sender kept running";
+        else if (m.delivered > 0 && m.flagged != m.abort)
+          problem = m.abort ? "aborted but arrived without link_rx_error" : "arrived with link_rx_error on its final beat";
         else if (m.lost) problem = "";
         else if (!m.handed) problem = "never handed over";
         else if (m.done_status < 0) problem = "no done pulse";
@@ -848,6 +929,51 @@ module link_port_bench;
             $sformatf("%s: every damaged frame is counted as a CRC error (%0d)", name,
                       wire_ab.data_damaged + wire_ba.data_damaged));
     end
+  endtask
+
+  // Both ways busy, with the writers paced near the wire rate so that frames
+  // close just as header slots open. No ACK may go ahead of a written frame.
+  task automatic scenario_ack_ahead(input int count);
+    realtime start;
+    real     window_us;
+    real     words;
+    bit      reached;
+    int      acks_at [2];
+    open_scenario();
+    mark_counters();
+    sender_gap_percent = '{60, 60};
+    acks_at = '{frames_seen[0][TYPE_ACK], frames_seen[1][TYPE_ACK]};
+    for (int s = 0; s < 2; s++) begin
+      acks_chosen[s] = 0;
+      acks_ahead[s] = 0;
+      data_chosen[s] = 0;
+      written_time[s].delete();
+      written_cost[s].delete();
+    end
+    meter_on = 1;
+    start = $realtime;
+    for (int i = 0; i < count; i++) begin
+      void'(send(0, random_length()));
+      void'(send(1, random_length()));
+    end
+    wait_quiet(200.0 + 30.0 * count, reached);
+    meter_on = 0;
+    window_us = ($realtime - start) / 1.0e6;
+    words = window_us * 75.0;
+    settle("ACK ahead of DATA", 10.0);
+    sender_gap_percent = '{0, 0};
+    measure_counters();
+    $display("       ACK ahead of DATA: %0.1f us, DATA frames chosen %0d and %0d, ACK frames %0d and %0d, %0d and %0d of them ahead of a written frame",
+             window_us, data_chosen[0], data_chosen[1], acks_chosen[0], acks_chosen[1], acks_ahead[0],
+             acks_ahead[1]);
+    $display("       ACK ahead of DATA: wire share of ACK frames %0.3f%% and %0.3f%%, of those ahead of a written frame %0.3f%% and %0.3f%%",
+             100.0 * 7 * (frames_seen[0][TYPE_ACK] - acks_at[0]) / words, 100.0 * 7 * (frames_seen[1][TYPE_ACK] - acks_at[1]) / words,
+             100.0 * 7 * acks_ahead[0] / words, 100.0 * 7 * acks_ahead[1] / words);
+    check(grown[0][FRAMES_REPLAYED] == 0 && grown[1][FRAMES_REPLAYED] == 0 && grown[0][NAKS_SENT] == 0
+          && grown[1][NAKS_SENT] == 0, "ACK ahead of DATA: no NAK and no replay, as the meter assumes");
+    check(acks_ahead[0] == 0 && acks_ahead[1] == 0,
+          $sformatf("ACK ahead of DATA: no ACK chosen while a written frame had credit (%0d %0d)", acks_ahead[0],
+                    acks_ahead[1]));
   endtask
 
   task automatic scenario_lengths();
@@ -1316,6 +1442,126 @@ module link_port_bench;
           $sformatf("%s: no PEER_EPOCH", name));
   endtask
 
+  // Aborted and whole messages side by side, then aborted messages whose last
+  // frame is damaged (NAK) or lost (replay timeout).
+  task automatic scenario_abort();
+    int lengths [7] = '{0, 8, 100, 256, 257, 1000, 4096};
+    int ids [$];
+    int id;
+    int naks;
+    bit reached;
+    int wrong = 0;
+    int aborts_at [2] = '{abort_frames[0], abort_frames[1]};
+    open_scenario();
+    mark_counters();
+    foreach (lengths[i]) begin
+      ids.push_back(send(0, lengths[i], -1, i % 2 == 0));
+      ids.push_back(send(1, lengths[6 - i], -1, i % 2 == 1));
+      ids.push_back(send(0, lengths[i], -1, i % 2 == 1));
+      ids.push_back(send(1, lengths[6 - i], -1, i % 2 == 0));
+    end
+    wait_quiet(200.0, reached);
+    check(abort_frames[0] - aborts_at[0] == 7 && abort_frames[1] - aborts_at[1] == 7,
+          $sformatf("abort: the abort bit is set in 7 frames each way, one per aborted message (%0d %0d)",
+                    abort_frames[0] - aborts_at[0], abort_frames[1] - aborts_at[1]));
+    foreach (ids[i]) begin
+      message_t m = messages[(i % 2 == 0) ? 0 : 1][ids[i]];
+      if (m.delivered != 1 || m.flagged != m.abort || m.done_status != 0) wrong++;
+    end
+    check(reached && wrong == 0,
+          $sformatf("abort: 14 aborted messages arrive with link_rx_error on their final beat and 14 others without (%0d wrong)",
+                    wrong));
+
+    naks = frames_seen[1][TYPE_NAK];
+    wire_ab.data_damaged = 0;
+    wire_ab.arm(ARM_DAMAGE_DATA, 1, 3);
+    id = send(0, 1000, -1, 1);
+    wait_quiet(100.0, reached);
+    check(wire_ab.data_damaged == 1 && frames_seen[1][TYPE_NAK] > naks && messages[0][id].delivered == 1
+          && messages[0][id].flagged && messages[0][id].done_status == 0,
+          "abort: an aborted message whose last frame is damaged is replayed after a NAK and still arrives with the error");
+
+    wire_ab.data_dropped = 0;
+    wire_ab.arm(ARM_DROP_LAST_DATA);
+    id = send(0, 1000, -1, 1);
+    wait_quiet(100.0, reached);
+    check(wire_ab.data_dropped == 1 && messages[0][id].delivered == 1 && messages[0][id].flagged
+          && messages[0][id].done_status == 0,
+          "abort: an aborted message whose last frame is lost is replayed on the timeout and still arrives with the error");
+
+    wire_ab.data_dropped = 0;
+    wire_ab.arm(ARM_DROP_LAST_DATA);
+    id = send(0, 200, -1, 1);
+    wait_quiet(100.0, reached);
+    check(wire_ab.data_dropped == 1 && messages[0][id].delivered == 1 && messages[0][id].flagged
+          && messages[0][id].done_status == 0,
+          "abort: an aborted single-frame message lost whole is replayed and still arrives with the error");
+    measure_counters();
+    check(grown[0][FRAMES_REPLAYED] > 0 && grown[0][TIMEOUTS] == 2,
+          $sformatf("abort: A replayed %0d frames, 2 of them on the replay timeout (%0d)", grown[0][FRAMES_REPLAYED],
+                    grown[0][TIMEOUTS]));
+    settle("abort", 100.0);
+  endtask
+
+  // B is reset, comes up against the survivor A, closes its handshake and is
+  // reset again 0.6 us later, while every frame that it sends with epoch 1 is
+  // lost. A must send that life nothing, and its sends go to the next life once.
+  task automatic scenario_epoch_lost();
+    string   name = "reset of B before A hears its epoch 1";
+    int      early_id;
+    int      before_ids [$];
+    int      after_ids [$];
+    int      lost_id;
+    int      lengths [4] = '{0, 64, 300, 1000};
+    int      delivered_early = 0;
+    int      wrong = 0;
+    realtime released, up;
+    real     taken;
+    open_scenario();
+    engine_reset(1, 60);
+    released = $realtime;
+    wire_ba.drop_epoch_one = 1;
+    wire_ba.epoch_one_dropped = 0;
+    early_id = send(0, 500);
+
+    // B's next life starts an epoch at A, which then takes new sends
+    while (peer_epoch_events[0] == peer_epoch_at_open[0] && $realtime - released < 150.0e6) wait_us(0.1);
+    foreach (lengths[i]) before_ids.push_back(send(0, lengths[i]));
+    lost_id = send(1, 0);
+    while (!link_up[1] && $realtime - released < 200.0e6) #(10_000);
+    up = $realtime;
+    wait_us(0.6);
+    foreach (before_ids[i]) delivered_early += messages[0][before_ids[i]].delivered;
+    engine_reset(1, 60);
+    released = $realtime;
+    foreach (lengths[i]) after_ids.push_back(send(0, lengths[i]));
+    wait_us(20.0);
+    wire_ba.drop_epoch_one = 0;
+
+    wait_link_up(150.0, taken);
+    settle(name, 300.0);
+    check(up < released && wire_ba.epoch_one_dropped > 0,
+          $sformatf("%s: B closed its handshake and %0d of its epoch-1 frames were lost", name, wire_ba.epoch_one_dropped));
+    check(delivered_early == 0, $sformatf("%s: A sent the life that it never heard at epoch 1 no message (%0d delivered)",
+                                          name, delivered_early));
+    foreach (before_ids[i]) begin
+      message_t m = messages[0][before_ids[i]];
+      if (m.delivered != 1 || m.done_status != 0) wrong++;
+    end
+    foreach (after_ids[i]) begin
+      message_t m = messages[0][after_ids[i]];
+      if (m.delivered != 1 || m.done_status != 0) wrong++;
+    end
+    check(wrong == 0, $sformatf("%s: A's 8 later sends reach B's next life once each and complete with status 0 (%0d wrong)",
+                                name, wrong));
+    check(messages[0][early_id].done_status == 1 && messages[0][early_id].delivered == 0,
+          $sformatf("%s: A's send from before B's first reset fails with status 1 (status %0d)", name,
+                    messages[0][early_id].done_status));
+    check(peer_epoch_events[0] == peer_epoch_at_open[0] + 1 && peer_epoch_events[1] == peer_epoch_at_open[1],
+          $sformatf("%s: A raises PEER_EPOCH once for the two resets and B none (%0d %0d)", name,
+                    peer_epoch_events[0] - peer_epoch_at_open[0], peer_epoch_events[1] - peer_epoch_at_open[1]));
+  endtask
+
   // A payload bit flipped under a matching CRC must be caught by the stream check.
   task automatic scenario_escape();
     int id;
@@ -1339,10 +1585,10 @@ module link_port_bench;
 
   // A misspelt name would select nothing, so every name must be known.
   function automatic void check_test_list();
-    string known [24] = '{"traffic", "lengths", "blocking", "crc", "lost_start", "lost_nak", "credit", "stall", "small",
+    string known [27] = '{"traffic", "lengths", "blocking", "crc", "lost_start", "lost_nak", "credit", "stall", "small",
                           "clock_stop", "clock_stop_long", "link_rx_a", "link_local_a", "link_rx_b", "link_local_b",
                           "engine_b", "engine_a", "engine_retrain", "engine_both", "engine_both_apart", "engine_random",
-                          "link_random", "traffic_end", "escape"};
+                          "link_random", "traffic_end", "escape", "ack_ahead", "abort", "epoch_lost"};
     string name = "";
     for (int i = 0; i <= test_list.len(); i++) begin
       if (i == test_list.len() || test_list[i] == ",") begin
@@ -1362,6 +1608,7 @@ module link_port_bench;
     check_test_list();
     power_up();
     if (selected("traffic"))         scenario_traffic("traffic", traffic_messages);
+    if (selected("ack_ahead"))       scenario_ack_ahead(traffic_messages);
     if (selected("lengths"))         scenario_lengths();
     if (selected("blocking"))        scenario_blocking();
     if (selected("crc"))             scenario_crc_error();
@@ -1381,6 +1628,8 @@ module link_port_bench;
     if (selected("engine_retrain"))  scenario_engine_reset(1, 0, 1);
     if (selected("engine_both"))     scenario_engine_both(0.0);
     if (selected("engine_both_apart")) scenario_engine_both(5.0);
+    if (selected("abort"))           scenario_abort();
+    if (selected("epoch_lost"))      scenario_epoch_lost();
     if (selected("engine_random"))   scenario_engine_random();
     if (selected("link_random", long_run)) scenario_link_random();
     if (selected("traffic_end", long_run)) scenario_traffic("traffic after faults", traffic_messages);

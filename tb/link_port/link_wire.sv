@@ -98,7 +98,9 @@ module link_wire
   int          arm_skip = 0;                // matching frames let through first
   logic        tolerate_cut = 1'b0;         // a retrain may cut a frame on the wire
   logic        drop_acks = 1'b0;            // destroys the start word of every ACK while set
+  logic        drop_epoch_one = 1'b0;       // destroys the start word of every frame with epoch 1 while set
   int          acks_dropped = 0;
+  int          epoch_one_dropped = 0;
   int          naks_dropped = 0;
   int          data_dropped = 0;
   int          data_damaged = 0;
@@ -264,6 +266,10 @@ module link_wire
         crc_altered = crc_word(crc_altered, word);
         word_index++;
         if (word_index == 1) decide_on_start(word);
+        if (word_index == 4 && drop_epoch_one && header[60:57] == 4'd1 && !dropping) begin
+          dropping = 1'b1;
+          flip_word(start_slot, 16'hFFFF);
+        end
         if (word_index == 4) begin
           logic [3:0] frame_type = header[3:0];
           logic [8:0] payload_length = header[56:48];
@@ -347,6 +353,7 @@ module link_wire
       else if (crc_errors++ < 5) report($sformatf("frame %h sent with CRC %h, expected %h", header, crc_received, expected));
     end
     if (dropping) begin
+      if (header[60:57] == 4'd1 && drop_epoch_one) epoch_one_dropped++;
       if (frame_type == TYPE_ACK)  acks_dropped++;
       if (frame_type == TYPE_NAK)  naks_dropped++;
       if (frame_type == TYPE_DATA) data_dropped++;
