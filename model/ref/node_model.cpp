@@ -568,7 +568,7 @@ void Node::complete(int queue, CompletionEntry entry)
 }
 
 void Node::deposit(int port, const MessageHeader &header, const std::vector<uint8_t> &payload,
-                   const Descriptor &descriptor)
+                   const Descriptor &descriptor, bool aborted)
 {
     size_t bytes = std::min<size_t>(header.length, descriptor.length);
     bytes = std::min(bytes, payload.size());
@@ -577,7 +577,7 @@ void Node::deposit(int port, const MessageHeader &header, const std::vector<uint
 
     CompletionEntry entry;
     entry.opcode = COMPLETION_RECEIVE;
-    entry.status = header.length > descriptor.length ? STATUS_TRUNCATED : STATUS_OK;
+    entry.status = aborted ? STATUS_REMOTE_ERROR : header.length > descriptor.length ? STATUS_TRUNCATED : STATUS_OK;
     entry.request_id = descriptor.request_id;
     entry.tag = header.tag;
     entry.source = header.source;
@@ -619,14 +619,14 @@ Outcome Node::post_receive(int queue_pair, int completion_queue, const WorkEntry
     switch (outcome.kind) {
     case ResultKind::post_hit: {
         Bounce &message = bounce_.at(outcome.slot);
-        deposit(message.port, message.header, message.payload, receive.descriptor);
+        deposit(message.port, message.header, message.payload, receive.descriptor, message.aborted);
         copies_.push_back(outcome.slot);
         break;
     }
     case ResultKind::post_took_head: {
         Held held = *held_[outcome.port];
         held_[outcome.port].reset();
-        deposit(outcome.port, held.header, held.payload, receive.descriptor);
+        deposit(outcome.port, held.header, held.payload, receive.descriptor, held.aborted);
         break;
     }
     case ResultKind::post_list_full: {
@@ -645,19 +645,26 @@ Outcome Node::post_receive(int queue_pair, int completion_queue, const WorkEntry
     return outcome;
 }
 
-Outcome Node::message_arrives(int port, const MessageHeader &header, const std::vector<uint8_t> &payload)
+// An aborted message arrives whole with its final beat replaced by all ones, and the receive
+// that takes it completes with REMOTE_ERROR.
+Outcome Node::message_arrives(int port, const MessageHeader &header, const std::vector<uint8_t> &given,
+                              bool aborted)
 {
+    std::vector<uint8_t> payload = given;
+    if (aborted && !payload.empty())
+        for (size_t i = 8 * ((payload.size() - 1) / 8); i < payload.size(); i++)
+            payload[i] = 0xFF;
     Outcome outcome = matcher.arrive(port, header.pack());
     switch (outcome.kind) {
     case ResultKind::arrival_hit:
-        deposit(port, header, payload, outcome.descriptor);
+        deposit(port, header, payload, outcome.descriptor, aborted);
         break;
     case ResultKind::arrival_unexpected:
-        memory.write(BOUNCE_BASE + uint32_t(SLOT_BYTES) * uint32_t(outcome.slot), payload);
-        bounce_[outcome.slot] = Bounce{header, port, payload};
+        memory.write(bounce_address(outcome.slot), payload);
+        bounce_[outcome.slot] = Bounce{header, port, payload, aborted};
         break;
     case ResultKind::waiting:
-        held_[port] = Held{header, payload};
+        held_[port] = Held{header, payload, aborted};
         break;
     default:
         break;
@@ -709,11 +716,11 @@ void Node::settle_heads()
         Held held = *held_[port];
         if (outcome.kind == ResultKind::arrival_hit) {
             held_[port].reset();
-            deposit(port, held.header, held.payload, outcome.descriptor);
+            deposit(port, held.header, held.payload, outcome.descriptor, held.aborted);
         } else if (outcome.kind == ResultKind::arrival_unexpected) {
             held_[port].reset();
-            memory.write(BOUNCE_BASE + uint32_t(SLOT_BYTES) * uint32_t(outcome.slot), held.payload);
-            bounce_[outcome.slot] = Bounce{held.header, port, held.payload};
+            memory.write(bounce_address(outcome.slot), held.payload);
+            bounce_[outcome.slot] = Bounce{held.header, port, held.payload, held.aborted};
         }
     }
 }
@@ -744,17 +751,19 @@ std::vector<Frame> Node::send(int port, int queue_pair, int completion_queue, co
 }
 
 // Send completions carry no tag or source, because those fields are defined for receives only.
-void Node::send_done(int port, bool peer_reset)
+// A send whose payload read failed completes with MEMORY_ERROR, whether it was aborted on the
+// link or not sent at all.
+void Node::send_done(int port, bool peer_reset, bool memory_error)
 {
     if (pending_sends_[port].empty())
         return;
     PendingSend pending = pending_sends_[port].front();
     pending_sends_[port].pop_front();
-    if (pending.entry.unsignaled && !peer_reset)
+    if (pending.entry.unsignaled && !peer_reset && !memory_error)
         return;
     CompletionEntry entry;
     entry.opcode = COMPLETION_SEND;
-    entry.status = peer_reset ? STATUS_PEER_RESET : STATUS_OK;
+    entry.status = memory_error ? STATUS_MEMORY_ERROR : peer_reset ? STATUS_PEER_RESET : STATUS_OK;
     entry.request_id = pending.entry.request_id;
     entry.length = pending.entry.length;
     entry.context_id = pending.entry.context_id;

@@ -26,8 +26,11 @@ struct VariantConfig {
 };
 
 constexpr uint64_t STAMP_LAST = (uint64_t(1) << 48) - 1;
-constexpr uint32_t BOUNCE_BASE = 0x7800000;
+constexpr uint32_t BOUNCE_BASE = 0x7600000;
 constexpr int SLOT_BYTES = 4096;
+constexpr int SLOT_STRIDE = 5120;      // alternates the starting SDRAM channel with the slot number
+
+inline uint32_t bounce_address(int slot) { return BOUNCE_BASE + uint32_t(SLOT_STRIDE) * uint32_t(slot); }
 constexpr int MAX_MESSAGE = 4096;
 constexpr int FRAME_PAYLOAD_MAX = 256;
 constexpr int CREDIT_UNIT_BYTES = 64;
@@ -116,6 +119,7 @@ constexpr uint8_t STATUS_PEER_RESET = 2;
 constexpr uint8_t STATUS_LIST_FULL = 3;
 constexpr uint8_t STATUS_MEMORY_ERROR = 4;
 constexpr uint8_t STATUS_QUEUE_ERROR = 5;
+constexpr uint8_t STATUS_REMOTE_ERROR = 6;
 
 // LINK FRAMES
 struct LinkHeader {
@@ -311,13 +315,14 @@ public:
 
     // RECEIVE SIDE
     Outcome post_receive(int queue_pair, int completion_queue, const WorkEntry &entry);
-    Outcome message_arrives(int port, const MessageHeader &header, const std::vector<uint8_t> &payload);
+    Outcome message_arrives(int port, const MessageHeader &header, const std::vector<uint8_t> &payload,
+                            bool aborted = false);
     void message_cut(int port, const MessageHeader &header, size_t received_bytes);
     void finish_copies();
 
     // SEND SIDE
     std::vector<Frame> send(int port, int queue_pair, int completion_queue, const WorkEntry &entry);
-    void send_done(int port, bool peer_reset);
+    void send_done(int port, bool peer_reset, bool memory_error = false);
 
     Matcher matcher;
     NodeMemory memory;
@@ -335,14 +340,16 @@ private:
         MessageHeader header;
         int port;
         std::vector<uint8_t> payload;
+        bool aborted;
     };
     struct Held {
         MessageHeader header;
         std::vector<uint8_t> payload;
+        bool aborted;
     };
 
     void deposit(int port, const MessageHeader &header, const std::vector<uint8_t> &payload,
-                 const Descriptor &descriptor);
+                 const Descriptor &descriptor, bool aborted);
     void complete(int queue, CompletionEntry entry);
     void settle_heads();
 

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstring>
 
 #include "node_model.hpp"
@@ -189,7 +190,7 @@ static void bounce_and_copy()
     auto payload = pattern(1000, 3);
     Outcome early = node.message_arrives(0, message(6, 1, 1, 1000), payload);
     CHECK(early.kind == ResultKind::arrival_unexpected);
-    uint32_t bounce = BOUNCE_BASE + uint32_t(SLOT_BYTES) * uint32_t(early.slot);
+    uint32_t bounce = bounce_address(early.slot);
     CHECK(node.memory.read(bounce, 1000) == payload);
 
     Outcome hit = node.post_receive(5, 0, receive_entry(6, 1, 1, 0x8000, 4096, 7));
@@ -307,12 +308,37 @@ static void limits()
     CHECK(node.matcher.unexpected_count() == 2048);
 }
 
+static void aborted_messages()
+{
+    Node node(VariantConfig::compute());
+    node.configure_queue(0, 0x200000, 4);
+    CHECK(bounce_address(0) == 0x7600000 && bounce_address(1) == 0x7601400);
+    CHECK(bounce_address(2047) + SLOT_BYTES <= 0x8000000);
+    CHECK(((bounce_address(6) >> 10) & 1) == 0 && ((bounce_address(7) >> 10) & 1) == 1);
+
+    auto payload = pattern(300, 4);
+    node.post_receive(1, 0, receive_entry(3, 1, 1, 0x4000, 4096, 0x1111));
+    node.message_arrives(0, message(3, 1, 1, 300), payload, true);
+    CHECK(node.completions.back().entry.status == STATUS_REMOTE_ERROR);
+    CHECK(node.completions.back().entry.length == 300);
+    auto written = node.memory.read(0x4000, 300);
+    CHECK(std::equal(payload.begin(), payload.begin() + 296, written.begin()));
+    CHECK(written[296] == 0xFF && written[299] == 0xFF);
+
+    Outcome early = node.message_arrives(1, message(4, 1, 1, 100), pattern(100, 5), true);
+    CHECK(early.kind == ResultKind::arrival_unexpected);
+    node.post_receive(1, 0, receive_entry(4, 1, 1, 0x6000, 64, 0x2222));
+    CHECK(node.completions.back().entry.status == STATUS_REMOTE_ERROR);
+    CHECK(node.completions.back().entry.length == 64 && node.completions.back().entry.port == 1);
+}
+
 int main()
 {
     formats();
     frames();
     deposits();
     bounce_and_copy();
+    aborted_messages();
     queue_wrap();
     sends();
     limits();

@@ -31,6 +31,7 @@ module completion_unit
 
   // MATCHER STAMP PRESET
   output logic        stamp_preset_valid,
+  input  logic        stamp_preset_ready,
   output logic [47:0] stamp_preset,
 
   // REGISTERS 0x7000
@@ -98,6 +99,7 @@ module completion_unit
   logic overflow_event_valid;
   event_request_t overflow_event;
   logic [63:0] overflow_pending;        // queues whose first drop still needs its event
+  logic [63:0] overflow_queued;         // queues with an overflow event in the event FIFO
   logic [5:0]  overflow_next;
 
   assign event_inputs_valid = {overflow_event_valid, event_valid};
@@ -301,16 +303,27 @@ module completion_unit
   assign drop = !measured_good || measured_full;
   assign completion_pop = state == DECIDE && !serving_event && drop ||
                           (state == UPDATE || state == SECOND) && !serving_event && written;
-  assign event_pop = state == DECIDE && serving_event && drop || state == UPDATE && serving_event && written;
+  // An overflow event whose queue was cleared or set up again after the drop
+  // is dropped when the writer reaches it.
+  logic register_take, overflow_head, overflow_cancel;
+  logic [5:0] overflow_queue;
+
+  assign register_take   = register_request && register_armed && !stamp_preset_valid;
+  assign overflow_head   = event_head.code == EVENT_COMPLETION_OVERFLOW && event_head.unit == UNIT_COMPLETIONS;
+  assign overflow_queue  = event_head.argument[5:0];
+  assign overflow_cancel = overflow_head && !overflow_pending[overflow_queue];
+
+  assign event_pop = state == DECIDE && serving_event && drop || state == UPDATE && serving_event && written ||
+                     state == IDLE && !register_take && event_head_valid && overflow_cancel;
 
   assign stamp_preset = {preset_high, preset_low};
 
   // OVERFLOW EVENTS
   // The lowest pending queue is found in two levels of eight and registered,
   // because a plain loop over 64 queues maps to a chain of 64 muxes. The
-  // registered choice may be a cycle old, which is safe because a raised
-  // event stays valid for at least two cycles and no other logic clears a
-  // pending bit.
+  // registered choice may be a cycle old. A raised event stays valid for at
+  // least two cycles, so it is never raised twice, and one raised for a
+  // queue cleared in that cycle is cancelled when the writer reaches it.
   function automatic logic [2:0] first_of_eight(input logic [7:0] bits);
     first_of_eight = 3'd0;
     for (int b = 7; b >= 0; b--)
@@ -318,13 +331,16 @@ module completion_unit
         first_of_eight = 3'(b);
   endfunction
 
-  logic [7:0] pending_groups;
-  logic [2:0] pending_group;
-  logic       overflow_any;
+  logic [63:0] overflow_owed;
+  logic [7:0]  pending_groups;
+  logic [2:0]  pending_group;
+  logic        overflow_any;
+
+  assign overflow_owed = overflow_pending & ~overflow_queued;
 
   always_comb begin
     for (int g = 0; g < 8; g++)
-      pending_groups[g] = |overflow_pending[8*g +: 8];
+      pending_groups[g] = |overflow_owed[8*g +: 8];
     pending_group = first_of_eight(pending_groups);
   end
 
@@ -333,7 +349,7 @@ module completion_unit
       overflow_next <= '0;
       overflow_any  <= 1'b0;
     end else begin
-      overflow_next <= {pending_group, first_of_eight(overflow_pending[8*pending_group +: 8])};
+      overflow_next <= {pending_group, first_of_eight(overflow_owed[8*pending_group +: 8])};
       overflow_any  <= |pending_groups;
     end
   end
@@ -366,6 +382,7 @@ module completion_unit
       overflow_event_valid <= 1'b0;
       overflow_event <= '0;
       overflow_pending <= '0;
+      overflow_queued <= '0;
       register_queue <= '0;
       preset_low <= '0;
       preset_high <= '0;
@@ -381,8 +398,15 @@ module completion_unit
       register_error <= 1'b0;
     end else begin
       cycle_count <= cycle_count + 1'b1;
-      stamp_preset_valid <= 1'b0;
       register_acknowledge <= 1'b0;
+
+      // A preset write is answered once the matcher has taken the preset.
+      // The unit goes on with completions and events meanwhile, because the
+      // matcher may need them to drain.
+      if (stamp_preset_valid && stamp_preset_ready) begin
+        stamp_preset_valid <= 1'b0;
+        register_acknowledge <= 1'b1;
+      end
       if (!register_request)
         register_armed <= 1'b1;
       completion_granted <= !completion_granted && completion_found && completion_fifo_ready && !sweeping;
@@ -401,7 +425,7 @@ module completion_unit
         overflow_event.unit <= UNIT_COMPLETIONS;
         overflow_event.argument <= {10'd0, overflow_next};
         overflow_event.detail <= '0;
-        overflow_pending[overflow_next] <= 1'b0;
+        overflow_queued[overflow_next] <= 1'b1;
       end
       write_errors <= write_errors + 32'(write_acknowledge[0] && write_failed[0])
                                    + 32'(write_acknowledge[1] && write_failed[1]);
@@ -416,13 +440,19 @@ module completion_unit
         IDLE: begin
           paired <= 1'b0;
           written <= 1'b0;
-          if (register_request && register_armed) begin
+          if (register_take) begin
             register_armed <= 1'b0;
             state <= REGISTER_ACCESS;
           end else if (event_head_valid) begin
-            serving_event <= 1'b1;
-            queue <= event_queue;
-            state <= MEASURE;
+            if (overflow_head) begin
+              overflow_queued[overflow_queue] <= 1'b0;
+              overflow_pending[overflow_queue] <= 1'b0;
+            end
+            if (!overflow_cancel) begin
+              serving_event <= 1'b1;
+              queue <= event_queue;
+              state <= MEASURE;
+            end
           end else if (completion_head_valid) begin
             serving_event <= 1'b0;
             queue_index <= completion_head.completion_queue;
@@ -512,12 +542,14 @@ module completion_unit
           state <= REGISTER_ACKNOWLEDGE;
 
         REGISTER_ACKNOWLEDGE: begin
-          register_acknowledge <= 1'b1;
+          register_acknowledge <= !(register_write && register_address[11:0] == 12'h044);
           register_error <= register_bad;
           register_read_data <= register_write || register_bad ? 32'd0 : register_value;
           if (register_write) begin
             case (register_address[11:0])
               12'h000: register_queue <= register_write_data[5:0];
+              12'h008: overflow_pending[register_queue] <= 1'b0;
+              12'h014: if (register_write_data[0]) overflow_pending[register_queue] <= 1'b0;
               12'h020, 12'h024, 12'h02C, 12'h030:
                 event_queue <= register_update(event_queue, event_field, register_write_data);
               12'h040: preset_low <= register_write_data;

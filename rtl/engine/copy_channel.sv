@@ -147,6 +147,9 @@ module copy_channel
   logic [1:0]  entry_status;
   logic        entry_port;
   logic [12:0] limited;
+  logic [21:0] slot_burst;
+
+  assign slot_burst = 22'(bounce_address(job.slot) >> 5);
 
   assign limited = table_read.length > job.descriptor.length ? job.descriptor.length : table_read.length;
   assign chunk_last = stop_burst[21:5] == burst[21:5] ? stop_burst : {burst[21:5], 5'b11111};
@@ -253,7 +256,7 @@ module copy_channel
             beat_index   <= '0;
             truncated    <= job.header.length > job.descriptor.length;
             read_error   <= 1'b0;
-            burst        <= BOUNCE_BASE[26:5] + {4'd0, job.slot, 7'd0};
+            burst        <= slot_burst;
             state        <= CLEAR;
           end else begin
             state <= LOOK;
@@ -313,6 +316,7 @@ module copy_channel
             completion.opcode     <= COMPLETION_RECEIVE;
             completion.status     <= writer_done_failed || read_error || entry_status == 2'd2 ? STATUS_MEMORY_ERROR :
                                      entry_status == 2'd1 ? STATUS_PEER_RESET :
+                                     entry_status == 2'd3 ? STATUS_REMOTE_ERROR :
                                      truncated ? STATUS_TRUNCATED : STATUS_OK;
             completion.request_id <= job.descriptor.request_id;
             completion.tag        <= job.header.tag;

@@ -37,7 +37,21 @@ package engine_pkg;
     logic [2:0]    shift;          // payload byte offset in its first word
     logic [9:0]    words;          // words that the job holds in the buffer
     logic          failed;
+    logic          early;          // published before its last read returned
   } send_record_t;
+
+  // A receive whose sender aborted the message after a failed payload read
+  localparam logic [7:0] STATUS_REMOTE_ERROR = 8'd6;
+
+  // BOUNCE SLOTS
+  // Slots are 5 KB apart so that consecutive slot numbers start on alternate
+  // channels. The frozen nic_pkg still holds BOUNCE_BASE of the 4 KB layout,
+  // which nothing may use.
+  localparam logic [26:0] BOUNCE_START = 27'h760_0000;
+
+  function automatic logic [26:0] bounce_address(input logic [10:0] slot);
+    return BOUNCE_START + {4'd0, slot, 12'd0} + {6'd0, slot, 10'd0};
+  endfunction
 
   // EVENT UNITS
   localparam logic [7:0] UNIT_LINK0       = 8'd1;

@@ -19,6 +19,7 @@ module engine_top
   output logic [1:0][63:0] link_tx_data,
   output logic [1:0]       link_tx_first,
   output logic [1:0]       link_tx_last,
+  output logic [1:0]       link_tx_abort,
   input  logic [1:0]       link_tx_done_valid,
   input  logic [1:0]       link_tx_done_status,
   input  logic [1:0]       link_up,
@@ -340,7 +341,7 @@ module engine_top
   logic [12:0] posted_count;
   logic [11:0] unexpected_count;
   logic [1:0] waiting;
-  logic stamp_exhausted, stamp_preset_valid;
+  logic stamp_exhausted, stamp_preset_valid, stamp_preset_ready;
   logic [47:0] stamp_preset;
 
   tag_matcher #(.POSTED_BANKS(POSTED_BANKS)) matcher (
@@ -352,7 +353,7 @@ module engine_top
     .result_slot,
     .slot_free_valid, .slot_free,
     .posted_count, .unexpected_count, .waiting, .stamp_exhausted,
-    .stamp_preset_valid, .stamp_preset,
+    .stamp_preset_valid, .stamp_preset_ready, .stamp_preset,
     .register_request(block_request[1]),
     .register_write,
     .register_address,
@@ -485,6 +486,7 @@ module engine_top
       .link_tx_data(link_tx_data[p]),
       .link_tx_first(link_tx_first[p]),
       .link_tx_last(link_tx_last[p]),
+      .link_tx_abort(link_tx_abort[p]),
       .link_tx_done_valid(link_tx_done_valid[p]),
       .link_tx_done_status(link_tx_done_status[p]),
       .completion_valid(completion_valid[3 + p]),
@@ -612,7 +614,7 @@ module engine_top
     .write_tag(write_tag[WRITE_COMPLETION]),
     .write_acknowledge(write_acknowledge[WRITE_COMPLETION]),
     .write_failed(channel_failed),
-    .stamp_preset_valid, .stamp_preset,
+    .stamp_preset_valid, .stamp_preset_ready, .stamp_preset,
     .register_request(block_request[3]),
     .register_write,
     .register_address,

@@ -49,7 +49,7 @@ module receive_channel
   output logic        slot_done_valid,
   input  logic        slot_done_ready,
   output logic [10:0] slot_done_slot,
-  output logic [1:0]  slot_done_status,     // 0 OK, 1 peer reset, 2 memory error
+  output logic [1:0]  slot_done_status,     // 0 OK, 1 peer reset, 2 memory error, 3 aborted
   output logic [12:0] slot_done_length,
 
   output logic        message_received,
@@ -74,6 +74,7 @@ module receive_channel
 
   typedef struct packed {
     logic        cut;
+    logic        aborted;
     logic [12:0] received;
   } summary_t;
 
@@ -99,7 +100,8 @@ module receive_channel
   // MESSAGE STATE
   state_t          state;
   message_header_t header;
-  logic            header_only, cut, ended;
+  logic            header_only, cut, aborted, ended;
+  logic            abort_beat;
   deposit_t        deposit;
   logic [12:0]     write_length;
   logic [9:0]      payload_words, writer_beats, given;
@@ -117,6 +119,11 @@ module receive_channel
   assign result_hit = result_kind != RESULT_ARRIVAL_UNEXPECTED;
   assign hit_length = header.length > result_descriptor.length ? result_descriptor.length : header.length;
 
+  // An aborted message ends on a data beat of all ones (or on its header),
+  // a cut one on an extra beat of zeros. The beat count alone cannot tell
+  // them apart.
+  assign abort_beat = ring_head.error && &ring_head.data;
+
   assign arrival_valid  = state == HEADER && ring_valid && ring_head.first;
   assign arrival_header = ring_head.data;
   assign result_ready   = state == RESULT;
@@ -133,7 +140,7 @@ module receive_channel
         if (!ended) begin
           writer_data_valid = ring_valid && given < writer_beats;
           ring_pop = ring_valid && (given >= writer_beats || data_ready);
-          if (ring_head.error)
+          if (ring_head.error && !abort_beat)
             writer_keep = 8'h00;
         end else begin
           writer_data_valid = given < writer_beats;
@@ -149,6 +156,7 @@ module receive_channel
       header        <= '0;
       header_only   <= 1'b0;
       cut           <= 1'b0;
+      aborted       <= 1'b0;
       ended         <= 1'b0;
       deposit       <= '0;
       write_length  <= '0;
@@ -161,7 +169,8 @@ module receive_channel
           if (arrival_valid && arrival_ready) begin
             header      <= ring_head.data;
             header_only <= ring_head.last;
-            cut         <= ring_head.error;
+            cut         <= 1'b0;
+            aborted     <= ring_head.error;
             state       <= RESULT;
           end
 
@@ -189,13 +198,14 @@ module receive_channel
           if (!ended) begin
             // The closing beat of a cut message carries no payload and no credit
             if (ring_pop) begin
-              if (!ring_head.error)
+              if (!ring_head.error || abort_beat)
                 payload_words <= payload_words + 1'b1;
               if (writer_data_valid)
                 given <= given + 1'b1;
               if (ring_head.last) begin
-                ended <= 1'b1;
-                cut   <= cut || ring_head.error;
+                ended   <= 1'b1;
+                cut     <= ring_head.error && !abort_beat;
+                aborted <= aborted || abort_beat;
               end
             end
           end else if (writer_data_valid && data_ready) begin
@@ -236,7 +246,7 @@ module receive_channel
     .clk, .reset,
     .job_valid(state == JOB && deposit_ready),
     .job_ready(job_ready),
-    .job_address(deposit.unexpected ? BOUNCE_BASE + {4'd0, deposit.slot, 12'd0} : deposit.descriptor.address),
+    .job_address(deposit.unexpected ? bounce_address(deposit.slot) : deposit.descriptor.address),
     .job_length(write_length),
     .job_aligned(1'b0),
     .data_valid(state == PAYLOAD && writer_data_valid),
@@ -264,7 +274,7 @@ module receive_channel
     .count()
   );
 
-  assign summary_in = {cut, received_bytes};
+  assign summary_in = {cut, aborted, received_bytes};
 
   fifo_small #(.WIDTH($bits(summary_t)), .DEPTH_LOG2(2)) summaries (
     .clk, .reset,
@@ -303,7 +313,7 @@ module receive_channel
         if (deposit_head.unexpected) begin
           slot_done_valid  <= 1'b1;
           slot_done_slot   <= deposit_head.slot;
-          slot_done_status <= done_failed ? 2'd2 : summary_head.cut ? 2'd1 : 2'd0;
+          slot_done_status <= done_failed ? 2'd2 : summary_head.cut ? 2'd1 : summary_head.aborted ? 2'd3 : 2'd0;
           slot_done_length <= summary_head.received;
         end else begin
           completion_valid <= 1'b1;
@@ -311,6 +321,7 @@ module receive_channel
           completion.opcode     <= COMPLETION_RECEIVE;
           completion.status     <= done_failed ? STATUS_MEMORY_ERROR :
                                    summary_head.cut ? STATUS_PEER_RESET :
+                                   summary_head.aborted ? STATUS_REMOTE_ERROR :
                                    deposit_head.truncated ? STATUS_TRUNCATED : STATUS_OK;
           completion.request_id <= deposit_head.descriptor.request_id;
           completion.tag        <= deposit_head.header.tag;

@@ -30,6 +30,7 @@ module send_channel
   output logic [63:0]   link_tx_data,
   output logic          link_tx_first,
   output logic          link_tx_last,
+  output logic          link_tx_abort,
   input  logic          link_tx_done_valid,
   input  logic          link_tx_done_status,
 
@@ -50,6 +51,7 @@ module send_channel
   send_record_t [READERS-1:0] records;
   logic [READERS-1:0][63:0] words;
   logic [READERS-1:0][BUFFER_LOG2:0] levels;
+  logic [READERS-1:0] final_valid, final_ready, final_failed;
   logic [READER_BITS-1:0] dispatch, stream;
 
   assign send_ready = job_ready[dispatch];
@@ -74,7 +76,10 @@ module send_channel
       .word_valid(word_valid[r]),
       .word_ready(word_ready[r]),
       .word_data(words[r]),
-      .level(levels[r])
+      .level(levels[r]),
+      .final_valid(final_valid[r]),
+      .final_ready(final_ready[r]),
+      .final_failed(final_failed[r])
     );
   end
 
@@ -97,7 +102,7 @@ module send_channel
   logic [63:0]   hold;
   logic          word_head_valid;
   logic [63:0]   word_head;
-  logic          need_next, emit;
+  logic          need_next, emit, final_beat, outcome_known, finish_go, aborted;
   logic [63:0]   pair;
   logic          done_space, done_head_valid, status_valid;
   logic          not_sent;
@@ -107,6 +112,7 @@ module send_channel
     completion_request_t request;
     logic                unsignaled;
     logic                not_sent;
+    logic                aborted;
   } sent_t;
   sent_t sent_in, sent_head;
   logic  sent_status;
@@ -121,16 +127,25 @@ module send_channel
   assign header.source     = job.request.entry.rank;
   assign header.context_id = job.request.entry.context_id;
 
+  // The final beat of an early job waits for the job's last read, and it
+  // carries the abort when any read of the job failed.
+  assign outcome_known = !job.early || final_valid[stream];
+  assign aborted       = job.early && final_valid[stream] && final_failed[stream];
+  assign final_beat    = beat + 10'd1 == beats;
+
   assign need_next = beat + 10'd1 < raw_words;
   assign pair      = 64'({need_next ? word_head : 64'd0, hold} >> {job.shift, 3'b000});
-  assign emit      = state == PAYLOAD && (!need_next || word_head_valid);
+  assign emit      = state == PAYLOAD && (!need_next || word_head_valid) && (!final_beat || outcome_known);
   assign not_sent  = job.failed || job.request.queue_error;
+  assign finish_go = state == FINISH && done_space && outcome_known;
+
+  assign link_tx_abort = state == PAYLOAD && final_beat && aborted;
 
   always_comb begin
     link_tx_valid = 1'b0;
     link_tx_data  = pair;
     link_tx_first = 1'b0;
-    link_tx_last  = beat + 10'd1 == beats;
+    link_tx_last  = final_beat;
     if (state == HEADER) begin
       link_tx_valid = 1'b1;
       link_tx_data  = header;
@@ -144,11 +159,15 @@ module send_channel
   always_comb begin
     word_ready = '0;
     record_ready = '0;
+    final_ready = '0;
     case (state)
       SKIP_LEAD, SKIP_TRAIL: word_ready[stream] = skip_left != 10'd0;
       LOAD:                  word_ready[stream] = 1'b1;
       PAYLOAD:               word_ready[stream] = emit && link_tx_ready && need_next;
-      FINISH:                record_ready[stream] = done_space;
+      FINISH: begin
+        record_ready[stream] = finish_go;
+        final_ready[stream]   = finish_go && job.early;
+      end
       default: ;
     endcase
   end
@@ -218,7 +237,7 @@ module send_channel
             skip_left <= skip_left - 1'b1;
 
         FINISH:
-          if (done_space) begin
+          if (finish_go) begin
             stream <= READERS == 1 ? '0 : READER_BITS'(stream + 1'b1);
             state  <= IDLE;
           end
@@ -233,7 +252,7 @@ module send_channel
   assign sent_in.request.completion_queue = job.request.completion_queue;
   assign sent_in.request.opcode     = COMPLETION_SEND;
   assign sent_in.request.status     = job.request.queue_error ? STATUS_QUEUE_ERROR :
-                                      job.failed ? STATUS_MEMORY_ERROR : STATUS_OK;
+                                      job.failed || aborted ? STATUS_MEMORY_ERROR : STATUS_OK;
   assign sent_in.request.request_id = job.request.entry.request_id;
   assign sent_in.request.tag        = job.request.entry.tag;
   assign sent_in.request.source     = job.request.entry.rank;
@@ -243,13 +262,14 @@ module send_channel
   assign sent_in.request.port       = 1'(PORT);
   assign sent_in.unsignaled         = job.request.entry.unsignaled;
   assign sent_in.not_sent           = not_sent;
+  assign sent_in.aborted            = aborted && !not_sent;
 
   logic [5:0] sent_count;
   logic       completion_take;
 
   fifo_small #(.WIDTH($bits(sent_t)), .DEPTH_LOG2(5)) sent (
     .clk, .reset,
-    .write_valid(state == FINISH && done_space),
+    .write_valid(finish_go),
     .write_ready(),
     .write_data(sent_in),
     .read_valid(done_head_valid),
@@ -276,7 +296,7 @@ module send_channel
   assign done_space = sent_count < 6'd31;
   assign completion_take = done_head_valid && (sent_head.not_sent || status_valid) &&
                            (!completion_valid || completion_ready);
-  assign message_sent = state == FINISH && done_space && !not_sent;
+  assign message_sent = finish_go && !not_sent;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -287,9 +307,9 @@ module send_channel
         completion_valid <= 1'b0;
       if (completion_take) begin
         completion <= sent_head.request;
-        if (!sent_head.not_sent && sent_status)
+        if (!sent_head.not_sent && !sent_head.aborted && sent_status)
           completion.status <= STATUS_PEER_RESET;
-        completion_valid <= sent_head.not_sent || sent_status || !sent_head.unsignaled;
+        completion_valid <= sent_head.not_sent || sent_head.aborted || sent_status || !sent_head.unsignaled;
       end
     end
   end

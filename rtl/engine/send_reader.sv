@@ -30,7 +30,12 @@ module send_reader
   output logic          word_valid,
   input  logic          word_ready,
   output logic [63:0]   word_data,
-  output logic [BUFFER_LOG2:0] level
+  output logic [BUFFER_LOG2:0] level,
+
+  // FINAL OUTCOME OF AN EARLY JOB
+  output logic          final_valid,
+  input  logic          final_ready,
+  output logic          final_failed
 );
 
   localparam int BUFFER_WORDS = 2**BUFFER_LOG2;
@@ -52,7 +57,7 @@ module send_reader
   logic [27:0]  job_end;
   logic         job_reads, job_take;
   logic         records_ready, outcomes_valid, outcome_push, outcome_failed;
-  logic         record_valid_raw, head_failed;
+  logic         record_valid_raw, head_failed, head_early;
   send_record_t record_head;
   logic [2:0]   jobs_open;
   logic [1:0]   outstanding_count;
@@ -77,6 +82,7 @@ module send_reader
   assign accepted.words   = job_reads ? 10'({job_end[27:5] - {1'b0, job.entry.address[26:5]} + 23'd1, 2'b00})
                                       : 10'd0;
   assign accepted.failed  = 1'b0;
+  assign accepted.early   = 1'b0;
 
   assign job_ready = running && issue_state == ISSUE_IDLE && records_ready &&
                      (job_reads || (jobs_open == 3'd0 && outstanding_count == 2'd0));
@@ -96,14 +102,16 @@ module send_reader
   );
 
   // Every open job has a record, so the outcome queue never overflows.
-  fifo_small #(.WIDTH(1), .DEPTH_LOG2(2)) outcomes (
+  logic early_push, final_push, early_final_push;
+
+  fifo_small #(.WIDTH(2), .DEPTH_LOG2(2)) outcomes (
     .clk, .reset,
     .write_valid(outcome_push),
     .write_ready(),
-    .write_data(outcome_failed),
+    .write_data({early_push, outcome_failed}),
     .read_valid(outcomes_valid),
     .read_ready(record_valid && record_ready),
-    .read_data(head_failed),
+    .read_data({head_early, head_failed}),
     .read_data_next(),
     .count()
   );
@@ -113,7 +121,23 @@ module send_reader
   always_comb begin
     record = record_head;
     record.failed = head_failed;
+    record.early  = head_early;
   end
+
+  // An early job leaves its record before its last read returns, so its
+  // final outcome follows here. Each entry belongs to a record still held by
+  // the streamer, so four entries suffice.
+  fifo_small #(.WIDTH(1), .DEPTH_LOG2(2)) final_outcomes (
+    .clk, .reset,
+    .write_valid(early_final_push),
+    .write_ready(),
+    .write_data(outcome_failed),
+    .read_valid(final_valid),
+    .read_ready(final_ready),
+    .read_data(final_failed),
+    .read_data_next(),
+    .count()
+  );
 
   // ISSUE
   // Room is judged from registered space and size taken one cycle after
@@ -180,7 +204,7 @@ module send_reader
           if (job_take && job_reads) begin
             burst       <= job.entry.address[26:5];
             stop_burst  <= job_end[26:5];
-            big         <= 11'(accepted.words) > 11'(BUFFER_WORDS - 128);
+            big         <= 11'(accepted.words) > 11'(BUFFER_WORDS);
             issue_state <= ISSUE_REQUEST;
           end
 
@@ -227,15 +251,15 @@ module send_reader
                   data_state == PAD && pad_left == 7'd1;
   assign head_pop = finish;
 
-  // A job nearly as large as the buffer has its outcome given while it is
-  // still being read, so the streamer can start and make room for the rest.
-  // That is safe only while it is the sole open job.
-  logic early_push, final_push;
+  // A job larger than the buffer has its outcome given while it is still
+  // being read, so the streamer can start and make room for the rest. That is
+  // safe only while it is the sole open job.
   assign early_push = starved && !early && jobs_open == 3'd1;
   assign final_push = finish && head.last && !early;
+  assign early_final_push = finish && head.last && early;
 
   assign outcome_push   = early_push || final_push || job_take && !job_reads;
-  assign outcome_failed = (final_push || early_push) &&
+  assign outcome_failed = (final_push || early_push || early_final_push) &&
                           (job_failed || data_state == DATA && read_data_valid && read_data_last && read_failed);
 
   always_ff @(posedge clk or posedge reset) begin

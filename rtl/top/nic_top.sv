@@ -61,7 +61,7 @@ module nic_top (
   logic [1:0]        link_rx_valid, link_rx_ready, link_rx_first, link_rx_last, link_rx_error;
   logic [1:0][63:0]  link_rx_data;
   logic [1:0][3:0]   link_rx_free;
-  logic [1:0]        link_tx_valid, link_tx_ready, link_tx_first, link_tx_last;
+  logic [1:0]        link_tx_valid, link_tx_ready, link_tx_first, link_tx_last, link_tx_abort;
   logic [1:0][63:0]  link_tx_data;
   logic [1:0]        link_tx_done_valid, link_tx_done_status, link_up, link_event_valid;
   logic [1:0][7:0]   link_event_code;
@@ -82,7 +82,7 @@ module nic_top (
   logic [15:0]       register_address;
   logic [31:0]       register_write_data, register_read_data;
 
-  shell_top shell (.*, .link_tx_abort('0));
+  shell_top shell (.*);
 
   engine_top engine (.*);
 

@@ -852,12 +852,214 @@ task automatic case_host();
   end_case();
 endtask
 
+// ABORTED MESSAGES
+// The link layer flags an aborted message on its final beat, which carries
+// all ones. Matched, truncated, empty and copied receives all complete with
+// REMOTE_ERROR, and a message cut after one frame of a 264-byte message,
+// whose extra beat falls where the final beat would be, still completes with
+// PEER_RESET.
+task automatic case_aborted_receive();
+  begin_case("aborted_receive");
+  post_receive(1, receive_entry(300, 'h300, 'h25_0000, 4096));
+  post_receive(2, receive_entry(301, 'h301, 'h25_2000, 100, 4, 9));
+  post_receive(1, receive_entry(304, 'h304, 'h25_3000, 64));
+  post_receive(1, receive_entry(305, 'h305, 'h25_4000, 1024));
+  settle_lists();
+
+  arrive_aborted(0, message('h300, 1000), 11);
+  arrive_aborted(1, message('h301, 300, 4, 9), 12);
+  arrive_aborted(0, message('h302, 700), 13);
+  arrive_aborted(0, message('h304, 0), 14);
+  model_cut(0, message('h305, 264), 256);
+  model_fill('h25_4000, 256, 15);
+  peer0.send_cut(message('h305, 264), 15, 1);
+  settle_lists();
+
+  post_receive(2, receive_entry(302, 'h302, 'h25_6000, 2048));
+  compare_all();
+  expect_register(16'h6028, '1, 32'd1, "COPIES");
+  end_case();
+endtask
+
+// ABORTED AND UNSENT SENDS
+// The read of the last 1 KB block of a send fails. In the service image an
+// unaligned 4,090-byte send is larger than its reader's buffer, so it is on
+// the link before that read and must end with link_tx_abort; in the compute
+// image it is not sent. Both complete with MEMORY_ERROR. An aligned 4 KB
+// send queued behind a held 1 KB message of the same reader fits its buffer,
+// so it must wait for its last read and is never sent.
+task automatic case_aborted_send();
+  entry_t      first, filler, held, oversized;
+  longint      header;
+  int          status;
+  begin_case("aborted_send");
+
+  oversized = send_entry(320, 'h320, 'h26_0008, 4090);
+  load_pattern('h26_0008, 4090, 320);
+  header = model_send(0, 1, queue_pair_send_queue[1], oversized.word0, oversized.word1);
+  model_send_failed(0);
+  memory.fail_read_block = ('h26_0008 + 4089) >> 10;
+  doorbell(1, 1'b0, '{oversized}, status);
+  check(status == HOST_OK, $sformatf("send doorbell answered %0d", status));
+  settle();
+  if (service) begin
+    check(peer0.sent.size() == 1, $sformatf("port 0 sent %0d messages, expected the aborted one", peer0.sent.size()));
+    if (peer0.sent.size() == 1) begin
+      check(peer0.sent[0].header == header, $sformatf("aborted send header %h, the model %h",
+                                                      peer0.sent[0].header, header));
+      check(peer0.sent[0].aborted, "send with a failed read left without link_tx_abort");
+    end
+  end else
+    check(peer0.sent.size() == 0, $sformatf("port 0 sent %0d messages, expected none", peer0.sent.size()));
+  compare_regions();
+  compare_completions();
+  check_credits();
+  peer0.sent.delete();
+
+  first  = send_entry(321, 'h321, 'h27_0000, 1024);
+  filler = send_entry(322, 'h322, 'h27_1000, 8);
+  held   = send_entry(323, 'h323, 'h27_2000, 4096);
+  load_pattern('h27_0000, 1024, 321);
+  load_pattern('h27_1000, 8, 322);
+  load_pattern('h27_2000, 4096, 323);
+  header = model_send(0, 1, queue_pair_send_queue[1], first.word0, first.word1);
+  expected_sends[0].push_back('{64'(header), int'(first.word1[26:0])});
+  model_send_done(0, 0);
+  header = model_send(0, 1, queue_pair_send_queue[1], filler.word0, filler.word1);
+  expected_sends[0].push_back('{64'(header), int'(filler.word1[26:0])});
+  model_send_done(0, 0);
+  void'(model_send(0, 1, queue_pair_send_queue[1], held.word0, held.word1));
+  model_send_failed(0);
+  memory.fail_read_block = ('h27_2000 + 4095) >> 10;
+  peer0.tx_hold = 1'b1;
+  doorbell(1, 1'b0, '{first, filler, held}, status);
+  check(status == HOST_OK, $sformatf("send doorbell answered %0d", status));
+  repeat (3000) @(negedge clk);
+  peer0.tx_hold = 1'b0;
+  compare_all();
+  end_case();
+endtask
+
+// STAMP PRESET AGAINST A BUSY MATCHER
+// A preset written during the bin sweep after reset, and one written while
+// arrivals and posts run, must both reach the stamp counter.
+task automatic case_stamp_preset();
+  logic [31:0] high;
+  longint      start;
+  entry_t      receives [$];
+  begin_case("stamp_preset", 1'b0);
+
+  engine_reset();
+  repeat (100) @(negedge clk);
+  register_write_value(16'h7040, 32'h1234_5678);
+  start = cycle;
+  register_write_value(16'h7044, 32'h0000_0001);
+  expect_register(16'h5008, 32'h8, 32'h0, "bin sweep over once the preset is answered");
+  expect_register(16'h500C, '1, 32'h1234_5678, "STAMP_LOW after a preset during the bin sweep");
+  expect_register(16'h5010, '1, 32'h0000_0001, "STAMP_HIGH after a preset during the bin sweep");
+  $display("  preset during the bin sweep answered after %0d cycles", cycle - start);
+
+  setup_queue(2, QUEUE_LOG2);
+  setup_queue(4, QUEUE_LOG2);
+  setup_queue_pair(1, 0, 1, 2);
+  setup_queue_pair(2, 1, 3, 4);
+  for (int index = 0; index < 24; index++)
+    receives.push_back(receive_entry(330 + index, 'h330 + index, 'h28_0000 + 'h200 * index, 256));
+  post_receives(1, receives);
+  settle_lists();
+  for (int index = 0; index < 24; index++) begin
+    arrive(0, message(index % 3 == 0 ? 'h360 + index : 'h330 + index, 64), 40 + index);
+  end
+  repeat (60) @(negedge clk);
+  register_write_value(16'h7040, 32'h0);
+  register_write_value(16'h7044, 32'h0000_0002);
+  settle_lists();
+  register_read(16'h5010, high);
+  check(high == 32'd2, $sformatf("STAMP_HIGH %h after a preset to 2 during traffic", high));
+  for (int index = 0; index < 24; index += 3)
+    post_receive(index % 2 == 0 ? 1 : 2, receive_entry(370 + index, 'h360 + index, 'h2A_0000 + 'h200 * index, 256));
+  compare_all();
+  end_case();
+endtask
+
+// COMPLETION_OVERFLOW CANCELLED BY THE HOST
+// Queue 5 is full. A drop on it reaches the completion unit just ahead of
+// an entry for queue 1 that waits for a stalled memory write, so its event
+// is still waiting when the host clears the flag, and later when the host
+// sets the queue up again. Neither waiting event may be written, and a first
+// drop after the clear raises exactly one event.
+task automatic overflow_then_write(input logic [15:0] address, input logic [31:0] value, input int tag);
+  entry_t behind [$];
+  longint start;
+  peer0.done_hold = 1'b1;
+  send_entries(3, '{send_entry(tag, tag, 'h2C_0000 + 'h100 * (tag - 'h400), 64)});
+  for (int index = 1; index <= 4; index++)
+    behind.push_back(send_entry(tag + index, tag + index, 'h2C_0000 + 'h100 * (tag + index - 'h400), 64));
+  send_entries(1, behind);
+  start = cycle;
+  while (peer0.outstanding < 5 && cycle - start < 20000) @(negedge clk);
+  check(peer0.outstanding == 5, $sformatf("%0d of 5 sends waiting for acknowledgement", peer0.outstanding));
+  memory.write_stall_percent = 100;
+  peer0.done_hold = 1'b0;
+  repeat (60) @(negedge clk);
+  fork
+    register_write_value(address, value);
+    begin
+      repeat (300) @(negedge clk);
+      memory.write_stall_percent = 0;
+    end
+  join
+endtask
+
+task automatic case_overflow_cancel();
+  entry_t      fill [$];
+  logic [63:0] word0, word1;
+  begin_case("overflow_cancel");
+  setup_events(6);
+  setup_queue(5, 4);
+  setup_queue_pair(3, 0, 5, 2);
+  for (int index = 0; index < 15; index++) fill.push_back(send_entry(400 + index, 'h400 + index, 'h2B_0000, 64));
+  send_entries(3, fill);
+  settle();
+  register_write_value(16'h7000, 32'd5);
+
+  overflow_then_write(16'h7014, 32'd1, 'h420);
+  settle();
+  expect_register(16'h7084, '1, 32'd1, "COMPLETIONS_DROPPED after the first drop");
+  expect_register(16'h7014, '1, 32'd0, "CQ_STATUS after the clear");
+  repeat (200) @(negedge clk);
+  expect_register(16'h7028, '1, 32'd0, "EQ_PRODUCER, the overflow event cleared while waiting");
+
+  send_entries(3, '{send_entry(430, 'h430, 'h2C_3000, 64)});
+  settle();
+  expect_register(16'h7028, '1, 32'd1, "EQ_PRODUCER after a first drop following the clear");
+  for (int lane = 0; lane < 8; lane++) begin
+    word0[lane*8 +: 8] = memory.peek(27'(EVENT_BASE + lane));
+    word1[lane*8 +: 8] = memory.peek(27'(EVENT_BASE + 8 + lane));
+  end
+  check(word0[31:0] == 32'h0005_0804 && word1[63], $sformatf("overflow event %h %h, expected queue 5", word1, word0));
+
+  register_write_value(16'h7014, 32'd1);
+  overflow_then_write(16'h7008, 32'd4, 'h440);
+  model_configure_queue(5, queue_base(5), 4);
+  forget_queue(5);
+  settle();
+  expect_register(16'h7084, '1, 32'd3, "COMPLETIONS_DROPPED after three drops");
+  expect_register(16'h700C, '1, 32'd0, "CQ_PRODUCER of the queue set up again");
+  repeat (200) @(negedge clk);
+  expect_register(16'h7028, '1, 32'd1, "EQ_PRODUCER, the overflow event cancelled by the new set-up");
+  compare_regions();
+  compare_sends();
+  compare_completions();
+  end_case();
+endtask
+
 // CASE LIST
 task automatic run_cases(input string selected);
   string names [$];
   names = '{"registers", "send_receive", "unexpected", "wildcards", "truncation", "zero_length", "long_arrival",
             "backpressure", "ecc", "overflow", "link_events", "memory_reset", "engine_reset",
-            "engine_reset_late_ack", "host"};
+            "engine_reset_late_ack", "host", "aborted_receive", "aborted_send", "stamp_preset", "overflow_cancel"};
   foreach (names[index]) begin
     if (selected != "all" && selected != names[index]) continue;
     case (names[index])
@@ -876,6 +1078,10 @@ task automatic run_cases(input string selected);
       "engine_reset":          case_engine_reset(1'b0);
       "engine_reset_late_ack": case_engine_reset(1'b1);
       "host":                  case_host();
+      "aborted_receive":       case_aborted_receive();
+      "aborted_send":          case_aborted_send();
+      "stamp_preset":          case_stamp_preset();
+      "overflow_cancel":       case_overflow_cancel();
       default: ;
     endcase
   end

@@ -98,6 +98,20 @@ int model_arrive(int port, long long header, int seed)
     return int(outcome.kind);
 }
 
+// A message that its sender aborted, whose final beat arrives as all ones
+int model_arrive_aborted(int port, long long header, int seed)
+{
+    MessageHeader message = MessageHeader::unpack(uint64_t(header));
+    std::vector<uint8_t> payload(message.length);
+    for (size_t i = 0; i < payload.size(); i++)
+        payload[i] = pattern_byte(seed, int(i));
+    Outcome outcome = node->message_arrives(port, message, payload, true);
+    last_slot = outcome.slot;
+    return int(outcome.kind);
+}
+
+int model_bounce_address(int slot) { return int(bounce_address(slot)); }
+
 int model_last_slot() { return last_slot; }
 
 void model_cut(int port, long long header, int received)
@@ -135,6 +149,19 @@ void model_send_done(int port, int peer_reset)
     waiting_sends[port].pop_front();
     size_t before = node->completions.size();
     node->send_done(port, peer_reset != 0);
+    if (node->completions.size() > before)
+        patch_send_completion(before, fields);
+}
+
+// The oldest send of the port lost a payload read
+void model_send_failed(int port)
+{
+    if (waiting_sends[port].empty())
+        return;
+    SendFields fields = waiting_sends[port].front();
+    waiting_sends[port].pop_front();
+    size_t before = node->completions.size();
+    node->send_done(port, false, true);
     if (node->completions.size() > before)
         patch_send_completion(before, fields);
 }

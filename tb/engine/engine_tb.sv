@@ -12,7 +12,10 @@ module engine_tb;
   import "DPI-C" function int model_post(input int queue_pair, input int completion_queue, input longint word0,
                                          input longint word1);
   import "DPI-C" function int model_arrive(input int port, input longint header, input int seed);
+  import "DPI-C" function int model_arrive_aborted(input int port, input longint header, input int seed);
   import "DPI-C" function int model_last_slot();
+  import "DPI-C" function int model_bounce_address(input int slot);
+  import "DPI-C" function void model_send_failed(input int port);
   import "DPI-C" function void model_cut(input int port, input longint header, input int received);
   import "DPI-C" function void model_finish_copies();
   import "DPI-C" function longint model_send(input int port, input int queue_pair, input int completion_queue,
@@ -39,7 +42,7 @@ module engine_tb;
   logic [1:0]       link_rx_valid, link_rx_ready, link_rx_first, link_rx_last, link_rx_error;
   logic [1:0][63:0] link_rx_data;
   logic [1:0][3:0]  link_rx_free;
-  logic [1:0]       link_tx_valid, link_tx_ready, link_tx_first, link_tx_last;
+  logic [1:0]       link_tx_valid, link_tx_ready, link_tx_first, link_tx_last, link_tx_abort;
   logic [1:0][63:0] link_tx_data;
   logic [1:0]       link_tx_done_valid, link_tx_done_status;
   logic [1:0]       link_up = 2'b00;
@@ -88,7 +91,7 @@ module engine_tb;
     .rx_valid(link_rx_valid[0]), .rx_ready(link_rx_ready[0]), .rx_data(link_rx_data[0]),
     .rx_first(link_rx_first[0]), .rx_last(link_rx_last[0]), .rx_error(link_rx_error[0]), .rx_free(link_rx_free[0]),
     .tx_valid(link_tx_valid[0]), .tx_ready(link_tx_ready[0]), .tx_data(link_tx_data[0]),
-    .tx_first(link_tx_first[0]), .tx_last(link_tx_last[0]),
+    .tx_first(link_tx_first[0]), .tx_last(link_tx_last[0]), .tx_abort(link_tx_abort[0]),
     .tx_done_valid(link_tx_done_valid[0]), .tx_done_status(link_tx_done_status[0]));
 
   link_peer #(.PORT(1)) peer1 (
@@ -96,7 +99,7 @@ module engine_tb;
     .rx_valid(link_rx_valid[1]), .rx_ready(link_rx_ready[1]), .rx_data(link_rx_data[1]),
     .rx_first(link_rx_first[1]), .rx_last(link_rx_last[1]), .rx_error(link_rx_error[1]), .rx_free(link_rx_free[1]),
     .tx_valid(link_tx_valid[1]), .tx_ready(link_tx_ready[1]), .tx_data(link_tx_data[1]),
-    .tx_first(link_tx_first[1]), .tx_last(link_tx_last[1]),
+    .tx_first(link_tx_first[1]), .tx_last(link_tx_last[1]), .tx_abort(link_tx_abort[1]),
     .tx_done_valid(link_tx_done_valid[1]), .tx_done_status(link_tx_done_status[1]));
 
   // CHECK COUNTS
@@ -468,9 +471,18 @@ module engine_tb;
   task automatic arrive(input int port, input logic [63:0] header, input int seed);
     int kind;
     kind = model_arrive(port, header, seed);
-    if (kind == 1) regions.push_back('{'h780_0000 + 4096 * model_last_slot(), int'(header[60:48])});
+    if (kind == 1) regions.push_back('{model_bounce_address(model_last_slot()), int'(header[60:48])});
     if (port == 0) peer0.send_message(header, seed);
     else peer1.send_message(header, seed);
+  endtask
+
+  // A message that its sender aborted after a failed payload read
+  task automatic arrive_aborted(input int port, input logic [63:0] header, input int seed);
+    int kind;
+    kind = model_arrive_aborted(port, header, seed);
+    if (kind == 1) regions.push_back('{model_bounce_address(model_last_slot()), int'(header[60:48])});
+    if (port == 0) peer0.send_aborted(header, seed);
+    else peer1.send_aborted(header, seed);
   endtask
 
   // Sends of one queue pair in one doorbell, each payload loaded first
@@ -719,6 +731,7 @@ module engine_tb;
     memory.gap_percent         = 0;
     memory.latency_minimum     = 12;
     memory.latency_spread      = 30;
+    memory.fail_read_block     = -1;
     peer0.rx_gap_percent = 0;
     peer1.rx_gap_percent = 0;
     peer0.tx_stall_percent = 0;

@@ -16,6 +16,7 @@ module link_peer #(parameter int PORT = 0) (
   input  logic [63:0] tx_data,
   input  logic        tx_first,
   input  logic        tx_last,
+  input  logic        tx_abort,
   output logic        tx_done_valid,
   output logic        tx_done_status
 );
@@ -41,6 +42,7 @@ module link_peer #(parameter int PORT = 0) (
     logic [63:0] header;
     int          seed;
     int          frames_before_cut;    // -1 for a whole message
+    bit          aborted;              // final beat all ones with error
   } message_t;
 
   message_t incoming [$];
@@ -61,11 +63,17 @@ module link_peer #(parameter int PORT = 0) (
   endfunction
 
   function automatic void send_message(input logic [63:0] header, input int seed);
-    incoming.push_back('{header, seed, -1});
+    incoming.push_back('{header, seed, -1, 1'b0});
   endfunction
 
   function automatic void send_cut(input logic [63:0] header, input int seed, input int frames);
-    incoming.push_back('{header, seed, frames});
+    incoming.push_back('{header, seed, frames, 1'b0});
+  endfunction
+
+  // The link layer delivers an aborted message whole and replaces its final
+  // payload beat by all ones, flagged with error.
+  function automatic void send_aborted(input logic [63:0] header, input int seed);
+    incoming.push_back('{header, seed, -1, 1'b1});
   endfunction
 
   function automatic bit idle();
@@ -147,13 +155,15 @@ module link_peer #(parameter int PORT = 0) (
           end
           while ($urandom_range(99) < rx_gap_percent && !reset_engine) @(negedge clk);
           if (beat == 0) word = message.header;
+          else if (message.aborted && beat == beats) word = '1;
           else
             for (int lane = 0; lane < 8; lane++) begin
               int index;
               index = 8 * (beat - 1) + lane;
               word[lane*8 +: 8] = index < length ? pattern_byte(message.seed, index) : 8'h00;
             end
-          offer(word, beat == 0, beat == beats && message.frames_before_cut < 0, 1'b0, aborted);
+          offer(word, beat == 0, beat == beats && message.frames_before_cut < 0, message.aborted && beat == beats,
+                aborted);
         end
         if (message.frames_before_cut >= 0 && !aborted) offer('0, 1'b0, 1'b1, 1'b1, aborted);
         if (!aborted) delivered++;
@@ -166,6 +176,7 @@ module link_peer #(parameter int PORT = 0) (
   typedef struct {
     logic [63:0] header;
     byte unsigned payload[$];
+    bit          aborted;
   } sent_t;
 
   sent_t  sent [$];
@@ -201,6 +212,7 @@ module link_peer #(parameter int PORT = 0) (
             end
             current.header = tx_data;
             current.payload.delete();
+            current.aborted = 1'b0;
             expected_beats = (int'(tx_data[60:48]) + 7) / 8;
             beat_count = 0;
             in_message = 1'b1;
@@ -220,7 +232,12 @@ module link_peer #(parameter int PORT = 0) (
           $display("FAIL: port %0d link_tx last on beat %0d of a message of %0d payload beats", PORT, beat_count,
                    expected_beats);
         end
+        if (tx_abort && !(in_message && tx_last)) begin
+          violations++;
+          $display("FAIL: port %0d link_tx_abort outside the final beat of a message", PORT);
+        end
         if (in_message && (tx_last || beat_count == expected_beats)) begin
+          current.aborted = tx_abort;
           sent.push_back(current);
           in_message = 1'b0;
           outstanding++;

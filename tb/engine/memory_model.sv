@@ -31,6 +31,7 @@ module memory_model (
   int gap_percent         = 0;     // idle cycles between read beats
   int latency_minimum     = 12;
   int latency_spread      = 30;
+  int fail_read_block     = -1;    // next read of this 1 KB node block fails, once
 
   // REQUEST RECORDS
   typedef struct {
@@ -203,6 +204,10 @@ module memory_model (
         request.due     = cycle + latency_minimum + $urandom_range(latency_spread);
         request.failed  = 1'b0;
         request.epoch   = epoch;
+        if (fail_read_block >= 0 && int'(node_word(channel, read_address[channel], 0) >> 7) == fail_read_block) begin
+          request.failed  = 1'b1;
+          fail_read_block = -1;
+        end
         if (int'(read_address[channel][4:0]) + int'(read_bursts[channel]) > 31) begin
           violations++;
           $display("FAIL: channel %0d read of %0d bursts at unit %h crosses a 1 KB block", channel,

@@ -39,6 +39,7 @@ module tag_matcher
   output logic [1:0]       waiting,
   output logic             stamp_exhausted,
   input  logic             stamp_preset_valid,
+  output logic             stamp_preset_ready,
   input  logic [47:0]      stamp_preset,
 
   // REGISTERS
@@ -125,6 +126,10 @@ module tag_matcher
   logic        all_idle;
 
   assign all_idle = arrival_state == ENGINE_IDLE && post_state == ENGINE_IDLE && !sequencer_busy;
+
+  // A held preset stops new operations, so the matcher drains to idle and
+  // takes it there.
+  assign stamp_preset_ready = all_idle;
 
   logic [47:0] stamp_next;
 
