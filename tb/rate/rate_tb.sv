@@ -626,14 +626,28 @@ module rate_tb;
   // host has read, and sends up to send_ahead. A late receive is posted
   // once the host has read the completion of a normal message behind it on
   // the same port, because the matcher has then seen the late message.
-  // A send counts as done only once its completion is read, which can be
-  // 30 us or a 1 KB block late, so 96 sends ahead let the chip's send queue
-  // run dry. 192 keeps it fed, and with the receives the host still holds
-  // at most 640 of the 2,048 work-queue entries.
-  int  receive_ahead = 128;
+  // A send or receive counts as done only once its completion is read, up
+  // to a 1 KB block late, so the host keeps 192 of each queued per port.
+  // With fewer sends the chip's send queue ran dry, and with fewer receives
+  // a send batch waited for the peer's receives. A match still lies within
+  // the first 193 posted entries, because only the other port's receives
+  // can be older, and the host holds at most 768 of the 2,048 work-queue
+  // entries.
+  int  receive_ahead = 192;
   int  send_ahead    = 192;
-  real bell_patience_us = 20.0;
-  real read_interval_us = 30.0;
+
+  // Doorbells carry 32 entries. A shorter one is rung only at the end of a
+  // stream or after bell_patience_us without a doorbell on the port, which
+  // is longer than the block read interval, so a part batch waits for the
+  // room that the next completion read opens.
+  real bell_patience_us = 150.0;
+
+  // A queue with a whole block of operations outstanding is read 1 KB at a
+  // time every block_interval_us, the time in which the queue fills 64
+  // entries at the rate (0.539 M per second per queue). With fewer
+  // outstanding it is read every tail_interval_us for just those entries.
+  real block_interval_us = 118.0;
+  real tail_interval_us  = 30.0;
 
   function automatic bit stream_finished(input int node);
     for (int port = 0; port < 2; port++) begin
@@ -701,10 +715,11 @@ module rate_tb;
     rung = 1'b1;
   endtask
 
-  // Completions are read to the end of their 1 KB block, at most one read
-  // per queue at a time.
+  // At most one read per queue at a time. A read may cross a 1 KB block,
+  // which the host port splits.
   task automatic queue_read(input int node, output bit issued);
-    int best, best_wait, waiting, port, entries;
+    int  best, best_wait, waiting, port, entries;
+    real interval;
     issued = 1'b0;
     best = 0;
     best_wait = 0;
@@ -713,15 +728,15 @@ module rate_tb;
       if (queue == send_queue[node][port]) waiting = sends_rung[node][port] - consumer[node][queue];
       else waiting = normal_rung[node][port] + late_rung[node][port] - consumer[node][queue];
       if (queue_read_open[node][queue] || waiting < 1) continue;
-      if ($realtime - queue_read_time[node][queue] < read_interval_us * 1000.0) continue;
+      interval = waiting >= 64 ? block_interval_us : tail_interval_us;
+      if ($realtime - queue_read_time[node][queue] < interval * 1000.0) continue;
       if (waiting > best_wait) begin
         best = queue;
         best_wait = waiting;
       end
     end
     if (best == 0) return;
-    entries = 64 - consumer[node][best] % 64;
-    if (entries > best_wait) entries = best_wait;
+    entries = best_wait < 64 ? best_wait : 64;
     queue_read_open[node][best] = 1'b1;
     queue_read_time[node][best] = $realtime;
     issue(node, HOST_MEMORY_READ, {5'h0, queue_base[node][best] + 27'(16 * consumer[node][best])}, 16 * entries, 0,
@@ -1363,6 +1378,7 @@ module rate_tb;
   real   warm_us;
   real   window_us;
   int    ahead;
+  real   setting;
 
   initial begin
     if (!$value$plusargs("plan=%s", plan_path)) plan_path = "build/rate3/compute.plan";
@@ -1373,6 +1389,9 @@ module rate_tb;
     if ($value$plusargs("receive_ahead=%d", ahead)) receive_ahead = ahead;
     if ($value$plusargs("send_ahead=%d", ahead)) send_ahead = ahead;
     if ($value$plusargs("window_blocks=%d", ahead)) window_blocks = ahead;
+    if ($value$plusargs("bell_patience_us=%f", setting)) bell_patience_us = setting;
+    if ($value$plusargs("block_interval_us=%f", setting)) block_interval_us = setting;
+    if ($value$plusargs("tail_interval_us=%f", setting)) tail_interval_us = setting;
     read_plan(plan_path);
     $display("plan %s: %0s, %0d %0d %0d %0d messages, %0d receive buffers, %0d completions", plan_path, mode,
              stream_count[0][0], stream_count[0][1], stream_count[1][0], stream_count[1][1], region_node.size(),
