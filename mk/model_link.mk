@@ -24,7 +24,8 @@ define model_link_pass
 	echo "model-link $(1): PASS"
 endef
 
-# Build and run one model with a planted fault, which must fail: $(1) name
+# Build and run one model with a planted fault, which must fail: $(1) name,
+# $(2) optional text that the error must contain
 define model_link_fail
 	! cmp -s $(MODEL_LINK_SOURCE) $(MODEL_LINK_BUILD)/$(1).m
 	$(MODEL_LINK_RUMUR) --output $(MODEL_LINK_BUILD)/$(1).c $(MODEL_LINK_BUILD)/$(1).m
@@ -33,6 +34,8 @@ define model_link_fail
 	grep -m 1 -A 2 'error trace for' $(MODEL_LINK_BUILD)/$(1).log; \
 	if [ $$status -ne 1 ] || ! grep -q 'error(s) found' $(MODEL_LINK_BUILD)/$(1).log; then \
 	  echo "model-link-negative $(1): FAIL, the planted fault was not found (exit status $$status)"; exit 1; fi; \
+	if [ -n '$(2)' ] && ! grep -q '$(2)' $(MODEL_LINK_BUILD)/$(1).log; then \
+	  echo "model-link-negative $(1): FAIL, the error is not \"$(2)\""; exit 1; fi; \
 	echo "model-link-negative $(1): PASS, the planted fault was found"
 endef
 
@@ -48,13 +51,16 @@ model-link: model-link-negative
 	! cmp -s $(MODEL_LINK_SOURCE) $(MODEL_LINK_BUILD)/link_reports.m
 	$(call model_link_pass,link_reports)
 
-# The quiet time after an engine reset is removed, which the main model must catch.
-# The second must catch PEER_EPOCH raised for a first frame of either epoch, and
-# no PEER_EPOCH for a fresh peer.
+# The main model must catch the quiet time after an engine reset removed, and
+# DATA sent before the peer's epoch 1 has arrived. The second must catch
+# PEER_EPOCH raised for a first frame of either epoch, and no PEER_EPOCH for a
+# fresh peer.
 model-link-negative:
 	mkdir -p $(MODEL_LINK_BUILD)
 	sed 's/    node\[n\]\.quiet := true;/    node[n].quiet := false;/' $(MODEL_LINK_SOURCE) > $(MODEL_LINK_BUILD)/link_no_quiet.m
 	$(call model_link_fail,link_no_quiet)
+	sed 's/^    & node\[n\]\.peer_epoch = 1$$/    \& true/' $(MODEL_LINK_SOURCE) > $(MODEL_LINK_BUILD)/link_no_data_gate.m
+	$(call model_link_fail,link_no_data_gate,message delivered to two lives of the peer)
 	sed $(MODEL_LINK_REPORTS_EDIT) -e 's/elsif f\.epoch = 0 & !me\.peer_heard then/elsif !me.peer_heard then/' \
 	  $(MODEL_LINK_SOURCE) > $(MODEL_LINK_BUILD)/link_any_first_frame.m
 	$(call model_link_fail,link_any_first_frame)

@@ -115,11 +115,12 @@ begin
   end;
 end;
 
--- Message 0 has two frames and message 1 one. A first frame costs two
--- units unless the message is empty (message 1).
+-- The last message has two frames, which cost two units and one. Every
+-- other message is empty and has one frame of one unit, so that it fits in
+-- the credit that a peer offers before it sends epoch 1.
 function last_part(m : message_t) : part_t;
 begin
-  if m = 0 then
+  if m = MESSAGES - 1 then
     return 1;
   else
     return 0;
@@ -128,7 +129,7 @@ end;
 
 function part_cost(m : message_t; p : part_t) : cost_t;
 begin
-  if p = 0 & m != 1 then
+  if p = 0 & m = MESSAGES - 1 then
     return 2;
   else
     return 1;
@@ -313,6 +314,7 @@ begin
           assert me.receiving = f.message "frame outside its message";
         end;
         if f.last then
+          assert !delivered[1 - n][f.message] "message delivered to two lives of the peer";
           delivered[1 - n][f.message] := true;
           me.next_allowed := f.message + 1;
           me.receiving := MESSAGES;
@@ -449,8 +451,10 @@ ruleset n : node_t do
     end;
   end;
 
+  -- DATA waits for epoch 1 from the peer's current life.
   rule "send data"
     !node[n].fresh & !node[n].syncing & !node[n].flushing
+    & node[n].peer_epoch = 1
     & node[n].next_send != node[n].written
     & channel[1 - n].count < DEPTH
     & (node[n].next_send != node[n].high
