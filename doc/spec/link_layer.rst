@@ -185,7 +185,7 @@ Protocol model
 
 The Murphi model has two link layers joined by two channels that may lose any frame whole, fail any frame's CRC, or be cleared by a retrain.
 Both start fresh, as after configuration, and one engine reset of either side may happen at any time.
-It checks that messages are delivered in order and at most once, that a message acknowledged was delivered, that done pulses leave in send order, that credits never go below zero or above the buffer, and that every acknowledgement lies inside the sender's window.
+It checks that messages are delivered in order and at most once, also across the lives of the receiving side, that a message acknowledged was delivered, that done pulses leave in send order, that credits never go below zero or above the buffer, and that every acknowledgement lies inside the sender's window.
 A liveness property requires that every message completes from any state once faults stop.
 
 A second run (``REPORTS`` set to 1) also checks every ``PEER_EPOCH`` against the resets.
@@ -194,18 +194,19 @@ At the start each side may report the other, and after a reset the survivor may 
 When faults have stopped and the link has settled with nothing left to send, no report may still be owed.
 A report is owed for every life that may be reported, except that a survivor owes none for a life from which it never received epoch 1, and a reset side owes none if a SYNC_ACK of its old life was still in flight to its fresh peer.
 
-``make model-link`` first checks that the main run fails with the quiet time removed, and that the second run fails with ``PEER_EPOCH`` raised for a first frame of either epoch and with no ``PEER_EPOCH`` for a fresh peer.
-With two verifier threads on a loaded machine the main run took 176 s (4,943,366 states) and the second 112 s (3,111,814 states).
+``make model-link`` first checks that the main run fails with the quiet time removed and with the DATA gate removed, and that the second run fails with ``PEER_EPOCH`` raised for a first frame of either epoch and with no ``PEER_EPOCH`` for a fresh peer.
+With two verifier threads on a loaded machine the main run took 102 s (4,066,904 states) and the second 58 s (2,803,716 states).
 
 The model is cut down to keep each run under five minutes, and it leaves out the following.
 
-- Only one side sends, two messages of three frames in all, and in the second run one message of two frames.
+- Only one side sends, two messages of three frames in all, and in the second run one message of two frames. The first of two messages is empty and costs one unit, so that it fits in the credit that a peer offers before it sends epoch 1.
 - The sequence space is 4 with a window of 2 frames, the buffer is 2 units, credit counts are modulo 4 and each channel holds one frame.
 - A timer fires whenever it is armed, except that a repeat waits for an empty channel and the replay timer for both channels, which stands for periods longer than the flight time.
 - A retrain reaches both sides at once.
 - The quiet time is modelled as lasting until no frame from before the reset is left, which is what its value ensures.
 - The engine frees its whole buffer at once.
 - Buffer addresses, the staging ring, frame cutting, timer values and line rates are not modelled.
+- The ``abort`` bit and the one-cycle hold of a due ACK are not modelled, because neither changes what a frame carries for the protocol.
 
 Decisions from the model
 """"""""""""""""""""""""
@@ -218,6 +219,7 @@ Each rule below was removed in turn and the model found a counterexample, which 
 - The new-epoch check. Without it the survivor took the fresh peer's acknowledgement as an old one.
 - The first-frame rule. Without it the link settled with a side that had come up fresh beside a fresh peer still owing its report.
 - The epoch test of the first-frame rule. Without it a side reset against a surviving peer reported a restart that had not happened.
+- The DATA gate. Without it both sides came up fresh, the peer closed its handshake on a SYNC_ACK with epoch 0 and took the first message, and its engine was reset before it sent any frame with epoch 1. The survivor saw no new epoch and sent the message again to the peer's next life.
 
 The model also fixed these choices.
 
