@@ -24,13 +24,15 @@ The 120 ns base delay is longer than nine wire words. The cable decodes each wor
 - one bit of the last body word of a DATA frame flipped, so the CRC fails
 - the same flip with both CRC words corrected, which only the stream check can catch (negative run)
 - a recorded SYNC_ACK written over eight idle words, standing in for a SYNC_ACK still in flight
+- the start word of every frame with epoch 1 inverted while a switch is set, decided from the fourth header word, which the cable reads while the start word is still on the wire
 - the forwarded clock held low for a set time
 
 The cable also checks the transmitter. Every frame must have a legal link header and a good CRC-32, and a `SKIP` must follow within 1,024 words. A frame cut by a retrain is counted apart and is not an error. The word boundary is taken from the training block, which matches at one bit offset only.
 
 ## Engine models
 
-The sender of each side hands over messages from a queue, with random gaps after accepted beats and an optional pause after a chosen beat. The message header carries the message number as `tag` and the sending side as `source`, and the payload is a hash of side, number and beat, with zero padding. Done pulses are matched to handed-over messages in send order.
+The sender of each side hands over messages from a queue, with random gaps after accepted beats and an optional pause after a chosen beat.
+A message can be marked aborted, and then `link_tx_abort` goes with its final beat. The message header carries the message number as `tag` and the sending side as `source`, and the payload is a hash of side, number and beat, with zero padding. Done pulses are matched to handed-over messages in send order.
 
 The receiver takes beats with random or held-off `link_rx_ready`, and works out the frame boundaries and credit cost of each frame from the message length. It frees the units of a frame after a random delay, at most 15 per cycle, and can hold them back.
 
@@ -41,7 +43,9 @@ The register master issues one access at a time and holds `register_request` unt
 These run all the time:
 
 - Every header beat has `first`, belongs to a message that was handed over, and comes after the last message delivered from that side. `last` marks exactly the last beat, and every payload beat equals the one sent.
-- An error beat has `last`, zero data, and follows a frame boundary.
+- An error beat has `last`, zero data, and follows a frame boundary, unless it is the final beat of an aborted message. That beat carries all ones in place of its payload, or the unchanged header for an empty message.
+- Every aborted message arrives with `link_rx_error` on its final beat and every other message without it.
+- The abort bit (link header bit 6) appears only in a last DATA frame.
 - The receiving engine never holds more than 128 units.
 - A new DATA frame on the wire never costs more than the latest credit limit its peer has put on the wire, and DATA sequence numbers never skip ahead. This check is suspended from an engine reset until the next settle point.
 - A done pulse with status 1 only follows a `PEER_EPOCH` event.
@@ -60,6 +64,11 @@ At the end of each scenario the testbench waits until every queue is empty and e
 | cut by an error beat | the sending engine was reset |
 
 Both ports must then show `phy_up`, `link_up`, the clock present, both link domains out of reset, the receiver locked, no elastic overflow, own and peer epoch 1, and 128 credits available.
+
+During `ack_ahead` a meter on each side watches the headers entering the link layer's transmit queue, which is where the transmitter makes its choice.
+It counts an ACK chosen while the next new DATA frame had its last beat written in an earlier cycle and the port's available credit covered that frame in both cycles before the choice.
+The meter takes every DATA header as the next new frame, so the scenario also checks that nothing was replayed.
+It prints the share of wire time taken by ACK frames (7 wire words each) in each direction.
 
 ## Scenarios
 
@@ -85,35 +94,41 @@ Both ports must then show `phy_up`, `link_up`, the clock present, both link doma
 | `engine_random` | one engine reset of random side and length at a random moment of random traffic | `PEER_EPOCH` at the other port only, once |
 | `link_random` | one link domain reset of random side, domain and length (0.1 to 3 us) at a random moment of random traffic | both links down and up again within 100 us, no `PEER_EPOCH` |
 | `traffic_end` | the `traffic` scenario again after all the faults | as for `traffic` |
+| `ack_ahead` | 30 random messages each way with both writers paced near the wire rate (a gap after 60% of beats) | no ACK chosen while a written frame had credit, no NAK or replay |
+| `abort` | 28 messages of 0 to 4,096 bytes, half of them aborted, then aborted messages whose last frame is damaged, lost, or lost whole as a single frame | `link_rx_error` on exactly the aborted messages, seven abort bits each way on the clean pass, NAK and timeout replays keep the bit |
+| `epoch_lost` | B reset once, and 0.6 us after its next handshake closes reset again, with every B frame of epoch 1 lost in between; A sends before and after the second reset | nothing delivered to the life that A never heard at epoch 1, A's sends delivered once to the next life with status 0, A's send from before the first reset failed with status 1, one `PEER_EPOCH` at A and none at B |
 | `escape` | a payload bit flipped under a good CRC (negative run only) | must fail |
 
 `clock_stop_long`, `link_random` and `traffic_end` run by default only with `+long`.
 
-The cases from the protocol model are covered as follows: case 1 (lost single-frame message) by `lost_start`, with its bad-CRC variant in `crc`, case 2 (lost credit return) by `credit`, case 3 (stale SYNC_ACK after an engine reset) by `engine_a`, case 4 (receiver engine reset) by `engine_b`, case 5 (both engines reset together) by power-up, `engine_both` and `engine_both_apart`, and case 6 (one engine reset against a surviving peer) by `engine_b`, `engine_a` and `engine_random`. Case 7 (a reset before the peer hears epoch 1) needs frames blocked one way at a chosen moment and is covered only by the link layer's own pair testbench.
+The cases from the protocol model are covered as follows: case 1 (lost single-frame message) by `lost_start`, with its bad-CRC variant in `crc`, case 2 (lost credit return) by `credit`, case 3 (stale SYNC_ACK after an engine reset) by `engine_a`, case 4 (receiver engine reset) by `engine_b`, case 5 (both engines reset together) by power-up, `engine_both` and `engine_both_apart`, and case 6 (one engine reset against a surviving peer) by `engine_b`, `engine_a` and `engine_random`. Case 7 (a reset before the peer hears epoch 1) is covered by `epoch_lost`, and by the link layer's own pair testbench.
 
 ## Running
 
 | Target | Runs |
 |---|---|
 | `make test-link` | the negative runs, every scenario at +160/-160 ppm (`test-link-main`), and `traffic`, `clock_stop`, `link_local_a` and `engine_a` at -160/+160 ppm (`test-link-swapped`) |
-| `make test-link-negative` | `escape`, the credit check made 4 units stricter, an 80 us time-out, and `engine_both` on a copy of the link layer that raises no `PEER_EPOCH` for a fresh peer, each of which must fail |
+| `make test-link-negative` | `escape`, the credit check made 4 units stricter, an 80 us time-out, and `engine_both` and then `ack_ahead`, `abort` and `epoch_lost` on a copy of the link layer with four planted faults (no `PEER_EPOCH` for a fresh peer, no ACK hold, DATA before the peer's epoch 1 is heard, no abort bit), each of which must fail |
+| `make test-link-before` | `ack_ahead`, `abort` and `epoch_lost` on the link layer of 7a90bd7, before those three changes, each of which must fail |
 | `make test-link-long` | every scenario with `+long` at both signs, 300 traffic messages, 5,000 small messages (the sequence numbers wrap), and one DATA frame in fifty damaged at random |
 
 Plusargs select the rest: `+tests=a,b` (power-up always runs, and an unknown name fails the run), `+long`, `+ppm_a`, `+ppm_b`, `+seed`, `+messages`, `+small`, `+damage` (per million DATA frames), `+credit_shift` and `+timeout_us`. Logs go to `build/test_link/`.
 
 ## Results
 
-We ran every target on the current RTL. Verilator simulates about 23 us per second of wall time on a loaded machine.
+We ran every target on the link layer of d1da527. Verilator simulates about 37 us per second of wall time on a loaded machine.
 
 | Run | Checks | Simulated | Wall time |
 |---|---|---|---|
-| `test-link-main` | 219 passed, 0 failed | 2 ms | 95 s |
-| `test-link-swapped` | 56 passed, 0 failed | 0.67 ms | 30 s |
-| `test-link-negative` | each of the four runs fails as it must (the planted copy with 3 failed checks) | | 30 s |
-| `test-link-long`, +160/-160 ppm | 243 passed, 0 failed | 9 ms | 399 s |
-| `test-link-long`, -160/+160 ppm | 243 passed, 0 failed | 9 ms | 409 s |
+| `test-link-main` | 250 passed, 0 failed | 2.8 ms | 78 s |
+| `test-link-swapped` | 56 passed, 0 failed | 0.65 ms | 20 s |
+| `test-link-negative` | each of the five runs fails as it must (the planted copy with 3 failed checks in `engine_both` and 12 in the three new scenarios) | | 27 s |
+| `test-link-before` | each of the three scenarios fails (`ack_ahead` 1, `abort` 6 and `epoch_lost` 4 failed checks) | | 40 s with its build |
+| `test-link-long`, +160/-160 ppm | 274 passed, 0 failed | 11 ms | 315 s |
+| `test-link-long`, -160/+160 ppm | 274 passed, 0 failed | 12 ms | 313 s |
 
-Each of the two builds takes about a minute, and `make -j2 test-link` took 3 min 45 s. In each long run about 9,000 DATA frames cross each way, so the sequence numbers wrap twice, and the two traffic scenarios damaged 173 and 174 of them. The random reset scenarios also ran with seeds 20 to 70, alternating the clock signs, before the link layer raised `PEER_EPOCH` for a fresh peer, and that sweep was not repeated.
+Each of the two builds takes about 40 s, and `make -j2 test-link` took 143 s from an empty build folder, against 121 s before the three new scenarios. In each long run about 10,600 DATA frames cross each way, so the sequence numbers wrap twice, and the two traffic scenarios damaged 167 and 172 of them. The random reset scenarios also ran with seeds 20 to 70, alternating the clock signs, before the link layer raised `PEER_EPOCH` for a fresh peer, and that sweep was not repeated.
+The runs on the link layer before the change are recorded in `runs/link_fixes.md`.
 
 Some figures from `test-link-main`:
 
@@ -121,6 +136,7 @@ Some figures from `test-link-main`:
 - A single-frame send completes 4.8 us after its last beat is handed over when the peer sends nothing.
 - A damaged frame is recovered by NAK 7.7 us after its message was handed over, and a lost last frame by the replay timeout after 24 to 31 us.
 - The lost credit return is repeated 10.0 us after the lost ACK.
+- In `ack_ahead` ACK frames took 0.68% of the wire time from B to A and none from A to B, and no ACK went ahead of a written frame.
 
 No check has failed on the RTL. These faults were found in the testbench and fixed:
 
@@ -129,6 +145,7 @@ No check has failed on the RTL. These faults were found in the testbench and fix
 - The peer epoch was read before the 10 us acknowledgement repeat had carried an epoch-1 frame, so the settle point now waits for it.
 - `PEER_EPOCH` and the first failed send can come in the same cycle, as the specification allows.
 - The blocking scenario timed its wait from the handover of a message that had not been handed over yet.
+- The NAK case of `abort` read a damage counter that `crc` had left at 2, so it now clears the counter first.
 
 A first version of the engine reset scenario kept the survivor's half-sent message paused and expected its done pulse (status 1) within 150 us. The pulse came only after the remaining beats were handed over. The specification says that such a message gets a status 1 pulse but not whether the pulse may wait for its last beat, so the scenario now hands over the rest 5 us after `PEER_EPOCH` and then expects the pulse.
 
@@ -137,4 +154,6 @@ A first version of the engine reset scenario kept the survivor's half-sent messa
 - The stale SYNC_ACK is a copy written onto the wire, and whether A's link layer dropped it is seen only through what follows (B's `PEER_EPOCH`, A's epoch-0 SYNC after the quiet time, the error beat at B).
 - The lanes carry no jitter, and the sampling point of the receiver is not checked against the eye.
 - Frames cut by a retrain are not checked for CRC, and the credit check on the wire is suspended from an engine reset to the next settle point.
+- The ACK meter reads the transmit queue input inside the link layer, and it holds only for runs without replays.
+- `epoch_lost` resets only B, at one moment after its handshake.
 - Icarus is not used, and line coverage is not measured.
