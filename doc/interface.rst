@@ -2084,7 +2084,7 @@ Peer and engine resets
 An entry completes once, from its slot, whatever order its response, the link acknowledge of its request and a ``PEER_EPOCH`` arrive in.
 The link acknowledge completes nothing.
 
-- When the peer's engine is reset, every slot of the port still waiting completes with ``PEER_RESET`` once the messages that arrived before the ``PEER_EPOCH`` event have been taken. A response that arrived before the event completes its entry normally.
+- When the peer's engine is reset, every fetch-and-add of the port that was in flight when the ``PEER_EPOCH`` event came completes with ``PEER_RESET``, once the messages that arrived before the event have been taken. A response that arrived before the event completes its entry normally, and a fetch-and-add sent after the event goes to the peer's new life and completes from its response.
 - The peer drops the requests and responses of that port that it still holds when it sees our new epoch.
 - After an engine reset the host must write ``FETCH_ADD_LIFE`` with a nonzero value that this engine has not used in an earlier life, for example a count of engine resets kept by the host. A response that answers a request of an earlier life is then recognized by its ``life`` and dropped.
 - A response whose slot is free, whose generation differs from its slot's, whose ``life`` differs from ``FETCH_ADD_LIFE`` or which arrives cut or aborted is dropped, ``FETCH_ADD_STALE`` counts it and the port raises a ``FETCH_ADD_STALE`` event (unit 7, argument the port, detail the response header). While one such event of a port waits to be written, further drops of that port are only counted.
