@@ -80,17 +80,24 @@ The slot is freed and its generation bit flips when its completion request is ha
 Peer epoch at the requester
 """""""""""""""""""""""""""
 
-When the engine takes a ``PEER_EPOCH`` event from a port, it records the write position of that port's receive buffer as the epoch marker.
-Frames delivered on ``link_rx`` before the event reached the engine lie ahead of the marker, and their responses are accepted as usual.
-When the receive channel has taken every message ahead of the marker, every busy slot of the port completes with ``PEER_RESET`` and length 0, frees and flips its generation.
-A second event before the first marker is reached moves the marker forward, and the slots fail once.
+The fetch-and-add logic takes ``PEER_EPOCH`` straight from ``link_event_valid`` at the boundary, not from the link-event FIFO of the event queue, so it sees the event within about 4 cycles of the link layer raising it.
+It then marks every busy slot of the port as doomed and records the write position of the port's receive buffer as the epoch marker.
+Frames delivered on ``link_rx`` before that lie ahead of the marker, and their responses are accepted as usual.
+When the receive channel has taken every message ahead of the marker, every doomed slot that is still busy completes with ``PEER_RESET`` and length 0, frees and flips its generation bit.
+A slot taken after the event is not doomed, because its request goes to the peer's new life, and it completes from its response.
+A port keeps one marker, so a second event before the marker is reached moves the marker to the new write position and dooms the slots taken since.
 
-A request can be taken by the link layer after its flush and before the event reaches the engine, a window of a few cycles.
-It then goes to the peer's new life, which applies it, while its slot fails at the marker.
+A request can be taken by the link layer after its flush and before the event reaches the engine, or it can wait in the boundary slice behind a full replay buffer until the flush empties it.
+Either way it goes to the peer's new life, which applies it, while its slot fails at the marker.
 Its response arrives later with the old generation bit and is dropped, so the entry still completes once, with ``PEER_RESET``.
-A slot can flip back to that generation only by a later response, which the link delivers after this one, or by a later marker.
-A later marker needs another peer engine reset, which takes at least the peer's quiet time of 2,000 cycles, while an old frame left in the link layer's delivery ring reaches the receive buffer within about 40 cycles.
-The ring drains at one word per cycle whenever the receive buffer has room, and the buffer holds 1,024 words while the credit allows at most 128 units of 8 words, so it always has room for the committed frames.
+The slot can flip back to that generation only by a later response, which the link delivers after this one, or by a later marker.
+A later marker needs another peer engine reset, and the new life stays quiet for 2,000 cycles before its first frame, so every frame of the earlier life has reached the receive buffer, ahead of that marker, by then.
+
+The rules rest on three timing facts of the link layer, which the model assumes:
+
+- The new life's first DATA reaches this node at least a SYNC_ACK flight and a DATA flight (about 90 cycles) after the link layer raises ``PEER_EPOCH``, so the event is always taken before any message of the new life is delivered.
+- The quiet time of a reset engine (2,000 cycles) is far longer than the link layer needs to deliver the frames that it has committed, because the receive buffer has room for every frame that the credit allows (1,024 words against at most 128 units of 8 words).
+- The link layer takes a message from the boundary slice whenever its replay buffer has room, so a message waits there only behind a full buffer and is taken right after a flush.
 
 Own engine reset at the requester
 """""""""""""""""""""""""""""""""
@@ -133,10 +140,11 @@ Its response slot is freed when its last beat is handed to the link layer.
 Peer epoch at the target
 """"""""""""""""""""""""
 
-When the engine takes a ``PEER_EPOCH`` event from a port, the atomic unit drops every request and response of that port that waits in its slots.
+The atomic unit takes ``PEER_EPOCH`` from ``link_event_valid`` in the same way.
+It drops every request and response of that port that waits in its slots, and it records the port's epoch marker.
 A request that it is executing finishes its memory access, because the write may already be granted, and its response is then dropped.
-Requests of the old life still ahead of the port's epoch marker in the receive buffer are dropped when the receive channel takes them.
-A request of the old life that reaches the receive buffer after the marker is executed and its response is dropped by the requester's life check, so the add is applied once and its entry completed ``PEER_RESET``.
+Requests of the old life ahead of the marker are dropped when the receive channel takes them, and a second event moves the marker as at the requester.
+A response that waited in the boundary slice when the event came is still taken by the link layer after its flush and reaches the requester's new life, where the life check drops it.
 
 Resets and errors
 ^^^^^^^^^^^^^^^^^
@@ -337,3 +345,165 @@ These reductions are open to the RTL, in order of their saving:
 
 With all three the estimate is about 710 LUTs, with no margin.
 The figure that counts is the growth of the flat engine of both images from release 1.1, measured by synthesis.
+
+Protocol model
+^^^^^^^^^^^^^^
+
+The Murphi model (``model/murphi/fetch_add.m``) checks the protocol of requester and target before the RTL is written.
+It has one requester and one target joined by one port, 2 requester slots and 2 response slots, 3 fetch-and-adds to one word and a host write of a fixed value to the same word at the target.
+Either engine may be reset, up to twice in all and one reset at a time.
+The link is reduced to what its specification guarantees:
+
+- a boundary slice between each engine and its link layer, taken whenever the replay buffer has room,
+- a replay buffer with separate delivery and acknowledge steps, so a message can be delivered long before it is acknowledged,
+- the delivery ring between a link layer and its engine,
+- the DATA gate, the flush with done status 1 on a new epoch, and the quiet time, which lets the survivor see a new life only when its delivery ring is empty,
+- ``PEER_EPOCH`` taken by the engine at any time after the flush and before the new life's first delivery.
+
+The SDRAM channel lands granted writes in grant order, each some time before its acknowledge, and a read returns whatever has landed.
+Each operand is a different power of two and the host writes 8, so every lost or repeated add shows in the word.
+
+The model checks the following:
+
+- an add lands at most once, and an entry completed with ``OK`` had its add land once and returns the value that its read saw,
+- every entry completes at most once, and an entry whose response reached the receive buffer ahead of any marker completes from that response,
+- the atomic's read value equals the word of the serial order when its write lands, so no other write falls between them and the word and every old value agree with one serial order,
+- no state is stuck, so every fetch-and-add completes, or is abandoned by its requester's reset, once the resets are over.
+
+``make model-fetch-add`` runs the model at three sizes and then once with each rule of the design removed, through the model runner with two verifier threads and stuck-state detection.
+A removed rule must give a counterexample with the assertion named below.
+The whole target took 5 min 30 s on the loaded machine, compiles included.
+
+.. list-table:: Passing runs
+   :header-rows: 1
+
+   * - Run
+     - Size
+     - States
+     - Time
+   * - ``fetch-add``
+     - 2 slots, 3 fetch-and-adds, 2 resets
+     - 1,247,546
+     - 17 s
+   * - ``fetch-add-resets``
+     - 3 resets
+     - 4,228,363
+     - 60 s
+   * - ``fetch-add-requests``
+     - 4 fetch-and-adds (word modulo 32)
+     - 5,765,013
+     - 90 s
+
+.. list-table:: Rules removed, and the counterexample each gives
+   :header-rows: 1
+
+   * - Run
+     - Rule removed
+     - Counterexample
+     - States
+   * - ``no-hold``
+     - write hold
+     - the host write is granted between the atomic's read and its write and is lost
+     - 5,281
+   * - ``no-wait``
+     - wait for granted writes
+     - a host write granted before the hold lands after the atomic's read and is lost
+     - 1,542
+   * - ``no-life``
+     - life check
+     - the requester's engine is reset, the target hands its response to the link layer after the flush and before it takes the event, and the response completes the new life's fetch-and-add in the same slot
+     - 16,755
+   * - ``no-generation``
+     - generation check
+     - a request taken after the requester's flush reaches the target's new life, its slot fails at the marker and is taken again, and the late response completes the new request
+     - 32,447
+   * - ``no-slot-only``
+     - completion only from the slot
+     - a request whose done pulse says peer reset is completed by the send path and again at the marker
+     - 333
+   * - ``no-marker``
+     - marker
+     - slots fail when the event is taken, and a response already in the receive buffer is then dropped
+     - 5,725
+   * - ``no-doomed``
+     - doomed slots only
+     - a slot taken after the event fails at the marker, is taken again with the old generation after two resets, and the late response of its first request completes it
+     - 466,898
+   * - ``no-one-marker`` (3 resets)
+     - one marker per port
+     - the marker of the first event fails the slots doomed by the second, and a response of the second life then completes a reused slot
+     - 1,602,282
+   * - ``no-gate``
+     - DATA gate
+     - the requester delivers a request to a target life that it has not heard at epoch 1, the target is reset, the requester misses the new epoch and delivers the request again, so the add lands twice
+     - 30,288
+
+The ``no-gate`` run lets the verifier stop in any state (``FINISH_ANYWHERE``), because the same case first shows as a hang, in which the requester's slots never complete.
+
+While the model was written, it found two faults in the first version of this design, which are fixed above:
+
+- Slots taken between the event and the marker failed at the marker, although their requests went to the new life (``no-doomed``).
+- The target dropped its response slots at a ``PEER_EPOCH`` that it took after the new life's first request had arrived, and that request was never answered. The event is therefore taken at the boundary, about 90 cycles before any request of the new life can arrive.
+
+The rule of one marker per port was in the design already, and ``no-one-marker`` shows that it is needed.
+An earlier version of the model freed a failed slot only after the done pulse of its request.
+With the boundary slice taken right after a flush, the model passes without that wait in the runs above, so we dropped it.
+
+The model leaves out the following, which rest on the arguments of this section and on directed tests:
+
+- the second port, the round robin between ports and requests in the other direction, so the response-slot reservation against mutual requests is not modelled,
+- sends and message boundaries, so a response placed inside a message cannot occur in it,
+- credits and waiting heads,
+- memory-domain resets, error statuses, address checks and the completion queue,
+- the burst compare of the hold, because the model has one word and every other write covers it,
+- frames, CRC and retrains, which the link guarantees reduce to delay between the delivery and the acknowledge of a message,
+- all cycle counts, of which the three timing facts above are built in as rule guards.
+
+Tests
+^^^^^
+
+The RTL needs these cases, each in the top-level testbench against the reference model unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Source
+   * - a head waiting on a full unexpected list with a fetch-and-add outstanding in each direction; the response completes once a receive is posted, ``HEAD_WAITING`` is raised and nothing is lost
+     - review
+   * - an engine reset of the requester while the peer holds a queued response, and while the peer's replay buffer is full so that the response waits in the boundary slice (``FETCH_ADD_STALE`` counts it)
+     - review, ``no-life``
+   * - host writes and deposits racing fetch-and-adds on one word, checked against both serial orders
+     - review, ``no-hold``, ``no-wait``
+   * - fetch-and-adds during 4 KB sends on the same port, in both directions
+     - review
+   * - a peer engine reset with a request unacknowledged, and with a response being deposited
+     - review, ``no-slot-only``
+   * - a peer engine reset while a fetch-and-add job waits at the head of the streamer, so that its request reaches the new life and its slot is reused
+     - ``no-generation``
+   * - a peer engine reset with a response already in the receive buffer behind a long message
+     - ``no-marker``
+   * - a fetch-and-add sent between the ``PEER_EPOCH`` event and the marker (receive channel held behind a long message)
+     - ``no-doomed``
+   * - two peer engine resets before the receive channel reaches the first marker
+     - ``no-one-marker``
+   * - a peer engine reset right after its handshake with a request in flight (the link layer's own tests also cover the gate)
+     - ``no-gate``
+   * - both nodes sending each other fetch-and-adds on both ports at 8 in flight
+     - mutual requests
+   * - both ports adding to one word, the word ends at the sum and the old values form one serial order
+     - atomicity
+   * - a retrain of each link domain with fetch-and-adds in flight, each applied and completed once
+     - link
+   * - a memory reset at the target during the read and during the write of an atomic, and at the requester during the old-value write
+     - resets
+   * - remote addresses unaligned, with bits 63:27 set and in the bounce region, and result addresses unaligned and in the bounce region
+     - errors
+   * - a full completion queue at the requester, and ``FETCH_ADD_LIFE`` left at zero after an engine reset
+     - errors
+   * - a ninth fetch-and-add on a port, which holds the sends behind it until a slot frees
+     - limits
+   * - the atomic unit's own testbench: the hold against every write client, the sample two cycles after the hold, acknowledges of earlier writes, failed reads and writes, and round robin between the ports
+     - unit
+
+The testbench must also assert, in every case with a peer reset, that the engine took ``PEER_EPOCH`` before any message of the new life reached the receive buffer, because the design and the model rely on it.
