@@ -432,7 +432,7 @@ A queue counts as full when ``(producer - consumer) mod size`` is ``size - 1``.
 An entry for a full queue is dropped and counted.
 The first drop sets the queue's overflow flag and raises ``COMPLETION_OVERFLOW`` (unit 8, argument the queue), and further drops raise nothing until the host clears the flag.
 Each queue has a pending bit for its overflow event, and the unit passes one pending event at a time to the event intake, lowest queue first, so first drops on several queues close together raise one event each.
-A queue whose event is in the event FIFO is not passed again until the writer has taken that event.
+It passes the next one only after the event writer has taken the one before.
 A first drop on a queue whose event is still pending raises no second event.
 
 A write of ``CQ_SIZE``, or of ``CQ_STATUS`` with bit 0 set, clears the queue's pending bit in the cycle in which the write is applied to the queue state.

@@ -99,7 +99,7 @@ module completion_unit
   logic overflow_event_valid;
   event_request_t overflow_event;
   logic [63:0] overflow_pending;        // queues whose first drop still needs its event
-  logic [63:0] overflow_queued;         // queues with an overflow event in the event FIFO
+  logic        overflow_in_flight;      // an overflow event not yet taken by the writer
   logic [5:0]  overflow_next;
 
   assign event_inputs_valid = {overflow_event_valid, event_valid};
@@ -316,14 +316,26 @@ module completion_unit
   assign event_pop = state == DECIDE && serving_event && drop || state == UPDATE && serving_event && written ||
                      state == IDLE && !register_take && event_head_valid && overflow_cancel;
 
+  // A pending bit is cleared when the writer takes its event, or by a CQ_SIZE
+  // write or a CQ_STATUS write of 1 to its queue. One index serves both.
+  logic       pending_clear;
+  logic [5:0] pending_clear_queue;
+
+  assign pending_clear = state == IDLE && !register_take && event_head_valid && overflow_head ||
+                         state == REGISTER_ACKNOWLEDGE && register_write &&
+                         (register_address[11:0] == 12'h008 ||
+                          register_address[11:0] == 12'h014 && register_write_data[0]);
+  assign pending_clear_queue = state == IDLE ? overflow_queue : register_queue;
+
   assign stamp_preset = {preset_high, preset_low};
 
   // OVERFLOW EVENTS
   // The lowest pending queue is found in two levels of eight and registered,
-  // because a plain loop over 64 queues maps to a chain of 64 muxes. The
-  // registered choice may be a cycle old. A raised event stays valid for at
-  // least two cycles, so it is never raised twice, and one raised for a
-  // queue cleared in that cycle is cancelled when the writer reaches it.
+  // because a plain loop over 64 queues maps to a chain of 64 muxes. One
+  // event is raised at a time, and its pending bit is cleared only when the
+  // writer takes it, so the registered choice may be a cycle old. A stale
+  // choice names a queue whose bit is already clear and is cancelled at the
+  // writer like any other.
   function automatic logic [2:0] first_of_eight(input logic [7:0] bits);
     first_of_eight = 3'd0;
     for (int b = 7; b >= 0; b--)
@@ -331,16 +343,13 @@ module completion_unit
         first_of_eight = 3'(b);
   endfunction
 
-  logic [63:0] overflow_owed;
-  logic [7:0]  pending_groups;
-  logic [2:0]  pending_group;
-  logic        overflow_any;
-
-  assign overflow_owed = overflow_pending & ~overflow_queued;
+  logic [7:0] pending_groups;
+  logic [2:0] pending_group;
+  logic       overflow_any;
 
   always_comb begin
     for (int g = 0; g < 8; g++)
-      pending_groups[g] = |overflow_owed[8*g +: 8];
+      pending_groups[g] = |overflow_pending[8*g +: 8];
     pending_group = first_of_eight(pending_groups);
   end
 
@@ -349,7 +358,7 @@ module completion_unit
       overflow_next <= '0;
       overflow_any  <= 1'b0;
     end else begin
-      overflow_next <= {pending_group, first_of_eight(overflow_owed[8*pending_group +: 8])};
+      overflow_next <= {pending_group, first_of_eight(overflow_pending[8*pending_group +: 8])};
       overflow_any  <= |pending_groups;
     end
   end
@@ -382,7 +391,7 @@ module completion_unit
       overflow_event_valid <= 1'b0;
       overflow_event <= '0;
       overflow_pending <= '0;
-      overflow_queued <= '0;
+      overflow_in_flight <= 1'b0;
       register_queue <= '0;
       preset_low <= '0;
       preset_high <= '0;
@@ -419,14 +428,16 @@ module completion_unit
       // One overflow event at a time, lowest queue first
       if (event_granted && event_turn == ($clog2(EVENT_INPUTS))'(EVENT_SOURCES))
         overflow_event_valid <= 1'b0;
-      if (!overflow_event_valid && overflow_any) begin
+      if (!overflow_event_valid && !overflow_in_flight && overflow_any) begin
+        overflow_in_flight <= 1'b1;
         overflow_event_valid <= 1'b1;
         overflow_event.code <= EVENT_COMPLETION_OVERFLOW;
         overflow_event.unit <= UNIT_COMPLETIONS;
         overflow_event.argument <= {10'd0, overflow_next};
         overflow_event.detail <= '0;
-        overflow_queued[overflow_next] <= 1'b1;
       end
+      if (pending_clear)
+        overflow_pending[pending_clear_queue] <= 1'b0;
       write_errors <= write_errors + 32'(write_acknowledge[0] && write_failed[0])
                                    + 32'(write_acknowledge[1] && write_failed[1]);
 
@@ -444,10 +455,8 @@ module completion_unit
             register_armed <= 1'b0;
             state <= REGISTER_ACCESS;
           end else if (event_head_valid) begin
-            if (overflow_head) begin
-              overflow_queued[overflow_queue] <= 1'b0;
-              overflow_pending[overflow_queue] <= 1'b0;
-            end
+            if (overflow_head)
+              overflow_in_flight <= 1'b0;
             if (!overflow_cancel) begin
               serving_event <= 1'b1;
               queue <= event_queue;
@@ -548,8 +557,6 @@ module completion_unit
           if (register_write) begin
             case (register_address[11:0])
               12'h000: register_queue <= register_write_data[5:0];
-              12'h008: overflow_pending[register_queue] <= 1'b0;
-              12'h014: if (register_write_data[0]) overflow_pending[register_queue] <= 1'b0;
               12'h020, 12'h024, 12'h02C, 12'h030:
                 event_queue <= register_update(event_queue, event_field, register_write_data);
               12'h040: preset_low <= register_write_data;
