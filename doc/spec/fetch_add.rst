@@ -371,8 +371,9 @@ The model checks the following:
 - no state is stuck, so every fetch-and-add completes, or is abandoned by its requester's reset, once the resets are over.
 
 ``make model-fetch-add`` runs the model at three sizes and then once with each rule of the design removed, through the model runner with two verifier threads and stuck-state detection.
-A removed rule must give a counterexample with the assertion named below.
-The whole target took 5 min 30 s on the loaded machine, compiles included.
+A removed rule must give a counterexample with the assertion named below, and each such run stops within 15 s.
+With two verifier threads the number of states explored before a counterexample varies from run to run.
+The whole target took about 5 min 30 s on the loaded machine, compiles included.
 
 .. list-table:: Passing runs
    :header-rows: 1
@@ -384,59 +385,49 @@ The whole target took 5 min 30 s on the loaded machine, compiles included.
    * - ``fetch-add``
      - 2 slots, 3 fetch-and-adds, 2 resets
      - 1,247,546
-     - 17 s
+     - 16 s
    * - ``fetch-add-resets``
      - 3 resets
      - 4,228,363
-     - 60 s
+     - 63 s
    * - ``fetch-add-requests``
      - 4 fetch-and-adds (word modulo 32)
      - 5,765,013
-     - 90 s
+     - 94 s
 
-.. list-table:: Rules removed, and the counterexample each gives
+.. list-table:: Rules removed, and a counterexample found for each
    :header-rows: 1
 
    * - Run
      - Rule removed
      - Counterexample
-     - States
    * - ``no-hold``
      - write hold
      - the host write is granted between the atomic's read and its write and is lost
-     - 5,281
    * - ``no-wait``
      - wait for granted writes
      - a host write granted before the hold lands after the atomic's read and is lost
-     - 1,542
    * - ``no-life``
      - life check
      - the requester's engine is reset, the target hands its response to the link layer after the flush and before it takes the event, and the response completes the new life's fetch-and-add in the same slot
-     - 16,755
    * - ``no-generation``
      - generation check
      - a request taken after the requester's flush reaches the target's new life, its slot fails at the marker and is taken again, and the late response completes the new request
-     - 32,447
    * - ``no-slot-only``
      - completion only from the slot
      - a request whose done pulse says peer reset is completed by the send path and again at the marker
-     - 333
    * - ``no-marker``
      - marker
      - slots fail when the event is taken, and a response already in the receive buffer is then dropped
-     - 5,725
    * - ``no-doomed``
      - doomed slots only
      - a slot taken after the event fails at the marker, is taken again with the old generation after two resets, and the late response of its first request completes it
-     - 466,898
    * - ``no-one-marker`` (3 resets)
      - one marker per port
      - the marker of the first event fails the slots doomed by the second, and a response of the second life then completes a reused slot
-     - 1,602,282
    * - ``no-gate``
      - DATA gate
      - the requester delivers a request to a target life that it has not heard at epoch 1, the target is reset, the requester misses the new epoch and delivers the request again, so the add lands twice
-     - 30,288
 
 The ``no-gate`` run lets the verifier stop in any state (``FINISH_ANYWHERE``), because the same case first shows as a hang, in which the requester's slots never complete.
 

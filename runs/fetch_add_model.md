@@ -1,0 +1,42 @@
+# Fetch-and-add protocol model
+
+`make model-fetch-add` ran at a9036b0 (the model, its make lines and the model runner unchanged since) on the shared machine with other jobs running, `nice -n 5`, two verifier threads per run, and took about 5 min 30 s with the compiles.
+The specification's Fetch-and-add section describes the model and what it leaves out.
+
+```
+fetch-add: pass, 1247546 states, 4597408 rules fired in 16s. (16 s)
+fetch-add-resets: pass, 4228363 states, 16287698 rules fired in 63s. (63 s)
+fetch-add-requests: pass, 5765013 states, 21592192 rules fired in 94s. (94 s)
+no-hold: failed as expected (landed between the atomic), 2154 states, 5644 rules fired in 0s. (0 s)
+no-wait: failed as expected (landed between the atomic), 824 states, 1979 rules fired in 0s. (0 s)
+no-life: failed as expected (without its add applied once), 27041 states, 83950 rules fired in 1s. (1 s)
+no-generation: failed as expected (without its add applied once), 185105 states, 627969 rules fired in 1s. (1 s)
+no-slot-only: failed as expected (entry completed twice), 333 states, 681 rules fired in 0s. (0 s)
+no-marker: failed as expected (response arrived before the epoch), 28012 states, 85418 rules fired in 0s. (0 s)
+no-doomed: failed as expected (without its add applied once), 467446 states, 1653968 rules fired in 2s. (2 s)
+no-one-marker: failed as expected (without its add applied once), 2229441 states, 8117806 rules fired in 12s. (12 s)
+no-gate: failed as expected (add applied twice), 137120 states, 611086 rules fired in 1s. (1 s)
+```
+
+Every cover of the passing runs was hit, among them a response of an earlier requester life dropped, a response of a failed slot dropped by its generation, a slot taken after `PEER_EPOCH` surviving the marker, an atomic write landing after its target life ended, and a host write meeting an atomic's hold.
+
+## What the model changed
+
+The first version, with one reset and the event taken at any time, stopped in a state where the target had dropped a request of the requester's new life, because it took `PEER_EPOCH` after that request had arrived.
+The event is now taken at the boundary, and the model lets the link deliver nothing of a new life before the engine has taken it.
+
+With two resets the model then found a slot taken between the event and the marker failing at the marker, and with three resets a first marker failing the slots of a second event.
+The design now fails only the slots in flight when the event was taken, and keeps one marker per port.
+
+Runs in which a message could wait in the boundary slice across a flush also failed, through a request that went out two lives after its slot was taken.
+The link layer takes the slice as soon as its replay buffer has room, so the model now does the same, and the done-pulse wait that we had added for that case was dropped.
+
+| Version | Largest passing run | Failing run |
+|---|---|---|
+| event taken at any time, 1 reset | none | stuck state at 39,258 states |
+| event before the new life, 1 reset | 248,776 states | none |
+| same, 2 resets | none | slot failed after the event (579,232 states) |
+| doomed slots, 3 resets | none | second marker (2,408,569 states) |
+| one marker per port (committed) | 5,765,013 states | none |
+
+Not run: a requester and target on both ports with requests in both directions, memory-domain resets and the completion queue, which the model leaves out.
