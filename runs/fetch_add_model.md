@@ -25,18 +25,21 @@ Every cover of the passing runs was hit, among them a response of an earlier req
 The first version, with one reset and the event taken at any time, stopped in a state where the target had dropped a request of the requester's new life, because it took `PEER_EPOCH` after that request had arrived.
 The event is now taken at the boundary, and the model lets the link deliver nothing of a new life before the engine has taken it.
 
-With two resets the model then found a slot taken between the event and the marker failing at the marker, and with three resets a first marker failing the slots of a second event.
-The design now fails only the slots in flight when the event was taken, and keeps one marker per port.
+With two resets the runs failed in two ways.
+A message could wait in the boundary slice across a flush and go out two lives after its slot was taken, which the link layer never does, because it takes the slice as soon as its replay buffer has room, so the model now does the same.
+A slot taken between the event and the marker failed at the marker, so the design now fails only the slots in flight when the event was taken.
+With three resets a first marker failed the slots of a second event, so a port keeps one marker.
+A wait for the request's done pulse before a failed slot is reused was tried and dropped, because it fixed neither case and the model passes without it.
 
-Runs in which a message could wait in the boundary slice across a flush also failed, through a request that went out two lives after its slot was taken.
-The link layer takes the slice as soon as its replay buffer has room, so the model now does the same, and the done-pulse wait that we had added for that case was dropped.
-
-| Version | Largest passing run | Failing run |
+| Model version | Resets | Result |
 |---|---|---|
-| event taken at any time, 1 reset | none | stuck state at 39,258 states |
-| event before the new life, 1 reset | 248,776 states | none |
-| same, 2 resets | none | slot failed after the event (579,232 states) |
-| doomed slots, 3 resets | none | second marker (2,408,569 states) |
-| one marker per port (committed) | 5,765,013 states | none |
+| event taken at any time | 1 | stuck state (39,258 states) |
+| event taken before the new life's first delivery | 1 | pass, 248,776 states |
+| same | 2 | request waiting in the slice across a flush (579,232 states) |
+| failed slots wait for the done pulse | 2 | slot taken after the event failed (646,416 states) |
+| doomed slots | 2 | request waiting in the slice across a flush (775,075 states) |
+| slice taken when the replay buffer has room | 2 | pass, 1,320,112 states, and 1,351,133 without the done-pulse wait |
+| same, no done-pulse wait | 3 | second marker (2,408,569 states) |
+| one marker per port (committed) | 2 and 3 | pass, 1,247,546 and 4,228,363 states |
 
 Not run: a requester and target on both ports with requests in both directions, memory-domain resets and the completion queue, which the model leaves out.
