@@ -126,7 +126,7 @@ Otherwise the unit does the following on the SDRAM channel that holds the word (
 
 The arbiter samples its grant a cycle ahead, so a grant already chosen when the hold rises still passes, and the two-cycle delay before the sample counts it.
 While the hold is up the arbiter grants no other client a write whose bursts cover the held burst (same 1 KB block, ``address <= burst <= address + bursts``), and other writes go on.
-Every write granted before the hold has landed before the read, and none granted after it lands before the atomic's write, so a host write, a deposit, a copy or a completion write to the word falls wholly before or wholly after the atomic.
+Every write granted before the hold has landed before the read, and no write to the burst granted after the hold lands before the atomic's write, so a host write, a deposit, a copy or a completion write to the word falls wholly before or wholly after the atomic.
 The atomic unit is a client of both arbiters of each channel, and its own write is never held.
 
 A failed read gives ``MEMORY_ERROR`` with nothing written, and a failed write gives ``MEMORY_ERROR`` with the word holding either value.
@@ -191,7 +191,7 @@ Resets and errors
 
 A ``PEER_RESET`` or ``MEMORY_ERROR`` entry therefore may or may not have had its add applied, and never twice.
 The link layer sends no DATA to a peer's life until it has heard epoch 1 from it, so a request taken by a life that is then reset is never delivered again to the next life, and the flush fails it instead.
-The atomicity argument needs exactly this guarantee, and the Murphi model below fails without it.
+The rule that an add is applied at most once needs exactly this guarantee, and the Murphi model below fails without it.
 
 Flow control and its limit
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
