@@ -2064,7 +2064,7 @@ The completion entry has ``opcode`` 3, the entry's ``request_id``, the queue pai
      - unchanged
    * - ``MEMORY_ERROR``
      - at most once
-     - unchanged, or written in part when the requester's own write failed
+     - unchanged, or holding the old value in whole or in part when the requester's own write failed
 
 A ``PEER_RESET`` or ``MEMORY_ERROR`` completion does not say whether the add was applied, and the host must read the word if it needs to know.
 
