@@ -1116,7 +1116,7 @@ The event queue receives 16-byte event entries.
 
 Link events wait in an 8-entry FIFO per port, and a ninth event of one port is lost while the event writer is stalled (for example during a memory reset). ``STAMP_EXHAUSTED`` and ``MEMORY_RESET`` are each held in one register until the event queue takes them, and a second one arriving meanwhile is lost.
 
-The event queue takes its sources in turn (each link port, the queue-pair engine, the matcher, the memory domain and the completion overflows), so events of different sources raised close together have no order between them.
+The event queue takes its sources in turn (each link port, the queue-pair engine, the matcher, the memory domain, the completion overflows, and the dropped fetch-and-add responses and waiting heads of each port), so events of different sources raised close together have no order between them.
 Events of one source keep their order.
 ``time`` is taken when the event writer prepares the entry, not when the cause occurs, so it trails the cause by the time the event waited and rises from each entry of the queue to the next, modulo 2\ :sup:`32`.
 
