@@ -2096,4 +2096,5 @@ Credit and waiting heads
 Requests and responses use the same link credits as every other message and wait in the receive buffer behind the messages before them.
 A port whose head waits on a full unexpected list (see `Limits`_) therefore holds the fetch-and-adds that it carries in both directions until a receive is posted that serves the head, and it holds the ``PEER_RESET`` completions of a peer reset as well.
 The engine raises ``HEAD_WAITING`` (unit 6, argument the port) when an arrival starts to wait, so that the host can post receives.
+The event is held in one register per port until the event queue takes it, and a second one of that port arriving meanwhile is lost.
 Nothing is lost while the head waits.
