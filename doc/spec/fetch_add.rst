@@ -114,7 +114,8 @@ The receive channel takes a request in its turn and hands its header and two pay
 The atomic unit keeps 8 response slots per port, which is the requester's limit of requests in flight, so the slots are never full within one life of the requester and the atomic unit never waits for link credit.
 It serves one request at a time, the ports round robin and each port in arrival order.
 
-A request that arrives cut by ``link_rx_error`` or aborted is dropped without a response. Only a requester whose engine was reset leaves a request cut, and no requester aborts one, because a request reads no payload.
+A request that arrives cut by ``link_rx_error`` or aborted is dropped without a response.
+Only a requester whose engine was reset leaves a request cut, and no requester aborts one, because a request reads no payload.
 A request is checked first.
 A remote address with any of bits 2:0 or 63:27 set, or inside the bounce region, gives status ``QUEUE_ERROR`` with no memory access.
 Otherwise the unit does the following on the SDRAM channel that holds the word (address bit 10):
