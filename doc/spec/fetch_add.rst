@@ -95,7 +95,7 @@ A later marker needs another peer engine reset, and the new life stays quiet for
 
 The rules rest on three timing facts of the link layer, which the model assumes:
 
-- The new life's first DATA reaches this node at least a SYNC_ACK flight and a DATA flight (about 90 cycles) after the link layer raises ``PEER_EPOCH``, so the event is always taken before any message of the new life is delivered.
+- The new life's first DATA reaches this node at least a SYNC_ACK flight and a DATA flight (about 70 cycles with the shortest frames and both physical layers) after the link layer raises ``PEER_EPOCH``, so the event is always taken before any message of the new life is delivered.
 - The quiet time of a reset engine (2,000 cycles) is far longer than the link layer needs to deliver the frames that it has committed, because the receive buffer has room for every frame that the credit allows (1,024 words against at most 128 units of 8 words).
 - The link layer takes a message from the boundary slice whenever its replay buffer has room, so a message waits there only behind a full buffer and is taken right after a flush.
 
@@ -436,7 +436,7 @@ The ``no-gate`` run lets the verifier stop in any state (``FINISH_ANYWHERE``), b
 While the model was written, it found two faults in the first version of this design, which are fixed above:
 
 - Slots taken between the event and the marker failed at the marker, although their requests went to the new life (``no-doomed``).
-- The target dropped its response slots at a ``PEER_EPOCH`` that it took after the new life's first request had arrived, and that request was never answered. The event is therefore taken at the boundary, about 90 cycles before any request of the new life can arrive.
+- The target dropped its response slots at a ``PEER_EPOCH`` that it took after the new life's first request had arrived, and that request was never answered. The event is therefore taken at the boundary, at least about 65 cycles before any request of the new life can arrive.
 
 The rule of one marker per port was in the design already, and ``no-one-marker`` shows that it is needed.
 An earlier version of the model freed a failed slot only after the done pulse of its request.
