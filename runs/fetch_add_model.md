@@ -1,6 +1,6 @@
 # Fetch-and-add protocol model
 
-`make model-fetch-add` ran at a9036b0 (the model, its make lines and the model runner unchanged since) on the shared machine with other jobs running, `nice -n 5`, two verifier threads per run, and took about 5 min 30 s with the compiles.
+`make model-fetch-add` ran at a9036b0 (the model, its make lines and the model runner unchanged since) on a machine busy with other jobs, `nice -n 5`, two verifier threads per run, and took about 5 min 30 s with the compiles.
 The specification's Fetch-and-add section describes the model and what it leaves out.
 
 ```
