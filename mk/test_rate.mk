@@ -7,10 +7,13 @@ RATE_TB := tb/top/link_channel.sv tb/top/top_node.sv tb/rate/rate_meter.sv tb/ra
 RATE_DEFINE_compute :=
 RATE_DEFINE_service := -DNIC_VARIANT_SERVICE
 
-# Messages per stream of the short run and of the full-length run
+# Messages per stream of the short run and of the full-length run. The
+# hosts post a late receive only after a completion read, up to 118 us after
+# its message, so the bounce backlog takes about 300 us to settle, and the
+# streams must outlast the window and its 200 us close allowance.
 RATE_SHORT_MESSAGES ?= 24
-RATE_MESSAGES ?= 600
-RATE_WARM_US ?= 100
+RATE_MESSAGES ?= 800
+RATE_WARM_US ?= 350
 RATE_WINDOW_US ?= 800
 RATE_LIMIT_US ?= 3000
 RATE_JOBS ?= 1

@@ -176,7 +176,7 @@ module rate_meter
       if (write_valid[c] === 1'b1 && write_ready[c] === 1'b1 && write_request[c] === 1'b1) begin
         write_bytes[c] += 32 * (longint'(write_bursts[c]) + 1);
         channel_write[write_address[c][5]][c] += 32 * (longint'(write_bursts[c]) + 1);
-        if (write_address[c] >= BOUNCE_BASE[26:5]) begin
+        if (write_address[c] >= BOUNCE_START[26:5]) begin
           bounce_bytes[c] += 32 * (longint'(write_bursts[c]) + 1);
           channel_bounce[write_address[c][5]][c] += 32 * (longint'(write_bursts[c]) + 1);
         end

@@ -977,6 +977,7 @@ module rate_tb;
   localparam real COPY_TARGET       = 0.44;
   localparam real MEMORY_TARGET     = 67.4;
   localparam int  WORST_TARGET      = 600;
+  localparam real ENTRY_RATE        = 2.148e6;  // work-queue entries per second and node at 2.2 Gb/s of deposits
 
   int missed = 0;
 
@@ -1227,6 +1228,27 @@ module rate_tb;
           $display("node %s host: %0.1f entries per send doorbell, %0.1f per receive doorbell, %0.1f completion entries asked for and %0.1f written per read, %0.0f work-queue entries and %0.0f completion entries taken in the window",
                    node_name(node), items[LINE_SEND] / frames[LINE_SEND], items[LINE_RECEIVE] / frames[LINE_RECEIVE],
                    asked / frames[LINE_READ], done / frames[LINE_READ], items[LINE_SEND] + items[LINE_RECEIVE], done);
+
+          // The hosts ring ahead of the messages, so a window holds a few
+          // doorbells more or fewer than its messages need. Line time per
+          // entry scaled to the rate target does not depend on that.
+          begin
+            longint sent, returned;
+            real    entries, per_entry [2];
+            sent     = 0;
+            returned = 0;
+            for (int k = 0; k < LINE_KINDS; k++)
+              for (int part = 0; part < LINE_PARTS; part++) begin
+                sent     += snap_line[node][0][k][part][to] - snap_line[node][0][k][part][from];
+                returned += snap_line[node][1][k][part][to] - snap_line[node][1][k][part][from];
+              end
+            entries = items[LINE_SEND] + items[LINE_RECEIVE];
+            per_entry[0] = real'(sent) / (entries > 0.0 ? entries : 1.0);
+            per_entry[1] = real'(returned) / (done > 0.0 ? done : 1.0);
+            $display("node %s host line per entry: %0.2f byte times host to chip per work-queue entry and %0.2f chip to host per completion entry, %0.1f%% and %0.1f%% of the line at %0.3f M entries per second",
+                     node_name(node), per_entry[0], per_entry[1], 100.0 * per_entry[0] * ENTRY_RATE / 125.0e6,
+                     100.0 * per_entry[1] * ENTRY_RATE / 125.0e6, ENTRY_RATE / 1.0e6);
+          end
         end
       end
     end
