@@ -281,7 +281,9 @@ The limit is the smaller of 720 LUTs with one block RAM and a tenth of the DMA u
 We synthesized the engine of 70acc0b with its hierarchy kept (``synth_ecp5 -nowidelut -noflatten`` after ``read_slang --keep-hierarchy``), which counts the DMA unit as the host, receive, send and copy channels, the four SDRAM arbiters and the DMA register block.
 Without the packet buffers (the receive and transmit buffers), it has 8,990 LUTs and 14 block RAMs in the compute image and 10,181 LUTs and 14 block RAMs in the service image, so a tenth is 899 and 1,018 LUTs and one block RAM.
 The limit is therefore 720 LUTs and one block RAM in both images.
-The flat engine of the flow has 18,510 LUTs against 20,854 with the hierarchy kept, so the measured growth in the flat netlist may come out about a tenth below the estimate.
+The arbiters were synthesized alone at 0afb7ae with one client more than today to price the atomic unit as a client of its own.
+A write arbiter grows from 396 to 501 LUTs with a sixth client, and a read arbiter from 114 to 157 LUTs with a fifth (compute image) and from 179 to 270 with a seventh (service image).
+The other lines are estimates from the widths involved, about one LUT per bit for each input added to a multiplexer.
 
 .. list-table:: Estimate of the growth, LUTs (``LUT4``), flops, carry cells and block RAM
    :header-rows: 1
@@ -301,9 +303,9 @@ The flat engine of the flow has 18,510 LUTs against 20,854 with the hierarchy ke
      - 20
      -
      -
-   * - fetch-and-add tables, two (8 slots of 57 bits in distributed RAM, busy and generation flops, life compare)
+   * - fetch-and-add tables, two (8 slots of 57 bits in distributed RAM, busy, doomed and generation flops, life compare)
      - 50
-     - 40
+     - 50
      -
      -
    * - receive channels, two (opcode path, response checks, 8-byte deposit job, epoch marker)
@@ -316,13 +318,13 @@ The flat engine of the flow has 18,510 LUTs against 20,854 with the hierarchy ke
      - 300
      - 32
      - 1
-   * - write arbiters, two (atomic client, hold compare for six clients, outstanding count)
-     - 230
+   * - write arbiters, two (atomic client 210 measured, hold compare for five clients, outstanding count)
+     - 360
      - 10
      -
      -
-   * - read arbiters, two (atomic client)
-     - 50
+   * - read arbiters, two (atomic client, measured)
+     - 86 (compute), 182 (service)
      - 4
      -
      -
@@ -332,21 +334,23 @@ The flat engine of the flow has 18,510 LUTs against 20,854 with the hierarchy ke
      - 48
      -
    * - total
-     - 950
-     - 554
+     - 1,116 (compute), 1,212 (service)
+     - 564
      - 80
      - 1
 
-The estimate is above the limit.
-The largest items are the 64-bit data paths that the operation adds to existing multiplexers, about 64 LUTs each: the operand and the response beat on each port's ``link_tx`` data, and the atomic write data on each channel's write arbiter.
+The estimate is far above the limit.
+The largest items are the new clients of the SDRAM arbiters and the 64-bit data paths that the operation adds to existing multiplexers.
 These reductions are open to the RTL, in order of their saving:
 
-- The atomic write can be carried by the completion unit's write client, which already writes single masked bursts on both channels (saves about 80).
-- The write arbiters can hold every other write of the channel during an atomic instead of comparing each client's burst range (saves about 100). At a 1% mix the channel's writes are then held about 1.1% of the time. Under a stream of atomics each release must let at least one waiting write through, which keeps deposits moving at one 256-byte chunk per atomic.
+- The atomic write can be carried by the completion unit's write client, which already writes single masked bursts on both channels. Only the atomic's 64-bit word and its address join the completion unit's multiplexers (saves about 140).
+- The atomic read can be carried by the host channel's read client through a small multiplexer in front of it, because read data reaches every client anyway. The atomic then waits behind a host read of up to 1 KB (saves about 55 in the compute image and 150 in the service image).
+- The write arbiters can hold every other write of the channel during an atomic instead of comparing each client's burst range (saves about 130). At a 1% mix the channel's writes are then held about 1.1% of the time. Under a stream of atomics each release must let at least one waiting write through, which keeps deposits moving at one 256-byte chunk per atomic.
 - The request's operand can reach the link through the response input of the data register instead of a path of its own (saves about 60).
 
-With all three the estimate is about 710 LUTs, with no margin.
-The figure that counts is the growth of the flat engine of both images from release 1.1, measured by synthesis.
+With all four the estimate is about 730 LUTs in both images, just above the limit.
+The flat engine of the flow has 18,510 LUTs against 20,854 with the hierarchy kept, so the growth measured in the flat netlist may come out about a tenth lower, near 660.
+The figure that counts is the growth of the flat engine of both images from release 1.1, measured by synthesis, and we expect the limit to be met only with all four reductions.
 
 Protocol model
 ^^^^^^^^^^^^^^

@@ -32,3 +32,22 @@ With the hierarchy kept the whole engine has 20,854 LUT4 in the compute image an
 The flat compute engine of the same commit has 18,510, so keeping the hierarchy costs about 11%, and a tenth of a flat DMA unit would be near 800 LUTs, still above the limit.
 
 Not checked: the flat service engine was not synthesized, and the carry cells (2,296 and 2,224 `CCU2C`) and distributed RAM cells (1,192 and 1,516 `TRELLIS_DPR16X4`) are counted apart from the LUTs, as the flow's utilization report does.
+
+## Price of a new arbiter client
+
+At 0afb7ae we synthesized each SDRAM arbiter alone with one client more than the engine gives it, to price the atomic unit as a client of its own:
+
+```
+yosys -p "read_slang rtl/common/nic_pkg.sv rtl/engine/engine_pkg.sv rtl/engine/fifo_small.sv \
+  rtl/engine/memory_write_arbiter.sv --top memory_write_arbiter -G CLIENTS=6; \
+  synth_ecp5 -nowidelut -top memory_write_arbiter; stat"
+```
+
+| Arbiter | Clients today | LUT4 today | Clients with the atomic unit | LUT4 |
+|---|---|---|---|---|
+| write, both images | 5 | 396 | 6 | 501 |
+| read, compute | 4 | 114 | 5 | 157 |
+| read, service | 6 | 179 | 7 | 270 |
+
+Each channel has one of each, so a client of its own costs 210 LUTs on the write side in both images and 86 (compute) or 182 (service) on the read side.
+These figures set the arbiter lines of the specification's size estimate.
