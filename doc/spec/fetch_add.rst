@@ -111,7 +111,7 @@ Target
 ^^^^^^
 
 The receive channel takes a request in its turn and hands its header and two payload words to the atomic unit, waiting while the port's response slots are full.
-The atomic unit keeps 8 response slots per port, which is the requester's limit of requests in flight, so the slots are never full within one life of the requester and the atomic unit never waits for link credit.
+The atomic unit keeps 8 response slots per port, which is the requester's limit of requests in flight, so within one life of the requester the slots do not fill and the atomic unit does not wait for link credit.
 It serves one request at a time, the ports round robin and each port in arrival order.
 
 A request that arrives cut by ``link_rx_error`` or aborted is dropped without a response.
@@ -129,13 +129,13 @@ Otherwise the unit does the following on the SDRAM channel that holds the word (
 The arbiter samples its grant a cycle ahead, so a grant already chosen when the hold rises still passes, and the two-cycle delay before the sample counts it.
 While the hold is up the arbiter grants no other client a write whose bursts cover the held burst (same 1 KB block, ``address <= burst <= address + bursts``), and other writes go on.
 Every write granted before the hold has landed before the read, and no write to the burst granted after the hold lands before the atomic's write, so a host write, a deposit, a copy or a completion write to the word falls wholly before or wholly after the atomic.
-The atomic unit is a client of both arbiters of each channel, and its own write is never held.
+The atomic unit is a client of both arbiters of each channel, and its own write is not held.
 
 A failed read gives ``MEMORY_ERROR`` with nothing written, and a failed write gives ``MEMORY_ERROR`` with the word holding either value.
 A response with an error status carries an old value of zero.
 
 Responses go out at the next message boundary of their port, ahead of the messages queued in the send channel.
-The streamer checks for a waiting response each time it would start a message, and it never places one inside a message, whose frames must go back to back.
+The streamer checks for a waiting response each time it would start a message, and it does not place one inside a message, whose frames must go back to back.
 A response takes a place in the channel's queue of messages waiting for ``link_tx_done_valid`` like any message, and its done pulse completes nothing.
 Its response slot is freed when its last beat is handed to the link layer.
 
@@ -193,7 +193,7 @@ Resets and errors
 
 A ``PEER_RESET`` or ``MEMORY_ERROR`` entry therefore may or may not have had its add applied, and never twice.
 The link layer sends no DATA to a peer's life until it has heard epoch 1 from it, so a request taken by a life that is then reset is never delivered again to the next life, and the flush fails it instead.
-The rule that an add is applied at most once needs exactly this guarantee, and the Murphi model below fails without it.
+The rule that an add is applied at most once needs this guarantee, and the Murphi model below fails without it.
 
 Flow control and its limit
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -466,7 +466,7 @@ The RTL needs these cases, each in the top-level testbench against the reference
 
    * - Case
      - Source
-   * - a head waiting on a full unexpected list with a fetch-and-add outstanding in each direction; the response completes once a receive is posted, ``HEAD_WAITING`` is raised and nothing is lost
+   * - a head waiting on a full unexpected list with a fetch-and-add outstanding in each direction, where the response completes once a receive is posted, ``HEAD_WAITING`` is raised and nothing is lost
      - review
    * - an engine reset of the requester while the peer holds a queued response, and while the peer's replay buffer is full so that the response waits in the boundary slice (``FETCH_ADD_STALE`` counts it)
      - review, ``no-life``
