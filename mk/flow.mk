@@ -21,7 +21,7 @@ FLOW_DEVICE := --85k --package CABGA554 --speed 7
 FLOW_READ_CELLS = read_verilog -lib -specify +/lattice/cells_sim_ecp5.v; \
 	read_slang -v $(FLOW_CELLS) --empty-blackboxes
 FLOW_READ = $(FLOW_READ_CELLS) $(FLOW_DEFINE_$(VARIANT))
-FLOW_KEEP = setattr -mod -set keep_hierarchy 1 sdram_controller* link_port host_port clock_reset register_interconnect
+FLOW_KEEP = setattr -mod -set keep_hierarchy 1 sdram_controller* link_port* host_port* clock_reset* register_interconnect*
 
 .PHONY: synth pack pnr pnr-free paired-flops shell-placement floorplan-pictures check-shell-placement test-compare-shell-negative bitstream test-ram-plan-negative check-variant check-file-lists check-pins test-check-pins \
 	check-shell-variant-free
