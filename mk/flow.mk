@@ -15,13 +15,13 @@ FLOW_DEVICE := --85k --package CABGA554 --speed 7
 # Each SDRAM controller keeps its hierarchy, because a flat shell merges equal
 # pin registers of the two channels and one flop cannot fill two I/O cells.
 # The link ports, the host port, the clock unit and the register interconnect
-# keep theirs too, because logic that synthesis shared between two units far
-# apart (register address decode of the clock unit and link port 1) made a
-# clk_engine path that crossed the die three times.
+# carry keep_hierarchy in their source, because logic that synthesis shared
+# between two units far apart (register address decode of the clock unit and
+# link port 1) made a clk_engine path that crossed the die three times.
 FLOW_READ_CELLS = read_verilog -lib -specify +/lattice/cells_sim_ecp5.v; \
 	read_slang -v $(FLOW_CELLS) --empty-blackboxes
 FLOW_READ = $(FLOW_READ_CELLS) $(FLOW_DEFINE_$(VARIANT))
-FLOW_KEEP = setattr -mod -set keep_hierarchy 1 sdram_controller* link_port* host_port* clock_reset* register_interconnect*
+FLOW_KEEP = setattr -mod -set keep_hierarchy 1 sdram_controller*
 
 .PHONY: synth pack pnr pnr-free paired-flops shell-placement floorplan-pictures check-shell-placement test-compare-shell-negative bitstream test-ram-plan-negative check-variant check-file-lists check-pins test-check-pins \
 	check-shell-variant-free
