@@ -30,7 +30,8 @@ FETCH_ADD_MODEL_RUN := model/murphi/run_model.sh $(FETCH_ADD_MODEL) $(BUILD)/fad
 
 model: model-fetch-add
 
-# Each rule of the design is removed in turn and must give a counterexample.
+# Each rule of the design, and each timing fact of the link layer that the
+# model builds in, is removed in turn and must give a counterexample.
 model-fetch-add:
 	$(FETCH_ADD_MODEL_RUN) fetch-add pass
 	$(FETCH_ADD_MODEL_RUN) fetch-add-resets pass RESETS=3
@@ -44,3 +45,5 @@ model-fetch-add:
 	$(FETCH_ADD_MODEL_RUN) no-doomed 'fail:without its add applied once' FIX_DOOMED=false
 	$(FETCH_ADD_MODEL_RUN) no-one-marker 'fail:without its add applied once' FIX_ONE_MARKER=false RESETS=3
 	$(FETCH_ADD_MODEL_RUN) no-gate 'fail:add applied twice' FIX_GATE=false FINISH_ANYWHERE=true
+	$(FETCH_ADD_MODEL_RUN) no-event-first 'fail:deadlock' FIX_EVENT_FIRST=false
+	$(FETCH_ADD_MODEL_RUN) no-eager-take 'fail:without its add applied once' FIX_EAGER_TAKE=false

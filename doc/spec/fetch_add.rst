@@ -376,7 +376,7 @@ The model checks the following:
 - the atomic's read value equals the word of the serial order when its write lands, so no other write falls between them and the word and every old value agree with one serial order,
 - no state is stuck, so every fetch-and-add completes, or is abandoned by its requester's reset, once the resets are over.
 
-``make model-fetch-add`` runs the model at three sizes and then once with each rule of the design removed, through the model runner with two verifier threads and stuck-state detection.
+``make model-fetch-add`` runs the model at three sizes and then once with each rule of the design, and each timing fact above, removed, through the model runner with two verifier threads and stuck-state detection.
 A removed rule must give a counterexample with the assertion named below, and each such run stops within 15 s.
 With two verifier threads the number of states explored before a counterexample varies from run to run.
 The whole target took about 5 min 30 s on the loaded machine, compiles included.
@@ -434,6 +434,21 @@ The whole target took about 5 min 30 s on the loaded machine, compiles included.
    * - ``no-gate``
      - DATA gate
      - the requester delivers a request to a target life that it has not heard at epoch 1, the target is reset, the requester misses the new epoch and delivers the request again, so the add lands twice
+
+Two more runs remove a timing fact of the link layer that the model builds in.
+
+.. list-table:: Timing facts removed
+   :header-rows: 1
+
+   * - Run
+     - Fact removed
+     - Counterexample
+   * - ``no-event-first``
+     - ``PEER_EPOCH`` taken before the new life's first delivery
+     - the target takes the event after a request of the requester's new life has arrived, drops it with the old life's slots, and the request is never answered (stuck state)
+   * - ``no-eager-take``
+     - the boundary slice taken when the replay buffer has room
+     - a request waits in the slice across two peer resets and reaches a later life after its slot was failed and reused, and its response completes the reuse
 
 The ``no-gate`` run lets the verifier stop in any state (``FINISH_ANYWHERE``), because the same case first shows as a hang, in which the requester's slots never complete.
 

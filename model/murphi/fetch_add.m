@@ -20,6 +20,8 @@ const
   FIX_GATE        : true;   -- no DATA before epoch 1 is heard from the peer's life
   FIX_DOOMED      : true;   -- the marker fails only slots sent before PEER_EPOCH
   FIX_ONE_MARKER  : true;   -- a second PEER_EPOCH moves the marker instead of adding one
+  FIX_EVENT_FIRST : true;   -- PEER_EPOCH is taken before the new life's first delivery
+  FIX_EAGER_TAKE  : true;   -- the link layer takes the boundary slice when it has room
   FINISH_ANYWHERE : false;  -- lets a run stop in any state, to look past a hang
 
   REQUESTER : 0;
@@ -232,7 +234,7 @@ end;
 -- buffer has room, so a message waits in the slice only behind a full buffer.
 procedure take_waiting(d : node_t);
 begin
-  while outbox[d].count > 0 & replay[d].count < REPLAY do
+  while FIX_EAGER_TAKE & outbox[d].count > 0 & replay[d].count < REPLAY do
     replay[d].entries[replay[d].count].message := outbox[d].messages[0];
     replay[d].entries[replay[d].count].delivered := false;
     replay[d].count := replay[d].count + 1;
@@ -699,10 +701,26 @@ end;
 
 ruleset d : node_t do
 
+  rule "link layer takes a message late"
+    !FIX_EAGER_TAKE & outbox[d].count > 0 & replay[d].count < REPLAY & !fresh[1 - d]
+  ==>
+  begin
+    replay[d].entries[replay[d].count].message := outbox[d].messages[0];
+    replay[d].entries[replay[d].count].delivered := false;
+    replay[d].count := replay[d].count + 1;
+    for i : 0..OUTBOX-1 do
+      if i + 1 < outbox[d].count then
+        outbox[d].messages[i] := outbox[d].messages[i + 1];
+      end;
+    end;
+    undefine outbox[d].messages[outbox[d].count - 1];
+    outbox[d].count := outbox[d].count - 1;
+  end;
+
   -- The engine takes PEER_EPOCH a few cycles after its link layer raises it,
   -- and the new life's first DATA comes at least a round trip later.
   rule "link delivers a message"
-    !fresh[d] & !event[d] & (heard[1 - d] | !FIX_GATE) & ring[d].count < RING
+    !fresh[d] & (!event[d] | !FIX_EVENT_FIRST) & (heard[1 - d] | !FIX_GATE) & ring[d].count < RING
     & exists i : 0..REPLAY-1 do i < replay[d].count & !replay[d].entries[i].delivered end
   ==>
   var i : 0..REPLAY-1;
