@@ -379,7 +379,7 @@ The model checks the following:
 ``make model-fetch-add`` runs the model at three sizes and then once with each rule of the design, and each timing fact above, removed, through the model runner with two verifier threads and stuck-state detection.
 A removed rule must give a counterexample with the assertion named below, and each such run stops within 15 s.
 With two verifier threads the number of states explored before a counterexample varies from run to run.
-The whole target took about 5 min 30 s on the loaded machine, compiles included.
+The whole target took about 6 min 30 s on a loaded machine, compiles included.
 
 .. list-table:: Passing runs
    :header-rows: 1
@@ -391,15 +391,15 @@ The whole target took about 5 min 30 s on the loaded machine, compiles included.
    * - ``fetch-add``
      - 2 slots, 3 fetch-and-adds, 2 resets
      - 1,247,546
-     - 16 s
+     - 18 s
    * - ``fetch-add-resets``
      - 3 resets
      - 4,228,363
-     - 63 s
+     - 66 s
    * - ``fetch-add-requests``
      - 4 fetch-and-adds (word modulo 32)
      - 5,765,013
-     - 94 s
+     - 117 s
 
 .. list-table:: Rules removed, and a counterexample found for each
    :header-rows: 1

@@ -1,21 +1,24 @@
 # Fetch-and-add protocol model
 
-`make model-fetch-add` ran at a9036b0 (the model, its make lines and the model runner unchanged since) on a machine busy with other jobs, `nice -n 5`, two verifier threads per run, and took about 5 min 30 s with the compiles.
+`make model-fetch-add` ran at c04c884 on a machine busy with other jobs, `nice -n 5`, two verifier threads per run, and took about 6 min 30 s with the compiles.
+The eleven failing runs each remove one rule of the design or one timing fact of the link layer that the model builds in, and each must stop with its named assertion or a stuck state.
 The specification's Fetch-and-add section describes the model and what it leaves out.
 
 ```
-fetch-add: pass, 1247546 states, 4597408 rules fired in 16s. (16 s)
-fetch-add-resets: pass, 4228363 states, 16287698 rules fired in 63s. (63 s)
-fetch-add-requests: pass, 5765013 states, 21592192 rules fired in 94s. (94 s)
-no-hold: failed as expected (landed between the atomic), 2154 states, 5644 rules fired in 0s. (0 s)
-no-wait: failed as expected (landed between the atomic), 824 states, 1979 rules fired in 0s. (0 s)
-no-life: failed as expected (without its add applied once), 27041 states, 83950 rules fired in 1s. (1 s)
-no-generation: failed as expected (without its add applied once), 185105 states, 627969 rules fired in 1s. (1 s)
+fetch-add: pass, 1247546 states, 4597408 rules fired in 18s. (18 s)
+fetch-add-resets: pass, 4228363 states, 16287698 rules fired in 66s. (66 s)
+fetch-add-requests: pass, 5765013 states, 21592192 rules fired in 117s. (117 s)
+no-hold: failed as expected (landed between the atomic), 7521 states, 20846 rules fired in 0s. (0 s)
+no-wait: failed as expected (landed between the atomic), 6607 states, 18532 rules fired in 0s. (0 s)
+no-life: failed as expected (without its add applied once), 12887 states, 38081 rules fired in 0s. (0 s)
+no-generation: failed as expected (without its add applied once), 100936 states, 326566 rules fired in 0s. (0 s)
 no-slot-only: failed as expected (entry completed twice), 333 states, 681 rules fired in 0s. (0 s)
-no-marker: failed as expected (response arrived before the epoch), 28012 states, 85418 rules fired in 0s. (0 s)
-no-doomed: failed as expected (without its add applied once), 467446 states, 1653968 rules fired in 2s. (2 s)
-no-one-marker: failed as expected (without its add applied once), 2229441 states, 8117806 rules fired in 12s. (12 s)
-no-gate: failed as expected (add applied twice), 137120 states, 611086 rules fired in 1s. (1 s)
+no-marker: failed as expected (response arrived before the epoch), 8375 states, 24084 rules fired in 0s. (0 s)
+no-doomed: failed as expected (without its add applied once), 502100 states, 1780805 rules fired in 2s. (2 s)
+no-one-marker: failed as expected (without its add applied once), 896751 states, 3272146 rules fired in 5s. (5 s)
+no-gate: failed as expected (add applied twice), 52158 states, 212053 rules fired in 0s. (0 s)
+no-event-first: failed as expected (deadlock), 145613 states, 503036 rules fired in 1s. (1 s)
+no-eager-take: failed as expected (without its add applied once), 304094 states, 1087333 rules fired in 1s. (1 s)
 ```
 
 Every cover of the passing runs was hit, among them a response of an earlier requester life dropped, a response of a failed slot dropped by its generation, a slot taken after `PEER_EPOCH` surviving the marker, an atomic write landing after its target life ended, and a host write meeting an atomic's hold.
