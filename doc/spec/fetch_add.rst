@@ -499,7 +499,7 @@ The RTL needs these cases, each in the top-level testbench against the reference
      - ``no-doomed``
    * - two peer engine resets before the receive channel reaches the first marker
      - ``no-one-marker``
-   * - a peer engine reset right after its handshake with a request in flight (the link layer's own tests also cover the gate)
+   * - a peer engine reset right after its handshake with a request in flight (the link protocol model also checks the gate)
      - ``no-gate``
    * - both nodes sending each other fetch-and-adds on both ports at 8 in flight
      - mutual requests
