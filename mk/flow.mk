@@ -15,13 +15,16 @@ FLOW_DEVICE := --85k --package CABGA554 --speed 7
 # Each SDRAM controller keeps its hierarchy, because a flat shell merges equal
 # pin registers of the two channels and one flop cannot fill two I/O cells.
 # The link ports, the host port, the clock unit and the register interconnect
-# carry keep_hierarchy in their source, because logic that synthesis shared
-# between two units far apart (register address decode of the clock unit and
-# link port 1) made a clk_engine path that crossed the die three times.
+# keep theirs too, because logic that synthesis shared between two units far
+# apart (register address decode of the clock unit and link port 1) made a
+# clk_engine path that crossed the die three times. slang flattens every
+# module unless it reads with --keep-hierarchy, so each read keeps all and
+# FLOW_KEEP then chooses.
 FLOW_READ_CELLS = read_verilog -lib -specify +/lattice/cells_sim_ecp5.v; \
 	read_slang -v $(FLOW_CELLS) --empty-blackboxes
 FLOW_READ = $(FLOW_READ_CELLS) $(FLOW_DEFINE_$(VARIANT))
-FLOW_KEEP = setattr -mod -set keep_hierarchy 1 sdram_controller*
+FLOW_KEEP = setattr -mod -unset keep_hierarchy; setattr -mod -set keep_hierarchy 1 shell_top* sdram_controller* \
+	sdram_byte_lane* link_port* host_port* clock_reset* register_interconnect*
 
 .PHONY: synth pack pnr pnr-free paired-flops shell-placement floorplan-pictures check-shell-placement test-compare-shell-negative bitstream test-ram-plan-negative check-variant check-file-lists check-pins test-check-pins \
 	check-shell-variant-free
@@ -53,13 +56,13 @@ test-check-pins:
 # paths in the cell names, so the shell names stay stable between runs.
 $(FLOW)/shell/shell_top.json: $(FLOW_LISTS) $(shell cat $(FLOW_SHELL_LIST) 2>/dev/null) | check-file-lists
 	mkdir -p $(FLOW)/shell
-	yosys -q -l $(FLOW)/shell/synth.log -p "$(FLOW_READ_CELLS) -f $(FLOW_SHELL_LIST) --top shell_top; $(FLOW_KEEP); \
+	yosys -q -l $(FLOW)/shell/synth.log -p "$(FLOW_READ_CELLS) --keep-hierarchy -f $(FLOW_SHELL_LIST) --top shell_top; $(FLOW_KEEP); \
 	  synth_ecp5 -nowidelut -top shell_top -json $@; tee -q -o $(FLOW)/shell/utilization.txt stat"
 
 # The shell must not depend on the variant: synthesized with the service
 # define it must give the same netlist.
 check-shell-variant-free: $(FLOW)/shell/shell_top.json
-	yosys -q -l $(FLOW)/shell/synth_service.log -p "$(FLOW_READ_CELLS) $(FLOW_DEFINE_service) \
+	yosys -q -l $(FLOW)/shell/synth_service.log -p "$(FLOW_READ_CELLS) --keep-hierarchy $(FLOW_DEFINE_service) \
 	  -f $(FLOW_SHELL_LIST) --top shell_top; $(FLOW_KEEP); \
 	  synth_ecp5 -nowidelut -top shell_top -json $(FLOW)/shell/shell_top_service.json"
 	cmp $(FLOW)/shell/shell_top.json $(FLOW)/shell/shell_top_service.json
@@ -73,7 +76,7 @@ $(FLOW_VARIANT)/engine_top.json: $(FLOW_LISTS) $(shell cat $(FLOW_ENGINE_LIST) 2
 # engine constant is optimized into the shell.
 $(FLOW_VARIANT)/nic_top_chip.json: $(FLOW_LISTS) $(FLOW_SOURCES) | check-variant check-file-lists
 	mkdir -p $(FLOW_VARIANT)
-	yosys -q -l $(FLOW_VARIANT)/nic_top_synth.log -p "$(FLOW_READ) \
+	yosys -q -l $(FLOW_VARIANT)/nic_top_synth.log -p "$(FLOW_READ) --keep-hierarchy \
 	  -f $(FLOW_SHELL_LIST) -f $(FLOW_ENGINE_LIST) -f syn/files_top.f --top nic_top; $(FLOW_KEEP); \
 	  synth_ecp5 -nowidelut -top nic_top -json $@; tee -q -o $(FLOW_VARIANT)/nic_top_utilization.txt stat"
 

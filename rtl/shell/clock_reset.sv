@@ -1,5 +1,4 @@
 // PLLs, domain resets and the global register block.
-(* keep_hierarchy *)
 module clock_reset (
   input  logic        clk_reference,
   input  logic        reset_button_n,

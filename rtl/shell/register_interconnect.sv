@@ -1,5 +1,4 @@
 // Register bus decoder between the host port master and the unit register blocks.
-(* keep_hierarchy *)
 module register_interconnect #(
   parameter int SLAVES         = 7,
   parameter int TIMEOUT_CYCLES = 32768

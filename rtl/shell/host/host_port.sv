@@ -1,5 +1,4 @@
 // Gigabit Ethernet host port that executes register, memory and doorbell requests.
-(* keep_hierarchy *)
 module host_port (
   input  logic        clk_engine,
   input  logic        reset_host,

@@ -1,5 +1,4 @@
 // One link port: physical layer, link layer and the port's register block.
-(* keep_hierarchy *)
 module link_port
   import nic_pkg::*;
 #(
