@@ -96,7 +96,7 @@ rate-top: $(RATE_BUILD)/$(VARIANT)/rate_tb
 	$(MAKE) rate-run-$(VARIANT)-rate RATE_BUILD=$(RATE_BUILD)
 	$(MAKE) rate-run-$(VARIANT)-worst RATE_BUILD=$(RATE_BUILD)
 	cd $(RATE_BUILD)/$(VARIANT) && $(RATE_FIGURES) rate.log worst.log > figures.txt; cat figures.txt
-	$(call rate_judge,$(RATE_BUILD)/$(VARIANT)/rate.log,14)
+	$(call rate_judge,$(RATE_BUILD)/$(VARIANT)/rate.log,18)
 	$(call rate_judge,$(RATE_BUILD)/$(VARIANT)/worst.log,2)
 
 # RELEASE STEP
@@ -109,7 +109,7 @@ release-rate:
 	status=0; for variant in compute service; do \
 	  ( cd $(RATE_BUILD)/$$variant && $(RATE_FIGURES) rate.log worst.log > figures.txt ); \
 	  sed "s/^/$$variant: /" $(RATE_BUILD)/$$variant/figures.txt; \
-	  $(call rate_judge,$(RATE_BUILD)/$$variant/rate.log,14) || { echo "$$variant: rate run failed"; status=1; }; \
+	  $(call rate_judge,$(RATE_BUILD)/$$variant/rate.log,18) || { echo "$$variant: rate run failed"; status=1; }; \
 	  $(call rate_judge,$(RATE_BUILD)/$$variant/worst.log,2) || { echo "$$variant: worst-case run failed"; status=1; }; \
 	done; exit $$status
 

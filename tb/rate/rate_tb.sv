@@ -978,6 +978,8 @@ module rate_tb;
   localparam real MEMORY_TARGET     = 67.4;
   localparam int  WORST_TARGET      = 600;
   localparam real ENTRY_RATE        = 2.148e6;  // work-queue entries per second and node at 2.2 Gb/s of deposits
+  localparam real HOST_IN_TARGET    = 60.0;     // host line budget in percent, host to chip
+  localparam real HOST_OUT_TARGET   = 34.0;
 
   int missed = 0;
 
@@ -1248,6 +1250,12 @@ module rate_tb;
             $display("node %s host line per entry: %0.2f byte times host to chip per work-queue entry and %0.2f chip to host per completion entry, %0.1f%% and %0.1f%% of the line at %0.3f M entries per second",
                      node_name(node), per_entry[0], per_entry[1], 100.0 * per_entry[0] * ENTRY_RATE / 125.0e6,
                      100.0 * per_entry[1] * ENTRY_RATE / 125.0e6, ENTRY_RATE / 1.0e6);
+            target(100.0 * per_entry[0] * ENTRY_RATE / 125.0e6 <= HOST_IN_TARGET,
+                   $sformatf("node %s host line host to chip %0.1f%% at the rate against %0.0f%%", node_name(node),
+                             100.0 * per_entry[0] * ENTRY_RATE / 125.0e6, HOST_IN_TARGET));
+            target(100.0 * per_entry[1] * ENTRY_RATE / 125.0e6 <= HOST_OUT_TARGET,
+                   $sformatf("node %s host line chip to host %0.1f%% at the rate against %0.0f%%", node_name(node),
+                             100.0 * per_entry[1] * ENTRY_RATE / 125.0e6, HOST_OUT_TARGET));
           end
         end
       end
