@@ -77,6 +77,67 @@ The mix assumes 32-byte-aligned buffers.
 An unaligned 256-byte transfer takes a ninth burst, which raises the deposit and send-read loads by an eighth and the need to about 75%.
 Payload that the host loads into node memory before sending is not part of the rate mix.
 
+Host line
+^^^^^^^^^
+
+The host line carries 125 MB/s each way.
+A frame takes its length with FCS plus 20 byte times of preamble, delimiter and gap, and a frame shorter than 64 bytes is padded.
+Every request gets one response, so each doorbell is answered by a 64-byte frame and each completion read is asked for by one.
+
+At the rate target a node serves 1.074 M sends and 1.074 M receives per second.
+The host rings 2.148 M work-queue entries of 32 bytes and reads as many completion entries of 16 bytes (275 Mb/s).
+With 32 entries per doorbell and 64 per read the line carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Byte times
+     - Per second
+     - Host to chip
+     - Chip to host
+   * - doorbell of 32 entries (14 + 12 + 1,024 + 4, preamble and gap)
+     - 1,074
+     - 67,125
+     - 57.7%
+     -
+   * - doorbell response
+     - 84
+     - 67,125
+     -
+     - 4.5%
+   * - completion read request
+     - 84
+     - 33,563
+     - 2.3%
+     -
+   * - completion read response of 64 entries
+     - 1,074
+     - 33,563
+     -
+     - 28.8%
+   * - total
+     -
+     -
+     - 59.9%
+     - 33.4%
+
+That is 34.9 byte times host to chip per work-queue entry and 19.4 chip to host per completion entry.
+We budget 60% host to chip and 34% chip to host, the totals rounded up.
+The figures of release 1.0 (58% and 29%) counted the doorbells and the read responses only, and left out the 64-byte frame that goes the other way for each of them.
+No requirement fixes a host-line figure, so we correct the derivation and keep the protocol.
+
+The budget holds only with full batches.
+A doorbell of ``n`` entries costs 50 + 32n byte times and its 84-byte response, and a read of ``n`` entries costs an 84-byte request and 50 + 16n byte times (at least 84).
+The host must therefore ring doorbells of 32 entries and read a queue 64 entries at a time, which at the rate is one read per queue about every 118 us.
+Entries that a read finds not yet written are read again and count against the budget, because the host sees the producer index only through a register read.
+
+The chip rate run of release 1.0 did not batch this way.
+It read every queue every 30 us to the end of its 1 KB block, 37 to 39 entries at a time of which 29 were written, and rang a receive doorbell as soon as a late receive fell due (20 to 21 entries on average).
+That took 65% to 66% of the line host to chip and 45% to 46% chip to host.
+The extra traffic was the testbench's own, and the run now drives the host as above.
+The chip rate run judges the host line per entry, scaled to 2.148 M entries per second, against this budget.
+
 Buffers
 ^^^^^^^
 

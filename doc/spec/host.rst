@@ -218,6 +218,5 @@ Sizes and rates
 The port uses four DP16KD, two for the receive ring and two for the response slots (2 x 256 words).
 A slot holds a maximum response of 133 words, so one response can be sent while the next request executes.
 
-At the rate target the host sends 2.15 M work-queue entries per second in 1 KB doorbells, which is 67,200 frames of 1,074 byte times (8.59 us with preamble and gap), or 58% of the receive line.
-It reads 275 Mb/s of completion entries in 1 KB reads, which is 33,600 responses of 8.59 us, or 29% of the transmit line.
+At the rate target the host rings 67,125 doorbells of 1 KB and makes 33,563 completion reads of 1 KB per second, which takes 60% of the line host to chip and 34% chip to host with the responses and requests that go the other way (see `Host line`_ in the budgets).
 We estimate the executor at about 150 ``clk_engine`` cycles per doorbell and 130 cycles plus the engine's read time per read, so it is busy for less than half of the time.
