@@ -196,6 +196,7 @@ A report is owed for every life that may be reported, except that a survivor owe
 
 ``make model-link`` first checks that the main run fails with the quiet time removed and with the DATA gate removed, and that the second run fails with ``PEER_EPOCH`` raised for a first frame of either epoch and with no ``PEER_EPOCH`` for a fresh peer.
 With two verifier threads on a loaded machine the main run took 102 s (4,066,904 states) and the second 58 s (2,803,716 states).
+The main run with two engine resets (``RESETS`` set to 2) also passed, in 234 s (9,461,668 states), and it is left out of ``make model-link`` because it comes close to the five-minute limit.
 
 The model is cut down to keep each run under five minutes, and it leaves out the following.
 

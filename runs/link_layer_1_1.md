@@ -43,6 +43,7 @@ Synthesis gives 1,305 LUT4 (1,236 before), 1,235 flip-flops (1,233), 4 DP16KD an
 |---|---|---|---|
 | main | 4,066,904 | 102 s | no error |
 | second (`REPORTS` 1) | 2,803,716 | 58 s | no error |
+| main with `RESETS` 2, by hand | 9,461,668 | 234 s | no error |
 | DATA gate removed | 129,096 | 1 s | `message delivered to two lives of the peer` |
 | quiet time removed | 36,926 | 0 s | credit invariant fails |
 | PEER_EPOCH for any first frame | 755 | 0 s | PEER_EPOCH without a peer life |
