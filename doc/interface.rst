@@ -229,7 +229,10 @@ A message of ``n`` bytes is sent as ``max(1, ceil(n / 256))`` DATA frames, back 
    * - 5
      - ``last``
      - DATA: last frame of a message
-   * - 7:6
+   * - 6
+     - ``abort``
+     - DATA, last frame only: the sender could not read the message whole, so its payload is not to be trusted. 0 in every other frame
+   * - 7
      - reserved
      -
    * - 19:8
@@ -353,6 +356,8 @@ Both boards run the same link layer, and a peer must follow these rules.
 - A pending acknowledgement rides in the next header, or in an ACK frame once it has waited the ACK delay. An idle transmitter repeats the ACK every repeat period, which carries a lost credit return to a sender that has nothing else to hear.
 - A sender keeps a replay timer that runs while unacknowledged frames exist and restarts whenever a frame is retired. On expiry it goes back to its oldest unacknowledged frame, which covers a single-frame message lost whole and a lost NAK.
 - A receiver stores a DATA frame only when its sequence number is the expected one and its epoch is not 0, and commits it only when its CRC and word count are good and the receive buffer has room for its cost.
+- A sender sends DATA, first sends and replays alike, only while the last good frame that it received from the peer carried epoch 1 (see `Retrain and epochs`_).
+- A receiver delivers a last frame with ``abort`` set like any other and marks the message as failed at its engine.
 
 A receiver handles each good frame as follows.
 
@@ -439,9 +444,14 @@ This includes power-up. Both link layers are fresh after configuration, so each 
 A fresh link layer always raises it before the ``LINK_UP`` of its own handshake, because the SYNC_ACK that closes the handshake is no earlier than the first good frame.
 Two engine resets of a peer that never left epoch 0 in between count as one.
 
+A link layer sends no DATA until a good frame with epoch 1 has arrived from the peer's current life, and it stops at the next good frame with epoch 0.
+The wait after the peer leaves its fresh state is about 7 us, and each lost frame adds at most one repeat period.
+A retrain does not stop DATA, because a side that keeps its state sends epoch 1 in its SYNC and SYNC_ACK.
+
 A surviving side that has received no frame with epoch 1 from the peer's last life cannot tell the SYNC of the new life from a repeat of the old one, so it raises nothing.
 This needs the peer to be reset within about the ACK delay after its handshake closed, or every frame of its last life after the handshake to be lost.
-If that life took DATA and every frame that it sent with epoch 1 was lost, the survivor sends that DATA again to the new life, and the peer engine receives it once on each side of its reset.
+Such a life took no DATA from the survivor, so nothing is delivered twice, and the survivor's unacknowledged sends go to the new life as ordinary sends.
+A life that did take DATA had sent epoch 1 first, so its reset is seen as a new epoch.
 
 On a new epoch the surviving side flushes its sends and does the following.
 
