@@ -123,7 +123,7 @@ With 32 entries per doorbell and 64 per read the line carries:
      - 33.4%
 
 That is 34.9 byte times host to chip per work-queue entry and 19.4 chip to host per completion entry.
-We budget 60% host to chip and 34% chip to host, the totals rounded up.
+We budget 61% host to chip and 35% chip to host, which leaves about a point each way for doorbells and reads that go out part full.
 The figures of release 1.0 (58% and 29%) counted the doorbells and the read responses only, and left out the 64-byte frame that goes the other way for each of them.
 No requirement fixes a host-line figure, so we correct the derivation and keep the protocol.
 

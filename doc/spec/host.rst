@@ -218,5 +218,5 @@ Sizes and rates
 The port uses four DP16KD, two for the receive ring and two for the response slots (2 x 256 words).
 A slot holds a maximum response of 133 words, so one response can be sent while the next request executes.
 
-At the rate target the host rings 67,125 doorbells of 1 KB and makes 33,563 completion reads of 1 KB per second, which takes 60% of the line host to chip and 34% chip to host with the responses and requests that go the other way (see `Host line`_ in the budgets).
+At the rate target the host rings 67,125 doorbells of 1 KB and makes 33,563 completion reads of 1 KB per second, which takes about 60% of the line host to chip and 33% chip to host with the responses and requests that go the other way (see `Host line`_ in the budgets).
 We estimate the executor at about 150 ``clk_engine`` cycles per doorbell and 130 cycles plus the engine's read time per read, so it is busy for less than half of the time.

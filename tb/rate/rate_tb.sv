@@ -978,8 +978,8 @@ module rate_tb;
   localparam real MEMORY_TARGET     = 67.4;
   localparam int  WORST_TARGET      = 600;
   localparam real ENTRY_RATE        = 2.148e6;  // work-queue entries per second and node at 2.2 Gb/s of deposits
-  localparam real HOST_IN_TARGET    = 60.0;     // host line budget in percent, host to chip
-  localparam real HOST_OUT_TARGET   = 34.0;
+  localparam real HOST_IN_TARGET    = 61.0;     // host line budget in percent, host to chip
+  localparam real HOST_OUT_TARGET   = 35.0;
 
   int missed = 0;
 
