@@ -1540,6 +1540,8 @@ module link_port_bench;
 
     wait_link_up(150.0, taken);
     settle(name, 300.0);
+    $display("       %s: the first of A's sends reached B %0.2f us after B's handshake closed", name,
+             (messages[0][before_ids[0]].delivered_time - link_up_time[1]) / 1.0e6);
     check(up < released && wire_ba.epoch_one_dropped > 0,
           $sformatf("%s: B closed its handshake and %0d of its epoch-1 frames were lost", name, wire_ba.epoch_one_dropped));
     check(delivered_early == 0, $sformatf("%s: A sent the life that it never heard at epoch 1 no message (%0d delivered)",

@@ -137,6 +137,7 @@ Some figures from `test-link-main`:
 - A damaged frame is recovered by NAK 7.7 us after its message was handed over, and a lost last frame by the replay timeout after 24 to 31 us.
 - The lost credit return is repeated 10.0 us after the lost ACK.
 - In `ack_ahead` ACK frames took 0.68% of the wire time from B to A and none from A to B, and no ACK went ahead of a written frame.
+- In `epoch_lost` the first of A's held sends reached B 2.06 us after B's third handshake closed, against the interface document's estimate of about 7 us.
 
 No check has failed on the RTL. These faults were found in the testbench and fixed:
 
