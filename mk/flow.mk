@@ -26,6 +26,8 @@ FLOW_READ = $(FLOW_READ_CELLS) $(FLOW_DEFINE_$(VARIANT))
 FLOW_KEEP = setattr -mod -unset keep_hierarchy; setattr -mod -set keep_hierarchy 1 shell_top* sdram_controller* \
 	sdram_byte_lane* link_port* host_port* clock_reset* register_interconnect*
 
+
+.PHONY: check-shell-hashes test-shell-hashes-negative
 .PHONY: synth pack pnr pnr-free paired-flops shell-placement floorplan-pictures check-shell-placement test-compare-shell-negative bitstream test-ram-plan-negative check-variant check-file-lists check-pins test-check-pins \
 	check-shell-variant-free
 
@@ -154,8 +156,8 @@ pnr: $(FLOW_VARIANT)/nic_top_pnr.json check-pins $(FLOW_FLOORPLAN) constraints/s
 # in its rectangle, and constraints/shell_placement.csv is written from that
 # route. Both images are then placed with the shell locked.
 FLOW_FREE_SEED := $(FLOW_VARIANT)/free_seed$(SEED)
-SHELL_SOURCE_VARIANT := service
-SHELL_SOURCE_SEED := 1
+SHELL_SOURCE_VARIANT := compute
+SHELL_SOURCE_SEED := 4
 
 pnr-free: $(FLOW_VARIANT)/nic_top_free.json check-pins $(FLOW_FLOORPLAN) | check-variant
 	mkdir -p $(FLOW_FREE_SEED)
@@ -167,8 +169,26 @@ pnr-free: $(FLOW_VARIANT)/nic_top_free.json check-pins $(FLOW_FLOORPLAN) | check
 shell-placement:
 	$(MAKE) pnr-free VARIANT=$(SHELL_SOURCE_VARIANT) SEED=$(SHELL_SOURCE_SEED)
 	python3 scripts/freeze_shell.py $(FLOW)/$(SHELL_SOURCE_VARIANT)/free_seed$(SHELL_SOURCE_SEED)/nic_top_routed.json \
-	  "the route of the $(SHELL_SOURCE_VARIANT) image with a free shell, seed $(SHELL_SOURCE_SEED)" \
+	  "the route of the $(SHELL_SOURCE_VARIANT) image with a free shell, seed $(SHELL_SOURCE_SEED) (make shell-placement at $$(git rev-parse --short HEAD))" \
 	  constraints/shell_placement.csv
+
+# The frozen shell placement and the shell netlist that it was written for
+# must match the SHA-256 sums of the specification's floorplan section. The
+# negative case checks the placement against a spoiled copy of the section.
+FLOW_HASHES = "shell placement" constraints/shell_placement.csv "shell netlist" $(FLOW)/shell/shell_top.json
+
+check-shell-hashes: $(FLOW)/shell/shell_top.json
+	python3 scripts/check_shell_hashes.py doc/spec/shell.rst $(FLOW_HASHES)
+
+test-shell-hashes-negative:
+	mkdir -p $(FLOW)/shell
+	python3 -c "import re; text = open('doc/spec/shell.rst').read(); \
+	  print(re.sub(r'\`\`([0-9a-f])([0-9a-f]{63})\`\`', \
+	  lambda m: '\`\`' + '0123456789abcdef'[(int(m.group(1), 16) + 1) % 16] + m.group(2) + '\`\`', text), end='')" \
+	  > $(FLOW)/shell/spec_spoiled.rst
+	! cmp -s doc/spec/shell.rst $(FLOW)/shell/spec_spoiled.rst
+	! python3 scripts/check_shell_hashes.py $(FLOW)/shell/spec_spoiled.rst "shell placement" constraints/shell_placement.csv
+	! python3 scripts/check_shell_hashes.py doc/spec/shell.rst "shell placement" tests/cases/shell_sites_a.json
 
 # The floorplan drawings of the specification come from the two plans.
 floorplan-pictures:

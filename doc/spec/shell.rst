@@ -631,7 +631,20 @@ The shell netlist is the same in both images (``make check-shell-variant-free``)
 The flow therefore synthesizes each chip netlist with the shell as a kept module and then puts the one shell netlist in its place (``scripts/merge_shell.py``), so the 35,958 shell cells after packing have the same names in both images.
 
 * ``make shell-placement`` places and routes one image with the shell free in its rectangles (``make pnr-free``, ``SHELL_PLACEMENT=free``) and writes the site of every shell cell into ``constraints/shell_placement.csv`` with ``scripts/freeze_shell.py``. The file is generated and says from which run.
-  The committed file comes from the service image, seed 1, at ca11238, whose route met every clock and every crossing bound. The later move of the paired flops to M keeps it valid, because a flop that takes its data on M may sit on any flop site.
+  The committed file comes from the compute image, seed 4, at e2ca1f9, whose route met every clock and every crossing bound (``runs/pnr_shell_1_1.md``). The compute image is the source because it has the larger matcher and the fuller block-RAM rows, so the service image, which routes with more room, closes against it.
+  The placement is final. It and the shell netlist that it was written for are checked against these sums (``make check-shell-hashes``, in CI):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - File
+       - SHA-256
+     * - ``shell placement``
+       - ``2bd6bd4816714419f545357a4076e3bffc4ecea0483b7ce5c4fa1447959d2a90``
+     * - ``shell netlist``
+       - ``9730698559c9b17e4f65f6c562756ab1b5e636f0331e50f507c1b3d4781a1331``
+
+  The shell netlist is ``build/flow/shell/shell_top.json`` from yosys 0.69 on this flow. Any change to the shell's RTL, its file list or its synthesis changes the second sum and needs a new placement.
 * ``make pnr`` of either image binds every shell cell to its site with a locked strength before placement. It stops when a shell cell of the design is missing from the file, a listed cell is missing from the design, or a site is taken.
 * ``make check-shell-placement SEED=n`` reads the two routed images and fails unless every shell cell sits on the same site in both (``scripts/compare_shell.py``). ``make test-compare-shell-negative`` shows it failing on a moved, a missing and an unplaced cell.
 
