@@ -24,18 +24,20 @@ SHELL_SHADES = [(250, 200, 140), (245, 175, 110), (252, 215, 165), (240, 160, 95
 SHELL_RAM, ENGINE_RAM, FREE_RAM, RAM_ROW, DSP_ROW = (200, 80, 20), (30, 70, 170), (255, 255, 255), (90, 90, 90), (190, 190, 190)
 
 # Tiles of the shell units' rectangles are drawn by unit, and every other
-# logic tile belongs to the engine.
+# logic tile belongs to the engine. A unit may have two rectangles that
+# overlap (channel A's pin band and its core).
 tiles = {}
 with open(region_path) as handle:
     for line in csv.DictReader(handle):
         tokens = line["cells"].split()
         if line["kind"] != "tiles" or not all(token.startswith("shell.") for token in tokens):
             continue
+        unit = tokens[0].split(".")[1]
         for x in range(int(line["x0"]), int(line["x1"]) + 1):
             for y in range(int(line["y0"]), int(line["y1"]) + 1):
-                if (x, y) in tiles:
+                if tiles.get((x, y), unit) != unit:
                     sys.exit(f"floorplan_png: tile X{x}/Y{y} in two shell regions")
-                tiles[(x, y)] = line["region"]
+                tiles[(x, y)] = unit
 for x in range(2, 125):
     for y in range(2, 94):
         tiles.setdefault((x, y), "engine")
