@@ -531,10 +531,12 @@ The flow is a set of make targets on the file lists in ``syn/``.
 * ``make check-file-lists`` fails when an RTL file is missing from the lists or a listed file does not exist.
 
 Primitives with parameters (EHXPLLL, CLKDIVF, DELAYF) are read through slang from the yosys black-box library, and the I/O cells (``BB``, I/O registers) from the yosys simulation library, which slang cannot parse.
-Two hierarchy rules matter for the netlist:
+slang flattens every module unless it reads with ``--keep-hierarchy``, so each synthesis read keeps them all and the flow then marks the modules to keep (``FLOW_KEEP``); ``synth_ecp5`` flattens the rest.
+Three hierarchy rules matter for the netlist:
 
 * ``shell_top`` keeps its hierarchy, so no engine constant reaches into it. The MDIO pad is therefore an explicit ``BB``, because an inferred tristate inside a kept module never reaches the pad.
-* Each ``sdram_controller`` keeps its hierarchy. In a flat shell yosys merged the chip-select registers of the two channels, which are equal, and nextpnr then could not pack the one flop into two I/O cells.
+* Each ``sdram_controller`` and each SDRAM byte lane keeps its hierarchy. In a flat shell yosys merged the chip-select registers of the two channels, which are equal, and nextpnr then could not pack the one flop into two I/O cells.
+* The link ports, the host port, the clock unit and the register interconnect keep theirs. In a flat shell synthesis shared the register address decode of the clock unit and link port 1, and a ``clk_engine`` path then crossed the die three times (``runs/pnr_shell_1_1.md``). The shell is 13,905 LUT4 this way, against 13,405 flat.
 
 Floorplan
 ^^^^^^^^^
@@ -582,27 +584,34 @@ When the shell is placed, each shell unit is held in a rectangle against its pin
    * - Region
      - Tiles (X, Y)
      - Cells
-     - COMB cells, used of available (compute)
+     - COMB cells of the frozen placement, used of available
    * - link port 0
      - 2 to 19, 2 to 57
      - ``shell.link0``, its boundary slice
-     - 5,071 of 7,488
+     - 5,688 of 7,488
    * - link port 1
      - 107 to 124, 2 to 57
      - ``shell.link1``, its boundary slice
-     - 5,306 of 7,488
-   * - SDRAM channel A
+     - 5,686 of 7,488
+   * - SDRAM channel A, pin stages
      - 20 to 106, 2 to 9
-     - ``shell.memory_a``, its boundary slice
-     - 2,691 of 5,568
+     - ``shell.memory_a.pins``
+     - 11 of 5,568
+   * - SDRAM channel A
+     - 46 to 82, 2 to 21
+     - the rest of ``shell.memory_a``, its boundary slice
+     - 2,677 of 5,624
    * - SDRAM channel B
      - 107 to 124, 59 to 93
      - ``shell.memory_b``, its boundary slice
-     - 2,687 of 4,752
+     - 2,672 of 4,752
    * - host port
      - 2 to 31, 59 to 93
      - ``shell.host``, its two boundary slices
-     - 3,516 of 7,920
+     - 3,598 of 7,920
+
+Channel A's pins span the whole top edge, and a single band along it let the placer spread the channel's scheduler over 70 columns, so one scheduler path of release 1.0 ran 31 tiles out and back.
+The channel's core is therefore held in a compact rectangle at the middle of its pin span, over its two block RAMs in row 22, and only the pin stages keep the band.
 
 .. figure:: ../pictures/floorplan_compute.png
 
@@ -614,7 +623,7 @@ When the shell is placed, each shell unit is held in a rectangle against its pin
    Placement of the service image, seed 1, in the release run: link ports orange and yellow, host port green, SDRAM channels blue, the rest of the shell grey, the matcher red and the rest of the engine purple.
    Drawn by ``scripts/placement_png.py``; ``placement_compute.png`` beside it shows the compute image, seed 4.
 
-The rest of the shell (the clock unit, the register interconnect and the shell top's own logic, 1,293 COMB cells) is free, because it talks to every unit and to the engine, and held in the host rectangle it drew nets across the whole die.
+The rest of the shell (the clock unit, the register interconnect and the shell top's own logic, 1,251 COMB cells) is free, because it talks to every unit and to the engine, and held in the host rectangle it drew nets across the whole die.
 The engine is held only by the locked shell: it takes every site that the shell leaves, between and inside the shell rectangles.
 The block-RAM rows run across the whole die, and the matcher banks of the RAM plan reach both edges, so the engine needs the RAM sites under the shell rectangles in any case.
 We tried an engine rectangle (X 32 to 104 or X 20 to 106, Y 11 to 93, 54 to 63% of its COMB sites) with the shell at 41 to 73% in its rectangles, and router2 stalled at 9,000 to 17,000 overused wires after 8 to 14 iterations on every seed, where with a free engine the same iterations were at 500 to 6,700 and falling (``runs/pnr_frozen_shell.md``).
@@ -628,7 +637,7 @@ Frozen shell
 """"""""""""
 
 The shell netlist is the same in both images (``make check-shell-variant-free``), but a shell synthesized inside each chip netlist gets different generated cell names in the two images.
-The flow therefore synthesizes each chip netlist with the shell as a kept module and then puts the one shell netlist in its place (``scripts/merge_shell.py``), so the 35,958 shell cells after packing have the same names in both images.
+The flow therefore synthesizes each chip netlist with the shell as a kept module and then puts the one shell netlist in its place (``scripts/merge_shell.py``), so the 36,427 shell cells after packing have the same names in both images.
 
 * ``make shell-placement`` places and routes one image with the shell free in its rectangles (``make pnr-free``, ``SHELL_PLACEMENT=free``) and writes the site of every shell cell into ``constraints/shell_placement.csv`` with ``scripts/freeze_shell.py``. The file is generated and says from which run.
   The committed file comes from the compute image, seed 4, at e2ca1f9, whose route met every clock and every crossing bound (``runs/pnr_shell_1_1.md``). The compute image is the source because it has the larger matcher and the fuller block-RAM rows, so the service image, which routes with more room, closes against it.
@@ -653,9 +662,9 @@ The routing is not frozen, so a shell path can differ between the images by its 
 
 nextpnr puts a flop into one slice half with the LUT that alone drives its DI pin, and otherwise moves the flop's data to M.
 Across the shell boundary that choice depends on the engine (in the first frozen trial a shell flop needed the LUT site of its own slice half, which its shell neighbour held), and where one LUT feeds several shell flops the packer pairs it with a different flop in each image (25 flops of the link layers differed, and the compute image then could not route a DI arc).
-Place and route therefore read ``nic_top_pnr.json``, in which ``scripts/boundary_flops.py`` gives these flops their data on M with SD 0, the packer's own form of an unpaired flop: the 582 shell and 462 engine flops fed across the boundary, and on each net of a flop listed in ``constraints/paired_flops.txt`` every flop except the one that sits beside the LUT in the shell placement (12 flops).
-``make paired-flops`` writes that list (``scripts/paired_flops.py``) by packing both images without it and naming the shell flops that are paired in one image only (24 of 14,206).
+Place and route therefore read ``nic_top_pnr.json``, in which ``scripts/boundary_flops.py`` gives these flops their data on M with SD 0, the packer's own form of an unpaired flop: the 586 shell and 462 engine flops fed across the boundary, and on each net of a flop listed in ``constraints/paired_flops.txt`` every flop except the one that sits beside the LUT in the shell placement.
+``make paired-flops`` writes that list (``scripts/paired_flops.py``) by packing both images without it and naming the shell flops that are paired in one image only. With the flat shell of release 1.0 these were 24 of 14,206; with the kept units of release 1.1 the list is empty (0 of 14,234).
 Moving every flop on shared data to M (1,977 flops) made the nextpnr packer crash, so only the flops whose pairing really differs are moved, and ``scripts/floorplan.py`` stops with a message when a locked flop's LUT is not in its slice half.
 Simulation and the netlist smoke test read ``nic_top.json``, because the yosys cell model takes a flop's data on DI only.
 Flops fed by a constant are left to the packer, which stops on a constant M.
-Where the packer pairs such a flop with its constant cell through DI, nextpnr moved the locked flop in the release run: channel A's command reset flop in every run of both images, and link 0's lost-lock flag in the service image, where it is paired (the compute image gives it M). So 35,956 of the 35,958 shell cells sit on their frozen sites in both images, and these two flops are the open remainder.
+Where the packer paired such a flop with its constant cell through DI, nextpnr moved the locked flop: channel A's command reset flop and link 0's lost-lock flag left their frozen sites in the release 1.0 run. Both now take their data from logic (the command reset takes ``reset_memory``, which is already low when the flop's preset releases, and the lost-lock flag is written as a function of itself), with the same behaviour.
