@@ -8,7 +8,8 @@ TOP_RTL = $(shell cat syn/files_shell.f syn/files_engine.f syn/files_top.f 2>/de
 TOP_PRIMITIVES := $(addprefix tb/primitives/,EHXPLLL.sv ECLKSYNCB.sv CLKDIVF.sv DELAYF.sv IDDRX2F.sv ODDRX2F.sv \
 	IDDRX1F.sv ODDRX1F.sv) tb/sdram/sdram_io_cells.sv
 TOP_MODELS := tb/models/sdram_device.sv tb/models/rgmii_host.sv
-TOP_TB := tb/top/link_channel.sv tb/top/link_monitor.sv tb/top/boundary_checker.sv tb/top/top_node.sv tb/top/top_tb.sv
+TOP_TB := tb/top/link_channel.sv tb/top/link_monitor.sv tb/top/boundary_checker.sv tb/top/memory_port_monitor.sv \
+	tb/top/crossing_monitor.sv tb/top/top_node.sv tb/top/top_tb.sv
 TOP_CASES := tests/cases/top_cases.txt
 TOP_JOBS ?= 1
 TOP_VERILATOR = verilator --binary --timing -j $(TOP_JOBS) -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -16,8 +17,9 @@ TOP_VERILATOR = verilator --binary --timing -j $(TOP_JOBS) -O2 --timescale 1ps/1
 TOP_SHORT_CASES_compute := ci
 TOP_SHORT_CASES_service := service
 TOP_SHORT_CASES = $(TOP_SHORT_CASES_$(VARIANT))
-TOP_LONG_CASES_compute := mix faults resets stall ecc counters copy took_head reset_traffic engines_together
-TOP_LONG_CASES_service := service
+TOP_LONG_CASES_compute := mix faults resets stall ecc counters copy took_head reset_traffic reset_reads reset_edges \
+	event_fifo engines_together engine_fixes
+TOP_LONG_CASES_service := service service_abort
 TOP_LONG_CASES = $(TOP_LONG_CASES_$(VARIANT))
 
 .PHONY: test-top test-top-long test-top-negative test-top-netlist test-top-fourstate test-top-faults
@@ -57,8 +59,11 @@ define top_run
 	done; exit $$status
 endef
 
+# A planted fault that runs one of the long cases here can give it more time.
+TOP_CASE_SECONDS ?= 1800
+
 test-top: $(TOP_OUT)/short/top_tb $(addprefix $(TOP_OUT)/,$(addsuffix .script,$(TOP_SHORT_CASES)))
-	$(call top_run,$<,$(TOP_SHORT_CASES),1800,3000,$(TOP_OUT))
+	$(call top_run,$<,$(TOP_SHORT_CASES),$(TOP_CASE_SECONDS),3000,$(TOP_OUT))
 
 # Every deposit and link send of the planted script is expected wrong, so the
 # run must fail on exactly those checks.

@@ -37,17 +37,27 @@ module top_node #(
   // A short run waits 20 us instead of 200 us for the SDRAM power-up. Each
   // controller's wait counter is loaded with 2,500 cycles once after every
   // memory-domain reset, because Verilator takes no defparam this deep.
+  //
+  // A case can ask for a longer wait after the next memory-domain reset
+  // instead (stretch_wait, in memory cycles), which holds the engine's
+  // SDRAM writes back for that long.
+  int stretch_wait [2] = '{0, 0};
+
 `ifdef SHORT_POWER_UP
   localparam real POWER_UP_NS = 20_000.0;
 
   always @(negedge chip.shell.memory_a.scheduler.reset_memory) begin
     repeat (4) @(negedge chip.shell.clk_memory);
-    if (chip.shell.memory_a.scheduler.init_wait > 2_500) chip.shell.memory_a.scheduler.init_wait = 2_499;
+    if (stretch_wait[0] > 0) chip.shell.memory_a.scheduler.init_wait = 15'(stretch_wait[0] - 1);
+    else if (chip.shell.memory_a.scheduler.init_wait > 2_500) chip.shell.memory_a.scheduler.init_wait = 2_499;
+    stretch_wait[0] = 0;
   end
 
   always @(negedge chip.shell.memory_b.scheduler.reset_memory) begin
     repeat (4) @(negedge chip.shell.clk_memory);
-    if (chip.shell.memory_b.scheduler.init_wait > 2_500) chip.shell.memory_b.scheduler.init_wait = 2_499;
+    if (stretch_wait[1] > 0) chip.shell.memory_b.scheduler.init_wait = 15'(stretch_wait[1] - 1);
+    else if (chip.shell.memory_b.scheduler.init_wait > 2_500) chip.shell.memory_b.scheduler.init_wait = 2_499;
+    stretch_wait[1] = 0;
   end
 `else
   localparam real POWER_UP_NS = 200_000.0;

@@ -3,6 +3,7 @@
 #include <fstream>
 #include <iostream>
 #include <map>
+#include <optional>
 #include <set>
 #include <sstream>
 #include <string>
@@ -194,14 +195,21 @@ public:
     // A soft reset of some domains of one node. An engine reset clears the
     // node's contexts, queues and matcher lists, so the model starts afresh
     // with the memory it had and the host sets the node up again.
-    void soft_reset(int node, uint32_t domains)
+    //
+    // A stamp preset given with an engine reset is the first engine access
+    // after it, so it meets the matcher's bin sweep.
+    void soft_reset(int node, uint32_t domains, std::optional<uint64_t> preset = std::nullopt)
     {
         // The completions issued before an engine reset are read back first,
         // because the reset clears the completion-queue states.
         if (domains & 1)
             check(node);
         line("softreset", node, hex(domains));
+        if (preset)
+            line("regws", node, hex(0x7040), "2", hex(*preset & 0xFFFFFFFF), hex(*preset >> 32));
         after_reset(node, domains);
+        if (preset)
+            nodes_[node].matcher.preset_stamp(*preset);
         if (domains & 1)
             wait_links(400);
     }
@@ -285,7 +293,14 @@ public:
     // as it arrives, in send order on the port. With peer_reset the peer's
     // engine is reset while the message arrives, so the peer never takes it
     // and the send completes with PEER_RESET.
-    void send(int node, int queue_pair, std::vector<WorkEntry> entries, bool settle, bool staged, bool peer_reset)
+    //
+    // Bit k of lost_reads marks entry k of the doorbell as one whose payload
+    // read is cut by a memory reset of this node. It is not sent and
+    // completes with MEMORY_ERROR. Bit k of aborted marks one that is sent
+    // and aborted on the link instead, whose payload is then compared neither
+    // on the link nor in the peer's memory.
+    void send(int node, int queue_pair, std::vector<WorkEntry> entries, bool settle, bool staged, bool peer_reset,
+              uint64_t lost_reads = 0, uint64_t aborted = 0)
     {
         const QueuePair &pair = pairs_[node].at(queue_pair);
         if (!staged)
@@ -293,7 +308,8 @@ public:
         std::vector<int> slots = doorbell_slots(node, entries.size());
         int injected = take_injection(node, entries, slots, queue_pair);
 
-        for (const WorkEntry &entry : entries) {
+        for (size_t index = 0; index < entries.size(); index++) {
+            const WorkEntry &entry = entries[index];
             std::vector<uint8_t> payload = nodes_[node].memory.read(entry.address, entry.length);
             auto frames = nodes_[node].send(pair.port, queue_pair, pair.send_queue, entry);
             if (frames.empty()) {
@@ -313,7 +329,12 @@ public:
                 std::cerr << "model frames disagree with the header of request " << entry.request_id << "\n";
                 errors++;
             }
-            sends_.push_back(LinkSend{node, pair.port, header.pack(), payload});
+            if (lost_reads >> index & 1) {
+                nodes_[node].send_done(pair.port, false, true);
+                continue;
+            }
+            bool abort = aborted >> index & 1;
+            sends_.push_back(LinkSend{node, pair.port, header.pack(), abort ? std::vector<uint8_t>() : payload});
             tally_[node].sent[pair.port]++;
 
             if (peer_reset) {
@@ -325,8 +346,8 @@ public:
             int frame_count = frames_for_message(entry.length);
             tally_[node].frames_sent[pair.port] += uint32_t(frame_count);
             tally_[1 - node].frames_received[pair.port] += uint32_t(frame_count);
-            arrive(1 - node, pair.port, header, payload);
-            nodes_[node].send_done(pair.port, false);
+            arrive(1 - node, pair.port, header, payload, abort);
+            nodes_[node].send_done(pair.port, false, abort);
         }
         doorbell(node, queue_pair, false, entries, injected);
         release_slots(node, slots);
@@ -345,18 +366,20 @@ public:
     }
 
     // A memory-domain reset while a deposit of the node is being written.
-    // The receive completes with MEMORY_ERROR if a write was in the
-    // controllers at that moment and with OK otherwise, so its status and
-    // length are not compared, and neither is the buffer.
-    void memory_loss(int node, int queue)
+    // The testbench expects MEMORY_ERROR for the receive if a write into its
+    // buffer came back failed and the model's entry otherwise. The buffer is
+    // not compared, because the reset does not keep node memory.
+    // With a count, the last that many receives of the queue are cut, with
+    // buffers of that length one after the other from the address.
+    void memory_loss(int node, int queue, uint32_t address, uint32_t length, int count)
     {
         auto &written = nodes_[node].completions;
-        for (size_t i = written.size(); i-- > checked_[node];)
-            if (written[i].queue == queue) {
-                written[i].entry.status = STATUS_MEMORY_ERROR;
-                loose_length_.insert({node, i});
-                break;
-            }
+        std::vector<size_t> cut;
+        for (size_t i = written.size(); i-- > checked_[node] && int(cut.size()) < count;)
+            if (written[i].queue == queue)
+                cut.insert(cut.begin(), i);
+        for (size_t k = 0; k < cut.size(); k++)
+            cut_deposits_[{node, cut[k]}] = {address + length * uint32_t(k), length};
         drop_regions(node);
     }
 
@@ -727,8 +750,8 @@ private:
             queue_start_[node].clear();
             tally_[node] = Tally{};
             reset_pool(node);
-            for (auto pending = loose_length_.begin(); pending != loose_length_.end();)
-                pending = pending->first == node ? loose_length_.erase(pending) : std::next(pending);
+            for (auto pending = cut_deposits_.begin(); pending != cut_deposits_.end();)
+                pending = pending->first.first == node ? cut_deposits_.erase(pending) : std::next(pending);
             link_exact_[0] = link_exact_[1] = false;
             eq_exact_[0] = eq_exact_[1] = false;
             stamp_reported_[node] = false;
@@ -760,9 +783,10 @@ private:
         regions_ = kept;
     }
 
-    void arrive(int node, int port, const MessageHeader &header, const std::vector<uint8_t> &payload)
+    void arrive(int node, int port, const MessageHeader &header, const std::vector<uint8_t> &payload,
+                bool aborted = false)
     {
-        Outcome outcome = nodes_[node].message_arrives(port, header, payload);
+        Outcome outcome = nodes_[node].message_arrives(port, header, payload, aborted);
         tally_[node].received[port]++;
         if (outcome.kind == ResultKind::arrival_unexpected)
             tally_[node].unexpected[port]++;
@@ -800,17 +824,33 @@ private:
 
     // New entries of one queue, read back in one host request. Send
     // completions do not define tag and source in the model, and neither do
-    // receives refused as malformed, which have no message.
+    // receives refused as malformed, which have no message. A cut deposit is
+    // read alone, after the line that names its buffer.
     void completions(int node, const std::vector<size_t> &fresh)
     {
-        if (fresh.empty())
-            return;
+        size_t first = 0;
+        while (first < fresh.size()) {
+            size_t end = first + 1;
+            bool cut = cut_deposits_.count({node, fresh[first]}) != 0;
+            while (!cut && end < fresh.size() && !cut_deposits_.count({node, fresh[end]}))
+                end++;
+            if (cut) {
+                auto buffer = cut_deposits_.at({node, fresh[first]});
+                line("depositcut", node, hex(buffer.first), hex(buffer.second));
+            }
+            completion_run(node, std::vector<size_t>(fresh.begin() + long(first), fresh.begin() + long(end)));
+            first = end;
+        }
+    }
+
+    void completion_run(int node, const std::vector<size_t> &run)
+    {
         const auto &written = nodes_[node].completions;
-        const WrittenCompletion &front = written[fresh.front()];
-        tally_[node].host_requests += blocks(front.address, int(16 * fresh.size()));
-        out_ << "cqes " << node << " " << hex(front.address) << " " << hex(fresh.size()) << "\n";
-        for (size_t k = 0; k < fresh.size(); k++) {
-            const WrittenCompletion &entry = written[fresh[k]];
+        const WrittenCompletion &front = written[run.front()];
+        tally_[node].host_requests += blocks(front.address, int(16 * run.size()));
+        out_ << "cqes " << node << " " << hex(front.address) << " " << hex(run.size()) << "\n";
+        for (size_t k = 0; k < run.size(); k++) {
+            const WrittenCompletion &entry = written[run[k]];
             if (entry.address != front.address + 16 * uint32_t(k)) {
                 std::cerr << "completion queue " << entry.queue << " wrapped inside one check\n";
                 errors++;
@@ -820,10 +860,6 @@ private:
             uint64_t mask1 = ~uint64_t(0);
             if (entry.entry.opcode == COMPLETION_SEND || entry.entry.status == STATUS_QUEUE_ERROR)
                 mask0 = 0x00000000FFFFFFFFull;
-            if (loose_length_.count({node, fresh[k]})) {
-                mask0 &= ~uint64_t(0xFF00);
-                mask1 &= ~uint64_t(0x1FFF);
-            }
             out_ << hex(words[0]) << " " << hex(words[1]) << " " << hex(mask0) << " " << hex(mask1) << "\n";
         }
     }
@@ -844,7 +880,7 @@ private:
     Tally tally_[2];
     std::vector<int> pool_[2];
     int inject_[2] = {0, 0};
-    std::set<std::pair<int, size_t>> loose_length_;
+    std::map<std::pair<int, size_t>, std::pair<uint32_t, uint32_t>> cut_deposits_;  // buffer of each cut deposit
     bool link_exact_[2] = {true, true};
     bool memory_reset_[2] = {false, false};
 
@@ -1007,7 +1043,8 @@ int main(int argc, char **argv)
                     bench.post(node, queue_pair, entries, settle && last, fields.get("fill", 1) != 0);
                 else if (verb == "send")
                     bench.send(node, queue_pair, entries, settle && last, fields.get("staged", 0) != 0,
-                               fields.get("peerreset", 0) != 0);
+                               fields.get("peerreset", 0) != 0, fields.get("lostreads", 0) >> (ring * count),
+                               fields.get("aborted", 0) >> (ring * count));
                 else if (verb == "stage")
                     bench.stage(node, entries);
                 else
@@ -1020,11 +1057,16 @@ int main(int argc, char **argv)
         } else if (verb == "consume") {
             bench.consume(node_of(rest[0]), int(number(1)), int(number(2)));
         } else if (verb == "softreset") {
-            bench.soft_reset(node_of(rest[0]), uint32_t(number(1)));
+            Fields fields = fields_from(2);
+            std::optional<uint64_t> preset;
+            if (fields.values.count("preset"))
+                preset = fields.values.at("preset");
+            bench.soft_reset(node_of(rest[0]), uint32_t(number(1)), preset);
         } else if (verb == "softresetboth") {
             bench.soft_reset_both(uint32_t(number(0)));
         } else if (verb == "memoryloss") {
-            bench.memory_loss(node_of(rest[0]), int(number(1)));
+            bench.memory_loss(node_of(rest[0]), int(number(1)), uint32_t(number(2)), uint32_t(number(3)),
+                              rest.size() > 4 ? int(number(4)) : 1);
         } else if (verb == "inject") {
             bench.inject(node_of(rest[0]), int(number(1)));
         } else if (verb == "eventqueue") {
@@ -1054,7 +1096,10 @@ int main(int argc, char **argv)
         } else if (verb == "wait" || verb == "corrupt" || verb == "corruptframe" || verb == "stopclock" ||
                    verb == "drift" || verb == "regw" || verb == "regr" || verb == "regge" || verb == "snap" ||
                    verb == "same" || verb == "delta" || verb == "rate" || verb == "poll" || verb == "status" || verb == "sync" || verb == "channels" ||
-                   verb == "rxopen" || verb == "hostframe" || verb == "retransmit" || verb == "firstaccess") {
+                   verb == "rxopen" || verb == "hostframe" || verb == "retransmit" || verb == "firstaccess" ||
+                   verb == "lostwrites" || verb == "lostreads" || verb == "openreads" || verb == "crossingfirst" ||
+                   verb == "softresetnext" || verb == "stretchinit" || verb == "eventmark" || verb == "eventloss" ||
+                   verb == "bouncesplit") {
             // Link errors and retrains make the frame counters and link events unpredictable
             if (verb == "corrupt" || verb == "corruptframe" || verb == "stopclock")
                 bench.disturb_links();

@@ -174,6 +174,172 @@ module top_tb;
     .host_response_valid(node_b.chip.host_response_valid), .host_response_ready(node_b.chip.host_response_ready),
     .memory_write_valid(node_b.chip.memory_write_valid), .memory_write_ready(node_b.chip.memory_write_ready),
     .memory_read_valid(node_b.chip.memory_read_valid), .memory_read_ready(node_b.chip.memory_read_ready));
+
+  // SDRAM REQUESTS
+  memory_port_monitor #(.NAME("node A")) memory_a (
+    .clk_engine(node_a.chip.clk_engine), .reset_engine(node_a.chip.reset_engine),
+    .memory_in_reset(node_a.chip.memory_in_reset),
+    .write_valid(node_a.chip.memory_write_valid), .write_ready(node_a.chip.memory_write_ready),
+    .write_address(node_a.chip.memory_write_address), .write_bursts(node_a.chip.memory_write_bursts),
+    .write_acknowledge(node_a.chip.memory_write_acknowledge), .write_failed(node_a.chip.memory_write_failed),
+    .read_valid(node_a.chip.memory_read_valid), .read_ready(node_a.chip.memory_read_ready),
+    .read_address(node_a.chip.memory_read_address), .read_bursts(node_a.chip.memory_read_bursts),
+    .read_data_valid(node_a.chip.memory_read_data_valid), .read_data_last(node_a.chip.memory_read_data_last),
+    .read_failed(node_a.chip.memory_read_failed));
+
+  memory_port_monitor #(.NAME("node B")) memory_b (
+    .clk_engine(node_b.chip.clk_engine), .reset_engine(node_b.chip.reset_engine),
+    .memory_in_reset(node_b.chip.memory_in_reset),
+    .write_valid(node_b.chip.memory_write_valid), .write_ready(node_b.chip.memory_write_ready),
+    .write_address(node_b.chip.memory_write_address), .write_bursts(node_b.chip.memory_write_bursts),
+    .write_acknowledge(node_b.chip.memory_write_acknowledge), .write_failed(node_b.chip.memory_write_failed),
+    .read_valid(node_b.chip.memory_read_valid), .read_ready(node_b.chip.memory_read_ready),
+    .read_address(node_b.chip.memory_read_address), .read_bursts(node_b.chip.memory_read_bursts),
+    .read_data_valid(node_b.chip.memory_read_data_valid), .read_data_last(node_b.chip.memory_read_data_last),
+    .read_failed(node_b.chip.memory_read_failed));
+
+  // CROSSING FIFOS
+  // Each FIFO is listed with the reset domains of its two sides (bits of
+  // SOFT_RESET), so a first write can be charged to the domain reset last.
+  localparam int CROSSINGS = 16;
+  localparam logic [CROSSINGS-1:0][8:0] CROSSING_DOMAINS = {
+    9'h005, 9'h005, 9'h005, 9'h005, 9'h005, 9'h005, 9'h005, 9'h005, 9'h005, 9'h005, 9'h012, 9'h00a, 9'h101, 9'h101, 9'h041, 9'h041};
+
+`define CROSSING(instance, label, fifo) \
+  crossing_monitor #(.NAME(label)) instance ( \
+    .write_clk(fifo.write_clk), .write_valid(fifo.write_valid), .write_ready(fifo.write_ready), \
+    .write_up(fifo.write_up), .read_clk(fifo.read_clk), .read_valid(fifo.read_valid), .read_up(fifo.read_up));
+
+  `CROSSING(crossing_a_link0_receive, "node A link0.phy.receive_fifo", node_a.chip.shell.link0.phy.receive_fifo)
+  `CROSSING(crossing_a_link0_transmit, "node A link0.phy.transmit_fifo", node_a.chip.shell.link0.phy.transmit_fifo)
+  `CROSSING(crossing_a_link1_receive, "node A link1.phy.receive_fifo", node_a.chip.shell.link1.phy.receive_fifo)
+  `CROSSING(crossing_a_link1_transmit, "node A link1.phy.transmit_fifo", node_a.chip.shell.link1.phy.transmit_fifo)
+  `CROSSING(crossing_a_host_receive, "node A host.u_rx_crossing", node_a.chip.shell.host.u_rx_crossing)
+  `CROSSING(crossing_a_host_transmit, "node A host.u_tx_crossing", node_a.chip.shell.host.u_tx_crossing)
+  `CROSSING(crossing_a_memory_a_write_request, "node A memory_a.write_request_fifo", node_a.chip.shell.memory_a.write_request_fifo)
+  `CROSSING(crossing_a_memory_a_write_data, "node A memory_a.write_data_fifo", node_a.chip.shell.memory_a.write_data_fifo)
+  `CROSSING(crossing_a_memory_a_read_request, "node A memory_a.read_request_fifo", node_a.chip.shell.memory_a.read_request_fifo)
+  `CROSSING(crossing_a_memory_a_acknowledge, "node A memory_a.acknowledge_fifo", node_a.chip.shell.memory_a.acknowledge_fifo)
+  `CROSSING(crossing_a_memory_a_read_data, "node A memory_a.read_data_fifo", node_a.chip.shell.memory_a.read_data_fifo)
+  `CROSSING(crossing_a_memory_b_write_request, "node A memory_b.write_request_fifo", node_a.chip.shell.memory_b.write_request_fifo)
+  `CROSSING(crossing_a_memory_b_write_data, "node A memory_b.write_data_fifo", node_a.chip.shell.memory_b.write_data_fifo)
+  `CROSSING(crossing_a_memory_b_read_request, "node A memory_b.read_request_fifo", node_a.chip.shell.memory_b.read_request_fifo)
+  `CROSSING(crossing_a_memory_b_acknowledge, "node A memory_b.acknowledge_fifo", node_a.chip.shell.memory_b.acknowledge_fifo)
+  `CROSSING(crossing_a_memory_b_read_data, "node A memory_b.read_data_fifo", node_a.chip.shell.memory_b.read_data_fifo)
+  `CROSSING(crossing_b_link0_receive, "node B link0.phy.receive_fifo", node_b.chip.shell.link0.phy.receive_fifo)
+  `CROSSING(crossing_b_link0_transmit, "node B link0.phy.transmit_fifo", node_b.chip.shell.link0.phy.transmit_fifo)
+  `CROSSING(crossing_b_link1_receive, "node B link1.phy.receive_fifo", node_b.chip.shell.link1.phy.receive_fifo)
+  `CROSSING(crossing_b_link1_transmit, "node B link1.phy.transmit_fifo", node_b.chip.shell.link1.phy.transmit_fifo)
+  `CROSSING(crossing_b_host_receive, "node B host.u_rx_crossing", node_b.chip.shell.host.u_rx_crossing)
+  `CROSSING(crossing_b_host_transmit, "node B host.u_tx_crossing", node_b.chip.shell.host.u_tx_crossing)
+  `CROSSING(crossing_b_memory_a_write_request, "node B memory_a.write_request_fifo", node_b.chip.shell.memory_a.write_request_fifo)
+  `CROSSING(crossing_b_memory_a_write_data, "node B memory_a.write_data_fifo", node_b.chip.shell.memory_a.write_data_fifo)
+  `CROSSING(crossing_b_memory_a_read_request, "node B memory_a.read_request_fifo", node_b.chip.shell.memory_a.read_request_fifo)
+  `CROSSING(crossing_b_memory_a_acknowledge, "node B memory_a.acknowledge_fifo", node_b.chip.shell.memory_a.acknowledge_fifo)
+  `CROSSING(crossing_b_memory_a_read_data, "node B memory_a.read_data_fifo", node_b.chip.shell.memory_a.read_data_fifo)
+  `CROSSING(crossing_b_memory_b_write_request, "node B memory_b.write_request_fifo", node_b.chip.shell.memory_b.write_request_fifo)
+  `CROSSING(crossing_b_memory_b_write_data, "node B memory_b.write_data_fifo", node_b.chip.shell.memory_b.write_data_fifo)
+  `CROSSING(crossing_b_memory_b_read_request, "node B memory_b.read_request_fifo", node_b.chip.shell.memory_b.read_request_fifo)
+  `CROSSING(crossing_b_memory_b_acknowledge, "node B memory_b.acknowledge_fifo", node_b.chip.shell.memory_b.acknowledge_fifo)
+  `CROSSING(crossing_b_memory_b_read_data, "node B memory_b.read_data_fifo", node_b.chip.shell.memory_b.read_data_fifo)
+`undef CROSSING
+
+  int crossing_seen [2][CROSSINGS];           // first writes already charged by a check
+
+  function automatic int crossing_count(input int node, input int index, input int which);
+    case ({node[0], 5'(index)})
+      {1'b0, 5'd0}: return which == 0 ? crossing_a_link0_receive.first_writes
+                            : which == 1 ? crossing_a_link0_receive.resets : crossing_a_link0_receive.violations;
+      {1'b0, 5'd1}: return which == 0 ? crossing_a_link0_transmit.first_writes
+                            : which == 1 ? crossing_a_link0_transmit.resets : crossing_a_link0_transmit.violations;
+      {1'b0, 5'd2}: return which == 0 ? crossing_a_link1_receive.first_writes
+                            : which == 1 ? crossing_a_link1_receive.resets : crossing_a_link1_receive.violations;
+      {1'b0, 5'd3}: return which == 0 ? crossing_a_link1_transmit.first_writes
+                            : which == 1 ? crossing_a_link1_transmit.resets : crossing_a_link1_transmit.violations;
+      {1'b0, 5'd4}: return which == 0 ? crossing_a_host_receive.first_writes
+                            : which == 1 ? crossing_a_host_receive.resets : crossing_a_host_receive.violations;
+      {1'b0, 5'd5}: return which == 0 ? crossing_a_host_transmit.first_writes
+                            : which == 1 ? crossing_a_host_transmit.resets : crossing_a_host_transmit.violations;
+      {1'b0, 5'd6}: return which == 0 ? crossing_a_memory_a_write_request.first_writes
+                            : which == 1 ? crossing_a_memory_a_write_request.resets : crossing_a_memory_a_write_request.violations;
+      {1'b0, 5'd7}: return which == 0 ? crossing_a_memory_a_write_data.first_writes
+                            : which == 1 ? crossing_a_memory_a_write_data.resets : crossing_a_memory_a_write_data.violations;
+      {1'b0, 5'd8}: return which == 0 ? crossing_a_memory_a_read_request.first_writes
+                            : which == 1 ? crossing_a_memory_a_read_request.resets : crossing_a_memory_a_read_request.violations;
+      {1'b0, 5'd9}: return which == 0 ? crossing_a_memory_a_acknowledge.first_writes
+                            : which == 1 ? crossing_a_memory_a_acknowledge.resets : crossing_a_memory_a_acknowledge.violations;
+      {1'b0, 5'd10}: return which == 0 ? crossing_a_memory_a_read_data.first_writes
+                             : which == 1 ? crossing_a_memory_a_read_data.resets : crossing_a_memory_a_read_data.violations;
+      {1'b0, 5'd11}: return which == 0 ? crossing_a_memory_b_write_request.first_writes
+                             : which == 1 ? crossing_a_memory_b_write_request.resets : crossing_a_memory_b_write_request.violations;
+      {1'b0, 5'd12}: return which == 0 ? crossing_a_memory_b_write_data.first_writes
+                             : which == 1 ? crossing_a_memory_b_write_data.resets : crossing_a_memory_b_write_data.violations;
+      {1'b0, 5'd13}: return which == 0 ? crossing_a_memory_b_read_request.first_writes
+                             : which == 1 ? crossing_a_memory_b_read_request.resets : crossing_a_memory_b_read_request.violations;
+      {1'b0, 5'd14}: return which == 0 ? crossing_a_memory_b_acknowledge.first_writes
+                             : which == 1 ? crossing_a_memory_b_acknowledge.resets : crossing_a_memory_b_acknowledge.violations;
+      {1'b0, 5'd15}: return which == 0 ? crossing_a_memory_b_read_data.first_writes
+                             : which == 1 ? crossing_a_memory_b_read_data.resets : crossing_a_memory_b_read_data.violations;
+      {1'b1, 5'd0}: return which == 0 ? crossing_b_link0_receive.first_writes
+                            : which == 1 ? crossing_b_link0_receive.resets : crossing_b_link0_receive.violations;
+      {1'b1, 5'd1}: return which == 0 ? crossing_b_link0_transmit.first_writes
+                            : which == 1 ? crossing_b_link0_transmit.resets : crossing_b_link0_transmit.violations;
+      {1'b1, 5'd2}: return which == 0 ? crossing_b_link1_receive.first_writes
+                            : which == 1 ? crossing_b_link1_receive.resets : crossing_b_link1_receive.violations;
+      {1'b1, 5'd3}: return which == 0 ? crossing_b_link1_transmit.first_writes
+                            : which == 1 ? crossing_b_link1_transmit.resets : crossing_b_link1_transmit.violations;
+      {1'b1, 5'd4}: return which == 0 ? crossing_b_host_receive.first_writes
+                            : which == 1 ? crossing_b_host_receive.resets : crossing_b_host_receive.violations;
+      {1'b1, 5'd5}: return which == 0 ? crossing_b_host_transmit.first_writes
+                            : which == 1 ? crossing_b_host_transmit.resets : crossing_b_host_transmit.violations;
+      {1'b1, 5'd6}: return which == 0 ? crossing_b_memory_a_write_request.first_writes
+                            : which == 1 ? crossing_b_memory_a_write_request.resets : crossing_b_memory_a_write_request.violations;
+      {1'b1, 5'd7}: return which == 0 ? crossing_b_memory_a_write_data.first_writes
+                            : which == 1 ? crossing_b_memory_a_write_data.resets : crossing_b_memory_a_write_data.violations;
+      {1'b1, 5'd8}: return which == 0 ? crossing_b_memory_a_read_request.first_writes
+                            : which == 1 ? crossing_b_memory_a_read_request.resets : crossing_b_memory_a_read_request.violations;
+      {1'b1, 5'd9}: return which == 0 ? crossing_b_memory_a_acknowledge.first_writes
+                            : which == 1 ? crossing_b_memory_a_acknowledge.resets : crossing_b_memory_a_acknowledge.violations;
+      {1'b1, 5'd10}: return which == 0 ? crossing_b_memory_a_read_data.first_writes
+                             : which == 1 ? crossing_b_memory_a_read_data.resets : crossing_b_memory_a_read_data.violations;
+      {1'b1, 5'd11}: return which == 0 ? crossing_b_memory_b_write_request.first_writes
+                             : which == 1 ? crossing_b_memory_b_write_request.resets : crossing_b_memory_b_write_request.violations;
+      {1'b1, 5'd12}: return which == 0 ? crossing_b_memory_b_write_data.first_writes
+                             : which == 1 ? crossing_b_memory_b_write_data.resets : crossing_b_memory_b_write_data.violations;
+      {1'b1, 5'd13}: return which == 0 ? crossing_b_memory_b_read_request.first_writes
+                             : which == 1 ? crossing_b_memory_b_read_request.resets : crossing_b_memory_b_read_request.violations;
+      {1'b1, 5'd14}: return which == 0 ? crossing_b_memory_b_acknowledge.first_writes
+                             : which == 1 ? crossing_b_memory_b_acknowledge.resets : crossing_b_memory_b_acknowledge.violations;
+      {1'b1, 5'd15}: return which == 0 ? crossing_b_memory_b_read_data.first_writes
+                             : which == 1 ? crossing_b_memory_b_read_data.resets : crossing_b_memory_b_read_data.violations;
+      default: return 0;
+    endcase
+  endfunction
+`endif
+
+  // LINK EVENTS
+  // Events that each port hands to the engine since the case last marked
+  // them, and those handed while the engine's SDRAM write port on channel A,
+  // where the event queue lies, holds a request that it cannot pass.
+  int link_events_raised  [2][2];
+  int link_events_blocked [2][2];
+
+`ifndef NETLIST
+  always @(posedge node_a.chip.clk_engine)
+    for (int port = 0; port < 2; port++)
+      if (node_a.chip.link_event_valid[port] === 1'b1) begin
+        link_events_raised[0][port]++;
+        if (node_a.chip.memory_write_valid[0] === 1'b1 && node_a.chip.memory_write_ready[0] !== 1'b1)
+          link_events_blocked[0][port]++;
+      end
+
+  always @(posedge node_b.chip.clk_engine)
+    for (int port = 0; port < 2; port++)
+      if (node_b.chip.link_event_valid[port] === 1'b1) begin
+        link_events_raised[1][port]++;
+        if (node_b.chip.memory_write_valid[0] === 1'b1 && node_b.chip.memory_write_ready[0] !== 1'b1)
+          link_events_blocked[1][port]++;
+      end
 `endif
 
   // CHECK COUNTS
@@ -200,6 +366,15 @@ module top_tb;
              boundary_b.host_resets, boundary_b.memory_resets);
     check(boundary_a.violations == 0 && boundary_b.violations == 0,
           $sformatf("%0d boundary rule violations", boundary_a.violations + boundary_b.violations));
+    begin
+      int crossing_violations = 0;
+      for (int node = 0; node < 2; node++)
+        for (int index = 0; index < CROSSINGS; index++) crossing_violations += crossing_count(node, index, 2);
+      check(crossing_violations == 0, $sformatf("%0d crossing FIFO transfers while not up", crossing_violations));
+    end
+    check(memory_a.unmatched == 0 && memory_b.unmatched == 0,
+          $sformatf("%0d SDRAM acknowledges or last read beats without a request", memory_a.unmatched
+                    + memory_b.unmatched));
 `endif
     $display("%0d host retransmissions", retransmissions);
     $display("%0d passed, %0d failed", passed, failed);
@@ -435,6 +610,125 @@ module top_tb;
                     response_status));
   endtask
 
+  // A SOFT_RESET write with a second request right behind it on the wire, so
+  // that the second one meets the reset or the first cycles after it: a
+  // register read of SCRATCH (kind 0) or a 1 KB memory write at the address
+  // (kind 1). Each request is sent again after 30 us without an answer. A host
+  // reset answers the second one UNSYNCED, or loses it, and the host then
+  // sends SYNC and the request again. The domains must go through exactly one
+  // reset, so a retransmitted SOFT_RESET write is answered from the status
+  // cache.
+  task automatic soft_reset_followed(input int node, input logic [8:0] domains, input int kind,
+                                     input logic [26:0] address);
+    int          entries [9];
+    logic [15:0] first;
+    logic [7:0]  status [2];
+    bit          answered [2];
+    int          scanned;
+    int          answer_index;
+    real         deadline;
+    logic [31:0] value;
+    logic [31:0] scratch;
+
+    for (int k = 0; k < 9; k++) entries[k] = domain_entries(node, k);
+    register_read(node, 16'h0008, scratch);
+    first = sequence_number[node];
+    scanned = node == 0 ? node_a.host.response_count : node_b.host.response_count;
+
+    for (int request = 0; request < 2; request++) begin
+      answered[request] = 1'b0;
+      if (request == 0) begin
+        {request_bytes[0], request_bytes[1], request_bytes[2], request_bytes[3]} = {23'h0, domains};
+        for (int k = 0; k < 4; k++) follow_bytes[k] = request_bytes[k];
+      end else for (int k = 0; k < 1024; k++) follow_bytes[k] = 8'(k * 7 + 3);
+      if (node == 0) begin
+        for (int k = 0; k < 1024; k++) node_a.host.request_data[k] = follow_bytes[k];
+        if (request == 0) node_a.host.send_request(first, HOST_REGISTER_WRITE, 32'h0010, 16'd4, 4, 1'b0, 1'b0);
+        else if (kind == 0) node_a.host.send_request(first + 16'd1, HOST_REGISTER_READ, 32'h0008, 16'd4, 0, 1'b0, 1'b0);
+        else node_a.host.send_request(first + 16'd1, HOST_MEMORY_WRITE, {5'h0, address}, 16'd1024, 1024, 1'b0, 1'b0);
+      end else begin
+        for (int k = 0; k < 1024; k++) node_b.host.request_data[k] = follow_bytes[k];
+        if (request == 0) node_b.host.send_request(first, HOST_REGISTER_WRITE, 32'h0010, 16'd4, 4, 1'b0, 1'b0);
+        else if (kind == 0) node_b.host.send_request(first + 16'd1, HOST_REGISTER_READ, 32'h0008, 16'd4, 0, 1'b0, 1'b0);
+        else node_b.host.send_request(first + 16'd1, HOST_MEMORY_WRITE, {5'h0, address}, 16'd1024, 1024, 1'b0, 1'b0);
+      end
+    end
+
+    // ANSWERS
+    for (int attempt = 0; attempt < 4 && !(answered[0] && answered[1]); attempt++) begin
+      deadline = $realtime + 30_000.0;
+      while (!(answered[0] && answered[1]) && $realtime < deadline) begin
+        #(100.0);
+        while (scanned < (node == 0 ? node_a.host.response_count : node_b.host.response_count)) begin
+          for (int request = 0; request < 2; request++)
+            if (!answered[request] && (node == 0 ? node_a.host.response_sequence[scanned]
+                                                 : node_b.host.response_sequence[scanned]) == first + 16'(request)) begin
+              answered[request] = 1'b1;
+              status[request]   = node == 0 ? node_a.host.response_status[scanned] : node_b.host.response_status[scanned];
+              if (request == 1) answer_index = scanned;
+            end
+          scanned++;
+        end
+      end
+      if (domains[1] && answered[0] && !answered[1]) break;
+      for (int request = 0; request < 2; request++)
+        if (!answered[request] && attempt < 3) begin
+          retransmissions++;
+          $display("%0.3f us: node %s sends request %0d behind the soft reset again", $realtime / 1000.0,
+                   node_name(node), first + 16'(request));
+          if (node == 0) node_a.host.retransmit(first + 16'(request));
+          else           node_b.host.retransmit(first + 16'(request));
+        end
+    end
+
+    // OUTCOMES
+    deadline = $realtime + 400_000.0;
+    while ($realtime < deadline && domains != 9'h0) begin
+      bit pending = 1'b0;
+      for (int k = 0; k < 9; k++) if (domains[k] && (domain_entries(node, k) == entries[k] || domain_in_reset(node, k)))
+        pending = 1'b1;
+      if (!pending) break;
+      #(100.0);
+    end
+    for (int k = 0; k < 9; k++)
+      if (domains[k]) check(domain_entries(node, k) == entries[k] + 1,
+                            $sformatf("node %s: domain %0d went through %0d resets, expected 1", node_name(node), k,
+                                      domain_entries(node, k) - entries[k]));
+    $display("%0.3f us: node %s soft reset %h answered %s, the request behind it %s", $realtime / 1000.0,
+             node_name(node), domains, answered[0] ? $sformatf("%0d", status[0]) : "never",
+             answered[1] ? $sformatf("%0d", status[1]) : "never");
+    if (domains[1]) begin
+      check(!answered[1] || status[1] == STATUS_UNSYNCED,
+            $sformatf("node %s: request behind a host reset answered %0d", node_name(node), status[1]));
+      host_sync(node);
+    end else begin
+      check(answered[0] && status[0] == STATUS_OK, $sformatf("node %s: soft reset %h not answered OK",
+                                                             node_name(node), domains));
+      check(answered[1] && status[1] == STATUS_OK, $sformatf("node %s: request behind soft reset %h not answered OK",
+                                                             node_name(node), domains));
+      sequence_number[node] = first + 16'd2;
+    end
+
+    // The read or write behind the reset took effect once
+    if (kind == 0 && !domains[1] && answered[1]) begin
+      for (int k = 0; k < 4; k++)
+        value[31 - 8*k -: 8] = node == 0 ? node_a.host.response_bytes[(node_a.host.response_data[answer_index] + k) % (1 << 20)]
+                                         : node_b.host.response_bytes[(node_b.host.response_data[answer_index] + k) % (1 << 20)];
+      check(value === scratch, $sformatf("node %s: SCRATCH read behind the soft reset gave %h, expected %h",
+                                         node_name(node), value, scratch));
+    end
+    if (kind == 1) begin
+      if (domains[1]) begin
+        for (int k = 0; k < 1024; k++) memory_image[k] = follow_bytes[k];
+        memory_write(node, address, 1024, STATUS_OK);
+      end
+      for (int k = 0; k < 1024; k++) memory_image[k] = follow_bytes[k];
+      compare_memory(node, address, 1024, 1'b1);
+    end
+  endtask
+
+  logic [7:0] follow_bytes [1024];
+
   // The same reset of both nodes, from two SOFT_RESET writes that leave
   // both hosts together
   task automatic soft_reset_both(input logic [8:0] domains);
@@ -643,6 +937,16 @@ module top_tb;
     memory_read(node, address, 16 * count);
     for (int entry = 0; entry < count; entry++) begin
       word0 = next_number(); word1 = next_number(); mask0 = next_number(); mask1 = next_number();
+      if (entry == 0 && deposit_cut) begin
+        deposit_cut = 1'b0;
+        if (writes_lost(node, deposit_first, deposit_length) > 0) begin
+          word0[15:8] = 8'd4;
+          mask1[12:0] = '0;
+        end
+        $display("%0.3f us: node %s receive into %h expected %s, %0d of its writes failed", $realtime / 1000.0,
+                 node_name(node), deposit_first, word0[15:8] == 8'd4 ? "MEMORY_ERROR" : "as the model",
+                 writes_lost(node, deposit_first, deposit_length));
+      end
       for (int k = 0; k < 8; k++) begin
         seen0[8*k +: 8] = read_image[16 * entry + k];
         seen1[8*k +: 8] = read_image[16 * entry + 8 + k];
@@ -651,6 +955,92 @@ module top_tb;
             $sformatf("node %s: completion at %h is %h %h, model %h %h", node_name(node), address + 27'(16 * entry),
                       seen1, seen0, word1, word0));
     end
+  endtask
+
+  // The receive completion after a deposit cut by a memory reset is
+  // MEMORY_ERROR exactly when a write into its buffer was acknowledged failed.
+  bit          deposit_cut = 1'b0;
+  int unsigned deposit_first, deposit_length;
+
+  function automatic int writes_lost(input int node, input int unsigned first, input int unsigned length);
+`ifdef NETLIST
+    return 0;
+`else
+    return node == 0 ? memory_a.writes_lost_in(first, length) : memory_b.writes_lost_in(first, length);
+`endif
+  endfunction
+
+  function automatic int reads_lost(input int node, input int unsigned first, input int unsigned length);
+`ifdef NETLIST
+    return 0;
+`else
+    return node == 0 ? memory_a.reads_lost_in(first, length) : memory_b.reads_lost_in(first, length);
+`endif
+  endfunction
+
+  function automatic int reads_at_reset(input int node, input int unsigned first, input int unsigned length);
+`ifdef NETLIST
+    return 0;
+`else
+    return node == 0 ? memory_a.reads_at_reset_in(first, length) : memory_b.reads_at_reset_in(first, length);
+`endif
+  endfunction
+
+  // Bounce writes since the last look: each channel takes at least the given
+  // number, and every one lies inside a slot of the interface's layout.
+  int bounce_seen [2][3];
+
+  task automatic check_bounce_split(input int node, input int least);
+`ifndef NETLIST
+    int fresh [3];
+    fresh[0] = (node == 0 ? memory_a.bounce_writes[0] : memory_b.bounce_writes[0]) - bounce_seen[node][0];
+    fresh[1] = (node == 0 ? memory_a.bounce_writes[1] : memory_b.bounce_writes[1]) - bounce_seen[node][1];
+    fresh[2] = (node == 0 ? memory_a.bounce_outside : memory_b.bounce_outside) - bounce_seen[node][2];
+    for (int k = 0; k < 3; k++) bounce_seen[node][k] += fresh[k];
+    $display("%0.3f us: node %s bounce writes %0d on channel A, %0d on channel B, %0d outside their slots",
+             $realtime / 1000.0, node_name(node), fresh[0], fresh[1], fresh[2]);
+    check(fresh[0] >= least && fresh[1] >= least && fresh[2] == 0,
+          $sformatf("node %s: bounce writes %0d and %0d on channels A and B, %0d outside slots, expected %0d or more each",
+                    node_name(node), fresh[0], fresh[1], fresh[2], least));
+`endif
+  endtask
+
+  // Writes into the crossing FIFOs of some domains, taken in the first ready
+  // cycle after a unit reset, since the last look
+  task automatic check_crossing_first(input int node, input logic [8:0] domains, input int least);
+`ifndef NETLIST
+    int fresh = 0;
+    for (int index = 0; index < CROSSINGS; index++)
+      if ((CROSSING_DOMAINS[index] & domains) != 0) begin
+        fresh += crossing_count(node, index, 0) - crossing_seen[node][index];
+        crossing_seen[node][index] = crossing_count(node, index, 0);
+      end
+    $display("%0.3f us: node %s domains %h: %0d crossing writes in the first ready cycle after a reset",
+             $realtime / 1000.0, node_name(node), domains, fresh);
+    check(fresh >= least, $sformatf("node %s domains %h: %0d first-cycle crossing writes, expected at least %0d",
+                                    node_name(node), domains, fresh, least));
+`endif
+  endtask
+
+  // The link events of one port that the queue lacks must be those past the
+  // eighth that the port raised while the event writer could not write.
+  task automatic check_event_loss(input int node, input int port, input logic [26:0] base, input int log2_size);
+    logic [31:0] producer;
+    int          held, found, lost, expected;
+    register_read(node, 16'h7028, producer);
+    held  = producer < (32'd1 << log2_size) ? int'(producer) : (1 << log2_size);
+    found = 0;
+    memory_read(node, base, 16 * held);
+    for (int entry = 0; entry < held; entry++)
+      if (read_image[16 * entry + 1] == 8'(port + 1) && read_image[16 * entry] >= 8'd1 && read_image[16 * entry] <= 8'd3)
+        found++;
+    lost     = link_events_raised[node][port] - found;
+    expected = link_events_blocked[node][port] > 8 ? link_events_blocked[node][port] - 8 : 0;
+    $display("%0.3f us: node %s port %0d raised %0d link events, %0d while event writes were held, %0d in the queue",
+             $realtime / 1000.0, node_name(node), port, link_events_raised[node][port],
+             link_events_blocked[node][port], found);
+    check(lost == expected, $sformatf("node %s port %0d: %0d of %0d link events lost, expected %0d", node_name(node),
+                                      port, lost, link_events_raised[node][port], expected));
   endtask
 
   // Counts the events of one code and unit among those the event queue holds
@@ -836,6 +1226,10 @@ module top_tb;
                           node_name(node), node == 0 ? boundary_a.first_accesses : boundary_b.first_accesses));
 `endif
         end
+        "softresetnext": begin
+          a = next_number(); b = next_number(); c = next_number();
+          soft_reset_followed(node, 9'(a), int'(b), 27'(c));
+        end
         "softresetboth": begin
           a = next_number();
           soft_reset_both(9'(a));
@@ -863,6 +1257,43 @@ module top_tb;
           check(response_status == expected_status, $sformatf("node %s: doorbell of %0d entries answered %0d",
                                                               node_name(node), c, response_status));
           expected_status = STATUS_OK;
+        end
+        "depositcut": begin
+          a = next_number(); b = next_number();
+          deposit_cut    = 1'b1;
+          deposit_first  = int'(a);
+          deposit_length = int'(b);
+        end
+        "lostwrites", "lostreads", "openreads": begin
+          a = next_number(); b = next_number(); c = next_number();
+          value = command == "lostwrites" ? writes_lost(node, a, b)
+                  : command == "lostreads" ? reads_lost(node, a, b) : reads_at_reset(node, a, b);
+          check(command == "openreads" ? value == 32'(c) : value >= 32'(c),
+                $sformatf("node %s: %0d %s at %h to %h, expected %s%0d", node_name(node), int'(value),
+                                          command == "lostwrites" ? "failed writes" : command == "lostreads"
+                                          ? "failed reads" : "reads open at the memory reset", 27'(a), 27'(a + b - 1),
+                                          command == "openreads" ? "" : "at least ", c));
+        end
+        "stretchinit": begin
+          a = next_number();
+          if (node == 0) node_a.stretch_wait = '{int'(a), int'(a)};
+          else           node_b.stretch_wait = '{int'(a), int'(a)};
+        end
+        "eventmark": begin
+          link_events_raised[node]  = '{0, 0};
+          link_events_blocked[node] = '{0, 0};
+        end
+        "eventloss": begin
+          a = next_number(); b = next_number(); c = next_number();
+          check_event_loss(node, int'(a), 27'(b), int'(c));
+        end
+        "bouncesplit": begin
+          a = next_number();
+          check_bounce_split(node, int'(a));
+        end
+        "crossingfirst": begin
+          a = next_number(); b = next_number();
+          check_crossing_first(node, 9'(a), int'(b));
         end
         "cqes": begin
           a = next_number(); b = next_number();
