@@ -269,3 +269,73 @@ Rows R1 to R13 come from the first review of the architecture, R14 to R19 from a
      - H
      - ``make paired-flops`` lists the flops paired in one image only, and the netlist that place and route read keeps DI only on the flop beside its LUT in the shell placement. The floorplan script stops on a locked flop whose LUT is not in its slice half.
      - The compute routes of the release run (``runs/release_1.0.md``).
+   * - R52
+     - The host port's receive chip-reset synchronizer took the engine domain's synchronized chip reset from across the die, and the routed release took 9.95 to 14.23 ns against its 8.00 ns bound on three routes of release 1.0.
+     - M
+     - It takes a request copy of its own on the reference clock, as every other reset synchronizer does (17 copies).
+     - ``make check-crossing-cells`` and the routed crossing bounds of the release 1.1 run.
+   * - R53
+     - Channel A's command reset flop and link 0's lost-lock flag had constant data, which the packer paired with its constant cell through DI, and nextpnr moved both off their frozen sites.
+     - M
+     - Both take their data from logic with the same behaviour.
+     - ``make check-shell-placement`` on every seed of the release 1.1 run.
+   * - R54
+     - Channel A's rectangle was a band of 8 rows across 87 columns, and a frozen scheduler LUT sat 31 tiles from the rest of its path (``clk_memory`` 123.7 MHz).
+     - M
+     - Only the pin stages keep the band; the channel's core is held in X 46 to 82, Y 2 to 21.
+     - The free-shell runs of ``runs/pnr_shell_1_1.md`` (``clk_memory`` 124.6 to 152.9 MHz).
+   * - R55
+     - Flat shell synthesis shared the register address decode of the clock unit and link port 1, and a ``clk_engine`` path crossed the die three times (19.0 of 20 ns).
+     - M
+     - The link ports, the host port, the clock unit and the register interconnect are kept as modules of their own.
+     - ``runs/pnr_shell_1_1.md``; ``make check-shell-hashes`` holds the shell netlist.
+   * - R56
+     - The shell placement was frozen from a service route, and with it the compute image diverged in router2 on three seeds of four at release 1.0.
+     - H
+     - The shell is frozen from a compute route with the shell free in its rectangles, and the placement and its shell netlist are fixed by SHA-256 sums in the specification.
+     - The release 1.1 run; ``make check-shell-hashes`` (in CI).
+   * - R57
+     - The timing check failed every run with "hold not analysed", because nextpnr prints its hold lines only when it finds a violation, and it would have passed a log cut inside the post-route report.
+     - M
+     - Hold is judged from nextpnr's own report: any hold line fails, and so does a post-route report that is missing or cut short (paths, Fmax lines, slack histogram, normal end).
+     - ``make test-timing-check`` (in CI): a trimmed passing log and four spoiled copies.
+   * - R58
+     - Between two related clocks nextpnr 0.11 reports the safe direction of a skewed transfer as a hold violation and passes the direction that violates.
+     - M
+     - None in the tool. The images have no transfer that nextpnr times between related clocks; the SDRAM capture transfers rest on the hold argument of the clock and reset plan.
+     - ``make hold-demo`` (in CI) shows nextpnr printing a hold line on a small design; ``runs/hold.md``.
+   * - R59
+     - In the cycle after a frame was written the DATA choice was not yet trusted, and a due ACK went out alone ahead of the DATA frame that would have carried it (15 in the release 1.0 rate run, at most 0.06% of wire time).
+     - M
+     - A due ACK is held for that cycle while a written frame waits; an idle repeat ACK is not held.
+     - ``ack_ahead`` in ``make test-link``; 0 standalone ACKs in the chip rate run against 7 without the hold.
+   * - R60
+     - The peer closed its handshake and was reset before any of its epoch-1 frames reached the survivor (within the ACK delay, or with those frames lost), so the survivor never saw a new epoch and replayed to the next life DATA that the old life had already delivered. A fetch-and-add would be applied twice.
+     - H
+     - A link layer sends no DATA until it has heard epoch 1 from the peer's current life.
+     - ``make model-link`` (fails without the gate: a message delivered to two lives), ``epoch_lost`` in ``make test-link``.
+   * - R61
+     - In the service image an unaligned send longer than 4,064 bytes (or an aligned one over 3,072 bytes behind a buffered message) was published before its last read, and a read failure then sent zeros and completed ``OK``.
+     - H
+     - Only a job larger than the buffer is published early, its final beat waits for the last read, and a failed read raises ``link_tx_abort``: header bit 6 of the last frame, ``link_rx_error`` on the final beat. The send completes ``MEMORY_ERROR`` and the receive ``REMOTE_ERROR``, through a bounce slot too.
+     - ``abort`` in ``make test-link``; ``aborted_send`` and ``aborted_receive`` in ``make test-engine``.
+   * - R62
+     - An abort and a cut by a new epoch both mark the final beat with ``link_rx_error``, and when the last frame holds 8 bytes or less they fall on the same beat count.
+     - M
+     - An aborted final payload beat is delivered as all ones, and a cut beat is zero.
+     - ``abort`` in ``make test-link`` (a message of 257 to 264 bytes is not among its cases).
+   * - R63
+     - A ``STAMP_PRESET_HIGH`` write that met matcher traffic was acknowledged and dropped.
+     - M
+     - The write is held until the matcher is idle and answered then.
+     - ``stamp_preset`` in ``make test-engine``.
+   * - R64
+     - A ``COMPLETION_OVERFLOW`` event waiting to be written was still raised after the host cleared the queue's overflow flag or set the queue up again.
+     - M
+     - A ``CQ_SIZE`` write or a ``CQ_STATUS`` write of 1 cancels the queue's pending event.
+     - ``overflow_cancel`` in ``make test-engine``.
+   * - R65
+     - Every bounce slot started on a 4 KB boundary and the channels interleave every 1 KB, so every unexpected copy of up to 1 KB landed on channel A.
+     - M
+     - Slots lie 5 KB apart from 0x760_0000, so the starting channel alternates with the slot.
+     - ``unexpected`` in ``make test-engine``; the per-channel load of the chip rate run.
