@@ -293,8 +293,12 @@ module link_port_bench;
   // Counts ACK frames chosen while the next new DATA frame was written in an
   // earlier cycle and had credit in both cycles before the choice. The choice
   // is taken where the header enters the link layer's transmit queue. The
-  // meter assumes a run without replays, which its scenario checks.
+  // meter assumes a run without replays, which its scenario checks. An ACK
+  // after 480 cycles without a header may be the idle repeat, which is not
+  // held, so it is counted apart.
   bit          meter_on = 0;
+  int          acks_repeat [2] = '{0, 0};
+  realtime     header_time [2];
   realtime     written_time [2][$];
   int          written_cost [2][$];
   int          acks_chosen [2] = '{0, 0};
@@ -310,8 +314,12 @@ module link_port_bench;
       word = side[s].port.layer.transmit_queue.push_data;
       if (reset_engine[s] || !side[s].port.phy_up) begin
         header_next[s] = 1;
+        header_time[s] = $realtime;
       end else if (side[s].port.layer.transmit_queue.push) begin
-        if (header_next[s] && meter_on) begin
+        if (header_next[s] && meter_on && word[3:0] == 4'(TYPE_ACK) && $realtime - header_time[s] >= 480 * 20_000.0) begin
+          acks_chosen[s]++;
+          acks_repeat[s]++;
+        end else if (header_next[s] && meter_on) begin
           credit = ($signed(credit_before[s][0]) < $signed(credit_before[s][1])) ? credit_before[s][0]
                                                                                  : credit_before[s][1];
           if (word[3:0] == 4'(TYPE_ACK)) begin
@@ -332,6 +340,7 @@ module link_port_bench;
             end
           end
         end
+        if (header_next[s]) header_time[s] = $realtime;
         header_next[s] = word[64];
       end
       credit_before[s][1] = credit_before[s][0];
@@ -946,6 +955,7 @@ module link_port_bench;
     for (int s = 0; s < 2; s++) begin
       acks_chosen[s] = 0;
       acks_ahead[s] = 0;
+      acks_repeat[s] = 0;
       data_chosen[s] = 0;
       written_time[s].delete();
       written_cost[s].delete();
@@ -963,9 +973,9 @@ module link_port_bench;
     settle("ACK ahead of DATA", 10.0);
     sender_gap_percent = '{0, 0};
     measure_counters();
-    $display("       ACK ahead of DATA: %0.1f us, DATA frames chosen %0d and %0d, ACK frames %0d and %0d, %0d and %0d of them ahead of a written frame",
+    $display("       ACK ahead of DATA: %0.1f us, DATA frames chosen %0d and %0d, ACK frames %0d and %0d, %0d and %0d of them ahead of a written frame, idle repeats %0d and %0d",
              window_us, data_chosen[0], data_chosen[1], acks_chosen[0], acks_chosen[1], acks_ahead[0],
-             acks_ahead[1]);
+             acks_ahead[1], acks_repeat[0], acks_repeat[1]);
     $display("       ACK ahead of DATA: wire share of ACK frames %0.3f%% and %0.3f%%, of those ahead of a written frame %0.3f%% and %0.3f%%",
              100.0 * 7 * (frames_seen[0][TYPE_ACK] - acks_at[0]) / words, 100.0 * 7 * (frames_seen[1][TYPE_ACK] - acks_at[1]) / words,
              100.0 * 7 * acks_ahead[0] / words, 100.0 * 7 * acks_ahead[1] / words);

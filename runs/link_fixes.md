@@ -3,6 +3,7 @@
 The link layer of d1da527 holds a due ACK in the cycle after a frame is written, sends no DATA until it has heard epoch 1 from the peer's current life, and carries `link_tx_abort` to the peer as bit 6 of the last frame's link header.
 We wrote one scenario of the link port testbench for each change and ran it on that link layer and on the one before it (7a90bd7, with the new `link_tx_abort` input added and left unused so that it builds beside the new `link_port`).
 The commands were `make test-link-before` and `make -j2 test-link`, both with the testbench of f8d7fc6 at 160 and -160 ppm, seed 1.
+The meter later set apart ACKs that may be the idle repeat, which the specification does not hold, and a rerun of `ack_ahead` with it gave the same figures (no such ACK in any of the six runs below).
 
 ## ACK ahead of a written frame
 

@@ -68,6 +68,7 @@ Both ports must then show `phy_up`, `link_up`, the clock present, both link doma
 During `ack_ahead` a meter on each side watches the headers entering the link layer's transmit queue, which is where the transmitter makes its choice.
 It counts an ACK chosen while the next new DATA frame had its last beat written in an earlier cycle and the port's available credit covered that frame in both cycles before the choice.
 The meter takes every DATA header as the next new frame, so the scenario also checks that nothing was replayed.
+The specification does not hold the repeat ACK of an idle transmitter, so an ACK chosen 480 cycles or more after the last header is counted apart as a possible repeat.
 It prints the share of wire time taken by ACK frames (7 wire words each) in each direction.
 
 ## Scenarios
