@@ -72,6 +72,7 @@ We also built each of the three faults alone and ran all three scenarios on it. 
 | Run | Before | After |
 |---|---|---|
 | `make -j2 test-link` from an empty build folder | 121 s | 143 s |
+| the same, later, at a load average of 15 to 17 | 133 s | 170 s |
 | `test-link-main` | 219 passed, 0 failed | 250 passed, 0 failed |
 | `test-link-swapped` | 56 passed, 0 failed | 56 passed, 0 failed |
 | CI line `link-port-spec` | `make -j2 test-link && make test-link-negative` | `make -j2 test-link` |
