@@ -1039,6 +1039,9 @@ module top_tb;
     $display("%0.3f us: node %s port %0d raised %0d link events, %0d while event writes were held, %0d in the queue",
              $realtime / 1000.0, node_name(node), port, link_events_raised[node][port],
              link_events_blocked[node][port], found);
+    check(link_events_blocked[node][port] > 8,
+          $sformatf("node %s port %0d: %0d link events raised while event writes were held, expected at least 9",
+                    node_name(node), port, link_events_blocked[node][port]));
     check(lost == expected, $sformatf("node %s port %0d: %0d of %0d link events lost, expected %0d", node_name(node),
                                       port, lost, link_events_raised[node][port], expected));
   endtask
