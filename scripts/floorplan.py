@@ -164,6 +164,24 @@ if frozen:
         beside += 1
     print(f"floorplan: {len(sites_by_key)} shell cells locked from {SHELL_PLACEMENT}, {beside} LUTs beside their flops")
 
+    # The packer pairs each of its two constant cells with one flop through
+    # DI, chosen by netlist order, so the flop differs between the images.
+    # A locked shell flop so paired keeps its site only with the constant
+    # cell in its slice half, and nextpnr otherwise moves the two together.
+    flop_of_net = {}
+    for name, cell_type, nets in entries:
+        if cell_type == "TRELLIS_FF" and name in frozen_keys and "DI" in nets:
+            flop_of_net.setdefault(nets["DI"], []).append(name)
+    for name, cell_type, nets in entries:
+        if not is_constant(name) or cells[name].bel is not None:
+            continue
+        for flop_name in flop_of_net.get(nets.get("F"), []):
+            site = str(cells[flop_name].bel).replace(".FF", ".K")
+            if site not in bels_by_name or ctx.getBoundBelCell(bels_by_name[site]) is not None:
+                raise SystemExit(f"floorplan: {name} cannot go beside {flop_name} at {site}")
+            ctx.bindBel(bels_by_name[site], cells[name], STRENGTH_LOCKED)
+            print(f"floorplan: {name} beside {flop_name} at {site}")
+
     # A locked flop on DI needs its LUT in its own slice half. When the packer
     # paired it otherwise than in the run that the placement came from, the
     # route would fail much later.

@@ -667,4 +667,7 @@ Place and route therefore read ``nic_top_pnr.json``, in which ``scripts/boundary
 Moving every flop on shared data to M (1,977 flops) made the nextpnr packer crash, so only the flops whose pairing really differs are moved, and ``scripts/floorplan.py`` stops with a message when a locked flop's LUT is not in its slice half.
 Simulation and the netlist smoke test read ``nic_top.json``, because the yosys cell model takes a flop's data on DI only.
 Flops fed by a constant are left to the packer, which stops on a constant M.
-Where the packer paired such a flop with its constant cell through DI, nextpnr moved the locked flop: channel A's command reset flop and link 0's lost-lock flag left their frozen sites in the release 1.0 run. Both now take their data from logic (the command reset takes ``reset_memory``, which is already low when the flop's preset releases, and the lost-lock flag is written as a function of itself), with the same behaviour.
+The packer has one constant cell for 0 and one for 1, and pairs each with one flop through DI, chosen by netlist order, so the flop differs between the images (compute: channel A's memory-reset synchronizer and a link 0 FIFO flop; service: a channel A byte-lane reset flop and an engine flop).
+The pair is one cluster whose root is the constant cell. With the flop locked and the root free, nextpnr moved the locked flop with its root (channel A's command reset flop and link 0's lost-lock flag in the release 1.0 run, a byte-lane reset flop in the first release 1.1 run), and the annealing refinement stopped on an assertion (``slot == nullptr``) on four of six compute seeds.
+``scripts/floorplan.py`` therefore binds a constant cell that the packer paired with a locked shell flop to the LUT site of that flop's slice half, and stops if the site is taken.
+The two flops of release 1.0 also take their data from logic now (the command reset takes ``reset_memory``, which is already low when the flop's preset releases, and the lost-lock flag is written as a function of itself), with the same behaviour.
