@@ -339,3 +339,8 @@ Rows R1 to R13 come from the first review of the architecture, R14 to R19 from a
      - M
      - Slots lie 5 KB apart from 0x760_0000, so the starting channel alternates with the slot.
      - ``unexpected`` in ``make test-engine``; the per-channel load of the chip rate run.
+   * - R66
+     - The packer pairs its constant-0 and constant-1 cells each with one flop through DI, chosen by netlist order, so a different flop in each image. With that flop locked and its constant cell free, nextpnr moved the locked shell flop with the cell (a channel A byte-lane reset flop in every service route of the first release 1.1 run), and the annealing refinement stopped on an assertion on four of six compute seeds.
+     - H
+     - ``scripts/floorplan.py`` binds a constant cell that the packer paired with a locked shell flop to the LUT site of the flop's slice half, and stops if that site is taken.
+     - ``make check-shell-placement`` in the release run; the compute seeds of ``runs/pnr_shell_1_1.md`` that passed the refinement only with it.
