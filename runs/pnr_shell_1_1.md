@@ -50,3 +50,29 @@ The router2 congestion maps of compute seed 1 at 811be34 (`--router2-heatmap`, o
 Where the residue stays, the detours that router2's rising costs force lengthen engine nets until they fail `clk_engine`, and timing-driven rip-up then tears up 89 to 442 failing nets per iteration (`tmgfail` in the log), which feeds the overuse.
 Without rip-up the seeds that converged did so in about the same number of iterations, and rip-up never triggered on a run whose engine met timing (seed 1 gave the same route with and without it).
 The divergence is therefore a routing-demand limit in the matcher region, made worse by rip-up once `clk_engine` is marginal; the flow keeps rip-up because it closed `clk_memory` on a frozen service run at release 1.0.
+
+## Frozen runs
+
+The first release 1.1 run (`make release` on a clean clone of edf111d) placed both images with the shell locked from this placement.
+The service image met every clock, hold and all 33 crossing pairs on seeds 1 to 4 (`clk_engine` 54.5 to 62.6 MHz, `clk_memory` 136.6 to 139.9 MHz).
+In the compute image seed 1 diverged in router2 (2,569 overused wires at iteration 85, stopped at 45 minutes), and seeds 2, 3 and 4 stopped after four minutes in the annealing refinement that follows the static placer:
+
+    terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
+      what():  Assertion failure: slot == nullptr (/.in/nextpnr/ecp5/arch.h:585)
+
+Seed 6 stopped the same way and seed 5 passed the refinement.
+Neither `--no-tmdriv` nor leaving the engine without a region changed it, and the HeAP placer refused the pre-bound I/O cells.
+Each service route also had one shell flop off its frozen site: a byte-lane reset flop of channel A moved from SLICEC.FF1 to SLICEB.FF1 of its tile.
+The packer pairs its constant-0 cell and its constant-1 cell each with one flop through DI, chosen by netlist order: channel A's memory-reset synchronizer and a link 0 FIFO flop in the compute image, that byte-lane reset flop and an engine flop in the service image.
+The pair is one cluster rooted at the constant cell, so a locked shell flop under a free root moved with it, and the refinement's cluster moves could bind a site twice.
+`scripts/floorplan.py` now binds such a constant cell to the LUT site of its flop's slice half (44d0401).
+
+| Compute run with the constant cells bound (edf111d netlist) | `clk_engine` MHz | `clk_memory` MHz | router2 |
+|---|---|---|---|
+| seed 1 | | | 925 overused wires at iteration 300, rising; stopped |
+| seed 2 | | | 110 overused wires at iteration 106; stopped for the release run |
+| seed 3 | 51.5 | 137.4 | converged, every clock and crossing met |
+| seed 4 | 51.5 | 127.5 | converged, every clock and crossing met |
+
+Every compute seed passed the refinement, and placements of both images had all 36,427 shell cells on their frozen sites.
+Seed 1 still diverges, so the compute image commits seed 4, the seed of its shell source route.
