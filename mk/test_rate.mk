@@ -100,8 +100,8 @@ rate-top: $(RATE_BUILD)/$(VARIANT)/rate_tb
 	$(call rate_judge,$(RATE_BUILD)/$(VARIANT)/worst.log,2)
 
 # RELEASE STEP
-# Both images on two cores. The compute worst case (about 27 minutes) runs
-# alone beside the other three runs (12, 12 and 14 minutes).
+# Both images on two cores. The compute worst case (about 29 minutes) runs
+# alone beside the other three runs (17, 17 and 15 minutes).
 release-rate:
 	$(MAKE) -j2 $(RATE_BUILD)/compute/rate_tb $(RATE_BUILD)/service/rate_tb RATE_BUILD=$(RATE_BUILD)
 	$(MAKE) -j2 rate-run-compute-worst rate-run-compute-rate rate-run-service-rate rate-run-service-worst \
