@@ -628,8 +628,9 @@ module rate_tb;
   // the same port, because the matcher has then seen the late message.
   // A send or receive counts as done only once its completion is read, up
   // to a 1 KB block late, so the host keeps 192 of each queued per port.
-  // With fewer sends the chip's send queue ran dry, and with fewer receives
-  // a send batch waited for the peer's receives. A match still lies within
+  // With 96 sends the chip's send queue ran dry. Receives are kept as far
+  // ahead, because a send batch waits for the peer's receives and a part
+  // doorbell can now wait a whole read interval. A match still lies within
   // the first 193 posted entries, because only the other port's receives
   // can be older, and the host holds at most 768 of the 2,048 work-queue
   // entries.
