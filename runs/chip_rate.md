@@ -135,6 +135,14 @@ The release 1.0 figures also belong to the window, which held 4.8% more work-que
 
 We did not find host-line traffic that comes from the host port's RTL, so no change to the frozen shell was asked for.
 
+The host-line targets were seen to fail once.
+The compute testbench of 17f9d9c, run by hand with `+block_interval_us=60 +bell_patience_us=20 +receive_ahead=128` (reads every 60 us, short receive doorbells), missed all four of them and met the other 14:
+
+```
+node A host line per entry: 35.90 byte times host to chip per work-queue entry and 29.75 chip to host per completion entry, 61.7% and 51.1% of the line at 2.148 M entries per second
+TARGET missed: node A host line chip to host 51.1% at the rate against 35%
+```
+
 ## Standalone ACKs
 
 The release 1.0 runs sent 15 standalone ACK frames on the eight busy wires, each charged to a refreshing table entry, and 2167f66 sent 4, 1, 0 and 1 on the four wires of the compute run (at most 0.046% of a port's wire words).
