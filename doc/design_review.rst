@@ -344,3 +344,18 @@ Rows R1 to R13 come from the first review of the architecture, R14 to R19 from a
      - H
      - ``scripts/floorplan.py`` binds a constant cell that the packer paired with a locked shell flop to the LUT site of the flop's slice half, and stops if that site is taken.
      - ``make check-shell-placement`` in the release run; the compute seeds of ``runs/pnr_shell_1_1.md`` that passed the refinement only with it.
+   * - R67
+     - A memory reset on the sending node cut the first 1 KB read of an unaligned 4,096-byte send in the service image, and the peer's posted receive was still waiting 400 us later, with this RTL and with the RTL before the abort fix.
+     - H
+     - Open. The specification sends such a message with ``abort`` only once it has started on the link, and otherwise does not send it and completes it ``MEMORY_ERROR``; the trace does not show whether the send completed, so it is not decided whether the engine or the case's expectation is wrong.
+     - ``service_abort`` in ``make test-top-long`` (fails); ``service_unaligned`` passes the same send without the reset.
+   * - R68
+     - The interface document says that a ninth link event of one port is lost while the event writer is held, but the completion unit queues up to eight event requests of every source behind the writer, and one memory reset did not hold the writer long enough to fill either queue.
+     - M
+     - Open: the stated capacity must count both queues.
+     - ``event_fifo`` in ``make test-top-long`` (never filled the FIFO; the case now fails when fewer than nine events are held).
+   * - R69
+     - The host-line budget counted the doorbells and the read responses only (58% and 29%), and the chip rate run measured 65 to 66% and 45 to 48%: the budget left out each doorbell's response and each read's request, and the testbench host read completions every 30 us in short reads and rang part-full doorbells.
+     - M
+     - The derivation counts every request and response: 59.9% and 33.4% at full batches, budgeted at 61% and 35% for part-full doorbells and reads (first set at 60% and 34%, and raised after a service run measured 60.1%). The testbench host reads 64 entries every 118 us and rings 32-entry doorbells, as firmware at the rate does.
+     - The four host-line targets of ``make release-rate``.
