@@ -30,12 +30,14 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make model` | the Murphi models of the link protocol and the matcher pipeline (rumur, C compiled with `-O2 -mcx16`), outside CI |
+| `make model` | the Murphi models of the link protocol, the matcher pipeline and remote fetch-and-add (rumur, C compiled with `-O2 -mcx16`), outside CI |
 | `make synth pack VARIANT=compute\|service` | synthesis (yosys `synth_ecp5 -nowidelut`) and the nextpnr pack of one image |
 | `make pnr VARIANT=compute\|service SEED=n` | place and route of one image with `--placer static --router router2 --tmg-ripup`, with the block-RAM plan and every shell cell locked from `constraints/` |
-| `make release` | from a clean checkout into an empty build folder: synthesis, both images at seeds 1 to 4 with the frozen shell, the timing, crossing and shell-placement judgement of every run, bitstreams, placement pictures, `coverage-top`, `release-netlist` and `release-rate`, and a record in `build/release/record.txt` |
+| `make release` | from a clean checkout into an empty build folder: synthesis, both images at seeds 1 to 4 with the frozen shell, `coverage-top`, `release-netlist` and `release-rate`, then the judgement of every run (setup and hold from nextpnr's post-route report, crossings, shell sites in both images), a bitstream of every run that meets it, placement pictures, and a record of figures in `build/release/record.txt` |
 | `make shell-placement`, `make paired-flops` | the frozen shell placement from a route with a free shell, and the list of shell flops paired differently in the two images |
 | `make check-shell-placement SEED=n` | every shell cell on the same site in the routed images of both variants |
+| `make check-shell-hashes` | the frozen shell placement and the shell netlist against the SHA-256 sums of the specification's floorplan section (in CI) |
+| `make hold-demo`, `make test-timing-check` | a small design on which nextpnr reports a hold violation, and the timing check on a real and four spoiled logs (in CI) |
 | `make coverage-top` | line coverage of the RTL by the two-node testbench, both images merged, with the uncovered lines by unit |
 | `make release-netlist` | the two-node smoke test on the netlist that place and route reads, and the Icarus four-state run, both images |
 | `make release-rate` | the chip rate and worst-case runs of both images, failing on any missed rate |
@@ -64,84 +66,82 @@ The tools are the ones on the machine: yosys 0.69 with `read_slang`, nextpnr-ecp
 
 ## Status
 
-Release 1.0 is marked at 2639deb, the commit on which `make release` ran from a clean checkout into an empty build folder (`runs/release_1.0.md`).
-The run completed every step; its judgement fails on the open rows below, which are listed with their best figures and causes.
+Release 1.1 is marked at 7948252, the commit on which `make release` ran from a clean checkout into an empty build folder (`runs/release_1.1.md`).
+Its judgement passed: both images meet every clock, setup and hold, and every crossing bound on the committed seed and on at least one other seed, every shell cell sits on the same site in both images on every seed that both routed, and every other step passed; the rows below that stay open are listed with their best figures and causes.
+The commits after 7948252 add top-level test cases, test-bench comments, run records and documents, and change no RTL, constraint or flow file.
+Release 1.0 (2639deb, `runs/release_1.0.md`) is kept for comparison.
 Figures come from the runs named beside them, and each run record in `runs/` gives its commit.
-`.ci/run` on a clean clone of a6937d0 with CI=true and an empty HOME passed 42 of 42 checks in 12 min 6 s on this 15-core machine, with no known miss; the later commits change documents only.
+`.ci/run` on a clean clone of 962e879 with CI=true and an empty HOME passed 43 of 43 checks in 15 min 46 s on this 15-core machine while the release run shared it, with no known miss; the later commits change documents and pictures only.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| Shell placed once and locked in both images | 35,958 shell cells (logic, I/O cells, I/O registers, PLLs, dividers, edge and global buffers) locked from `constraints/shell_placement.csv`; 35,956 on the same site in both routed images (see the open row) | release run, `make check-shell-placement` |
-| Every clock met, setup, on the committed seed and one more (service image) | seeds 1 to 4, `clk_engine` 58.8 to 62.4 MHz, `clk_memory` 129.3 to 133.6 MHz, every other clock met | release run (`runs/release_1.0.md`) |
-| `clk_engine` 50 MHz in every routed image | compute 54.8 MHz (seed 4), service 58.8 to 62.4 MHz | same |
-| Routed crossings within their bounds | service seeds 3 and 4: 33 of 33 clock pairs; every run: the reset request copies (capture clocks 1.4 to 2.5 ns against 8.00 ns, where 2971c2f had 9.0 to 13.7 ns) and the SDRAM I/O transfers (3.22 to 3.88 ns against 5.03, 2.01 to 3.14 ns against 6.37) | same |
-| Bitstream packs | `ecppack` of service seeds 1 and 4 and compute seed 4 of the release run | `make bitstream` in the release folder |
-| Chip rate: 2.2 Gb/s of deposits, 2.2 Gb/s of send reads and 0.44 Gb/s of copies per node | compute: deposits 2.205 and 2.209 Gb/s, send reads 2.207 and 2.217, copies 0.441 and 0.441; service: 2.207 and 2.207, 2.207 and 2.206, 0.441 and 0.441 (nodes A and B) | `make release-rate` in the release run (`runs/chip_rate.md`) |
+| One final shell placement, the same in both images | 36,427 shell cells locked from `constraints/shell_placement.csv`, written from the compute image with a free shell (seed 4 at e2ca1f9); the placement and its shell netlist are fixed by SHA-256 sums in the specification's floorplan section; 36,427 of 36,427 on the same site in every routed run of both images (compute seeds 3 and 4, service seeds 1 to 4), where release 1.0 had 2 cells moved | release run, `make check-shell-placement`, `make check-shell-hashes` (in CI) |
+| Every clock, setup and hold, and every crossing bound, service image | seeds 1, 2 and 4 meet every clock, hold and all 33 crossing pairs (`clk_engine` 56.2 to 58.3 MHz, `clk_memory` 134.2 to 139.4 MHz, link clocks 81.8 to 117.4 MHz against 75, `rgmii_rx_clock` 159.5 to 171.6 MHz); seed 3 meets every clock and hold and 32 of 33 pairs (see the open row) | release run (`runs/release_1.1.md`) |
+| Every clock, setup and hold, and every crossing bound, compute image, committed seed and one more | committed seed 4 (`clk_engine` 51.5 MHz, `clk_memory` 127.5 MHz) and seed 3 (51.5 and 137.4 MHz) meet every clock, hold and all 33 crossing pairs; seeds 1 and 2 diverged in router2 and were stopped at 45 minutes (see the open row); the committed seed was changed from 1 to 4, the seed of the shell source route, after seed 1 diverged in the trials before this run | same |
+| Hold judged from nextpnr's own report | no hold line in the post-route report of any routed run, and every routed run's post-route report whole; the check fails on a hold line and on a cut report, and nextpnr is shown reporting a hold violation on a small design | release run, `make test-timing-check` and `make hold-demo` (in CI, `runs/hold.md`) |
+| Bitstream packs | `ecppack` of every route that meets its judgement, by `make release` | release run |
+| Chip rate: 2.2 Gb/s of deposits, 2.2 Gb/s of send reads and 0.44 Gb/s of copies per node | compute: deposits 2.207 and 2.210 Gb/s, send reads 2.205 and 2.213, copies 0.441 and 0.442; service: 2.207 and 2.210, 2.210 and 2.217, 0.441 and 0.442 (nodes A and B); 18 of 18 targets in each image's rate run | `make release-rate` in the release run (`runs/chip_rate.md`) |
 | Worst-case match at the top level, from the header reaching the matcher | 536 cycles (10.72 us, compute) and 535 (service) against 600; the second port's header queued a further 503 and 500 cycles | same |
-| Line coverage of the RTL by the top-level testbench of at least 90% | 1,764 of 1,909 line points (92.4%), both images merged, uncovered lines by unit in `runs/coverage.md` | `make coverage-top` in the release run |
-| Smoke test on the synthesized netlist, both images | `main` 100 passed, 0 failed on the netlist that place and route reads | `make release-netlist` in the release run (`runs/netlist_smoke.md`) |
+| Host line within its budget | 59.9 to 60.1% host to chip and 33.4 to 33.7% chip to host per entry at the rate, against 61% and 35%; the budget was corrected (it left out each doorbell's response and each read's request, R69) and the testbench host now reads 64 completions every 118 us and rings 32-entry doorbells | same |
+| Line coverage of the RTL by the top-level testbench of at least 90% | 1,769 of 1,912 line points (92.5%), both images merged, uncovered lines by unit in `runs/coverage.md` | `make coverage-top` in the release run |
+| Smoke test on the synthesized netlist, both images | `main` 100 passed, 0 failed on the netlist that place and route reads | `make release-netlist` in the release run |
 | No unknown control output after reset (Icarus four-state run, both images) | 73 passed, 0 failed each, and the planted unknown caught | same, and `make test-top-fourstate` in CI |
-| Every crossing ends in a listed crossing cell | 475 of 475 crossings in both images, the reset request copies included | `make check-crossing-cells` (in CI) |
+| Every crossing ends in a listed crossing cell | 479 of 479 crossings in both images, the host port's new chip request copy included | `make check-crossing-cells` (in CI) |
 | Pin plan: 175 of 259 pins, LVDS on the 2.5 V banks 7 and 2, LVCMOS33 elsewhere, receive clocks on PCLK pairs, fast slew on the 125 MHz outputs | checked against the Trellis database; `doc/pins.rst` generated from the LPF and checked | `make check-pins`, `make check-pin-table` (in CI) |
-| Cut send doorbell (review R46) | a doorbell cut before its first whole entry leaves the queue pair off the scheduler | `make test-cut-doorbell` (in CI) |
-| Worst-case match against a full list within 12 us (600 cycles) | arrival 546 cycles (compute) and 545 (service); post 561 measured, 587 derived for a full bank | `make rate-matcher` at e31c2af (`runs/matcher_rate.md`) |
-| Arrival and post within 46.5 cycles, 256 waiting messages | arrival 37.4 and post 22.3 cycles (compute), 35.5 and 22.3 (service) | `make rate-matcher` at e31c2af |
-| Arrival and post within 46.5 cycles with the unexpected list held just below full (1,984 to 2,047 of 2,048 slots) | 2,035 to 2,041 slots allocated; arrival 37.4 and post 25.3 cycles (compute), 35.6 and 25.4 (service) | `make rate-matcher` at e31c2af |
-| Service image with 255 stale receives ahead of every match | arrival 35.2 cycles | same |
-| Matcher out of context at 67 MHz, every seed | 69.84 to 85.89 MHz (compute) and 76.39 to 91.02 MHz (service) on seeds 1 to 4 | `make ooc-matcher` at e31c2af (`runs/matcher_ooc.md`) |
-| Link layer out of context at 67 MHz | 86.38, 86.51, 91.29 and 80.62 MHz on seeds 1 to 4 | `make ooc-link-layer` at 944556b (`runs/link_layer_ooc.md`) |
-| SDRAM controller and host port out of context at 167 MHz | SDRAM `clk_memory` 169.5 to 188.9 MHz; host `clk_memory` 172.2 to 187.5 MHz and `rgmii_rx_clock` 172.9 to 208.6 MHz, seeds 1 to 4 | `make ooc-sdram`, `make ooc-host` with the crossing FIFO of 7047a4e (`runs/fifo_ooc.md`) |
-| Crossing FIFO out of context at 167 MHz | 177.2 to 215.3 MHz write side, 220.3 to 239.3 MHz read side | `make ooc-fifo` (`runs/fifo_ooc.md`) |
-| Link physical layer at 75 MHz with a third in hand | receive 131 to 143 MHz, local 140 to 151 MHz | `make pnr-link-phy` (specification, link physical layer) |
+| Standalone ACK ahead of a written frame (R59) | 0 in the chip rate run and in the link testbench, where the link layer before the fix sent 2 to 3 | `ack_ahead` in `make test-link` (in CI), `runs/link_fixes.md` |
+| No duplicate delivery after a peer reset (R60) | DATA waits for epoch 1 from the peer's current life; the link model fails without it ("message delivered to two lives of the peer") and passes with it | `make model-link`, `epoch_lost` in `make test-link` (in CI) |
+| A send never completes `OK` with unread data (R61, R62) | a failed read after a service send has started on the link aborts it (`link_tx_abort`, link-header bit 6); the send completes `MEMORY_ERROR` and the receive `REMOTE_ERROR`, through a bounce slot too | `abort` in `make test-link`, `aborted_send` and `aborted_receive` in `make test-engine` (in CI) |
+| Stamp preset never acknowledged and dropped (R63) | held until the matcher is idle and answered then | `stamp_preset` in `make test-engine` (in CI), `engine_fixes` in `make test-top-long` |
+| Pending `COMPLETION_OVERFLOW` cancelled by a clear or a new set-up (R64) | cancelled at the writer | `overflow_cancel` in `make test-engine` (in CI) |
+| Unexpected copies split between the SDRAM channels (R65) | slots 5 KB apart, so consecutive slots start on alternate channels; bounce writes 0.106 to 0.112 Gb/s on channel A and 0.111 to 0.113 Gb/s on channel B per node, where release 1.0 put them all on channel A | `engine_fixes` in `make test-top-long`, the chip rate run |
+| A reset of each domain alone, with an access in the first cycle after it ends | every domain of the reset table: the port took a transfer in its first ready cycle in the `ethernet_tx` and memory domains and held off in the others, and the traffic after it checked correct | `reset_edges` and `reset_traffic` in `make test-top-long` (`runs/top_cases.md`) |
+| A memory reset while a send reader has two reads outstanding | both reads fail, and the two sends complete `MEMORY_ERROR` and are not sent | `reset_reads` in `make test-top-long` |
+| Matcher, link layer, SDRAM controller, host port and crossing FIFO out of context | matcher 69.8 to 85.9 MHz (compute) and 76.4 to 91.0 MHz (service) against 67; link layer 84.4 to 87.5 MHz against 67 (at d1da527); SDRAM and host port above 167 MHz | `make ooc-*` (`runs/matcher_ooc.md`, `runs/link_layer_1_1.md`, `runs/fifo_ooc.md`) |
+| Worst-case match against a full list within 12 us (600 cycles), and 46.5 cycles per arrival and post | arrival 546 cycles (compute) and 545 (service); 37.4 and 22.3 cycles with 256 waiting messages | `make rate-matcher` at e31c2af (`runs/matcher_rate.md`) |
 | Link trained within 100 us of the peer clock returning | 36 to 46 us | `make test-link` |
-| SDRAM efficiency of at least 67.4% on the rate mix | 94.1 to 95.0% in the controller's testbench; 78 to 85% while busy in the chip rate run | `make test-sdram` at 51098a9, `make rate-top` |
-| SDRAM limits | a request crossing its 1 KB block is refused; the acknowledge FIFO holds at most 3 of 16 entries by rate (asserted at 4); the longest refresh wait is 464 cycles measured, 543 derived, against 560 | `make test-sdram` and `make test-sdram-planted` |
 | Time-outs of the register interconnect and the host port | an access or engine request unanswered for 32,768 `clk_engine` cycles ends with `TIMEOUT`; a late answer is dropped | `make test-interconnect`, `make test-host` and their negatives |
-| Both engines reset together, and power-up | each port raises `PEER_EPOCH` once | `make test-link`, top-level `engines_together` case |
 | Shell netlist free of the variant | byte-identical under the service define | `make check-shell-variant-free` |
-| Two-node runs of every unit at the top level | `ci` 224, `ecc` 309, `copy` 243, `counters` 878, `took_head` 6,597, `reset_traffic` 313, `engines_together` 250 checks passed (compute), `service` 371 (service image, all eight DMA channels busy at once), 0 failed | `make test-top`, `make test-top-long` (`runs/top_cases.md`) |
-| The engine's own testbench, written from the specification | 15 cases per image against the reference model (send, receive, unexpected copies, wildcards, truncation, zero length, back-pressure on every boundary stream, SECDED, completion overflow, register reset values, engine reset in mid-traffic); 15 of 15 cases pass in both images (29,699 and 29,712 checks, 0 failed) after the host-channel fix of 78b9d9e, which the `engine_reset` case found, and the planted run is caught | `make test-engine` and `make test-engine-negative` (in CI) |
 
 ### Open
 
 | Target | Best figure | Limit or cause | Run |
 |---|---|---|---|
-| Every clock met in the compute image on the committed seed and one more | seed 4 routed: `clk_engine` 54.8 MHz, `clk_memory` 123.7 MHz (missed), every other clock met; seeds 1 to 3 stopped at 45 minutes with router2 diverging (5,400 to 7,200 overused wires) | with the frozen shell the compute image is past router2's limit on three seeds of four; on seed 4 channel A's scheduler choice runs through a LUT that the shell placement holds 31 tiles from the rest of its path. Attempts: the block-RAM plan (2971c2f), shell regions and the frozen shell, timing-driven rip-up | `runs/release_1.0.md`, `runs/pnr_frozen_shell.md` |
-| Hold met in every run | not analysed | nextpnr 0.11 prints no hold analysis for the ECP5, so `scripts/check_timing.py` fails hold on every run | same |
-| Every routed crossing within its bound in every run | 32 of 33 clock pairs on compute seed 4 and service seeds 1 and 2: `clk_engine` to `rgmii_rx_clock` 9.95 to 14.23 ns against 8.00 ns | the engine chip reset reaches the host port's receive chip-reset synchronizer across the die; that synchronizer is the one that still takes another domain's synchronized reset instead of a request copy | same |
-| Every shell cell on the same site in both images | 35,956 of 35,958 | channel A's command reset flop and link 0's lost-lock flag take their data from the packer's constant cell through DI, and nextpnr moved them off their locked sites | same |
-| Engine kept to a region of its own | the engine takes every site that the locked shell leaves | an engine rectangle stalled router2 at 9,000 to 17,000 overused wires on every seed tried, and one trial stalled in the annealing refinement | `runs/pnr_frozen_shell.md` |
+| router2 finishing within the release's time limit on every seed, compute image | seeds 3 and 4 routed and meet; seeds 1 and 2 stopped at 45 minutes with router2 at 3,083 and 3,559 overused wires and rising | a routing-demand limit in the engine's centre between the matcher banks: overuse falls to a residue of tens to hundreds of wires and then rises as detours lengthen engine nets and timing-driven rip-up tears them up. Attempts of release 1.1: the compute image as the shell source with channel A's compact rectangle, the kept units, and the constant cells bound beside their flops (each raised the count of routed compute seeds); `--router2-alt-weights`, `--no-tmdriv` and extra seeds in trials did not route seed 1 | `runs/pnr_shell_1_1.md`, `runs/release_1.1.md` |
+| Every routed crossing within its bound in every run | 32 of 33 pairs on service seed 3: channel A's SDRAM write data, falling `clk_memory` to `clk_capture[0]`, 5.16 ns against 5.03 ns (3.49 to 4.16 ns in every other run) | a path between two locked shell cells whose routing differs between runs; the host port's receive chip-reset crossing of release 1.0 now takes 1.17 to 1.27 ns against 8.00 | `runs/release_1.1.md` |
 | I/O budgets with routed pad figures | SDRAM I/O transfers from the release run; pad and board figures assumed | nextpnr reports no clock-to-pad or pad-to-pad figure for registers in the I/O cells, so the RGMII pin skews and the SDRAM pad delays stay assumed | specification, SDRAM and host port budgets |
-| Host line load within the budget | 65 to 66% host to chip and 45 to 48% chip to host in the chip rate run | the budget assumed 58% and 29% | `runs/chip_rate.md` |
+| Engine kept to a region of its own | the engine takes every site that the locked shell leaves | an engine rectangle stalled router2 at 9,000 to 17,000 overused wires on every seed tried | `runs/pnr_frozen_shell.md` |
 | Engine out of context at 67 MHz | service 61.86 MHz (seed 4), 57.0 and 58.0 MHz (seeds 3 and 2); the compute engine alone did not route at b868540 | the host channel writer (staging RAM 74 columns from its logic) and matcher paths; the engine alone is placed without the block-RAM plan of the chip | `make ooc-engine` (`runs/engine_ooc.md`) |
-| Remote fetch-and-add | not built | such work-queue entries complete with `QUEUE_ERROR` | |
+| Aborted service send after a cut first read (R67) | `service_abort` fails: after a memory reset cut the first read of an unaligned 4,096-byte send, the peer's receive was still posted 400 us later (with this RTL and the RTL before the fix) | not decided whether the engine or the case's expectation is wrong: the specification aborts only a message that has started on the link, and the trace does not show whether the send completed | `make test-top-long` (`runs/top_cases.md`) |
+| Link-event FIFO filled and overflowed at the top level (R68) | `event_fifo` held none of 12 events while the event writer was held | one memory reset does not hold the writer long enough, and the completion unit queues eight more event requests behind it, so the interface document's loss rule must count both queues | same |
+| Remote fetch-and-add | specified (`doc/spec/fetch_add.rst`, the interface document's Fetch-and-add section), model-checked (`make model-fetch-add`, 1.2 to 5.8 million states, eleven rules each shown necessary), not built | such work-queue entries complete with `QUEUE_ERROR`; the estimate of 1,116 and 1,212 LUTs is above the 720-LUT growth limit, about 730 with four reductions (`runs/fetch_add_size.md`) | `runs/fetch_add_model.md` |
 
 ### Planted faults and known misses
 
 `tests/known_misses.txt` is empty: every CI check passes.
 The known issues of the release are the open rows above and the weaknesses below.
-Of the planted faults of the top-level cases, six are caught. Row 10 (the DMA writer's failed acknowledge) survives, because `reset_traffic` accepts either `OK` or `MEMORY_ERROR` for the receive cut by a memory reset. Row 8 (`POST_TOOK_HEAD` routing in `engine_top`) is undecided: its run stopped at the 1,800 s case limit with no failed check, and a clean `took_head` run takes 1,719 s.
+Of the planted faults of the top-level cases, rows 8 (`took_head`, case limit now 4,200 s), 10 (`reset_traffic` now decides each cut receive's status from the failed acknowledges of its writes) and 14 are caught, and rows 6, 7, 9, 11, 12 and 13 were caught in the release 1.0 record and not run again.
+Row 15 (stamp preset) survives: the matcher starts operations while a preset waits but still takes it at its next idle cycle, so the case cannot tell the planted order from the right one.
+Row 16 (`service_abort`) is not run, because the case fails on the clean RTL (open row above), and row 17 was not run.
 
 ### Known weaknesses
 
-- Place and route: the shell is locked from one route of the service image (seed 1 at ca11238), and each image routes the shell's nets anew, so the same locked shell paths routed up to 17 MHz apart (`runs/pnr_frozen_shell.md`). The compute image is close to the limit of router2 with the frozen shell. The engine has no region of its own: an engine rectangle stalled router2 on every seed tried, so the engine takes every site that the locked shell leaves. The placement needs the block-RAM plan, and place and route read a netlist in which 1,056 flops fed across the shell boundary or listed in `constraints/paired_flops.txt` take their data on M (the packer's own form of an unpaired flop); simulation reads the netlist before that change. The paired-flop list comes from one pack of each image, and a shell change needs both lists rebuilt (`make paired-flops`, `make shell-placement`).
-- Hold: nextpnr 0.11 prints no hold analysis for the ECP5, so no run checks hold. nextpnr also does not time the edge-to-divided transfer inside the gearing cells; the specification gives that transfer at least 4.17 ns against an assumed 400 MHz design point, and the device's stop, divider reset and restart sequence is not used, so training absorbs the divider phase (`runs/link_phy_gearing.md`). Only the A to B direction is swept for skew.
+- Place and route: the shell is locked from one route of the compute image (seed 4 at e2ca1f9), and the compute image is at the limit of router2 with it (two of four seeds route). Each image routes the locked shell's nets anew, so a shell path can differ between the images by its routing. The engine has no region of its own. Place and route read a netlist in which the flops fed across the shell boundary take their data on M; simulation reads the netlist before that change. The packer pairs its two constant cells with one flop each, chosen by netlist order, and `scripts/floorplan.py` binds a constant cell beside a locked shell flop so paired (R66); this is a workaround for a nextpnr 0.11 behaviour (a locked flop moved with its cluster root, and an assertion in the annealing refinement), not a fix of it.
+- Hold: nextpnr analyses hold within each clock only and reports a violation only when it finds one; between two related clocks it flagged the safe direction in the demonstration (R58). The SDRAM capture transfers rest on the hold argument of the clock and reset plan, which assumes no skew within one global clock. nextpnr does not time the edge-to-divided transfer inside the gearing cells; the specification gives it at least 4.17 ns against an assumed 400 MHz design point (`runs/link_phy_gearing.md`). Only the A to B direction is swept for skew.
 - Crossings: `make check-crossing-cells` works on the netlist before techmap, lets any logic into a reset synchronizer's reset pin, checks no Gray coding on RAM crossings and does not look at unclocked primitive inputs (PLL and divider resets, ECLK stop) or output pins. `scripts/check_crossings.py` bounds routed delays per clock pair only.
-- The crossing FIFO's unit reset and its registered flags rest on simulation at four clock ratios and an argument in the specification. A bounded formal check found nothing to step 124 but did not catch the planted fault at depth 120, and the unbounded proof did not converge, so neither is committed.
-- The I/O budgets rest on assumed figures, each marked in its section: the RGMII PHY's internal clock delay, the SDRAM device and board figures (tREF among them), the 25 ps DELAYF tap, board termination of the LVDS receive pairs and a CKE pull-down before configuration. The SDRAM buffers are `PDPW16KD` instances, because yosys cannot infer the output register, and their clock-to-output comes from the Trellis database.
-- After an engine reset the link layer keeps quiet for 40 us so that no stale SYNC_ACK can be taken for a new one, a bound that rests on a frame-lifetime argument. A survivor that never heard the peer's epoch 1 (the peer reset within the ACK delay after its handshake, or every epoch-1 frame lost) cannot see the peer's reset, and DATA taken by the lost life can then be delivered again; the interface document states the window.
+- The crossing FIFO's unit reset and its registered flags rest on simulation at four clock ratios and an argument in the specification; the bounded formal check and the unbounded proof are not committed.
+- The I/O budgets rest on assumed figures, each marked in its section: the RGMII PHY's internal clock delay, the SDRAM device and board figures (tREF among them), the 25 ps DELAYF tap, board termination of the LVDS receive pairs and a CKE pull-down before configuration.
+- The link layer's DATA gate waits for epoch 1 from the peer's current life; its bound (about 7 us after the SYNC_ACK reaches the peer, plus one repeat period per lost frame) is argued, and 2.06 us was measured once. Neither the abort bit nor the ACK hold is in the link model, and the model run with two engine resets (234 s) is not part of `make model-link`. An aborted last frame replayed after a retrain and an aborted message cut by an engine reset are not tested.
 - One training pass of the link takes about 42 us, so only two fit in the 100 us retrain budget. An elastic-buffer overflow is counted but does not start a retrain.
-- A register access or engine request not answered in 32,768 engine cycles ends with `TIMEOUT`, and a timed-out doorbell may still have run. A host reset during the hold after a time-out frees the unit's late acknowledge for the next access. The 11,700-cycle figure for the slowest legitimate access is derived, not measured. A full response slot while the transmit domain is held in reset still stalls the port.
-- The matcher's held arrival request bounds a post against a full bank at 587 cycles (derived; 561 and 573 measured), but moves the wait onto arrivals that join the unexpected list: a waiting head measured 598 cycles where it took 122 before. The Murphi matcher model, rerun unchanged at 7540d7c (`make model-matcher`: collide, limits and heads pass with 4.7, 4.9 and 7.5 million states in 7 min 35 s, and its three planted faults are found), does not model the split entry read, the re-read after a commit, the single age test or the held request; these rest on the specification's arguments and the directed cases.
-- The receive channel takes one message at a time and was busy 90.5 to 91.6 of the 92.8 cycles a message allows in the chip rate run. A send reader keeps a second read only on the same SDRAM channel. A memory reset while a send reader has two reads outstanding is not tested.
-- The chip rate run loads send payloads and buffer fills straight into the SDRAM models, shortens the SDRAM power-up and never writes `CQ_CONSUMER`; it runs one seed and one window. Every bounce slot starts on a 4 KB boundary, so all unexpected-copy traffic lands on channel A, which the specification's even split does not assume.
+- A register access or engine request not answered in 32,768 engine cycles ends with `TIMEOUT`, and a timed-out doorbell may still have run. A stamp preset held through a memory reset can wait about 200 us and then end with `TIMEOUT`, and is still applied; neither this nor a preset against the time-out is tested.
+- The matcher's held arrival request bounds a post against a full bank at 587 cycles (derived; 561 and 573 measured), but moves the wait onto arrivals that join the unexpected list. The Murphi matcher model does not model the split entry read, the re-read after a commit, the single age test or the held request.
+- The receive channel takes one message at a time and was busy 90.5 to 91.6 of the 92.8 cycles a message allows in the release 1.0 chip rate run. An aligned send over 3 KB in the service image now waits for buffer room instead of starting early; its rate effect was not measured apart from the chip rate run's 256-byte messages.
+- The chip rate run loads send payloads and buffer fills straight into the SDRAM models, shortens the SDRAM power-up and never writes `CQ_CONSUMER`; it runs one seed and one window per image. Its host reads completions 64 at a time every 118 us and keeps 192 sends and 192 receives ahead per port, and these values suit this rate. The host-line margin is about one point, and the window-close rule can fail a run whose window opens at a receive-buffer peak.
 - The reference model gives send completions no tag or source, writes zero where the RTL writes the receive's tag, source and port in `QUEUE_ERROR` and `LIST_FULL` receive completions (the interface document leaves those fields open), and has no ECC, memory errors, event queue or drop counts; the top-level testbench fills these in.
-- The 8-entry link-event FIFO is never filled at the top level, and an access in the first cycle after a reset is checked at the boundary for the memory domain only.
+- The pending-overflow cancel is covered by the engine testbench only: at the top level the completion writer takes the event within a few cycles, and a host write cannot meet it. `reset_reads` relies on the SDRAM model keeping its contents across a memory reset, and `reset_traffic` stretches the power-up wait by forcing the controller's counter from the testbench. The `service` case and the four-state run were not rerun with the new top-level testbench before the release run.
 - The engine out of context is placed without the chip's block-RAM plan, so its figures are pessimistic for the chip but are the only engine figures at 67 MHz.
-- The interface document states, where requests meet on one address or resource, the outcome read from the RTL, and many of those outcomes have no test (listed in its races section). Found while writing it and left as they are: a stamp preset that meets matcher traffic is acknowledged and dropped; in the service image an unaligned send longer than 4,064 bytes is released before all its payload is read, so a later read failure sends zeros and completes `OK`; a completion already handed to memory can land after a `CQ_SIZE` or `CQ_BASE` write; and a pending `COMPLETION_OVERFLOW` is not cancelled when the host clears the flag or sets the queue up again.
-- Line coverage merges every instance and both images and does not judge `?:` arms or empty `else` arms; the 145 uncovered points (reset arms, error paths never driven, unreachable defaults, host-port registers, MDIO, `SCRATCH`, channel B's register block, the matcher's collision logs and re-walks) are listed by unit in `runs/coverage.md`.
+- The interface document states, where requests meet on one address or resource, the outcome read from the RTL, and many of those outcomes have no test (listed in its races section). A completion already handed to memory can land after a `CQ_SIZE` or `CQ_BASE` write.
+- Line coverage merges every instance and both images and does not judge `?:` arms or empty `else` arms; the uncovered points are listed by unit in `runs/coverage.md`.
 - The netlist smoke test runs only the `main` case, without cell delays, and the four-state run sends no host traffic.
-- The chip rate bench's host keeps 192 sends ahead per port; every port runs at the link limit, 0.3 to 0.4% above each rate target, on one seed and one window per image. The link layer can send a standalone ACK ahead of a written data frame in the cycle after a frame closes (15 such ACKs, at most 0.06% of a port's wire time); a one-term fix was tried in a private copy only.
 - The pad defaults of the pin and bank plan come from one nextpnr 0.11 run read back with ecpunpack, and the board parts (CKE pull-downs, pull-ups on `reset_button_n` and `mdio`, LVDS termination) rest on the RTL and assumed figures.
