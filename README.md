@@ -68,7 +68,7 @@ The tools are the ones on the machine: yosys 0.69 with `read_slang`, nextpnr-ecp
 
 Release 1.1 is marked at 7948252, the commit on which `make release` ran from a clean checkout into an empty build folder (`runs/release_1.1.md`).
 Its judgement passed: both images meet every clock, setup and hold, and every crossing bound on the committed seed and on at least one other seed, every shell cell sits on the same site in both images on every seed that both routed, and every other step passed; the rows below that stay open are listed with their best figures and causes.
-The commits after 7948252 add top-level test cases, test-bench comments, run records and documents, and change no RTL, constraint or flow file.
+The commits after 7948252 add top-level test cases, test-bench comments, run records and documents, and change no RTL, constraint, synthesis or place-and-route file.
 Release 1.0 (2639deb, `runs/release_1.0.md`) is kept for comparison.
 Figures come from the runs named beside them, and each run record in `runs/` gives its commit.
 `.ci/run` on a clean clone of 962e879 with CI=true and an empty HOME passed 43 of 43 checks in 15 min 46 s on this 15-core machine while the release run shared it, with no known miss; the later commits change documents and pictures only.
