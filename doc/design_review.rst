@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements by readers who had no part in it, working concrete cases through it and recomputing its budgets.
 Each row is a fault shown with a failing case, with its severity (H high, M medium), the fix now in the specification or the reason for none, and the test or run that covers it.
-Rows R1 to R13 come from the first review of the architecture, R14 to R19 from a second reading of the plan, R37 to R43 from a reading of the changed matcher plan, and the other rows from runs and readings of the design.
+Rows R1 to R13 come from the first review of the architecture, R14 to R19 from a second reading of the plan, R37 to R43 from a reading of the changed matcher plan, R70 to R80 from the review and the model of the remote fetch-and-add plan, which is specified and not yet built, and the other rows from runs and readings of the design.
 
 .. list-table::
    :header-rows: 1
@@ -359,3 +359,58 @@ Rows R1 to R13 come from the first review of the architecture, R14 to R19 from a
      - M
      - The derivation counts every request and response: 59.9% and 33.4% at full batches, budgeted at 61% and 35% for part-full doorbells and reads (first set at 60% and 34%, and raised after a service run measured 60.1%). The testbench host reads 64 entries every 118 us and rings 32-entry doorbells, as firmware at the rate does.
      - The four host-line targets of ``make release-rate``.
+   * - R70
+     - A port's head waits on a full unexpected list, and fetch-and-add responses share the port's link credit with messages, so a response queued behind the held head waits with it; with requests outstanding both ways the two nodes stop until a receive is posted.
+     - H
+     - None in hardware, because a second credit class would change the frozen link layer. The limit is stated in the interface document and reported by the ``HEAD_WAITING`` event.
+     - Not yet built; the case is listed in the tests of the fetch-and-add specification (list full with a fetch-and-add outstanding each way).
+   * - R71
+     - A response queued at the peer for the requester's old life reached the requester's new life after an engine reset and completed a slot of the new life.
+     - H
+     - The target drops the old life's requests and responses on ``PEER_EPOCH``, and the requester checks slot, generation and life of every response.
+     - Not yet built; the case is listed in the tests of the fetch-and-add specification; ``make model-fetch-add`` fails without the life check (``no-life``).
+   * - R72
+     - A host write or a deposit to the atomic's word between its read and its write was lost.
+     - M
+     - The atomic unit reads only after every write already granted on the channel is acknowledged, and the write arbiter holds any other write to the atomic's 32-byte burst until the atomic's write is acknowledged.
+     - Not yet built; the case is listed in the tests of the fetch-and-add specification; the model fails without either rule (``no-hold``, ``no-wait``).
+   * - R73
+     - A response injected while the port was inside a message split that message.
+     - M
+     - Responses go out at the port's next message boundary, ahead of queued sends.
+     - Not yet built; the case is listed in the tests of the fetch-and-add specification (fetch-and-adds during 4 KB sends).
+   * - R74
+     - A peer reset completed a fetch-and-add entry twice: once from the flush and once from its late response.
+     - M
+     - An entry completes only from its slot, exactly once.
+     - Not yet built; the case is listed in the tests of the fetch-and-add specification; the model fails with completion from the flush (``no-slot-only``).
+   * - R75
+     - The fix of R71 leaked: a response already in the shell's boundary slice was taken after the flush and matched slot 0, generation 0 of the new life.
+     - H
+     - Every request carries the host-written ``FETCH_ADD_LIFE``, and a response of another life is dropped and counted.
+     - Not yet built; the case is listed in the tests of the fetch-and-add specification.
+   * - R76
+     - A request taken by the link after the requester's flush reached the peer's new life, and its late response completed the slot's next use.
+     - H
+     - Each slot has a generation bit, carried in the request and checked on the response.
+     - Not yet built; the case is listed in the tests of the fetch-and-add specification; the model fails without it (``no-generation``).
+   * - R77
+     - Slots taken between the ``PEER_EPOCH`` event and the flush marker were failed at the marker although their requests went to the new life (found by the model).
+     - H
+     - Only the slots in flight before the event are failed.
+     - Not yet built; the case is listed in the tests of the fetch-and-add specification; the model fails without it (``no-doomed``).
+   * - R78
+     - A target that took ``PEER_EPOCH`` late dropped a request of the new life, which was never answered (found by the model).
+     - H
+     - The target takes the event from the link event at the boundary, ahead of any frame of the new life, with a testbench assertion on that order.
+     - Not yet built; the case is listed in the tests of the fetch-and-add specification; the model fails without it (``no-event-first``).
+   * - R79
+     - A ninth fetch-and-add, or busy slots behind a waiting head, hold the port's sends behind them.
+     - M
+     - None; stated in the interface document.
+     - Not yet built.
+   * - R80
+     - The estimated growth of the engine, 1,116 LUTs (compute) and 1,212 (service), is above the limit of 720 LUTs and one block RAM.
+     - M
+     - Open: four reductions bring it to about 730 (the atomic write through the completion unit's client, the read through the host channel's client, a hold of the whole channel, a shared operand path).
+     - ``runs/fetch_add_size.md``; measured only once the RTL exists.
