@@ -68,20 +68,39 @@ Note that the completion unit also queues up to eight event requests of all sour
 
 ## Aborted service sends
 
-`service_abort` fails on both RTL versions, at the same place.
-The memory reset of node A cut the first 1 KB read of the unaligned 4,096-byte send, and the message then never reached node B's matcher.
+The release 1.1 `service_abort` failed because its expectation was wrong, not the engine.
+The memory reset of node A cut the first 1 KB read of the unaligned 4,096-byte send, before the message could start on the link.
+The interface document's races table gives that send no frame on the link and a `MEMORY_ERROR` completion, and the receive stays posted.
+The case expected the abort path instead, so it polled node B for a matched receive that can never come.
+
+We ran a copy of the case with the send marked as a lost read, a drain of node A's send queue, the frame and message counters of both nodes, and a check that no later read of the job was open at the reset.
+It ran on 25318eb with `build/.../short/top_tb +script=service_abort.script +limit_us=6000` on the short service build (5 min 2 s).
 
 ```
 142.460 us: node A memory reset with a read of 1024 bytes at 00020000 open on channel 0
 142.480 us: node A read of 1024 bytes at 00020000 failed
 145.020 us: node A domains 004 out of reset
-FAIL at 548.794 us: node B: register 6030 reads 00000001 under mask 3fff1fff, expected 00000000
+185.006 us: step 4
+203 passed, 0 failed
 ```
 
-The receive stayed posted for the 400 us of the poll, so the send was neither aborted on the link, as the specification now requires, nor sent with zeros, as the interface document said before the fix.
-Both runs were stopped there, because every later poll of the case waits its full limit.
-The case therefore shows neither outcome of the fix, and the abort of a message through the unexpected list was not reached.
-`service_unaligned`, the same send with no reset, passed on 6c6d47b (128 passed, 0 failed, 273 us, 4 min), so the stall follows from the failed read of an oversized job and not from the unaligned send itself.
+- Node A's send completed with `MEMORY_ERROR`, seen by the drain before 185.0 us.
+- No message or frame left node A's port 0 (link monitor count 0, `MESSAGES_SENT` and `FRAMES_SENT` 0).
+- Node B's receive stayed posted (`POSTED_COUNT` 1) and wrote no completion.
+
+The send reader gives the streamer its outcome early only when the buffer runs out of room, which for this job is after the fourth read is issued. The first read had already failed then, so the record carries `failed` and the streamer skips the job's words without sending. The completion waits for the job's last read, which follows the SDRAM's power-up wait after the reset, and that accounts for the 40 us.
+The committed `service_abort` is that copy.
+
+`service_abort_late` keeps the abort path, with the reset delayed so that it cuts the fourth or fifth read.
+With a 5 us delay it still cut the third read (`147.460 us: node A memory reset with a read of 1024 bytes at 00020800 open`), so the message again was not sent and the case failed on its own window check and on node B's poll.
+The reads of the job start about 2.5 us apart, and the committed case waits 8 us.
+
+| Case | Read cut | Result |
+|---|---|---|
+| `service_abort`, release 1.1 | first | failed, node B poll at 548.8 us |
+| `service_abort`, corrected | first | 203 passed, 0 failed |
+| `service_abort_late`, 5 us delay | third | failed, no read open at 0020c00 to 002101f |
+| `service_abort_late`, 8 us delay | see below | see below |
 
 ## Planted faults
 
