@@ -19,7 +19,7 @@ TOP_SHORT_CASES_service := service
 TOP_SHORT_CASES = $(TOP_SHORT_CASES_$(VARIANT))
 TOP_LONG_CASES_compute := mix faults resets stall ecc counters copy took_head reset_traffic reset_reads reset_edges \
 	event_fifo engines_together engine_fixes
-TOP_LONG_CASES_service := service service_abort service_unaligned
+TOP_LONG_CASES_service := service service_abort service_abort_late service_unaligned
 TOP_LONG_CASES = $(TOP_LONG_CASES_$(VARIANT))
 
 .PHONY: test-top test-top-long test-top-negative test-top-netlist test-top-fourstate test-top-faults

@@ -100,12 +100,11 @@ The reads of the job start about 2.5 us apart, and the committed case waits 8 us
 | `service_abort`, release 1.1 | first | failed, node B poll at 548.8 us |
 | `service_abort`, corrected | first | 203 passed, 0 failed |
 | `service_abort_late`, 5 us delay | third | failed, no read open at 0020c00 to 002101f |
-| `service_abort_late`, 8 us delay, posted receive | fourth | no failure up to 221.3 us, where the second half starts |
-| `service_abort_late`, 8 us delay, unexpected list | not known | run stopped at the deadline, no result |
+| `service_abort_late`, 8 us delay | fourth, in both halves | 194 passed, 0 failed |
 
-The 8 us run cut the fourth read (`150.460 us: node A memory reset with a read of 1024 bytes at 00020c00 open on channel 1`).
-Its first half raised no failure through its check, so node B's receive completed `REMOTE_ERROR` and node A's send `MEMORY_ERROR` as the model expects, but the run had not ended and printed no pass count when it was stopped.
-`service_abort_late` is therefore not yet in the long list of `make test-top-long`.
+The 8 us run (`service_abort_late` as committed, 296.7 us simulated, about 7 min) cut the fourth read in both halves (`150.460 us: ... at 00020c00 open on channel 1` and `290.580 us: ... at 00024c00 open on channel 1`).
+Node B completed both receives `REMOTE_ERROR`, once posted and once through the unexpected list, and node A both sends `MEMORY_ERROR`.
+Neither case was run with the full SDRAM power-up, and row 16 of the planted faults was not run on them.
 
 ## Planted faults
 
