@@ -345,10 +345,10 @@ Rows R1 to R13 come from the first review of the architecture, R14 to R19 from a
      - ``scripts/floorplan.py`` binds a constant cell that the packer paired with a locked shell flop to the LUT site of the flop's slice half, and stops if that site is taken.
      - ``make check-shell-placement`` in the release run; the compute seeds of ``runs/pnr_shell_1_1.md`` that passed the refinement only with it.
    * - R67
-     - A memory reset on the sending node cut the first 1 KB read of an unaligned 4,096-byte send in the service image, and the peer's posted receive was still waiting 400 us later, with this RTL and with the RTL before the abort fix.
-     - H
-     - Open. The specification sends such a message with ``abort`` only once it has started on the link, and otherwise does not send it and completes it ``MEMORY_ERROR``; the trace does not show whether the send completed, so it is not decided whether the engine or the case's expectation is wrong.
-     - ``service_abort`` in ``make test-top-long`` (fails); ``service_unaligned`` passes the same send without the reset.
+     - A memory reset on the sending node cut the first 1 KB read of an unaligned 4,096-byte send in the service image, and the top-level case waited for an abort on the link that never came. The message had not started, because the reader hands such a job to the streamer only once its buffer is full (after the fourth read), so the specified outcome applies: nothing is sent, the send completes ``MEMORY_ERROR`` and the peer's receive stays posted.
+     - M
+     - None in the design; the case expected the wrong outcome. ``service_abort`` now checks the specified one, and ``service_abort_late`` cuts the fourth read after the message has started and checks the abort path with a posted receive and through the unexpected list.
+     - ``service_abort`` (203 passed) and ``service_abort_late`` (194 passed) in ``make test-top-long``, service image (``runs/top_cases.md``).
    * - R68
      - The interface document says that a ninth link event of one port is lost while the event writer is held, but the completion unit queues up to eight event requests of every source behind the writer, and one memory reset did not hold the writer long enough to fill either queue.
      - M

@@ -97,6 +97,7 @@ Figures come from the runs named beside them, and each run record in `runs/` giv
 | Pending `COMPLETION_OVERFLOW` cancelled by a clear or a new set-up (R64) | cancelled at the writer | `overflow_cancel` in `make test-engine` (in CI) |
 | Unexpected copies split between the SDRAM channels (R65) | slots 5 KB apart, so consecutive slots start on alternate channels; bounce writes 0.106 to 0.112 Gb/s on channel A and 0.111 to 0.113 Gb/s on channel B per node, where release 1.0 put them all on channel A | `engine_fixes` in `make test-top-long`, the chip rate run |
 | A reset of each domain alone, with an access in the first cycle after it ends | every domain of the reset table: the port took a transfer in its first ready cycle in the `ethernet_tx` and memory domains and held off in the others, and the traffic after it checked correct | `reset_edges` and `reset_traffic` in `make test-top-long` (`runs/top_cases.md`) |
+| A memory reset that cuts a service send's reads (R67) | a first read cut before the message starts: nothing sent, the send completes `MEMORY_ERROR`, the peer's receive stays posted; a fourth read cut after it has started: `REMOTE_ERROR` at the peer (posted receive and unexpected list) and `MEMORY_ERROR` at the sender | `service_abort` (203 passed) and `service_abort_late` (194 passed) in `make test-top-long` (`runs/top_cases.md`) |
 | A memory reset while a send reader has two reads outstanding | both reads fail, and the two sends complete `MEMORY_ERROR` and are not sent | `reset_reads` in `make test-top-long` |
 | Matcher, link layer, SDRAM controller, host port and crossing FIFO out of context | matcher 69.8 to 85.9 MHz (compute) and 76.4 to 91.0 MHz (service) against 67; link layer 84.4 to 87.5 MHz against 67 (at d1da527); SDRAM and host port above 167 MHz | `make ooc-*` (`runs/matcher_ooc.md`, `runs/link_layer_1_1.md`, `runs/fifo_ooc.md`) |
 | Worst-case match against a full list within 12 us (600 cycles), and 46.5 cycles per arrival and post | arrival 546 cycles (compute) and 545 (service); 37.4 and 22.3 cycles with 256 waiting messages | `make rate-matcher` at e31c2af (`runs/matcher_rate.md`) |
@@ -113,7 +114,6 @@ Figures come from the runs named beside them, and each run record in `runs/` giv
 | I/O budgets with routed pad figures | SDRAM I/O transfers from the release run; pad and board figures assumed | nextpnr reports no clock-to-pad or pad-to-pad figure for registers in the I/O cells, so the RGMII pin skews and the SDRAM pad delays stay assumed | specification, SDRAM and host port budgets |
 | Engine kept to a region of its own | the engine takes every site that the locked shell leaves | an engine rectangle stalled router2 at 9,000 to 17,000 overused wires on every seed tried | `runs/pnr_frozen_shell.md` |
 | Engine out of context at 67 MHz | service 61.86 MHz (seed 4), 57.0 and 58.0 MHz (seeds 3 and 2); the compute engine alone did not route at b868540 | the host channel writer (staging RAM 74 columns from its logic) and matcher paths; the engine alone is placed without the block-RAM plan of the chip | `make ooc-engine` (`runs/engine_ooc.md`) |
-| Aborted service send after a cut first read (R67) | `service_abort` fails: after a memory reset cut the first read of an unaligned 4,096-byte send, the peer's receive was still posted 400 us later (with this RTL and the RTL before the fix) | not decided whether the engine or the case's expectation is wrong: the specification aborts only a message that has started on the link, and the trace does not show whether the send completed | `make test-top-long` (`runs/top_cases.md`) |
 | Link-event FIFO filled and overflowed at the top level (R68) | `event_fifo` held none of 12 events while the event writer was held | one memory reset does not hold the writer long enough, and the completion unit queues eight more event requests behind it, so the interface document's loss rule must count both queues | same |
 | Remote fetch-and-add | specified (`doc/spec/fetch_add.rst`, the interface document's Fetch-and-add section), model-checked (`make model-fetch-add`, 1.2 to 5.8 million states, eleven rules each shown necessary), not built | such work-queue entries complete with `QUEUE_ERROR`; the estimate of 1,116 and 1,212 LUTs is above the 720-LUT growth limit, about 730 with four reductions (`runs/fetch_add_size.md`) | `runs/fetch_add_model.md` |
 
@@ -123,7 +123,7 @@ Figures come from the runs named beside them, and each run record in `runs/` giv
 The known issues of the release are the open rows above and the weaknesses below.
 Of the planted faults of the top-level cases, rows 8 (`took_head`, case limit now 4,200 s), 10 (`reset_traffic` now decides each cut receive's status from the failed acknowledges of its writes) and 14 are caught, and rows 6, 7, 9, 11, 12 and 13 were caught in the release 1.0 record and not run again.
 Row 15 (stamp preset) survives: the matcher starts operations while a preset waits but still takes it at its next idle cycle, so the case cannot tell the planted order from the right one.
-Row 16 (`service_abort`) is not run, because the case fails on the clean RTL (open row above), and row 17 was not run.
+Row 16 (the send status of an aborted or failed service send) survives `service_abort` (run at 1c20b42): that send still completes `MEMORY_ERROR` without the term, and in `service_abort_late` both terms are true, so no case reaches the line with exactly one of them. Row 17 was not run.
 
 ### Known weaknesses
 
@@ -139,7 +139,7 @@ Row 16 (`service_abort`) is not run, because the case fails on the clean RTL (op
 - The receive channel takes one message at a time and was busy 90.5 to 91.6 of the 92.8 cycles a message allows in the release 1.0 chip rate run. An aligned send over 3 KB in the service image now waits for buffer room instead of starting early; its rate effect was not measured apart from the chip rate run's 256-byte messages.
 - The chip rate run loads send payloads and buffer fills straight into the SDRAM models, shortens the SDRAM power-up and never writes `CQ_CONSUMER`; it runs one seed and one window per image. Its host reads completions 64 at a time every 118 us and keeps 192 sends and 192 receives ahead per port, and these values suit this rate. The host-line margin is about one point, and the window-close rule can fail a run whose window opens at a receive-buffer peak.
 - The reference model gives send completions no tag or source, writes zero where the RTL writes the receive's tag, source and port in `QUEUE_ERROR` and `LIST_FULL` receive completions (the interface document leaves those fields open), and has no ECC, memory errors, event queue or drop counts; the top-level testbench fills these in.
-- The pending-overflow cancel is covered by the engine testbench only: at the top level the completion writer takes the event within a few cycles, and a host write cannot meet it. `reset_reads` relies on the SDRAM model keeping its contents across a memory reset, and `reset_traffic` stretches the power-up wait by forcing the controller's counter from the testbench. The `service` case and the four-state run were not rerun with the new top-level testbench before the release run.
+- The pending-overflow cancel is covered by the engine testbench only: at the top level the completion writer takes the event within a few cycles, and a host write cannot meet it. `reset_reads` relies on the SDRAM model keeping its contents across a memory reset, and `reset_traffic` stretches the power-up wait by forcing the controller's counter from the testbench. The `service` case and the four-state run were not rerun with the new top-level testbench before the release run. `service_abort_late` cuts the fourth read with a fixed 8 us delay inside a window about 2.5 us wide; it checks which read was open, so a shift makes it fail rather than pass without the abort.
 - The engine out of context is placed without the chip's block-RAM plan, so its figures are pessimistic for the chip but are the only engine figures at 67 MHz.
 - The interface document states, where requests meet on one address or resource, the outcome read from the RTL, and many of those outcomes have no test (listed in its races section). A completion already handed to memory can land after a `CQ_SIZE` or `CQ_BASE` write.
 - Line coverage merges every instance and both images and does not judge `?:` arms or empty `else` arms; the uncovered points are listed by unit in `runs/coverage.md`.
