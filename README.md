@@ -71,7 +71,7 @@ Its judgement passed: both images meet every clock, setup and hold, and every cr
 The commits after 7948252 add top-level test cases, test-bench comments, run records and documents, and change no RTL, constraint, synthesis or place-and-route file.
 Release 1.0 (2639deb, `runs/release_1.0.md`) is kept for comparison.
 Figures come from the runs named beside them, and each run record in `runs/` gives its commit.
-`.ci/run` on a clean clone of 962e879 with CI=true and an empty HOME passed 43 of 43 checks in 15 min 46 s on this 15-core machine while the release run shared it, with no known miss; the later commits change documents and pictures only.
+`.ci/run` on a clean clone of d08b12a with CI=true and an empty HOME passed 43 of 43 checks in 14 min 25 s on this 15-core machine, with no known miss; the later commits change documents only.
 
 ### Met
 
