@@ -1,6 +1,10 @@
 # Variant and seed for the flow targets
+# The committed seed of each image is the one that the release judges and
+# packs, and every flow target takes it unless SEED is given.
 VARIANT ?= compute
-SEED ?= 1
+COMMITTED_SEED_compute := 4
+COMMITTED_SEED_service := 1
+SEED ?= $(COMMITTED_SEED_$(VARIANT))
 
 BUILD := build
 PYTHON ?= python3

@@ -27,7 +27,7 @@ FLOW_KEEP = setattr -mod -unset keep_hierarchy; setattr -mod -set keep_hierarchy
 	sdram_byte_lane* link_port* host_port* clock_reset* register_interconnect*
 
 
-.PHONY: check-shell-hashes test-shell-hashes-negative
+.PHONY: check-shell-hashes test-shell-hashes-negative check-committed-seeds test-committed-seeds-negative print-committed-seed
 .PHONY: synth pack pnr pnr-free paired-flops shell-placement floorplan-pictures check-shell-placement test-compare-shell-negative bitstream test-ram-plan-negative check-variant check-file-lists check-pins test-check-pins \
 	check-shell-variant-free
 
@@ -214,6 +214,23 @@ test-ram-plan-negative: $(FLOW)/compute/nic_top_pnr.json
 	! RAM_PLAN=tests/cases/ram_plan_bad.csv timeout 900 nextpnr-ecp5 $(FLOW_DEVICE) --json $< --lpf constraints/nic.lpf \
 	  --pre-place scripts/floorplan.py --placer static --no-route > $(FLOW)/compute/ram_plan_bad.log 2>&1
 	grep -q "floorplan: sites 0 to 51 of row 82 cannot hold 54" $(FLOW)/compute/ram_plan_bad.log
+
+# Every flow target of an image must take by default the seed that the
+# release judges as committed. The negative case gives a fixed seed.
+check-committed-seeds:
+	for variant in compute service; do \
+	  committed=$$($(MAKE) -s print-committed-seed VARIANT=$$variant); \
+	  routed=$$($(MAKE) -s -n pnr VARIANT=$$variant | grep -o -- '--seed [0-9]*' | head -1 | cut -d' ' -f2); \
+	  packed=$$($(MAKE) -s -n bitstream VARIANT=$$variant | grep -o 'seed[0-9]*/nic_top.bit' | head -1 | tr -dc 0-9); \
+	  echo "$$variant: committed seed '$$committed', pnr seed '$$routed', bitstream seed '$$packed'"; \
+	  [ -n "$$committed" ] && [ "$$routed" = "$$committed" ] && [ "$$packed" = "$$committed" ] || exit 1; \
+	done
+
+test-committed-seeds-negative:
+	! $(MAKE) -s check-committed-seeds SEED=1
+
+print-committed-seed: | check-variant
+	@echo $(RELEASE_SEED_$(VARIANT))
 
 # The bitstream packs the configuration of an existing route of this seed.
 bitstream: | check-variant

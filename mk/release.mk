@@ -5,11 +5,8 @@
 RELEASE := $(BUILD)/release
 RELEASE_VARIANTS := compute service
 RELEASE_SEEDS := 1 2 3 4
-# The committed seed of each image. The compute image commits seed 4, the
-# seed of the route that the shell placement came from, because seed 1
-# diverged in router2 with the frozen shell (runs/pnr_shell_1_1.md).
-RELEASE_SEED_compute := 4
-RELEASE_SEED_service := 1
+RELEASE_SEED_compute := $(COMMITTED_SEED_compute)
+RELEASE_SEED_service := $(COMMITTED_SEED_service)
 RELEASE_CLOCKS := 'clk_engine' 'clk_memory' 'clk_capture\[0\]' 'clk_capture\[1\]' 'rgmii_rx_clock' \
 	'link0.phy.clk_link_rx' 'link0.phy.clk_link_local' 'link1.phy.clk_link_rx' 'link1.phy.clk_link_local'
 RELEASE_JOBS ?= 8

@@ -32,7 +32,7 @@ Other targets:
 |---|---|
 | `make model` | the Murphi models of the link protocol, the matcher pipeline and remote fetch-and-add (rumur, C compiled with `-O2 -mcx16`), outside CI |
 | `make synth pack VARIANT=compute\|service` | synthesis (yosys `synth_ecp5 -nowidelut`) and the nextpnr pack of one image |
-| `make pnr VARIANT=compute\|service SEED=n` | place and route of one image with `--placer static --router router2 --tmg-ripup`, with the block-RAM plan and every shell cell locked from `constraints/` |
+| `make pnr VARIANT=compute\|service [SEED=n]` | place and route of one image, by default on its committed seed (`COMMITTED_SEED_compute` and `COMMITTED_SEED_service` in the Makefile, which the release judges and packs too) with `--placer static --router router2 --tmg-ripup`, with the block-RAM plan and every shell cell locked from `constraints/` |
 | `make release` | from a clean checkout into an empty build folder: synthesis, both images at seeds 1 to 4 with the frozen shell, `coverage-top`, `release-netlist` and `release-rate`, then the judgement of every run (setup and hold from nextpnr's post-route report, crossings, shell sites in both images), a bitstream of every run that meets it, placement pictures, and a record of figures in `build/release/record.txt` |
 | `make shell-placement`, `make paired-flops` | the frozen shell placement from a route with a free shell, and the list of shell flops paired differently in the two images |
 | `make check-shell-placement SEED=n` | every shell cell on the same site in the routed images of both variants |
