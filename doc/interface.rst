@@ -286,7 +286,7 @@ The message header is one 64-bit word in the first frame of each message.
      - message length in bytes, 0 to 4,096
    * - 63:61
      - ``opcode``
-     - 0 send, 1 fetch-and-add request, 2 fetch-and-add response, others reserved
+     - 0 send, 1 fetch-and-add request and 2 fetch-and-add response (not built), others reserved
 
 Opcodes 1 and 2 use bits 47:0 as given in `Messages`_ of the Fetch-and-add section.
 
@@ -895,7 +895,7 @@ Send and receive entries share one layout.
    * - 0
      - 7:0
      - ``opcode``
-     - 1 send, 2 receive, 3 fetch-and-add (posted on a send queue)
+     - 1 send, 2 receive, 3 fetch-and-add (posted on a send queue, not built)
    * - 0
      - 8
      - ``any_source``
@@ -927,7 +927,7 @@ Send and receive entries share one layout.
    * - 1
      - 26:0
      - ``address``
-     - node-memory byte address of the buffer, or for a fetch-and-add the result address
+     - node-memory byte address of the buffer, or for a fetch-and-add (not built) the result address
    * - 1
      - 31:27
      - reserved
@@ -947,14 +947,14 @@ Send and receive entries share one layout.
    * - 2
      - 63:0
      - ``remote_address``
-     - fetch-and-add: the word in the peer's node memory, reserved otherwise
+     - fetch-and-add (not built): the word in the peer's node memory, reserved otherwise
    * - 3
      - 63:0
      - ``operand``
-     - fetch-and-add: added to the word, reserved otherwise
+     - fetch-and-add (not built): added to the word, reserved otherwise
 
 An entry whose opcode does not fit its queue, whose length is over 4,096 or which holds an uncorrectable ECC error completes with ``QUEUE_ERROR``.
-A fetch-and-add entry is checked as the Fetch-and-add section gives, and its ``length`` and ``rank`` are ignored.
+A fetch-and-add entry completes with ``QUEUE_ERROR`` as a malformed send entry, because fetch-and-add is not built (see `Fetch-and-add`_).
 
 Completion entry
 ~~~~~~~~~~~~~~~~
@@ -971,7 +971,7 @@ A completion entry is 16 bytes, written to one of 64 completion queues.
    * - 0
      - 7:0
      - ``opcode``
-     - 1 send done, 2 receive done, 3 fetch-and-add done
+     - 1 send done, 2 receive done, 3 fetch-and-add done (not built)
    * - 0
      - 15:8
      - ``status``
@@ -983,15 +983,15 @@ A completion entry is 16 bytes, written to one of 64 completion queues.
    * - 0
      - 47:32
      - ``tag``
-     - receive: the message's tag, send: the entry's tag, fetch-and-add: 0
+     - receive: the message's tag, send: the entry's tag, fetch-and-add (not built): 0
    * - 0
      - 63:48
      - ``source``
-     - receive: the message's source rank, send: the entry's ``rank``, fetch-and-add: 0
+     - receive: the message's source rank, send: the entry's ``rank``, fetch-and-add (not built): 0
    * - 1
      - 12:0
      - ``length``
-     - receive: bytes deposited, send: bytes sent, fetch-and-add: 8 when the old value was written, else 0
+     - receive: bytes deposited, send: bytes sent, fetch-and-add (not built): 8 when the old value was written, else 0
    * - 1
      - 15:13
      - reserved
@@ -1031,7 +1031,7 @@ A completion entry is 16 bytes, written to one of 64 completion queues.
      - the message was longer than the receive buffer, and ``length`` bytes were deposited
    * - 2
      - ``PEER_RESET``
-     - the peer's engine was reset before the send was acknowledged, or while this message was arriving, or before the response of a fetch-and-add was taken
+     - the peer's engine was reset before the send was acknowledged, or while this message was arriving, or before the response of a fetch-and-add (not built) was taken
    * - 3
      - ``LIST_FULL``
      - the receive missed and the posted list was full, so it was not posted
@@ -1040,7 +1040,7 @@ A completion entry is 16 bytes, written to one of 64 completion queues.
      - a node-memory transfer of this operation was lost to a memory-domain reset
    * - 5
      - ``QUEUE_ERROR``
-     - the work-queue entry was malformed (bad opcode, length over 4,096, a bad fetch-and-add address) or held an uncorrectable error
+     - the work-queue entry was malformed (bad opcode, length over 4,096, or opcode 3, because fetch-and-add is not built) or held an uncorrectable error
    * - 6
      - ``REMOTE_ERROR``
      - receive: the sender could not read the whole payload and aborted the message, and ``length`` bytes were written to the buffer but do not hold the message
@@ -1119,14 +1119,14 @@ The event queue receives 16-byte event entries.
      - the memory domain entered reset
    * - 9
      - ``FETCH_ADD_STALE``
-     - a fetch-and-add response was dropped (unit 7, argument the port, detail the response header, see Fetch-and-add)
+     - never raised, not built (specified for a dropped fetch-and-add response, unit 7, argument the port, detail the response header, see Fetch-and-add)
    * - 10
      - ``HEAD_WAITING``
-     - an arrival began to wait at a port head because the unexpected list is full (unit 6, argument the port)
+     - never raised, not built (specified for an arrival that begins to wait at a port head because the unexpected list is full, unit 6, argument the port)
 
 Link events wait in an 8-entry FIFO per port, and a ninth event of one port is lost while the event writer is stalled (for example during a memory reset). ``STAMP_EXHAUSTED`` and ``MEMORY_RESET`` are each held in one register until the event queue takes them, and a second one arriving meanwhile is lost.
 
-The event queue takes its sources in turn (each link port, the queue-pair engine, the matcher, the memory domain, the completion overflows, and the dropped fetch-and-add responses and waiting heads of each port), so events of different sources raised close together have no order between them.
+The event queue takes its sources in turn (each link port, the queue-pair engine, the matcher, the memory domain, the completion overflows, and the dropped fetch-and-add responses and waiting heads of each port, which are not built), so events of different sources raised close together have no order between them.
 Events of one source keep their order.
 ``time`` is taken when the event writer prepares the entry, not when the cause occurs, so it trails the cause by the time the event waited and rises from each entry of the queue to the next, modulo 2\ :sup:`32`.
 
@@ -1673,27 +1673,27 @@ DMA registers
      - ``FETCH_ADD_LIFE``
      - RW
      - 0
-     - bits 15:0, the life value carried by fetch-and-add requests, which the host must set after every engine reset (see Fetch-and-add)
+     - answers ``ADDRESS_ERROR``, not built (specified as bits 15:0, the life value carried by fetch-and-add requests, which the host must set after every engine reset, see Fetch-and-add)
    * - 0x6038
      - ``FETCH_ADD_SLOTS``
      - RO
      - 0
-     - busy fetch-and-add slots, port 0 in bits 7:0, port 1 in bits 15:8
+     - answers ``ADDRESS_ERROR``, not built (specified as the busy fetch-and-add slots, port 0 in bits 7:0, port 1 in bits 15:8)
    * - 0x603C
      - ``FETCH_ADD_SENT``
      - RO
      - 0
-     - fetch-and-add requests sent, both ports
+     - answers ``ADDRESS_ERROR``, not built (specified as the fetch-and-add requests sent, both ports)
    * - 0x6040
      - ``FETCH_ADD_SERVED``
      - RO
      - 0
-     - fetch-and-add requests executed by this node's atomic unit, any status
+     - answers ``ADDRESS_ERROR``, not built (specified as the fetch-and-add requests executed by this node's atomic unit, any status)
    * - 0x6044
      - ``FETCH_ADD_STALE``
      - RO
      - 0
-     - fetch-and-add responses dropped, both ports
+     - answers ``ADDRESS_ERROR``, not built (specified as the fetch-and-add responses dropped, both ports)
 
 The host port answers each memory or doorbell request before it sends the next, so ``DMA_STATUS`` bit 0 reads 1 only while the engine still works on a request whose answer the port no longer waits for, after a time-out or a host-domain reset.
 
@@ -1887,17 +1887,17 @@ Two host requests therefore meet only after a time-out, as `Time-outs`_ gives, a
      - given in `Memory reset and operations`_
    * - a soft reset and traffic
      - Work in flight at the reset ends as `Reset behaviour`_ gives. The response to a ``SOFT_RESET`` write that resets the host domain may be lost, and the host then sends ``SYNC``.
-   * - a fetch-and-add and another write to its word (host write, deposit, copy, completion or event)
+   * - a fetch-and-add (not built) and another write to its word (host write, deposit, copy, completion or event)
      - The other write lands wholly before or wholly after the fetch-and-add, and which one is free. The word and the returned old value agree with that order.
-   * - two fetch-and-adds to one word, from one or both ports of one or both peers
+   * - two fetch-and-adds (not built) to one word, from one or both ports of one or both peers
      - The atomic unit applies them one at a time, each port in arrival order and the ports in turn, so the word ends at the sum and the old values form one serial order.
-   * - a fetch-and-add and a read of its word (host read, send payload, copy)
+   * - a fetch-and-add (not built) and a read of its word (host read, send payload, copy)
      - The read sees the value before or after the add, and the order is free.
-   * - a fetch-and-add and sends on one port
+   * - a fetch-and-add (not built) and sends on one port
      - The request leaves in its entry's place among the sends of its queue pair. A response leaves at the next message boundary, ahead of queued sends. The completion has no order against send completions.
-   * - a fetch-and-add response, the link acknowledge of its request and a ``PEER_EPOCH``
+   * - a fetch-and-add response (not built), the link acknowledge of its request and a ``PEER_EPOCH``
      - The entry completes once, from its slot, as `Peer and engine resets`_ gives. The link acknowledge completes nothing.
-   * - fetch-and-add traffic and a port head waiting on a full unexpected list
+   * - fetch-and-add traffic (not built) and a port head waiting on a full unexpected list
      - held until the head is served, as `Credit and waiting heads`_ gives
 
 Matching results
@@ -1958,11 +1958,11 @@ An engine operation that asks for node memory while the domain is in reset waits
      - the message is not sent and completes with ``MEMORY_ERROR``, except in the service image for a message that starts on the link before its last read (one of more than 4,064 bytes that is not 32-byte aligned). That message is sent to its end with ``abort`` in its last frame, the peer completes its receive with ``REMOTE_ERROR``, and the send completes with ``MEMORY_ERROR`` once the peer has acknowledged it
    * - completion or event write
      - the entry is missing from its queue, its index is still used and ``WRITE_ERRORS`` rises
-   * - fetch-and-add at the target, read lost
+   * - fetch-and-add at the target, read lost (not built)
      - response ``MEMORY_ERROR``, the word is not written
-   * - fetch-and-add at the target, write lost
+   * - fetch-and-add at the target, write lost (not built)
      - response ``MEMORY_ERROR``, the word holds the old value or the sum
-   * - fetch-and-add at the requester, old-value write lost
+   * - fetch-and-add at the requester, old-value write lost (not built)
      - completion ``MEMORY_ERROR``, the add was applied once
 
 Limits
@@ -1977,10 +1977,19 @@ Limits
 - A doorbell carries 1 to 32 entries. The work-queue pool holds 2,048 entries for all queue pairs together, and a doorbell that does not fit is refused whole with ``QUEUE_FULL`` (see ``WQ_FREE``).
 - A completion queue holds at most ``size - 1`` unconsumed entries, and the event queue likewise. Beyond that entries are dropped as described in `Completion and event queues`_.
 - Each port keeps up to 31 sent messages waiting for acknowledgement, and its send channel starts no further message while that queue is full.
-- Each port has at most 8 fetch-and-adds in flight, and the peer's atomic unit serves about one million per second for both its ports (see the specification's Fetch-and-add section).
+- Each port has at most 8 fetch-and-adds (not built) in flight, and the peer's atomic unit serves about one million per second for both its ports (see the specification's Fetch-and-add section).
 
 Fetch-and-add
 -------------
+
+Fetch-and-add is not built in this release, and the chip does the following instead:
+
+- A send-queue entry with opcode 3 completes with ``QUEUE_ERROR`` as a malformed send entry (completion opcode 1, length 0), in its place among the sends of its queue pair, and nothing is sent.
+- Registers 0x6034 to 0x6044 answer ``ADDRESS_ERROR``.
+- Events 9 (``FETCH_ADD_STALE``) and 10 (``HEAD_WAITING``) are never raised. A port head waiting on a full unexpected list shows only in the tag matcher's ``STATUS`` bits 1:0 and ``MATCHER_LISTS`` bits 29:28.
+- No message with opcode 1 or 2 is sent, and a received message is matched and deposited as a send whatever its opcode.
+
+The rest of this section specifies the operation as designed.
 
 A fetch-and-add adds a 64-bit operand to an aligned 64-bit word in the node memory of the peer on the queue pair's port, writes the word's old value to a result address in local node memory and completes on the queue pair's send completion queue.
 The host posts it as a send work-queue entry with opcode 3 (see `Work-queue entry`_), and it is sent in that entry's place among the sends of its queue pair.

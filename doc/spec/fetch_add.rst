@@ -2,7 +2,8 @@ Fetch-and-add
 ~~~~~~~~~~~~~
 
 A fetch-and-add adds a 64-bit operand to an aligned 64-bit word in the peer's node memory and returns the word's old value.
-It is built in the engine alone, so the shell netlist and its placement stay as released.
+It is not built in this release, and the Fetch-and-add section of the interface document gives what the chip does instead.
+It belongs to the engine alone, so the shell netlist and its placement stay as released.
 The requester sends a request message with header opcode 1, the peer's atomic unit applies it, and the peer answers with a response message with header opcode 2.
 The link layer cuts both like any message, because it reads no opcode.
 The entry, message and completion formats, the statuses and the outcomes seen by the host are given in the Fetch-and-add section of the interface document.
