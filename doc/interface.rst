@@ -524,9 +524,11 @@ A received frame ends in one of the outcomes below, and only an accepted frame i
 
 The port's own address is held in ``MAC_HIGH`` and ``MAC_LOW`` and is 02:57:4E:49:43:00 after a host-domain reset.
 Broadcast is accepted so that a host can reach a board before it knows its address.
-A response goes to the source address of its request, from the port's own address.
+A response goes to the source address of its request, from the port's own address, so the answer to a write of ``MAC_HIGH`` or ``MAC_LOW`` comes from the address after the write.
 The transmitter sends a preamble of seven bytes and the delimiter, pads a response to 60 bytes before the FCS and keeps a gap of 12 bytes.
-A response frame that is cut inside the chip ends with a byte sent with TX_ER, so the host drops it.
+Only a transmitter underrun, where the words of a response stop reaching the transmitter (after a host-domain reset, for example), ends a frame with a byte sent with TX_ER.
+A frame cut by an ``ethernet_tx`` reset stops with TX_EN falling and no TX_ER.
+The host drops either, the second as a runt or by its FCS.
 
 Requests and responses
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -595,7 +597,7 @@ Data bytes are node-memory bytes in address order, and register values are big-e
      - request
 
 For a doorbell, ``address`` bits 9:0 are the queue pair and bit 16 selects the receive queue (0 send, 1 receive), and the other bits must be zero.
-A register request must be 4-byte aligned, a multiple of 4 bytes long and must not cross a 2 KB boundary, so it stays in one register block.
+A register request must be 4-byte aligned, a nonzero multiple of 4 bytes long and must not cross a 2 KB boundary, so it stays in one register block.
 A memory request must not run past the top of node memory.
 
 .. list-table:: Host response status
@@ -1380,7 +1382,7 @@ The block is reset by the host domain, and its counters are cleared only by that
      - ``STATUS``
      - RO
      - 0
-     - bit 0 synchronized (a ``SYNC`` was received), bits 31:16 expected sequence number
+     - bit 0 synchronized (a ``SYNC`` was received), bits 31:16 expected sequence number, not yet advanced by the request that reads it, so an expected read returns its own sequence number
    * - 0x2010
      - ``MDIO_COMMAND``
      - RW
@@ -1430,7 +1432,7 @@ The block is reset by the host domain, and its counters are cleared only by that
      - ``RETRANSMISSIONS``
      - RO
      - 0
-     - requests within the 16 before the expected number
+     - requests within the 16 before the expected number, except a ``SYNC`` executed as a new ``SYNC`` and a request answered ``UNSYNCED``
    * - 0x2040
      - ``FRAMES_SENT``
      - RO
@@ -1822,7 +1824,7 @@ In each case the ports in front of a domain in reset accept nothing, and the fir
    * - 4
      - ``ethernet_tx``
      - Responses queue until the port's buffer fills, and then execution stalls.
-     - The response being sent is lost or cut with TX_ER.
+     - The response being sent is lost, or cut with TX_EN falling and no TX_ER, so that the host drops it as a runt or by its FCS.
      - retransmits after its time-out
    * - 5, 6
      - ``link_rx[0]``, ``link_local[0]``
