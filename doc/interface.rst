@@ -356,6 +356,7 @@ Both boards run the same link layer, and a peer must follow these rules.
 - A pending acknowledgement rides in the next header, or in an ACK frame once it has waited the ACK delay. An idle transmitter repeats the ACK every repeat period, which carries a lost credit return to a sender that has nothing else to hear.
 - A sender keeps a replay timer that runs while unacknowledged frames exist and restarts whenever a frame is retired. On expiry it goes back to its oldest unacknowledged frame, which covers a single-frame message lost whole and a lost NAK.
 - A receiver stores a DATA frame only when its sequence number is the expected one and its epoch is not 0, and commits it only when its CRC and word count are good and the receive buffer has room for its cost.
+- After an engine reset a link layer expects sequence number 0. A peer must start every life there too, because two lives of a peer that never left epoch 0 count as one (see `Retrain and epochs`_).
 - A sender sends DATA, first sends and replays alike, only while the last good frame that it received from the peer carried epoch 1 (see `Retrain and epochs`_).
 - A receiver delivers a last frame with ``abort`` set like any other and marks the message as failed at its engine.
 
@@ -445,6 +446,8 @@ A fresh link layer always raises it before the ``LINK_UP`` of its own handshake,
 Two engine resets of a peer that never left epoch 0 in between count as one.
 
 A link layer sends no DATA until a good frame with epoch 1 has arrived from the peer's current life, and it stops at the next good frame with epoch 0.
+Frames that it has already queued for the wire when it takes that frame still go out, and any answer to that frame follows them.
+They are the rest of the frame being written and at most 82 frame words queued before it (the physical layer's 64-word frame buffer and 16-word crossing FIFO, and 2 words in the link layer), which with 256-byte messages is at most three DATA frames and about 6.3 us on the wire.
 The wait after the peer leaves its fresh state is about 7 us, and each lost frame adds at most one repeat period.
 A retrain does not stop DATA, because a side that keeps its state sends epoch 1 in its SYNC and SYNC_ACK.
 
@@ -1305,7 +1308,7 @@ The block is at 0x1000 for port 0 and 0x1800 for port 1, and the offsets are wit
      - ``LANE_SHIFTS``
      - RO
      -
-     - bit shift of lane ``l`` in bits ``8l+4:8l``, valid while locked
+     - bit shift of lane ``l`` in bits ``8l+4:8l``, valid while locked. A lane whose bits arrive ``k`` bit times later reads a shift ``k`` smaller, so shift plus skew is the same on every lane
    * - 0x020
      - ``FRAMES_SENT``
      - RO
