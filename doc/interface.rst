@@ -1978,7 +1978,7 @@ Limits
 - A message longer than the receive buffer deposits the buffer length and completes with ``TRUNCATED``. The rest of its payload is dropped.
 - The posted list holds 512 receives per posted bank (4,096 compute, 2,048 service). A receive that misses when it is full completes with ``LIST_FULL`` and length 0 and is not posted.
 - The unexpected list holds 2,048 messages, and a slot stays allocated until its copy has finished. An arrival that finds all slots allocated waits at the head of its port, which takes no further message and withholds credit from its peer. It is served when a receive that matches it is posted or when a slot is freed and it is walked again. When arrivals of both ports wait, a freed slot goes to the one that began waiting first, except that an arrival taken before the slot was freed may take it first, and the other waiting arrival is then served by the next freed slot.
-- The matcher gives each receive and message a 48-bit stamp. When the stamp counter passes 0xFFFF_FFFF_FFFD it raises ``STAMP_EXHAUSTED`` and takes no further arrival or post until an engine reset. ``STAMP_PRESET_HIGH`` is a test hook, and a preset below a live entry's stamp hides that entry. The matcher starts no arrival or post from the write until it has taken the preset, and it takes it once the arrival or post in progress has committed and its bin sweep has ended. The write is answered after that, which normally takes at most about 600 engine cycles (1,024 during the bin sweep after an engine reset). A commit that waits for its result to be taken can make it longer (during a memory reset, for example), and a write that passes the register time-out is answered ``TIMEOUT`` while the preset is still taken later.
+- The matcher gives each receive and message a 48-bit stamp. When the stamp counter passes 0xFFFF_FFFF_FFFD it raises ``STAMP_EXHAUSTED`` and takes no further arrival or post until an engine reset. ``STAMP_PRESET_HIGH`` is a test hook, and a preset below a live entry's stamp hides that entry and, for an arrival or a post that the hidden entry matches, every entry that joined its bin after it. The matcher starts no arrival or post from the write until it has taken the preset, and it takes it once the arrival or post in progress has committed and its bin sweep has ended. The write is answered after that, which normally takes at most about 600 engine cycles (1,024 during the bin sweep after an engine reset). A commit that waits for its result to be taken can make it longer (during a memory reset, for example), and a write that passes the register time-out is answered ``TIMEOUT`` while the preset is still taken later.
 - A doorbell carries 1 to 32 entries. The work-queue pool holds 2,048 entries for all queue pairs together, and a doorbell that does not fit is refused whole with ``QUEUE_FULL`` (see ``WQ_FREE``).
 - A completion queue holds at most ``size - 1`` unconsumed entries, and the event queue likewise. Beyond that entries are dropped as described in `Completion and event queues`_.
 - Each port keeps up to 31 sent messages waiting for acknowledgement, and its send channel starts no further message while that queue is full.
