@@ -515,6 +515,9 @@ The flags are safe for these reasons:
 A request that is open while the destination is in reset, or in the four cycles after it, is answered with ``source_response_failed``, and the source also fails an open request as soon as it sees the destination down, so a stopped destination clock never hangs it.
 
 ``sync_pulse`` uses a toggle without reset, so a reset on either side never creates a pulse, and its input pulses must be at least three destination cycles apart.
+Both of its resets are active high, and an input pulse must be one source cycle long.
+Each input pulse gives one output pulse, one destination cycle long, within two source cycles and four destination cycles.
+A pulse is lost while the source is in reset, and it can be lost while the destination is in reset or in the four destination cycles after that reset ends.
 
 The testbenches in ``tb/common`` check these cells by simulation with random clock ratios and reset times, including the FIFO with both pointers at 5 and one side reset asynchronously.
 Simulation does not model a metastable first flop, so the dwell and flop-count rules above are argued here and not proven.
