@@ -286,7 +286,7 @@ The message header is one 64-bit word in the first frame of each message.
      - message length in bytes, 0 to 4,096
    * - 63:61
      - ``opcode``
-     - 0 send, 1 fetch-and-add request, 2 fetch-and-add response, others reserved
+     - 0 send, 1 fetch-and-add request and 2 fetch-and-add response (not built), others reserved
 
 Opcodes 1 and 2 use bits 47:0 as given in `Messages`_ of the Fetch-and-add section.
 
@@ -356,6 +356,7 @@ Both boards run the same link layer, and a peer must follow these rules.
 - A pending acknowledgement rides in the next header, or in an ACK frame once it has waited the ACK delay. An idle transmitter repeats the ACK every repeat period, which carries a lost credit return to a sender that has nothing else to hear.
 - A sender keeps a replay timer that runs while unacknowledged frames exist and restarts whenever a frame is retired. On expiry it goes back to its oldest unacknowledged frame, which covers a single-frame message lost whole and a lost NAK.
 - A receiver stores a DATA frame only when its sequence number is the expected one and its epoch is not 0, and commits it only when its CRC and word count are good and the receive buffer has room for its cost.
+- After an engine reset a link layer expects sequence number 0. A peer must start every life there too, because two lives of a peer that never left epoch 0 count as one (see `Retrain and epochs`_).
 - A sender sends DATA, first sends and replays alike, only while the last good frame that it received from the peer carried epoch 1 (see `Retrain and epochs`_).
 - A receiver delivers a last frame with ``abort`` set like any other and marks the message as failed at its engine.
 
@@ -445,6 +446,8 @@ A fresh link layer always raises it before the ``LINK_UP`` of its own handshake,
 Two engine resets of a peer that never left epoch 0 in between count as one.
 
 A link layer sends no DATA until a good frame with epoch 1 has arrived from the peer's current life, and it stops at the next good frame with epoch 0.
+Frames that it has already queued for the wire when it takes that frame still go out, and any answer to that frame follows them.
+They are the rest of the frame being written and at most 82 frame words queued before it (the physical layer's 64-word frame buffer and 16-word crossing FIFO, and 2 words in the link layer), which with 256-byte messages is at most three DATA frames and about 6.3 us on the wire.
 The wait after the peer leaves its fresh state is about 7 us, and each lost frame adds at most one repeat period.
 A retrain does not stop DATA, because a side that keeps its state sends epoch 1 in its SYNC and SYNC_ACK.
 
@@ -524,9 +527,11 @@ A received frame ends in one of the outcomes below, and only an accepted frame i
 
 The port's own address is held in ``MAC_HIGH`` and ``MAC_LOW`` and is 02:57:4E:49:43:00 after a host-domain reset.
 Broadcast is accepted so that a host can reach a board before it knows its address.
-A response goes to the source address of its request, from the port's own address.
+A response goes to the source address of its request, from the port's own address, so the answer to a write of ``MAC_HIGH`` or ``MAC_LOW`` comes from the address after the write.
 The transmitter sends a preamble of seven bytes and the delimiter, pads a response to 60 bytes before the FCS and keeps a gap of 12 bytes.
-A response frame that is cut inside the chip ends with a byte sent with TX_ER, so the host drops it.
+Only a transmitter underrun, where the words of a response stop reaching the transmitter (after a host-domain reset, for example), ends a frame with a byte sent with TX_ER.
+A frame cut by an ``ethernet_tx`` reset stops with TX_EN falling and no TX_ER.
+The host drops either, the second as a runt or by its FCS.
 
 Requests and responses
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -595,7 +600,7 @@ Data bytes are node-memory bytes in address order, and register values are big-e
      - request
 
 For a doorbell, ``address`` bits 9:0 are the queue pair and bit 16 selects the receive queue (0 send, 1 receive), and the other bits must be zero.
-A register request must be 4-byte aligned, a multiple of 4 bytes long and must not cross a 2 KB boundary, so it stays in one register block.
+A register request must be 4-byte aligned, a nonzero multiple of 4 bytes long and must not cross a 2 KB boundary, so it stays in one register block.
 A memory request must not run past the top of node memory.
 
 .. list-table:: Host response status
@@ -895,7 +900,7 @@ Send and receive entries share one layout.
    * - 0
      - 7:0
      - ``opcode``
-     - 1 send, 2 receive, 3 fetch-and-add (posted on a send queue)
+     - 1 send, 2 receive, 3 fetch-and-add (posted on a send queue, not built)
    * - 0
      - 8
      - ``any_source``
@@ -927,7 +932,7 @@ Send and receive entries share one layout.
    * - 1
      - 26:0
      - ``address``
-     - node-memory byte address of the buffer, or for a fetch-and-add the result address
+     - node-memory byte address of the buffer, or for a fetch-and-add (not built) the result address
    * - 1
      - 31:27
      - reserved
@@ -947,14 +952,14 @@ Send and receive entries share one layout.
    * - 2
      - 63:0
      - ``remote_address``
-     - fetch-and-add: the word in the peer's node memory, reserved otherwise
+     - fetch-and-add (not built): the word in the peer's node memory, reserved otherwise
    * - 3
      - 63:0
      - ``operand``
-     - fetch-and-add: added to the word, reserved otherwise
+     - fetch-and-add (not built): added to the word, reserved otherwise
 
 An entry whose opcode does not fit its queue, whose length is over 4,096 or which holds an uncorrectable ECC error completes with ``QUEUE_ERROR``.
-A fetch-and-add entry is checked as the Fetch-and-add section gives, and its ``length`` and ``rank`` are ignored.
+A fetch-and-add entry completes with ``QUEUE_ERROR`` as a malformed send entry, because fetch-and-add is not built (see `Fetch-and-add`_).
 
 Completion entry
 ~~~~~~~~~~~~~~~~
@@ -971,7 +976,7 @@ A completion entry is 16 bytes, written to one of 64 completion queues.
    * - 0
      - 7:0
      - ``opcode``
-     - 1 send done, 2 receive done, 3 fetch-and-add done
+     - 1 send done, 2 receive done, 3 fetch-and-add done (not built)
    * - 0
      - 15:8
      - ``status``
@@ -983,15 +988,15 @@ A completion entry is 16 bytes, written to one of 64 completion queues.
    * - 0
      - 47:32
      - ``tag``
-     - receive: the message's tag, send: the entry's tag, fetch-and-add: 0
+     - receive: the message's tag, send: the entry's tag, fetch-and-add (not built): 0
    * - 0
      - 63:48
      - ``source``
-     - receive: the message's source rank, send: the entry's ``rank``, fetch-and-add: 0
+     - receive: the message's source rank, send: the entry's ``rank``, fetch-and-add (not built): 0
    * - 1
      - 12:0
      - ``length``
-     - receive: bytes deposited, send: bytes sent, fetch-and-add: 8 when the old value was written, else 0
+     - receive: bytes deposited, send: bytes sent, fetch-and-add (not built): 8 when the old value was written, else 0
    * - 1
      - 15:13
      - reserved
@@ -1031,7 +1036,7 @@ A completion entry is 16 bytes, written to one of 64 completion queues.
      - the message was longer than the receive buffer, and ``length`` bytes were deposited
    * - 2
      - ``PEER_RESET``
-     - the peer's engine was reset before the send was acknowledged, or while this message was arriving, or before the response of a fetch-and-add was taken
+     - the peer's engine was reset before the send was acknowledged, or while this message was arriving, or before the response of a fetch-and-add (not built) was taken
    * - 3
      - ``LIST_FULL``
      - the receive missed and the posted list was full, so it was not posted
@@ -1040,7 +1045,7 @@ A completion entry is 16 bytes, written to one of 64 completion queues.
      - a node-memory transfer of this operation was lost to a memory-domain reset
    * - 5
      - ``QUEUE_ERROR``
-     - the work-queue entry was malformed (bad opcode, length over 4,096, a bad fetch-and-add address) or held an uncorrectable error
+     - the work-queue entry was malformed (bad opcode, length over 4,096, or opcode 3, because fetch-and-add is not built) or held an uncorrectable error
    * - 6
      - ``REMOTE_ERROR``
      - receive: the sender could not read the whole payload and aborted the message, and ``length`` bytes were written to the buffer but do not hold the message
@@ -1119,14 +1124,14 @@ The event queue receives 16-byte event entries.
      - the memory domain entered reset
    * - 9
      - ``FETCH_ADD_STALE``
-     - a fetch-and-add response was dropped (unit 7, argument the port, detail the response header, see Fetch-and-add)
+     - never raised, not built (specified for a dropped fetch-and-add response, unit 7, argument the port, detail the response header, see Fetch-and-add)
    * - 10
      - ``HEAD_WAITING``
-     - an arrival began to wait at a port head because the unexpected list is full (unit 6, argument the port)
+     - never raised, not built (specified for an arrival that begins to wait at a port head because the unexpected list is full, unit 6, argument the port)
 
 Link events wait in an 8-entry FIFO per port, and a ninth event of one port is lost while the event writer is stalled (for example during a memory reset). ``STAMP_EXHAUSTED`` and ``MEMORY_RESET`` are each held in one register until the event queue takes them, and a second one arriving meanwhile is lost.
 
-The event queue takes its sources in turn (each link port, the queue-pair engine, the matcher, the memory domain, the completion overflows, and the dropped fetch-and-add responses and waiting heads of each port), so events of different sources raised close together have no order between them.
+The event queue takes its sources in turn (each link port, the queue-pair engine, the matcher, the memory domain, the completion overflows, and the dropped fetch-and-add responses and waiting heads of each port, which are not built), so events of different sources raised close together have no order between them.
 Events of one source keep their order.
 ``time`` is taken when the event writer prepares the entry, not when the cause occurs, so it trails the cause by the time the event waited and rises from each entry of the queue to the next, modulo 2\ :sup:`32`.
 
@@ -1303,7 +1308,7 @@ The block is at 0x1000 for port 0 and 0x1800 for port 1, and the offsets are wit
      - ``LANE_SHIFTS``
      - RO
      -
-     - bit shift of lane ``l`` in bits ``8l+4:8l``, valid while locked
+     - bit shift of lane ``l`` in bits ``8l+4:8l``, valid while locked. A lane whose bits arrive ``k`` bit times later reads a shift ``k`` smaller, so shift plus skew is the same on every lane
    * - 0x020
      - ``FRAMES_SENT``
      - RO
@@ -1380,7 +1385,7 @@ The block is reset by the host domain, and its counters are cleared only by that
      - ``STATUS``
      - RO
      - 0
-     - bit 0 synchronized (a ``SYNC`` was received), bits 31:16 expected sequence number
+     - bit 0 synchronized (a ``SYNC`` was received), bits 31:16 expected sequence number, not yet advanced by the request that reads it, so an expected read returns its own sequence number
    * - 0x2010
      - ``MDIO_COMMAND``
      - RW
@@ -1430,7 +1435,7 @@ The block is reset by the host domain, and its counters are cleared only by that
      - ``RETRANSMISSIONS``
      - RO
      - 0
-     - requests within the 16 before the expected number
+     - requests within the 16 before the expected number, except a ``SYNC`` executed as a new ``SYNC`` and a request answered ``UNSYNCED``
    * - 0x2040
      - ``FRAMES_SENT``
      - RO
@@ -1673,27 +1678,27 @@ DMA registers
      - ``FETCH_ADD_LIFE``
      - RW
      - 0
-     - bits 15:0, the life value carried by fetch-and-add requests, which the host must set after every engine reset (see Fetch-and-add)
+     - answers ``ADDRESS_ERROR``, not built (specified as bits 15:0, the life value carried by fetch-and-add requests, which the host must set after every engine reset, see Fetch-and-add)
    * - 0x6038
      - ``FETCH_ADD_SLOTS``
      - RO
      - 0
-     - busy fetch-and-add slots, port 0 in bits 7:0, port 1 in bits 15:8
+     - answers ``ADDRESS_ERROR``, not built (specified as the busy fetch-and-add slots, port 0 in bits 7:0, port 1 in bits 15:8)
    * - 0x603C
      - ``FETCH_ADD_SENT``
      - RO
      - 0
-     - fetch-and-add requests sent, both ports
+     - answers ``ADDRESS_ERROR``, not built (specified as the fetch-and-add requests sent, both ports)
    * - 0x6040
      - ``FETCH_ADD_SERVED``
      - RO
      - 0
-     - fetch-and-add requests executed by this node's atomic unit, any status
+     - answers ``ADDRESS_ERROR``, not built (specified as the fetch-and-add requests executed by this node's atomic unit, any status)
    * - 0x6044
      - ``FETCH_ADD_STALE``
      - RO
      - 0
-     - fetch-and-add responses dropped, both ports
+     - answers ``ADDRESS_ERROR``, not built (specified as the fetch-and-add responses dropped, both ports)
 
 The host port answers each memory or doorbell request before it sends the next, so ``DMA_STATUS`` bit 0 reads 1 only while the engine still works on a request whose answer the port no longer waits for, after a time-out or a host-domain reset.
 
@@ -1822,7 +1827,7 @@ In each case the ports in front of a domain in reset accept nothing, and the fir
    * - 4
      - ``ethernet_tx``
      - Responses queue until the port's buffer fills, and then execution stalls.
-     - The response being sent is lost or cut with TX_ER.
+     - The response being sent is lost, or cut with TX_EN falling and no TX_ER, so that the host drops it as a runt or by its FCS.
      - retransmits after its time-out
    * - 5, 6
      - ``link_rx[0]``, ``link_local[0]``
@@ -1887,17 +1892,17 @@ Two host requests therefore meet only after a time-out, as `Time-outs`_ gives, a
      - given in `Memory reset and operations`_
    * - a soft reset and traffic
      - Work in flight at the reset ends as `Reset behaviour`_ gives. The response to a ``SOFT_RESET`` write that resets the host domain may be lost, and the host then sends ``SYNC``.
-   * - a fetch-and-add and another write to its word (host write, deposit, copy, completion or event)
+   * - a fetch-and-add (not built) and another write to its word (host write, deposit, copy, completion or event)
      - The other write lands wholly before or wholly after the fetch-and-add, and which one is free. The word and the returned old value agree with that order.
-   * - two fetch-and-adds to one word, from one or both ports of one or both peers
+   * - two fetch-and-adds (not built) to one word, from one or both ports of one or both peers
      - The atomic unit applies them one at a time, each port in arrival order and the ports in turn, so the word ends at the sum and the old values form one serial order.
-   * - a fetch-and-add and a read of its word (host read, send payload, copy)
+   * - a fetch-and-add (not built) and a read of its word (host read, send payload, copy)
      - The read sees the value before or after the add, and the order is free.
-   * - a fetch-and-add and sends on one port
+   * - a fetch-and-add (not built) and sends on one port
      - The request leaves in its entry's place among the sends of its queue pair. A response leaves at the next message boundary, ahead of queued sends. The completion has no order against send completions.
-   * - a fetch-and-add response, the link acknowledge of its request and a ``PEER_EPOCH``
+   * - a fetch-and-add response (not built), the link acknowledge of its request and a ``PEER_EPOCH``
      - The entry completes once, from its slot, as `Peer and engine resets`_ gives. The link acknowledge completes nothing.
-   * - fetch-and-add traffic and a port head waiting on a full unexpected list
+   * - fetch-and-add traffic (not built) and a port head waiting on a full unexpected list
      - held until the head is served, as `Credit and waiting heads`_ gives
 
 Matching results
@@ -1958,11 +1963,11 @@ An engine operation that asks for node memory while the domain is in reset waits
      - the message is not sent and completes with ``MEMORY_ERROR``, except in the service image for a message that starts on the link before its last read (one of more than 4,064 bytes that is not 32-byte aligned). That message is sent to its end with ``abort`` in its last frame, the peer completes its receive with ``REMOTE_ERROR``, and the send completes with ``MEMORY_ERROR`` once the peer has acknowledged it
    * - completion or event write
      - the entry is missing from its queue, its index is still used and ``WRITE_ERRORS`` rises
-   * - fetch-and-add at the target, read lost
+   * - fetch-and-add at the target, read lost (not built)
      - response ``MEMORY_ERROR``, the word is not written
-   * - fetch-and-add at the target, write lost
+   * - fetch-and-add at the target, write lost (not built)
      - response ``MEMORY_ERROR``, the word holds the old value or the sum
-   * - fetch-and-add at the requester, old-value write lost
+   * - fetch-and-add at the requester, old-value write lost (not built)
      - completion ``MEMORY_ERROR``, the add was applied once
 
 Limits
@@ -1973,14 +1978,23 @@ Limits
 - A message longer than the receive buffer deposits the buffer length and completes with ``TRUNCATED``. The rest of its payload is dropped.
 - The posted list holds 512 receives per posted bank (4,096 compute, 2,048 service). A receive that misses when it is full completes with ``LIST_FULL`` and length 0 and is not posted.
 - The unexpected list holds 2,048 messages, and a slot stays allocated until its copy has finished. An arrival that finds all slots allocated waits at the head of its port, which takes no further message and withholds credit from its peer. It is served when a receive that matches it is posted or when a slot is freed and it is walked again. When arrivals of both ports wait, a freed slot goes to the one that began waiting first, except that an arrival taken before the slot was freed may take it first, and the other waiting arrival is then served by the next freed slot.
-- The matcher gives each receive and message a 48-bit stamp. When the stamp counter passes 0xFFFF_FFFF_FFFD it raises ``STAMP_EXHAUSTED`` and takes no further arrival or post until an engine reset. ``STAMP_PRESET_HIGH`` is a test hook, and a preset below a live entry's stamp hides that entry. The matcher starts no arrival or post from the write until it has taken the preset, and it takes it once the arrival or post in progress has committed and its bin sweep has ended. The write is answered after that, which normally takes at most about 600 engine cycles (1,024 during the bin sweep after an engine reset). A commit that waits for its result to be taken can make it longer (during a memory reset, for example), and a write that passes the register time-out is answered ``TIMEOUT`` while the preset is still taken later.
+- The matcher gives each receive and message a 48-bit stamp. When the stamp counter passes 0xFFFF_FFFF_FFFD it raises ``STAMP_EXHAUSTED`` and takes no further arrival or post until an engine reset. ``STAMP_PRESET_HIGH`` is a test hook, and a preset below a live entry's stamp hides that entry and, for an arrival or a post that the hidden entry matches, every entry that joined its bin after it. The matcher starts no arrival or post from the write until it has taken the preset, and it takes it once the arrival or post in progress has committed and its bin sweep has ended. The write is answered after that, which normally takes at most about 600 engine cycles (1,024 during the bin sweep after an engine reset). A commit that waits for its result to be taken can make it longer (during a memory reset, for example), and a write that passes the register time-out is answered ``TIMEOUT`` while the preset is still taken later.
 - A doorbell carries 1 to 32 entries. The work-queue pool holds 2,048 entries for all queue pairs together, and a doorbell that does not fit is refused whole with ``QUEUE_FULL`` (see ``WQ_FREE``).
 - A completion queue holds at most ``size - 1`` unconsumed entries, and the event queue likewise. Beyond that entries are dropped as described in `Completion and event queues`_.
 - Each port keeps up to 31 sent messages waiting for acknowledgement, and its send channel starts no further message while that queue is full.
-- Each port has at most 8 fetch-and-adds in flight, and the peer's atomic unit serves about one million per second for both its ports (see the specification's Fetch-and-add section).
+- Each port has at most 8 fetch-and-adds (not built) in flight, and the peer's atomic unit serves about one million per second for both its ports (see the specification's Fetch-and-add section).
 
 Fetch-and-add
 -------------
+
+Fetch-and-add is not built in this release, and the chip does the following instead:
+
+- A send-queue entry with opcode 3 completes with ``QUEUE_ERROR`` as a malformed send entry (completion opcode 1, length 0), in its place among the sends of its queue pair, and nothing is sent.
+- Registers 0x6034 to 0x6044 answer ``ADDRESS_ERROR``.
+- Events 9 (``FETCH_ADD_STALE``) and 10 (``HEAD_WAITING``) are never raised. A port head waiting on a full unexpected list shows only in the tag matcher's ``STATUS`` bits 1:0 and ``MATCHER_LISTS`` bits 29:28.
+- No message with opcode 1 or 2 is sent, and a received message is matched and deposited as a send whatever its opcode.
+
+The rest of this section specifies the operation as designed.
 
 A fetch-and-add adds a 64-bit operand to an aligned 64-bit word in the node memory of the peer on the queue pair's port, writes the word's old value to a result address in local node memory and completes on the queue pair's send completion queue.
 The host posts it as a send work-queue entry with opcode 3 (see `Work-queue entry`_), and it is sent in that entry's place among the sends of its queue pair.
