@@ -595,7 +595,7 @@ Data bytes are node-memory bytes in address order, and register values are big-e
      - yes
      - request
    * - 0x05
-     - ``DOORBELL``: work-queue entries, a multiple of 32 bytes up to 1,024
+     - ``DOORBELL``: work-queue entries, a nonzero multiple of 32 bytes up to 1,024
      - yes
      - request
 
