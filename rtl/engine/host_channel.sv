@@ -150,6 +150,7 @@ module host_channel
   logic [7:0]  doorbell_hold_keep;
   logic        doorbell_held;
   logic [2:0]  doorbell_shift;
+  logic [3:0]  doorbell_lane;     // first lane of the output beat in {data, hold}
 
   always_comb begin
     host_request_ready = 1'b0;
@@ -165,17 +166,19 @@ module host_channel
   // DOORBELL ALIGNMENT
   // Doorbell data sits at lane address mod 8 like any host write, and the
   // queue-pair number supplies those address bits, so the entries are shifted
-  // back to lane 0 here.
+  // back to lane 0 here. An aligned doorbell holds nothing back, so its
+  // output beat is lane 8 onwards, the beat itself.
   assign doorbell_shift = address[2:0];
+  assign doorbell_lane  = {doorbell_shift == 3'd0, doorbell_shift};
   assign doorbell_valid = state == DOORBELL_HEADER ||
                           state == DOORBELL_DATA && host_request_valid && doorbell_held;
   assign doorbell_first = state == DOORBELL_HEADER;
   assign doorbell_last  = state == DOORBELL_DATA && host_request_last;
   assign doorbell_data  = state == DOORBELL_HEADER
                         ? {32'd0, address[16], 5'd0, address[9:0], 10'd0, length[10:5]}
-                        : 64'({host_request_data, doorbell_hold} >> {doorbell_shift, 3'b000});
+                        : 64'({host_request_data, doorbell_hold} >> {doorbell_lane, 3'b000});
   assign doorbell_keep  = state == DOORBELL_HEADER ? 8'hFF
-                        : 8'({host_request_keep, doorbell_hold_keep} >> doorbell_shift);
+                        : 8'({host_request_keep, doorbell_hold_keep} >> doorbell_lane);
 
   // Short data after a failed read is replaced by zero beats, so the
   // response always has the length that the request asked for.
