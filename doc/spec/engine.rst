@@ -540,6 +540,8 @@ Reset
 An engine reset clears every queue, list, buffer and counter, the queue-pair contexts and the completion and event queue settings, and the queue-pair engine then spends 2,048 cycles rebuilding its free list.
 The 64 completion-queue states are held in a RAM without reset, so the completion unit writes them to zero in a 64-cycle sweep after reset.
 Until the sweep ends it takes no completion or event request and does not answer on block 0x7000.
+The copy channel's slot table has no reset either, and the matcher hands out the same bounce slots again after a reset, so the copy channel writes its 2,048 entries to zero in a sweep after reset.
+Until that sweep ends it takes no slot report from the receive channels and starts no copy.
 Writes and reads already granted to the shell are not waited for, and acknowledges or data that arrive for them after the reset are ignored.
 The host must set up the contexts and queues again.
 

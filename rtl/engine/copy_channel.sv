@@ -70,7 +70,7 @@ module copy_channel
   } slot_entry_t;
 
   typedef enum logic [3:0] {
-    IDLE, LOOK, CHECK, CLEAR, JOB, READ_REQUEST, READ_DATA, PAD, FREE, WAIT_DONE
+    SWEEP, IDLE, LOOK, CHECK, CLEAR, JOB, READ_REQUEST, READ_DATA, PAD, FREE, WAIT_DONE
   } state_t;
 
   // JOB QUEUE
@@ -93,6 +93,9 @@ module copy_channel
 
   // SLOT TABLE
   // The copy owns the RAM port in LOOK and CLEAR; the ports write otherwise.
+  // The table has no reset, and the matcher hands out the same slots again
+  // after one, so every entry is swept to zero before the first slot is
+  // written or copied.
   state_t state;
   slot_entry_t table_memory [SLOT_COUNT];
   slot_entry_t table_read, table_write_data;
@@ -100,10 +103,11 @@ module copy_channel
   logic        table_write;
   logic        done_turn;
   logic [1:0]  done_grant;
+  logic [10:0] sweep_index;
 
   always_comb begin
     done_grant = '0;
-    if (state != LOOK && state != CLEAR) begin
+    if (state != LOOK && state != CLEAR && state != SWEEP) begin
       if (slot_done_valid[done_turn])
         done_grant[done_turn] = 1'b1;
       else if (slot_done_valid[!done_turn])
@@ -113,8 +117,8 @@ module copy_channel
   assign slot_done_ready = done_grant;
 
   always_comb begin
-    table_address = job.slot;
-    table_write = state == CLEAR;
+    table_address = state == SWEEP ? sweep_index : job.slot;
+    table_write = state == CLEAR || state == SWEEP;
     table_write_data = '0;
     if (done_grant != 2'b00) begin
       table_address = slot_done_slot[done_grant[1]];
@@ -210,11 +214,12 @@ module copy_channel
   assign slot_free_valid = state == FREE;
   assign slot_free = job.slot;
   assign copy_done = job_pop;
-  assign busy = state != IDLE || writer_busy;
+  assign busy = state != IDLE && state != SWEEP || writer_busy;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      state        <= IDLE;
+      state        <= SWEEP;
+      sweep_index  <= '0;
       copy_length  <= '0;
       words_needed <= '0;
       words_pushed <= '0;
@@ -239,6 +244,12 @@ module copy_channel
       room <= state == READ_REQUEST && !(read_valid && read_ready) && space >= request_words;
 
       case (state)
+        SWEEP: begin
+          sweep_index <= sweep_index + 1'b1;
+          if (sweep_index == 11'(SLOT_COUNT - 1))
+            state <= IDLE;
+        end
+
         IDLE:
           if (job_head_valid)
             state <= LOOK;
