@@ -295,7 +295,7 @@ A read outstanding behind a failed one was lost with it and returns one failed b
 The reader then pads the second read whole, and it issues nothing while it pads.
 
 The streamer sends the message header beat (opcode send, the entry's length, tag, context and its ``rank`` as source) and then ``ceil(length / 8)`` payload beats, shifted from the buffered bursts so that payload byte 0 is in lane 0 of the first payload beat.
-Bytes after the end of the payload in the last beat are whatever node memory held there.
+Bytes after the end of the payload in the last beat are zero.
 A job whose payload read failed is not sent, and it completes with ``MEMORY_ERROR``.
 An aborted message is sent, and it completes with ``MEMORY_ERROR`` on its ``link_tx_done_valid`` pulse, whatever ``link_tx_done_status`` says.
 

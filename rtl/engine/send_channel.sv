@@ -104,6 +104,9 @@ module send_channel
   logic [63:0]   word_head;
   logic          need_next, emit, final_beat, outcome_known, finish_go, aborted;
   logic [63:0]   pair;
+  logic          last_pending;     // the next payload beat is the final one
+  logic [7:0]    final_keep;       // payload bytes of the final beat
+  logic [63:0]   payload_mask;
   logic          done_space, done_head_valid, status_valid;
   logic          not_sent;
   message_header_t header;
@@ -141,9 +144,16 @@ module send_channel
 
   assign link_tx_abort = state == PAYLOAD && final_beat && aborted;
 
+  // Bytes past the message end are cleared, because the link carries zero
+  // padding. The mask is chosen from registers so the beat count compare
+  // stays off the data path.
+  for (genvar lane = 0; lane < 8; lane++) begin : pad
+    assign payload_mask[lane*8 +: 8] = {8{!last_pending || final_keep[lane]}};
+  end
+
   always_comb begin
     link_tx_valid = 1'b0;
-    link_tx_data  = pair;
+    link_tx_data  = pair & payload_mask;
     link_tx_first = 1'b0;
     link_tx_last  = final_beat;
     if (state == HEADER) begin
@@ -180,6 +190,8 @@ module send_channel
       beat      <= '0;
       beats     <= '0;
       hold      <= '0;
+      last_pending <= 1'b0;
+      final_keep   <= '0;
       stream    <= '0;
       dispatch  <= '0;
     end else begin
@@ -191,6 +203,9 @@ module send_channel
           if (record_valid[stream] && done_space) begin
             beat      <= '0;
             beats     <= 10'((job.request.entry.length + 13'd7) >> 3);
+            last_pending <= job.request.entry.length != 13'd0 && job.request.entry.length <= 13'd8;
+            final_keep   <= job.request.entry.length[2:0] == 3'd0 ? 8'hFF
+                            : 8'((9'd1 << job.request.entry.length[2:0]) - 9'd1);
             raw_words <= job.request.entry.length == 13'd0 ? 10'd0
                          : 10'(({10'd0, job.shift} + job.request.entry.length + 13'd7) >> 3);
             skip_left <= not_sent || job.request.entry.length == 13'd0 ? job.words
@@ -224,6 +239,7 @@ module send_channel
             if (need_next)
               hold <= word_head;
             beat <= beat + 1'b1;
+            last_pending <= beat + 10'd2 == beats;
             if (beat + 10'd1 == beats) begin
               skip_left <= job.words - {8'd0, job.lead} - raw_words;
               state <= SKIP_TRAIL;
