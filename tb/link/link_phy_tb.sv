@@ -58,6 +58,7 @@ module link_phy_tb;
   logic reset_request    = 1'b1;
   logic engine_reset_a   = 1'b0;
   logic rx_request_a     = 1'b0;
+  logic local_request_a  = 1'b0;
   logic local_request_b  = 1'b0;
   logic rx_request_b     = 1'b0;
   logic phy_retrain_b    = 1'b0;
@@ -177,7 +178,7 @@ module link_phy_tb;
     .chip_reset_engine        (reset_a),
     .clk_link_edge            (clk_edge_a),
     .reset_request_link_rx    (reset_request || rx_request_a),
-    .reset_request_link_local (reset_request),
+    .reset_request_link_local (reset_request || local_request_a),
     .link_rx_in_reset         (rx_in_reset_a),
     .link_local_in_reset      (local_in_reset_a),
     .link_rx_clock_present    (clock_present_a),
@@ -499,6 +500,86 @@ module link_phy_tb;
     #(20 * US);
   endtask
 
+  // SECOND TRIGGER DURING A RETRAIN
+  // A forced retrain of A, then a second cause on one side, either a set time
+  // after the first or when the other side's transmitter has started to run
+  // and this side's has not. Both ports must be up within 100 us of the start
+  // of the second cause. Kinds are a retrain trigger (forced on A, a link layer
+  // request on B), a 1 us link_rx reset and a 1 us link_local reset.
+  real second_slowest = 0.0;
+
+  task automatic second_cause(input logic on_a, input int kind);
+    case (kind)
+      0: begin
+        if (on_a) begin
+          @(posedge clk_engine_a) force_retrain_a <= 1'b1;
+          @(posedge clk_engine_a) force_retrain_a <= 1'b0;
+        end else begin
+          @(posedge clk_engine_b) phy_retrain_b <= 1'b1;
+          @(posedge clk_engine_b) phy_retrain_b <= 1'b0;
+        end
+      end
+      1: begin
+        if (on_a) rx_request_a = 1'b1;
+        else      rx_request_b = 1'b1;
+        #(1 * US);
+        rx_request_a = 1'b0;
+        rx_request_b = 1'b0;
+      end
+      default: begin
+        if (on_a) local_request_a = 1'b1;
+        else      local_request_b = 1'b1;
+        #(1 * US);
+        local_request_a = 1'b0;
+        local_request_b = 1'b0;
+      end
+    endcase
+  endtask
+
+  function automatic string cause_name(input logic on_a, input int kind);
+    string side;
+    side = on_a ? "A" : "B";
+    case (kind)
+      0:       return on_a ? "forced retrain of A" : "link layer request of B";
+      1:       return {"link_rx reset of ", side};
+      default: return {"link_local reset of ", side};
+    endcase
+  endfunction
+
+  task automatic second_trigger(input logic on_a, input int kind, input int delay_ns);
+    string   what;
+    realtime began;
+    logic    late_a;
+    retrain_window = 1'b1;
+    @(posedge clk_engine_a) force_retrain_a <= 1'b1;
+    @(posedge clk_engine_a) force_retrain_a <= 1'b0;
+    wait (!phy_up_a && !phy_up_b);
+    if (delay_ns < 0) begin
+      wait (phy_a.transmit.link_running != phy_b.transmit.link_running);
+      late_a = !phy_a.transmit.link_running;
+      on_a   = late_a;
+      what   = $sformatf("%s late in a retrain", cause_name(on_a, kind));
+    end else begin
+      #(delay_ns * 1000);
+      what = $sformatf("%s %0.1f us into a retrain", cause_name(on_a, kind), delay_ns / 1000.0);
+    end
+    began = $realtime;
+    second_cause(on_a, kind);
+    reached = 1'b0;
+    for (int cycle = 0; cycle < 150 * 50 && !reached; cycle++) begin
+      @(posedge clk_engine_a);
+      reached = !phy_up_a && !phy_up_b;
+    end
+    check(reached, {what, ": both ports go down"});
+    wait_up(150, reached);
+    check(reached && ($realtime - began) < 100.0 * US, {what, ": both ports up within 100 us"});
+    $display("%s: up again after %0.1f us", what, ($realtime - began) / US);
+    if (($realtime - began) / US > second_slowest) second_slowest = ($realtime - began) / US;
+    #(5 * US);
+    retrain_window = 1'b0;
+    #(10 * US);
+  endtask
+
   // An engine reset clears the link layer's side of the crossings only.
   logic engine_ready_seen;
   logic engine_first_taken;
@@ -697,6 +778,14 @@ module link_phy_tb;
     retrain_alone("A receive domain reset", 0);
     retrain_alone("B local domain reset", 1);
     retrain_alone("B link layer request", 2);
+
+    // SECOND TRIGGER DURING A RETRAIN
+    for (int kind = 0; kind < 3; kind++) second_trigger(1'b1, kind, -1);
+    for (int delay = 2000; delay <= 38000; delay += 4000) begin
+      second_trigger(1'b1, 0, delay);
+      second_trigger(1'b0, 0, delay + 2000);
+    end
+    $display("second trigger during a retrain: slowest %0.1f us", second_slowest);
 
     // ENGINE RESET ALONE
     engine_reset_alone();

@@ -258,6 +258,10 @@ module link_phy_receive
             else if (training_run != 2'd3)    training_run <= training_run + 2'd1;
             if (is_training_word(word) && training_run == 2'd3 && peer_running) peer_retrain <= 1'b1;
 
+            // A peer that has not run yet sends TS1 only before TS2 within one
+            // training, so a TS1 after its TS2 means that it began training again.
+            if (word == WORD_TS1 && ts2_run != '0 && !peer_running) peer_retrain <= 1'b1;
+
             if (word == WORD_TS1) ts2_run <= '0;
             if (word == WORD_TS2 && ts2_run != 4'(TS2_BLOCKS_SEEN)) ts2_run <= ts2_run + 4'd1;
             if (ts2_run == 4'(TS2_BLOCKS_SEEN)) peer_locked <= 1'b1;
