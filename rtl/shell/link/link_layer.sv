@@ -230,16 +230,21 @@ module link_layer
   );
 
   // RETIRE
+  logic        retire_due;
+  logic        retire_hold;
   logic        retire_step;
   logic        retire_acknowledged;
   logic        retire_last;
   logic [8:0]  retire_end;
 
   // A flush first retires what the peer acknowledged, then fails the rest
-  // and drags the acknowledged sequence along.
+  // and drags the acknowledged sequence along. The frame whose body is being
+  // read keeps its buffer words until the read ends, so the writer cannot
+  // overwrite them.
   assign {retire_last, retire_end} = retire_table[oldest_sequence[5:0]];
   assign retire_acknowledged = oldest_sequence != acknowledged_sequence;
-  assign retire_step         = retire_acknowledged || (flushing && oldest_sequence != written_sequence);
+  assign retire_due          = retire_acknowledged || (flushing && oldest_sequence != written_sequence);
+  assign retire_step         = retire_due && !retire_hold;
 
   // RECEIVE FRAME
   link_header_t incoming;
@@ -433,6 +438,7 @@ module link_layer
 
   send_state_t  send_state;
   logic [8:0]   body_address;
+  logic [5:0]   body_sequence;           // frame whose body is being read
   logic [5:0]   body_left;
   logic         read_pending;
   logic         read_last;
@@ -472,6 +478,7 @@ module link_layer
   logic         entry_written;
   logic         entry_new;               // never sent, so it needs credit
   logic         entry_credit;
+  logic         entry_behind;            // already acknowledged, so it is skipped
 
   assign table_entry = send_table[send_sequence[5:0]];
   assign table_cost  = frame_cost(table_entry[11], table_entry[8:0]);
@@ -488,14 +495,17 @@ module link_layer
       entry_written <= 1'b0;
       entry_new     <= 1'b0;
       entry_credit  <= 1'b0;
+      entry_behind  <= 1'b0;
     end else begin
-      entry_current <= !send_moved && !(write_store && write_closes);
+      // Any good frame can move the acknowledged sequence.
+      entry_current <= !send_moved && !(write_store && write_closes) && !(frame_end && end_good);
       {entry_first, entry_last, entry_abort, entry_payload} <= table_entry;
       entry_words   <= body_words(table_entry[11], table_entry[8:0]);
       entry_cost    <= table_cost;
       entry_written <= send_sequence != written_sequence;
       entry_new     <= send_sequence == high_sequence;
       entry_credit  <= !credit_available[15] && credit_available >= 16'(table_cost);
+      entry_behind  <= acknowledged_sequence - send_sequence - 12'd1 < WINDOW;
     end
   end
 
@@ -507,7 +517,7 @@ module link_layer
     // DATA waits for epoch 1 from the peer's current life. A peer life that
     // ends before this side hears epoch 1 has then taken no DATA that a
     // replay to its next life could deliver again.
-    data_ready = entry_current && entry_written && !syncing && !flushing && !fresh
+    data_ready = entry_current && entry_written && !entry_behind && !syncing && !flushing && !fresh
                  && peer_epoch != 4'd0 && (!entry_new || entry_credit);
     sync_due   = syncing && sync_timer == '0;
     ack_due    = !syncing && ack_pending && ack_age >= 6'(ACK_DELAY);
@@ -561,13 +571,17 @@ module link_layer
 
   assign {phy_tx_last, phy_tx_data} = transmit_head;
 
+  // The window holds 64 frames, so six bits tell the oldest frame apart.
+  assign retire_hold = send_state == SEND_BODY && oldest_sequence[5:0] == body_sequence;
+
   always_ff @(posedge clk_engine or posedge reset_engine) begin
     if (reset_engine) begin
-      send_state   <= SEND_IDLE;
-      body_address <= '0;
-      body_left    <= '0;
-      read_pending <= 1'b0;
-      read_last    <= 1'b0;
+      send_state    <= SEND_IDLE;
+      body_address  <= '0;
+      body_sequence <= '0;
+      body_left     <= '0;
+      read_pending  <= 1'b0;
+      read_last     <= 1'b0;
     end else if (!phy_up) begin
       send_state   <= SEND_IDLE;
       read_pending <= 1'b0;
@@ -575,9 +589,10 @@ module link_layer
       read_pending <= replay_read;
       read_last    <= body_left == 6'd1;
       if (send_data) begin
-        send_state   <= SEND_BODY;
-        body_address <= send_address;
-        body_left    <= entry_words;
+        send_state    <= SEND_BODY;
+        body_address  <= send_address;
+        body_sequence <= send_sequence[5:0];
+        body_left     <= entry_words;
       end else if (replay_read) begin
         body_address <= body_address + 9'd1;
         body_left    <= body_left - 6'd1;
@@ -588,7 +603,8 @@ module link_layer
 
   // SEQUENCE AND CREDIT STATE
   // A frame retired while it is the next to send is skipped, so the send
-  // position never falls behind the oldest frame.
+  // position never falls behind the oldest frame. No frame behind the
+  // acknowledged sequence is chosen, so a skip never meets a send.
   logic send_reload;
   logic send_dragged;
   logic fresh_load;
@@ -598,7 +614,7 @@ module link_layer
     send_reload  = sending && go_back;
     send_dragged = retire_step && oldest_sequence == send_sequence;
     fresh_load   = fresh && frame_end && end_good && !quiet;
-    flush_done   = flushing && !retire_step && write_state == WRITE_IDLE;
+    flush_done   = flushing && !retire_due && write_state == WRITE_IDLE;
     send_moved   = send_reload || send_data || send_dragged || fresh_load || flush_done;
   end
 
