@@ -307,7 +307,7 @@ A port retrains on any of these triggers:
    * - received clock absent for 1 us
      - no change of a divided receive-clock bit for 50 engine cycles
    * - peer asks for training
-     - 4 training words in a row outside a frame, after the peer has sent ``START``, ``IDLE`` or ``SKIP``
+     - 4 training words in a row outside a frame once the peer has sent ``START``, ``IDLE`` or ``SKIP``, or, before that, a ``TS1`` after a ``TS2``. Both count only words that the receiver has decoded since it last locked, so a reset of this port's ``link_rx`` domain starts them again
    * - link layer asks for training
      - the SYNC handshake has been open for the retrain-request time with the physical layer up
    * - force retrain bit
@@ -317,10 +317,11 @@ A port retrains on any of these triggers:
 
 Each trigger resets both link domains of the port for at least 16 engine cycles, and a soft reset of either link domain has the same effect.
 While the local domain is in reset the port sends training word 0 on every lane, which a running peer takes as a training request.
+A peer that has seen this port's ``TS2`` but no ``START``, ``IDLE`` or ``SKIP`` since its receiver locked takes the ``TS1`` that follows the reset as the request instead, because within one training a transmitter never sends ``TS1`` after ``TS2``.
 The other port is not touched.
-Both ports are up again within 100 us of the cause of a retrain.
+Both ports are up again within 100 us of the cause of a retrain, and within 100 us of the last cause when a second one comes while the port is still training.
 
-.. list-table:: Measured in the back-to-back testbench (Verilator and Icarus)
+.. list-table:: Measured in the back-to-back physical-layer testbench (``link_phy_tb``, Verilator and Icarus)
    :header-rows: 1
 
    * - Event
@@ -337,6 +338,8 @@ Both ports are up again within 100 us of the cause of a retrain.
      - 44.0
    * - link-layer retrain request
      - 39.4
+   * - trigger late in a retrain (forced retrain, or a 1 us ``link_rx`` or ``link_local`` reset, of the port that still sends ``TS2`` when the other has started to run), from the second trigger
+     - 39.2 to 44.7
 
 Clock compensation
 ~~~~~~~~~~~~~~~~~~

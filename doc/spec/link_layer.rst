@@ -34,17 +34,21 @@ DATA frames therefore leave in sequence order, and the frames of one message go 
 Credit is charged and checked as the Protocol section of the interface document gives.
 
 The choice of a DATA frame uses registered copies of the table entry at the send position, its credit check and the compares with the written and highest sequence numbers.
-They are loaded every cycle and trusted only if neither the send position nor the table changed in the cycle before.
+They are loaded every cycle and trusted only if neither the send position nor the table changed in the cycle before, and no good frame arrived in it, because a good frame can move the acknowledged sequence number.
 This adds one cycle between the write of a frame, a go-back or a retire that moves the send position, and the choice of that frame.
 It costs no rate, because a DATA frame can be chosen at most every third cycle anyway.
 An acknowledgement that has waited the ACK delay is held back in such a cycle if a written frame is still unsent, because that frame will carry it.
 Without the hold, an ACK frame went out in the cycle after a frame was written, just ahead of the DATA frame with the same acknowledgement.
 The repeat ACK of an idle transmitter is not held.
 The credit limit only grows within an epoch, so a credit check that is one cycle old can hold a frame back but never pass one that lacks credit.
-A frame retired while it is the next to send is skipped, so the send position never falls behind the oldest frame.
+A frame behind the acknowledged sequence number is never chosen.
+As such frames retire the send position moves with them, one frame per cycle, so it never falls behind the oldest frame and a replay starts at the acknowledged sequence number.
+A frame is therefore never chosen in the cycle in which it retires, including after a go-back whose acknowledgement arrives in the same cycle.
 
 Send-done pulses come from the retire step, which frees one frame per cycle from the oldest up to the acknowledged sequence number.
 Retiring a frame with ``last`` set gives one ``link_tx_done_valid`` pulse, so pulses leave in send order.
+The retire step waits while the oldest frame is the one whose body is being read for sending, so the writer never reuses buffer words that the transmitter still has to read.
+The wait ends with the read, and a flush waits in the same way.
 
 Receiving
 """""""""
@@ -208,6 +212,7 @@ The model is cut down to keep each run under five minutes, and it leaves out the
 - The engine frees its whole buffer at once.
 - Buffer addresses, the staging ring, frame cutting, timer values and line rates are not modelled.
 - The ``abort`` bit and the one-cycle hold of a due ACK are not modelled, because neither changes what a frame carries for the protocol.
+- A frame is sent in one step, so the wait of the retire step for a body being read is not modelled. An acknowledgement moves the send position up to itself in the same step as it retires the frames, which the link layer does one frame per cycle without choosing any of them.
 
 Decisions from the model
 """"""""""""""""""""""""

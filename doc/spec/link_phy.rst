@@ -199,6 +199,32 @@ Retrain triggers
 The triggers, and what the port does on each, are given in the Training section of the interface document.
 The receive domain also stays in reset while its clock is absent, and the local domain does not, so the peer keeps getting ``TS1`` blocks and can train at once.
 
+The frame tracker decides a peer's training request from two flags of its own receive domain, both cleared by a ``link_rx`` reset.
+``peer_running`` is set by ``START``, ``IDLE`` or ``SKIP``, and ``ts2_run`` counts ``TS2`` since the last ``TS1``.
+
+- With ``peer_running`` set, 4 training words in a row outside a frame raise ``peer_retrain``.
+- With it clear, a ``TS1`` while ``ts2_run`` is not zero raises it.
+
+The second rule is needed because a port that has finished training can face a peer that went back to training before it sent a frame.
+Without it the finished port would keep its lock and send ``IDLE``, on which the peer cannot lock, until the link layer's retrain request after 200 us.
+The rule is safe because a transmitter leaves ``TS1`` for ``TS2`` once in a training and leaves ``TS2`` only through a reset of its local domain.
+A ``TS1`` after ``TS2`` therefore always means a new training, and a bit error cannot make one, because the wire words differ in at least 8 bits.
+It is kept off while ``peer_running`` is set, because after a bad header the tracker hunts through payload words, which may hold ``0x6666``.
+
+We checked that no pair of states waits on the other.
+A transmitter that runs has seen the peer's ``TS2`` in its receiver's current life, because it counted 16 ``TS2`` blocks after ``peer_locked``.
+A port that needs the peer's training words has a receiver that was reset, and its transmitter then sends ``TS1`` blocks until that receiver locks. A ``link_rx`` reset of a transmitter past ``TS1`` raises lost lock, which resets the local domain too.
+So whenever one side runs and the other needs training, the running side sees a ``TS1`` after ``TS2``, or training words after a frame, and retrains.
+A side whose receiver is locked but has not reached ``peer_locked`` never faces a running peer, because it locked before the peer began to count its 16 ``TS2`` blocks and so sees all of them.
+A forced retrain, a lost lock, a lost clock and a reset of either link domain all end in one of these cases, whichever phase the other side's training is in.
+An induced retrain resets the receiver that would see the next request, so the chain stops after the second side.
+
+The bound after the last trigger follows from the times above.
+The second side hears the request within about 2.5 us (16 engine cycles of reset, one training block, a cut frame of 1.85 us at most, and the synchronizers).
+Its own pass then starts on steady training words and ends about 43 us later.
+The first side's pass can be spoilt by the change of the peer's words in its first 2.5 us, so it may need a second pass, which ends by about 87 us.
+No training time-out is added, because every wait above ends on a trigger of its own. The link layer's retrain request (200 us) stays as the backstop for a pass that never locks, for example on a broken lane.
+
 Physical layer resets
 """""""""""""""""""""
 
@@ -342,11 +368,11 @@ Tests
      - Verilator ``-Wall``, Icarus and yosys ``read_slang``
      - clean
    * - ``sanity-link-phy``, ``sanity-link-phy-icarus``
-     - two physical layers back to back with skewed, jittered lanes and 300 ppm between them, frames both ways, every retrain trigger, each link domain reset, an engine reset, and 18 trainings over divider phases and lane skews with the shift and word checks
-     - 108 of 108 checks in both simulators
+     - two physical layers back to back with skewed, jittered lanes and 300 ppm between them, frames both ways, every retrain trigger, each link domain reset, a second trigger during a retrain (late, and every 2 us from 2 to 40 us on alternate sides), an engine reset, and 18 trainings over divider phases and lane skews with the shift and word checks
+     - 154 of 154 checks in both simulators, both ports up 35.3 to 44.7 us after a second trigger
    * - ``sanity-link-phy-skew``
      - the same with one lane 36 ns late from power-up
-     - 108 of 108
+     - 154 of 154, both ports up 37.4 to 46.2 us after a second trigger
    * - ``sanity-link-port``, ``sanity-link-port-icarus``
      - two link ports with the link layer, register accesses, 60 messages and a retrain forced through ``LINK_CONTROL``
      - 14 of 14 in both simulators, no message lost or repeated
