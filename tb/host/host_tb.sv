@@ -1221,6 +1221,12 @@ module host_tb;
     transact(HOST_MEMORY_READ, 32'h800_0000, 16'd4, 0, HOST_ADDRESS_ERROR, "memory read above node memory", index);
     make_data(48, next_id++);
     transact(HOST_DOORBELL, 32'd5, 16'd48, 48, HOST_ADDRESS_ERROR, "doorbell of 48 bytes", index);
+    for (int bit_number = 10; bit_number < 32; bit_number++)
+      if (bit_number != 16) begin
+        make_data(32, next_id++);
+        transact(HOST_DOORBELL, 32'd5 | (32'd1 << bit_number), 16'd32, 32, HOST_ADDRESS_ERROR,
+                 $sformatf("doorbell with address bit %0d", bit_number), index);
+      end
     transact(8'h09, 32'h0, 16'd0, 0, HOST_ADDRESS_ERROR, "unknown opcode", index);
     host.retransmit(expected - 16'd1);
     wait_response(index, RESPONSE_TIMEOUT);

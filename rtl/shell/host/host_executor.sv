@@ -383,6 +383,7 @@ module host_executor
                             && (opcode == HOST_MEMORY_READ || 17'(bytes) >= 17'(length) + 17'(HEADER_BYTES));
             HOST_DOORBELL:
               request_ok <= length != 16'd0 && length <= 16'(MAX_DATA_BYTES) && length[4:0] == 5'd0
+                            && address[31:17] == 15'd0 && address[15:10] == 6'd0
                             && 17'(bytes) >= 17'(length) + 17'(HEADER_BYTES);
             default:
               request_ok <= 1'b0;
