@@ -1174,6 +1174,7 @@ module host_tb;
     // Receive ring overflow while the engine is slow
     ready_percent = 2;
     read_registers(16'h2030, 1, value, "FRAMES_DROPPED");
+    read_registers(16'h202C, 1, ignored_before, "FRAMES_IGNORED");
     first = expected;
     for (int step = 0; step < 6; step++) begin
       ids[step] = next_id++;
@@ -1196,6 +1197,42 @@ module host_tb;
             $sformatf("ring overflow: write %0d executed %0d times", step, write_executions[ids[step]]));
     read_registers(16'h2030, 1, fcs_errors, "FRAMES_DROPPED");
     check(fcs_errors > value, "FRAMES_DROPPED did not count the frames lost to a full ring");
+    read_registers(16'h202C, 1, value, "FRAMES_IGNORED");
+    check(value == ignored_before, $sformatf("ring overflow: FRAMES_IGNORED went from %0d to %0d", ignored_before,
+                                             value));
+
+    // A frame that finds the ring exactly full. Three 1,024-byte writes and
+    // an 896-byte write take 512 words while the engine takes nothing, and
+    // the fifth frame finds no room at its first word.
+    read_registers(16'h2030, 1, value, "FRAMES_DROPPED");
+    read_registers(16'h202C, 1, ignored_before, "FRAMES_IGNORED");
+    ready_percent = 0;
+    first = expected;
+    for (int step = 0; step < 5; step++) begin
+      ids[step] = next_id++;
+      make_data(step < 3 ? 1024 : step == 3 ? 896 : 64, ids[step]);
+      host.send_request(expected + 16'(step), HOST_MEMORY_WRITE, 32'hC000 + 32'(1024 * step),
+                        step < 3 ? 16'd1024 : step == 3 ? 16'd896 : 16'd64, step < 3 ? 1024 : step == 3 ? 896 : 64,
+                        1'b0, 1'b0);
+    end
+    ready_percent = 70;
+    for (int round = 0; round < 4; round++) begin
+      wait_response(index, 60_000.0);
+      while (index >= 0) begin
+        if (host.response_status[index] == HOST_OK && host.response_sequence[index] == expected) expected++;
+        wait_response(index, 30_000.0);
+      end
+      for (logic [15:0] resend = expected; resend != first + 16'd5; resend++) host.retransmit(resend);
+    end
+    check(expected == first + 16'd5, $sformatf("full ring: %0d of 5 writes done", expected - first));
+    for (int step = 0; step < 5; step++)
+      check(write_executions[ids[step]] == 1,
+            $sformatf("full ring: write %0d executed %0d times", step, write_executions[ids[step]]));
+    read_registers(16'h2030, 1, fcs_errors, "FRAMES_DROPPED");
+    read_registers(16'h202C, 1, change, "FRAMES_IGNORED");
+    check(fcs_errors == value + 1 && change == ignored_before,
+          $sformatf("full ring: FRAMES_DROPPED up by %0d and FRAMES_IGNORED by %0d, 1 and 0 expected",
+                    fcs_errors - value, change - ignored_before));
   endtask
 
   task automatic refusals();

@@ -151,13 +151,14 @@ module host_frame_store
         end
       end
 
-      if (take && entry.kind == ENTRY_WORD && open && !overflow) begin
-        if (ring_full) begin
-          overflow <= 1'b1;
-        end else begin
-          write_pointer <= write_pointer + 10'd1;
-          if (words == 2'd1) our_type <= {entry.data[39:32], entry.data[47:40]} == nic_pkg::HOST_ETHERTYPE;
-          if (words != 2'd3) words <= words + 2'd1;
+      // The header is decoded even after an overflow, so that a frame for
+      // the port that finds no room is counted as dropped, not ignored.
+      if (take && entry.kind == ENTRY_WORD && open) begin
+        if (words == 2'd1) our_type <= {entry.data[39:32], entry.data[47:40]} == nic_pkg::HOST_ETHERTYPE;
+        if (words != 2'd3) words <= words + 2'd1;
+        if (!overflow) begin
+          if (ring_full) overflow      <= 1'b1;
+          else           write_pointer <= write_pointer + 10'd1;
         end
       end
 
