@@ -164,7 +164,7 @@ The port reports it on ``ethernet_rx_in_reset`` and reports a running receive cl
    * - Domain
      - Effect in the host port
    * - ``host``
-     - Executor, ring, slots, registers and counters are cleared. The engine channel and the register bus master are reset by the board only. They finish a request that is being sent to the engine with beats whose byte enables are all clear, take and drop its response, and finish an open register access, so the engine and the units never see a half request.
+     - Executor, ring, slots, registers and counters are cleared. The engine channel, the register bus master, the register interconnect and the acknowledge of block 0x2000 are reset by the board only. They finish a request that is being sent to the engine with beats whose byte enables are all clear, take and drop its response, and finish an open register access once, so the engine and the units never see a half request or one access twice. The synchronized flag clears the interconnect's cut-off marks.
    * - ``engine``
      - Memory, doorbell and engine-register requests are answered ``BUSY``. A request in flight is abandoned at once and answered ``BUSY``.
    * - ``memory``
@@ -199,7 +199,7 @@ Host port crossings
    * - ``reset_host`` (asynchronous assertion)
      - ``clk_engine``
      - ``sync_level``
-     - host domain in reset, for the engine channel and the register block
+     - host domain in reset (``host_in_reset``), for the engine channel, the register block and the interconnect's cut-off marks
    * - ``mdio_in`` pin
      - ``clk_engine``
      - ``sync_level``

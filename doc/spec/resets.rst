@@ -16,9 +16,9 @@ In every case the ports in front of the domain hold ``ready`` low until the doma
      - the host port answers ``BUSY`` to memory, doorbell and engine-register requests; the SDRAM controllers drop requests from the reset FIFOs and report nothing back; each peer sees a new epoch after its link retrains
      - lost; the peers complete their unacknowledged sends with ``PEER_RESET`` and cut any partly received message from this node with ``link_rx_error``; the host must restore the contexts and queues
    * - ``host``
-     - MAC-side protocol state, expected sequence number, status cache, register bus master
-     - units see no register access; the engine sees no host requests
-     - a request being executed finishes in the engine, and its response is dropped; every request after release gets ``UNSYNCED`` until a ``SYNC`` arrives
+     - MAC-side protocol state, expected sequence number, status cache, the interconnect's cut-off marks
+     - units see no new register access; the engine sees no new host requests
+     - a request being executed finishes in the engine, and its response is dropped; an open register access finishes once, because the register bus master and the interconnect are reset by the board only, and its answer is dropped; every request after release gets ``UNSYNCED`` until a ``SYNC`` arrives
    * - ``memory``
      - both SDRAM controllers, their request queues and open rows; the SDRAM contents are kept only if the reset is shorter than the refresh interval (they are not guaranteed)
      - write requests in the crossing FIFOs are acknowledged with ``memory_write_failed``, and read requests end with ``memory_read_failed``; a ``MEMORY_RESET`` event is raised

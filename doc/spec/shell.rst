@@ -270,7 +270,8 @@ The interconnect decodes ``master_address[15:11]`` and forwards the access to ex
 The request towards a block is registered and falls in the cycle in which the block acknowledges, so a block never sees one access twice.
 The response is registered towards the master, and the master's request is ignored for one cycle after its acknowledge.
 An access therefore takes the block's own latency plus two cycles.
-The interconnect is reset by ``reset_host``.
+The interconnect is reset by ``chip_reset_engine``, as is the register bus master in the host port, so an access that is open when the host domain resets is answered once and never forwarded again.
+A host-domain reset clears only the cut-off marks below, through the host port's synchronized flag ``host_in_reset``, and no interconnect flop is cleared asynchronously while the master or a block samples it.
 
 A counter bounds the wait for an acknowledge at 32,768 ``clk_engine`` cycles (``TIMEOUT_CYCLES``) of request at the block.
 An acknowledge in the last of them is still taken, and otherwise the interconnect answers the master in the next cycle with ``master_error`` and ``master_busy`` both high.
@@ -280,7 +281,7 @@ In that time every master access is answered at once with ``master_busy`` alone 
 A late acknowledge ends the hold and is dropped.
 If none comes, the request is withdrawn and the block is marked cut off.
 The lines are then held four more cycles, which covers the blocks that read them up to two cycles after they see the request.
-An access to a cut-off block is answered busy at once, and its mark clears when the block acknowledges or ``reset_host`` is asserted.
+An access to a cut-off block is answered busy at once, and its mark clears when the block acknowledges or while ``host_in_reset`` is high.
 The answers as the host sees them are given in the Host port section of the interface document.
 
 .. list-table:: Slowest legitimate answer, completion block 0x7000 after a memory-domain reset

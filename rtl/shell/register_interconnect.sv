@@ -4,7 +4,10 @@ module register_interconnect #(
   parameter int TIMEOUT_CYCLES = 32768
 ) (
   input  logic                          clk_engine,
-  input  logic                          reset_host,
+  // Reset with the master by the board only, so that an open access finishes
+  // once across a host-domain reset.
+  input  logic                          chip_reset_engine,
+  input  logic                          host_in_reset,      // synchronized domain flag
 
   input  logic                          master_request,
   input  logic                          master_write,
@@ -78,8 +81,8 @@ module register_interconnect #(
   // busy without being forwarded.
   assign refuse = master_request && !master_acknowledge;
 
-  always_ff @(posedge clk_engine or posedge reset_host) begin
-    if (reset_host) begin
+  always_ff @(posedge clk_engine or posedge chip_reset_engine) begin
+    if (chip_reset_engine) begin
       phase              <= IDLE;
       target             <= '0;
       cut_off            <= '0;
@@ -162,6 +165,8 @@ module register_interconnect #(
 
         default: phase <= IDLE;
       endcase
+
+      if (host_in_reset) cut_off <= '0;
     end
   end
 

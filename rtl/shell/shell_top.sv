@@ -129,7 +129,7 @@ module shell_top (
   logic       ethernet_tx_in_reset, plls_locked;
   logic [8:0] domain_in_reset;
   logic [1:0] link_rx_in_reset, link_local_in_reset, link_rx_clock_present;
-  logic       ethernet_rx_in_reset, ethernet_rx_clock_present;
+  logic       ethernet_rx_in_reset, ethernet_rx_clock_present, host_in_reset;
   logic [1:0] memory_unit_in_reset;
   logic       memory_in_reset_any;
 
@@ -173,7 +173,7 @@ module shell_top (
   assign domain_in_reset[RESET_LINK1_LOCAL] = link_local_in_reset[1];
 
   register_interconnect #(.SLAVES(SLAVES)) registers (
-    .clk_engine, .reset_host,
+    .clk_engine, .chip_reset_engine, .host_in_reset,
     .master_request, .master_write, .master_address, .master_write_data,
     .master_acknowledge, .master_read_data, .master_error, .master_busy,
     .slave_request, .slave_write, .slave_address, .slave_write_data,
@@ -264,7 +264,7 @@ module shell_top (
   host_port host (
     .clk_engine, .reset_host, .chip_reset_engine,
     .clk_memory, .reset_ethernet_tx, .chip_reset_memory, .reset_request_ethernet_rx, .chip_reset_request_ethernet_rx,
-    .domain_in_reset, .ethernet_rx_in_reset, .ethernet_rx_clock_present,
+    .domain_in_reset, .ethernet_rx_in_reset, .ethernet_rx_clock_present, .host_in_reset,
     .rgmii_rx_clock, .rgmii_rx_data, .rgmii_rx_control, .rgmii_tx_clock, .rgmii_tx_data, .rgmii_tx_control,
     .phy_reset_n, .mdc, .mdio_out, .mdio_drive, .mdio_in,
     .master_request, .master_write, .master_address, .master_write_data,

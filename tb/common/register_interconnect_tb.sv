@@ -5,8 +5,9 @@ module register_interconnect_tb;
   localparam int SLAVES         = 7;
   localparam int TIMEOUT_CYCLES = 32768;
 
-  logic clk_engine = 1'b0;
-  logic reset_host = 1'b1;
+  logic clk_engine        = 1'b0;
+  logic chip_reset_engine = 1'b1;
+  logic host_in_reset     = 1'b0;
 
   always #10 clk_engine = ~clk_engine;
 
@@ -205,7 +206,7 @@ module register_interconnect_tb;
     slave_error     = '0;
     slave_busy      = '0;
     repeat (3) @(posedge clk_engine);
-    reset_host = 1'b0;
+    chip_reset_engine = 1'b0;
 
     // Decode and answers
     for (int round = 0; round < 2; round++) begin
@@ -308,7 +309,7 @@ module register_interconnect_tb;
     delay[2] = 0;
     expect_answer(16'h1908, 2, "port 1 after its late acknowledge");
 
-    // A unit that never takes the access stays cut off until reset_host
+    // A unit that never takes the access stays cut off until a host reset
     deaf[1] = 1'b1;
     expect_timeout(16'h1020, 1, "port 0 deaf");
     repeat (TIMEOUT_CYCLES + 8) @(posedge clk_engine);
@@ -316,10 +317,46 @@ module register_interconnect_tb;
     expect_refused(16'h1024, "deaf unit after the second bound");
     expect_answer(16'h7000, 6, "engine while port 0 is cut off");
     @(posedge clk_engine);
-    reset_host <= 1'b1;
+    host_in_reset <= 1'b1;
     repeat (2) @(posedge clk_engine);
-    reset_host <= 1'b0;
-    expect_answer(16'h1028, 1, "port 0 after reset_host");
+    host_in_reset <= 1'b0;
+    expect_answer(16'h1028, 1, "port 0 after a host reset");
+
+    // A host reset around an open access: the unit acknowledges in the first
+    // reset cycle, and the access is answered and executed once.
+    delay[6] = 6;
+    count = accesses[6];
+    fork
+      access(1'b1, 16'h4100);
+      begin
+        wait (slave_acknowledge[6]);
+        host_in_reset <= 1'b1;
+        repeat (4) @(posedge clk_engine);
+        host_in_reset <= 1'b0;
+      end
+    join
+    repeat (20) @(posedge clk_engine);
+    check(read_acknowledged && !read_error && !read_busy && accesses[6] == count + 1 && slave_request == '0,
+          $sformatf("access across a host reset: acknowledged %b, error %b, busy %b, executed %0d times",
+                    read_acknowledged, read_error, read_busy, accesses[6] - count));
+
+    // The same with the reset rising while the unit still works on the access
+    count = accesses[6];
+    fork
+      access(1'b1, 16'h4104);
+      begin
+        wait (slave_request[6]);
+        @(posedge clk_engine);
+        host_in_reset <= 1'b1;
+        repeat (4) @(posedge clk_engine);
+        host_in_reset <= 1'b0;
+      end
+    join
+    repeat (20) @(posedge clk_engine);
+    check(read_acknowledged && !read_error && !read_busy && accesses[6] == count + 1 && slave_request == '0,
+          $sformatf("access open at a host reset: acknowledged %b, error %b, busy %b, executed %0d times",
+                    read_acknowledged, read_error, read_busy, accesses[6] - count));
+    delay[6] = 0;
 
     repeat (10) @(posedge clk_engine);
     check(stray_acknowledges == 0, $sformatf("%0d acknowledges without an open access", stray_acknowledges));

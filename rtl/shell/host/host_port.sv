@@ -11,6 +11,7 @@ module host_port (
   input  logic [8:0]  domain_in_reset,
   output logic        ethernet_rx_in_reset,
   output logic        ethernet_rx_clock_present,
+  output logic        host_in_reset,
 
   input  logic        rgmii_rx_clock,
   input  logic [3:0]  rgmii_rx_data,
@@ -92,7 +93,6 @@ module host_port (
   logic       rx_toggle_seen;
   logic [6:0] rx_silence;
   logic       host_reset_seen;
-  logic       host_in_reset;
 
   always_ff @(posedge clk_ethernet_rx or posedge chip_reset_ethernet_rx) begin
     if (chip_reset_ethernet_rx) rx_divider <= '0;
@@ -183,6 +183,7 @@ module host_port (
   host_registers u_registers (
     .clk                  (clk_engine),
     .reset                (reset_host),
+    .chip_reset           (chip_reset_engine),
     .in_reset             (host_in_reset),
     .register_request     (register_request),
     .register_write       (register_write),

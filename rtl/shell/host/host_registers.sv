@@ -2,6 +2,7 @@
 module host_registers (
   input  logic        clk,                    // clk_engine
   input  logic        reset,                  // host domain
+  input  logic        chip_reset,
   input  logic        in_reset,               // reset, synchronized as a level
 
   input  logic        register_request,
@@ -87,16 +88,23 @@ module host_registers (
   end
 
   // ACCESS
+  // The acknowledge is cleared by the board reset only, because the
+  // interconnect samples it on the same clock and is not reset with this
+  // block. An access taken just as the host domain resets is answered and
+  // dropped with the executor's state.
+  always_ff @(posedge clk or posedge chip_reset) begin
+    if (chip_reset) acknowledge <= 1'b0;
+    else            acknowledge <= access;
+  end
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      acknowledge       <= 1'b0;
       read_value        <= '0;
       unmapped          <= 1'b0;
       own_address       <= DEFAULT_ADDRESS;
       control_phy_reset <= 1'b0;
       mdio_command      <= '0;
     end else begin
-      acknowledge <= access;
       if (access) begin
         unmapped   <= 1'b0;
         read_value <= '0;
