@@ -77,3 +77,30 @@ test-interconnect-negative: | $(HOST_BUILD)
 	! vvp -n $(HOST_BUILD)/interconnect_planted.vvp > $(HOST_BUILD)/interconnect_planted.log
 	grep -q "^[0-9]* passed, [1-9][0-9]* failed$$" $(HOST_BUILD)/interconnect_planted.log
 	grep -q "not held after the time-out" $(HOST_BUILD)/interconnect_planted.log
+
+# REGISTER BUS ACROSS A HOST RESET
+# The master and the interconnect wired as in the shell, with a block that
+# executes a write as it acknowledges and host resets swept over the access.
+# With +negative the block executes every write twice, which must fail.
+REGISTER_BUS_SOURCES := rtl/common/sync_level.sv rtl/shell/host/host_engine_channel.sv rtl/shell/register_interconnect.sv \
+	tb/host/register_bus_reset_tb.sv
+
+.PHONY: test-register-bus test-register-bus-negative
+
+test-register-bus: | $(HOST_BUILD)
+	iverilog -g2012 -s register_bus_reset_tb -o $(HOST_BUILD)/register_bus.vvp $(REGISTER_BUS_SOURCES)
+	timeout 300 vvp -n $(HOST_BUILD)/register_bus.vvp > $(HOST_BUILD)/register_bus.log 2>&1; status=$$?; \
+		grep "^FAIL" $(HOST_BUILD)/register_bus.log | head -20; tail -3 $(HOST_BUILD)/register_bus.log; exit $$status
+	grep -q "^80 points, 0 with a failed check$$" $(HOST_BUILD)/register_bus.log
+	grep -q "^[1-9][0-9]* passed, 0 failed$$" $(HOST_BUILD)/register_bus.log
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module register_bus_reset_tb \
+		--Mdir $(HOST_BUILD)/register_bus -o register_bus_tb $(REGISTER_BUS_SOURCES) > $(HOST_BUILD)/register_bus_build.log 2>&1
+	timeout 300 $(HOST_BUILD)/register_bus/register_bus_tb > $(HOST_BUILD)/register_bus_verilator.log 2>&1; status=$$?; \
+		tail -3 $(HOST_BUILD)/register_bus_verilator.log; exit $$status
+	grep -q "^[1-9][0-9]* passed, 0 failed$$" $(HOST_BUILD)/register_bus_verilator.log
+
+test-register-bus-negative: | $(HOST_BUILD)
+	iverilog -g2012 -s register_bus_reset_tb -o $(HOST_BUILD)/register_bus.vvp $(REGISTER_BUS_SOURCES)
+	! timeout 300 vvp -n $(HOST_BUILD)/register_bus.vvp +negative > $(HOST_BUILD)/register_bus_negative.log 2>&1
+	grep -q "executed at most once (2 times)" $(HOST_BUILD)/register_bus_negative.log
+	grep -q "^[0-9]* passed, [1-9][0-9]* failed$$" $(HOST_BUILD)/register_bus_negative.log
