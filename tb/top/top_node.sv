@@ -125,15 +125,19 @@ module top_node #(
 
   // RESET ENTRIES
   // Counts the times each domain entered reset, from the chip's own status.
-  int reset_entries [9];
-  bit in_reset [9];
+  int  reset_entries [9];
+  bit  in_reset [9];
+  real reset_entered [9];                     // time of the latest entry, in ns
 
   initial for (int k = 0; k < 9; k++) reset_entries[k] = 0;
 
 `ifndef NETLIST
   always @(posedge chip.clk_engine)
     for (int k = 0; k < 9; k++) begin
-      if (chip.shell.domain_in_reset[k] === 1'b1 && !in_reset[k]) reset_entries[k]++;
+      if (chip.shell.domain_in_reset[k] === 1'b1 && !in_reset[k]) begin
+        reset_entries[k]++;
+        reset_entered[k] = $realtime;
+      end
       in_reset[k] = chip.shell.domain_in_reset[k] === 1'b1;
     end
 `endif

@@ -289,6 +289,25 @@ public:
         }
     }
 
+    // Bytes of one value, such as the node memory right behind a send buffer
+    void pattern(int node, uint32_t address, int length, uint8_t value)
+    {
+        memw(node, address, std::vector<uint8_t>(size_t(length), value));
+    }
+
+    // A one-entry doorbell to a queue pair with more address bits set. The
+    // port must refuse it with ADDRESS_ERROR, so the model stores nothing.
+    void refused_doorbell(int node, int queue_pair, bool receive, uint32_t extra_bits, const WorkEntry &entry)
+    {
+        std::vector<uint8_t> bytes;
+        for (uint64_t word : entry.pack())
+            for (int i = 0; i < 8; i++)
+                bytes.push_back(uint8_t(word >> (8 * i)));
+        line("status", node, "2");
+        uint32_t address = uint32_t(queue_pair) | (receive ? 1u << 16 : 0u) | extra_bits;
+        data_line("bellat", node, {hex(address), "1"}, bytes);
+    }
+
     // A batch of sends in one doorbell. The peer's model takes each message
     // as it arrives, in send order on the port. With peer_reset the peer's
     // engine is reset while the message arrives, so the peer never takes it
@@ -406,7 +425,7 @@ public:
     {
         uint32_t mask = (uint32_t(1) << log2_size_[node][queue]) - 1;
         regw(node, CQ_INDEX, queue);
-        line("poll", node, hex(CQ_PRODUCER), hex(mask), hex(count & mask), hex(400));
+        line("poll", node, hex(CQ_PRODUCER), hex(mask), hex(count & mask), hex(patience_));
     }
 
     // The host reports entries up to an index as read
@@ -422,7 +441,7 @@ public:
     {
         const Matcher &matcher = nodes_[node].matcher;
         uint32_t lists = uint32_t(matcher.posted_count()) | uint32_t(matcher.unexpected_count()) << 16;
-        line("poll", node, hex(MATCHER_LISTS), "3fff1fff", hex(lists), hex(400));
+        line("poll", node, hex(MATCHER_LISTS), "3fff1fff", hex(lists), hex(patience_));
     }
 
     // Waits until one completion queue holds what the model wrote
@@ -610,6 +629,9 @@ public:
     void plant() { planted_ = true; }
 
     void note(int step) { line("note", 0, hex(step)); }
+
+    // How long a settle or a completion check waits, in microseconds
+    void patience(int limit_us) { patience_ = limit_us; }
 
     // Numbers in the case file are C literals and go to the script in hex
     void pass_through(const std::string &command, int node, const std::vector<std::string> &arguments)
@@ -875,6 +897,7 @@ private:
     std::map<int, size_t> queue_start_[2];      // first model completion since the queue was last set up
     int send_counts_[2][2] = {{0, 0}, {0, 0}};
     bool through_host_ = false;
+    int patience_ = 400;
     bool planted_ = false;
 
     Tally tally_[2];
@@ -1050,6 +1073,18 @@ int main(int argc, char **argv)
                 else
                     bench.prefill(node, entries);
             }
+        } else if (verb == "pattern") {
+            bench.pattern(node_of(rest[0]), uint32_t(number(1)), int(number(2)), uint8_t(number(3)));
+        } else if (verb == "refusedbell") {
+            if (rest.size() < 3)
+                fail("refusedbell needs a node, a queue pair and address bits");
+            int node = node_of(rest[0]);
+            Fields fields = fields_from(3);
+            bool receive = fields.get("receive", 0) != 0;
+            bench.refused_doorbell(node, int(number(1)), receive, uint32_t(number(2)),
+                                   entry_from(fields, receive ? WQE_RECEIVE : WQE_SEND));
+        } else if (verb == "patience") {
+            bench.patience(int(number(0)));
         } else if (verb == "drain") {
             bench.drain(node_of(rest[0]), int(number(1)));
         } else if (verb == "cqsize") {
@@ -1099,9 +1134,11 @@ int main(int argc, char **argv)
                    verb == "rxopen" || verb == "hostframe" || verb == "retransmit" || verb == "firstaccess" ||
                    verb == "lostwrites" || verb == "lostreads" || verb == "openreads" || verb == "crossingfirst" ||
                    verb == "softresetnext" || verb == "stretchinit" || verb == "eventmark" || verb == "eventloss" ||
-                   verb == "bouncesplit") {
+                   verb == "bouncesplit" || verb == "padding" || verb == "ringburst" || verb == "retraintwice" ||
+                   verb == "hostresetbehind") {
             // Link errors and retrains make the frame counters and link events unpredictable
-            if (verb == "corrupt" || verb == "corruptframe" || verb == "stopclock")
+            if (verb == "corrupt" || verb == "corruptframe" || verb == "stopclock" || verb == "retraintwice" ||
+                verb == "hostresetbehind")
                 bench.disturb_links();
             if (verb == "regw" && rest.size() > 1 && std::stoull(rest[1], nullptr, 0) >= 0x1000 &&
                 std::stoull(rest[1], nullptr, 0) < 0x2000)

@@ -911,7 +911,29 @@ module top_tb;
     end
     check(differ == 0, $sformatf("node %s port %0d: link send %0d has %0d payload bytes unlike the model",
                                  node_name(node), port, index, differ));
+
+    // PADDING
+    if (check_padding) begin
+      differ = 0;
+      for (int k = length; k < (length + 7) / 8 * 8; k++) begin
+        case ({node[0], port[0]})
+          2'b00:   seen = sends_a0.payload[(start + k) % (1 << 18)];
+          2'b01:   seen = sends_a1.payload[(start + k) % (1 << 18)];
+          2'b10:   seen = sends_b0.payload[(start + k) % (1 << 18)];
+          default: seen = sends_b1.payload[(start + k) % (1 << 18)];
+        endcase
+        if (seen !== 8'h00) begin
+          if (differ < 4) $display("  node %s port %0d send %0d padding byte %0d: %h", node_name(node), port, index, k,
+                                   seen);
+          differ++;
+        end
+      end
+      check(differ == 0, $sformatf("node %s port %0d: link send %0d has %0d padding bytes that are not zero",
+                                   node_name(node), port, index, differ));
+    end
   endtask
+
+  bit check_padding = 1'b0;
 
   // Read back through the host, or straight from the SDRAM devices
   task automatic compare_memory(input int node, input logic [26:0] address, input int length, input bit through_host);
@@ -1117,6 +1139,245 @@ module top_tb;
     check(answered, $sformatf("node %s: no answer to the retransmitted request %0d", node_name(node), number));
   endtask
 
+  // HOST RECEIVE RING
+  // Sends one request without waiting for the host port's answer.
+  task automatic host_send(input int node, input logic [15:0] number, input logic [7:0] opcode,
+                           input logic [31:0] address, input int length, input int data_count);
+    if (node == 0) begin
+      for (int k = 0; k < data_count; k++) node_a.host.request_data[k] = request_bytes[k];
+      node_a.host.send_request(number, opcode, address, 16'(length), data_count, 1'b0, 1'b0);
+    end else begin
+      for (int k = 0; k < data_count; k++) node_b.host.request_data[k] = request_bytes[k];
+      node_b.host.send_request(number, opcode, address, 16'(length), data_count, 1'b0, 1'b0);
+    end
+  endtask
+
+  // FRAMES_RECEIVED to FRAMES_DROPPED in one read
+  task automatic receive_counters(input int node, output logic [31:0] values [5]);
+    host_exchange(node, HOST_REGISTER_READ, 32'h2020, 20, 0);
+    check(response_status == STATUS_OK, $sformatf("node %s: read of the receive counters answered %0d",
+                                                  node_name(node), response_status));
+    for (int k = 0; k < 5; k++)
+      values[k] = {response_bytes[4*k], response_bytes[4*k+1], response_bytes[4*k+2], response_bytes[4*k+3]};
+  endtask
+
+  // A 1 KB memory write that waits for the SDRAM, with 930-byte memory writes
+  // and register reads of SCRATCH right behind it on the wire. Every frame
+  // that the port does not take must count in FRAMES_DROPPED and none in
+  // FRAMES_IGNORED, and the frames it takes are answered once each, in
+  // order. A SYNC then brings the sequence numbers together again.
+  task automatic ring_burst(input int node, input logic [26:0] address, input int large_frames, input int reads);
+    logic [31:0] earlier [5];
+    logic [31:0] later [5];
+    logic [15:0] first, number;
+    int          total, scanned, answers, accepted, out_of_order;
+    bit          written;
+    real         last_answer, deadline;
+    logic [7:0]  status;
+
+    receive_counters(node, earlier);
+    first   = sequence_number[node];
+    total   = 1 + large_frames + reads;
+    scanned = node == 0 ? node_a.host.response_count : node_b.host.response_count;
+
+    for (int k = 0; k < 1024; k++) request_bytes[k] = 8'(k * 5 + 1);
+    host_send(node, first, HOST_MEMORY_WRITE, {5'h0, address}, 1024, 1024);
+    for (int frame = 0; frame < large_frames; frame++)
+      host_send(node, first + 16'(1 + frame), HOST_MEMORY_WRITE, {5'h0, address + 27'(1024 * (frame + 1))}, 900, 900);
+    for (int frame = 0; frame < reads; frame++)
+      host_send(node, first + 16'(1 + large_frames + frame), HOST_REGISTER_READ, 32'h0008, 4, 0);
+    $display("%0.3f us: node %s sent %0d requests back to back", $realtime / 1000.0, node_name(node), total);
+
+    // ANSWERS
+    answers      = 0;
+    out_of_order = 0;
+    written      = 1'b0;
+    last_answer  = $realtime;
+    deadline     = $realtime + 1_000_000.0;
+    number       = first - 16'd1;
+    while ($realtime < deadline && !(written && $realtime - last_answer > 50_000.0)) begin
+      #(100.0);
+      while (scanned < (node == 0 ? node_a.host.response_count : node_b.host.response_count)) begin
+        logic [15:0] seen;
+        seen   = node == 0 ? node_a.host.response_sequence[scanned] : node_b.host.response_sequence[scanned];
+        status = node == 0 ? node_a.host.response_status[scanned] : node_b.host.response_status[scanned];
+        scanned++;
+        if (16'(seen - first) >= 16'(total)) continue;
+        if (16'(seen - first) <= 16'(number - first) && answers > 0) out_of_order++;
+        if (seen == first) begin
+          written = 1'b1;
+          check(status == STATUS_OK, $sformatf("node %s: memory write ahead of the burst answered %0d",
+                                               node_name(node), status));
+        end
+        number      = seen;
+        last_answer = $realtime;
+        answers++;
+      end
+    end
+    check(written, $sformatf("node %s: memory write ahead of the burst never answered", node_name(node)));
+
+    sequence_number[node] = first + 16'(total);
+    host_sync(node);
+    receive_counters(node, later);
+
+    // The SYNC and one of the two counter reads fall between the snapshots.
+    accepted = int'(later[0] - earlier[0]) - 2;
+    $display("%0.3f us: node %s took %0d of %0d frames, answered %0d, FRAMES_DROPPED +%0d, FRAMES_IGNORED +%0d",
+             $realtime / 1000.0, node_name(node), accepted, total, answers, later[4] - earlier[4],
+             later[3] - earlier[3]);
+    check(later[4] != earlier[4], $sformatf("node %s: no frame of the burst found the receive ring full",
+                                           node_name(node)));
+    check(later[3] == earlier[3], $sformatf("node %s: FRAMES_IGNORED rose by %0d", node_name(node),
+                                           later[3] - earlier[3]));
+    check(later[1] == earlier[1] && later[2] == earlier[2],
+          $sformatf("node %s: FCS_ERRORS rose by %0d and SIZE_ERRORS by %0d", node_name(node), later[1] - earlier[1],
+                    later[2] - earlier[2]));
+    check(accepted + int'(later[4] - earlier[4]) == total,
+          $sformatf("node %s: %0d frames taken and %0d counted dropped of %0d sent", node_name(node), accepted,
+                    later[4] - earlier[4], total));
+    check(answers == accepted && out_of_order == 0,
+          $sformatf("node %s: %0d answers to %0d frames taken, %0d out of order", node_name(node), answers, accepted,
+                    out_of_order));
+  endtask
+
+  // LATE RETRAIN TRIGGERS
+  // Entries into reset of either link domain of a port, and the latest
+  function automatic int link_resets(input int node, input int port);
+    return domain_entries(node, 5 + 2 * port) + domain_entries(node, 6 + 2 * port);
+  endfunction
+
+  function automatic real link_reset_time(input int node, input int port);
+    real rx_at, local_at;
+    rx_at    = node == 0 ? node_a.reset_entered[5 + 2 * port] : node_b.reset_entered[5 + 2 * port];
+    local_at = node == 0 ? node_a.reset_entered[6 + 2 * port] : node_b.reset_entered[6 + 2 * port];
+    return rx_at > local_at ? rx_at : local_at;
+  endfunction
+
+  // A retrain trigger of one port: 0 a LINK_CONTROL write, 1 a soft reset of
+  // its link_rx domain, 2 one of its link_local domain. Returns once the
+  // port's link domains have entered reset.
+  task automatic retrain_trigger(input int node, input int port, input int kind, output real entered);
+    int          entries;
+    real         deadline;
+    logic [31:0] value;
+    entries = link_resets(node, port);
+    value  = kind == 0 ? 32'd1 : 32'd1 << (5 + 2 * port + (kind == 2 ? 1 : 0));
+    {request_bytes[0], request_bytes[1], request_bytes[2], request_bytes[3]} = value;
+    host_exchange(node, HOST_REGISTER_WRITE, kind == 0 ? 32'h1004 + 32'(port * 'h800) : 32'h0010, 4, 4);
+    check(response_status == STATUS_OK, $sformatf("node %s: retrain trigger %0d of port %0d answered %0d",
+                                                  node_name(node), kind, port, response_status));
+    deadline = $realtime + 20_000.0;
+    while (link_resets(node, port) == entries && $realtime < deadline) #(10.0);
+    check(link_resets(node, port) != entries, $sformatf("node %s: retrain trigger %0d left port %0d out of reset",
+                                                       node_name(node), kind, port));
+    entered = link_reset_time(node, port);
+  endtask
+
+  // Two triggers of one port, the second written so that its reset starts
+  // about the spacing after the first one's. Both ends of the port must then
+  // be up (LINK_STATUS bits 1:0) within the limit of the second reset.
+  task automatic retrain_twice(input int node, input int port, input int first_kind, input int second_kind,
+                               input real spacing_ns, input real limit_us);
+    real         issued, first_at, second_at, latency, deadline;
+    real         up_at [2];
+    logic [31:0] value;
+
+    issued = $realtime;
+    retrain_trigger(node, port, first_kind, first_at);
+    latency = first_at - issued;
+    if (first_at + spacing_ns - latency > $realtime) #(first_at + spacing_ns - latency - $realtime);
+    retrain_trigger(node, port, second_kind, second_at);
+    $display("%0.3f us: node %s port %0d reset by trigger %0d at %0.3f us and by trigger %0d %0.2f us later",
+             $realtime / 1000.0, node_name(node), port, first_kind, first_at / 1000.0, second_kind,
+             (second_at - first_at) / 1000.0);
+
+    up_at    = '{-1.0, -1.0};
+    deadline = second_at + limit_us * 1000.0;
+    while ((up_at[0] < 0.0 || up_at[1] < 0.0) && $realtime < deadline)
+      for (int side = 0; side < 2; side++)
+        if (up_at[side] < 0.0) begin
+          register_read(side == 0 ? node : 1 - node, 16'h1000 + 16'(port * 'h800), value);
+          if (value !== 'x && value[1:0] == 2'b11) up_at[side] = $realtime;
+        end
+    for (int side = 0; side < 2; side++) begin
+      if (up_at[side] >= 0.0)
+        $display("%0.3f us: node %s port %0d up %0.1f us after the second reset", up_at[side] / 1000.0,
+                 node_name(side == 0 ? node : 1 - node), port, (up_at[side] - second_at) / 1000.0);
+      check(up_at[side] >= 0.0, $sformatf("node %s port %0d: not up %0.0f us after the second retrain trigger",
+                                          node_name(side == 0 ? node : 1 - node), port, limit_us));
+    end
+  endtask
+
+  // HOST RESET BEHIND A REGISTER ACCESS
+  // Requests that the register bus hands to each link block, and the time of
+  // the latest one and of the latest host-domain reset
+  int  link_block_requests [2][2];
+  real link_block_request_at [2][2];
+  real host_reset_at [2];
+
+`ifndef NETLIST
+  logic [1:0] link_block_request_seen [2];
+  logic       host_reset_seen [2];
+
+  always @(posedge node_a.chip.clk_engine) begin
+    for (int port = 0; port < 2; port++) begin
+      if (node_a.chip.shell.slave_request[1 + port] === 1'b1 && !link_block_request_seen[0][port]) begin
+        link_block_requests[0][port]++;
+        link_block_request_at[0][port] = $realtime;
+      end
+      link_block_request_seen[0][port] = node_a.chip.shell.slave_request[1 + port] === 1'b1;
+    end
+    if (node_a.chip.shell.reset_host === 1'b1 && !host_reset_seen[0]) host_reset_at[0] = $realtime;
+    host_reset_seen[0] = node_a.chip.shell.reset_host === 1'b1;
+  end
+
+  always @(posedge node_b.chip.clk_engine) begin
+    for (int port = 0; port < 2; port++) begin
+      if (node_b.chip.shell.slave_request[1 + port] === 1'b1 && !link_block_request_seen[1][port]) begin
+        link_block_requests[1][port]++;
+        link_block_request_at[1][port] = $realtime;
+      end
+      link_block_request_seen[1][port] = node_b.chip.shell.slave_request[1 + port] === 1'b1;
+    end
+    if (node_b.chip.shell.reset_host === 1'b1 && !host_reset_seen[1]) host_reset_at[1] = $realtime;
+    host_reset_seen[1] = node_b.chip.shell.reset_host === 1'b1;
+  end
+`endif
+
+  // A SOFT_RESET write of the host domain and, the given delay after its
+  // frame, a LINK_CONTROL write of one port. A host reset that meets the open
+  // access must let it finish once, so RETRAINS rises by one when the write
+  // reached the link block and stays put when the reset dropped its frame.
+  task automatic host_reset_behind(input int node, input int port, input real delay_ns);
+    logic [31:0] earlier, later;
+    logic [15:0] first;
+    int          requests;
+    real         request_at;
+
+    register_read(node, 16'h1008 + 16'(port * 'h800), earlier);
+    requests = link_block_requests[node][port];
+    first    = sequence_number[node];
+    {request_bytes[0], request_bytes[1], request_bytes[2], request_bytes[3]} = 32'h0000_0002;
+    host_send(node, first, HOST_REGISTER_WRITE, 32'h0010, 4, 4);
+    if (delay_ns > 0.0) #(delay_ns);
+    {request_bytes[0], request_bytes[1], request_bytes[2], request_bytes[3]} = 32'h0000_0001;
+    host_send(node, first + 16'd1, HOST_REGISTER_WRITE, 32'h1004 + 32'(port * 'h800), 4, 4);
+    #(10_000.0);
+
+    sequence_number[node] = first + 16'd2;
+    host_sync(node);
+    register_read(node, 16'h1008 + 16'(port * 'h800), later);
+    requests   = link_block_requests[node][port] - requests;
+    request_at = link_block_request_at[node][port];
+    $display("%0.3f us: node %s LINK_CONTROL %0.0f ns behind a host reset: %0d link block requests%s, RETRAINS +%0d",
+             $realtime / 1000.0, node_name(node), delay_ns, requests,
+             requests > 0 ? $sformatf(", the last %0.0f ns after the reset started", request_at - host_reset_at[node])
+                          : "", later - earlier);
+    check(later - earlier == (requests > 0 ? 32'd1 : 32'd0),
+          $sformatf("node %s: LINK_CONTROL write %0.0f ns behind a host reset reached the block %0d times and RETRAINS rose by %0d",
+                    node_name(node), delay_ns, requests, later - earlier));
+  endtask
+
   task automatic run_script(input string path);
     string       command;
     logic [63:0] a, b, c, d, e, f, g;
@@ -1260,6 +1521,32 @@ module top_tb;
           check(response_status == expected_status, $sformatf("node %s: doorbell of %0d entries answered %0d",
                                                               node_name(node), c, response_status));
           expected_status = STATUS_OK;
+        end
+        "padding": begin
+          a = next_number();
+          check_padding = a[0];
+        end
+        "bellat": begin
+          a = next_number(); b = next_number();
+          read_bytes(32 * int'(b));
+          for (int k = 0; k < 32 * int'(b); k++) request_bytes[k] = memory_image[k];
+          host_exchange(node, HOST_DOORBELL, 32'(a), 32 * int'(b), 32 * int'(b));
+          check(response_status == expected_status, $sformatf("node %s: doorbell at %h answered %0d, expected %0d",
+                                                              node_name(node), 32'(a), response_status,
+                                                              expected_status));
+          expected_status = STATUS_OK;
+        end
+        "ringburst": begin
+          a = next_number(); b = next_number(); c = next_number();
+          ring_burst(node, 27'(a), int'(b), int'(c));
+        end
+        "retraintwice": begin
+          a = next_number(); b = next_number(); c = next_number(); d = next_number(); e = next_number();
+          retrain_twice(node, int'(a), int'(b), int'(c), real'(d), real'(e));
+        end
+        "hostresetbehind": begin
+          a = next_number(); b = next_number(); c = next_number(); d = next_number();
+          for (int trial = 0; trial < int'(d); trial++) host_reset_behind(node, int'(a), real'(b + trial * c));
         end
         "depositcut": begin
           a = next_number(); b = next_number();
