@@ -315,7 +315,8 @@ A port retrains on any of these triggers:
    * - lost lock
      - the receiver lock drops while the transmitter is past ``TS1``
 
-Each trigger resets both link domains of the port for at least 16 engine cycles, and a soft reset of either link domain has the same effect.
+Each trigger resets both link domains of the port for at least 16 engine cycles.
+A soft reset of one link domain resets that domain alone. After a ``link_rx`` reset the lost lock retrains the port, and after a ``link_local`` reset the transmitter starts again from training word 0, which the peer takes as a training request, while this port's receiver keeps its lock.
 While the local domain is in reset the port sends training word 0 on every lane, which a running peer takes as a training request.
 A peer that has seen this port's ``TS2`` but no ``START``, ``IDLE`` or ``SKIP`` since its receiver locked takes the ``TS1`` that follows the reset as the request instead, because within one training a transmitter never sends ``TS1`` after ``TS2``.
 The other port is not touched.
