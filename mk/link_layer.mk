@@ -5,7 +5,7 @@ LINKLAYER_TB := tb/link/link_layer_pair_tb.sv
 LINKLAYER_FMAX_TARGET := 67
 LINKLAYER_SEED ?= 1
 
-.PHONY: lint-link-layer sanity-link-layer sanity-link-layer-negative ooc-link-layer
+.PHONY: lint-link-layer sanity-link-layer sanity-link-layer-replay sanity-link-layer-negative ooc-link-layer
 
 # LINT
 lint-link-layer:
@@ -22,6 +22,15 @@ $(LINKLAYER_BUILD)/pair.vvp: $(LINKLAYER_SOURCES) $(LINKLAYER_TB)
 sanity-link-layer: $(LINKLAYER_BUILD)/pair.vvp
 	vvp -n $< | tee $(LINKLAYER_BUILD)/sanity.log
 	@grep -q "^[0-9]* passed, 0 failed" $(LINKLAYER_BUILD)/sanity.log
+
+# The same pair with the acknowledgement cases run after the others: an
+# acknowledgement that side 0 takes as it is about to replay its oldest frame,
+# at the handshake after a retrain and around a replay timeout.
+sanity-link-layer-replay: $(LINKLAYER_BUILD)/pair.vvp
+	timeout 600 vvp -n $< +replay > $(LINKLAYER_BUILD)/replay.log 2>&1; status=$$?; \
+		grep "^ERROR\|^replay monitor\|passed, .* failed" $(LINKLAYER_BUILD)/replay.log | tail -40; exit $$status
+	@grep -q "^replay monitor: [1-9][0-9]* DATA headers timed" $(LINKLAYER_BUILD)/replay.log
+	@grep -q "^[0-9]* passed, 0 failed" $(LINKLAYER_BUILD)/replay.log
 
 # One frame with a flipped payload bit and a good CRC must make the testbench fail,
 # and so must each of three planted faults in a copy of the link layer: no PEER_EPOCH

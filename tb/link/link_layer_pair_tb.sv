@@ -9,6 +9,8 @@ module link_layer_channel
   input  int          drop_percent,
   input  int          corrupt_percent,
   input  int          stall_percent,
+  input  int          word_cycles,       // wire cycles per frame word
+  input  int          drop_type,         // drop every frame of this type, none when negative
   input  bit          escape,            // let one damaged frame through with a good CRC
   input  int          drop_tag,          // drop the single-frame message with this tag, once
   input  bit          block,             // drop every frame
@@ -38,6 +40,7 @@ module link_layer_channel
   bit          escaped = 1'b0;
   int          tag_drops = 0;
   int          blocked = 0;
+  int          type_drops = 0;
   int          dropped_tag = -1;
   link_header_t first_word;
   message_header_t second_word;
@@ -68,6 +71,8 @@ module link_layer_channel
         if (building.size() > 1) second_word = building[1];
         if (block) begin
           blocked = blocked + 1;
+        end else if (drop_type >= 0 && int'(first_word.frame_type) == drop_type) begin
+          type_drops = type_drops + 1;
         end else if (drop_tag >= 0 && drop_tag != dropped_tag && building.size() > 1
             && first_word.frame_type == FRAME_DATA && first_word.first && first_word.last
             && second_word.tag == 16'(drop_tag)) begin
@@ -77,7 +82,7 @@ module link_layer_channel
           dropped = dropped + 1;
         end else begin
           start = (cycle > wire_free) ? cycle : wire_free;
-          wire_free = start + 3 * (building.size() + 2);
+          wire_free = start + word_cycles * (building.size() + 2);
           due.push_back(wire_free + 20);
           lengths.push_back(building.size());
           bad.push_back(draw < drop_percent + corrupt_percent);
@@ -212,9 +217,29 @@ module link_layer_pair_tb;
   assign escape_side = {1'b0, escape};
   int          drop_percent;
   int          corrupt_percent;
+  int          stall_percent [2];
+  int          word_cycles [2];
+  int          drop_type [2];
 
   logic [1:0]        phy_rx_valid, phy_rx_first, phy_rx_last, phy_rx_good;
   logic [1:0][63:0]  phy_rx_data;
+  logic [1:0]        wire_rx_valid, wire_rx_first, wire_rx_last, wire_rx_good;
+  logic [1:0][63:0]  wire_rx_data;
+  logic              inject_valid;          // a one-word frame put in front of side 0
+  logic [63:0]       inject_data;
+
+  // Side 1 to side 0 can carry an injected frame, which the scenario places
+  // only while that direction is blocked.
+  assign phy_rx_valid[0] = inject_valid || wire_rx_valid[0];
+  assign phy_rx_first[0] = inject_valid || wire_rx_first[0];
+  assign phy_rx_last[0]  = inject_valid || wire_rx_last[0];
+  assign phy_rx_good[0]  = inject_valid || wire_rx_good[0];
+  assign phy_rx_data[0]  = inject_valid ? inject_data : wire_rx_data[0];
+  assign phy_rx_valid[1] = wire_rx_valid[1];
+  assign phy_rx_first[1] = wire_rx_first[1];
+  assign phy_rx_last[1]  = wire_rx_last[1];
+  assign phy_rx_good[1]  = wire_rx_good[1];
+  assign phy_rx_data[1]  = wire_rx_data[1];
   logic [1:0]        phy_tx_valid, phy_tx_ready, phy_tx_last, phy_retrain;
   logic [1:0][63:0]  phy_tx_data;
   logic [1:0]        link_rx_valid, link_rx_ready, link_rx_first, link_rx_last, link_rx_error;
@@ -280,7 +305,9 @@ module link_layer_pair_tb;
       .flush           (flush),
       .drop_percent    (drop_percent),
       .corrupt_percent (corrupt_percent),
-      .stall_percent   (10),
+      .stall_percent   (stall_percent[side]),
+      .word_cycles     (word_cycles[side]),
+      .drop_type       (drop_type[side]),
       .escape          (escape_side[side]),
       .drop_tag        (drop_tag[side]),
       .block           (block[side]),
@@ -288,11 +315,11 @@ module link_layer_pair_tb;
       .tx_ready        (phy_tx_ready[side]),
       .tx_data         (phy_tx_data[side]),
       .tx_last         (phy_tx_last[side]),
-      .rx_valid        (phy_rx_valid[1 - side]),
-      .rx_data         (phy_rx_data[1 - side]),
-      .rx_first        (phy_rx_first[1 - side]),
-      .rx_last         (phy_rx_last[1 - side]),
-      .rx_good         (phy_rx_good[1 - side])
+      .rx_valid        (wire_rx_valid[1 - side]),
+      .rx_data         (wire_rx_data[1 - side]),
+      .rx_first        (wire_rx_first[1 - side]),
+      .rx_last         (wire_rx_last[1 - side]),
+      .rx_good         (wire_rx_good[1 - side])
     );
   end
 
@@ -546,6 +573,228 @@ module link_layer_pair_tb;
     phy_up = 2'b11;
   endtask
 
+
+  // REPLAY MONITOR
+  // Watches the frames that side 0 puts on its wire. The first sending of a
+  // DATA frame is kept, and every later sending of its sequence number must
+  // repeat it word for word. A DATA header that leaves after the wire took a
+  // word in each of the two cycles before was chosen in the cycle before, and
+  // it must not be behind an acknowledgement that side 0 took before that.
+  localparam int COPY_WORDS = 40;
+
+  bit          replay_watch = 1'b0;
+  logic [63:0] first_words [4096 * COPY_WORDS];
+  bit          first_kept [4096];
+  bit          tx_at_header = 1'b1;
+  bit          tx_data_frame = 1'b0;
+  bit          tx_repeat = 1'b0;
+  int          tx_index;
+  logic [11:0] tx_sequence;
+  logic [1:0]  tx_ready_history = '0;
+  logic [11:0] ack_current, ack_previous;
+  bit          ack_known = 1'b0, ack_known_previous = 1'b0;
+  link_header_t rx_header_seen;
+  link_header_t tx_header_seen;
+  int          headers_timed = 0;
+  int          headers_untimed = 0;
+  int          retired_sent = 0;
+  int          copies_differ = 0;
+  int          words_differ = 0;
+  int          repeats_compared = 0;
+  longint      header_cycle = 0;          // cycle of the latest DATA header on side 0's wire
+  logic [11:0] header_sequence;
+  logic [63:0] side1_ack_header;          // latest ACK that side 1 put on its wire
+  bit          side1_at_header = 1'b1;
+
+  task automatic replay_watch_start();
+    for (int number = 0; number < 4096; number++) first_kept[number] = 1'b0;
+    tx_at_header  = 1'b1;
+    tx_data_frame = 1'b0;
+    ack_known     = 1'b0;
+    ack_known_previous = 1'b0;
+    replay_watch  = 1'b1;
+  endtask
+
+  always @(posedge clk) begin
+    // side 1's transmit headers, for a late copy of its latest ACK
+    if (phy_tx_valid[1] && phy_tx_ready[1]) begin
+      if (side1_at_header && phy_tx_data[1][3:0] == FRAME_ACK) side1_ack_header = phy_tx_data[1];
+      side1_at_header = phy_tx_last[1];
+    end
+    if (!phy_up[1]) side1_at_header = 1'b1;
+
+    if (!phy_up[0]) begin
+      tx_at_header  = 1'b1;
+      tx_data_frame = 1'b0;
+    end else if (replay_watch && phy_tx_valid[0] && phy_tx_ready[0]) begin
+      if (tx_at_header) begin
+        tx_header_seen = phy_tx_data[0];
+        tx_data_frame  = tx_header_seen.frame_type == FRAME_DATA;
+        if (tx_data_frame) begin
+          tx_sequence = tx_header_seen.sequence_number;
+          tx_index    = 0;
+          tx_repeat   = first_kept[tx_sequence];
+          header_cycle = cycle;
+          header_sequence = tx_sequence;
+          if (tx_repeat) repeats_compared = repeats_compared + 1;
+          if (tx_ready_history == 2'b11 && ack_known_previous) begin
+            headers_timed = headers_timed + 1;
+            if (12'(ack_previous - tx_sequence) != 12'd0 && 12'(ack_previous - tx_sequence) < 12'd2048) begin
+              retired_sent = retired_sent + 1;
+              if (retired_sent <= 5)
+                $display("ERROR at cycle %0d: side 0 sent DATA frame %0d, which side 1 had acknowledged (up to %0d) before the frame was chosen",
+                         cycle, tx_sequence, ack_previous);
+            end
+          end else begin
+            headers_untimed = headers_untimed + 1;
+          end
+        end
+      end
+      if (tx_data_frame && tx_index < COPY_WORDS) begin
+        if (tx_repeat) begin
+          if (first_words[tx_sequence * COPY_WORDS + tx_index] != phy_tx_data[0]) begin
+            words_differ = words_differ + 1;
+            if (words_differ <= 5)
+              $display("ERROR at cycle %0d: side 0 sent word %0d of DATA frame %0d again as %h, first sent as %h", cycle,
+                       tx_index, tx_sequence, phy_tx_data[0], first_words[tx_sequence * COPY_WORDS + tx_index]);
+          end
+        end else begin
+          first_words[tx_sequence * COPY_WORDS + tx_index] = phy_tx_data[0];
+        end
+        tx_index = tx_index + 1;
+      end
+      if (phy_tx_last[0] && tx_data_frame && !tx_repeat) first_kept[tx_sequence] = 1'b1;
+      tx_at_header = phy_tx_last[0];
+    end
+    tx_ready_history = {tx_ready_history[0], phy_tx_ready[0]};
+
+    // acknowledgements that side 0 took, shifted so that the check above
+    // sees the value of two edges before
+    ack_previous       = ack_current;
+    ack_known_previous = ack_known;
+    if (phy_rx_valid[0] && phy_rx_first[0]) rx_header_seen = phy_rx_data[0];
+    if (replay_watch && phy_rx_valid[0] && phy_rx_last[0] && phy_rx_good[0]) begin
+      ack_current = rx_header_seen.acknowledge;
+      ack_known   = 1'b1;
+    end
+  end
+
+  // Counts DATA frames that went out more than once with a word changed.
+  int copies_bad_at_frame = 0;
+  always @(posedge clk)
+    if (replay_watch && phy_up[0] && phy_tx_valid[0] && phy_tx_ready[0] && phy_tx_last[0] && tx_data_frame && tx_repeat)
+      if (words_differ != copies_bad_at_frame) begin
+        copies_differ = copies_differ + 1;
+        copies_bad_at_frame = words_differ;
+      end
+
+  longint timeout_cycle = 0;
+  logic [31:0] timeouts_seen = '0;
+  always @(posedge clk) begin
+    if (timeouts[0] != timeouts_seen) timeout_cycle = cycle;
+    timeouts_seen = timeouts[0];
+  end
+
+  // ACKNOWLEDGEMENT AT THE HANDSHAKE
+  // Side 0 fills its replay buffer with frames that side 1 takes while every
+  // frame back is lost. After a retrain side 1's SYNC is lost too, so the
+  // SYNC_ACK that closes side 0's handshake is the first frame to carry the
+  // acknowledgement of those frames.
+  task automatic acknowledgement_at_handshake();
+    int  retired_at, differ_at, timed_at, delivered_at;
+    longint start;
+    retired_at = retired_sent;
+    differ_at  = words_differ;
+    timed_at   = headers_timed;
+    delivered_at = last_delivered[0];
+    fixed_length = 4096;
+    stall_percent[0] = 0;
+    word_cycles[0] = 1;
+    block[1] = 1'b1;
+    send_limit[0] = next_id[0] + 3;
+    repeat (3000) @(posedge clk);
+    check(last_delivered[0] > delivered_at || receiving[1],
+          "acknowledgement at the handshake: side 1 took frames while its answers were lost");
+    drop_type[1] = FRAME_SYNC;
+    block[1] = 1'b0;
+    retrain(50);
+    start = cycle;
+    while (!link_up[0] && cycle - start < 5000) @(posedge clk);
+    repeat (50) @(posedge clk);
+    drop_type[1] = -1;
+    wait_idle(200000, "acknowledgement at the handshake");
+    check(node[1].channel.type_drops != 0, "acknowledgement at the handshake: no SYNC of side 1 was lost");
+    check(headers_timed > timed_at, "acknowledgement at the handshake: no DATA header could be timed");
+    check(retired_sent == retired_at,
+          $sformatf("acknowledgement at the handshake: side 0 sent %0d DATA frames that side 1 had acknowledged before they were chosen",
+                    retired_sent - retired_at));
+    check(words_differ == differ_at,
+          $sformatf("acknowledgement at the handshake: %0d words of replayed frames differ from the first sending",
+                    words_differ - differ_at));
+    stall_percent[0] = 10;
+    word_cycles[0] = 3;
+  endtask
+
+  // ACKNOWLEDGEMENT AROUND A REPLAY
+  // As above, but side 0 goes back on its replay timeout. A late copy of side
+  // 1's latest ACK is put in front of side 0 so that side 0 takes it offset
+  // cycles after the cycle before it chooses the oldest frame, which is where
+  // the acknowledgement and the choice meet. The timeout period and the lead
+  // from the timeout to the first replayed header come from a run without the
+  // copy. Returns the lead. The wire stalls only from the copy on, so that
+  // the replay before it ends within the timeout period.
+  task automatic acknowledgement_around_replay(input bit place, input int offset, input int stall, input int lead,
+                                               output int measured_lead);
+    string  name;
+    longint first_timeout, target;
+    int     period, retired_at, differ_at, timed_at, delivered_at;
+    if (place) name = $sformatf("ACK %0d cycles from the choice of the oldest frame, wire stalls %0d%%", offset, stall);
+    else       name = "replay without an ACK";
+    retired_at = retired_sent;
+    differ_at  = words_differ;
+    timed_at   = headers_timed;
+    delivered_at = last_delivered[0];
+    fixed_length = 4096;
+    stall_percent[0] = 0;
+    word_cycles[0] = 1;
+    block[1] = 1'b1;
+    send_limit[0] = next_id[0] + 2;
+    while (timeouts[0] == timeouts_seen) @(posedge clk);
+    @(posedge clk);
+    first_timeout = timeout_cycle;
+    while (timeout_cycle == first_timeout) @(posedge clk);
+    period = int'(timeout_cycle - first_timeout);
+    if (place) begin
+      target = timeout_cycle + period + lead - 2 + offset;
+      while (cycle != target) @(negedge clk);
+      inject_data  = side1_ack_header;
+      inject_valid = 1'b1;
+      stall_percent[0] = stall;
+      @(negedge clk);
+      inject_valid = 1'b0;
+      repeat (20) @(posedge clk);
+      check(timeout_cycle == target - lead + 2 - offset,
+            $sformatf("%s: the replay timeout came %0d cycles after the one before, as measured", name, period));
+      measured_lead = lead;
+    end else begin
+      while (header_cycle <= timeout_cycle) @(posedge clk);
+      measured_lead = int'(header_cycle - timeout_cycle);
+      $display("%s: timeout period %0d cycles, first replayed header %0d cycles after the timeout", name, period,
+               measured_lead);
+    end
+    check(last_delivered[0] > delivered_at || receiving[1], $sformatf("%s: side 1 took frames", name));
+    block[1] = 1'b0;
+    wait_idle(200000, name);
+    if (stall == 0) check(headers_timed > timed_at, $sformatf("%s: DATA headers were timed", name));
+    check(retired_sent == retired_at,
+          $sformatf("%s: side 0 sent %0d DATA frames that side 1 had acknowledged before they were chosen", name,
+                    retired_sent - retired_at));
+    check(words_differ == differ_at,
+          $sformatf("%s: %0d words of replayed frames differ from the first sending", name, words_differ - differ_at));
+    stall_percent[0] = 10;
+    word_cycles[0] = 3;
+  endtask
+
   initial begin
     reset_layer     = 2'b11;
     phy_up          = 2'b00;
@@ -558,6 +807,13 @@ module link_layer_pair_tb;
     drop_tag[1]     = -1;
     block[0]        = 1'b0;
     block[1]        = 1'b0;
+    inject_valid    = 1'b0;
+    inject_data     = '0;
+    for (int side = 0; side < 2; side++) begin
+      stall_percent[side] = 10;
+      word_cycles[side]   = 3;
+      drop_type[side]     = -1;
+    end
     for (int side = 0; side < 2; side++) begin
       send_limit[side]       = 0;
       next_id[side]          = 0;
@@ -698,6 +954,22 @@ module link_layer_pair_tb;
     wait_idle(100000, "full rate");
     $display("full rate: %0d cycles for 100 frames each way, %0d on the wire", cycle - rate_start, 100 * 108);
     check(cycle - rate_start <= 100 * 108 * 105 / 100 + 300, "the link layer did not keep the wire busy");
+
+    // Acknowledgements that meet the send position at the oldest frame
+    if ($test$plusargs("replay")) begin
+      int lead;
+      int ignored;
+      strict_order = 1'b1;
+      replay_watch_start();
+      acknowledgement_at_handshake();
+      acknowledgement_around_replay(1'b0, 0, 0, 0, lead);
+      for (int offset = -2; offset <= 3; offset++) acknowledgement_around_replay(1'b1, offset, 0, lead, ignored);
+      for (int offset = 0; offset <= 3; offset++) acknowledgement_around_replay(1'b1, offset, 70, lead, ignored);
+      replay_watch = 1'b0;
+      $display("replay monitor: %0d DATA headers timed, %0d not timed, %0d repeats compared, %0d retired frames sent, %0d repeats with changed words",
+               headers_timed, headers_untimed, repeats_compared, retired_sent, copies_differ);
+      fixed_length = -1;
+    end
 
     // Every message completed, and every acknowledged one was delivered
     for (int side = 0; side < 2; side++) begin
