@@ -129,3 +129,36 @@ test-link-before: $(TESTLINK_BEFORE_BINARY)
 	@grep -q "^ERROR .* B received message [0-9]* twice" $(TESTLINK_BEFORE)/epoch_lost.log
 	@grep -h "^FAIL\|^ERROR\|ACK ahead of DATA: .*share\|passed, .* failed" $(TESTLINK_BEFORE)/ack_ahead.log \
 		$(TESTLINK_BEFORE)/abort.log $(TESTLINK_BEFORE)/epoch_lost.log
+
+# RETRAIN TRIGGERS DURING TRAINING
+# A second trigger at one port late in a retrain, after its peer has seen
+# eight TS2 blocks and before the port starts frames, and a second forced
+# retrain at either port anywhere in the first one's training. The binary is
+# built apart, so that these targets can run beside test-link, but not beside
+# each other.
+TESTLINK_RETRAIN := $(TESTLINK_BUILD)/retrain
+TESTLINK_RETRAIN_BINARY := $(TESTLINK_RETRAIN)/verilator/link_port_bench
+
+.PHONY: test-link-retrain test-link-retrain-sweep
+
+$(TESTLINK_RETRAIN_BINARY): $(TESTLINK_PACKAGES) $(TESTLINK_RTL) $(TESTLINK_PRIMITIVES) $(TESTLINK_TB)
+	@mkdir -p $(TESTLINK_RETRAIN)
+	verilator --binary --timing -j 4 -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module link_port_bench --Mdir $(TESTLINK_RETRAIN)/verilator -o link_port_bench \
+		$(TESTLINK_PACKAGES) $(TESTLINK_RTL) $(TESTLINK_PRIMITIVES) $(TESTLINK_TB)
+
+test-link-retrain: $(TESTLINK_RETRAIN_BINARY)
+	timeout 900 $(TESTLINK_RETRAIN_BINARY) +ppm_a=160 +ppm_b=-160 +seed=1 +tests=retrain_late +timeout_us=20000 \
+		> $(TESTLINK_RETRAIN)/late.log 2>&1; status=$$?; \
+		grep "^FAIL\|both ports up .* after the last trigger\|^retrain points\|passed, .* failed" $(TESTLINK_RETRAIN)/late.log; \
+		exit $$status
+	@grep -q "^retrain points: 18 run" $(TESTLINK_RETRAIN)/late.log
+	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_RETRAIN)/late.log
+
+test-link-retrain-sweep: $(TESTLINK_RETRAIN_BINARY)
+	timeout 900 $(TESTLINK_RETRAIN_BINARY) +ppm_a=-160 +ppm_b=160 +seed=5 +tests=retrain_sweep +timeout_us=40000 \
+		> $(TESTLINK_RETRAIN)/sweep.log 2>&1; status=$$?; \
+		grep "^FAIL\|both ports up .* after the last trigger\|^retrain points\|passed, .* failed" $(TESTLINK_RETRAIN)/sweep.log; \
+		exit $$status
+	@grep -q "^retrain points: 24 run" $(TESTLINK_RETRAIN)/sweep.log
+	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_RETRAIN)/sweep.log

@@ -1574,6 +1574,152 @@ module link_port_bench;
                     peer_epoch_events[0] - peer_epoch_at_open[0], peer_epoch_events[1] - peer_epoch_at_open[1]));
   endtask
 
+  // RETRAIN TRIGGERS DURING TRAINING
+  int retrain_points = 0;
+  int retrain_points_down = 0;
+
+  task automatic trigger_retrain(input int s, input int kind);
+    case (kind)
+      0: register_access(s, 1'b1, LINK_CONTROL, 32'd1);
+      1: begin
+        reset_request_link_rx[s] = 1'b1;
+        wait_us(2.56);
+        reset_request_link_rx[s] = 1'b0;
+      end
+      default: begin
+        reset_request_link_local[s] = 1'b1;
+        wait_us(2.56);
+        reset_request_link_local[s] = 1'b0;
+      end
+    endcase
+  endtask
+
+  function automatic string trigger_name(input int kind);
+    return (kind == 0) ? "LINK_CONTROL write" : (kind == 1) ? "link_rx reset" : "link_local reset";
+  endfunction
+
+  function automatic bit sender_running(input int s);
+    return (s == 0) ? wire_ab.running : wire_ba.running;
+  endfunction
+
+  function automatic int sender_ts2_blocks(input int s);
+    return (s == 0) ? wire_ab.ts2_blocks : wire_ba.ts2_blocks;
+  endfunction
+
+  // Waits for both links after the last trigger. A port that stays down past
+  // 400 us is brought back by a forced retrain of its peer, so that the
+  // remaining points still run.
+  task automatic retrain_outcome(input string name, input int s, input realtime last_trigger);
+    real     taken;
+    realtime up;
+    while (link_up[0] && link_up[1] && $realtime - last_trigger < 20.0e6) #(10_000);
+    wait_link_up(400.0, taken);
+    up = $realtime;
+    retrain_points++;
+    check(link_up[0] && link_up[1] && up - last_trigger <= 100.0e6,
+          $sformatf("%s: both ports up within 100 us of the last trigger (%s)", name,
+                    (link_up[0] && link_up[1]) ? $sformatf("%0.1f us", (up - last_trigger) / 1.0e6)
+                                               : "still down after 400 us"));
+    if (!(link_up[0] && link_up[1])) begin
+      logic [31:0] status;
+      retrain_points_down++;
+      read_register(s, LINK_STATUS, status);
+      $display("       %s: LINK_STATUS of %s %h after 400 us, forcing a retrain of %s", name, side_name[s], status,
+               side_name[1 - s]);
+      register_access(1 - s, 1'b1, LINK_CONTROL, 32'd1);
+      wait_link_up(200.0, taken);
+    end
+    $display("       %s: both ports up %0.1f us after the last trigger", name, ($realtime - last_trigger) / 1.0e6);
+  endtask
+
+  // The first trigger is a LINK_CONTROL write at side s. The second comes at
+  // side s once the peer has seen eight TS2 blocks from s, plus delay_us, or
+  // with a negative delay once the peer has started frames, and it must land
+  // before s starts frames. The peer counts TS2 only once its own
+  // receiver is locked, which it shows by sending TS2, and two blocks are
+  // added for the cable and the receive pipeline.
+  task automatic scenario_retrain_late(input int s, input int kind, input real delay_us);
+    string       name = $sformatf("%s at %s %0.1f us after its peer has seen eight TS2", trigger_name(kind),
+                                  side_name[s], delay_us);
+    realtime     first, second, opened;
+    int          base;
+    bit          in_window;
+    logic [31:0] retrains_before, retrains_after;
+    open_scenario();
+    traffic_in_background(6);
+    wait_us(8.0);
+    read_register(s, RETRAINS, retrains_before);
+    retrain_window(1);
+
+    // Either port may start frames first, and the gap between the two can be
+    // shorter than the trigger takes. A point that misses the window retrains
+    // again, at most four times.
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      real taken;
+      register_access(s, 1'b1, LINK_CONTROL, 32'd1);
+      first = $realtime;
+      while ((sender_running(0) || sender_running(1)) && $realtime - first < 10.0e6) #(10_000);
+      while (sender_ts2_blocks(1 - s) == 0 && !sender_running(1 - s) && $realtime - first < 100.0e6) #(10_000);
+      base = sender_ts2_blocks(s);
+      while (sender_ts2_blocks(s) < base + 10 && !sender_running(s) && $realtime - first < 100.0e6) #(10_000);
+      opened = $realtime;
+      if (delay_us >= 0.0) begin
+        wait_us(delay_us);
+      end else begin
+        name = $sformatf("%s at %s once its peer has started frames", trigger_name(kind), side_name[s]);
+        while (!sender_running(1 - s) && !sender_running(s) && $realtime - opened < 20.0e6) #(1_000);
+      end
+      $display("       %s: window opened %0.2f us after the first trigger, %s has sent %0d TS2 blocks, %s running %0b",
+               name, (opened - first) / 1.0e6, side_name[s], sender_ts2_blocks(s), side_name[1 - s],
+               sender_running(1 - s));
+
+      // The window is judged when the port reports the domain in reset.
+      second = $realtime;
+      in_window = 0;
+      fork
+        trigger_retrain(s, kind);
+        begin
+          realtime start = $realtime;
+          while (!(kind == 1 ? link_rx_in_reset[s] : link_local_in_reset[s]) && $realtime - start < 5.0e6) #(1_000);
+          in_window = !sender_running(s) && sender_ts2_blocks(s) >= base + 10;
+        end
+      join
+      if (in_window) break;
+      $display("       %s: %s started frames before the trigger reached it, retraining again", name, side_name[s]);
+      wait_link_up(400.0, taken);
+      wait_us(5.0);
+    end
+    check(in_window, $sformatf("%s: the second trigger resets the port before %s starts frames", name, side_name[s]));
+    retrain_outcome(name, s, second);
+    settle(name, 800.0);
+    retrain_window(0);
+    if (kind == 0) begin
+      read_register(s, RETRAINS, retrains_after);
+      check(retrains_after >= retrains_before + 2,
+            $sformatf("%s: RETRAINS counts both triggers (%0d)", name, retrains_after - retrains_before));
+    end
+    check(peer_epoch_events[0] == peer_epoch_at_open[0] && peer_epoch_events[1] == peer_epoch_at_open[1],
+          $sformatf("%s: no PEER_EPOCH", name));
+  endtask
+
+  // A LINK_CONTROL write at A, then a second one at side s after delay_us,
+  // anywhere in the training that the first started.
+  task automatic scenario_retrain_twice(input int s, input real delay_us);
+    string   name = $sformatf("LINK_CONTROL at A, then at %s %0.0f us later", side_name[s], delay_us);
+    realtime second;
+    open_scenario();
+    traffic_in_background(4);
+    wait_us(5.0);
+    retrain_window(1);
+    register_access(0, 1'b1, LINK_CONTROL, 32'd1);
+    wait_us(delay_us);
+    second = $realtime;
+    register_access(s, 1'b1, LINK_CONTROL, 32'd1);
+    retrain_outcome(name, s, second);
+    settle(name, 800.0);
+    retrain_window(0);
+  endtask
+
   // A payload bit flipped under a matching CRC must be caught by the stream check.
   task automatic scenario_escape();
     int id;
@@ -1597,7 +1743,7 @@ module link_port_bench;
 
   // A misspelt name would select nothing, so every name must be known.
   function automatic void check_test_list();
-    string known [27] = '{"traffic", "lengths", "blocking", "crc", "lost_start", "lost_nak", "credit", "stall", "small",
+    string known [29] = '{"retrain_late", "retrain_sweep", "traffic", "lengths", "blocking", "crc", "lost_start", "lost_nak", "credit", "stall", "small",
                           "clock_stop", "clock_stop_long", "link_rx_a", "link_local_a", "link_rx_b", "link_local_b",
                           "engine_b", "engine_a", "engine_retrain", "engine_both", "engine_both_apart", "engine_random",
                           "link_random", "traffic_end", "escape", "ack_ahead", "abort", "epoch_lost"};
@@ -1646,6 +1792,18 @@ module link_port_bench;
     if (selected("link_random", long_run)) scenario_link_random();
     if (selected("traffic_end", long_run)) scenario_traffic("traffic after faults", traffic_messages);
     if (selected("escape", 0))       scenario_escape();
+    if (selected("retrain_late", 0)) begin
+      real delays [3] = '{0.0, 0.8, -1.0};
+      for (int s = 0; s < 2; s++)
+        for (int kind = 0; kind < 3; kind++)
+          foreach (delays[i]) scenario_retrain_late(s, kind, delays[i]);
+    end
+    if (selected("retrain_sweep", 0))
+      for (int s = 0; s < 2; s++)
+        for (real delay = 2.0; delay < 48.0; delay += 4.0) scenario_retrain_twice(s, delay);
+    if (retrain_points > 0)
+      $display("retrain points: %0d run, %0d with a port still down 400 us after the last trigger", retrain_points,
+               retrain_points_down);
     finish();
   end
 

@@ -36,6 +36,8 @@ module link_wire
   localparam logic [15:0] WORD_START = 16'h3CC3;
   localparam logic [15:0] WORD_IDLE  = 16'hA5A5;
   localparam logic [15:0] WORD_SKIP  = 16'h5A5A;
+  localparam logic [15:0] WORD_TS1   = 16'h6666;
+  localparam logic [15:0] WORD_TS2   = 16'h9999;
   localparam logic [27:0] TRAINING_NIBBLES = 28'h0F35555;   // words 0 to 6 of a training block, one lane
 
   localparam int SLOTS = 1024;
@@ -166,6 +168,12 @@ module link_wire
       bit_in_word = 0;
       words_since_skip = 0;
       training_blocks++;
+      block_end_next = 1'b1;
+      if (running) begin
+        running = 1'b0;
+        training_time = $realtime;
+        ts2_blocks = 0;
+      end
     end
   end
 
@@ -190,6 +198,14 @@ module link_wire
   int           skip_errors = 0;
   int           cut_frames = 0;
   logic [15:0]  sync_ack_words [$];        // last SYNC_ACK as sent, for replay into the wire
+
+  // Training progress of the sender
+  logic         block_end_next = 1'b0;     // the next word is word 7 of a training block
+  logic         running = 1'b0;            // START, IDLE or SKIP since the last training block
+  int           ts2_blocks = 0;            // TS2 blocks in a row while training
+  realtime      first_ts2_time;
+  realtime      training_time = 0;
+  realtime      running_time = 0;
 
   // Recent words outside frames with their slots, for injection over idle words
   logic [15:0]  recent_word [16];
@@ -222,8 +238,20 @@ module link_wire
 
   function automatic void decode_word(input logic [15:0] word, input int unsigned first_slot);
     words_since_skip++;
+    if (block_end_next) begin
+      block_end_next = 1'b0;
+      if (word == WORD_TS1) ts2_blocks = 0;
+      if (word == WORD_TS2 && !running) begin
+        if (ts2_blocks == 0) first_ts2_time = $realtime;
+        ts2_blocks++;
+      end
+    end
     case (state)
       OUTSIDE: begin
+        if (!running && training_blocks > 0 && (word == WORD_START || word == WORD_IDLE || word == WORD_SKIP)) begin
+          running = 1'b1;
+          running_time = $realtime;
+        end
         recent_word[recent_index] = word;
         recent_slot[recent_index] = first_slot;
         recent_index = (recent_index + 1) % 16;

@@ -27,6 +27,8 @@ The 120 ns base delay is longer than nine wire words. The cable decodes each wor
 - the start word of every frame with epoch 1 inverted while a switch is set, decided from the fourth header word, which the cable reads while the start word is still on the wire
 - the forwarded clock held low for a set time
 
+The cable also follows the sender's training. It counts the `TS2` blocks sent in a row and notes when the sender starts frames, `IDLE` or `SKIP` after a training block, so that a scenario can place a trigger between two points of a training.
+
 The cable also checks the transmitter. Every frame must have a legal link header and a good CRC-32, and a `SKIP` must follow within 1,024 words. A frame cut by a retrain is counted apart and is not an error. The word boundary is taken from the training block, which matches at one bit offset only.
 
 ## Engine models
@@ -99,8 +101,11 @@ It prints the share of wire time taken by ACK frames (7 wire words each) in each
 | `abort` | 28 messages of 0 to 4,096 bytes, half of them aborted, then aborted messages whose last frame is damaged, lost, or lost whole as a single frame | `link_rx_error` on exactly the aborted messages, seven abort bits each way on the clean pass, NAK and timeout replays keep the bit |
 | `epoch_lost` | B reset once, and 0.6 us after its next handshake closes reset again, with every B frame of epoch 1 lost in between; A sends before and after the second reset | nothing delivered to the life that A never heard at epoch 1, A's sends delivered once to the next life with status 0, A's send from before the first reset failed with status 1, one `PEER_EPOCH` at A and none at B |
 | `escape` | a payload bit flipped under a good CRC (negative run only) | must fail |
+| `retrain_late` | a `LINK_CONTROL` write at one port, then a second trigger at the same port once its peer has seen eight `TS2` blocks from it (ten sent after the peer sends `TS2`), 0 and 0.8 us later and once the peer has started frames, before the port starts frames; the second trigger is a `LINK_CONTROL` write, a 2.56 us `link_rx` reset or a 2.56 us `link_local` reset, at A and at B (18 points) | the trigger lands in the window, both ports up within 100 us of it, messages across it delivered once, `RETRAINS` up by two for the writes, no `PEER_EPOCH` |
+| `retrain_sweep` | a `LINK_CONTROL` write at A, then one at A or at B 2 to 46 us later in steps of 4 us (24 points) | both ports up within 100 us of the second write, messages across it delivered once |
 
-`clock_stop_long`, `link_random` and `traffic_end` run by default only with `+long`.
+`clock_stop_long`, `link_random` and `traffic_end` run by default only with `+long`, and `retrain_late` and `retrain_sweep` only when named.
+A point of those two that still finds a port down 400 us after its trigger forces a retrain of the peer, so that the next point starts with both links up. A point that waits for the peer to start frames first retrains again, at most four times, when the port starts first.
 
 The cases from the protocol model are covered as follows: case 1 (lost single-frame message) by `lost_start`, with its bad-CRC variant in `crc`, case 2 (lost credit return) by `credit`, case 3 (stale SYNC_ACK after an engine reset) by `engine_a`, case 4 (receiver engine reset) by `engine_b`, case 5 (both engines reset together) by power-up, `engine_both` and `engine_both_apart`, and case 6 (one engine reset against a surviving peer) by `engine_b`, `engine_a` and `engine_random`. Case 7 (a reset before the peer hears epoch 1) is covered by `epoch_lost`, and by the link layer's own pair testbench.
 
@@ -111,6 +116,8 @@ The cases from the protocol model are covered as follows: case 1 (lost single-fr
 | `make test-link` | the negative runs, every scenario at +160/-160 ppm (`test-link-main`), and `traffic`, `clock_stop`, `link_local_a` and `engine_a` at -160/+160 ppm (`test-link-swapped`) |
 | `make test-link-negative` | `escape`, the credit check made 4 units stricter, an 80 us time-out, and `engine_both` and then `ack_ahead`, `abort` and `epoch_lost` on a copy of the link layer with four planted faults (no `PEER_EPOCH` for a fresh peer, no ACK hold, DATA before the peer's epoch 1 is heard, no abort bit), each of which must fail |
 | `make test-link-before` | `ack_ahead`, `abort` and `epoch_lost` on the link layer of 7a90bd7, before those three changes, each of which must fail |
+| `make test-link-retrain` | `retrain_late` at +160/-160 ppm, in a binary of its own |
+| `make test-link-retrain-sweep` | `retrain_sweep` at -160/+160 ppm, seed 5 |
 | `make test-link-long` | every scenario with `+long` at both signs, 300 traffic messages, 5,000 small messages (the sequence numbers wrap), and one DATA frame in fifty damaged at random |
 
 Plusargs select the rest: `+tests=a,b` (power-up always runs, and an unknown name fails the run), `+long`, `+ppm_a`, `+ppm_b`, `+seed`, `+messages`, `+small`, `+damage` (per million DATA frames), `+credit_shift` and `+timeout_us`. Logs go to `build/test_link/`.
