@@ -25,8 +25,13 @@ sanity-link-layer: $(LINKLAYER_BUILD)/pair.vvp
 
 # The same pair with the acknowledgement cases run after the others: an
 # acknowledgement that side 0 takes as it is about to replay its oldest frame,
-# at the handshake after a retrain and around a replay timeout.
-sanity-link-layer-replay: $(LINKLAYER_BUILD)/pair.vvp
+# at the handshake after a retrain and around a replay timeout. It is built
+# apart, so that it can run beside sanity-link-layer.
+$(LINKLAYER_BUILD)/replay/pair.vvp: $(LINKLAYER_SOURCES) $(LINKLAYER_TB)
+	@mkdir -p $(@D)
+	iverilog -g2012 -s link_layer_pair_tb -o $@ $(LINKLAYER_SOURCES) $(LINKLAYER_TB)
+
+sanity-link-layer-replay: $(LINKLAYER_BUILD)/replay/pair.vvp
 	timeout 600 vvp -n $< +replay > $(LINKLAYER_BUILD)/replay.log 2>&1; status=$$?; \
 		grep "^ERROR\|^replay monitor\|passed, .* failed" $(LINKLAYER_BUILD)/replay.log | tail -40; exit $$status
 	@grep -q "^replay monitor: [1-9][0-9]* DATA headers timed" $(LINKLAYER_BUILD)/replay.log
