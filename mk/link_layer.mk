@@ -37,6 +37,26 @@ sanity-link-layer-replay: $(LINKLAYER_BUILD)/replay/pair.vvp
 	@grep -q "^replay monitor: [1-9][0-9]* DATA headers timed" $(LINKLAYER_BUILD)/replay.log
 	@grep -q "^[0-9]* passed, 0 failed" $(LINKLAYER_BUILD)/replay.log
 
+# The link layer of 1722f3c, before the send position was kept at or past the
+# acknowledged sequence, must fail the acknowledgement cases.
+LINKLAYER_BEFORE_COMMIT := 1722f3c
+LINKLAYER_BEFORE := $(LINKLAYER_BUILD)/before
+
+.PHONY: sanity-link-layer-replay-before
+
+sanity-link-layer-replay-before:
+	@mkdir -p $(LINKLAYER_BEFORE)
+	git show $(LINKLAYER_BEFORE_COMMIT):rtl/shell/link/link_layer.sv > $(LINKLAYER_BEFORE)/link_layer.sv
+	iverilog -g2012 -s link_layer_pair_tb -o $(LINKLAYER_BEFORE)/pair.vvp \
+		$(filter-out rtl/shell/link/link_layer.sv,$(LINKLAYER_SOURCES)) $(LINKLAYER_BEFORE)/link_layer.sv $(LINKLAYER_TB)
+	! timeout 600 vvp -n $(LINKLAYER_BEFORE)/pair.vvp +replay > $(LINKLAYER_BEFORE)/replay.log 2>&1
+	@grep -q "^ERROR .*acknowledgement at the handshake: side 0 sent [1-9][0-9]* DATA frames that side 1 had acknowledged" \
+		$(LINKLAYER_BEFORE)/replay.log
+	@grep -q "^ERROR .*ACK 0 cycles from the choice of the oldest frame, wire stalls 0%: side 0 sent [1-9]" \
+		$(LINKLAYER_BEFORE)/replay.log
+	@grep -q "^ERROR .*wire stalls 70%: [1-9][0-9]* words of replayed frames differ" $(LINKLAYER_BEFORE)/replay.log
+	@grep -h "^replay monitor\|passed, .* failed" $(LINKLAYER_BEFORE)/replay.log
+
 # One frame with a flipped payload bit and a good CRC must make the testbench fail,
 # and so must each of three planted faults in a copy of the link layer: no PEER_EPOCH
 # for a fresh peer, PEER_EPOCH for a first frame of either epoch, and a new epoch on

@@ -162,3 +162,30 @@ test-link-retrain-sweep: $(TESTLINK_RETRAIN_BINARY)
 		exit $$status
 	@grep -q "^retrain points: 24 run" $(TESTLINK_RETRAIN)/sweep.log
 	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_RETRAIN)/sweep.log
+
+# The receiver of 1722f3c, before a peer that has not yet run could ask for
+# training, must fail the first point of retrain_late.
+TESTLINK_RETRAIN_BEFORE := $(TESTLINK_BUILD)/retrain_before
+TESTLINK_RETRAIN_BEFORE_BINARY := $(TESTLINK_RETRAIN_BEFORE)/verilator/link_port_bench
+
+.PHONY: test-link-retrain-before
+
+$(TESTLINK_RETRAIN_BEFORE)/link_phy_receive.sv:
+	@mkdir -p $(@D)
+	git show 1722f3c:rtl/shell/link/link_phy_receive.sv > $@
+
+$(TESTLINK_RETRAIN_BEFORE_BINARY): $(TESTLINK_PACKAGES) $(TESTLINK_RTL) $(TESTLINK_PRIMITIVES) $(TESTLINK_TB) \
+		$(TESTLINK_RETRAIN_BEFORE)/link_phy_receive.sv
+	verilator --binary --timing -j 4 -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module link_port_bench --Mdir $(TESTLINK_RETRAIN_BEFORE)/verilator -o link_port_bench \
+		$(TESTLINK_PACKAGES) $(filter-out rtl/shell/link/link_phy_receive.sv,$(TESTLINK_RTL)) \
+		$(TESTLINK_RETRAIN_BEFORE)/link_phy_receive.sv $(TESTLINK_PRIMITIVES) $(TESTLINK_TB)
+
+test-link-retrain-before: $(TESTLINK_RETRAIN_BEFORE_BINARY)
+	! timeout 600 $(TESTLINK_RETRAIN_BEFORE_BINARY) +ppm_a=160 +ppm_b=-160 +seed=1 +tests=retrain_late +late_points=1 \
+		+timeout_us=2000 > $(TESTLINK_RETRAIN_BEFORE)/late.log 2>&1
+	@grep -q "^PASS LINK_CONTROL write at A .*: the second trigger resets the port before A starts frames" \
+		$(TESTLINK_RETRAIN_BEFORE)/late.log
+	@grep -q "^FAIL LINK_CONTROL write at A .*: both ports up within 100 us of the last trigger" \
+		$(TESTLINK_RETRAIN_BEFORE)/late.log
+	@grep -h "^FAIL\|passed, .* failed" $(TESTLINK_RETRAIN_BEFORE)/late.log

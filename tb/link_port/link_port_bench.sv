@@ -1794,9 +1794,11 @@ module link_port_bench;
     if (selected("escape", 0))       scenario_escape();
     if (selected("retrain_late", 0)) begin
       real delays [3] = '{0.0, 0.8, -1.0};
+      int  late_points = 18;
+      void'($value$plusargs("late_points=%d", late_points));
       for (int s = 0; s < 2; s++)
         for (int kind = 0; kind < 3; kind++)
-          foreach (delays[i]) scenario_retrain_late(s, kind, delays[i]);
+          foreach (delays[i]) if (retrain_points < late_points) scenario_retrain_late(s, kind, delays[i]);
     end
     if (selected("retrain_sweep", 0))
       for (int s = 0; s < 2; s++)

@@ -118,9 +118,10 @@ The cases from the protocol model are covered as follows: case 1 (lost single-fr
 | `make test-link-before` | `ack_ahead`, `abort` and `epoch_lost` on the link layer of 7a90bd7, before those three changes, each of which must fail |
 | `make test-link-retrain` | `retrain_late` at +160/-160 ppm, in a binary of its own |
 | `make test-link-retrain-sweep` | `retrain_sweep` at -160/+160 ppm, seed 5 |
+| `make test-link-retrain-before` | the first point of `retrain_late` on the receiver of 1722f3c, before peers that have not run were heard, which must fail |
 | `make test-link-long` | every scenario with `+long` at both signs, 300 traffic messages, 5,000 small messages (the sequence numbers wrap), and one DATA frame in fifty damaged at random |
 
-Plusargs select the rest: `+tests=a,b` (power-up always runs, and an unknown name fails the run), `+long`, `+ppm_a`, `+ppm_b`, `+seed`, `+messages`, `+small`, `+damage` (per million DATA frames), `+credit_shift` and `+timeout_us`. Logs go to `build/test_link/`.
+Plusargs select the rest: `+tests=a,b` (power-up always runs, and an unknown name fails the run), `+late_points` (the first points of `retrain_late` only), `+long`, `+ppm_a`, `+ppm_b`, `+seed`, `+messages`, `+small`, `+damage` (per million DATA frames), `+credit_shift` and `+timeout_us`. Logs go to `build/test_link/`.
 
 ## Results
 
@@ -157,6 +158,15 @@ No check has failed on the RTL. These faults were found in the testbench and fix
 - The NAK case of `abort` read a damage counter that `crc` had left at 2, so it now clears the counter first.
 
 A first version of the engine reset scenario kept the survivor's half-sent message paused and expected its done pulse (status 1) within 150 us. The pulse came only after the remaining beats were handed over. The specification says that such a message gets a status 1 pulse but not whether the pulse may wait for its last beat, so the scenario now hands over the rest 5 us after `PEER_EPOCH` and then expects the pulse.
+
+The retrain cases ran on the physical layer before and after peers that have not run were heard as asking for training.
+
+| Run | Before | After |
+|---|---|---|
+| `test-link-retrain` | 167 passed, 12 failed: every `LINK_CONTROL` and `link_rx` point up 238.5 to 244.1 us after its trigger | 179 passed, 0 failed: every point up 41.6 to 45.9 us after its trigger, in 2 min 8 s with the build |
+| `test-link-retrain-sweep` | 178 passed, 1 failed: the second write at B 42 us after the first, up after 240.2 us | 179 passed, 0 failed: up 36.8 to 50.5 us after the second write, in 1 min 49 s with the build |
+
+Before the change the six `link_local` points passed (21.4 to 28.9 us), because a `link_local` reset alone leaves the receive domain locked with its count of the peer's `TS2` blocks, so the port finishes training by itself.
 
 ## Limits
 
