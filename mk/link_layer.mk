@@ -52,7 +52,7 @@ sanity-link-layer-replay-before:
 	! timeout 600 vvp -n $(LINKLAYER_BEFORE)/pair.vvp +replay > $(LINKLAYER_BEFORE)/replay.log 2>&1
 	@grep -q "^ERROR .*acknowledgement at the handshake: side 0 sent [1-9][0-9]* DATA frames that side 1 had acknowledged" \
 		$(LINKLAYER_BEFORE)/replay.log
-	@grep -q "^ERROR .*ACK 0 cycles from the choice of the oldest frame, wire stalls 0%: side 0 sent [1-9]" \
+	@grep -q "^ERROR .*ACK in effect in the cycle of the choice of the oldest frame, wire stalls 0%: side 0 sent [1-9]" \
 		$(LINKLAYER_BEFORE)/replay.log
 	@grep -q "^ERROR .*wire stalls 70%: [1-9][0-9]* words of replayed frames differ" $(LINKLAYER_BEFORE)/replay.log
 	@grep -h "^replay monitor\|passed, .* failed" $(LINKLAYER_BEFORE)/replay.log

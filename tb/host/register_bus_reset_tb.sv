@@ -208,7 +208,6 @@ module register_bus_reset_tb;
   // Issues one access as a one-cycle command while the bus is idle and waits
   // for its answer. A host-domain reset ends the wait, as it resets the
   // executor. Stimulus changes at falling edges.
-  int          done_count = 0;
   logic        waiting = 1'b0;
   logic [31:0] done_data;
   logic        done_busy, done_error;
@@ -220,7 +219,6 @@ module register_bus_reset_tb;
       waiting <= 1'b1;
     end else if (command_done && waiting) begin
       waiting    <= 1'b0;
-      done_count <= done_count + 1;
       done_data  <= command_read_data;
       done_busy  <= command_busy;
       done_error <= command_error;

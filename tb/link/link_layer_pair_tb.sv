@@ -602,7 +602,7 @@ module link_layer_pair_tb;
   int          words_differ = 0;
   int          repeats_compared = 0;
   longint      header_cycle = 0;          // cycle of the latest DATA header on side 0's wire
-  logic [11:0] header_sequence;
+  int          differ_at_header = 0;
   logic [63:0] side1_ack_header;          // latest ACK that side 1 put on its wire
   bit          side1_at_header = 1'b1;
 
@@ -635,7 +635,7 @@ module link_layer_pair_tb;
           tx_index    = 0;
           tx_repeat   = first_kept[tx_sequence];
           header_cycle = cycle;
-          header_sequence = tx_sequence;
+          differ_at_header = words_differ;
           if (tx_repeat) repeats_compared = repeats_compared + 1;
           if (tx_ready_history == 2'b11 && ack_known_previous) begin
             headers_timed = headers_timed + 1;
@@ -664,6 +664,8 @@ module link_layer_pair_tb;
         tx_index = tx_index + 1;
       end
       if (phy_tx_last[0] && tx_data_frame && !tx_repeat) first_kept[tx_sequence] = 1'b1;
+      if (phy_tx_last[0] && tx_data_frame && tx_repeat && words_differ != differ_at_header)
+        copies_differ = copies_differ + 1;
       tx_at_header = phy_tx_last[0];
     end
     tx_ready_history = {tx_ready_history[0], phy_tx_ready[0]};
@@ -678,15 +680,6 @@ module link_layer_pair_tb;
       ack_known   = 1'b1;
     end
   end
-
-  // Counts DATA frames that went out more than once with a word changed.
-  int copies_bad_at_frame = 0;
-  always @(posedge clk)
-    if (replay_watch && phy_up[0] && phy_tx_valid[0] && phy_tx_ready[0] && phy_tx_last[0] && tx_data_frame && tx_repeat)
-      if (words_differ != copies_bad_at_frame) begin
-        copies_differ = copies_differ + 1;
-        copies_bad_at_frame = words_differ;
-      end
 
   longint timeout_cycle = 0;
   logic [31:0] timeouts_seen = '0;
@@ -737,9 +730,9 @@ module link_layer_pair_tb;
 
   // ACKNOWLEDGEMENT AROUND A REPLAY
   // As above, but side 0 goes back on its replay timeout. A late copy of side
-  // 1's latest ACK is put in front of side 0 so that side 0 takes it offset
-  // cycles after the cycle before it chooses the oldest frame, which is where
-  // the acknowledgement and the choice meet. The timeout period and the lead
+  // 1's latest ACK is put in front of side 0 so that its acknowledgement is in
+  // effect from offset cycles after the cycle in which side 0 chooses the
+  // oldest frame. At offset 0 the two meet. The timeout period and the lead
   // from the timeout to the first replayed header come from a run without the
   // copy. Returns the lead. The wire stalls only from the copy on, so that
   // the replay before it ends within the timeout period.
@@ -748,8 +741,13 @@ module link_layer_pair_tb;
     string  name;
     longint first_timeout, target;
     int     period, retired_at, differ_at, timed_at, delivered_at;
-    if (place) name = $sformatf("ACK %0d cycles from the choice of the oldest frame, wire stalls %0d%%", offset, stall);
-    else       name = "replay without an ACK";
+    if (!place)          name = "replay without an ACK";
+    else if (offset < 0) name = $sformatf("ACK in effect %0d cycles before the choice of the oldest frame, wire stalls %0d%%",
+                                          -offset, stall);
+    else if (offset > 0) name = $sformatf("ACK in effect %0d cycles after the choice of the oldest frame, wire stalls %0d%%",
+                                          offset, stall);
+    else                 name = $sformatf("ACK in effect in the cycle of the choice of the oldest frame, wire stalls %0d%%",
+                                          stall);
     retired_at = retired_sent;
     differ_at  = words_differ;
     timed_at   = headers_timed;
