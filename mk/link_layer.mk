@@ -5,7 +5,7 @@ LINKLAYER_TB := tb/link/link_layer_pair_tb.sv
 LINKLAYER_FMAX_TARGET := 67
 LINKLAYER_SEED ?= 1
 
-.PHONY: lint-link-layer sanity-link-layer sanity-link-layer-negative ooc-link-layer
+.PHONY: lint-link-layer sanity-link-layer sanity-link-layer-replay sanity-link-layer-negative ooc-link-layer
 
 # LINT
 lint-link-layer:
@@ -22,6 +22,40 @@ $(LINKLAYER_BUILD)/pair.vvp: $(LINKLAYER_SOURCES) $(LINKLAYER_TB)
 sanity-link-layer: $(LINKLAYER_BUILD)/pair.vvp
 	vvp -n $< | tee $(LINKLAYER_BUILD)/sanity.log
 	@grep -q "^[0-9]* passed, 0 failed" $(LINKLAYER_BUILD)/sanity.log
+
+# The same pair with the acknowledgement cases run after the others: an
+# acknowledgement that side 0 takes as it is about to replay its oldest frame,
+# at the handshake after a retrain and around a replay timeout. It is built
+# apart, so that it can run beside sanity-link-layer.
+$(LINKLAYER_BUILD)/replay/pair.vvp: $(LINKLAYER_SOURCES) $(LINKLAYER_TB)
+	@mkdir -p $(@D)
+	iverilog -g2012 -s link_layer_pair_tb -o $@ $(LINKLAYER_SOURCES) $(LINKLAYER_TB)
+
+sanity-link-layer-replay: $(LINKLAYER_BUILD)/replay/pair.vvp
+	timeout 600 vvp -n $< +replay > $(LINKLAYER_BUILD)/replay.log 2>&1; status=$$?; \
+		grep "^ERROR\|^replay monitor\|passed, .* failed" $(LINKLAYER_BUILD)/replay.log | tail -40; exit $$status
+	@grep -q "^replay monitor: [1-9][0-9]* DATA headers timed" $(LINKLAYER_BUILD)/replay.log
+	@grep -q "^[0-9]* passed, 0 failed" $(LINKLAYER_BUILD)/replay.log
+
+# The link layer of 1722f3c, before the send position was kept at or past the
+# acknowledged sequence, must fail the acknowledgement cases.
+LINKLAYER_BEFORE_COMMIT := 1722f3c
+LINKLAYER_BEFORE := $(LINKLAYER_BUILD)/before
+
+.PHONY: sanity-link-layer-replay-before
+
+sanity-link-layer-replay-before:
+	@mkdir -p $(LINKLAYER_BEFORE)
+	git show $(LINKLAYER_BEFORE_COMMIT):rtl/shell/link/link_layer.sv > $(LINKLAYER_BEFORE)/link_layer.sv
+	iverilog -g2012 -s link_layer_pair_tb -o $(LINKLAYER_BEFORE)/pair.vvp \
+		$(filter-out rtl/shell/link/link_layer.sv,$(LINKLAYER_SOURCES)) $(LINKLAYER_BEFORE)/link_layer.sv $(LINKLAYER_TB)
+	! timeout 600 vvp -n $(LINKLAYER_BEFORE)/pair.vvp +replay > $(LINKLAYER_BEFORE)/replay.log 2>&1
+	@grep -q "^ERROR .*acknowledgement at the handshake: side 0 sent [1-9][0-9]* DATA frames that side 1 had acknowledged" \
+		$(LINKLAYER_BEFORE)/replay.log
+	@grep -q "^ERROR .*ACK in effect in the cycle of the choice of the oldest frame, wire stalls 0%: side 0 sent [1-9]" \
+		$(LINKLAYER_BEFORE)/replay.log
+	@grep -q "^ERROR .*wire stalls 70%: [1-9][0-9]* words of replayed frames differ" $(LINKLAYER_BEFORE)/replay.log
+	@grep -h "^replay monitor\|passed, .* failed" $(LINKLAYER_BEFORE)/replay.log
 
 # One frame with a flipped payload bit and a good CRC must make the testbench fail,
 # and so must each of three planted faults in a copy of the link layer: no PEER_EPOCH

@@ -129,3 +129,63 @@ test-link-before: $(TESTLINK_BEFORE_BINARY)
 	@grep -q "^ERROR .* B received message [0-9]* twice" $(TESTLINK_BEFORE)/epoch_lost.log
 	@grep -h "^FAIL\|^ERROR\|ACK ahead of DATA: .*share\|passed, .* failed" $(TESTLINK_BEFORE)/ack_ahead.log \
 		$(TESTLINK_BEFORE)/abort.log $(TESTLINK_BEFORE)/epoch_lost.log
+
+# RETRAIN TRIGGERS DURING TRAINING
+# A second trigger at one port late in a retrain, after its peer has seen
+# eight TS2 blocks and before the port starts frames, and a second forced
+# retrain at either port anywhere in the first one's training. The binary is
+# built apart, so that these targets can run beside test-link, but not beside
+# each other.
+TESTLINK_RETRAIN := $(TESTLINK_BUILD)/retrain
+TESTLINK_RETRAIN_BINARY := $(TESTLINK_RETRAIN)/verilator/link_port_bench
+
+.PHONY: test-link-retrain test-link-retrain-sweep
+
+$(TESTLINK_RETRAIN_BINARY): $(TESTLINK_PACKAGES) $(TESTLINK_RTL) $(TESTLINK_PRIMITIVES) $(TESTLINK_TB)
+	@mkdir -p $(TESTLINK_RETRAIN)
+	verilator --binary --timing -j 4 -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module link_port_bench --Mdir $(TESTLINK_RETRAIN)/verilator -o link_port_bench \
+		$(TESTLINK_PACKAGES) $(TESTLINK_RTL) $(TESTLINK_PRIMITIVES) $(TESTLINK_TB)
+
+test-link-retrain: $(TESTLINK_RETRAIN_BINARY)
+	timeout 900 $(TESTLINK_RETRAIN_BINARY) +ppm_a=160 +ppm_b=-160 +seed=1 +tests=retrain_late +timeout_us=20000 \
+		> $(TESTLINK_RETRAIN)/late.log 2>&1; status=$$?; \
+		grep "^FAIL\|both ports up .* after the last trigger\|^retrain points\|passed, .* failed" $(TESTLINK_RETRAIN)/late.log; \
+		exit $$status
+	@grep -q "^retrain points: 18 run" $(TESTLINK_RETRAIN)/late.log
+	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_RETRAIN)/late.log
+
+test-link-retrain-sweep: $(TESTLINK_RETRAIN_BINARY)
+	timeout 900 $(TESTLINK_RETRAIN_BINARY) +ppm_a=-160 +ppm_b=160 +seed=5 +tests=retrain_sweep +timeout_us=40000 \
+		> $(TESTLINK_RETRAIN)/sweep.log 2>&1; status=$$?; \
+		grep "^FAIL\|both ports up .* after the last trigger\|^retrain points\|passed, .* failed" $(TESTLINK_RETRAIN)/sweep.log; \
+		exit $$status
+	@grep -q "^retrain points: 24 run" $(TESTLINK_RETRAIN)/sweep.log
+	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_RETRAIN)/sweep.log
+
+# The receiver of 1722f3c, before a peer that has not yet run could ask for
+# training, must fail the first point of retrain_late.
+TESTLINK_RETRAIN_BEFORE := $(TESTLINK_BUILD)/retrain_before
+TESTLINK_RETRAIN_BEFORE_BINARY := $(TESTLINK_RETRAIN_BEFORE)/verilator/link_port_bench
+
+.PHONY: test-link-retrain-before
+
+$(TESTLINK_RETRAIN_BEFORE)/link_phy_receive.sv:
+	@mkdir -p $(@D)
+	git show 1722f3c:rtl/shell/link/link_phy_receive.sv > $@
+
+$(TESTLINK_RETRAIN_BEFORE_BINARY): $(TESTLINK_PACKAGES) $(TESTLINK_RTL) $(TESTLINK_PRIMITIVES) $(TESTLINK_TB) \
+		$(TESTLINK_RETRAIN_BEFORE)/link_phy_receive.sv
+	verilator --binary --timing -j 4 -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module link_port_bench --Mdir $(TESTLINK_RETRAIN_BEFORE)/verilator -o link_port_bench \
+		$(TESTLINK_PACKAGES) $(filter-out rtl/shell/link/link_phy_receive.sv,$(TESTLINK_RTL)) \
+		$(TESTLINK_RETRAIN_BEFORE)/link_phy_receive.sv $(TESTLINK_PRIMITIVES) $(TESTLINK_TB)
+
+test-link-retrain-before: $(TESTLINK_RETRAIN_BEFORE_BINARY)
+	! timeout 600 $(TESTLINK_RETRAIN_BEFORE_BINARY) +ppm_a=160 +ppm_b=-160 +seed=1 +tests=retrain_late +late_points=1 \
+		+timeout_us=2000 > $(TESTLINK_RETRAIN_BEFORE)/late.log 2>&1
+	@grep -q "^PASS LINK_CONTROL write at A .*: the second trigger resets the port before A starts frames" \
+		$(TESTLINK_RETRAIN_BEFORE)/late.log
+	@grep -q "^FAIL LINK_CONTROL write at A .*: both ports up within 100 us of the last trigger" \
+		$(TESTLINK_RETRAIN_BEFORE)/late.log
+	@grep -h "^FAIL\|passed, .* failed" $(TESTLINK_RETRAIN_BEFORE)/late.log
