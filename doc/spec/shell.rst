@@ -641,10 +641,10 @@ Frozen shell
 """"""""""""
 
 The shell netlist is the same in both images (``make check-shell-variant-free``), but a shell synthesized inside each chip netlist gets different generated cell names in the two images.
-The flow therefore synthesizes each chip netlist with the shell as a kept module and then puts the one shell netlist in its place (``scripts/merge_shell.py``), so the 36,427 shell cells after packing have the same names in both images.
+The flow therefore synthesizes each chip netlist with the shell as a kept module and then puts the one shell netlist in its place (``scripts/merge_shell.py``), so the 36,630 shell cells after packing have the same names in both images.
 
 * ``make shell-placement`` places and routes one image with the shell free in its rectangles (``make pnr-free``, ``SHELL_PLACEMENT=free``) and writes the site of every shell cell into ``constraints/shell_placement.csv`` with ``scripts/freeze_shell.py``. The file is generated and says from which run.
-  The committed file comes from the compute image, seed 4, at e2ca1f9, whose route met every clock and every crossing bound (``runs/pnr_shell_1_1.md``). The compute image is the source because it has the larger matcher and the fuller block-RAM rows, so the service image, which routes with more room, closes against it.
+  The committed file comes from the compute image, seed 3, at 489eec9, whose route met every clock and every crossing bound (``runs/pnr_shell_1_2.md``). The compute image is the source because it has the larger matcher and the fuller block-RAM rows, so the service image, which routes with more room, closes against it.
   The placement is final. It and the shell netlist that it was written for are checked against these sums (``make check-shell-hashes``, in CI):
 
   .. list-table::
@@ -653,9 +653,9 @@ The flow therefore synthesizes each chip netlist with the shell as a kept module
      * - File
        - SHA-256
      * - ``shell placement``
-       - ``2bd6bd4816714419f545357a4076e3bffc4ecea0483b7ce5c4fa1447959d2a90``
+       - ``e2bd20c5d19023cdd667da9791f961f0f398a4b3234eaba05a553c764c699e35``
      * - ``shell netlist``
-       - ``9730698559c9b17e4f65f6c562756ab1b5e636f0331e50f507c1b3d4781a1331``
+       - ``6363cbdca88117a8370d84cbc4f57ae6585b793e8c83b719bd4fee4878d5717b``
 
   The shell netlist is ``build/flow/shell/shell_top.json`` from yosys 0.69 on this flow. Any change to the shell's RTL, its file list or its synthesis changes the second sum and needs a new placement.
 * ``make pnr`` of either image binds every shell cell to its site with a locked strength before placement. It stops when a shell cell of the design is missing from the file, a listed cell is missing from the design, or a site is taken.
@@ -667,7 +667,7 @@ The routing is not frozen, so a shell path can differ between the images by its 
 nextpnr puts a flop into one slice half with the LUT that alone drives its DI pin, and otherwise moves the flop's data to M.
 Across the shell boundary that choice depends on the engine (in the first frozen trial a shell flop needed the LUT site of its own slice half, which its shell neighbour held), and where one LUT feeds several shell flops the packer pairs it with a different flop in each image (25 flops of the link layers differed, and the compute image then could not route a DI arc).
 Place and route therefore read ``nic_top_pnr.json``, in which ``scripts/boundary_flops.py`` gives these flops their data on M with SD 0, the packer's own form of an unpaired flop: the 586 shell and 462 engine flops fed across the boundary, and on each net of a flop listed in ``constraints/paired_flops.txt`` every flop except the one that sits beside the LUT in the shell placement.
-``make paired-flops`` writes that list (``scripts/paired_flops.py``) by packing both images without it and naming the shell flops that are paired in one image only. With the flat shell of release 1.0 these were 24 of 14,206; with the kept units of release 1.1 the list is empty (0 of 14,234).
+``make paired-flops`` writes that list (``scripts/paired_flops.py``) by packing both images without it and naming the shell flops that are paired in one image only. With the flat shell of release 1.0 these were 24 of 14,206, with the kept units of release 1.1 none of 14,234, and at release 1.2 82 of 14,248, in the two link ports.
 Moving every flop on shared data to M (1,977 flops) made the nextpnr packer crash, so only the flops whose pairing really differs are moved, and ``scripts/floorplan.py`` stops with a message when a locked flop's LUT is not in its slice half.
 Simulation and the netlist smoke test read ``nic_top.json``, because the yosys cell model takes a flop's data on DI only.
 Flops fed by a constant are left to the packer, which stops on a constant M.
