@@ -414,3 +414,48 @@ Rows R1 to R13 come from the first review of the architecture, R14 to R19 from a
      - M
      - Open: four reductions bring it to about 730 (the atomic write through the completion unit's client, the read through the host channel's client, a hold of the whole channel, a shared operand path).
      - ``runs/fetch_add_size.md``; measured only once the RTL exists.
+   * - R81
+     - A doorbell to a queue pair numbered a multiple of 8 (doorbell shift 0) passed the held word first, so every beat was one late, the last was lost and the entries went back to the pool while the doorbell was answered ``OK``.
+     - H
+     - With shift 0 the aligner passes the beat itself. The other hold-and-shift paths of the engine (DMA writer, send streamer) are right at shift 0.
+     - ``doorbell_multiples`` and ``service_doorbell_multiples`` (``make test-top-defects``, in CI).
+   * - R82
+     - A bounce-slot entry of the copy channel kept its ``complete`` bit across an engine reset, so after the reset a copy that raced a 4,096-byte arrival copied the old slot's 64 bytes and completed ``OK``.
+     - H
+     - The copy channel sweeps its 2,048 slot entries to zero after every reset, within the engine's start-up, and takes no slot report or copy until then. The other engine tables held in RAM are rebuilt at start-up, written in full before they are linked, or read only below counters that reset.
+     - ``bounce_reuse`` and ``service_bounce_reuse`` (``make test-top-defects``, in CI).
+   * - R83
+     - A retrain trigger that came after the peer had finished training but before this port sent a frame left the port down: the peer, with no ``START``, ``IDLE`` or ``SKIP`` heard since its own retrain, ignored the training words, and neither side had a way out.
+     - H
+     - A receiver that has not yet seen the peer run takes a ``TS1`` after the peer's ``TS2`` as a training request, because within one training a transmitter never goes back from ``TS2`` to ``TS1``. Both ports are up within 100 us of the last trigger (36.8 to 50.5 us measured).
+     - ``retrain_late`` and ``retrain_sweep`` in the link port bench (``make test-link-retrain``, in CI, and ``make test-link-retrain-before`` on the receiver before the fix); ``late_retrain`` and ``late_retrain_window`` in ``make test-top-long``.
+   * - R84
+     - An acknowledgement that arrived while the send position stood at the oldest unacknowledged frame retired that frame in the cycle it was chosen, so it was sent again behind the acknowledgement, with words that the writer had overwritten.
+     - M
+     - A send position behind the acknowledged sequence is never chosen and is dragged forward, and the oldest frame is not retired while its body is being read.
+     - The acknowledgement cases of the link layer pair testbench (``make sanity-link-layer-replay``, in CI, and ``make sanity-link-layer-replay-before`` on the link layer before the fix).
+   * - R85
+     - The last payload word of a DATA frame carried the node-memory bytes after the message end, onto the link and into the CRC.
+     - M
+     - The send streamer clears the bytes past the message end as the final beat's words are taken. The deposit, bounce-write and copy paths mask in the DMA writer.
+     - ``send_padding`` (``make test-top-defects``, in CI).
+   * - R86
+     - A doorbell with address bit 27, 28, 29, 30 or 31 set was executed on the queue pair of bits 9:0.
+     - M
+     - The executor refuses a doorbell with any address bit other than 9:0 and 16 set, with ``ADDRESS_ERROR``.
+     - ``doorbell_address_bits`` (``make test-top-defects``, in CI) and the address-bit loop of ``make test-host``.
+   * - R87
+     - A frame for the port that found the receive ring full was counted in ``FRAMES_IGNORED``, because its address and type were not decoded once it overflowed.
+     - M
+     - The frame store decodes the header of every open frame and stops only the ring writes at an overflow.
+     - ``host_ring_full`` (``make test-top-defects``, in CI) and the ring-full case of ``make test-host``.
+   * - R88
+     - A host-domain reset while a register access was open cleared the interconnect but not the register bus master, so the interconnect forwarded the same access again after the reset (one write executed twice and answered once).
+     - H
+     - The interconnect and the acknowledge of the host port's own register block are reset with the master, by the board reset only, and the interconnect clears its cut-off marks while the host domain is in reset. The executor's hand-off to the master still meets an asynchronously asserted host reset (listed in the README).
+     - ``make test-register-bus`` (in CI), 80 points of reset start and length; ``host_reset_access`` in ``make test-top-long`` checks the request that the reset drops.
+   * - R89
+     - ``make pnr`` and ``make bitstream`` defaulted to seed 1 for both images while the release committed another compute seed.
+     - M
+     - The Makefile defines each image's committed seed once, and it is the flow's default seed and the release's committed seed.
+     - ``make check-committed-seeds`` (in CI) and its negative with a fixed seed.
