@@ -21,6 +21,8 @@ TOP_LONG_CASES_compute := mix faults resets stall ecc counters copy took_head re
 	event_fifo engines_together engine_fixes
 TOP_LONG_CASES_service := service service_abort service_abort_late service_unaligned
 TOP_LONG_CASES = $(TOP_LONG_CASES_$(VARIANT))
+TOP_DEFECT_CASES_compute := host_ring_full
+TOP_DEFECT_CASES_service :=
 
 .PHONY: test-top test-top-long test-top-negative test-top-netlist test-top-fourstate test-top-faults
 
@@ -64,6 +66,18 @@ TOP_CASE_SECONDS ?= 1800
 
 test-top: $(TOP_OUT)/short/top_tb $(addprefix $(TOP_OUT)/,$(addsuffix .script,$(TOP_SHORT_CASES)))
 	$(call top_run,$<,$(TOP_SHORT_CASES),$(TOP_CASE_SECONDS),3000,$(TOP_OUT))
+
+# Cases of defects seen at the pins, short enough for CI. They build and run
+# in a folder of their own, so that CI can run them beside test-top, and the
+# two images run side by side.
+.PHONY: test-top-defects test-top-defects-compute test-top-defects-service
+test-top-defects:
+	$(MAKE) -j2 --output-sync=recurse test-top-defects-compute test-top-defects-service
+
+test-top-defects-compute test-top-defects-service: test-top-defects-%:
+	@[ -n "$(TOP_DEFECT_CASES_$*)" ] || { echo "no defect cases for the $* image"; exit 1; }
+	$(MAKE) test-top VARIANT=$* TOP_BUILD=$(BUILD)/test_top_defects \
+	  TOP_SHORT_CASES_$*="$(TOP_DEFECT_CASES_$*)"
 
 # Every deposit and link send of the planted script is expected wrong, so the
 # run must fail on exactly those checks.

@@ -168,12 +168,16 @@ public:
             event_queue(node, eq_log2_[node]);
     }
 
+    // Queue pairs may share completion queues, and each queue is set up once.
     void setup_pairs(int node)
     {
+        std::set<int> done;
         for (const auto &[number, pair] : pairs_[node]) {
             line("regws", node, hex(QP_INDEX), "2", hex(number),
                  hex(1 | pair.port << 1 | pair.send_queue << 8 | pair.receive_queue << 16));
             for (int queue : {pair.send_queue, pair.receive_queue}) {
+                if (!done.insert(queue).second)
+                    continue;
                 line("regws", node, hex(CQ_INDEX), "3", hex(queue), hex(queue_base(queue)), hex(CQ_LOG2));
                 nodes_[node].configure_queue(queue, queue_base(queue), CQ_LOG2);
                 log2_size_[node][queue] = CQ_LOG2;
