@@ -1345,32 +1345,46 @@ module top_tb;
 `endif
 
   // A SOFT_RESET write of the host domain and, the given delay after its
-  // frame, a LINK_CONTROL write of one port. A host reset that meets the open
-  // access must let it finish once, so RETRAINS rises by one when the write
-  // reached the link block and stays put when the reset dropped its frame.
-  task automatic host_reset_behind(input int node, input int port, input real delay_ns);
+  // frame, a LINK_CONTROL write of one port. With queued set, a 1 KB memory
+  // write that waits for the SDRAM goes first, so that both writes wait in
+  // the receive ring and the second one starts a few cycles after the reset
+  // write. A host reset that meets the open access must let it finish once,
+  // so RETRAINS rises by one when the write reached the link block and stays
+  // put when the reset dropped its frame.
+  task automatic host_reset_behind(input int node, input int port, input real delay_ns, input bit queued,
+                                   input logic [26:0] address);
     logic [31:0] earlier, later;
-    logic [15:0] first;
-    int          requests;
-    real         request_at;
+    logic [15:0] number;
+    int          requests, resets;
+    real         deadline, request_at;
 
     register_read(node, 16'h1008 + 16'(port * 'h800), earlier);
     requests = link_block_requests[node][port];
-    first    = sequence_number[node];
+    resets   = domain_entries(node, 1);
+    number   = sequence_number[node];
+    if (queued) begin
+      for (int k = 0; k < 1024; k++) request_bytes[k] = 8'(k * 3 + 7);
+      host_send(node, number, HOST_MEMORY_WRITE, {5'h0, address}, 1024, 1024);
+      number++;
+    end
     {request_bytes[0], request_bytes[1], request_bytes[2], request_bytes[3]} = 32'h0000_0002;
-    host_send(node, first, HOST_REGISTER_WRITE, 32'h0010, 4, 4);
+    host_send(node, number, HOST_REGISTER_WRITE, 32'h0010, 4, 4);
     if (delay_ns > 0.0) #(delay_ns);
     {request_bytes[0], request_bytes[1], request_bytes[2], request_bytes[3]} = 32'h0000_0001;
-    host_send(node, first + 16'd1, HOST_REGISTER_WRITE, 32'h1004 + 32'(port * 'h800), 4, 4);
-    #(10_000.0);
+    host_send(node, number + 16'd1, HOST_REGISTER_WRITE, 32'h1004 + 32'(port * 'h800), 4, 4);
 
-    sequence_number[node] = first + 16'd2;
-    host_sync(node);
-    register_read(node, 16'h1008 + 16'(port * 'h800), later);
+    deadline = $realtime + 400_000.0;
+    while (domain_entries(node, 1) == resets && $realtime < deadline) #(100.0);
+    check(domain_entries(node, 1) != resets, $sformatf("node %s: no host-domain reset", node_name(node)));
+    #(10_000.0);
     requests   = link_block_requests[node][port] - requests;
     request_at = link_block_request_at[node][port];
-    $display("%0.3f us: node %s LINK_CONTROL %0.0f ns behind a host reset: %0d link block requests%s, RETRAINS +%0d",
-             $realtime / 1000.0, node_name(node), delay_ns, requests,
+
+    sequence_number[node] = number + 16'd2;
+    host_sync(node);
+    register_read(node, 16'h1008 + 16'(port * 'h800), later);
+    $display("%0.3f us: node %s LINK_CONTROL %0.0f ns behind a host reset%s: %0d link block requests%s, RETRAINS +%0d",
+             $realtime / 1000.0, node_name(node), delay_ns, queued ? ", both queued" : "", requests,
              requests > 0 ? $sformatf(", the last %0.0f ns after the reset started", request_at - host_reset_at[node])
                           : "", later - earlier);
     check(later - earlier == (requests > 0 ? 32'd1 : 32'd0),
@@ -1546,7 +1560,11 @@ module top_tb;
         end
         "hostresetbehind": begin
           a = next_number(); b = next_number(); c = next_number(); d = next_number();
-          for (int trial = 0; trial < int'(d); trial++) host_reset_behind(node, int'(a), real'(b + trial * c));
+          for (int trial = 0; trial < int'(d); trial++) host_reset_behind(node, int'(a), real'(b + trial * c), 1'b0, '0);
+        end
+        "hostresetqueued": begin
+          a = next_number(); b = next_number();
+          host_reset_behind(node, int'(a), 0.0, 1'b1, 27'(b));
         end
         "depositcut": begin
           a = next_number(); b = next_number();
