@@ -1357,6 +1357,7 @@ module top_tb;
     logic [15:0] number;
     int          requests, resets;
     real         deadline, request_at;
+    string       queue_note, request_note;
 
     register_read(node, 16'h1008 + 16'(port * 'h800), earlier);
     requests = link_block_requests[node][port];
@@ -1383,10 +1384,13 @@ module top_tb;
     sequence_number[node] = number + 16'd2;
     host_sync(node);
     register_read(node, 16'h1008 + 16'(port * 'h800), later);
+    queue_note   = "";
+    request_note = "";
+    if (queued) queue_note = ", both queued";
+    if (requests > 0) request_note = $sformatf(", the last %0.0f ns after the reset started",
+                                               request_at - host_reset_at[node]);
     $display("%0.3f us: node %s LINK_CONTROL %0.0f ns behind a host reset%s: %0d link block requests%s, RETRAINS +%0d",
-             $realtime / 1000.0, node_name(node), delay_ns, queued ? ", both queued" : "", requests,
-             requests > 0 ? $sformatf(", the last %0.0f ns after the reset started", request_at - host_reset_at[node])
-                          : "", later - earlier);
+             $realtime / 1000.0, node_name(node), delay_ns, queue_note, requests, request_note, later - earlier);
     check(later - earlier == (requests > 0 ? 32'd1 : 32'd0),
           $sformatf("node %s: LINK_CONTROL write %0.0f ns behind a host reset reached the block %0d times and RETRAINS rose by %0d",
                     node_name(node), delay_ns, requests, later - earlier));
