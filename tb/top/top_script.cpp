@@ -1139,10 +1139,10 @@ int main(int argc, char **argv)
                    verb == "lostwrites" || verb == "lostreads" || verb == "openreads" || verb == "crossingfirst" ||
                    verb == "softresetnext" || verb == "stretchinit" || verb == "eventmark" || verb == "eventloss" ||
                    verb == "bouncesplit" || verb == "padding" || verb == "ringburst" || verb == "retraintwice" ||
-                   verb == "hostresetbehind" || verb == "hostresetqueued") {
+                   verb == "hostresetbehind" || verb == "hostresetqueued" || verb == "retrainwindow") {
             // Link errors and retrains make the frame counters and link events unpredictable
             if (verb == "corrupt" || verb == "corruptframe" || verb == "stopclock" || verb == "retraintwice" ||
-                verb == "hostresetbehind" || verb == "hostresetqueued")
+                verb == "hostresetbehind" || verb == "hostresetqueued" || verb == "retrainwindow")
                 bench.disturb_links();
             if (verb == "regw" && rest.size() > 1 && std::stoull(rest[1], nullptr, 0) >= 0x1000 &&
                 std::stoull(rest[1], nullptr, 0) < 0x2000)

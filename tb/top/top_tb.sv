@@ -1396,6 +1396,89 @@ module top_tb;
                     node_name(node), delay_ns, requests, later - earlier));
   endtask
 
+  // TRAINING ENDS
+  // Time at which each port's transmitter last left training for frames. A
+  // cycle within 1 us of a reset still shows the state from before it.
+  real training_end [2][2];
+
+`ifndef NETLIST
+  always @(posedge node_a.chip.clk_engine) begin
+    if (node_a.chip.shell.link0.phy.transmit.link_state == 2'd2 && training_end[0][0] < link_reset_time(0, 0)
+        && $realtime > link_reset_time(0, 0) + 1000.0)
+      training_end[0][0] = $realtime;
+    if (node_a.chip.shell.link1.phy.transmit.link_state == 2'd2 && training_end[0][1] < link_reset_time(0, 1)
+        && $realtime > link_reset_time(0, 1) + 1000.0)
+      training_end[0][1] = $realtime;
+  end
+
+  always @(posedge node_b.chip.clk_engine) begin
+    if (node_b.chip.shell.link0.phy.transmit.link_state == 2'd2 && training_end[1][0] < link_reset_time(1, 0)
+        && $realtime > link_reset_time(1, 0) + 1000.0)
+      training_end[1][0] = $realtime;
+    if (node_b.chip.shell.link1.phy.transmit.link_state == 2'd2 && training_end[1][1] < link_reset_time(1, 1)
+        && $realtime > link_reset_time(1, 1) + 1000.0)
+      training_end[1][1] = $realtime;
+  end
+`endif
+
+  // Both ends of a port up (LINK_STATUS bits 1:0) within the limit of a time
+  task automatic ports_up(input int node, input int port, input real since, input real limit_us);
+    real         up_at [2];
+    real         deadline;
+    logic [31:0] value;
+    up_at    = '{-1.0, -1.0};
+    deadline = since + limit_us * 1000.0;
+    while ((up_at[0] < 0.0 || up_at[1] < 0.0) && $realtime < deadline)
+      for (int side = 0; side < 2; side++)
+        if (up_at[side] < 0.0) begin
+          register_read(side == 0 ? node : 1 - node, 16'h1000 + 16'(port * 'h800), value);
+          if (value !== 'x && value[1:0] == 2'b11) up_at[side] = $realtime;
+        end
+    for (int side = 0; side < 2; side++) begin
+      if (up_at[side] >= 0.0)
+        $display("%0.3f us: node %s port %0d up %0.1f us after the second reset", up_at[side] / 1000.0,
+                 node_name(side == 0 ? node : 1 - node), port, (up_at[side] - since) / 1000.0);
+      check(up_at[side] >= 0.0, $sformatf("node %s port %0d: not up %0.0f us after the second retrain trigger",
+                                          node_name(side == 0 ? node : 1 - node), port, limit_us));
+    end
+  endtask
+
+  // A forced retrain of one port is timed first: from its reset, each end's
+  // transmitter leaves training after its own time. The end that leaves
+  // last is then retrained again, and its second LINK_CONTROL write is
+  // aimed so that its reset starts halfway between the two ends leaving
+  // training, when the peer already sends frames and this end has not sent
+  // one since its retrain began.
+  task automatic retrain_window(input int node, input int port, input real limit_us);
+    real first_at, second_at, issued, latency, deadline;
+    real ends [2];
+    int  late;
+
+    retrain_trigger(node, port, 0, first_at);
+    deadline = $realtime + 200_000.0;
+    while ((training_end[node][port] < first_at || training_end[1 - node][port] < first_at) && $realtime < deadline)
+      #(100.0);
+    ends[0] = training_end[node][port] - first_at;
+    ends[1] = training_end[1 - node][port] - first_at;
+    late    = ends[0] >= ends[1] ? node : 1 - node;
+    $display("%0.3f us: port %0d leaves training %0.2f us after a forced retrain at node %s and %0.2f us at node %s",
+             $realtime / 1000.0, port, ends[0] / 1000.0, node_name(node), ends[1] / 1000.0, node_name(1 - node));
+    ports_up(node, port, first_at, limit_us);
+
+    issued = $realtime;
+    retrain_trigger(late, port, 0, first_at);
+    latency = first_at - issued;
+    if (first_at + (ends[0] + ends[1]) / 2.0 - latency > $realtime)
+      #(first_at + (ends[0] + ends[1]) / 2.0 - latency - $realtime);
+    retrain_trigger(late, port, 0, second_at);
+    $display("%0.3f us: node %s port %0d reset again %0.2f us after its forced retrain, the ends left training at %0.2f and %0.2f us",
+             $realtime / 1000.0, node_name(late), port, (second_at - first_at) / 1000.0,
+             (training_end[late][port] > first_at && training_end[late][port] < second_at
+              ? training_end[late][port] - first_at : -1000.0) / 1000.0,
+             (training_end[1 - late][port] > first_at ? training_end[1 - late][port] - first_at : -1000.0) / 1000.0);
+    ports_up(late, port, second_at, limit_us);
+  endtask
+
   task automatic run_script(input string path);
     string       command;
     logic [63:0] a, b, c, d, e, f, g;
@@ -1557,6 +1640,10 @@ module top_tb;
         "ringburst": begin
           a = next_number(); b = next_number(); c = next_number();
           ring_burst(node, 27'(a), int'(b), int'(c));
+        end
+        "retrainwindow": begin
+          a = next_number(); b = next_number();
+          retrain_window(node, int'(a), real'(b));
         end
         "retraintwice": begin
           a = next_number(); b = next_number(); c = next_number(); d = next_number(); e = next_number();
