@@ -1471,11 +1471,9 @@ module top_tb;
     if (first_at + (ends[0] + ends[1]) / 2.0 - latency > $realtime)
       #(first_at + (ends[0] + ends[1]) / 2.0 - latency - $realtime);
     retrain_trigger(late, port, 0, second_at);
-    $display("%0.3f us: node %s port %0d reset again %0.2f us after its forced retrain, the ends left training at %0.2f and %0.2f us",
+    $display("%0.3f us: node %s port %0d reset again %0.2f us after its forced retrain, aimed between %0.2f and %0.2f us",
              $realtime / 1000.0, node_name(late), port, (second_at - first_at) / 1000.0,
-             (training_end[late][port] > first_at && training_end[late][port] < second_at
-              ? training_end[late][port] - first_at : -1000.0) / 1000.0,
-             (training_end[1 - late][port] > first_at ? training_end[1 - late][port] - first_at : -1000.0) / 1000.0);
+             (ends[0] < ends[1] ? ends[0] : ends[1]) / 1000.0, (ends[0] < ends[1] ? ends[1] : ends[0]) / 1000.0);
     ports_up(late, port, second_at, limit_us);
   endtask
 
