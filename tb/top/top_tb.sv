@@ -1448,33 +1448,41 @@ module top_tb;
   // last is then retrained again, and its second LINK_CONTROL write is
   // aimed so that its reset starts halfway between the two ends leaving
   // training, when the peer already sends frames and this end has not sent
-  // one since its retrain began.
+  // one since its retrain began. The timing depends on which end is forced,
+  // so when the forced end was not the late one, the late one is timed too.
   task automatic retrain_window(input int node, input int port, input real limit_us);
     real first_at, second_at, issued, latency, deadline;
     real ends [2];
-    int  late;
+    int  forced, late;
 
-    retrain_trigger(node, port, 0, first_at);
-    deadline = $realtime + 200_000.0;
-    while ((training_end[node][port] < first_at || training_end[1 - node][port] < first_at) && $realtime < deadline)
-      #(100.0);
-    ends[0] = training_end[node][port] - first_at;
-    ends[1] = training_end[1 - node][port] - first_at;
-    late    = ends[0] >= ends[1] ? node : 1 - node;
-    $display("%0.3f us: port %0d leaves training %0.2f us after a forced retrain at node %s and %0.2f us at node %s",
-             $realtime / 1000.0, port, ends[0] / 1000.0, node_name(node), ends[1] / 1000.0, node_name(1 - node));
-    ports_up(node, port, first_at, limit_us);
+    forced = node;
+    for (int round = 0; round < 2; round++) begin
+      retrain_trigger(forced, port, 0, first_at);
+      deadline = $realtime + 200_000.0;
+      while ((training_end[forced][port] < first_at || training_end[1 - forced][port] < first_at)
+             && $realtime < deadline)
+        #(100.0);
+      ends[0] = training_end[forced][port] - first_at;
+      ends[1] = training_end[1 - forced][port] - first_at;
+      late    = ends[0] >= ends[1] ? forced : 1 - forced;
+      $display("%0.3f us: port %0d leaves training %0.2f us after a forced retrain at node %s and %0.2f us at node %s",
+               $realtime / 1000.0, port, ends[0] / 1000.0, node_name(forced), ends[1] / 1000.0,
+               node_name(1 - forced));
+      ports_up(forced, port, first_at, limit_us);
+      if (late == forced) break;
+      forced = late;
+    end
 
     issued = $realtime;
-    retrain_trigger(late, port, 0, first_at);
+    retrain_trigger(forced, port, 0, first_at);
     latency = first_at - issued;
     if (first_at + (ends[0] + ends[1]) / 2.0 - latency > $realtime)
       #(first_at + (ends[0] + ends[1]) / 2.0 - latency - $realtime);
-    retrain_trigger(late, port, 0, second_at);
+    retrain_trigger(forced, port, 0, second_at);
     $display("%0.3f us: node %s port %0d reset again %0.2f us after its forced retrain, aimed between %0.2f and %0.2f us",
-             $realtime / 1000.0, node_name(late), port, (second_at - first_at) / 1000.0,
+             $realtime / 1000.0, node_name(forced), port, (second_at - first_at) / 1000.0,
              (ends[0] < ends[1] ? ends[0] : ends[1]) / 1000.0, (ends[0] < ends[1] ? ends[1] : ends[0]) / 1000.0);
-    ports_up(late, port, second_at, limit_us);
+    ports_up(forced, port, second_at, limit_us);
   endtask
 
   task automatic run_script(input string path);
