@@ -18,11 +18,13 @@ TOP_SHORT_CASES_compute := ci
 TOP_SHORT_CASES_service := service
 TOP_SHORT_CASES = $(TOP_SHORT_CASES_$(VARIANT))
 TOP_LONG_CASES_compute := mix faults resets stall ecc counters copy took_head reset_traffic reset_reads reset_edges \
-	event_fifo engines_together engine_fixes late_retrain late_retrain_window host_reset_access
+	event_fifo engines_together engine_fixes late_retrain late_retrain_window host_reset_access doorbell_address_bits \
+	host_ring_full
 TOP_LONG_CASES_service := service service_abort service_abort_late service_unaligned
 TOP_LONG_CASES = $(TOP_LONG_CASES_$(VARIANT))
-TOP_DEFECT_CASES_compute := doorbell_multiples bounce_reuse send_padding doorbell_address_bits host_ring_full
-TOP_DEFECT_CASES_service := service_doorbell_multiples service_bounce_reuse
+TOP_DEFECT_CASES_compute := doorbell_multiples bounce_reuse send_padding
+TOP_DEFECT_CASES_service := service_doorbell_multiples service_bounce_reuse service_doorbell_address_bits \
+	service_host_ring_full
 
 .PHONY: test-top test-top-long test-top-negative test-top-netlist test-top-fourstate test-top-faults
 
