@@ -1345,37 +1345,144 @@ module top_tb;
 `endif
 
   // A SOFT_RESET write of the host domain and, the given delay after its
-  // frame, a LINK_CONTROL write of one port. A host reset that meets the open
-  // access must let it finish once, so RETRAINS rises by one when the write
-  // reached the link block and stays put when the reset dropped its frame.
-  task automatic host_reset_behind(input int node, input int port, input real delay_ns);
+  // frame, a LINK_CONTROL write of one port. With queued set, a 1 KB memory
+  // write that waits for the SDRAM goes first, so that both writes wait in
+  // the receive ring and the second one starts a few cycles after the reset
+  // write. A host reset that meets the open access must let it finish once,
+  // so RETRAINS rises by one when the write reached the link block and stays
+  // put when the reset dropped its frame.
+  task automatic host_reset_behind(input int node, input int port, input real delay_ns, input bit queued,
+                                   input logic [26:0] address);
     logic [31:0] earlier, later;
-    logic [15:0] first;
-    int          requests;
-    real         request_at;
+    logic [15:0] number;
+    int          requests, resets;
+    real         deadline, request_at;
+    string       queue_note, request_note;
 
     register_read(node, 16'h1008 + 16'(port * 'h800), earlier);
     requests = link_block_requests[node][port];
-    first    = sequence_number[node];
+    resets   = domain_entries(node, 1);
+    number   = sequence_number[node];
+    if (queued) begin
+      for (int k = 0; k < 1024; k++) request_bytes[k] = 8'(k * 3 + 7);
+      host_send(node, number, HOST_MEMORY_WRITE, {5'h0, address}, 1024, 1024);
+      number++;
+    end
     {request_bytes[0], request_bytes[1], request_bytes[2], request_bytes[3]} = 32'h0000_0002;
-    host_send(node, first, HOST_REGISTER_WRITE, 32'h0010, 4, 4);
+    host_send(node, number, HOST_REGISTER_WRITE, 32'h0010, 4, 4);
     if (delay_ns > 0.0) #(delay_ns);
     {request_bytes[0], request_bytes[1], request_bytes[2], request_bytes[3]} = 32'h0000_0001;
-    host_send(node, first + 16'd1, HOST_REGISTER_WRITE, 32'h1004 + 32'(port * 'h800), 4, 4);
-    #(10_000.0);
+    host_send(node, number + 16'd1, HOST_REGISTER_WRITE, 32'h1004 + 32'(port * 'h800), 4, 4);
 
-    sequence_number[node] = first + 16'd2;
-    host_sync(node);
-    register_read(node, 16'h1008 + 16'(port * 'h800), later);
+    deadline = $realtime + 400_000.0;
+    while (domain_entries(node, 1) == resets && $realtime < deadline) #(100.0);
+    check(domain_entries(node, 1) != resets, $sformatf("node %s: no host-domain reset", node_name(node)));
+    #(10_000.0);
     requests   = link_block_requests[node][port] - requests;
     request_at = link_block_request_at[node][port];
-    $display("%0.3f us: node %s LINK_CONTROL %0.0f ns behind a host reset: %0d link block requests%s, RETRAINS +%0d",
-             $realtime / 1000.0, node_name(node), delay_ns, requests,
-             requests > 0 ? $sformatf(", the last %0.0f ns after the reset started", request_at - host_reset_at[node])
-                          : "", later - earlier);
+
+    sequence_number[node] = number + 16'd2;
+    host_sync(node);
+    register_read(node, 16'h1008 + 16'(port * 'h800), later);
+    queue_note   = "";
+    request_note = "";
+    if (queued) queue_note = ", both queued";
+    if (requests > 0) request_note = $sformatf(", the last %0.0f ns after the reset started",
+                                               request_at - host_reset_at[node]);
+    $display("%0.3f us: node %s LINK_CONTROL %0.0f ns behind a host reset%s: %0d link block requests%s, RETRAINS +%0d",
+             $realtime / 1000.0, node_name(node), delay_ns, queue_note, requests, request_note, later - earlier);
     check(later - earlier == (requests > 0 ? 32'd1 : 32'd0),
           $sformatf("node %s: LINK_CONTROL write %0.0f ns behind a host reset reached the block %0d times and RETRAINS rose by %0d",
                     node_name(node), delay_ns, requests, later - earlier));
+  endtask
+
+  // TRAINING ENDS
+  // Time at which each port's transmitter last left training for frames. A
+  // cycle within 1 us of a reset still shows the state from before it.
+  real training_end [2][2];
+
+`ifndef NETLIST
+  always @(posedge node_a.chip.clk_engine) begin
+    if (node_a.chip.shell.link0.phy.transmit.link_state == 2'd2 && training_end[0][0] < link_reset_time(0, 0)
+        && $realtime > link_reset_time(0, 0) + 1000.0)
+      training_end[0][0] = $realtime;
+    if (node_a.chip.shell.link1.phy.transmit.link_state == 2'd2 && training_end[0][1] < link_reset_time(0, 1)
+        && $realtime > link_reset_time(0, 1) + 1000.0)
+      training_end[0][1] = $realtime;
+  end
+
+  always @(posedge node_b.chip.clk_engine) begin
+    if (node_b.chip.shell.link0.phy.transmit.link_state == 2'd2 && training_end[1][0] < link_reset_time(1, 0)
+        && $realtime > link_reset_time(1, 0) + 1000.0)
+      training_end[1][0] = $realtime;
+    if (node_b.chip.shell.link1.phy.transmit.link_state == 2'd2 && training_end[1][1] < link_reset_time(1, 1)
+        && $realtime > link_reset_time(1, 1) + 1000.0)
+      training_end[1][1] = $realtime;
+  end
+`endif
+
+  // Both ends of a port up (LINK_STATUS bits 1:0) within the limit of a time
+  task automatic ports_up(input int node, input int port, input real since, input real limit_us);
+    real         up_at [2];
+    real         deadline;
+    logic [31:0] value;
+    up_at    = '{-1.0, -1.0};
+    deadline = since + limit_us * 1000.0;
+    while ((up_at[0] < 0.0 || up_at[1] < 0.0) && $realtime < deadline)
+      for (int side = 0; side < 2; side++)
+        if (up_at[side] < 0.0) begin
+          register_read(side == 0 ? node : 1 - node, 16'h1000 + 16'(port * 'h800), value);
+          if (value !== 'x && value[1:0] == 2'b11) up_at[side] = $realtime;
+        end
+    for (int side = 0; side < 2; side++) begin
+      if (up_at[side] >= 0.0)
+        $display("%0.3f us: node %s port %0d up %0.1f us after the second reset", up_at[side] / 1000.0,
+                 node_name(side == 0 ? node : 1 - node), port, (up_at[side] - since) / 1000.0);
+      check(up_at[side] >= 0.0, $sformatf("node %s port %0d: not up %0.0f us after the second retrain trigger",
+                                          node_name(side == 0 ? node : 1 - node), port, limit_us));
+    end
+  endtask
+
+  // A forced retrain of one port is timed first: from its reset, each end's
+  // transmitter leaves training after its own time. The end that leaves
+  // last is then retrained again, and its second LINK_CONTROL write is
+  // aimed so that its reset starts halfway between the two ends leaving
+  // training, when the peer already sends frames and this end has not sent
+  // one since its retrain began. The timing depends on which end is forced,
+  // so when the forced end was not the late one, the late one is timed too.
+  task automatic retrain_window(input int node, input int port, input real limit_us);
+    real first_at, second_at, issued, latency, deadline;
+    real ends [2];
+    int  forced, late;
+
+    forced = node;
+    for (int round = 0; round < 2; round++) begin
+      retrain_trigger(forced, port, 0, first_at);
+      deadline = $realtime + 200_000.0;
+      while ((training_end[forced][port] < first_at || training_end[1 - forced][port] < first_at)
+             && $realtime < deadline)
+        #(100.0);
+      ends[0] = training_end[forced][port] - first_at;
+      ends[1] = training_end[1 - forced][port] - first_at;
+      late    = ends[0] >= ends[1] ? forced : 1 - forced;
+      $display("%0.3f us: port %0d leaves training %0.2f us after a forced retrain at node %s and %0.2f us at node %s",
+               $realtime / 1000.0, port, ends[0] / 1000.0, node_name(forced), ends[1] / 1000.0,
+               node_name(1 - forced));
+      ports_up(forced, port, first_at, limit_us);
+      if (late == forced) break;
+      forced = late;
+    end
+
+    issued = $realtime;
+    retrain_trigger(forced, port, 0, first_at);
+    latency = first_at - issued;
+    if (first_at + (ends[0] + ends[1]) / 2.0 - latency > $realtime)
+      #(first_at + (ends[0] + ends[1]) / 2.0 - latency - $realtime);
+    retrain_trigger(forced, port, 0, second_at);
+    $display("%0.3f us: node %s port %0d reset again %0.2f us after its forced retrain, aimed between %0.2f and %0.2f us",
+             $realtime / 1000.0, node_name(forced), port, (second_at - first_at) / 1000.0,
+             (ends[0] < ends[1] ? ends[0] : ends[1]) / 1000.0, (ends[0] < ends[1] ? ends[1] : ends[0]) / 1000.0);
+    ports_up(forced, port, second_at, limit_us);
   endtask
 
   task automatic run_script(input string path);
@@ -1540,13 +1647,21 @@ module top_tb;
           a = next_number(); b = next_number(); c = next_number();
           ring_burst(node, 27'(a), int'(b), int'(c));
         end
+        "retrainwindow": begin
+          a = next_number(); b = next_number();
+          retrain_window(node, int'(a), real'(b));
+        end
         "retraintwice": begin
           a = next_number(); b = next_number(); c = next_number(); d = next_number(); e = next_number();
           retrain_twice(node, int'(a), int'(b), int'(c), real'(d), real'(e));
         end
         "hostresetbehind": begin
           a = next_number(); b = next_number(); c = next_number(); d = next_number();
-          for (int trial = 0; trial < int'(d); trial++) host_reset_behind(node, int'(a), real'(b + trial * c));
+          for (int trial = 0; trial < int'(d); trial++) host_reset_behind(node, int'(a), real'(b + trial * c), 1'b0, '0);
+        end
+        "hostresetqueued": begin
+          a = next_number(); b = next_number();
+          host_reset_behind(node, int'(a), 0.0, 1'b1, 27'(b));
         end
         "depositcut": begin
           a = next_number(); b = next_number();
