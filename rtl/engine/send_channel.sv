@@ -104,14 +104,9 @@ module send_channel
   logic [63:0]   word_head;
   logic          need_next, emit, final_beat, outcome_known, finish_go, aborted;
   logic [63:0]   pair;
-  logic [9:0]    job_beats, job_raw_words;
-  logic [3:0]    end_lane;         // first byte past the payload in {head, hold} on the final beat
-  logic [7:0]    hold_end_keep, head_end_keep;
   logic          last_pending;     // the next payload beat is the final one
-  logic [7:0]    hold_keep;        // hold bytes kept when loaded for the final beat
-  logic [7:0]    head_keep;        // head bytes kept on the final beat
-  logic [7:0]    head_gate;        // head bytes that enter this beat
-  logic          final_next, need_after;
+  logic [7:0]    final_keep;       // payload bytes of the final beat
+  logic [63:0]   payload_mask;
   logic          done_space, done_head_valid, status_valid;
   logic          not_sent;
   message_header_t header;
@@ -142,40 +137,23 @@ module send_channel
   assign final_beat    = beat + 10'd1 == beats;
 
   assign need_next = beat + 10'd1 < raw_words;
-  assign pair      = 64'({word_head & byte_mask(head_gate), hold} >> {job.shift, 3'b000});
+  assign pair      = 64'({need_next ? word_head : 64'd0, hold} >> {job.shift, 3'b000});
   assign emit      = state == PAYLOAD && (!need_next || word_head_valid) && (!final_beat || outcome_known);
   assign not_sent  = job.failed || job.request.queue_error;
   assign finish_go = state == FINISH && done_space && outcome_known;
 
   assign link_tx_abort = state == PAYLOAD && final_beat && aborted;
 
-  // PADDING
-  // Bytes past the message end must go out as zero. They are cleared as the
-  // final beat's words are taken: hold as it is loaded, and the head word by
-  // a registered byte gate that also stands in for need_next, so the beat
-  // count compare stays off the data path.
-  function automatic logic [63:0] byte_mask(input logic [7:0] keep);
-    for (int lane = 0; lane < 8; lane++)
-      byte_mask[lane*8 +: 8] = {8{keep[lane]}};
-  endfunction
-
-  assign job_beats     = 10'((job.request.entry.length + 13'd7) >> 3);
-  assign job_raw_words = job.request.entry.length == 13'd0 ? 10'd0
-                         : 10'(({10'd0, job.shift} + job.request.entry.length + 13'd7) >> 3);
-  assign end_lane = {1'b0, job.shift} + (job.request.entry.length[2:0] == 3'd0 ? 4'd8
-                                         : {1'b0, job.request.entry.length[2:0]});
-  always_comb
-    for (int lane = 0; lane < 8; lane++) begin
-      hold_end_keep[lane] = 4'(lane) < end_lane;
-      head_end_keep[lane] = 4'(lane + 8) < end_lane;
-    end
-
-  assign final_next = beat + 10'd2 == beats;
-  assign need_after = beat + 10'd2 < raw_words;
+  // Bytes past the message end are cleared, because the link carries zero
+  // padding. The mask is chosen from registers so the beat count compare
+  // stays off the data path.
+  for (genvar lane = 0; lane < 8; lane++) begin : pad
+    assign payload_mask[lane*8 +: 8] = {8{!last_pending || final_keep[lane]}};
+  end
 
   always_comb begin
     link_tx_valid = 1'b0;
-    link_tx_data  = pair;
+    link_tx_data  = pair & payload_mask;
     link_tx_first = 1'b0;
     link_tx_last  = final_beat;
     if (state == HEADER) begin
@@ -213,9 +191,7 @@ module send_channel
       beats     <= '0;
       hold      <= '0;
       last_pending <= 1'b0;
-      hold_keep    <= '0;
-      head_keep    <= '0;
-      head_gate    <= '0;
+      final_keep   <= '0;
       stream    <= '0;
       dispatch  <= '0;
     end else begin
@@ -226,12 +202,12 @@ module send_channel
         IDLE:
           if (record_valid[stream] && done_space) begin
             beat      <= '0;
-            beats     <= job_beats;
-            raw_words <= job_raw_words;
-            last_pending <= job_beats == 10'd1;
-            hold_keep    <= hold_end_keep;
-            head_keep    <= head_end_keep;
-            head_gate    <= job_raw_words > 10'd1 ? (job_beats == 10'd1 ? head_end_keep : 8'hFF) : 8'h00;
+            beats     <= 10'((job.request.entry.length + 13'd7) >> 3);
+            last_pending <= job.request.entry.length != 13'd0 && job.request.entry.length <= 13'd8;
+            final_keep   <= job.request.entry.length[2:0] == 3'd0 ? 8'hFF
+                            : 8'((9'd1 << job.request.entry.length[2:0]) - 9'd1);
+            raw_words <= job.request.entry.length == 13'd0 ? 10'd0
+                         : 10'(({10'd0, job.shift} + job.request.entry.length + 13'd7) >> 3);
             skip_left <= not_sent || job.request.entry.length == 13'd0 ? job.words
                                                                       : {8'd0, job.lead};
             if (not_sent)
@@ -254,17 +230,16 @@ module send_channel
 
         LOAD:
           if (word_head_valid) begin
-            hold  <= word_head & byte_mask(last_pending ? hold_keep : 8'hFF);
+            hold  <= word_head;
             state <= PAYLOAD;
           end
 
         PAYLOAD:
           if (emit && link_tx_ready) begin
             if (need_next)
-              hold <= word_head & byte_mask(final_next ? hold_keep : 8'hFF);
+              hold <= word_head;
             beat <= beat + 1'b1;
-            last_pending <= final_next;
-            head_gate    <= need_after ? (final_next ? head_keep : 8'hFF) : 8'h00;
+            last_pending <= beat + 10'd2 == beats;
             if (beat + 10'd1 == beats) begin
               skip_left <= job.words - {8'd0, job.lead} - raw_words;
               state <= SKIP_TRAIL;
