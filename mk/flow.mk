@@ -157,7 +157,7 @@ pnr: $(FLOW_VARIANT)/nic_top_pnr.json check-pins $(FLOW_FLOORPLAN) constraints/s
 # route. Both images are then placed with the shell locked.
 FLOW_FREE_SEED := $(FLOW_VARIANT)/free_seed$(SEED)
 SHELL_SOURCE_VARIANT := compute
-SHELL_SOURCE_SEED := 3
+SHELL_SOURCE_SEED := 2
 
 pnr-free: $(FLOW_VARIANT)/nic_top_free.json check-pins $(FLOW_FLOORPLAN) | check-variant
 	mkdir -p $(FLOW_FREE_SEED)

@@ -63,11 +63,27 @@ define top_run
 	done; exit $$status
 endef
 
+# The same, with the cases side by side, for the short sets of independent
+# cases that CI runs.
+define top_run_parallel
+	for name in $(2); do \
+	  ( timeout $(3) $(1) +script=$(TOP_OUT)/$$name.script +limit_us=$(4) > $(5)/$$name.log 2>&1; \
+	    echo $$? > $(5)/$$name.exit ) & \
+	done; wait; \
+	status=0; for name in $(2); do \
+	  result=$$(cat $(5)/$$name.exit); grep -E "FAIL|passed," $(5)/$$name.log | head -40; \
+	  if [ "$$result" != 0 ] || ! grep -q "^[0-9]* passed, 0 failed$$" $(5)/$$name.log; then \
+	    echo "case $$name failed (exit $$result)"; status=1; fi; \
+	done; exit $$status
+endef
+
 # A planted fault that runs one of the long cases here can give it more time.
 TOP_CASE_SECONDS ?= 1800
 
+TOP_RUN ?= top_run
+
 test-top: $(TOP_OUT)/short/top_tb $(addprefix $(TOP_OUT)/,$(addsuffix .script,$(TOP_SHORT_CASES)))
-	$(call top_run,$<,$(TOP_SHORT_CASES),$(TOP_CASE_SECONDS),3000,$(TOP_OUT))
+	$(call $(TOP_RUN),$<,$(TOP_SHORT_CASES),$(TOP_CASE_SECONDS),3000,$(TOP_OUT))
 
 # Cases of defects seen at the pins, short enough for CI. They build and run
 # in a folder of their own, so that CI can run them beside test-top, and the
@@ -79,7 +95,7 @@ test-top-defects:
 test-top-defects-compute test-top-defects-service: test-top-defects-%:
 	@[ -n "$(TOP_DEFECT_CASES_$*)" ] || { echo "no defect cases for the $* image"; exit 1; }
 	$(MAKE) test-top VARIANT=$* TOP_BUILD=$(BUILD)/test_top_defects \
-	  TOP_SHORT_CASES_$*="$(TOP_DEFECT_CASES_$*)"
+	  TOP_SHORT_CASES_$*="$(TOP_DEFECT_CASES_$*)" TOP_RUN=top_run_parallel
 
 # Every deposit and link send of the planted script is expected wrong, so the
 # run must fail on exactly those checks.
