@@ -45,6 +45,9 @@ Other targets:
 | `make rate-matcher` | the matcher's full-length rate and worst-case runs |
 | `make rate-top VARIANT=compute\|service` | the two-node chip rate run (deposits, send reads, copies, SDRAM efficiency, matcher share, host line load) and the top-level worst-case match |
 | `make test-top-long`, `make test-top-faults` | the long two-node cases and the planted faults that are too slow for CI |
+| `make test-top-defects-compute`, `make test-top-defects-service` | the short two-node cases of the defects found at the pins, side by side (in CI) |
+| `make test-link-retrain`, `make sanity-link-layer-replay`, `make test-register-bus` | retrain triggers late in a retrain (link port bench), acknowledgements that meet the choice of the oldest frame (link layer pair), register accesses across a host-domain reset (interconnect and bus master); each also has a `-before` or `-negative` target that must fail (in CI) |
+| `make check-committed-seeds` | the flow's default seed of each image against the release's committed seed, with a negative case (in CI) |
 | `make ooc-matcher`, `ooc-engine`, `ooc-link-layer`, `ooc-sdram`, `ooc-host`, `ooc-fifo` | out-of-context place and route of one unit, with a seed variable |
 
 Outputs go under `build/`, which may be a link to a cache folder.
