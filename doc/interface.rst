@@ -330,9 +330,9 @@ Both ports are up again within 100 us of the cause of a retrain, and within 100 
    * - power-up
      - 40.4
    * - forced retrain
-     - 42.6
+     - 39.9
    * - peer clock returns after 3.3 us away
-     - 37.9
+     - 37.2
    * - 1 us ``link_rx`` reset of one port, from its start
      - 43.1
    * - 1 us ``link_local`` reset of one port, from its start
