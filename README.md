@@ -130,7 +130,10 @@ Row 16 (the send status of an aborted or failed service send) survives `service_
 
 ### Known weaknesses
 
-- Place and route: the shell is locked from one route of the compute image (seed 4 at e2ca1f9), and the compute image is at the limit of router2 with it (two of four seeds route). Each image routes the locked shell's nets anew, so a shell path can differ between the images by its routing. The engine has no region of its own. Place and route read a netlist in which the flops fed across the shell boundary take their data on M; simulation reads the netlist before that change. The packer pairs its two constant cells with one flop each, chosen by netlist order, and `scripts/floorplan.py` binds a constant cell beside a locked shell flop so paired (R66); this is a workaround for a nextpnr 0.11 behaviour (a locked flop moved with its cluster root, and an assertion in the annealing refinement), not a fix of it.
+- Place and route: the shell is locked from one route of the compute image (seed 2 at 489eec9), and the compute image is near the limit of router2 with it: about 30,000 more wires (a send-streamer padding form 280 LUT4 larger) made every compute run diverge (`runs/pnr_shell_1_2.md`). Each image routes the locked shell's nets anew, so a shell path can differ between the images by its routing. The engine has no region of its own. Place and route read a netlist in which the flops fed across the shell boundary take their data on M; simulation reads the netlist before that change. The packer pairs its two constant cells with one flop each, chosen by netlist order, and `scripts/floorplan.py` binds a constant cell beside a locked shell flop so paired (R66); this is a workaround for a nextpnr 0.11 behaviour (a locked flop moved with its cluster root, and an assertion in the annealing refinement), not a fix of it.
+- The register bus: the host executor's hand-off to the register bus master is cleared by the host-domain reset, which asserts asynchronously, while the master (board reset) samples it, so a host reset in the cycle of an issue could hand the master a partly cleared access once. The host port's own register block answers a write taken in the two cycles before its in-reset flag rises without executing it, an answer that only the reset executor sees. No case reaches either, and the top level cannot open an access at a block when a host reset starts (`host_reset_access`).
+- Retrain: the late-trigger rule retrains both ports after a soft reset of `link_local` alone, where the port would have trained by itself. While the retirement of a frame waits for its body read, the replay timer runs on, so an extra go-back can follow. The late-retrain windows are hit by one point of `late_retrain` and one of `late_retrain_window`, and by chance in the 2 us sweep; "up" at the top level is resolved by register polls to about 2 us.
+- After an engine reset the copy channel sweeps its slot table for 2,048 cycles and takes no slot report until then; no case fills the receive channel's report queue during the sweep.
 - Hold: nextpnr analyses hold within each clock only and reports a violation only when it finds one; between two related clocks it flagged the safe direction in the demonstration (R58). The SDRAM capture transfers rest on the hold argument of the clock and reset plan, which assumes no skew within one global clock. nextpnr does not time the edge-to-divided transfer inside the gearing cells; the specification gives it at least 4.17 ns against an assumed 400 MHz design point (`runs/link_phy_gearing.md`). Only the A to B direction is swept for skew.
 - Crossings: `make check-crossing-cells` works on the netlist before techmap, lets any logic into a reset synchronizer's reset pin, checks no Gray coding on RAM crossings and does not look at unclocked primitive inputs (PLL and divider resets, ECLK stop) or output pins. `scripts/check_crossings.py` bounds routed delays per clock pair only.
 - The crossing FIFO's unit reset and its registered flags rest on simulation at four clock ratios and an argument in the specification; the bounded formal check and the unbounded proof are not committed.
