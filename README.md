@@ -69,42 +69,48 @@ The tools are the ones on the machine: yosys 0.69 with `read_slang`, nextpnr-ecp
 
 ## Status
 
-Release 1.1 is marked at 7948252, the commit on which `make release` ran from a clean checkout into an empty build folder (`runs/release_1.1.md`).
+Release 1.2 is marked at 47b0273, the commit on which `make release` ran from a clean checkout into an empty build folder (`runs/release_1.2.md`).
 Its judgement passed: both images meet every clock, setup and hold, and every crossing bound on the committed seed and on at least one other seed, every shell cell sits on the same site in both images on every seed that both routed, and every other step passed; the rows below that stay open are listed with their best figures and causes.
-The commits after 7948252 add top-level test cases, test-bench comments, run records and documents, and change no RTL, constraint, synthesis or place-and-route file.
-Release 1.0 (2639deb, `runs/release_1.0.md`) is kept for comparison.
+Release 1.2 mends nine defects found at the pins and in the flow (`runs/pin_defects_1_2.md`, review rows R81 to R89), which changed the shell netlist, so the shell was placed anew (`runs/pnr_shell_1_2.md`).
+The commits after 47b0273 change documents, run records, pictures and the README only.
+Release 1.1 (7948252, `runs/release_1.1.md`) and 1.0 (2639deb, `runs/release_1.0.md`) are kept for comparison.
 Figures come from the runs named beside them, and each run record in `runs/` gives its commit.
-`.ci/run` on a clean clone of d08b12a with CI=true and an empty HOME passed 43 of 43 checks in 14 min 25 s on this 15-core machine, with no known miss; the later commits change documents only.
+`.ci/run` on a clean clone of 46fb264 with CI=true and an empty HOME passed 50 of 50 checks in 20 min 25 s on this 15-core machine, with the release run beside it and no known miss; the later commits change documents, run records and pictures only.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| One final shell placement, the same in both images | 36,427 shell cells locked from `constraints/shell_placement.csv`, written from the compute image with a free shell (seed 4 at e2ca1f9); the placement and its shell netlist are fixed by SHA-256 sums in the specification's floorplan section; 36,427 of 36,427 on the same site in every routed run of both images (compute seeds 3 and 4, service seeds 1 to 4), where release 1.0 had 2 cells moved | release run, `make check-shell-placement`, `make check-shell-hashes` (in CI) |
-| Every clock, setup and hold, and every crossing bound, service image | seeds 1, 2 and 4 meet every clock, hold and all 33 crossing pairs (`clk_engine` 56.2 to 58.3 MHz, `clk_memory` 134.2 to 139.4 MHz, link clocks 81.8 to 117.4 MHz against 75, `rgmii_rx_clock` 159.5 to 171.6 MHz); seed 3 meets every clock and hold and 32 of 33 pairs (see the open row) | release run (`runs/release_1.1.md`) |
-| Every clock, setup and hold, and every crossing bound, compute image, committed seed and one more | committed seed 4 (`clk_engine` 51.5 MHz, `clk_memory` 127.5 MHz) and seed 3 (51.5 and 137.4 MHz) meet every clock, hold and all 33 crossing pairs; seeds 1 and 2 diverged in router2 and were stopped at 45 minutes (see the open row); the committed seed was changed from 1 to 4, the seed of the shell source route, after seed 1 diverged in the trials before this run | same |
+| One final shell placement, the same in both images | 36,630 shell cells locked from `constraints/shell_placement.csv`, written from the compute image with a free shell (seed 2 at 489eec9); the placement and its shell netlist are fixed by SHA-256 sums in the specification's floorplan section; 36,630 of 36,630 on the same site in both images on seeds 1, 2 and 3, the seeds that both routed | release run, `make check-shell-placement`, `make check-shell-hashes` (in CI) |
+| Every clock, setup and hold, and every crossing bound, compute image, committed seed and one more | committed seed 2 (`clk_engine` 50.4 MHz, `clk_memory` 130.3 MHz), seed 1 (54.1 and 127.1 MHz) and seed 3 (50.7 and 134.0 MHz) meet every clock, hold and all 33 crossing pairs; seed 4 diverged in router2 and was stopped at 45 minutes (see the open row); the committed seed is the seed of the shell source route | release run (`runs/release_1.2.md`) |
+| Every clock, setup and hold, and every crossing bound, service image, committed seed and one more | committed seed 1 (`clk_engine` 60.2 MHz, `clk_memory` 139.2 MHz) and seed 3 (56.9 and 136.5 MHz) meet every clock, hold and all 33 crossing pairs; seeds 2 and 4 meet hold and every crossing and miss `clk_memory` by 0.4 and 0.6 MHz (see the open row) | same |
+| Every routed crossing within its bound | 33 of 33 clock pairs in all seven routed runs | same |
 | Hold judged from nextpnr's own report | no hold line in the post-route report of any routed run, and every routed run's post-route report whole; the check fails on a hold line and on a cut report, and nextpnr is shown reporting a hold violation on a small design | release run, `make test-timing-check` and `make hold-demo` (in CI, `runs/hold.md`) |
-| Bitstream packs | `ecppack` of every route that meets its judgement, by `make release` | release run |
-| Chip rate: 2.2 Gb/s of deposits, 2.2 Gb/s of send reads and 0.44 Gb/s of copies per node | compute: deposits 2.207 and 2.210 Gb/s, send reads 2.205 and 2.213, copies 0.441 and 0.442; service: 2.207 and 2.210, 2.210 and 2.217, 0.441 and 0.442 (nodes A and B); 18 of 18 targets in each image's rate run | `make release-rate` in the release run (`runs/chip_rate.md`) |
+| Bitstream packs | `ecppack` of the five routes that meet their judgement (compute seeds 1 to 3, service seeds 1 and 3), by `make release` | release run |
+| Chip rate: 2.2 Gb/s of deposits, 2.2 Gb/s of send reads and 0.44 Gb/s of copies per node | compute: deposits 2.207 and 2.210 Gb/s, send reads 2.205 and 2.213, copies 0.441 and 0.442; service: 2.207 and 2.210, 2.210 and 2.217, 0.441 and 0.442 (nodes A and B); 0 targets missed in each image's rate run | `make release-rate` in the release run (`runs/chip_rate.md`) |
 | Worst-case match at the top level, from the header reaching the matcher | 536 cycles (10.72 us, compute) and 535 (service) against 600; the second port's header queued a further 503 and 500 cycles | same |
-| Host line within its budget | 59.9 to 60.1% host to chip and 33.4 to 33.7% chip to host per entry at the rate, against 61% and 35%; the budget was corrected (it left out each doorbell's response and each read's request, R69) and the testbench host now reads 64 completions every 118 us and rings 32-entry doorbells | same |
-| Line coverage of the RTL by the top-level testbench of at least 90% | 1,769 of 1,912 line points (92.5%), both images merged, uncovered lines by unit in `runs/coverage.md` | `make coverage-top` in the release run |
+| Host line within its budget | 59.9 to 60.1% host to chip and 33.4 to 33.7% chip to host per entry at the rate, against 61% and 35% (R69); the testbench host reads 64 completions every 118 us and rings 32-entry doorbells | same |
+| Line coverage of the RTL by the top-level testbench of at least 90% | 1,776 of 1,920 line points (92.5%), both images merged, uncovered lines by unit in `runs/coverage.md` | `make coverage-top` in the release run |
 | Smoke test on the synthesized netlist, both images | `main` 100 passed, 0 failed on the netlist that place and route reads | `make release-netlist` in the release run |
 | No unknown control output after reset (Icarus four-state run, both images) | 73 passed, 0 failed each, and the planted unknown caught | same, and `make test-top-fourstate` in CI |
-| Every crossing ends in a listed crossing cell | 479 of 479 crossings in both images, the host port's new chip request copy included | `make check-crossing-cells` (in CI) |
+| Every crossing ends in a listed crossing cell | 479 of 479 crossings in both images | `make check-crossing-cells` (in CI) |
 | Pin plan: 175 of 259 pins, LVDS on the 2.5 V banks 7 and 2, LVCMOS33 elsewhere, receive clocks on PCLK pairs, fast slew on the 125 MHz outputs | checked against the Trellis database; `doc/pins.rst` generated from the LPF and checked | `make check-pins`, `make check-pin-table` (in CI) |
-| Standalone ACK ahead of a written frame (R59) | 0 in the chip rate run and in the link testbench, where the link layer before the fix sent 2 to 3 | `ack_ahead` in `make test-link` (in CI), `runs/link_fixes.md` |
-| No duplicate delivery after a peer reset (R60) | DATA waits for epoch 1 from the peer's current life; the link model fails without it ("message delivered to two lives of the peer") and passes with it | `make model-link`, `epoch_lost` in `make test-link` (in CI) |
-| A send never completes `OK` with unread data (R61, R62) | a failed read after a service send has started on the link aborts it (`link_tx_abort`, link-header bit 6); the send completes `MEMORY_ERROR` and the receive `REMOTE_ERROR`, through a bounce slot too | `abort` in `make test-link`, `aborted_send` and `aborted_receive` in `make test-engine` (in CI) |
-| Stamp preset never acknowledged and dropped (R63) | held until the matcher is idle and answered then | `stamp_preset` in `make test-engine` (in CI), `engine_fixes` in `make test-top-long` |
-| Pending `COMPLETION_OVERFLOW` cancelled by a clear or a new set-up (R64) | cancelled at the writer | `overflow_cancel` in `make test-engine` (in CI) |
-| Unexpected copies split between the SDRAM channels (R65) | slots 5 KB apart, so consecutive slots start on alternate channels; bounce writes 0.106 to 0.112 Gb/s on channel A and 0.111 to 0.113 Gb/s on channel B per node, where release 1.0 put them all on channel A | `engine_fixes` in `make test-top-long`, the chip rate run |
-| A reset of each domain alone, with an access in the first cycle after it ends | every domain of the reset table: the port took a transfer in its first ready cycle in the `ethernet_tx` and memory domains and held off in the others, and the traffic after it checked correct | `reset_edges` and `reset_traffic` in `make test-top-long` (`runs/top_cases.md`) |
-| A memory reset that cuts a service send's reads (R67) | a first read cut before the message starts: nothing sent, the send completes `MEMORY_ERROR`, the peer's receive stays posted; a fourth read cut after it has started: `REMOTE_ERROR` at the peer (posted receive and unexpected list) and `MEMORY_ERROR` at the sender | `service_abort` (203 passed) and `service_abort_late` (194 passed) in `make test-top-long` (`runs/top_cases.md`) |
-| A memory reset while a send reader has two reads outstanding | both reads fail, and the two sends complete `MEMORY_ERROR` and are not sent | `reset_reads` in `make test-top-long` |
-| Matcher, link layer, SDRAM controller, host port and crossing FIFO out of context | matcher 69.8 to 85.9 MHz (compute) and 76.4 to 91.0 MHz (service) against 67; link layer 84.4 to 87.5 MHz against 67 (at d1da527); SDRAM and host port above 167 MHz | `make ooc-*` (`runs/matcher_ooc.md`, `runs/link_layer_1_1.md`, `runs/fifo_ooc.md`) |
+| Doorbells of every queue pair (R81) | the entries of doorbells to queue pairs 0, 8, 16, 24, 32, 64, 128, 200 and the count less 8 leave and are posted; before the mend 61 and 65 checks failed | `doorbell_multiples`, `service_doorbell_multiples` (`make test-top-defects-*`, in CI) |
+| No stale bounce-slot state after an engine reset (R82) | a 4 KB arrival raced by its receive completes `OK` with its own 4,096 bytes and port, where it took the old slot's 64 bytes | `bounce_reuse`, `service_bounce_reuse` (in CI) |
+| Both ports up within 100 us of a retrain trigger late in a retrain (R83) | 36.8 to 50.5 us in the link port bench and 43 to 49 us at the top level, where the port stayed down 238 to 244 us (bench) or for good (top level) | `make test-link-retrain` and its `-before` (in CI), `late_retrain`, `late_retrain_window` in `make test-top-long` |
+| A replay never sends an acknowledged frame or an altered copy (R84) | 446 replays equal to their first sending, no acknowledged frame sent, where 6 checks failed | `make sanity-link-layer-replay` and its `-before` (in CI) |
+| DATA padding is zero (R85), doorbell address bits checked (R86), ring-full frames counted as dropped (R87) | 0 padding bytes non-zero, every doorbell with bits 10 to 31 other than 16 refused, `FRAMES_DROPPED` +18 and `FRAMES_IGNORED` +0 | `send_padding`, `service_doorbell_address_bits`, `service_host_ring_full` (in CI), `make test-host` |
+| A register access executes at most once across a host-domain reset (R88) | 640 checks over 80 points of reset start and length, where 20 writes executed twice | `make test-register-bus` (in CI) |
+| The flow's default seed is the committed seed (R89) | both images, from one definition in the Makefile | `make check-committed-seeds` (in CI) |
+| Standalone ACK ahead of a written frame (R59) | 0 in the chip rate run and in the link testbench | `ack_ahead` in `make test-link` (in CI), `runs/link_fixes.md` |
+| No duplicate delivery after a peer reset (R60) | the link model fails without the DATA gate and passes with it | `make model-link`, `epoch_lost` in `make test-link` (in CI) |
+| A send never completes `OK` with unread data (R61, R62) | a failed read after a service send has started aborts it (`link_tx_abort`, link-header bit 6) | `abort` in `make test-link`, `aborted_send` and `aborted_receive` in `make test-engine` (in CI) |
+| Stamp preset never acknowledged and dropped (R63), pending `COMPLETION_OVERFLOW` cancelled (R64) | held until the matcher is idle; cancelled at the writer | `stamp_preset`, `overflow_cancel` in `make test-engine` (in CI) |
+| Unexpected copies split between the SDRAM channels (R65) | bounce writes 0.106 to 0.113 Gb/s on each channel per node | the chip rate run |
+| A reset of each domain alone, with an access in the first cycle after it ends, and memory resets that cut reads (R67) | every domain of the reset table; `service_abort` and `service_abort_late` | `reset_edges`, `reset_traffic`, `reset_reads`, `service_abort`, `service_abort_late` in `make test-top-long` (`runs/top_cases.md`, at release 1.1, not rerun at 1.2) |
+| Matcher, link layer, SDRAM controller, host port and crossing FIFO out of context | matcher 69.8 to 85.9 MHz (compute) and 76.4 to 91.0 MHz (service) against 67; link layer 84.4 to 87.5 MHz against 67 (at d1da527); SDRAM and host port above 167 MHz; not rerun after the release 1.2 mends | `make ooc-*` (`runs/matcher_ooc.md`, `runs/link_layer_1_1.md`, `runs/fifo_ooc.md`) |
 | Worst-case match against a full list within 12 us (600 cycles), and 46.5 cycles per arrival and post | arrival 546 cycles (compute) and 545 (service); 37.4 and 22.3 cycles with 256 waiting messages | `make rate-matcher` at e31c2af (`runs/matcher_rate.md`) |
-| Link trained within 100 us of the peer clock returning | 36 to 46 us | `make test-link` |
+| Link trained within 100 us of the peer clock returning | 37.2 us | `make test-link` |
 | Time-outs of the register interconnect and the host port | an access or engine request unanswered for 32,768 `clk_engine` cycles ends with `TIMEOUT`; a late answer is dropped | `make test-interconnect`, `make test-host` and their negatives |
 | Shell netlist free of the variant | byte-identical under the service define | `make check-shell-variant-free` |
 
@@ -112,13 +118,13 @@ Figures come from the runs named beside them, and each run record in `runs/` giv
 
 | Target | Best figure | Limit or cause | Run |
 |---|---|---|---|
-| router2 finishing within the release's time limit on every seed, compute image | seeds 3 and 4 routed and meet; seeds 1 and 2 stopped at 45 minutes with router2 at 3,083 and 3,559 overused wires and rising | a routing-demand limit in the engine's centre between the matcher banks: overuse falls to a residue of tens to hundreds of wires and then rises as detours lengthen engine nets and timing-driven rip-up tears them up. Attempts of release 1.1: the compute image as the shell source with channel A's compact rectangle, the kept units, and the constant cells bound beside their flops (each raised the count of routed compute seeds); `--router2-alt-weights`, `--no-tmdriv` and extra seeds in trials did not route seed 1 | `runs/pnr_shell_1_1.md`, `runs/release_1.1.md` |
-| Every routed crossing within its bound in every run | 32 of 33 pairs on service seed 3: channel A's SDRAM write data, falling `clk_memory` to `clk_capture[0]`, 5.16 ns against 5.03 ns (3.49 to 4.16 ns in every other run) | a path between two locked shell cells whose routing differs between runs; the host port's receive chip-reset crossing of release 1.0 now takes 1.17 to 1.27 ns against 8.00 | `runs/release_1.1.md` |
+| router2 finishing within the release's time limit on every seed, compute image | seeds 1 to 3 routed and meet; seed 4 stopped at 45 minutes with router2 at 2,323 overused wires and rising | a routing-demand limit of the compute image beside the locked shell: overuse falls to tens of wires and then rises as detours lengthen engine nets and timing-driven rip-up tears them up. A padding form 280 LUT4 larger made all eight trial runs diverge (`runs/pnr_shell_1_2.md`). Attempts of release 1.1: channel A's compact rectangle, kept units, constant cells bound beside their flops; `--router2-alt-weights`, `--no-tmdriv` and extra seeds did not route a diverging seed | `runs/pnr_shell_1_2.md`, `runs/release_1.2.md` |
+| Every clock on every routed seed, service image | seeds 2 and 4 at `clk_memory` 124.6 and 124.4 MHz against 125 | paths inside SDRAM channel B's scheduler between locked shell cells, 6.2 to 6.3 ns of routing, which differs between runs; the committed seed has 139.2 MHz | `runs/release_1.2.md` |
 | I/O budgets with routed pad figures | SDRAM I/O transfers from the release run; pad and board figures assumed | nextpnr reports no clock-to-pad or pad-to-pad figure for registers in the I/O cells, so the RGMII pin skews and the SDRAM pad delays stay assumed | specification, SDRAM and host port budgets |
 | Engine kept to a region of its own | the engine takes every site that the locked shell leaves | an engine rectangle stalled router2 at 9,000 to 17,000 overused wires on every seed tried | `runs/pnr_frozen_shell.md` |
-| Engine out of context at 67 MHz | service 61.86 MHz (seed 4), 57.0 and 58.0 MHz (seeds 3 and 2); the compute engine alone did not route at b868540 | the host channel writer (staging RAM 74 columns from its logic) and matcher paths; the engine alone is placed without the block-RAM plan of the chip | `make ooc-engine` (`runs/engine_ooc.md`) |
-| Link-event FIFO filled and overflowed at the top level (R68) | `event_fifo` held none of 12 events while the event writer was held | one memory reset does not hold the writer long enough, and the completion unit queues eight more event requests behind it, so the interface document's loss rule must count both queues | same |
-| Remote fetch-and-add | specified (`doc/spec/fetch_add.rst`, the interface document's Fetch-and-add section), model-checked (`make model-fetch-add`, 1.2 to 5.8 million states, eleven rules each shown necessary), not built | such work-queue entries complete with `QUEUE_ERROR`; the estimate of 1,116 and 1,212 LUTs is above the 720-LUT growth limit, about 730 with four reductions (`runs/fetch_add_size.md`) | `runs/fetch_add_model.md` |
+| Engine out of context at 67 MHz | service 61.86 MHz (seed 4), 57.0 and 58.0 MHz (seeds 3 and 2); the compute engine alone did not route at b868540 | the host channel writer (staging RAM 74 columns from its logic) and matcher paths; the engine alone is placed without the block-RAM plan of the chip; `clk_engine` of the committed compute seed is 50.4 MHz, with its worst path from the send-state RAM to a work-memory RAM address | `make ooc-engine` (`runs/engine_ooc.md`) |
+| Link-event FIFO filled and overflowed at the top level (R68) | `event_fifo` held none of 12 events while the event writer was held | one memory reset does not hold the writer long enough, and the completion unit queues eight more event requests behind it, so the interface document's loss rule must count both queues | `runs/top_cases.md` |
+| Remote fetch-and-add | specified (`doc/spec/fetch_add.rst`, the interface document's Fetch-and-add section, marked not built), model-checked (`make model-fetch-add`), not built | such work-queue entries complete with `QUEUE_ERROR`; the estimate of 1,116 and 1,212 LUTs is above the 720-LUT growth limit, about 730 with four reductions (`runs/fetch_add_size.md`) | `runs/fetch_add_model.md` |
 
 ### Planted faults and known misses
 
@@ -145,7 +151,7 @@ Row 16 (the send status of an aborted or failed service send) survives `service_
 - The receive channel takes one message at a time and was busy 90.5 to 91.6 of the 92.8 cycles a message allows in the release 1.0 chip rate run. An aligned send over 3 KB in the service image now waits for buffer room instead of starting early; its rate effect was not measured apart from the chip rate run's 256-byte messages.
 - The chip rate run loads send payloads and buffer fills straight into the SDRAM models, shortens the SDRAM power-up and never writes `CQ_CONSUMER`; it runs one seed and one window per image. Its host reads completions 64 at a time every 118 us and keeps 192 sends and 192 receives ahead per port, and these values suit this rate. The host-line margin is about one point, and the window-close rule can fail a run whose window opens at a receive-buffer peak.
 - The reference model gives send completions no tag or source, writes zero where the RTL writes the receive's tag, source and port in `QUEUE_ERROR` and `LIST_FULL` receive completions (the interface document leaves those fields open), and has no ECC, memory errors, event queue or drop counts; the top-level testbench fills these in.
-- The pending-overflow cancel is covered by the engine testbench only: at the top level the completion writer takes the event within a few cycles, and a host write cannot meet it. `reset_reads` relies on the SDRAM model keeping its contents across a memory reset, and `reset_traffic` stretches the power-up wait by forcing the controller's counter from the testbench. The `service` case and the four-state run were not rerun with the new top-level testbench before the release run. `service_abort_late` cuts the fourth read with a fixed 8 us delay inside a window about 2.5 us wide; it checks which read was open, so a shift makes it fail rather than pass without the abort.
+- The pending-overflow cancel is covered by the engine testbench only: at the top level the completion writer takes the event within a few cycles, and a host write cannot meet it. `reset_reads` relies on the SDRAM model keeping its contents across a memory reset, and `reset_traffic` stretches the power-up wait by forcing the controller's counter from the testbench. The long two-node cases of release 1.1 (`make test-top-long`) and the planted faults of the long cases (`make test-top-faults`) were not rerun at release 1.2; the long defect cases ran alone. `service_abort_late` cuts the fourth read with a fixed 8 us delay inside a window about 2.5 us wide; it checks which read was open, so a shift makes it fail rather than pass without the abort.
 - The engine out of context is placed without the chip's block-RAM plan, so its figures are pessimistic for the chip but are the only engine figures at 67 MHz.
 - The interface document states, where requests meet on one address or resource, the outcome read from the RTL, and many of those outcomes have no test (listed in its races section). A completion already handed to memory can land after a `CQ_SIZE` or `CQ_BASE` write.
 - Line coverage merges every instance and both images and does not judge `?:` arms or empty `else` arms; the uncovered points are listed by unit in `runs/coverage.md`.
