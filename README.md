@@ -75,7 +75,7 @@ Release 1.2 mends nine defects found at the pins and in the flow (`runs/pin_defe
 The commits after 47b0273 change documents, run records, pictures and the README only.
 Release 1.1 (7948252, `runs/release_1.1.md`) and 1.0 (2639deb, `runs/release_1.0.md`) are kept for comparison.
 Figures come from the runs named beside them, and each run record in `runs/` gives its commit.
-`.ci/run` on a clean clone of 46fb264 with CI=true and an empty HOME passed 50 of 50 checks in 20 min 25 s on this 15-core machine, with the release run beside it and no known miss; the later commits change documents, run records and pictures only.
+`.ci/run` on a clean clone of f425457 with CI=true and an empty HOME passed 50 of 50 checks in 19 min 8 s on this 15-core machine, with no known miss (and in 20 min 25 s at 46fb264, with the release run beside it); the later commits change the README only.
 
 ### Met
 
