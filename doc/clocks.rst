@@ -241,7 +241,8 @@ Sources
 Request path
 ~~~~~~~~~~~~
 
-The clock unit forms the chip reset request from the board pin and the three lock outputs, and every domain or chip reset synchronizer takes its request from a copy of its own on ``clk_reference`` (16 in all).
+The clock unit forms the chip reset request from the board pin and the three lock outputs, and every domain or chip reset synchronizer takes its request from a copy of its own on ``clk_reference``.
+The host synchronizer takes a second copy, of its soft-reset hold, which enters through a two-flop synchronizer so that a soft host reset asserts on a ``clk_engine`` edge.
 The copies, the outputs of the clock unit and the local synchronizers of the SDRAM controllers are described in the Reset controller part of the specification's shell section.
 The release of each copy is bounded by the ``clk_reference`` rows of the crossing table.
 The retrain and hold resets of a link port are registers on ``clk_engine`` inside the physical layer, and ``chip_reset_engine`` feeds the chip-reset synchronizers of the link ports and of the Ethernet receive side, so those releases are bounded by the ``clk_engine`` rows.

@@ -1816,7 +1816,7 @@ In each case the ports in front of a domain in reset accept nothing, and the fir
    * - 1
      - ``host``
      - Every request gets ``UNSYNCED`` until a ``SYNC``. The host block is cleared, so the port address returns to 02:57:4E:49:43:00, ``PHY_RESET`` is released and the counters are zero.
-     - A request already passed to the engine finishes there, and its response is lost. An open register access finishes.
+     - A request already passed to the engine finishes there, and its response is lost. An open register access finishes once. A register access or request beat that was not yet handed over is not started.
      - sends ``SYNC``
    * - 2
      - ``memory``

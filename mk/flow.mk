@@ -264,13 +264,13 @@ test-infra: test-infra-negative
 	  grep passed $(INFRA_TB)/pulse_$$3.log; \
 	done
 	iverilog -g2012 -o $(INFRA_TB)/clock_reset.vvp rtl/common/nic_pkg.sv rtl/common/reset_sync.sv \
-	  rtl/common/sync_level.sv rtl/common/cdc_handshake.sv rtl/shell/clock_reset.sv tb/primitives/EHXPLLL.sv \
+	  rtl/common/reset_in_step.sv rtl/common/sync_level.sv rtl/common/cdc_handshake.sv rtl/shell/clock_reset.sv tb/primitives/EHXPLLL.sv \
 	  tb/common/clock_reset_tb.sv
 	vvp -n $(INFRA_TB)/clock_reset.vvp > $(INFRA_TB)/clock_reset.log || { tail -20 $(INFRA_TB)/clock_reset.log; exit 1; }
 	grep passed $(INFRA_TB)/clock_reset.log
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module clock_reset_tb \
 	  --Mdir $(INFRA_TB)/clock_reset_verilator -o clock_reset_tb rtl/common/nic_pkg.sv \
-	  rtl/common/reset_sync.sv rtl/common/sync_level.sv rtl/common/cdc_handshake.sv rtl/shell/clock_reset.sv \
+	  rtl/common/reset_sync.sv rtl/common/reset_in_step.sv rtl/common/sync_level.sv rtl/common/cdc_handshake.sv rtl/shell/clock_reset.sv \
 	  tb/primitives/EHXPLLL.sv tb/common/clock_reset_tb.sv > $(INFRA_TB)/clock_reset_build.log 2>&1
 	$(INFRA_TB)/clock_reset_verilator/clock_reset_tb > $(INFRA_TB)/clock_reset_verilator.log \
 	  || { tail -20 $(INFRA_TB)/clock_reset_verilator.log; exit 1; }

@@ -4,6 +4,7 @@ rtl/shell/host/host_pkg.sv
 rtl/shell/sdram/sdram_pkg.sv
 rtl/common/crc32_d16.sv
 rtl/common/reset_sync.sv
+rtl/common/reset_in_step.sv
 rtl/common/sync_level.sv
 rtl/common/sync_pulse.sv
 rtl/common/cdc_handshake.sv

@@ -164,7 +164,7 @@ The port reports it on ``ethernet_rx_in_reset`` and reports a running receive cl
    * - Domain
      - Effect in the host port
    * - ``host``
-     - Executor, ring, slots, registers and counters are cleared. The engine channel, the register bus master, the register interconnect and the acknowledge of block 0x2000 are reset by the board only. They finish a request that is being sent to the engine with beats whose byte enables are all clear, take and drop its response, and finish an open register access once, so the engine and the units never see a half request or one access twice. The synchronized flag clears the interconnect's cut-off marks.
+     - Executor, ring, slots, registers and counters are cleared. The engine channel, the register bus master, the register interconnect and the acknowledge of block 0x2000 are reset by the board only. They finish a request that is being sent to the engine with beats whose byte enables are all clear, take and drop its response, and finish an open register access once, so the engine and the units never see a half request or one access twice. A soft host reset asserts on a ``clk_engine`` edge, and ``host_in_reset`` is ``reset_host`` itself, so in the cycle in which the executor's flops clear the master, the engine channel and the host sides of the two crossing FIFOs already refuse new work and take no part of an access, a request beat or a FIFO entry. The same flag clears the interconnect's cut-off marks.
    * - ``engine``
      - Memory, doorbell and engine-register requests are answered ``BUSY``. A request in flight is abandoned at once and answered ``BUSY``.
    * - ``memory``
@@ -196,10 +196,6 @@ Host port crossings
      - ``clk_engine``
      - ``sync_level``
      - receive domain out of reset, receive clock divided by 16
-   * - ``reset_host`` (asynchronous assertion)
-     - ``clk_engine``
-     - ``sync_level``
-     - host domain in reset (``host_in_reset``), for the engine channel, the register block and the interconnect's cut-off marks
    * - ``mdio_in`` pin
      - ``clk_engine``
      - ``sync_level``

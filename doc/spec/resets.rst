@@ -18,7 +18,7 @@ In every case the ports in front of the domain hold ``ready`` low until the doma
    * - ``host``
      - MAC-side protocol state, expected sequence number, status cache, the interconnect's cut-off marks
      - units see no new register access; the engine sees no new host requests
-     - a request being executed finishes in the engine, and its response is dropped; an open register access finishes once, because the register bus master and the interconnect are reset by the board only, and its answer is dropped; every request after release gets ``UNSYNCED`` until a ``SYNC`` arrives
+     - a request being executed finishes in the engine, and its response is dropped; an open register access finishes once, because the register bus master and the interconnect are reset by the board only, and its answer is dropped; an access or request beat that the executor had not handed over before the reset is not started, because the soft reset asserts on a ``clk_engine`` edge and the master and the engine channel refuse new work while ``host_in_reset`` is high; every request after release gets ``UNSYNCED`` until a ``SYNC`` arrives
    * - ``memory``
      - both SDRAM controllers, their request queues and open rows; the SDRAM contents are kept only if the reset is shorter than the refresh interval (they are not guaranteed)
      - write requests in the crossing FIFOs are acknowledged with ``memory_write_failed``, and read requests end with ``memory_read_failed``; a ``MEMORY_RESET`` event is raised

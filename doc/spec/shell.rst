@@ -138,6 +138,9 @@ Reset controller
 The board reset pin (``reset_button_n``, active low) and PLL lock are the chip reset sources.
 The button resets the PLLs directly, and a loss of lock on any of the three PLLs asserts the chip reset request.
 Each domain reset is that request ORed with the domain's soft-reset hold, asserted asynchronously and released through a ``reset_sync`` on the domain's clock.
+The host domain is the exception.
+Its chip request asserts ``reset_host`` asynchronously, but its soft-reset hold enters a ``reset_in_step`` through the D input of a two-flop synchronizer, so a soft host reset asserts and releases on ``clk_engine`` edges.
+The board-reset logic that takes work from the host executor reads ``reset_host`` as the flag ``host_in_reset`` and refuses new work in the cycle in which the executor's flops clear, which a reset that asserts between two edges would not allow.
 Domains whose clock lives in another unit receive the asynchronous request and synchronize it themselves.
 
 .. list-table:: Reset outputs of ``clock_reset``
@@ -173,7 +176,8 @@ Domains whose clock lives in another unit receive the asynchronous request and s
 
 Every synchronizer takes its request from a copy of its own on the reference clock.
 A copy is two flops, set asynchronously by the domain's request and cleared on two reference edges after it falls, so a reset still asserts at once, and its release is a timed path from the copy to the synchronizer.
-The 17 copies are kept apart in synthesis, and the placer puts each beside its synchronizer, because one request net that reaches across the die took 9.0 to 13.7 ns and missed the crossing bound of one destination period (``runs/pnr_2971c2f.md``).
+The host synchronizer takes two copies, one of the chip request for its asynchronous set and one of its soft-reset hold for its D input.
+The 18 copies are kept apart in synthesis, and the placer puts each beside its synchronizer, because one request net that reaches across the die took 9.0 to 13.7 ns and missed the crossing bound of one destination period (``runs/pnr_2971c2f.md``).
 The SDRAM channels take their memory and chip-memory requests as copies and synchronize them in the channel, so no memory-domain root crosses the die.
 
 The synchronizers in ``clock_reset`` are the roots of a reset tree.
@@ -271,7 +275,9 @@ The request towards a block is registered and falls in the cycle in which the bl
 The response is registered towards the master, and the master's request is ignored for one cycle after its acknowledge.
 An access therefore takes the block's own latency plus two cycles.
 The interconnect is reset by ``chip_reset_engine``, as is the register bus master in the host port, so an access that is open when the host domain resets is answered once and never forwarded again.
-A host-domain reset clears only the cut-off marks below, through the host port's synchronized flag ``host_in_reset``, and no interconnect flop is cleared asynchronously while the master or a block samples it.
+A host-domain reset clears only the cut-off marks below, through the flag ``host_in_reset``, and no interconnect flop is cleared asynchronously while the master or a block samples it.
+The master takes a new access from the host executor only while ``host_in_reset`` is low.
+A soft host reset asserts on a ``clk_engine`` edge, so in the cycle in which the executor's flops clear the master already sees the flag and takes none of the access, and an access taken on an earlier edge is taken whole.
 
 A counter bounds the wait for an acknowledge at 32,768 ``clk_engine`` cycles (``TIMEOUT_CYCLES``) of request at the block.
 An acknowledge in the last of them is still taken, and otherwise the interconnect answers the master in the next cycle with ``master_error`` and ``master_busy`` both high.
@@ -316,7 +322,8 @@ Shell-engine boundary
 Every boundary signal passes a register in the shell.
 Each stream goes through a two-entry slice with registered ``valid``, data and ``ready``, which keeps full throughput and adds one cycle.
 The slices of the SDRAM write and read request streams hold ``ready`` low while ``memory_in_reset`` is high, so the engine cannot place a request into the shell while the memory domain is in reset.
-The host stream slices are reset by ``reset_engine`` or ``reset_host``, and all other boundary registers by ``reset_engine``.
+Every boundary register is reset by ``reset_engine``.
+The host stream slices are not reset by ``reset_host``, because the engine takes request beats from them while the host domain resets, and a request being executed is finished whole (see `Reset behaviour`_).
 The boundary copy of ``memory_in_reset`` resets to 1.
 
 The engine register bus is the exception to one register per direction.

@@ -9,7 +9,7 @@ module clock_reset (
   output logic [1:0]  clk_link_edge,
 
   output logic        reset_engine,                 // clk_engine
-  output logic        reset_host,                   // clk_engine
+  output logic        reset_host,                   // clk_engine, soft reset on an edge
   output logic [1:0]  reset_request_memory,         // asynchronous, one per SDRAM channel
   output logic        reset_ethernet_tx,            // clk_memory
   output logic        reset_request_ethernet_rx,    // asynchronous
@@ -184,7 +184,7 @@ module clock_reset (
   // copies are kept apart so that each is placed beside its synchronizer,
   // because one request net across the die misses the crossing bound of the
   // release.
-  localparam int COPIES = 17;
+  localparam int COPIES = 18;
   localparam int COPY_ENGINE        = 0;
   localparam int COPY_HOST          = 1;
   localparam int COPY_ETHERNET_TX   = 2;
@@ -202,17 +202,19 @@ module clock_reset (
   localparam int COPY_CHIP_MEMORY_A = 14;
   localparam int COPY_CHIP_MEMORY_B = 15;
   localparam int COPY_CHIP_ETHERNET_RX = 16;
+  localparam int COPY_HOST_SOFT     = 17;
 
   logic [COPIES-1:0] copy_source;
   logic [COPIES-1:0] request_copy;
 
   assign copy_source = {
+    soft_hold[RESET_HOST],
     {5{chip_reset_request}},
     domain_request[RESET_LINK1_LOCAL],    domain_request[RESET_LINK1_RX],
     domain_request[RESET_LINK0_LOCAL],    domain_request[RESET_LINK0_RX],
     {4{domain_request[RESET_MEMORY]}},
     domain_request[RESET_ETHERNET_RX],    domain_request[RESET_ETHERNET_TX],
-    domain_request[RESET_HOST],           domain_request[RESET_ENGINE]
+    chip_reset_request,                   domain_request[RESET_ENGINE]
   };
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
@@ -231,8 +233,15 @@ module clock_reset (
   reset_sync engine_chip_sync       (.clk(clk_engine), .reset_in(request_copy[COPY_CHIP_ENGINE]), .reset_out(chip_reset_engine));
   reset_sync memory_chip_sync       (.clk(clk_memory), .reset_in(request_copy[COPY_CHIP_MEMORY]), .reset_out(chip_reset_memory));
   reset_sync engine_reset_sync      (.clk(clk_engine), .reset_in(request_copy[COPY_ENGINE]),      .reset_out(reset_engine));
-  reset_sync host_reset_sync        (.clk(clk_engine), .reset_in(request_copy[COPY_HOST]),        .reset_out(reset_host));
   reset_sync ethernet_tx_reset_sync (.clk(clk_memory), .reset_in(request_copy[COPY_ETHERNET_TX]), .reset_out(reset_ethernet_tx));
+
+  // A soft host reset asserts on a clk_engine edge, so that the board-reset
+  // logic that takes work from the host domain can refuse it in that cycle
+  // while the host flops clear.
+  reset_in_step host_reset_sync (
+    .clk(clk_engine), .chip_reset_in(request_copy[COPY_HOST]), .request_in(request_copy[COPY_HOST_SOFT]),
+    .reset_out(reset_host)
+  );
 
   assign reset_request_memory        = {request_copy[COPY_MEMORY_B], request_copy[COPY_MEMORY_A]};
   assign chip_reset_request_memory   = {request_copy[COPY_CHIP_MEMORY_B], request_copy[COPY_CHIP_MEMORY_A]};

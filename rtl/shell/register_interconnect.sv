@@ -7,7 +7,7 @@ module register_interconnect #(
   // Reset with the master by the board only, so that an open access finishes
   // once across a host-domain reset.
   input  logic                          chip_reset_engine,
-  input  logic                          host_in_reset,      // synchronized domain flag
+  input  logic                          host_in_reset,      // reset_host, asserted on a clock edge
 
   input  logic                          master_request,
   input  logic                          master_write,

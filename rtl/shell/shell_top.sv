@@ -333,10 +333,6 @@ module shell_top (
   // BOUNDARY REGISTERS
   // Every stream crosses in a two-entry slice with registered ready. A slice
   // in front of a unit that is in reset holds its ready low.
-  logic host_boundary_reset;
-
-  assign host_boundary_reset = reset_engine || reset_host;
-
   for (genvar port = 0; port < 2; port++) begin : link_boundary
     boundary_slice #(.WIDTH(67)) receive (
       .clk(clk_engine), .reset(reset_engine), .hold(1'b0),
@@ -374,7 +370,7 @@ module shell_top (
   end
 
   boundary_slice #(.WIDTH(73)) host_request_boundary (
-    .clk(clk_engine), .reset(host_boundary_reset), .hold(1'b0),
+    .clk(clk_engine), .reset(reset_engine), .hold(1'b0),
     .input_valid(unit_request_valid), .input_ready(unit_request_ready),
     .input_data({unit_request_data, unit_request_keep, unit_request_last}),
     .output_valid(host_request_valid), .output_ready(host_request_ready),
@@ -382,7 +378,7 @@ module shell_top (
   );
 
   boundary_slice #(.WIDTH(65)) host_response_boundary (
-    .clk(clk_engine), .reset(host_boundary_reset), .hold(1'b0),
+    .clk(clk_engine), .reset(reset_engine), .hold(1'b0),
     .input_valid(host_response_valid), .input_ready(host_response_ready),
     .input_data({host_response_data, host_response_last}),
     .output_valid(unit_response_valid), .output_ready(unit_response_ready),
@@ -440,8 +436,8 @@ module shell_top (
   // led[3] stretches every host request beat and register access to 84 ms.
   logic [21:0] activity_count;
 
-  always_ff @(posedge clk_engine or posedge reset_host) begin
-    if (reset_host)                                          activity_count <= '0;
+  always_ff @(posedge clk_engine or posedge chip_reset_engine) begin
+    if (chip_reset_engine)                                   activity_count <= '0;
     else if ((unit_request_valid && unit_request_ready) || master_request) activity_count <= '1;
     else if (activity_count != '0)                           activity_count <= activity_count - 22'd1;
   end

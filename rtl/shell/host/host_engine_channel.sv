@@ -4,8 +4,8 @@ module host_engine_channel (
   // Reset by the board only, so that a host-domain reset never leaves a
   // request half sent or a response or acknowledge unclaimed.
   input  logic        chip_reset,
-  input  logic        host_in_reset,          // synchronized domain flags
-  input  logic        engine_in_reset,
+  input  logic        host_in_reset,          // reset_host, asserted on a clock edge
+  input  logic        engine_in_reset,        // synchronized domain flag
 
   // executor side
   input  logic        request_valid,
@@ -143,7 +143,7 @@ module host_engine_channel (
       command_busy      <= 1'b0;
     end else begin
       command_done <= 1'b0;
-      if (!master_request && command_valid) begin
+      if (!master_request && command_valid && !host_in_reset) begin
         master_request    <= 1'b1;
         master_write      <= command_write;
         master_address    <= command_address;

@@ -92,24 +92,23 @@ module host_port (
   logic       rx_toggle;
   logic       rx_toggle_seen;
   logic [6:0] rx_silence;
-  logic       host_reset_seen;
 
   always_ff @(posedge clk_ethernet_rx or posedge chip_reset_ethernet_rx) begin
     if (chip_reset_ethernet_rx) rx_divider <= '0;
     else                        rx_divider <= rx_divider + 4'd1;
   end
 
-  sync_level #(.WIDTH(3)) u_status_sync (
+  sync_level #(.WIDTH(2)) u_status_sync (
     .clk       (clk_engine),
     .reset     (chip_reset_engine),
-    .level_in  ({!reset_ethernet_rx, rx_divider[3], reset_host}),
-    .level_out ({rx_running, rx_toggle, host_reset_seen})
+    .level_in  ({!reset_ethernet_rx, rx_divider[3]}),
+    .level_out ({rx_running, rx_toggle})
   );
 
-  // The host flag rises two cycles after reset_host, on a clock edge, and
-  // falls with its synchronous release, so that a register access in the
-  // first cycle out of reset is served.
-  assign host_in_reset = host_reset_seen && reset_host;
+  // A soft host reset asserts on a clk_engine edge, so the flag is the reset
+  // itself. The board-reset logic reads it to refuse work from the executor
+  // in the cycle in which the executor's flops clear.
+  assign host_in_reset = reset_host;
 
   // The divided clock toggles every 8 receive cycles, so 127 engine cycles
   // without a toggle mean that the PHY has stopped its clock.
@@ -147,6 +146,8 @@ module host_port (
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
+  // The host reset does not clear the pointers of the crossing FIFOs, so no
+  // entry is taken or written while host_in_reset is high.
   cdc_fifo #(.WIDTH(RECEIVE_ENTRY_BITS), .DEPTH_LOG2(4)) u_rx_crossing (
     .write_clk        (clk_ethernet_rx),
     .write_reset      (reset_rx_crossing),
@@ -160,7 +161,7 @@ module host_port (
     .read_reset       (reset_host),
     .read_chip_reset  (chip_reset_engine),
     .read_valid       (rx_read_valid),
-    .read_ready       (rx_read_ready),
+    .read_ready       (rx_read_ready && !host_in_reset),
     .read_data        (rx_read_data),
     .read_up          (rx_read_up)
   );
@@ -401,7 +402,7 @@ module host_port (
     .write_clk        (clk_engine),
     .write_reset      (reset_host),
     .write_chip_reset (chip_reset_engine),
-    .write_valid      (tx_write_valid),
+    .write_valid      (tx_write_valid && !host_in_reset),
     .write_ready      (tx_write_ready),
     .write_data       (tx_write_data),
     .write_dropped    (),
