@@ -3,7 +3,7 @@ module host_registers (
   input  logic        clk,                    // clk_engine
   input  logic        reset,                  // host domain
   input  logic        chip_reset,
-  input  logic        in_reset,               // reset, synchronized as a level
+  input  logic        in_reset,               // reset_host, asserted on a clock edge
 
   input  logic        register_request,
   input  logic        register_write,
