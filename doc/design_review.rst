@@ -459,3 +459,8 @@ Rows R1 to R13 come from the first review of the architecture, R14 to R19 from a
      - M
      - The Makefile defines each image's committed seed once, and it is the flow's default seed and the release's committed seed.
      - ``make check-committed-seeds`` (in CI) and its negative with a fixed seed.
+   * - R90
+     - A soft host-domain reset asserted between two ``clk_engine`` edges and cleared the host executor's flops while the register bus master and the engine request channel, which are reset by the board only, went on loading from them. A reset whose spread straddled an edge could start a register write at an address or with data that no request named (0x4100 with some bits cleared is 0x4000 or 0x0100), or send a request beat with its data partly cleared. The host stream slices, reset by the host domain too, could likewise hand the engine a half-cleared beat.
+     - H
+     - A soft host reset asserts on a ``clk_engine`` edge (``reset_in_step``), and ``host_in_reset`` is ``reset_host`` itself. The master, the engine channel and the host sides of the two crossing FIFOs take nothing from the host domain while it is high, and the host stream slices and the activity LED are no longer reset by it.
+     - ``make check-reset-crossings`` (in CI) on the netlist of both images, with ``make check-reset-crossings-before`` on the netlist before the mend and ``make test-reset-crossings-negative``.
