@@ -139,6 +139,41 @@ for net, flops in shared.items():
 if settled != unsettled:
     sys.exit(f"boundary_flops: no shell net holds {' '.join(sorted(unsettled - settled)[:3])}")
 
+# CONSTANT DATA
+# The packer pairs each of its two constant cells with the first flop in
+# netlist order that takes that constant on DI, and the engine changes that
+# order between the images. A shell flop so paired in one image needs the LUT
+# site beside it, which the frozen placement may give to another shell cell.
+# Every shell flop with a constant on DI therefore gets a constant LUT of its
+# own, a shell cell that the packer pairs with it in both images.
+next_bit = 2 + max((bit for module in modules.values() for net in module.get("netnames", {}).values()
+                    for bit in net["bits"] if not isinstance(bit, str)), default=0)
+moved["constant"] = 0
+
+
+def constant_luts(module_name):
+    global next_bit
+    module = modules[module_name]
+    added = {}
+    for cell_name, cell in module["cells"].items():
+        if cell["type"] == "TRELLIS_FF" and isinstance(cell["connections"].get("DI", [0])[0], str):
+            value = cell["connections"]["DI"][0]
+            if value not in ("0", "1"):
+                sys.exit(f"boundary_flops: {module_name} {cell_name} takes {value!r} on DI")
+            added[cell_name + "$constant"] = {
+                "hide_name": 0, "type": "LUT4", "parameters": {"INIT": value * 16}, "attributes": {},
+                "port_directions": {"Z": "output"}, "connections": {"Z": [next_bit]}}
+            cell["connections"]["DI"] = [next_bit]
+            next_bit += 1
+            moved["constant"] += 1
+        child = modules.get(cell["type"])
+        if child is not None and child.get("cells") and not int(str(child.get("attributes", {}).get("blackbox", "0")), 2):
+            constant_luts(cell["type"])
+    module["cells"].update(added)
+
+
+constant_luts(shell_cell["type"])
+
 # ENGINE SIDE
 # Engine flops fed straight from a shell output.
 shell_outputs = set()
@@ -155,4 +190,4 @@ for cell in top["cells"].values():
 with open(output, "w") as handle:
     json.dump(design, handle)
 print(f"boundary_flops: {moved['shell']} shell and {moved['engine']} engine flops fed across the boundary and "
-      f"{moved['shared']} flops on shared data take their data on M")
+      f"{moved['shared']} flops on shared data take their data on M, {moved['constant']} shell flops take a constant LUT")
