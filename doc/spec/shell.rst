@@ -677,8 +677,9 @@ Place and route therefore read ``nic_top_pnr.json``, in which ``scripts/boundary
 ``make paired-flops`` writes that list (``scripts/paired_flops.py``) by packing both images without it and naming the shell flops that are paired in one image only. With the flat shell of release 1.0 these were 24 of 14,206, with the kept units of release 1.1 none of 14,234, and at release 1.2 66 of 14,248, all in link port 1.
 Moving every flop on shared data to M (1,977 flops) made the nextpnr packer crash, so only the flops whose pairing really differs are moved, and ``scripts/floorplan.py`` stops with a message when a locked flop's LUT is not in its slice half.
 Simulation and the netlist smoke test read ``nic_top.json``, because the yosys cell model takes a flop's data on DI only.
-Flops fed by a constant are left to the packer, which stops on a constant M.
-The packer has one constant cell for 0 and one for 1, and pairs each with one flop through DI, chosen by netlist order, so the flop differs between the images (compute: channel A's memory-reset synchronizer and a link 0 FIFO flop; service: a channel A byte-lane reset flop and an engine flop).
-The pair is one cluster whose root is the constant cell. With the flop locked and the root free, nextpnr moved the locked flop with its root (channel A's command reset flop and link 0's lost-lock flag in the release 1.0 run, a byte-lane reset flop in the first release 1.1 run), and the annealing refinement stopped on an assertion (``slot == nullptr``) on four of six compute seeds.
-``scripts/floorplan.py`` therefore binds a constant cell that the packer paired with a locked shell flop to the LUT site of that flop's slice half, and stops if the site is taken.
+A flop fed by a constant cannot take M, because the packer stops on a constant M.
+Each shell flop fed by a constant therefore gets a LUT of its own in ``nic_top_pnr.json`` and ``nic_top_free.json`` (named after the flop with ``$constant``, INIT all zeros or all ones), which the packer pairs with it in both images and the frozen placement lists with the shell (84 flops).
+The packer's own constant cells, one for 0 and one for 1, are each paired with one flop chosen by netlist order, which differs between the images, and with these LUTs that flop is always an engine flop.
+A constant cell and its flop form one cluster whose root is the constant cell, and nextpnr 0.11 moves a locked flop with a free root and can stop on an assertion (``slot == nullptr``) in the annealing refinement.
+``scripts/floorplan.py`` therefore still binds a constant cell that the packer paired with a locked shell flop to the LUT site of that flop's slice half, and stops if the site is taken.
 The two flops of release 1.0 also take their data from logic now (the command reset takes ``reset_memory``, which is already low when the flop's preset releases, and the lost-lock flag is written as a function of itself), with the same behaviour.
