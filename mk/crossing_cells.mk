@@ -9,13 +9,16 @@ CROSSING_CELLS_SOURCES := $(shell cat $(CROSSING_CELLS_LISTS) 2>/dev/null)
 
 # Flop-level netlist of the chip top, flattened before techmap. slang keeps the
 # hierarchy until flatten, so every instance path keeps its module name.
+# The reset-crossing check reads the same file and CI runs both checks at
+# once, so the netlist is written under a name of its own and then renamed.
 $(CROSSING_CELLS)/%/nic_top.json: $(CROSSING_CELLS_LISTS) $(CROSSING_CELLS_SOURCES) | check-file-lists
 	@case "$*" in compute|service) ;; *) echo "no variant $*"; exit 1 ;; esac
 	mkdir -p $(@D)
-	yosys -q -l $(@D)/netlist.log -p "$(FLOW_READ_CELLS) --keep-hierarchy $(FLOW_DEFINE_$*) \
+	yosys -q -l $(@D)/netlist.$$$$.log -p "$(FLOW_READ_CELLS) --keep-hierarchy $(FLOW_DEFINE_$*) \
 	  -f syn/files_shell.f -f syn/files_engine.f -f syn/files_top.f --top nic_top; \
 	  setattr -mod -unset keep_hierarchy; hierarchy -top nic_top -purge_lib; \
-	  proc; flatten; opt_clean; memory -nomap; opt_clean; write_json $@"
+	  proc; flatten; opt_clean; memory -nomap; opt_clean; write_json $@.$$$$" \
+	  && mv $(@D)/netlist.$$$$.log $(@D)/netlist.log && mv $@.$$$$ $@
 
 check-crossing-cells: $(CROSSING_CELLS)/compute/nic_top.json $(CROSSING_CELLS)/service/nic_top.json
 	status=0; for variant in compute service; do \
