@@ -464,6 +464,79 @@ Note the limits of the check:
 * ``sync_pulse`` has no row because the chip uses none, so a new use fails until a row is added.
 * Unclocked primitive inputs (PLL reset and standby, CLKDIVF reset and ALIGNWD, ECLKSYNCB stop) and output pins are not checked.
 
+Reset crossings
+^^^^^^^^^^^^^^^
+
+A domain reset clears the flops of its domain while flops on the same clock that the board resets alone keep loading, so a board-reset flop that takes data from the domain can capture a value that is partly cleared.
+``make check-reset-crossings`` looks for every such hand-off, bit by bit, in the flop-level netlist of both images that ``make check-crossing-cells`` reads.
+
+The reset net of a flop bit is its asynchronous reset, set or load input.
+Its causes are found by walking the net's combinational fan-in back to flop bits, ports and primitive outputs:
+
+* A port or primitive output (``reset_button_n``, PLL ``LOCK``) is an asynchronous cause.
+* A flop bit contributes the causes of its own reset net. It is also a cause itself, in step with its clock, unless it can only rise asynchronously.
+* A flop bit can only rise asynchronously when its data cone holds only constant 0 and flop bits that can only rise asynchronously and whose causes are all causes of its reset net. The stages of ``reset_sync`` and the request copies in ``clock_reset`` are of this kind. The check computes the set as a fixed point.
+* A cause in step with a clock other than the destination's is asynchronous to the destination.
+
+A reset crossing is a destination flop bit that has a reset net, a source flop bit on the same clock in the combinational fan-in of the destination's data or enable input, and a cause of the source's reset that is not a cause of the destination's.
+Sources on another clock are left to ``make check-crossing-cells``, and destinations without a reset are not checked (the log gives how many register pairs that leaves out).
+
+A crossing whose cause is in step with the destination's clock is guarded when the destination's next-state input no longer depends on the source once the cause is set to the value that asserts the source's reset and the constants are propagated through the destination's fan-in.
+The script evaluates the bitwise, logic, reduction, equality and multiplexer cells and shifts by a constant amount.
+Arithmetic and comparisons are not evaluated and keep every dependency, and a cell type that the script does not know fails the check.
+Every other crossing is unguarded, and no guard can help against an asynchronous cause.
+The register bus master and the request channel of the host port are guarded in this way, because ``reset_host`` asserts on a ``clk_engine`` edge and both refuse work from the executor while ``host_in_reset`` is high.
+
+``constraints/reset_crossings.csv`` sets the scope and the waivers.
+Patterns are Python regular expressions matched against whole register paths of the flattened netlist (``shell.host.u_executor.state``).
+
+.. list-table:: Rows of the reset-crossing table
+   :header-rows: 1
+
+   * - Kind
+     - Pattern
+     - Destination
+     - Effect
+   * - ``domain``
+     - a flop of the domain
+     - empty
+     - its reset causes that the board flop lacks form the scope
+   * - ``board``
+     - a flop on the board reset, exactly one row
+     - empty
+     - its reset causes are left out of the scope
+   * - ``waiver``
+     - source register
+     - destination register
+     - an unguarded crossing in scope passes, for the reason given
+
+The domain row names the executor's ``state`` and the board row the master's ``master_request``, so the scope is the host reset (``host_reset_sync.reset_out``).
+An unguarded crossing of a cause in scope fails unless a waiver matches it.
+A waiver that matches no unguarded crossing fails as stale, and a domain or board pattern that matches no flop, or flops with different causes, fails.
+Crossings of other causes (the engine, memory, Ethernet and link resets, and PLL lock into flops on the board reset alone) are counted per cause in the log and do not fail.
+The log has one line per crossing group (source register, destination register and cause) in scope, marked ``ok guarded``, ``ok waived`` or ``FAIL unguarded``, and a summary line.
+
+The two host crossing FIFOs are waived on their host sides, the read side of ``u_rx_crossing`` and the write side of ``u_tx_crossing``.
+There the host reset sets the low state bit and clears the up flag, while the high state bit, the step flops and the pointers take ``chip_reset_engine`` only (see `Crossing cells`_).
+The check shows that the state bit and the up flag are the only unguarded sources of those sides, and that the hand-offs from the frame store and the response sender are guarded, because the port gates ``read_ready`` and ``write_valid`` with ``host_in_reset``.
+That a late capture of the state bit or up flag is harmless rests on this argument:
+
+* Whatever the high bit captures, the side ends in STOP or FLUSH. A step that fires early leads from STOP to FLUSH, which still waits for the far side to flush before CLEAR.
+* The step flops, the full flag and the last-fetch flag are formed again in every cycle.
+* The pointer that the far side reads changes in that cycle only through a take or an accept, which is guarded, or through the clear on entry to CLEAR. A late capture can start that clear only from CLEAR, where the pointer is already zero.
+* The fetch pointers and the fetched-entry flag of the read side can take a mixed step. They act only through a fetch and ``read_valid``, which the up flag holds low while the side is stopped, and they are cleared on entry to CLEAR before the side runs again.
+
+``make test-reset-crossings-negative`` runs the check on a small design (``tests/cases/reset_crossings_bad.sv``) and must see an asynchronous-cause crossing fail, an in-step crossing pass with its reset flag as guard and through a ``case``, the same without the guard and with the guard inverted fail, a waived crossing pass, a stale waiver, a missing netlist, three malformed tables, a board pattern that matches no flop and an unknown cell type.
+It also plants a register bus master that loads a new access without looking at ``host_in_reset`` in a copy of the compute image, and the check must report the executor's ``state`` feeding ``master_request`` as unguarded.
+``make check-reset-crossings-before`` builds the compute netlist of commit 0976610, in which the soft host reset asserted asynchronously to ``clk_engine``, and the check must report the executor's ``state`` feeding ``master_request`` and ``host_request_valid`` as unguarded.
+
+Note the limits of the check:
+
+* It sees structure only. It does not time the reset net, and a guard holds only while the cause stays asserted until every source has cleared, which the hold of 64 reference cycles of a soft reset gives.
+* The FIFO argument above is not shown by the check, and a zero-delay simulation cannot show a late capture. The behaviour of a chip-reset flop that goes metastable when it samples the state bit as it changes is not shown either.
+* Memory write ports, memory contents and primitive inputs are no destinations, and clocked primitive outputs other than the I/O flops are no sources.
+* Only the host domain is in scope. The crossings of the other domain resets are counted, not judged.
+
 Crossing cells
 ^^^^^^^^^^^^^^
 
