@@ -158,10 +158,10 @@ def check(argv):
     flops = []             # one entry per flop bit
     memories = []
 
-    def add_flop(register, cell_type, clock, q_bit, position, width, next_inputs, async_inputs):
+    def add_flop(register, clock, q_bit, position, width, next_inputs, async_inputs):
         drivers[q_bit] = ("flop", len(flops))
-        flops.append({"register": register, "type": cell_type, "clock": clock, "q": q_bit, "position": position,
-                      "width": width, "next": next_inputs, "async": async_inputs})
+        flops.append({"register": register, "clock": clock, "q": q_bit, "position": position, "width": width,
+                      "next": next_inputs, "async": async_inputs})
 
     for port, info in top["ports"].items():
         if info["direction"] in ("input", "inout"):
@@ -193,7 +193,7 @@ def check(argv):
                     async_inputs.append((bit, parameter(cell, polarity, 1)))
                 if kind.startswith("$aldff") and isinstance(connections["AD"][index], int):
                     async_inputs.append((connections["AD"][index], None))
-                add_flop(register, kind, clock, q_bit, index, len(connections["Q"]),
+                add_flop(register, clock, q_bit, index, len(connections["Q"]),
                          [connections["D"][index]] + shared, async_inputs)
             continue
 
@@ -218,7 +218,7 @@ def check(argv):
                     reset = connections["RD_ARST"][port]
                     for index, bit in enumerate(data):
                         if isinstance(bit, int):
-                            add_flop(register, "$mem_v2", connections["RD_CLK"][port], bit, index, width,
+                            add_flop(register, connections["RD_CLK"][port], bit, index, width,
                                      address + passed + [connections["RD_SRST"][port], ("memory", memory)],
                                      [(reset, 1)])
                 else:
@@ -235,7 +235,7 @@ def check(argv):
             if kind in IO_FLOPS:
                 pins = IO_FLOPS[kind]
                 q_bit = connections["Q"][0]
-                add_flop(register, kind, connections[pins["clock"]][0], q_bit, 0, 1,
+                add_flop(register, connections[pins["clock"]][0], q_bit, 0, 1,
                          connections[pins["data"]] + connections[pins["enable"]], [(connections[pins["preset"]][0], 1)])
                 continue
             for port, bits in connections.items():
@@ -293,9 +293,6 @@ def check(argv):
         if clock not in clock_roots:
             clock_roots[clock] = clock_root(clock)
         flop["domain"] = clock_roots[clock]
-
-    def domain_name(root):
-        return label(root)
 
     # CELL EVALUATION
     # A cell's output bit is a known constant, or unknown with the list of
@@ -645,7 +642,7 @@ def check(argv):
         fail(f"{table_path}: the domain rows add no reset cause to the board row")
     for leaf in sorted(scope, key=cause_name):
         domain = cause_domain(leaf)
-        timing = f"in step with {domain_name(domain)}" if domain is not None else "asynchronous"
+        timing = f"in step with {label(domain)}" if domain is not None else "asynchronous"
         print(f"scope: {cause_name(leaf)} ({timing})")
 
     # CROSSINGS
@@ -686,8 +683,8 @@ def check(argv):
             groups.items(), key=lambda item: (cause_name(item[0][2]), item[0][0], item[0][1])):
         domain = cause_domain(cause)
         destination_domain = flops[pairs[0][1]]["domain"]
-        timing = (f"in step with {domain_name(domain)}" if domain == destination_domain
-                  else f"asynchronous to {domain_name(destination_domain)}")
+        timing = (f"in step with {label(domain)}" if domain == destination_domain
+                  else f"asynchronous to {label(destination_domain)}")
         if cause not in scope:
             out_of_scope[(cause_name(cause), domain == destination_domain)][0] += 1
             continue
