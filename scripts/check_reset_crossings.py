@@ -647,7 +647,7 @@ def check(argv):
 
     # CROSSINGS
     groups = {}
-    out_of_scope = defaultdict(lambda: [0, 0])
+    out_of_scope = defaultdict(lambda: [0, 0])   # cause name -> groups in step, asynchronous
     skipped = {}
     for index, flop in enumerate(flops):
         sources = [drivers[leaf][1] for leaf in base.union(flop["next"])
@@ -686,7 +686,7 @@ def check(argv):
         timing = (f"in step with {label(domain)}" if domain == destination_domain
                   else f"asynchronous to {label(destination_domain)}")
         if cause not in scope:
-            out_of_scope[(cause_name(cause), domain == destination_domain)][0] += 1
+            out_of_scope[cause_name(cause)][0 if domain == destination_domain else 1] += 1
             continue
         open_pairs = [pair for pair in pairs if not guarded(*pair, cause)]
         text = f"{source_register} -> {destination_register}, cause {cause_name(cause)} ({timing})"
@@ -712,15 +712,12 @@ def check(argv):
                   f"{row['destination'].pattern} matches no unguarded crossing")
             failed += 1
 
-    totals = defaultdict(lambda: [0, 0])
-    for (name, in_step), counts in out_of_scope.items():
-        totals[name][0 if in_step else 1] += counts[0]
-    for name, (in_step, asynchronous) in sorted(totals.items()):
+    for name, (in_step, asynchronous) in sorted(out_of_scope.items()):
         print(f"out of scope: cause {name}, {in_step} groups in step, {asynchronous} asynchronous")
     print(f"not checked: {len(skipped)} register pair{'s' if len(skipped) != 1 else ''} into flops without a reset, "
           f"{sum(skipped.values())} of them from a cause in scope")
     print(f"reset crossings: {guarded_count} guarded, {waived_count} waived, {failed} failed, "
-          f"{sum(sum(counts) for counts in totals.values())} out of scope")
+          f"{sum(sum(counts) for counts in out_of_scope.values())} out of scope")
     sys.exit(1 if failed else 0)
 
 
