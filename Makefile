@@ -3,7 +3,7 @@
 # packs, and every flow target takes it unless SEED is given.
 VARIANT ?= compute
 COMMITTED_SEED_compute := 2
-COMMITTED_SEED_service := 1
+COMMITTED_SEED_service := 2
 SEED ?= $(COMMITTED_SEED_$(VARIANT))
 
 BUILD := build

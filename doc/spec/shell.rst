@@ -721,10 +721,10 @@ Frozen shell
 """"""""""""
 
 The shell netlist is the same in both images (``make check-shell-variant-free``), but a shell synthesized inside each chip netlist gets different generated cell names in the two images.
-The flow therefore synthesizes each chip netlist with the shell as a kept module and then puts the one shell netlist in its place (``scripts/merge_shell.py``), so the 36,630 shell cells after packing have the same names in both images.
+The flow therefore synthesizes each chip netlist with the shell as a kept module and then puts the one shell netlist in its place (``scripts/merge_shell.py``), so the 36,705 shell cells after packing have the same names in both images.
 
 * ``make shell-placement`` places and routes one image with the shell free in its rectangles (``make pnr-free``, ``SHELL_PLACEMENT=free``) and writes the site of every shell cell into ``constraints/shell_placement.csv`` with ``scripts/freeze_shell.py``. The file is generated and says from which run.
-  The committed file comes from the compute image, seed 2, at 489eec9, whose route met every clock and every crossing bound (``runs/pnr_shell_1_2.md``). The compute image is the source because it has the larger matcher and the fuller block-RAM rows, so the service image, which routes with more room, closes against it.
+  The committed file comes from the compute image, seed 2, on the netlist of 40afe81, whose route met every clock and every crossing bound (``runs/pnr_shell_1_3.md``). The compute image is the source because it has the larger matcher and the fuller block-RAM rows, so the service image, which routes with more room, closes against it.
   The placement is final. It and the shell netlist that it was written for are checked against these sums (``make check-shell-hashes``, in CI):
 
   .. list-table::
@@ -733,9 +733,9 @@ The flow therefore synthesizes each chip netlist with the shell as a kept module
      * - File
        - SHA-256
      * - ``shell placement``
-       - ``d8ebe4fe7b3bb59ff0e1674f8ddcebbe1a63f7e33d57ca30829b5c39397a3d96``
+       - ``413094d481bb03d66567e343250a626d8ac3accd25090ab3b91dd74401463666``
      * - ``shell netlist``
-       - ``6363cbdca88117a8370d84cbc4f57ae6585b793e8c83b719bd4fee4878d5717b``
+       - ``3b95db73c93fac281522b0208c6a5774c76e3052d3eb7ce43f9b6d8db2d43685``
 
   The shell netlist is ``build/flow/shell/shell_top.json`` from yosys 0.69 on this flow. Any change to the shell's RTL, its file list or its synthesis changes the second sum and needs a new placement.
 * ``make pnr`` of either image binds every shell cell to its site with a locked strength before placement. It stops when a shell cell of the design is missing from the file, a listed cell is missing from the design, or a site is taken.
@@ -747,7 +747,7 @@ The routing is not frozen, so a shell path can differ between the images by its 
 nextpnr puts a flop into one slice half with the LUT that alone drives its DI pin, and otherwise moves the flop's data to M.
 Across the shell boundary that choice depends on the engine (in the first frozen trial a shell flop needed the LUT site of its own slice half, which its shell neighbour held), and where one LUT feeds several shell flops the packer pairs it with a different flop in each image (25 flops of the link layers differed, and the compute image then could not route a DI arc).
 Place and route therefore read ``nic_top_pnr.json``, in which ``scripts/boundary_flops.py`` gives these flops their data on M with SD 0, the packer's own form of an unpaired flop: the 586 shell and 462 engine flops fed across the boundary, and on each net of a flop listed in ``constraints/paired_flops.txt`` every flop except the one that sits beside the LUT in the shell placement.
-``make paired-flops`` writes that list (``scripts/paired_flops.py``) by packing both images without it and naming the shell flops that are paired in one image only. With the flat shell of release 1.0 these were 24 of 14,206, with the kept units of release 1.1 none of 14,234, and at release 1.2 66 of 14,248, all in link port 1.
+``make paired-flops`` writes that list (``scripts/paired_flops.py``) by packing both images without it and naming the shell flops that are paired in one image only. With the flat shell of release 1.0 these were 24 of 14,206, with the kept units of release 1.1 none of 14,234, and at releases 1.2 and 1.3 66 of 14,248, all in link port 1.
 Moving every flop on shared data to M (1,977 flops) made the nextpnr packer crash, so only the flops whose pairing really differs are moved, and ``scripts/floorplan.py`` stops with a message when a locked flop's LUT is not in its slice half.
 Simulation and the netlist smoke test read ``nic_top.json``, because the yosys cell model takes a flop's data on DI only.
 A flop fed by a constant cannot take M, because the packer stops on a constant M.
