@@ -22,7 +22,7 @@ The test command is
 
     make test
 
-It runs every check listed in `tests/ci_checks.txt` (lint in Verilator, Icarus and yosys, the unit testbenches and their planted-fault runs, the pin checks, the netlist crossing-cell check, the two-node testbench of both images with its four-state run and a short chip rate run, the planted faults of `tests/cases/faults.csv`, synthesis of both images and the nextpnr pack), six at a time, and ends with one `checks: N passed, N failed` line.
+It runs every check listed in `tests/ci_checks.txt` (lint in Verilator, Icarus and yosys, the unit testbenches and their planted-fault runs, the pin checks, the netlist crossing-cell and reset-crossing checks, the two-node testbench of both images with its four-state run and a short chip rate run, the planted faults of `tests/cases/faults.csv`, synthesis of both images and the nextpnr pack), six at a time, and ends with one `checks: N passed, N failed` line.
 A check listed in `tests/known_misses.txt` is reported as a known miss with its reason and does not fail the run.
 `.ci/run` installs what is missing (g++, make, python3, rumur from Debian) and calls `make test`.
 
@@ -48,6 +48,7 @@ Other targets:
 | `make test-top-defects-compute`, `make test-top-defects-service` | the short two-node cases of the defects found at the pins, side by side (in CI) |
 | `make test-link-retrain`, `make sanity-link-layer-replay`, `make test-register-bus` | retrain triggers late in a retrain (link port bench), acknowledgements that meet the choice of the oldest frame (link layer pair), register accesses across a host-domain reset (interconnect and bus master); each also has a `-before` or `-negative` target that must fail (in CI) |
 | `make check-committed-seeds` | the flow's default seed of each image against the release's committed seed, with a negative case (in CI) |
+| `make check-reset-crossings` | every hand-off from a host-domain flop into a flop that the host reset does not clear, in the flop-level netlist of both images, with `-before` (the netlist before the in-step host reset, which must fail) and `test-reset-crossings-negative` (in CI) |
 | `make ooc-matcher`, `ooc-engine`, `ooc-link-layer`, `ooc-sdram`, `ooc-host`, `ooc-fifo` | out-of-context place and route of one unit, with a seed variable |
 
 Outputs go under `build/`, which may be a link to a cache folder.
@@ -93,7 +94,8 @@ Figures come from the runs named beside them, and each run record in `runs/` giv
 | Line coverage of the RTL by the top-level testbench of at least 90% | 1,776 of 1,920 line points (92.5%), both images merged, uncovered lines by unit in `runs/coverage.md` | `make coverage-top` in the release run |
 | Smoke test on the synthesized netlist, both images | `main` 100 passed, 0 failed on the netlist that place and route reads | `make release-netlist` in the release run |
 | No unknown control output after reset (Icarus four-state run, both images) | 73 passed, 0 failed each, and the planted unknown caught | same, and `make test-top-fourstate` in CI |
-| Every crossing ends in a listed crossing cell | 479 of 479 crossings in both images | `make check-crossing-cells` (in CI) |
+| Every crossing ends in a listed crossing cell | 481 of 481 crossings in both images | `make check-crossing-cells` (in CI) |
+| No host-domain work taken partly cleared across a host reset (R90) | 0 unguarded host-reset crossings in both images (49 groups guarded by `host_in_reset`, 21 waived inside the two host crossing FIFOs), where the netlist of 0976610 had 115 unguarded, among them the executor into the register bus master and the engine request channel | `make check-reset-crossings` and its `-before` (in CI, `runs/reset_crossings.md`) |
 | Pin plan: 175 of 259 pins, LVDS on the 2.5 V banks 7 and 2, LVCMOS33 elsewhere, receive clocks on PCLK pairs, fast slew on the 125 MHz outputs | checked against the Trellis database; `doc/pins.rst` generated from the LPF and checked | `make check-pins`, `make check-pin-table` (in CI) |
 | Doorbells of every queue pair (R81) | the entries of doorbells to queue pairs 0, 8, 16, 24, 32, 64, 128, 200 and the count less 8 leave and are posted; before the mend 61 and 65 checks failed | `doorbell_multiples`, `service_doorbell_multiples` (`make test-top-defects-*`, in CI) |
 | No stale bounce-slot state after an engine reset (R82) | a 4 KB arrival raced by its receive completes `OK` with its own 4,096 bytes and port, where it took the old slot's 64 bytes | `bounce_reuse`, `service_bounce_reuse` (in CI) |
@@ -107,7 +109,7 @@ Figures come from the runs named beside them, and each run record in `runs/` giv
 | A send never completes `OK` with unread data (R61, R62) | a failed read after a service send has started aborts it (`link_tx_abort`, link-header bit 6) | `abort` in `make test-link`, `aborted_send` and `aborted_receive` in `make test-engine` (in CI) |
 | Stamp preset never acknowledged and dropped (R63), pending `COMPLETION_OVERFLOW` cancelled (R64) | held until the matcher is idle; cancelled at the writer | `stamp_preset`, `overflow_cancel` in `make test-engine` (in CI) |
 | Unexpected copies split between the SDRAM channels (R65) | bounce writes 0.106 to 0.113 Gb/s on each channel per node | the chip rate run |
-| A reset of each domain alone, with an access in the first cycle after it ends, and memory resets that cut reads (R67) | every domain of the reset table; `service_abort` and `service_abort_late` | `reset_edges`, `reset_traffic`, `reset_reads`, `service_abort`, `service_abort_late` in `make test-top-long` (`runs/top_cases.md`, at release 1.1, not rerun at 1.2) |
+| A reset of each domain alone, with an access in the first cycle after it ends, and memory resets that cut reads (R67) | every domain of the reset table; `service_abort` and `service_abort_late` | `reset_edges`, `reset_traffic`, `reset_reads`, `service_abort`, `service_abort_late` in `make test-top-long` (`runs/top_cases.md`, at release 1.1; `reset_edges`, `reset_traffic`, `resets` and `host_reset_access` rerun on the RTL of release 1.3, the others not) |
 | Matcher, link layer, SDRAM controller, host port and crossing FIFO out of context | matcher 69.8 to 85.9 MHz (compute) and 76.4 to 91.0 MHz (service) against 67; link layer 84.4 to 87.5 MHz against 67 (at d1da527); SDRAM and host port above 167 MHz; not rerun after the release 1.2 mends | `make ooc-*` (`runs/matcher_ooc.md`, `runs/link_layer_1_1.md`, `runs/fifo_ooc.md`) |
 | Worst-case match against a full list within 12 us (600 cycles), and 46.5 cycles per arrival and post | arrival 546 cycles (compute) and 545 (service); 37.4 and 22.3 cycles with 256 waiting messages | `make rate-matcher` at e31c2af (`runs/matcher_rate.md`) |
 | Link trained within 100 us of the peer clock returning | 37.2 us | `make test-link` |
@@ -136,8 +138,8 @@ Row 16 (the send status of an aborted or failed service send) survives `service_
 
 ### Known weaknesses
 
-- Place and route: the shell is locked from one route of the compute image (seed 2 at 489eec9), and the compute image is near the limit of router2 with it: about 30,000 more wires (a send-streamer padding form 280 LUT4 larger) made every compute run diverge (`runs/pnr_shell_1_2.md`). Each image routes the locked shell's nets anew, so a shell path can differ between the images by its routing. The engine has no region of its own. Place and route read a netlist in which the flops fed across the shell boundary take their data on M; simulation reads the netlist before that change. The packer pairs its two constant cells with one flop each, chosen by netlist order, and `scripts/floorplan.py` binds a constant cell beside a locked shell flop so paired (R66); this is a workaround for a nextpnr 0.11 behaviour (a locked flop moved with its cluster root, and an assertion in the annealing refinement), not a fix of it.
-- The register bus: the host executor's hand-off to the register bus master is cleared by the host-domain reset, which asserts asynchronously, while the master (board reset) samples it, so a host reset in the cycle of an issue could hand the master a partly cleared access once. The host port's own register block answers a write taken in the two cycles before its in-reset flag rises without executing it, an answer that only the reset executor sees. No case reaches either, and the top level cannot open an access at a block when a host reset starts (`host_reset_access`).
+- Place and route: the shell is locked from one route of the compute image (seed 2 on the netlist of 40afe81, `runs/pnr_shell_1_3.md`), and the compute image is near the limit of router2: at release 1.2 about 30,000 more wires (a send-streamer padding form 280 LUT4 larger) made every compute run diverge (`runs/pnr_shell_1_2.md`), and one of six free-shell routes of release 1.3 diverged. Each image routes the locked shell's nets anew, so a shell path can differ between the images by its routing. The engine has no region of its own. Place and route read a netlist in which the flops fed across the shell boundary take their data on M; simulation reads the netlist before that change. Every shell flop with a constant on DI gets a constant LUT of its own, so the packer's two constant cells, paired by netlist order, go to engine flops; `scripts/floorplan.py` still binds a constant cell beside a locked shell flop so paired (R66), a workaround for a nextpnr 0.11 behaviour (a locked flop moved with its cluster root, and an assertion in the annealing refinement), not a fix of it.
+- Reset crossings: `make check-reset-crossings` judges the host reset only. The same check counts, and does not judge, the crossings of the other domain resets, which still assert asynchronously into logic on the board reset that runs on through them: 630 groups for the engine reset (among them `reset_engine` read as logic in the host channel and executor, the link and SDRAM register answers into the interconnect and the engine sides of the SDRAM crossing FIFOs), 284 for the memory reset, 25 for Ethernet transmit, 16 for Ethernet receive, 13 to 55 for each link reset and 24 for each PLL lock (`runs/reset_crossings.md`). These are not mended. Inside the two host crossing FIFOs a late capture of the stopped side's state bit and up flag is waived on an argument in the specification, which the check does not show. The check sees structure only and does not time the reset nets, and a zero-delay simulation cannot show a partial capture, so no simulation case shows the mend.
 - Retrain: the late-trigger rule retrains both ports after a soft reset of `link_local` alone, where the port would have trained by itself. While the retirement of a frame waits for its body read, the replay timer runs on, so an extra go-back can follow. The late-retrain windows are hit by one point of `late_retrain` and one of `late_retrain_window`, and by chance in the 2 us sweep; "up" at the top level is resolved by register polls to about 2 us.
 - After an engine reset the copy channel sweeps its slot table for 2,048 cycles and takes no slot report until then; no case fills the receive channel's report queue during the sweep.
 - Hold: nextpnr analyses hold within each clock only and reports a violation only when it finds one; between two related clocks it flagged the safe direction in the demonstration (R58). The SDRAM capture transfers rest on the hold argument of the clock and reset plan, which assumes no skew within one global clock. nextpnr does not time the edge-to-divided transfer inside the gearing cells; the specification gives it at least 4.17 ns against an assumed 400 MHz design point (`runs/link_phy_gearing.md`). Only the A to B direction is swept for skew.
@@ -151,7 +153,7 @@ Row 16 (the send status of an aborted or failed service send) survives `service_
 - The receive channel takes one message at a time and was busy 90.5 to 91.6 of the 92.8 cycles a message allows in the release 1.0 chip rate run. An aligned send over 3 KB in the service image now waits for buffer room instead of starting early; its rate effect was not measured apart from the chip rate run's 256-byte messages.
 - The chip rate run loads send payloads and buffer fills straight into the SDRAM models, shortens the SDRAM power-up and never writes `CQ_CONSUMER`; it runs one seed and one window per image. Its host reads completions 64 at a time every 118 us and keeps 192 sends and 192 receives ahead per port, and these values suit this rate. The host-line margin is about one point, and the window-close rule can fail a run whose window opens at a receive-buffer peak.
 - The reference model gives send completions no tag or source, writes zero where the RTL writes the receive's tag, source and port in `QUEUE_ERROR` and `LIST_FULL` receive completions (the interface document leaves those fields open), and has no ECC, memory errors, event queue or drop counts; the top-level testbench fills these in.
-- The pending-overflow cancel is covered by the engine testbench only: at the top level the completion writer takes the event within a few cycles, and a host write cannot meet it. `reset_reads` relies on the SDRAM model keeping its contents across a memory reset, and `reset_traffic` stretches the power-up wait by forcing the controller's counter from the testbench. The long two-node cases of release 1.1 (`make test-top-long`) and the planted faults of the long cases (`make test-top-faults`) were not rerun at release 1.2; the long defect cases ran alone. `service_abort_late` cuts the fourth read with a fixed 8 us delay inside a window about 2.5 us wide; it checks which read was open, so a shift makes it fail rather than pass without the abort.
+- The pending-overflow cancel is covered by the engine testbench only: at the top level the completion writer takes the event within a few cycles, and a host write cannot meet it. `reset_reads` relies on the SDRAM model keeping its contents across a memory reset, and `reset_traffic` stretches the power-up wait by forcing the controller's counter from the testbench. Of the long two-node cases (`make test-top-long`) only `resets`, `reset_edges`, `reset_traffic` and `host_reset_access` ran on the RTL of release 1.3, and the planted faults of the long cases (`make test-top-faults`) were not rerun after release 1.1 for most rows. `service_abort_late` cuts the fourth read with a fixed 8 us delay inside a window about 2.5 us wide; it checks which read was open, so a shift makes it fail rather than pass without the abort.
 - The engine out of context is placed without the chip's block-RAM plan, so its figures are pessimistic for the chip but are the only engine figures at 67 MHz.
 - The interface document states, where requests meet on one address or resource, the outcome read from the RTL, and many of those outcomes have no test (listed in its races section). A completion already handed to memory can land after a `CQ_SIZE` or `CQ_BASE` write.
 - Line coverage merges every instance and both images and does not judge `?:` arms or empty `else` arms; the uncovered points are listed by unit in `runs/coverage.md`.

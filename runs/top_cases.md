@@ -5,6 +5,20 @@ The release 1.1 runs were made on exports of 6c6d47b with the testbench files of
 6c6d47b holds the engine fixes of 25a472a and b61af1f.
 The "before" export is the same tree with `rtl/` taken from f8d7fc6, the commit before those fixes.
 
+## Release 1.3 reset cases
+
+The in-step host reset changes when `reset_host` rises (two `clk_engine` edges after the request copy, where it rose at once) and what the host port refuses while it is high, so the long cases that reset the host domain or every domain were run again on the short build of 6733384, whose RTL is that of release 1.3, four side by side with `+limit_us=6000`.
+
+| Case | Result |
+|---|---|
+| `host_reset_access` | 30 passed, 0 failed |
+| `resets` | 542 passed, 0 failed |
+| `reset_edges` | 471 passed, 0 failed |
+| `reset_traffic` | 354 passed, 0 failed |
+
+The other long cases were not run on this RTL.
+A zero-delay simulation clears every host flop in the same step, so none of these cases can show the partial capture that the mend removes; that is shown by `make check-reset-crossings` (`runs/reset_crossings.md`).
+
 ## Release 1.1 results
 
 | Case | What it checks | RTL | Simulated | Wall time | Result |
