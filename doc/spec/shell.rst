@@ -704,7 +704,7 @@ The channel's core is therefore held in a compact rectangle at the middle of its
 
 .. figure:: ../pictures/placement_service.png
 
-   Placement of the service image, seed 1, in the release 1.2 run: link ports orange and yellow, host port green, SDRAM channels blue, the rest of the shell grey, the matcher red and the rest of the engine purple.
+   Placement of the service image, seed 2, in the release 1.3 run: link ports orange and yellow, host port green, SDRAM channels blue, the rest of the shell grey, the matcher red and the rest of the engine purple.
    Drawn by ``scripts/placement_png.py``; ``placement_compute.png`` beside it shows the compute image, seed 2.
 
 The rest of the shell (the clock unit, the register interconnect and the shell top's own logic, 1,251 COMB cells) is free, because it talks to every unit and to the engine, and held in the host rectangle it drew nets across the whole die.

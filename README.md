@@ -70,28 +70,28 @@ The tools are the ones on the machine: yosys 0.69 with `read_slang`, nextpnr-ecp
 
 ## Status
 
-Release 1.2 is marked at 47b0273, the commit on which `make release` ran from a clean checkout into an empty build folder (`runs/release_1.2.md`).
-Its judgement passed: both images meet every clock, setup and hold, and every crossing bound on the committed seed and on at least one other seed, every shell cell sits on the same site in both images on every seed that both routed, and every other step passed; the rows below that stay open are listed with their best figures and causes.
-Release 1.2 mends nine defects found at the pins and in the flow (`runs/pin_defects_1_2.md`, review rows R81 to R89), which changed the shell netlist, so the shell was placed anew (`runs/pnr_shell_1_2.md`).
-The commits after 47b0273 change documents, run records, pictures and the README only.
-Release 1.1 (7948252, `runs/release_1.1.md`) and 1.0 (2639deb, `runs/release_1.0.md`) are kept for comparison.
+Release 1.3 is marked at 66c4487, the commit on which `make release` ran from a clean checkout into an empty build folder (`runs/release_1.3.md`).
+Its judgement passed: both images meet every clock, setup and hold, and every crossing bound on all four seeds, every shell cell sits on the same site in both images on all four seeds, and every other step passed; the rows below that stay open are listed with their best figures and causes.
+Release 1.3 mends the hand-off of host-domain work across a soft host reset (review row R90, `runs/reset_crossings.md`), which changed the shell netlist, so the shell was placed anew (`runs/pnr_shell_1_3.md`).
+The commits after 66c4487 change documents, run records, pictures and the README only.
+Release 1.2 (47b0273, `runs/release_1.2.md`), 1.1 (7948252, `runs/release_1.1.md`) and 1.0 (2639deb, `runs/release_1.0.md`) are kept for comparison.
 Figures come from the runs named beside them, and each run record in `runs/` gives its commit.
-`.ci/run` on a clean clone of f425457 with CI=true and an empty HOME passed 50 of 50 checks in 19 min 8 s on this 15-core machine, with no known miss (and in 20 min 25 s at 46fb264, with the release run beside it); the later commits change the README only.
+`.ci/run` on a clean clone of a4ab577 with CI=true and an empty HOME passed 53 of 53 checks in 22 min 3 s on this 15-core machine, with the simulation steps of the release run beside it and no known miss; the later commits change documents, run records and pictures only.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| One final shell placement, the same in both images | 36,630 shell cells locked from `constraints/shell_placement.csv`, written from the compute image with a free shell (seed 2 at 489eec9); the placement and its shell netlist are fixed by SHA-256 sums in the specification's floorplan section; 36,630 of 36,630 on the same site in both images on seeds 1, 2 and 3, the seeds that both routed | release run, `make check-shell-placement`, `make check-shell-hashes` (in CI) |
-| Every clock, setup and hold, and every crossing bound, compute image, committed seed and one more | committed seed 2 (`clk_engine` 50.4 MHz, `clk_memory` 130.3 MHz), seed 1 (54.1 and 127.1 MHz) and seed 3 (50.7 and 134.0 MHz) meet every clock, hold and all 33 crossing pairs; seed 4 diverged in router2 and was stopped at 45 minutes (see the open row); the committed seed is the seed of the shell source route | release run (`runs/release_1.2.md`) |
-| Every clock, setup and hold, and every crossing bound, service image, committed seed and one more | committed seed 1 (`clk_engine` 60.2 MHz, `clk_memory` 139.2 MHz) and seed 3 (56.9 and 136.5 MHz) meet every clock, hold and all 33 crossing pairs; seeds 2 and 4 meet hold and every crossing and miss `clk_memory` by 0.4 and 0.6 MHz (see the open row) | same |
-| Every routed crossing within its bound | 33 of 33 clock pairs in all seven routed runs | same |
+| One final shell placement, the same in both images | 36,705 shell cells locked from `constraints/shell_placement.csv`, written from the compute image with a free shell (seed 2 on the netlist of 40afe81); the placement and its shell netlist are fixed by SHA-256 sums in the specification's floorplan section; 36,705 of 36,705 on the same site in both images on seeds 1 to 4 | release run, `make check-shell-placement`, `make check-shell-hashes` (in CI) |
+| Every clock, setup and hold, and every crossing bound, compute image, every seed | committed seed 2 (`clk_engine` 57.0 MHz, `clk_memory` 134.9 MHz), seed 1 (50.1 and 134.5 MHz), seed 3 (58.1 and 134.3 MHz) and seed 4 (57.6 and 129.1 MHz) meet every clock, hold and all 33 crossing pairs, each routed in 11 to 12 minutes; the committed seed is the seed of the shell source route | release run (`runs/release_1.3.md`) |
+| Every clock, setup and hold, and every crossing bound, service image, every seed | committed seed 2 (`clk_engine` 57.3 MHz, `clk_memory` 141.9 MHz), seed 1 (61.3 and 127.7 MHz), seed 3 (57.8 and 131.7 MHz) and seed 4 (57.9 and 136.4 MHz) meet every clock, hold and all 33 crossing pairs | same |
+| Every routed crossing within its bound | 33 of 33 clock pairs in all eight runs | same |
 | Hold judged from nextpnr's own report | no hold line in the post-route report of any routed run, and every routed run's post-route report whole; the check fails on a hold line and on a cut report, and nextpnr is shown reporting a hold violation on a small design | release run, `make test-timing-check` and `make hold-demo` (in CI, `runs/hold.md`) |
-| Bitstream packs | `ecppack` of the five routes that meet their judgement (compute seeds 1 to 3, service seeds 1 and 3), by `make release` | release run |
-| Chip rate: 2.2 Gb/s of deposits, 2.2 Gb/s of send reads and 0.44 Gb/s of copies per node | compute: deposits 2.207 and 2.210 Gb/s, send reads 2.205 and 2.213, copies 0.441 and 0.442; service: 2.207 and 2.210, 2.210 and 2.217, 0.441 and 0.442 (nodes A and B); 0 targets missed in each image's rate run | `make release-rate` in the release run (`runs/chip_rate.md`) |
+| Bitstream packs | `ecppack` of all eight routes, which all meet their judgement, by `make release` | release run |
+| Chip rate: 2.2 Gb/s of deposits, 2.2 Gb/s of send reads and 0.44 Gb/s of copies per node | compute: deposits 2.207 and 2.210 Gb/s, send reads 2.205 and 2.213, copies 0.441 and 0.442; service: 2.207 and 2.210, 2.210 and 2.217, 0.441 and 0.442 (nodes A and B); 0 targets missed in each image's rate run | `make release-rate` in the release run (`runs/chip_rate.md`, `runs/release_1.3.md`) |
 | Worst-case match at the top level, from the header reaching the matcher | 536 cycles (10.72 us, compute) and 535 (service) against 600; the second port's header queued a further 503 and 500 cycles | same |
 | Host line within its budget | 59.9 to 60.1% host to chip and 33.4 to 33.7% chip to host per entry at the rate, against 61% and 35% (R69); the testbench host reads 64 completions every 118 us and rings 32-entry doorbells | same |
-| Line coverage of the RTL by the top-level testbench of at least 90% | 1,776 of 1,920 line points (92.5%), both images merged, uncovered lines by unit in `runs/coverage.md` | `make coverage-top` in the release run |
+| Line coverage of the RTL by the top-level testbench of at least 90% | 1,779 of 1,923 line points (92.5%), both images merged; the unit table in `runs/coverage.md` | `make coverage-top` in the release run |
 | Smoke test on the synthesized netlist, both images | `main` 100 passed, 0 failed on the netlist that place and route reads | `make release-netlist` in the release run |
 | No unknown control output after reset (Icarus four-state run, both images) | 73 passed, 0 failed each, and the planted unknown caught | same, and `make test-top-fourstate` in CI |
 | Every crossing ends in a listed crossing cell | 481 of 481 crossings in both images | `make check-crossing-cells` (in CI) |
@@ -120,8 +120,6 @@ Figures come from the runs named beside them, and each run record in `runs/` giv
 
 | Target | Best figure | Limit or cause | Run |
 |---|---|---|---|
-| router2 finishing within the release's time limit on every seed, compute image | seeds 1 to 3 routed and meet; seed 4 stopped at 45 minutes with router2 at 2,323 overused wires and rising | a routing-demand limit of the compute image beside the locked shell: overuse falls to tens of wires and then rises as detours lengthen engine nets and timing-driven rip-up tears them up. A padding form 280 LUT4 larger made all eight trial runs diverge (`runs/pnr_shell_1_2.md`). Attempts of release 1.1: channel A's compact rectangle, kept units, constant cells bound beside their flops; `--router2-alt-weights`, `--no-tmdriv` and extra seeds did not route a diverging seed | `runs/pnr_shell_1_2.md`, `runs/release_1.2.md` |
-| Every clock on every routed seed, service image | seeds 2 and 4 at `clk_memory` 124.6 and 124.4 MHz against 125 | paths inside SDRAM channel B's scheduler between locked shell cells, 6.2 to 6.3 ns of routing, which differs between runs; the committed seed has 139.2 MHz | `runs/release_1.2.md` |
 | I/O budgets with routed pad figures | SDRAM I/O transfers from the release run; pad and board figures assumed | nextpnr reports no clock-to-pad or pad-to-pad figure for registers in the I/O cells, so the RGMII pin skews and the SDRAM pad delays stay assumed | specification, SDRAM and host port budgets |
 | Engine kept to a region of its own | the engine takes every site that the locked shell leaves | an engine rectangle stalled router2 at 9,000 to 17,000 overused wires on every seed tried | `runs/pnr_frozen_shell.md` |
 | Engine out of context at 67 MHz | service 61.86 MHz (seed 4), 57.0 and 58.0 MHz (seeds 3 and 2); the compute engine alone did not route at b868540 | the host channel writer (staging RAM 74 columns from its logic) and matcher paths; the engine alone is placed without the block-RAM plan of the chip; `clk_engine` of the committed compute seed is 50.4 MHz, with its worst path from the send-state RAM to a work-memory RAM address | `make ooc-engine` (`runs/engine_ooc.md`) |
@@ -138,7 +136,7 @@ Row 16 (the send status of an aborted or failed service send) survives `service_
 
 ### Known weaknesses
 
-- Place and route: the shell is locked from one route of the compute image (seed 2 on the netlist of 40afe81, `runs/pnr_shell_1_3.md`), and the compute image is near the limit of router2: at release 1.2 about 30,000 more wires (a send-streamer padding form 280 LUT4 larger) made every compute run diverge (`runs/pnr_shell_1_2.md`), and one of six free-shell routes of release 1.3 diverged. Each image routes the locked shell's nets anew, so a shell path can differ between the images by its routing. The engine has no region of its own. Place and route read a netlist in which the flops fed across the shell boundary take their data on M; simulation reads the netlist before that change. Every shell flop with a constant on DI gets a constant LUT of its own, so the packer's two constant cells, paired by netlist order, go to engine flops; `scripts/floorplan.py` still binds a constant cell beside a locked shell flop so paired (R66), a workaround for a nextpnr 0.11 behaviour (a locked flop moved with its cluster root, and an assertion in the annealing refinement), not a fix of it.
+- Place and route: the shell is locked from one route of the compute image (seed 2 on the netlist of 40afe81, `runs/pnr_shell_1_3.md`), and the compute image is near the limit of router2: at release 1.2 about 30,000 more wires (a send-streamer padding form 280 LUT4 larger) made every compute run diverge (`runs/pnr_shell_1_2.md`), and one of six free-shell routes of release 1.3 diverged. In the release 1.3 run all eight seeds routed and met, and compute seed 1 met `clk_engine` by 0.12 MHz. Each image routes the locked shell's nets anew, so a shell path can differ between the images by its routing. The engine has no region of its own. Place and route read a netlist in which the flops fed across the shell boundary take their data on M; simulation reads the netlist before that change. Every shell flop with a constant on DI gets a constant LUT of its own, so the packer's two constant cells, paired by netlist order, go to engine flops; `scripts/floorplan.py` still binds a constant cell beside a locked shell flop so paired (R66), a workaround for a nextpnr 0.11 behaviour (a locked flop moved with its cluster root, and an assertion in the annealing refinement), not a fix of it.
 - Reset crossings: `make check-reset-crossings` judges the host reset only. The same check counts, and does not judge, the crossings of the other domain resets, which still assert asynchronously into logic on the board reset that runs on through them: 630 groups for the engine reset (among them `reset_engine` read as logic in the host channel and executor, the link and SDRAM register answers into the interconnect and the engine sides of the SDRAM crossing FIFOs), 284 for the memory reset, 25 for Ethernet transmit, 16 for Ethernet receive, 13 to 55 for each link reset and 24 for each PLL lock (`runs/reset_crossings.md`). These are not mended. Inside the two host crossing FIFOs a late capture of the stopped side's state bit and up flag is waived on an argument in the specification, which the check does not show. The check sees structure only and does not time the reset nets, and a zero-delay simulation cannot show a partial capture, so no simulation case shows the mend.
 - Retrain: the late-trigger rule retrains both ports after a soft reset of `link_local` alone, where the port would have trained by itself. While the retirement of a frame waits for its body read, the replay timer runs on, so an extra go-back can follow. The late-retrain windows are hit by one point of `late_retrain` and one of `late_retrain_window`, and by chance in the 2 us sweep; "up" at the top level is resolved by register polls to about 2 us.
 - After an engine reset the copy channel sweeps its slot table for 2,048 cycles and takes no slot report until then; no case fills the receive channel's report queue during the sweep.

@@ -51,6 +51,11 @@ Each SDRAM channel's bytes are counted at the client requests by kind (deposits,
 The link meter of each port counts the wire words in idle, skip and frame start, the frames chosen by kind (data, replay, ACK, NAK, SYNC), and for every idle word and every standalone ACK the first of these that holds: the next frame waits for credit, a written frame's table entry is being refreshed, a frame is on its way to the wire, the engine is writing a frame, no send entry is queued for the port, or entries are queued and no frame has started.
 A standalone ACK frame takes 7 wire words.
 
+## Results of release 1.3
+
+`make release-rate` in the release 1.3 run (66c4487, `runs/release_1.3.md`) met every target in both images with 0 replayed frames and 0 SDRAM violations, with the same summary figures as release 1.2: deposits 2.207 and 2.210 Gb/s, send reads 2.205 and 2.213 Gb/s (compute) and 2.210 and 2.217 Gb/s (service), copies 0.441 and 0.442 Gb/s, host line 59.9 to 60.1% and 33.4 to 33.7% per entry, worst-case match 536 and 535 cycles, and channel efficiency while busy 79.2 to 82.3%.
+No host reset comes during the window, so the in-step host reset changes nothing that the run measures.
+
 ## Results of release 1.2
 
 `make release-rate` in the release 1.2 run (47b0273, `runs/release_1.2.md`) met every target in both images with 0 replayed frames and 0 SDRAM violations.

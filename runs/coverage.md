@@ -153,9 +153,46 @@ The points added since 6d3ce59 come from later RTL changes, the mends of release
 | `shell/shell_top` | 24 | 24 | 100.0% |
 | total | 1920 | 1776 | 92.5% |
 
+### Release 1.3 run at 66c4487
+
+`make coverage-top` in the release run, with the same ten cases: every case passed, 1,779 of 1,923 points (92.5%).
+The new points are those of `reset_in_step`.
+
+| Unit | Line points | Covered | Coverage |
+|---|---:|---:|---:|
+| `common/cdc_fifo` | 74 | 72 | 97.3% |
+| `common/cdc_handshake` | 22 | 20 | 90.9% |
+| `common/crc32_d16` | 2 | 2 | 100.0% |
+| `common/reset_in_step` | 3 | 3 | 100.0% |
+| `common/reset_sync` | 3 | 3 | 100.0% |
+| `common/sync_level` | 3 | 3 | 100.0% |
+| `engine/completion_unit` | 94 | 93 | 98.9% |
+| `engine/copy_channel` | 43 | 39 | 90.7% |
+| `engine/dma_registers` | 21 | 21 | 100.0% |
+| `engine/dma_writer` | 31 | 30 | 96.8% |
+| `engine/engine_top` | 32 | 30 | 93.8% |
+| `engine/fifo_block` | 14 | 14 | 100.0% |
+| `engine/fifo_small` | 10 | 10 | 100.0% |
+| `engine/host_channel` | 57 | 46 | 80.7% |
+| `engine/matcher` | 354 | 333 | 94.1% |
+| `engine/memory_read_arbiter` | 10 | 10 | 100.0% |
+| `engine/memory_write_arbiter` | 14 | 13 | 92.9% |
+| `engine/queue_pair_engine` | 119 | 110 | 92.4% |
+| `engine/receive_channel` | 37 | 34 | 91.9% |
+| `engine/send_channel` | 43 | 41 | 95.3% |
+| `engine/send_reader` | 29 | 20 | 69.0% |
+| `engine/stream_register` | 10 | 10 | 100.0% |
+| `shell/clock_reset` | 28 | 24 | 85.7% |
+| `shell/host` | 262 | 215 | 82.1% |
+| `shell/link` | 314 | 301 | 95.9% |
+| `shell/register_interconnect` | 30 | 22 | 73.3% |
+| `shell/sdram` | 240 | 236 | 98.3% |
+| `shell/shell_top` | 24 | 24 | 100.0% |
+| total | 1923 | 1779 | 92.5% |
+
 ## Uncovered lines
 
-The 145 uncovered points of the run at 6d3ce59 fall into four groups; the 144 of release 1.2 were not grouped again.
+The 145 uncovered points of the run at 6d3ce59 fall into four groups; the 144 of releases 1.2 and 1.3 were not grouped again.
 `uncovered_lines.txt` lists each of them with its lines and source text.
 
 **Unreachable defaults (20).**
