@@ -122,7 +122,7 @@ Figures come from the runs named beside them, and each run record in `runs/` giv
 |---|---|---|---|
 | I/O budgets with routed pad figures | SDRAM I/O transfers from the release run; pad and board figures assumed | nextpnr reports no clock-to-pad or pad-to-pad figure for registers in the I/O cells, so the RGMII pin skews and the SDRAM pad delays stay assumed | specification, SDRAM and host port budgets |
 | Engine kept to a region of its own | the engine takes every site that the locked shell leaves | an engine rectangle stalled router2 at 9,000 to 17,000 overused wires on every seed tried | `runs/pnr_frozen_shell.md` |
-| Engine out of context at 67 MHz | service 61.86 MHz (seed 4), 57.0 and 58.0 MHz (seeds 3 and 2); the compute engine alone did not route at b868540 | the host channel writer (staging RAM 74 columns from its logic) and matcher paths; the engine alone is placed without the block-RAM plan of the chip; `clk_engine` of the committed compute seed is 50.4 MHz, with its worst path from the send-state RAM to a work-memory RAM address | `make ooc-engine` (`runs/engine_ooc.md`) |
+| Engine out of context at 67 MHz | service 61.86 MHz (seed 4), 57.0 and 58.0 MHz (seeds 3 and 2); the compute engine alone did not route at b868540 | the host channel writer (staging RAM 74 columns from its logic) and matcher paths; the engine alone is placed without the block-RAM plan of the chip; `clk_engine` of the committed compute seed is 57.0 MHz in the release 1.3 run, with its worst path from a receive channel writer through the deposit buffers' read data (`runs/release_1.3.md`) | `make ooc-engine` (`runs/engine_ooc.md`) |
 | Link-event FIFO filled and overflowed at the top level (R68) | `event_fifo` held none of 12 events while the event writer was held | one memory reset does not hold the writer long enough, and the completion unit queues eight more event requests behind it, so the interface document's loss rule must count both queues | `runs/top_cases.md` |
 | Remote fetch-and-add | specified (`doc/spec/fetch_add.rst`, the interface document's Fetch-and-add section, marked not built), model-checked (`make model-fetch-add`), not built | such work-queue entries complete with `QUEUE_ERROR`; the estimate of 1,116 and 1,212 LUTs is above the 720-LUT growth limit, about 730 with four reductions (`runs/fetch_add_size.md`) | `runs/fetch_add_model.md` |
 
