@@ -76,7 +76,7 @@ Release 1.3 mends the hand-off of host-domain work across a soft host reset (rev
 The commits after 66c4487 change documents, run records, pictures and the README only.
 Release 1.2 (47b0273, `runs/release_1.2.md`), 1.1 (7948252, `runs/release_1.1.md`) and 1.0 (2639deb, `runs/release_1.0.md`) are kept for comparison.
 Figures come from the runs named beside them, and each run record in `runs/` gives its commit.
-`.ci/run` on a clean clone of a4ab577 with CI=true and an empty HOME passed 53 of 53 checks in 22 min 3 s on this 15-core machine, with the simulation steps of the release run beside it and no known miss; the later commits change documents, run records and pictures only.
+`.ci/run` on a clean clone of 20a49e4 with CI=true and an empty HOME passed 53 of 53 checks in 21 min 10 s on this 15-core machine, with no known miss (and in 22 min 3 s at a4ab577, with the simulation steps of the release run beside it); the later commits change the README only.
 
 ### Met
 
