@@ -1,6 +1,6 @@
 HOST_BUILD := $(BUILD)/host
 HOST_PACKAGES := rtl/common/nic_pkg.sv rtl/shell/host/host_pkg.sv
-HOST_SOURCES := $(HOST_PACKAGES) rtl/common/reset_sync.sv rtl/common/sync_level.sv rtl/common/cdc_fifo.sv \
+HOST_SOURCES := $(HOST_PACKAGES) rtl/common/reset_sync.sv rtl/common/reset_in_step.sv rtl/common/sync_level.sv rtl/common/cdc_fifo.sv \
 	$(filter-out $(HOST_PACKAGES),$(sort $(wildcard rtl/shell/host/*.sv)))
 HOST_PRIMITIVES := tb/primitives/IDDRX1F.sv tb/primitives/ODDRX1F.sv
 HOST_SANITY_TB ?= $(HOST_BUILD)/host_sanity_tb.sv

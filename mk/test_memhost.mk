@@ -57,8 +57,8 @@ test-sdram-negative: $(MEMHOST_BUILD)/sdram/sdram_tb
 	grep -q "VIOLATION" $(MEMHOST_BUILD)/sdram_negative.log
 
 # HOST PORT
-MEMHOST_HOST_RTL := rtl/common/nic_pkg.sv rtl/shell/host/host_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_level.sv \
-	rtl/common/cdc_fifo.sv $(filter-out rtl/shell/host/host_pkg.sv,$(sort $(wildcard rtl/shell/host/*.sv)))
+MEMHOST_HOST_RTL := rtl/common/nic_pkg.sv rtl/shell/host/host_pkg.sv rtl/common/reset_sync.sv rtl/common/reset_in_step.sv \
+	rtl/common/sync_level.sv rtl/common/cdc_fifo.sv $(filter-out rtl/shell/host/host_pkg.sv,$(sort $(wildcard rtl/shell/host/*.sv)))
 MEMHOST_HOST_TB := tb/models/rgmii_host.sv tb/primitives/IDDRX1F.sv tb/primitives/ODDRX1F.sv tb/host/host_tb.sv
 
 $(MEMHOST_BUILD)/host/host_tb: $(MEMHOST_HOST_RTL) $(MEMHOST_HOST_TB) mk/test_memhost.mk

@@ -155,6 +155,16 @@ module clock_reset (
   // SOFT RESET HOLD
   // The count is two short of the 64-cycle hold, because each request copy
   // below adds two reference cycles to the release.
+  // The Ethernet receive reset asserts on a receive clock edge, so a soft
+  // request is held past the count until the port reports the domain in
+  // reset. Otherwise a request made while the PHY clock is stopped is lost.
+  logic ethernet_rx_reported;
+
+  sync_level #(.WIDTH(1)) ethernet_rx_report_sync (
+    .clk(clk_reference), .reset(reset_reference),
+    .level_in(domain_in_reset[RESET_ETHERNET_RX]), .level_out(ethernet_rx_reported)
+  );
+
   logic [RESET_DOMAINS-1:0][6:0] hold_count;
   logic [RESET_DOMAINS-1:0]      soft_hold;
 
@@ -168,7 +178,8 @@ module clock_reset (
       for (int domain = 0; domain < RESET_DOMAINS; domain++) begin
         if (soft_arrived && soft_arrived_bits[domain]) hold_count[domain] <= 7'd62;
         else if (hold_count[domain] != '0)           hold_count[domain] <= hold_count[domain] - 7'd1;
-        soft_hold[domain] <= (soft_arrived && soft_arrived_bits[domain]) || hold_count[domain] > 7'd1;
+        soft_hold[domain] <= (soft_arrived && soft_arrived_bits[domain]) || hold_count[domain] > 7'd1
+                             || (domain == RESET_ETHERNET_RX && soft_hold[domain] && !ethernet_rx_reported);
       end
     end
   end
@@ -229,18 +240,27 @@ module clock_reset (
     assign request_copy[copy] = stages[1];
   end
 
-  // The SDRAM channels synchronize their memory resets in the channel.
-  reset_sync engine_chip_sync       (.clk(clk_engine), .reset_in(request_copy[COPY_CHIP_ENGINE]), .reset_out(chip_reset_engine));
-  reset_sync memory_chip_sync       (.clk(clk_memory), .reset_in(request_copy[COPY_CHIP_MEMORY]), .reset_out(chip_reset_memory));
-  reset_sync engine_reset_sync      (.clk(clk_engine), .reset_in(request_copy[COPY_ENGINE]),      .reset_out(reset_engine));
-  reset_sync ethernet_tx_reset_sync (.clk(clk_memory), .reset_in(request_copy[COPY_ETHERNET_TX]), .reset_out(reset_ethernet_tx));
+  // The SDRAM channels and the Ethernet receive side synchronize their
+  // domain resets in the unit.
+  reset_sync engine_chip_sync (.clk(clk_engine), .reset_in(request_copy[COPY_CHIP_ENGINE]), .reset_out(chip_reset_engine));
+  reset_sync memory_chip_sync (.clk(clk_memory), .reset_in(request_copy[COPY_CHIP_MEMORY]), .reset_out(chip_reset_memory));
 
-  // A soft host reset asserts on a clk_engine edge, so that the board-reset
-  // logic that takes work from the host domain can refuse it in that cycle
-  // while the host flops clear.
+  // Soft domain resets assert on an edge of the domain clock, so that the
+  // board-reset logic that takes work from a domain can refuse it in the
+  // cycle in which the domain flops clear.
   reset_in_step host_reset_sync (
     .clk(clk_engine), .chip_reset_in(request_copy[COPY_HOST]), .request_in(request_copy[COPY_HOST_SOFT]),
     .reset_out(reset_host)
+  );
+
+  reset_in_step engine_reset_sync (
+    .clk(clk_engine), .chip_reset_in(request_copy[COPY_CHIP_ENGINE]), .request_in(request_copy[COPY_ENGINE]),
+    .reset_out(reset_engine)
+  );
+
+  reset_in_step ethernet_tx_reset_sync (
+    .clk(clk_memory), .chip_reset_in(request_copy[COPY_CHIP_MEMORY]), .request_in(request_copy[COPY_ETHERNET_TX]),
+    .reset_out(reset_ethernet_tx)
   );
 
   assign reset_request_memory        = {request_copy[COPY_MEMORY_B], request_copy[COPY_MEMORY_A]};
@@ -263,6 +283,29 @@ module clock_reset (
   end
 
   assign ethernet_tx_in_reset = ethernet_tx_status[1];
+
+  // A soft Ethernet receive reset shows in RESET_STATUS from the write until
+  // the port reports it, which can wait for the PHY clock. The report is
+  // trusted only after 127 cycles, by which time the request has reached the
+  // port and a report left from an earlier reset has cleared.
+  logic                     ethernet_rx_pending;
+  logic [6:0]               ethernet_rx_wait;
+  logic [RESET_DOMAINS-1:0] reset_status;
+
+  always_ff @(posedge clk_engine or posedge reset_global) begin
+    if (reset_global) begin
+      ethernet_rx_pending <= 1'b0;
+      ethernet_rx_wait    <= '0;
+    end else if (soft_written[RESET_ETHERNET_RX]) begin
+      ethernet_rx_pending <= 1'b1;
+      ethernet_rx_wait    <= '1;
+    end else begin
+      if (ethernet_rx_wait != '0) ethernet_rx_wait <= ethernet_rx_wait - 7'd1;
+      else if (domain_in_reset[RESET_ETHERNET_RX]) ethernet_rx_pending <= 1'b0;
+    end
+  end
+
+  assign reset_status = domain_in_reset | (RESET_DOMAINS'(ethernet_rx_pending) << RESET_ETHERNET_RX);
 
   // GLOBAL REGISTERS
   localparam logic [11:0] IDENTITY_OFFSET     = 12'h000;
@@ -287,7 +330,7 @@ module clock_reset (
       VARIANT_OFFSET:      read_value = variant_word;
       SCRATCH_OFFSET:      read_value = scratch;
       SOFT_RESET_OFFSET:   read_value = '0;
-      RESET_STATUS_OFFSET: read_value = 32'(domain_in_reset);
+      RESET_STATUS_OFFSET: read_value = 32'(reset_status);
       CLOCK_STATUS_OFFSET: read_value = {28'd0, ethernet_rx_clock_present, link_rx_clock_present, plls_locked};
       default:             mapped = 1'b0;
     endcase

@@ -22,7 +22,7 @@ module clock_reset_tb;
   logic [1:0]  reset_request_memory, chip_reset_request_memory, reset_request_capture;
   logic [1:0]  reset_request_link_rx, reset_request_link_local;
   logic        chip_reset_engine, chip_reset_memory, chip_reset_request_ethernet_rx, ethernet_tx_in_reset, plls_locked;
-  logic [8:0]  domain_in_reset           = 9'h0A5;
+  logic [8:0]  domain_in_reset;
   logic [1:0]  link_rx_clock_present     = 2'b10;
   logic        ethernet_rx_clock_present = 1'b1;
   logic [31:0] variant_word              = 32'h0086_0800;
@@ -37,6 +37,27 @@ module clock_reset_tb;
 
   // The SDRAM channel synchronizes its memory reset request itself.
   reset_sync channel_memory_sync (.clk(clk_memory), .reset_in(reset_request_memory[0]), .reset_out(reset_memory));
+
+  // ETHERNET RECEIVE DOMAIN
+  // As in the host port: the domain reset asserts on a PHY receive clock edge
+  // and is reported on clk_engine. The PHY clock can be stopped.
+  logic clk_ethernet_rx = 1'b0;
+  bit   rx_clock_on     = 1'b1;
+  logic reset_ethernet_rx;
+  logic rx_running;
+
+  always #4.0 if (rx_clock_on) clk_ethernet_rx = ~clk_ethernet_rx;
+
+  reset_in_step rx_reset_sync (
+    .clk(clk_ethernet_rx), .chip_reset_in(chip_reset_request_ethernet_rx), .request_in(reset_request_ethernet_rx),
+    .reset_out(reset_ethernet_rx)
+  );
+
+  sync_level #(.WIDTH(1)) rx_status_sync (
+    .clk(clk_engine), .reset(chip_reset_engine), .level_in(!reset_ethernet_rx), .level_out(rx_running)
+  );
+
+  assign domain_in_reset = 9'h0A5 | (9'(!rx_running) << RESET_ETHERNET_RX);
 
   // CHECK COUNTS
   int passed = 0;
@@ -146,12 +167,34 @@ module clock_reset_tb;
     measure_soft_reset(RESET_ETHERNET_RX, 1);
     check(near(pulse_length, 2560.0), $sformatf("Ethernet receive reset held %0.1f ns", pulse_length));
     measure_soft_reset(RESET_ENGINE, 2);
-    check(pulse_length > 2560.0 && pulse_length < 2620.0, $sformatf("engine reset held %0.1f ns", pulse_length));
+    check(pulse_length > 2520.0 && pulse_length < 2620.0, $sformatf("engine reset held %0.1f ns", pulse_length));
     check(!reset_host && !reset_memory && reset_request_link_local == 2'b00, "soft reset touched another domain");
     measure_soft_reset(RESET_MEMORY, 3);
     check(pulse_length > 2560.0 && pulse_length < 2600.0, $sformatf("memory reset held %0.1f ns", pulse_length));
     measure_soft_reset(RESET_ETHERNET_TX, 4);
     check(pulse_length > 2520.0 && pulse_length < 2660.0, $sformatf("Ethernet transmit status held %0.1f ns", pulse_length));
+
+    // A soft Ethernet receive reset with the PHY clock stopped waits for the
+    // clock and shows in RESET_STATUS from the write until the port reports it.
+    wait (!reset_ethernet_rx && rx_running);
+    rx_clock_on = 1'b0;
+    access(1'b1, 16'h0010, 32'(1) << RESET_ETHERNET_RX);
+    access(1'b0, 16'h0014, '0);
+    check(read_value == 32'h0AD, $sformatf("RESET_STATUS %h right after the receive reset write", read_value));
+    #8000;
+    check(reset_request_ethernet_rx && !reset_ethernet_rx, "receive reset request not held for the stopped clock");
+    access(1'b0, 16'h0014, '0);
+    check(read_value == 32'h0AD, $sformatf("RESET_STATUS %h while the receive clock is stopped", read_value));
+    rx_clock_on = 1'b1;
+    wait (reset_ethernet_rx === 1'b1);
+    rise_time = $realtime;
+    wait (reset_request_ethernet_rx === 1'b0);
+    check($realtime - rise_time < 400.0, $sformatf("receive reset request released %0.1f ns after the report",
+                                                    $realtime - rise_time));
+    wait (reset_ethernet_rx === 1'b0);
+    repeat (4) @(posedge clk_engine);
+    access(1'b0, 16'h0014, '0);
+    check(read_value == 32'h0A5, $sformatf("RESET_STATUS %h after the receive reset", read_value));
 
     access(1'b1, 16'h0010, 32'h1FF);
     #400;

@@ -5,7 +5,7 @@ module host_engine_channel (
   // request half sent or a response or acknowledge unclaimed.
   input  logic        chip_reset,
   input  logic        host_in_reset,          // reset_host, asserted on a clock edge
-  input  logic        engine_in_reset,        // synchronized domain flag
+  input  logic        engine_in_reset,        // reset_engine, asserted on a clock edge
 
   // executor side
   input  logic        request_valid,

@@ -64,10 +64,13 @@ module host_port (
 
   assign clk_ethernet_rx = rgmii_rx_clock;
 
-  reset_sync u_rx_reset (
-    .clk       (clk_ethernet_rx),
-    .reset_in  (reset_request_ethernet_rx),
-    .reset_out (reset_ethernet_rx)
+  // A soft receive reset asserts on a receive clock edge, so the crossing's
+  // write side reads this flop as its gate in the cycle the MAC clears.
+  reset_in_step u_rx_reset (
+    .clk           (clk_ethernet_rx),
+    .chip_reset_in (chip_reset_request_ethernet_rx),
+    .request_in    (reset_request_ethernet_rx),
+    .reset_out     (reset_ethernet_rx)
   );
 
   reset_sync u_rx_chip_reset (
@@ -75,16 +78,6 @@ module host_port (
     .reset_in  (chip_reset_request_ethernet_rx),
     .reset_out (chip_reset_ethernet_rx)
   );
-
-  // The crossing reads its domain reset as logic, so it gets a copy of its
-  // own that asserts with reset_ethernet_rx and releases a cycle later. The
-  // shared net reaches every receive flop and was too slow as a logic input.
-  logic reset_rx_crossing;
-
-  always_ff @(posedge clk_ethernet_rx or posedge reset_ethernet_rx) begin
-    if (reset_ethernet_rx) reset_rx_crossing <= 1'b1;
-    else                   reset_rx_crossing <= 1'b0;
-  end
 
   // RECEIVE CLOCK STATUS
   logic [3:0] rx_divider;
@@ -150,7 +143,7 @@ module host_port (
   // entry is taken or written while host_in_reset is high.
   cdc_fifo #(.WIDTH(RECEIVE_ENTRY_BITS), .DEPTH_LOG2(4)) u_rx_crossing (
     .write_clk        (clk_ethernet_rx),
-    .write_reset      (reset_rx_crossing),
+    .write_reset      (reset_ethernet_rx),
     .write_chip_reset (chip_reset_ethernet_rx),
     .write_valid      (rx_write_valid),
     .write_ready      (rx_write_ready),
