@@ -52,8 +52,9 @@ ooc-host:
 		print(clocks); sys.exit(0 if len(clocks) == 3 and all(c['achieved'] >= c['constraint'] for c in clocks.values()) else 1)"
 
 # REGISTER INTERCONNECT
-# The planted fault lets the interconnect forget a timed-out access, so the
-# unit's late acknowledge can answer a later access.
+# The first planted fault lets the interconnect forget a timed-out access, so
+# the unit's late acknowledge can answer a later access. The second lets it
+# read the units behind the engine reset while that reset is high.
 HOST_INTERCONNECT := rtl/shell/register_interconnect.sv tb/common/register_interconnect_tb.sv
 
 .PHONY: test-interconnect test-interconnect-negative
@@ -77,6 +78,14 @@ test-interconnect-negative: | $(HOST_BUILD)
 	! vvp -n $(HOST_BUILD)/interconnect_planted.vvp > $(HOST_BUILD)/interconnect_planted.log
 	grep -q "^[0-9]* passed, [1-9][0-9]* failed$$" $(HOST_BUILD)/interconnect_planted.log
 	grep -q "not held after the time-out" $(HOST_BUILD)/interconnect_planted.log
+	sed "s/assign live = engine_in_reset ? ~ENGINE_SIDE : '1;/assign live = '1;/" rtl/shell/register_interconnect.sv \
+		> $(HOST_BUILD)/interconnect_engine_planted.sv
+	! cmp -s rtl/shell/register_interconnect.sv $(HOST_BUILD)/interconnect_engine_planted.sv
+	iverilog -g2012 -o $(HOST_BUILD)/interconnect_engine_planted.vvp $(HOST_BUILD)/interconnect_engine_planted.sv \
+		tb/common/register_interconnect_tb.sv
+	! vvp -n $(HOST_BUILD)/interconnect_engine_planted.vvp > $(HOST_BUILD)/interconnect_engine_planted.log
+	grep -q "^[0-9]* passed, [1-9][0-9]* failed$$" $(HOST_BUILD)/interconnect_engine_planted.log
+	grep -q "access open at an engine reset" $(HOST_BUILD)/interconnect_engine_planted.log
 
 # REGISTER BUS ACROSS A HOST RESET
 # The master and the interconnect wired as in the shell, with a block that

@@ -8,6 +8,7 @@ module register_interconnect #(
   // once across a host-domain reset.
   input  logic                          chip_reset_engine,
   input  logic                          host_in_reset,      // reset_host, asserted on a clock edge
+  input  logic                          engine_in_reset,    // reset_engine, asserted on a clock edge
 
   input  logic                          master_request,
   input  logic                          master_write,
@@ -54,6 +55,20 @@ module register_interconnect #(
     endcase
   end
 
+  // ENGINE RESET
+  // The engine and the engine ports of both SDRAM channels keep their register
+  // blocks on the engine reset. While it is high their answer lines are
+  // ignored, because the blocks clear them through local reset copies within
+  // the cycle, and an access to them is answered busy at once. A block in
+  // reset holds no access, so its cut-off mark is dropped.
+  localparam logic [SLAVES-1:0] ENGINE_SIDE = SLAVES'((1 << ENGINE) | (1 << MEMORY_A) | (1 << MEMORY_B));
+
+  logic [SLAVES-1:0] live;                    // blocks whose answer is read
+  logic [SLAVES-1:0] answered;
+  logic              abandoned;
+
+  assign live = engine_in_reset ? ~ENGINE_SIDE : '1;
+
   // ACCESS SEQUENCE
   // The request to a unit is registered and dropped in the cycle that the
   // unit acknowledges, so a unit never sees one access twice. The master's
@@ -74,8 +89,11 @@ module register_interconnect #(
   always_comb begin
     selected_read_data = '0;
     for (int slave = 0; slave < SLAVES; slave++)
-      if (target[slave]) selected_read_data = selected_read_data | slave_read_data[slave];
+      if (target[slave] && live[slave]) selected_read_data = selected_read_data | slave_read_data[slave];
   end
+
+  assign answered  = slave_acknowledge & target & live;
+  assign abandoned = (target & ~live) != '0;
 
   // Accesses that arrive while a timed-out unit holds the lines are answered
   // busy without being forwarded.
@@ -98,10 +116,10 @@ module register_interconnect #(
       master_busy        <= 1'b0;
     end else begin
       master_acknowledge <= 1'b0;
-      master_read_data   <= (phase == FORWARD && (slave_acknowledge & target) != '0) ? selected_read_data : '0;
+      master_read_data   <= (phase == FORWARD && answered != '0) ? selected_read_data : '0;
       waited             <= waited + 1'b1;
       expired            <= waited == WAIT_BITS'(TIMEOUT_CYCLES - 2);
-      cut_off            <= cut_off & ~slave_acknowledge;
+      cut_off            <= cut_off & ~slave_acknowledge & live;
 
       case (phase)
         IDLE: begin
@@ -111,7 +129,7 @@ module register_interconnect #(
             slave_address    <= master_address;
             slave_write_data <= master_write_data;
             target           <= select;
-            if (select == '0 || (select & cut_off) != '0) begin
+            if (select == '0 || (select & (cut_off | ~live)) != '0) begin
               master_acknowledge <= 1'b1;
               master_error       <= select == '0;
               master_busy        <= select != '0;
@@ -124,11 +142,11 @@ module register_interconnect #(
         end
 
         FORWARD: begin
-          if ((slave_acknowledge & target) != '0) begin
+          if (answered != '0 || abandoned) begin
             slave_request      <= '0;
             master_acknowledge <= 1'b1;
-            master_error       <= (slave_error & target) != '0;
-            master_busy        <= (slave_busy & target) != '0;
+            master_error       <= (slave_error & target & live) != '0;
+            master_busy        <= (slave_busy & target & live) != '0 || abandoned;
             phase              <= ANSWER;
           end else if (expired) begin
             master_acknowledge <= 1'b1;
@@ -147,7 +165,7 @@ module register_interconnect #(
             master_error       <= 1'b0;
             master_busy        <= 1'b1;
           end
-          if ((slave_acknowledge & target) != '0) begin
+          if (answered != '0 || abandoned) begin
             slave_request <= '0;
             phase         <= ANSWER;
           end else if (expired) begin

@@ -173,7 +173,7 @@ module shell_top (
   assign domain_in_reset[RESET_LINK1_LOCAL] = link_local_in_reset[1];
 
   register_interconnect #(.SLAVES(SLAVES)) registers (
-    .clk_engine, .chip_reset_engine, .host_in_reset,
+    .clk_engine, .chip_reset_engine, .host_in_reset, .engine_in_reset(reset_engine),
     .master_request, .master_write, .master_address, .master_write_data,
     .master_acknowledge, .master_read_data, .master_error, .master_busy,
     .slave_request, .slave_write, .slave_address, .slave_write_data,
@@ -434,17 +434,22 @@ module shell_top (
 
   // LEDS
   // led[3] stretches every host request beat and register access to 84 ms.
+  // The boundary flops that feed the LEDs clear on the engine reset, so they
+  // are read only while it is low.
   logic [21:0] activity_count;
+  logic        request_beat;
+
+  assign request_beat = unit_request_valid && unit_request_ready && !reset_engine;
 
   always_ff @(posedge clk_engine or posedge chip_reset_engine) begin
-    if (chip_reset_engine)                                   activity_count <= '0;
-    else if ((unit_request_valid && unit_request_ready) || master_request) activity_count <= '1;
-    else if (activity_count != '0)                           activity_count <= activity_count - 22'd1;
+    if (chip_reset_engine)                       activity_count <= '0;
+    else if (request_beat || master_request)     activity_count <= '1;
+    else if (activity_count != '0)               activity_count <= activity_count - 22'd1;
   end
 
   always_ff @(posedge clk_engine or posedge chip_reset_engine) begin
     if (chip_reset_engine) led <= '0;
-    else                   led <= {activity_count != '0, link_up[1], link_up[0], plls_locked};
+    else                   led <= {activity_count != '0, link_up & ~{2{reset_engine}}, plls_locked};
   end
 
 endmodule

@@ -8,6 +8,7 @@ module register_interconnect_tb;
   logic clk_engine        = 1'b0;
   logic chip_reset_engine = 1'b1;
   logic host_in_reset     = 1'b0;
+  logic engine_in_reset   = 1'b0;
 
   always #10 clk_engine = ~clk_engine;
 
@@ -60,13 +61,34 @@ module register_interconnect_tb;
   int          request_cycles [SLAVES];
   int          delay_errors = 0;
 
+  // Slaves 4, 5 and 6 are on the engine reset. In reset they drop what they
+  // took and answer nothing, except that with clearing_answer set a slave
+  // with an access open acknowledges in the first reset cycle with its data
+  // half cleared, as a block whose flops clear during the cycle can.
+  bit          engine_reset_seen = 1'b0;
+  bit          clearing_answer   = 1'b0;
+  int          clearing_answers  = 0;
+
+  always @(posedge clk_engine) engine_reset_seen <= engine_in_reset;
+
   for (genvar slave = 0; slave < SLAVES; slave++) begin : model
     always @(posedge clk_engine) begin
       slave_acknowledge[slave] <= 1'b0;
       if (slave_request[slave]) request_cycles[slave]++;
       else                      request_cycles[slave] = 0;
 
-      if (taken[slave]) begin
+      if (engine_in_reset && slave >= 4) begin
+        if (clearing_answer && !engine_reset_seen && (taken[slave] || slave_request[slave])) begin
+          slave_acknowledge[slave] <= 1'b1;
+          slave_read_data[slave]   <= {16'h0000, slave_address};
+          slave_error[slave]       <= 1'b0;
+          slave_busy[slave]        <= 1'b0;
+          clearing_answers++;
+        end
+        taken[slave]     = 1'b0;
+        remaining[slave] = 0;
+        countdown[slave] = slave;
+      end else if (taken[slave]) begin
         if (remaining[slave] == 0) begin
           if (slave_request[slave] && request_cycles[slave] != delay[slave] - 1) delay_errors++;
           taken[slave] = 1'b0;
@@ -357,6 +379,68 @@ module register_interconnect_tb;
           $sformatf("access open at a host reset: acknowledged %b, error %b, busy %b, executed %0d times",
                     read_acknowledged, read_error, read_busy, accesses[6] - count));
     delay[6] = 0;
+
+    // ENGINE RESET
+    // An access open at the engine reset is answered busy at once, and the
+    // half-cleared answer of the unit in its first reset cycle is dropped.
+    delay[6] = 8;
+    clearing_answer = 1'b1;
+    count = accesses[6];
+    fork
+      access(1'b0, 16'h4300, 20);
+      begin
+        wait (slave_request[6]);
+        @(posedge clk_engine);
+        engine_in_reset <= 1'b1;
+      end
+    join
+    check(read_acknowledged && read_busy && !read_error && read_value == 0 && read_cycles <= 4,
+          $sformatf("access open at an engine reset: acknowledged %b after %0d cycles, error %b, busy %b, data %h",
+                    read_acknowledged, read_cycles, read_error, read_busy, read_value));
+    check(clearing_answers == 1, $sformatf("%0d half-cleared answers given", clearing_answers));
+    check(slave_request == '0, "request to the engine still up in its reset");
+
+    // Units behind the engine reset are refused while it is high, the others
+    // still answer.
+    expect_refused(16'h4000, "engine in its reset");
+    expect_refused(16'h3004, "channel A engine port in the engine reset");
+    expect_refused(16'h3804, "channel B engine port in the engine reset");
+    expect_answer(16'h1030, 1, "port 0 during the engine reset");
+    expect_answer(16'h0014, 0, "global during the engine reset");
+
+    // The first access after the release reaches the engine
+    @(posedge clk_engine);
+    engine_in_reset <= 1'b0;
+    clearing_answer = 1'b0;
+    delay[6] = 0;
+    @(posedge clk_engine);
+    expect_answer(16'h4304, 6, "first engine access after its reset");
+
+    // A timed-out engine access held at the reset is withdrawn at once and
+    // its late answer never comes.
+    delay[6] = 3 * TIMEOUT_CYCLES / 2;
+    expect_timeout(16'h4400, 6, "engine late before its reset");
+    @(posedge clk_engine);
+    engine_in_reset <= 1'b1;
+    repeat (3) @(posedge clk_engine);
+    check(slave_request == '0, "held engine request not withdrawn in the engine reset");
+    engine_in_reset <= 1'b0;
+    delay[6] = 0;
+    repeat (2) @(posedge clk_engine);
+    expect_answer(16'h4404, 6, "engine after a held access met its reset");
+
+    // An engine cut off after two bounds is free again after its reset
+    deaf[6] = 1'b1;
+    expect_timeout(16'h4500, 6, "engine deaf");
+    repeat (TIMEOUT_CYCLES + 8) @(posedge clk_engine);
+    deaf[6] = 1'b0;
+    expect_refused(16'h4504, "deaf engine after the second bound");
+    @(posedge clk_engine);
+    engine_in_reset <= 1'b1;
+    repeat (3) @(posedge clk_engine);
+    engine_in_reset <= 1'b0;
+    repeat (2) @(posedge clk_engine);
+    expect_answer(16'h4508, 6, "engine after its reset ended the cut-off");
 
     repeat (10) @(posedge clk_engine);
     check(stray_acknowledges == 0, $sformatf("%0d acknowledges without an open access", stray_acknowledges));

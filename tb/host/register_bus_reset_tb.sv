@@ -98,7 +98,7 @@ module register_bus_reset_tb;
   );
 
   register_interconnect #(.SLAVES(SLAVES)) registers (
-    .clk_engine, .chip_reset_engine, .host_in_reset,
+    .clk_engine, .chip_reset_engine, .host_in_reset, .engine_in_reset(1'b0),
     .master_request, .master_write, .master_address, .master_write_data,
     .master_acknowledge, .master_read_data, .master_error, .master_busy,
     .slave_request, .slave_write, .slave_address, .slave_write_data,
