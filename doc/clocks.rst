@@ -109,7 +109,7 @@ Every crossing is one of the cells named in the Clock crossings part of the spec
      - 13.33 ns
    * - ``clk_engine``
      - ``clk_reference`` and back
-     - soft-reset bridge
+     - soft-reset bridge, Ethernet receive reset report
      - 20.00 ns
    * - ``clk_reference``
      - every other clock
@@ -209,7 +209,15 @@ We take the demonstration as proof that the check reads nextpnr's hold report, n
 Resets
 ------
 
-Every clock domain has a reset of its own, asserted asynchronously and released on two edges of the domain's clock.
+Every clock domain has a reset of its own, released on two edges of the domain's clock.
+A chip reset (the board pin or a loss of lock) asserts every domain reset at once.
+A soft reset or a retrain asserts a domain reset on an edge of the domain's own clock wherever that clock runs while the PLLs are locked, which covers the engine, host, memory and Ethernet transmit domains, the local domain of each link port and the read side of its elastic buffer.
+The Ethernet receive domain asserts on an edge of the PHY receive clock, and because that clock can be absent, its soft request is held until the host port reports the domain in reset.
+The receive domain of each link port and the write side of its elastic buffer are the exception and assert asynchronously, because their clock comes from the peer and can stop, and no logic on that clock runs on through their reset.
+
+Logic that runs on through a domain reset and takes work or data from the domain (board-reset logic, the far side of a crossing FIFO, the register interconnect) reads the domain's in-step reset flop itself and refuses the domain's work while it is high.
+It therefore sees the reset in the cycle in which the domain's flops clear, and never loads a value that is partly cleared.
+A local copy of a domain reset only clears flops of its unit, and no such logic reads it.
 The domains, their register bits and what each one clears are listed in the Resets section of the specification.
 What a reset of one domain alone does to the others and to transfers in flight is given in its Reset behaviour section.
 
@@ -230,7 +238,7 @@ Sources
      - the chip reset request
    * - ``SOFT_RESET`` bit of a domain
      - that domain
-     - held for 64 reference cycles (2.56 us)
+     - held for 64 reference cycles (2.56 us), and the ``ethernet_rx`` bit also until the host port reports that domain in reset
    * - retrain trigger of a link port (lost lock, loss of the received clock, peer retrain, ``LINK_CONTROL``, a link-layer request)
      - ``link_rx[p]`` and ``link_local[p]``
      - at least 16 ``clk_engine`` cycles, from the retrain control of the physical layer
@@ -242,12 +250,15 @@ Request path
 ~~~~~~~~~~~~
 
 The clock unit forms the chip reset request from the board pin and the three lock outputs, and every domain or chip reset synchronizer takes its request from a copy of its own on ``clk_reference``.
-The host synchronizer takes a second copy, of its soft-reset hold, which enters through a two-flop synchronizer so that a soft host reset asserts on a ``clk_engine`` edge.
+A domain reset that asserts on an edge comes from a ``reset_in_step``.
+The chip request of its clock sets both of its flops at once, and the domain's request enters through the first of them, so a soft reset asserts and releases on edges of the domain clock.
+In the clock unit the host synchronizer has a chip copy of its own, the engine synchronizer shares the ``clk_engine`` chip copy with ``engine_chip_sync``, and the Ethernet transmit synchronizer shares the ``clk_memory`` chip copy with ``memory_chip_sync``.
 The copies, the outputs of the clock unit and the local synchronizers of the SDRAM controllers are described in the Reset controller part of the specification's shell section.
 The release of each copy is bounded by the ``clk_reference`` rows of the crossing table.
 The retrain and hold resets of a link port are registers on ``clk_engine`` inside the physical layer, and ``chip_reset_engine`` feeds the chip-reset synchronizers of the link ports and of the Ethernet receive side, so those releases are bounded by the ``clk_engine`` rows.
 
-The other units synchronize their resets as follows.
+The clock unit's own synchronizers and those of the other units are listed below.
+A synchronizer that asserts on an edge asserts at once for a chip reset.
 
 .. list-table::
    :header-rows: 1
@@ -256,51 +267,91 @@ The other units synchronize their resets as follows.
      - Synchronizer
      - Request
      - Clock
+     - Asserts
      - Clears
    * - ``clock_reset``
      - ``reference_reset_sync``
      - board reset pin
      - ``clk_reference``
+     - at once
      - soft-reset hold counters and the reference side of the soft-reset bridge
    * - ``clock_reset``
      - ``global_reset_sync``
      - board reset pin
      - ``clk_engine``
+     - at once
      - global registers, lock synchronizers, the engine side of the soft-reset bridge
+   * - ``clock_reset``
+     - ``engine_reset_sync``, ``host_reset_sync``
+     - ``engine`` and ``host`` copies
+     - ``clk_engine``
+     - on an edge
+     - the roots ``reset_engine`` and ``reset_host``
+   * - ``clock_reset``
+     - ``ethernet_tx_reset_sync``
+     - ``ethernet_tx`` copy
+     - ``clk_memory``
+     - on an edge
+     - the root ``reset_ethernet_tx``
+   * - ``clock_reset``
+     - ``engine_chip_sync``, ``memory_chip_sync``
+     - chip copies
+     - ``clk_engine``, ``clk_memory``
+     - at once
+     - the roots ``chip_reset_engine`` and ``chip_reset_memory``
    * - ``engine_top``
      - ``reset_stages``
      - ``reset_engine``
      - ``clk_engine``
+     - with ``reset_engine``
      - every engine unit
+   * - ``sdram_controller``, each channel
+     - ``memory_reset``
+     - ``memory`` copy of the channel
+     - ``clk_memory``
+     - on an edge
+     - the memory side of the channel
    * - ``link_phy``, each port
      - ``rx_reset_sync``
      - ``link_rx[p]`` copy or the hold reset
      - ``clk_link_rx``
+     - at once
      - the ``link_rx`` domain
    * - ``link_phy``, each port
      - ``local_reset_sync``
      - ``link_local[p]`` copy or the retrain reset
      - ``clk_link_local``
+     - on an edge
      - the ``link_local`` domain
    * - ``link_phy``, each port
-     - ``elastic_write_reset_sync``, ``elastic_read_reset_sync``
+     - ``elastic_write_reset_sync``
      - either reset source of the port
-     - ``clk_link_rx``, ``clk_link_local``
-     - both pointers of the elastic buffer, so they restart together
+     - ``clk_link_rx``
+     - at once
+     - the write pointer of the elastic buffer
+   * - ``link_phy``, each port
+     - ``elastic_read_reset_sync``
+     - either reset source of the port
+     - ``clk_link_local``
+     - on an edge
+     - the read pointer of the elastic buffer, so both pointers restart together
    * - ``link_phy``, each port
      - ``chip_reset_rx_sync``, ``chip_reset_local_sync``
      - ``chip_reset_engine``
      - ``clk_link_rx``, ``clk_link_local``
+     - at once
      - the received-clock divider and the chip-reset inputs of the crossing FIFOs
    * - ``host_port``
      - ``u_rx_reset``
      - ``ethernet_rx`` copy
      - ``clk_ethernet_rx``
-     - the receive MAC, and a flop one cycle later for the receive crossing FIFO
+     - on an edge
+     - the receive MAC, and the write side of the receive crossing FIFO reads it as its gate
    * - ``host_port``
      - ``u_rx_chip_reset``
      - chip ``ethernet_rx`` copy
      - ``clk_ethernet_rx``
+     - at once
      - the receive-clock divider and the chip-reset input of the receive crossing FIFO
 
 Power-up and lock
@@ -319,3 +370,4 @@ After configuration, or after the board reset pin is released, the sequence is a
 
 A loss of lock later repeats the sequence from the second step without resetting the PLLs or the global registers.
 A soft reset of one domain holds that domain's copies for 64 reference cycles and then releases its synchronizers in the same way, while every other domain keeps running.
+A soft Ethernet receive reset is held longer when the PHY receive clock is stopped, until the clock returns and the port reports the domain in reset, and ``RESET_STATUS`` shows the domain in reset from the write until then.

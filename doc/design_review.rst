@@ -464,3 +464,8 @@ Rows R1 to R13 come from the first review of the architecture, R14 to R19 from a
      - H
      - A soft host reset asserts on a ``clk_engine`` edge (``reset_in_step``), and ``host_in_reset`` is ``reset_host`` itself. The master, the engine channel and the host sides of the two crossing FIFOs take nothing from the host domain while it is high, and the host stream slices and the activity LED are no longer reset by it.
      - ``make check-reset-crossings`` (in CI) on the netlist of both images, with ``make check-reset-crossings-before`` on the netlist before the mend and ``make test-reset-crossings-negative``.
+   * - R91
+     - The engine, memory, Ethernet and link-local resets still asserted between clock edges into logic that runs on through them. A ``SOFT_RESET`` write of the engine bit followed by a node-memory write could leave the host executor in a state that waits for nothing (0110 from a mix of 0111, 1000 and 1010), so the host port answered nothing more until a board reset. A link or SDRAM register read open at the engine reset could be answered ``OK`` with some data bits cleared, and the crossing FIFOs' run and fire flops took the same kind of partial values from the memory, Ethernet and link resets.
+     - H
+     - Every domain reset whose clock runs while the PLLs are locked asserts on an edge of that clock (``reset_in_step``). The Ethernet receive reset asserts on a receive clock edge, and its soft request is held until the port reports it. Logic that runs on through a domain reset reads that flop itself and refuses the domain's work while it is high: the host executor and engine channel, the LED logic, the crossing FIFOs, the link ports' register and retrain logic, and the register interconnect, which answers the engine and SDRAM blocks ``BUSY`` at once during the engine reset. The link receive domain keeps an asynchronous assertion because its clock can stop.
+     - ``make check-reset-crossings`` (in CI) with every domain reset in scope. The engine reset cases of ``make test-interconnect`` and its negative, and the stopped-clock receive reset of ``make test-infra``.

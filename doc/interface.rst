@@ -709,7 +709,7 @@ A target is in reset when its bit of ``RESET_STATUS`` is set as the request is d
 - memory reads and writes: the ``engine`` or ``memory`` domain
 - doorbells: the ``engine`` domain
 - registers 0x1000 to 0x1FFF and 0x4000 to 0x7FFF: the ``engine`` domain
-- any register whose block answers busy (the SDRAM blocks while their memory domain is in reset and shortly after)
+- any register whose block answers busy (the SDRAM blocks while their memory domain is in reset and shortly after, and while the ``engine`` domain is in reset)
 - memory reads and writes and doorbells: an earlier memory or doorbell request that timed out and whose engine response has not yet arrived
 - any register: an earlier register access that timed out and is still open, or a block that has been cut off (see `Time-outs`_)
 
@@ -1259,12 +1259,12 @@ The global block is reset by the board reset pin only, so ``SCRATCH`` survives a
      - ``SOFT_RESET``
      - W1P
      - reads 0
-     - bits 8:0, a 1 holds that reset domain (see `Reset behaviour`_) in reset for 64 reference cycles (2.56 us)
+     - bits 8:0, a 1 holds that reset domain (see `Reset behaviour`_) in reset for 64 reference cycles (2.56 us), and bit 3 also until the Ethernet receive clock runs and the domain has entered reset
    * - 0x0014
      - ``RESET_STATUS``
      - RO
      -
-     - bits 8:0, 1 while that domain is in reset
+     - bits 8:0, 1 while that domain is in reset, and bit 3 also from a ``SOFT_RESET`` write of bit 3 until the domain is in reset
    * - 0x0018
      - ``CLOCK_STATUS``
      - RO
@@ -1810,7 +1810,7 @@ In each case the ports in front of a domain in reset accept nothing, and the fir
      - The host then
    * - 0
      - ``engine``
-     - Requests that need the engine are answered ``BUSY`` (see `Busy and refusal`_). Queue-pair contexts, work queues, matcher lists, completion and event queue settings, DMA and link-layer counters are cleared. After release the block 0x4000 and doorbells wait 41 us for initialization, the block 0x7000 answers after 64 cycles, and ``link_up`` stays low for the quiet time and the handshake. Each peer sees a new epoch.
+     - Requests that need the engine are answered ``BUSY`` (see `Busy and refusal`_), and so is every register access to the blocks 0x3000 to 0x3FFF and 0x4000 to 0x7FFF, including one that is open when the reset starts. A read answered ``OK`` always carries the register's value. Queue-pair contexts, work queues, matcher lists, completion and event queue settings, DMA and link-layer counters are cleared. After release the block 0x4000 and doorbells wait 41 us for initialization, the block 0x7000 answers after 64 cycles, and ``link_up`` stays low for the quiet time and the handshake. Each peer sees a new epoch.
      - Lost, with no completion. Each peer completes its unacknowledged sends to this node with ``PEER_RESET``.
      - sets up the contexts and queues again
    * - 1
@@ -1825,7 +1825,7 @@ In each case the ports in front of a domain in reset accept nothing, and the fir
      - resends the refused request, sets up the completion and event queues again because an entry written around the reset can be missing (counted in ``WRITE_ERRORS``), and reloads node memory if it needs its contents
    * - 3
      - ``ethernet_rx``
-     - Frames are not received.
+     - Frames are not received. While the PHY receive clock is stopped the reset waits for it, and ``RESET_STATUS`` bit 3 stays set from the write until the reset has been applied.
      - The frame being received is lost.
      - retransmits after its time-out
    * - 4

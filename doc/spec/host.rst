@@ -155,8 +155,14 @@ MDC runs at ``clk_engine`` / 24, which keeps it below the 2.5 MHz limit of claus
 Host port resets
 ^^^^^^^^^^^^^^^^
 
-The ``ethernet_rx`` reset is made inside the port from ``reset_request_ethernet_rx`` by a ``reset_sync`` on the receive clock.
-The port reports it on ``ethernet_rx_in_reset`` and reports a running receive clock on ``ethernet_rx_clock_present``, which falls after 127 ``clk_engine`` cycles (2.5 us) without a clock.
+The ``ethernet_rx`` reset is made inside the port by a ``reset_in_step`` on the receive clock (``u_rx_reset``).
+The chip copy ``chip_reset_request_ethernet_rx`` sets it at once, and ``reset_request_ethernet_rx`` enters through its first flop, so a soft reset asserts on a receive clock edge.
+The write side of the receive crossing reads that flop itself as its domain reset, and in the cycle in which the MAC's flops clear it already takes no entry.
+The port reports the reset on ``ethernet_rx_in_reset`` and reports a running receive clock on ``ethernet_rx_clock_present``, which falls after 127 ``clk_engine`` cycles (2.5 us) without a clock.
+While the PHY clock is stopped a soft reset cannot assert, so the clock unit holds the request until ``ethernet_rx_in_reset`` is seen (see the Reset controller part of the shell section).
+
+The executor and the engine channel read ``reset_engine`` itself as ``engine_in_reset``, and it asserts on a ``clk_engine`` edge.
+Every hand-off from the host stream slices, which the engine reset clears, into the channel and the executor is refused while it is high.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -166,7 +172,7 @@ The port reports it on ``ethernet_rx_in_reset`` and reports a running receive cl
    * - ``host``
      - Executor, ring, slots, registers and counters are cleared. The engine channel, the register bus master, the register interconnect and the acknowledge of block 0x2000 are reset by the board only. They finish a request that is being sent to the engine with beats whose byte enables are all clear, take and drop its response, and finish an open register access once, so the engine and the units never see a half request or one access twice. A soft host reset asserts on a ``clk_engine`` edge, and ``host_in_reset`` is ``reset_host`` itself, so in the cycle in which the executor's flops clear the master, the engine channel and the host sides of the two crossing FIFOs already refuse new work and take no part of an access, a request beat or a FIFO entry. The same flag clears the interconnect's cut-off marks.
    * - ``engine``
-     - Memory, doorbell and engine-register requests are answered ``BUSY``. A request in flight is abandoned at once and answered ``BUSY``.
+     - Memory, doorbell and engine-register requests are answered ``BUSY``. A request in flight is abandoned at once and answered ``BUSY``. In the cycle in which the boundary slices clear, the executor and the engine channel already see ``reset_engine`` and take no beat, response or ``ready`` from them. A register access to an SDRAM block is answered ``BUSY`` by the interconnect while the engine domain is in reset.
    * - ``memory``
      - Memory requests are answered ``BUSY``. A write in flight that loses data is answered ``MEMORY_ERROR`` by the engine.
    * - ``ethernet_rx``
@@ -200,13 +206,13 @@ Host port crossings
      - ``clk_engine``
      - ``sync_level``
      - MDIO read data
-   * - ``reset_request_ethernet_rx``, ``chip_reset_engine``
+   * - ``reset_request_ethernet_rx``, ``chip_reset_request_ethernet_rx``
      - ``clk_ethernet_rx``
-     - ``reset_sync``
+     - ``reset_in_step``, ``reset_sync``
      - receive domain and receive chip resets
 
-The write side of the receive crossing takes its domain reset from a flop of its own, which is set with ``reset_ethernet_rx`` and released one cycle after it.
-The crossing uses that reset as logic in its state decode, and the shared net, which reaches every receive flop, was too slow there.
+The receive domain reset drives every receive flop and is also a logic input of the crossing's write side.
+It is one flop, because a copy would assert at another time than the one that clears the MAC, so its fan-out must be watched in the placement.
 
 Sizes and rates
 ^^^^^^^^^^^^^^^

@@ -137,11 +137,12 @@ Reset controller
 
 The board reset pin (``reset_button_n``, active low) and PLL lock are the chip reset sources.
 The button resets the PLLs directly, and a loss of lock on any of the three PLLs asserts the chip reset request.
-Each domain reset is that request ORed with the domain's soft-reset hold, asserted asynchronously and released through a ``reset_sync`` on the domain's clock.
-The host domain is the exception.
-Its chip request asserts ``reset_host`` asynchronously, but its soft-reset hold enters a ``reset_in_step`` through the D input of a two-flop synchronizer, so a soft host reset asserts and releases on ``clk_engine`` edges.
-The board-reset logic that takes work from the host executor reads ``reset_host`` as the flag ``host_in_reset`` and refuses new work in the cycle in which the executor's flops clear, which a reset that asserts between two edges would not allow.
-Domains whose clock lives in another unit receive the asynchronous request and synchronize it themselves.
+Each domain request is that request ORed with the domain's soft-reset hold.
+A domain reset is made by a ``reset_in_step`` on the domain's clock, where the chip request of that clock sets both flops asynchronously and the domain request enters through the D input of the first, so a soft reset asserts and releases on edges of the domain clock.
+The board-reset logic that takes work or data from a domain reads that ``reset_in_step`` output itself as its flag and refuses the domain's work while it is high.
+In the cycle in which the domain's flops clear, that logic already sees the flag, which a reset that asserts between two edges would not allow.
+Domains whose clock lives in another unit receive the request copies and synchronize them themselves in the same way.
+The receive domain of a link port and the write side of its elastic buffer are the exception and keep a ``reset_sync``, because their clock comes from the peer and can stop.
 
 .. list-table:: Reset outputs of ``clock_reset``
    :header-rows: 1
@@ -149,34 +150,44 @@ Domains whose clock lives in another unit receive the asynchronous request and s
    * - Domain (bit)
      - Signal
      - Synchronized to
+     - Soft reset asserts
    * - engine (0)
      - ``reset_engine``
      - ``clk_engine``
+     - on an edge
    * - host (1)
      - ``reset_host``
      - ``clk_engine``
+     - on an edge
    * - memory (2)
      - ``reset_request_memory[c]``, ``reset_request_capture[c]``
      - by SDRAM controller ``c`` to ``clk_memory`` and its capture clock
+     - on a ``clk_memory`` edge
    * - ethernet_rx (3)
      - ``reset_request_ethernet_rx``
      - by the host port to ``clk_ethernet_rx``
+     - on an edge, held until the port reports it
    * - ethernet_tx (4)
      - ``reset_ethernet_tx``
      - ``clk_memory``
+     - on an edge
    * - link_rx[p] (5, 7)
      - ``reset_request_link_rx[p]``
      - by the link port to ``clk_link_rx[p]``
+     - at once
    * - link_local[p] (6, 8)
      - ``reset_request_link_local[p]``
      - by the link port to ``clk_link_local[p]``
+     - on an edge
    * - chip
      - ``chip_reset_engine``, ``chip_reset_memory``, ``chip_reset_request_memory[c]``, ``chip_reset_request_ethernet_rx``
-     - ``clk_engine``, ``clk_memory``, by SDRAM controller ``c`` to ``clk_memory`` and by the host port to ``clk_ethernet_rx``; board reset and lock only, for the ``*_chip_reset`` inputs of the crossing FIFOs and the receive-clock divider
+     - ``clk_engine``, ``clk_memory``, by SDRAM controller ``c`` to ``clk_memory`` and by the host port to ``clk_ethernet_rx``; board reset and lock only, for the ``*_chip_reset`` inputs of the crossing FIFOs, the asynchronous set of the in-step synchronizers and the receive-clock divider
+     - not a soft reset
 
 Every synchronizer takes its request from a copy of its own on the reference clock.
-A copy is two flops, set asynchronously by the domain's request and cleared on two reference edges after it falls, so a reset still asserts at once, and its release is a timed path from the copy to the synchronizer.
-The host synchronizer takes two copies, one of the chip request for its asynchronous set and one of its soft-reset hold for its D input.
+A copy is two flops, set asynchronously by the domain's request and cleared on two reference edges after it falls, and its release is a timed path from the copy to the synchronizer.
+An in-step synchronizer takes two copies, the chip request of its clock for its asynchronous set and the domain request for its D input.
+The host synchronizer has a chip copy of its own, the engine synchronizer shares the ``clk_engine`` chip copy with ``engine_chip_sync``, and the Ethernet transmit synchronizer shares the ``clk_memory`` chip copy with ``memory_chip_sync``.
 The 18 copies are kept apart in synthesis, and the placer puts each beside its synchronizer, because one request net that reaches across the die took 9.0 to 13.7 ns and missed the crossing bound of one destination period (``runs/pnr_2971c2f.md``).
 The SDRAM channels take their memory and chip-memory requests as copies and synchronize them in the channel, so no memory-domain root crosses the die.
 
@@ -184,7 +195,10 @@ The synchronizers in ``clock_reset`` are the roots of a reset tree.
 A unit that lies far from the clock unit does not use a root directly.
 It passes each root through a ``reset_sync`` of its own on the same clock, and only that local reset fans out inside the unit.
 Because the root is already synchronous to that clock, the local reset asserts with the root and is released exactly two cycles after it.
-nextpnr times the root net into the local synchronizers as an ordinary path of the clock, and the root drives only a few flops.
+nextpnr times the root net into the local synchronizers as an ordinary path of the clock.
+A local reset only clears flops of its unit.
+A gate, a busy answer or a flush step that reads a domain reset as data reads the root itself, because the local reset asserts after a delay that is not timed.
+The in-step roots therefore also drive data inputs across the die (``reset_engine`` into the host port, the interconnect, the link ports and the SDRAM channels), and these are ordinary timed paths of the root's clock.
 Synthesis merges reset flops that have the same clock and the same input, so two local synchronizers of one root stay apart only in different kept modules, as the two SDRAM controllers are.
 
 .. list-table:: Local reset synchronizers
@@ -203,8 +217,8 @@ Synthesis merges reset flops that have the same clock and the same input, so two
      - ``channel_chip_reset_engine``, ``clk_engine``
      - ``*_chip_reset`` of the FIFOs, ``memory_in_reset`` synchronizer
    * - each SDRAM controller
-     - ``reset_request_memory[c]`` (a request copy)
-     - ``channel_reset_memory``, ``clk_memory``
+     - ``reset_request_memory[c]`` and ``chip_reset_request_memory[c]`` (request copies)
+     - ``channel_reset_memory``, ``clk_memory``, in step (``memory_reset``)
      - memory sides of the FIFOs, ``memory_in_reset`` synchronizer, the core reset flop
    * - each SDRAM controller
      - ``channel_reset_memory``
@@ -231,6 +245,11 @@ There each bit loads a counter that holds the domain's request, as seen at its s
 Bits written while a transfer is pending are merged into the next transfer.
 The hold starts two to three reference cycles after the register write, and the domain reset follows the request through its synchronizer.
 
+The Ethernet receive reset asserts on a PHY receive clock edge, and that clock can be stopped, so its hold lasts past the count until the host port reports the domain in reset.
+The report is the port's ``ethernet_rx_in_reset`` on ``clk_engine``, brought to the reference clock by a ``sync_level`` (``ethernet_rx_report_sync``).
+At the end of the count the report already reflects the new request, because it lags the receive reset by two ``clk_engine`` and two reference cycles.
+A request made while the clock is stopped is therefore applied when the clock returns and not lost.
+
 The global register block and the reset controller itself are reset by the board reset pin only, so ``SCRATCH`` survives a loss of lock and every soft reset.
 
 Global register block
@@ -240,6 +259,8 @@ The block answers one cycle after ``register_request`` and is never busy.
 An offset that is not in the global register table is answered with ``register_error``, and a write to a read-only register is ignored without an error.
 ``SOFT_RESET`` reads as zero.
 ``RESET_STATUS`` shows ``domain_in_reset``, which ``shell_top`` assembles on ``clk_engine`` from ``reset_engine``, ``reset_host``, the two controllers' ``memory_in_reset``, the host port's ``ethernet_rx_in_reset``, a two-flop copy of ``reset_ethernet_tx`` and the link ports' ``link_rx_in_reset`` and ``link_local_in_reset``.
+Bit 3 is also set from a ``SOFT_RESET`` write of that bit until the port reports the domain in reset.
+The block trusts the report only 127 ``clk_engine`` cycles after the write, by which time the request has reached the port and a report left from an earlier reset has cleared, so the bit does not fall between the write and the new reset.
 
 The ``VARIANT`` value enters the shell on the port ``variant_word``, which ``nic_top`` drives from ``nic_pkg``.
 The shell itself has no variant parameter, so the value is a constant input to one shared shell netlist.
@@ -288,6 +309,13 @@ A late acknowledge ends the hold and is dropped.
 If none comes, the request is withdrawn and the block is marked cut off.
 The lines are then held four more cycles, which covers the blocks that read them up to two cycles after they see the request.
 An access to a cut-off block is answered busy at once, and its mark clears when the block acknowledges or while ``host_in_reset`` is high.
+
+The engine (slave 6) and the engine ports of both SDRAM channels (slaves 4 and 5) keep their register blocks on the engine reset, and their local reset copies clear the answer lines during the cycle after ``reset_engine`` rises.
+While ``reset_engine`` is high the interconnect therefore does not read the acknowledge, data, error or busy lines of these three blocks.
+An access to one of them that is open is answered with ``master_busy`` in the next cycle and its request withdrawn, a held request after a time-out is withdrawn, and a new access is answered busy at once without being forwarded.
+Their cut-off marks clear too, because a block in reset holds no access.
+A block that had already acknowledged on the edge at which the reset rose is answered as usual, and an access is never forwarded twice.
+The other blocks are answered as before, and the first access after the reset is forwarded as usual.
 The answers as the host sees them are given in the Host port section of the interface document.
 
 .. list-table:: Slowest legitimate answer, completion block 0x7000 after a memory-domain reset
@@ -323,6 +351,8 @@ Every boundary signal passes a register in the shell.
 Each stream goes through a two-entry slice with registered ``valid``, data and ``ready``, which keeps full throughput and adds one cycle.
 The slices of the SDRAM write and read request streams hold ``ready`` low while ``memory_in_reset`` is high, so the engine cannot place a request into the shell while the memory domain is in reset.
 Every boundary register is reset by ``reset_engine``.
+The shell logic behind the boundary that the engine reset does not clear reads ``reset_engine`` and takes nothing from these registers while it is high.
+This covers the host engine channel and executor, the register interconnect, the LED and activity logic, the link ports and the engine sides of the crossing FIFOs.
 The host stream slices are not reset by ``reset_host``, because the engine takes request beats from them while the host domain resets, and a request being executed is finished whole (see `Reset behaviour`_).
 The boundary copy of ``memory_in_reset`` resets to 1.
 
@@ -410,11 +440,14 @@ The routed delay from the source register to the first synchronizer flop must st
    * - engine to reference (soft-reset bits)
      - ``cdc_handshake``
      - ``clock_reset`` (``soft_reset_crossing``)
+   * - engine to reference (Ethernet receive reset report)
+     - ``sync_level``
+     - ``clock_reset`` (``ethernet_rx_report_sync``)
    * - PLL lock and Ethernet transmit reset status to engine
      - ``sync_level`` and a two-flop copy
      - ``clock_reset``
    * - reset requests into each domain
-     - ``reset_sync``
+     - ``reset_sync`` or ``reset_in_step``
      - ``clock_reset``, ``link_phy``, ``host_port``, ``sdram_controller``
 
 ``make check-crossing-cells`` checks on the netlist of both images that every path between two clock domains ends in one of these structures.
