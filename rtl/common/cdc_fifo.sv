@@ -72,6 +72,7 @@ module cdc_fifo #(
   logic [PW-1:0]      write_read_gray;        // one cycle behind the synchronizer
   logic [PW-1:0]      write_read_limit;
   logic               write_accept;
+  (* keep *) logic    write_open;             // up, not full, out of reset
   logic               write_full;
 
   // The far pointer reaches logic through three flops, and the far state
@@ -94,9 +95,18 @@ module cdc_fifo #(
   assign write_far_stopped = write_far_state[0];
   assign write_far_flushed = write_far_state[1];
   assign write_ready       = write_up && !write_full;
-  assign write_accept      = write_valid && write_ready;
   assign write_read_limit  = write_read_gray ^ (PW'(3) << (PW - 2));
   assign write_clear_ready = write_far_flushed && !write_reset;
+
+  // The accept and the full flag are gated by write_reset as well as by
+  // write_up. The up flag is cleared through the reset net at an untimed point
+  // after the edge that raises write_reset, and only the gate keeps the
+  // pointers from loading a mix of the caller's old and cleared flops. Every
+  // caller must therefore pass a reset that asserts on a write_clk edge.
+  // write_open is kept as a net of its own so that synthesis leaves
+  // write_valid in the last LUT before the pointer and data enables.
+  assign write_open        = write_up && !write_full && !write_reset;
+  assign write_accept      = write_valid && write_open;
 
   // The step is requested one cycle ahead and registered, so the state,
   // pointer and up flops take one LUT. A domain reset can move the state
@@ -176,11 +186,10 @@ module cdc_fifo #(
       // Full is the pointer reaching the reader pointer plus the depth, which
       // in Gray code inverts the two top bits. The reader pointer copy only
       // lags, so the flag can be late to fall but never late to rise.
-      // The compare is chosen without write_up to keep that flop off the
-      // path. Outside RUN nothing is written and the flag is formed again in
-      // every cycle, so it is right by the first cycle of RUN.
-      write_full <= write_valid && !write_full ? write_pointer_next_gray == write_read_limit
-                                               : write_pointer_gray == write_read_limit;
+      // Outside RUN nothing is written and the flag is formed again in every
+      // cycle, so it is right by the first cycle of RUN.
+      write_full <= write_valid && write_open ? write_pointer_next_gray == write_read_limit
+                                              : write_pointer_gray == write_read_limit;
 
       if (write_next_state == CLEAR && write_state != CLEAR) begin
         write_full              <= 1'b0;
@@ -222,6 +231,8 @@ module cdc_fifo #(
   logic               entry_waiting;
   logic               fetch;
   logic               take;
+  (* keep *) logic    read_open;              // up and out of reset
+  (* keep *) logic    fetch_open;             // up with an entry waiting
   logic               fetched_valid;
   logic [WIDTH-1:0]   fetched_data;
 
@@ -244,10 +255,13 @@ module cdc_fifo #(
 
   // The not-empty compare is made one cycle ahead for both possible fetch
   // pointers, and the last fetch picks the one that now holds. That leaves
-  // read_ready one LUT from the pointer and data enables.
+  // read_ready one LUT from the data enable. The take and the fetch are
+  // gated by read_reset, as the accept is by write_reset.
   assign entry_waiting = fetched_last ? fetch_step_differs : fetch_differs;
-  assign take          = read_valid && read_ready;
-  assign fetch         = read_up && entry_waiting && (!fetched_valid || read_ready);
+  assign read_open     = read_up && !read_reset;
+  assign fetch_open    = read_up && entry_waiting;
+  assign take          = read_open && fetched_valid && read_ready;
+  assign fetch         = fetch_open && !read_reset && (!fetched_valid || read_ready);
 
   always_comb begin
     read_request = read_state;

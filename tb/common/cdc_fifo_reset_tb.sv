@@ -24,8 +24,23 @@ module cdc_fifo_reset_tb;
 
   reset_sync write_chip_sync   (.clk(write_clk), .reset_in(board_reset), .reset_out(write_chip_reset));
   reset_sync read_chip_sync    (.clk(read_clk),  .reset_in(board_reset), .reset_out(read_chip_reset));
-  reset_sync write_domain_sync (.clk(write_clk), .reset_in(board_reset || write_request), .reset_out(write_reset));
-  reset_sync read_domain_sync  (.clk(read_clk),  .reset_in(board_reset || read_request),  .reset_out(read_reset));
+
+  // A domain reset asserts on an edge of its own clock, as the FIFO requires
+  // of every caller, and the board reset at once.
+  logic [1:0] write_domain_stages, read_domain_stages;
+
+  always_ff @(posedge write_clk or posedge board_reset) begin
+    if (board_reset) write_domain_stages <= '1;
+    else             write_domain_stages <= {write_domain_stages[0], write_request};
+  end
+
+  always_ff @(posedge read_clk or posedge board_reset) begin
+    if (board_reset) read_domain_stages <= '1;
+    else             read_domain_stages <= {read_domain_stages[0], read_request};
+  end
+
+  assign write_reset = write_domain_stages[1];
+  assign read_reset  = read_domain_stages[1];
 
   // DEVICE UNDER TEST
   logic             write_valid = 1'b0;
