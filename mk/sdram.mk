@@ -1,5 +1,5 @@
 SDRAM_BUILD := $(BUILD)/sdram
-SDRAM_SOURCES := rtl/shell/sdram/sdram_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_level.sv \
+SDRAM_SOURCES := rtl/shell/sdram/sdram_pkg.sv rtl/common/reset_sync.sv rtl/common/reset_in_step.sv rtl/common/sync_level.sv \
   rtl/common/cdc_fifo.sv rtl/common/cdc_handshake.sv \
   $(filter-out rtl/shell/sdram/sdram_pkg.sv,$(sort $(wildcard rtl/shell/sdram/*.sv)))
 

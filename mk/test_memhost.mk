@@ -1,5 +1,5 @@
 MEMHOST_BUILD := $(BUILD)/test_memhost
-MEMHOST_SDRAM_RTL := rtl/shell/sdram/sdram_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_level.sv \
+MEMHOST_SDRAM_RTL := rtl/shell/sdram/sdram_pkg.sv rtl/common/reset_sync.sv rtl/common/reset_in_step.sv rtl/common/sync_level.sv \
 	rtl/common/cdc_fifo.sv rtl/common/cdc_handshake.sv \
 	$(filter-out rtl/shell/sdram/sdram_pkg.sv,$(sort $(wildcard rtl/shell/sdram/*.sv)))
 MEMHOST_SDRAM_TB := tb/models/sdram_device.sv tb/sdram/sdram_io_cells.sv tb/primitives/ODDRX1F.sv tb/sdram/sdram_tb.sv

@@ -6,11 +6,11 @@ module sdram_controller
   parameter int POWER_UP_CYCLES = 25_000      // 200 us
 ) (
   input  logic        clk_engine,
-  input  logic        reset_engine,
+  input  logic        reset_engine,           // asserts on a clk_engine edge
   input  logic        chip_reset_engine,
   input  logic        clk_memory,
-  input  logic        reset_memory,
-  input  logic        chip_reset_memory,
+  input  logic        reset_memory,           // asynchronous request
+  input  logic        chip_reset_memory,      // asynchronous request
   input  logic        clk_capture,
   input  logic        reset_request_capture,
 
@@ -57,33 +57,31 @@ module sdram_controller
 );
 
   // RESETS
-  // Every clock of the channel has its own synchronizers, which are placed
-  // with the channel. The shared reset nets then drive only these flops, and
-  // the channel's reset nets stay within the channel. Each local reset
-  // asserts with its source and releases two cycles after it.
-  logic channel_reset_engine, channel_chip_reset_engine;
-  logic channel_chip_reset_memory;
+  // The chip resets of both clocks have synchronizers of their own, which are
+  // placed with the channel, so the shared chip reset nets drive only these
+  // flops. They assert with their source and release two cycles after it.
+  logic channel_chip_reset_engine, channel_chip_reset_memory;
   /* verilator lint_off SYNCASYNCNET */
   logic channel_reset_memory;                 // also sampled as status on clk_engine
   /* verilator lint_on SYNCASYNCNET */
   logic reset_capture;
 
-  reset_sync engine_reset      (.clk(clk_engine), .reset_in(reset_engine),      .reset_out(channel_reset_engine));
   reset_sync engine_chip_reset (.clk(clk_engine), .reset_in(chip_reset_engine), .reset_out(channel_chip_reset_engine));
-  reset_sync memory_reset      (.clk(clk_memory), .reset_in(reset_memory),      .reset_out(channel_reset_memory));
   reset_sync memory_chip_reset (.clk(clk_memory), .reset_in(chip_reset_memory), .reset_out(channel_chip_reset_memory));
 
-  // The crossing FIFOs take the channel reset itself and the rest of the
-  // memory side a copy one flop later. The net into the FIFO state logic then
-  // has few loads and stays beside the FIFOs, and the wide core reset net
-  // starts at its own flop. The core leaves reset one cycle after the FIFOs,
-  // which take many cycles longer to come up.
-  logic core_reset_memory;
+  // A soft memory reset asserts on a clk_memory edge, a chip reset at once.
+  // The FIFOs and the whole memory core take this flop itself, because the
+  // memory sides of the FIFOs refuse the scheduler and the buffers while it
+  // is high, and that covers only flops that the same net clears.
+  reset_in_step memory_reset (
+    .clk           (clk_memory),
+    .chip_reset_in (chip_reset_memory),
+    .request_in    (reset_memory),
+    .reset_out     (channel_reset_memory)
+  );
 
-  always_ff @(posedge clk_memory or posedge channel_reset_memory) begin
-    if (channel_reset_memory) core_reset_memory <= 1'b1;
-    else                      core_reset_memory <= 1'b0;
-  end
+  // The engine port, the engine sides of the FIFOs and the register bridge
+  // take reset_engine itself for the same reason.
 
   // The capture clock belongs to the memory reset domain, and its reset
   // request is synchronized here because the clock unit does not run it.
@@ -119,7 +117,7 @@ module sdram_controller
 
   sdram_engine_port engine_port (
     .clk_engine               (clk_engine),
-    .reset_engine             (channel_reset_engine),
+    .reset_engine             (reset_engine),
     .memory_in_reset          (memory_in_reset),
     .memory_write_valid       (memory_write_valid),
     .memory_write_ready       (memory_write_ready),
@@ -193,7 +191,7 @@ module sdram_controller
 
   cdc_fifo #(.WIDTH(26), .DEPTH_LOG2(4)) write_request_fifo (
     .write_clk        (clk_engine),
-    .write_reset      (channel_reset_engine),
+    .write_reset      (reset_engine),
     .write_chip_reset (channel_chip_reset_engine),
     .write_valid      (write_request_valid),
     .write_ready      (write_request_ready),
@@ -211,7 +209,7 @@ module sdram_controller
 
   cdc_fifo #(.WIDTH(72), .DEPTH_LOG2(4)) write_data_fifo (
     .write_clk        (clk_engine),
-    .write_reset      (channel_reset_engine),
+    .write_reset      (reset_engine),
     .write_chip_reset (channel_chip_reset_engine),
     .write_valid      (write_data_valid),
     .write_ready      (write_data_ready),
@@ -229,7 +227,7 @@ module sdram_controller
 
   cdc_fifo #(.WIDTH(26), .DEPTH_LOG2(4)) read_request_fifo (
     .write_clk        (clk_engine),
-    .write_reset      (channel_reset_engine),
+    .write_reset      (reset_engine),
     .write_chip_reset (channel_chip_reset_engine),
     .write_valid      (read_request_valid),
     .write_ready      (read_request_ready),
@@ -255,7 +253,7 @@ module sdram_controller
     .write_dropped    (),
     .write_up         (memory_acknowledge_up),
     .read_clk         (clk_engine),
-    .read_reset       (channel_reset_engine),
+    .read_reset       (reset_engine),
     .read_chip_reset  (channel_chip_reset_engine),
     .read_valid       (acknowledge_valid),
     .read_ready       (acknowledge_ready),
@@ -273,7 +271,7 @@ module sdram_controller
     .write_dropped    (),
     .write_up         (memory_entry_up),
     .read_clk         (clk_engine),
-    .read_reset       (channel_reset_engine),
+    .read_reset       (reset_engine),
     .read_chip_reset  (channel_chip_reset_engine),
     .read_valid       (read_data_valid),
     .read_ready       (read_data_ready),
@@ -289,7 +287,7 @@ module sdram_controller
 
   cdc_handshake #(.REQUEST_WIDTH(42), .RESPONSE_WIDTH(33)) register_bridge (
     .source_clk                 (clk_engine),
-    .source_reset               (channel_reset_engine),
+    .source_reset               (reset_engine),
     .source_request_valid       (bridge_request_valid),
     .source_request_ready       (bridge_request_ready),
     .source_request_data        (bridge_request_data),
@@ -297,7 +295,7 @@ module sdram_controller
     .source_response_data       (bridge_response_data),
     .source_response_failed     (bridge_response_failed),
     .destination_clk            (clk_memory),
-    .destination_reset          (core_reset_memory),
+    .destination_reset          (channel_reset_memory),
     .destination_request_valid  (register_request_valid),
     .destination_request_data   (register_request_data),
     .destination_response_valid (register_response_valid),
@@ -324,7 +322,7 @@ module sdram_controller
 
   sdram_scheduler #(.POWER_UP_CYCLES(POWER_UP_CYCLES)) scheduler (
     .clk_memory          (clk_memory),
-    .reset_memory        (core_reset_memory),
+    .reset_memory        (channel_reset_memory),
     .path_up             (path_up),
     .write_request_valid (memory_write_request_valid),
     .write_request_ready (memory_write_request_ready),
@@ -355,7 +353,7 @@ module sdram_controller
 
   sdram_write_buffer write_buffer (
     .clk_memory   (clk_memory),
-    .reset_memory (core_reset_memory),
+    .reset_memory (channel_reset_memory),
     .clear        (buffers_clear),
     .beat_valid   (memory_write_beat_valid),
     .beat_ready   (memory_write_beat_ready),
@@ -370,7 +368,7 @@ module sdram_controller
 
   sdram_read_buffer read_buffer (
     .clk_memory   (clk_memory),
-    .reset_memory (core_reset_memory),
+    .reset_memory (channel_reset_memory),
     .clear        (buffers_clear),
     .word_valid   (read_word_valid),
     .word_last    (read_word_last),
@@ -383,7 +381,7 @@ module sdram_controller
 
   sdram_registers #(.CHANNEL(CHANNEL)) registers (
     .clk_memory     (clk_memory),
-    .reset_memory   (core_reset_memory),
+    .reset_memory   (channel_reset_memory),
     .request_valid  (register_request_valid),
     .request_data   (register_request_data),
     .response_valid (register_response_valid),
@@ -400,7 +398,7 @@ module sdram_controller
 
   sdram_pins pins (
     .clk_memory        (clk_memory),
-    .reset_memory      (core_reset_memory),
+    .reset_memory      (channel_reset_memory),
     .chip_reset_memory (channel_chip_reset_memory),
     .clk_capture       (clk_capture),
     .reset_capture     (reset_capture),
