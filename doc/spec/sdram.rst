@@ -192,7 +192,7 @@ The RAM check of ``make ooc-sdram`` requires exactly these two block RAMs and at
      - ``clk_engine`` to ``clk_memory`` and back
      - ``cdc_handshake``
    * - ``memory_in_reset``
-     - ``reset_memory`` to ``clk_engine``
+     - channel memory reset to ``clk_engine``
      - ``sync_level``, reset by ``chip_reset_engine``
    * - capture reset
      - ``reset_request_capture`` to ``clk_capture``
@@ -235,10 +235,13 @@ Every pin has an I/O register, and every pin group has a register stage of its o
 - The command and address group takes the command from a core register and passes it through an edge register, which its own reset flop presets to DESELECT.
 - Each DQ byte lane (eight DQ pins and one DQM pin) takes data, mask and release from core registers and passes them through edge registers, of which the release flop is preset by the lane's own reset flop, and then through the falling-edge stage.
 
-The crossing FIFOs and the ``memory_in_reset`` synchronizer take the channel's memory reset itself.
-The rest of the memory side takes a core reset, a flop preset by the channel reset that releases one cycle after it, and each group reset flop is preset by the core reset in turn.
-The net into the FIFO state logic then has a few loads beside the FIFOs, the core reset net stays in the core, and only the five group reset flops stand between it and the bank edge, so the core can sit compactly away from the pins.
-The core leaves reset one cycle after the FIFOs, which need many more cycles to come up, so no transfer meets it in reset.
+The channel's memory reset is the output of a ``reset_in_step`` on ``clk_memory``.
+A memory-domain request asserts it on a ``clk_memory`` edge and the chip reset at once, and it is released two cycles after the request.
+The crossing FIFOs, the whole memory core and the ``memory_in_reset`` synchronizer take this flop itself, because the memory sides of the FIFOs refuse the scheduler and the buffers while it is high, and that refusal covers only flops that the same net clears.
+Each group reset flop is preset by it in turn, so only the five group reset flops stand between the reset net and the bank edge.
+The FIFOs need many cycles to come up after the release, so no transfer meets the core in reset.
+On the engine side the engine port, the FIFOs and the register bridge take ``reset_engine`` itself, which asserts on a ``clk_engine`` edge, for the same reason.
+The chip resets of both clocks pass through synchronizers of the channel's own.
 Only registered signals travel from the core to the edge, with a whole period for the route.
 
 The lanes are a module of their own (``sdram_byte_lane``) whose hierarchy is kept, because synthesis merges equal flops, and flattened lanes would again share one reset flop and one release flop for all 32 pins.

@@ -551,7 +551,7 @@ Crossing cells
 Each side takes the other's state through three synchronizer flops and registers its next step from it, so a step takes effect one cycle after it is decided.
 The other's Gray pointer passes two synchronizer flops and one register behind them.
 A pointer change made with or before a state change has therefore settled in that register by the cycle the step takes effect.
-A domain reset sets the low state bit asynchronously, so a side stops in the cycle its reset is asserted.
+A domain reset sets the low state bit and clears the up flag through their reset input, so a side stops in the cycle its reset is asserted.
 The other side stops when it sees STOP, and both sides enter FLUSH once each has seen the other stopped.
 Each clears its own pointer on entry to CLEAR, one cycle after it has seen the other side flushed with its own domain out of reset.
 Both return to RUN once each sees the other in CLEAR or RUN.
@@ -560,10 +560,25 @@ The write side pulses ``write_dropped`` when it enters FLUSH with entries that t
 Every state is held for at least eight cycles of its own clock, so a far side on a clock up to seven times slower never sees two state bits change at once.
 The largest ratio in the design is 2.5 (``clk_memory`` against ``clk_engine``).
 
+Every caller must pass on ``write_reset`` and ``read_reset`` a domain reset that asserts on an edge of that side's clock, such as the output of a ``reset_in_step``, because the FIFO also reads it as data.
+The accept, the take and the fetch are gated by the side's domain reset as well as by its up flag.
+From the first edge at which the reset is high, no pointer, full flag, last-fetch or fetched-entry flag and no output register of that side depends on the caller's logic, while the up flag clears only at an untimed point after that edge.
+The chip resets (``write_chip_reset``, ``read_chip_reset``) assert at once and clear every flop of their side.
+
+Only the low state bit and the up flag of a side are cleared by its domain reset, and the high state bit and the step flops sample them, so they can capture a late value.
+That is harmless for these reasons:
+
+* Whatever the high bit captures, the side ends in STOP or FLUSH. A step that fires early leads from STOP to FLUSH, which still waits for the far side to flush before CLEAR.
+* The step flops, the full flag and the last-fetch flag are formed again in every cycle.
+* The accept, the take and the fetch are held low by the domain reset itself, so the pointers and the fetched-entry flag change only through the clear on entry to CLEAR. A late capture can start that clear only from CLEAR, where the pointers are already zero.
+
+The reset-crossing check therefore finds the hand-offs from the caller into the FIFO guarded, and the crossings that rest on this argument are those from a side's state bit and up flag into the other flops of the same FIFO.
+
 Every flag that feeds a pointer, a wide enable or a port comes from a register, because the FIFO must close at 167 MHz on ``clk_memory`` and ``rgmii_rx_clock``.
 
 * The write side keeps a copy of the synchronized Gray reader pointer, registered one cycle behind the synchronizer. The full flag is registered from a Gray compare of that copy with the write pointer and with the write pointer plus one, so no Gray-to-binary conversion or subtraction is needed and ``write_ready`` is one LUT from flops.
-* The read side compares its Gray fetch pointer, and the fetch pointer plus one, with the synchronized write pointer one cycle ahead. The fetch of the last cycle selects the compare that holds, so ``read_ready`` is one LUT from the pointer and data enables.
+* The read side compares its Gray fetch pointer, and the fetch pointer plus one, with the synchronized write pointer one cycle ahead. The fetch of the last cycle selects the compare that holds, so ``read_ready`` is one LUT from the data enable.
+* The flops that meet the domain-reset gate are combined in nets that synthesis keeps (``write_open``, ``read_open``, ``fetch_open``), which keeps ``write_valid`` and ``read_ready`` late in the enable logic. With ``synth_ecp5 -nowidelut`` on the out-of-context harness, ``write_valid`` is one LUT from the storage write enable and two from the write pointer enables, and ``read_ready`` one from the data enable and two from the read and fetch pointer enables.
 * The entry is read from the LUT RAM straight into the output register, which is ``read_data``.
 * ``write_up`` and ``read_up`` are the RUN decodes kept in flops of their own. The end of each dwell and every step of the flush state come from registers, so the state, up and pointer-clear logic is one LUT deep.
 
@@ -600,7 +615,7 @@ Both of its resets are active high, and an input pulse must be one source cycle 
 Each input pulse gives one output pulse, one destination cycle long, within two source cycles and four destination cycles.
 A pulse is lost while the source is in reset, and it can be lost while the destination is in reset or in the four destination cycles after that reset ends.
 
-The testbenches in ``tb/common`` check these cells by simulation with random clock ratios and reset times, including the FIFO with both pointers at 5 and one side reset asynchronously.
+The testbenches in ``tb/common`` check these cells by simulation with random clock ratios and reset times, including the FIFO with both pointers at 5 and one side reset on an edge of its clock.
 Simulation does not model a metastable first flop, so the dwell and flop-count rules above are argued here and not proven.
 The FIFO testbench also checks the two latencies of the table above.
 
