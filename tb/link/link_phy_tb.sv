@@ -37,18 +37,11 @@ module link_phy_tb;
   logic clk_engine_b   = 1'b0;
   logic clk_edge_a     = 1'b0;
   logic clk_edge_b     = 1'b0;
-  logic edge_a_running = 1'b1;
 
   always #10000 clk_engine_a = ~clk_engine_a;
   always #10001 clk_engine_b = ~clk_engine_b;
+  always #3333  clk_edge_a   = ~clk_edge_a;
   always #3334  clk_edge_b   = ~clk_edge_b;
-
-  initial begin
-    forever begin
-      #3333;
-      clk_edge_a = edge_a_running ? ~clk_edge_a : 1'b0;
-    end
-  end
 
   // RESETS
   // The board reset clears everything; the other resets are pulsed one at a
@@ -78,8 +71,12 @@ module link_phy_tb;
   logic [3:0] rx_lane_a, rx_lane_b;
   logic       rx_clock_a = 1'b0;
   logic       rx_clock_b = 1'b0;
+  logic       clock_ab_running = 1'b1;
 
-  always @(tx_clock_a) rx_clock_b <= #(BOARD_PS) tx_clock_a;
+  // A lost peer clock is stopped on the wire. Stopping A's edge clock instead
+  // would stop A's local domain, which on the board happens only with a PLL
+  // lock loss and so with a chip reset of A.
+  always @(tx_clock_a) rx_clock_b <= #(BOARD_PS) tx_clock_a && clock_ab_running;
   always @(tx_clock_b) rx_clock_a <= #(BOARD_PS) tx_clock_b;
 
   // Each lane is a transport delay. Every edge is queued with its own due
@@ -755,7 +752,7 @@ module link_phy_tb;
 
     // LOST PEER CLOCK
     retrain_window = 1'b1;
-    edge_a_running = 1'b0;
+    clock_ab_running = 1'b0;
     start_time = $realtime;
     #800000;
     check(clock_present_b, "B still sees its clock 0.8 us after it stops");
@@ -763,7 +760,7 @@ module link_phy_tb;
     check(!clock_present_b && rx_in_reset_b, "B reports the clock absent and its receive domain in reset after 1.3 us");
     #(2 * US);
     check(phy_up_a == 1'b0 && phy_up_b == 1'b0, "both ports down while the clock is stopped");
-    edge_a_running = 1'b1;
+    clock_ab_running = 1'b1;
     start_time = $realtime;
     wait_up(150, reached);
     check(reached, "both ports up after the clock returns");
