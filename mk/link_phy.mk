@@ -1,7 +1,7 @@
 # LINK PHYSICAL LAYER SOURCES
 LINKPHY_BUILD := $(BUILD)/linkphy
 LINKPHY_PACKAGES := rtl/common/nic_pkg.sv rtl/shell/link/link_phy_pkg.sv
-LINKPHY_RTL := rtl/common/crc32_d16.sv rtl/common/reset_sync.sv rtl/common/sync_level.sv rtl/common/cdc_fifo.sv \
+LINKPHY_RTL := rtl/common/crc32_d16.sv rtl/common/reset_sync.sv rtl/common/reset_in_step.sv rtl/common/sync_level.sv rtl/common/cdc_fifo.sv \
 	rtl/shell/link/link_phy_lane.sv rtl/shell/link/link_phy_receive.sv rtl/shell/link/link_phy_elastic.sv \
 	rtl/shell/link/link_phy_deframe.sv rtl/shell/link/link_phy_transmit.sv rtl/shell/link/link_phy.sv
 LINKPHY_PRIMITIVES := $(addprefix tb/primitives/,ECLKSYNCB.sv CLKDIVF.sv IDDRX2F.sv ODDRX2F.sv DELAYF.sv)

@@ -74,6 +74,9 @@ module link_phy
   logic receive_hold;         // clk_engine
   logic rx_reset_source;
   logic local_reset_source;
+  /* verilator lint_off SYNCASYNCNET */
+  logic elastic_reset_source;  // asynchronous on the write side, sampled on the read side
+  /* verilator lint_on SYNCASYNCNET */
   logic reset_link_rx;
   logic reset_link_local;
   logic reset_elastic_write;
@@ -81,8 +84,9 @@ module link_phy
   logic chip_reset_local;
   logic chip_reset_rx;
 
-  assign rx_reset_source    = reset_request_link_rx || receive_hold;
-  assign local_reset_source = reset_request_link_local || retrain_reset;
+  assign rx_reset_source      = reset_request_link_rx || receive_hold;
+  assign local_reset_source   = reset_request_link_local || retrain_reset;
+  assign elastic_reset_source = rx_reset_source || local_reset_source;
 
   reset_sync rx_reset_sync (
     .clk       (clk_link_rx),
@@ -90,24 +94,29 @@ module link_phy
     .reset_out (reset_link_rx)
   );
 
-  reset_sync local_reset_sync (
-    .clk       (clk_link_local),
-    .reset_in  (local_reset_source),
-    .reset_out (reset_link_local)
+  // The local clock runs whenever the PLL is locked, so its resets assert on
+  // a clock edge and the run-on logic of the domain can read them as gates.
+  reset_in_step local_reset_sync (
+    .clk           (clk_link_local),
+    .chip_reset_in (chip_reset_engine),
+    .request_in    (local_reset_source),
+    .reset_out     (reset_link_local)
   );
 
   // The elastic buffer is cleared by a reset of either side, so its two
-  // pointers always restart together.
+  // pointers always restart together. The receive clock can be absent, so
+  // the write side keeps an asynchronous assertion.
   reset_sync elastic_write_reset_sync (
     .clk       (clk_link_rx),
-    .reset_in  (rx_reset_source || local_reset_source),
+    .reset_in  (elastic_reset_source),
     .reset_out (reset_elastic_write)
   );
 
-  reset_sync elastic_read_reset_sync (
-    .clk       (clk_link_local),
-    .reset_in  (rx_reset_source || local_reset_source),
-    .reset_out (reset_elastic_read)
+  reset_in_step elastic_read_reset_sync (
+    .clk           (clk_link_local),
+    .chip_reset_in (chip_reset_engine),
+    .request_in    (elastic_reset_source),
+    .reset_out     (reset_elastic_read)
   );
 
   reset_sync chip_reset_local_sync (
@@ -228,10 +237,12 @@ module link_phy
   logic        deframe_ready;
   logic [66:0] deframe_data;
 
+  // A receive-side reset clears the buffer but not the deframer, so the
+  // deframer ignores the buffer while its read side is in reset.
   link_phy_deframe deframe (
     .clk_link_local   (clk_link_local),
     .reset_link_local (reset_link_local),
-    .word_valid       (elastic_read_valid),
+    .word_valid       (elastic_read_valid && !reset_elastic_read),
     .word_data        (elastic_read_data),
     .frame_valid      (deframe_valid),
     .frame_ready      (deframe_ready),
@@ -388,7 +399,9 @@ module link_phy
     .level_out ({link_rx_in_reset, link_local_in_reset})
   );
 
-  assign retrain_trigger = phy_retrain || force_retrain || engine_peer_retrain || engine_lost_lock
+  // The retrain control runs on through an engine reset, so the link layer's
+  // request is refused while reset_engine is high.
+  assign retrain_trigger = (phy_retrain && !reset_engine) || force_retrain || engine_peer_retrain || engine_lost_lock
                            || (rx_clock_absent && !rx_clock_absent_previous);
 
   // Both link domains are reset for at least 16 engine cycles on every trigger.
