@@ -132,7 +132,7 @@ How the design meets the rules
      - ``STOP``, the CLKDIVF reset and the cells' resets are tied low and ``ALIGNWD`` is never pulsed. The cells leave the global reset at the end of configuration, the CLKDIVF is built with its global reset disabled, and no edge clock is stopped then, so the divider can start on either ECLK edge.
      - not met by the usual start-up, see below
    * - fabric starts after its divider
-     - Every flop on ``clk_link_rx`` and ``clk_link_local`` leaves reset through a ``reset_sync`` clocked by that divided clock, so no fabric logic of a direction runs before its divider.
+     - Every flop on ``clk_link_rx`` and ``clk_link_local`` leaves reset through a ``reset_sync`` or ``reset_in_step`` clocked by that divided clock, so no fabric logic of a direction runs before its divider.
      - met
 
 We assume that the cells take their transfer instant from the SCLK edge itself and hold no phase state of their own, which is how our models work.
@@ -242,7 +242,17 @@ Physical layer resets
      - The peer sees training words and asks for training, which resets this port's receive domain too, and ``phy_up`` falls.
 
 Frames in the link domains and the crossing FIFOs are dropped, and the link layer replays them after training.
+
+The two resets on ``clk_link_local`` (the local domain and the read side of the elastic buffer) come from ``reset_in_step`` and assert on the second ``clk_link_local`` edge after their request, because that clock runs whenever the port's PLL is locked (a chip reset still asserts them at once).
+The crossing FIFOs and the deframer read these reset flops as gates, so no flop on the local clock takes a value that the reset has only partly cleared.
+The deframer is not cleared by a ``link_rx`` reset, and it ignores the elastic buffer while the buffer's read side is in reset.
+
+The ``link_rx`` reset and the write side of the elastic buffer assert at once through ``reset_sync``, because the peer's clock can be absent.
+No flop on ``clk_link_rx`` that runs on through these resets takes data from a flop that they clear, so they need no gate.
+The lane history and word windows are the exception, because they have no reset, and they are reloaded in every cycle and refilled before training uses them.
+
 An engine reset does not retrain the physical layer, because the monitor and the retrain control run on the board reset.
+The retrain control ignores the link layer's retrain request while ``reset_engine`` is high.
 
 Registers
 """""""""
@@ -284,9 +294,13 @@ Physical layer crossings
      - lane taps and shifts
      - ``sync_level``, safe because they are written before lock and then stay still
    * - ``clk_engine``
-     - ``link_rx``, ``link_local``
+     - ``link_rx``
      - retrain and hold
      - ``reset_sync``
+   * - ``clk_engine``
+     - ``link_local``
+     - retrain and hold
+     - ``reset_in_step``
 
 Pins and place and route
 """"""""""""""""""""""""
