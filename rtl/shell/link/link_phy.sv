@@ -72,11 +72,11 @@ module link_phy
   // RESETS
   logic retrain_reset;        // clk_engine
   logic receive_hold;         // clk_engine
-  logic rx_reset_source;
-  logic local_reset_source;
-  /* verilator lint_off SYNCASYNCNET */
-  logic elastic_reset_source;  // asynchronous on the write side, sampled on the read side
-  /* verilator lint_on SYNCASYNCNET */
+  logic engine_request_rx;
+  logic engine_request_local;
+  logic rx_request;           // clk_engine
+  logic local_request;        // clk_engine
+  logic elastic_request;      // clk_engine, rises with either request above
   logic reset_link_rx;
   logic reset_link_local;
   logic reset_elastic_write;
@@ -84,13 +84,33 @@ module link_phy
   logic chip_reset_local;
   logic chip_reset_rx;
 
-  assign rx_reset_source      = reset_request_link_rx || receive_hold;
-  assign local_reset_source   = reset_request_link_local || retrain_reset;
-  assign elastic_reset_source = rx_reset_source || local_reset_source;
+  // Every link reset starts from one request flop on clk_engine, so that each
+  // in-step synchronizer samples a single flop rather than a gate of requests
+  // from two clocks.
+  sync_level #(.WIDTH(2)) request_engine_sync (
+    .clk       (clk_engine),
+    .reset     (chip_reset_engine),
+    .level_in  ({reset_request_link_rx, reset_request_link_local}),
+    .level_out ({engine_request_rx, engine_request_local})
+  );
 
+  always_ff @(posedge clk_engine or posedge chip_reset_engine) begin
+    if (chip_reset_engine) begin
+      rx_request      <= 1'b1;
+      local_request   <= 1'b1;
+      elastic_request <= 1'b1;
+    end else begin
+      rx_request      <= engine_request_rx || receive_hold;
+      local_request   <= engine_request_local || retrain_reset;
+      elastic_request <= engine_request_rx || receive_hold || engine_request_local || retrain_reset;
+    end
+  end
+
+  // The receive clock can be absent, so the receive domain keeps an
+  // asynchronous assertion.
   reset_sync rx_reset_sync (
     .clk       (clk_link_rx),
-    .reset_in  (rx_reset_source),
+    .reset_in  (rx_request),
     .reset_out (reset_link_rx)
   );
 
@@ -99,23 +119,24 @@ module link_phy
   reset_in_step local_reset_sync (
     .clk           (clk_link_local),
     .chip_reset_in (chip_reset_engine),
-    .request_in    (local_reset_source),
+    .request_in    (local_request),
     .reset_out     (reset_link_local)
   );
 
   // The elastic buffer is cleared by a reset of either side, so its two
-  // pointers always restart together. The receive clock can be absent, so
-  // the write side keeps an asynchronous assertion.
+  // pointers always restart together. Both sides start from the same engine
+  // edge, so the read side is in reset by the time the cleared write pointer
+  // has crossed.
   reset_sync elastic_write_reset_sync (
     .clk       (clk_link_rx),
-    .reset_in  (elastic_reset_source),
+    .reset_in  (rx_request || local_request),
     .reset_out (reset_elastic_write)
   );
 
   reset_in_step elastic_read_reset_sync (
     .clk           (clk_link_local),
     .chip_reset_in (chip_reset_engine),
-    .request_in    (elastic_reset_source),
+    .request_in    (elastic_request),
     .reset_out     (reset_elastic_read)
   );
 
