@@ -71,9 +71,9 @@ module link_phy
 
   // RESETS
   logic retrain_reset;        // clk_engine
-  logic receive_hold;         // clk_engine
   logic engine_request_rx;
   logic engine_request_local;
+  logic engine_request_any;
   logic rx_request;           // clk_engine
   logic local_request;        // clk_engine
   logic elastic_request;      // clk_engine, rises with either request above
@@ -84,27 +84,23 @@ module link_phy
   logic chip_reset_local;
   logic chip_reset_rx;
 
-  // Every link reset starts from one request flop on clk_engine, so that each
-  // in-step synchronizer samples a single flop rather than a gate of requests
-  // from two clocks.
-  sync_level #(.WIDTH(2)) request_engine_sync (
+  // Every link reset starts from one request flop on clk_engine (see the
+  // retrain control), so that each in-step synchronizer samples a single flop
+  // rather than a gate of requests from two clocks. A soft request sets its
+  // flops at once and is released on clk_engine.
+  reset_sync request_rx_sync (
     .clk       (clk_engine),
-    .reset     (chip_reset_engine),
-    .level_in  ({reset_request_link_rx, reset_request_link_local}),
-    .level_out ({engine_request_rx, engine_request_local})
+    .reset_in  (reset_request_link_rx),
+    .reset_out (engine_request_rx)
   );
 
-  always_ff @(posedge clk_engine or posedge chip_reset_engine) begin
-    if (chip_reset_engine) begin
-      rx_request      <= 1'b1;
-      local_request   <= 1'b1;
-      elastic_request <= 1'b1;
-    end else begin
-      rx_request      <= engine_request_rx || receive_hold;
-      local_request   <= engine_request_local || retrain_reset;
-      elastic_request <= engine_request_rx || receive_hold || engine_request_local || retrain_reset;
-    end
-  end
+  reset_sync request_local_sync (
+    .clk       (clk_engine),
+    .reset_in  (reset_request_link_local),
+    .reset_out (engine_request_local)
+  );
+
+  assign engine_request_any = engine_request_rx || engine_request_local;
 
   // The receive clock can be absent, so the receive domain keeps an
   // asynchronous assertion.
@@ -124,9 +120,9 @@ module link_phy
   );
 
   // The elastic buffer is cleared by a reset of either side, so its two
-  // pointers always restart together. Both sides start from the same engine
-  // edge, so the read side is in reset by the time the cleared write pointer
-  // has crossed.
+  // pointers always restart together. The request flops of both sides rise
+  // together, so the read side is in reset by the time the cleared write
+  // pointer has crossed.
   reset_sync elastic_write_reset_sync (
     .clk       (clk_link_rx),
     .reset_in  (rx_request || local_request),
@@ -394,6 +390,7 @@ module link_phy
   logic       engine_receiver_locked;
   logic       engine_elastic_overflow;
   logic       retrain_trigger;
+  logic       retrain_active;
   logic [3:0] retrain_timer;
 
   // link_running is a decode of the transmit state, so it is registered
@@ -424,6 +421,7 @@ module link_phy
   // request is refused while reset_engine is high.
   assign retrain_trigger = (phy_retrain && !reset_engine) || force_retrain || engine_peer_retrain || engine_lost_lock
                            || (rx_clock_absent && !rx_clock_absent_previous);
+  assign retrain_active  = retrain_trigger || retrain_timer != '0;
 
   // Both link domains are reset for at least 16 engine cycles on every trigger.
   // The receive domain also stays in reset while its clock is absent, but the
@@ -432,15 +430,31 @@ module link_phy
     if (chip_reset_engine) begin
       retrain_timer   <= '0;
       retrain_reset   <= 1'b0;
-      receive_hold    <= 1'b1;
       status_retrains <= '0;
     end else begin
       if (retrain_trigger)            retrain_timer <= 4'd15;
       else if (retrain_timer != '0)   retrain_timer <= retrain_timer - 4'd1;
-      retrain_reset <= retrain_trigger || retrain_timer != '0;
-      receive_hold  <= retrain_trigger || retrain_timer != '0 || rx_clock_absent;
+      retrain_reset <= retrain_active;
       if (retrain_trigger && !retrain_reset) status_retrains <= status_retrains + 32'd1;
     end
+  end
+
+  // RESET REQUESTS
+  // A soft request sets these at once, and the retrain control drives them
+  // between requests.
+  always_ff @(posedge clk_engine or posedge engine_request_rx) begin
+    if (engine_request_rx) rx_request <= 1'b1;
+    else                   rx_request <= retrain_active || rx_clock_absent;
+  end
+
+  always_ff @(posedge clk_engine or posedge engine_request_local) begin
+    if (engine_request_local) local_request <= 1'b1;
+    else                      local_request <= retrain_active;
+  end
+
+  always_ff @(posedge clk_engine or posedge engine_request_any) begin
+    if (engine_request_any) elastic_request <= 1'b1;
+    else                    elastic_request <= retrain_active || rx_clock_absent;
   end
 
   always_ff @(posedge clk_engine or posedge chip_reset_engine) begin
