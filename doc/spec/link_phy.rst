@@ -243,15 +243,15 @@ Physical layer resets
 
 Frames in the link domains and the crossing FIFOs are dropped, and the link layer replays them after training.
 
-The soft request of each link domain and the retrain control are joined in one request flop per reset on ``clk_engine``.
-The soft request comes from the reference clock through ``sync_level``, so it reaches the request flop within three engine cycles.
+Each link reset starts from one request flop on ``clk_engine`` (``rx_request``, ``local_request`` and ``elastic_request``).
+A soft request sets it at once through a ``reset_sync`` on ``clk_engine`` and releases it on that clock, and otherwise the retrain control drives it.
 
 The two resets on ``clk_link_local`` (the local domain and the read side of the elastic buffer) come from ``reset_in_step`` and assert on the second ``clk_link_local`` edge after their request flop rises, because that clock runs whenever the port's PLL is locked (a chip reset still asserts them at once).
 The crossing FIFOs and the deframer read these reset flops as gates, so no flop on the local clock takes a value that the reset has only partly cleared.
 The deframer is not cleared by a ``link_rx`` reset, and it ignores the elastic buffer while the buffer's read side is in reset.
 
 The ``link_rx`` reset and the write side of the elastic buffer assert as soon as their request flop rises, through ``reset_sync``, because the peer's clock can be absent.
-The request of the elastic read side rises on the same engine edge, so the read side is in reset by the time the cleared write pointer has crossed.
+``elastic_request`` rises together with the requests that clear the write side, so the read side is in reset by the time the cleared write pointer has crossed.
 No flop on ``clk_link_rx`` that runs on through these resets takes data from a flop that they clear, so they need no gate.
 The lane history and word windows are the exception, because they have no reset, and they are reloaded in every cycle and refilled before training uses them.
 
@@ -300,7 +300,7 @@ Physical layer crossings
    * - ``clk_reference``
      - ``clk_engine``
      - soft link resets
-     - ``sync_level``
+     - ``reset_sync``
    * - ``clk_engine``
      - ``link_rx``
      - retrain and hold
