@@ -22,7 +22,8 @@ module link_phy_lane
   input  logic [4:0] reference_shift,    // lane 0
 
   output logic       eye_found,
-  output logic       settled,            // aligned, or matching in this trial
+  output logic       settled,            // matching throughout this trial
+  output logic       slipped,            // matched in the last trial and not in this one
   output logic       unwrap_fits,
   output logic       move,
   output logic [3:0] window,
@@ -58,7 +59,8 @@ module link_phy_lane
   logic [4:0] shift_difference;
   logic [6:0] unwrapped;
 
-  assign settled = aligned || match;
+  assign settled = match;
+  assign slipped = aligned && !match;
 
   // Lane 0 goes to the middle of the shift range in whole words, and every
   // lane keeps its distance to lane 0 taken the shortest way round.
@@ -109,9 +111,11 @@ module link_phy_lane
       if (align_clear) match <= 1'b1;
       else if (align_check && window != align_expected) match <= 1'b0;
 
+      // A lane holds its shift only while it keeps matching. Lock needs every
+      // lane to match in one trial, which puts all of them on one block phase.
       if (align_record) begin
-        if (match)         aligned <= 1'b1;
-        else if (!aligned) shift   <= shift + 5'd1;
+        aligned <= match;
+        if (!match) shift <= shift + 5'd1;
       end
 
       if (unwrap_apply) shift <= unwrapped[4:0];

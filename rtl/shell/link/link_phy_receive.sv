@@ -52,6 +52,7 @@ module link_phy_receive
   logic                  align_check;
   logic [LANES-1:0]      eye_found;
   logic [LANES-1:0]      settled;
+  logic [LANES-1:0]      slipped;
   logic [LANES-1:0]      unwrap_fits;
   logic [LANES-1:0][3:0] window;
 
@@ -80,6 +81,7 @@ module link_phy_receive
       .reference_shift (lane_shift[0]),
       .eye_found       (eye_found[lane]),
       .settled         (settled[lane]),
+      .slipped         (slipped[lane]),
       .unwrap_fits     (unwrap_fits[lane]),
       .move            (delay_move[lane]),
       .window          (window[lane]),
@@ -176,12 +178,15 @@ module link_phy_receive
           if (timer == 8'(ALIGN_DWELL - 1)) state <= TRAIN_ALIGN_NEXT;
         end
 
+        // A lane that stops matching shows that the peer's block phase moved.
+        // The lanes still searching may have passed their shifts for the new
+        // phase, so the pass starts again.
         TRAIN_ALIGN_NEXT: begin
           timer <= '0;
           step  <= step + 8'd1;
-          if (settled == '1)                state <= TRAIN_UNWRAP;
-          else if (step == 8'(SHIFTS - 1))  state <= TRAIN_LOAD;
-          else                              state <= TRAIN_ALIGN_SETTLE;
+          if (settled == '1)                                  state <= TRAIN_UNWRAP;
+          else if (slipped != '0 || step == 8'(SHIFTS - 1))  state <= TRAIN_LOAD;
+          else                                                state <= TRAIN_ALIGN_SETTLE;
         end
 
         TRAIN_UNWRAP: begin
