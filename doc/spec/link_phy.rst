@@ -30,7 +30,7 @@ The receiver first looks at the raw nibbles of each lane while the peer sends tr
 #. Load tap 0 into every DELAYF and wait 64 cycles for the gearing and the history to fill.
 #. Scan every second tap, 64 points in all. At each point we move two taps, wait 14 cycles and then compare each nibble with the one 8 words earlier for 12 cycles. A point passes when at most one nibble changed, because a peer that switches from ``TS1`` to ``TS2`` changes word 7 once.
 #. Take the longest run of passing points on each lane and set the tap to its middle. A lane whose longest run is under 4 points (8 taps) fails the pass.
-#. Try bit shifts 0 to 31 on every lane at once against the expected training nibble, 16 cycles per shift, ignoring word 7. A lane keeps the first shift that matches throughout.
+#. Align words. Every lane starts at shift 0 and is compared with the expected training nibble for 16 cycles per trial, ignoring word 7. A lane that matches throughout a trial keeps its shift for the next trial, and any other lane moves on by one bit. The receiver locks when every lane matches in the same trial, which puts all four lanes on one block phase of the peer. A lane that matched in one trial and fails in the next shows that the peer's block phase has moved. The pass then fails at once, because the lanes still searching may already have passed their shifts for the new phase. It also fails after 32 trials without lock.
 #. Deskew. Lane 0 is moved to shift 16 to 19 in whole words, and every other lane keeps its offset to lane 0 taken the shortest way round. A lane that falls outside shifts 0 to 31 fails the pass.
 
 A failed pass starts again at the first step.
@@ -49,7 +49,7 @@ The peer reaches its own 8 ``TS2`` words within the 16 blocks sent after lock, s
      - 1,728
    * - centring, tap load and 128 steps of 4 cycles
      - 516
-   * - alignment, at most 32 shifts of 20 cycles
+   * - alignment, at most 32 trials of 20 cycles
      - 640
    * - ``TS2`` exchange, 24 blocks of 8 words plus synchronizers
      - about 200
