@@ -7,7 +7,11 @@ import threading
 from collections import defaultdict
 from pathlib import Path
 
-KINDS = ("domain", "board", "waiver")
+KINDS = ("board", "waiver")
+
+# A group reference in a waiver's destination: \N or \g<name>. Any other
+# escape is left to the regular expression.
+REFERENCE = re.compile(r"\\(?:([1-9][0-9]?)|g<([^>]*)>|(.))", re.DOTALL)
 
 # FLOP CELLS
 # Next-state inputs are sampled on the clock edge, asynchronous inputs act at
@@ -77,6 +81,40 @@ def extend(bits, width, signed):
     return bits + [pad] * (width - len(bits))
 
 
+def template(text, pattern):
+    """A destination as literal parts and references to groups of the source pattern."""
+    parts = []
+    position = 0
+    for reference in REFERENCE.finditer(text):
+        number, name, other = reference.groups()
+        if other is not None:
+            continue
+        parts.append(text[position:reference.start()])
+        group = int(number or name) if (number or name).isdigit() else name
+        if isinstance(group, int) and group > pattern.groups:
+            raise ValueError(f"destination refers to group {group}, and the pattern has {pattern.groups}")
+        if isinstance(group, str) and group not in pattern.groupindex:
+            raise ValueError(f"destination refers to group '{group}', which the pattern lacks")
+        parts.append(group)
+        position = reference.end()
+    parts.append(text[position:])
+
+    # Compile once with every reference as a plain word, so that a bad
+    # destination fails with the table and not at its first match.
+    re.compile("".join(part if isinstance(part, str) else "x" for part in parts))
+    return {"text": text, "parts": parts, "compiled": {}}
+
+
+def destination_matches(row, source_match, register):
+    """Fill the references with the escaped text of the source's groups and match the register."""
+    destination = row["destination"]
+    text = "".join(part if isinstance(part, str) else re.escape(source_match.group(part) or "")
+                   for part in destination["parts"])
+    if text not in destination["compiled"]:
+        destination["compiled"][text] = re.compile(text)
+    return destination["compiled"][text].fullmatch(register) is not None
+
+
 def check(argv):
     if len(argv) != 3:
         sys.exit("usage: check_reset_crossings.py NETLIST_JSON RESET_TABLE")
@@ -96,22 +134,20 @@ def check(argv):
                 fail(f"{table_path}:{line}: wrong number of fields")
             kind = row["kind"]
             if kind not in KINDS:
-                fail(f"{table_path}:{line}: unknown kind '{kind}'")
+                fail(f"{table_path}:{line}: unknown kind '{kind}', a row is board or waiver")
             if not row["pattern"] or not row["reason"].strip():
                 fail(f"{table_path}:{line}: pattern and reason are required")
             if (kind == "waiver") != bool(row["destination"]):
                 fail(f"{table_path}:{line}: a destination is required for a waiver and only there")
             try:
                 pattern = re.compile(row["pattern"])
-                destination = re.compile(row["destination"]) if kind == "waiver" else None
-            except re.error as error:
+                destination = template(row["destination"], pattern) if kind == "waiver" else None
+            except (re.error, ValueError) as error:
                 fail(f"{table_path}:{line}: bad pattern: {error}")
             rows.append({"line": line, "kind": kind, "pattern": pattern, "destination": destination,
                          "hits": 0})
     if sum(row["kind"] == "board" for row in rows) != 1:
         fail(f"{table_path}: exactly one board row is required")
-    if not any(row["kind"] == "domain" for row in rows):
-        fail(f"{table_path}: at least one domain row is required")
 
     # NETLIST
     try:
@@ -633,13 +669,11 @@ def check(argv):
                  f"with different reset causes")
         return found.pop()
 
+    # Every cause that the board row's flop lacks is in scope.
     board = row_causes(next(row for row in rows if row["kind"] == "board"))
-    scope = set()
-    for row in rows:
-        if row["kind"] == "domain":
-            scope |= row_causes(row) - board
+    scope = set().union(*causes) - board
     if not scope:
-        fail(f"{table_path}: the domain rows add no reset cause to the board row")
+        fail(f"{table_path}: no flop has a reset cause beyond those of the board row")
     for leaf in sorted(scope, key=cause_name):
         domain = cause_domain(leaf)
         timing = f"in step with {label(domain)}" if domain is not None else "asynchronous"
@@ -695,8 +729,11 @@ def check(argv):
             print(f"ok   guarded {text}, {len(pairs)} bit pair{'s' if len(pairs) > 1 else ''}")
             guarded_count += 1
             continue
-        waivers = [row for row in rows if row["kind"] == "waiver" and row["pattern"].fullmatch(source_register)
-                   and row["destination"].fullmatch(destination_register)]
+        waivers = []
+        for row in rows:
+            source_match = row["pattern"].fullmatch(source_register) if row["kind"] == "waiver" else None
+            if source_match and destination_matches(row, source_match, destination_register):
+                waivers.append(row)
         if waivers:
             for row in waivers:
                 row["hits"] += 1
@@ -709,7 +746,7 @@ def check(argv):
     for row in rows:
         if row["kind"] == "waiver" and row["hits"] == 0:
             print(f"FAIL stale table line {row['line']}: waiver {row['pattern'].pattern} -> "
-                  f"{row['destination'].pattern} matches no unguarded crossing")
+                  f"{row['destination']['text']} matches no unguarded crossing")
             failed += 1
 
     for name, (in_step, asynchronous) in sorted(out_of_scope.items()):
