@@ -474,7 +474,9 @@ Note the limits of the check:
 Reset crossings
 ^^^^^^^^^^^^^^^
 
-A domain reset clears the flops of its domain while flops on the same clock that the board resets alone keep loading, so a board-reset flop that takes data from the domain can capture a value that is partly cleared.
+A domain reset clears the flops of its domain while flops on the same clock that it does not reset keep loading, so a flop that takes data from the domain can capture a value that is partly cleared.
+A soft or retrain request of every domain reset other than the link receive resets therefore asserts on an edge of the domain's clock (``reset_in_step``), and the logic that runs on through it refuses the domain's work while that in-step reset flop is high.
+The link receive resets assert asynchronously, because the receive clock can be absent, and no flop on that clock runs on through them.
 ``make check-reset-crossings`` looks for every such hand-off, bit by bit, in the flop-level netlist of both images that ``make check-crossing-cells`` reads.
 
 The reset net of a flop bit is its asynchronous reset, set or load input.
@@ -492,9 +494,17 @@ A crossing whose cause is in step with the destination's clock is guarded when t
 The script evaluates the bitwise, logic, reduction, equality and multiplexer cells and shifts by a constant amount.
 Arithmetic and comparisons are not evaluated and keep every dependency, and a cell type that the script does not know fails the check.
 Every other crossing is unguarded, and no guard can help against an asynchronous cause.
-The register bus master and the request channel of the host port are guarded in this way, because ``reset_host`` asserts on a ``clk_engine`` edge and both refuse work from the executor while ``host_in_reset`` is high.
+The register bus master and the request channel of the host port, for example, are guarded against the host reset because both refuse work from the executor while ``host_in_reset``, which is the in-step ``reset_host``, is high.
 
-``constraints/reset_crossings.csv`` sets the scope and the waivers.
+Scope and table
+"""""""""""""""
+
+Every reset cause of every flop is in scope except the causes of the one ``board`` row.
+That row names the register bus master's ``master_request``, a flop on ``chip_reset_engine``, whose causes are ``reset_button_n`` and the ``LOCK`` outputs of the three PLLs.
+The scope is therefore every domain reset, soft or chip, and the link retrain resets.
+Crossings of the board causes into flops that lack them (PLL lock into the global registers, which the board pin alone resets) are counted per cause in the log and do not fail.
+
+``constraints/reset_crossings.csv`` holds the board row and the waivers, with the columns ``kind``, ``pattern``, ``destination`` and ``reason``.
 Patterns are Python regular expressions matched against whole register paths of the flattened netlist (``shell.host.u_executor.state``).
 
 .. list-table:: Rows of the reset-crossing table
@@ -504,45 +514,75 @@ Patterns are Python regular expressions matched against whole register paths of 
      - Pattern
      - Destination
      - Effect
-   * - ``domain``
-     - a flop of the domain
-     - empty
-     - its reset causes that the board flop lacks form the scope
    * - ``board``
-     - a flop on the board reset, exactly one row
+     - a flop on the chip reset, exactly one row
      - empty
      - its reset causes are left out of the scope
    * - ``waiver``
      - source register
-     - destination register
+     - destination register, which can refer to groups of the pattern's match
      - an unguarded crossing in scope passes, for the reason given
 
-The domain row names the executor's ``state`` and the board row the master's ``master_request``, so the scope is the host reset (``host_reset_sync.reset_out``).
+In a destination, ``\1`` to ``\99`` and ``\g<name>`` stand for the text of that group of the source's match, inserted literally.
+Any other escape keeps its usual meaning.
+A reference to a group that the pattern lacks fails the table, and a group that took no part in the match stands for empty text.
+
 An unguarded crossing of a cause in scope fails unless a waiver matches it.
-A waiver that matches no unguarded crossing fails as stale, and a domain or board pattern that matches no flop, or flops with different causes, fails.
-Crossings of other causes (the engine, memory, Ethernet and link resets, and PLL lock into flops on the board reset alone) are counted per cause in the log and do not fail.
+A waiver that matches no unguarded crossing fails as stale.
+A board pattern that matches no flop, or flops with different causes, fails, as do an unknown kind, a waiver without a destination and a pattern that does not compile.
 The log has one line per crossing group (source register, destination register and cause) in scope, marked ``ok guarded``, ``ok waived`` or ``FAIL unguarded``, and a summary line.
 
-The two host crossing FIFOs are waived on their host sides, the read side of ``u_rx_crossing`` and the write side of ``u_tx_crossing``.
-There the host reset sets the low state bit and clears the up flag, while the high state bit, the step flops and the pointers take ``chip_reset_engine`` only (see `Crossing cells`_).
-The check shows that the state bit and the up flag are the only unguarded sources of those sides, and that the hand-offs from the frame store and the response sender are guarded, because the port gates ``read_ready`` and ``write_valid`` with ``host_in_reset``.
+Crossing FIFO waiver
+""""""""""""""""""""
+
+Inside every ``cdc_fifo`` a side's domain reset sets the low state bit and clears the up flag, while the high state bit, the step flops and the pointers take the side's chip reset only (see `Crossing cells`_).
+The state bit and the up flag feed those flops ungated, so each side of each instance has unguarded crossings of its own.
+Two waiver rows cover them, one per side:
+
+.. code-block:: text
+
+   (.+)\.read_(state_low|up)    ->  \1\.(read|fetch|fetched)_[a-z_]+
+   (.+)\.write_(state_low|up)   ->  \1\.write_[a-z_]+
+
+The back-reference confines each waiver to flops directly inside the instance whose state bit or up flag is the source.
+A hand-off from one FIFO into another, or from logic outside a FIFO into its pointers, is not waived.
+Those hand-offs are guarded, because the FIFO gates ``write_accept``, ``fetch`` and ``take`` with its side's domain reset and every caller passes the in-step reset of that side.
+
 That a late capture of the state bit or up flag is harmless rests on this argument:
 
 * Whatever the high bit captures, the side ends in STOP or FLUSH. A step that fires early leads from STOP to FLUSH, which still waits for the far side to flush before CLEAR.
 * The step flops, the full flag and the last-fetch flag are formed again in every cycle.
-* The pointer that the far side reads changes in that cycle only through a take or an accept, which is guarded, or through the clear on entry to CLEAR. A late capture can start that clear only from CLEAR, where the pointer is already zero.
+* The pointer that the far side reads changes in that cycle only through a take or an accept, which is refused while the side's reset is high, or through the clear on entry to CLEAR. A late capture can start that clear only from CLEAR, where the pointer is already zero.
 * The fetch pointers and the fetched-entry flag of the read side can take a mixed step. They act only through a fetch and ``read_valid``, which the up flag holds low while the side is stopped, and they are cleared on entry to CLEAR before the side runs again.
 
-``make test-reset-crossings-negative`` runs the check on a small design (``tests/cases/reset_crossings_bad.sv``) and must see an asynchronous-cause crossing fail, an in-step crossing pass with its reset flag as guard and through a ``case``, the same without the guard and with the guard inverted fail, a waived crossing pass, a stale waiver, a missing netlist, three malformed tables, a board pattern that matches no flop and an unknown cell type.
+The argument holds for an asynchronous reset as well, so it covers the write side of each link receive FIFO.
+
+Negative and before targets
+"""""""""""""""""""""""""""
+
+``make test-reset-crossings-negative`` runs the check on a small design (``tests/cases/reset_crossings_bad.sv``) with a board row and three waivers, and must see:
+
+* a crossing from an asynchronous domain reset fail, and one from a second asynchronous domain reset fail although the destination is gated with that reset;
+* the same hand-off from the second domain pass when its reset is made in step and gated;
+* an in-step crossing pass with its reset flag as guard and through a ``case``, and the same without the guard and with the guard inverted fail;
+* a waived crossing pass, and a stale waiver fail;
+* two instances of a FIFO-like side whose own hand-offs are waived by a back-reference row, while the hand-off from one instance into the other fails;
+* a missing netlist, a waiver without a destination, an old ``domain`` row, a pattern that does not compile, a reference to a missing group, a board pattern that matches no flop and an unknown cell type fail.
+
 It also plants a register bus master that loads a new access without looking at ``host_in_reset`` in a copy of the compute image, and the check must report the executor's ``state`` feeding ``master_request`` as unguarded.
-``make check-reset-crossings-before`` builds the compute netlist of commit 0976610, in which the soft host reset asserted asynchronously to ``clk_engine``, and the check must report the executor's ``state`` feeding ``master_request`` and ``host_request_valid`` as unguarded.
+
+``make check-reset-crossings-before`` builds the compute netlist of two earlier commits and the check must fail on both.
+In 0976610 the soft host reset asserted asynchronously to ``clk_engine``, and the executor's ``state`` feeding ``master_request`` and ``host_request_valid`` must be unguarded.
+In 6ceb604 only the host reset asserted in step, and the check must report unguarded groups of the engine reset (``engine_reset_sync`` into the executor's ``state`` and into ``register_read_data`` of link port 0), the memory reset (into a write pointer of an SDRAM read-data FIFO), both Ethernet resets (into pointers of the two host crossing FIFOs) and both link local causes (into the receive FIFO of link port 0 and the transmit FIFO of link port 1), and a waived state bit of an SDRAM FIFO.
 
 Note the limits of the check:
 
-* It sees structure only. It does not time the reset net, and a guard holds only while the cause stays asserted until every source has cleared, which the hold of 64 reference cycles of a soft reset gives.
+* It sees structure only. It does not time the reset nets, and a guard holds only while the cause stays asserted until every source has cleared.
 * The FIFO argument above is not shown by the check, and a zero-delay simulation cannot show a late capture. The behaviour of a chip-reset flop that goes metastable when it samples the state bit as it changes is not shown either.
+* The FIFO rows recognise a FIFO by the names of its state and up flops, not by its module. A flop of that name directly inside another instance would be waived in the same way.
+* Destinations without a reset are not judged. Most of them take data from a cause in scope, and their count is given in the log.
+* Crossings of the board pin and PLL lock into flops that lack them are counted, not judged.
 * Memory write ports, memory contents and primitive inputs are no destinations, and clocked primitive outputs other than the I/O flops are no sources.
-* Only the host domain is in scope. The crossings of the other domain resets are counted, not judged.
 
 Crossing cells
 ^^^^^^^^^^^^^^

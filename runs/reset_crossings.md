@@ -1,35 +1,73 @@
-# Reset-crossing check of both images
+# Reset-crossing check of every domain reset
 
-We ran `make check-reset-crossings`, `make test-reset-crossings-negative` and `make check-reset-crossings-before` one after another in a fresh clone of ce4581e, and then the CROSSINGS group of `tests/ci_checks.txt` through `scripts/run_checks.py`, six at a time.
-All passed.
+Until 6ceb604 the reset-crossing check judged the host reset only, because its table named the scope with a `domain` row.
+The crossings of the engine, memory, Ethernet and link resets were counted and never failed, and they are the same hazard that the in-step host reset removed.
+The table has lost its `domain` kind.
+The scope is now every reset cause of every flop minus the causes of the board row (`master_request`, on `chip_reset_engine`), which are `reset_button_n` and the three PLL `LOCK` outputs.
+PLL-lock crossings into the global registers stay counted out of scope.
 
-The check looks for board-reset flops that take data on their own clock from a flop whose reset has a cause that theirs lacks.
-At 0976610 the only cause of the host reset that the board reset lacks is `soft_hold[1]`, a flop on the reference clock, because the request copy and `host_reset_sync` pass it on asynchronously.
-Every hand-off from the host domain into a board-reset flop on `clk_engine` is then asynchronous, and no guard can help.
-With the table of ce4581e the check reports 115 unguarded groups in the compute image, among them the executor's `state` into every register of the register bus master and of the engine request channel.
+The two host-FIFO waivers became two rows that cover every `cdc_fifo` side, read and write.
+Their destination refers back to the source's instance (`(.+)\.read_(state_low|up)` into `\1\.(read|fetch|fetched)_[a-z_]+`), so a hand-off between two FIFOs, or from outside a FIFO, is never waived by them.
 
-```
-scope: shell.clocks.soft_hold[1] (in step with clk_reference)
-FAIL unguarded shell.host.u_executor.register_address -> shell.host.u_channel.master_address, cause shell.clocks.soft_hold[1] (asynchronous to clk_engine), 16 of 16 bit pairs unguarded
-FAIL unguarded shell.host.u_executor.state -> shell.host.u_channel.host_request_valid, cause shell.clocks.soft_hold[1] (asynchronous to clk_engine), 4 of 4 bit pairs unguarded
-FAIL unguarded shell.host.u_executor.state -> shell.host.u_channel.master_request, cause shell.clocks.soft_hold[1] (asynchronous to clk_engine), 4 of 4 bit pairs unguarded
-reset crossings: 0 guarded, 23 waived, 115 failed, 1299 out of scope
-```
+## Before the mend
 
-The 115 groups are the same hazard throughout: 34 from the executor into the master and the request channel, 44 from the host boundary slices into the engine's host channel and the request channel, 23 from `reset_host` itself read as logic (through the `host_in_reset` synchronizer and gate into the request channel, the interconnect, the FIFO step flops and the global register block), 11 from the response sender and the transmit FIFO's up flag into the transmit FIFO, two from the host register block's answer into the interconnect and one from the activity counter into `led`.
-
-At ce4581e `reset_host` comes from `reset_in_step` and rises on a `clk_engine` edge, and the master, the request channel, the register block's answer and the two FIFO users refuse work while `host_in_reset`, which is `reset_host`, is high.
-The cause in scope is then `host_reset_sync.reset_out`, in step with `clk_engine`, and forcing it high removes the executor from every next-state cone of the master and the request channel.
-The register block's answer needs no waiver, because the block answers zero while `in_reset` is high.
-The 21 groups left lie inside the two host crossing FIFOs and are waived with the argument in the Reset crossings section of the specification.
+We ran the new check on the flop-level netlists of 6ceb604 (`make build/cdc3/compute/nic_top.json` and service, 5.3 s and 5.2 s per check run) and on the compute netlist of 0976610 through `make check-reset-crossings-before`.
+Both images of 6ceb604 give the same counts:
 
 ```
 scope: shell.clocks.host_reset_sync.reset_out (in step with clk_engine)
-ok   guarded shell.host.u_executor.state -> shell.host.u_channel.master_request, cause shell.clocks.host_reset_sync.reset_out (in step with clk_engine), 4 bit pairs
-ok   guarded shell.host.u_registers.read_value -> shell.registers.master_read_data, cause shell.clocks.host_reset_sync.reset_out (in step with clk_engine), 32 bit pairs
-ok   waived shell.host.u_tx_crossing.write_state_low -> shell.host.u_tx_crossing.write_pointer_gray, cause shell.clocks.host_reset_sync.reset_out (in step with clk_engine), 5 of 5 bit pairs unguarded, table line 5
-reset crossings: 49 guarded, 21 waived, 0 failed, 1299 out of scope
+scope: shell.clocks.soft_hold[0] (in step with clk_reference)
+FAIL unguarded shell.clocks.engine_reset_sync.stages -> shell.host.u_executor.state, cause shell.clocks.soft_hold[0] (asynchronous to clk_engine), 4 of 4 bit pairs unguarded
+FAIL unguarded shell.clocks.engine_reset_sync.stages -> shell.link0.register_read_data, cause shell.clocks.soft_hold[0] (asynchronous to clk_engine), 32 of 32 bit pairs unguarded
+FAIL unguarded shell.memory_a.read_buffer.entry_valid -> shell.memory_a.read_data_fifo.write_pointer, cause shell.clocks.soft_hold[2] (asynchronous to shell.clk_memory), 5 of 5 bit pairs unguarded
+ok   waived shell.memory_b.read_data_fifo.write_state_low -> shell.memory_b.read_data_fifo.write_pointer, cause shell.clocks.soft_hold[2] (asynchronous to shell.clk_memory), 5 of 5 bit pairs unguarded, table line 4
+out of scope: cause shell.clocks.pll_lower_left.LOCK, 0 groups in step, 24 asynchronous
+not checked: 2280 register pairs into flops without a reset, 2120 of them from a cause in scope
+reset crossings: 49 guarded, 469 waived, 779 failed, 72 out of scope
 ```
+
+| Cause | Reset | Guarded | Waived | Failed |
+|---|---|---|---|---|
+| `host_reset_sync.reset_out` | host | 49 | 21 | 0 |
+| `soft_hold[0]` | engine | 0 | 182 | 448 |
+| `soft_hold[2]` | memory, both channels | 0 | 136 | 148 |
+| `soft_hold[3]` | Ethernet receive | 0 | 10 | 6 |
+| `soft_hold[4]` | Ethernet transmit | 0 | 16 | 9 |
+| `soft_hold[6]`, `soft_hold[8]` | link 0 and link 1 local | 0 | 26 each | 29 each |
+| `retrain_reset` of each port | link local, by a retrain | 0 | 26 each | 29 each |
+| `soft_hold[5]`, `soft_hold[7]` | link 0 and link 1 receive | 0 | 0 | 13 each |
+| `receive_hold` of each port | link receive, by a retrain | 0 | 0 | 13 each |
+| each PLL `LOCK` | out of scope | | | 24 counted |
+
+Every failed group is a hand-off across a unit or FIFO boundary, or a reset read as data:
+
+- Engine reset (448): the answers of the engine blocks, both SDRAM engine ports and the link layers into the register interconnect and the link ports' register responders, `engine_reset_sync` read as data by the executor, the engine channel, the link ports and the FIFO step flops, the host boundary slices into the executor, the channel and the activity counter, `link_up` into `led`, and up flags of one SDRAM FIFO gating another FIFO of the same controller.
+- Memory reset (148): the SDRAM scheduler and the read and write buffers into the memory sides of their FIFOs, and each channel's `memory_reset` read as data by the FIFO step flops.
+- Ethernet resets (15): the receive MAC into `u_rx_crossing` and the transmit MAC into `u_tx_crossing`, and each domain's reset read as data.
+- Link local causes (29 per cause): the transmit side into the transmit FIFO, the deframer into the receive FIFO and `local_reset_sync` read as data.
+- Link receive causes (13 per cause): `elastic.read_valid` into the deframer on `clk_link_local`.
+
+The 469 waived groups all lie inside one FIFO instance.
+At 0976610 the same check gives 0 guarded, 474 waived, 891 failed and 72 out of scope, 112 of the failures for the host reset's `soft_hold[1]`, with the executor's `state` into `master_request` and `host_request_valid` among them.
+
+## After the mend
+
+Not run yet. The RTL of the mend had no commits when this record was written.
+
+## Checks of the check
+
+`make test-reset-crossings-negative` and `make check-reset-crossings-before` passed.
+We also ran them against what they must catch:
+
+- The check of 6ceb604 itself, run on the 6ceb604 netlist with its own table, passes with `49 guarded, 21 waived, 0 failed, 1299 out of scope`, so the 6ceb604 half of `check-reset-crossings-before` fails with the old scope.
+- The same old check on the new small design reports the second domain's crossings as `out of scope: cause second_request, 0 groups in step, 2 asynchronous`, where the new one fails `second_data -> second_copy`.
+- With `.+_side\.pointer` in place of `\1\.pointer` in the back-reference row, the check reports `ok   waived left_side.stopped -> right_side.pointer`, so the negative target fails on its grep for that line.
+
+## Host reset, release 1.3
+
+The host reset was mended first and checked with a host-only scope, recorded here for its figures.
+At 0976610 the soft host reset asserted asynchronously to `clk_engine`, and the check with the table of ce4581e reported 115 unguarded groups in the compute image, among them the executor's `state` into every register of the register bus master and of the engine request channel.
+At ce4581e `reset_host` came from `reset_in_step`, and the master, the request channel, the register block's answer and the two FIFO users refused work while it was high.
 
 | | 0976610, compute | ce4581e, compute | ce4581e, service |
 |---|---|---|---|
@@ -37,40 +75,16 @@ reset crossings: 49 guarded, 21 waived, 0 failed, 1299 out of scope
 | Groups guarded | 0 | 49 | 49 |
 | Groups waived | 23 | 21 | 21 |
 | Groups failed | 115 | 0 | 0 |
-| Groups out of scope | 1,299 | 1,299 | 1,299 |
-| Register pairs into flops without a reset (from the host reset) | 2,281 (34) | 2,280 (21) | 1,930 (21) |
 
-The three targets took 27.7 s (both netlists and both images), 14.3 s and 15.5 s, and the six checks of the group 35 s together.
-
-As a cross-check of the constant propagation we removed `reset_out` from a copy of the compute netlist, tied its net to 1 and let yosys fold the constants (`opt_expr -full -mux_undef` and `opt_clean`, three times).
+As a cross-check of the constant propagation we removed `reset_out` from a copy of the compute netlist, tied its net to 1 and let yosys fold the constants.
 A plain cone walk over the result found none of the 49 guarded sources in its destination's next-state cone, and the same walk over the unforced netlist found all 49.
-Of the 21 waived groups, 19 still reached their source after the folding.
-The walk was a throw-away script and is not committed.
-
-## Out of scope
-
-Crossings of the other causes are counted, not judged.
-The counts are the same in both images.
-
-| Cause | Groups, all asynchronous to their destination |
-|---|---|
-| `soft_hold[0]` (engine) | 630 |
-| `soft_hold[2]` (memory) | 284 |
-| `soft_hold[6]`, `soft_hold[8]` (link local) and `retrain_reset` of each link port | 55 each |
-| `soft_hold[4]` (Ethernet transmit) | 25 |
-| each PLL `LOCK` | 24 |
-| `soft_hold[3]` (Ethernet receive) | 16 |
-| `soft_hold[5]`, `soft_hold[7]` (link receive) and `receive_hold` of each link port | 13 each |
-
-Most are the stopped side of a crossing FIFO, as in the two host FIFOs.
-The engine reset is different.
-A run with the engine's host channel as the domain row reported 630 unguarded groups, among them `reset_engine` read as logic in `host_engine_channel` and `host_executor` (`domain_in_reset[RESET_ENGINE]` is `reset_engine` itself), the register answers of the link ports and the SDRAM controllers into the interconnect, and the engine sides of the SDRAM crossing FIFOs.
-That run was not judged further.
+That walk was a throw-away script and is not committed.
 
 ## Not checked
 
 - The service image at 0976610.
 - The delay of the reset nets. A guard holds while its cause stays high, and the check does not time how soon the sources clear.
-- That a late capture inside the host crossing FIFOs is harmless. It rests on the argument in the specification, and a zero-delay simulation cannot show it.
+- That a late capture inside a crossing FIFO is harmless. It rests on the argument in the specification, and a zero-delay simulation cannot show it.
+- Flops without a reset as destinations (2,280 register pairs in the compute image, 2,120 of them from a cause in scope).
 - Memory write ports and contents, primitive inputs, and clocked primitive outputs other than the I/O flops.
-- `make check-reset-crossings-before` needs 0976610 in the clone's history, so a shallow clone fails it.
+- `make check-reset-crossings-before` needs 0976610 and 6ceb604 in the clone's history, so a shallow clone fails it.
