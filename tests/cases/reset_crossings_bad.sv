@@ -119,7 +119,6 @@ module reset_crossings_bad (
   // TWO CROSSING SIDES
   // The right side also takes the stop flag of the left one.
   logic left_stopped;
-  logic right_stopped;
 
   reset_crossings_side left_side (
     .clk(clk), .board_reset(board_reset), .stop_request(soft_reset), .peer_stopped(1'b0),
@@ -128,7 +127,7 @@ module reset_crossings_bad (
 
   reset_crossings_side right_side (
     .clk(clk), .board_reset(board_reset), .stop_request(soft_reset), .peer_stopped(left_stopped),
-    .stopped(right_stopped), .pointer(side_pointers[3:2])
+    .stopped(), .pointer(side_pointers[3:2])
   );
 
   // NO RESET
