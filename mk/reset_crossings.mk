@@ -56,7 +56,9 @@ test-reset-crossings-negative: $(RESET_CROSSINGS)/bad/netlist.json $(RESET_CROSS
 	grep -qF 'FAIL unguarded left_side.stopped -> right_side.pointer, cause soft_request' $(RESET_CROSSINGS)/bad/check.log
 	grep -qF 'FAIL stale table line 4' $(RESET_CROSSINGS)/bad/check.log
 	grep -qF 'not checked: 1 register pair into flops without a reset' $(RESET_CROSSINGS)/bad/check.log
-	grep -qF 'reset crossings: 3 guarded, 3 waived, 7 failed, 0 out of scope' $(RESET_CROSSINGS)/bad/check.log
+	grep -qF 'ok   guarded copied_data -> held_copy, cause step_stages[1] (in step with clk)' $(RESET_CROSSINGS)/bad/check.log
+	grep -qF 'FAIL unguarded copied_data -> copy_gated_copy, cause step_stages[1] (in step with clk)' $(RESET_CROSSINGS)/bad/check.log
+	grep -qF 'reset crossings: 4 guarded, 3 waived, 9 failed, 0 out of scope' $(RESET_CROSSINGS)/bad/check.log
 	! python3 scripts/check_reset_crossings.py $(RESET_CROSSINGS)/bad/missing.json tests/cases/reset_crossings_bad.csv \
 	  > $(RESET_CROSSINGS)/bad/missing.log
 	grep -F 'FAIL missing' $(RESET_CROSSINGS)/bad/missing.log
@@ -87,7 +89,7 @@ test-reset-crossings-negative: $(RESET_CROSSINGS)/bad/netlist.json $(RESET_CROSS
 	  > $(RESET_CROSSINGS)/planted/check.log
 	grep -F 'FAIL unguarded shell.host.u_executor.state -> shell.host.u_channel.master_request,' \
 	  $(RESET_CROSSINGS)/planted/check.log
-	echo "asynchronous causes, a second domain, unguarded, inverted and waived hand-offs, a hand-off between two sides, stale row, missing netlist, bad rows, an unknown cell and the planted master caught"
+	echo "asynchronous causes, a second domain, a local reset copy, unguarded, inverted and waived hand-offs, a hand-off between two sides, stale row, missing netlist, bad rows, an unknown cell and the planted master caught"
 
 # BEFORE THE MENDS
 # 0976610 is the last commit whose soft host reset asserted asynchronously to

@@ -31,6 +31,16 @@ FLOP_CELLS = {
 }
 PER_BIT_ASYNC = {"SET", "CLR"}
 
+# The value an active asynchronous input gives the flop bit, where it is a
+# constant.
+HELD_VALUES = {
+    "ARST": lambda cell, index: int(str(cell["parameters"]["ARST_VALUE"])[::-1][index])
+    if isinstance(cell["parameters"].get("ARST_VALUE"), str) else None,
+    "ALOAD": lambda cell, index: {"0": 0, "1": 1}.get(cell["connections"]["AD"][index]),
+    "SET": lambda cell, index: 1,
+    "CLR": lambda cell, index: 0,
+}
+
 # BLACK-BOX CELLS
 # I/O flops take part as flops. Pass ports are combinational, clock ports
 # name the clocks that start at the cell, and every other output is a leaf
@@ -194,10 +204,10 @@ def check(argv):
     flops = []             # one entry per flop bit
     memories = []
 
-    def add_flop(register, clock, q_bit, position, width, next_inputs, async_inputs):
+    def add_flop(register, clock, q_bit, position, width, next_inputs, async_inputs, held):
         drivers[q_bit] = ("flop", len(flops))
         flops.append({"register": register, "clock": clock, "q": q_bit, "position": position, "width": width,
-                      "next": next_inputs, "async": async_inputs})
+                      "next": next_inputs, "async": async_inputs, "held": held})
 
     for port, info in top["ports"].items():
         if info["direction"] in ("input", "inout"):
@@ -223,14 +233,17 @@ def check(argv):
                 if not isinstance(q_bit, int):
                     continue
                 async_inputs = []
+                held = []
                 for port, polarity in spec["async"]:
                     bits = connections[port]
                     bit = bits[index] if port in PER_BIT_ASYNC else bits[0]
                     async_inputs.append((bit, parameter(cell, polarity, 1)))
+                    held.append(HELD_VALUES[port](cell, index))
                 if kind.startswith("$aldff") and isinstance(connections["AD"][index], int):
                     async_inputs.append((connections["AD"][index], None))
+                    held.append(None)
                 add_flop(register, clock, q_bit, index, len(connections["Q"]),
-                         [connections["D"][index]] + shared, async_inputs)
+                         [connections["D"][index]] + shared, async_inputs, held)
             continue
 
         if kind == "$mem_v2":
@@ -256,7 +269,7 @@ def check(argv):
                         if isinstance(bit, int):
                             add_flop(register, connections["RD_CLK"][port], bit, index, width,
                                      address + passed + [connections["RD_SRST"][port], ("memory", memory)],
-                                     [(reset, 1)])
+                                     [(reset, 1)], [None])
                 else:
                     for bit in data:
                         if isinstance(bit, int):
@@ -272,7 +285,8 @@ def check(argv):
                 pins = IO_FLOPS[kind]
                 q_bit = connections["Q"][0]
                 add_flop(register, connections[pins["clock"]][0], q_bit, 0, 1,
-                         connections[pins["data"]] + connections[pins["enable"]], [(connections[pins["preset"]][0], 1)])
+                         connections[pins["data"]] + connections[pins["enable"]], [(connections[pins["preset"]][0], 1)],
+                         [1])
                 continue
             for port, bits in connections.items():
                 if directions.get(port) != "output":
@@ -699,16 +713,40 @@ def check(argv):
 
     # GUARDS
     cones = {}
+    held_cones = {}
+
+    def held_cone(cause, level):
+        """The cause forced, and every flop that can only rise asynchronously at the value it is then set to."""
+        if (cause, level) not in held_cones:
+            forced = {cause: level}
+            while True:
+                cone = Cone(forced)
+                added = {}
+                for index in only_asynchronous:
+                    flop = flops[index]
+                    values = {value for (bit, active_level), value in zip(flop["async"], flop["held"])
+                              if active_level is not None and cone.value(bit) == active_level}
+                    if flop["q"] not in forced and len(values) == 1 and None not in values:
+                        added[flop["q"]] = values.pop()
+                if not added:
+                    break
+                forced = {**forced, **added}
+            held_cones[(cause, level)] = cone
+        return held_cones[(cause, level)]
 
     def guarded(source, destination, cause):
         """The destination ignores the source while the cause holds the source in reset."""
         if cause_domain(cause) != flops[destination]["domain"]:
             return False
+
+        # A source can be held through a local reset_sync of the cause, but the
+        # destination must ignore it on the cause itself, because such a copy
+        # asserts after an untimed delay.
         for level in (1, 0):
             if (cause, level) not in cones:
                 cones[(cause, level)] = Cone({cause: level})
             cone = cones[(cause, level)]
-            if active(cone, flops[source]):
+            if active(held_cone(cause, level), flops[source]):
                 return flops[source]["q"] not in cone.union(flops[destination]["next"])
         return False
 

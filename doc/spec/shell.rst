@@ -491,6 +491,8 @@ A reset crossing is a destination flop bit that has a reset net, a source flop b
 Sources on another clock are left to ``make check-crossing-cells``, and destinations without a reset are not checked (the log gives how many register pairs that leaves out).
 
 A crossing whose cause is in step with the destination's clock is guarded when the destination's next-state input no longer depends on the source once the cause is set to the value that asserts the source's reset and the constants are propagated through the destination's fan-in.
+The source's reset can be asserted through flops that can only rise asynchronously, such as ``reset_stages`` in ``engine_top``, which then take the value that their own reset gives them.
+The destination's fan-in is evaluated with the cause alone set, so a gate on such a local copy is no guard, because the copy asserts after an untimed delay.
 The script evaluates the bitwise, logic, reduction, equality and multiplexer cells and shifts by a constant amount.
 Arithmetic and comparisons are not evaluated and keep every dependency, and a cell type that the script does not know fails the check.
 Every other crossing is unguarded, and no guard can help against an asynchronous cause.
@@ -565,6 +567,7 @@ Negative and before targets
 * a crossing from an asynchronous domain reset fail, and one from a second asynchronous domain reset fail although the destination is gated with that reset;
 * the same hand-off from the second domain pass when its reset is made in step and gated;
 * an in-step crossing pass with its reset flag as guard and through a ``case``, and the same without the guard and with the guard inverted fail;
+* a source cleared through a local ``reset_sync`` of the in-step reset pass when the destination is gated with the in-step reset, and fail when it is gated with the local copy;
 * a waived crossing pass, and a stale waiver fail;
 * two instances of a FIFO-like side whose own hand-offs are waived by a back-reference row, while the hand-off from one instance into the other fails;
 * a missing netlist, a waiver without a destination, an old ``domain`` row, a pattern that does not compile, a reference to a missing group, a board pattern that matches no flop and an unknown cell type fail.

@@ -16,6 +16,8 @@ module reset_crossings_bad (
   output logic [3:0] plain_copy,
   output logic [3:0] second_copy,
   output logic [3:0] second_step_copy,
+  output logic [3:0] held_copy,
+  output logic [3:0] copy_gated_copy,
   output logic [3:0] side_pointers
 );
 
@@ -41,6 +43,11 @@ module reset_crossings_bad (
   end
 
   assign step_reset = step_stages[1];
+
+  // Local copy of the in-step reset, as a block keeps for its own flops
+  logic step_copy_reset;
+
+  reset_sync step_copy_sync (.clk(clk), .reset_in(step_reset), .reset_out(step_copy_reset));
 
   // SECOND DOMAIN RESET
   // Made from its own request twice, once asynchronous and once on a clock
@@ -72,8 +79,14 @@ module reset_crossings_bad (
     else            step_data <= data_in;
   end
 
+  logic [3:0] copied_data;
   logic [3:0] second_data;
   logic [3:0] second_step_data;
+
+  always_ff @(posedge clk or posedge step_copy_reset) begin
+    if (step_copy_reset) copied_data <= '0;
+    else                 copied_data <= data_in;
+  end
 
   always_ff @(posedge clk or posedge second_reset) begin
     if (second_reset) second_data <= '0;
@@ -100,6 +113,8 @@ module reset_crossings_bad (
       waived_copy   <= '0;
       second_copy      <= '0;
       second_step_copy <= '0;
+      held_copy        <= '0;
+      copy_gated_copy  <= '0;
     end else begin
       bare_copy   <= soft_data;
       open_copy   <= step_data;
@@ -108,6 +123,8 @@ module reset_crossings_bad (
       if (step_reset) inverted_copy <= step_data;
       if (!second_reset) second_copy <= second_data;
       if (!second_step_reset) second_step_copy <= second_step_data;
+      if (!step_reset) held_copy <= copied_data;
+      if (!step_copy_reset) copy_gated_copy <= copied_data;
       case (mode)
         2'b00:   case_copy <= step_data;
         2'b01:   case_copy <= ~step_data;
