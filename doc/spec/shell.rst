@@ -557,7 +557,6 @@ That a late capture of the state bit or up flag is harmless rests on this argume
 * The pointer that the far side reads changes in that cycle only through a take or an accept, which is refused while the side's reset is high, or through the clear on entry to CLEAR. A late capture can start that clear only from CLEAR, where the pointer is already zero.
 * The fetch pointers and the fetched-entry flag of the read side can take a mixed step. They act only through a fetch and ``read_valid``, which the up flag holds low while the side is stopped, and they are cleared on entry to CLEAR before the side runs again.
 
-The argument holds for an asynchronous reset as well, so it covers the write side of each link receive FIFO.
 
 Negative and before targets
 """""""""""""""""""""""""""

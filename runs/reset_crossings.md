@@ -52,7 +52,47 @@ At 0976610 the same check gives 0 guarded, 474 waived, 891 failed and 72 out of 
 
 ## After the mend
 
-Not run yet. The RTL of the mend had no commits when this record was written.
+We merged the domain-reset mend (e4f750d, 058bd67 and 268c339) into a scratch copy of this branch, built both flop-level netlists and ran `make check-reset-crossings` and `make test-reset-crossings-negative` there.
+Every domain reset except the link receive resets now comes from a `reset_in_step` flop, so each cause in scope that has crossings is in step with the destination's clock.
+
+The first run left 48 groups unguarded in each image, all of them answers of the engine's register blocks (`block_request`, and `register_acknowledge`, `register_read_data` and `register_error` of the completions, DMA, matcher and queue-pair blocks) into the register interconnect.
+The interconnect ignores those answers while `reset_engine` is high, but the engine clears the blocks through its own `reset_sync` of `reset_engine` (`reset_stages` in `engine_top`), so forcing `engine_reset_sync.reset_out` never showed the sources in reset.
+The check now lets flops that can only rise asynchronously take the value their reset gives them when it decides whether a source is held, and still evaluates the destination with the cause alone.
+The 48 groups became guarded, the counts of 6ceb604 and 0976610 did not change, and a new case in the small design shows a gate on the local copy still failing.
+
+```
+scope: shell.clocks.engine_reset_sync.reset_out (in step with clk_engine)
+scope: shell.memory_a.memory_reset.reset_out (in step with shell.clk_memory)
+ok   guarded shell.host.u_executor.state -> shell.host.u_channel.master_request, cause shell.clocks.host_reset_sync.reset_out (in step with clk_engine), 4 bit pairs
+ok   guarded shell.host.u_executor.state -> shell.host.u_channel.host_request_valid, cause shell.clocks.host_reset_sync.reset_out (in step with clk_engine), 4 bit pairs
+out of scope: cause shell.clocks.pll_lower_left.LOCK, 0 groups in step, 33 asynchronous
+reset crossings: 827 guarded, 256 waived, 0 failed, 99 out of scope
+```
+
+| | 6ceb604, compute | 6ceb604, service | mended, compute | mended, service |
+|---|---|---|---|---|
+| Groups guarded | 49 | 49 | 827 | 827 |
+| Groups waived | 469 | 469 | 256 | 256 |
+| Groups failed | 779 | 779 | 0 | 0 |
+| Groups out of scope (PLL lock) | 72 | 72 | 99 | 99 |
+| Register pairs into flops without a reset (from a cause in scope) | 2,280 (2,120) | 1,930 (1,770) | 2,293 (2,113) | 1,943 (1,763) |
+
+| Cause after the mend | Guarded | Waived |
+|---|---|---|
+| `engine_reset_sync.reset_out` | 466 | 110 |
+| `host_reset_sync.reset_out` | 55 | 16 |
+| `memory_reset.reset_out`, each channel | 93 | 41 |
+| `ethernet_tx_reset_sync.reset_out` | 14 | 9 |
+| `u_rx_reset.reset_out` (Ethernet receive) | 8 | 7 |
+| `local_reset_sync.reset_out`, each link port | 36 | 16 |
+| `elastic_read_reset_sync.reset_out`, each link port | 13 | 0 |
+
+Both images give the same counts.
+Every waived group has its source and destination in one `cdc_fifo` instance.
+No group has a link receive cause (`soft_hold[5]`, `soft_hold[7]` or a port's `rx_request`), which confirms that no flop on a receive clock runs on through the asynchronous receive reset.
+The soft-reset holds and the link request flops are still causes in scope, but every path from them now passes an in-step flop first.
+The PLL-lock count grows by nine groups per PLL, the register bus and the Ethernet receive status into the new `ethernet_rx_pending` and `ethernet_rx_wait` flops of `clock_reset`, which the board pin alone resets.
+With the planted register bus master the check on the mended RTL reports seven unguarded host-reset groups, all into the master.
 
 ## Checks of the check
 
@@ -62,6 +102,7 @@ We also ran them against what they must catch:
 - The check of 6ceb604 itself, run on the 6ceb604 netlist with its own table, passes with `49 guarded, 21 waived, 0 failed, 1299 out of scope`, so the 6ceb604 half of `check-reset-crossings-before` fails with the old scope.
 - The same old check on the new small design reports the second domain's crossings as `out of scope: cause second_request, 0 groups in step, 2 asynchronous`, where the new one fails `second_data -> second_copy`.
 - With `.+_side\.pointer` in place of `\1\.pointer` in the back-reference row, the check reports `ok   waived left_side.stopped -> right_side.pointer`, so the negative target fails on its grep for that line.
+- With the source's reset evaluated on the cause alone, as before the local-copy change, the check reports `FAIL unguarded copied_data -> held_copy`, so the negative target fails on its grep for the guarded line and on the summary.
 
 ## Host reset, release 1.3
 
@@ -82,6 +123,7 @@ That walk was a throw-away script and is not committed.
 
 ## Not checked
 
+- `make check-reset-crossings` on this branch without the mend fails, with the 779 groups listed above in each image.
 - The service image at 0976610.
 - The delay of the reset nets. A guard holds while its cause stays high, and the check does not time how soon the sources clear.
 - That a late capture inside a crossing FIFO is harmless. It rests on the argument in the specification, and a zero-delay simulation cannot show it.
