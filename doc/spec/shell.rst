@@ -503,7 +503,7 @@ Scope and table
 
 Every reset cause of every flop is in scope except the causes of the one ``board`` row.
 That row names the register bus master's ``master_request``, a flop on ``chip_reset_engine``, whose causes are ``reset_button_n`` and the ``LOCK`` outputs of the three PLLs.
-The scope is therefore every domain reset, soft or chip, and the link retrain resets.
+The scope therefore holds every cause of a domain reset (soft-reset holds, link retrain requests and the in-step reset flops) and leaves out only the chip reset request.
 Crossings of the board causes into flops that lack them (PLL lock into the global registers, which the board pin alone resets) are counted per cause in the log and do not fail.
 
 ``constraints/reset_crossings.csv`` holds the board row and the waivers, with the columns ``kind``, ``pattern``, ``destination`` and ``reason``.
@@ -556,7 +556,6 @@ That a late capture of the state bit or up flag is harmless rests on this argume
 * The step flops, the full flag and the last-fetch flag are formed again in every cycle.
 * The pointer that the far side reads changes in that cycle only through a take or an accept, which is refused while the side's reset is high, or through the clear on entry to CLEAR. A late capture can start that clear only from CLEAR, where the pointer is already zero.
 * The fetch pointers and the fetched-entry flag of the read side can take a mixed step. They act only through a fetch and ``read_valid``, which the up flag holds low while the side is stopped, and they are cleared on entry to CLEAR before the side runs again.
-
 
 Negative and before targets
 """""""""""""""""""""""""""
