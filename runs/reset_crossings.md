@@ -52,10 +52,10 @@ At 0976610 the same check gives 0 guarded, 474 waived, 891 failed and 72 out of 
 
 ## After the mend
 
-We merged the domain-reset mend (e4f750d, 058bd67 and 268c339) into a scratch copy of this branch, built both flop-level netlists and ran `make check-reset-crossings` and `make test-reset-crossings-negative` there.
+We merged the domain-reset mend (e4f750d, 058bd67 and 4a1e0c8) into a scratch copy of this branch, built both flop-level netlists and ran `make check-reset-crossings` and `make test-reset-crossings-negative` there.
 Every domain reset except the link receive resets now comes from a `reset_in_step` flop, so each cause in scope that has crossings is in step with the destination's clock.
 
-The first run left 48 groups unguarded in each image, all of them answers of the engine's register blocks (`block_request`, and `register_acknowledge`, `register_read_data` and `register_error` of the completions, DMA, matcher and queue-pair blocks) into the register interconnect.
+A first run on an earlier state of the mend left 48 groups unguarded in each image, all of them answers of the engine's register blocks (`block_request`, and `register_acknowledge`, `register_read_data` and `register_error` of the completions, DMA, matcher and queue-pair blocks) into the register interconnect.
 The interconnect ignores those answers while `reset_engine` is high, but the engine clears the blocks through its own `reset_sync` of `reset_engine` (`reset_stages` in `engine_top`), so forcing `engine_reset_sync.reset_out` never showed the sources in reset.
 The check now lets flops that can only rise asynchronously take the value their reset gives them when it decides whether a source is held, and still evaluates the destination with the cause alone.
 The 48 groups became guarded, the counts of 6ceb604 and 0976610 did not change, and a new case in the small design shows a gate on the local copy still failing.
@@ -66,12 +66,12 @@ scope: shell.memory_a.memory_reset.reset_out (in step with shell.clk_memory)
 ok   guarded shell.host.u_executor.state -> shell.host.u_channel.master_request, cause shell.clocks.host_reset_sync.reset_out (in step with clk_engine), 4 bit pairs
 ok   guarded shell.host.u_executor.state -> shell.host.u_channel.host_request_valid, cause shell.clocks.host_reset_sync.reset_out (in step with clk_engine), 4 bit pairs
 out of scope: cause shell.clocks.pll_lower_left.LOCK, 0 groups in step, 33 asynchronous
-reset crossings: 827 guarded, 256 waived, 0 failed, 99 out of scope
+reset crossings: 831 guarded, 256 waived, 0 failed, 99 out of scope
 ```
 
 | | 6ceb604, compute | 6ceb604, service | mended, compute | mended, service |
 |---|---|---|---|---|
-| Groups guarded | 49 | 49 | 827 | 827 |
+| Groups guarded | 49 | 49 | 831 | 831 |
 | Groups waived | 469 | 469 | 256 | 256 |
 | Groups failed | 779 | 779 | 0 | 0 |
 | Groups out of scope (PLL lock) | 72 | 72 | 99 | 99 |
@@ -79,7 +79,7 @@ reset crossings: 827 guarded, 256 waived, 0 failed, 99 out of scope
 
 | Cause after the mend | Guarded | Waived |
 |---|---|---|
-| `engine_reset_sync.reset_out` | 466 | 110 |
+| `engine_reset_sync.reset_out` | 470 | 110 |
 | `host_reset_sync.reset_out` | 55 | 16 |
 | `memory_reset.reset_out`, each channel | 93 | 41 |
 | `ethernet_tx_reset_sync.reset_out` | 14 | 9 |
