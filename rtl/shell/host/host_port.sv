@@ -65,13 +65,22 @@ module host_port (
   assign clk_ethernet_rx = rgmii_rx_clock;
 
   // A soft receive reset asserts on a receive clock edge, so the crossing's
-  // write side reads this flop as its gate in the cycle the MAC clears.
+  // write side reads this flop as its gate in the cycle the MAC clears. The
+  // MAC takes a copy one flop later, because the shared net reaches every
+  // receive flop and was too slow as a logic input.
   reset_in_step u_rx_reset (
     .clk           (clk_ethernet_rx),
     .chip_reset_in (chip_reset_request_ethernet_rx),
     .request_in    (reset_request_ethernet_rx),
     .reset_out     (reset_ethernet_rx)
   );
+
+  logic reset_mac_rx;
+
+  always_ff @(posedge clk_ethernet_rx or posedge reset_ethernet_rx) begin
+    if (reset_ethernet_rx) reset_mac_rx <= 1'b1;
+    else                   reset_mac_rx <= 1'b0;
+  end
 
   reset_sync u_rx_chip_reset (
     .clk       (clk_ethernet_rx),
@@ -130,7 +139,7 @@ module host_port (
 
   host_mac_rx u_mac_rx (
     .clk              (clk_ethernet_rx),
-    .reset            (reset_ethernet_rx),
+    .reset            (reset_mac_rx),
     .rgmii_rx_data    (rgmii_rx_data),
     .rgmii_rx_control (rgmii_rx_control),
     .entry_valid      (rx_write_valid),

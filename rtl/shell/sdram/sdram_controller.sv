@@ -70,9 +70,10 @@ module sdram_controller
   reset_sync memory_chip_reset (.clk(clk_memory), .reset_in(chip_reset_memory), .reset_out(channel_chip_reset_memory));
 
   // A soft memory reset asserts on a clk_memory edge, a chip reset at once.
-  // The FIFOs and the whole memory core take this flop itself, because the
-  // memory sides of the FIFOs refuse the scheduler and the buffers while it
-  // is high, and that covers only flops that the same net clears.
+  // The memory sides of the FIFOs take this flop itself and refuse the
+  // scheduler and the buffers while it is high. The rest of the memory side
+  // takes a copy one flop later, so the gate net has few loads and the wide
+  // core reset net starts at its own flop.
   reset_in_step memory_reset (
     .clk           (clk_memory),
     .chip_reset_in (chip_reset_memory),
@@ -80,8 +81,18 @@ module sdram_controller
     .reset_out     (channel_reset_memory)
   );
 
-  // The engine port, the engine sides of the FIFOs and the register bridge
-  // take reset_engine itself for the same reason.
+  logic core_reset_memory;
+
+  always_ff @(posedge clk_memory or posedge channel_reset_memory) begin
+    if (channel_reset_memory) core_reset_memory <= 1'b1;
+    else                      core_reset_memory <= 1'b0;
+  end
+
+  // The engine sides of the FIFOs gate with reset_engine itself, and the
+  // engine port and the bridge take a local copy for the same reason.
+  logic channel_reset_engine;
+
+  reset_sync engine_reset (.clk(clk_engine), .reset_in(reset_engine), .reset_out(channel_reset_engine));
 
   // The capture clock belongs to the memory reset domain, and its reset
   // request is synchronized here because the clock unit does not run it.
@@ -117,7 +128,7 @@ module sdram_controller
 
   sdram_engine_port engine_port (
     .clk_engine               (clk_engine),
-    .reset_engine             (reset_engine),
+    .reset_engine             (channel_reset_engine),
     .memory_in_reset          (memory_in_reset),
     .memory_write_valid       (memory_write_valid),
     .memory_write_ready       (memory_write_ready),
@@ -287,7 +298,7 @@ module sdram_controller
 
   cdc_handshake #(.REQUEST_WIDTH(42), .RESPONSE_WIDTH(33)) register_bridge (
     .source_clk                 (clk_engine),
-    .source_reset               (reset_engine),
+    .source_reset               (channel_reset_engine),
     .source_request_valid       (bridge_request_valid),
     .source_request_ready       (bridge_request_ready),
     .source_request_data        (bridge_request_data),
@@ -295,7 +306,7 @@ module sdram_controller
     .source_response_data       (bridge_response_data),
     .source_response_failed     (bridge_response_failed),
     .destination_clk            (clk_memory),
-    .destination_reset          (channel_reset_memory),
+    .destination_reset          (core_reset_memory),
     .destination_request_valid  (register_request_valid),
     .destination_request_data   (register_request_data),
     .destination_response_valid (register_response_valid),
@@ -322,7 +333,7 @@ module sdram_controller
 
   sdram_scheduler #(.POWER_UP_CYCLES(POWER_UP_CYCLES)) scheduler (
     .clk_memory          (clk_memory),
-    .reset_memory        (channel_reset_memory),
+    .reset_memory        (core_reset_memory),
     .path_up             (path_up),
     .write_request_valid (memory_write_request_valid),
     .write_request_ready (memory_write_request_ready),
@@ -353,7 +364,7 @@ module sdram_controller
 
   sdram_write_buffer write_buffer (
     .clk_memory   (clk_memory),
-    .reset_memory (channel_reset_memory),
+    .reset_memory (core_reset_memory),
     .clear        (buffers_clear),
     .beat_valid   (memory_write_beat_valid),
     .beat_ready   (memory_write_beat_ready),
@@ -368,7 +379,7 @@ module sdram_controller
 
   sdram_read_buffer read_buffer (
     .clk_memory   (clk_memory),
-    .reset_memory (channel_reset_memory),
+    .reset_memory (core_reset_memory),
     .clear        (buffers_clear),
     .word_valid   (read_word_valid),
     .word_last    (read_word_last),
@@ -381,7 +392,7 @@ module sdram_controller
 
   sdram_registers #(.CHANNEL(CHANNEL)) registers (
     .clk_memory     (clk_memory),
-    .reset_memory   (channel_reset_memory),
+    .reset_memory   (core_reset_memory),
     .request_valid  (register_request_valid),
     .request_data   (register_request_data),
     .response_valid (register_response_valid),
@@ -398,7 +409,7 @@ module sdram_controller
 
   sdram_pins pins (
     .clk_memory        (clk_memory),
-    .reset_memory      (channel_reset_memory),
+    .reset_memory      (core_reset_memory),
     .chip_reset_memory (channel_chip_reset_memory),
     .clk_capture       (clk_capture),
     .reset_capture     (reset_capture),
