@@ -346,7 +346,7 @@ A synchronizer that asserts on an edge asserts at once for a chip reset.
      - ``ethernet_rx`` copy
      - ``clk_ethernet_rx``
      - on an edge
-     - the receive MAC, and the write side of the receive crossing FIFO reads it as its gate
+     - the write side of the receive crossing FIFO, which reads it as its gate, and the receive MAC through ``reset_mac_rx``, one flop later
    * - ``host_port``
      - ``u_rx_chip_reset``
      - chip ``ethernet_rx`` copy

@@ -157,7 +157,7 @@ Host port resets
 
 The ``ethernet_rx`` reset is made inside the port by a ``reset_in_step`` on the receive clock (``u_rx_reset``).
 The chip copy ``chip_reset_request_ethernet_rx`` sets it at once, and ``reset_request_ethernet_rx`` enters through its first flop, so a soft reset asserts on a receive clock edge.
-The write side of the receive crossing reads that flop itself as its domain reset, and in the cycle in which the MAC's flops clear it already takes no entry.
+The write side of the receive crossing reads that flop itself as its domain reset, and the MAC is cleared through a copy one flop later (``reset_mac_rx``), so the gate net keeps few loads and no entry is taken while the MAC's flops clear.
 The port reports the reset on ``ethernet_rx_in_reset`` and reports a running receive clock on ``ethernet_rx_clock_present``, which falls after 127 ``clk_engine`` cycles (2.5 us) without a clock.
 While the PHY clock is stopped a soft reset cannot assert, so the clock unit holds the request until ``ethernet_rx_in_reset`` is seen (see the Reset controller part of the shell section).
 

@@ -211,7 +211,7 @@ Synthesis merges reset flops that have the same clock and the same input, so two
    * - each SDRAM controller
      - ``reset_engine``
      - ``channel_reset_engine``, ``clk_engine``
-     - engine port, engine sides of the crossing FIFOs and the register bridge
+     - engine port and the source side of the register bridge (the engine sides of the crossing FIFOs take ``reset_engine`` itself)
    * - each SDRAM controller
      - ``chip_reset_engine``
      - ``channel_chip_reset_engine``, ``clk_engine``
