@@ -1653,7 +1653,8 @@ module link_port_bench;
 
     // Either port may start frames first, and the gap between the two can be
     // shorter than the trigger takes. A point that misses the window retrains
-    // again, at most four times.
+    // again, at most four times, and each retry starts a little later, because
+    // a retry at the same offset repeats the same order.
     for (int attempt = 0; attempt < 4; attempt++) begin
       real taken;
       register_access(s, 1'b1, LINK_CONTROL, 32'd1);
@@ -1687,7 +1688,7 @@ module link_port_bench;
       if (in_window) break;
       $display("       %s: %s started frames before the trigger reached it, retraining again", name, side_name[s]);
       wait_link_up(400.0, taken);
-      wait_us(5.0);
+      wait_us(5.0 + 0.73 * (attempt + 1));
     end
     check(in_window, $sformatf("%s: the second trigger resets the port before %s starts frames", name, side_name[s]));
     retrain_outcome(name, s, second);
