@@ -105,7 +105,7 @@ It prints the share of wire time taken by ACK frames (7 wire words each) in each
 | `retrain_sweep` | a `LINK_CONTROL` write at A, then one at A or at B 2 to 46 us later in steps of 4 us (24 points) | both ports up within 100 us of the second write, messages across it delivered once |
 
 `clock_stop_long`, `link_random` and `traffic_end` run by default only with `+long`, and `retrain_late` and `retrain_sweep` only when named.
-A point of those two that still finds a port down 400 us after its trigger forces a retrain of the peer, so that the next point starts with both links up. A point that waits for the peer to start frames first retrains again, at most four times, when the port starts first.
+A point of those two that still finds a port down 400 us after its trigger forces a retrain of the peer, so that the next point starts with both links up. A point that waits for the peer to start frames first retrains again, at most four times, when the port starts first, and each retry starts 0.73 us later than the one before so that the two ports may finish training in the other order.
 
 The cases from the protocol model are covered as follows: case 1 (lost single-frame message) by `lost_start`, with its bad-CRC variant in `crc`, case 2 (lost credit return) by `credit`, case 3 (stale SYNC_ACK after an engine reset) by `engine_a`, case 4 (receiver engine reset) by `engine_b`, case 5 (both engines reset together) by power-up, `engine_both` and `engine_both_apart`, and case 6 (one engine reset against a surviving peer) by `engine_b`, `engine_a` and `engine_random`. Case 7 (a reset before the peer hears epoch 1) is covered by `epoch_lost`, and by the link layer's own pair testbench.
 
