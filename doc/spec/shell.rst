@@ -810,10 +810,10 @@ Frozen shell
 """"""""""""
 
 The shell netlist is the same in both images (``make check-shell-variant-free``), but a shell synthesized inside each chip netlist gets different generated cell names in the two images.
-The flow therefore synthesizes each chip netlist with the shell as a kept module and then puts the one shell netlist in its place (``scripts/merge_shell.py``), so the 36,705 shell cells after packing have the same names in both images.
+The flow therefore synthesizes each chip netlist with the shell as a kept module and then puts the one shell netlist in its place (``scripts/merge_shell.py``), so the 36,578 shell cells after packing have the same names in both images.
 
 * ``make shell-placement`` places and routes one image with the shell free in its rectangles (``make pnr-free``, ``SHELL_PLACEMENT=free``) and writes the site of every shell cell into ``constraints/shell_placement.csv`` with ``scripts/freeze_shell.py``. The file is generated and says from which run.
-  The committed file comes from the compute image, seed 2, on the netlist of 40afe81, whose route met every clock and every crossing bound (``runs/pnr_shell_1_3.md``). The compute image is the source because it has the larger matcher and the fuller block-RAM rows, so the service image, which routes with more room, closes against it.
+  The committed file comes from the compute image, seed 2, on the netlist of a5cc824, whose route met every clock and every crossing bound (``runs/pnr_shell_1_4.md``). The compute image is the source because it has the larger matcher and the fuller block-RAM rows, so the service image, which routes with more room, closes against it.
   The placement is final. It and the shell netlist that it was written for are checked against these sums (``make check-shell-hashes``, in CI):
 
   .. list-table::
@@ -822,9 +822,9 @@ The flow therefore synthesizes each chip netlist with the shell as a kept module
      * - File
        - SHA-256
      * - ``shell placement``
-       - ``413094d481bb03d66567e343250a626d8ac3accd25090ab3b91dd74401463666``
+       - ``592c494cb43d847b138dc220362a933baf88c2a9cff349b62cfadc8dee00af33``
      * - ``shell netlist``
-       - ``3b95db73c93fac281522b0208c6a5774c76e3052d3eb7ce43f9b6d8db2d43685``
+       - ``ddb58414e6a23907132577d7f776227ef1de5735553f12e4c38064752f7d5612``
 
   The shell netlist is ``build/flow/shell/shell_top.json`` from yosys 0.69 on this flow. Any change to the shell's RTL, its file list or its synthesis changes the second sum and needs a new placement.
 * ``make pnr`` of either image binds every shell cell to its site with a locked strength before placement. It stops when a shell cell of the design is missing from the file, a listed cell is missing from the design, or a site is taken.
