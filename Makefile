@@ -2,8 +2,8 @@
 # The committed seed of each image is the one that the release judges and
 # packs, and every flow target takes it unless SEED is given.
 VARIANT ?= compute
-COMMITTED_SEED_compute := 2
-COMMITTED_SEED_service := 2
+COMMITTED_SEED_compute := 1
+COMMITTED_SEED_service := 1
 SEED ?= $(COMMITTED_SEED_$(VARIANT))
 
 BUILD := build
