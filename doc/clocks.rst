@@ -105,7 +105,7 @@ Every crossing is one of the cells named in the Clock crossings part of the spec
      - 8.00 ns
    * - ``clk_engine``
      - link local and receive clocks and back
-     - crossing FIFOs of each physical layer, status synchronizers, the retrain and hold resets
+     - crossing FIFOs of each physical layer, status synchronizers, the link reset request flops
      - 13.33 ns
    * - ``clk_engine``
      - ``clk_reference`` and back
@@ -255,7 +255,7 @@ The chip request of its clock sets both of its flops at once, and the domain's r
 In the clock unit the host synchronizer has a chip copy of its own, the engine synchronizer shares the ``clk_engine`` chip copy with ``engine_chip_sync``, and the Ethernet transmit synchronizer shares the ``clk_memory`` chip copy with ``memory_chip_sync``.
 The copies, the outputs of the clock unit and the local synchronizers of the SDRAM controllers are described in the Reset controller part of the specification's shell section.
 The release of each copy is bounded by the ``clk_reference`` rows of the crossing table.
-The retrain and hold resets of a link port are registers on ``clk_engine`` inside the physical layer, and ``chip_reset_engine`` feeds the chip-reset synchronizers of the link ports and of the Ethernet receive side, so those releases are bounded by the ``clk_engine`` rows.
+The reset requests of a link port (``rx_request``, ``local_request`` and ``elastic_request``) are registers on ``clk_engine`` inside the physical layer, set at once by a soft request through ``request_rx_sync`` and ``request_local_sync`` and otherwise following the retrain control, and ``chip_reset_engine`` feeds the chip-reset synchronizers of the link ports and of the Ethernet receive side, so those releases are bounded by the ``clk_engine`` rows.
 
 The clock unit's own synchronizers and those of the other units are listed below.
 A synchronizer that asserts on an edge asserts at once for a chip reset.
@@ -312,26 +312,32 @@ A synchronizer that asserts on an edge asserts at once for a chip reset.
      - on an edge
      - the memory side of the channel
    * - ``link_phy``, each port
+     - ``request_rx_sync``, ``request_local_sync``
+     - ``link_rx[p]`` and ``link_local[p]`` copies
+     - ``clk_engine``
+     - at once
+     - the link reset request flops
+   * - ``link_phy``, each port
      - ``rx_reset_sync``
-     - ``link_rx[p]`` copy or the hold reset
+     - ``rx_request``
      - ``clk_link_rx``
      - at once
      - the ``link_rx`` domain
    * - ``link_phy``, each port
      - ``local_reset_sync``
-     - ``link_local[p]`` copy or the retrain reset
+     - ``local_request``
      - ``clk_link_local``
      - on an edge
      - the ``link_local`` domain
    * - ``link_phy``, each port
      - ``elastic_write_reset_sync``
-     - either reset source of the port
+     - ``rx_request`` or ``local_request``
      - ``clk_link_rx``
      - at once
      - the write pointer of the elastic buffer
    * - ``link_phy``, each port
      - ``elastic_read_reset_sync``
-     - either reset source of the port
+     - ``elastic_request``
      - ``clk_link_local``
      - on an edge
      - the read pointer of the elastic buffer, so both pointers restart together

@@ -303,11 +303,11 @@ Physical layer crossings
      - ``reset_sync``
    * - ``clk_engine``
      - ``link_rx``
-     - retrain and hold
+     - reset requests
      - ``reset_sync``
    * - ``clk_engine``
      - ``link_local``
-     - retrain and hold
+     - reset requests
      - ``reset_in_step``
 
 Pins and place and route
