@@ -216,7 +216,8 @@ test-ram-plan-negative: $(FLOW)/compute/nic_top_pnr.json
 	grep -q "floorplan: sites 0 to 51 of row 82 cannot hold 54" $(FLOW)/compute/ram_plan_bad.log
 
 # Every flow target of an image must take by default the seed that the
-# release judges as committed. The negative case gives a fixed seed.
+# release judges as committed. The negative case gives a fixed seed that no
+# release judges, so it differs from every committed seed.
 check-committed-seeds:
 	for variant in compute service; do \
 	  committed=$$($(MAKE) -s print-committed-seed VARIANT=$$variant); \
@@ -227,7 +228,7 @@ check-committed-seeds:
 	done
 
 test-committed-seeds-negative:
-	! $(MAKE) -s check-committed-seeds SEED=1
+	! $(MAKE) -s check-committed-seeds SEED=9
 
 print-committed-seed: | check-variant
 	@echo $(RELEASE_SEED_$(VARIANT))
