@@ -189,3 +189,55 @@ test-link-retrain-before: $(TESTLINK_RETRAIN_BEFORE_BINARY)
 	@grep -q "^FAIL LINK_CONTROL write at A .*: both ports up within 100 us of the last trigger" \
 		$(TESTLINK_RETRAIN_BEFORE)/late.log
 	@grep -h "^FAIL\|passed, .* failed" $(TESTLINK_RETRAIN_BEFORE)/late.log
+
+# PEER RETRAIN DURING THE ALIGNMENT SEARCH
+# A forced retrain of A, then one of B at every point of A's word alignment and
+# deskew search, 0 to 8.8 us after it starts in steps of 0.2 us, which is under
+# one 20-cycle shift, and up to 15 more points in the widest gaps left inside
+# the search. Each point must bring both ports up within 100 us of B's retrain,
+# and at least one point must land inside the search and one after its lock.
+TESTLINK_SEARCH := $(TESTLINK_BUILD)/search
+TESTLINK_SEARCH_BINARY := $(TESTLINK_SEARCH)/verilator/link_port_bench
+
+.PHONY: test-link-retrain-search test-link-retrain-search-before
+
+$(TESTLINK_SEARCH_BINARY): $(TESTLINK_PACKAGES) $(TESTLINK_RTL) $(TESTLINK_PRIMITIVES) $(TESTLINK_TB)
+	@mkdir -p $(TESTLINK_SEARCH)
+	verilator --binary --timing -j 2 -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module link_port_bench --Mdir $(TESTLINK_SEARCH)/verilator -o link_port_bench \
+		$(TESTLINK_PACKAGES) $(TESTLINK_RTL) $(TESTLINK_PRIMITIVES) $(TESTLINK_TB)
+
+test-link-retrain-search: $(TESTLINK_SEARCH_BINARY)
+	timeout 600 $(TESTLINK_SEARCH_BINARY) +ppm_a=160 +ppm_b=-160 +seed=7 +tests=retrain_search +timeout_us=20000 \
+		> $(TESTLINK_SEARCH)/search.log 2>&1; status=$$?; \
+		grep "^FAIL\|^search points\|passed, .* failed" $(TESTLINK_SEARCH)/search.log; \
+		exit $$status
+	@grep -q "^search points: [1-9][0-9]* run, [1-9][0-9]* inside the search, 0 failed" $(TESTLINK_SEARCH)/search.log
+	@grep -q "^[1-9][0-9]* passed, 0 failed" $(TESTLINK_SEARCH)/search.log
+
+# The receiver and lanes of 6ceb604, which lock on lanes that matched in
+# different shift trials, must fail a point inside the search among the first
+# 20 offsets.
+TESTLINK_SEARCH_BEFORE := $(TESTLINK_BUILD)/search_before
+TESTLINK_SEARCH_BEFORE_BINARY := $(TESTLINK_SEARCH_BEFORE)/verilator/link_port_bench
+TESTLINK_SEARCH_OLD := rtl/shell/link/link_phy_receive.sv rtl/shell/link/link_phy_lane.sv
+
+$(TESTLINK_SEARCH_BEFORE)/link_phy_receive.sv $(TESTLINK_SEARCH_BEFORE)/link_phy_lane.sv:
+	@mkdir -p $(@D)
+	git show 6ceb604:rtl/shell/link/$(@F) > $@
+
+$(TESTLINK_SEARCH_BEFORE_BINARY): $(TESTLINK_PACKAGES) $(TESTLINK_RTL) $(TESTLINK_PRIMITIVES) $(TESTLINK_TB) \
+		$(TESTLINK_SEARCH_BEFORE)/link_phy_receive.sv $(TESTLINK_SEARCH_BEFORE)/link_phy_lane.sv
+	verilator --binary --timing -j 2 -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module link_port_bench --Mdir $(TESTLINK_SEARCH_BEFORE)/verilator -o link_port_bench \
+		$(TESTLINK_PACKAGES) $(filter-out $(TESTLINK_SEARCH_OLD),$(TESTLINK_RTL)) \
+		$(TESTLINK_SEARCH_BEFORE)/link_phy_receive.sv $(TESTLINK_SEARCH_BEFORE)/link_phy_lane.sv \
+		$(TESTLINK_PRIMITIVES) $(TESTLINK_TB)
+
+test-link-retrain-search-before: $(TESTLINK_SEARCH_BEFORE_BINARY)
+	! timeout 600 $(TESTLINK_SEARCH_BEFORE_BINARY) +ppm_a=160 +ppm_b=-160 +seed=7 +tests=retrain_search \
+		+search_points=20 +search_budget=20 +timeout_us=20000 > $(TESTLINK_SEARCH_BEFORE)/search.log 2>&1
+	@grep -q "^FAIL LINK_CONTROL at A, then at B .* us into the search: both ports up within 100 us of the peer's retrain" \
+		$(TESTLINK_SEARCH_BEFORE)/search.log
+	@grep -q "^ .* us into its search, inside the search, both ports up late" $(TESTLINK_SEARCH_BEFORE)/search.log
+	@grep -h "^FAIL\|^search points\|passed, .* failed" $(TESTLINK_SEARCH_BEFORE)/search.log

@@ -1720,6 +1720,216 @@ module link_port_bench;
     retrain_window(0);
   endtask
 
+  // PEER RETRAIN DURING THE ALIGNMENT SEARCH
+  // The search is read from the receiver's training state by name. A state
+  // outside the TRAIN_ALIGN group and TRAIN_UNWRAP counts as outside, so a
+  // point never covers the search by a renamed state.
+  localparam real SHIFT_TRIAL_US = 20.0 / 75.0;   // one shift of the search, 20 receive cycles
+  localparam real SEARCH_LONGEST_US = 32 * SHIFT_TRIAL_US;
+
+  realtime search_enter [2][$];
+  realtime search_leave [2][$];
+  string   search_leave_to [2][$];
+  bit      search_now [2] = '{0, 0};
+
+  function automatic string receiver_state(input int s);
+    return (s == 0) ? side[0].port.phy.receive.state.name() : side[1].port.phy.receive.state.name();
+  endfunction
+
+  function automatic bit searching(input string state);
+    return (state.len() > 11 && state.substr(0, 10) == "TRAIN_ALIGN") || state == "TRAIN_UNWRAP";
+  endfunction
+
+  function automatic void note_search(input int s);
+    string state = receiver_state(s);
+    bit    now = searching(state);
+    if (now && !search_now[s]) search_enter[s].push_back($realtime);
+    if (!now && search_now[s]) begin
+      search_leave[s].push_back($realtime);
+      search_leave_to[s].push_back(state);
+    end
+    search_now[s] = now;
+  endfunction
+
+  always @(side[0].port.phy.receive.state) note_search(0);
+  always @(side[1].port.phy.receive.state) note_search(1);
+
+  function automatic void clear_search(input int s);
+    search_enter[s].delete();
+    search_leave[s].delete();
+    search_leave_to[s].delete();
+    if (search_now[s]) search_enter[s].push_back($realtime);
+  endfunction
+
+  // Index of the search interval that holds moment, or -1.
+  function automatic int search_at(input int s, input realtime moment);
+    foreach (search_enter[s][i])
+      if (search_enter[s][i] <= moment && (i >= search_leave[s].size() || search_leave[s][i] > moment)) return i;
+    return -1;
+  endfunction
+
+  function automatic int sender_zero_runs(input int s);
+    return (s == 0) ? wire_ab.zero_runs : wire_ba.zero_runs;
+  endfunction
+
+  function automatic realtime sender_zero_arrival(input int s);
+    return (s == 0) ? wire_ab.zero_run_arrival : wire_ba.zero_run_arrival;
+  endfunction
+
+  int  search_points = 0;
+  int  search_points_inside = 0;
+  int  search_points_failed = 0;
+  real search_worst_us = 0.0;
+  real search_inside_offsets [$];
+  real search_lengths [$];                         // searches that locked before the peer's words changed
+  real search_delays [$];                          // from B's write to its words reaching A
+
+  // End of the range that the points inside must cover: the upper quartile of
+  // the searches that locked before their point. A long search comes from few
+  // block phases, and the sweep reaches too few of them to cover it.
+  function automatic real search_covered_end();
+    real lengths [$] = search_lengths;
+    if (lengths.size() == 0) return 0.0;
+    lengths.sort();
+    return lengths[(3 * lengths.size()) / 4];
+  endfunction
+
+  // Largest gap left by the points inside, from the search start to the end
+  // of the range, and where it starts.
+  function automatic real search_gap(output real gap_start);
+    real offsets [$] = search_inside_offsets;
+    real range_end = search_covered_end();
+    real previous = 0.0;
+    real gap = 0.0;
+    offsets.sort();
+    gap_start = 0.0;
+    foreach (offsets[i]) begin
+      if (offsets[i] > range_end) break;
+      if (offsets[i] - previous > gap) begin
+        gap = offsets[i] - previous;
+        gap_start = previous;
+      end
+      previous = offsets[i];
+    end
+    if (range_end - previous > gap) begin
+      gap = range_end - previous;
+      gap_start = previous;
+    end
+    return gap;
+  endfunction
+
+  // A LINK_CONTROL write at side s, then one at its peer offset_us after the
+  // receiver of s starts its alignment search. The peer sends training word 0
+  // on every lane while its local domain is in reset and then starts its
+  // blocks again at word 0, so the block phase at s moves by whole words.
+  task automatic scenario_retrain_search(input int s, input real offset_us);
+    int      p = 1 - s;
+    string   name = $sformatf("LINK_CONTROL at %s, then at %s %0.2f us into the search", side_name[s], side_name[p],
+                              offset_us);
+    string   place;
+    realtime first, start, second, arrival, up;
+    real     arrival_offset, taken;
+    int      runs, interval;
+    bit      restarted, in_time;
+    open_scenario();
+    traffic_in_background(1);
+    wait_us(2.0);
+    retrain_window(1);
+
+    register_access(s, 1'b1, LINK_CONTROL, 32'd1);
+    first = $realtime;
+    clear_search(s);
+    while (search_enter[s].size() == 0 && $realtime - first < 100.0e6) #(1_000);
+    check(search_enter[s].size() > 0, $sformatf("%s: %s reaches its alignment search", name, side_name[s]));
+    if (search_enter[s].size() == 0) begin
+      settle(name, 800.0);
+      retrain_window(0);
+      return;
+    end
+    start = search_enter[s][0];
+
+    if (start + offset_us * 1.0e6 > $realtime) #(start + offset_us * 1.0e6 - $realtime);
+    runs = sender_zero_runs(p);
+    second = $realtime;
+    register_access(p, 1'b1, LINK_CONTROL, 32'd1);
+    while (sender_zero_runs(p) == runs && $realtime - second < 5.0e6) #(1_000);
+    restarted = sender_zero_runs(p) != runs;
+    check(restarted, $sformatf("%s: %s sends training word 0 on every lane after the write", name, side_name[p]));
+
+    // Where the peer's new words met the search
+    arrival = sender_zero_arrival(p);
+    arrival_offset = (arrival - start) / 1.0e6;
+    if (restarted) search_delays.push_back(arrival_offset - offset_us);
+    interval = restarted ? search_at(s, arrival) : -1;
+    search_points++;
+    if (!restarted) begin
+      place = "no training word 0 seen";
+    end else if (interval >= 0) begin
+      search_points_inside++;
+      search_inside_offsets.push_back(arrival_offset);
+      place = (interval == 0) ? "inside the search" : $sformatf("inside search pass %0d", interval + 1);
+    end else if (arrival < start) begin
+      place = "outside, before the search";
+    end else begin
+      place = "outside, after the search";
+      if (search_leave[s].size() > 0 && search_leave_to[s][0] == "TRAIN_LOCKED") begin
+        search_lengths.push_back((search_leave[s][0] - start) / 1.0e6);
+        place = $sformatf("outside, %0.2f us after the lock", (arrival - search_leave[s][0]) / 1.0e6);
+      end
+    end
+
+    // Both ports up within 100 us of the peer's retrain
+    while (link_up[0] && link_up[1] && $realtime - second < 20.0e6) #(10_000);
+    while (!(link_up[0] && link_up[1]) && $realtime - second < 110.0e6) #(10_000);
+    up = $realtime;
+    in_time = link_up[0] && link_up[1] && up - second <= 100.0e6;
+    if (in_time && (up - second) / 1.0e6 > search_worst_us) search_worst_us = (up - second) / 1.0e6;
+    if (!in_time) begin
+      search_points_failed++;
+      search_worst_us = 110.0;
+    end
+    check(in_time, $sformatf("%s: both ports up within 100 us of the peer's retrain (%s)", name,
+                             in_time ? $sformatf("%0.1f us", (up - second) / 1.0e6) : "still down after 110 us"));
+    $display("       %s: %s's words changed at %s %0.2f us into its search, %s, both ports up %s", name, side_name[p],
+             side_name[s], arrival_offset, place,
+             in_time ? $sformatf("%0.1f us after the peer's retrain", (up - second) / 1.0e6) : "late");
+
+    // A port left down is retrained by the host, so that the next point starts with both links up.
+    if (!in_time) begin
+      logic [31:0] status;
+      read_register(s, LINK_STATUS, status);
+      $display("       %s: LINK_STATUS of %s %h, forcing a retrain of %s", name, side_name[s], status, side_name[s]);
+      register_access(s, 1'b1, LINK_CONTROL, 32'd1);
+      wait_link_up(200.0, taken);
+      if (!(link_up[0] && link_up[1])) begin
+        register_access(p, 1'b1, LINK_CONTROL, 32'd1);
+        wait_link_up(200.0, taken);
+      end
+    end
+    settle(name, 800.0);
+    retrain_window(0);
+    check(peer_epoch_events[0] == peer_epoch_at_open[0] && peer_epoch_events[1] == peer_epoch_at_open[1],
+          $sformatf("%s: no PEER_EPOCH", name));
+  endtask
+
+  task automatic search_summary();
+    real gap_start, gap, longest = 0.0;
+    gap = search_gap(gap_start);
+    foreach (search_lengths[i]) if (search_lengths[i] > longest) longest = search_lengths[i];
+    $display("search points: %0d run, %0d inside the search, %0d failed, worst %0.1f us to both ports up",
+             search_points, search_points_inside, search_points_failed, search_worst_us);
+    $display("search points: %0d found the search locked, upper quartile %0.2f us and longest %0.2f us of those searches",
+             search_lengths.size(), search_covered_end(), longest);
+    $display("search points: largest gap between points inside up to the upper quartile %0.2f us, from %0.2f us",
+             gap, gap_start);
+    check(search_lengths.size() > 0, "retrain search: at least one point lands after the search has locked");
+    // The gap is reported and not judged, because the sweep does not reach
+    // every block phase often enough to close it within the run time.
+    check(search_points_inside > 0, "retrain search: at least one point lands inside the search");
+    $display("search points: the points inside %s a gap of one shift (%0.2f us) up to the upper quartile",
+             gap < SHIFT_TRIAL_US ? "leave no" : "leave", SHIFT_TRIAL_US);
+  endtask
+
   // A payload bit flipped under a matching CRC must be caught by the stream check.
   task automatic scenario_escape();
     int id;
@@ -1743,7 +1953,7 @@ module link_port_bench;
 
   // A misspelt name would select nothing, so every name must be known.
   function automatic void check_test_list();
-    string known [29] = '{"retrain_late", "retrain_sweep", "traffic", "lengths", "blocking", "crc", "lost_start", "lost_nak", "credit", "stall", "small",
+    string known [30] = '{"retrain_late", "retrain_sweep", "retrain_search", "traffic", "lengths", "blocking", "crc", "lost_start", "lost_nak", "credit", "stall", "small",
                           "clock_stop", "clock_stop_long", "link_rx_a", "link_local_a", "link_rx_b", "link_local_b",
                           "engine_b", "engine_a", "engine_retrain", "engine_both", "engine_both_apart", "engine_random",
                           "link_random", "traffic_end", "escape", "ack_ahead", "abort", "epoch_lost"};
@@ -1803,6 +2013,29 @@ module link_port_bench;
     if (selected("retrain_sweep", 0))
       for (int s = 0; s < 2; s++)
         for (real delay = 2.0; delay < 48.0; delay += 4.0) scenario_retrain_twice(s, delay);
+    if (selected("retrain_search", 0)) begin
+      real first_us = 0.0;
+      real step_us = 0.2;
+      int  points = 45;
+      int  budget = 60;
+      void'($value$plusargs("search_first_us=%f", first_us));
+      void'($value$plusargs("search_step_us=%f", step_us));
+      void'($value$plusargs("search_points=%d", points));
+      void'($value$plusargs("search_budget=%d", budget));
+
+      // The first pass takes fixed offsets. Searches differ in length with the
+      // block phase, so the remaining points go to the largest gap that the
+      // points inside have left, aimed at its middle.
+      for (int k = 0; k < points && k < budget; k++) scenario_retrain_search(0, first_us + k * step_us);
+      while (search_points < budget) begin
+        real gap_start, gap, delay = 0.0;
+        gap = search_gap(gap_start);
+        if (gap < 0.9 * SHIFT_TRIAL_US) break;
+        foreach (search_delays[i]) delay += search_delays[i] / search_delays.size();
+        scenario_retrain_search(0, gap_start + gap / 2.0 - delay);
+      end
+      search_summary();
+    end
     if (retrain_points > 0)
       $display("retrain points: %0d run, %0d with a port still down 400 us after the last trigger", retrain_points,
                retrain_points_down);

@@ -207,6 +207,13 @@ module link_wire
   realtime      training_time = 0;
   realtime      running_time = 0;
 
+  // Runs of training word 0 longer than the four in a block, sent while the
+  // sender's local domain is in reset
+  int           zero_words = 0;
+  realtime      zero_start;
+  int           zero_runs = 0;
+  realtime      zero_run_arrival = 0;      // first word of the latest run at the far end
+
   // Recent words outside frames with their slots, for injection over idle words
   logic [15:0]  recent_word [16];
   int unsigned  recent_slot [16];
@@ -238,6 +245,16 @@ module link_wire
 
   function automatic void decode_word(input logic [15:0] word, input int unsigned first_slot);
     words_since_skip++;
+    if (word == 16'h5555) begin
+      if (zero_words == 0) zero_start = $realtime;
+      zero_words++;
+      if (zero_words == 5) begin
+        zero_runs++;
+        zero_run_arrival = zero_start + BASE_DELAY;
+      end
+    end else begin
+      zero_words = 0;
+    end
     if (block_end_next) begin
       block_end_next = 1'b0;
       if (word == WORD_TS1) ts2_blocks = 0;

@@ -103,9 +103,12 @@ It prints the share of wire time taken by ACK frames (7 wire words each) in each
 | `escape` | a payload bit flipped under a good CRC (negative run only) | must fail |
 | `retrain_late` | a `LINK_CONTROL` write at one port, then a second trigger at the same port once its peer has seen eight `TS2` blocks from it (ten sent after the peer sends `TS2`), 0 and 0.8 us later and once the peer has started frames, before the port starts frames; the second trigger is a `LINK_CONTROL` write, a 2.56 us `link_rx` reset or a 2.56 us `link_local` reset, at A and at B (18 points) | the trigger lands in the window, both ports up within 100 us of it, messages across it delivered once, `RETRAINS` up by two for the writes, no `PEER_EPOCH` |
 | `retrain_sweep` | a `LINK_CONTROL` write at A, then one at A or at B 2 to 46 us later in steps of 4 us (24 points) | both ports up within 100 us of the second write, messages across it delivered once |
+| `retrain_search` | a `LINK_CONTROL` write at A, then one at B 0 to 8.8 us after A's receiver starts its word alignment and deskew search, in steps of 0.2 us (45 offsets), then up to 15 more points aimed at the middle of the widest gap left by the points inside | B sends training word 0 after its write, both ports up within 100 us of B's write, messages across it delivered once, no `PEER_EPOCH`. Over the sweep, at least one point lands inside the search and one after its lock, and the largest gap between points inside is reported |
 
-`clock_stop_long`, `link_random` and `traffic_end` run by default only with `+long`, and `retrain_late` and `retrain_sweep` only when named.
+`clock_stop_long`, `link_random` and `traffic_end` run by default only with `+long`, and `retrain_late`, `retrain_sweep` and `retrain_search` only when named.
 A point of those two that still finds a port down 400 us after its trigger forces a retrain of the peer, so that the next point starts with both links up. A point that waits for the peer to start frames first retrains again, at most four times, when the port starts first.
+
+In `retrain_search` the search is the time that A's receiver spends in the `TRAIN_ALIGN` states and `TRAIN_UNWRAP`, read by state name, so a renamed state leaves every point outside and fails the coverage check. Offsets count from the first entry into the search after A's write. A point lands where the first word of B's run of training word 0 reaches A, which the cable times at B's end and moves on by its 120 ns base delay. Only a point that lands while A is searching counts as inside. The search of each training has its own length, because the block phase between B's transmitter and A's block counter differs, so points late in the sweep often find the search locked. The largest gap between points inside is reported up to the upper quartile of the searches that locked before their point's words changed, and it is not judged, because the sweep does not reach every block phase often enough to close it. A point still down 110 us after B's write is failed, and the host then forces a retrain of A (and of B if that is not enough) before the next point.
 
 The cases from the protocol model are covered as follows: case 1 (lost single-frame message) by `lost_start`, with its bad-CRC variant in `crc`, case 2 (lost credit return) by `credit`, case 3 (stale SYNC_ACK after an engine reset) by `engine_a`, case 4 (receiver engine reset) by `engine_b`, case 5 (both engines reset together) by power-up, `engine_both` and `engine_both_apart`, and case 6 (one engine reset against a surviving peer) by `engine_b`, `engine_a` and `engine_random`. Case 7 (a reset before the peer hears epoch 1) is covered by `epoch_lost`, and by the link layer's own pair testbench.
 
@@ -119,9 +122,11 @@ The cases from the protocol model are covered as follows: case 1 (lost single-fr
 | `make test-link-retrain` | `retrain_late` at +160/-160 ppm, in a binary of its own |
 | `make test-link-retrain-sweep` | `retrain_sweep` at -160/+160 ppm, seed 5 |
 | `make test-link-retrain-before` | the first point of `retrain_late` on the receiver of 1722f3c, before peers that have not run were heard, which must fail |
+| `make test-link-retrain-search` | `retrain_search` at +160/-160 ppm, seed 7, in a binary of its own |
+| `make test-link-retrain-search-before` | the first 20 offsets of `retrain_search` on the receiver and lanes of 6ceb604, which lock on lanes matched in different shift trials and must fail a point inside the search |
 | `make test-link-long` | every scenario with `+long` at both signs, 300 traffic messages, 5,000 small messages (the sequence numbers wrap), and one DATA frame in fifty damaged at random |
 
-Plusargs select the rest: `+tests=a,b` (power-up always runs, and an unknown name fails the run), `+late_points` (the first points of `retrain_late` only), `+long`, `+ppm_a`, `+ppm_b`, `+seed`, `+messages`, `+small`, `+damage` (per million DATA frames), `+credit_shift` and `+timeout_us`. Logs go to `build/test_link/`.
+Plusargs select the rest: `+tests=a,b` (power-up always runs, and an unknown name fails the run), `+late_points` (the first points of `retrain_late` only), `+search_points`, `+search_first_us`, `+search_step_us` and `+search_budget` (the offsets and the total points of `retrain_search`), `+long`, `+ppm_a`, `+ppm_b`, `+seed`, `+messages`, `+small`, `+damage` (per million DATA frames), `+credit_shift` and `+timeout_us`. Logs go to `build/test_link/`.
 
 ## Results
 
