@@ -1926,8 +1926,8 @@ module link_port_bench;
     // The gap is reported and not judged, because the sweep does not reach
     // every block phase often enough to close it within the run time.
     check(search_points_inside > 0, "retrain search: at least one point lands inside the search");
-    $display("search points: the points inside %s a gap of one shift (%0.2f us) up to the upper quartile",
-             gap < SHIFT_TRIAL_US ? "leave no" : "leave", SHIFT_TRIAL_US);
+    if (gap < SHIFT_TRIAL_US) $display("search points: no gap of one shift (%0.2f us) up to the upper quartile", SHIFT_TRIAL_US);
+    else $display("search points: a gap of one shift (%0.2f us) or more up to the upper quartile", SHIFT_TRIAL_US);
   endtask
 
   // A payload bit flipped under a matching CRC must be caught by the stream check.

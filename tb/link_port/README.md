@@ -173,6 +173,8 @@ The retrain cases ran on the physical layer before and after peers that have not
 
 Before the change the six `link_local` points passed (21.4 to 28.9 us), because a `link_local` reset alone leaves the receive domain locked with its count of the peer's `TS2` blocks, so the port finishes training by itself.
 
+`retrain_search` failed 6 of 60 points on the receiver of 6ceb604 and passed every point once the receiver locked only on one trial, with both ports up 36.3 to 52.2 us after the peer's write. The runs are recorded in `runs/link_alignment_search.md`.
+
 ## Limits
 
 - The stale SYNC_ACK is a copy written onto the wire, and whether A's link layer dropped it is seen only through what follows (B's `PEER_EPOCH`, A's epoch-0 SYNC after the quiet time, the error beat at B).
@@ -181,3 +183,4 @@ Before the change the six `link_local` points passed (21.4 to 28.9 us), because 
 - The ACK meter reads the transmit queue input inside the link layer, and it holds only for runs without replays.
 - `epoch_lost` resets only B, at one moment after its handshake.
 - Icarus is not used, and line coverage is not measured.
+- `retrain_search` sweeps A's receiver only, and its points inside leave gaps of more than one shift where long searches are rare.
