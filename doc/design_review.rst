@@ -469,3 +469,8 @@ Rows R1 to R13 come from the first review of the architecture, R14 to R19 from a
      - H
      - Every domain reset whose clock runs while the PLLs are locked asserts on an edge of that clock (``reset_in_step``). The Ethernet receive reset asserts on a receive clock edge, and its soft request is held until the port reports it. Logic that runs on through a domain reset reads that flop itself and refuses the domain's work while it is high: the host executor and engine channel, the LED logic, the crossing FIFOs, the link ports' register and retrain logic, and the register interconnect, which answers the engine and SDRAM blocks ``BUSY`` at once during the engine reset. The link receive domain keeps an asynchronous assertion because its clock can stop.
      - ``make check-reset-crossings`` (in CI) with every domain reset in scope. The engine reset cases of ``make test-interconnect`` and its negative, and the stopped-clock receive reset of ``make test-infra``.
+   * - R92
+     - A peer that retrained again while the receiver searched for word alignment could leave the port down for good. Each lane kept the first shift that matched, so a lane aligned to the peer's old block phase and lanes aligned to the new one were locked together, every word was put together from two different words, and neither side ever saw a trigger.
+     - H
+     - A lane keeps its shift only while it keeps matching, lock needs every lane to match in one shift trial, and a lane that stops matching starts a new pass. Both ports are up within 100 us of the peer's second retrain at every point of the search (52.2 us worst measured).
+     - ``retrain_search`` in the link port bench (``make test-link-retrain-search``, in CI, and ``make test-link-retrain-search-before`` on the receiver before the fix).

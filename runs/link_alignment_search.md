@@ -53,7 +53,7 @@ On one core with a serial build it will be near 4.5 minutes.
 ## Coverage and limits
 
 - After the mend the undisturbed searches locked 1.61, 2.68, 3.74, 4.81, 5.88 or 8.0 us after they started, one value per block phase of the training, and 9 of the 23 took 1.61 us. Late offsets therefore often found the search locked, and those points are counted as outside.
-- The points inside leave gaps of up to 0.60 us (from 2.79 us) below the upper quartile of those lengths, which is more than one shift. The gap is reported but not judged, and the latest point inside landed 8.34 us into its search.
+- The points inside leave gaps of up to 0.60 us (from 2.79 us) below the upper quartile of those lengths, which is more than one shift. The gap is reported but not judged, and the latest point inside landed 8.34 us into its search. A check that no gap inside is wider than one shift was written first and failed on the mended receiver too, because the offsets cannot choose where the peer's change lands in a search of fixed length, so the case does not show every one-shift point of the search, only the 37 that landed.
 - Only A's receiver is swept, with B as the peer, at one clock sign and one seed. B's receiver sees other lane skews and was not swept.
 - The search is read from the receiver's state by name, and the point of change is timed at the cable, so a point near a trial boundary may be placed up to about 10 ns off.
 - The peer's second retrain is a `LINK_CONTROL` write only. A `link_local` reset of the peer, which sends training word 0 for longer, was not run.
