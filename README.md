@@ -137,7 +137,7 @@ Row 16 (the send status of an aborted or failed service send) survives `service_
 ### Known weaknesses
 
 - Place and route: the shell is locked from one route of the compute image (seed 2 on the netlist of 40afe81, `runs/pnr_shell_1_3.md`), and the compute image is near the limit of router2: at release 1.2 about 30,000 more wires (a send-streamer padding form 280 LUT4 larger) made every compute run diverge (`runs/pnr_shell_1_2.md`), and one of six free-shell routes of release 1.3 diverged. In the release 1.3 run all eight seeds routed and met, and compute seed 1 met `clk_engine` by 0.12 MHz. Each image routes the locked shell's nets anew, so a shell path can differ between the images by its routing. The engine has no region of its own. Place and route read a netlist in which the flops fed across the shell boundary take their data on M; simulation reads the netlist before that change. Every shell flop with a constant on DI gets a constant LUT of its own, so the packer's two constant cells, paired by netlist order, go to engine flops; `scripts/floorplan.py` still binds a constant cell beside a locked shell flop so paired (R66), a workaround for a nextpnr 0.11 behaviour (a locked flop moved with its cluster root, and an assertion in the annealing refinement), not a fix of it.
-- Reset crossings: `make check-reset-crossings` judges the host reset only. The same check counts, and does not judge, the crossings of the other domain resets, which still assert asynchronously into logic on the board reset that runs on through them: 630 groups for the engine reset (among them `reset_engine` read as logic in the host channel and executor, the link and SDRAM register answers into the interconnect and the engine sides of the SDRAM crossing FIFOs), 284 for the memory reset, 25 for Ethernet transmit, 16 for Ethernet receive, 13 to 55 for each link reset and 24 for each PLL lock (`runs/reset_crossings.md`). These are not mended. Inside the two host crossing FIFOs a late capture of the stopped side's state bit and up flag is waived on an argument in the specification, which the check does not show. The check sees structure only and does not time the reset nets, and a zero-delay simulation cannot show a partial capture, so no simulation case shows the mend.
+- Reset crossings: every domain reset is in scope of `make check-reset-crossings`, and both images pass it (831 groups guarded, 256 waived, 0 failed, `runs/reset_crossings.md`). The waived groups lie inside the crossing FIFOs, where a late capture of a stopped side's state bit and up flag rests on an argument in the specification, which the check does not show. The check sees structure only and does not time the reset nets, and it counts a source cleared through a local reset copy (`reset_stages`, the SDRAM channels' copies, the receive MAC's copy) as held by its in-step cause under the same untimed assumption. Register pairs into flops without a reset are not judged (2,117 in the compute image and 1,767 in the service image from a cause in scope). A zero-delay simulation cannot show a partial capture, so only the check and the interconnect's engine-reset cases show the mend. The chip reset still asserts asynchronously: each PLL lock has 33 crossings into the global registers, which only the board pin resets, counted and not judged. The link receive domains keep an asynchronous assertion because their clock can stop, and the check finds no logic on a receive clock that runs on through them.
 - Retrain: the late-trigger rule retrains both ports after a soft reset of `link_local` alone, where the port would have trained by itself. While the retirement of a frame waits for its body read, the replay timer runs on, so an extra go-back can follow. The late-retrain windows are hit by one point of `late_retrain` and one of `late_retrain_window`, and by chance in the 2 us sweep; "up" at the top level is resolved by register polls to about 2 us.
 - After an engine reset the copy channel sweeps its slot table for 2,048 cycles and takes no slot report until then; no case fills the receive channel's report queue during the sweep.
 - Hold: nextpnr analyses hold within each clock only and reports a violation only when it finds one; between two related clocks it flagged the safe direction in the demonstration (R58). The SDRAM capture transfers rest on the hold argument of the clock and reset plan, which assumes no skew within one global clock. nextpnr does not time the edge-to-divided transfer inside the gearing cells; the specification gives it at least 4.17 ns against an assumed 400 MHz design point (`runs/link_phy_gearing.md`). Only the A to B direction is swept for skew.

@@ -77,6 +77,8 @@ reset crossings: 831 guarded, 256 waived, 0 failed, 99 out of scope
 | Groups out of scope (PLL lock) | 72 | 72 | 99 | 99 |
 | Register pairs into flops without a reset (from a cause in scope) | 2,280 (2,120) | 1,930 (1,770) | 2,293 (2,113) | 1,943 (1,763) |
 
+On main at d9e1d2a, where the SDRAM memory core, the SDRAM engine port and the Ethernet receive MAC take local reset copies again and the crossing FIFOs gate with the in-step flops, `make check-reset-crossings` gives the same 831 guarded, 256 waived and 0 failed groups in both images.
+
 | Cause after the mend | Guarded | Waived |
 |---|---|---|
 | `engine_reset_sync.reset_out` | 470 | 110 |
