@@ -48,7 +48,7 @@ Other targets:
 | `make test-top-defects-compute`, `make test-top-defects-service` | the short two-node cases of the defects found at the pins, side by side (in CI) |
 | `make test-link-retrain`, `make sanity-link-layer-replay`, `make test-register-bus` | retrain triggers late in a retrain (link port bench), acknowledgements that meet the choice of the oldest frame (link layer pair), register accesses across a host-domain reset (interconnect and bus master); each also has a `-before` or `-negative` target that must fail (in CI) |
 | `make check-committed-seeds` | the flow's default seed of each image against the release's committed seed, with a negative case (in CI) |
-| `make check-reset-crossings` | every hand-off from a host-domain flop into a flop that the host reset does not clear, in the flop-level netlist of both images, with `-before` (the netlist before the in-step host reset, which must fail) and `test-reset-crossings-negative` (in CI) |
+| `make check-reset-crossings` | every hand-off from a flop of any domain reset into a flop on the same clock that the reset does not clear, in the flop-level netlist of both images, with `-before` (the netlists before the in-step host reset and before the in-step domain resets, which must fail) and `test-reset-crossings-negative` (in CI) |
 | `make ooc-matcher`, `ooc-engine`, `ooc-link-layer`, `ooc-sdram`, `ooc-host`, `ooc-fifo` | out-of-context place and route of one unit, with a seed variable |
 
 Outputs go under `build/`, which may be a link to a cache folder.
@@ -70,13 +70,23 @@ The tools are the ones on the machine: yosys 0.69 with `read_slang`, nextpnr-ecp
 
 ## Status
 
-Release 1.3 is marked at 66c4487, the commit on which `make release` ran from a clean checkout into an empty build folder (`runs/release_1.3.md`).
-Its judgement passed: both images meet every clock, setup and hold, and every crossing bound on all four seeds, every shell cell sits on the same site in both images on all four seeds, and every other step passed; the rows below that stay open are listed with their best figures and causes.
-Release 1.3 mends the hand-off of host-domain work across a soft host reset (review row R90, `runs/reset_crossings.md`), which changed the shell netlist, so the shell was placed anew (`runs/pnr_shell_1_3.md`).
-The commits after 66c4487 change documents, run records, pictures and the README only.
-Release 1.2 (47b0273, `runs/release_1.2.md`), 1.1 (7948252, `runs/release_1.1.md`) and 1.0 (2639deb, `runs/release_1.0.md`) are kept for comparison.
-Figures come from the runs named beside them, and each run record in `runs/` gives its commit.
-`.ci/run` on a clean clone of 20a49e4 with CI=true and an empty HOME passed 53 of 53 checks in 21 min 10 s on this 15-core machine, with no known miss (and in 22 min 3 s at a4ab577, with the simulation steps of the release run beside it); the later commits change the README only.
+Release 1.4 ran at 40a4dc8 with `make release` from a clean checkout into an empty build folder (`runs/release_1.4.md`), and its judgement failed: the compute image met every check on its committed seed 1 only, and the service rate run failed its window-close rule. Both are open rows below.
+Release 1.4 holds the in-step domain resets (R91, `runs/reset_crossings.md`) and the lane-alignment mend (R92, `runs/link_alignment_search.md`), which changed the shell netlist, so the shell was placed anew (`runs/pnr_shell_1_4.md`).
+The commits after 40a4dc8 add the alignment search case, documents, run records and pictures, and change no RTL or constraint.
+Release 1.3 (66c4487, `runs/release_1.3.md`), whose judgement passed on all four seeds, 1.2, 1.1 and 1.0 are kept for comparison, and rows below that quote them name them.
+`.ci/run` on a clean clone of fc5d56a with CI=true and an empty HOME passed 52 of 53 checks; the miss, the committed-seed negative case, was mended in 40a4dc8 and passes there. The alignment search case and its `-before` target were run alone on the final RTL, and no full `.ci/run` was made on the final commit.
+
+| Release 1.4 figure | Value | Run |
+|---|---|---|
+| Shell placement | 36,578 shell cells from the compute image with a free shell, seed 2 on the netlist of a5cc824, on the same site in both images on seeds 1 and 2 | release run |
+| Compute, committed seed 1 | `clk_engine` 57.1 MHz, `clk_memory` 138.2 MHz, 29 of 29 crossing pairs, no hold line | same |
+| Service, committed seed 1, and seeds 2 and 4 | 58.2 and 135.7 MHz; 54.0 and 131.1; 57.4 and 142.4; 29 of 29 crossings each | same |
+| Coverage, netlist smoke, four-state | 1,792 of 1,937 points (92.5%); `main` 100 passed and four-state 73 passed in both images | same |
+| Every crossing ends in a listed cell | 490 of 490 in both images | `make check-crossing-cells` |
+| No domain reset hands run-on logic a partly cleared value (R91) | 831 groups guarded, 256 waived inside crossing FIFOs, 0 failed in both images, where 6ceb604 had 779 failed | `make check-reset-crossings` and its `-before` targets (in CI) |
+| Both ports up after a peer retrain during the alignment search (R92) | 0 of 60 points failed, 37 inside the search, worst 52.2 us, where 6ceb604 failed 6 | `make test-link-retrain-search` and its `-before` (in CI) |
+
+The rows of the tables below give release 1.3 figures unless they say otherwise.
 
 ### Met
 
@@ -120,6 +130,8 @@ Figures come from the runs named beside them, and each run record in `runs/` giv
 
 | Target | Best figure | Limit or cause | Run |
 |---|---|---|---|
+| Release 1.4 compute judgement: the committed seed and one other meet | committed seed 1 meets; seed 2 misses two chip-reset crossings into link port 1 (13.67 and 15.44 ns against 13.33 ns); seeds 3 and 4 did not route in 45 minutes | the chip-reset net crosses the die to the link ports, and the in-step link resets added loads to it; a placement from another free seed diverged on every compute seed | `runs/release_1.4.md`, `runs/pnr_shell_1_4.md` |
+| Release 1.4 service rate run | every rate target met (deposits 2.234 and 2.243 Gb/s), window-close rule failed | the window opened at a backlog of 26 and 33 messages that drained to 12 and 16, so the figures are high by up to 0.035 Gb/s (derived bound 2.205 and 2.208 Gb/s, not judged) | `runs/release_1.4.md` |
 | I/O budgets with routed pad figures | SDRAM I/O transfers from the release run; pad and board figures assumed | nextpnr reports no clock-to-pad or pad-to-pad figure for registers in the I/O cells, so the RGMII pin skews and the SDRAM pad delays stay assumed | specification, SDRAM and host port budgets |
 | Engine kept to a region of its own | the engine takes every site that the locked shell leaves | an engine rectangle stalled router2 at 9,000 to 17,000 overused wires on every seed tried | `runs/pnr_frozen_shell.md` |
 | Engine out of context at 67 MHz | service 61.86 MHz (seed 4), 57.0 and 58.0 MHz (seeds 3 and 2); the compute engine alone did not route at b868540 | the host channel writer (staging RAM 74 columns from its logic) and matcher paths; the engine alone is placed without the block-RAM plan of the chip; `clk_engine` of the committed compute seed is 57.0 MHz in the release 1.3 run, with its worst path from a receive channel writer through the deposit buffers' read data (`runs/release_1.3.md`) | `make ooc-engine` (`runs/engine_ooc.md`) |
@@ -136,7 +148,7 @@ Row 16 (the send status of an aborted or failed service send) survives `service_
 
 ### Known weaknesses
 
-- Place and route: the shell is locked from one route of the compute image (seed 2 on the netlist of 40afe81, `runs/pnr_shell_1_3.md`), and the compute image is near the limit of router2: at release 1.2 about 30,000 more wires (a send-streamer padding form 280 LUT4 larger) made every compute run diverge (`runs/pnr_shell_1_2.md`), and one of six free-shell routes of release 1.3 diverged. In the release 1.3 run all eight seeds routed and met, and compute seed 1 met `clk_engine` by 0.12 MHz. Each image routes the locked shell's nets anew, so a shell path can differ between the images by its routing. The engine has no region of its own. Place and route read a netlist in which the flops fed across the shell boundary take their data on M; simulation reads the netlist before that change. Every shell flop with a constant on DI gets a constant LUT of its own, so the packer's two constant cells, paired by netlist order, go to engine flops; `scripts/floorplan.py` still binds a constant cell beside a locked shell flop so paired (R66), a workaround for a nextpnr 0.11 behaviour (a locked flop moved with its cluster root, and an assertion in the annealing refinement), not a fix of it.
+- Place and route: the shell is locked from one route of the compute image (seed 2 on the netlist of a5cc824, `runs/pnr_shell_1_4.md`), and the compute image is near the limit of router2: at release 1.2 about 30,000 more wires (a send-streamer padding form 280 LUT4 larger) made every compute run diverge (`runs/pnr_shell_1_2.md`), and one of six free-shell routes of release 1.3 diverged. In the release 1.3 run all eight seeds routed and met, and compute seed 1 met `clk_engine` by 0.12 MHz. Each image routes the locked shell's nets anew, so a shell path can differ between the images by its routing. The engine has no region of its own. Place and route read a netlist in which the flops fed across the shell boundary take their data on M; simulation reads the netlist before that change. Every shell flop with a constant on DI gets a constant LUT of its own, so the packer's two constant cells, paired by netlist order, go to engine flops; `scripts/floorplan.py` still binds a constant cell beside a locked shell flop so paired (R66), a workaround for a nextpnr 0.11 behaviour (a locked flop moved with its cluster root, and an assertion in the annealing refinement), not a fix of it.
 - Reset crossings: every domain reset is in scope of `make check-reset-crossings`, and both images pass it (831 groups guarded, 256 waived, 0 failed, `runs/reset_crossings.md`). The waived groups lie inside the crossing FIFOs, where a late capture of a stopped side's state bit and up flag rests on an argument in the specification, which the check does not show. The check sees structure only and does not time the reset nets, and it counts a source cleared through a local reset copy (`reset_stages`, the SDRAM channels' copies, the receive MAC's copy) as held by its in-step cause under the same untimed assumption. Register pairs into flops without a reset are not judged (2,117 in the compute image and 1,767 in the service image from a cause in scope). A zero-delay simulation cannot show a partial capture, so only the check and the interconnect's engine-reset cases show the mend. The chip reset still asserts asynchronously: each PLL lock has 33 crossings into the global registers, which only the board pin resets, counted and not judged. The link receive domains keep an asynchronous assertion because their clock can stop, and the check finds no logic on a receive clock that runs on through them.
 - Retrain: the late-trigger rule retrains both ports after a soft reset of `link_local` alone, where the port would have trained by itself. While the retirement of a frame waits for its body read, the replay timer runs on, so an extra go-back can follow. The late-retrain windows are hit by one point of `late_retrain` and one of `late_retrain_window`, and by chance in the 2 us sweep; "up" at the top level is resolved by register polls to about 2 us.
 - After an engine reset the copy channel sweeps its slot table for 2,048 cycles and takes no slot report until then; no case fills the receive channel's report queue during the sweep.
